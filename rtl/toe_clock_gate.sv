@@ -1,0 +1,16 @@
+// Latch-based clock gate with a test enable for scan shift.
+module toe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
