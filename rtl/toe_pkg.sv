@@ -92,6 +92,7 @@ package toe_pkg;
     logic extent_valid;
     extent_t extent;
     logic [2:0] hole_count;
+    hole_index_t [HOLES_PER_CONN-1:0] hole_slot;
     logic [3:0] queries;
     logic admitted;
   } snapshot_t;

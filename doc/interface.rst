@@ -1,0 +1,523 @@
+Swallowtail-TOE interface
+=========================
+
+The block takes TCP segments toward four protected resolvers on a 256-bit
+AXI4-Stream, answers handshakes with SYN cookies and sends every valid DNS
+query that arrives over an open connection as a UDP payload on a second
+256-bit AXI4-Stream. TCP response descriptors go to the transmit rewriter and
+admission messages go to the allow-list block. An AHB-Lite port on the fabric
+clock holds the secrets, limits and counters. This note gives everything that
+is seen at the ports and registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1, 1
+     - clk
+     - ingress handshake
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - clk
+     - frame bytes, byte ``i`` of the beat in bits ``8i+7:8i``
+   * - ``s_axis_tkeep``
+     - in
+     - 32
+     - clk
+     - valid bytes, contiguous from lane 0
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of the frame
+   * - ``s_axis_tuser``
+     - in
+     - 200
+     - clk
+     - parsed header fields, read on the first beat only
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - 1, 1
+     - clk
+     - query egress handshake
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``
+     - out
+     - 256, 32, 1
+     - clk
+     - DNS message bytes from lane 0
+   * - ``m_axis_tuser``
+     - out
+     - 128
+     - clk
+     - query descriptor, the same on every beat of a query
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
+     - out, in, out
+     - 1, 1, 128
+     - clk
+     - TCP response descriptors
+   * - ``adm_valid``, ``adm_ready``, ``adm_data``
+     - out, in, out
+     - 1, 1, 64
+     - clk
+     - admission messages
+   * - ``ahb_*``
+     - 
+     - 
+     - hclk
+     - AHB-Lite slave, 32-bit data, 12-bit address
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 17, 17
+     - clk, hclk
+     - scan shift; ``scan_en`` must be 0 in functional mode
+
+Ingress
+-------
+
+Each frame carries Ethernet, IPv4 and TCP headers and is at least two beats.
+The source may offer a new frame every second cycle at most. ``tuser`` is read
+on the first beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - source (client) address
+   * - 63:32
+     - destination address
+   * - 79:64
+     - source port
+   * - 95:80
+     - destination port
+   * - 127:96
+     - sequence number
+   * - 159:128
+     - acknowledgment number
+   * - 167:160
+     - TCP flags (FIN 0, SYN 1, RST 2, PSH 3, ACK 4)
+   * - 175:168
+     - TCP header offset in bytes from the frame start
+   * - 183:176
+     - payload offset in bytes from the frame start
+   * - 199:184
+     - TCP segment length in bytes, header included
+
+The payload length is the segment length minus (payload offset minus TCP header
+offset). A frame is taken in this order:
+
+#. A frame whose destination address and port match no enabled resolver is
+   dropped and counted (``NOT_RESOLVER``).
+#. The TCP checksum is computed over the pseudo-header (source and destination
+   address, protocol 6, segment length) and the segment length's bytes from the
+   TCP header offset. A frame that ends before them fails. A failing frame is
+   dropped and counted (``CHECKSUM_FAIL``), and any change that it made is
+   undone.
+#. A SYN without ACK gets a SYN-ACK descriptor with a cookie.
+#. A segment with ACK set and SYN clear is applied to its connection.
+#. Anything else is dropped and counted (``UNKNOWN``).
+
+``s_axis_tready`` is low while the core is in reset, during the clear of the
+connection table after it, and while a queue behind the ingress is full. It
+can fall in the middle of a frame.
+
+Connections
+-----------
+
+A connection is found by a keyed Toeplitz hash of the client address, the
+resolver address, the client port and the resolver port (96 input bits in that
+order, most significant bit first, against the 128-bit flow key). The hash's
+bits 10:0 are the connection index and bits 26:11 the flow tag. Two flows with
+one index share the slot: the second is dropped and counted (``COLLISION``)
+while the first holds it.
+
+The cookie is SipHash-2-4 over 16 message bytes, the client address, the
+resolver address, the client port, the resolver port and the client's initial
+sequence number, each most significant byte first. The 128-bit secret gives
+the key bytes least significant byte first (key byte ``i`` is secret bits
+``8i+7:8i``). The cookie's bit 31 is the key select bit that was used and bits
+30:0 are bits 30:0 of the hash. The ACK that completes the handshake carries
+the sequence number ``ISN + 1`` and acknowledgment number ``cookie + 1``. It is
+checked with the secret that the cookie's bit 31 selects, so cookies issued
+before a change of key select stay valid until that secret is rewritten.
+
+An ACK that finds a free slot opens the connection at once, so data that it
+carries and data that follows are accepted before the cookie is checked. A
+failing cookie frees the slot again, drops every segment accepted on it, and
+is counted (``COOKIE_FAIL``). A passing one is counted (``OPENED``).
+
+Each connection has a 256-byte receive window that starts at its first
+unconsumed byte:
+
+- Bytes in order are accepted up to the window's right edge. Bytes beyond it
+  are dropped, and the segment is acknowledged.
+- A segment that starts above ``rcv_nxt`` inside the window is held as a hole.
+  Up to ``HOLES_PER_CONN`` (4) ranges are held per connection, from a pool of
+  512. A segment that finds no hole slot or no pool descriptor is dropped and
+  acknowledged (``OUTSIDE``). Held ranges are merged once the bytes before
+  them arrive.
+- A segment that brings nothing new is acknowledged again.
+- At most 128 connections hold buffered bytes at once. A data segment of
+  another connection is dropped without an acknowledgment and counted
+  (``NO_EXTENT``), and the client resends it.
+- A checksum failure rolls the connection back to the state before the failed
+  segment and drops every later segment of that connection that is still
+  waiting for its verdict, and every held range. None of them was
+  acknowledged, so the client resends them.
+- An RST at exactly ``rcv_nxt`` frees the connection without a reply. Other
+  RSTs are ignored.
+- A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
+  complete queries before it have been sent, and the connection is freed.
+- A connection with no segment for ``AGE_LIMIT`` epochs is freed silently and
+  counted (``AGED``).
+
+Queries
+-------
+
+The stream holds DNS messages, each behind a 2-byte big-endian length. A
+segment can hold several queries, and a query can span several segments. A
+query is valid when its length lies from 17 to ``MAX_QUERY_LENGTH`` and its
+header has QR 0, opcode 0, QDCOUNT 1, ANCOUNT 0, NSCOUNT 0 and ARCOUNT at most
+1. Each valid query is sent on ``m_axis`` without its length prefix and
+counted (``QUERIES``). The first valid query of a connection also sends an
+admission message (``ADMITTED``). After ``QUERIES_PER_CONNECTION`` queries the
+connection is answered with FIN-ACK and freed (``CLOSED``), and bytes after
+the last query are discarded.
+
+An invalid query is counted (``INVALID_QUERY``), answered with RST and the
+connection freed (``RESETS``). In this revision a length prefix whose first
+byte ends the received data is treated the same way: the connection is reset
+when, after all complete queries of a segment are sent, exactly one byte
+remains.
+
+From the last beat of a segment that completes a query to the first beat of
+that query on ``m_axis`` takes at most 28 cycles when no output is held off.
+
+Query egress
+------------
+
+Beats carry the message bytes from lane 0 of the first beat on, ``tkeep``
+contiguous from lane 0 and ``tlast`` on the last beat. A message of length
+``L`` takes ``ceil(L / 32)`` beats.
+
+.. list-table:: ``m_axis_tuser``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - client address
+   * - 63:32
+     - resolver address
+   * - 79:64
+     - client port
+   * - 95:80
+     - resolver port
+   * - 103:96
+     - query length in bytes
+   * - 105:104
+     - resolver index
+   * - 116:106
+     - connection index
+   * - 127:117
+     - zero
+
+Response descriptors
+--------------------
+
+.. list-table:: ``rsp_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - kind: 0 SYN-ACK, 1 ACK, 2 FIN-ACK, 3 RST
+   * - 3:2
+     - resolver index
+   * - 12:4
+     - advertised window in bytes, 0 to 256
+   * - 15:13
+     - zero
+   * - 31:16
+     - client port
+   * - 63:32
+     - client address
+   * - 95:64
+     - acknowledgment number
+   * - 127:96
+     - our sequence number
+
+The transmit rewriter holds the resolver addresses and ports by index.
+
+.. list-table:: Descriptor contents
+   :header-rows: 1
+
+   * - Kind
+     - Sent for
+     - Sequence
+     - Acknowledgment
+     - Window
+   * - SYN-ACK
+     - a SYN with a good checksum
+     - cookie
+     - SYN's sequence + 1
+     - 256
+   * - ACK
+     - a passing segment with payload or FIN, kept open
+     - the segment's acknowledgment number
+     - ``rcv_nxt`` after the segment
+     - 256 minus the bytes still held after the queries it completed
+   * - FIN-ACK
+     - the last allowed query, or a FIN
+     - the segment's acknowledgment number
+     - ``rcv_nxt``, plus 1 for a FIN
+     - 256 minus held
+   * - RST
+     - an invalid query or a split prefix
+     - the segment's acknowledgment number
+     - ``rcv_nxt``
+     - 0
+
+The descriptors of one connection leave in the order of its segments. A
+segment dropped without an acknowledgment (no extent, checksum, collision,
+unknown) gets no descriptor.
+
+Admission messages
+------------------
+
+.. list-table:: ``adm_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - client address
+   * - 33:32
+     - resolver index
+   * - 35:34
+     - reason, 1 for a first valid query
+   * - 46:36
+     - connection index
+   * - 63:47
+     - zero
+
+Registers
+---------
+
+The port takes single 32-bit transfers (``HSIZE`` 2, aligned address).
+``HBURST``, ``HPROT`` and ``HMASTLOCK`` are ignored. Every transfer to a
+register crosses to the core clock and back, so its data phase has wait
+states. Other sizes and unaligned addresses get an ERROR response. Unmapped
+addresses read 0, ignore writes and answer OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x544F4501
+     - block identity
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 key select for new cookies
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0 set once the table clear has ended
+   * - 0x010 to 0x01C
+     - ``COOKIE_SECRET0``
+     - WO
+     - 0
+     - secret 0, word ``n`` at 0x010 + 4n holds bits ``32n+31:32n``
+   * - 0x020 to 0x02C
+     - ``COOKIE_SECRET1``
+     - WO
+     - 0
+     - secret 1, same layout
+   * - 0x030 to 0x03C
+     - ``FLOW_KEY``
+     - RW
+     - 0
+     - Toeplitz key, word 0 holds bits 31:0; key bit 127 is the first
+   * - 0x040 + 8r
+     - ``RESOLVER_ADDRESS``\ r
+     - RW
+     - 0
+     - resolver ``r`` (0 to 3) address
+   * - 0x044 + 8r
+     - ``RESOLVER_PORT``\ r
+     - RW
+     - 0
+     - bits 15:0 port, bit 31 enable
+   * - 0x060
+     - ``MAX_QUERY_LENGTH``
+     - RW
+     - 254
+     - bits 7:0, held from 17 to 254
+   * - 0x064
+     - ``QUERIES_PER_CONNECTION``
+     - RW
+     - 4
+     - bits 3:0, held from 1 to 15
+   * - 0x068
+     - ``AGE_LIMIT``
+     - RW
+     - 4
+     - bits 3:0, epochs, held from 2 to 15
+   * - 0x06C
+     - ``EPOCH_CYCLES``
+     - RW
+     - 65535
+     - bits 15:0, core cycles per epoch, held from 1024
+   * - 0x080
+     - ``COUNTER_CLEAR``
+     - WO
+     - 
+     - writing 1 to bit ``i`` clears counter ``i``
+   * - 0x100 + 4i
+     - ``COUNTER``\ i
+     - RO
+     - 0
+     - 32-bit event counts, wrapping
+
+A value written outside its held range is stored as the nearest limit. Secrets
+read as 0. Input bit ``j`` of the hash counts from the client address's most
+significant bit (bit 0) to the resolver port's least significant bit (bit 95),
+and output bit ``i`` of the hash is
+the XOR over ``j`` of input bit ``j`` AND key bit ``96 + i - j``, which is
+the usual Toeplitz window of 32 key bits starting at key bit ``127 - j``.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - i
+     - Name
+     - Counts
+   * - 0
+     - ``SEGMENTS``
+     - frames taken
+   * - 1
+     - ``NOT_RESOLVER``
+     - frames for no enabled resolver
+   * - 2
+     - ``CHECKSUM_FAIL``
+     - frames with a bad checksum
+   * - 3
+     - ``SYN``
+     - SYN-ACK descriptors
+   * - 4
+     - ``COOKIE_FAIL``
+     - handshake ACKs with a bad cookie
+   * - 5
+     - ``OPENED``
+     - connections opened
+   * - 6
+     - ``UNKNOWN``
+     - segments with no connection and no handshake
+   * - 7
+     - ``COLLISION``
+     - segments whose slot held another flow
+   * - 8
+     - ``NO_EXTENT``
+     - data segments dropped for want of buffer
+   * - 9
+     - ``OUTSIDE``
+     - segments beyond the window or without a hole slot
+   * - 10
+     - ``QUERIES``
+     - queries sent
+   * - 11
+     - ``INVALID_QUERY``
+     - queries that failed the header check
+   * - 12
+     - ``RESETS``
+     - RST descriptors
+   * - 13
+     - ``CLOSED``
+     - FIN-ACK descriptors
+   * - 14
+     - ``AGED``
+     - connections freed by aging
+   * - 15
+     - ``ADMITTED``
+     - admission messages
+
+Resets
+------
+
+Both clocks must run during either reset, and each reset must stay asserted
+for at least 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles).
+
+- ``rst_n`` resets the core: every connection, queue and register returns to
+  its reset value. Within three ``clk`` edges of its assertion
+  ``s_axis_tready``, ``m_axis_tvalid``, ``rsp_valid`` and ``adm_valid`` are
+  low and stay low until three edges after its release. The table is then
+  cleared in 256 cycles, and ``s_axis_tready`` rises when the clear ends. The
+  first beat offered in that cycle is taken.
+- ``hresetn`` resets the AHB side and the bridge. ``ahb_hreadyout`` is high and
+  ``ahb_hresp`` OKAY during it. The core and its registers keep their state.
+  The first transfer after its release is served normally.
+- Either reset clears both halves of the bridge, so a transfer in flight is
+  performed at most once and never replayed.
+- From the moment that the AHB side sees the core reset until the core is out
+  of reset, the clear has ended and the bridge is idle, every transfer to a
+  register gets an ERROR response and writes nothing.
+
+Requests that meet
+------------------
+
+- Segments of one connection are applied in arrival order, and each sees the
+  changes of the one before it.
+- A segment's update and an internal update of the same connection (merge,
+  rollback, consumption, opening, aging) are applied one after the other in
+  an order that the block chooses. The outcome is the same either way, except
+  that aging a connection and a new segment of it can meet: aging wins if it
+  is applied first, and the segment then reopens the slot as a handshake.
+- The writer and the extractor can address one buffer cell in the same
+  cycle. The writer goes first. The extractor reads only acknowledged bytes,
+  which the writer never changes, so the order is free.
+- An AHB transfer during a core reset gets ERROR, as above.
+- A counter event in the cycle of its clear is lost.
+- A register written while traffic flows takes effect for segments whose first
+  beat arrives after the write's data phase ends. For segments already inside
+  the block the old or the new value can apply.

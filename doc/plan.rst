@@ -1,0 +1,346 @@
+Swallowtail-TOE block plan
+==========================
+
+The block terminates DNS-over-TCP connections for one pair of 400G ports. A
+client that was sent a truncated UDP answer retries over TCP. We answer its SYN
+with a SYN cookie, open a connection when the cookie returns on the ACK,
+reassemble the byte stream, walk the 2-byte length prefixes, check each DNS
+header and send every valid query east as a UDP payload toward the protected
+resolver. The first valid query of a connection admits its source to the
+allow-list. What is seen at the ports and registers is specified in the
+interface notes. This note is the microarchitecture, the floorplan and the
+clocking that the RTL and the flow follow.
+
+The block is flat, in ASAP7, on one 943 ps core clock (``clk``) with an
+AHB-Lite port on a 400 MHz fabric clock (``hclk``).
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``ingress``
+     - ``toe_ingress``
+     - beat registers, frame parse, checksum, resolver match, keyed Toeplitz
+       hash, header-op issue, payload delay line, two-stage rotator, writer
+   * - ``cookie``
+     - ``toe_cookie``
+     - SipHash-2-4 with five round units used twice, SYN-ACK descriptors,
+       cookie verdicts
+   * - ``connection_table``
+     - ``toe_table``
+     - eight CT banks, write buffers, forwarding, op scheduler, initial clear,
+       aging sweep and epoch counter
+   * - ``reasm``
+     - ``toe_reasm``
+     - verdict queue with rollback, hole engine, hole pool and its free bitmap,
+       extent allocator over the free-cell bitmap, RB banks and their arbiter
+   * - ``extract``
+     - ``toe_extract``
+     - event queue, connection tracking table, prefix walk, DNS header check,
+       egress rotator, ACK, FIN-ACK and RST decisions, admission messages
+   * - ``resp``
+     - ``toe_resp``
+     - response and admission queues and their arbiter
+   * - ``ctrl``
+     - ``toe_ctrl``
+     - AHB-Lite slave, clock-domain bridge, registers and counters
+
+The records that pass between units are declared once in ``toe_pkg``. Every
+unit-to-unit stream is valid/ready unless stated otherwise, and every stream
+keeps its order.
+
+A frame enters at the west edge. On its first beat the ingress registers the
+``tuser`` fields, starts the flow hash and, for a segment that needs the
+table, sends a cookie request. Two cycles later the header op is offered to
+the table. The table takes header ops on even cycles only. It returns a write
+plan to the writer and a header result to the reassembly unit and to the
+extractor, both in the cycle that the op leaves the second stage. The payload
+waits in the delay line until its plan is known and is then rotated to its
+stream position and written. Three ordered verdict streams reach the verdict
+queue, one entry per header op each: the checksum verdict, the cookie verdict
+and the writer's report that the segment's last cell is written. An entry
+leaves the queue as an event when all three are in and every older entry has
+left. A failing entry issues a rollback op first.
+
+Header op semantics
+-------------------
+
+The table applies each op to the control block (CB) that its index selects,
+after every earlier op (forwarding makes this exact, see below). The right
+edge of the window is the first unconsumed byte plus 256, where the first
+unconsumed byte is ``rcv_nxt - held``. The ingress sends a header op only for a
+segment that matches a resolver, has ACK set and has SYN clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CB found
+     - Segment
+     - Result kind and action
+   * - free
+     - RST
+     - ``SEG_UNKNOWN``, nothing changes
+   * - free
+     - any other
+     - open in the pending state with the segment's tag, ``rcv_nxt`` set to
+       the segment's sequence number, held 0, epoch now; then treated as in
+       order below; ``opened`` set, ``tracked`` set
+   * - not free, other tag
+     - any
+     - ``SEG_COLLISION``, nothing changes
+   * - pending or open, same tag
+     - RST at exactly ``rcv_nxt``
+     - ``SEG_IN_ORDER`` with ``rst`` set; the extractor frees the CB
+   * - pending or open, same tag
+     - RST elsewhere
+     - ``SEG_OUTSIDE``, no ACK is ever sent for an RST
+   * - pending or open, same tag
+     - end at or below ``rcv_nxt``, with payload
+     - ``SEG_DUPLICATE``, acknowledged again
+   * - pending or open, same tag
+     - starts at or below ``rcv_nxt`` and ends above it
+     - ``SEG_IN_ORDER``: the bytes from ``rcv_nxt`` up to the right edge are
+       written, ``rcv_nxt`` and held advance by their count; an extent is
+       taken first if the CB has none, and without one the segment is
+       ``SEG_NO_EXTENT`` and changes nothing
+   * - pending or open, same tag
+     - starts above ``rcv_nxt`` and below the right edge
+     - ``SEG_HOLE`` when a hole slot and a pool descriptor are free: the
+       range up to the right edge is written and listed; otherwise
+       ``SEG_OUTSIDE``; extent as above
+   * - pending or open, same tag
+     - starts at or beyond the right edge
+     - ``SEG_OUTSIDE``, dropped and acknowledged
+
+A pure ACK (no payload, no FIN) in order changes nothing but the epoch. A FIN
+counts only when the segment's end equals ``rcv_nxt`` after its data, which
+sets ``fin`` in the result. A segment with payload or FIN sets ``carried``.
+Every op on a found CB writes the current epoch. ``tracked`` is set for every
+result of kind ``SEG_IN_ORDER``, ``SEG_HOLE``, ``SEG_DUPLICATE`` and
+``SEG_OUTSIDE`` on a found CB, and for an open.
+
+The write plan gives the extent, the stream position of the first written
+byte modulo 256, the payload bytes to skip and the byte count. Writes never
+touch bytes below the speculative ``rcv_nxt`` or beyond the right edge.
+
+Internal ops
+------------
+
+Internal ops take the odd cycles and any even cycle without a header op. Each
+carries the flow tag, and an op whose CB is free or holds another tag does
+nothing but report ``applied`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Source
+     - Action in the second stage
+   * - ``OP_ROLLBACK``
+     - reassembly, for a failed entry
+     - ``rcv_nxt`` returns to the value that the failed op read, held drops by
+       the difference, every hole of the connection is freed; with
+       ``drop_open`` the CB is freed
+   * - ``OP_OPEN``
+     - reassembly, for a passing entry that opened the CB
+     - pending becomes open
+   * - ``OP_MERGE``
+     - hole engine
+     - if the pool index is still listed: it is removed and freed, and if the
+       range end lies above ``rcv_nxt``, ``rcv_nxt`` and held advance to it
+   * - ``OP_DELTA``
+     - extractor
+     - held drops by the consumed bytes, queries served and admitted are
+       updated, and a close action frees the CB
+   * - ``OP_AGE``
+     - aging sweep, inside the table
+     - frees the CB if its epoch is still older than the age limit
+
+Whenever held reaches zero with no hole listed, or the CB is freed, the extent
+is released in the same second stage and reported in the internal result.
+Freed pool indices are reported the same way. The reassembly unit returns both
+to its bitmaps.
+
+We free every hole on a rollback, not only those the failed bytes overlap. A
+failed in-order segment can overwrite held bytes of a later range, and the
+client resends anything that was never acknowledged. We also restore
+``rcv_nxt`` whatever the failed segment's kind, because a failure voids the
+later entries of the connection, which may have advanced it.
+
+Table pipeline
+--------------
+
+Each CB is 128 bits. The bank is ``index[2:0]`` and the row ``index[10:3]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - state (free, pending, open, closing)
+     - 3
+   * - flow tag
+     - 16
+   * - ``rcv_nxt``
+     - 32
+   * - held bytes
+     - 9
+   * - extent and its valid bit
+     - 8
+   * - hole count
+     - 3
+   * - hole slots, 9-bit pool indices
+     - 9 x ``HOLES_PER_CONN``
+   * - last-activity epoch
+     - 4
+   * - queries served
+     - 4
+   * - admitted
+     - 1
+   * - spare
+     - 12 at 4 holes
+
+An op is issued in cycle 0 into the bank wrappers' input registers. The macro
+reads at the end of cycle 1. Cycle 2 is the first stage: the read data, the
+bank mux, the tag compare, and the forward from the write buffers. Cycle 3 is
+the second stage: the sequence compare, the state transition, the write plan
+and the result. The result register feeds a bypass mux in front of the second
+stage, so an op one cycle behind on the same index takes the new CB. Results
+wait in each bank's two-entry write buffer and drain on a cycle in which the
+bank is not read. A header op whose index is in a write buffer or in the
+result register takes the CB from there and does not read the bank, which
+frees the bank for a drain. Two buffered writes of the same row are combined.
+An internal op is admitted to a bank when the bank's buffer has room for its
+result. If an internal op has waited 8 cycles the scheduler refuses the next
+header op, so every internal op has a bounded wait and a flood on one bank
+loses at most one header slot in eight.
+
+The plan and results leave the table 4 cycles after the header op was
+accepted. ``header_ready`` is low while ``header_space`` is low, during the
+initial clear and in odd cycles. The 2,048 CBs are cleared in 256 cycles after
+each core reset, and ``clear_done`` rises when the clear ends.
+
+Epochs and aging
+----------------
+
+The epoch is a 4-bit counter that advances every ``epoch_cycles`` cycles. The
+sweep walks the CBs in free read slots and proposes ``OP_AGE`` for a CB that is
+not free and whose epoch lies ``age_limit`` or more behind the current one.
+The minimum epoch length is 1,024 cycles and the minimum age limit 2, so a CB
+with a segment in flight is never aged while the outputs keep moving.
+
+Reassembly buffer
+-----------------
+
+The buffer is 1,024 cells of 32 bytes in four 256-bit banks, each two
+256x128 macros side by side (``low`` holds bytes 0 to 15 of the cell). A
+connection with data owns one extent of eight cells. Its byte at stream
+position ``p`` (modulo 256) lies in cell ``k = p[7:5]``, lane ``p[4:0]``. The
+cell's bank is ``(k[1:0] + extent[1:0]) mod 4`` and its row within the bank is
+``{extent, k[2]}``. The free-cell bitmap holds 1,024 flops. Allocation takes
+eight cells of an extent at once, and the allocator keeps one free extent
+ready for the table's second stage.
+
+Each bank has two requesters: the writer, which reads partial cells and
+writes merged ones, and the extractor, which reads. The writer goes first. An
+extractor request that has waited three cycles wins the next cycle, so the
+extractor gets one access in four on each bank at least. A grant in cycle 0
+returns read data from a register in ``reasm`` in cycle 3, with a valid bit
+to the requester that was granted.
+
+The writer keeps its most recent cells, so a merge that follows a write of
+the same cell takes the written data and never a stale read.
+
+Verdict queue and events
+------------------------
+
+The verdict queue has 16 places, one per header result and per merge event.
+``header_space`` is high while at least 6 places are free, which covers the
+ops in the table pipeline and one merge. An entry records the header result
+and the segment's information. It leaves the queue, oldest first, when its
+checksum and cookie verdicts and the writer's report are all in (a merge
+event needs none of them). The entry passes when the checksum passed and,
+for an entry that opened the CB, the cookie passed.
+
+- A passing entry becomes an event. An entry that opened the CB first issues
+  ``OP_OPEN``.
+- A failing entry of a tracked connection first issues ``OP_ROLLBACK`` with
+  the ``rcv_nxt`` that its op read. When the rollback result returns, every
+  other entry of the connection still in the queue is voided. The failing
+  entry and every voided one leave as events with ``pass`` low.
+- A failing entry of an untracked result leaves as an event with ``pass``
+  low.
+
+So every header result and every merge event becomes exactly one event, in
+queue order. A voided entry issues no rollback of its own, because the
+rollback of the older failure undid its change. The hole pool descriptors
+taken by voided entries are freed by that rollback too.
+
+After a passing event that advanced ``rcv_nxt`` or came from a merge, the hole
+engine reads the connection's listed descriptors (from the event's snapshot,
+reading the pool) and compares them with the committed ``rcv_nxt`` of that
+event. For each range that starts at or below it, the engine reserves a
+verdict-queue place and issues ``OP_MERGE``. A merge result with ``merged``
+set is appended to the verdict queue as an already passing entry.
+
+Extractor
+---------
+
+Events reach the event queue (8 places) in commit order. The tracking table
+has 32 entries, one for every connection that has a header result or merge
+event between the table and the end of its event, or a delta in flight. It is
+looked up by connection index.
+
+- A header result with ``tracked`` set, or a merge result with ``merged``
+  set, finds the connection's entry or allocates one, and counts one pending
+  event in it. A new entry takes its first unconsumed byte, queries served and
+  admitted from the result's snapshot.
+- Every event of a tracked connection lowers the pending count.
+- An entry is freed when its pending count is zero and no delta of it is in
+  flight.
+
+Sizing follows from that: at most 16 entries in the verdict queue, 8 in the
+event queue, one event in work and up to 4 deltas in flight, 29 in all.
+
+For a passing event the extractor walks the committed bytes from the first
+unconsumed one to the event's ``rcv_nxt``. A complete query (prefix and the
+length that it gives) is checked and sent. The header check passes when QR is
+0, the opcode is 0, QDCOUNT is 1, ANCOUNT and NSCOUNT are 0, ARCOUNT is at
+most 1 and the length lies from 17 to the configured maximum. After the walk
+the extractor issues one ``OP_DELTA`` with the bytes consumed and the queries
+sent, then sends one ACK descriptor once the delta has left the second stage,
+with the committed ``rcv_nxt`` and a window of 256 minus the bytes still held.
+An event that consumed nothing sends its ACK at once from its snapshot. The
+first valid query of a connection sends an admission message and sets
+``admitted``.
+
+A connection closes when:
+
+- an invalid query is found: RST, ``CLOSE_RESET``;
+- exactly one byte of a prefix remains after the walk: RST, ``CLOSE_RESET``
+  (ECO A changes this);
+- the configured number of queries has been sent: FIN-ACK, ``CLOSE_FIN``;
+- the event carried an in-order FIN: FIN-ACK after the walk, ``CLOSE_FIN``;
+- the event carried an accepted RST: nothing is sent, ``CLOSE_SILENT``.
+
+A closing connection sends no ACK of its own for that event, and later
+events of it send nothing.
+
+Clocks and resets
+-----------------
+
+Every flop has a synchronous reset or none. ``toe_reset_sync`` turns ``rst_n``
+and ``hresetn`` into active-high resets of their own domains, three edges
+after the raw reset changes, so both clocks must run during reset. The
+minimum reset length is 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles) for
+either reset.
+
+Clock gates (``toe_clock_gate``, an ICGx1 with its test enable on
+``scan_en``) cover the register banks with an enable: verdict-queue entries,
+tracking entries, the configuration registers and the wide data registers of
+the writer and the egress rotator.
