@@ -212,13 +212,22 @@ the second stage: the sequence compare, the state transition, the write plan
 and the result. The result register feeds a bypass mux in front of the second
 stage, so an op one cycle behind on the same index takes the new CB. Results
 wait in each bank's two-entry write buffer and drain on a cycle in which the
-bank is not read. A header op whose index is in a write buffer or in the
-result register takes the CB from there and does not read the bank, which
-frees the bank for a drain. Two buffered writes of the same row are combined.
-An internal op is admitted to a bank when the bank's buffer has room for its
-result. If an internal op has waited 8 cycles the scheduler refuses the next
-header op, so every internal op has a bounded wait and a flood on one bank
-loses at most one header slot in eight.
+bank is not read. Two buffered writes of the same row are combined.
+
+- The first stage forwards from the write buffer and from the result
+  register, and the result register wins because it is newer.
+- A header op whose row is in the write buffer or the result register, or
+  belongs to an op still in the pipeline, does not read the bank, which frees
+  the bank for a drain. It takes the CB from the buffer or the result
+  register in its issue cycle, because the entry can drain before the op
+  reaches the first stage. An op still in the pipeline hands it the CB later
+  through the forward or the bypass.
+- An internal op is admitted to a bank only while the bank's buffered results
+  plus its ops in the pipeline are fewer than two, so the buffer never
+  overflows.
+- If an internal op has waited 8 cycles the scheduler refuses header ops
+  until it is admitted. The pipeline model shows that it then waits at most 3
+  cycles more.
 
 The plan and results leave the table 4 cycles after the header op was
 accepted. ``header_ready`` is low while ``header_space`` is low, during the
@@ -277,7 +286,10 @@ for an entry that opened the CB, the cookie passed.
   low.
 
 So every header result and every merge event becomes exactly one event, in
-queue order. A voided entry issues no rollback of its own, because the
+queue order. The reassembly unit sends its internal ops to the table in
+event order: a rollback waits until the hole engine has issued every merge of
+the events released before it, so a stale merge can never meet a pool index
+that the rollback freed and a later op took again. A voided entry issues no rollback of its own, because the
 rollback of the older failure undid its change. The hole pool descriptors
 taken by voided entries are freed by that rollback too.
 
@@ -344,3 +356,36 @@ Clock gates (``toe_clock_gate``, an ICGx1 with its test enable on
 ``scan_en``) cover the register banks with an enable: verdict-queue entries,
 tracking entries, the configuration registers and the wide data registers of
 the writer and the egress rotator.
+
+Protocol models
+---------------
+
+Two Murphi models check the rules above before the RTL (``make model``,
+outside CI). Each is kept under five minutes.
+
+``murphi/stream.m`` plays one client against the block's rules for one
+connection: a 4-byte stream, a 3-byte window, one hole slot, two segments in
+the network that can be reordered or lost, one checksum failure, the verdict
+queue, rollback, the hole engine's merges in table order and the extractor's
+consumption with its ACK after the delta. It checks that no byte that was not
+received intact is delivered (data), that delivery never outruns what was
+sent and ``rcv_nxt`` never falls below it (order and ownership), that the
+block never lets the client send beyond the window it enforces, and that no
+state is stuck. It leaves out connection setup, the query walk and more than
+one connection, which the testbench covers. With the first rollback rules of
+the plan (restore only after an in-order failure, free only overlapped holes)
+it finds the corrupted merge of a held range that a failed retransmission
+overwrote. We changed the rules to the ones above, and the model then passes
+(7.8 million states).
+
+``murphi/pipeline.m`` is one bank of the table cycle by cycle with three rows:
+the issue registers, the bank read, the first stage with its forward, the
+second stage with its bypass, the result register, the two-entry write buffer
+with its drain and row combining, header ops on even cycles and internal ops
+with their admission rule and the 8-cycle limit. It checks that every op sees
+the CB left by every earlier op, that the buffer never overflows and that an
+internal op waits at most 11 cycles. It found two faults in our first
+forwarding rules, both now in the text above: a header op that skipped its
+read lost the CB when the buffer drained before its first stage, and the
+forward took the buffer's entry over a newer result. Without the admission
+rule it overflows the buffer (the design review's third finding).

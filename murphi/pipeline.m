@@ -1,0 +1,252 @@
+-- Connection-table update pipeline of one bank, cycle by cycle: bank read,
+-- first stage with write-buffer forward, second stage with result bypass,
+-- two-entry write buffer, header ops on even cycles and internal ops.
+
+const
+  ROWS: 3;            -- three control blocks in one bank
+  VERSIONS: 4;        -- each op advances its block's version modulo this
+  BUFFER: 2;
+  WAIT_LIMIT: 8;              -- header ops are refused from here on
+  WAIT_EXTRA: 3;              -- longest further wait that the plan allows
+  SKIP_READ_ON_HIT: true;
+  RESERVE_FOR_INTERNAL: true;
+
+type
+  row_t: 1..ROWS;
+  version_t: 0..VERSIONS-1;
+  stage_t: record
+    valid: boolean;
+    row: row_t;
+    internal: boolean;
+    read: boolean;           -- the bank was read for this op
+    data: version_t;
+  end;
+  slot_t: record
+    valid: boolean;
+    row: row_t;
+    data: version_t;
+  end;
+
+var
+  even: boolean;
+  sram: array [row_t] of version_t;
+  reference: array [row_t] of version_t;
+  issue: stage_t;            -- address in the wrapper registers
+  first: stage_t;            -- read data, forward from the buffer
+  second: stage_t;           -- update, bypass from the result register
+  result: slot_t;
+  buffer: array [1..BUFFER] of slot_t;
+  internal_waiting: boolean;
+  internal_row: row_t;
+  waited: 0..WAIT_LIMIT+WAIT_EXTRA;
+
+function next_version(v: version_t): version_t;
+begin
+  if v = VERSIONS - 1 then return 0; else return v + 1; endif;
+end;
+
+function buffer_count(): 0..BUFFER;
+var n: 0..BUFFER;
+begin
+  n := 0;
+  for i: 1..BUFFER do
+    if buffer[i].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function buffered(r: row_t): boolean;
+begin
+  return exists i: 1..BUFFER do buffer[i].valid & buffer[i].row = r endexists;
+end;
+
+function in_flight(): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  if issue.valid then n := n + 1; endif;
+  if first.valid then n := n + 1; endif;
+  if second.valid then n := n + 1; endif;
+  return n;
+end;
+
+-- One clock edge. The arguments choose what the sources offer this cycle.
+procedure step(header_offer: boolean; header_row: row_t; internal_offer: boolean; internal_new_row: row_t);
+var
+  new_issue: stage_t;
+  new_first: stage_t;
+  new_second: stage_t;
+  new_result: slot_t;
+  bank_read: boolean;
+  take_header: boolean;
+  take_internal: boolean;
+  hit: boolean;
+  placed: boolean;
+  drained: boolean;
+  value: version_t;
+begin
+  -- INTERNAL REQUEST
+  if internal_offer & !internal_waiting then
+    internal_waiting := true;
+    internal_row := internal_new_row;
+  endif;
+
+  -- SCHEDULER
+  take_header := even & header_offer & waited < WAIT_LIMIT;
+  take_internal := false;
+  if !take_header & internal_waiting then
+    if !RESERVE_FOR_INTERNAL | buffer_count() + in_flight() < BUFFER then
+      take_internal := true;
+    endif;
+  endif;
+
+  new_issue.valid := take_header | take_internal;
+  if take_header then
+    new_issue.row := header_row;
+    new_issue.internal := false;
+    hit := buffered(header_row) | (result.valid & result.row = header_row) |
+           (second.valid & second.row = header_row) | (first.valid & first.row = header_row) |
+           (issue.valid & issue.row = header_row);
+    new_issue.read := !(SKIP_READ_ON_HIT & hit);
+    if !new_issue.read then
+      for i: 1..BUFFER do
+        if buffer[i].valid & buffer[i].row = header_row then
+          new_issue.data := buffer[i].data;
+        endif;
+      endfor;
+      if result.valid & result.row = header_row then
+        new_issue.data := result.data;
+      endif;
+    endif;
+  elsif take_internal then
+    new_issue.row := internal_row;
+    new_issue.internal := true;
+    new_issue.read := true;
+  else
+    undefine new_issue.row;
+    undefine new_issue.internal;
+    undefine new_issue.read;
+  endif;
+  if !new_issue.valid | new_issue.read then
+    undefine new_issue.data;
+  endif;
+
+  if take_internal then
+    internal_waiting := false;
+    undefine internal_row;
+    waited := 0;
+  elsif internal_waiting then
+    assert waited < WAIT_LIMIT + WAIT_EXTRA "an internal op waited too long";
+    waited := waited + 1;
+  endif;
+
+  -- BANK: the op in the issue registers reads at this edge
+  bank_read := issue.valid & issue.read;
+  new_first := issue;
+  if bank_read then
+    new_first.data := sram[issue.row];
+  endif;
+
+  -- FIRST STAGE: forward from the buffer and the result register
+  new_second := first;
+  if first.valid then
+    for i: 1..BUFFER do
+      if buffer[i].valid & buffer[i].row = first.row then
+        new_second.data := buffer[i].data;
+      endif;
+    endfor;
+    if result.valid & result.row = first.row then
+      new_second.data := result.data;
+    endif;
+  endif;
+
+  -- SECOND STAGE: bypass from the result register, update, compare
+  new_result.valid := false;
+  undefine new_result.row;
+  undefine new_result.data;
+  if second.valid then
+    if result.valid & result.row = second.row then
+      value := result.data;
+    else
+      value := second.data;
+    endif;
+    assert value = reference[second.row] "an op saw a stale control block";
+    reference[second.row] := next_version(value);
+    new_result.valid := true;
+    new_result.row := second.row;
+    new_result.data := next_version(value);
+  endif;
+
+  -- WRITE BUFFER: drain one entry when the bank is not read
+  drained := false;
+  if !bank_read then
+    for i: 1..BUFFER do
+      if !drained & buffer[i].valid then
+        sram[buffer[i].row] := buffer[i].data;
+        buffer[i].valid := false;
+        undefine buffer[i].row;
+        undefine buffer[i].data;
+        drained := true;
+      endif;
+    endfor;
+  endif;
+
+  -- the previous result enters the buffer, combined with its row
+  if result.valid then
+    placed := false;
+    for i: 1..BUFFER do
+      if !placed & buffer[i].valid & buffer[i].row = result.row then
+        buffer[i].data := result.data;
+        placed := true;
+      endif;
+    endfor;
+    for i: 1..BUFFER do
+      if !placed & !buffer[i].valid then
+        buffer[i] := result;
+        placed := true;
+      endif;
+    endfor;
+    assert placed "write buffer overflow";
+  endif;
+
+  issue := new_issue;
+  first := new_first;
+  second := new_second;
+  result := new_result;
+  even := !even;
+end;
+
+ruleset header_offer: boolean; header_row: row_t; internal_offer: boolean; internal_new_row: row_t do
+  rule "clock"
+    true
+  ==>
+  begin
+    step(header_offer, header_row, internal_offer, internal_new_row);
+  endrule;
+endruleset;
+
+startstate
+begin
+  even := true;
+  for r: row_t do
+    sram[r] := 0;
+    reference[r] := 0;
+  endfor;
+  issue.valid := false;
+  undefine issue.row;
+  undefine issue.internal;
+  undefine issue.read;
+  undefine issue.data;
+  first := issue;
+  second := issue;
+  result.valid := false;
+  undefine result.row;
+  undefine result.data;
+  for i: 1..BUFFER do
+    buffer[i] := result;
+  endfor;
+  internal_waiting := false;
+  undefine internal_row;
+  waited := 0;
+endstartstate;
+
