@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was changed. Later findings from a second reading of the plan
+and from the Murphi models are in the second and third tables. The covering
+test is a testbench run (``+test=NAME``), a Murphi model (``make model``) or a
+flow check. A covering test that does not pass yet is marked as a miss, and
+the README lists it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 3-beat segment's verdict is ready before its last cell is merged, so
+       the extractor reads the prefix from stale cells.
+     - serious
+     - A passing verdict waits for the writer's report that the segment's
+       last cell is written. Latency recounted at 17 cycles.
+     - ``+test=latency`` (two- and three-beat single-query segments, bytes
+       checked); ``stream.m`` release only after the write
+   * - 2
+     - The extractor frees its entry and writes back consumption while a
+       later header op of the connection already read the old CB, so the
+       query is sent twice.
+     - serious
+     - Tracking entries are kept while any result of the connection is
+       queued or a delta is in flight. Consumption is written as a delta.
+     - ``+test=prefix`` (back-to-back segments completing queries);
+       ``stream.m``
+   * - 3
+     - Header ops and an internal op on one bank fill a one-entry write
+       buffer with no cycle to drain.
+     - serious
+     - Two-entry buffers, admission of internal ops by buffer room, header
+       ops that hit the buffer skip the read.
+     - ``pipeline.m`` (overflows without the admission rule)
+   * - 4
+     - With 160 connections in round robin, 32 never get an extent.
+     - serious
+     - At most 128 connections hold data. A data segment with no extent is
+       dropped without an ACK and counted.
+     - ``+test=limits``
+   * - 5
+     - A client sending inside the advertised window is reset because the
+       header op sees a stale held count.
+     - serious
+     - ACK windows come after the delta has reached the CB. Bytes beyond the
+       window are dropped and acknowledged, never a reason to reset.
+     - ``+test=prefix`` (client at the right edge); ``stream.m`` (no window
+       beyond the enforced one)
+   * - 6
+     - Rollback and merge use the speculative ``rcv_nxt``: (a) skips bytes,
+       (b) underflows the held count, (c) merges against uncommitted bytes.
+     - serious
+     - Each entry keeps the ``rcv_nxt`` its op read. The hole engine merges
+       against the committed ``rcv_nxt`` of a passing event, and a merge's
+       event queues behind the connection's pending entries.
+     - ``+test=checksum`` (cases a, b, c); ``stream.m``
+   * - 7
+     - After an odd number of AHB transfers a core reset alone leaves the
+       toggles unequal and the last write is replayed.
+     - serious
+     - A reset of either domain clears both bridge halves. ERROR from the
+       synchronized core reset until the core is out, the clear has ended and
+       the bridge is idle.
+     - ``+test=resets``
+   * - 8
+     - ECO A cannot carry the first prefix byte in CB spare bits while a later
+       event of the connection is queued.
+     - serious
+     - ECO A leaves the byte unconsumed in the extent. The base revision
+       resets on a split prefix.
+     - ``+test=prefix`` (split prefix gives RST)
+   * - 9
+     - 64 connections at equal stream offsets all hit RB bank 0, and the
+       segment rate falls below 500 per 1,000 cycles.
+     - serious
+     - Bank = (offset[6:5] + extent[1:0]) mod 4. The extractor gets one
+       access in four cycles on each bank.
+     - ``+test=workload`` (aligned offsets, both rates measured)
+   * - 10
+     - At 48,000 cells the 46% core is narrower than eight macro columns and
+       five 17 um channels.
+     - serious
+     - Channel width derived from the outline, at least 15 um, else the
+       floorplan stops.
+     - floorplan script and the floorplan check (fails below 15 um)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - ``rcv_nxt`` 0 and a held range [100, 200). A bad retransmission
+       [0, 200) overwrites the held bytes, its rollback leaves the range
+       listed, and the good [0, 100) then merges corrupted bytes.
+     - serious
+     - Every rollback frees all holes of the connection.
+     - ``+test=checksum``; ``stream.m`` fails with the old rule
+   * - 12
+     - ``rcv_nxt`` 100. A bad [200, 250) takes a hole and a good [100, 150)
+       behind it advances ``rcv_nxt``. The failure voids the later entry but
+       leaves ``rcv_nxt`` at 150, so the resend is taken as a duplicate.
+     - serious
+     - A rollback restores the ``rcv_nxt`` that the failed op read, whatever
+       its kind, and lowers held by the difference.
+     - ``+test=checksum``; ``stream.m``
+   * - 13
+     - A single-flow flood reads one bank on every even cycle, so no internal
+       op is admitted and a rollback never issues.
+     - serious
+     - Header ops that hit the buffer or the pipeline skip the read. After 8
+       cycles of waiting, header ops are refused until the internal op is in.
+     - ``pipeline.m`` (wait at most 11 cycles); ``+test=workload``
+   * - 14
+     - A 254-byte query fills the window. The extractor consumes it but sends
+       no ACK, so the client waits for its persist timer.
+     - serious
+     - The ACK of an event is sent after its delta has reached the CB, with
+       the window after consumption.
+     - ``+test=prefix``; ``stream.m`` (ACK after the delta)
+   * - 15
+     - With the queues full an event still in work holds a tracking entry
+       that the queue place no longer counts, so a header op finds no entry.
+     - serious
+     - 32 tracking entries for 16 verdict places, 8 event places, one event
+       in work and up to 4 deltas in flight.
+     - ``+test=backpressure``
+
+Findings while modelling
+------------------------
+
+Findings 16 and 17 are counterexamples of the pipeline model. Finding 18 came
+from reasoning while the stream model was written. The model keeps the ops in
+table order and does not try the other order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A header op skips its read because its row is in the write buffer. The
+       bank is idle, so the entry drains, and the op's first stage finds
+       nothing to forward.
+     - serious
+     - The op takes the CB from the buffer or the result register in its
+       issue cycle.
+     - ``pipeline.m``
+   * - 17
+     - The forward took the buffer's entry over the result register's newer
+       value of the same row.
+     - serious
+     - The result register wins.
+     - ``pipeline.m``
+   * - 18
+     - A slow hole engine issues a merge after a later rollback freed its pool
+       index, and a new hole took the index again.
+     - serious
+     - The reassembly unit's internal ops leave in event order.
+     - not tested on its own yet (listed as a miss)
