@@ -58,4 +58,210 @@ module toe_reasm
   output logic [COUNTERS-1:0] count
 );
 
+  // VERDICT QUEUE
+  logic engine_idle;
+  logic job_load;
+  logic merge_request;
+  internal_op_t merge_op;
+  logic merge_extra;
+  logic merge_accept;
+  logic place_return;
+  logic place_free;
+  logic merge_result;
+
+  assign merge_result = internal_valid & (internal_result.kind == OP_MERGE);
+
+  toe_reasm_queue verdicts (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(test_enable),
+    .header_accept(header_accept),
+    .header_info(header_info),
+    .header_space(header_space),
+    .result_valid(result_valid),
+    .result(result),
+    .internal_valid(internal_valid),
+    .internal_result(internal_result),
+    .checksum_valid(checksum_valid),
+    .checksum_pass(checksum_pass),
+    .written_valid(written_valid),
+    .cookie_verdict_valid(cookie_verdict_valid),
+    .cookie_verdict_pass(cookie_verdict_pass),
+    .reasm_op_valid(reasm_op_valid),
+    .reasm_op_ready(reasm_op_ready),
+    .reasm_op(reasm_op),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_out(event_out),
+    .engine_idle(engine_idle),
+    .job_load(job_load),
+    .merge_request(merge_request),
+    .merge_op(merge_op),
+    .merge_extra(merge_extra),
+    .merge_accept(merge_accept),
+    .place_return(place_return),
+    .place_free(place_free),
+    .count(count)
+  );
+
+  // HOLE ENGINE
+  logic [1:0] pool_busy;
+  logic [1:0] pool_read;
+  logic [7:0] pool_row;
+  logic [1:0][63:0] pool_data;
+
+  toe_reasm_holes engine (
+    .clk(clk),
+    .reset(reset),
+    .job_load(job_load),
+    .job(event_out),
+    .idle(engine_idle),
+    .pool_busy(pool_busy),
+    .pool_read(pool_read),
+    .pool_row(pool_row),
+    .pool_data(pool_data),
+    .place_free(place_free),
+    .merge_request(merge_request),
+    .merge_op(merge_op),
+    .merge_extra(merge_extra),
+    .merge_accept(merge_accept),
+    .place_return(place_return),
+    .merge_result(merge_result)
+  );
+
+  // HOLE POOL
+  // Descriptors are written from the header result that took them and win
+  // over an engine read of the same macro, which then waits a cycle.
+  for (genvar pool = 0; pool < 2; pool++) begin : hole_pool
+    logic write;
+
+    assign write = result_valid & result.hole_taken & (result.hole[8] == pool);
+    assign pool_busy[pool] = write;
+
+    toe_sram_256x64 sram (
+      .clk(clk),
+      .enable(write | pool_read[pool]),
+      .write_enable(write),
+      .address(write ? result.hole[7:0] : pool_row),
+      .write_data({result.hole_start, result.hole_end}),
+      .read_data(pool_data[pool])
+    );
+  end
+
+  // ALLOCATORS
+  // The eight cells of an extent are always taken and released together, so
+  // the free-cell bitmap keeps one flop for each extent.
+  logic [EXTENTS-1:0] extent_release;
+  logic [POOL_HOLES-1:0] hole_release;
+
+  always_comb begin
+    extent_release = '0;
+    extent_release[internal_result.extent] = internal_valid & internal_result.extent_freed;
+  end
+
+  always_comb begin
+    hole_release = '0;
+    for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
+      if (internal_valid && internal_result.holes_freed_valid[slot]) begin
+        hole_release[internal_result.holes_freed[slot]] = 1'b1;
+      end
+    end
+  end
+
+  toe_reasm_allocator #(
+    .COUNT(EXTENTS),
+    .GROUP(16)
+  ) extents (
+    .clk(clk),
+    .reset(reset),
+    .take(extent_take),
+    .release_mask(extent_release),
+    .available(extent_available),
+    .next(extent_next)
+  );
+
+  toe_reasm_allocator #(
+    .COUNT(POOL_HOLES),
+    .GROUP(32)
+  ) holes (
+    .clk(clk),
+    .reset(reset),
+    .take(hole_take),
+    .release_mask(hole_release),
+    .available(hole_available),
+    .next(hole_next)
+  );
+
+  // REASSEMBLY BUFFER BANKS
+  // The writer wins a bank unless the extractor has waited three cycles, so
+  // the extractor gets at least one access in every four cycles.
+  for (genvar bank = 0; bank < 4; bank++) begin : rb_bank
+    logic [1:0] waited;
+    logic reader_first;
+    logic enable;
+    logic write_enable;
+    logic [7:0] address;
+    logic [1:0] writer_reading;
+    logic [1:0] reader_reading;
+    logic [127:0] low_data;
+    logic [127:0] high_data;
+
+    assign reader_first = reader_request[bank] & (waited == 2'd3);
+    assign writer_grant[bank] = writer_request[bank] & ~reader_first;
+    assign reader_grant[bank] = reader_request[bank] & (reader_first | ~writer_request[bank]);
+    assign enable = writer_grant[bank] | reader_grant[bank];
+    assign write_enable = writer_grant[bank] & writer_write[bank];
+    assign address = reader_grant[bank] ? reader_row[bank] : writer_row[bank];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        waited <= '0;
+        writer_reading <= '0;
+        reader_reading <= '0;
+        writer_read_valid[bank] <= 1'b0;
+        reader_read_valid[bank] <= 1'b0;
+      end else begin
+        if (reader_request[bank] && !reader_grant[bank]) begin
+          waited <= waited + 2'd1;
+        end else begin
+          waited <= '0;
+        end
+
+        writer_reading <= {writer_reading[0], writer_grant[bank] & ~writer_write[bank]};
+        reader_reading <= {reader_reading[0], reader_grant[bank]};
+        writer_read_valid[bank] <= writer_reading[1];
+        reader_read_valid[bank] <= reader_reading[1];
+      end
+    end
+
+    toe_sram_256x128 low (
+      .clk(clk),
+      .enable(enable),
+      .write_enable(write_enable),
+      .address(address),
+      .write_data(writer_data[bank][127:0]),
+      .read_data(low_data)
+    );
+
+    toe_sram_256x128 high (
+      .clk(clk),
+      .enable(enable),
+      .write_enable(write_enable),
+      .address(address),
+      .write_data(writer_data[bank][255:128]),
+      .read_data(high_data)
+    );
+
+    // READ DATA REGISTER
+    toe_reasm_store #(
+      .WIDTH(256)
+    ) read_data (
+      .clk(clk),
+      .test_enable(test_enable),
+      .load(writer_reading[1] | reader_reading[1]),
+      .d({high_data, low_data}),
+      .q(rb_read_data[bank])
+    );
+  end
+
 endmodule

@@ -1,0 +1,418 @@
+// Verdict queue that turns header results and merges into ordered events.
+module toe_reasm_queue
+  import toe_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic test_enable,
+
+  // ACCEPTED HEADER OPS
+  input  logic header_accept,
+  input  segment_info_t header_info,
+  output logic header_space,
+
+  // TABLE RESULTS
+  input  logic result_valid,
+  input  header_result_t result,
+  input  logic internal_valid,
+  input  internal_result_t internal_result,
+
+  // VERDICT STREAMS
+  input  logic checksum_valid,
+  input  logic checksum_pass,
+  input  logic written_valid,
+  input  logic cookie_verdict_valid,
+  input  logic cookie_verdict_pass,
+
+  // INTERNAL OPS
+  output logic reasm_op_valid,
+  input  logic reasm_op_ready,
+  output internal_op_t reasm_op,
+
+  // EVENTS
+  output logic event_valid,
+  input  logic event_ready,
+  output event_t event_out,
+
+  // HOLE ENGINE
+  input  logic engine_idle,
+  output logic job_load,
+  input  logic merge_request,
+  input  internal_op_t merge_op,
+  input  logic merge_extra,
+  output logic merge_accept,
+  input  logic place_return,
+  output logic place_free,
+
+  output logic [COUNTERS-1:0] count
+);
+
+  localparam int PLACE_BITS = $clog2(VERDICT_PLACES);
+  localparam int HEADER_MARGIN = 6;
+  localparam int PENDING_PLACES = 4;
+  localparam int PENDING_BITS = $clog2(PENDING_PLACES);
+  localparam int VERDICT_DEPTH = 32;
+  localparam int VERDICT_BITS = $clog2(VERDICT_DEPTH);
+
+  typedef struct packed {
+    conn_index_t index;
+    segment_kind_t kind;
+    logic tracked;
+    logic opened;
+    logic fin;
+    logic rst;
+    logic carried;
+    logic merge;
+    logic trigger;                               // a pass starts the hole engine
+    seq_t rcv_before;
+    snapshot_t after;
+    segment_info_t info;
+  } entry_t;
+
+  // PLACE ACCOUNTING
+  logic [PLACE_BITS:0] head;
+  logic [PLACE_BITS:0] tail;
+  logic [PLACE_BITS:0] head_next;
+  logic [PLACE_BITS:0] tail_next;
+  logic [PLACE_BITS:0] occupied;
+  logic [PLACE_BITS:0] occupied_next;
+  logic [2:0] reserved;                          // places held for merges not yet returned
+  logic [2:0] reserved_next;
+  logic [PLACE_BITS+1:0] used;
+  logic [PLACE_BITS+1:0] used_next;
+  logic release_event;
+  logic merge_result;
+  logic merge_append;
+  logic [PLACE_BITS-1:0] header_slot;
+
+  assign merge_result = internal_valid & (internal_result.kind == OP_MERGE);
+  assign merge_append = merge_result & internal_result.merged;
+
+  // A merge result and a header acceptance can meet. The merge takes the
+  // place first because its op has already passed the table.
+  assign header_slot = tail[PLACE_BITS-1:0] + PLACE_BITS'(merge_append);
+  assign tail_next = tail + (PLACE_BITS+1)'(merge_append) + (PLACE_BITS+1)'(header_accept);
+  assign head_next = head + (PLACE_BITS+1)'(release_event);
+  assign occupied = tail - head;
+  assign occupied_next = tail_next - head_next;
+  assign reserved_next = reserved + 3'(job_load) + 3'(merge_accept & merge_extra) - 3'(merge_result) - 3'(place_return);
+  assign used = (PLACE_BITS+2)'(occupied) + (PLACE_BITS+2)'(reserved);
+  assign used_next = (PLACE_BITS+2)'(occupied_next) + (PLACE_BITS+2)'(reserved_next);
+  assign place_free = used < (PLACE_BITS+2)'(VERDICT_PLACES);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      reserved <= '0;
+      header_space <= 1'b0;
+    end else begin
+      head <= head_next;
+      tail <= tail_next;
+      reserved <= reserved_next;
+      header_space <= used_next <= (PLACE_BITS+2)'(VERDICT_PLACES - HEADER_MARGIN);
+    end
+  end
+
+  // OPS AWAITING THEIR RESULT
+  logic [PENDING_BITS-1:0] pending_write;
+  logic [PENDING_BITS-1:0] pending_read;
+  logic [PENDING_PLACES-1:0][PLACE_BITS-1:0] pending_slot;
+  segment_info_t [PENDING_PLACES-1:0] pending_info;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_write <= '0;
+      pending_read <= '0;
+    end else begin
+      pending_write <= pending_write + PENDING_BITS'(header_accept);
+      pending_read <= pending_read + PENDING_BITS'(result_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_accept) begin
+      pending_slot[pending_write] <= header_slot;
+    end
+  end
+
+  for (genvar place = 0; place < PENDING_PLACES; place++) begin : pending_store
+    toe_reasm_store #(
+      .WIDTH($bits(segment_info_t))
+    ) info (
+      .clk(clk),
+      .test_enable(test_enable),
+      .load(header_accept && pending_write == place),
+      .d(header_info),
+      .q(pending_info[place])
+    );
+  end
+
+  // ENTRY WRITE
+  // Header and internal results leave the table's second stage, which holds
+  // one op a cycle, so the two never arrive together.
+  logic write_valid;
+  logic [PLACE_BITS-1:0] write_slot;
+  entry_t write_entry;
+  entry_t header_entry;
+  entry_t merged_entry;
+  segment_info_t job_info;
+
+  always_comb begin
+    header_entry.index = result.index;
+    header_entry.kind = result.kind;
+    header_entry.tracked = result.tracked;
+    header_entry.opened = result.opened;
+    header_entry.fin = result.fin;
+    header_entry.rst = result.rst;
+    header_entry.carried = result.carried;
+    header_entry.merge = 1'b0;
+    header_entry.trigger = (result.kind == SEG_IN_ORDER) && (result.after.rcv_nxt != result.rcv_before) && (result.after.hole_count != '0);
+    header_entry.rcv_before = result.rcv_before;
+    header_entry.after = result.after;
+    header_entry.info = pending_info[pending_read];
+  end
+
+  // A merge event is acknowledged so that the client learns the new rcv_nxt.
+  always_comb begin
+    merged_entry.index = internal_result.index;
+    merged_entry.kind = SEG_IN_ORDER;
+    merged_entry.tracked = 1'b1;
+    merged_entry.opened = 1'b0;
+    merged_entry.fin = 1'b0;
+    merged_entry.rst = 1'b0;
+    merged_entry.carried = 1'b1;
+    merged_entry.merge = 1'b1;
+    merged_entry.trigger = internal_result.after.hole_count != '0;
+    merged_entry.rcv_before = internal_result.rcv_before;
+    merged_entry.after = internal_result.after;
+    merged_entry.info = job_info;
+  end
+
+  assign write_valid = result_valid | merge_append;
+  assign write_slot = result_valid ? pending_slot[pending_read] : tail[PLACE_BITS-1:0];
+  assign write_entry = result_valid ? header_entry : merged_entry;
+
+  // ENTRIES
+  entry_t [VERDICT_PLACES-1:0] entry;
+  logic [VERDICT_PLACES-1:0] done;
+  logic [VERDICT_PLACES-1:0] voided;
+
+  for (genvar place = 0; place < VERDICT_PLACES; place++) begin : place_store
+    toe_reasm_store #(
+      .WIDTH($bits(entry_t))
+    ) store (
+      .clk(clk),
+      .test_enable(test_enable),
+      .load(write_valid && write_slot == place),
+      .d(write_entry),
+      .q(entry[place])
+    );
+  end
+
+  // VERDICT STREAMS
+  // The streams follow header-op order, so their oldest items always belong
+  // to the oldest header entry. Merge entries consume none.
+  logic [VERDICT_DEPTH-1:0] checksum_bits;
+  logic [VERDICT_BITS-1:0] checksum_write;
+  logic [VERDICT_BITS-1:0] checksum_read;
+  logic [VERDICT_BITS:0] checksum_count;
+  logic [VERDICT_DEPTH-1:0] cookie_bits;
+  logic [VERDICT_BITS-1:0] cookie_write;
+  logic [VERDICT_BITS-1:0] cookie_read;
+  logic [VERDICT_BITS:0] cookie_count;
+  logic [VERDICT_BITS:0] written_count;
+  logic verdict_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checksum_write <= '0;
+      checksum_read <= '0;
+      checksum_count <= '0;
+      cookie_write <= '0;
+      cookie_read <= '0;
+      cookie_count <= '0;
+      written_count <= '0;
+    end else begin
+      checksum_write <= checksum_write + VERDICT_BITS'(checksum_valid);
+      checksum_read <= checksum_read + VERDICT_BITS'(verdict_pop);
+      checksum_count <= checksum_count + (VERDICT_BITS+1)'(checksum_valid) - (VERDICT_BITS+1)'(verdict_pop);
+      cookie_write <= cookie_write + VERDICT_BITS'(cookie_verdict_valid);
+      cookie_read <= cookie_read + VERDICT_BITS'(verdict_pop);
+      cookie_count <= cookie_count + (VERDICT_BITS+1)'(cookie_verdict_valid) - (VERDICT_BITS+1)'(verdict_pop);
+      written_count <= written_count + (VERDICT_BITS+1)'(written_valid) - (VERDICT_BITS+1)'(verdict_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checksum_valid) begin
+      checksum_bits[checksum_write] <= checksum_pass;
+    end
+
+    if (cookie_verdict_valid) begin
+      cookie_bits[cookie_write] <= cookie_verdict_pass;
+    end
+  end
+
+  // HEAD
+  logic [PLACE_BITS-1:0] head_slot;
+  entry_t head_entry;
+  logic head_void;
+  logic checksum_passed;
+  logic cookie_passed;
+  logic verdicts_in;
+  logic complete;
+  logic pass;
+  logic open_sent;
+  logic rollback_sent;
+  logic rollback_back;
+  logic rollback_return;
+  logic needs_open;
+  logic needs_rollback;
+  logic op_free;
+  logic head_op_request;
+  logic head_op_load;
+  internal_op_t head_op;
+
+  assign head_slot = head[PLACE_BITS-1:0];
+  assign head_entry = entry[head_slot];
+  assign head_void = voided[head_slot];
+  assign checksum_passed = checksum_bits[checksum_read];
+  assign cookie_passed = cookie_bits[cookie_read];
+  assign verdicts_in = head_entry.merge | ((checksum_count != '0) & (cookie_count != '0) & (written_count != '0));
+  assign complete = (occupied != '0) & done[head_slot] & verdicts_in;
+  assign pass = ~head_void & (head_entry.merge | (checksum_passed & (~head_entry.opened | cookie_passed)));
+
+  assign needs_open = pass & head_entry.opened & ~open_sent;
+  assign needs_rollback = ~pass & ~head_void & ~head_entry.merge & head_entry.tracked & ~rollback_back;
+  assign head_op_request = complete & (needs_open | (needs_rollback & ~rollback_sent));
+  assign rollback_return = internal_valid & (internal_result.kind == OP_ROLLBACK) & rollback_sent & ~rollback_back;
+
+  assign event_valid = complete & ~needs_open & ~needs_rollback & ~(pass & head_entry.trigger & ~engine_idle);
+  assign release_event = event_valid & event_ready;
+  assign verdict_pop = release_event & ~head_entry.merge;
+  assign job_load = release_event & pass & head_entry.trigger;
+
+  always_comb begin
+    head_op = '0;
+    head_op.kind = needs_open ? OP_OPEN : OP_ROLLBACK;
+    head_op.index = head_entry.index;
+    head_op.tag = head_entry.after.tag;
+    head_op.value = head_entry.rcv_before;
+    head_op.drop_open = head_entry.opened;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_sent <= 1'b0;
+      rollback_sent <= 1'b0;
+      rollback_back <= 1'b0;
+    end else if (release_event) begin
+      open_sent <= 1'b0;
+      rollback_sent <= 1'b0;
+      rollback_back <= 1'b0;
+    end else begin
+      if (head_op_load & needs_open) begin
+        open_sent <= 1'b1;
+      end
+
+      if (head_op_load & ~needs_open) begin
+        rollback_sent <= 1'b1;
+      end
+
+      if (rollback_return) begin
+        rollback_back <= 1'b1;
+      end
+    end
+  end
+
+  // ENTRY FLAGS
+  // When the rollback result returns, every younger entry of the connection
+  // whose result is already in was applied before the rollback and is voided.
+  // Results that arrive later saw the rolled-back control block and stand.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done <= '0;
+      voided <= '0;
+    end else begin
+      for (int place = 0; place < VERDICT_PLACES; place++) begin
+        if (write_valid && write_slot == PLACE_BITS'(place)) begin
+          done[place] <= 1'b1;
+          voided[place] <= 1'b0;
+        end else if (release_event && head_slot == PLACE_BITS'(place)) begin
+          done[place] <= 1'b0;
+        end else if (rollback_return && done[place] && entry[place].index == head_entry.index && head_slot != PLACE_BITS'(place)) begin
+          voided[place] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // OP REGISTER
+  // Merges go first, so a stale merge always reaches the table ahead of a
+  // later rollback of the same connection.
+  assign op_free = ~reasm_op_valid | reasm_op_ready;
+  assign merge_accept = merge_request & op_free;
+  assign head_op_load = head_op_request & op_free & ~merge_request;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reasm_op_valid <= 1'b0;
+    end else if (op_free) begin
+      reasm_op_valid <= merge_request | head_op_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_free) begin
+      reasm_op <= merge_request ? merge_op : head_op;
+    end
+  end
+
+  // MERGE SEGMENT INFO
+  toe_reasm_store #(
+    .WIDTH($bits(segment_info_t))
+  ) job_info_store (
+    .clk(clk),
+    .test_enable(test_enable),
+    .load(job_load),
+    .d(head_entry.info),
+    .q(job_info)
+  );
+
+  // EVENT
+  always_comb begin
+    event_out.index = head_entry.index;
+    event_out.void_entry = ~pass;
+    event_out.pass = pass;
+    event_out.merge = head_entry.merge;
+    event_out.kind = head_entry.kind;
+    event_out.opened = head_entry.opened;
+    event_out.fin = head_entry.fin;
+    event_out.rst = head_entry.rst;
+    event_out.carried = head_entry.carried;
+    event_out.tracked = head_entry.tracked;
+    event_out.after = head_entry.after;
+    event_out.info = head_entry.info;
+  end
+
+  // COUNTERS
+  logic counted;
+
+  assign counted = release_event & ~head_entry.merge;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+    end else begin
+      count <= '0;
+      count[COUNT_UNKNOWN] <= counted & pass & (head_entry.kind == SEG_UNKNOWN);
+      count[COUNT_COLLISION] <= counted & pass & (head_entry.kind == SEG_COLLISION);
+      count[COUNT_NO_EXTENT] <= counted & pass & (head_entry.kind == SEG_NO_EXTENT);
+      count[COUNT_OUTSIDE] <= counted & pass & (head_entry.kind == SEG_OUTSIDE);
+      count[COUNT_OPENED] <= counted & pass & head_entry.opened;
+      count[COUNT_COOKIE_FAIL] <= counted & ~pass & ~head_void & head_entry.opened & checksum_passed;
+    end
+  end
+
+endmodule
