@@ -1,0 +1,797 @@
+// Unit testbench of the verdict queue, hole engine, allocators and buffer banks.
+module toe_reasm_tb;
+  import toe_pkg::*;
+
+  // CLOCK AND COUNTS
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  int cycle = 0;
+  int passed = 0;
+  int failed = 0;
+
+  always #5 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s (cycle %0d)", name, cycle);
+    end
+  endtask
+
+  task automatic step(input int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // DEVICE UNDER TEST
+  logic header_accept = 1'b0;
+  segment_info_t header_info = '0;
+  logic header_space;
+  logic result_valid = 1'b0;
+  header_result_t result = '0;
+  logic internal_valid = 1'b0;
+  internal_result_t internal_result = '0;
+  logic extent_available;
+  extent_t extent_next;
+  logic extent_take = 1'b0;
+  logic hole_available;
+  hole_index_t hole_next;
+  logic hole_take = 1'b0;
+  logic checksum_valid = 1'b0;
+  logic checksum_pass = 1'b0;
+  logic written_valid = 1'b0;
+  logic cookie_verdict_valid = 1'b0;
+  logic cookie_verdict_pass = 1'b0;
+  logic reasm_op_valid;
+  logic reasm_op_ready = 1'b1;
+  internal_op_t reasm_op;
+  logic event_valid;
+  logic event_ready = 1'b1;
+  event_t event_out;
+  logic [3:0] writer_request = '0;
+  logic [3:0] writer_grant;
+  logic [3:0] writer_write = '0;
+  logic [3:0][7:0] writer_row = '0;
+  logic [3:0][255:0] writer_data = '0;
+  logic [3:0] writer_read_valid;
+  logic [3:0] reader_request = '0;
+  logic [3:0] reader_grant;
+  logic [3:0][7:0] reader_row = '0;
+  logic [3:0] reader_read_valid;
+  logic [3:0][255:0] rb_read_data;
+  logic [COUNTERS-1:0] count;
+
+  toe_reasm dut (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(1'b0),
+    .header_accept(header_accept),
+    .header_info(header_info),
+    .header_space(header_space),
+    .result_valid(result_valid),
+    .result(result),
+    .internal_valid(internal_valid),
+    .internal_result(internal_result),
+    .extent_available(extent_available),
+    .extent_next(extent_next),
+    .extent_take(extent_take),
+    .hole_available(hole_available),
+    .hole_next(hole_next),
+    .hole_take(hole_take),
+    .checksum_valid(checksum_valid),
+    .checksum_pass(checksum_pass),
+    .written_valid(written_valid),
+    .cookie_verdict_valid(cookie_verdict_valid),
+    .cookie_verdict_pass(cookie_verdict_pass),
+    .reasm_op_valid(reasm_op_valid),
+    .reasm_op_ready(reasm_op_ready),
+    .reasm_op(reasm_op),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_out(event_out),
+    .writer_request(writer_request),
+    .writer_grant(writer_grant),
+    .writer_write(writer_write),
+    .writer_row(writer_row),
+    .writer_data(writer_data),
+    .writer_read_valid(writer_read_valid),
+    .reader_request(reader_request),
+    .reader_grant(reader_grant),
+    .reader_row(reader_row),
+    .reader_read_valid(reader_read_valid),
+    .rb_read_data(rb_read_data),
+    .count(count)
+  );
+
+  // TABLE MODEL
+  // Header ops are accepted on even cycles while header_space is high and
+  // their results return four cycles later. Internal results use odd cycles.
+  typedef struct {
+    segment_info_t info;
+    header_result_t result;
+  } header_job_t;
+
+  typedef struct {
+    int due;
+    header_result_t result;
+  } due_result_t;
+
+  typedef struct {
+    int due;
+    internal_result_t result;
+  } due_internal_t;
+
+  header_job_t header_jobs[$];
+  due_result_t due_results[$];
+  due_internal_t due_internals[$];
+  int op_latency = 5;
+
+  // Hole lists of the connections that the merge responder serves.
+  seq_t model_rcv[int];
+  hole_index_t model_slots[int][$];
+
+  function automatic snapshot_t model_snapshot(input int index, input flow_tag_t tag);
+    snapshot_t snapshot;
+    snapshot = '0;
+    snapshot.state = CB_OPEN;
+    snapshot.tag = tag;
+    snapshot.rcv_nxt = model_rcv[index];
+    snapshot.hole_count = 3'(model_slots[index].size());
+    foreach (model_slots[index][slot]) begin
+      snapshot.hole_slot[slot] = model_slots[index][slot];
+    end
+    return snapshot;
+  endfunction
+
+  always begin
+    @(posedge clk);
+    #1;
+    header_accept = 1'b0;
+    result_valid = 1'b0;
+    internal_valid = 1'b0;
+
+    if (!reset && cycle % 2 == 0 && header_space && header_jobs.size() > 0) begin
+      header_job_t job;
+      due_result_t entry;
+      job = header_jobs.pop_front();
+      header_accept = 1'b1;
+      header_info = job.info;
+      entry.due = cycle + 4;
+      entry.result = job.result;
+      due_results.push_back(entry);
+    end
+
+    if (due_results.size() > 0 && due_results[0].due == cycle) begin
+      due_result_t entry;
+      entry = due_results.pop_front();
+      result_valid = 1'b1;
+      result = entry.result;
+    end else if (cycle % 2 == 1 && due_internals.size() > 0 && due_internals[0].due <= cycle) begin
+      due_internal_t entry;
+      entry = due_internals.pop_front();
+      internal_valid = 1'b1;
+      internal_result = entry.result;
+    end
+  end
+
+  task automatic send_internal(input internal_result_t value, input int delay = 0);
+    due_internal_t entry;
+    entry.due = cycle + delay;
+    entry.result = value;
+    due_internals.push_back(entry);
+  endtask
+
+  // OP RESPONDER
+  internal_op_t ops[$];
+  bit auto_respond = 1'b1;
+
+  always @(posedge clk) begin
+    if (!reset && reasm_op_valid && reasm_op_ready) begin
+      internal_op_t op;
+      internal_result_t response;
+      op = reasm_op;
+      ops.push_back(op);
+      response = '0;
+      response.kind = op.kind;
+      response.index = op.index;
+      response.applied = 1'b1;
+
+      if (op.kind == OP_MERGE) begin
+        int found;
+        found = -1;
+        foreach (model_slots[op.index][slot]) begin
+          if (model_slots[op.index][slot] == op.hole) begin
+            found = slot;
+          end
+        end
+        response.rcv_before = model_rcv[op.index];
+        if (found >= 0) begin
+          model_slots[op.index].delete(found);
+          if (signed'(op.value - model_rcv[op.index]) > 0) begin
+            model_rcv[op.index] = op.value;
+          end
+          response.merged = 1'b1;
+          response.holes_freed_valid[0] = 1'b1;
+          response.holes_freed[0] = op.hole;
+        end
+        response.after = model_snapshot(op.index, op.tag);
+      end
+
+      if (auto_respond) begin
+        send_internal(response, op_latency);
+      end
+    end
+  end
+
+  // VERDICT STREAMS
+  bit checksum_queue[$];
+  bit cookie_queue[$];
+  int written_queue = 0;
+  bit checksum_hold = 1'b0;
+  bit cookie_hold = 1'b0;
+  bit written_hold = 1'b0;
+
+  always begin
+    @(posedge clk);
+    #1;
+    checksum_valid = 1'b0;
+    cookie_verdict_valid = 1'b0;
+    written_valid = 1'b0;
+
+    if (!checksum_hold && checksum_queue.size() > 0 && $urandom_range(2) != 0) begin
+      checksum_valid = 1'b1;
+      checksum_pass = checksum_queue.pop_front();
+    end
+
+    if (!cookie_hold && cookie_queue.size() > 0 && $urandom_range(3) == 0) begin
+      cookie_verdict_valid = 1'b1;
+      cookie_verdict_pass = cookie_queue.pop_front();
+    end
+
+    if (!written_hold && written_queue > 0 && $urandom_range(1) == 0) begin
+      written_valid = 1'b1;
+      written_queue--;
+    end
+  end
+
+  // EVENT AND COUNTER MONITOR
+  event_t events[$];
+  int counted[COUNTERS];
+
+  always @(posedge clk) begin
+    if (!reset && event_valid && event_ready) begin
+      events.push_back(event_out);
+    end
+
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      if (!reset && count[counter]) begin
+        counted[counter]++;
+      end
+    end
+  end
+
+  // SEGMENT BUILDERS
+  function automatic header_result_t make_result(
+    input int index,
+    input segment_kind_t kind,
+    input flow_tag_t tag,
+    input int rcv_old,
+    input int rcv_new,
+    input bit opened = 1'b0
+  );
+    header_result_t value;
+    value = '0;
+    value.index = conn_index_t'(index);
+    value.kind = kind;
+    value.tracked = kind inside {SEG_IN_ORDER, SEG_HOLE, SEG_DUPLICATE, SEG_OUTSIDE} || opened;
+    value.opened = opened;
+    value.carried = 1'b1;
+    value.rcv_before = seq_t'(rcv_old);
+    value.after.state = opened ? CB_PENDING : CB_OPEN;
+    value.after.tag = tag;
+    value.after.rcv_nxt = seq_t'(rcv_new);
+    return value;
+  endfunction
+
+  task automatic segment(input header_result_t value, input int id, input bit checksum_ok = 1'b1, input bit cookie_ok = 1'b1);
+    header_job_t job;
+    job.info = '0;
+    job.info.ack = seq_t'(id);
+    job.info.client_port = 16'(value.index);
+    job.result = value;
+    header_jobs.push_back(job);
+    checksum_queue.push_back(checksum_ok);
+    cookie_queue.push_back(cookie_ok);
+    written_queue++;
+  endtask
+
+  task automatic wait_events(input int total, input int limit = 400);
+    int start;
+    start = cycle;
+    while (events.size() < total && cycle - start < limit) begin
+      step();
+    end
+  endtask
+
+  task automatic clear_records();
+    events.delete();
+    ops.delete();
+    foreach (counted[counter]) begin
+      counted[counter] = 0;
+    end
+  endtask
+
+  function automatic bit event_is(input event_t value, input int id, input bit pass_expected);
+    return value.info.ack == seq_t'(id) && value.pass == pass_expected && value.void_entry == !pass_expected;
+  endfunction
+
+  // VERDICT STREAMS IN ANY ORDER
+  task automatic test_stream_order();
+    clear_records();
+    cookie_hold = 1'b1;
+    written_hold = 1'b1;
+
+    // Checksum verdicts are queued first and arrive before their header ops.
+    segment(make_result(1, SEG_IN_ORDER, 16'h0101, 100, 110), 101);
+    segment(make_result(2, SEG_UNKNOWN, 16'h0202, 0, 0), 102);
+    segment(make_result(3, SEG_COLLISION, 16'h0303, 0, 0), 103);
+    segment(make_result(1, SEG_OUTSIDE, 16'h0101, 110, 110), 104);
+    segment(make_result(4, SEG_NO_EXTENT, 16'h0404, 0, 0), 105);
+    segment(make_result(1, SEG_DUPLICATE, 16'h0101, 110, 110), 106);
+    step(40);
+    check(events.size() == 0, "stream order: nothing released without cookie and written verdicts");
+
+    written_hold = 1'b0;
+    step(30);
+    check(events.size() == 0, "stream order: nothing released without cookie verdicts");
+
+    cookie_hold = 1'b0;
+    wait_events(6);
+    step(10);
+    check(events.size() == 6, "stream order: one event per header op");
+    for (int item = 0; item < 6 && item < events.size(); item++) begin
+      check(event_is(events[item], 101 + item, 1'b1), $sformatf("stream order: event %0d passes in order", item));
+    end
+    check(ops.size() == 0, "stream order: passing entries issue no op");
+    check(counted[COUNT_UNKNOWN] == 1, "stream order: UNKNOWN counted");
+    check(counted[COUNT_COLLISION] == 1, "stream order: COLLISION counted");
+    check(counted[COUNT_NO_EXTENT] == 1, "stream order: NO_EXTENT counted");
+    check(counted[COUNT_OUTSIDE] == 1, "stream order: OUTSIDE counted");
+    check(header_space == 1'b1, "stream order: header_space high with an empty queue");
+  endtask
+
+  // ROLLBACK AND VOIDS
+  task automatic test_rollback();
+    clear_records();
+    op_latency = 12;
+
+    segment(make_result(5, SEG_IN_ORDER, 16'h1234, 1000, 1010), 201);
+    segment(make_result(5, SEG_IN_ORDER, 16'h1234, 1010, 1020), 202, 1'b0);
+    segment(make_result(6, SEG_IN_ORDER, 16'h5678, 500, 510), 203);
+    segment(make_result(5, SEG_IN_ORDER, 16'h1234, 1020, 1030), 204);
+    segment(make_result(5, SEG_HOLE, 16'h1234, 1030, 1030), 205);
+    segment(make_result(7, SEG_UNKNOWN, 16'h0000, 0, 0), 206, 1'b0);
+    wait_events(6);
+
+    // This op reaches the table after the rollback, so it stands.
+    segment(make_result(5, SEG_IN_ORDER, 16'h1234, 1010, 1020), 207);
+    wait_events(7);
+    step(20);
+
+    check(events.size() == 7, "rollback: exactly one event per entry");
+    if (events.size() == 7) begin
+      check(event_is(events[0], 201, 1'b1), "rollback: older entry passes");
+      check(event_is(events[1], 202, 1'b0), "rollback: failing entry leaves with pass low");
+      check(event_is(events[2], 203, 1'b1), "rollback: other connection passes");
+      check(event_is(events[3], 204, 1'b0), "rollback: later entry of the connection is voided");
+      check(event_is(events[4], 205, 1'b0), "rollback: later hole entry is voided");
+      check(event_is(events[5], 206, 1'b0), "rollback: failing untracked entry leaves with pass low");
+      check(event_is(events[6], 207, 1'b1), "rollback: entry applied after the rollback passes");
+    end
+    check(ops.size() == 1, "rollback: one op for the failing tracked entry");
+    if (ops.size() > 0) begin
+      check(ops[0].kind == OP_ROLLBACK && ops[0].index == 11'd5 && ops[0].value == 32'd1010, "rollback: op restores rcv_before");
+      check(ops[0].tag == 16'h1234 && ops[0].drop_open == 1'b0, "rollback: op carries the tag and no drop_open");
+    end
+    check(counted[COUNT_UNKNOWN] == 0, "rollback: failing entries are not counted by kind");
+    op_latency = 5;
+  endtask
+
+  // HANDSHAKES
+  task automatic test_handshake();
+    clear_records();
+
+    segment(make_result(9, SEG_IN_ORDER, 16'h0909, 7000, 7000, 1'b1), 301);
+    segment(make_result(10, SEG_IN_ORDER, 16'h0a0a, 8000, 8020, 1'b1), 302, 1'b1, 1'b0);
+    segment(make_result(10, SEG_IN_ORDER, 16'h0a0a, 8020, 8040), 303);
+    segment(make_result(11, SEG_IN_ORDER, 16'h0b0b, 9000, 9000, 1'b1), 304, 1'b0, 1'b1);
+    wait_events(4);
+    step(20);
+
+    check(events.size() == 4, "handshake: one event per entry");
+    if (events.size() == 4) begin
+      check(event_is(events[0], 301, 1'b1) && events[0].opened, "handshake: passing cookie opens");
+      check(event_is(events[1], 302, 1'b0), "handshake: failing cookie fails the entry");
+      check(event_is(events[2], 303, 1'b0), "handshake: data behind a failing cookie is voided");
+      check(event_is(events[3], 304, 1'b0), "handshake: checksum failure on an opening entry");
+    end
+    check(ops.size() == 3, "handshake: open and two rollbacks");
+    if (ops.size() == 3) begin
+      check(ops[0].kind == OP_OPEN && ops[0].index == 11'd9 && ops[0].tag == 16'h0909, "handshake: OP_OPEN for the passing entry");
+      check(ops[1].kind == OP_ROLLBACK && ops[1].index == 11'd10 && ops[1].drop_open && ops[1].value == 32'd8000, "handshake: rollback drops the open");
+      check(ops[2].kind == OP_ROLLBACK && ops[2].index == 11'd11 && ops[2].drop_open, "handshake: checksum failure drops the open");
+    end
+    check(counted[COUNT_OPENED] == 1, "handshake: OPENED counted once");
+    check(counted[COUNT_COOKIE_FAIL] == 1, "handshake: COOKIE_FAIL counted once");
+  endtask
+
+  // HOLE MERGES
+  function automatic header_result_t hole_result(
+    input int index,
+    input flow_tag_t tag,
+    input int rcv,
+    input int hole,
+    input int start,
+    input int finish,
+    input int listed
+  );
+    header_result_t value;
+    value = make_result(index, SEG_HOLE, tag, rcv, rcv);
+    value.hole_taken = 1'b1;
+    value.hole = hole_index_t'(hole);
+    value.hole_start = seq_t'(start);
+    value.hole_end = seq_t'(finish);
+    value.after.hole_count = 3'(listed);
+    return value;
+  endfunction
+
+  task automatic test_merges();
+    header_result_t value;
+    int merges;
+    clear_records();
+
+    // Chain: the advance reaches the first range, whose merge reaches the second.
+    model_rcv[20] = 1100;
+    model_slots[20] = '{300, 17};
+    value = hole_result(20, 16'h0055, 1000, 300, 1100, 1200, 1);
+    value.after.hole_slot[0] = 9'd300;
+    segment(value, 401);
+    value = hole_result(20, 16'h0055, 1000, 17, 1200, 1300, 2);
+    value.after.hole_slot[0] = 9'd300;
+    value.after.hole_slot[1] = 9'd17;
+    segment(value, 402);
+    value = make_result(20, SEG_IN_ORDER, 16'h0055, 1000, 1100);
+    value.after.hole_count = 3'd2;
+    value.after.hole_slot[0] = 9'd300;
+    value.after.hole_slot[1] = 9'd17;
+    segment(value, 403);
+    wait_events(5);
+    step(40);
+
+    check(events.size() == 5, "merge chain: three entries and two merge events");
+    if (events.size() == 5) begin
+      check(event_is(events[2], 403, 1'b1), "merge chain: advance passes");
+      check(event_is(events[3], 403, 1'b1) && events[3].merge && events[3].after.rcv_nxt == 32'd1200, "merge chain: first merge event carries the advance's info");
+      check(event_is(events[4], 403, 1'b1) && events[4].merge && events[4].after.rcv_nxt == 32'd1300, "merge chain: second merge event");
+      check(events[3].kind == SEG_IN_ORDER && events[3].tracked, "merge chain: merge event is in order and tracked");
+    end
+    check(ops.size() == 2, "merge chain: two merge ops");
+    if (ops.size() == 2) begin
+      check(ops[0].kind == OP_MERGE && ops[0].hole == 9'd300 && ops[0].value == 32'd1200 && ops[0].tag == 16'h0055, "merge chain: first op from the pool descriptor");
+      check(ops[1].kind == OP_MERGE && ops[1].hole == 9'd17 && ops[1].value == 32'd1300, "merge chain: second op from the pool descriptor");
+    end
+
+    // One advance reaches two ranges and leaves a third.
+    clear_records();
+    model_rcv[21] = 2030;
+    model_slots[21] = '{40, 41, 42};
+    value = make_result(21, SEG_IN_ORDER, 16'h0066, 1990, 2030);
+    value.after.hole_count = 3'd3;
+    value.after.hole_slot[0] = 9'd40;
+    value.after.hole_slot[1] = 9'd41;
+    value.after.hole_slot[2] = 9'd42;
+    segment(hole_result(21, 16'h0066, 1990, 40, 2000, 2050, 1), 501);
+    segment(hole_result(21, 16'h0066, 1990, 41, 2020, 2100, 2), 502);
+    segment(hole_result(21, 16'h0066, 1990, 42, 2500, 2600, 3), 503);
+    segment(value, 504);
+    wait_events(6);
+    step(60);
+
+    merges = 0;
+    foreach (events[item]) begin
+      merges += int'(events[item].merge);
+    end
+    check(events.size() == 6 && merges == 2, "merge pair: two merge events from one advance");
+    check(ops.size() >= 2 && ops[0].hole == 9'd40 && ops[1].hole == 9'd41, "merge pair: both ranges issued by one pass");
+    check(ops.size() >= 2 && ops[0].value == 32'd2050 && ops[1].value == 32'd2100, "merge pair: range ends");
+    check(model_slots[21].size() == 1 && model_rcv[21] == 32'd2100, "merge pair: the range beyond rcv_nxt stays listed");
+    check(header_space == 1'b1, "merge pair: every reserved place returned");
+  endtask
+
+  // ALLOCATORS
+  task automatic test_allocators();
+    bit seen_extent[EXTENTS];
+    bit seen_hole[POOL_HOLES];
+    int taken;
+    int ready_misses;
+    bit unique_ok;
+    internal_result_t value;
+
+    taken = 0;
+    ready_misses = 0;
+    unique_ok = 1'b1;
+    while (extent_available && taken < EXTENTS + 4) begin
+      if (cycle % 2 == 1) begin
+        step();
+      end
+      unique_ok &= !seen_extent[extent_next];
+      seen_extent[extent_next] = 1'b1;
+      extent_take = 1'b1;
+      step();
+      extent_take = 1'b0;
+      taken++;
+      if (taken < EXTENTS && !extent_available) begin
+        ready_misses++;
+      end
+    end
+    step(10);
+    check(taken == EXTENTS && unique_ok, "extents: all 128 extents handed out once");
+    check(ready_misses == 0, "extents: next extent ready one cycle after a take");
+    check(!extent_available, "extents: none available when exhausted");
+
+    // Returned extents are taken again at every spacing that the table uses,
+    // so that a take also meets the search that refills the second index.
+    for (int delay = 0; delay < 4; delay++) begin
+      int first_extent;
+      int second_extent;
+      first_extent = 5 + delay * 30;
+      second_extent = 77 + delay;
+      foreach (seen_extent[extent]) begin
+        seen_extent[extent] = 1'b0;
+      end
+      value = '0;
+      value.kind = OP_DELTA;
+      value.extent_freed = 1'b1;
+      value.extent = extent_t'(first_extent);
+      send_internal(value);
+      value.extent = extent_t'(second_extent);
+      send_internal(value);
+      while (!extent_available) begin
+        step();
+      end
+      step(delay);
+      taken = 0;
+      for (int take = 0; take < 3 && extent_available; take++) begin
+        seen_extent[extent_next] = 1'b1;
+        extent_take = 1'b1;
+        step();
+        extent_take = 1'b0;
+        taken++;
+        step(take == 0 ? 1 + delay % 2 : 1);
+        while (!extent_available && due_internals.size() > 0) begin
+          step();
+        end
+      end
+      step(10);
+      check(taken == 2 && seen_extent[first_extent] && seen_extent[second_extent] && !extent_available, $sformatf("extents: returned extents taken again after %0d cycles", delay));
+    end
+
+    taken = 0;
+    ready_misses = 0;
+    unique_ok = 1'b1;
+    while (hole_available && taken < POOL_HOLES + 4) begin
+      if (cycle % 2 == 1) begin
+        step();
+      end
+      unique_ok &= !seen_hole[hole_next];
+      seen_hole[hole_next] = 1'b1;
+      hole_take = 1'b1;
+      step();
+      hole_take = 1'b0;
+      taken++;
+      if (taken < POOL_HOLES && !hole_available) begin
+        ready_misses++;
+      end
+    end
+    step(10);
+    check(taken == POOL_HOLES && unique_ok, "holes: all 512 descriptors handed out once");
+    check(ready_misses == 0, "holes: next descriptor ready one cycle after a take");
+    check(!hole_available, "holes: none available when exhausted");
+
+    foreach (seen_hole[hole]) begin
+      seen_hole[hole] = 1'b0;
+    end
+    value = '0;
+    value.kind = OP_ROLLBACK;
+    value.holes_freed_valid = 4'b1011;
+    value.holes_freed[0] = 9'd3;
+    value.holes_freed[1] = 9'd511;
+    value.holes_freed[2] = 9'd200;
+    value.holes_freed[3] = 9'd256;
+    send_internal(value);
+    step(12);
+    taken = 0;
+    while (hole_available && taken < 8) begin
+      if (cycle % 2 == 1) begin
+        step();
+      end
+      seen_hole[hole_next] = 1'b1;
+      hole_take = 1'b1;
+      step();
+      hole_take = 1'b0;
+      taken++;
+      step(3);
+    end
+    check(taken == 3 && seen_hole[3] && seen_hole[511] && seen_hole[256], "holes: exactly the freed descriptors are retaken");
+  endtask
+
+  // REASSEMBLY BUFFER BANKS
+  logic [255:0] bank_model[4][256];
+
+  typedef struct {
+    int due;
+    int bank;
+    logic [255:0] data;
+  } due_read_t;
+
+  due_read_t writer_reads[$];
+  due_read_t reader_reads[$];
+  int read_errors = 0;
+  int reads_checked = 0;
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!reset && writer_read_valid[bank]) begin
+        reads_checked++;
+        if (writer_reads.size() == 0 || writer_reads[0].due != cycle || writer_reads[0].bank != bank || writer_reads[0].data != rb_read_data[bank]) begin
+          read_errors++;
+        end
+        if (writer_reads.size() > 0) begin
+          void'(writer_reads.pop_front());
+        end
+      end
+
+      if (!reset && reader_read_valid[bank]) begin
+        reads_checked++;
+        if (reader_reads.size() == 0 || reader_reads[0].due != cycle || reader_reads[0].bank != bank || reader_reads[0].data != rb_read_data[bank]) begin
+          read_errors++;
+        end
+        if (reader_reads.size() > 0) begin
+          void'(reader_reads.pop_front());
+        end
+      end
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!reset && writer_grant[bank] && !writer_write[bank]) begin
+        writer_reads.push_back('{cycle + 3, bank, bank_model[bank][writer_row[bank]]});
+      end
+      if (!reset && reader_grant[bank]) begin
+        reader_reads.push_back('{cycle + 3, bank, bank_model[bank][reader_row[bank]]});
+      end
+      if (!reset && writer_grant[bank] && writer_write[bank]) begin
+        bank_model[bank][writer_row[bank]] <= writer_data[bank];
+      end
+    end
+  end
+
+  function automatic logic [255:0] pattern(input int bank, input int row);
+    return {8{32'(bank * 1000 + row * 7 + 32'h5a000000)}};
+  endfunction
+
+  task automatic test_banks();
+    int request_cycle;
+    int worst_wait;
+    int reader_grants;
+    int writer_grants;
+    bit granted;
+
+    // Fill eight rows of every bank.
+    for (int row = 0; row < 8; row++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        writer_request[bank] = 1'b1;
+        writer_write[bank] = 1'b1;
+        writer_row[bank] = 8'(row);
+        writer_data[bank] = pattern(bank, row);
+      end
+      step();
+      check(writer_grant == 4'hf, "banks: writer granted alone");
+    end
+
+    // Writer reads bank 2 every cycle while the extractor reads it too.
+    writer_write = '0;
+    writer_request = 4'b0100;
+    writer_row[2] = 8'd5;
+    reader_request = 4'b0100;
+    reader_row[2] = 8'd3;
+    worst_wait = 0;
+    reader_grants = 0;
+    writer_grants = 0;
+    request_cycle = cycle;
+    for (int item = 0; item < 40; item++) begin
+      @(posedge clk);
+      granted = reader_grant[2];
+      if (granted) begin
+        reader_grants++;
+        if (cycle - request_cycle + 1 > worst_wait) begin
+          worst_wait = cycle - request_cycle + 1;
+        end
+      end
+      writer_grants += int'(writer_grant[2]);
+      check(!(reader_grant[2] && writer_grant[2]), "banks: one grant a cycle");
+      #1;
+      if (granted) begin
+        request_cycle = cycle;
+      end
+      reader_row[2] = 8'(item % 8);
+      writer_row[2] = 8'((item + 3) % 8);
+    end
+    reader_request = '0;
+    writer_request = '0;
+    step(6);
+    check(worst_wait == 4, "banks: extractor waits at most four cycles under a writer flood");
+    check(reader_grants == 10 && writer_grants == 30, "banks: extractor gets one access in four");
+
+    // An idle writer leaves the extractor a grant in the cycle of its request.
+    reader_request = 4'b1011;
+    reader_row[0] = 8'd1;
+    reader_row[1] = 8'd2;
+    reader_row[3] = 8'd7;
+    @(posedge clk);
+    check(reader_grant == 4'b1011, "banks: extractor granted at once on idle banks");
+    #1;
+    reader_request = '0;
+    step(6);
+
+    // A read right behind a write of the same row returns the new data.
+    writer_request = 4'b0001;
+    writer_write = 4'b0001;
+    writer_row[0] = 8'd9;
+    writer_data[0] = {8{32'hc0ffee00}};
+    step();
+    writer_request = '0;
+    writer_write = '0;
+    reader_request = 4'b0001;
+    reader_row[0] = 8'd9;
+    step();
+    reader_request = '0;
+    step(6);
+
+    check(reads_checked > 40 && read_errors == 0, "banks: read data and valid three cycles after each grant");
+    check(writer_reads.size() == 0 && reader_reads.size() == 0, "banks: every granted read returned");
+  endtask
+
+  // SEQUENCE
+  initial begin
+    reset = 1'b1;
+    step(5);
+    reset = 1'b0;
+    step(3);
+
+    test_stream_order();
+    test_rollback();
+    test_handshake();
+    test_merges();
+    test_banks();
+    test_allocators();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
