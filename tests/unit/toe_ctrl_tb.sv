@@ -184,10 +184,15 @@ module toe_ctrl_tb;
   logic last_shape;
   int last_waits;
 
+  logic start_now = 1'b0;
+
   task automatic transfer(input logic write, input logic [11:0] address, input logic [2:0] size,
                           input logic [31:0] data);
     logic previous_resp;
-    @(negedge hclk);
+    if (!start_now) begin
+      @(negedge hclk);
+    end
+    start_now = 1'b0;
     ahb_hsel = 1'b1;
     ahb_haddr = address;
     ahb_htrans = 2'b10;
@@ -421,6 +426,51 @@ module toe_ctrl_tb;
     read_register(12'h004, "control after errors");
     check(cfg.key_select == 1'b0, "errors wrote nothing");
 
+    // Pipelined address phases
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h070;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    check(ahb_hreadyout && !ahb_hresp && ahb_hrdata == 32'd0, "pipelined unmapped read");
+    ahb_haddr = 12'h000;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    last_waits = 0;
+    while (!ahb_hreadyout && last_waits < 400) begin
+      last_waits++;
+      @(negedge hclk);
+    end
+    check(!ahb_hresp && ahb_hrdata == 32'h544F4501, "pipelined ID read after unmapped");
+
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h004;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd0;
+    @(negedge hclk);
+    ahb_hsize = 3'd2;
+    check(!ahb_hreadyout && ahb_hresp, "first ERROR cycle");
+    @(negedge hclk);
+    check(ahb_hreadyout && ahb_hresp, "second ERROR cycle takes the next address");
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'd1;
+    last_waits = 0;
+    while (!ahb_hreadyout && last_waits < 400) begin
+      last_waits++;
+      @(negedge hclk);
+    end
+    check(!ahb_hresp && last_waits > 0, "write after ERROR served");
+    repeat (4) @(posedge clk);
+    check(cfg.key_select == 1'b1, "write after ERROR applied");
+    write_register(12'h004, 32'd0, "control clear");
+
     // Unmapped addresses
     begin
       static int unsigned holes [6] = '{'h00C, 'h070, 'h07C, 'h084, 'h0FC, 'h140};
@@ -593,7 +643,7 @@ module toe_ctrl_tb;
           join
         end
       join
-      wait (!fabric_reset);
+      start_now = 1'b1;
       transfer(1'b0, 12'h040, 3'd2, 32'd0);
       check(!last_error && (last_rdata == shadow['h10] || last_rdata == value),
             $sformatf("first read after fabric reset at offset %0d", offset));
