@@ -420,12 +420,18 @@ addresses read 0, ignore writes and answer OKAY.
      - 0
      - 32-bit event counts, wrapping
 
-A value written outside its held range is stored as the nearest limit. Secrets
-read as 0. Input bit ``j`` of the hash counts from the client address's most
+Only the listed field bits of a register are stored, and a field value
+outside its held range is stored as the nearest limit (0x100 written to
+``MAX_QUERY_LENGTH`` stores 17). Secrets read as 0. ``STATUS`` bit 0 reads 1
+whenever a transfer can reach it, since register transfers get ERROR until the
+clear has ended. Input bit ``j`` of the hash counts from the client address's most
 significant bit (bit 0) to the resolver port's least significant bit (bit 95),
 and output bit ``i`` of the hash is
 the XOR over ``j`` of input bit ``j`` AND key bit ``96 + i - j``, which is
 the usual Toeplitz window of 32 key bits starting at key bit ``127 - j``.
+
+Counters 6 to 9 count only segments whose checksum passed, when their
+verdict is released.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -453,7 +459,8 @@ the usual Toeplitz window of 32 key bits starting at key bit ``127 - j``.
      - connections opened
    * - 6
      - ``UNKNOWN``
-     - segments with no connection and no handshake
+     - segments with no connection and no handshake, and frames with
+       neither SYN nor ACK
    * - 7
      - ``COLLISION``
      - segments whose slot held another flow
@@ -486,7 +493,10 @@ Resets
 ------
 
 Both clocks must run during either reset, and each reset must stay asserted
-for at least 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles).
+for at least 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles). Each reset pin is
+sampled by its own clock, so a reset takes effect three edges of that clock
+after the pin falls and ends three edges after it rises. Below, a reset's
+start and end are those edges.
 
 - ``rst_n`` resets the core: every connection, queue and register returns to
   its reset value. Within three ``clk`` edges of its assertion
@@ -496,7 +506,9 @@ for at least 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles).
   first beat offered in that cycle is taken.
 - ``hresetn`` resets the AHB side and the bridge. ``ahb_hreadyout`` is high and
   ``ahb_hresp`` OKAY during it. The core and its registers keep their state.
-  The first transfer after its release is served normally.
+  The first transfer whose address phase follows the reset's end is served
+  normally. A transfer between the pin's release and the reset's end may be
+  ignored (OKAY, reads 0, writes nothing).
 - Either reset clears both halves of the bridge, so a transfer in flight is
   performed at most once and never replayed.
 - From the moment that the AHB side sees the core reset until the core is out
