@@ -34,3 +34,18 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "outside resets, each synchronized into its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctrl.request_toggle", "ctrl.acknowledge_toggle"]
+reason = "toggle handshake of the register bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset", "fabric_reset", "ctrl.clear_done_seen"]
+reason = "each domain's reset and the end of the table clear, seen by the other half of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ctrl.request_word", "ctrl.request_write", "ctrl.request_data", "ctrl.response_data"]
+reason = "held while the toggle that announces them is synchronized"
