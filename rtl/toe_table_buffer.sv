@@ -1,0 +1,141 @@
+// Two-entry write buffer of one control-block bank.
+module toe_table_buffer
+  import toe_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic test_enable,
+
+  // ISSUE
+  input  logic issue_here,                        // an op of this bank is issued
+  input  logic [7:0] issue_row,
+  input  logic bank_read,
+  output logic hit,
+
+  // OP IN THE READ STAGE
+  input  logic pending_here,
+  input  logic [7:0] pending_row,
+
+  // FILL FROM THE RESULT REGISTER
+  input  logic fill,
+  input  logic [7:0] fill_row,
+  input  cb_t fill_data,
+
+  // DRAIN TO THE MACRO
+  output logic drain,
+  output logic [7:0] drain_row,
+  output cb_t drain_data,
+
+  // FIRST-STAGE FORWARD
+  input  logic lookup_here,
+  input  logic [7:0] lookup_row,
+  output logic forward_hit,
+  output cb_t forward_data
+);
+
+  // ENTRIES
+  logic [1:0] valid;
+  logic [7:0] row [2];
+  cb_t data [2];
+  logic oldest;                                   // entry filled first
+
+  // MATCHES
+  logic [1:0] issue_match;
+  logic [1:0] pending_match;
+  logic [1:0] fill_match;
+  logic [1:0] lookup_match;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      issue_match[entry] = valid[entry] && issue_here && row[entry] == issue_row;
+      pending_match[entry] = valid[entry] && pending_here && row[entry] == pending_row;
+      fill_match[entry] = valid[entry] && fill && row[entry] == fill_row;
+      lookup_match[entry] = valid[entry] && lookup_here && row[entry] == lookup_row;
+    end
+  end
+
+  assign hit = issue_match != 2'b00;
+
+  // DRAIN CHOICE
+  // An entry is held back while an op that skipped its read still has to
+  // forward it (issued now or one cycle ago), and while the result register
+  // is about to combine into it. The choice uses registers only, and the op
+  // issued in this cycle can only cancel the drain.
+  logic [1:0] candidate;
+  logic [1:0] choose;
+
+  assign candidate = valid & ~pending_match & ~fill_match;
+  assign choose[0] = candidate[0] && (!oldest || !candidate[1]);
+  assign choose[1] = candidate[1] && !choose[0];
+  assign drain = !bank_read && (choose & ~issue_match) != 2'b00;
+
+  always_comb begin
+    drain_row = '0;
+    drain_data = '0;
+    for (int entry = 0; entry < 2; entry++) begin
+      drain_row = drain_row | row[entry] & {8{choose[entry]}};
+      drain_data = drain_data | data[entry] & {CB_BITS{choose[entry]}};
+    end
+  end
+
+  // FORWARD
+  assign forward_hit = lookup_match != 2'b00;
+
+  always_comb begin
+    forward_data = '0;
+    for (int entry = 0; entry < 2; entry++) begin
+      forward_data = forward_data | data[entry] & {CB_BITS{lookup_match[entry]}};
+    end
+  end
+
+  // FILL
+  // A result of a buffered row overwrites that entry, otherwise it takes an
+  // entry that is free after this cycle's drain.
+  logic [1:0] released;
+  logic [1:0] free_after;
+  logic [1:0] allocate;
+  logic [1:0] load;
+
+  assign released = choose & {2{drain}};
+  assign free_after = ~valid | released;
+  assign allocate[0] = fill && fill_match == 2'b00 && free_after[0];
+  assign allocate[1] = fill && fill_match == 2'b00 && !free_after[0] && free_after[1];
+  assign load = fill_match | allocate;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= 2'b00;
+      oldest <= 1'b0;
+    end else begin
+      valid <= valid & ~released | load;
+      if (allocate != 2'b00) begin
+        oldest <= !allocate[1];
+      end else if (drain) begin
+        oldest <= !choose[1];
+      end
+    end
+  end
+
+  // ENTRY REGISTERS
+  for (genvar entry = 0; entry < 2; entry++) begin : slot
+    logic gated_clk;
+    logic [7:0] stored_row;
+    cb_t stored_data;
+
+    toe_clock_gate gate (
+      .clk(clk),
+      .enable(load[entry]),
+      .test_enable(test_enable),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored_row <= fill_row;
+      stored_data <= fill_data;
+    end
+
+    assign row[entry] = stored_row;
+    assign data[entry] = stored_data;
+  end
+
+endmodule
