@@ -85,7 +85,7 @@ module toe_cookie
   cookie_request_t source;
   logic skid_clock;
 
-  assign cookie_ready = !skid_valid;
+  assign cookie_ready = !skid_valid && !reset;
   assign source_valid = skid_valid || cookie_valid;
   assign source = skid_valid ? skid : cookie_request;
   assign inject = advance && source_valid && !returning;

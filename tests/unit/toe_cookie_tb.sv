@@ -219,7 +219,7 @@ module toe_cookie_tb;
 
     if (!reset && count[COUNT_SYN]) syn_counted++;
     if (reset && reset_seen) begin
-      check(!synack_valid && !verdict_valid, "output valid during reset");
+      check(!synack_valid && !verdict_valid && !cookie_ready, "valid or ready during reset");
     end
   end
 

@@ -236,6 +236,7 @@ module toe_resp_tb;
     @(posedge clk);
     @(posedge clk);
     check(!rsp_valid && !adm_valid, "output valid after reset");
+    check(!synack_ready && !response_ready && !admission_ready, "ready during reset");
     expected_synack.delete();
     expected_response.delete();
     expected_admission.delete();
