@@ -1,0 +1,663 @@
+// Payload delay line, two-stage byte rotator and reassembly-buffer cell writer.
+module toe_ingress_writer
+  import toe_pkg::*;
+#(
+  parameter int PAYLOAD_DEPTH = 6,
+  parameter int PLAN_DEPTH = 4
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic test_enable,
+
+  // PAYLOAD BEATS
+  input  logic store_valid,
+  input  logic [255:0] store_data,
+  input  logic store_last,                        // last stored beat of the segment
+  output logic [3:0] payload_after,               // entries in use after this cycle
+
+  // SEGMENTS IN HEADER-OP ORDER
+  input  logic segment_push,
+  input  logic segment_empty,                     // no payload beats were stored
+  input  logic [4:0] segment_lane,                // lane of the first payload byte
+  output logic [2:0] segment_pending,
+  input  logic plan_valid,
+  input  write_plan_t plan,
+  output logic written_valid,
+
+  // REASSEMBLY BUFFER PORTS
+  output logic [3:0] writer_request,
+  input  logic [3:0] writer_grant,
+  output logic [3:0] writer_write,
+  output logic [3:0][7:0] writer_row,
+  output logic [3:0][255:0] writer_data,
+  input  logic [3:0] writer_read_valid,
+  input  logic [3:0][255:0] rb_read_data
+);
+
+  localparam int WRITE_DEPTH = 4;
+
+  typedef enum logic [1:0] {
+    STEP_DISCARD = 2'd0,                          // dropping beats before the first one used
+    STEP_HEAD = 2'd1,                             // the head beat is the lower half of the next cell
+    STEP_LOWER = 2'd2,                            // the saved beat, or zero, is the lower half
+    STEP_DRAIN = 2'd3                             // dropping beats after the last cell
+  } step_t;
+
+  typedef enum logic [1:0] {
+    SOURCE_ZERO = 2'd0,
+    SOURCE_SAVED = 2'd1,
+    SOURCE_HEAD = 2'd2
+  } source_t;
+
+  // PAYLOAD DELAY LINE
+  logic [255:0] payload_data [PAYLOAD_DEPTH];
+  logic payload_end [PAYLOAD_DEPTH];
+  logic [2:0] payload_write;
+  logic [2:0] payload_read;
+  logic [3:0] payload_count;
+  logic payload_pop;
+
+  for (genvar i = 0; i < PAYLOAD_DEPTH; i++) begin : payload_entry
+    logic entry_clk;
+
+    toe_clock_gate gate (
+      .clk(clk),
+      .enable(store_valid && payload_write == 3'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      payload_data[i] <= store_data;
+      payload_end[i] <= store_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      payload_write <= '0;
+      payload_read <= '0;
+      payload_count <= '0;
+    end else begin
+      if (store_valid) begin
+        payload_write <= payload_write == 3'(PAYLOAD_DEPTH - 1) ? 3'd0 : payload_write + 3'd1;
+      end
+      if (payload_pop) begin
+        payload_read <= payload_read == 3'(PAYLOAD_DEPTH - 1) ? 3'd0 : payload_read + 3'd1;
+      end
+      payload_count <= payload_count + 4'(store_valid) - 4'(payload_pop);
+    end
+  end
+
+  assign payload_after = payload_count + 4'(store_valid) - 4'(payload_pop);
+
+  // PLAN AND SEGMENT QUEUES
+  write_plan_t plan_entry [PLAN_DEPTH];
+  logic [1:0] plan_write;
+  logic [1:0] plan_read;
+  logic [2:0] plan_count;
+  logic [5:0] side_entry [PLAN_DEPTH];
+  logic [1:0] side_write;
+  logic [1:0] side_read;
+  logic [2:0] side_count;
+  logic plan_push;
+  logic cursor_load;
+
+  // A plan that finds the cursor free and the queue empty is loaded at once.
+  assign plan_push = plan_valid && !(cursor_load && plan_count == 0);
+
+  always_ff @(posedge clk) begin
+    if (plan_push) begin
+      plan_entry[plan_write] <= plan;
+    end
+    if (segment_push) begin
+      side_entry[side_write] <= {segment_empty, segment_lane};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      plan_write <= '0;
+      plan_read <= '0;
+      plan_count <= '0;
+      side_write <= '0;
+      side_read <= '0;
+      side_count <= '0;
+    end else begin
+      if (plan_push) begin
+        plan_write <= plan_write + 2'd1;
+      end
+      if (cursor_load && plan_count != 0) begin
+        plan_read <= plan_read + 2'd1;
+      end
+      plan_count <= plan_count + 3'(plan_push) - 3'(cursor_load && plan_count != 0);
+      if (segment_push) begin
+        side_write <= side_write + 2'd1;
+      end
+      if (cursor_load) begin
+        side_read <= side_read + 2'd1;
+      end
+      side_count <= side_count + 3'(segment_push) - 3'(cursor_load);
+    end
+  end
+
+  assign segment_pending = side_count;
+
+  // SEGMENT SETUP
+  write_plan_t load_plan;
+  logic load_empty;
+  logic [4:0] load_lane;
+  logic load_writes;
+  logic [17:0] load_offset;                       // first used payload byte in stored-beat terms, minus the start lane
+  logic [9:0] load_span;
+
+  assign load_plan = plan_count != 0 ? plan_entry[plan_read] : plan;
+  assign load_empty = side_entry[side_read][5];
+  assign load_lane = side_entry[side_read][4:0];
+  assign load_writes = load_plan.write && load_plan.count != 0;
+  assign load_offset = 18'(load_lane) + 18'(load_plan.skip) - 18'(load_plan.position[4:0]);
+  assign load_span = 10'(load_plan.position[4:0]) + 10'(load_plan.count);
+
+  // CURSOR
+  logic cursor_valid;
+  step_t cursor_step;
+  logic cursor_writes;
+  logic cursor_lower_zero;
+  logic cursor_beats_done;                        // the segment's last stored beat has been taken
+  logic [11:0] cursor_discard;
+  logic [3:0] cursor_cells;                       // cells left to issue
+  logic cursor_first;
+  logic [2:0] cursor_cell;
+  extent_t cursor_extent;
+  logic [4:0] cursor_start;
+  logic [5:0] cursor_end;                         // lane bound of the last cell, 1 to 32
+  logic [4:0] cursor_rotate;
+
+  logic head_present;
+  logic head_end;
+
+  assign head_present = payload_count != 0;
+  assign head_end = payload_end[payload_read];
+
+  // CELL UNDER THE CURSOR
+  logic [1:0] cell_bank;
+  logic [7:0] cell_row;
+  logic [4:0] cell_low;
+  logic [5:0] cell_high;
+  logic cell_last;
+  logic cell_full;
+  logic cell_chain;
+  logic cell_read;
+  logic previous_valid;
+  logic [1:0] previous_bank;
+  logic [7:0] previous_row;
+
+  assign cell_bank = cursor_cell[1:0] + cursor_extent[1:0];
+  assign cell_row = {cursor_extent, cursor_cell[2]};
+  assign cell_last = cursor_cells == 4'd1;
+  assign cell_low = cursor_first ? cursor_start : 5'd0;
+  assign cell_high = cell_last ? cursor_end : 6'd32;
+  assign cell_full = cell_low == 5'd0 && cell_high == 6'd32;
+  assign cell_chain = !cell_full && previous_valid && previous_bank == cell_bank && previous_row == cell_row;
+  assign cell_read = !cell_full && !cell_chain;
+
+  // STEP DECODE
+  logic want_cell;
+  logic drop;
+  logic prime;
+  source_t cell_lower;
+  logic cell_upper;
+  logic cell_pop;
+
+  always_comb begin
+    want_cell = 1'b0;
+    drop = 1'b0;
+    prime = 1'b0;
+    cell_lower = SOURCE_ZERO;
+    cell_upper = 1'b0;
+    cell_pop = 1'b0;
+    if (cursor_valid) begin
+      case (cursor_step)
+        STEP_DISCARD: begin
+          drop = head_present;
+        end
+        STEP_HEAD: begin
+          if (cursor_beats_done) begin
+            want_cell = 1'b1;
+          end else if (head_present && head_end) begin
+            want_cell = 1'b1;
+            cell_lower = SOURCE_HEAD;
+            cell_pop = 1'b1;
+          end else if (head_present) begin
+            prime = 1'b1;
+          end
+        end
+        STEP_LOWER: begin
+          cell_lower = cursor_lower_zero ? SOURCE_ZERO : SOURCE_SAVED;
+          if (cursor_beats_done) begin
+            want_cell = 1'b1;
+          end else if (head_present) begin
+            want_cell = 1'b1;
+            cell_upper = 1'b1;
+            cell_pop = 1'b1;
+          end
+        end
+        default: begin
+          drop = head_present && !cursor_beats_done;
+        end
+      endcase
+    end
+  end
+
+  // CELL PIPELINE REGISTERS
+  logic fetch_cell;
+  logic fetch_save;
+  source_t fetch_lower;
+  logic fetch_upper;
+  logic [2:0] fetch_slot;
+  logic [4:0] fetch_rotate;
+  logic [1:0] fetch_bank;
+  logic [7:0] fetch_row;
+  logic [4:0] fetch_low;
+  logic [5:0] fetch_high;
+  logic fetch_chain;
+  logic [4:0] fetch_reports;
+
+  logic [279:0] rotate_coarse;
+  logic coarse_valid;
+  logic [1:0] coarse_rotate;
+  logic [1:0] coarse_bank;
+  logic [7:0] coarse_row;
+  logic [4:0] coarse_low;
+  logic [5:0] coarse_high;
+  logic coarse_chain;
+  logic [4:0] coarse_reports;
+
+  logic [255:0] rotate_cell;
+  logic cell_valid;
+  logic [1:0] merge_bank;
+  logic [7:0] merge_row;
+  logic [4:0] merge_low;
+  logic [5:0] merge_high;
+  logic merge_chain;
+  logic [4:0] merge_reports;
+
+  // WRITE QUEUE
+  logic [255:0] write_data [WRITE_DEPTH];
+  logic [1:0] write_bank [WRITE_DEPTH];
+  logic [7:0] write_row [WRITE_DEPTH];
+  logic [4:0] write_reports [WRITE_DEPTH];
+  logic [WRITE_DEPTH-1:0] write_valid;
+  logic [1:0] write_in;
+  logic [1:0] write_out;
+  logic [2:0] write_count;
+  logic write_head;
+  logic write_granted;
+
+  assign write_head = write_count != 0;
+  assign write_granted = write_head && writer_grant[write_bank[write_out]];
+
+  // ISSUE
+  // Every cell in flight holds a write-queue place, because read data comes
+  // back on a fixed cycle and the merge cannot wait.
+  logic [2:0] places_used;
+  logic admit;
+  logic hazard;
+  logic conflict;
+  logic cell_ready;
+  logic read_request;
+  logic cell_go;
+
+  assign places_used = 3'(fetch_cell) + 3'(coarse_valid) + 3'(cell_valid) + write_count;
+  assign admit = places_used < 3'(WRITE_DEPTH);
+
+  // A cell that is read must see every earlier version of itself in memory.
+  // Only the cell just before it is taken from the merge instead.
+  always_comb begin
+    hazard = fetch_cell && fetch_bank == cell_bank && fetch_row == cell_row;
+    hazard = hazard || (coarse_valid && coarse_bank == cell_bank && coarse_row == cell_row);
+    hazard = hazard || (cell_valid && merge_bank == cell_bank && merge_row == cell_row);
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      hazard = hazard || (write_valid[i] && write_bank[i] == cell_bank && write_row[i] == cell_row);
+    end
+    hazard = hazard && cell_read;
+  end
+
+  assign conflict = cell_read && write_head && write_bank[write_out] == cell_bank;
+  assign cell_ready = want_cell && admit && !hazard && !conflict;
+  assign read_request = cell_ready && cell_read;
+  assign cell_go = cell_ready && (!cell_read || writer_grant[cell_bank]);
+
+  // WRITTEN REPORTS
+  logic [3:0] pending_reports;                    // segments without writes, waiting behind the cells in flight
+  logic [5:0] ready_reports;
+  logic outstanding;
+  logic flush;
+  logic segment_done;
+  logic quiet_done;
+
+  assign outstanding = fetch_cell || coarse_valid || cell_valid || write_head;
+  assign flush = !outstanding && !cell_go && pending_reports != 0;
+
+  // CURSOR UPDATE
+  logic beats_done_next;
+  logic last_go;
+
+  assign payload_pop = drop || prime || (cell_go && cell_pop);
+  assign beats_done_next = cursor_beats_done || (payload_pop && head_end);
+  assign last_go = cell_go && cell_last;
+
+  always_comb begin
+    segment_done = 1'b0;
+    if (cursor_valid) begin
+      if (last_go) begin
+        segment_done = beats_done_next;
+      end else if (cursor_step == STEP_DRAIN) begin
+        segment_done = beats_done_next && !(pending_reports == 4'hf && !cursor_writes);
+      end
+    end
+  end
+
+  assign quiet_done = segment_done && !cursor_writes;
+  assign cursor_load = (!cursor_valid || segment_done) && (plan_count != 0 || plan_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cursor_valid <= 1'b0;
+      cursor_step <= STEP_DRAIN;
+      cursor_writes <= 1'b0;
+      cursor_lower_zero <= 1'b0;
+      cursor_beats_done <= 1'b0;
+      cursor_discard <= '0;
+      cursor_cells <= '0;
+      cursor_first <= 1'b0;
+      cursor_cell <= '0;
+      cursor_extent <= '0;
+      cursor_start <= '0;
+      cursor_end <= '0;
+      cursor_rotate <= '0;
+    end else if (cursor_load) begin
+      cursor_valid <= 1'b1;
+      cursor_writes <= load_writes;
+      cursor_beats_done <= load_empty;
+      cursor_lower_zero <= 1'b1;
+      cursor_discard <= load_offset[16:5];
+      cursor_cells <= 4'((load_span + 10'd31) >> 5);
+      cursor_first <= 1'b1;
+      cursor_cell <= load_plan.position[7:5];
+      cursor_extent <= load_plan.extent;
+      cursor_start <= load_plan.position[4:0];
+      cursor_end <= load_span[4:0] == 5'd0 ? 6'd32 : 6'(load_span[4:0]);
+      cursor_rotate <= load_offset[4:0];
+      if (!load_writes) begin
+        cursor_step <= STEP_DRAIN;
+      end else if (load_empty || load_offset[16:5] == 12'd0) begin
+        cursor_step <= STEP_HEAD;
+      end else if (load_offset[17]) begin
+        cursor_step <= STEP_LOWER;
+      end else begin
+        cursor_step <= STEP_DISCARD;
+      end
+    end else if (segment_done) begin
+      cursor_valid <= 1'b0;
+    end else begin
+      cursor_beats_done <= beats_done_next;
+      case (cursor_step)
+        STEP_DISCARD: begin
+          if (drop) begin
+            cursor_discard <= cursor_discard - 12'd1;
+            if (cursor_discard == 12'd1 || head_end) begin
+              cursor_step <= STEP_HEAD;
+            end
+          end
+        end
+        STEP_HEAD: begin
+          if (prime) begin
+            cursor_step <= STEP_LOWER;
+            cursor_lower_zero <= 1'b0;
+          end
+        end
+        STEP_LOWER: begin
+          if (cell_go) begin
+            cursor_lower_zero <= 1'b0;
+            if (!cell_upper) begin
+              cursor_step <= STEP_HEAD;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (cell_go) begin
+        cursor_cells <= cursor_cells - 4'd1;
+        cursor_first <= 1'b0;
+        cursor_cell <= cursor_cell + 3'd1;
+        if (cell_last) begin
+          cursor_step <= STEP_DRAIN;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_valid <= 1'b0;
+      previous_bank <= '0;
+      previous_row <= '0;
+    end else if (cell_go) begin
+      previous_valid <= 1'b1;
+      previous_bank <= cell_bank;
+      previous_row <= cell_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_reports <= '0;
+      ready_reports <= '0;
+    end else begin
+      pending_reports <= ((cell_go || flush) ? 4'd0 : pending_reports) + 4'(quiet_done);
+      ready_reports <= ready_reports
+                     + (write_granted ? 6'(write_reports[write_out]) : 6'd0)
+                     + (flush ? 6'(pending_reports) : 6'd0)
+                     - 6'(ready_reports != 0);
+    end
+  end
+
+  assign written_valid = ready_reports != 0;
+
+  // FETCH STAGE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_cell <= 1'b0;
+      fetch_save <= 1'b0;
+    end else begin
+      fetch_cell <= cell_go;
+      fetch_save <= prime || (cell_go && cell_upper);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_lower <= cell_lower;
+    fetch_upper <= cell_upper;
+    fetch_slot <= payload_read;
+    fetch_rotate <= cursor_rotate;
+    fetch_bank <= cell_bank;
+    fetch_row <= cell_row;
+    fetch_low <= cell_low;
+    fetch_high <= cell_high;
+    fetch_chain <= cell_chain;
+    fetch_reports <= 5'(pending_reports) + 5'(cell_last);
+  end
+
+  logic [255:0] head_data;
+  logic [255:0] saved_data;
+  logic [255:0] upper_data;
+  logic [255:0] lower_data;
+  logic [511:0] window;
+  logic saved_clk;
+
+  assign head_data = payload_data[fetch_slot];
+  assign upper_data = fetch_upper ? head_data : '0;
+
+  always_comb begin
+    case (fetch_lower)
+      SOURCE_HEAD: lower_data = head_data;
+      SOURCE_SAVED: lower_data = saved_data;
+      default: lower_data = '0;
+    endcase
+  end
+
+  assign window = {upper_data, lower_data};
+
+  toe_clock_gate saved_gate (
+    .clk(clk),
+    .enable(fetch_save),
+    .test_enable(test_enable),
+    .gated_clk(saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    saved_data <= head_data;
+  end
+
+  // ROTATOR, FIRST STAGE
+  logic coarse_clk;
+
+  toe_clock_gate coarse_gate (
+    .clk(clk),
+    .enable(fetch_cell),
+    .test_enable(test_enable),
+    .gated_clk(coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
+    rotate_coarse <= 280'(window >> {fetch_rotate[4:2], 5'd0});
+    coarse_rotate <= fetch_rotate[1:0];
+    coarse_bank <= fetch_bank;
+    coarse_row <= fetch_row;
+    coarse_low <= fetch_low;
+    coarse_high <= fetch_high;
+    coarse_chain <= fetch_chain;
+    coarse_reports <= fetch_reports;
+  end
+
+  // ROTATOR, SECOND STAGE
+  logic cell_clk;
+
+  toe_clock_gate cell_gate (
+    .clk(clk),
+    .enable(coarse_valid),
+    .test_enable(test_enable),
+    .gated_clk(cell_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
+    rotate_cell <= 256'(rotate_coarse >> {coarse_rotate, 3'd0});
+    merge_bank <= coarse_bank;
+    merge_row <= coarse_row;
+    merge_low <= coarse_low;
+    merge_high <= coarse_high;
+    merge_chain <= coarse_chain;
+    merge_reports <= coarse_reports;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      coarse_valid <= 1'b0;
+      cell_valid <= 1'b0;
+    end else begin
+      coarse_valid <= fetch_cell;
+      cell_valid <= coarse_valid;
+    end
+  end
+
+  // MERGE
+  // The read data of a cell arrives in the cycle that the cell sits in
+  // rotate_cell, so the merge result goes straight into the write queue.
+  logic [31:0] merge_mask;
+  logic [255:0] read_data;
+  logic [255:0] base_data;
+  logic [255:0] merged;
+  logic [255:0] last_data;
+  logic last_clk;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      merge_mask[lane] = 6'(lane) >= 6'(merge_low) && 6'(lane) < merge_high;
+    end
+    read_data = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      read_data = read_data | (writer_read_valid[bank] ? rb_read_data[bank] : '0);
+    end
+    base_data = merge_chain ? last_data : read_data;
+    for (int lane = 0; lane < 32; lane++) begin
+      merged[8*lane +: 8] = merge_mask[lane] ? rotate_cell[8*lane +: 8] : base_data[8*lane +: 8];
+    end
+  end
+
+  toe_clock_gate last_gate (
+    .clk(clk),
+    .enable(cell_valid),
+    .test_enable(test_enable),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_data <= merged;
+  end
+
+  // WRITE QUEUE STORAGE
+  for (genvar i = 0; i < WRITE_DEPTH; i++) begin : write_entry
+    logic entry_clk;
+
+    toe_clock_gate gate (
+      .clk(clk),
+      .enable(cell_valid && write_in == 2'(i)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      write_data[i] <= merged;
+      write_bank[i] <= merge_bank;
+      write_row[i] <= merge_row;
+      write_reports[i] <= merge_reports;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= '0;
+      write_in <= '0;
+      write_out <= '0;
+      write_count <= '0;
+    end else begin
+      for (int i = 0; i < WRITE_DEPTH; i++) begin
+        if (cell_valid && write_in == 2'(i)) begin
+          write_valid[i] <= 1'b1;
+        end else if (write_granted && write_out == 2'(i)) begin
+          write_valid[i] <= 1'b0;
+        end
+      end
+      if (cell_valid) begin
+        write_in <= write_in + 2'd1;
+      end
+      if (write_granted) begin
+        write_out <= write_out + 2'd1;
+      end
+      write_count <= write_count + 3'(cell_valid) - 3'(write_granted);
+    end
+  end
+
+  // BANK REQUESTS
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      writer_write[bank] = write_head && write_bank[write_out] == 2'(bank);
+      writer_request[bank] = writer_write[bank] || (read_request && cell_bank == 2'(bank));
+      writer_row[bank] = writer_write[bank] ? write_row[write_out] : cell_row;
+      writer_data[bank] = write_data[write_out];
+    end
+  end
+
+endmodule
