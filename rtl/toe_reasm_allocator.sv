@@ -22,30 +22,49 @@ module toe_reasm_allocator #(
 
   assign free_groups = free;
 
-  // GROUP SEARCH
-  logic [GROUPS-1:0] group_free;
-  logic group_found;
-  logic [GROUP_BITS-1:0] group_index;
+  // SEARCH STAGE REGISTERS
+  logic searching;
+  logic [GROUP_BITS-1:0] search_group;
+  logic [GROUP-1:0] search_word;
 
-  for (genvar group = 0; group < GROUPS; group++) begin : group_summary
+  // GROUP SEARCH
+  // The group summary is registered. It cannot yet show the claim of the
+  // cycle before, so that claim's group is left out for one cycle.
+  logic [GROUPS-1:0] group_free;
+  logic [GROUPS-1:0] group_summary;
+  logic [GROUPS-1:0] group_candidates;
+  logic claimed_before;
+  logic group_found;
+  logic [GROUPS-1:0] group_select;
+  logic [GROUP_BITS-1:0] group_index;
+  logic [GROUP-1:0] group_word;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : group_summary_bit
     assign group_free[group] = |free_groups[group];
+    assign group_candidates[group] = group_summary[group] & ~(claimed_before & (search_group == GROUP_BITS'(group)));
   end
 
   toe_reasm_first #(
     .WIDTH(GROUPS)
   ) group_first (
-    .bits(group_free),
+    .bits(group_candidates),
     .found(group_found),
+    .onehot(group_select),
     .index(group_index)
   );
+
+  always_comb begin
+    group_word = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_word = group_word | (free_groups[group] & {GROUP{group_select[group]}});
+    end
+  end
 
   // BIT SEARCH
   // Only one search is in flight, so the word captured in the first stage
   // cannot lose a bit before the second stage claims it.
-  logic searching;
-  logic [GROUP_BITS-1:0] search_group;
-  logic [GROUP-1:0] search_word;
   logic bit_found;
+  logic [GROUP-1:0] bit_select;
   logic [BIT_BITS-1:0] bit_index;
   logic claim;
   logic [INDEX_BITS-1:0] claimed;
@@ -55,15 +74,15 @@ module toe_reasm_allocator #(
   ) bit_first (
     .bits(search_word),
     .found(bit_found),
+    .onehot(bit_select),
     .index(bit_index)
   );
 
   assign claim = searching & bit_found;
   assign claimed = {search_group, bit_index};
 
-  always_comb begin
-    claim_mask = '0;
-    claim_mask[claimed] = claim;
+  for (genvar group = 0; group < GROUPS; group++) begin : claim_group
+    assign claim_mask[group*GROUP +: GROUP] = bit_select & {GROUP{searching && search_group == GROUP_BITS'(group)}};
   end
 
   // READY INDICES
@@ -82,11 +101,15 @@ module toe_reasm_allocator #(
   always_ff @(posedge clk) begin
     if (reset) begin
       free <= '1;
+      group_summary <= '0;
+      claimed_before <= 1'b0;
       searching <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
       free <= (free | release_mask) & ~claim_mask;
+      group_summary <= group_free;
+      claimed_before <= claim;
       searching <= start;
 
       if (taking) begin
@@ -102,7 +125,7 @@ module toe_reasm_allocator #(
   always_ff @(posedge clk) begin
     if (start) begin
       search_group <= group_index;
-      search_word <= free_groups[group_index];
+      search_word <= group_word;
     end
 
     if (taking) begin

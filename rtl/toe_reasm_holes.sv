@@ -84,6 +84,7 @@ module toe_reasm_holes
   ) pick (
     .bits(qualify),
     .found(pick_found),
+    .onehot(),
     .index(pick_slot)
   );
 

@@ -72,14 +72,12 @@ module toe_reasm_queue
   // PLACE ACCOUNTING
   logic [PLACE_BITS:0] head;
   logic [PLACE_BITS:0] tail;
-  logic [PLACE_BITS:0] head_next;
   logic [PLACE_BITS:0] tail_next;
   logic [PLACE_BITS:0] occupied;
-  logic [PLACE_BITS:0] occupied_next;
   logic [2:0] reserved;                          // places held for merges not yet returned
-  logic [2:0] reserved_next;
+  logic [2:0] reserved_kept;
   logic [PLACE_BITS+1:0] used;
-  logic [PLACE_BITS+1:0] used_next;
+  logic [PLACE_BITS+1:0] used_held;              // next count, release not included
   logic release_event;
   logic merge_result;
   logic merge_append;
@@ -92,25 +90,37 @@ module toe_reasm_queue
   // place first because its op has already passed the table.
   assign header_slot = tail[PLACE_BITS-1:0] + PLACE_BITS'(merge_append);
   assign tail_next = tail + (PLACE_BITS+1)'(merge_append) + (PLACE_BITS+1)'(header_accept);
-  assign head_next = head + (PLACE_BITS+1)'(release_event);
   assign occupied = tail - head;
-  assign occupied_next = tail_next - head_next;
-  assign reserved_next = reserved + 3'(job_load) + 3'(merge_accept & merge_extra) - 3'(merge_result) - 3'(place_return);
+  assign reserved_kept = reserved + 3'(merge_accept & merge_extra) - 3'(merge_result) - 3'(place_return);
   assign used = (PLACE_BITS+2)'(occupied) + (PLACE_BITS+2)'(reserved);
-  assign used_next = (PLACE_BITS+2)'(occupied_next) + (PLACE_BITS+2)'(reserved_next);
-  assign place_free = used < (PLACE_BITS+2)'(VERDICT_PLACES);
+  assign used_held = used + (PLACE_BITS+2)'(header_accept) + (PLACE_BITS+2)'(merge_accept & merge_extra) - (PLACE_BITS+2)'(merge_result & ~merge_append) - (PLACE_BITS+2)'(place_return);
 
+  // Both flags count the places of the next cycle without the release of
+  // this one, which arrives late. A release never adds a place, because a
+  // job load that keeps the released place for a merge comes only with it.
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
       reserved <= '0;
       header_space <= 1'b0;
+      place_free <= 1'b0;
     end else begin
-      head <= head_next;
       tail <= tail_next;
-      reserved <= reserved_next;
-      header_space <= used_next <= (PLACE_BITS+2)'(VERDICT_PLACES - HEADER_MARGIN);
+
+      // The release decision arrives late, so it only selects between
+      // counts prepared without it.
+      if (release_event) begin
+        head <= head + (PLACE_BITS+1)'(1);
+      end
+
+      if (job_load) begin
+        reserved <= reserved_kept + 3'd1;
+      end else begin
+        reserved <= reserved_kept;
+      end
+      header_space <= used_held <= (PLACE_BITS+2)'(VERDICT_PLACES - HEADER_MARGIN);
+      place_free <= used_held < (PLACE_BITS+2)'(VERDICT_PLACES);
     end
   end
 
@@ -212,52 +222,55 @@ module toe_reasm_queue
 
   // VERDICT STREAMS
   // The streams follow header-op order, so their oldest items always belong
-  // to the oldest header entry. Merge entries consume none.
+  // to the oldest header entry, and merge entries consume none. Each stream
+  // shifts toward bit 0 so that its oldest verdict is read from a flop.
   logic [VERDICT_DEPTH-1:0] checksum_bits;
-  logic [VERDICT_BITS-1:0] checksum_write;
-  logic [VERDICT_BITS-1:0] checksum_read;
   logic [VERDICT_BITS:0] checksum_count;
   logic [VERDICT_DEPTH-1:0] cookie_bits;
-  logic [VERDICT_BITS-1:0] cookie_write;
-  logic [VERDICT_BITS-1:0] cookie_read;
   logic [VERDICT_BITS:0] cookie_count;
   logic [VERDICT_BITS:0] written_count;
   logic verdict_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      checksum_write <= '0;
-      checksum_read <= '0;
       checksum_count <= '0;
-      cookie_write <= '0;
-      cookie_read <= '0;
       cookie_count <= '0;
       written_count <= '0;
     end else begin
-      checksum_write <= checksum_write + VERDICT_BITS'(checksum_valid);
-      checksum_read <= checksum_read + VERDICT_BITS'(verdict_pop);
-      checksum_count <= checksum_count + (VERDICT_BITS+1)'(checksum_valid) - (VERDICT_BITS+1)'(verdict_pop);
-      cookie_write <= cookie_write + VERDICT_BITS'(cookie_verdict_valid);
-      cookie_read <= cookie_read + VERDICT_BITS'(verdict_pop);
-      cookie_count <= cookie_count + (VERDICT_BITS+1)'(cookie_verdict_valid) - (VERDICT_BITS+1)'(verdict_pop);
-      written_count <= written_count + (VERDICT_BITS+1)'(written_valid) - (VERDICT_BITS+1)'(verdict_pop);
+      if (verdict_pop) begin
+        checksum_count <= checksum_count + (VERDICT_BITS+1)'(checksum_valid) - (VERDICT_BITS+1)'(1);
+        cookie_count <= cookie_count + (VERDICT_BITS+1)'(cookie_verdict_valid) - (VERDICT_BITS+1)'(1);
+        written_count <= written_count + (VERDICT_BITS+1)'(written_valid) - (VERDICT_BITS+1)'(1);
+      end else begin
+        checksum_count <= checksum_count + (VERDICT_BITS+1)'(checksum_valid);
+        cookie_count <= cookie_count + (VERDICT_BITS+1)'(cookie_verdict_valid);
+        written_count <= written_count + (VERDICT_BITS+1)'(written_valid);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (checksum_valid) begin
-      checksum_bits[checksum_write] <= checksum_pass;
-    end
+    for (int position = 0; position < VERDICT_DEPTH; position++) begin
+      if (checksum_valid && (verdict_pop ? checksum_count == (VERDICT_BITS+1)'(position + 1) : checksum_count == (VERDICT_BITS+1)'(position))) begin
+        checksum_bits[position] <= checksum_pass;
+      end else if (verdict_pop && position < VERDICT_DEPTH - 1) begin
+        checksum_bits[position] <= checksum_bits[position+1];
+      end
 
-    if (cookie_verdict_valid) begin
-      cookie_bits[cookie_write] <= cookie_verdict_pass;
+      if (cookie_verdict_valid && (verdict_pop ? cookie_count == (VERDICT_BITS+1)'(position + 1) : cookie_count == (VERDICT_BITS+1)'(position))) begin
+        cookie_bits[position] <= cookie_verdict_pass;
+      end else if (verdict_pop && position < VERDICT_DEPTH - 1) begin
+        cookie_bits[position] <= cookie_bits[position+1];
+      end
     end
   end
 
   // HEAD
   logic [PLACE_BITS-1:0] head_slot;
+  logic [VERDICT_PLACES-1:0] head_select;
   entry_t head_entry;
   logic head_void;
+  logic head_done;
   logic checksum_passed;
   logic cookie_passed;
   logic verdicts_in;
@@ -275,12 +288,30 @@ module toe_reasm_queue
   internal_op_t head_op;
 
   assign head_slot = head[PLACE_BITS-1:0];
-  assign head_entry = entry[head_slot];
-  assign head_void = voided[head_slot];
-  assign checksum_passed = checksum_bits[checksum_read];
-  assign cookie_passed = cookie_bits[cookie_read];
+
+  // The head is also kept one-hot, so that its entry is read through an
+  // AND-OR tree in front of the release decision.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_select <= VERDICT_PLACES'(1);
+    end else if (release_event) begin
+      head_select <= {head_select[VERDICT_PLACES-2:0], head_select[VERDICT_PLACES-1]};
+    end
+  end
+
+  always_comb begin
+    head_entry = '0;
+    for (int place = 0; place < VERDICT_PLACES; place++) begin
+      head_entry = head_entry | (entry[place] & {$bits(entry_t){head_select[place]}});
+    end
+  end
+
+  assign head_void = |(voided & head_select);
+  assign head_done = |(done & head_select);
+  assign checksum_passed = checksum_bits[0];
+  assign cookie_passed = cookie_bits[0];
   assign verdicts_in = head_entry.merge | ((checksum_count != '0) & (cookie_count != '0) & (written_count != '0));
-  assign complete = (occupied != '0) & done[head_slot] & verdicts_in;
+  assign complete = head_done & verdicts_in;
   assign pass = ~head_void & (head_entry.merge | (checksum_passed & (~head_entry.opened | cookie_passed)));
 
   assign needs_open = pass & head_entry.opened & ~open_sent;

@@ -516,6 +516,30 @@ module toe_reasm_tb;
     check(header_space == 1'b1, "merge pair: every reserved place returned");
   endtask
 
+  // QUEUE FULL
+  task automatic test_backpressure();
+    int accepted_before;
+    clear_records();
+    event_ready = 1'b0;
+    for (int item = 0; item < 14; item++) begin
+      segment(make_result(30 + item % 3, SEG_IN_ORDER, 16'h0300, 100 * item, 100 * item + 10), 600 + item);
+    end
+    step(80);
+    accepted_before = 14 - header_jobs.size();
+    // The op accepted while six places were free leaves five, and the flag falls.
+    check(accepted_before == 11 && !header_space, "backpressure: header_space falls below six free places");
+    check(events.size() == 0, "backpressure: nothing released while event_ready is low");
+
+    event_ready = 1'b1;
+    wait_events(14);
+    step(10);
+    check(events.size() == 14, "backpressure: every entry released once the extractor takes events");
+    for (int item = 0; item < 14 && item < events.size(); item++) begin
+      check(event_is(events[item], 600 + item, 1'b1), $sformatf("backpressure: event %0d in order", item));
+    end
+    check(header_space, "backpressure: header_space high again");
+  endtask
+
   // ALLOCATORS
   task automatic test_allocators();
     bit seen_extent[EXTENTS];
@@ -780,6 +804,7 @@ module toe_reasm_tb;
     test_rollback();
     test_handshake();
     test_merges();
+    test_backpressure();
     test_banks();
     test_allocators();
 
