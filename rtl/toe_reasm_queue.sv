@@ -81,10 +81,12 @@ module toe_reasm_queue
   logic release_event;
   logic merge_result;
   logic merge_append;
+  logic merge_dropped;                           // the hole was no longer listed
   logic [PLACE_BITS-1:0] header_slot;
 
   assign merge_result = internal_valid & (internal_result.kind == OP_MERGE);
   assign merge_append = merge_result & internal_result.merged;
+  assign merge_dropped = merge_result & ~internal_result.merged;
 
   // A merge result and a header acceptance can meet. The merge takes the
   // place first because its op has already passed the table.
@@ -93,7 +95,7 @@ module toe_reasm_queue
   assign occupied = tail - head;
   assign reserved_kept = reserved + 3'(merge_accept & merge_extra) - 3'(merge_result) - 3'(place_return);
   assign used = (PLACE_BITS+2)'(occupied) + (PLACE_BITS+2)'(reserved);
-  assign used_held = used + (PLACE_BITS+2)'(header_accept) + (PLACE_BITS+2)'(merge_accept & merge_extra) - (PLACE_BITS+2)'(merge_result & ~merge_append) - (PLACE_BITS+2)'(place_return);
+  assign used_held = used + (PLACE_BITS+2)'(header_accept) + (PLACE_BITS+2)'(merge_accept & merge_extra) - (PLACE_BITS+2)'(merge_dropped) - (PLACE_BITS+2)'(place_return);
 
   // Both flags count the places of the next cycle without the release of
   // this one, which arrives late. A release never adds a place, because a
@@ -119,6 +121,7 @@ module toe_reasm_queue
       end else begin
         reserved <= reserved_kept;
       end
+
       header_space <= used_held <= (PLACE_BITS+2)'(VERDICT_PLACES - HEADER_MARGIN);
       place_free <= used_held < (PLACE_BITS+2)'(VERDICT_PLACES);
     end
@@ -266,7 +269,6 @@ module toe_reasm_queue
   end
 
   // HEAD
-  logic [PLACE_BITS-1:0] head_slot;
   logic [VERDICT_PLACES-1:0] head_select;
   entry_t head_entry;
   logic head_void;
@@ -286,8 +288,6 @@ module toe_reasm_queue
   logic head_op_request;
   logic head_op_load;
   internal_op_t head_op;
-
-  assign head_slot = head[PLACE_BITS-1:0];
 
   // The head is also kept one-hot, so that its entry is read through an
   // AND-OR tree in front of the release decision.
@@ -370,9 +370,9 @@ module toe_reasm_queue
         if (write_valid && write_slot == PLACE_BITS'(place)) begin
           done[place] <= 1'b1;
           voided[place] <= 1'b0;
-        end else if (release_event && head_slot == PLACE_BITS'(place)) begin
+        end else if (release_event && head_select[place]) begin
           done[place] <= 1'b0;
-        end else if (rollback_return && done[place] && entry[place].index == head_entry.index && head_slot != PLACE_BITS'(place)) begin
+        end else if (rollback_return && done[place] && entry[place].index == head_entry.index && !head_select[place]) begin
           voided[place] <= 1'b1;
         end
       end
