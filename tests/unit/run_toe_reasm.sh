@@ -1,11 +1,10 @@
 #!/bin/sh
-# Builds and runs the unit testbench of toe_reasm with Verilator.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/reasm/unit
 mkdir -p "$out"
 
-verilator --binary --timing -Wno-fatal -j 2 \
+verilator --binary --timing -Wno-fatal -j 2 -CFLAGS -O0 \
   --top-module toe_reasm_tb -Mdir "$out/obj" -o toe_reasm_tb \
   "$root/rtl/toe_pkg.sv" \
   "$root"/rtl/toe_reasm*.sv \
