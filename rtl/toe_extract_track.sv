@@ -1,0 +1,275 @@
+// Connection tracking table and result order queue of the extractor.
+module toe_extract_track
+  import toe_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic test_enable,
+
+  // TABLE RESULTS
+  input  logic result_valid,
+  input  header_result_t result,
+  input  logic internal_valid,
+  input  internal_result_t internal_result,
+  output logic delta_returned,
+
+  // ORDER QUEUE
+  output logic order_available,
+  input  logic order_pop,
+  output logic order_counted,
+  output logic [4:0] order_entry,
+
+  // LOOKUP
+  input  logic [4:0] lookup_entry,
+  output logic [8:0] lookup_first,
+  output logic lookup_length_known,
+  output logic [8:0] lookup_end,
+  output logic [3:0] lookup_queries,
+  output logic lookup_admitted,
+  output logic lookup_closing,
+
+  // WRITE BACK
+  output logic write_ready,
+  input  logic write_valid,
+  input  logic [4:0] write_entry,
+  input  conn_index_t write_index,
+  input  logic [8:0] write_first,
+  input  logic write_length_known,
+  input  logic [8:0] write_end,
+  input  logic [3:0] write_queries,
+  input  logic write_admitted,
+  input  logic write_closing,
+  input  logic close_valid,
+  input  logic [4:0] close_entry,
+  output logic [TRACK_ENTRIES-1:0] changed,
+
+  // PENDING RELEASE
+  input  logic [2:0] release_valid,
+  input  logic [2:0][4:0] release_entry
+);
+
+  localparam int ORDER_PLACES = VERDICT_PLACES;
+
+  // RESULT REGISTER
+  logic take_valid;
+  logic take_counted;
+  conn_index_t take_index;
+  logic [8:0] take_first;
+  logic [3:0] take_queries;
+  logic take_admitted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_valid <= 1'b0;
+      delta_returned <= 1'b0;
+    end else begin
+      take_valid <= result_valid | (internal_valid & internal_result.kind == OP_MERGE & internal_result.merged);
+      delta_returned <= internal_valid & internal_result.kind == OP_DELTA;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      take_counted <= result.tracked;
+      take_index <= result.index;
+      take_first <= result.after.rcv_nxt[8:0] - result.after.held;
+      take_queries <= result.after.queries;
+      take_admitted <= result.after.admitted;
+    end else begin
+      take_counted <= 1'b1;
+      take_index <= internal_result.index;
+      take_first <= internal_result.after.rcv_nxt[8:0] - internal_result.after.held;
+      take_queries <= internal_result.after.queries;
+      take_admitted <= internal_result.after.admitted;
+    end
+  end
+
+  // ENTRY STATE
+  logic [TRACK_ENTRIES-1:0] entry_valid;
+  logic [TRACK_ENTRIES-1:0] entry_closing;
+  logic [TRACK_ENTRIES-1:0][4:0] entry_pending;
+  conn_index_t [TRACK_ENTRIES-1:0] entry_index;
+  logic [TRACK_ENTRIES-1:0][8:0] entry_first;
+  logic [TRACK_ENTRIES-1:0] entry_length_known;
+  logic [TRACK_ENTRIES-1:0][8:0] entry_end;
+  logic [TRACK_ENTRIES-1:0][3:0] entry_queries;
+  logic [TRACK_ENTRIES-1:0] entry_admitted;
+
+  // MATCH AND ALLOCATION
+  logic [TRACK_ENTRIES-1:0] hit;
+  logic [TRACK_ENTRIES-1:0] free_first;
+  logic [4:0] hit_entry;
+  logic [4:0] free_entry;
+  logic any_hit;
+  logic allocate;
+
+  always_comb begin
+    for (int i = 0; i < TRACK_ENTRIES; i++) begin
+      hit[i] = entry_valid[i] & entry_index[i] == take_index;
+    end
+  end
+
+  always_comb begin
+    free_first = '0;
+    for (int i = TRACK_ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        free_first = '0;
+        free_first[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    hit_entry = '0;
+    free_entry = '0;
+    for (int i = 0; i < TRACK_ENTRIES; i++) begin
+      hit_entry = hit_entry | ({5{hit[i]}} & 5'(i));
+      free_entry = free_entry | ({5{free_first[i]}} & 5'(i));
+    end
+  end
+
+  assign any_hit = |hit;
+  assign allocate = take_valid & take_counted & !any_hit;
+
+  // The write-back yields to any counted result, hit or miss, so its ready
+  // does not wait for the match.
+  assign write_ready = !(take_valid & take_counted);
+
+  // SHARED WRITE BUS
+  logic bus_valid;
+  logic [4:0] bus_entry;
+  conn_index_t bus_index;
+  logic [8:0] bus_first;
+  logic bus_length_known;
+  logic [8:0] bus_end;
+  logic [3:0] bus_queries;
+  logic bus_admitted;
+
+  assign bus_valid = allocate | (write_valid & write_ready);
+  assign bus_entry = allocate ? free_entry : write_entry;
+  assign bus_index = allocate ? take_index : write_index;
+  assign bus_first = allocate ? take_first : write_first;
+  assign bus_length_known = allocate ? 1'b0 : write_length_known;
+  assign bus_end = allocate ? '0 : write_end;
+  assign bus_queries = allocate ? take_queries : write_queries;
+  assign bus_admitted = allocate ? take_admitted : write_admitted;
+
+  // ENTRY FIELDS
+  for (genvar i = 0; i < TRACK_ENTRIES; i++) begin : g_entry
+    logic select;
+    logic entry_clk;
+    logic increment;
+    logic decrement;
+
+    assign select = bus_valid & bus_entry == 5'(i);
+
+    toe_clock_gate entry_gate (
+      .clk(clk),
+      .enable(select),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_index[i] <= bus_index;
+      entry_first[i] <= bus_first;
+      entry_length_known[i] <= bus_length_known;
+      entry_end[i] <= bus_end;
+      entry_queries[i] <= bus_queries;
+      entry_admitted[i] <= bus_admitted;
+    end
+
+    assign increment = take_valid & take_counted & (hit[i] | (allocate & free_first[i]));
+    assign decrement = (release_valid[0] & release_entry[0] == 5'(i))
+                     | (release_valid[1] & release_entry[1] == 5'(i))
+                     | (release_valid[2] & release_entry[2] == 5'(i));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_valid[i] <= 1'b0;
+        entry_closing[i] <= 1'b0;
+        entry_pending[i] <= '0;
+      end else begin
+        if (increment & !decrement) begin
+          entry_pending[i] <= entry_pending[i] + 5'd1;
+        end else if (decrement & !increment) begin
+          entry_pending[i] <= entry_pending[i] - 5'd1;
+        end
+
+        if (allocate & free_first[i]) begin
+          entry_valid[i] <= 1'b1;
+        end else if (decrement & !increment & entry_pending[i] == 5'd1) begin
+          entry_valid[i] <= 1'b0;
+        end
+
+        if (allocate & free_first[i]) begin
+          entry_closing[i] <= 1'b0;
+        end else if (select & !allocate) begin
+          entry_closing[i] <= write_closing;
+        end else if (close_valid & close_entry == 5'(i)) begin
+          entry_closing[i] <= 1'b1;
+        end
+      end
+    end
+
+    assign changed[i] = select | (close_valid & close_entry == 5'(i));
+  end
+
+  // LOOKUP
+  always_comb begin
+    lookup_first = '0;
+    lookup_length_known = 1'b0;
+    lookup_end = '0;
+    lookup_queries = '0;
+    lookup_admitted = 1'b0;
+    lookup_closing = 1'b0;
+    for (int i = 0; i < TRACK_ENTRIES; i++) begin
+      if (lookup_entry == 5'(i)) begin
+        lookup_first = lookup_first | entry_first[i];
+        lookup_length_known = lookup_length_known | entry_length_known[i];
+        lookup_end = lookup_end | entry_end[i];
+        lookup_queries = lookup_queries | entry_queries[i];
+        lookup_admitted = lookup_admitted | entry_admitted[i];
+        lookup_closing = lookup_closing | entry_closing[i];
+      end
+    end
+  end
+
+  // ORDER QUEUE
+  // Every header result and every merged merge result becomes exactly one
+  // event in the same order, so the event takes its entry from this queue
+  // instead of matching its index again.
+  logic [ORDER_PLACES-1:0] order_counted_place;
+  logic [ORDER_PLACES-1:0][4:0] order_entry_place;
+  logic [3:0] order_head;
+  logic [3:0] order_tail;
+  logic [4:0] order_count;
+
+  always_ff @(posedge clk) begin
+    if (take_valid) begin
+      order_counted_place[order_tail] <= take_counted;
+      order_entry_place[order_tail] <= any_hit ? hit_entry : free_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+    end else begin
+      if (take_valid) begin
+        order_tail <= order_tail + 4'd1;
+      end
+      if (order_pop) begin
+        order_head <= order_head + 4'd1;
+      end
+      order_count <= order_count + 5'(take_valid) - 5'(order_pop);
+    end
+  end
+
+  assign order_available = order_count != '0;
+  assign order_counted = order_counted_place[order_head];
+  assign order_entry = order_entry_place[order_head];
+
+endmodule

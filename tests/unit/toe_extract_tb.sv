@@ -1,0 +1,972 @@
+// Unit testbench of the extractor with stand-ins for the table, the buffer and the reader port.
+module toe_extract_tb;
+  import toe_pkg::*;
+
+  // CLOCK AND RESET
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+
+  always #5 clk = ~clk;
+
+  // DUT PORTS
+  config_t cfg;
+  logic result_valid;
+  header_result_t result;
+  logic internal_valid;
+  internal_result_t internal_result;
+  logic event_valid;
+  logic event_ready;
+  event_t event_in;
+  logic delta_valid;
+  logic delta_ready;
+  internal_op_t delta_op;
+  logic [3:0] reader_request;
+  logic [3:0] reader_grant;
+  logic [3:0][7:0] reader_row;
+  logic [3:0] reader_read_valid;
+  logic [3:0][255:0] rb_read_data;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic [31:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic [127:0] m_axis_tuser;
+  logic response_valid;
+  logic response_ready;
+  response_t response;
+  logic admission_valid;
+  logic admission_ready;
+  admission_t admission;
+  logic [COUNTERS-1:0] count;
+
+  toe_extract dut (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(1'b0),
+    .cfg(cfg),
+    .result_valid(result_valid),
+    .result(result),
+    .internal_valid(internal_valid),
+    .internal_result(internal_result),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_in(event_in),
+    .delta_valid(delta_valid),
+    .delta_ready(delta_ready),
+    .delta_op(delta_op),
+    .reader_request(reader_request),
+    .reader_grant(reader_grant),
+    .reader_row(reader_row),
+    .reader_read_valid(reader_read_valid),
+    .rb_read_data(rb_read_data),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .response_valid(response_valid),
+    .response_ready(response_ready),
+    .response(response),
+    .admission_valid(admission_valid),
+    .admission_ready(admission_ready),
+    .admission(admission),
+    .count(count)
+  );
+
+  // KNOBS
+  int grant_percent = 100;
+  int egress_percent = 100;
+  int response_percent = 100;
+  int admission_percent = 100;
+  int delta_percent = 100;
+  int event_delay = 2;
+  int cycle = 0;
+  int errors = 0;
+  bit verbose = 0;
+
+  // REASSEMBLY BUFFER MODEL
+  logic [255:0] buffer [4][256];
+
+  function automatic int bank_of(int extent, int position);
+    int slot;
+    slot = (position >> 5) & 7;
+    return ((slot & 3) + (extent & 3)) & 3;
+  endfunction
+
+  function automatic int row_of(int extent, int position);
+    int slot;
+    slot = (position >> 5) & 7;
+    return ((extent & 127) << 1) | ((slot >> 2) & 1);
+  endfunction
+
+  function automatic void put_byte(int extent, int position, logic [7:0] value);
+    int p;
+    p = position & 255;
+    buffer[bank_of(extent, p)][row_of(extent, p)][8*(p & 31) +: 8] = value;
+  endfunction
+
+  function automatic logic [7:0] get_byte(int extent, int position);
+    int p;
+    p = position & 255;
+    return buffer[bank_of(extent, p)][row_of(extent, p)][8*(p & 31) +: 8];
+  endfunction
+
+  // READER PORT STAND-IN
+  logic [3:0] allow;
+  int waited [4];
+  logic [3:0] pipe_valid [3];
+  logic [7:0] pipe_row [3][4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      reader_grant[b] = reader_request[b] & (allow[b] | waited[b] >= 3);
+      reader_read_valid[b] = pipe_valid[2][b];
+      rb_read_data[b] = buffer[b][pipe_row[2][b]];
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      waited[b] <= reader_request[b] & !reader_grant[b] ? waited[b] + 1 : 0;
+      pipe_row[0][b] <= reader_row[b];
+      pipe_row[1][b] <= pipe_row[0][b];
+      pipe_row[2][b] <= pipe_row[1][b];
+    end
+    pipe_valid[0] <= reader_grant;
+    pipe_valid[1] <= pipe_valid[0];
+    pipe_valid[2] <= pipe_valid[1];
+  end
+
+  // CONNECTIONS
+  localparam int CONNECTIONS = 24;
+
+  int conn_index [CONNECTIONS];
+  int conn_extent [CONNECTIONS];
+  logic [15:0] conn_tag [CONNECTIONS];
+  logic [31:0] conn_address [CONNECTIONS];
+  logic [15:0] conn_port [CONNECTIONS];
+  logic [1:0] conn_resolver [CONNECTIONS];
+  bit conn_live [CONNECTIONS];
+  bit conn_opened [CONNECTIONS];
+  bit conn_fin [CONNECTIONS];
+  bit conn_rst [CONNECTIONS];
+  byte unsigned stream_data [CONNECTIONS][4096];
+  int stream_head [CONNECTIONS];
+  int stream_tail [CONNECTIONS];
+  int index_owner [2048];
+
+  // control block as the table holds it
+  logic [31:0] cb_rcv_nxt [CONNECTIONS];
+  int cb_held [CONNECTIONS];
+  logic [3:0] cb_queries [CONNECTIONS];
+  bit cb_admitted [CONNECTIONS];
+  bit cb_closed [CONNECTIONS];
+
+  // reference state of the extractor
+  logic [31:0] ref_first [CONNECTIONS];
+  int ref_served [CONNECTIONS];
+  bit ref_admitted [CONNECTIONS];
+  bit ref_closing [CONNECTIONS];
+
+  // expected outputs
+  byte unsigned expect_data [CONNECTIONS][4096];
+  int expect_head [CONNECTIONS];
+  int expect_tail [CONNECTIONS];
+  int expect_length [CONNECTIONS][64];
+  int length_head [CONNECTIONS];
+  int length_tail [CONNECTIONS];
+  logic [74:0] expect_response [CONNECTIONS][64];
+  int response_head [CONNECTIONS];
+  int response_tail [CONNECTIONS];
+  int expect_admission [CONNECTIONS];
+  int expect_count [COUNTERS];
+  int seen_count [COUNTERS];
+  int queries_seen = 0;
+
+  // QUERY BUILDER
+  function automatic void push_stream(int c, byte unsigned value);
+    stream_data[c][stream_tail[c]] = value;
+    stream_tail[c]++;
+  endfunction
+
+  task automatic add_query(int c, int length, int flaw);
+    byte unsigned body [$];
+    body.delete();
+    for (int i = 0; i < length; i++) begin
+      body.push_back(8'($urandom));
+    end
+    if (length >= 12) begin
+      body[2] = 8'h01;
+      body[3] = 8'h00;
+      body[4] = 8'h00;
+      body[5] = 8'h01;
+      body[6] = 8'h00;
+      body[7] = 8'h00;
+      body[8] = 8'h00;
+      body[9] = 8'h00;
+      body[10] = 8'h00;
+      body[11] = 8'($urandom_range(0, 1));
+      case (flaw)
+        1: body[5] = 8'h02;
+        2: body[2] = 8'h81;
+        3: body[11] = 8'h02;
+        4: body[2] = 8'h09;
+        5: body[7] = 8'h01;
+        default: ;
+      endcase
+    end
+    push_stream(c, 8'(length >> 8));
+    push_stream(c, 8'(length));
+    foreach (body[i]) begin
+      push_stream(c, body[i]);
+    end
+  endtask
+
+  task automatic open_connection(int c);
+    conn_index[c] = (c * 83 + 7) & 2047;
+    conn_extent[c] = (c * 5 + 3) & 127;
+    conn_tag[c] = 16'($urandom);
+    conn_address[c] = $urandom;
+    conn_port[c] = 16'($urandom);
+    conn_resolver[c] = 2'($urandom);
+    conn_live[c] = 1'b1;
+    conn_opened[c] = 1'b0;
+    conn_fin[c] = 1'b0;
+    conn_rst[c] = 1'b0;
+    stream_head[c] = 0;
+    stream_tail[c] = 0;
+    index_owner[conn_index[c]] = c;
+    cb_rcv_nxt[c] = $urandom;
+    cb_held[c] = 0;
+    cb_queries[c] = '0;
+    cb_admitted[c] = 1'b0;
+    cb_closed[c] = 1'b0;
+    ref_first[c] = cb_rcv_nxt[c];
+    ref_served[c] = 0;
+    ref_admitted[c] = 1'b0;
+    ref_closing[c] = 1'b0;
+  endtask
+
+  // PENDING EVENTS
+  event_t pending_event [$];
+  int pending_time [$];
+  int pending_owner [$];
+
+  // DELTAS IN THE TABLE
+  internal_op_t delta_queue [$];
+  int delta_time [$];
+
+  // REFERENCE EXTRACTOR
+  task automatic expect_descriptor(int c, response_kind_t kind, logic [31:0] ack, int window, logic [31:0] seq);
+    expect_response[c][response_tail[c]] = {kind, ack, 9'(window), seq};
+    response_tail[c]++;
+    if (kind == RSP_RST) begin
+      expect_count[COUNT_RESETS]++;
+    end
+    if (kind == RSP_FIN_ACK) begin
+      expect_count[COUNT_CLOSED]++;
+    end
+  endtask
+
+  task automatic reference_event(int c, event_t e);
+    logic [31:0] position;
+    int remaining;
+    int length;
+    int consumed;
+    bit closed;
+    bit reset_sent;
+    bit header_good;
+    int held;
+
+    if (c < 0 || !e.pass || e.void_entry || ref_closing[c]) begin
+      return;
+    end
+    if (verbose) begin
+      $display("cycle %0d: event of %0d rcv_nxt %h first %h fin %0d rst %0d", cycle, c, e.after.rcv_nxt, ref_first[c], e.fin, e.rst);
+    end
+    if (e.opened) begin
+      ref_first[c] = e.after.rcv_nxt - 32'(e.after.held);
+      ref_served[c] = int'(e.after.queries);
+      ref_admitted[c] = e.after.admitted;
+    end
+    if (e.rst) begin
+      ref_closing[c] = 1'b1;
+      return;
+    end
+    consumed = 0;
+    closed = 1'b0;
+    reset_sent = 1'b0;
+    forever begin
+      position = ref_first[c];
+      remaining = int'(e.after.rcv_nxt - position);
+      if (remaining == 1) begin
+        reset_sent = 1'b1;
+        break;
+      end
+      if (remaining < 2) begin
+        break;
+      end
+      length = {get_byte(conn_extent[c], int'(position)), get_byte(conn_extent[c], int'(position + 1))};
+      if (verbose) begin
+        $display("  prefix at %h length %0d remaining %0d", position, length, remaining);
+      end
+      if (length < 17 || length > int'(cfg.max_query_length)) begin
+        reset_sent = 1'b1;
+        expect_count[COUNT_INVALID_QUERY]++;
+        break;
+      end
+      if (remaining < length + 2) begin
+        break;
+      end
+      header_good = (get_byte(conn_extent[c], int'(position + 4)) & 8'hF8) == 0
+                  && {get_byte(conn_extent[c], int'(position + 6)), get_byte(conn_extent[c], int'(position + 7))} == 16'd1
+                  && {get_byte(conn_extent[c], int'(position + 8)), get_byte(conn_extent[c], int'(position + 9))} == 16'd0
+                  && {get_byte(conn_extent[c], int'(position + 10)), get_byte(conn_extent[c], int'(position + 11))} == 16'd0
+                  && {get_byte(conn_extent[c], int'(position + 12)), get_byte(conn_extent[c], int'(position + 13))} <= 16'd1;
+      if (!header_good) begin
+        reset_sent = 1'b1;
+        expect_count[COUNT_INVALID_QUERY]++;
+        break;
+      end
+      for (int i = 0; i < length; i++) begin
+        expect_data[c][expect_tail[c]] = get_byte(conn_extent[c], int'(position + 2 + 32'(i)));
+        expect_tail[c]++;
+      end
+      expect_length[c][length_tail[c]] = length;
+      length_tail[c]++;
+      expect_count[COUNT_QUERIES]++;
+      ref_first[c] = position + 32'(length) + 2;
+      consumed += length + 2;
+      ref_served[c]++;
+      if (!ref_admitted[c]) begin
+        ref_admitted[c] = 1'b1;
+        expect_admission[c]++;
+        expect_count[COUNT_ADMITTED]++;
+      end
+      if (ref_served[c] >= int'(cfg.queries_per_connection)) begin
+        closed = 1'b1;
+        break;
+      end
+    end
+    held = int'(e.after.rcv_nxt - ref_first[c]);
+    if (reset_sent) begin
+      ref_closing[c] = 1'b1;
+      expect_descriptor(c, RSP_RST, e.after.rcv_nxt, 0, e.info.ack);
+    end else if (closed || e.fin) begin
+      ref_closing[c] = 1'b1;
+      expect_descriptor(c, RSP_FIN_ACK, e.after.rcv_nxt + 32'(e.fin), 256 - held, e.info.ack);
+    end else if (consumed > 0 || (e.carried && !e.merge)) begin
+      expect_descriptor(c, RSP_ACK, e.after.rcv_nxt, 256 - held, e.info.ack);
+    end
+  endtask
+
+  // SEGMENT SOURCE
+  function automatic snapshot_t snapshot_of(int c);
+    snapshot_t s;
+    s = '0;
+    s.state = CB_OPEN;
+    s.tag = conn_tag[c];
+    s.rcv_nxt = cb_rcv_nxt[c];
+    s.held = 9'(cb_held[c]);
+    s.extent_valid = 1'b1;
+    s.extent = 7'(conn_extent[c]);
+    s.queries = cb_queries[c];
+    s.admitted = cb_admitted[c];
+    return s;
+  endfunction
+
+  task automatic queue_event(int c, header_result_t r, logic pass, logic void_entry);
+    event_t e;
+    e = '0;
+    e.index = r.index;
+    e.void_entry = void_entry;
+    e.pass = pass;
+    e.kind = r.kind;
+    e.opened = r.opened;
+    e.fin = r.fin;
+    e.rst = r.rst;
+    e.carried = r.carried;
+    e.tracked = r.tracked;
+    e.after = r.after;
+    if (c >= 0) begin
+      e.info.client_address = conn_address[c];
+      e.info.client_port = conn_port[c];
+      e.info.resolver = conn_resolver[c];
+    end
+    e.info.ack = $urandom;
+    pending_event.push_back(e);
+    pending_time.push_back(cycle + event_delay + int'($urandom_range(0, 3)));
+    pending_owner.push_back(c);
+  endtask
+
+  // Sends one segment of up to size bytes; returns 0 when nothing was sent.
+  function automatic int send_segment(int c, int size, output header_result_t r);
+    int n;
+    r = '0;
+    if (!conn_live[c] || cb_closed[c] || ref_closing[c]) begin
+      return 0;
+    end
+    n = stream_tail[c] - stream_head[c];
+    if (n > size) begin
+      n = size;
+    end
+    if (n > 256 - cb_held[c]) begin
+      n = 256 - cb_held[c];
+    end
+    if (n == 0 && !(stream_tail[c] == stream_head[c] && (conn_fin[c] || conn_rst[c]))) begin
+      return 0;
+    end
+    for (int i = 0; i < n; i++) begin
+      put_byte(conn_extent[c], int'(cb_rcv_nxt[c]) + i, stream_data[c][stream_head[c]]);
+      stream_head[c]++;
+    end
+    if (verbose) begin
+      $display("  sent %0d bytes at %h first %h row %0d", n, cb_rcv_nxt[c], get_byte(conn_extent[c], int'(cb_rcv_nxt[c]) + 1), row_of(conn_extent[c], int'(cb_rcv_nxt[c])));
+    end
+    cb_rcv_nxt[c] += 32'(n);
+    cb_held[c] += n;
+    r.index = 11'(conn_index[c]);
+    r.kind = SEG_IN_ORDER;
+    r.tracked = 1'b1;
+    r.opened = !conn_opened[c];
+    r.carried = n > 0;
+    conn_opened[c] = 1'b1;
+    if (stream_tail[c] == stream_head[c] && conn_fin[c]) begin
+      r.fin = 1'b1;
+      r.carried = 1'b1;
+      conn_live[c] = 1'b0;
+    end else if (stream_tail[c] == stream_head[c] && conn_rst[c]) begin
+      r.rst = 1'b1;
+      conn_live[c] = 1'b0;
+    end
+    r.after = snapshot_of(c);
+    return 1;
+  endfunction
+
+  // CYCLE DRIVER
+  header_result_t next_result;
+  logic next_result_valid;
+  logic event_taken;
+  logic delta_taken;
+  internal_op_t delta_taken_op;
+  int event_accept_cycle [$];
+
+  task automatic drive_cycle();
+    @(negedge clk);
+    cycle++;
+    m_axis_tready = int'($urandom_range(0, 99)) < egress_percent;
+    response_ready = int'($urandom_range(0, 99)) < response_percent;
+    admission_ready = int'($urandom_range(0, 99)) < admission_percent;
+    delta_ready = int'($urandom_range(0, 99)) < delta_percent;
+    for (int b = 0; b < 4; b++) begin
+      allow[b] = int'($urandom_range(0, 99)) < grant_percent;
+    end
+
+    // event handshake
+    if (event_valid && event_taken) begin
+      reference_event(pending_owner[0], pending_event[0]);
+      pending_event.pop_front();
+      pending_time.pop_front();
+      pending_owner.pop_front();
+      event_accept_cycle.push_back(cycle);
+    end
+    event_valid = 1'b0;
+    if (pending_event.size() > 0 && pending_time[0] <= cycle) begin
+      event_valid = 1'b1;
+      event_in = pending_event[0];
+    end
+
+    // deltas come back on odd cycles, header results on even ones
+    if (delta_taken) begin
+      if (verbose) begin
+        $display("cycle %0d: delta of %0d consumed %0d served %0d close %0d", cycle, index_owner[delta_taken_op.index],
+                 delta_taken_op.consumed, delta_taken_op.served, delta_taken_op.close);
+      end
+      delta_queue.push_back(delta_taken_op);
+      delta_time.push_back(cycle + 4);
+    end
+    internal_valid = 1'b0;
+    result_valid = 1'b0;
+    if (cycle % 2 == 1) begin
+      if (delta_queue.size() > 0 && delta_time[0] <= cycle) begin
+        internal_op_t op;
+        int c;
+        op = delta_queue.pop_front();
+        delta_time.pop_front();
+        c = index_owner[op.index];
+        if (op.kind != OP_DELTA || op.tag != conn_tag[c]) begin
+          $display("ERROR cycle %0d: delta op kind %0d tag %h for connection %0d", cycle, op.kind, op.tag, c);
+          errors++;
+        end
+        cb_held[c] -= int'(op.consumed);
+        if (cb_held[c] < 0) begin
+          $display("ERROR cycle %0d: held of connection %0d below zero", cycle, c);
+          errors++;
+        end
+        cb_queries[c] += op.served;
+        cb_admitted[c] |= op.admit;
+        if (op.close != CLOSE_NONE) begin
+          cb_closed[c] = 1'b1;
+        end
+        internal_valid = 1'b1;
+        internal_result = '0;
+        internal_result.kind = OP_DELTA;
+        internal_result.index = op.index;
+        internal_result.applied = 1'b1;
+        internal_result.after = snapshot_of(c);
+      end
+    end else if (next_result_valid) begin
+      result_valid = 1'b1;
+      result = next_result;
+    end
+    next_result_valid = 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    if (verbose && dut.dispatch_fire) begin
+      $display("cycle %0d: dispatch %0d entry %0d class %0d remaining %0d known %0d end %h first %h", cycle,
+               index_owner[dut.head.index], dut.head.entry, dut.class_category, dut.class_remaining, dut.class_length_known,
+               dut.class_end, dut.class_first);
+    end
+    if (verbose && dut.track.take_valid) begin
+      $display("cycle %0d: order push %0d entry %0d hit %0d count %0d", cycle, index_owner[dut.track.take_index],
+               dut.track.any_hit ? dut.track.hit_entry : dut.track.free_entry, dut.track.any_hit, dut.track.order_count);
+    end
+    if (verbose && event_valid && event_ready) begin
+      $display("cycle %0d: event accept %0d entry %0d", cycle, index_owner[event_in.index], dut.order_entry);
+    end
+    if (verbose && dut.finish_fire) begin
+      $display("cycle %0d: finish %0d entry %0d outcome %0d consumed %0d cache %0d length %0d", cycle,
+               index_owner[dut.walk_index], dut.walk_entry, dut.outcome, dut.consumed, dut.walk_cache, dut.pass_length);
+    end
+    event_taken <= event_valid & event_ready;
+    delta_taken <= delta_valid & delta_ready;
+    delta_taken_op <= delta_op;
+  end
+
+  // OUTPUT CHECKS
+  int beat_owner = -1;
+  int beat_number = 0;
+  int beat_length = 0;
+  int first_beat_cycle [$];
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        seen_count[i] += int'(count[i]);
+      end
+    end
+    if (!reset && m_axis_tvalid && m_axis_tready) begin
+      egress_user_t u;
+      int c;
+      int lanes;
+      u = m_axis_tuser;
+      c = index_owner[u.index];
+      if (beat_number == 0) begin
+        first_beat_cycle.push_back(cycle);
+        if (length_head[c] == length_tail[c]) begin
+          $display("ERROR cycle %0d: unexpected query from connection %0d", cycle, c);
+          errors++;
+          beat_length = 0;
+        end else begin
+          beat_length = expect_length[c][length_head[c]];
+          length_head[c]++;
+        end
+        beat_owner = c;
+        if (int'(u.length) != beat_length || u.client_address != conn_address[c]
+            || u.client_port != conn_port[c] || u.resolver != conn_resolver[c]
+            || u.server_address != cfg.resolver_address[conn_resolver[c]]
+            || u.server_port != cfg.resolver_port[conn_resolver[c]] || u.reserved != '0) begin
+          $display("ERROR cycle %0d: egress tuser %h for connection %0d length %0d", cycle, m_axis_tuser, c, beat_length);
+          errors++;
+        end
+      end
+      if (c != beat_owner) begin
+        $display("ERROR cycle %0d: beat of connection %0d inside a query of %0d", cycle, c, beat_owner);
+        errors++;
+      end
+      lanes = beat_length - 32 * beat_number;
+      if (lanes > 32) begin
+        lanes = 32;
+      end
+      for (int i = 0; i < 32; i++) begin
+        if (m_axis_tkeep[i] != (i < lanes)) begin
+          $display("ERROR cycle %0d: tkeep %h with %0d lanes", cycle, m_axis_tkeep, lanes);
+          errors++;
+          break;
+        end
+      end
+      for (int i = 0; i < lanes; i++) begin
+        byte unsigned want;
+        want = 8'hxx;
+        if (expect_head[c] < expect_tail[c]) begin
+          want = expect_data[c][expect_head[c]];
+          expect_head[c]++;
+        end
+        if (m_axis_tdata[8*i +: 8] != want) begin
+          $display("ERROR cycle %0d: connection %0d beat %0d lane %0d data %h expected %h", cycle, c, beat_number, i, m_axis_tdata[8*i +: 8], want);
+          errors++;
+        end
+      end
+      if (m_axis_tlast != (beat_length - 32 * beat_number <= 32)) begin
+        $display("ERROR cycle %0d: tlast %0d on beat %0d of %0d bytes", cycle, m_axis_tlast, beat_number, beat_length);
+        errors++;
+      end
+      if (m_axis_tlast) begin
+        beat_number = 0;
+        queries_seen++;
+      end else begin
+        beat_number++;
+      end
+    end
+    if (!reset && response_valid && response_ready) begin
+      int c;
+      logic [74:0] got;
+      c = index_owner[conn_index_of(response)];
+      got = {response.kind, response.ack, response.window, response.seq};
+      if (c < 0 || response_head[c] == response_tail[c]) begin
+        $display("ERROR cycle %0d: unexpected descriptor %h", cycle, response);
+        errors++;
+      end else if (expect_response[c][response_head[c]] != got || response.client_address != conn_address[c]
+                   || response.client_port != conn_port[c] || response.resolver != conn_resolver[c]
+                   || response.reserved != '0) begin
+        $display("ERROR cycle %0d: descriptor %h for connection %0d, expected %h", cycle, response, c, expect_response[c][response_head[c]]);
+        errors++;
+      end
+      if (c >= 0 && response_head[c] != response_tail[c]) begin
+        response_head[c]++;
+      end
+    end
+    if (!reset && admission_valid && admission_ready) begin
+      int c;
+      c = index_owner[admission.index];
+      if (expect_admission[c] == 0 || admission.client_address != conn_address[c]
+          || admission.resolver != conn_resolver[c] || admission.reason != ADMIT_FIRST_QUERY
+          || admission.reserved != '0) begin
+        $display("ERROR cycle %0d: admission %h", cycle, admission);
+        errors++;
+      end else begin
+        expect_admission[c]--;
+      end
+    end
+  end
+
+  // Descriptors carry no connection index, so the client address finds it.
+  function automatic int conn_index_of(response_t r);
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      if (conn_address[c] == r.client_address && conn_port[c] == r.client_port) begin
+        return conn_index[c];
+      end
+    end
+    return 2047;
+  endfunction
+
+  // SCENARIO RUNNER
+  int passed = 0;
+  int failed = 0;
+  int segment_size = 10;
+  bit fixed_size = 0;
+  int extra_percent = 0;
+
+  function automatic bit all_drained();
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      if (length_head[c] != length_tail[c] || response_head[c] != response_tail[c] || expect_admission[c] != 0) begin
+        return 1'b0;
+      end
+    end
+    return pending_event.size() == 0 && delta_queue.size() == 0 && !delta_valid
+        && !response_valid && !admission_valid && !m_axis_tvalid;
+  endfunction
+
+  function automatic bit streams_empty();
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      if (conn_live[c] && !cb_closed[c] && !ref_closing[c]
+          && (stream_tail[c] != stream_head[c] || conn_fin[c] || conn_rst[c])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_traffic(string name, int limit);
+    int start_errors;
+    int start_cycle;
+    int turn;
+    int events_before;
+    start_errors = errors;
+    start_cycle = cycle;
+    turn = 0;
+    while (!streams_empty() && cycle - start_cycle < limit) begin
+      drive_cycle();
+      // the verdict queue holds at most 16 segments between result and event
+      if (cycle % 2 == 1 && pending_event.size() < VERDICT_PLACES - 1) begin
+        // choose the next segment for the coming even cycle
+        for (int k = 0; k < CONNECTIONS; k++) begin
+          int c;
+          header_result_t r;
+          c = (turn + k) % CONNECTIONS;
+          if (send_segment(c, fixed_size ? segment_size : int'($urandom_range(1, segment_size)), r) != 0) begin
+            next_result = r;
+            next_result_valid = 1'b1;
+            queue_event(c, r, 1'b1, 1'b0);
+            turn = c + 1;
+            break;
+          end
+        end
+        if (!next_result_valid && int'($urandom_range(0, 99)) < extra_percent) begin
+          header_result_t r;
+          int c;
+          c = int'($urandom_range(0, CONNECTIONS - 1));
+          r = '0;
+          if ($urandom_range(0, 1) == 0 && conn_opened[c] && !cb_closed[c]) begin
+            // a voided segment of a tracked connection
+            r.index = 11'(conn_index[c]);
+            r.kind = SEG_IN_ORDER;
+            r.tracked = 1'b1;
+            r.carried = 1'b1;
+            r.after = snapshot_of(c);
+            next_result = r;
+            next_result_valid = 1'b1;
+            queue_event(c, r, 1'b0, 1'b1);
+          end else begin
+            // a collision, never tracked
+            r.index = 11'(conn_index[c] ^ 11'h400);
+            r.kind = SEG_COLLISION;
+            next_result = r;
+            next_result_valid = 1'b1;
+            queue_event(-1, r, 1'b0, 1'b0);
+          end
+        end
+      end
+    end
+    while (!all_drained() && cycle - start_cycle < limit + 4000) begin
+      drive_cycle();
+    end
+    repeat (20) drive_cycle();
+    if (!all_drained()) begin
+      $display("  state walk %0d wait %b/%b delta %0d rsp %0d events %0d class %0d pending %0d deltas %0d egress %0d",
+               dut.walk_state, dut.wait_valid, dut.wait_returned, delta_valid, response_valid, dut.event_count,
+               dut.class_valid, pending_event.size(), delta_queue.size(), m_axis_tvalid);
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        if (length_head[c] != length_tail[c] || response_head[c] != response_tail[c] || expect_admission[c] != 0) begin
+          $display("  connection %0d queries %0d descriptors %0d admissions %0d", c, length_tail[c] - length_head[c],
+                   response_tail[c] - response_head[c], expect_admission[c]);
+        end
+      end
+      $display("ERROR %s: outputs did not drain", name);
+      errors++;
+    end
+    if (dut.track.entry_valid != '0) begin
+      $display("ERROR %s: tracking entries still held %h", name, dut.track.entry_valid);
+      errors++;
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (seen_count[i] != expect_count[i]) begin
+        $display("ERROR %s: counter %0d is %0d, expected %0d", name, i, seen_count[i], expect_count[i]);
+        errors++;
+      end
+    end
+    if (errors == start_errors) begin
+      $display("PASS %s (%0d cycles)", name, cycle - start_cycle);
+      passed++;
+    end else begin
+      $display("FAIL %s", name);
+      failed++;
+    end
+  endtask
+
+  task automatic clear_connections();
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      conn_live[c] = 1'b0;
+      stream_head[c] = 0;
+      stream_tail[c] = 0;
+      expect_head[c] = 0;
+      expect_tail[c] = 0;
+      length_head[c] = 0;
+      length_tail[c] = 0;
+      response_head[c] = 0;
+      response_tail[c] = 0;
+      expect_admission[c] = 0;
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      expect_count[i] = 0;
+      seen_count[i] = 0;
+    end
+  endtask
+
+  // SCENARIOS
+  initial begin
+    cfg = '0;
+    cfg.max_query_length = 8'd254;
+    cfg.queries_per_connection = 4'd4;
+    for (int r = 0; r < 4; r++) begin
+      cfg.resolver_address[r] = 32'h0A000001 + 32'(r);
+      cfg.resolver_port[r] = 16'd53 + 16'(r);
+    end
+    for (int i = 0; i < 2048; i++) begin
+      index_owner[i] = -1;
+    end
+    result_valid = 1'b0;
+    internal_valid = 1'b0;
+    event_valid = 1'b0;
+    next_result_valid = 1'b0;
+    result = '0;
+    internal_result = '0;
+    event_in = '0;
+    allow = '1;
+    m_axis_tready = 1'b1;
+    response_ready = 1'b1;
+    admission_ready = 1'b1;
+    delta_ready = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      for (int r = 0; r < 256; r++) begin
+        buffer[b][r] = {8{$urandom}};
+      end
+    end
+    repeat (5) @(negedge clk);
+    reset = 1'b0;
+    verbose = $test$plusargs("verbose");
+
+    // latency of a short query with no contention
+    clear_connections();
+    open_connection(0);
+    add_query(0, 30, 0);
+    segment_size = 64;
+    fixed_size = 1;
+    event_delay = 2;
+    event_accept_cycle.delete();
+    first_beat_cycle.delete();
+    run_traffic("latency", 200);
+    if (first_beat_cycle.size() > 0 && event_accept_cycle.size() > 0) begin
+      $display("FIGURE extract_latency_cycles %0d", first_beat_cycle[0] - event_accept_cycle[0]);
+      if (first_beat_cycle[0] - event_accept_cycle[0] > 10) begin
+        $display("ERROR latency above 10 cycles");
+        errors++;
+        failed++;
+      end
+    end
+
+    fixed_size = 0;
+
+    // several queries in one event, at every lane
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      add_query(c, 17 + c, 0);
+      add_query(c, 40 + 3 * c, 0);
+      add_query(c, 20, 0);
+    end
+    segment_size = 256;
+    run_traffic("several_queries_one_event", 3000);
+
+    // queries spanning events, with alignment swept by small segments
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      add_query(c, 100 + 7 * c, 0);
+      add_query(c, 33, 0);
+      add_query(c, 254, 0);
+    end
+    segment_size = 10;
+    run_traffic("query_spanning_events", 20000);
+
+    // split prefix resets the connection
+    clear_connections();
+    open_connection(0);
+    add_query(0, 30, 0);
+    push_stream(0, 8'h00);
+    segment_size = 64;
+    run_traffic("split_prefix", 400);
+
+    // invalid headers and lengths
+    clear_connections();
+    for (int c = 0; c < 7; c++) begin
+      open_connection(c);
+      add_query(c, 25, 0);
+      add_query(c, c == 6 ? 12 : 40, c == 6 ? 0 : c + 1);
+      add_query(c, 25, 0);
+    end
+    segment_size = 48;
+    run_traffic("invalid_headers", 4000);
+
+    // query limit, FIN and RST
+    clear_connections();
+    for (int c = 0; c < 3; c++) begin
+      open_connection(c);
+    end
+    for (int i = 0; i < 6; i++) begin
+      add_query(0, 20 + i, 0);
+    end
+    add_query(1, 50, 0);
+    conn_fin[1] = 1'b1;
+    add_query(2, 50, 0);
+    push_stream(2, 8'h00);
+    push_stream(2, 8'h30);
+    conn_rst[2] = 1'b1;
+    segment_size = 24;
+    run_traffic("limit_fin_rst", 4000);
+
+    // backpressure on every output and slow reader grants
+    clear_connections();
+    for (int c = 0; c < 12; c++) begin
+      open_connection(c);
+      for (int i = 0; i < 3; i++) begin
+        add_query(c, int'($urandom_range(17, 120)), 0);
+      end
+      conn_fin[c] = c % 3 == 0;
+    end
+    egress_percent = 40;
+    response_percent = 50;
+    admission_percent = 30;
+    delta_percent = 50;
+    grant_percent = 40;
+    segment_size = 40;
+    run_traffic("backpressure", 40000);
+
+    // voided and untracked events between tracked ones
+    clear_connections();
+    for (int c = 0; c < 12; c++) begin
+      open_connection(c);
+      for (int i = 0; i < 2; i++) begin
+        add_query(c, int'($urandom_range(17, 90)), 0);
+      end
+    end
+    egress_percent = 90;
+    response_percent = 90;
+    admission_percent = 90;
+    delta_percent = 90;
+    grant_percent = 70;
+    extra_percent = 60;
+    segment_size = 30;
+    run_traffic("voided_events", 40000);
+    extra_percent = 0;
+
+    // random mix at the workload rate
+    clear_connections();
+    egress_percent = 100;
+    response_percent = 100;
+    admission_percent = 100;
+    delta_percent = 100;
+    grant_percent = 60;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      open_connection(c);
+      for (int i = 0; i < 3; i++) begin
+        add_query(c, int'($urandom_range(17, 60)), int'($urandom_range(0, 30)) == 0 ? 1 : 0);
+      end
+      conn_fin[c] = $urandom_range(0, 1);
+    end
+    segment_size = 10;
+    event_accept_cycle.delete();
+    begin
+      int start;
+      start = cycle;
+      run_traffic("workload", 40000);
+      $display("FIGURE extract_events_per_kcycle %0d", event_accept_cycle.size() * 1000 / (cycle - start));
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
