@@ -442,17 +442,21 @@ module toe_ingress
   logic [2:0] cookie_used;
   logic [2:0] queue_used;
 
+  typedef struct packed {
+    logic [31:0] client_address;
+    logic [15:0] client_port;
+    logic [31:0] seq;
+    logic [31:0] ack;
+    logic [1:0] resolver;
+    logic [15:0] length;
+    logic fin;
+    logic rst;
+    logic [4:0] lane;
+  } segment_entry_t;
+
   logic entry_syn [QUEUE_DEPTH];
   logic entry_hashed [QUEUE_DEPTH];
-  logic [31:0] entry_client_address [QUEUE_DEPTH];
-  logic [15:0] entry_client_port [QUEUE_DEPTH];
-  logic [31:0] entry_seq [QUEUE_DEPTH];
-  logic [31:0] entry_ack [QUEUE_DEPTH];
-  logic [1:0] entry_resolver [QUEUE_DEPTH];
-  logic [15:0] entry_length [QUEUE_DEPTH];
-  logic entry_fin [QUEUE_DEPTH];
-  logic entry_rst [QUEUE_DEPTH];
-  logic [4:0] entry_lane [QUEUE_DEPTH];
+  segment_entry_t entry [QUEUE_DEPTH];
   logic [26:0] entry_hash [QUEUE_DEPTH];
 
   assign queue_push = first_beat && (start_class == FRAME_SYN || start_class == FRAME_OP);
@@ -475,21 +479,27 @@ module toe_ingress
       .gated_clk(hash_clk)
     );
 
+    segment_entry_t fields;
+    logic [26:0] hash_value;
+
     always_ff @(posedge fields_clk) begin
-      entry_client_address[i] <= user_client_address;
-      entry_client_port[i] <= user_client_port;
-      entry_seq[i] <= user_seq;
-      entry_ack[i] <= user_ack;
-      entry_resolver[i] <= start_resolver;
-      entry_length[i] <= start_length;
-      entry_fin[i] <= user_flags[0];
-      entry_rst[i] <= user_flags[2];
-      entry_lane[i] <= user_payload_offset[4:0];
+      fields.client_address <= user_client_address;
+      fields.client_port <= user_client_port;
+      fields.seq <= user_seq;
+      fields.ack <= user_ack;
+      fields.resolver <= start_resolver;
+      fields.length <= start_length;
+      fields.fin <= user_flags[0];
+      fields.rst <= user_flags[2];
+      fields.lane <= user_payload_offset[4:0];
     end
 
     always_ff @(posedge hash_clk) begin
-      entry_hash[i] <= hash_result;
+      hash_value <= hash_result;
     end
+
+    assign entry[i] = fields;
+    assign entry_hash[i] = hash_value;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -542,14 +552,14 @@ module toe_ingress
 
   assign header_op.index = entry_hash[header_slot][10:0];
   assign header_op.tag = entry_hash[header_slot][26:11];
-  assign header_op.seq = entry_seq[header_slot];
-  assign header_op.length = entry_length[header_slot];
-  assign header_op.fin = entry_fin[header_slot];
-  assign header_op.rst = entry_rst[header_slot];
-  assign header_info.client_address = entry_client_address[header_slot];
-  assign header_info.client_port = entry_client_port[header_slot];
-  assign header_info.resolver = entry_resolver[header_slot];
-  assign header_info.ack = entry_ack[header_slot];
+  assign header_op.seq = entry[header_slot].seq;
+  assign header_op.length = entry[header_slot].length;
+  assign header_op.fin = entry[header_slot].fin;
+  assign header_op.rst = entry[header_slot].rst;
+  assign header_info.client_address = entry[header_slot].client_address;
+  assign header_info.client_port = entry[header_slot].client_port;
+  assign header_info.resolver = entry[header_slot].resolver;
+  assign header_info.ack = entry[header_slot].ack;
 
   // COOKIE REQUEST ISSUE
   // A SYN waits for its checksum and is dropped here when it fails. The
@@ -571,13 +581,13 @@ module toe_ingress
   assign cookie_pop = (cookie_valid && cookie_ready) || cookie_drop;
 
   assign cookie_request.syn = cookie_syn;
-  assign cookie_request.client_address = entry_client_address[cookie_slot];
-  assign cookie_request.server_address = cfg.resolver_address[entry_resolver[cookie_slot]];
-  assign cookie_request.client_port = entry_client_port[cookie_slot];
-  assign cookie_request.server_port = cfg.resolver_port[entry_resolver[cookie_slot]];
-  assign cookie_request.seq = entry_seq[cookie_slot];
-  assign cookie_request.ack = entry_ack[cookie_slot];
-  assign cookie_request.resolver = entry_resolver[cookie_slot];
+  assign cookie_request.client_address = entry[cookie_slot].client_address;
+  assign cookie_request.server_address = cfg.resolver_address[entry[cookie_slot].resolver];
+  assign cookie_request.client_port = entry[cookie_slot].client_port;
+  assign cookie_request.server_port = cfg.resolver_port[entry[cookie_slot].resolver];
+  assign cookie_request.seq = entry[cookie_slot].seq;
+  assign cookie_request.ack = entry[cookie_slot].ack;
+  assign cookie_request.resolver = entry[cookie_slot].resolver;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -685,6 +695,8 @@ module toe_ingress
     end
   end
 
+  // Read data returns on a fixed cycle after the grant, so the writer does
+  // not need writer_read_valid.
   toe_ingress_writer #(
     .PAYLOAD_DEPTH(PAYLOAD_DEPTH),
     .PLAN_DEPTH(PLAN_DEPTH)
@@ -697,8 +709,8 @@ module toe_ingress
     .store_last(store_last),
     .payload_after(payload_after),
     .segment_push(header_accept),
-    .segment_empty(entry_length[header_slot] == 16'd0),
-    .segment_lane(entry_lane[header_slot]),
+    .segment_empty(entry[header_slot].length == 16'd0),
+    .segment_lane(entry[header_slot].lane),
     .segment_pending(segment_pending),
     .plan_valid(plan_valid),
     .plan(plan),
@@ -708,7 +720,6 @@ module toe_ingress
     .writer_write(writer_write),
     .writer_row(writer_row),
     .writer_data(writer_data),
-    .writer_read_valid(writer_read_valid),
     .rb_read_data(rb_read_data)
   );
 

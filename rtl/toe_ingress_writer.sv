@@ -30,7 +30,6 @@ module toe_ingress_writer
   output logic [3:0] writer_write,
   output logic [3:0][7:0] writer_row,
   output logic [3:0][255:0] writer_data,
-  input  logic [3:0] writer_read_valid,
   input  logic [3:0][255:0] rb_read_data
 );
 
@@ -67,10 +66,16 @@ module toe_ingress_writer
       .gated_clk(entry_clk)
     );
 
+    logic [255:0] data;
+    logic last;
+
     always_ff @(posedge entry_clk) begin
-      payload_data[i] <= store_data;
-      payload_end[i] <= store_last;
+      data <= store_data;
+      last <= store_last;
     end
+
+    assign payload_data[i] = data;
+    assign payload_end[i] = last;
   end
 
   always_ff @(posedge clk) begin
@@ -574,7 +579,8 @@ module toe_ingress_writer
 
   // MERGE
   // The read data of a cell arrives in the cycle that the cell sits in
-  // rotate_cell, so the merge result goes straight into the write queue.
+  // rotate_cell, so the bank is known from the cell and the merge result
+  // goes straight into the write queue.
   logic [31:0] merge_mask;
   logic [255:0] read_data;
   logic [255:0] base_data;
@@ -586,10 +592,7 @@ module toe_ingress_writer
     for (int lane = 0; lane < 32; lane++) begin
       merge_mask[lane] = 6'(lane) >= 6'(merge_low) && 6'(lane) < merge_high;
     end
-    read_data = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      read_data = read_data | (writer_read_valid[bank] ? rb_read_data[bank] : '0);
-    end
+    read_data = rb_read_data[merge_bank];
     base_data = merge_chain ? last_data : read_data;
     for (int lane = 0; lane < 32; lane++) begin
       merged[8*lane +: 8] = merge_mask[lane] ? rotate_cell[8*lane +: 8] : base_data[8*lane +: 8];
@@ -618,12 +621,22 @@ module toe_ingress_writer
       .gated_clk(entry_clk)
     );
 
+    logic [255:0] data;
+    logic [1:0] bank;
+    logic [7:0] row;
+    logic [4:0] reports;
+
     always_ff @(posedge entry_clk) begin
-      write_data[i] <= merged;
-      write_bank[i] <= merge_bank;
-      write_row[i] <= merge_row;
-      write_reports[i] <= merge_reports;
+      data <= merged;
+      bank <= merge_bank;
+      row <= merge_row;
+      reports <= merge_reports;
     end
+
+    assign write_data[i] = data;
+    assign write_bank[i] = bank;
+    assign write_row[i] = row;
+    assign write_reports[i] = reports;
   end
 
   always_ff @(posedge clk) begin
