@@ -133,14 +133,21 @@ module toe_ingress
   end
 
   // RESOLVER MATCH
+  logic [3:0][31:0] resolver_address;
+  logic [3:0][15:0] resolver_port;
+  logic [3:0] resolver_valid;
   logic [3:0] resolver_hit;
   logic [1:0] start_resolver;
 
+  assign resolver_address = cfg.resolver_address;
+  assign resolver_port = cfg.resolver_port;
+  assign resolver_valid = cfg.resolver_valid;
+
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      resolver_hit[r] = cfg.resolver_valid[r]
-                     && user_server_address == cfg.resolver_address[r]
-                     && user_server_port == cfg.resolver_port[r];
+      resolver_hit[r] = resolver_valid[r]
+                     && user_server_address == resolver_address[r]
+                     && user_server_port == resolver_port[r];
     end
     start_resolver = 2'd0;
     for (int r = 3; r >= 0; r--) begin
@@ -362,7 +369,11 @@ module toe_ingress
 
   always_ff @(posedge clk) begin
     sum_first <= frame_fresh;
-    sum_class <= first_beat ? start_class : frame_class;
+    if (first_beat) begin
+      sum_class <= start_class;
+    end else begin
+      sum_class <= frame_class;
+    end
     sum_ok <= !first_beat && !frame_malformed && length_ok;
     sum_vector <= sum_level6[19:0];
     carry_vector <= sum_level6[51:32];
@@ -541,7 +552,10 @@ module toe_ingress
   logic header_accept;
   logic [2:0] segment_pending;
 
+  segment_entry_t header_entry;
+
   assign header_slot = header_out[1:0];
+  assign header_entry = entry[header_slot];
   assign header_present = header_out != queue_in;
   assign header_skip = header_present && entry_syn[header_slot];
   assign header_valid = header_present
@@ -552,14 +566,14 @@ module toe_ingress
 
   assign header_op.index = entry_hash[header_slot][10:0];
   assign header_op.tag = entry_hash[header_slot][26:11];
-  assign header_op.seq = entry[header_slot].seq;
-  assign header_op.length = entry[header_slot].length;
-  assign header_op.fin = entry[header_slot].fin;
-  assign header_op.rst = entry[header_slot].rst;
-  assign header_info.client_address = entry[header_slot].client_address;
-  assign header_info.client_port = entry[header_slot].client_port;
-  assign header_info.resolver = entry[header_slot].resolver;
-  assign header_info.ack = entry[header_slot].ack;
+  assign header_op.seq = header_entry.seq;
+  assign header_op.length = header_entry.length;
+  assign header_op.fin = header_entry.fin;
+  assign header_op.rst = header_entry.rst;
+  assign header_info.client_address = header_entry.client_address;
+  assign header_info.client_port = header_entry.client_port;
+  assign header_info.resolver = header_entry.resolver;
+  assign header_info.ack = header_entry.ack;
 
   // COOKIE REQUEST ISSUE
   // A SYN waits for its checksum and is dropped here when it fails. The
@@ -573,7 +587,10 @@ module toe_ingress
   logic syn_known;
   logic syn_pass;
 
+  segment_entry_t cookie_entry;
+
   assign cookie_slot = cookie_out[1:0];
+  assign cookie_entry = entry[cookie_slot];
   assign cookie_present = cookie_out != queue_in;
   assign cookie_syn = entry_syn[cookie_slot];
   assign cookie_valid = cookie_present && (!cookie_syn || (syn_known && syn_pass));
@@ -581,13 +598,13 @@ module toe_ingress
   assign cookie_pop = (cookie_valid && cookie_ready) || cookie_drop;
 
   assign cookie_request.syn = cookie_syn;
-  assign cookie_request.client_address = entry[cookie_slot].client_address;
-  assign cookie_request.server_address = cfg.resolver_address[entry[cookie_slot].resolver];
-  assign cookie_request.client_port = entry[cookie_slot].client_port;
-  assign cookie_request.server_port = cfg.resolver_port[entry[cookie_slot].resolver];
-  assign cookie_request.seq = entry[cookie_slot].seq;
-  assign cookie_request.ack = entry[cookie_slot].ack;
-  assign cookie_request.resolver = entry[cookie_slot].resolver;
+  assign cookie_request.client_address = cookie_entry.client_address;
+  assign cookie_request.server_address = resolver_address[cookie_entry.resolver];
+  assign cookie_request.client_port = cookie_entry.client_port;
+  assign cookie_request.server_port = resolver_port[cookie_entry.resolver];
+  assign cookie_request.seq = cookie_entry.seq;
+  assign cookie_request.ack = cookie_entry.ack;
+  assign cookie_request.resolver = cookie_entry.resolver;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -709,8 +726,8 @@ module toe_ingress
     .store_last(store_last),
     .payload_after(payload_after),
     .segment_push(header_accept),
-    .segment_empty(entry[header_slot].length == 16'd0),
-    .segment_lane(entry[header_slot].lane),
+    .segment_empty(header_entry.length == 16'd0),
+    .segment_lane(header_entry.lane),
     .segment_pending(segment_pending),
     .plan_valid(plan_valid),
     .plan(plan),

@@ -238,7 +238,9 @@ module toe_ingress_writer
           end
         end
         STEP_LOWER: begin
-          cell_lower = cursor_lower_zero ? SOURCE_ZERO : SOURCE_SAVED;
+          if (!cursor_lower_zero) begin
+            cell_lower = SOURCE_SAVED;
+          end
           if (cursor_beats_done) begin
             want_cell = 1'b1;
           end else if (head_present) begin
