@@ -158,8 +158,8 @@ module toe_ingress
   end
 
   // FIRST BEAT DECODE
-  // Every frame carries Ethernet and IPv4 ahead of TCP, so the first beat
-  // holds no checksummed byte. An offset that breaks this fails the frame.
+  // Because every frame carries Ethernet and IPv4 ahead of TCP, the first
+  // beat holds no checksummed byte. An offset that breaks this fails the frame.
   frame_class_t start_class;
   logic [16:0] segment_end;
   logic [16:0] segment_last_byte;
@@ -192,7 +192,7 @@ module toe_ingress
 
   // PSEUDO-HEADER SUM
   // Words are summed as they sit in the frame. An odd TCP offset swaps every
-  // data word, so the pseudo-header words are swapped to match.
+  // data word, and the pseudo-header words are swapped to match.
   logic [15:0] pseudo_word [6];
   logic [63:0] pseudo_level1 [2];
   logic [63:0] pseudo_level2;
@@ -421,8 +421,8 @@ module toe_ingress
 
   // FLOW HASH
   // The first half is taken on the first beat and the second half one cycle
-  // later from the saved fields, which is safe because frames start at most
-  // every second cycle.
+  // later from the saved fields. One array serves both, because frames start
+  // at most every second cycle.
   logic hash_busy;
   logic [1:0] hash_slot;
   logic [26:0] hash_partial;
@@ -660,8 +660,8 @@ module toe_ingress
   end
 
   // CHECKSUM VERDICTS
-  // A verdict leaves only after its header op was taken, so the verdict
-  // queue never sees a verdict ahead of its entry.
+  // A verdict leaves only after its header op was taken, to keep it behind
+  // its entry in the verdict queue.
   logic verdict_bits [VERDICT_DEPTH];
   logic [2:0] verdict_in;
   logic [2:0] verdict_out;
@@ -699,8 +699,8 @@ module toe_ingress
 
   // PAYLOAD STORE
   // Beats from the payload start to the last segment byte are kept. A frame
-  // cut short still stores its last beat, so the writer sees where the
-  // segment's beats end.
+  // cut short still stores its last beat to mark the end of the segment for
+  // the writer.
   always_comb begin
     if (first_beat) begin
       store_valid = beat_last && start_payload;
@@ -712,8 +712,8 @@ module toe_ingress
     end
   end
 
-  // Read data returns on a fixed cycle after the grant, so the writer does
-  // not need writer_read_valid.
+  // The writer does not use writer_read_valid, because read data returns on
+  // a fixed cycle after the grant.
   toe_ingress_writer #(
     .PAYLOAD_DEPTH(PAYLOAD_DEPTH),
     .PLAN_DEPTH(PLAN_DEPTH)
@@ -741,8 +741,8 @@ module toe_ingress
   );
 
   // INGRESS READY
-  // The ready register looks one beat ahead, so room is kept for the beat
-  // that may be taken now and the one after it.
+  // Because the ready register looks one beat ahead, room is kept for the
+  // beat that may be taken now and the one after it.
   logic queue_room;
   logic payload_room;
 

@@ -581,8 +581,8 @@ module toe_ingress_writer
 
   // MERGE
   // The read data of a cell arrives in the cycle that the cell sits in
-  // rotate_cell, so the bank is known from the cell and the merge result
-  // goes straight into the write queue.
+  // rotate_cell. Its bank is taken from the cell, and the merge result goes
+  // straight into the write queue.
   logic [31:0] merge_mask;
   logic [255:0] read_data;
   logic [255:0] base_data;

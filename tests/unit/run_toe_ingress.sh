@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds the ingress unit testbench with Verilator when a source changed, then runs it.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/ingress/unit
@@ -8,6 +7,7 @@ sources="$root/rtl/toe_pkg.sv $root/rtl/toe_clock_gate.sv $root/tb/models/ICGx1_
   $root/tests/unit/toe_ingress_tb.sv"
 mkdir -p "$build"
 
+# The bench is rebuilt only when a source or this script changed.
 stamp=$(cat $sources "$0" | md5sum | cut -d' ' -f1)
 if [ ! -x "$build/toe_ingress_tb" ] || [ "$(cat "$build/stamp" 2>/dev/null)" != "$stamp" ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 -O1 -CFLAGS -O1 \
