@@ -218,6 +218,7 @@ module toe_table_update
   logic merge_listed;
   logic merge_advance;
   logic [8:0] rollback_bytes;
+  logic [8:0] merge_held;
   logic frees;
   logic empties;
 
@@ -264,12 +265,15 @@ module toe_table_update
     endcase
   end
 
-  // The release test is made on the old block, kind by kind, to keep it
-  // off the adders.
+  // The release test is made kind by kind beside the adders, so that only
+  // the merge's compare is in front of it.
+  assign merge_held = cb.held + (word[8:0] - cb.rcv_nxt[8:0]);
+
   always_comb begin
     case (kind)
       OP_ROLLBACK: empties = cb.held == rollback_bytes;
-      OP_MERGE: empties = !merge_advance && cb.held == 9'd0 && cb.hole_count == {2'd0, merge_listed};
+      OP_MERGE: empties = (merge_advance ? merge_held == 9'd0 : cb.held == 9'd0)
+                          && cb.hole_count == {2'd0, merge_listed};
       OP_DELTA: empties = cb.held == consumed && cb.hole_count == 3'd0;
       default: empties = cb.held == 9'd0 && cb.hole_count == 3'd0;
     endcase
@@ -351,7 +355,7 @@ module toe_table_update
             cb_next.hole_count = last_slot;
             if (merge_advance) begin
               cb_next.rcv_nxt = word;
-              cb_next.held = cb.held + (word[8:0] - cb.rcv_nxt[8:0]);
+              cb_next.held = merge_held;
             end
           end
         end
