@@ -1,0 +1,1099 @@
+// Unit testbench of the connection table against a reference of the control-block semantics.
+
+module toe_table_tb;
+  import toe_pkg::*;
+
+  // CLOCK AND DUT
+  logic clk = 1'b0;
+  logic reset;
+  config_t cfg;
+  logic clear_done;
+
+  logic header_valid;
+  logic header_ready;
+  header_op_t header_op;
+  logic header_space;
+  logic plan_valid;
+  write_plan_t plan;
+  logic result_valid;
+  header_result_t result;
+
+  logic extent_available;
+  extent_t extent_next;
+  logic extent_take;
+  logic hole_available;
+  hole_index_t hole_next;
+  logic hole_take;
+
+  logic reasm_op_valid;
+  logic reasm_op_ready;
+  internal_op_t reasm_op;
+  logic delta_valid;
+  logic delta_ready;
+  internal_op_t delta_op;
+  logic internal_valid;
+  internal_result_t internal_result;
+  logic [COUNTERS-1:0] count;
+
+  always #1 clk = !clk;
+
+  toe_table dut (
+    .clk(clk),
+    .reset(reset),
+    .test_enable(1'b0),
+    .cfg(cfg),
+    .clear_done(clear_done),
+    .header_valid(header_valid),
+    .header_ready(header_ready),
+    .header_op(header_op),
+    .header_space(header_space),
+    .plan_valid(plan_valid),
+    .plan(plan),
+    .result_valid(result_valid),
+    .result(result),
+    .extent_available(extent_available),
+    .extent_next(extent_next),
+    .extent_take(extent_take),
+    .hole_available(hole_available),
+    .hole_next(hole_next),
+    .hole_take(hole_take),
+    .reasm_op_valid(reasm_op_valid),
+    .reasm_op_ready(reasm_op_ready),
+    .reasm_op(reasm_op),
+    .delta_valid(delta_valid),
+    .delta_ready(delta_ready),
+    .delta_op(delta_op),
+    .internal_valid(internal_valid),
+    .internal_result(internal_result),
+    .count(count)
+  );
+
+  // REFERENCE CONTROL BLOCKS
+  // Holes are kept as a set, because the order of the slots is free.
+  typedef struct {
+    cb_state_t state;
+    flow_tag_t tag;
+    seq_t rcv_nxt;
+    logic [8:0] held;
+    logic extent_valid;
+    extent_t extent;
+    int hole_count;
+    hole_index_t holes [4];
+    epoch_t epoch;
+    logic [3:0] queries;
+    logic admitted;
+  } model_cb_t;
+
+  model_cb_t model [CONNS];
+
+  typedef struct {
+    logic header;
+    header_op_t header_op;
+    internal_op_t op;
+    int cycle;
+  } issued_t;
+
+  issued_t issued [$];
+
+  // ALLOCATOR AND EPOCH HISTORY, indexed by cycle
+  localparam int HISTORY = 4096;
+  logic history_extent_available [HISTORY];
+  extent_t history_extent_next [HISTORY];
+  logic history_hole_available [HISTORY];
+  hole_index_t history_hole_next [HISTORY];
+  logic history_extent_take [HISTORY];
+  logic history_hole_take [HISTORY];
+  epoch_t history_epoch [HISTORY];
+
+  int cycle;
+  int errors;
+  int model_epoch_cycle;
+  epoch_t model_epoch;
+
+  // COVERAGE OF THE CURRENT CASE
+  int seen_header;
+  int seen_internal;
+  int seen_kind [8];
+  int seen_internal_kind [8];
+  int seen_bypass;
+  int seen_forward_buffer;
+  int seen_forward_result;
+  int seen_skip_read;
+  int seen_starved;
+  int seen_aged;
+  int seen_merged;
+  int seen_holes_freed;
+  int seen_extent_freed;
+  int seen_drop_open;
+  int seen_fin;
+  int seen_rst;
+  int longest_wait;
+
+  // STIMULUS CONTROLS
+  int header_percent;
+  int reasm_percent;
+  int delta_percent;
+  int extent_percent;
+  int hole_percent;
+  int space_percent;
+  conn_index_t indices [$];
+  flow_tag_t main_tag [CONNS];
+  seq_t recent_rcv_before [CONNS];
+  logic recent_opened [CONNS];
+  seq_t opened_at [CONNS];
+  seq_t hole_end_of [512];
+  extent_t extent_counter;
+  hole_index_t hole_counter;
+  int reasm_wait;
+  int delta_wait;
+  logic header_taken;
+  logic reasm_taken;
+  logic delta_taken;
+
+  assign extent_next = extent_counter;
+  assign hole_next = hole_counter;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int serial(seq_t a, seq_t b);
+    return int'(a - b);
+  endfunction
+
+  function automatic void model_clear();
+    for (int i = 0; i < CONNS; i++) begin
+      model[i].state = CB_FREE;
+      model[i].tag = '0;
+      model[i].rcv_nxt = '0;
+      model[i].held = '0;
+      model[i].extent_valid = 1'b0;
+      model[i].extent = '0;
+      model[i].hole_count = 0;
+      model[i].epoch = '0;
+      model[i].queries = '0;
+      model[i].admitted = 1'b0;
+    end
+  endfunction
+
+  // SNAPSHOT CHECK
+  function automatic void check_snapshot(snapshot_t got, model_cb_t want, string where);
+    hole_index_t got_holes [$];
+    hole_index_t want_holes [$];
+    if (got.state != want.state) begin
+      fail($sformatf("%s: state %0d, expected %0d", where, got.state, want.state));
+      return;
+    end
+    if (got.extent_valid != want.extent_valid) begin
+      fail($sformatf("%s: extent_valid %0d, expected %0d", where, got.extent_valid, want.extent_valid));
+    end
+    if (int'(got.hole_count) != want.hole_count) begin
+      fail($sformatf("%s: hole_count %0d, expected %0d", where, got.hole_count, want.hole_count));
+      return;
+    end
+    if (want.state == CB_FREE) begin
+      return;
+    end
+    if (got.tag != want.tag) begin
+      fail($sformatf("%s: tag %h, expected %h", where, got.tag, want.tag));
+    end
+    if (got.rcv_nxt != want.rcv_nxt) begin
+      fail($sformatf("%s: rcv_nxt %h, expected %h", where, got.rcv_nxt, want.rcv_nxt));
+    end
+    if (got.held != want.held) begin
+      fail($sformatf("%s: held %0d, expected %0d", where, got.held, want.held));
+    end
+    if (want.extent_valid && got.extent != want.extent) begin
+      fail($sformatf("%s: extent %0d, expected %0d", where, got.extent, want.extent));
+    end
+    if (got.queries != want.queries || got.admitted != want.admitted) begin
+      fail($sformatf("%s: queries %0d admitted %0d, expected %0d %0d", where, got.queries, got.admitted,
+                     want.queries, want.admitted));
+    end
+    for (int slot = 0; slot < want.hole_count; slot++) begin
+      got_holes.push_back(got.hole_slot[slot]);
+      want_holes.push_back(want.holes[slot]);
+    end
+    got_holes.sort();
+    want_holes.sort();
+    if (got_holes != want_holes) begin
+      fail($sformatf("%s: hole list differs", where));
+    end
+  endfunction
+
+  // HEADER OP REFERENCE
+  task automatic check_header(issued_t entry, int at);
+    header_op_t op;
+    model_cb_t cb;
+    model_cb_t next;
+    int s2;
+    logic avail_extent;
+    extent_t new_extent;
+    logic avail_hole;
+    hole_index_t new_hole;
+    epoch_t now;
+    segment_kind_t kind;
+    logic tracked;
+    logic opened;
+    logic fin;
+    logic rst;
+    logic carried;
+    seq_t rcv_before;
+    logic hole_taken;
+    seq_t hole_end;
+    logic extent_taken;
+    logic write;
+    logic [7:0] position;
+    logic [15:0] skip;
+    logic [8:0] bytes;
+    seq_t seg_end;
+    seq_t right_edge;
+    seq_t stop;
+    logic [8:0] window;
+    string where;
+
+    op = entry.header_op;
+    cb = model[op.index];
+    next = cb;
+    s2 = (at - 1) % HISTORY;
+    avail_extent = history_extent_available[s2];
+    new_extent = history_extent_next[s2];
+    avail_hole = history_hole_available[s2];
+    new_hole = history_hole_next[s2];
+    now = history_epoch[s2];
+    kind = SEG_OUTSIDE;
+    tracked = 1'b0;
+    opened = 1'b0;
+    fin = 1'b0;
+    rst = 1'b0;
+    carried = !op.rst && (op.length != 0 || op.fin);
+    rcv_before = cb.rcv_nxt;
+    hole_taken = 1'b0;
+    hole_end = '0;
+    extent_taken = 1'b0;
+    write = 1'b0;
+    position = '0;
+    skip = '0;
+    bytes = '0;
+    seg_end = op.seq + 32'(op.length);
+    window = 9'(256 - int'(cb.held));
+    right_edge = cb.rcv_nxt + 32'(window);
+    where = $sformatf("header op on %h seq %h length %0d fin %0d rst %0d", op.index, op.seq, op.length,
+                      op.fin, op.rst);
+
+    if (cb.state == CB_FREE) begin
+      if (op.rst) begin
+        kind = SEG_UNKNOWN;
+      end else if (op.length != 0 && !avail_extent) begin
+        kind = SEG_NO_EXTENT;
+      end else begin
+        kind = SEG_IN_ORDER;
+        opened = 1'b1;
+        tracked = 1'b1;
+        rcv_before = op.seq;
+        bytes = op.length > 256 ? 9'd256 : 9'(op.length);
+        next.state = CB_PENDING;
+        next.tag = op.tag;
+        next.rcv_nxt = op.seq + 32'(bytes);
+        next.held = bytes;
+        next.extent_valid = op.length != 0;
+        next.extent = new_extent;
+        next.hole_count = 0;
+        next.epoch = now;
+        next.queries = '0;
+        next.admitted = 1'b0;
+        fin = op.fin && op.length <= 256;
+        extent_taken = op.length != 0;
+        write = op.length != 0;
+        position = op.seq[7:0];
+      end
+    end else if (cb.tag != op.tag) begin
+      kind = SEG_COLLISION;
+    end else if (op.rst) begin
+      kind = op.seq == cb.rcv_nxt ? SEG_IN_ORDER : SEG_OUTSIDE;
+      rst = op.seq == cb.rcv_nxt;
+      tracked = 1'b1;
+      next.epoch = now;
+    end else if (op.length == 0) begin
+      kind = serial(op.seq, cb.rcv_nxt) <= 0 ? SEG_IN_ORDER : SEG_OUTSIDE;
+      fin = op.fin && op.seq == cb.rcv_nxt;
+      tracked = 1'b1;
+      next.epoch = now;
+    end else if (serial(seg_end, cb.rcv_nxt) <= 0) begin
+      kind = SEG_DUPLICATE;
+      tracked = 1'b1;
+      next.epoch = now;
+    end else if (serial(op.seq, cb.rcv_nxt) <= 0) begin
+      if (!cb.extent_valid && !avail_extent) begin
+        kind = SEG_NO_EXTENT;
+      end else begin
+        kind = SEG_IN_ORDER;
+        tracked = 1'b1;
+        stop = serial(seg_end, right_edge) > 0 ? right_edge : seg_end;
+        bytes = 9'(stop - cb.rcv_nxt);
+        next.rcv_nxt = stop;
+        next.held = cb.held + bytes;
+        next.epoch = now;
+        if (!cb.extent_valid) begin
+          next.extent_valid = 1'b1;
+          next.extent = new_extent;
+          extent_taken = 1'b1;
+        end
+        fin = op.fin && stop == seg_end;
+        write = bytes != 0;
+        position = cb.rcv_nxt[7:0];
+        skip = 16'(cb.rcv_nxt - op.seq);
+      end
+    end else if (serial(op.seq, right_edge) < 0 && cb.hole_count < HOLES_PER_CONN && avail_hole) begin
+      if (!cb.extent_valid && !avail_extent) begin
+        kind = SEG_NO_EXTENT;
+      end else begin
+        kind = SEG_HOLE;
+        tracked = 1'b1;
+        stop = serial(seg_end, right_edge) > 0 ? right_edge : seg_end;
+        next.holes[next.hole_count] = new_hole;
+        next.hole_count++;
+        next.epoch = now;
+        if (!cb.extent_valid) begin
+          next.extent_valid = 1'b1;
+          next.extent = new_extent;
+          extent_taken = 1'b1;
+        end
+        hole_taken = 1'b1;
+        hole_end = stop;
+        hole_end_of[new_hole] = stop;
+        write = 1'b1;
+        position = op.seq[7:0];
+        bytes = 9'(stop - op.seq);
+      end
+    end else begin
+      kind = SEG_OUTSIDE;
+      tracked = 1'b1;
+      next.epoch = now;
+    end
+
+    // compare
+    if (result.kind != kind) begin
+      fail($sformatf("%s: kind %0d, expected %0d", where, result.kind, kind));
+    end
+    if (result.index != op.index || result.tracked != tracked || result.opened != opened
+        || result.fin != fin || result.rst != rst || result.carried != carried) begin
+      fail($sformatf("%s: flags %0d%0d%0d%0d%0d, expected %0d%0d%0d%0d%0d", where, result.tracked,
+                     result.opened, result.fin, result.rst, result.carried, tracked, opened, fin, rst, carried));
+    end
+    if (kind != SEG_COLLISION && kind != SEG_UNKNOWN && kind != SEG_NO_EXTENT
+        && result.rcv_before != rcv_before) begin
+      fail($sformatf("%s: rcv_before %h, expected %h", where, result.rcv_before, rcv_before));
+    end
+    if (result.hole_taken != hole_taken || result.extent_taken != extent_taken) begin
+      fail($sformatf("%s: hole_taken %0d extent_taken %0d, expected %0d %0d", where, result.hole_taken,
+                     result.extent_taken, hole_taken, extent_taken));
+    end
+    if (history_extent_take[s2] != extent_taken || history_hole_take[s2] != hole_taken) begin
+      fail($sformatf("%s: allocator takes %0d %0d, expected %0d %0d", where, history_extent_take[s2],
+                     history_hole_take[s2], extent_taken, hole_taken));
+    end
+    if (hole_taken && (result.hole != new_hole || result.hole_start != op.seq || result.hole_end != hole_end)) begin
+      fail($sformatf("%s: hole %0d [%h, %h), expected %0d [%h, %h)", where, result.hole, result.hole_start,
+                     result.hole_end, new_hole, op.seq, hole_end));
+    end
+    if (plan.write != write) begin
+      fail($sformatf("%s: plan write %0d, expected %0d", where, plan.write, write));
+    end else if (write && (plan.extent != next.extent || plan.position != position || plan.skip != skip
+                           || plan.count != bytes)) begin
+      fail($sformatf("%s: plan %0d %0d %0d %0d, expected %0d %0d %0d %0d", where, plan.extent, plan.position,
+                     plan.skip, plan.count, next.extent, position, skip, bytes));
+    end
+    check_snapshot(result.after, next, where);
+
+    model[op.index] = next;
+    seen_kind[kind]++;
+    if (fin) begin
+      seen_fin++;
+    end
+    if (rst) begin
+      seen_rst++;
+    end
+    if (kind == SEG_IN_ORDER || kind == SEG_HOLE) begin
+      recent_rcv_before[op.index] = rcv_before;
+      recent_opened[op.index] = opened;
+    end
+    if (opened) begin
+      opened_at[op.index] = op.seq;
+    end
+  endtask
+
+  // INTERNAL OP REFERENCE
+  task automatic check_internal(internal_op_t op, int at, logic sweep);
+    model_cb_t cb;
+    model_cb_t next;
+    epoch_t now;
+    logic found;
+    logic applied;
+    logic merged;
+    logic frees;
+    logic extent_freed;
+    hole_index_t freed [$];
+    hole_index_t got_freed [$];
+    string where;
+    int listed_at;
+
+    cb = model[internal_result.index];
+    next = cb;
+    now = history_epoch[(at - 1) % HISTORY];
+    found = cb.state != CB_FREE && (sweep ? internal_result.after.tag == cb.tag : cb.tag == op.tag);
+    applied = 1'b0;
+    merged = 1'b0;
+    frees = 1'b0;
+    extent_freed = 1'b0;
+    where = $sformatf("internal op %0d on %h", internal_result.kind, internal_result.index);
+
+    if (!sweep && (internal_result.kind != op.kind || internal_result.index != op.index)) begin
+      fail($sformatf("%s: issued as op %0d on %h", where, op.kind, op.index));
+    end
+
+    if (found) begin
+      applied = 1'b1;
+      case (internal_result.kind)
+        OP_ROLLBACK: begin
+          next.rcv_nxt = op.value;
+          next.held = cb.held - 9'(cb.rcv_nxt - op.value);
+          for (int slot = 0; slot < cb.hole_count; slot++) begin
+            freed.push_back(cb.holes[slot]);
+          end
+          next.hole_count = 0;
+          frees = op.drop_open;
+          seen_drop_open += int'(op.drop_open);
+        end
+        OP_OPEN: begin
+          if (cb.state == CB_PENDING) begin
+            next.state = CB_OPEN;
+          end
+        end
+        OP_MERGE: begin
+          listed_at = -1;
+          for (int slot = cb.hole_count - 1; slot >= 0; slot--) begin
+            if (cb.holes[slot] == op.hole) begin
+              listed_at = slot;
+            end
+          end
+          if (listed_at >= 0) begin
+            merged = 1'b1;
+            freed.push_back(op.hole);
+            for (int slot = listed_at; slot < cb.hole_count - 1; slot++) begin
+              next.holes[slot] = cb.holes[slot + 1];
+            end
+            next.hole_count--;
+            if (serial(op.value, cb.rcv_nxt) > 0) begin
+              next.rcv_nxt = op.value;
+              next.held = cb.held + 9'(op.value - cb.rcv_nxt);
+            end
+          end
+        end
+        OP_DELTA: begin
+          next.held = cb.held - op.consumed;
+          next.queries = cb.queries + op.served;
+          next.admitted = cb.admitted | op.admit;
+          frees = op.close != CLOSE_NONE;
+        end
+        OP_AGE: begin
+          applied = 4'(now - cb.epoch) >= cfg.age_limit;
+          frees = applied;
+        end
+        default: begin
+          fail($sformatf("%s: unknown kind", where));
+        end
+      endcase
+      if (applied) begin
+        if (frees) begin
+          next.state = CB_FREE;
+          next.held = '0;
+          freed.delete();
+          for (int slot = 0; slot < cb.hole_count; slot++) begin
+            freed.push_back(cb.holes[slot]);
+          end
+          next.hole_count = 0;
+        end
+        if (cb.extent_valid && (frees || next.held == 0 && next.hole_count == 0)) begin
+          next.extent_valid = 1'b0;
+          extent_freed = 1'b1;
+        end
+      end
+    end
+
+    if (internal_result.applied != applied || internal_result.merged != merged) begin
+      fail($sformatf("%s: applied %0d merged %0d, expected %0d %0d", where, internal_result.applied,
+                     internal_result.merged, applied, merged));
+    end
+    if (internal_result.extent_freed != extent_freed) begin
+      fail($sformatf("%s: extent_freed %0d, expected %0d", where, internal_result.extent_freed, extent_freed));
+    end else if (extent_freed && internal_result.extent != cb.extent) begin
+      fail($sformatf("%s: extent %0d freed, expected %0d", where, internal_result.extent, cb.extent));
+    end
+    if (applied && internal_result.rcv_before != cb.rcv_nxt) begin
+      fail($sformatf("%s: rcv_before %h, expected %h", where, internal_result.rcv_before, cb.rcv_nxt));
+    end
+    for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
+      if (internal_result.holes_freed_valid[slot]) begin
+        got_freed.push_back(internal_result.holes_freed[slot]);
+      end
+    end
+    got_freed.sort();
+    freed.sort();
+    if (got_freed != freed) begin
+      fail($sformatf("%s: %0d holes freed, expected %0d", where, got_freed.size(), freed.size()));
+    end
+    if (count[COUNT_AGED] != (internal_result.kind == OP_AGE && applied)) begin
+      fail($sformatf("%s: aged count %0d", where, count[COUNT_AGED]));
+    end
+    if (history_extent_take[(at - 1) % HISTORY] || history_hole_take[(at - 1) % HISTORY]) begin
+      fail($sformatf("%s: allocator take from an internal op", where));
+    end
+    check_snapshot(internal_result.after, next, where);
+
+    model[internal_result.index] = next;
+    seen_internal_kind[internal_result.kind]++;
+    if (internal_result.kind == OP_AGE && applied) begin
+      seen_aged++;
+    end
+    if (merged) begin
+      seen_merged++;
+    end
+    seen_holes_freed += freed.size();
+    if (extent_freed) begin
+      seen_extent_freed++;
+    end
+  endtask
+
+  // MONITOR
+  logic last_header_ready;
+  logic [7:0] buffer_overflow;
+
+  // A result of a bank with both entries held and none combining or
+  // draining would be lost.
+  for (genvar b = 0; b < 8; b++) begin : watch
+    assign buffer_overflow[b] = dut.bank[b].write_buffer.fill
+                                && dut.bank[b].write_buffer.load == 2'b00;
+  end
+
+  always @(posedge clk) begin
+    int slot;
+    issued_t entry;
+    slot = cycle % HISTORY;
+    history_extent_available[slot] = extent_available;
+    history_extent_next[slot] = extent_next;
+    history_hole_available[slot] = hole_available;
+    history_hole_next[slot] = hole_next;
+    history_extent_take[slot] = extent_take;
+    history_hole_take[slot] = hole_take;
+    history_epoch[slot] = model_epoch;
+
+    if (reset) begin
+      issued.delete();
+      model_epoch_cycle = 0;
+      model_epoch = '0;
+      last_header_ready = 1'b0;
+    end else begin
+      // handshake rules
+      if (header_ready && (last_header_ready || !clear_done || !header_space)) begin
+        fail("header_ready outside an even cycle, during the clear or without space");
+      end
+      last_header_ready = header_ready;
+      if (buffer_overflow != '0) begin
+        fail($sformatf("write buffer overflow in banks %b", buffer_overflow));
+      end
+      if ((plan_valid != result_valid) || (result_valid && internal_valid)) begin
+        fail("plan, header result and internal result out of step");
+      end
+      if (!clear_done && (reasm_op_ready || delta_ready)) begin
+        fail("internal op taken during the clear");
+      end
+
+      // coverage from inside the pipeline
+      if (dut.second_valid && dut.second_bypass) begin
+        seen_bypass++;
+      end
+      if (dut.first_valid && !dut.first_from_done && dut.forward_hit != '0) begin
+        seen_forward_buffer++;
+      end
+      if (dut.first_valid && dut.first_from_done) begin
+        seen_forward_result++;
+      end
+      if (dut.issue_valid && dut.issue_hit) begin
+        seen_skip_read++;
+      end
+      if (dut.even && dut.starved) begin
+        seen_starved++;
+      end
+
+      // results
+      if (result_valid || internal_valid) begin
+        if (issued.size() != 0 && issued[0].cycle == cycle - 4) begin
+          entry = issued.pop_front();
+          if (entry.header != result_valid) begin
+            fail("result of the wrong kind");
+          end else if (entry.header) begin
+            seen_header++;
+            check_header(entry, cycle);
+          end else begin
+            seen_internal++;
+            check_internal(entry.op, cycle, 1'b0);
+          end
+        end else if (internal_valid && internal_result.kind == OP_AGE) begin
+          seen_internal++;
+          entry.op = '0;
+          check_internal(entry.op, cycle, 1'b1);
+        end else begin
+          fail("result without an op");
+        end
+      end else if (history_extent_take[(cycle - 1) % HISTORY] || history_hole_take[(cycle - 1) % HISTORY]) begin
+        fail("allocator take without an op");
+      end
+      if (issued.size() != 0 && issued[0].cycle < cycle - 4) begin
+        fail("op without a result four cycles after it was taken");
+        void'(issued.pop_front());
+      end
+      if (count != '0 && !(internal_valid && internal_result.kind == OP_AGE)) begin
+        fail("counter pulse without an aging free");
+      end
+
+      // ops taken in this cycle
+      if (int'(header_valid && header_ready) + int'(reasm_op_valid && reasm_op_ready)
+          + int'(delta_valid && delta_ready) > 1) begin
+        fail("more than one op taken in a cycle");
+      end
+      if (header_valid && header_ready) begin
+        entry.header = 1'b1;
+        entry.header_op = header_op;
+        entry.cycle = cycle;
+        issued.push_back(entry);
+      end
+      if (reasm_op_valid && reasm_op_ready) begin
+        entry.header = 1'b0;
+        entry.op = reasm_op;
+        entry.cycle = cycle;
+        issued.push_back(entry);
+      end
+      if (delta_valid && delta_ready) begin
+        entry.header = 1'b0;
+        entry.op = delta_op;
+        entry.cycle = cycle;
+        issued.push_back(entry);
+      end
+
+      // epoch model
+      if (model_epoch_cycle >= int'(cfg.epoch_cycles) - 1) begin
+        model_epoch_cycle = 0;
+        model_epoch = model_epoch + 4'd1;
+      end else begin
+        model_epoch_cycle++;
+      end
+    end
+
+    if (extent_take) begin
+      extent_counter <= extent_counter + 7'd1;
+    end
+    if (hole_take) begin
+      hole_counter <= hole_counter + 9'd1;
+    end
+    cycle++;
+  end
+
+  // STIMULUS
+  function automatic conn_index_t pick_index();
+    return indices[$urandom_range(indices.size() - 1)];
+  endfunction
+
+  function automatic header_op_t random_header(conn_index_t index);
+    header_op_t op;
+    model_cb_t cb;
+    int choice;
+    cb = model[index];
+    op = '0;
+    op.index = index;
+    op.tag = $urandom_range(99) < 6 ? main_tag[index] ^ 16'h5a5a : main_tag[index];
+    choice = $urandom_range(99);
+    if (choice < 12) begin
+      op.length = 16'd0;
+    end else if (choice < 80) begin
+      op.length = 16'($urandom_range(1, 90));
+    end else if (choice < 95) begin
+      op.length = 16'($urandom_range(150, 400));
+    end else begin
+      op.length = 16'($urandom_range(400, 65535));
+    end
+    choice = $urandom_range(99);
+    if (cb.state == CB_FREE) begin
+      op.seq = $urandom_range(99) < 30 ? 32'hffff_ff00 + 32'($urandom_range(255)) : $urandom();
+    end else if (choice < 40) begin
+      op.seq = cb.rcv_nxt - 32'($urandom_range(0, 3) == 0 ? $urandom_range(1, 20) : 0);
+    end else if (choice < 50) begin
+      op.seq = cb.rcv_nxt - 32'(op.length) - 32'($urandom_range(0, 30));
+    end else if (choice < 72) begin
+      op.seq = cb.rcv_nxt + 32'($urandom_range(1, 200));
+    end else if (choice < 80) begin
+      op.seq = cb.rcv_nxt + 32'(256 - int'(cb.held)) - 32'(op.length);
+      op.fin = $urandom_range(1) == 0;
+    end else if (choice < 92) begin
+      op.seq = cb.rcv_nxt + 32'(256 - int'(cb.held)) + 32'($urandom_range(0, 40)) - 32'd20;
+    end else begin
+      op.seq = $urandom();
+    end
+    op.fin = op.fin || $urandom_range(99) < 6;
+    op.rst = $urandom_range(99) < 3;
+    if (op.rst && $urandom_range(1) == 0) begin
+      op.seq = cb.rcv_nxt;
+    end
+    return op;
+  endfunction
+
+  function automatic internal_op_t random_reasm(conn_index_t index);
+    internal_op_t op;
+    model_cb_t cb;
+    int choice;
+    cb = model[index];
+    op = '0;
+    op.index = index;
+    op.tag = $urandom_range(99) < 5 ? main_tag[index] ^ 16'h0f0f : (cb.state == CB_FREE ? main_tag[index] : cb.tag);
+    choice = $urandom_range(99);
+    if (choice < 25 && cb.state == CB_PENDING) begin
+      op.kind = OP_ROLLBACK;
+      op.value = opened_at[index];
+      op.drop_open = 1'b1;
+    end else if (choice < 30) begin
+      op.kind = OP_ROLLBACK;
+      op.value = recent_rcv_before[index];
+      op.drop_open = recent_opened[index] && $urandom_range(3) == 0;
+    end else if (choice < 50) begin
+      op.kind = OP_OPEN;
+    end else begin
+      op.kind = OP_MERGE;
+      if (cb.hole_count != 0 && $urandom_range(9) != 0) begin
+        op.hole = cb.holes[$urandom_range(cb.hole_count - 1)];
+      end else begin
+        op.hole = 9'($urandom());
+      end
+      op.value = $urandom_range(3) == 0 ? cb.rcv_nxt - 32'($urandom_range(0, 10)) : hole_end_of[op.hole];
+    end
+    return op;
+  endfunction
+
+  function automatic internal_op_t random_delta(conn_index_t index);
+    internal_op_t op;
+    model_cb_t cb;
+    cb = model[index];
+    op = '0;
+    op.kind = OP_DELTA;
+    op.index = index;
+    op.tag = $urandom_range(99) < 5 ? main_tag[index] ^ 16'h0f0f : (cb.state == CB_FREE ? main_tag[index] : cb.tag);
+    op.consumed = cb.held == 0 ? 9'd0 : 9'($urandom_range(0, int'(cb.held)));
+    op.served = 4'($urandom_range(0, 2));
+    op.admit = $urandom_range(3) == 0;
+    op.close = $urandom_range(99) < 8 ? close_action_t'($urandom_range(1, 3)) : CLOSE_NONE;
+    return op;
+  endfunction
+
+  // Random offers, each held until it is taken.
+  always @(negedge clk) begin
+    if (reset) begin
+      header_valid <= 1'b0;
+      reasm_op_valid <= 1'b0;
+      delta_valid <= 1'b0;
+      reasm_wait = 0;
+      delta_wait = 0;
+    end else begin
+      if (!header_valid || header_taken) begin
+        header_valid <= $urandom_range(99) < header_percent;
+        header_op <= random_header(pick_index());
+      end
+      if (!reasm_op_valid || reasm_taken) begin
+        reasm_op_valid <= $urandom_range(99) < reasm_percent;
+        reasm_op <= random_reasm(pick_index());
+        reasm_wait = 0;
+      end else begin
+        reasm_wait++;
+      end
+      if (!delta_valid || delta_taken) begin
+        delta_valid <= $urandom_range(99) < delta_percent;
+        delta_op <= random_delta(pick_index());
+        delta_wait = 0;
+      end else begin
+        delta_wait++;
+      end
+      longest_wait = reasm_wait > longest_wait ? reasm_wait : longest_wait;
+      longest_wait = delta_wait > longest_wait ? delta_wait : longest_wait;
+    end
+    extent_available <= $urandom_range(99) < extent_percent;
+    hole_available <= $urandom_range(99) < hole_percent;
+    header_space <= $urandom_range(99) < space_percent;
+  end
+
+  always @(posedge clk) begin
+    header_taken <= header_valid && header_ready;
+    reasm_taken <= reasm_op_valid && reasm_op_ready;
+    delta_taken <= delta_valid && delta_ready;
+  end
+
+  // SRAM SCRAMBLE
+  // Garbage in every macro before a reset shows that the clear reaches all rows.
+  logic scramble = 1'b0;
+
+  for (genvar b = 0; b < 8; b++) begin : garbage
+    always @(posedge scramble) begin
+      for (int row = 0; row < 256; row++) begin
+        dut.bank[b].sram.macro.mem[row] = {$urandom(), $urandom(), $urandom(), $urandom()};
+      end
+    end
+  end
+
+  // CASES
+  int passed;
+  int failed;
+
+  task automatic start_case(int epoch_cycles);
+    int waited_clear;
+    header_percent = 0;
+    reasm_percent = 0;
+    delta_percent = 0;
+    extent_percent = 90;
+    hole_percent = 90;
+    space_percent = 100;
+    reset = 1'b1;
+    cfg = '0;
+    cfg.epoch_cycles = 16'(epoch_cycles);
+    cfg.age_limit = 4'd4;
+    scramble = 1'b1;
+    repeat (8) @(posedge clk);
+    scramble = 1'b0;
+    errors = 0;
+    seen_header = 0;
+    seen_internal = 0;
+    seen_kind = '{default: 0};
+    seen_internal_kind = '{default: 0};
+    seen_bypass = 0;
+    seen_forward_buffer = 0;
+    seen_forward_result = 0;
+    seen_skip_read = 0;
+    seen_starved = 0;
+    seen_aged = 0;
+    seen_merged = 0;
+    seen_holes_freed = 0;
+    seen_extent_freed = 0;
+    seen_drop_open = 0;
+    seen_fin = 0;
+    seen_rst = 0;
+    longest_wait = 0;
+    model_clear();
+    indices.delete();
+    for (int i = 0; i < CONNS; i++) begin
+      main_tag[i] = 16'($urandom());
+      recent_rcv_before[i] = '0;
+      recent_opened[i] = 1'b0;
+    end
+    @(negedge clk);
+    reset = 1'b0;
+    waited_clear = 0;
+    while (!clear_done) begin
+      @(negedge clk);
+      waited_clear++;
+      if (waited_clear > 300) begin
+        break;
+      end
+    end
+    if (waited_clear != 256) begin
+      fail($sformatf("clear ended %0d cycles after reset, expected 256", waited_clear));
+    end
+  endtask
+
+  task automatic settle();
+    header_percent = 0;
+    reasm_percent = 0;
+    delta_percent = 0;
+    repeat (200) @(posedge clk);
+    if (header_valid || reasm_op_valid || delta_valid || issued.size() != 0) begin
+      fail("offers still waiting at the end of the case");
+    end
+  endtask
+
+  task automatic finish_case(string name, logic covered, string coverage);
+    string verdict;
+    verdict = errors == 0 && covered ? "PASS" : "FAIL";
+    $display("%s %-18s errors %0d, headers %0d, internal %0d, %s", verdict, name, errors, seen_header,
+             seen_internal, coverage);
+    if (errors == 0 && !covered) begin
+      $display("  case did not reach its coverage goal");
+    end
+    if (errors == 0 && covered) begin
+      passed++;
+    end else begin
+      failed++;
+    end
+  endtask
+
+  function automatic string pipeline_coverage();
+    return $sformatf("bypass %0d, result forward %0d, buffer forward %0d, skipped reads %0d, starved %0d, wait %0d",
+                     seen_bypass, seen_forward_result, seen_forward_buffer, seen_skip_read, seen_starved,
+                     longest_wait);
+  endfunction
+
+  initial begin
+    int seed;
+    conn_index_t keep;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    passed = 0;
+    failed = 0;
+    cycle = 0;
+    reset = 1'b1;
+    header_valid = 1'b0;
+    reasm_op_valid = 1'b0;
+    delta_valid = 1'b0;
+    extent_counter = '0;
+    hole_counter = '0;
+    extent_available = 1'b0;
+    hole_available = 1'b0;
+    header_space = 1'b0;
+    cfg = '0;
+
+    // Every block reads as free after the clear, in every bank.
+    start_case(65535);
+    for (int i = 0; i < 24; i++) begin
+      indices.push_back(conn_index_t'($urandom()));
+    end
+    header_percent = 100;
+    repeat (400) @(posedge clk);
+    settle();
+    finish_case("clear", seen_header > 100 && seen_kind[SEG_IN_ORDER] > 20,
+                $sformatf("in order %0d", seen_kind[SEG_IN_ORDER]));
+
+    // Random ops on six blocks in three banks.
+    start_case(65535);
+    indices = '{11'h010, 11'h018, 11'h020, 11'h011, 11'h105, 11'h10d};
+    header_percent = 60;
+    reasm_percent = 30;
+    delta_percent = 30;
+    repeat (8000) @(posedge clk);
+    settle();
+    finish_case("random", seen_kind[SEG_HOLE] > 0 && seen_kind[SEG_DUPLICATE] > 0 && seen_merged > 0
+                && seen_bypass > 0 && seen_forward_buffer > 0 && seen_forward_result > 0,
+                pipeline_coverage());
+
+    // Back-to-back header ops on one block.
+    start_case(65535);
+    indices = '{11'h2a3};
+    header_percent = 100;
+    delta_percent = 20;
+    repeat (3000) @(posedge clk);
+    settle();
+    finish_case("back_to_back", seen_skip_read > 0 && seen_forward_result > 0, pipeline_coverage());
+
+    // A delta offered in the cycle after each header op of its block.
+    start_case(65535);
+    indices = '{11'h2a4};
+    header_percent = 100;
+    delta_percent = 100;
+    repeat (3000) @(posedge clk);
+    settle();
+    finish_case("header_then_delta", seen_internal > 100 && seen_starved > 0 && longest_wait <= 32,
+                pipeline_coverage());
+
+    // Odd-cycle internal ops followed at once by a header op of the block.
+    start_case(65535);
+    indices = '{11'h0c1, 11'h0c6};
+    header_percent = 35;
+    reasm_percent = 35;
+    delta_percent = 35;
+    repeat (4000) @(posedge clk);
+    settle();
+    finish_case("delta_then_header", seen_bypass > 20, pipeline_coverage());
+
+    // Header ops on every even cycle into one bank, internal ops waiting on it.
+    start_case(65535);
+    indices.delete();
+    for (int row = 0; row < 8; row++) begin
+      indices.push_back({8'(row * 5), 3'd3});
+    end
+    header_percent = 100;
+    reasm_percent = 60;
+    delta_percent = 60;
+    repeat (6000) @(posedge clk);
+    settle();
+    finish_case("buffer_full", seen_starved > 20 && seen_skip_read > 0 && longest_wait <= 32,
+                pipeline_coverage());
+
+    // Rollbacks against in-order and out-of-order advances.
+    start_case(65535);
+    indices = '{11'h301, 11'h302};
+    header_percent = 70;
+    reasm_percent = 70;
+    delta_percent = 10;
+    repeat (6000) @(posedge clk);
+    settle();
+    finish_case("rollback", seen_internal_kind[OP_ROLLBACK] > 50 && seen_holes_freed > 0 && seen_extent_freed > 0
+                && seen_drop_open > 0,
+                $sformatf("rollbacks %0d, dropped opens %0d, holes freed %0d, extents freed %0d",
+                          seen_internal_kind[OP_ROLLBACK], seen_drop_open, seen_holes_freed, seen_extent_freed));
+
+    // Scarce extents and hole descriptors.
+    start_case(65535);
+    indices = '{11'h444, 11'h445, 11'h44c};
+    header_percent = 80;
+    reasm_percent = 30;
+    delta_percent = 30;
+    extent_percent = 25;
+    hole_percent = 25;
+    repeat (5000) @(posedge clk);
+    settle();
+    finish_case("allocation", seen_kind[SEG_NO_EXTENT] > 0 && seen_kind[SEG_OUTSIDE] > 0 && seen_kind[SEG_HOLE] > 0,
+                $sformatf("no extent %0d, outside %0d, hole %0d", seen_kind[SEG_NO_EXTENT], seen_kind[SEG_OUTSIDE],
+                          seen_kind[SEG_HOLE]));
+
+    // Header space low about half of the time.
+    start_case(65535);
+    indices = '{11'h600, 11'h601, 11'h602, 11'h603};
+    header_percent = 80;
+    reasm_percent = 30;
+    delta_percent = 30;
+    space_percent = 50;
+    repeat (3000) @(posedge clk);
+    settle();
+    finish_case("header_space", seen_header > 200, pipeline_coverage());
+
+    // Aging sweep over neighbouring blocks, one of them kept busy. Every idle
+    // block must be freed within one pass of the sweep after it became old.
+    start_case(200);
+    cfg.age_limit = 4'd2;
+    indices.delete();
+    for (int i = 0; i < 12; i++) begin
+      indices.push_back(11'h100 + 11'(i));
+    end
+    keep = indices[0];
+    header_percent = 100;
+    repeat (80) @(posedge clk);
+    header_percent = 0;
+    repeat (10) @(posedge clk);
+    indices = '{keep};
+    for (int round = 0; round < 34; round++) begin
+      header_percent = 100;
+      @(posedge clk);
+      header_percent = 0;
+      repeat (99) @(posedge clk);
+    end
+    settle();
+    for (int i = 1; i < 12; i++) begin
+      if (model[11'h100 + 11'(i)].state != CB_FREE) begin
+        fail($sformatf("block %h not aged within one sweep pass", 11'h100 + 11'(i)));
+      end
+    end
+    finish_case("aging", seen_aged >= 8 && model[keep].state != CB_FREE,
+                $sformatf("aged %0d, age ops %0d", seen_aged, seen_internal_kind[OP_AGE]));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish(0);
+  end
+
+endmodule
