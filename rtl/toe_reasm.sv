@@ -153,17 +153,24 @@ module toe_reasm
   // the free-cell bitmap keeps one flop for each extent.
   logic [EXTENTS-1:0] extent_release;
   logic [POOL_HOLES-1:0] hole_release;
+  extent_t freed_extent;
+  logic [HOLES_PER_CONN-1:0] freed_valid;
+  hole_index_t [HOLES_PER_CONN-1:0] freed_hole;
+
+  assign freed_extent = internal_result.extent;
+  assign freed_valid = internal_result.holes_freed_valid & {HOLES_PER_CONN{internal_valid}};
+  assign freed_hole = internal_result.holes_freed;
 
   always_comb begin
     extent_release = '0;
-    extent_release[internal_result.extent] = internal_valid & internal_result.extent_freed;
+    extent_release[freed_extent] = internal_valid & internal_result.extent_freed;
   end
 
   always_comb begin
     hole_release = '0;
     for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
-      if (internal_valid && internal_result.holes_freed_valid[slot]) begin
-        hole_release[internal_result.holes_freed[slot]] = 1'b1;
+      if (freed_valid[slot]) begin
+        hole_release[freed_hole[slot]] = 1'b1;
       end
     end
   end

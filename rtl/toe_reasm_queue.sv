@@ -149,16 +149,20 @@ module toe_reasm_queue
     end
   end
 
-  for (genvar place = 0; place < PENDING_PLACES; place++) begin : pending_store
+  for (genvar pending = 0; pending < PENDING_PLACES; pending++) begin : pending_store
+    segment_info_t stored;
+
     toe_reasm_store #(
       .WIDTH($bits(segment_info_t))
     ) info (
       .clk(clk),
       .test_enable(test_enable),
-      .load(header_accept && pending_write == place),
+      .load(header_accept && pending_write == PENDING_BITS'(pending)),
       .d(header_info),
-      .q(pending_info[place])
+      .q(stored)
     );
+
+    assign pending_info[pending] = stored;
   end
 
   // ENTRY WRITE
@@ -211,16 +215,20 @@ module toe_reasm_queue
   logic [VERDICT_PLACES-1:0] done;
   logic [VERDICT_PLACES-1:0] voided;
 
-  for (genvar place = 0; place < VERDICT_PLACES; place++) begin : place_store
+  for (genvar slot = 0; slot < VERDICT_PLACES; slot++) begin : place_store
+    entry_t stored;
+
     toe_reasm_store #(
       .WIDTH($bits(entry_t))
     ) store (
       .clk(clk),
       .test_enable(test_enable),
-      .load(write_valid && write_slot == place),
+      .load(write_valid && write_slot == PLACE_BITS'(slot)),
       .d(write_entry),
-      .q(entry[place])
+      .q(stored)
     );
+
+    assign entry[slot] = stored;
   end
 
   // VERDICT STREAMS
@@ -326,7 +334,7 @@ module toe_reasm_queue
 
   always_comb begin
     head_op = '0;
-    head_op.kind = needs_open ? OP_OPEN : OP_ROLLBACK;
+    head_op.kind = internal_kind_t'(needs_open ? OP_OPEN : OP_ROLLBACK);
     head_op.index = head_entry.index;
     head_op.tag = head_entry.after.tag;
     head_op.value = head_entry.rcv_before;
