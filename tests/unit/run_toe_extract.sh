@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/extract/unit"
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 \
-  --build-jobs 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" --Mdir "$build" --top-module toe_extract_tb -o toe_extract_tb \
+  --build-jobs 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$build" --top-module toe_extract_tb -o toe_extract_tb \
   "$root/tb/models/ICGx1_ASAP7_75t_R.v" \
   "$root/rtl/toe_pkg.sv" \
   "$root/rtl/toe_clock_gate.sv" \
