@@ -712,8 +712,6 @@ module toe_ingress
     end
   end
 
-  // The writer does not use writer_read_valid, because read data returns on
-  // a fixed cycle after the grant.
   toe_ingress_writer #(
     .PAYLOAD_DEPTH(PAYLOAD_DEPTH),
     .PLAN_DEPTH(PLAN_DEPTH)
@@ -737,6 +735,7 @@ module toe_ingress
     .writer_write(writer_write),
     .writer_row(writer_row),
     .writer_data(writer_data),
+    .writer_read_valid(writer_read_valid),
     .rb_read_data(rb_read_data)
   );
 

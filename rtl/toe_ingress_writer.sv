@@ -30,6 +30,7 @@ module toe_ingress_writer
   output logic [3:0] writer_write,
   output logic [3:0][7:0] writer_row,
   output logic [3:0][255:0] writer_data,
+  input  logic [3:0] writer_read_valid,
   input  logic [3:0][255:0] rb_read_data
 );
 
@@ -581,8 +582,8 @@ module toe_ingress_writer
 
   // MERGE
   // The read data of a cell arrives in the cycle that the cell sits in
-  // rotate_cell. Its bank is taken from the cell, and the merge result goes
-  // straight into the write queue.
+  // rotate_cell, and the merge result goes straight into the write queue. A
+  // chained cell issued no read, so no read bus is valid for it.
   logic [31:0] merge_mask;
   logic [255:0] read_data;
   logic [255:0] base_data;
@@ -594,8 +595,11 @@ module toe_ingress_writer
     for (int lane = 0; lane < 32; lane++) begin
       merge_mask[lane] = 6'(lane) >= 6'(merge_low) && 6'(lane) < merge_high;
     end
-    read_data = rb_read_data[merge_bank];
-    base_data = merge_chain ? last_data : read_data;
+    read_data = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      read_data = read_data | (writer_read_valid[bank] ? rb_read_data[bank] : '0);
+    end
+    base_data = read_data | (merge_chain ? last_data : '0);
     for (int lane = 0; lane < 32; lane++) begin
       merged[8*lane +: 8] = merge_mask[lane] ? rotate_cell[8*lane +: 8] : base_data[8*lane +: 8];
     end
