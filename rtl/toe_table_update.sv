@@ -54,11 +54,14 @@ module toe_table_update
 );
 
   // BLOCK STATE
+  hole_index_t [HOLES_PER_CONN-1:0] old_slots;
+  hole_index_t [HOLES_PER_CONN-1:0] new_slots;
   logic free_block;
   logic found;
   logic payload;
   logic [HOLES_PER_CONN-1:0] listed;
 
+  assign old_slots = cb.hole_slot;
   assign free_block = cb.state == CB_FREE;
   assign found = !free_block && tag_match;
   assign payload = length != 16'd0;
@@ -169,8 +172,10 @@ module toe_table_update
       end
     end else if (!tag_match) begin
       segment_kind = SEG_COLLISION;
+    end else if (rst && at_rcv_nxt) begin
+      segment_kind = SEG_IN_ORDER;
     end else if (rst) begin
-      segment_kind = at_rcv_nxt ? SEG_IN_ORDER : SEG_OUTSIDE;
+      segment_kind = SEG_OUTSIDE;
     end else if (extent_missing) begin
       segment_kind = SEG_NO_EXTENT;
     end else if (in_order_data || in_order_plain) begin
@@ -227,10 +232,10 @@ module toe_table_update
   assign last_slot = cb.hole_count - 3'd1;
 
   always_comb begin
-    last_hole = cb.hole_slot[0];
+    last_hole = old_slots[0];
     for (int slot = 1; slot < HOLES_PER_CONN; slot++) begin
       if (3'(slot) == last_slot) begin
-        last_hole = cb.hole_slot[slot];
+        last_hole = old_slots[slot];
       end
     end
   end
@@ -238,7 +243,7 @@ module toe_table_update
 
   always_comb begin
     for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
-      merge_match[slot] = listed[slot] && cb.hole_slot[slot] == hole;
+      merge_match[slot] = listed[slot] && old_slots[slot] == hole;
     end
   end
 
@@ -287,6 +292,7 @@ module toe_table_update
   // written as zero, which lets synthesis drop them from the buffers.
   always_comb begin
     cb_next = cb;
+    new_slots = old_slots;
     cb_next.spare = '0;
     freed_mask = '0;
     extent_freed = 1'b0;
@@ -319,7 +325,7 @@ module toe_table_update
         if (hole_listed) begin
           for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
             if (3'(slot) == cb.hole_count) begin
-              cb_next.hole_slot[slot] = hole_next;
+              new_slots[slot] = hole_next;
             end
           end
           cb_next.hole_count = cb.hole_count + 3'd1;
@@ -343,12 +349,12 @@ module toe_table_update
           if (merge_listed) begin
             for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
               if (merge_slot[slot]) begin
-                cb_next.hole_slot[slot] = last_hole;
+                new_slots[slot] = last_hole;
               end
             end
             for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
               if (3'(slot) == last_slot) begin
-                cb_next.hole_slot[slot] = hole;
+                new_slots[slot] = hole;
                 freed_mask[slot] = 1'b1;
               end
             end
@@ -380,6 +386,7 @@ module toe_table_update
         extent_freed = 1'b1;
       end
     end
+    cb_next.hole_slot = new_slots;
   end
 
 endmodule
