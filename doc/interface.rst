@@ -403,7 +403,7 @@ addresses read 0, ignore writes and answer OKAY.
      - ``AGE_LIMIT``
      - RW
      - 4
-     - bits 3:0, epochs, held from 2 to 15
+     - bits 3:0, epochs, held from 2 to 12
    * - 0x06C
      - ``EPOCH_CYCLES``
      - RW

@@ -222,9 +222,9 @@ bank is not read. Two buffered writes of the same row are combined.
   register in its issue cycle, because the entry can drain before the op
   reaches the first stage. An op still in the pipeline hands it the CB later
   through the forward or the bypass.
-- An internal op is admitted to a bank only while the bank's buffered results
-  plus its ops in the pipeline are fewer than two, so the buffer never
-  overflows.
+- In an odd cycle an internal op or a sweep read is admitted to a bank only
+  when no op of that bank is in any stage of the pipeline, so the buffer never
+  overflows. An even cycle without a header op takes any bank.
 - If an internal op has waited 8 cycles the scheduler refuses header ops
   until it is admitted. The pipeline model shows that it then waits at most 3
   cycles more.
@@ -232,7 +232,12 @@ bank is not read. Two buffered writes of the same row are combined.
 The plan and results leave the table 4 cycles after the header op was
 accepted. ``header_ready`` is low while ``header_space`` is low, during the
 initial clear and in odd cycles. The 2,048 CBs are cleared in 256 cycles after
-each core reset, and ``clear_done`` rises when the clear ends.
+each core reset, and ``clear_done`` rises when the clear ends. One op leaves
+the second stage per cycle, so ``result_valid`` and ``internal_valid`` are
+never high together.
+
+The second stage (bypass, 32-bit serial compares, next state) measured about
+730 ps of logic before placement, not the 550 ps first planned.
 
 Epochs and aging
 ----------------
@@ -241,7 +246,12 @@ The epoch is a 4-bit counter that advances every ``epoch_cycles`` cycles. The
 sweep walks the CBs in free read slots and proposes ``OP_AGE`` for a CB that is
 not free and whose epoch lies ``age_limit`` or more behind the current one.
 The minimum epoch length is 1,024 cycles and the minimum age limit 2, so a CB
-with a segment in flight is never aged while the outputs keep moving.
+with a segment in flight is never aged while the outputs keep moving. The
+epoch is 4 bits, so a CB is aged only while its age lies between the limit
+and 15. The age limit is therefore held at 12 or below, which leaves three
+epochs (3,072 cycles at least) for the sweep to reach every CB. Internal ops
+do not refresh the epoch. Nothing writes the closing state in this revision,
+and the table treats it as open.
 
 Reassembly buffer
 -----------------
@@ -251,9 +261,11 @@ The buffer is 1,024 cells of 32 bytes in four 256-bit banks, each two
 connection with data owns one extent of eight cells. Its byte at stream
 position ``p`` (modulo 256) lies in cell ``k = p[7:5]``, lane ``p[4:0]``. The
 cell's bank is ``(k[1:0] + extent[1:0]) mod 4`` and its row within the bank is
-``{extent, k[2]}``. The free-cell bitmap holds 1,024 flops. Allocation takes
-eight cells of an extent at once, and the allocator keeps one free extent
-ready for the table's second stage.
+``{extent, k[2]}``. Allocation takes the eight cells of an extent at once and
+releases them together, so the free-cell bitmap is kept as one flop per
+extent (128 flops) rather than one per cell, which would hold eight equal
+copies. The allocator keeps a free extent ready for the table's second
+stage.
 
 Each bank has two requesters: the writer, which reads partial cells and
 writes merged ones, and the extractor, which reads. The writer goes first. An
@@ -319,6 +331,12 @@ looked up by connection index.
 Sizing follows from that: at most 16 entries in the verdict queue, 8 in the
 event queue, one event in work and up to 4 deltas in flight, 29 in all.
 
+Events find their tracking entry through a 16-place order queue filled by
+the results, since every tracked result becomes exactly one event in order.
+An event with ``opened`` set starts its entry afresh from its snapshot, which
+covers a connection reopened on the same index while the old entry is still
+closing. At most two deltas are in flight.
+
 For a passing event the extractor walks the committed bytes from the first
 unconsumed one to the event's ``rcv_nxt``. A complete query (prefix and the
 length that it gives) is checked and sent. The header check passes when QR is
@@ -330,6 +348,13 @@ with the committed ``rcv_nxt`` and a window of 256 minus the bytes still held.
 An event that consumed nothing sends its ACK at once from its snapshot. The
 first valid query of a connection sends an admission message and sets
 ``admitted``.
+
+A length prefix outside 17 to the configured maximum is an invalid query as
+soon as the prefix is read, because a longer query could never complete in a
+256-byte window. A merge event that lets the walk consume bytes is
+acknowledged like any other event. The query limit is compared with "at
+least", so lowering ``QUERIES_PER_CONNECTION`` closes a connection that is
+already past it after its next query.
 
 A connection closes when:
 
