@@ -266,7 +266,7 @@ class Block:
         elif word == 0x19:
             field_value = max(value & 0xF, 1)
         elif word == 0x1A:
-            field_value = max(value & 0xF, 2)
+            field_value = min(max(value & 0xF, 2), 12)
         elif word == 0x1B:
             field_value = max(value & 0xFFFF, 1024)
         elif word == 0x20:

@@ -322,7 +322,7 @@ module toe_ctrl
   assign queries_field = command_data[3:0];
   assign queries_held = (queries_field == 4'd0) ? 4'd1 : queries_field;
   assign age_field = command_data[3:0];
-  assign age_held = (age_field < 4'd2) ? 4'd2 : age_field;
+  assign age_held = (age_field < 4'd2) ? 4'd2 : (age_field > 4'd12) ? 4'd12 : age_field;
   assign epoch_field = command_data[15:0];
   assign epoch_held = (epoch_field < 16'd1024) ? 16'd1024 : epoch_field;
 

@@ -119,6 +119,7 @@ module toe_ctrl_tb;
       'h1A: begin
         value = {28'd0, data[3:0]};
         if (value < 2) value = 2;
+        if (value > 12) value = 12;
       end
       'h1B: begin
         value = {16'd0, data[15:0]};
