@@ -190,7 +190,8 @@ unconsumed byte:
 - A segment that brings nothing new is acknowledged again.
 - At most 128 connections hold buffered bytes at once. A data segment of
   another connection is dropped without an acknowledgment and counted
-  (``NO_EXTENT``), and the client resends it.
+  (``NO_EXTENT``), and the client resends it. A handshake ACK that carries
+  data and finds no free extent does not open the connection either.
 - A checksum failure rolls the connection back to the state before the failed
   segment and drops every later segment of that connection that is still
   waiting for its verdict, and every held range. None of them was

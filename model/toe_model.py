@@ -221,6 +221,7 @@ class Entry:
     rcv_after: int = 0
     checksum_good: bool = True
     void: bool = False
+    counter: str = ""
 
 
 # BLOCK
@@ -333,7 +334,8 @@ class Block:
         segments of its connection in the same group, as the block does with
         segments still waiting for their verdicts. Frames pushed one at a time
         never void each other. The counters of the header op (UNKNOWN,
-        COLLISION, NO_EXTENT, OUTSIDE) count for a failing segment too.
+        COLLISION, NO_EXTENT, OUTSIDE) count only a passing segment, when its
+        verdict is taken.
         """
         entries = []
         for frame in frames:
@@ -369,6 +371,8 @@ class Block:
                 else:
                     self._count("COOKIE_FAIL")
                     passed = False
+            if passed and entry.counter:
+                self._count(entry.counter)
             if passed:
                 self._event(entry)
             elif entry.tracked:
@@ -396,14 +400,14 @@ class Block:
 
         if connection is None:
             if rst:
-                self._count("UNKNOWN")
+                entry.counter = "UNKNOWN"
                 return entry
             connection = Connection(entry.tag, start, self.epoch)
             self.table[entry.index] = connection
             entry.opened = True
         elif connection.tag != entry.tag:
             entry.kind = "collision"
-            self._count("COLLISION")
+            entry.counter = "COLLISION"
             return entry
 
         entry.connection = connection
@@ -428,11 +432,7 @@ class Block:
         elif seq_diff(start, connection.rcv_nxt) <= 0:
             count = max(0, seq_diff(min_seq(end, right_edge), connection.rcv_nxt))
             if count and not self._take_extent(connection):
-                entry.kind = "no_extent"
-                entry.tracked = entry.opened
-                entry.carried = False
-                self._count("NO_EXTENT")
-                return entry
+                return self._no_extent(entry)
             self._write(connection, start, payload, connection.rcv_nxt, count)
             connection.rcv_nxt = wrap(connection.rcv_nxt + count)
             connection.held += count
@@ -442,13 +442,9 @@ class Block:
         elif seq_diff(start, right_edge) < 0:
             if len(connection.holes) >= HOLES_PER_CONN or self.holes_used >= POOL_HOLES:
                 entry.kind = "outside"
-                self._count("OUTSIDE")
+                entry.counter = "OUTSIDE"
             elif not self._take_extent(connection):
-                entry.kind = "no_extent"
-                entry.tracked = entry.opened
-                entry.carried = False
-                self._count("NO_EXTENT")
-                return entry
+                return self._no_extent(entry)
             else:
                 hole_end = min_seq(end, right_edge)
                 self._write(connection, start, payload, start, seq_diff(hole_end, start))
@@ -457,9 +453,21 @@ class Block:
                 entry.kind = "hole"
         else:
             entry.kind = "outside"
-            self._count("OUTSIDE")
+            entry.counter = "OUTSIDE"
 
         entry.rcv_after = connection.rcv_nxt
+        return entry
+
+    def _no_extent(self, entry):
+        # A handshake ACK that finds no extent does not open the block.
+        if entry.opened:
+            del self.table[entry.index]
+            entry.opened = False
+            entry.connection = None
+        entry.kind = "no_extent"
+        entry.tracked = False
+        entry.carried = False
+        entry.counter = "NO_EXTENT"
         return entry
 
     def _take_extent(self, connection):
