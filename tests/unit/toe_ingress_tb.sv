@@ -247,6 +247,8 @@ module toe_ingress_tb;
 
   // DRIVER
   Frame drive_frame;
+  int last_beat_cycles[$];
+  int latency_min = 1000, latency_max = 0;
   int drive_beat;
   int bubble_percent;
 
@@ -258,6 +260,7 @@ module toe_ingress_tb;
       if (s_axis_tvalid && s_axis_tready) begin
         beats_taken++;
         if (s_axis_tlast) begin
+          if (drive_frame.kind == 2) last_beat_cycles.push_back(cycle);
           drive_frame = null;
           frames_sent++;
         end else begin
@@ -380,6 +383,14 @@ module toe_ingress_tb;
         if (written_seen >= ops_accepted) begin
           error("written report ahead of its header op");
         end
+        if (last_beat_cycles.size() != 0) begin
+          int latency;
+          latency = cycle - last_beat_cycles.pop_front();
+          if (test_name == "merge" || test_name == "rate") begin
+            if (latency < latency_min) latency_min = latency;
+            if (latency > latency_max) latency_max = latency;
+          end
+        end
         check_due.push_back(cycle + 3);
         check_op.push_back(written_seen);
         written_seen++;
@@ -482,6 +493,7 @@ module toe_ingress_tb;
     grant_stall_percent = 0;
     extractor_percent = 0;
     send_queue.delete();
+    last_beat_cycles.delete();
     expect_ops.delete();
     expect_cookies.delete();
     expect_verdicts.delete();
@@ -766,6 +778,7 @@ module toe_ingress_tb;
     test_merge("grant_stall", 30, 20);
     test_backpressure();
     test_rate();
+    $display("FIGURE last_beat_to_written_cycles %0d to %0d", latency_min, latency_max);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
