@@ -1,0 +1,92 @@
+yosys -import
+source flow/settings.tcl
+
+# LIBERTY
+# ABC reads plain text only, so the compressed views are unpacked once.
+file mkdir $build_dir/lib
+set libs {}
+foreach lib $slow_libs {
+  set plain $build_dir/lib/[file tail [file rootname $lib]]
+  if {[file extension $lib] eq ".gz"} {
+    if {![file exists $plain]} { exec gzip -dc $lib > $plain }
+    lappend libs $plain
+  } else {
+    lappend libs $lib
+  }
+}
+set lib_args {}
+foreach lib $libs { lappend lib_args -liberty $lib }
+set dont_use_args {}
+foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
+
+read_liberty -overwrite -setattr liberty_cell -lib {*}$libs {*}$macro_libs
+
+# ELABORATION
+# Arrays stay registers, since there is no memory compiler behind the SRAM
+# wrappers.
+read_slang -D SYNTHESIS --keep-hierarchy --no-implicit-memories --ignore-assertions --top $design_top {*}$::env(RTL_FILES)
+hierarchy -check -top $design_top
+
+# Units keep their own module until the cell count, wrappers go into their unit.
+set unit_modules {}
+foreach unit $units {
+  set found [lsearch -all -inline -glob [split [tee -q -s result.string select -list-mod *] "\n"] "*\$$design_top.$unit"]
+  if {[llength $found] != 1} { error "unit instance $unit not found as one module" }
+  lappend unit_modules [lindex $found 0]
+  setattr -mod -set keep_hierarchy 1 [lindex $found 0]
+}
+
+# GENERIC SYNTHESIS
+synth -top $design_top -flatten -noabc -run :fine \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design_top -flatten -noabc -run fine:check \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+yosys rename -wire -suffix _reg
+opt -purge
+
+# FLOPS
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# LOGIC
+setundef -zero
+set constraints $build_dir/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.898"
+close $channel
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+  -constr $constraints -D $core_period
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# CELL COUNT PER UNIT
+proc count_cells {selection} {
+  set listed [string trim [tee -q -s result.string select -list $selection]]
+  return [expr {$listed eq "" ? 0 : [llength [split $listed "\n"]]}]
+}
+
+tee -o $build_dir/1_synth_stat.rpt stat -top $design_top {*}$lib_args
+set report [open $build_dir/1_synth_units.rpt w]
+puts $report [format "%-18s %8s" unit cells]
+set total 0
+foreach unit $units module $unit_modules {
+  set count [count_cells "$module/t:*"]
+  puts $report [format "%-18s %8d" $unit $count]
+  incr total $count
+}
+set others [count_cells "$design_top/t:*_ASAP7_*"]
+puts $report [format "%-18s %8d" top $others]
+puts $report [format "%-18s %8d" total [expr {$total + $others}]]
+close $report
+
+# NETLIST
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+check -assert -mapped
+tee -o $build_dir/1_synth_area.rpt stat {*}$lib_args
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
