@@ -182,3 +182,92 @@ table order and does not try the other order.
      - serious
      - The reassembly unit's internal ops leave in event order.
      - not tested on its own yet (listed as a miss)
+
+Review of the changed plan
+--------------------------
+
+The plan was reviewed again after the units were written, from the
+requirements, the plan and the interface alone. The findings are below. A fix
+marked open is not in the design yet, and its case stands as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Four connections each with four 1-byte holes receive the byte before
+       them back to back, so the hole engine needs 16 merge places. A failing
+       segment behind them waits for its rollback, the rollback waits for the
+       merges and the merges wait for queue places: the block stops.
+     - serious
+     - A rollback orders only against merges of its own connection, and
+       discards those not yet issued, since it frees their pool indices and
+       voids their events. It never waits for another connection's merges.
+     - open; a bench case is to be added
+   * - 20
+     - An event that consumes nothing sends its ACK at once from its snapshot
+       (window 0), ahead of an earlier event's ACK that waits for its delta,
+       so the client sees a zero window. Its window probes (pure ACKs below
+       ``rcv_nxt``) get no reply and the connection hangs.
+     - serious
+     - ACKs of a connection leave in event order, each after the earlier
+       deltas have reached the CB, with the window from the tracking entry.
+       A pure ACK below ``rcv_nxt`` is acknowledged.
+     - open; ``+test=prefix`` (client at the right edge) is the nearest case
+   * - 21
+     - With the lowest aging settings and ``m_axis_tready`` held low for
+       2,100 cycles, a connection with a queued event is aged, its extent
+       is reused, and the event's walk sends another client's bytes.
+     - serious
+     - The epoch counter advances only in cycles in which no output is held
+       off, so a queued event can never outlive the age limit.
+     - open; ``+test=aging`` with backpressure is to be added
+   * - 22
+     - At one segment every two cycles every event carries bytes. An event
+       that must read the prefix cell takes at least 4 cycles, so one event
+       in work cannot keep up.
+     - serious
+     - The tracking entry keeps a known query length, so an event that
+       cannot complete a query needs no read, and other connections' events
+       go on during a walk.
+     - ``+test=workload`` (both rates measured)
+   * - 23
+     - A rollback of a closed connection's last segment lands after the same
+       flow reopened the slot, and applies to the new connection.
+     - moderate
+     - An incarnation count in spare CB bits, carried by every internal op.
+     - open
+   * - 24
+     - A single flow at the full header rate keeps a header op of its bank in
+       the pipeline at every odd cycle, so its deltas wait for the 8-cycle
+       limit and the segment rate falls to two in three slots.
+     - moderate
+     - Admit an odd-cycle internal op whose row is already in the pipeline,
+       since it needs no bank read.
+     - open
+   * - 25
+     - A 10-beat segment with 13 complete 17-byte queries cannot start its
+       thirteenth query within 28 cycles of its last beat.
+     - moderate
+     - The limit applies to the first query that the segment completes, as
+       in the requirements, and later ones follow at the egress rate.
+     - interface Queries; ``+test=latency``
+   * - 26
+     - With ``AGE_LIMIT`` 12, one sweep pass under full header load can take
+       longer than the four-epoch window, so an idle CB can be missed.
+     - moderate
+     - Open. A sweep rate guaranteed apart from the op slots, or a wider
+       epoch.
+     - open
+   * - 27
+     - The second stage leaves about 50 ps for wires on a loop that cannot
+       be retimed.
+     - moderate
+     - Judged on the placed design. The bypass can move to the end of the
+       stage if placement shows the loop failing.
+     - placement timing in the run records

@@ -223,7 +223,9 @@ when, after all complete queries of a segment are sent, exactly one byte
 remains.
 
 From the last beat of a segment that completes a query to the first beat of
-that query on ``m_axis`` takes at most 28 cycles when no output is held off.
+the first query that it completes on ``m_axis`` takes at most 28 cycles when
+no output is held off. Later queries of the same segment follow at the
+egress rate.
 
 Query egress
 ------------
