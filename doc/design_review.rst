@@ -226,7 +226,7 @@ marked open is not in the design yet, and its case stands as a listed miss.
      - serious
      - The epoch counter advances only in cycles in which no output is held
        off, so a queued event can never outlive the age limit.
-     - open; ``+test=aging`` with backpressure is to be added
+     - fixed in the table; ``+test=aging`` with backpressure is to be added
    * - 22
      - At one segment every two cycles every event carries bytes. An event
        that must read the prefix cell takes at least 4 cycles, so one event

@@ -201,7 +201,8 @@ unconsumed byte:
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
   complete queries before it have been sent, and the connection is freed.
 - A connection with no segment for ``AGE_LIMIT`` epochs is freed silently and
-  counted (``AGED``).
+  counted (``AGED``). Epochs count only cycles in which no output is held off.
+  A connection can be freed up to one sweep pass after it reaches the limit.
 
 Queries
 -------

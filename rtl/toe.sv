@@ -148,6 +148,17 @@ module toe
 
   assign count = ingress_count | cookie_count | table_count | reasm_count | extract_count;
 
+  // OUTPUT BACKPRESSURE
+  logic outputs_held;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      outputs_held <= 1'b0;
+    end else begin
+      outputs_held <= (m_axis_tvalid & ~m_axis_tready) | (rsp_valid & ~rsp_ready) | (adm_valid & ~adm_ready);
+    end
+  end
+
   // UNITS
   toe_ingress ingress (
     .clk(clk),
@@ -204,6 +215,7 @@ module toe
     .reset(core_reset),
     .test_enable(scan_en),
     .cfg(cfg),
+    .outputs_held(outputs_held),
     .clear_done(clear_done),
     .header_valid(header_valid),
     .header_ready(header_ready),

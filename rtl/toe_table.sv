@@ -6,6 +6,7 @@ module toe_table
   input  logic reset,
   input  logic test_enable,
   input  config_t cfg,
+  input  logic outputs_held,
   output logic clear_done,
 
   // HEADER OPS
@@ -83,10 +84,14 @@ module toe_table
   logic [15:0] epoch_cycle;
   epoch_t epoch;
 
+  // Time stands still while an output is held off, so an event that waits
+  // behind the backpressure can never outlive the age limit of its block.
   always_ff @(posedge clk) begin
     if (reset) begin
       epoch_cycle <= 16'd0;
       epoch <= 4'd0;
+    end else if (outputs_held) begin
+      epoch_cycle <= epoch_cycle;
     end else if (epoch_cycle >= cfg.epoch_cycles - 16'd1) begin
       epoch_cycle <= 16'd0;
       epoch <= epoch + 4'd1;

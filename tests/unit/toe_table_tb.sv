@@ -42,6 +42,7 @@ module toe_table_tb;
     .reset(reset),
     .test_enable(1'b0),
     .cfg(cfg),
+    .outputs_held(1'b0),
     .clear_done(clear_done),
     .header_valid(header_valid),
     .header_ready(header_ready),
