@@ -152,12 +152,15 @@ module toe_table_update
   // HEADER RESULT
   logic header_found;
   logic header_changes;
+  logic probe;
 
   assign header_found = header && found;
   assign header_changes = header_found && !extent_missing;
   assign opened = opens;
   assign rst_accepted = header_found && rst && at_rcv_nxt;
-  assign carried = !rst && (payload || fin);
+  // A keepalive or window probe below rcv_nxt is acknowledged like a duplicate.
+  assign probe = header_found && !payload && start_at_or_below && !at_rcv_nxt;
+  assign carried = !rst && (payload || fin || probe);
   assign tracked = opens || header_changes;
   assign rcv_before = header && free_block ? word : cb.rcv_nxt;
 

@@ -128,6 +128,7 @@ module toe_table_tb;
   int seen_drop_open;
   int seen_fin;
   int seen_rst;
+  int seen_probe;
   int longest_wait;
 
   // STIMULUS CONTROLS
@@ -320,6 +321,10 @@ module toe_table_tb;
       next.epoch = now;
     end else if (op.length == 0) begin
       kind = serial(op.seq, cb.rcv_nxt) <= 0 ? SEG_IN_ORDER : SEG_OUTSIDE;
+      if (serial(op.seq, cb.rcv_nxt) < 0 && !op.fin) begin
+        carried = 1'b1;
+        seen_probe++;
+      end
       fin = op.fin && op.seq == cb.rcv_nxt;
       tracked = 1'b1;
       next.epoch = now;
@@ -886,6 +891,7 @@ module toe_table_tb;
     seen_drop_open = 0;
     seen_fin = 0;
     seen_rst = 0;
+    seen_probe = 0;
     longest_wait = 0;
     model_clear();
     indices.delete();
@@ -980,8 +986,8 @@ module toe_table_tb;
     repeat (8000) @(posedge clk);
     settle();
     finish_case("random", seen_kind[SEG_HOLE] > 0 && seen_kind[SEG_DUPLICATE] > 0 && seen_merged > 0
-                && seen_bypass > 0 && seen_forward_buffer > 0 && seen_forward_result > 0,
-                pipeline_coverage());
+                && seen_bypass > 0 && seen_forward_buffer > 0 && seen_forward_result > 0 && seen_probe > 0,
+                $sformatf("%s, probes %0d", pipeline_coverage(), seen_probe));
 
     // Back-to-back header ops on one block.
     start_case(65535);
