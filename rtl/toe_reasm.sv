@@ -60,6 +60,8 @@ module toe_reasm
 
   // VERDICT QUEUE
   logic engine_idle;
+  conn_index_t engine_index;
+  logic engine_discard;
   logic job_load;
   logic merge_request;
   internal_op_t merge_op;
@@ -94,6 +96,8 @@ module toe_reasm
     .event_ready(event_ready),
     .event_out(event_out),
     .engine_idle(engine_idle),
+    .engine_index(engine_index),
+    .engine_discard(engine_discard),
     .job_load(job_load),
     .merge_request(merge_request),
     .merge_op(merge_op),
@@ -116,6 +120,8 @@ module toe_reasm
     .job_load(job_load),
     .job(event_out),
     .idle(engine_idle),
+    .job_index(engine_index),
+    .discard(engine_discard),
     .pool_busy(pool_busy),
     .pool_read(pool_read),
     .pool_row(pool_row),

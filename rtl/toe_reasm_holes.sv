@@ -9,6 +9,8 @@ module toe_reasm_holes
   input  logic job_load,
   input  event_t job,
   output logic idle,
+  output conn_index_t job_index,
+  input  logic discard,                        // a rollback of the job's connection is at the head
 
   // DESCRIPTOR READS
   input  logic [1:0] pool_busy,                // macro taken by a descriptor write
@@ -44,6 +46,7 @@ module toe_reasm_holes
   logic [2:0] listed;
   hole_index_t [HOLES_PER_CONN-1:0] slot;
   logic first_place;                           // place left by the triggering event
+  logic dropped;
 
   // DESCRIPTOR READS
   logic [2:0] requested;
@@ -75,6 +78,7 @@ module toe_reasm_holes
   seq_t [HOLES_PER_CONN-1:0] range_end;
   logic pick_found;
   logic [SLOT_BITS-1:0] pick_slot;
+  logic picked;
   logic [2:0] outstanding;
   logic issue;
   logic no_place;
@@ -88,12 +92,16 @@ module toe_reasm_holes
     .index(pick_slot)
   );
 
+  // The rollback frees the pool indices of the merges not yet issued, so
+  // they are dropped. Issued ones return ahead of the rollback result.
+  assign picked = pick_found & ~dropped;
   assign idle = state == ENGINE_IDLE;
-  assign merge_request = (state == ENGINE_ISSUE) & pick_found & (first_place | place_free);
+  assign job_index = index;
+  assign merge_request = (state == ENGINE_ISSUE) & picked & (first_place | place_free);
   assign merge_extra = ~first_place;
   assign issue = merge_request & merge_accept;
-  assign no_place = (state == ENGINE_ISSUE) & pick_found & ~first_place & ~place_free;
-  assign place_return = (state == ENGINE_ISSUE) & ~pick_found & first_place;
+  assign no_place = (state == ENGINE_ISSUE) & picked & ~first_place & ~place_free;
+  assign place_return = (state == ENGINE_ISSUE) & ~picked & first_place;
 
   always_comb begin
     merge_op = '0;
@@ -128,7 +136,7 @@ module toe_reasm_holes
           end
         end
         ENGINE_ISSUE: begin
-          if (~pick_found) begin
+          if (~picked) begin
             state <= ENGINE_WAIT;
           end
         end
@@ -152,7 +160,12 @@ module toe_reasm_holes
       requested <= '0;
       qualify <= '0;
       first_place <= 1'b1;
+      dropped <= 1'b0;
     end else begin
+      if (discard) begin
+        dropped <= 1'b1;
+      end
+
       if (read_fire) begin
         requested <= requested + 3'd1;
       end

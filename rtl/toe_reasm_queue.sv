@@ -36,6 +36,8 @@ module toe_reasm_queue
 
   // HOLE ENGINE
   input  logic engine_idle,
+  input  conn_index_t engine_index,
+  output logic engine_discard,
   output logic job_load,
   input  logic merge_request,
   input  internal_op_t merge_op,
@@ -326,6 +328,7 @@ module toe_reasm_queue
   assign needs_rollback = ~pass & ~head_void & ~head_entry.merge & head_entry.tracked & ~rollback_back;
   assign head_op_request = complete & (needs_open | (needs_rollback & ~rollback_sent));
   assign rollback_return = internal_valid & (internal_result.kind == OP_ROLLBACK) & rollback_sent & ~rollback_back;
+  assign engine_discard = complete & needs_rollback & (engine_index == head_entry.index);
 
   assign event_valid = complete & ~needs_open & ~needs_rollback & ~(pass & head_entry.trigger & ~engine_idle);
   assign release_event = event_valid & event_ready;

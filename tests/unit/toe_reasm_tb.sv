@@ -192,6 +192,7 @@ module toe_reasm_tb;
   // OP RESPONDER
   internal_op_t ops[$];
   bit auto_respond = 1'b1;
+  int merged_results = 0;
 
   always @(posedge clk) begin
     if (!reset && reasm_op_valid && reasm_op_ready) begin
@@ -221,7 +222,19 @@ module toe_reasm_tb;
           response.merged = 1'b1;
           response.holes_freed_valid[0] = 1'b1;
           response.holes_freed[0] = op.hole;
+          merged_results++;
         end
+        response.after = model_snapshot(op.index, op.tag);
+      end
+
+      // A rollback restores rcv_nxt and frees every listed descriptor.
+      if (op.kind == OP_ROLLBACK && model_rcv.exists(op.index)) begin
+        model_rcv[op.index] = op.value;
+        foreach (model_slots[op.index][slot]) begin
+          response.holes_freed_valid[slot] = 1'b1;
+          response.holes_freed[slot] = model_slots[op.index][slot];
+        end
+        model_slots[op.index].delete();
         response.after = model_snapshot(op.index, op.tag);
       end
 
@@ -324,6 +337,7 @@ module toe_reasm_tb;
   task automatic clear_records();
     events.delete();
     ops.delete();
+    merged_results = 0;
     foreach (counted[counter]) begin
       counted[counter] = 0;
     end
@@ -514,6 +528,188 @@ module toe_reasm_tb;
     check(ops.size() >= 2 && ops[0].value == 32'd2050 && ops[1].value == 32'd2100, "merge pair: range ends");
     check(model_slots[21].size() == 1 && model_rcv[21] == 32'd2100, "merge pair: the range beyond rcv_nxt stays listed");
     check(header_space == 1'b1, "merge pair: every reserved place returned");
+  endtask
+
+  // MERGE FLOODS
+  // One-byte ranges are listed from base + 1 up, so that an advance to
+  // base + 1 reaches them one merge at a time.
+  task automatic hold_ranges(input int index, input flow_tag_t tag, input int base, input int holes, input int first_hole, input int id);
+    header_result_t value;
+    model_rcv[index] = base + 1;
+    model_slots[index] = '{};
+    for (int hole = 0; hole < holes; hole++) begin
+      value = hole_result(index, tag, base, first_hole + hole, base + 1 + hole, base + 2 + hole, hole + 1);
+      for (int slot = 0; slot <= hole; slot++) begin
+        value.after.hole_slot[slot] = hole_index_t'(first_hole + slot);
+      end
+      segment(value, id + hole);
+      model_slots[index].push_back(hole_index_t'(first_hole + hole));
+    end
+  endtask
+
+  function automatic header_result_t advance_result(input int index, input flow_tag_t tag, input int base, input int holes, input int first_hole);
+    header_result_t value;
+    value = make_result(index, SEG_IN_ORDER, tag, base, base + 1);
+    value.after.hole_count = 3'(holes);
+    for (int slot = 0; slot < holes; slot++) begin
+      value.after.hole_slot[slot] = hole_index_t'(first_hole + slot);
+    end
+    return value;
+  endfunction
+
+  function automatic int header_events();
+    int total;
+    total = 0;
+    foreach (events[item]) begin
+      total += int'(!events[item].merge);
+    end
+    return total;
+  endfunction
+
+  function automatic int merge_events();
+    return events.size() - header_events();
+  endfunction
+
+  // The watchdog allows far more cycles than the traffic needs, so a miss
+  // means that the queue stopped.
+  task automatic wait_flood(input int headers, input string name);
+    int start;
+    bit drained;
+    start = cycle;
+    drained = 1'b0;
+    while (!drained && cycle - start < 3000) begin
+      step();
+      drained = header_events() == headers && merge_events() == merged_results && due_internals.size() == 0 && !reasm_op_valid && header_jobs.size() == 0;
+    end
+    step(20);
+    check(drained, $sformatf("%s: every entry leaves within the watchdog", name));
+  endtask
+
+  // Header entries leave once each and in order, and every merge result
+  // with merged set leaves as one merge event.
+  task automatic check_flood(input string name, input int first_id, input int headers);
+    int expected;
+    bit ordered;
+    expected = first_id;
+    ordered = 1'b1;
+    foreach (events[item]) begin
+      if (!events[item].merge) begin
+        ordered &= events[item].info.ack == seq_t'(expected);
+        expected++;
+      end
+    end
+    check(ordered && header_events() == headers, $sformatf("%s: one event per header entry, in order", name));
+    check(merge_events() == merged_results, $sformatf("%s: one event per merge result", name));
+    check(header_space, $sformatf("%s: every place returned", name));
+  endtask
+
+  // Merges of the connection counted before or after its rollback.
+  function automatic int merges_around_rollback(input int index, input bit after);
+    bit rolled;
+    int total;
+    rolled = 1'b0;
+    total = 0;
+    foreach (ops[item]) begin
+      if (ops[item].index == conn_index_t'(index) && ops[item].kind == OP_ROLLBACK) begin
+        rolled = 1'b1;
+      end else if (rolled == after && ops[item].index == conn_index_t'(index) && ops[item].kind == OP_MERGE) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int count_ops(input internal_kind_t kind);
+    int total;
+    total = 0;
+    foreach (ops[item]) begin
+      total += int'(ops[item].kind == kind);
+    end
+    return total;
+  endfunction
+
+  // Four connections with four ranges each need 16 merges behind a failing
+  // segment of a fifth connection and traffic up to the header_space limit.
+  task automatic test_merge_flood();
+    bit chains_done;
+    clear_records();
+    op_latency = 12;
+
+    for (int conn = 0; conn < 4; conn++) begin
+      hold_ranges(40 + conn, flow_tag_t'(16'h0400 + conn), 10000 * (conn + 1), 4, 100 + 100 * conn, 700 + 4 * conn);
+    end
+    wait_events(16);
+
+    for (int conn = 0; conn < 4; conn++) begin
+      segment(advance_result(40 + conn, flow_tag_t'(16'h0400 + conn), 10000 * (conn + 1), 4, 100 + 100 * conn), 716 + conn);
+    end
+    segment(make_result(44, SEG_IN_ORDER, 16'h0444, 5000, 5010), 720, 1'b0);
+    for (int item = 0; item < 8; item++) begin
+      segment(make_result(47, SEG_IN_ORDER, 16'h0447, 6000 + 10 * item, 6010 + 10 * item), 721 + item);
+    end
+    wait_flood(29, "merge flood");
+    check_flood("merge flood", 700, 29);
+
+    chains_done = 1'b1;
+    for (int conn = 0; conn < 4; conn++) begin
+      chains_done &= model_slots[40 + conn].size() == 0 && model_rcv[40 + conn] == 10000 * (conn + 1) + 5;
+    end
+    check(chains_done && merge_events() == 16, "merge flood: all 16 ranges merged");
+    check(count_ops(OP_ROLLBACK) == 1, "merge flood: one rollback");
+    foreach (events[item]) begin
+      if (!events[item].merge && events[item].info.ack == seq_t'(720)) begin
+        check(!events[item].pass, "merge flood: failing segment leaves with pass low");
+      end
+    end
+    op_latency = 5;
+  endtask
+
+  // A failing segment behind its own connection's advance, with a second
+  // connection's merge and ordinary traffic up to the header_space limit.
+  // With no spacing the rollback meets merges not yet issued. The spacing
+  // lets the first merge issue before the failing segment reaches the head.
+  task automatic test_merge_rollback(input int spacing, input int first_id);
+    header_result_t value;
+    bit voided;
+    string name;
+    name = $sformatf("merge rollback %0d", spacing);
+    clear_records();
+    op_latency = 12;
+
+    hold_ranges(45, 16'h0450, 20000, 4, 400, first_id);
+    hold_ranges(46, 16'h0460, 30000, 1, 410, first_id + 4);
+    segment(advance_result(46, 16'h0460, 30000, 1, 410), first_id + 5);
+    segment(advance_result(45, 16'h0450, 20000, 4, 400), first_id + 6);
+    for (int item = 0; item < spacing; item++) begin
+      segment(make_result(52, SEG_IN_ORDER, 16'h0520, 100 * item, 100 * item + 10), first_id + 7 + item);
+    end
+    value = make_result(45, SEG_DUPLICATE, 16'h0450, 20001, 20001);
+    value.after.hole_count = 3'd4;
+    for (int slot = 0; slot < 4; slot++) begin
+      value.after.hole_slot[slot] = hole_index_t'(400 + slot);
+    end
+    segment(value, first_id + 7 + spacing, 1'b0);
+    for (int item = 0; item < 10; item++) begin
+      segment(make_result(50 + item % 2, SEG_IN_ORDER, 16'h0500, 100 * item, 100 * item + 10), first_id + 8 + spacing + item);
+    end
+    wait_flood(18 + spacing, name);
+    check_flood(name, first_id, 18 + spacing);
+
+    check(model_slots[46].size() == 0 && model_rcv[46] == 30002, $sformatf("%s: the other connection's merge completes", name));
+    check(model_slots[45].size() == 0 && model_rcv[45] == 20001, $sformatf("%s: the rollback frees the failing connection's ranges", name));
+    check(merges_around_rollback(45, 1'b1) == 0, $sformatf("%s: no merge of the connection after its rollback", name));
+    if (spacing > 0) begin
+      check(merges_around_rollback(45, 1'b0) == 1, $sformatf("%s: the first merge issues ahead of the rollback", name));
+    end
+    check(count_ops(OP_ROLLBACK) == 1, $sformatf("%s: one rollback", name));
+    voided = 1'b1;
+    foreach (events[item]) begin
+      if (events[item].index == conn_index_t'(45) && (events[item].merge || events[item].info.ack == seq_t'(first_id + 7 + spacing))) begin
+        voided &= !events[item].pass;
+      end
+    end
+    check(voided, $sformatf("%s: the failing entry and merges of its connection leave with pass low", name));
+    op_latency = 5;
   endtask
 
   // QUEUE FULL
@@ -804,6 +1000,9 @@ module toe_reasm_tb;
     test_rollback();
     test_handshake();
     test_merges();
+    test_merge_flood();
+    test_merge_rollback(0, 800);
+    test_merge_rollback(8, 830);
     test_backpressure();
     test_banks();
     test_allocators();
