@@ -208,7 +208,8 @@ marked open is not in the design yet, and its case stands as a listed miss.
      - A rollback orders only against merges of its own connection, and
        discards those not yet issued, since it frees their pool indices and
        voids their events. It never waits for another connection's merges.
-     - open; a bench case is to be added
+     - reassembly unit bench cases ``merge flood``, ``merge rollback 0`` and
+       ``merge rollback 8``
    * - 20
      - An event that consumes nothing sends its ACK at once from its snapshot
        (window 0), ahead of an earlier event's ACK that waits for its delta,

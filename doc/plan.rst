@@ -301,11 +301,15 @@ for an entry that opened the CB, the cookie passed.
   low.
 
 So every header result and every merge event becomes exactly one event, in
-queue order. The reassembly unit sends its internal ops to the table in
-event order: a rollback waits until the hole engine has issued every merge of
-the events released before it, so a stale merge can never meet a pool index
-that the rollback freed and a later op took again. A voided entry issues no rollback of its own, because the
-rollback of the older failure undid its change. The hole pool descriptors
+queue order. A rollback is ordered only against merges of its own
+connection, because a stale merge can only meet a pool index that its own
+connection freed and took again. When a failing entry is at the head, the
+hole engine drops the merges of that connection not yet issued (the rollback
+frees their pool indices and would void their events), lets a merge already
+issued reach the table and return first, and goes on with merges of other
+connections as places free, so these never hold the rollback back. A voided
+entry issues no rollback of its own, because the rollback of the older
+failure undid its change. The hole pool descriptors
 taken by voided entries are freed by that rollback too.
 
 After a passing event that advanced ``rcv_nxt`` or came from a merge, the hole
