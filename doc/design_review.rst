@@ -180,8 +180,10 @@ table order and does not try the other order.
      - A slow hole engine issues a merge after a later rollback freed its pool
        index, and a new hole took the index again.
      - serious
-     - The reassembly unit's internal ops leave in event order.
-     - not tested on its own yet (listed as a miss)
+     - A rollback is sent after every merge of its own connection that was
+       already issued, and discards that connection's merges not yet issued.
+     - ``toe_reasm`` unit bench (``merge rollback 0``, which fails on the
+       first RTL)
 
 Review of the changed plan
 --------------------------
