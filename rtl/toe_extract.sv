@@ -351,6 +351,8 @@ module toe_extract
   logic wait_to_response;
   logic finish_fire;
   logic finish_delta;
+  logic finish_queue;
+  logic finish_push;
   logic finish_response;
 
   assign delta_free = !delta_valid | delta_ready;
@@ -360,24 +362,33 @@ module toe_extract
   assign wait_to_response = wait_valid[0] & wait_returned[0] & wait_send[0] & response_free;
 
   // DISPATCH
+  // An ACK or retire of a connection with a descriptor still waiting joins
+  // the wait queue behind it instead of stalling the head, so the
+  // connection's descriptors keep their order and other connections' events
+  // go on. Its pending count is then released only by the pop, never in the
+  // same cycle as another release of its entry.
   logic head_conflict;
+  logic head_waits;
   logic dispatch_allowed;
   logic dispatch_delta;
+  logic dispatch_queue;
   logic dispatch_response;
   logic dispatch_walk;
   response_t dispatch_descriptor;
 
   assign head = place[0];
-  assign head_conflict = head.counted
-                       & ((walk_state != WALK_IDLE & walk_entry == head.entry)
-                        | (wait_valid[0] & wait_entry[0] == head.entry)
-                        | (wait_valid[1] & wait_entry[1] == head.entry));
+  assign head_conflict = head.counted & walk_state != WALK_IDLE & walk_entry == head.entry;
+  assign head_waits = head.counted
+                    & ((wait_valid[0] & wait_entry[0] == head.entry)
+                     | (wait_valid[1] & wait_entry[1] == head.entry));
 
   always_comb begin
     case (class_category)
-      CLASS_ACK: dispatch_allowed = response_free & !wait_to_response & !finish_response;
-      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = delta_free & wait_room & !finish_delta;
+      CLASS_ACK: dispatch_allowed = head_waits ? wait_room & !finish_push
+                                               : response_free & !wait_to_response & !finish_response;
+      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = delta_free & wait_room & !finish_push;
       CLASS_WALK: dispatch_allowed = walk_state == WALK_IDLE;
+      CLASS_RETIRE: dispatch_allowed = !head_waits | (wait_room & !finish_push);
       default: dispatch_allowed = 1'b1;
     endcase
   end
@@ -385,11 +396,12 @@ module toe_extract
   assign dispatch_fire = class_valid & !head_conflict & dispatch_allowed;
   assign dispatch_delta = dispatch_fire
                         & (class_category == CLASS_SILENT | class_category == CLASS_SPLIT | class_category == CLASS_FIN);
-  assign dispatch_response = dispatch_fire & class_category == CLASS_ACK;
+  assign dispatch_queue = dispatch_fire & head_waits & (class_category == CLASS_ACK | class_category == CLASS_RETIRE);
+  assign dispatch_response = dispatch_fire & class_category == CLASS_ACK & !head_waits;
   assign dispatch_walk = dispatch_fire & class_category == CLASS_WALK;
   assign close_valid = dispatch_delta;
 
-  assign release_valid[0] = dispatch_fire & (class_category == CLASS_RETIRE | class_category == CLASS_ACK);
+  assign release_valid[0] = dispatch_fire & !head_waits & (class_category == CLASS_RETIRE | class_category == CLASS_ACK);
   assign release_entry[0] = head.entry;
 
   always_comb begin
@@ -967,6 +979,7 @@ module toe_extract
   logic [8:0] finish_held;
   logic finish_needs_delta;
   logic finish_send;
+  logic finish_behind;
   logic finish_ready;
   response_t finish_descriptor;
 
@@ -1004,13 +1017,25 @@ module toe_extract
     end
   end
 
-  assign finish_ready = track_write_ready
-                      & (admission_free | !admit)
-                      & (finish_needs_delta ? delta_free & wait_room
-                                            : !finish_send | (response_free & !wait_to_response));
+  assign finish_behind = (wait_valid[0] & wait_entry[0] == walk_entry_q)
+                       | (wait_valid[1] & wait_entry[1] == walk_entry_q);
+
+  always_comb begin
+    if (finish_needs_delta) begin
+      finish_ready = delta_free & wait_room;
+    end else if (finish_behind) begin
+      finish_ready = wait_room;
+    end else begin
+      finish_ready = !finish_send | (response_free & !wait_to_response);
+    end
+    finish_ready = finish_ready & track_write_ready & (admission_free | !admit);
+  end
+
   assign finish_fire = walk_state == WALK_FINISH & finish_ready;
   assign finish_delta = finish_fire & finish_needs_delta;
-  assign finish_response = finish_fire & !finish_needs_delta & finish_send;
+  assign finish_queue = finish_fire & !finish_needs_delta & finish_behind;
+  assign finish_push = finish_delta | finish_queue;
+  assign finish_response = finish_fire & !finish_needs_delta & finish_send & !finish_behind;
 
   assign track_write_valid = finish_fire;
   assign track_write_first = finish_first;
@@ -1019,7 +1044,7 @@ module toe_extract
   assign track_write_admitted = admitted_now;
   assign track_write_closing = finish_close != CLOSE_NONE;
 
-  assign release_valid[1] = finish_fire & !finish_needs_delta;
+  assign release_valid[1] = finish_fire & !finish_needs_delta & !finish_behind;
   assign release_entry[1] = walk_entry_q;
 
   // WRITE-BACK
@@ -1070,20 +1095,24 @@ module toe_extract
 
   // DESCRIPTORS WAITING FOR THEIR DELTA
   // A descriptor that follows a delta leaves only after the delta's result,
-  // so the window it advertises is never ahead of the control block.
+  // so the window it advertises is never ahead of the control block. An event
+  // queued behind its connection's descriptor enters as already returned.
   logic wait_push;
   logic wait_pop;
+  logic push_returned;
   logic push_send;
   logic [4:0] push_entry;
   response_t push_descriptor;
   logic mark_first;
   logic mark_second;
 
-  assign wait_push = finish_delta | dispatch_delta;
+  assign wait_push = finish_push | dispatch_delta | dispatch_queue;
   assign wait_pop = wait_valid[0] & wait_returned[0] & (!wait_send[0] | response_free);
-  assign push_send = finish_delta ? finish_send : class_category != CLASS_SILENT;
-  assign push_entry = finish_delta ? walk_entry_q : head.entry;
-  assign push_descriptor = finish_delta ? finish_descriptor : dispatch_descriptor;
+  assign push_returned = finish_queue | dispatch_queue;
+  assign push_send = finish_push ? finish_send
+                                 : class_category == CLASS_ACK | class_category == CLASS_SPLIT | class_category == CLASS_FIN;
+  assign push_entry = finish_push ? walk_entry_q : head.entry;
+  assign push_descriptor = finish_push ? finish_descriptor : dispatch_descriptor;
   assign mark_first = delta_returned & wait_valid[0] & !wait_returned[0];
   assign mark_second = delta_returned & !mark_first & wait_valid[1];
 
@@ -1109,13 +1138,13 @@ module toe_extract
     if (wait_push) begin
       if (!wait_valid_next[0]) begin
         wait_valid_next[0] = 1'b1;
-        wait_returned_next[0] = 1'b0;
+        wait_returned_next[0] = push_returned;
         wait_send_next[0] = push_send;
         wait_entry_next[0] = push_entry;
         wait_descriptor_next[0] = push_descriptor;
       end else begin
         wait_valid_next[1] = 1'b1;
-        wait_returned_next[1] = 1'b0;
+        wait_returned_next[1] = push_returned;
         wait_send_next[1] = push_send;
         wait_entry_next[1] = push_entry;
         wait_descriptor_next[1] = push_descriptor;

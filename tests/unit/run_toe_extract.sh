@@ -13,4 +13,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 \
   "$root/rtl/toe_extract.sv" \
   "$root/tests/unit/toe_extract_tb.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
 "$build/toe_extract_tb" +verilator+seed+${SEED:-1} | tee "$build/run.log"
-tail -n 1 "$build/run.log" | grep -q ' 0 failed$'
+grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -n 1 | grep -q ' 0 failed$'

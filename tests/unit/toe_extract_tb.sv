@@ -81,6 +81,9 @@ module toe_extract_tb;
   int admission_percent = 100;
   int delta_percent = 100;
   int event_delay = 2;
+  int delta_latency = 4;
+  int zero_window_watch = -1;
+  int early_watch = -1;
   int cycle = 0;
   int errors = 0;
   bit verbose = 0;
@@ -151,6 +154,7 @@ module toe_extract_tb;
   bit conn_opened [CONNECTIONS];
   bit conn_fin [CONNECTIONS];
   bit conn_rst [CONNECTIONS];
+  int conn_probes [CONNECTIONS];
   byte unsigned stream_data [CONNECTIONS][4096];
   int stream_head [CONNECTIONS];
   int stream_tail [CONNECTIONS];
@@ -180,6 +184,7 @@ module toe_extract_tb;
   int response_head [CONNECTIONS];
   int response_tail [CONNECTIONS];
   int expect_admission [CONNECTIONS];
+  int delta_return_cycle [CONNECTIONS];
   int expect_count [COUNTERS];
   int seen_count [COUNTERS];
   int queries_seen = 0;
@@ -234,6 +239,7 @@ module toe_extract_tb;
     conn_opened[c] = 1'b0;
     conn_fin[c] = 1'b0;
     conn_rst[c] = 1'b0;
+    conn_probes[c] = 0;
     stream_head[c] = 0;
     stream_tail[c] = 0;
     index_owner[conn_index[c]] = c;
@@ -414,6 +420,16 @@ module toe_extract_tb;
     if (n > 256 - cb_held[c]) begin
       n = 256 - cb_held[c];
     end
+    // a pure ACK below rcv_nxt, which the table marks as carried
+    if (n == 0 && conn_probes[c] > 0 && conn_opened[c]) begin
+      conn_probes[c]--;
+      r.index = 11'(conn_index[c]);
+      r.kind = SEG_IN_ORDER;
+      r.tracked = 1'b1;
+      r.carried = 1'b1;
+      r.after = snapshot_of(c);
+      return 1;
+    end
     if (n == 0 && !(stream_tail[c] == stream_head[c] && (conn_fin[c] || conn_rst[c]))) begin
       return 0;
     end
@@ -484,7 +500,7 @@ module toe_extract_tb;
                  delta_taken_op.consumed, delta_taken_op.served, delta_taken_op.close);
       end
       delta_queue.push_back(delta_taken_op);
-      delta_time.push_back(cycle + 4);
+      delta_time.push_back(cycle + delta_latency);
     end
     internal_valid = 1'b0;
     result_valid = 1'b0;
@@ -495,6 +511,9 @@ module toe_extract_tb;
         op = delta_queue.pop_front();
         delta_time.pop_front();
         c = index_owner[op.index];
+        if (delta_return_cycle[c] < 0) begin
+          delta_return_cycle[c] = cycle;
+        end
         if (op.kind != OP_DELTA || op.tag != conn_tag[c]) begin
           $display("ERROR cycle %0d: delta op kind %0d tag %h for connection %0d", cycle, op.kind, op.tag, c);
           errors++;
@@ -634,6 +653,14 @@ module toe_extract_tb;
         $display("ERROR cycle %0d: descriptor %h for connection %0d, expected %h", cycle, response, c, expect_response[c][response_head[c]]);
         errors++;
       end
+      if (c >= 0 && c == zero_window_watch && length_head[c] > 0 && response.kind == RSP_ACK && response.window == '0) begin
+        $display("ERROR cycle %0d: zero window after the first query of connection %0d", cycle, c);
+        errors++;
+      end
+      if (c >= 0 && c == early_watch && zero_window_watch >= 0 && delta_return_cycle[zero_window_watch] >= 0) begin
+        $display("ERROR cycle %0d: descriptor of connection %0d waited for a delta of connection %0d", cycle, c, zero_window_watch);
+        errors++;
+      end
       if (c >= 0 && response_head[c] != response_tail[c]) begin
         response_head[c]++;
       end
@@ -682,7 +709,7 @@ module toe_extract_tb;
   function automatic bit streams_empty();
     for (int c = 0; c < CONNECTIONS; c++) begin
       if (conn_live[c] && !cb_closed[c] && !ref_closing[c]
-          && (stream_tail[c] != stream_head[c] || conn_fin[c] || conn_rst[c])) begin
+          && (stream_tail[c] != stream_head[c] || conn_fin[c] || conn_rst[c] || conn_probes[c] > 0)) begin
         return 1'b0;
       end
     end
@@ -788,11 +815,40 @@ module toe_extract_tb;
       response_head[c] = 0;
       response_tail[c] = 0;
       expect_admission[c] = 0;
+      delta_return_cycle[c] = -1;
     end
     for (int i = 0; i < COUNTERS; i++) begin
       expect_count[i] = 0;
       seen_count[i] = 0;
     end
+  endtask
+
+  // Connection 0 sends a 200-byte query and the prefix and first bytes of a
+  // 100-byte one; connection 1 probes once both segments are sent.
+  task automatic window_order(string name, bit check_early);
+    clear_connections();
+    open_connection(0);
+    open_connection(1);
+    cb_rcv_nxt[0] = 32'd1000;
+    ref_first[0] = 32'd1000;
+    conn_opened[0] = 1'b1;
+    conn_opened[1] = 1'b1;
+    add_query(0, 200, 0);
+    add_query(0, 100, 0);
+    segment_size = 202;
+    fixed_size = 1;
+    zero_window_watch = 0;
+    early_watch = check_early ? 1 : -1;
+    fork
+      begin
+        while (stream_head[0] < 256) begin
+          @(negedge clk);
+        end
+        conn_probes[1] = 1;
+      end
+    join_none
+    run_traffic(name, 2000);
+    early_watch = -1;
   endtask
 
   // SCENARIOS
@@ -941,6 +997,26 @@ module toe_extract_tb;
     segment_size = 30;
     run_traffic("voided_events", 40000);
     extra_percent = 0;
+
+    // second event fills the window before the first one's delta returns,
+    // then another connection's probe must not wait for that delta
+    window_order("window_order", 1'b1);
+
+    // the same with slow deltas, so the second event's walk ends first
+    delta_latency = 24;
+    window_order("window_order_slow_delta", 1'b0);
+    delta_latency = 4;
+
+    // window probes while a full window waits for its delta
+    clear_connections();
+    open_connection(0);
+    add_query(0, 254, 0);
+    add_query(0, 50, 0);
+    conn_probes[0] = 2;
+    segment_size = 128;
+    run_traffic("window_probe", 2000);
+    zero_window_watch = -1;
+    fixed_size = 0;
 
     // random mix at the workload rate
     clear_connections();
