@@ -1,0 +1,42 @@
+# Back-end sessions load both corners, so that repair sees setup at the slow
+# one and hold at the fast one. The SRAM views are typical only and serve both.
+proc load_stage {odb} {
+  global platform_dir slow_libs fast_libs macro_libs build_dir thread_count dont_use_cells
+  set_thread_count $thread_count
+  define_corners slow fast
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
+  }
+  read_db $build_dir/$odb
+  read_constraints
+
+  # Clock gates were held dont_touch through placement. From here they are
+  # held by dont_use instead, because a dont_touch load stops repair from
+  # buffering the enable and scan_en nets.
+  set_dont_use $dont_use_cells
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+
+  # The detailed placer takes a blockage with a density limit as a hard one
+  # and fails on the cells that global placement put under it, so these are
+  # marked soft. Their limits stay in the database.
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    $blockage setSoft
+  }
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# The flow times scan_en free, so that shift paths get hold repair. Sign-off
+# holds it at 0 in the functional mode and free in the shift mode.
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
