@@ -221,7 +221,10 @@ marked open is not in the design yet, and its case stands as a listed miss.
      - ACKs of a connection leave in event order, each after the earlier
        deltas have reached the CB, with the window from the tracking entry.
        A pure ACK below ``rcv_nxt`` is acknowledged.
-     - open; ``+test=prefix`` (client at the right edge) is the nearest case
+     - extractor unit bench cases ``window_order`` (which fails on the first
+       RTL, where another connection's probe waits for the delta),
+       ``window_order_slow_delta`` and ``window_probe``; table unit bench
+       reference for probes (``random``)
    * - 21
      - With the lowest aging settings and ``m_axis_tready`` held low for
        2,100 cycles, a connection with a queued event is aged, its extent

@@ -314,8 +314,9 @@ The transmit rewriter holds the resolver addresses and ports by index.
      - 0
 
 The descriptors of one connection leave in the order of its segments. A
-segment dropped without an acknowledgment (no extent, checksum, collision,
-unknown) gets no descriptor.
+keepalive or window probe (no payload and no FIN, with a sequence number below
+``rcv_nxt``) is acknowledged like a duplicate. A segment dropped without an
+acknowledgment (no extent, checksum, collision, unknown) gets no descriptor.
 
 Admission messages
 ------------------

@@ -103,6 +103,10 @@ segment that matches a resolver, has ACK set and has SYN clear.
      - end at or below ``rcv_nxt``, with payload
      - ``SEG_DUPLICATE``, acknowledged again
    * - pending or open, same tag
+     - below ``rcv_nxt``, no payload and no FIN (keepalive or window probe)
+     - ``SEG_IN_ORDER`` with ``carried`` set, so it is acknowledged like a
+       duplicate; nothing but the epoch changes
+   * - pending or open, same tag
      - starts at or below ``rcv_nxt`` and ends above it
      - ``SEG_IN_ORDER``: the bytes from ``rcv_nxt`` up to the right edge are
        written, ``rcv_nxt`` and held advance by their count; an extent is
@@ -352,9 +356,14 @@ most 1 and the length lies from 17 to the configured maximum. After the walk
 the extractor issues one ``OP_DELTA`` with the bytes consumed and the queries
 sent, then sends one ACK descriptor once the delta has left the second stage,
 with the committed ``rcv_nxt`` and a window of 256 minus the bytes still held.
-An event that consumed nothing sends its ACK at once from its snapshot. The
-first valid query of a connection sends an admission message and sets
-``admitted``.
+An ACK leaves only after every earlier delta of its connection has returned
+from the second stage. While a descriptor of its connection is still waiting
+for its delta, an event queues behind that descriptor instead of stalling the
+event queue, so the descriptors of one connection leave in event order and
+other connections' events go on. The window is always 256 minus the distance
+from the event's ``rcv_nxt`` to the tracking entry's first unconsumed byte
+after the walk, never the snapshot's held count. The first valid query of a
+connection sends an admission message and sets ``admitted``.
 
 A length prefix outside 17 to the configured maximum is an invalid query as
 soon as the prefix is read, because a longer query could never complete in a
