@@ -298,7 +298,8 @@ The transmit rewriter holds the resolver addresses and ports by index.
      - SYN's sequence + 1
      - 256
    * - ACK
-     - a passing segment with payload or FIN, kept open
+     - a passing segment with payload or FIN, or a probe below ``rcv_nxt``,
+       kept open
      - the segment's acknowledgment number
      - ``rcv_nxt`` after the segment
      - 256 minus the bytes still held after the queries it completed

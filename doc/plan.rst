@@ -123,7 +123,7 @@ segment that matches a resolver, has ACK set and has SYN clear.
 
 A pure ACK (no payload, no FIN) in order changes nothing but the epoch. A FIN
 counts only when the segment's end equals ``rcv_nxt`` after its data, which
-sets ``fin`` in the result. A segment with payload or FIN sets ``carried``.
+sets ``fin`` in the result. A segment with payload or FIN, or a pure ACK below ``rcv_nxt`` (a keepalive or window probe), sets ``carried``.
 Every op on a found CB writes the current epoch. ``tracked`` is set for every
 result of kind ``SEG_IN_ORDER``, ``SEG_HOLE``, ``SEG_DUPLICATE`` and
 ``SEG_OUTSIDE`` on a found CB, and for an open.
