@@ -274,15 +274,10 @@ estimate_parasitics -placement
 set report $build_dir/cts.rpt
 set channel [open $report w]
 puts $channel "trunk buffers [llength [lrange $trunk_nets 1 end]]"
+corner_slacks $channel
 close $channel
 report_clock_skew >> $report
 report_clock_latency >> $report
-foreach corner {slow fast} {
-  puts "corner $corner"
-  report_worst_slack -max -corner $corner >> $report
-  report_worst_slack -min -corner $corner >> $report
-  report_tns -corner $corner >> $report
-}
 report_checks -path_delay max -format end -group_path_count 5 >> $report
 report_checks -path_delay min -format end -group_path_count 5 >> $report
 puts [exec cat $report]

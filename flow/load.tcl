@@ -40,3 +40,17 @@ proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
 }
+
+# Worst slack and total negative slack of setup and hold at each corner, in ps.
+proc corner_slacks {channel} {
+  puts $channel [format "%-6s %12s %14s %12s %14s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach check {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $check]}]
+      lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]
+    }
+    puts $channel [format "%-6s %12.1f %14.1f %12.1f %14.1f" $corner {*}$figures]
+  }
+}
