@@ -66,10 +66,10 @@ puts [format "core clock: %d registers, load centroid at %.1f %.1f um" $register
 # TRUNK
 # The trunk runs north from the southwest pin in the west channel, then east
 # to the centroid, with a buffer every trunk_step. Each buffer is placed clear
-# of the macros before legalization. A BUFx24 stage takes about 30 ps at the
-# slow corner, so the trunk is kept to few long stages on the wide wires.
-set trunk_buffer [$db findMaster BUFx24_ASAP7_75t_L]
-set trunk_step [dbu 100.0]
+# of the macros before legalization. BUFx12f stages 60 um apart took about
+# 30 ps each at the slow corner, and BUFx24 stages 100 um apart about 50.
+set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set trunk_step [dbu 60.0]
 lassign [center [$block findBTerm clk]] pin_x pin_y
 set core [$block getCoreArea]
 set corner_x [expr {max($pin_x, [$core xMin] + [dbu 2.0])}]
