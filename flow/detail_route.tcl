@@ -1,0 +1,19 @@
+source flow/settings.tcl
+source flow/load.tcl
+set ::clock_tree_built 1
+load_stage 5_1_grt.odb
+
+# DETAILED ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
+  -output_drc $build_dir/route_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+
+set violations [detailed_route_num_drvs]
+set report [open $build_dir/detail_route.rpt w]
+puts $report "router violations $violations"
+close $report
+puts "router violations $violations"
+
+write_db $build_dir/5_2_route.odb
