@@ -1,0 +1,16 @@
+source flow/settings.tcl
+source flow/load.tcl
+set ::clock_tree_built 1
+load_stage 5_3_eco.odb
+
+# FILL
+# Plain fillers carry only the rails, so they can go in after routing without
+# touching a wire.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+# VIEWS
+write_db $build_dir/6_final.odb
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/6_final.v
+write_def $build_dir/6_final.def
