@@ -93,3 +93,4 @@ ci-flow: place check-floorplan check-floorplan-bad early
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+include flow/backend.mk
