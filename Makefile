@@ -4,7 +4,7 @@ SHELL := /bin/bash
 # ---------------------------------------------------------------- FLOW
 
 include flow/config.mk
-export FLOW_BUILD FLOW_THREADS RTL_FILES FLOW_SDC
+export FLOW_BUILD FLOW_THREADS RTL_FILES FLOW_SDC PLACE_TIMING_DRIVEN
 
 OPENROAD := openroad -no_init -exit
 FLOW_SETTINGS := flow/settings.tcl
@@ -66,7 +66,7 @@ $(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_3_pdn.hash
 	$(call logged,$(OPENROAD) flow/pdn.tcl,2_3_pdn)
 
 $(FLOW_BUILD)/3_1_place_global.hash: $(FLOW_BUILD)/2_3_pdn.odb FORCE
-	$(call content_hash,$< $(FLOW_SETTINGS) flow/place.tcl $(FLOW_SDC))
+	$(call content_hash,$< $(FLOW_SETTINGS) flow/place.tcl $(FLOW_SDC),timing driven $(PLACE_TIMING_DRIVEN))
 
 $(FLOW_BUILD)/3_1_place_global.odb: $(FLOW_BUILD)/3_1_place_global.hash
 	@rm -f $@
@@ -89,6 +89,9 @@ check-floorplan-bad: $(FLOW_BUILD)/3_1_place_global.odb
 early: $(FLOW_BUILD)/3_1_place_global.odb
 	signoff run signoff/toe.toml --early $(FLOW_BUILD)/3_1_place_global.odb
 
+# CI places without the timing loop of the placer, which takes most of an
+# hour at this size. The checks below do not depend on it.
+ci-flow: PLACE_TIMING_DRIVEN := 0
 ci-flow: place check-floorplan check-floorplan-bad early
 
 clean-flow:

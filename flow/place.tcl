@@ -101,7 +101,16 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -timing_driven -routability_driven
+# scan_en reaches every scan flop and is held 0 in the functional mode, so
+# the placer's timing loop leaves it alone. Its buffer tree is built after
+# the chains are stitched.
+set_dont_touch [get_nets scan_en]
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  global_placement -density $place_density -timing_driven -routability_driven
+} else {
+  global_placement -density $place_density -routability_driven
+}
+unset_dont_touch [get_nets scan_en]
 
 # REPORT
 estimate_parasitics -placement
