@@ -5,7 +5,7 @@ CHECK_BUILD := $(FLOW_BUILD)/checks
 
 .PHONY: scan cts global-route detail-route eco final gds backend
 .PHONY: check-scan check-scan-bad check-reset check-reset-bad check-clocks check-clocks-bad
-.PHONY: check-vt check-vt-bad check-layout own-checks signoff
+.PHONY: check-vt check-vt-bad check-layout own-checks own-checks-bad signoff
 
 scan: $(FLOW_BUILD)/4_1_scan.odb
 cts: $(FLOW_BUILD)/4_2_cts.odb
@@ -149,6 +149,7 @@ check-layout: $(FLOW_BUILD)/6_final.odb
 	PLACED_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) checks/floorplan_check.tcl
 
 own-checks: check-scan check-reset check-clocks check-vt check-layout
+own-checks-bad: check-scan-bad check-reset-bad check-clocks-bad check-vt-bad
 
 # SIGN-OFF
 # Every stage is rebuilt as its inputs require, then sign-off and the own

@@ -5,8 +5,12 @@ load_stage 5_3_eco.odb
 
 # FILL
 # Plain fillers carry only the rails, so they can go in after routing without
-# touching a wire.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# touching a wire. Each gap takes fillers of its neighbours' flavour.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement
 
