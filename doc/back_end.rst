@@ -1,0 +1,166 @@
+Back end
+========
+
+The back end takes the globally placed block and carries it to GDS in six
+OpenROAD stages and one KLayout step. Every stage reads the database of the
+stage before it from ``build/flow`` and writes its own, and each runs again
+only when the sha256 of its inputs changes. The rules are in
+``flow/backend.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+     - Work
+   * - scan
+     - ``scan.tcl``
+     - ``4_1_scan.odb``, ``scan_chains.txt``
+     - chains stitched by place, port buffers, enable repair, legalization
+   * - clock tree
+     - ``cts.tcl``
+     - ``4_2_cts.odb``
+     - core clock trunk, CTS below the tap and the clock gates, SRAM clock
+       pins, repair at both corners
+   * - global route
+     - ``global_route.tcl``
+     - ``5_1_grt.odb``
+     - M2 to M7, antenna check
+   * - detailed route
+     - ``detail_route.tcl``
+     - ``5_2_route.odb``
+     - six threads, router violations counted
+   * - ECO
+     - ``eco.tcl``
+     - ``5_3_eco.odb``
+     - extraction, incremental repair and reroute while any slack is negative
+   * - final
+     - ``final.tcl``, ``stream.py``
+     - ``6_final.odb``, ``.v``, ``.def``, ``.gds``
+     - fillers, views, GDS from the DEF
+
+Every session loads the slow and the fast corner, so repair sees setup at SS
+and hold at FF in the same run. The SRAM views are typical only and serve
+both corners with the derates of the constraints. The flow reads the
+functional constraints with ``scan_en`` left free, so that the shift paths
+get hold repair. Sign-off holds it at 0 in the functional mode.
+
+Scan
+----
+
+All flops are SDFH scan flops from placement on. The chains are stitched on
+the placed database: 16 chains on ``clk`` and one on ``hclk``, never mixing
+the two. The flops of each clock are ordered along a serpentine path through
+bands of four rows and cut into chains whose lengths differ by at most one.
+No chain ends on the first stage of a ``toe_sync`` or on a ``toe_reset_sync``
+stage, because the scan output would then load that stage beside the next
+one. Where a chain would end on one, it is swapped with the nearest earlier
+flop.
+
+- SDFH has only QN, so every flop inverts the shifted bit. A bit shifted in
+  reaches flop k (counted from 1 at ``scan_in``) k cycles later, inverted when
+  k is odd.
+- Each ``scan_in`` and ``scan_out`` port drives or is driven by its own
+  buffer beside the pin.
+- ``scan_en`` reaches every SE pin of the flops and every clock gate's SE
+  pin, and repair then builds its buffer tree.
+
+``scan_chains.txt`` lists each chain as a line ``chain INDEX CLOCK SCAN_IN
+SCAN_OUT LENGTH`` followed by its flops from ``scan_in`` to ``scan_out``.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. The trunk runs north in the west
+channel and then east to the centroid of the core registers, with a BUFx12f
+LVT buffer every 60 um. The trunk nets carry a non-default rule of twice the
+width and spacing. At the slow corner one stage takes about 30 ps and the
+input pin about 30 ps more, so a trunk to a centroid 300 um away costs about
+180 ps of the 350 ps insertion limit. The tree below it then has about
+170 ps, which is about five buffer levels at SS. A tree over all 50,000
+cells from one tap needs seven or eight, so the insertion limit is at risk
+for as long as the clock enters this far from its loads.
+
+The tree below the tap is built by CTS on the tap net and on every net behind
+a clock gate, since a gated net that is not named gets no tree. ``hclk`` gets
+a tree of its own from its pin. The SRAM clock pins are taken off before CTS
+and each joins the earliest of the sixteen register leaf nets nearest to it
+afterwards. Leaf nets of the clock gates are not used, because they run
+earlier than any register leaf.
+
+After the tree the constraints are read again with ``::clock_tree_built`` set,
+so that the port budgets count from the built tree, and setup and hold are
+repaired at both corners.
+
+Routing and ECO
+---------------
+
+Signals route on M2 to M7 and clocks on M4 to M7, which leaves M8 and M9 to
+the chip. ASAP7 states no antenna rules and the platform has no diode cell,
+so the antenna step only checks.
+
+The ECO stage extracts the routed database and repairs only while a slack is
+negative. Cells that repair does not touch are locked during legalization,
+the wires of every net whose pins were added, resized or moved are removed,
+and the router then routes those nets again. Hold endpoints that repair
+leaves get a delay cell each, at most 100, so that the stage stays within
+the size of an ECO.
+
+GDS
+---
+
+``stream.py`` reads the DEF with the platform's layer map and every LEF by
+its full path, since the ``.lyt`` names its LEF relative to the DEF's folder.
+The cells are replaced by the platform's GDS. The SRAMs have no layout and
+stay empty, so sign-off takes them as black boxes with their LEF pins. DEF
+pins come in on datatype 251 only, and each is copied to the drawn datatype
+that the DRC deck reads.
+
+Own checks
+----------
+
+These cover what ``signoff`` does not measure. Each runs on the final layout,
+and each has a target that must fail on a damaged input from
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Limit
+     - Damaged input
+   * - ``check-scan``
+     - shifts a random pattern through every chain of ``6_final.v`` in Icarus
+       and compares every flop in every cycle and every scan output
+     - no mismatch
+     - two flops of a chain swapped in its description
+   * - ``check-reset``
+     - four-state run of ``6_final.v``: both resets, the core reset and the
+       fabric reset, each for 16 ``hclk`` cycles, then 200 core cycles
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``rsp_valid``, ``adm_valid``,
+       ``ahb_hreadyout`` and ``ahb_hresp`` never unknown after a reset
+     - ``ahb_hresp`` left undriven
+   * - ``check-clocks``
+     - clock arrival at every register and SRAM clock pin, in each mode at
+       the slow, typical and fast corner, with extracted parasitics
+     - ``clk`` insertion at most 350 ps, skew at most 80 ps, and the clock
+       path slew limit where the constraints set one
+     - one SRAM clocked through ten delay cells
+   * - ``check-vt``
+     - share of SLVT among the logic cells
+     - at most 35%
+     - every cell turned to SLVT
+   * - ``check-layout``
+     - the floorplan check on the final database: pins, macros, blockages,
+       routing layers
+     - as for the placed design
+     -
+
+The simulations take the cells from their Liberty files through Yosys. The
+clock gate has no Liberty function and comes from the testbench model.
+
+``make signoff`` builds every stage as its inputs require, then runs
+``signoff run signoff/toe.toml`` and the five checks, and fails if any of
+them failed.
