@@ -97,3 +97,16 @@ ci-flow: place check-floorplan check-floorplan-bad early
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 include flow/backend.mk
+
+# ---------------------------------------------------------------- CHECKS
+
+.PHONY: ci model unit
+ci:
+	@bash scripts/ci.sh
+
+unit:
+	@for runner in tests/unit/run_*.sh; do bash $$runner || exit 1; done
+
+MODEL_BUILD := build/murphi
+model:
+	@bash murphi/run.sh $(MODEL_BUILD)

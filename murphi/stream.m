@@ -211,8 +211,13 @@ ruleset i: 1..INFLIGHT do
     edge := min(STREAM, cb_consumed + WINDOW);
     assert seg.finish <= edge "client was allowed beyond the block's window";
     e.good := seg.good;
-    e.start := seg.start;
-    e.finish := seg.finish;
+    if ORIGINAL_ROLLBACK then
+      e.start := seg.start;
+      e.finish := seg.finish;
+    else
+      undefine e.start;
+      undefine e.finish;
+    endif;
     e.rcv_before := rcv_nxt;
     if seg.finish <= rcv_nxt then
       e.kind := DUPLICATE;
@@ -307,8 +312,13 @@ begin
       holes[op.slot].listed := false;
       e.kind := MERGE;
       e.good := true;
-      e.start := holes[op.slot].start;
-      e.finish := op.value;
+      if ORIGINAL_ROLLBACK then
+        e.start := holes[op.slot].start;
+        e.finish := op.value;
+      else
+        undefine e.start;
+        undefine e.finish;
+      endif;
       e.rcv_before := rcv_nxt;
       if op.value > rcv_nxt then rcv_nxt := op.value; endif;
       e.snapshot := rcv_nxt;

@@ -35,11 +35,10 @@ done
 step "model tests" python3 -m pytest -q tests/model
 
 # FLOW TO GLOBAL PLACEMENT
-step "flow to global placement" make flow-place
-step "early sign-off on the placed database" \
-  signoff run signoff/toe.toml --early build/flow/3_place.odb --out build/signoff/ci_early
-step "floorplan check" make check-floorplan
-step "floorplan check rejects a bad input" make check-floorplan-fault
+step "flow to global placement" make place PLACE_TIMING_DRIVEN=0
+step "floorplan check" make check-floorplan PLACE_TIMING_DRIVEN=0
+step "floorplan check rejects a damaged placement" make check-floorplan-bad PLACE_TIMING_DRIVEN=0
+step "early sign-off on the placed database" make early PLACE_TIMING_DRIVEN=0
 
 echo
 for name in "${failures[@]}"; do

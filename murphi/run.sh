@@ -1,0 +1,27 @@
+#!/bin/bash
+# Builds and checks both Murphi models, then the stream model with the first
+# rollback rules, which must fail.
+set -eu
+build=${1:-build/murphi}
+mkdir -p "$build"
+
+check() {
+  local model=$1
+  local name=$2
+  rumur --threads 2 --deadlock-detection stuck "$model" --output "$build/$name.c"
+  gcc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
+  timeout 300 "$build/$name" > "$build/$name.log" 2>&1 || true
+  tail -n 4 "$build/$name.log"
+  grep -q "No error found" "$build/$name.log"
+}
+
+check murphi/stream.m stream
+check murphi/pipeline.m pipeline
+
+sed 's/ORIGINAL_ROLLBACK: false/ORIGINAL_ROLLBACK: true/' murphi/stream.m > "$build/stream_original.m"
+if check "$build/stream_original.m" stream_original; then
+  echo "the stream model passed with the first rollback rules"
+  exit 1
+fi
+grep -q "a byte not received correctly was delivered" "$build/stream_original.log"
+echo "model: 3 passed, 0 failed"
