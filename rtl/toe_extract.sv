@@ -121,7 +121,6 @@ module toe_extract
   logic track_write_admitted;
   logic track_write_closing;
   logic close_valid;
-  logic [TRACK_ENTRIES-1:0] entry_changed;
   logic [2:0] release_valid;
   logic [2:0][4:0] release_entry;
 
@@ -166,7 +165,6 @@ module toe_extract
     .write_closing(track_write_closing),
     .close_valid(close_valid),
     .close_entry(head.entry),
-    .changed(entry_changed),
     .release_valid(release_valid),
     .release_entry(release_entry)
   );
@@ -315,13 +313,23 @@ module toe_extract
 
   assign class_load = !class_valid | dispatch_fire;
 
+  // A write-back or close of the looked-up entry makes the class stale. An
+  // allocation never does, because a counted event's entry is held by it.
+  logic source_changed;
+  logic head_changed;
+
+  assign source_changed = (track_write_valid & track_write_ready & walk_entry == source.entry)
+                        | (close_valid & head.entry == source.entry);
+  assign head_changed = (track_write_valid & track_write_ready & walk_entry == place[0].entry)
+                      | (close_valid & head.entry == place[0].entry);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       class_valid <= 1'b0;
     end else if (class_load) begin
-      class_valid <= source_exists & !entry_changed[source.entry];
+      class_valid <= source_exists & !source_changed;
     end else begin
-      class_valid <= !entry_changed[place[0].entry];
+      class_valid <= !head_changed;
     end
   end
 
@@ -344,7 +352,6 @@ module toe_extract
   logic [1:0] wait_send;
   logic [1:0][4:0] wait_entry;
   response_t [1:0] wait_descriptor;
-  logic delta_free;
   logic wait_room;
   logic response_free;
   logic admission_free;
@@ -354,8 +361,9 @@ module toe_extract
   logic finish_queue;
   logic finish_push;
   logic finish_response;
+  logic finish_claims_wait;
+  logic finish_claims_response;
 
-  assign delta_free = !delta_valid | delta_ready;
   assign wait_room = !wait_valid[1];
   assign response_free = !response_valid | response_ready;
   assign admission_free = !admission_valid | admission_ready;
@@ -384,11 +392,11 @@ module toe_extract
 
   always_comb begin
     case (class_category)
-      CLASS_ACK: dispatch_allowed = head_waits ? wait_room & !finish_push
-                                               : response_free & !wait_to_response & !finish_response;
-      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = delta_free & wait_room & !finish_push;
+      CLASS_ACK: dispatch_allowed = head_waits ? wait_room & !finish_claims_wait
+                                               : response_free & !wait_to_response & !finish_claims_response;
+      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & !finish_claims_wait;
       CLASS_WALK: dispatch_allowed = walk_state == WALK_IDLE;
-      CLASS_RETIRE: dispatch_allowed = !head_waits | (wait_room & !finish_push);
+      CLASS_RETIRE: dispatch_allowed = !head_waits | (wait_room & !finish_claims_wait);
       default: dispatch_allowed = 1'b1;
     endcase
   end
@@ -537,6 +545,8 @@ module toe_extract
   extent_t issue_extent;
   logic [2:0] issue_cell;
   logic [2:0] issue_generation;
+  logic [1:0] issue_bank;
+  logic [3:0] issue_lanes;
   logic request_load;
   logic fetch_active;
   logic egress_held;
@@ -545,7 +555,10 @@ module toe_extract
   logic walk_transition;
 
   assign fetch_active = walk_state == WALK_FETCH & !walk_transition;
-  assign request_granted = request_valid & reader_grant[request_bank];
+
+  // The grant crosses the die, so it only selects between next states that
+  // are ready before it arrives.
+  assign request_granted = |(reader_grant & reader_request);
   assign request_free = !request_valid | request_granted;
 
   always_comb begin
@@ -565,21 +578,32 @@ module toe_extract
   end
 
   assign issue_cell = issue_position[7:5] + issue_visit[2:0];
+  assign issue_bank = issue_cell[1:0] + issue_extent[1:0];
   assign request_load = request_free & issue_ok;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      request_valid <= 1'b0;
-    end else if (request_load) begin
-      request_valid <= 1'b1;
-    end else if (request_granted) begin
-      request_valid <= 1'b0;
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      issue_lanes[b] = issue_ok & issue_bank == 2'(b);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      request_bank <= issue_cell[1:0] + issue_extent[1:0];
+    if (reset) begin
+      request_valid <= 1'b0;
+      reader_request <= '0;
+    end else begin
+      request_valid <= issue_ok | (request_valid & !request_granted);
+      if (request_free) begin
+        reader_request <= issue_lanes;
+      end
+    end
+  end
+
+  // Loaded whenever the request is free, since a request that is not
+  // issued leaves them unused.
+  always_ff @(posedge clk) begin
+    if (request_free) begin
+      request_bank <= issue_bank;
       request_row <= {issue_extent, issue_cell[2]};
       request_visit <= issue_visit;
       request_generation <= issue_generation;
@@ -588,7 +612,6 @@ module toe_extract
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      reader_request[b] = request_valid & request_bank == 2'(b);
       reader_row[b] = request_row;
     end
   end
@@ -627,25 +650,41 @@ module toe_extract
   assign arrival_drop = arrival_current & !arrival_accept;
   assign arrival_data = rb_read_data[flight_bank[2]];
 
+  logic [3:0] issue_hold;
+  logic [3:0] issue_step;
+
+  always_comb begin
+    if (setup_now) begin
+      issue_hold = '0;
+      issue_step = 4'd1;
+    end else if (arrival_drop) begin
+      issue_hold = expect_next;
+      issue_step = expect_next;
+    end else begin
+      issue_hold = issue_next;
+      issue_step = issue_next + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_next <= '0;
+    end else begin
+      issue_next <= request_load ? issue_step : issue_hold;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       generation <= '0;
-      issue_next <= '0;
       expect_next <= '0;
     end else if (setup_now) begin
       generation <= generation + 3'd1;
-      issue_next <= 4'(request_load);
       expect_next <= '0;
     end else if (arrival_drop) begin
       generation <= generation + 3'd1;
-      issue_next <= expect_next;
-    end else begin
-      if (request_load) begin
-        issue_next <= issue_next + 4'd1;
-      end
-      if (arrival_accept) begin
-        expect_next <= expect_next + 4'd1;
-      end
+    end else if (arrival_accept) begin
+      expect_next <= expect_next + 4'd1;
     end
   end
 
@@ -1022,7 +1061,7 @@ module toe_extract
 
   always_comb begin
     if (finish_needs_delta) begin
-      finish_ready = delta_free & wait_room;
+      finish_ready = wait_room;
     end else if (finish_behind) begin
       finish_ready = wait_room;
     end else begin
@@ -1030,6 +1069,11 @@ module toe_extract
     end
     finish_ready = finish_ready & track_write_ready & (admission_free | !admit);
   end
+
+  // Dispatch yields to a finishing walk that wants the same resource, ready
+  // or not, so that its fire never waits for the finish's ready chain.
+  assign finish_claims_wait = walk_state == WALK_FINISH & track_write_ready & (finish_needs_delta | finish_behind);
+  assign finish_claims_response = walk_state == WALK_FINISH & track_write_ready & !finish_needs_delta & finish_send & !finish_behind;
 
   assign finish_fire = walk_state == WALK_FINISH & finish_ready;
   assign finish_delta = finish_fire & finish_needs_delta;
@@ -1048,50 +1092,86 @@ module toe_extract
   assign release_entry[1] = walk_entry_q;
 
   // WRITE-BACK
-  logic delta_clk;
+  // Deltas leave through two slots, so the table's late ready reaches only
+  // the slot flags and the read pointer. Every delta holds a wait entry until
+  // it returns, so the two slots never overflow.
+  internal_op_t delta_next;
+  internal_op_t [1:0] delta_slot;
+  logic [1:0] delta_slot_valid;
+  logic delta_read;
+  logic delta_write;
+  logic delta_push;
+  logic delta_pop;
 
-  toe_clock_gate delta_gate (
-    .clk(clk),
-    .enable(finish_delta | dispatch_delta),
-    .test_enable(test_enable),
-    .gated_clk(delta_clk)
-  );
-
-  always_ff @(posedge delta_clk) begin
-    delta_op.kind <= OP_DELTA;
-    delta_op.value <= '0;
-    delta_op.hole <= '0;
-    delta_op.drop_open <= 1'b0;
+  always_comb begin
+    delta_next.kind = OP_DELTA;
+    delta_next.value = '0;
+    delta_next.hole = '0;
+    delta_next.drop_open = 1'b0;
     if (finish_delta) begin
-      delta_op.index <= walk_index_q;
-      delta_op.tag <= walk_tag;
-      delta_op.consumed <= consumed;
-      delta_op.served <= served;
-      delta_op.admit <= admit;
-      delta_op.close <= finish_close;
+      delta_next.index = walk_index_q;
+      delta_next.tag = walk_tag;
+      delta_next.consumed = consumed;
+      delta_next.served = served;
+      delta_next.admit = admit;
+      delta_next.close = finish_close;
     end else begin
-      delta_op.index <= head.index;
-      delta_op.tag <= head.tag;
-      delta_op.consumed <= '0;
-      delta_op.served <= '0;
-      delta_op.admit <= 1'b0;
+      delta_next.index = head.index;
+      delta_next.tag = head.tag;
+      delta_next.consumed = '0;
+      delta_next.served = '0;
+      delta_next.admit = 1'b0;
       case (class_category)
-        CLASS_SILENT: delta_op.close <= CLOSE_SILENT;
-        CLASS_SPLIT: delta_op.close <= CLOSE_RESET;
-        default: delta_op.close <= CLOSE_FIN;
+        CLASS_SILENT: delta_next.close = CLOSE_SILENT;
+        CLASS_SPLIT: delta_next.close = CLOSE_RESET;
+        default: delta_next.close = CLOSE_FIN;
       endcase
+    end
+  end
+
+  assign delta_push = finish_delta | dispatch_delta;
+  assign delta_pop = delta_valid & delta_ready;
+
+  for (genvar i = 0; i < 2; i++) begin : g_delta
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = delta_push & delta_write == 1'(i);
+
+    toe_clock_gate slot_gate (
+      .clk(clk),
+      .enable(slot_load),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      delta_slot[i] <= delta_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        delta_slot_valid[i] <= 1'b0;
+      end else if (slot_load) begin
+        delta_slot_valid[i] <= 1'b1;
+      end else if (delta_pop & delta_read == 1'(i)) begin
+        delta_slot_valid[i] <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      delta_valid <= 1'b0;
-    end else if (finish_delta | dispatch_delta) begin
-      delta_valid <= 1'b1;
-    end else if (delta_ready) begin
-      delta_valid <= 1'b0;
+      delta_read <= 1'b0;
+      delta_write <= 1'b0;
+    end else begin
+      delta_read <= delta_read ^ delta_pop;
+      delta_write <= delta_write ^ delta_push;
     end
   end
+
+  assign delta_valid = delta_slot_valid[delta_read];
+  assign delta_op = delta_slot[delta_read];
 
   // DESCRIPTORS WAITING FOR THEIR DELTA
   // A descriptor that follows a delta leaves only after the delta's result,

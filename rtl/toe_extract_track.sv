@@ -41,7 +41,6 @@ module toe_extract_track
   input  logic write_closing,
   input  logic close_valid,
   input  logic [4:0] close_entry,
-  output logic [TRACK_ENTRIES-1:0] changed,
 
   // PENDING RELEASE
   input  logic [2:0] release_valid,
@@ -51,9 +50,13 @@ module toe_extract_track
   localparam int ORDER_PLACES = VERDICT_PLACES;
 
   // RESULT REGISTER
+  // Results come from the table's registers across the die, so they are
+  // registered with only the source select in front.
   logic take_valid;
   logic take_counted;
   conn_index_t take_index;
+  logic [8:0] take_rcv_nxt;
+  logic [8:0] take_held;
   logic [8:0] take_first;
   logic [3:0] take_queries;
   logic take_admitted;
@@ -72,17 +75,21 @@ module toe_extract_track
     if (result_valid) begin
       take_counted <= result.tracked;
       take_index <= result.index;
-      take_first <= result.after.rcv_nxt[8:0] - result.after.held;
+      take_rcv_nxt <= result.after.rcv_nxt[8:0];
+      take_held <= result.after.held;
       take_queries <= result.after.queries;
       take_admitted <= result.after.admitted;
     end else begin
       take_counted <= 1'b1;
       take_index <= internal_result.index;
-      take_first <= internal_result.after.rcv_nxt[8:0] - internal_result.after.held;
+      take_rcv_nxt <= internal_result.after.rcv_nxt[8:0];
+      take_held <= internal_result.after.held;
       take_queries <= internal_result.after.queries;
       take_admitted <= internal_result.after.admitted;
     end
   end
+
+  assign take_first = take_rcv_nxt - take_held;
 
   // ENTRY STATE
   logic [TRACK_ENTRIES-1:0] entry_valid;
@@ -109,13 +116,13 @@ module toe_extract_track
     end
   end
 
+  // Each bit looks at all lower entries at once, which keeps the pick a tree
+  // instead of a chain through 32 entries.
   always_comb begin
-    free_first = '0;
-    for (int i = TRACK_ENTRIES - 1; i >= 0; i--) begin
-      if (!entry_valid[i]) begin
-        free_first = '0;
-        free_first[i] = 1'b1;
-      end
+    for (int i = 0; i < TRACK_ENTRIES; i++) begin
+      logic [TRACK_ENTRIES-1:0] lower;
+      lower = (TRACK_ENTRIES)'((64'd1 << i) - 64'd1);
+      free_first[i] = !entry_valid[i] & ((entry_valid & lower) == lower);
     end
   end
 
@@ -136,8 +143,6 @@ module toe_extract_track
   assign write_ready = !(take_valid & take_counted);
 
   // SHARED WRITE BUS
-  logic bus_valid;
-  logic [4:0] bus_entry;
   conn_index_t bus_index;
   logic [8:0] bus_first;
   logic bus_length_known;
@@ -145,8 +150,9 @@ module toe_extract_track
   logic [3:0] bus_queries;
   logic bus_admitted;
 
-  assign bus_valid = allocate | (write_valid & write_ready);
-  assign bus_entry = allocate ? free_entry : write_entry;
+  logic write_take;
+
+  assign write_take = write_valid & write_ready;
   assign bus_index = allocate ? take_index : write_index;
   assign bus_first = allocate ? take_first : write_first;
   assign bus_length_known = allocate ? 1'b0 : write_length_known;
@@ -161,7 +167,7 @@ module toe_extract_track
     logic increment;
     logic decrement;
 
-    assign select = bus_valid & bus_entry == 5'(i);
+    assign select = (allocate & free_first[i]) | (write_take & write_entry == 5'(i));
 
     toe_clock_gate entry_gate (
       .clk(clk),
@@ -211,8 +217,6 @@ module toe_extract_track
         end
       end
     end
-
-    assign changed[i] = select | (close_valid & close_entry == 5'(i));
   end
 
   // LOOKUP
