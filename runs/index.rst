@@ -1,0 +1,40 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup
+uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Core (um)
+     - Record
+   * - 1
+     - a43846b
+     - global placement, no timing loop
+     - -8,727 (no repair)
+     - -71,100
+     - not run
+     - not run
+     - not run
+     - 250.9 x 351.3
+     - flow notes, first full-size run
+   * - 2
+     - 97d37bb
+     - timing-driven global placement
+     - -224
+     - -313
+     - not run
+     - not run
+     - not run
+     - 250.9 x 351.3
+     - ``02_placement.rst``
