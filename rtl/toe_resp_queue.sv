@@ -1,4 +1,4 @@
-// Output queue whose last place is the output register.
+// Output queue that ends in a two-place output stage.
 module toe_resp_queue #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 8
@@ -16,26 +16,29 @@ module toe_resp_queue #(
   output logic [WIDTH-1:0] out_data
 );
 
-  localparam int PLACES = DEPTH - 1;            // buffer places in front of the output register
+  localparam int PLACES = DEPTH - 2;            // buffer places in front of the output stage
   localparam int POINTER_BITS = $clog2(PLACES);
 
   // OCCUPANCY
+  // The buffer moves an entry into the output stage only while the stage has
+  // a free place, so the pointers never wait for out_ready.
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS:0] stored;
   logic buffer_empty;
-  logic out_load;
+  logic stage_room;
   logic from_buffer;
+  logic bypass;
   logic to_buffer;
   logic [POINTER_BITS:0] stored_next;
-  logic out_valid_next;
+  logic skid_valid;
 
   assign buffer_empty = stored == '0;
-  assign out_load = !out_valid || out_ready;
-  assign from_buffer = out_load && !buffer_empty;
-  assign to_buffer = in_valid && !(out_load && buffer_empty);
+  assign stage_room = !(out_valid && skid_valid);
+  assign from_buffer = stage_room && !buffer_empty;
+  assign bypass = stage_room && buffer_empty && in_valid;
+  assign to_buffer = in_valid && !bypass;
   assign stored_next = stored + (POINTER_BITS + 1)'(to_buffer) - (POINTER_BITS + 1)'(from_buffer);
-  assign out_valid_next = out_load ? (!buffer_empty || in_valid) : 1'b1;
 
   function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
     return (pointer == POINTER_BITS'(PLACES - 1)) ? '0 : pointer + 1'b1;
@@ -46,14 +49,12 @@ module toe_resp_queue #(
       head <= '0;
       tail <= '0;
       stored <= '0;
-      out_valid <= 1'b0;
       full <= 1'b0;
     end else begin
       if (from_buffer) head <= step(head);
       if (to_buffer) tail <= step(tail);
       stored <= stored_next;
-      out_valid <= out_valid_next;
-      full <= stored_next == (POINTER_BITS + 1)'(PLACES) && out_valid_next;
+      full <= stored_next == (POINTER_BITS + 1)'(PLACES);
     end
   end
 
@@ -78,18 +79,52 @@ module toe_resp_queue #(
     assign buffer[i] = data;
   end
 
-  // OUTPUT REGISTER
+  // OUTPUT STAGE
+  // The output register and a skid behind it. out_ready only opens their
+  // clock gates and sets their valid bits.
+  logic stage_valid;
+  logic [WIDTH-1:0] stage_data;
+  logic out_load;
+  logic [WIDTH-1:0] skid_data;
   logic out_clock;
+  logic skid_clock;
+
+  assign stage_valid = from_buffer || bypass;
+  assign stage_data = buffer_empty ? in_data : buffer[head];
+  assign out_load = !out_valid || out_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= skid_valid || stage_valid;
+      skid_valid <= skid_valid && stage_valid;
+    end else begin
+      skid_valid <= skid_valid || stage_valid;
+    end
+  end
 
   toe_clock_gate out_gate (
     .clk(clk),
-    .enable(out_load && (!buffer_empty || in_valid)),
+    .enable(out_load && (skid_valid || stage_valid)),
     .test_enable(test_enable),
     .gated_clk(out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    out_data <= buffer_empty ? in_data : buffer[head];
+    out_data <= skid_valid ? skid_data : stage_data;
+  end
+
+  toe_clock_gate skid_gate (
+    .clk(clk),
+    .enable(stage_valid && (skid_valid || !out_load)),
+    .test_enable(test_enable),
+    .gated_clk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= stage_data;
   end
 
 endmodule
