@@ -47,8 +47,8 @@ module toe_ingress
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int PAYLOAD_DEPTH = 7;
-  localparam int PLAN_DEPTH = 4;
+  localparam int PAYLOAD_DEPTH = 9;
+  localparam int PLAN_DEPTH = 6;
   localparam int VERDICT_DEPTH = 8;
   localparam int SYN_DEPTH = 4;
 
@@ -546,11 +546,23 @@ module toe_ingress
   assign queue_used = header_used > cookie_used ? header_used : cookie_used;
 
   // HEADER OP ISSUE
+  // The op leaves from its own register. An entry hashed in this cycle goes
+  // straight in, so the op is offered two cycles after the first beat.
   logic [1:0] header_slot;
   logic header_present;
   logic header_skip;
+  logic header_hashing;
+  logic header_candidate;
+  logic header_load;
   logic header_accept;
+  logic header_taken;                             // op taken in the previous cycle
+  logic header_empty;
+  logic [4:0] header_lane;
+  logic taken_empty;
+  logic [4:0] taken_lane;
   logic [2:0] segment_pending;
+  logic [3:0] segment_flight;
+  logic [26:0] header_hash;
 
   segment_entry_t header_entry;
 
@@ -558,22 +570,54 @@ module toe_ingress
   assign header_entry = entry[header_slot];
   assign header_present = header_out != queue_in;
   assign header_skip = header_present && entry_syn[header_slot];
-  assign header_valid = header_present
-                     && !entry_syn[header_slot]
-                     && entry_hashed[header_slot]
-                     && segment_pending < 3'(PLAN_DEPTH);
+  assign header_hashing = hash_busy && hash_slot == header_slot;
+  assign header_hash = entry_hashed[header_slot] ? entry_hash[header_slot] : hash_result;
+  assign segment_flight = 4'(segment_pending) + 4'(header_taken) + 4'(header_valid);
+  assign header_candidate = header_present
+                         && !entry_syn[header_slot]
+                         && (entry_hashed[header_slot] || header_hashing)
+                         && segment_flight < 4'(PLAN_DEPTH);
+  assign header_load = header_candidate && (!header_valid || header_ready);
   assign header_accept = header_valid && header_ready;
 
-  assign header_op.index = entry_hash[header_slot][10:0];
-  assign header_op.tag = entry_hash[header_slot][26:11];
-  assign header_op.seq = header_entry.seq;
-  assign header_op.length = header_entry.length;
-  assign header_op.fin = header_entry.fin;
-  assign header_op.rst = header_entry.rst;
-  assign header_info.client_address = header_entry.client_address;
-  assign header_info.client_port = header_entry.client_port;
-  assign header_info.resolver = header_entry.resolver;
-  assign header_info.ack = header_entry.ack;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_valid <= 1'b0;
+      header_taken <= 1'b0;
+    end else begin
+      header_valid <= header_load || (header_valid && !header_ready);
+      header_taken <= header_accept;
+    end
+  end
+
+  logic header_clk;
+
+  toe_clock_gate header_gate (
+    .clk(clk),
+    .enable(header_load),
+    .test_enable(test_enable),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_op.index <= header_hash[10:0];
+    header_op.tag <= header_hash[26:11];
+    header_op.seq <= header_entry.seq;
+    header_op.length <= header_entry.length;
+    header_op.fin <= header_entry.fin;
+    header_op.rst <= header_entry.rst;
+    header_info.client_address <= header_entry.client_address;
+    header_info.client_port <= header_entry.client_port;
+    header_info.resolver <= header_entry.resolver;
+    header_info.ack <= header_entry.ack;
+    header_empty <= header_entry.length == 16'd0;
+    header_lane <= header_entry.lane;
+  end
+
+  always_ff @(posedge clk) begin
+    taken_empty <= header_empty;
+    taken_lane <= header_lane;
+  end
 
   // COOKIE REQUEST ISSUE
   // A SYN waits for its checksum and is dropped here when it fails. The
@@ -582,6 +626,8 @@ module toe_ingress
   logic [1:0] cookie_slot;
   logic cookie_present;
   logic cookie_syn;
+  logic cookie_candidate;
+  logic cookie_load;
   logic cookie_drop;
   logic cookie_pop;
   logic syn_known;
@@ -593,18 +639,38 @@ module toe_ingress
   assign cookie_entry = entry[cookie_slot];
   assign cookie_present = cookie_out != queue_in;
   assign cookie_syn = entry_syn[cookie_slot];
-  assign cookie_valid = cookie_present && (!cookie_syn || (syn_known && syn_pass));
+  assign cookie_candidate = cookie_present && (!cookie_syn || (syn_known && syn_pass));
   assign cookie_drop = cookie_present && cookie_syn && syn_known && !syn_pass;
-  assign cookie_pop = (cookie_valid && cookie_ready) || cookie_drop;
+  assign cookie_load = cookie_candidate && (!cookie_valid || cookie_ready);
+  assign cookie_pop = cookie_load || cookie_drop;
 
-  assign cookie_request.syn = cookie_syn;
-  assign cookie_request.client_address = cookie_entry.client_address;
-  assign cookie_request.server_address = resolver_address[cookie_entry.resolver];
-  assign cookie_request.client_port = cookie_entry.client_port;
-  assign cookie_request.server_port = resolver_port[cookie_entry.resolver];
-  assign cookie_request.seq = cookie_entry.seq;
-  assign cookie_request.ack = cookie_entry.ack;
-  assign cookie_request.resolver = cookie_entry.resolver;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cookie_valid <= 1'b0;
+    end else begin
+      cookie_valid <= cookie_load || (cookie_valid && !cookie_ready);
+    end
+  end
+
+  logic cookie_clk;
+
+  toe_clock_gate cookie_gate (
+    .clk(clk),
+    .enable(cookie_load),
+    .test_enable(test_enable),
+    .gated_clk(cookie_clk)
+  );
+
+  always_ff @(posedge cookie_clk) begin
+    cookie_request.syn <= cookie_syn;
+    cookie_request.client_address <= cookie_entry.client_address;
+    cookie_request.server_address <= resolver_address[cookie_entry.resolver];
+    cookie_request.client_port <= cookie_entry.client_port;
+    cookie_request.server_port <= resolver_port[cookie_entry.resolver];
+    cookie_request.seq <= cookie_entry.seq;
+    cookie_request.ack <= cookie_entry.ack;
+    cookie_request.resolver <= cookie_entry.resolver;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -615,7 +681,7 @@ module toe_ingress
       if (queue_push) begin
         queue_in <= queue_in + 3'd1;
       end
-      if (header_accept || header_skip) begin
+      if (header_load || header_skip) begin
         header_out <= header_out + 3'd1;
       end
       if (cookie_pop) begin
@@ -693,7 +759,7 @@ module toe_ingress
         verdict_out <= verdict_out + 3'd1;
       end
       verdict_count <= verdict_count + 4'(verdict_push) - 4'(checksum_valid);
-      accepted_count <= accepted_count + 4'(header_accept) - 4'(checksum_valid);
+      accepted_count <= accepted_count + 4'(header_taken) - 4'(checksum_valid);
     end
   end
 
@@ -723,9 +789,9 @@ module toe_ingress
     .store_data(beat_data),
     .store_last(store_last),
     .payload_after(payload_after),
-    .segment_push(header_accept),
-    .segment_empty(header_entry.length == 16'd0),
-    .segment_lane(header_entry.lane),
+    .segment_push(header_taken),
+    .segment_empty(taken_empty),
+    .segment_lane(taken_lane),
     .segment_pending(segment_pending),
     .plan_valid(plan_valid),
     .plan(plan),
@@ -741,12 +807,13 @@ module toe_ingress
 
   // INGRESS READY
   // Because the ready register looks one beat ahead, room is kept for the
-  // beat that may be taken now and the one after it.
+  // beat that may be taken now and the one after it. The delay line keeps two
+  // more entries free for the beats that the writer has popped but not yet read.
   logic queue_room;
   logic payload_room;
 
   assign queue_room = 4'(queue_used) + 4'(queue_push) + 4'd1 <= 4'(QUEUE_DEPTH);
-  assign payload_room = 5'(payload_after) + 5'(ready_q) + 5'd1 <= 5'(PAYLOAD_DEPTH);
+  assign payload_room = 5'(payload_after) + 5'(ready_q) + 5'd1 <= 5'(PAYLOAD_DEPTH - 2);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -2,8 +2,8 @@
 module toe_ingress_writer
   import toe_pkg::*;
 #(
-  parameter int PAYLOAD_DEPTH = 6,
-  parameter int PLAN_DEPTH = 4
+  parameter int PAYLOAD_DEPTH = 8,
+  parameter int PLAN_DEPTH = 6
 ) (
   input  logic clk,
   input  logic reset,
@@ -13,7 +13,7 @@ module toe_ingress_writer
   input  logic store_valid,
   input  logic [255:0] store_data,
   input  logic store_last,                        // last stored beat of the segment
-  output logic [3:0] payload_after,               // entries in use after this cycle
+  output logic [3:0] payload_after,               // entries in use after this cycle, before any pop
 
   // SEGMENTS IN HEADER-OP ORDER
   input  logic segment_push,
@@ -34,7 +34,9 @@ module toe_ingress_writer
   input  logic [3:0][255:0] rb_read_data
 );
 
-  localparam int WRITE_DEPTH = 4;
+  localparam int WRITE_DEPTH = 4;                 // places behind the head register
+  localparam int SLOT_BITS = $clog2(PAYLOAD_DEPTH);
+  localparam int PLAN_BITS = $clog2(PLAN_DEPTH);
 
   typedef enum logic [1:0] {
     STEP_DISCARD = 2'd0,                          // dropping beats before the first one used
@@ -50,11 +52,13 @@ module toe_ingress_writer
   } source_t;
 
   // PAYLOAD DELAY LINE
+  // The read pointer is one-hot, since it selects the head beat's end flag in
+  // the cursor decode.
   logic [255:0] payload_data [PAYLOAD_DEPTH];
-  logic payload_end [PAYLOAD_DEPTH];
-  logic [2:0] payload_write;
-  logic [2:0] payload_read;
-  logic [3:0] payload_count;
+  logic [PAYLOAD_DEPTH-1:0] payload_end;
+  logic [SLOT_BITS-1:0] payload_write;
+  logic [PAYLOAD_DEPTH-1:0] payload_read;
+  logic [SLOT_BITS:0] payload_count;
   logic payload_pop;
 
   for (genvar i = 0; i < PAYLOAD_DEPTH; i++) begin : payload_entry
@@ -62,7 +66,7 @@ module toe_ingress_writer
 
     toe_clock_gate gate (
       .clk(clk),
-      .enable(store_valid && payload_write == 3'(i)),
+      .enable(store_valid && payload_write == SLOT_BITS'(i)),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -82,38 +86,41 @@ module toe_ingress_writer
   always_ff @(posedge clk) begin
     if (reset) begin
       payload_write <= '0;
-      payload_read <= '0;
+      payload_read <= PAYLOAD_DEPTH'(1);
       payload_count <= '0;
     end else begin
       if (store_valid) begin
-        payload_write <= payload_write == 3'(PAYLOAD_DEPTH - 1) ? 3'd0 : payload_write + 3'd1;
+        payload_write <= payload_write == SLOT_BITS'(PAYLOAD_DEPTH - 1) ? '0 : payload_write + SLOT_BITS'(1);
       end
       if (payload_pop) begin
-        payload_read <= payload_read == 3'(PAYLOAD_DEPTH - 1) ? 3'd0 : payload_read + 3'd1;
+        payload_read <= {payload_read[PAYLOAD_DEPTH-2:0], payload_read[PAYLOAD_DEPTH-1]};
       end
-      payload_count <= payload_count + 4'(store_valid) - 4'(payload_pop);
+      payload_count <= payload_count + (SLOT_BITS+1)'(store_valid) - (SLOT_BITS+1)'(payload_pop);
     end
   end
 
-  assign payload_after = payload_count + 4'(store_valid) - 4'(payload_pop);
+  assign payload_after = 4'(payload_count + (SLOT_BITS+1)'(store_valid));
 
   // PLAN AND SEGMENT QUEUES
+  // Every plan is registered before the cursor reads it, because it comes
+  // from across the die.
   write_plan_t plan_entry [PLAN_DEPTH];
-  logic [1:0] plan_write;
-  logic [1:0] plan_read;
-  logic [2:0] plan_count;
+  logic [PLAN_BITS-1:0] plan_write;
+  logic [PLAN_BITS-1:0] plan_read;
+  logic [PLAN_BITS:0] plan_count;
   logic [5:0] side_entry [PLAN_DEPTH];
-  logic [1:0] side_write;
-  logic [1:0] side_read;
-  logic [2:0] side_count;
-  logic plan_push;
-  logic cursor_load;
+  logic [PLAN_BITS-1:0] side_write;
+  logic [PLAN_BITS-1:0] side_read;
+  logic [PLAN_BITS:0] side_count;
+  logic cursor_load;                              // a segment is loaded when the cursor advances
+  logic load_take;
 
-  // A plan that finds the cursor free and the queue empty is loaded at once.
-  assign plan_push = plan_valid && !(cursor_load && plan_count == 0);
+  function automatic logic [PLAN_BITS-1:0] plan_next(input logic [PLAN_BITS-1:0] pointer);
+    return pointer == PLAN_BITS'(PLAN_DEPTH - 1) ? '0 : pointer + PLAN_BITS'(1);
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (plan_push) begin
+    if (plan_valid) begin
       plan_entry[plan_write] <= plan;
     end
     if (segment_push) begin
@@ -130,24 +137,22 @@ module toe_ingress_writer
       side_read <= '0;
       side_count <= '0;
     end else begin
-      if (plan_push) begin
-        plan_write <= plan_write + 2'd1;
+      if (plan_valid) begin
+        plan_write <= plan_next(plan_write);
       end
-      if (cursor_load && plan_count != 0) begin
-        plan_read <= plan_read + 2'd1;
+      if (load_take) begin
+        plan_read <= plan_next(plan_read);
+        side_read <= plan_next(side_read);
       end
-      plan_count <= plan_count + 3'(plan_push) - 3'(cursor_load && plan_count != 0);
+      plan_count <= plan_count + (PLAN_BITS+1)'(plan_valid) - (PLAN_BITS+1)'(load_take);
       if (segment_push) begin
-        side_write <= side_write + 2'd1;
+        side_write <= plan_next(side_write);
       end
-      if (cursor_load) begin
-        side_read <= side_read + 2'd1;
-      end
-      side_count <= side_count + 3'(segment_push) - 3'(cursor_load);
+      side_count <= side_count + (PLAN_BITS+1)'(segment_push) - (PLAN_BITS+1)'(load_take);
     end
   end
 
-  assign segment_pending = side_count;
+  assign segment_pending = 3'(side_count);
 
   // SEGMENT SETUP
   write_plan_t load_plan;
@@ -157,7 +162,7 @@ module toe_ingress_writer
   logic [17:0] load_offset;                       // first used payload byte in stored-beat terms, minus the start lane
   logic [9:0] load_span;
 
-  assign load_plan = plan_count != 0 ? plan_entry[plan_read] : plan;
+  assign load_plan = plan_entry[plan_read];
   assign load_empty = side_entry[side_read][5];
   assign load_lane = side_entry[side_read][4:0];
   assign load_writes = load_plan.write && load_plan.count != 0;
@@ -174,6 +179,7 @@ module toe_ingress_writer
   logic [3:0] cursor_cells;                       // cells left to issue
   logic cursor_first;
   logic [2:0] cursor_cell;
+  logic [1:0] cursor_bank;
   extent_t cursor_extent;
   logic [4:0] cursor_start;
   logic [5:0] cursor_end;                         // lane bound of the last cell, 1 to 32
@@ -182,8 +188,8 @@ module toe_ingress_writer
   logic head_present;
   logic head_end;
 
-  assign head_present = payload_count != 0;
-  assign head_end = payload_end[payload_read];
+  assign head_present = payload_count != '0;
+  assign head_end = (payload_read & payload_end) != '0;
 
   // CELL UNDER THE CURSOR
   logic [1:0] cell_bank;
@@ -198,7 +204,7 @@ module toe_ingress_writer
   logic [1:0] previous_bank;
   logic [7:0] previous_row;
 
-  assign cell_bank = cursor_cell[1:0] + cursor_extent[1:0];
+  assign cell_bank = cursor_bank;
   assign cell_row = {cursor_extent, cursor_cell[2]};
   assign cell_last = cursor_cells == 4'd1;
   assign cell_low = cursor_first ? cursor_start : 5'd0;
@@ -257,12 +263,41 @@ module toe_ingress_writer
     end
   end
 
+  // ISSUE REGISTER
+  // A cell or a prime waits here until its bank grants the read. The whole
+  // cursor holds while it waits, so the grant only enables registers.
+  logic issue_valid;
+  logic issue_cell;
+  logic issue_save;
+  logic issue_read;
+  source_t issue_lower;
+  logic issue_upper;
+  logic [PAYLOAD_DEPTH-1:0] issue_slot;
+  logic [4:0] issue_rotate;
+  logic [1:0] issue_bank;
+  logic [7:0] issue_row;
+  logic [4:0] issue_low;
+  logic [5:0] issue_high;
+  logic issue_chain;
+  logic [4:0] issue_reports;
+  logic [3:0] read_alone;                         // the issue read is the only request of its bank
+  logic read_granted;
+  logic issue_go;
+  logic advance;
+
+  logic issue_waits;                             // the issue register holds a read
+
+  assign issue_waits = issue_valid && issue_read;
+  assign read_granted = (writer_grant & read_alone) != 4'd0;
+  assign issue_go = issue_valid && (!issue_read || read_granted);
+  assign advance = !issue_waits || read_granted;
+
   // CELL PIPELINE REGISTERS
   logic fetch_cell;
   logic fetch_save;
   source_t fetch_lower;
   logic fetch_upper;
-  logic [2:0] fetch_slot;
+  logic [PAYLOAD_DEPTH-1:0] fetch_slot;
   logic [4:0] fetch_rotate;
   logic [1:0] fetch_bank;
   logic [7:0] fetch_row;
@@ -291,6 +326,8 @@ module toe_ingress_writer
   logic [4:0] merge_reports;
 
   // WRITE QUEUE
+  // The head register drives the bank ports, and the queue behind it holds
+  // the cells that wait for it.
   logic [255:0] write_data [WRITE_DEPTH];
   logic [1:0] write_bank [WRITE_DEPTH];
   logic [7:0] write_row [WRITE_DEPTH];
@@ -298,67 +335,86 @@ module toe_ingress_writer
   logic [WRITE_DEPTH-1:0] write_valid;
   logic [1:0] write_in;
   logic [1:0] write_out;
-  logic [2:0] write_count;
-  logic write_head;
+  logic [2:0] queue_count;
+  logic [2:0] write_count;                        // head and queue
+  logic head_valid;
+  logic [255:0] head_data;
+  logic [1:0] head_bank;
+  logic [7:0] head_row;
+  logic [4:0] head_reports;
   logic write_granted;
+  logic head_free;
+  logic queue_present;
+  logic head_from_merge;
+  logic queue_push;
 
-  assign write_head = write_count != 0;
-  assign write_granted = write_head && writer_grant[write_bank[write_out]];
+  function automatic logic [1:0] write_next(input logic [1:0] pointer);
+    return pointer == 2'(WRITE_DEPTH - 1) ? 2'd0 : pointer + 2'd1;
+  endfunction
 
-  // ISSUE
-  // Every cell in flight holds a write-queue place, because read data comes
-  // back on a fixed cycle and the merge cannot wait.
-  logic [2:0] places_used;
+  assign write_granted = (writer_grant & writer_write) != 4'd0;
+  assign head_free = !head_valid || write_granted;
+  assign queue_present = queue_count != 3'd0;
+  assign head_from_merge = cell_valid && !queue_present;
+  assign queue_push = cell_valid && !(head_free && !queue_present);
+
+  // ADMISSION
+  // Every cell in flight holds a write place, because read data comes back
+  // on a fixed cycle and the merge cannot wait.
+  logic [3:0] places_used;
   logic admit;
   logic hazard;
-  logic conflict;
   logic cell_ready;
-  logic read_request;
   logic cell_go;
 
-  assign places_used = 3'(fetch_cell) + 3'(coarse_valid) + 3'(cell_valid) + write_count;
-  assign admit = places_used < 3'(WRITE_DEPTH);
+  assign places_used = 4'(issue_valid && issue_cell) + 4'(fetch_cell) + 4'(coarse_valid) + 4'(cell_valid) + 4'(write_count);
+  assign admit = places_used < 4'(WRITE_DEPTH + 1);
 
   // A cell that is read must see every earlier version of itself in memory.
   // Only the cell just before it is taken from the merge instead.
   always_comb begin
-    hazard = fetch_cell && fetch_bank == cell_bank && fetch_row == cell_row;
+    hazard = issue_valid && issue_cell && issue_bank == cell_bank && issue_row == cell_row;
+    hazard = hazard || (fetch_cell && fetch_bank == cell_bank && fetch_row == cell_row);
     hazard = hazard || (coarse_valid && coarse_bank == cell_bank && coarse_row == cell_row);
     hazard = hazard || (cell_valid && merge_bank == cell_bank && merge_row == cell_row);
+    hazard = hazard || (head_valid && head_bank == cell_bank && head_row == cell_row);
     for (int i = 0; i < WRITE_DEPTH; i++) begin
       hazard = hazard || (write_valid[i] && write_bank[i] == cell_bank && write_row[i] == cell_row);
     end
     hazard = hazard && cell_read;
   end
 
-  assign conflict = cell_read && write_head && write_bank[write_out] == cell_bank;
-  assign cell_ready = want_cell && admit && !hazard && !conflict;
-  assign read_request = cell_ready && cell_read;
-  assign cell_go = cell_ready && (!cell_read || writer_grant[cell_bank]);
+  assign cell_ready = want_cell && admit && !hazard;
+  assign cell_go = advance && cell_ready;
 
   // WRITTEN REPORTS
   logic [3:0] pending_reports;                    // segments without writes, waiting behind the cells in flight
   logic [5:0] ready_reports;
+  logic [5:0] reports_base;
   logic outstanding;
   logic flush;
   logic segment_done;
   logic quiet_done;
 
-  assign outstanding = fetch_cell || coarse_valid || cell_valid || write_head;
-  assign flush = !outstanding && !cell_go && pending_reports != 0;
+  assign outstanding = issue_valid || fetch_cell || coarse_valid || cell_valid || write_count != 3'd0;
+  assign flush = !outstanding && !cell_ready && pending_reports != 4'd0;
 
   // CURSOR UPDATE
+  // Decisions below assume that the cursor advances, and the registers take
+  // them only when it does.
+  logic pop_wanted;
   logic beats_done_next;
-  logic last_go;
+  logic last_wanted;
 
-  assign payload_pop = drop || prime || (cell_go && cell_pop);
-  assign beats_done_next = cursor_beats_done || (payload_pop && head_end);
-  assign last_go = cell_go && cell_last;
+  assign pop_wanted = drop || prime || (cell_ready && cell_pop);
+  assign payload_pop = advance && pop_wanted;
+  assign beats_done_next = cursor_beats_done || (pop_wanted && head_end);
+  assign last_wanted = cell_ready && cell_last;
 
   always_comb begin
     segment_done = 1'b0;
     if (cursor_valid) begin
-      if (last_go) begin
+      if (last_wanted) begin
         segment_done = beats_done_next;
       end else if (cursor_step == STEP_DRAIN) begin
         segment_done = beats_done_next && !(pending_reports == 4'hf && !cursor_writes);
@@ -367,7 +423,8 @@ module toe_ingress_writer
   end
 
   assign quiet_done = segment_done && !cursor_writes;
-  assign cursor_load = (!cursor_valid || segment_done) && (plan_count != 0 || plan_valid);
+  assign cursor_load = (!cursor_valid || segment_done) && plan_count != '0;
+  assign load_take = advance && cursor_load;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -380,68 +437,73 @@ module toe_ingress_writer
       cursor_cells <= '0;
       cursor_first <= 1'b0;
       cursor_cell <= '0;
+      cursor_bank <= '0;
       cursor_extent <= '0;
       cursor_start <= '0;
       cursor_end <= '0;
       cursor_rotate <= '0;
-    end else if (cursor_load) begin
-      cursor_valid <= 1'b1;
-      cursor_writes <= load_writes;
-      cursor_beats_done <= load_empty;
-      cursor_lower_zero <= 1'b1;
-      cursor_discard <= load_offset[16:5];
-      cursor_cells <= 4'((load_span + 10'd31) >> 5);
-      cursor_first <= 1'b1;
-      cursor_cell <= load_plan.position[7:5];
-      cursor_extent <= load_plan.extent;
-      cursor_start <= load_plan.position[4:0];
-      cursor_end <= load_span[4:0] == 5'd0 ? 6'd32 : 6'(load_span[4:0]);
-      cursor_rotate <= load_offset[4:0];
-      if (!load_writes) begin
-        cursor_step <= STEP_DRAIN;
-      end else if (load_empty || load_offset[16:5] == 12'd0) begin
-        cursor_step <= STEP_HEAD;
-      end else if (load_offset[17]) begin
-        cursor_step <= STEP_LOWER;
-      end else begin
-        cursor_step <= STEP_DISCARD;
-      end
-    end else if (segment_done) begin
-      cursor_valid <= 1'b0;
-    end else begin
-      cursor_beats_done <= beats_done_next;
-      case (cursor_step)
-        STEP_DISCARD: begin
-          if (drop) begin
-            cursor_discard <= cursor_discard - 12'd1;
-            if (cursor_discard == 12'd1 || head_end) begin
-              cursor_step <= STEP_HEAD;
-            end
-          end
-        end
-        STEP_HEAD: begin
-          if (prime) begin
-            cursor_step <= STEP_LOWER;
-            cursor_lower_zero <= 1'b0;
-          end
-        end
-        STEP_LOWER: begin
-          if (cell_go) begin
-            cursor_lower_zero <= 1'b0;
-            if (!cell_upper) begin
-              cursor_step <= STEP_HEAD;
-            end
-          end
-        end
-        default: begin
-        end
-      endcase
-      if (cell_go) begin
-        cursor_cells <= cursor_cells - 4'd1;
-        cursor_first <= 1'b0;
-        cursor_cell <= cursor_cell + 3'd1;
-        if (cell_last) begin
+    end else if (advance) begin
+      if (cursor_load) begin
+        cursor_valid <= 1'b1;
+        cursor_writes <= load_writes;
+        cursor_beats_done <= load_empty;
+        cursor_lower_zero <= 1'b1;
+        cursor_discard <= load_offset[16:5];
+        cursor_cells <= 4'((load_span + 10'd31) >> 5);
+        cursor_first <= 1'b1;
+        cursor_cell <= load_plan.position[7:5];
+        cursor_bank <= load_plan.position[6:5] + load_plan.extent[1:0];
+        cursor_extent <= load_plan.extent;
+        cursor_start <= load_plan.position[4:0];
+        cursor_end <= load_span[4:0] == 5'd0 ? 6'd32 : 6'(load_span[4:0]);
+        cursor_rotate <= load_offset[4:0];
+        if (!load_writes) begin
           cursor_step <= STEP_DRAIN;
+        end else if (load_empty || load_offset[16:5] == 12'd0) begin
+          cursor_step <= STEP_HEAD;
+        end else if (load_offset[17]) begin
+          cursor_step <= STEP_LOWER;
+        end else begin
+          cursor_step <= STEP_DISCARD;
+        end
+      end else if (segment_done) begin
+        cursor_valid <= 1'b0;
+      end else begin
+        cursor_beats_done <= beats_done_next;
+        case (cursor_step)
+          STEP_DISCARD: begin
+            if (drop) begin
+              cursor_discard <= cursor_discard - 12'd1;
+              if (cursor_discard == 12'd1 || head_end) begin
+                cursor_step <= STEP_HEAD;
+              end
+            end
+          end
+          STEP_HEAD: begin
+            if (prime) begin
+              cursor_step <= STEP_LOWER;
+              cursor_lower_zero <= 1'b0;
+            end
+          end
+          STEP_LOWER: begin
+            if (cell_ready) begin
+              cursor_lower_zero <= 1'b0;
+              if (!cell_upper) begin
+                cursor_step <= STEP_HEAD;
+              end
+            end
+          end
+          default: begin
+          end
+        endcase
+        if (cell_ready) begin
+          cursor_cells <= cursor_cells - 4'd1;
+          cursor_first <= 1'b0;
+          cursor_cell <= cursor_cell + 3'd1;
+          cursor_bank <= cursor_bank + 2'd1;
+          if (cell_last) begin
+            cursor_step <= STEP_DRAIN;
+          end
         end
       end
     end
@@ -461,18 +523,47 @@ module toe_ingress_writer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending_reports <= '0;
-      ready_reports <= '0;
-    end else begin
-      pending_reports <= ((cell_go || flush) ? 4'd0 : pending_reports) + 4'(quiet_done);
-      ready_reports <= ready_reports
-                     + (write_granted ? 6'(write_reports[write_out]) : 6'd0)
-                     + (flush ? 6'(pending_reports) : 6'd0)
-                     - 6'(ready_reports != 0);
+      issue_valid <= 1'b0;
+      issue_cell <= 1'b0;
+      issue_save <= 1'b0;
+      issue_read <= 1'b0;
+    end else if (advance) begin
+      issue_valid <= cell_ready || prime;
+      issue_cell <= cell_ready;
+      issue_save <= prime || (cell_ready && cell_upper);
+      issue_read <= cell_ready && cell_read;
     end
   end
 
-  assign written_valid = ready_reports != 0;
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      issue_lower <= cell_lower;
+      issue_upper <= cell_upper;
+      issue_slot <= payload_read;
+      issue_rotate <= cursor_rotate;
+      issue_bank <= cell_bank;
+      issue_row <= cell_row;
+      issue_low <= cell_low;
+      issue_high <= cell_high;
+      issue_chain <= cell_chain;
+      issue_reports <= 5'(pending_reports) + 5'(cell_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_reports <= '0;
+      ready_reports <= '0;
+    end else begin
+      if (advance) begin
+        pending_reports <= ((cell_ready || flush) ? 4'd0 : pending_reports) + 4'(quiet_done);
+      end
+      ready_reports <= write_granted ? reports_base + 6'(head_reports) : reports_base;
+    end
+  end
+
+  assign reports_base = ready_reports + (flush ? 6'(pending_reports) : 6'd0) - 6'(ready_reports != 6'd0);
+  assign written_valid = ready_reports != 6'd0;
 
   // FETCH STAGE
   always_ff @(posedge clk) begin
@@ -480,37 +571,43 @@ module toe_ingress_writer
       fetch_cell <= 1'b0;
       fetch_save <= 1'b0;
     end else begin
-      fetch_cell <= cell_go;
-      fetch_save <= prime || (cell_go && cell_upper);
+      fetch_cell <= issue_go && issue_cell;
+      fetch_save <= issue_go && issue_save;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_lower <= cell_lower;
-    fetch_upper <= cell_upper;
-    fetch_slot <= payload_read;
-    fetch_rotate <= cursor_rotate;
-    fetch_bank <= cell_bank;
-    fetch_row <= cell_row;
-    fetch_low <= cell_low;
-    fetch_high <= cell_high;
-    fetch_chain <= cell_chain;
-    fetch_reports <= 5'(pending_reports) + 5'(cell_last);
+    fetch_lower <= issue_lower;
+    fetch_upper <= issue_upper;
+    fetch_slot <= issue_slot;
+    fetch_rotate <= issue_rotate;
+    fetch_bank <= issue_bank;
+    fetch_row <= issue_row;
+    fetch_low <= issue_low;
+    fetch_high <= issue_high;
+    fetch_chain <= issue_chain;
+    fetch_reports <= issue_reports;
   end
 
-  logic [255:0] head_data;
+  logic [255:0] slot_data;
   logic [255:0] saved_data;
   logic [255:0] upper_data;
   logic [255:0] lower_data;
   logic [511:0] window;
   logic saved_clk;
 
-  assign head_data = payload_data[fetch_slot];
-  assign upper_data = fetch_upper ? head_data : '0;
+  always_comb begin
+    slot_data = '0;
+    for (int i = 0; i < PAYLOAD_DEPTH; i++) begin
+      slot_data = slot_data | (fetch_slot[i] ? payload_data[i] : '0);
+    end
+  end
+
+  assign upper_data = fetch_upper ? slot_data : '0;
 
   always_comb begin
     case (fetch_lower)
-      SOURCE_HEAD: lower_data = head_data;
+      SOURCE_HEAD: lower_data = slot_data;
       SOURCE_SAVED: lower_data = saved_data;
       default: lower_data = '0;
     endcase
@@ -526,7 +623,7 @@ module toe_ingress_writer
   );
 
   always_ff @(posedge saved_clk) begin
-    saved_data <= head_data;
+    saved_data <= slot_data;
   end
 
   // ROTATOR, FIRST STAGE
@@ -617,12 +714,14 @@ module toe_ingress_writer
   end
 
   // WRITE QUEUE STORAGE
+  // The cells behind the head register. A merge goes straight into the head
+  // register when it is free and nothing waits.
   for (genvar i = 0; i < WRITE_DEPTH; i++) begin : write_entry
     logic entry_clk;
 
     toe_clock_gate gate (
       .clk(clk),
-      .enable(cell_valid && write_in == 2'(i)),
+      .enable(queue_push && write_in == 2'(i)),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -650,33 +749,112 @@ module toe_ingress_writer
       write_valid <= '0;
       write_in <= '0;
       write_out <= '0;
+      queue_count <= '0;
       write_count <= '0;
     end else begin
       for (int i = 0; i < WRITE_DEPTH; i++) begin
-        if (cell_valid && write_in == 2'(i)) begin
+        if (queue_push && write_in == 2'(i)) begin
           write_valid[i] <= 1'b1;
-        end else if (write_granted && write_out == 2'(i)) begin
+        end else if (head_free && queue_present && write_out == 2'(i)) begin
           write_valid[i] <= 1'b0;
         end
       end
-      if (cell_valid) begin
-        write_in <= write_in + 2'd1;
+      if (queue_push) begin
+        write_in <= write_next(write_in);
       end
-      if (write_granted) begin
-        write_out <= write_out + 2'd1;
+      if (head_free && queue_present) begin
+        write_out <= write_next(write_out);
       end
-      write_count <= write_count + 3'(cell_valid) - 3'(write_granted);
+      queue_count <= queue_count + 3'(queue_push) - 3'(head_free && queue_present);
+      write_count <= write_granted ? write_count + 3'(cell_valid) - 3'd1 : write_count + 3'(cell_valid);
+    end
+  end
+
+  // HEAD REGISTER
+  logic head_clk;
+
+  toe_clock_gate head_gate (
+    .clk(clk),
+    .enable(head_free),
+    .test_enable(test_enable),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (queue_present) begin
+      head_data <= write_data[write_out];
+      head_bank <= write_bank[write_out];
+      head_row <= write_row[write_out];
+      head_reports <= write_reports[write_out];
+    end else begin
+      head_data <= merged;
+      head_bank <= merge_bank;
+      head_row <= merge_row;
+      head_reports <= merge_reports;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= queue_present || cell_valid;
     end
   end
 
   // BANK REQUESTS
+  // Every bank port comes from a register. The head write takes its bank
+  // first, and an issue read of the same bank waits for it.
+  logic [3:0] head_next;
+  logic [7:0] head_next_row;
+  logic [3:0] read_next;
+  logic [7:0] read_next_row;
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      writer_write[bank] = write_head && write_bank[write_out] == 2'(bank);
-      writer_request[bank] = writer_write[bank] || (read_request && cell_bank == 2'(bank));
-      writer_row[bank] = writer_write[bank] ? write_row[write_out] : cell_row;
-      writer_data[bank] = write_data[write_out];
+      if (!head_free) begin
+        head_next[bank] = writer_write[bank];
+      end else if (queue_present) begin
+        head_next[bank] = write_bank[write_out] == 2'(bank);
+      end else begin
+        head_next[bank] = cell_valid && merge_bank == 2'(bank);
+      end
+      if (advance) begin
+        read_next[bank] = cell_ready && cell_read && cell_bank == 2'(bank);
+      end else begin
+        read_next[bank] = issue_read && issue_bank == 2'(bank);
+      end
     end
+    if (!head_free) begin
+      head_next_row = head_row;
+    end else if (queue_present) begin
+      head_next_row = write_row[write_out];
+    end else begin
+      head_next_row = merge_row;
+    end
+    read_next_row = advance ? cell_row : issue_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writer_request <= '0;
+      writer_write <= '0;
+      read_alone <= '0;
+    end else begin
+      writer_request <= head_next | read_next;
+      writer_write <= head_next;
+      read_alone <= read_next & ~head_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      writer_row[bank] <= head_next[bank] ? head_next_row : read_next_row;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : bank_data
+    assign writer_data[bank] = head_data;
   end
 
 endmodule
