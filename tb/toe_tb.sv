@@ -1,0 +1,2660 @@
+package toe_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // FRAME LAYOUT
+  localparam int BEAT_BYTES = 32;
+  localparam int ETHERNET_BYTES = 14;
+  localparam int VLAN_BYTES = 4;
+  localparam int IP_BYTES = 20;
+  localparam int TCP_BYTES = 20;
+  localparam int MINIMUM_FRAME = 60;
+  localparam int WINDOW = 256;
+  localparam int EXTENTS = 128;
+  localparam int HOLES_PER_CONN = 4;
+  localparam int CONNECTIONS = 2048;
+
+  // TCP FLAGS
+  localparam logic [7:0] FLAG_FIN = 8'h01;
+  localparam logic [7:0] FLAG_SYN = 8'h02;
+  localparam logic [7:0] FLAG_RST = 8'h04;
+  localparam logic [7:0] FLAG_PSH = 8'h08;
+  localparam logic [7:0] FLAG_ACK = 8'h10;
+
+  // DESCRIPTOR KINDS
+  localparam int KIND_SYN_ACK = 0;
+  localparam int KIND_ACK = 1;
+  localparam int KIND_FIN_ACK = 2;
+  localparam int KIND_RST = 3;
+
+  // REGISTERS
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_SECRET0 = 12'h010;
+  localparam logic [11:0] REG_SECRET1 = 12'h020;
+  localparam logic [11:0] REG_FLOW_KEY = 12'h030;
+  localparam logic [11:0] REG_RESOLVER = 12'h040;
+  localparam logic [11:0] REG_MAX_QUERY_LENGTH = 12'h060;
+  localparam logic [11:0] REG_QUERIES_PER_CONNECTION = 12'h064;
+  localparam logic [11:0] REG_AGE_LIMIT = 12'h068;
+  localparam logic [11:0] REG_EPOCH_CYCLES = 12'h06C;
+  localparam logic [11:0] REG_COUNTER_CLEAR = 12'h080;
+  localparam logic [11:0] REG_COUNTER = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h544F4501;
+
+  // COUNTERS
+  localparam int SEGMENTS = 0;
+  localparam int NOT_RESOLVER = 1;
+  localparam int CHECKSUM_FAIL = 2;
+  localparam int SYN = 3;
+  localparam int COOKIE_FAIL = 4;
+  localparam int OPENED = 5;
+  localparam int UNKNOWN = 6;
+  localparam int COLLISION = 7;
+  localparam int NO_EXTENT = 8;
+  localparam int OUTSIDE = 9;
+  localparam int QUERIES = 10;
+  localparam int INVALID_QUERY = 11;
+  localparam int RESETS = 12;
+  localparam int CLOSED = 13;
+  localparam int AGED = 14;
+  localparam int ADMITTED = 15;
+  localparam int COUNTERS = 16;
+
+  function automatic string counter_name(int i);
+    string names[COUNTERS] = '{"SEGMENTS", "NOT_RESOLVER", "CHECKSUM_FAIL", "SYN", "COOKIE_FAIL",
+                               "OPENED", "UNKNOWN", "COLLISION", "NO_EXTENT", "OUTSIDE", "QUERIES",
+                               "INVALID_QUERY", "RESETS", "CLOSED", "AGED", "ADMITTED"};
+    return names[i];
+  endfunction
+
+  // QUERY FORMS
+  typedef enum int {
+    QUERY_VALID,
+    QUERY_QR,
+    QUERY_OPCODE,
+    QUERY_QDCOUNT_ZERO,
+    QUERY_QDCOUNT_TWO,
+    QUERY_ANCOUNT,
+    QUERY_NSCOUNT,
+    QUERY_ARCOUNT
+  } query_form_t;
+
+  // FRAME CORRUPTION
+  typedef enum int {
+    INTACT,
+    BAD_CHECKSUM_FIELD,
+    BAD_PAYLOAD,
+    SHORT_FRAME
+  } corruption_t;
+
+  typedef logic [7:0] byte_queue_t[$];
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  // AHB TRANSFER
+  class transfer;
+    bit write;
+    logic [11:0] address;
+    logic [2:0] size;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+
+    function new(bit is_write, logic [11:0] at, logic [31:0] value = 0, logic [2:0] bytes = 3'd2);
+      write = is_write;
+      address = at;
+      wdata = value;
+      size = bytes;
+    endfunction
+  endclass
+
+  function automatic transfer access(bit is_write, logic [11:0] at, logic [31:0] value = 0,
+                                     logic [2:0] bytes = 3'd2);
+    transfer t = new(is_write, at, value, bytes);
+    return t;
+  endfunction
+
+  // RANDOM SOURCE
+  // A private generator keeps a run repeatable whatever the simulator does with $urandom.
+  class random_source;
+    logic [63:0] state;
+
+    function new(longint unsigned seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ seed;
+      if (state == 0) state = 1;
+      repeat (8) void'(next());
+    endfunction
+
+    function logic [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32] ^ state[31:0];
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % limit);
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function logic [127:0] wide();
+      return {next(), next(), next(), next()};
+    endfunction
+  endclass
+
+  // CHECKSUMS
+  function automatic logic [15:0] fold(logic [31:0] sum);
+    while (sum[31:16] != 0) sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    return sum[15:0];
+  endfunction
+
+  function automatic logic [15:0] ip_checksum(byte_queue_t bytes, int first, int count);
+    logic [31:0] sum = 0;
+    for (int i = 0; i < count; i += 2) begin
+      logic [7:0] low = (i + 1 < count) ? bytes[first + i + 1] : 8'h00;
+      sum += {16'h0, bytes[first + i], low};
+    end
+    return ~fold(sum);
+  endfunction
+
+  function automatic logic [15:0] tcp_checksum(logic [31:0] source, logic [31:0] destination,
+                                               byte_queue_t bytes, int first, int count);
+    logic [31:0] sum = 0;
+    sum += {16'h0, source[31:16]} + {16'h0, source[15:0]};
+    sum += {16'h0, destination[31:16]} + {16'h0, destination[15:0]};
+    sum += 32'd6 + count;
+    for (int i = 0; i < count; i += 2) begin
+      logic [7:0] low = (i + 1 < count) ? bytes[first + i + 1] : 8'h00;
+      sum += {16'h0, bytes[first + i], low};
+    end
+    return ~fold(sum);
+  endfunction
+
+  // FLOW HASH
+  function automatic logic [31:0] toeplitz(logic [127:0] key, logic [31:0] client_address,
+                                           logic [31:0] server_address, logic [15:0] client_port,
+                                           logic [15:0] server_port);
+    logic [95:0] flow = {client_address, server_address, client_port, server_port};
+    logic [31:0] hash = 0;
+    for (int j = 0; j < 96; j++) begin
+      if (flow[95 - j]) hash ^= 32'(key >> (96 - j));
+    end
+    return hash;
+  endfunction
+
+  // SIPHASH-2-4
+  function automatic logic [63:0] rotate(logic [63:0] value, int bits);
+    return (value << bits) | (value >> (64 - bits));
+  endfunction
+
+  function automatic void sip_round(ref logic [63:0] v0, ref logic [63:0] v1,
+                                    ref logic [63:0] v2, ref logic [63:0] v3);
+    v0 += v1;
+    v1 = rotate(v1, 13);
+    v1 ^= v0;
+    v0 = rotate(v0, 32);
+    v2 += v3;
+    v3 = rotate(v3, 16);
+    v3 ^= v2;
+    v0 += v3;
+    v3 = rotate(v3, 21);
+    v3 ^= v0;
+    v2 += v1;
+    v1 = rotate(v1, 17);
+    v1 ^= v2;
+    v2 = rotate(v2, 32);
+  endfunction
+
+  // Message bytes arrive most significant first, key byte i is secret bits 8i+7:8i.
+  function automatic logic [63:0] siphash(logic [127:0] secret, logic [127:0] message);
+    logic [63:0] v0 = secret[63:0] ^ 64'h736f6d6570736575;
+    logic [63:0] v1 = secret[127:64] ^ 64'h646f72616e646f6d;
+    logic [63:0] v2 = secret[63:0] ^ 64'h6c7967656e657261;
+    logic [63:0] v3 = secret[127:64] ^ 64'h7465646279746573;
+    logic [63:0] word;
+    logic [63:0] tail = 64'd16 << 56;
+    for (int block = 0; block < 2; block++) begin
+      for (int b = 0; b < 8; b++) word[8 * b +: 8] = message[127 - 8 * (8 * block + b) -: 8];
+      v3 ^= word;
+      sip_round(v0, v1, v2, v3);
+      sip_round(v0, v1, v2, v3);
+      v0 ^= word;
+    end
+    v3 ^= tail;
+    sip_round(v0, v1, v2, v3);
+    sip_round(v0, v1, v2, v3);
+    v0 ^= tail;
+    v2 ^= 64'hff;
+    repeat (4) sip_round(v0, v1, v2, v3);
+    return v0 ^ v1 ^ v2 ^ v3;
+  endfunction
+
+  // DNS QUERIES
+  function automatic byte_queue_t make_query(random_source random, int length, query_form_t form,
+                                             bit additional);
+    byte_queue_t query;
+    for (int i = 0; i < length; i++) query.push_back(8'(random.next()));
+    query[2] = {1'b0, 4'h0, 2'b00, query[2][0]};
+    query[4] = 8'h00;
+    query[5] = 8'h01;
+    query[6] = 8'h00;
+    query[7] = 8'h00;
+    query[8] = 8'h00;
+    query[9] = 8'h00;
+    query[10] = 8'h00;
+    query[11] = {7'h0, additional};
+    case (form)
+      QUERY_QR: query[2][7] = 1'b1;
+      QUERY_OPCODE: query[2][6:3] = 4'(random.range(1, 15));
+      QUERY_QDCOUNT_ZERO: query[5] = 8'h00;
+      QUERY_QDCOUNT_TWO: query[5] = 8'h02;
+      QUERY_ANCOUNT: query[7] = 8'h01;
+      QUERY_NSCOUNT: query[8] = 8'h01;
+      QUERY_ARCOUNT: query[11] = 8'h02;
+      default: ;
+    endcase
+    return query;
+  endfunction
+
+  function automatic bit header_valid(byte_queue_t stream, int first, int length, int maximum);
+    if (length < 17 || length > maximum) return 0;
+    if (stream[first + 2][7] != 1'b0) return 0;
+    if (stream[first + 2][6:3] != 4'h0) return 0;
+    if ({stream[first + 4], stream[first + 5]} != 16'd1) return 0;
+    if ({stream[first + 6], stream[first + 7]} != 16'd0) return 0;
+    if ({stream[first + 8], stream[first + 9]} != 16'd0) return 0;
+    if ({stream[first + 10], stream[first + 11]} > 16'd1) return 0;
+    return 1;
+  endfunction
+
+  // EXPECTED OUTPUTS
+  class expected_response;
+    int kind;
+    logic [31:0] seq;
+    logic [31:0] ack;
+    int window_low;
+    int window_high;
+    int consumed;                                 // first unconsumed stream offset after the event
+    bit optional;
+    string label;
+  endclass
+
+  class expected_query;
+    byte_queue_t bytes;
+    longint ingress_cycle = -1;                   // last beat of the segment that completed it
+    string label;
+  endclass
+
+  class cookie_expectation;
+    logic [31:0] isn;
+    logic [31:0] cookie;
+  endclass
+
+  // INGRESS FRAME
+  class frame;
+    logic [255:0] data[$];
+    logic [31:0] keep[$];
+    logic [199:0] user;
+    int gap;                                      // idle cycles before the first beat
+    expected_query completes[$];
+    string label;
+  endclass
+
+  // CLIENT AND ITS CONNECTION AS THE BLOCK SHOULD SEE IT
+  class client;
+    int number;
+    logic [31:0] address;
+    logic [15:0] port;
+    logic [31:0] server_address;
+    logic [15:0] server_port;
+    int resolver;
+    logic [10:0] index;
+    logic [15:0] tag;
+    logic [31:0] isn;
+    logic [31:0] cookie;
+    bit have_cookie;
+    byte_queue_t stream;
+    int query_starts[$];
+
+    bit open;
+    int rcv_nxt;
+    int consumed;
+    int hole_start[$];
+    int hole_end[$];
+    int served;
+    bit admitted;
+    int consumed_acked;
+
+    expected_response responses[$];
+    expected_query queries[$];
+    cookie_expectation synacks[$];
+    int admissions;
+    int sent;                                     // next stream offset for paced senders
+    int right_edge;                               // advertised, as a stream offset
+    bit settled;                                  // no consumption in flight since the last settle
+    int phase;
+
+    function string name();
+      return $sformatf("client %0d (index %0d)", number, index);
+    endfunction
+
+    function logic [31:0] seq_at(int offset);
+      return isn + 32'd1 + 32'(offset);
+    endfunction
+
+    function bit holds_extent();
+      return open && (rcv_nxt != consumed || hole_start.size() != 0);
+    endfunction
+
+    function bit quiet();
+      foreach (responses[i]) if (!responses[i].optional) return 0;
+      return queries.size() == 0 && synacks.size() == 0 && admissions == 0;
+    endfunction
+
+    function string waiting();
+      string text = name();
+      if (responses.size() != 0)
+        text = {text, $sformatf(" %0d descriptors (next kind %0d ack %0d)", responses.size(),
+                                responses[0].kind, responses[0].ack - isn - 1)};
+      if (queries.size() != 0) text = {text, $sformatf(" %0d queries", queries.size())};
+      if (synacks.size() != 0) text = {text, $sformatf(" %0d SYN-ACKs", synacks.size())};
+      if (admissions != 0) text = {text, $sformatf(" %0d admissions", admissions)};
+      return text;
+    endfunction
+
+    // Appends one length-prefixed message and returns its stream offset.
+    function int add_query(random_source random, int length, query_form_t form = QUERY_VALID,
+                           bit additional = 0);
+      byte_queue_t body = make_query(random, length, form, additional);
+      int start = stream.size();
+      query_starts.push_back(start);
+      stream.push_back(8'(length >> 8));
+      stream.push_back(8'(length));
+      foreach (body[i]) stream.push_back(body[i]);
+      return start;
+    endfunction
+
+    function void add_bytes(byte_queue_t bytes);
+      foreach (bytes[i]) stream.push_back(bytes[i]);
+    endfunction
+
+    // A cut one byte into a prefix resets the connection in this revision.
+    function bit splits_prefix(int offset);
+      foreach (query_starts[i]) if (query_starts[i] + 1 == offset) return 1;
+      return 0;
+    endfunction
+  endclass
+
+  // CONFIGURATION MIRROR, CONNECTION MODEL AND SCOREBOARD
+  class model;
+    logic [127:0] secret[2];
+    bit key_select;
+    logic [127:0] flow_key;
+    logic [31:0] resolver_address[4];
+    logic [15:0] resolver_port[4];
+    bit resolver_enable[4];
+    int max_query_length = 254;
+    int queries_per_connection = 4;
+
+    random_source random;
+    client clients[$];
+    client slot[int];
+    client by_key[logic [49:0]];
+    client admission_owner[int][$];
+    bit index_taken[int];
+    int counter_low[COUNTERS];
+    int counter_high[COUNTERS];
+    longint worst_latency = -1;
+    int latency_samples;
+    int next_number;
+
+    function new(random_source source);
+      random = source;
+      reset();
+    endfunction
+
+    // Everything the block holds goes at a core reset.
+    function void reset();
+      secret[0] = 0;
+      secret[1] = 0;
+      key_select = 0;
+      flow_key = 0;
+      foreach (resolver_address[r]) begin
+        resolver_address[r] = 0;
+        resolver_port[r] = 0;
+        resolver_enable[r] = 0;
+      end
+      max_query_length = 254;
+      queries_per_connection = 4;
+      foreach (clients[i]) begin
+        clients[i].open = 0;
+        clients[i].responses.delete();
+        clients[i].queries.delete();
+        clients[i].synacks.delete();
+        clients[i].admissions = 0;
+        clients[i].hole_start.delete();
+        clients[i].hole_end.delete();
+      end
+      clients.delete();
+      slot.delete();
+      by_key.delete();
+      admission_owner.delete();
+      index_taken.delete();
+      foreach (counter_low[i]) begin
+        counter_low[i] = 0;
+        counter_high[i] = 0;
+      end
+    endfunction
+
+    function void count(int which, int amount = 1);
+      counter_low[which] += amount;
+      counter_high[which] += amount;
+    endfunction
+
+    function void count_maybe(int which);
+      counter_high[which] += 1;
+    endfunction
+
+    function void clear_counters(logic [15:0] mask);
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (mask[i]) begin
+          counter_low[i] = 0;
+          counter_high[i] = 0;
+        end
+      end
+    endfunction
+
+    // FLOWS
+    function logic [49:0] key_of(logic [31:0] address, logic [15:0] port, int resolver);
+      return {address, port, 2'(resolver)};
+    endfunction
+
+    function int match_resolver(logic [31:0] address, logic [15:0] port);
+      for (int r = 0; r < 4; r++)
+        if (resolver_enable[r] && resolver_address[r] == address && resolver_port[r] == port)
+          return r;
+      return -1;
+    endfunction
+
+    function void place(client c, logic [31:0] address, logic [15:0] port, int resolver);
+      logic [31:0] hash;
+      c.address = address;
+      c.port = port;
+      c.resolver = resolver;
+      c.server_address = resolver_address[resolver];
+      c.server_port = resolver_port[resolver];
+      hash = toeplitz(flow_key, address, c.server_address, port, c.server_port);
+      c.index = hash[10:0];
+      c.tag = hash[26:11];
+    endfunction
+
+    function client add_client(int resolver, int alignment = -1);
+      client c = new();
+      c.number = next_number++;
+      for (int tries = 0; ; tries++) begin
+        logic [31:0] address = {8'd10, 24'(random.next())};
+        logic [15:0] port = 16'(random.range(1024, 65535));
+        if (tries > 10000) fail("bench sequencing: no free connection index");
+        place(c, address, port, resolver);
+        if (!index_taken.exists(c.index) && !by_key.exists(key_of(address, port, resolver))) break;
+      end
+      c.isn = random.next();
+      if (alignment >= 0) c.isn[7:0] = 8'(alignment - 1);
+      index_taken[c.index] = 1;
+      by_key[key_of(c.address, c.port, resolver)] = c;
+      clients.push_back(c);
+      return c;
+    endfunction
+
+    // A second flow on the same connection index with another tag.
+    function client add_colliding_client(client other);
+      client c = new();
+      c.number = next_number++;
+      for (int tries = 0; ; tries++) begin
+        logic [15:0] port = 16'(random.range(1024, 65535));
+        if (tries > 100000) fail("bench sequencing: no colliding flow found");
+        place(c, other.address, port, other.resolver);
+        if (c.index == other.index && c.tag != other.tag) break;
+      end
+      c.isn = random.next();
+      by_key[key_of(c.address, c.port, c.resolver)] = c;
+      clients.push_back(c);
+      return c;
+    endfunction
+
+    function logic [31:0] expected_cookie(client c, logic [31:0] isn, bit select);
+      logic [63:0] hash = siphash(secret[select],
+                                  {c.address, c.server_address, c.port, c.server_port, isn});
+      return {select, hash[30:0]};
+    endfunction
+
+    function int extents_in_use();
+      int total = 0;
+      foreach (slot[i]) if (slot[i].holds_extent()) total++;
+      return total;
+    endfunction
+
+    // FRAME BUILDING
+    function frame build(client c, logic [31:0] seq, logic [31:0] ack, logic [7:0] flags,
+                         byte_queue_t payload, corruption_t corruption, int options, bit vlan);
+      frame f = new();
+      byte_queue_t bytes;
+      int ip_start = ETHERNET_BYTES + (vlan ? VLAN_BYTES : 0);
+      int tcp_start = ip_start + IP_BYTES;
+      int tcp_length = TCP_BYTES + options;
+      int payload_start = tcp_start + tcp_length;
+      int segment_length = tcp_length + payload.size();
+      logic [15:0] checksum;
+      int length;
+
+      for (int i = 0; i < 6; i++) bytes.push_back(i == 0 ? 8'h02 : 8'(i));
+      for (int i = 0; i < 6; i++) bytes.push_back(i == 0 ? 8'h02 : 8'(16 + i));
+      if (vlan) begin
+        bytes.push_back(8'h81);
+        bytes.push_back(8'h00);
+        bytes.push_back(8'h00);
+        bytes.push_back(8'h2A);
+      end
+      bytes.push_back(8'h08);
+      bytes.push_back(8'h00);
+
+      bytes.push_back(8'h45);
+      bytes.push_back(8'h00);
+      bytes.push_back(8'((IP_BYTES + segment_length) >> 8));
+      bytes.push_back(8'(IP_BYTES + segment_length));
+      bytes.push_back(8'(c.number >> 8));
+      bytes.push_back(8'(c.number));
+      bytes.push_back(8'h40);
+      bytes.push_back(8'h00);
+      bytes.push_back(8'd64);
+      bytes.push_back(8'd6);
+      bytes.push_back(8'h00);
+      bytes.push_back(8'h00);
+      for (int i = 3; i >= 0; i--) bytes.push_back(c.address[8 * i +: 8]);
+      for (int i = 3; i >= 0; i--) bytes.push_back(c.server_address[8 * i +: 8]);
+      checksum = ip_checksum(bytes, ip_start, IP_BYTES);
+      bytes[ip_start + 10] = checksum[15:8];
+      bytes[ip_start + 11] = checksum[7:0];
+
+      bytes.push_back(c.port[15:8]);
+      bytes.push_back(c.port[7:0]);
+      bytes.push_back(c.server_port[15:8]);
+      bytes.push_back(c.server_port[7:0]);
+      for (int i = 3; i >= 0; i--) bytes.push_back(seq[8 * i +: 8]);
+      for (int i = 3; i >= 0; i--) bytes.push_back(ack[8 * i +: 8]);
+      bytes.push_back(8'(tcp_length / 4) << 4);
+      bytes.push_back(flags);
+      bytes.push_back(8'hFF);
+      bytes.push_back(8'hFF);
+      bytes.push_back(8'h00);
+      bytes.push_back(8'h00);
+      bytes.push_back(8'h00);
+      bytes.push_back(8'h00);
+      for (int i = 0; i < options; i++) begin
+        if (i == 0) bytes.push_back(8'h02);
+        else if (i == 1) bytes.push_back(8'h04);
+        else if (i == 2) bytes.push_back(8'h05);
+        else if (i == 3) bytes.push_back(8'hB4);
+        else bytes.push_back(8'h01);
+      end
+      // A corrupted payload also gets a wrong checksum, so no byte pattern can cancel out.
+      foreach (payload[i]) begin
+        bytes.push_back(corruption == BAD_PAYLOAD ? payload[i] ^ 8'h5A : payload[i]);
+      end
+      checksum = tcp_checksum(c.address, c.server_address, bytes, tcp_start, segment_length);
+      if (corruption == BAD_CHECKSUM_FIELD || corruption == BAD_PAYLOAD) checksum ^= 16'h0100;
+      bytes[tcp_start + 16] = checksum[15:8];
+      bytes[tcp_start + 17] = checksum[7:0];
+      while (bytes.size() < MINIMUM_FRAME) bytes.push_back(8'h00);
+      if (corruption == SHORT_FRAME) begin
+        while (bytes.size() > payload_start + payload.size() - 3) void'(bytes.pop_back());
+      end
+
+      length = bytes.size();
+      for (int beat = 0; beat * BEAT_BYTES < length; beat++) begin
+        logic [255:0] data = 0;
+        logic [31:0] keep = 0;
+        for (int lane = 0; lane < BEAT_BYTES; lane++) begin
+          int at = beat * BEAT_BYTES + lane;
+          if (at < length) begin
+            data[8 * lane +: 8] = bytes[at];
+            keep[lane] = 1'b1;
+          end
+        end
+        f.data.push_back(data);
+        f.keep.push_back(keep);
+      end
+      f.user = {16'(segment_length), 8'(payload_start), 8'(tcp_start), flags, ack, seq,
+                c.server_port, c.port, c.server_address, c.address};
+      return f;
+    endfunction
+
+    // SYN
+    function frame syn(client c, corruption_t corruption = INTACT, int options = 0,
+                       bit vlan = 0);
+      byte_queue_t none;
+      frame f = build(c, c.isn, 32'h0, FLAG_SYN, none, corruption, options, vlan);
+      f.label = $sformatf("SYN of %s", c.name());
+      count(SEGMENTS);
+      if (match_resolver(c.server_address, c.server_port) < 0) begin
+        count(NOT_RESOLVER);
+      end else if (corruption != INTACT) begin
+        count(CHECKSUM_FAIL);
+      end else begin
+        cookie_expectation e = new();
+        e.isn = c.isn;
+        e.cookie = expected_cookie(c, c.isn, key_select);
+        c.synacks.push_back(e);
+        count(SYN);
+      end
+      return f;
+    endfunction
+
+    // SEGMENT OF THE CLIENT'S STREAM
+    // The outcome is worked out here, in arrival order, so a test must leave the block time to
+    // settle wherever the outcome would depend on internal timing (closes, merges, verdicts).
+    function frame segment(client c, int start, int finish, logic [7:0] flags = FLAG_ACK,
+                           corruption_t corruption = INTACT, bit voided = 0, int ack_offset = 1,
+                           int options = 0, bit vlan = 0);
+      byte_queue_t payload;
+      logic [31:0] ack = c.cookie + 32'(ack_offset);
+      logic [31:0] seq = c.seq_at(start);
+      frame f;
+      for (int i = start; i < finish; i++) payload.push_back(c.stream[i]);
+      f = build(c, seq, ack, flags, payload, corruption, options, vlan);
+      f.label = $sformatf("segment [%0d,%0d) flags %02x of %s", start, finish, flags, c.name());
+      count(SEGMENTS);
+      if (match_resolver(c.server_address, c.server_port) < 0) begin
+        count(NOT_RESOLVER);
+        return f;
+      end
+      if (corruption != INTACT) begin
+        count(CHECKSUM_FAIL);
+        if (slot.exists(c.index) && slot[c.index] == c) begin
+          c.hole_start.delete();
+          c.hole_end.delete();
+        end
+        return f;
+      end
+      if (voided) return f;
+      if ((flags & FLAG_SYN) != 0 || (flags & FLAG_ACK) == 0) begin
+        count(UNKNOWN);
+        return f;
+      end
+      apply(c, f, start, finish, flags, seq, ack);
+      return f;
+    endfunction
+
+    function void apply(client c, frame f, int start, int finish, logic [7:0] flags,
+                        logic [31:0] seq, logic [31:0] ack);
+      bit rst = (flags & FLAG_RST) != 0;
+      bit fin = (flags & FLAG_FIN) != 0;
+      int length = finish - start;
+      int right_edge;
+      bit advanced = 0;
+      bit accepted_fin = 0;
+      int acked_before = c.consumed_acked;
+
+      if (!slot.exists(c.index)) begin
+        logic [31:0] cookie = ack - 32'd1;
+        if (rst) begin
+          count(UNKNOWN);
+          return;
+        end
+        if (cookie != expected_cookie(c, seq - 32'd1, cookie[31])) begin
+          count(COOKIE_FAIL);
+          return;
+        end
+        if (length > 0 && extents_in_use() >= EXTENTS)
+          fail($sformatf("bench sequencing: %s opens with data and no extent free", c.name()));
+        count(OPENED);
+        slot[c.index] = c;
+        c.open = 1;
+        c.rcv_nxt = start;
+        c.consumed = start;
+        c.consumed_acked = start;
+        acked_before = start;
+        c.hole_start.delete();
+        c.hole_end.delete();
+        c.served = 0;
+        c.admitted = 0;
+      end else if (slot[c.index] != c) begin
+        count(COLLISION);
+        return;
+      end
+
+      // Beyond the advertised edge the outcome depends on how far the block's own count of
+      // consumed bytes lags, so the model only follows such a segment once the block is quiet.
+      if (length > 0 && !c.settled && finish > c.right_edge)
+        fail($sformatf("bench sequencing: %s sends to %0d beyond its advertised edge %0d",
+                       c.name(), finish, c.right_edge));
+
+      if (rst) begin
+        if (start == c.rcv_nxt) close(c);
+        else count_maybe(OUTSIDE);
+        return;
+      end
+      if (length == 0 && !fin) return;
+
+      right_edge = c.consumed + WINDOW;
+      if (length == 0) begin
+        accepted_fin = start == c.rcv_nxt;
+      end else if (finish <= c.rcv_nxt) begin
+      end else if (start <= c.rcv_nxt) begin
+        if (!c.holds_extent() && extents_in_use() >= EXTENTS) begin
+          count(NO_EXTENT);
+          return;
+        end
+        if ((finish < right_edge ? finish : right_edge) > c.rcv_nxt) begin
+          c.rcv_nxt = finish < right_edge ? finish : right_edge;
+          advanced = 1;
+        end
+        accepted_fin = fin && finish == c.rcv_nxt;
+      end else if (start < right_edge && c.hole_start.size() < HOLES_PER_CONN) begin
+        if (!c.holds_extent() && extents_in_use() >= EXTENTS) begin
+          count(NO_EXTENT);
+          return;
+        end
+        c.hole_start.push_back(start);
+        c.hole_end.push_back(finish < right_edge ? finish : right_edge);
+      end else begin
+        count(OUTSIDE);
+      end
+
+      extract(c, f, 1, accepted_fin, ack, acked_before);
+      if (advanced) merge(c, ack);
+    endfunction
+
+    // Hole ranges that the committed rcv_nxt reaches are merged one by one, lowest first.
+    function void merge(client c, logic [31:0] ack);
+      forever begin
+        int pick = -1;
+        if (!c.open) return;
+        foreach (c.hole_start[i])
+          if (c.hole_start[i] <= c.rcv_nxt && (pick < 0 || c.hole_start[i] < c.hole_start[pick]))
+            pick = i;
+        if (pick < 0) return;
+        if (c.hole_end[pick] > c.rcv_nxt) c.rcv_nxt = c.hole_end[pick];
+        c.hole_start.delete(pick);
+        c.hole_end.delete(pick);
+        extract(c, null, 0, 0, ack, c.consumed_acked);
+      end
+    endfunction
+
+    function void push_response(client c, int kind, logic [31:0] seq, int ack_offset,
+                                int window_low, int window_high, string label);
+      expected_response r = new();
+      r.kind = kind;
+      r.seq = seq;
+      r.ack = c.seq_at(ack_offset);
+      r.window_low = window_low < 0 ? 0 : window_low;
+      r.window_high = window_high;
+      r.consumed = c.consumed;
+      r.label = label;
+      c.responses.push_back(r);
+    endfunction
+
+    // The extractor's walk over the committed bytes of one event.
+    function void extract(client c, frame f, bit carried, bit fin, logic [31:0] ack,
+                          int acked_before);
+      int consumed_at_start = c.consumed;
+      int remaining;
+      forever begin
+        int length;
+        remaining = c.rcv_nxt - c.consumed;
+        if (remaining < 2) break;
+        length = {c.stream[c.consumed], c.stream[c.consumed + 1]};
+        if (remaining < 2 + length) break;
+        if (header_valid(c.stream, c.consumed + 2, length, max_query_length)) begin
+          expected_query q = new();
+          for (int i = 0; i < length; i++) q.bytes.push_back(c.stream[c.consumed + 2 + i]);
+          q.label = $sformatf("query at %0d of %s", c.consumed, c.name());
+          if (f != null) f.completes.push_back(q);
+          c.queries.push_back(q);
+          count(QUERIES);
+          c.consumed += 2 + length;
+          c.settled = 0;
+          c.served++;
+          if (!c.admitted) begin
+            c.admitted = 1;
+            c.admissions++;
+            admission_owner[int'(c.index)].push_back(c);
+            count(ADMITTED);
+          end
+          if (c.served == queries_per_connection) begin
+            push_response(c, KIND_FIN_ACK, ack, c.rcv_nxt, WINDOW - (c.rcv_nxt - c.consumed),
+                          WINDOW, "FIN-ACK after the last query");
+            count(CLOSED);
+            close(c);
+            return;
+          end
+        end else begin
+          count(INVALID_QUERY);
+          push_response(c, KIND_RST, ack, c.rcv_nxt, 0, 0, "RST for an invalid query");
+          count(RESETS);
+          close(c);
+          return;
+        end
+      end
+      if (remaining == 1) begin
+        push_response(c, KIND_RST, ack, c.rcv_nxt, 0, 0, "RST for a split prefix");
+        count(RESETS);
+        close(c);
+        return;
+      end
+      if (fin) begin
+        int high = WINDOW - (c.rcv_nxt - c.consumed);
+        int low = c.consumed != consumed_at_start ? high : WINDOW - (c.rcv_nxt - acked_before);
+        push_response(c, KIND_FIN_ACK, ack, c.rcv_nxt + 1, low, high, "FIN-ACK for a FIN");
+        count(CLOSED);
+        close(c);
+        return;
+      end
+      begin
+        int high = WINDOW - (c.rcv_nxt - c.consumed);
+        int low = c.consumed != consumed_at_start ? high : WINDOW - (c.rcv_nxt - acked_before);
+        push_response(c, KIND_ACK, ack, c.rcv_nxt, low, high, carried ? "ACK" : "merge ACK");
+        c.responses[$].optional = !carried;
+      end
+    endfunction
+
+    function void close(client c);
+      if (slot.exists(c.index) && slot[c.index] == c) slot.delete(c.index);
+      c.open = 0;
+      c.hole_start.delete();
+      c.hole_end.delete();
+    endfunction
+
+    function void age(client c);
+      count(AGED);
+      close(c);
+    endfunction
+
+    // CHECKS ON THE OUTPUTS
+    function client find(logic [31:0] address, logic [15:0] port, int resolver, string what);
+      logic [49:0] key = key_of(address, port, resolver);
+      if (!by_key.exists(key))
+        fail($sformatf("%s for an unknown flow %08x:%0d resolver %0d", what, address, port,
+                       resolver));
+      return by_key[key];
+    endfunction
+
+    function void check_response(logic [127:0] data);
+      int kind = data[1:0];
+      int resolver = data[3:2];
+      int window = data[12:4];
+      logic [15:0] port = data[31:16];
+      logic [31:0] address = data[63:32];
+      logic [31:0] ack = data[95:64];
+      logic [31:0] seq = data[127:96];
+      client c = find(address, port, resolver, "descriptor");
+      if (data[15:13] != 0) fail($sformatf("descriptor for %s has reserved bits set", c.name()));
+      if (kind == KIND_SYN_ACK) begin
+        cookie_expectation e;
+        if (c.synacks.size() == 0) fail($sformatf("SYN-ACK for %s that sent no SYN", c.name()));
+        e = c.synacks.pop_front();
+        if (ack != e.isn + 1)
+          fail($sformatf("SYN-ACK for %s acknowledges %08x, expected %08x", c.name(), ack,
+                         e.isn + 1));
+        if (window != WINDOW)
+          fail($sformatf("SYN-ACK for %s advertises %0d", c.name(), window));
+        if (seq != e.cookie)
+          fail($sformatf("SYN-ACK for %s carries cookie %08x, expected %08x", c.name(), seq,
+                         e.cookie));
+        c.cookie = seq;
+        c.have_cookie = 1;
+        if (c.right_edge == 0) c.right_edge = WINDOW;
+      end else begin
+        expected_response e;
+        if (c.responses.size() == 0)
+          fail($sformatf("unexpected descriptor kind %0d ack %0d window %0d for %s", kind,
+                         ack - c.isn - 1, window, c.name()));
+        // The specification lists no ACK for a hole merge, so one is taken where it fits
+        // and skipped otherwise.
+        e = c.responses.pop_front();
+        while (e.optional && c.responses.size() != 0 &&
+               (kind != e.kind || ack != e.ack || window < e.window_low || window > e.window_high))
+          e = c.responses.pop_front();
+        if (kind != e.kind || seq != e.seq || ack != e.ack || window < e.window_low ||
+            window > e.window_high)
+          fail({$sformatf("descriptor for %s: kind %0d seq %08x ack %0d window %0d, ", c.name(),
+                          kind, seq, ack - c.isn - 1, window),
+                $sformatf("expected %s kind %0d seq %08x ack %0d window %0d to %0d", e.label,
+                          e.kind, e.seq, e.ack - c.isn - 1, e.window_low, e.window_high)});
+        c.consumed_acked = e.consumed;
+        if (kind == KIND_ACK) c.right_edge = int'(ack - c.isn - 1) + window;
+      end
+    endfunction
+
+    function void check_admission(logic [63:0] data);
+      int index = data[46:36];
+      client c;
+      if (!admission_owner.exists(index) || admission_owner[index].size() == 0)
+        fail($sformatf("unexpected admission message %016x", data));
+      c = admission_owner[index].pop_front();
+      if (data[31:0] != c.address || data[33:32] != 2'(c.resolver) || data[35:34] != 2'd1 ||
+          data[63:47] != 0)
+        fail($sformatf("admission message %016x for %s, expected address %08x resolver %0d", data,
+                       c.name(), c.address, c.resolver));
+      c.admissions--;
+    endfunction
+
+    function string pending();
+      foreach (clients[i]) if (!clients[i].quiet()) return clients[i].waiting();
+      return "";
+    endfunction
+  endclass
+
+endpackage
+
+module toe_tb;
+  import toe_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real clk_period = 0.943;
+  real hclk_period = 2.5;
+  longint watchdog_cycles = 120000;
+  random_source random;
+  random_source ready_random;
+  random_source junk_random;
+  model sb;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  longint cycle = 0;
+  longint hcycle = 0;
+
+  // DESIGN PORTS
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic [199:0] s_axis_tuser = '0;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [255:0] m_axis_tdata;
+  logic [31:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic [127:0] m_axis_tuser;
+  logic rsp_valid;
+  logic rsp_ready = 1'b0;
+  logic [127:0] rsp_data;
+  logic adm_valid;
+  logic adm_ready = 1'b0;
+  logic [63:0] adm_data;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'd0;
+  logic ahb_hmastlock = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  toe dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .adm_valid(adm_valid),
+    .adm_ready(adm_ready),
+    .adm_data(adm_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CYCLE COUNT AND WATCHDOG
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog at cycle %0d", cycle));
+  end
+
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  // CORE RESET MONITOR
+  // Counts edges with rst_n low and high. The pin is synchronized over three edges, and the
+  // outputs then have three more edges to go idle, so the idle check starts at the seventh edge
+  // and holds for six edges after the release. Outputs are judged only once a reset has acted,
+  // because a gate-level run starts from a random state.
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_armed = 0;
+  bit outputs_live = 0;
+  longint tready_rise_cycle = -1;
+
+  always @(posedge clk) begin
+    int low;
+    int high;
+    low = rst_n ? 0 : core_low_edges + 1;
+    high = rst_n ? core_high_edges + 1 : 0;
+    if (low >= 7) core_armed = 1;
+    if (core_armed && (low >= 7 || (rst_n && high <= 6))) begin
+      if (s_axis_tready || m_axis_tvalid || rsp_valid || adm_valid)
+        fail($sformatf("outputs not idle %0d edges after the core reset %s", rst_n ? high : low,
+                       rst_n ? "ended" : "began"));
+    end
+    if (core_armed && rst_n && high <= 256 && s_axis_tready)
+      fail($sformatf("s_axis_tready rose %0d cycles after the core reset, before the table clear",
+                     high));
+    if (core_armed && rst_n && high == 300 && tready_rise_cycle < 0 && !s_axis_tready)
+      fail("s_axis_tready still low 300 cycles after the core reset");
+    if (core_armed && rst_n && s_axis_tready && tready_rise_cycle < 0) tready_rise_cycle = cycle;
+    if (!rst_n) tready_rise_cycle = -1;
+    core_low_edges = low;
+    core_high_edges = high;
+    outputs_live <= core_armed && rst_n && high > 6;
+  end
+
+  // FABRIC RESET MONITOR
+  int fabric_low_edges = 0;
+
+  always @(posedge hclk) begin
+    fabric_low_edges = hresetn ? 0 : fabric_low_edges + 1;
+    if (fabric_low_edges >= 5 && (!ahb_hreadyout || ahb_hresp))
+      fail("AHB response not OKAY and ready during the fabric reset");
+  end
+
+  // INGRESS SOURCE
+  frame ingress_queue[$];
+  frame ingress_frame;
+  int ingress_beat = 0;
+  int ingress_gap = 0;
+  longint measure_start = -1;
+  longint measure_end = -1;
+  int measured_beats = 0;
+  int measured_segments = 0;
+  int ingress_stalls = 0;
+
+  function automatic bit ingress_idle();
+    return ingress_frame == null && ingress_queue.size() == 0;
+  endfunction
+
+  function automatic void send(frame f, int gap = 0);
+    f.gap = gap;
+    ingress_queue.push_back(f);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ingress_queue.delete();
+      ingress_frame = null;
+      ingress_beat = 0;
+      s_axis_tvalid <= 1'b0;
+    end else begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (cycle >= measure_start && cycle < measure_end) begin
+          measured_beats++;
+          if (ingress_beat == 0) measured_segments++;
+        end
+        if (ingress_beat == ingress_frame.data.size() - 1) begin
+          foreach (ingress_frame.completes[i]) ingress_frame.completes[i].ingress_cycle = cycle;
+          ingress_frame = null;
+        end else begin
+          ingress_beat++;
+        end
+      end else if (s_axis_tvalid && core_high_edges > 300) begin
+        ingress_stalls++;
+      end
+      if (ingress_frame == null && ingress_queue.size() != 0) begin
+        ingress_frame = ingress_queue.pop_front();
+        ingress_beat = 0;
+        ingress_gap = ingress_frame.gap;
+      end
+      if (ingress_frame != null && ingress_gap > 0) begin
+        ingress_gap--;
+        s_axis_tvalid <= 1'b0;
+      end else if (ingress_frame != null) begin
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= ingress_frame.data[ingress_beat];
+        s_axis_tkeep <= ingress_frame.keep[ingress_beat];
+        s_axis_tlast <= ingress_beat == ingress_frame.data.size() - 1;
+        s_axis_tuser <= ingress_beat == 0 ? ingress_frame.user : 200'(junk_random.wide());
+      end else begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata <= {junk_random.wide(), junk_random.wide()};
+      end
+    end
+  end
+
+  // OUTPUT BACKPRESSURE
+  // Index 0 is m_axis, 1 is rsp and 2 is adm.
+  int ready_percent[3] = '{100, 100, 100};
+  longint stall_until[3] = '{0, 0, 0};
+
+  function automatic bit choose_ready(int which);
+    if (cycle < stall_until[which]) return 0;
+    return ready_random.below(100) < ready_percent[which];
+  endfunction
+
+  // QUERY EGRESS SINK
+  client egress_client;
+  expected_query egress_query;
+  int egress_offset = 0;
+  logic [127:0] egress_user;
+  bit egress_hold = 0;
+  logic [416:0] egress_held;
+
+  function automatic void egress_beat();
+    int length;
+    int lanes;
+    if (egress_query == null) begin
+      egress_user = m_axis_tuser;
+      egress_client = sb.find(egress_user[31:0], egress_user[79:64], int'(egress_user[105:104]),
+                              "query");
+      if (egress_user[63:32] != egress_client.server_address ||
+          egress_user[95:80] != egress_client.server_port ||
+          egress_user[116:106] != egress_client.index || egress_user[127:117] != 0)
+        fail($sformatf("query tuser %032x does not match %s", egress_user, egress_client.name()));
+      if (egress_client.queries.size() == 0)
+        fail($sformatf("unexpected query of %0d bytes from %s", egress_user[103:96],
+                       egress_client.name()));
+      egress_query = egress_client.queries.pop_front();
+      if (int'(egress_user[103:96]) != egress_query.bytes.size())
+        fail($sformatf("query length %0d, expected %0d for %s", egress_user[103:96],
+                       egress_query.bytes.size(), egress_query.label));
+      if (egress_query.ingress_cycle >= 0) begin
+        longint latency = cycle - egress_query.ingress_cycle;
+        sb.latency_samples++;
+        if (latency > sb.worst_latency) sb.worst_latency = latency;
+      end
+      egress_offset = 0;
+    end else if (m_axis_tuser != egress_user) begin
+      fail($sformatf("query tuser changed within %s", egress_query.label));
+    end
+    length = egress_query.bytes.size();
+    lanes = length - egress_offset < BEAT_BYTES ? length - egress_offset : BEAT_BYTES;
+    if (m_axis_tkeep != 32'((64'd1 << lanes) - 1) || m_axis_tlast != (egress_offset + lanes == length))
+      fail($sformatf("query beat at byte %0d of %s has tkeep %08x tlast %0d", egress_offset,
+                     egress_query.label, m_axis_tkeep, m_axis_tlast));
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (m_axis_tdata[8 * lane +: 8] != egress_query.bytes[egress_offset + lane])
+        fail($sformatf("query byte %0d of %s is %02x, expected %02x", egress_offset + lane,
+                       egress_query.label, m_axis_tdata[8 * lane +: 8],
+                       egress_query.bytes[egress_offset + lane]));
+    end
+    egress_offset += lanes;
+    if (m_axis_tlast) egress_query = null;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && outputs_live) begin
+      if (egress_hold &&
+          (!m_axis_tvalid || egress_held != {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser}))
+        fail("m_axis beat changed or withdrawn while held off");
+      if (m_axis_tvalid && m_axis_tready) egress_beat();
+      egress_hold <= m_axis_tvalid && !m_axis_tready;
+      egress_held <= {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
+    end else begin
+      egress_hold <= 1'b0;
+      egress_query = null;
+    end
+    m_axis_tready <= choose_ready(0);
+  end
+
+  // RESPONSE DESCRIPTOR SINK
+  bit response_hold = 0;
+  logic [127:0] response_held;
+
+  always @(posedge clk) begin
+    if (rst_n && outputs_live) begin
+      if (response_hold && (!rsp_valid || rsp_data != response_held))
+        fail("rsp descriptor changed or withdrawn while held off");
+      if (rsp_valid && rsp_ready) sb.check_response(rsp_data);
+      response_hold <= rsp_valid && !rsp_ready;
+      response_held <= rsp_data;
+    end else begin
+      response_hold <= 1'b0;
+    end
+    rsp_ready <= choose_ready(1);
+  end
+
+  // ADMISSION SINK
+  bit admission_hold = 0;
+  logic [63:0] admission_held;
+
+  always @(posedge clk) begin
+    if (rst_n && outputs_live) begin
+      if (admission_hold && (!adm_valid || adm_data != admission_held))
+        fail("adm message changed or withdrawn while held off");
+      if (adm_valid && adm_ready) sb.check_admission(adm_data);
+      admission_hold <= adm_valid && !adm_ready;
+      admission_held <= adm_data;
+    end else begin
+      admission_hold <= 1'b0;
+    end
+    adm_ready <= choose_ready(2);
+  end
+
+  // AHB-LITE MASTER
+  task automatic drive_address(transfer t);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= t.address;
+    ahb_hwrite <= t.write;
+    ahb_hsize <= t.size;
+    ahb_hburst <= 3'(random.below(8));
+    ahb_hprot <= 4'(random.below(16));
+    ahb_hmastlock <= 1'b0;
+  endtask
+
+  // In the register run, idle cycles carry junk address and control, which a slave that
+  // decodes outside the address phase would take.
+  bit ahb_idle_junk = 0;
+
+  task automatic drive_idle();
+    ahb_hsel <= 1'(random.below(2));
+    ahb_htrans <= 2'b00;
+    if (ahb_idle_junk) begin
+      ahb_haddr <= 12'(random.next());
+      ahb_hwrite <= 1'(random.below(2));
+      ahb_hsize <= 3'(random.below(8));
+    end
+  endtask
+
+  // Runs the transfers back to back, each address phase overlapping the previous data phase.
+  // A fabric reset abandons whatever is left, as the master would be reset with the slave.
+  task automatic ahb_run(transfer ops[$]);
+    int next = 0;
+    int current = -1;
+    int waited = 0;
+    bit error_first = 0;
+    @(posedge hclk);
+    drive_address(ops[0]);
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        drive_idle();
+        return;
+      end
+      if (ahb_hreadyout) begin
+        if (current >= 0) begin
+          if (ahb_hresp && !error_first)
+            fail($sformatf("ERROR response to %03x without its first cycle", ops[current].address));
+          if (!ahb_hresp && error_first)
+            fail($sformatf("ERROR response to %03x ended as OKAY", ops[current].address));
+          ops[current].rdata = ahb_hrdata;
+          ops[current].error = ahb_hresp;
+          ops[current].done = 1;
+        end
+        error_first = 0;
+        waited = 0;
+        if (next >= ops.size()) begin
+          ahb_hwdata <= random.next();
+          break;
+        end
+        current = next;
+        next++;
+        ahb_hwdata <= ops[current].write ? ops[current].wdata : random.next();
+        if (next < ops.size()) drive_address(ops[next]);
+        else drive_idle();
+      end else begin
+        if (!ahb_hresp && error_first)
+          fail($sformatf("ERROR response to %03x withdrawn", ops[current].address));
+        error_first = ahb_hresp;
+        waited++;
+        if (waited > 2000) fail($sformatf("AHB transfer to %03x never completes",
+                                          ops[current].address));
+      end
+    end
+  endtask
+
+  task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] value,
+                            output logic [31:0] rdata, output bit error, input logic [2:0] size = 2);
+    transfer t = new(write, address, value, size);
+    transfer ops[$];
+    ops.push_back(t);
+    ahb_run(ops);
+    rdata = t.rdata;
+    error = t.error;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(1, address, value, rdata, error);
+    if (error) fail($sformatf("write to %03x answered ERROR", address));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    ahb_access(0, address, 0, value, error);
+    if (error) fail($sformatf("read of %03x answered ERROR", address));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what = "");
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      fail($sformatf("register %03x reads %08x, expected %08x %s", address, value, expected, what));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size = 2,
+                              string what = "");
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(write, address, 32'hFFFF_FFFF, rdata, error, size);
+    if (!error) fail($sformatf("transfer to %03x size %0d answered OKAY %s", address, size, what));
+  endtask
+
+  task automatic expect_counter(int which, int low, int high);
+    logic [31:0] value;
+    read_register(REG_COUNTER + 12'(4 * which), value);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("counter %s reads %0d, expected %0d to %0d", counter_name(which), value, low,
+                     high));
+  endtask
+
+  task automatic check_counters();
+    for (int i = 0; i < COUNTERS; i++) expect_counter(i, sb.counter_low[i], sb.counter_high[i]);
+  endtask
+
+  // COMMON SEQUENCES
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  // Waits until the ingress has drained, every expected output has been seen and the
+  // outputs have stayed quiet for a while, so that late or extra outputs are caught here.
+  task automatic settle(int quiet_cycles = 40, int limit = 20000);
+    int quiet = 0;
+    longint start = cycle;
+    while (quiet < quiet_cycles) begin
+      @(posedge clk);
+      if (ingress_idle() && sb.pending() == "" && !m_axis_tvalid && !rsp_valid && !adm_valid)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        if (!ingress_idle()) fail("ingress stalled, s_axis_tready stays low");
+        if (sb.pending() != "") fail({"outputs missing for ", sb.pending()});
+        fail("outputs never go quiet");
+      end
+    end
+    foreach (sb.clients[i]) sb.clients[i].settled = 1;
+  endtask
+
+  // Holds a segment back until it fits the window that the block last advertised.
+  task automatic send_within_window(client c, int finish, int gap = 0);
+    longint start = cycle;
+    while (finish > c.right_edge) begin
+      @(posedge clk);
+      if (cycle - start > 5000) fail($sformatf("window of %s never reaches %0d", c.name(), finish));
+    end
+    send(sb.segment(c, c.sent, finish), gap);
+    c.sent = finish;
+  endtask
+
+  task automatic wait_cookie(client c);
+    longint start = cycle;
+    while (c.synacks.size() != 0 || !c.have_cookie) begin
+      @(posedge clk);
+      if (cycle - start > 5000) fail($sformatf("no SYN-ACK for %s", c.name()));
+    end
+  endtask
+
+  task automatic handshake(client c, int data_bytes = 0, int options = 0, bit vlan = 0);
+    send(sb.syn(c));
+    wait_cookie(c);
+    send(sb.segment(c, 0, data_bytes, .options(options), .vlan(vlan)));
+  endtask
+
+  // Sends one segment per whole query, from the client's send pointer on.
+  function automatic void send_queries(client c, int count, int gap = 0);
+    for (int i = 0; i < count && c.sent < c.stream.size(); i++) begin
+      int length = {c.stream[c.sent], c.stream[c.sent + 1]};
+      send(sb.segment(c, c.sent, c.sent + 2 + length), gap);
+      c.sent += 2 + length;
+    end
+  endfunction
+
+  function automatic client query_client(int resolver, int count, int low = 17, int high = 40);
+    client c = sb.add_client(resolver);
+    repeat (count) void'(c.add_query(random, random.range(low, high)));
+    return c;
+  endfunction
+
+  task automatic configure(int max_length = 254, int queries = 4, int age = 4,
+                           int epoch = 65535);
+    transfer ops[$];
+    sb.flow_key = random.wide();
+    sb.secret[0] = random.wide();
+    sb.secret[1] = random.wide();
+    sb.key_select = 0;
+    for (int r = 0; r < 4; r++) begin
+      sb.resolver_address[r] = {8'd198, 8'd51, 8'd100, 8'(10 + r)};
+      sb.resolver_port[r] = r == 3 ? 16'd5353 : 16'd53;
+      sb.resolver_enable[r] = 1;
+    end
+    sb.max_query_length = max_length;
+    sb.queries_per_connection = queries;
+    for (int w = 0; w < 4; w++) begin
+      ops.push_back(access(1, REG_FLOW_KEY + 12'(4 * w), sb.flow_key[32 * w +: 32]));
+      ops.push_back(access(1, REG_SECRET0 + 12'(4 * w), sb.secret[0][32 * w +: 32]));
+      ops.push_back(access(1, REG_SECRET1 + 12'(4 * w), sb.secret[1][32 * w +: 32]));
+    end
+    for (int r = 0; r < 4; r++) begin
+      ops.push_back(access(1, REG_RESOLVER + 12'(8 * r), sb.resolver_address[r]));
+      ops.push_back(access(1, REG_RESOLVER + 12'(8 * r + 4),
+                                  {1'b1, 15'h0, sb.resolver_port[r]}));
+    end
+    ops.push_back(access(1, REG_CONTROL, 0));
+    ops.push_back(access(1, REG_MAX_QUERY_LENGTH, max_length));
+    ops.push_back(access(1, REG_QUERIES_PER_CONNECTION, queries));
+    ops.push_back(access(1, REG_AGE_LIMIT, age));
+    ops.push_back(access(1, REG_EPOCH_CYCLES, epoch));
+    foreach (ops[i]) write_register(ops[i].address, ops[i].wdata);
+  endtask
+
+  task automatic set_queries_per_connection(int queries);
+    write_register(REG_QUERIES_PER_CONNECTION, queries);
+    sb.queries_per_connection = queries;
+  endtask
+
+  // RESETS
+  // Each reset changes on its own clock's falling edge, away from the sampling edge.
+  task automatic assert_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    sb.reset();
+    ingress_queue.delete();
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_fabric_reset();
+    @(negedge hclk);
+    hresetn = 1'b0;
+  endtask
+
+  task automatic release_fabric_reset();
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  // Polls until register transfers are served again after a core reset.
+  // A transfer before the fabric reset has ended may be ignored, so polling starts after it.
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    bit error = 1;
+    longint start;
+    wait_hclk(3);
+    start = hcycle;
+    while (error) begin
+      ahb_access(0, REG_ID, 0, value, error);
+      if (hcycle - start > 1000) fail("register transfers still answered ERROR after the reset");
+    end
+    if (value != ID_VALUE) fail($sformatf("ID reads %08x", value));
+    read_register(REG_STATUS, value);
+    if (!value[0]) fail("STATUS shows the table clear unfinished while registers answer");
+    while (tready_rise_cycle < 0) @(posedge clk);
+  endtask
+
+  task automatic power_up(int hclk_cycles);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_hclk(hclk_cycles);
+    fork
+      release_core_reset();
+      release_fabric_reset();
+    join
+    wait_core_ready();
+  endtask
+
+  // WORKLOAD
+  // Clients open, send their queries in 10-byte segments in round robin and close after the
+  // last allowed query, and a new client takes the place of each one that has finished.
+  int workload_opening = 40;
+  int workload_alignment = 0;
+  int workload_lifetime = 6;
+  int workload_unopened = 0;
+  int workload_segment = 10;
+
+  function automatic client workload_client(int resolver, bit first_generation);
+    client c = sb.add_client(resolver, workload_alignment);
+    int base;
+    int remaining;
+    if (first_generation) begin
+      int half = workload_opening / 2 - 2;
+      void'(c.add_query(random, half));
+      void'(c.add_query(random, half));
+      c.sent = workload_opening;
+      base = workload_opening;
+      remaining = workload_lifetime - 2;
+      workload_unopened++;
+    end else begin
+      c.sent = workload_segment;
+      base = 0;
+      remaining = workload_lifetime;
+    end
+    for (int i = 0; i < remaining; i++) begin
+      int length;
+      do begin
+        length = random.range(17, 40);
+      end while (i < remaining - 1 &&
+                 (c.stream.size() + 2 + length - base) % workload_segment == workload_segment - 1);
+      void'(c.add_query(random, length));
+    end
+    c.phase = first_generation ? 4 : 0;
+    return c;
+  endfunction
+
+  function automatic frame workload_next(ref client active[$], ref int turn);
+    for (int tries = 0; tries < active.size(); tries++) begin
+      client c;
+      if (turn >= active.size()) turn = 0;
+      c = active[turn];
+      turn++;
+      case (c.phase)
+        0, 4: begin
+          c.phase = c.phase + 1;
+          return sb.syn(c);
+        end
+        1, 5: begin
+          if (c.have_cookie) begin
+            if (c.phase == 5) workload_unopened--;
+            c.phase = 2;
+            return sb.segment(c, 0, c.sent);
+          end
+        end
+        2: begin
+          int finish = c.sent + workload_segment;
+          frame f;
+          if (finish > c.stream.size()) finish = c.stream.size();
+          f = sb.segment(c, c.sent, finish);
+          c.sent = finish;
+          if (finish == c.stream.size()) active[turn - 1] = workload_client(c.resolver, 0);
+          return f;
+        end
+        default: ;
+      endcase
+    end
+    return null;
+  endfunction
+
+  task automatic test_workload(int variant);
+    client active[$];
+    int turn = 0;
+    int window = 4000;
+    int population = 112;
+    int beats;
+    int segments;
+    workload_alignment = variant == 1 ? 0 : 8'h50;
+    workload_opening = variant == 1 ? 40 : 38;
+    configure(.queries(workload_lifetime));
+    for (int i = 0; i < population; i++) active.push_back(workload_client(i % 4, 1));
+
+    forever begin
+      @(posedge clk);
+      if (measure_start < 0 && workload_unopened == 0) begin
+        measure_start = cycle + 64;
+        measure_end = measure_start + window;
+      end
+      if (measure_end >= 0 && cycle >= measure_end) break;
+      while (ingress_queue.size() < 2) begin
+        frame f = workload_next(active, turn);
+        if (f == null) break;
+        send(f);
+      end
+    end
+
+    beats = measured_beats * 1000 / window;
+    segments = measured_segments * 1000 / window;
+    $display("FIGURE beats_per_kcycle %0d", beats);
+    $display("FIGURE segments_per_kcycle %0d", segments);
+    settle();
+    if (beats < 1000 || segments < 500)
+      fail($sformatf("sustained rate %0d beats and %0d segments per 1000 cycles", beats, segments));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    configure();
+    for (int i = 0; i < 18; i++) begin
+      client c = sb.add_client(i % 4, random.below(256));
+      case (i % 3)
+        0: begin
+          void'(c.add_query(random, random.range(17, 40)));
+          handshake(c, c.stream.size());
+        end
+        1: begin
+          void'(c.add_query(random, 17));
+          handshake(c, 10);
+          settle();
+          send(sb.segment(c, 10, 19));
+        end
+        default: begin
+          void'(c.add_query(random, random.range(28, 40)));
+          handshake(c);
+          settle();
+          send(sb.segment(c, 0, c.stream.size()));
+        end
+      endcase
+      settle();
+    end
+    $display("FIGURE uncontended_latency_cycles %0d", sb.worst_latency);
+    if (sb.latency_samples == 0) fail("no query latency was measured");
+    if (sb.worst_latency > 28)
+      fail($sformatf("uncontended latency %0d cycles, limit 28", sb.worst_latency));
+  endtask
+
+  // HANDSHAKE
+  task automatic test_handshake();
+    client c[4];
+    client bad;
+    client keyed[5];
+    client first;
+    client second;
+    client probe;
+    client stranger;
+    logic [127:0] new_secret;
+    configure();
+
+    // SYN-ACK fields on every resolver, with options and a VLAN tag on some frames
+    for (int r = 0; r < 4; r++) begin
+      c[r] = query_client(r, 3);
+      send(sb.syn(c[r], .options(r == 1 ? 4 : 0), .vlan(r == 2)));
+    end
+    settle();
+    send(sb.segment(c[0], 0, c[0].query_starts[1]));
+    send(sb.segment(c[1], 0, 0));
+    send(sb.segment(c[2], 0, c[2].query_starts[1], .vlan(1)));
+    send(sb.segment(c[3], 0, c[3].query_starts[1], .options(12)));
+    settle();
+    send(sb.segment(c[1], 0, c[1].query_starts[2]));
+    send(sb.syn(c[0]));
+    settle();
+    send(sb.segment(c[0], c[0].query_starts[1], c[0].stream.size()));
+    settle();
+
+    // bad cookie, then a follower on the pending slot, then a later segment and the right ACK
+    bad = query_client(0, 3, 30, 30);
+    send(sb.syn(bad));
+    wait_cookie(bad);
+    send(sb.segment(bad, 0, 32, .ack_offset(2)));
+    send(sb.segment(bad, 32, 64, .voided(1)));
+    settle();
+    send(sb.segment(bad, 64, 96));
+    settle();
+    send(sb.segment(bad, 0, 32));
+    settle();
+    send(sb.segment(bad, 32, 96));
+    settle();
+
+    // key select change: cookies of the old key stay valid until its secret is rewritten
+    keyed[0] = query_client(1, 1);
+    send(sb.syn(keyed[0]));
+    settle();
+    write_register(REG_CONTROL, 1);
+    sb.key_select = 1;
+    keyed[1] = query_client(2, 1);
+    send(sb.syn(keyed[1]));
+    settle();
+    if (!keyed[1].cookie[31] || keyed[0].cookie[31]) fail("cookie bit 31 ignores the key select");
+    send(sb.segment(keyed[0], 0, keyed[0].stream.size()));
+    send(sb.segment(keyed[1], 0, keyed[1].stream.size()));
+    settle();
+    keyed[2] = query_client(3, 1);
+    send(sb.syn(keyed[2]));
+    settle();
+    write_register(REG_CONTROL, 0);
+    sb.key_select = 0;
+    keyed[3] = query_client(0, 1);
+    send(sb.syn(keyed[3]));
+    settle();
+    new_secret = random.wide();
+    for (int w = 0; w < 4; w++) write_register(REG_SECRET0 + 12'(4 * w), new_secret[32 * w +: 32]);
+    sb.secret[0] = new_secret;
+    send(sb.segment(keyed[3], 0, keyed[3].stream.size()));
+    send(sb.segment(keyed[2], 0, keyed[2].stream.size()));
+    settle();
+    keyed[4] = query_client(1, 1);
+    handshake(keyed[4], keyed[4].stream.size());
+    settle();
+
+    // collision: a second flow on an occupied index is dropped until the first one closes
+    first = query_client(2, 2);
+    second = sb.add_colliding_client(first);
+    void'(second.add_query(random, 25));
+    handshake(first, first.query_starts[1]);
+    send(sb.syn(second));
+    settle();
+    send(sb.segment(second, 0, second.stream.size()));
+    settle();
+    send(sb.segment(first, first.query_starts[1], first.stream.size(), FLAG_ACK | FLAG_FIN));
+    settle();
+    send(sb.segment(second, 0, second.stream.size()));
+    settle();
+
+    // frames that are neither a SYN nor an ACK segment, and frames for no resolver
+    probe = query_client(0, 1);
+    probe.cookie = random.next();
+    send(sb.segment(probe, 0, 0, FLAG_SYN | FLAG_ACK));
+    send(sb.segment(probe, 0, 0, FLAG_FIN));
+    send(sb.segment(probe, 0, 0, FLAG_RST | FLAG_ACK));
+    send(sb.segment(probe, 0, 0));
+    stranger = query_client(1, 1);
+    stranger.server_port = 16'd54;
+    send(sb.syn(stranger));
+    stranger.server_port = sb.resolver_port[1];
+    stranger.server_address = 32'hC633_6463;
+    send(sb.syn(stranger));
+    write_register(REG_RESOLVER + 12'h1C, {16'h0, sb.resolver_port[3]});
+    sb.resolver_enable[3] = 0;
+    probe = query_client(3, 1);
+    send(sb.syn(probe));
+    settle();
+    write_register(REG_RESOLVER + 12'h1C, {1'b1, 15'h0, sb.resolver_port[3]});
+    sb.resolver_enable[3] = 1;
+    send(sb.syn(probe, BAD_CHECKSUM_FIELD));
+    settle();
+    send(sb.syn(probe));
+    wait_cookie(probe);
+    send(sb.segment(probe, 0, probe.stream.size()));
+    settle();
+  endtask
+
+  // REORDERING
+  function automatic client even_client(int resolver, int length, int count);
+    client c = sb.add_client(resolver);
+    repeat (count) void'(c.add_query(random, length));
+    return c;
+  endfunction
+
+  task automatic test_reorder();
+    client a;
+    client b;
+    client c;
+    client d;
+    configure(.queries(15));
+    a = even_client(0, 28, 5);
+    b = even_client(1, 28, 3);
+    c = even_client(2, 28, 4);
+    d = sb.add_client(3);
+    void'(d.add_query(random, 240));
+    repeat (3) void'(d.add_query(random, 28));
+    handshake(a);
+    handshake(b);
+    handshake(c);
+    handshake(d);
+    settle();
+
+    // four holes, a fifth range past the limit, then filled one at a time
+    send(sb.segment(a, 0, 10));
+    for (int k = 0; k < 4; k++) send(sb.segment(a, 20 + 20 * k, 30 + 20 * k));
+    send(sb.segment(a, 100, 110));
+    settle();
+    for (int k = 0; k < 5; k++) begin
+      send(sb.segment(a, 10 + 20 * k, 20 + 20 * k));
+      settle();
+    end
+    send(sb.segment(a, 100, 150));
+    settle();
+
+    // adjacent holes merge in a chain behind one segment
+    send(sb.segment(b, 0, 10));
+    for (int k = 0; k < 4; k++) send(sb.segment(b, 20 + 10 * k, 30 + 10 * k));
+    settle();
+    send(sb.segment(b, 10, 20));
+    settle();
+    send(sb.segment(b, 60, 90));
+    settle();
+
+    // duplicates, partial overlap and overlapping holes
+    send(sb.segment(c, 0, 30));
+    settle();
+    send(sb.segment(c, 0, 30));
+    settle();
+    send(sb.segment(c, 20, 40));
+    send(sb.segment(c, 60, 80));
+    send(sb.segment(c, 70, 90));
+    settle();
+    send(sb.segment(c, 40, 65));
+    settle();
+    send(sb.segment(c, 0, 50));
+    send(sb.segment(c, 90, 120));
+    settle();
+
+    // the right edge of the window
+    send(sb.segment(d, 0, 100));
+    settle();
+    send(sb.segment(d, 256, 266));
+    send(sb.segment(d, 100, 300));
+    settle();
+    send(sb.segment(d, 256, d.stream.size()));
+    settle();
+  endtask
+
+  // CHECKSUM FAILURES
+  task automatic test_checksum();
+    client c[12];
+    int lengths[$];
+    configure(.queries(15));
+    lengths = '{30, 40, 20, 20};
+    c[0] = sb.add_client(0);
+    foreach (lengths[i]) void'(c[0].add_query(random, lengths[i]));
+    c[1] = even_client(1, 30, 1);
+    c[2] = sb.add_client(2);
+    void'(c[2].add_query(random, 48));
+    void'(c[2].add_query(random, 98));
+    c[3] = sb.add_client(3);
+    void'(c[3].add_query(random, 48));
+    void'(c[3].add_query(random, 60));
+    c[4] = sb.add_client(0);
+    void'(c[4].add_query(random, 98));
+    void'(c[4].add_query(random, 98));
+    void'(c[4].add_query(random, 48));
+    c[5] = even_client(1, 198, 1);
+    c[6] = even_client(2, 198, 1);
+    c[7] = sb.add_client(3);
+    void'(c[7].add_query(random, 98));
+    void'(c[7].add_query(random, 48));
+    void'(c[7].add_query(random, 98));
+    c[8] = even_client(0, 18, 2);
+    c[9] = even_client(1, 30, 1);
+    c[10] = even_client(2, 30, 1);
+    for (int i = 0; i < 8; i++) handshake(c[i]);
+    handshake(c[9]);
+    settle();
+
+    // a failure with later segments of the connection in flight
+    send(sb.segment(c[0], 0, 32));
+    send(sb.segment(c[0], 32, 50, .corruption(BAD_PAYLOAD)));
+    send(sb.segment(c[0], 50, 74, .voided(1)));
+    send(sb.segment(c[0], 74, 96, .voided(1)));
+    settle();
+    send(sb.segment(c[0], 32, 50));
+    send(sb.segment(c[0], 50, 74));
+    send(sb.segment(c[0], 74, 96));
+    send(sb.segment(c[0], 96, 118));
+    settle();
+
+    // the first query is completed by a voided segment, so its admission must come once
+    send(sb.segment(c[1], 0, 10, .corruption(BAD_CHECKSUM_FIELD)));
+    send(sb.segment(c[1], 10, 32, .voided(1)));
+    settle();
+    send(sb.segment(c[1], 0, 10));
+    send(sb.segment(c[1], 10, 32));
+    settle();
+
+    // a failed out-of-order range must not move rcv_nxt to its start
+    send(sb.segment(c[2], 100, 150, .corruption(BAD_PAYLOAD)));
+    settle();
+    send(sb.segment(c[2], 0, 50));
+    settle();
+    send(sb.segment(c[2], 50, 150));
+    settle();
+
+    // a failed retransmission below rcv_nxt changes nothing
+    send(sb.segment(c[3], 0, 50));
+    settle();
+    send(sb.segment(c[3], 0, 50, .corruption(BAD_PAYLOAD)));
+    settle();
+    send(sb.segment(c[3], 50, 100));
+    settle();
+    send(sb.segment(c[3], 100, 112));
+    settle();
+
+    // a held range beyond a failing segment must not be merged against the speculative rcv_nxt
+    send(sb.segment(c[4], 200, 250));
+    settle();
+    send(sb.segment(c[4], 0, 10));
+    send(sb.segment(c[4], 10, 200, .corruption(BAD_PAYLOAD)));
+    settle();
+    send(sb.segment(c[4], 10, 200));
+    settle();
+    send(sb.segment(c[4], 200, 250));
+    settle();
+
+    // held [100,200), a corrupted retransmission [0,200), then a good [0,100)
+    send(sb.segment(c[5], 100, 200));
+    settle();
+    send(sb.segment(c[5], 0, 200, .corruption(BAD_PAYLOAD)));
+    wait_clk(80);
+    send(sb.segment(c[5], 0, 100));
+    settle();
+    send(sb.segment(c[5], 100, 200));
+    settle();
+    send(sb.segment(c[6], 100, 200));
+    settle();
+    send(sb.segment(c[6], 0, 200, .corruption(BAD_PAYLOAD)));
+    send(sb.segment(c[6], 0, 100, .voided(1)));
+    settle();
+    send(sb.segment(c[6], 0, 200));
+    settle();
+
+    // rcv_nxt 100, a bad [200,250) and a good [100,150) right behind it
+    send(sb.segment(c[7], 0, 100));
+    settle();
+    send(sb.segment(c[7], 200, 250, .corruption(BAD_PAYLOAD)));
+    send(sb.segment(c[7], 100, 150, .voided(1)));
+    settle();
+    send(sb.segment(c[7], 100, 150));
+    settle();
+    send(sb.segment(c[7], 150, 250));
+    settle();
+
+    // a corrupted handshake ACK opens nothing, and its follower goes with it
+    send(sb.syn(c[8]));
+    wait_cookie(c[8]);
+    send(sb.segment(c[8], 0, 20, .corruption(BAD_CHECKSUM_FIELD)));
+    sb.count_maybe(OPENED);
+    send(sb.segment(c[8], 20, 40, .voided(1)));
+    settle();
+    send(sb.segment(c[8], 0, 20));
+    send(sb.segment(c[8], 20, 40));
+    settle();
+
+    // a frame that ends inside its segment, and a corrupted SYN
+    send(sb.segment(c[9], 0, 32, .corruption(SHORT_FRAME)));
+    settle();
+    send(sb.segment(c[9], 0, 32));
+    send(sb.syn(c[10], BAD_PAYLOAD));
+    settle();
+    handshake(c[10], 32);
+    settle();
+  endtask
+
+  // LENGTH PREFIXES AND CLOSES
+  task automatic test_prefix();
+    client many;
+    client spread;
+    client edges;
+    client split;
+    client invalid[9];
+    query_form_t forms[9];
+    client finisher[2];
+    client resetter[2];
+    client racer[2];
+    client pacer;
+    client limited;
+    int lengths[$];
+    configure(.max_length(100), .queries(15));
+
+    // several queries in one segment and one query over several segments
+    many = sb.add_client(0);
+    lengths = '{20, 25, 30, 40};
+    foreach (lengths[i]) void'(many.add_query(random, lengths[i]));
+    spread = even_client(1, 100, 1);
+    edges = sb.add_client(2);
+    void'(edges.add_query(random, 17));
+    void'(edges.add_query(random, 100));
+    void'(edges.add_query(random, 30, QUERY_VALID, 1));
+    handshake(many);
+    handshake(spread);
+    handshake(edges);
+    settle();
+    send(sb.segment(many, 0, many.stream.size()));
+    for (int k = 0; k < 6; k++) send(sb.segment(spread, 17 * k, 17 * k + 17));
+    send(sb.segment(edges, 0, edges.stream.size()));
+    settle();
+
+    // a prefix split after its first byte resets the connection in this revision
+    split = sb.add_client(3);
+    void'(split.add_query(random, 20));
+    void'(split.add_query(random, 30));
+    handshake(split);
+    settle();
+    send(sb.segment(split, 0, 23));
+    settle();
+
+    // one failed header check each
+    forms = '{QUERY_QR, QUERY_OPCODE, QUERY_QDCOUNT_ZERO, QUERY_QDCOUNT_TWO, QUERY_ANCOUNT,
+              QUERY_NSCOUNT, QUERY_ARCOUNT, QUERY_VALID, QUERY_VALID};
+    for (int k = 0; k < 9; k++) begin
+      invalid[k] = sb.add_client(k % 4);
+      void'(invalid[k].add_query(random, 20));
+      void'(invalid[k].add_query(random, k == 7 ? 16 : k == 8 ? 101 : 30, forms[k]));
+      void'(invalid[k].add_query(random, 20));
+      handshake(invalid[k]);
+    end
+    settle();
+    for (int k = 0; k < 9; k++) send(sb.segment(invalid[k], 0, 22));
+    settle();
+    for (int k = 0; k < 9; k++) send(sb.segment(invalid[k], 22, invalid[k].stream.size()));
+    settle();
+
+    // client FIN with its data and after it, client RST at rcv_nxt and elsewhere
+    for (int k = 0; k < 2; k++) begin
+      finisher[k] = even_client(k, 24, 2);
+      resetter[k] = even_client(k + 2, 24, 2);
+      handshake(finisher[k]);
+      handshake(resetter[k], 10);
+    end
+    settle();
+    send(sb.segment(finisher[0], 0, 52, FLAG_ACK | FLAG_FIN));
+    send(sb.segment(finisher[1], 0, 26));
+    settle();
+    send(sb.segment(finisher[1], 26, 26, FLAG_ACK | FLAG_FIN));
+    send(sb.segment(resetter[0], 10, 10, FLAG_ACK | FLAG_RST));
+    send(sb.segment(resetter[1], 15, 15, FLAG_ACK | FLAG_RST));
+    settle();
+    send(sb.segment(resetter[0], 10, 26));
+    send(sb.segment(resetter[1], 10, 52));
+    settle();
+
+    // back-to-back segments completing queries, racing the extractor's write-back
+    racer[0] = query_client(0, 14, 17, 40);
+    racer[1] = query_client(1, 14, 17, 40);
+    handshake(racer[0]);
+    handshake(racer[1]);
+    settle();
+    for (int k = 1; k <= 14; k++) begin
+      send_within_window(racer[0], k < 14 ? racer[0].query_starts[k] : racer[0].stream.size(),
+                         k % 4);
+    end
+    for (int k = 1; k <= 14; k++) begin
+      send_within_window(racer[1],
+                         k < 14 ? racer[1].query_starts[k] + 5 : racer[1].stream.size(), k % 3);
+    end
+    settle();
+
+    // a client sending back to back up to the advertised right edge
+    pacer = sb.add_client(2);
+    lengths = '{100, 17, 60, 90, 30, 100, 45, 80, 19, 100, 66, 33};
+    foreach (lengths[i]) void'(pacer.add_query(random, lengths[i]));
+    handshake(pacer);
+    settle();
+    pacer.sent = 0;
+    while (pacer.sent < pacer.stream.size()) begin
+      int cut = pacer.sent + 10;
+      if (cut > pacer.stream.size()) cut = pacer.stream.size();
+      if (pacer.splits_prefix(cut)) cut--;
+      send_within_window(pacer, cut);
+      while (ingress_queue.size() > 1) @(posedge clk);
+    end
+    settle();
+
+    // the query limit closes the connection and discards what follows
+    set_queries_per_connection(3);
+    limited = query_client(3, 5, 17, 30);
+    handshake(limited);
+    settle();
+    send(sb.segment(limited, 0, limited.stream.size()));
+    settle();
+  endtask
+
+  // AGING
+  task automatic test_aging();
+    client idle;
+    client busy;
+    client done;
+    longint last;
+    configure(.age(2), .epoch(1024));
+    idle = even_client(0, 30, 2);
+    busy = even_client(1, 30, 3);
+    done = even_client(2, 30, 1);
+    handshake(idle, 10);
+    handshake(busy, 10);
+    handshake(done, 32);
+    settle();
+    last = cycle;
+    busy.sent = 10;
+
+    // keep one connection busy while the others age
+    while (cycle - last < 4400) begin
+      if (busy.sent < 60 && (cycle - last) % 400 < 2 && ingress_idle()) begin
+        send(sb.segment(busy, busy.sent, busy.sent + 2));
+        busy.sent += 2;
+      end
+      @(posedge clk);
+      if (cycle - last == 900) begin
+        expect_counter(AGED, 0, 0);
+      end
+    end
+    sb.age(idle);
+    sb.age(done);
+    settle();
+    expect_counter(AGED, 2, 2);
+
+    send(sb.segment(idle, 10, 32));
+    send(sb.segment(busy, busy.sent, busy.stream.size()));
+    settle();
+  endtask
+
+  // REGISTERS
+  task automatic test_ahb();
+    logic [31:0] value;
+    transfer ops[$];
+    logic [11:0] unmapped[$];
+    int held[$];
+    int stored[$];
+    configure();
+    ahb_idle_junk = 1;
+    expect_register(REG_ID, ID_VALUE);
+    read_register(REG_STATUS, value);
+    if (!value[0]) fail("STATUS bit 0 clear after the table clear");
+
+    // read-write registers
+    write_register(REG_CONTROL, 1);
+    expect_register(REG_CONTROL, 1);
+    write_register(REG_CONTROL, 0);
+    expect_register(REG_CONTROL, 0);
+    for (int w = 0; w < 4; w++) begin
+      value = random.next();
+      write_register(REG_FLOW_KEY + 12'(4 * w), value);
+      expect_register(REG_FLOW_KEY + 12'(4 * w), value);
+    end
+    for (int r = 0; r < 4; r++) begin
+      value = random.next();
+      write_register(REG_RESOLVER + 12'(8 * r), value);
+      expect_register(REG_RESOLVER + 12'(8 * r), value);
+      value = {1'(r % 2), 15'h0, 16'(random.next())};
+      write_register(REG_RESOLVER + 12'(8 * r + 4), value);
+      expect_register(REG_RESOLVER + 12'(8 * r + 4), value);
+    end
+
+    // limits are stored as the nearest held value
+    held = '{17, 254, 100, 5, 0, 255, 16};
+    stored = '{17, 254, 100, 17, 17, 254, 17};
+    foreach (held[i]) begin
+      write_register(REG_MAX_QUERY_LENGTH, held[i]);
+      expect_register(REG_MAX_QUERY_LENGTH, stored[i], "for MAX_QUERY_LENGTH");
+    end
+    held = '{1, 15, 7, 0};
+    stored = '{1, 15, 7, 1};
+    foreach (held[i]) begin
+      write_register(REG_QUERIES_PER_CONNECTION, held[i]);
+      expect_register(REG_QUERIES_PER_CONNECTION, stored[i], "for QUERIES_PER_CONNECTION");
+    end
+    held = '{2, 15, 9, 0, 1};
+    stored = '{2, 15, 9, 2, 2};
+    foreach (held[i]) begin
+      write_register(REG_AGE_LIMIT, held[i]);
+      expect_register(REG_AGE_LIMIT, stored[i], "for AGE_LIMIT");
+    end
+    held = '{1024, 65535, 5000, 5, 0, 1023};
+    stored = '{1024, 65535, 5000, 1024, 1024, 1024};
+    foreach (held[i]) begin
+      write_register(REG_EPOCH_CYCLES, held[i]);
+      expect_register(REG_EPOCH_CYCLES, stored[i], "for EPOCH_CYCLES");
+    end
+
+    // secrets are write-only
+    for (int w = 0; w < 8; w++) begin
+      write_register(REG_SECRET0 + 12'(4 * w), random.next() | 1);
+      expect_register(REG_SECRET0 + 12'(4 * w), 0, "for a secret");
+    end
+
+    // sizes and alignment
+    write_register(REG_CONTROL, 0);
+    expect_error(0, REG_ID, 0);
+    expect_error(0, REG_ID, 1);
+    expect_error(0, REG_ID, 3);
+    expect_error(0, REG_ID + 2, 2);
+    expect_error(0, REG_MAX_QUERY_LENGTH + 1, 2);
+    expect_error(1, REG_CONTROL, 0);
+    expect_error(1, REG_CONTROL, 1);
+    expect_error(1, REG_CONTROL + 2, 2);
+    expect_error(0, 12'h070, 1);
+    expect_register(REG_CONTROL, 0, "after refused writes");
+
+    // unmapped addresses
+    unmapped = '{12'h00C, 12'h070, 12'h07C, 12'h084, 12'h0FC, 12'h140, 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 0, "for an unmapped address");
+    end
+
+    // back-to-back transfers with an error among them
+    ops.push_back(access(1, REG_CONTROL, 1));
+    ops.push_back(access(0, REG_CONTROL));
+    ops.push_back(access(0, REG_ID, 0, 1));
+    ops.push_back(access(0, REG_ID));
+    ops.push_back(access(1, REG_AGE_LIMIT, 6));
+    ops.push_back(access(0, 12'h200));
+    ops.push_back(access(0, REG_AGE_LIMIT));
+    ops.push_back(access(1, REG_CONTROL, 0));
+    ahb_run(ops);
+    if (ops[0].error || ops[1].error || ops[1].rdata != 1 || !ops[2].error || ops[3].error ||
+        ops[3].rdata != ID_VALUE || ops[4].error || ops[5].error || ops[5].rdata != 0 ||
+        ops[6].error || ops[6].rdata != 6 || ops[7].error)
+      fail("back-to-back transfers answered wrongly");
+
+    // counters across the crossing, and their clear
+    configure();
+    for (int i = 0; i < 5; i++) begin
+      client c = sb.add_client(i % 4);
+      send(sb.syn(c));
+    end
+    begin
+      client c = sb.add_client(0);
+      c.server_port = 16'd54;
+      send(sb.syn(c));
+      send(sb.segment(c, 0, 0));
+      c.server_port = 16'd53;
+      send(sb.syn(c, BAD_CHECKSUM_FIELD));
+      send(sb.segment(c, 0, 0, FLAG_SYN | FLAG_ACK));
+      send(sb.segment(c, 0, 0, FLAG_RST | FLAG_ACK));
+    end
+    settle();
+    check_counters();
+    write_register(REG_COUNTER_CLEAR, 32'h0000_0009);
+    sb.clear_counters(16'h0009);
+    check_counters();
+    write_register(REG_COUNTER_CLEAR, 32'h0000_FFFF);
+    sb.clear_counters(16'hFFFF);
+    check_counters();
+    for (int i = 0; i < 3; i++) begin
+      client c = query_client(i, 1);
+      handshake(c, c.stream.size());
+    end
+    settle();
+  endtask
+
+  // BACKPRESSURE
+  task automatic burst(client group[$], int count);
+    for (int k = 0; k < count; k++) send_queries(group[k % group.size()], 1);
+  endtask
+
+  task automatic stall_output(int which, int cycles, client group[$], int count, string what);
+    ingress_stalls = 0;
+    stall_until[which] = cycle + cycles;
+    burst(group, count);
+    while (cycle < stall_until[which]) @(posedge clk);
+    if (ingress_stalls == 0)
+      fail($sformatf("s_axis_tready never fell while %s was held off", what));
+    settle();
+  endtask
+
+  task automatic test_backpressure();
+    client group[$];
+    client fresh[$];
+    configure(.queries(15));
+    for (int i = 0; i < 24; i++) begin
+      group.push_back(query_client(i % 4, 13));
+      send(sb.syn(group[i]));
+    end
+    settle();
+    foreach (group[i]) send(sb.segment(group[i], 0, 0));
+    settle();
+
+    for (int which = 0; which < 2; which++) begin
+      ready_percent[which] = 30;
+      burst(group, 48);
+      settle();
+      ready_percent[which] = 100;
+      stall_output(which, 700, group, 60, which == 0 ? "m_axis" : "rsp");
+    end
+
+    for (int i = 0; i < 72; i++) begin
+      fresh.push_back(query_client(i % 4, 1));
+      send(sb.syn(fresh[i]));
+    end
+    settle();
+    ingress_stalls = 0;
+    stall_until[2] = cycle + 900;
+    for (int i = 0; i < 48; i++) send(sb.segment(fresh[i], 0, fresh[i].stream.size()));
+    while (cycle < stall_until[2]) @(posedge clk);
+    if (ingress_stalls == 0) fail("s_axis_tready never fell while adm was held off");
+    settle();
+    ready_percent[2] = 20;
+    for (int i = 48; i < 72; i++) send(sb.segment(fresh[i], 0, fresh[i].stream.size()));
+    settle();
+    ready_percent[2] = 100;
+
+    ready_percent = '{40, 40, 40};
+    burst(group, 60);
+    settle();
+    ready_percent = '{100, 100, 100};
+  endtask
+
+  // RESETS
+  bit traffic_on = 0;
+  bit traffic_running = 0;
+
+  task automatic traffic(int population);
+    client active[$];
+    int turn = 0;
+    traffic_running = 1;
+    workload_alignment = -1;
+    for (int i = 0; i < population; i++) active.push_back(workload_client(i % 4, 0));
+    while (traffic_on) begin
+      @(posedge clk);
+      if (ingress_queue.size() == 0) begin
+        frame f = workload_next(active, turn);
+        if (f != null) send(f, 2);
+      end
+    end
+    traffic_running = 0;
+  endtask
+
+  task automatic start_traffic(int population);
+    traffic_on = 1;
+    fork
+      traffic(population);
+    join_none
+    wait_clk(400);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    while (traffic_running) @(posedge clk);
+  endtask
+
+  // The reset ends three hclk edges after the pin rises. A transfer started before that may
+  // be ignored, and the first one whose address phase follows the end must be served.
+  task automatic fabric_reset_end(bit early);
+    logic [31:0] value;
+    bit error;
+    if (early) begin
+      ahb_access(0, REG_ID, 0, value, error);
+      if (error || (value != 0 && value != ID_VALUE))
+        fail($sformatf("transfer inside the fabric reset's end answered %0d with %08x", error,
+                       value));
+    end else begin
+      wait_hclk(2);
+    end
+    ahb_access(0, REG_ID, 0, value, error);
+    if (error || value != ID_VALUE) fail("first transfer after the fabric reset not served");
+  endtask
+
+  task automatic check_reset_values();
+    expect_register(REG_CONTROL, 0, "after a core reset");
+    expect_register(REG_FLOW_KEY, 0, "after a core reset");
+    expect_register(REG_RESOLVER, 0, "after a core reset");
+    expect_register(REG_RESOLVER + 4, 0, "after a core reset");
+    expect_register(REG_MAX_QUERY_LENGTH, 254, "after a core reset");
+    expect_register(REG_QUERIES_PER_CONNECTION, 4, "after a core reset");
+    expect_register(REG_AGE_LIMIT, 4, "after a core reset");
+    expect_register(REG_EPOCH_CYCLES, 65535, "after a core reset");
+  endtask
+
+  task automatic prove_alive();
+    client c = query_client(random.below(4), 2);
+    handshake(c, c.query_starts[1]);
+    settle();
+    send(sb.segment(c, c.query_starts[1], c.stream.size()));
+    settle();
+  endtask
+
+  // Times one register write, in hclk cycles from its address phase to its last data cycle.
+  task automatic time_transfer(output int cycles);
+    longint start;
+    logic [31:0] rdata;
+    bit error;
+    start = hcycle;
+    ahb_access(1, REG_AGE_LIMIT, 5, rdata, error);
+    cycles = int'(hcycle - start);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit error;
+    int span;
+    workload_lifetime = 4;
+    configure();
+
+    // fabric reset alone in mid-traffic, with a transfer and a beat right after it
+    start_traffic(16);
+    assert_fabric_reset();
+    wait_hclk(16 + random.below(8));
+    begin
+      client c = sb.add_client(0);
+      release_fabric_reset();
+      send(sb.syn(c));
+      fabric_reset_end(0);
+    end
+    expect_register(REG_FLOW_KEY + 4, sb.flow_key[63:32], "after a fabric reset");
+    wait_clk(300);
+    stop_traffic();
+    settle();
+    check_counters();
+
+    // core reset alone in mid-traffic, with a transfer and a beat right after it
+    start_traffic(16);
+    stop_traffic();
+    assert_core_reset();
+    wait_hclk(8);
+    expect_error(1, REG_CONTROL, 2, "during the core reset");
+    wait_clk(43 + random.below(40));
+    fork
+      release_core_reset();
+      begin
+        client c;
+        @(posedge rst_n);
+        c = sb.add_client(0);
+        send(sb.syn(c));
+      end
+      begin
+        @(posedge rst_n);
+        expect_error(1, REG_CONTROL, 2, "right after the core reset");
+      end
+    join
+    wait_core_ready();
+    check_reset_values();
+    check_counters();
+    configure();
+    prove_alive();
+
+    // each reset at its minimum length, alone and together, from a random point
+    for (int which = 0; which < 3; which++) begin
+      start_traffic(8);
+      wait_clk(random.below(200));
+      if (which != 1) stop_traffic();
+      fork
+        if (which != 1) assert_core_reset();
+        if (which != 0) assert_fabric_reset();
+      join
+      #40.0;
+      fork
+        if (which != 1) release_core_reset();
+        if (which != 0) release_fabric_reset();
+      join
+      if (which != 1) begin
+        wait_core_ready();
+        check_reset_values();
+        configure();
+      end else begin
+        fabric_reset_end(1);
+        stop_traffic();
+        settle();
+      end
+      prove_alive();
+    end
+
+    // no replay after an odd number of transfers
+    write_register(REG_MAX_QUERY_LENGTH, 100);
+    expect_register(REG_MAX_QUERY_LENGTH, 100);
+    write_register(REG_QUERIES_PER_CONNECTION, 7);
+    assert_core_reset();
+    wait_clk(50);
+    release_core_reset();
+    wait_core_ready();
+    check_reset_values();
+
+    // a core reset landing in each cycle of a register write
+    time_transfer(span);
+    for (int offset = 0; offset <= 3 * span; offset++) begin
+      fork
+        ahb_access(1, REG_QUERIES_PER_CONNECTION, 5 + offset % 9, value, error);
+        begin
+          @(posedge hclk);
+          wait_clk(offset);
+          assert_core_reset();
+          wait_clk(43);
+          release_core_reset();
+        end
+      join
+      wait_core_ready();
+      expect_register(REG_QUERIES_PER_CONNECTION, 4, $sformatf("with the reset %0d cycles in",
+                                                               offset));
+    end
+
+    // a fabric reset landing in each cycle of a register write
+    configure();
+    for (int offset = 0; offset <= span + 1; offset++) begin
+      int previous = 20 + offset;
+      int after = 60 + offset;
+      write_register(REG_MAX_QUERY_LENGTH, previous);
+      fork
+        ahb_access(1, REG_MAX_QUERY_LENGTH, after, value, error);
+        begin
+          @(posedge hclk);
+          wait_hclk(offset);
+          assert_fabric_reset();
+          wait_hclk(16);
+          release_fabric_reset();
+          wait_hclk(3);
+        end
+      join
+      read_register(REG_MAX_QUERY_LENGTH, value);
+      if (value != previous && value != after)
+        fail($sformatf("MAX_QUERY_LENGTH reads %0d after a fabric reset %0d cycles in", value,
+                       offset));
+      write_register(REG_AGE_LIMIT, 2 + offset % 13);
+      expect_register(REG_AGE_LIMIT, 2 + offset % 13, "after a fabric reset");
+    end
+    write_register(REG_MAX_QUERY_LENGTH, 254);
+
+    // a counter clear as the odd transfer must not come back after a fabric reset
+    write_register(REG_COUNTER_CLEAR, 32'h0000_FFFF);
+    sb.clear_counters(16'hFFFF);
+    for (int i = 0; i < 3; i++) send(sb.syn(sb.add_client(i)));
+    settle();
+    assert_fabric_reset();
+    wait_hclk(16);
+    release_fabric_reset();
+    fabric_reset_end(0);
+    check_counters();
+    prove_alive();
+  endtask
+
+  // CONNECTION LIMIT
+  task automatic test_limits();
+    client group[$];
+    int over = 12;
+    configure();
+    for (int i = 0; i < EXTENTS + over; i++) begin
+      group.push_back(even_client(i % 4, 30, 1));
+      send(sb.syn(group[i]));
+    end
+    settle();
+    foreach (group[i]) send(sb.segment(group[i], 0, 0));
+    settle();
+    foreach (group[i]) send(sb.segment(group[i], 0, 10));
+    settle();
+    for (int i = 0; i < EXTENTS; i++) send(sb.segment(group[i], 10, 32));
+    settle();
+    for (int i = EXTENTS; i < EXTENTS + over; i++) send(sb.segment(group[i], 0, 10));
+    settle();
+    for (int i = EXTENTS; i < EXTENTS + over; i++) send(sb.segment(group[i], 10, 32));
+    settle();
+  endtask
+
+  // MAIN
+  initial begin
+    int clk_ps;
+    int hclk_phase_ps;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.943;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed) * 1000003 + test_name.len());
+    for (int i = 0; i < test_name.len(); i++) void'(random.range(0, test_name[i]));
+    ready_random = new(longint'(seed) + 77);
+    junk_random = new(longint'(seed) + 91);
+    sb = new(random);
+    clk_ps = $rtoi(clk_period * 1000.0 + 0.5);
+    hclk_phase_ps = random.range(100, 2400);
+
+    fork
+      forever begin
+        #((clk_ps / 2) * 1ps) clk = 1'b1;
+        #((clk_ps - clk_ps / 2) * 1ps) clk = 1'b0;
+      end
+      begin
+        #(hclk_phase_ps * 1ps);
+        forever begin
+          #(hclk_period / 2.0) hclk = 1'b1;
+          #(hclk_period / 2.0) hclk = 1'b0;
+        end
+      end
+    join_none
+
+    power_up(test_name == "resets" ? 16 : 24);
+    case (test_name)
+      "workload": test_workload(seed == 2 ? 2 : 1);
+      "latency": test_latency();
+      "handshake": test_handshake();
+      "reorder": test_reorder();
+      "checksum": test_checksum();
+      "prefix": test_prefix();
+      "aging": test_aging();
+      "ahb": test_ahb();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "limits": test_limits();
+      default: fail({"unknown test ", test_name});
+    endcase
+    settle();
+    check_counters();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
