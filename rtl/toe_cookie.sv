@@ -78,35 +78,70 @@ module toe_cookie
   assign returning = valid_q[3] && !lap_q[3];
   assign finishing = valid_q[3] && lap_q[3];
 
-  // REQUEST SKID
+  // REQUEST REGISTER
+  // The request is taken into flops before any logic, because it crosses
+  // from the ingress. The register and the skid behind it hold two requests,
+  // so cookie_ready depends on these flops alone.
+  logic request_valid;
+  cookie_request_t request;
+  logic request_clock;
   logic skid_valid;
+  logic skid_load;
   cookie_request_t skid;
   logic source_valid;
   cookie_request_t source;
   logic skid_clock;
 
-  assign cookie_ready = !skid_valid && !reset;
-  assign source_valid = skid_valid || cookie_valid;
-  assign source = skid_valid ? skid : cookie_request;
+  assign cookie_ready = !(request_valid && skid_valid) && !reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else if (cookie_ready) begin
+      request_valid <= cookie_valid;
+    end else begin
+      request_valid <= !inject;
+    end
+  end
+
+  toe_clock_gate request_gate (
+    .clk(clk),
+    .enable(cookie_valid && cookie_ready),
+    .test_enable(test_enable),
+    .gated_clk(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request <= cookie_request;
+  end
+
+  // REQUEST SKID
+  // The skid holds the older request while an op returning to position 4
+  // takes the entry.
+  assign source_valid = skid_valid || request_valid;
+  assign source = skid_valid ? skid : request;
   assign inject = advance && source_valid && !returning;
+  assign skid_load = request_valid && (skid_valid == inject);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !inject || request_valid;
     end else begin
-      skid_valid <= source_valid && !inject;
+      skid_valid <= request_valid && !inject;
     end
   end
 
   toe_clock_gate skid_gate (
     .clk(clk),
-    .enable(cookie_valid && !skid_valid),
+    .enable(skid_load),
     .test_enable(test_enable),
     .gated_clk(skid_clock)
   );
 
   always_ff @(posedge skid_clock) begin
-    skid <= cookie_request;
+    skid <= request;
   end
 
   // START STATE
@@ -135,6 +170,36 @@ module toe_cookie
   assign start_state.v2 = secret[63:0] ^ INIT2;
   assign start_state.v3 = secret[127:64] ^ INIT3 ^ start_message0;
 
+  // FIRST HALF OF ROUND 1
+  // A new op does the first two additions of round 1 here, so that unit 0
+  // selects between a new and a returning op after its own first half and
+  // the select is in series with one addition only.
+  logic [63:0] start_propagate_a;
+  logic [63:0] start_carry_a;
+  logic [63:0] start_propagate_b;
+  logic [63:0] start_carry_b;
+  sip_state_t start_mid;
+
+  assign start_propagate_a = start_state.v0 ^ start_state.v1;
+  assign start_propagate_b = start_state.v2 ^ start_state.v3;
+
+  toe_cookie_carry start_add_a (
+    .a(start_state.v0),
+    .b(start_state.v1),
+    .carry(start_carry_a)
+  );
+
+  toe_cookie_carry start_add_b (
+    .a(start_state.v2),
+    .b(start_state.v3),
+    .carry(start_carry_b)
+  );
+
+  assign start_mid.v0 = {start_propagate_a[31:0] ^ start_carry_a[31:0], start_propagate_a[63:32] ^ start_carry_a[63:32]};
+  assign start_mid.v1 = ({start_state.v1[50:0], start_state.v1[63:51]} ^ start_propagate_a) ^ start_carry_a;
+  assign start_mid.v2 = start_propagate_b ^ start_carry_b;
+  assign start_mid.v3 = ({start_state.v3[47:0], start_state.v3[63:48]} ^ start_propagate_b) ^ start_carry_b;
+
   // ROUND UNITS
   // Unit k takes position k-1 and writes position k. An op enters at position
   // 4, goes round the ring twice and does round r in unit (r-1) mod 5.
@@ -144,6 +209,12 @@ module toe_cookie
   logic [63:0] mask2 [POSITIONS];
   logic [63:0] mask3 [POSITIONS];
   logic [63:0] digest [POSITIONS];
+
+  // A new op at position 4 enters unit 0 after the first half.
+  logic [POSITIONS-1:0] entry_select;
+  sip_state_t entry_mid;
+
+  assign entry_select = {4'd0, !lap_q[4]};
 
   assign round_in[0] = state_q[4];
   assign round_in[1] = state_q[0];
@@ -183,6 +254,11 @@ module toe_cookie
       .mask0(mask0[k]),
       .mask2(mask2[k]),
       .mask3(mask3[k]),
+      .entry_select(entry_select[k]),
+      .entry0(entry_mid.v0),
+      .entry1(entry_mid.v1),
+      .entry2(entry_mid.v2),
+      .entry3(entry_mid.v3),
       .v0_out(round_out[k].v0),
       .v1_out(round_out[k].v1),
       .v2_out(round_out[k].v2),
@@ -207,7 +283,7 @@ module toe_cookie
   end
 
   // POSITIONS 0 TO 3
-  logic [POSITIONS-1:0] position_clock;
+  logic [3:0] position_clock;
 
   for (genvar k = 0; k < 4; k++) begin : position
     localparam int PREVIOUS = (k + POSITIONS - 1) % POSITIONS;
@@ -232,23 +308,49 @@ module toe_cookie
   end
 
   // POSITION 4
-  // A first-lap op leaving unit 4 has the position, otherwise a new op enters.
+  // A first-lap op leaving unit 4 takes the ring register, a new op takes
+  // the entry register with its first half done. Neither has a mux behind
+  // the additions.
+  logic ring_clock;
+  logic entry_clock;
+  logic operation_clock;
+  sip_state_t ring_state;
+  operation_t entry_operation;
+
+  toe_clock_gate ring_gate (
+    .clk(clk),
+    .enable(advance && returning),
+    .test_enable(test_enable),
+    .gated_clk(ring_clock)
+  );
+
+  always_ff @(posedge ring_clock) begin
+    ring_state <= round_out[4];
+  end
+
   toe_clock_gate entry_gate (
+    .clk(clk),
+    .enable(inject),
+    .test_enable(test_enable),
+    .gated_clk(entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry_mid <= start_mid;
+  end
+
+  toe_clock_gate operation_gate (
     .clk(clk),
     .enable((advance && returning) || inject),
     .test_enable(test_enable),
-    .gated_clk(position_clock[4])
+    .gated_clk(operation_clock)
   );
 
-  sip_state_t entry_state;
-  operation_t entry_operation;
-
-  always_ff @(posedge position_clock[4]) begin
-    entry_state <= returning ? round_out[4] : start_state;
+  always_ff @(posedge operation_clock) begin
     entry_operation <= returning ? operation_q[3] : start_operation;
   end
 
-  assign state_q[4] = entry_state;
+  assign state_q[4] = ring_state;
   assign operation_q[4] = entry_operation;
 
   // FIRST MESSAGE WORD

@@ -7,6 +7,11 @@ module toe_cookie_round (
   input  logic [63:0] mask0,                    // XORed into v0 after the round
   input  logic [63:0] mask2,                    // XORed into v2 after the round
   input  logic [63:0] mask3,                    // XORed into v3 after the round
+  input  logic entry_select,                    // take the entry words as the first half
+  input  logic [63:0] entry0,
+  input  logic [63:0] entry1,
+  input  logic [63:0] entry2,
+  input  logic [63:0] entry3,
   output logic [63:0] v0_out,
   output logic [63:0] v1_out,
   output logic [63:0] v2_out,
@@ -41,10 +46,10 @@ module toe_cookie_round (
 
   // Every sum is written as (early terms) ^ carry, so the XOR that follows an
   // addition in the round costs no level after the carry tree.
-  assign mid0 = {propagate_a[31:0] ^ carry_a[31:0], propagate_a[63:32] ^ carry_a[63:32]};
-  assign mid1 = ({v1_in[50:0], v1_in[63:51]} ^ propagate_a) ^ carry_a;
-  assign mid2 = propagate_b ^ carry_b;
-  assign mid3 = ({v3_in[47:0], v3_in[63:48]} ^ propagate_b) ^ carry_b;
+  assign mid0 = entry_select ? entry0 : {propagate_a[31:0] ^ carry_a[31:0], propagate_a[63:32] ^ carry_a[63:32]};
+  assign mid1 = entry_select ? entry1 : ({v1_in[50:0], v1_in[63:51]} ^ propagate_a) ^ carry_a;
+  assign mid2 = entry_select ? entry2 : propagate_b ^ carry_b;
+  assign mid3 = entry_select ? entry3 : ({v3_in[47:0], v3_in[63:48]} ^ propagate_b) ^ carry_b;
 
   // SECOND HALF
   logic [63:0] propagate_c;

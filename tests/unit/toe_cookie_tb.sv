@@ -363,12 +363,12 @@ module toe_cookie_tb;
       run_phase(150, 50, 1, 1, 1'b0);
       check(stalled_offers == waits_before, $sformatf("paced requests waited %0d cycles", stalled_offers - waits_before));
     end
-    check(worst_latency == 12 && best_latency == 12, $sformatf("verdict latency %0d to %0d cycles", best_latency, worst_latency));
+    check(worst_latency == 13 && best_latency == 13, $sformatf("verdict latency %0d to %0d cycles", best_latency, worst_latency));
 
     // Irregular gaps, then a request in every cycle
     worst_latency = 0;
     run_phase(300, 30, 1, 3, 1'b0);
-    check(worst_latency <= 14, $sformatf("verdict latency up to %0d cycles with irregular gaps", worst_latency));
+    check(worst_latency <= 15, $sformatf("verdict latency up to %0d cycles with irregular gaps", worst_latency));
     irregular_latency = worst_latency;
     run_phase(200, 50, 0, 0, 1'b0);
 
@@ -402,7 +402,7 @@ module toe_cookie_tb;
 
     check(expected_synack.size() == 0 && expected_verdict.size() == 0, "results missing at the end");
     check(syn_counted == synacks_sent, $sformatf("SYN counter %0d, SYN-ACKs %0d", syn_counted, synacks_sent));
-    $display("cookie: verdict latency 12 cycles paced, up to %0d with irregular gaps, %0d SYN-ACKs", irregular_latency, synacks_sent);
+    $display("cookie: verdict latency 13 cycles paced, up to %0d with irregular gaps, %0d SYN-ACKs", irregular_latency, synacks_sent);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
