@@ -272,14 +272,21 @@ cell's bank is ``(k[1:0] + extent[1:0]) mod 4`` and its row within the bank is
 releases them together, so the free-cell bitmap is kept as one flop per
 extent (128 flops) rather than one per cell, which would hold eight equal
 copies. The allocator keeps a free extent ready for the table's second
-stage.
+stage, and the hole pool allocator does the same with a free pool index.
+Each allocator registers the table's take before it acts on it. The taken
+index is withdrawn (``extent_available`` or ``hole_available`` low) in the
+cycle after the take, and the next ready index is offered two cycles after
+the take, in time for the next header op. Only header ops take, so takes
+are always at least two cycles apart.
 
 Each bank has two requesters: the writer, which reads partial cells and
 writes merged ones, and the extractor, which reads. The writer goes first. An
 extractor request that has waited three cycles wins the next cycle, so the
-extractor gets one access in four on each bank at least. A grant in cycle 0
-returns read data from a register in ``reasm`` in cycle 3, with a valid bit
-to the requester that was granted.
+extractor gets one access in four on each bank at least. That wait is kept in
+a register, so each grant is one gate on the requests, which must come from
+flops in the requesting units. A grant in cycle 0 returns read data from a
+register in ``reasm`` in cycle 3, with a valid bit to the requester that was
+granted.
 
 The writer keeps its most recent cells, so a merge that follows a write of
 the same cell takes the written data and never a stale read.

@@ -207,9 +207,12 @@ module toe_reasm
 
   // REASSEMBLY BUFFER BANKS
   // The writer wins a bank unless the extractor has waited three cycles, so
-  // the extractor gets at least one access in every four cycles.
+  // the extractor gets at least one access in every four cycles. The grants
+  // leave combinationally from the requests, so the wait is decoded into a
+  // register one cycle ahead and the grant is a single gate on each request.
   for (genvar bank = 0; bank < 4; bank++) begin : rb_bank
     logic [1:0] waited;
+    logic starved;                             // extractor waited three cycles
     logic reader_first;
     logic enable;
     logic write_enable;
@@ -219,7 +222,7 @@ module toe_reasm
     logic [127:0] low_data;
     logic [127:0] high_data;
 
-    assign reader_first = reader_request[bank] & (waited == 2'd3);
+    assign reader_first = reader_request[bank] & starved;
     assign writer_grant[bank] = writer_request[bank] & ~reader_first;
     assign reader_grant[bank] = reader_request[bank] & (reader_first | ~writer_request[bank]);
     assign enable = writer_grant[bank] | reader_grant[bank];
@@ -229,6 +232,7 @@ module toe_reasm
     always_ff @(posedge clk) begin
       if (reset) begin
         waited <= '0;
+        starved <= 1'b0;
         writer_reading <= '0;
         reader_reading <= '0;
         writer_read_valid[bank] <= 1'b0;
@@ -236,8 +240,10 @@ module toe_reasm
       end else begin
         if (reader_request[bank] && !reader_grant[bank]) begin
           waited <= waited + 2'd1;
+          starved <= waited == 2'd2;
         end else begin
           waited <= '0;
+          starved <= 1'b0;
         end
 
         writer_reading <= {writer_reading[0], writer_grant[bank] & ~writer_write[bank]};

@@ -86,6 +86,10 @@ module toe_reasm_allocator #(
   end
 
   // READY INDICES
+  // The take arrives late from the table, so it is registered before it
+  // moves the ready indices or starts a search. The taken index stays in
+  // first for one more cycle with available held low, and the second index
+  // moves up in time for the next header op two cycles after the take.
   logic first_valid;
   logic [INDEX_BITS-1:0] first;
   logic second_valid;
@@ -93,9 +97,8 @@ module toe_reasm_allocator #(
   logic taking;
   logic start;
 
-  assign taking = take & first_valid;
   assign start = ~searching & group_found & (~first_valid | ~second_valid | taking);
-  assign available = first_valid;
+  assign available = first_valid & ~taking;
   assign next = first;
 
   always_ff @(posedge clk) begin
@@ -106,7 +109,9 @@ module toe_reasm_allocator #(
       searching <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
+      taking <= 1'b0;
     end else begin
+      taking <= take & available;
       free <= (free | release_mask) & ~claim_mask;
       group_summary <= group_free;
       claimed_before <= claim;

@@ -758,13 +758,14 @@ module toe_reasm_tb;
       step();
       extent_take = 1'b0;
       taken++;
+      step();
       if (taken < EXTENTS && !extent_available) begin
         ready_misses++;
       end
     end
     step(10);
     check(taken == EXTENTS && unique_ok, "extents: all 128 extents handed out once");
-    check(ready_misses == 0, "extents: next extent ready one cycle after a take");
+    check(ready_misses == 0, "extents: next extent ready for the next header op two cycles after a take");
     check(!extent_available, "extents: none available when exhausted");
 
     // Returned extents are taken again at every spacing that the table uses,
@@ -817,13 +818,14 @@ module toe_reasm_tb;
       step();
       hole_take = 1'b0;
       taken++;
+      step();
       if (taken < POOL_HOLES && !hole_available) begin
         ready_misses++;
       end
     end
     step(10);
     check(taken == POOL_HOLES && unique_ok, "holes: all 512 descriptors handed out once");
-    check(ready_misses == 0, "holes: next descriptor ready one cycle after a take");
+    check(ready_misses == 0, "holes: next descriptor ready for the next header op two cycles after a take");
     check(!hole_available, "holes: none available when exhausted");
 
     foreach (seen_hole[hole]) begin
@@ -851,7 +853,104 @@ module toe_reasm_tb;
       step(3);
     end
     check(taken == 3 && seen_hole[3] && seen_hole[511] && seen_hole[256], "holes: exactly the freed descriptors are retaken");
+
+    // A release that arrives between two takes two cycles apart, with one or
+    // two indices ready at the first take, is handed out after them.
+    for (int pool = 0; pool < 2; pool++) begin
+      for (int ready = 1; ready <= 2; ready++) begin
+        int late;
+        int held[$];
+        bit repeated;
+        value = '0;
+        value.kind = pool == 0 ? OP_DELTA : OP_ROLLBACK;
+        for (int item = 0; item < ready; item++) begin
+          if (pool == 0) begin
+            value.extent_freed = 1'b1;
+            value.extent = extent_t'(40 + item);
+            send_internal(value);
+          end else begin
+            value.holes_freed_valid[item] = 1'b1;
+            value.holes_freed[item] = hole_index_t'(300 + item);
+          end
+        end
+        if (pool == 1) begin
+          send_internal(value);
+        end
+        step(12);
+        if (cycle % 2 == 1) begin
+          step();
+        end
+
+        late = pool == 0 ? 90 + ready : 400 + ready;
+        value = '0;
+        value.kind = pool == 0 ? OP_DELTA : OP_ROLLBACK;
+        value.extent_freed = pool == 0;
+        value.extent = extent_t'(late);
+        value.holes_freed_valid[0] = pool == 1;
+        value.holes_freed[0] = hole_index_t'(late);
+        send_internal(value);
+
+        taken = 0;
+        held = {};
+        for (int attempt = 0; attempt < 10; attempt++) begin
+          if (pool == 0 ? extent_available : hole_available) begin
+            held.push_back(pool == 0 ? int'(extent_next) : int'(hole_next));
+            extent_take = pool == 0;
+            hole_take = pool == 1;
+            step();
+            extent_take = 1'b0;
+            hole_take = 1'b0;
+            taken++;
+            step();
+          end else begin
+            step(2);
+          end
+        end
+        repeated = 1'b0;
+        foreach (held[item]) begin
+          for (int other = 0; other < item; other++) begin
+            repeated |= held[item] == held[other];
+          end
+        end
+        check(taken == ready + 1 && !repeated && held[held.size() - 1] == late, $sformatf("%s: release between two takes with %0d ready", pool == 0 ? "extents" : "holes", ready));
+      end
+    end
   endtask
+
+  // ALLOCATOR MONITOR
+  // An index that the table has taken must not be offered again before its
+  // release. Inputs change just after the rising edge, so the falling edge
+  // sees what the next rising edge samples.
+  bit extent_held[EXTENTS];
+  bit hole_held[POOL_HOLES];
+  int offer_errors = 0;
+
+  always @(negedge clk) begin
+    if (!reset) begin
+      if (extent_available && extent_held[extent_next]) begin
+        offer_errors++;
+      end
+      if (hole_available && hole_held[hole_next]) begin
+        offer_errors++;
+      end
+      if (extent_take) begin
+        offer_errors += int'(!extent_available);
+        extent_held[extent_next] = 1'b1;
+      end
+      if (hole_take) begin
+        offer_errors += int'(!hole_available);
+        hole_held[hole_next] = 1'b1;
+      end
+      if (internal_valid && internal_result.extent_freed) begin
+        extent_held[internal_result.extent] = 1'b0;
+      end
+      for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
+        if (internal_valid && internal_result.holes_freed_valid[slot]) begin
+          hole_held[internal_result.holes_freed[slot]] = 1'b0;
+        end
+      end
+    end
+  end
 
   // REASSEMBLY BUFFER BANKS
   logic [255:0] bank_model[4][256];
@@ -1006,6 +1105,7 @@ module toe_reasm_tb;
     test_backpressure();
     test_banks();
     test_allocators();
+    check(offer_errors == 0, "allocators: an index held by the table is never offered or taken again");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
