@@ -233,8 +233,9 @@ bank is not read. Two buffered writes of the same row are combined.
   until it is admitted. The pipeline model shows that it then waits at most 3
   cycles more.
 
-The plan and results leave the table 4 cycles after the header op was
-accepted. ``header_ready`` is low while ``header_space`` is low, during the
+A header op waits one cycle in an input register before it is issued, so the
+plan and results leave the table 5 cycles after the header op was accepted.
+``header_ready`` is low while ``header_space`` is low, during the
 initial clear and in odd cycles. The 2,048 CBs are cleared in 256 cycles after
 each core reset, and ``clear_done`` rises when the clear ends. One op leaves
 the second stage per cycle, so ``result_valid`` and ``internal_valid`` are

@@ -111,11 +111,13 @@ module toe_table
   logic first_from_done;
   logic [BANKS-1:0] first_bank;
   table_op_t first_op;
+  seq_t first_end;
 
   logic second_valid;                             // update
   logic second_sweep;
   logic second_bypass;
   logic second_tag_match;
+  logic bypass_tag_match;                         // against the block of the op ahead
   seq_t second_end;
   cb_t second_cb;
   table_op_t second_op;
@@ -148,31 +150,57 @@ module toe_table
   logic done_extent_freed;
 
   // BANK OCCUPANCY
-  // An odd-cycle op or a sweep read may use a bank only while none of its
-  // ops is in flight, which keeps the two-entry buffer from overflowing when
-  // header ops follow on every even cycle.
+  // An op outside a header slot, or a sweep read, may use a bank only while
+  // none of its ops is in flight, which keeps the two-entry buffer from
+  // overflowing when header ops fill every header slot. The busy banks are
+  // registered from the ops issued and in the read, first and second stages.
   logic [BANKS-1:0] bank_busy;
+  logic issue_valid;
+  table_op_t issue_op;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_busy[b] = read_valid && read_op.index[2:0] == 3'(b)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_busy <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        bank_busy[b] <= issue_valid && issue_op.index[2:0] == 3'(b)
+                        || read_valid && read_op.index[2:0] == 3'(b)
                         || first_valid && first_op.index[2:0] == 3'(b)
-                        || second_valid && second_op.index[2:0] == 3'(b)
-                        || done_valid && done_index[2:0] == 3'(b);
+                        || second_valid && second_op.index[2:0] == 3'(b);
+      end
     end
   end
 
   // HEADER ADMISSION
+  // A header op is accepted in an even cycle and issued from the entry
+  // register in the next one, so the odd cycles are the header issue slots.
+  // The wait limit is checked one cycle early for the same reason.
   logic [3:0] waited;
   logic starved;
   logic header_take;
+  logic header_slot;
+  logic entry_valid;
+  header_op_t entry_op;
 
-  assign starved = waited >= 4'(WAIT_LIMIT);
+  assign starved = waited >= 4'(WAIT_LIMIT - 1);
   assign header_ready = even && clear_done && header_space && !starved;
   assign header_take = header_valid && header_ready;
+  assign header_slot = !even;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= header_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_op <= header_op;
+  end
 
   // INTERNAL ARBITRATION
-  // Even cycles without a header op take an internal op on any bank.
+  // Header slots without a header op take an internal op on any bank.
   logic age_valid;
   conn_index_t age_index;
   flow_tag_t age_tag;
@@ -186,10 +214,10 @@ module toe_table
   logic grant_age;
   logic internal_take;
 
-  assign internal_slot = clear_done && !header_take;
-  assign reasm_eligible = reasm_op_valid && internal_slot && (even || !bank_busy[reasm_op.index[2:0]]);
-  assign delta_eligible = delta_valid && internal_slot && (even || !bank_busy[delta_op.index[2:0]]);
-  assign age_eligible = age_valid && internal_slot && (even || !bank_busy[age_index[2:0]]);
+  assign internal_slot = clear_done && !entry_valid;
+  assign reasm_eligible = reasm_op_valid && internal_slot && (header_slot || !bank_busy[reasm_op.index[2:0]]);
+  assign delta_eligible = delta_valid && internal_slot && (header_slot || !bank_busy[delta_op.index[2:0]]);
+  assign age_eligible = age_valid && internal_slot && (header_slot || !bank_busy[age_index[2:0]]);
   assign grant_reasm = reasm_eligible && (!delta_eligible || !prefer_delta);
   assign grant_delta = delta_eligible && !grant_reasm;
   assign grant_age = age_eligible && !reasm_eligible && !delta_eligible;
@@ -220,13 +248,11 @@ module toe_table
   logic sweep_take;
   logic sweep_rewind;
 
-  assign sweep_take = clear_done && !header_take && !internal_take && !age_valid
+  assign sweep_take = clear_done && !entry_valid && !internal_take && !age_valid
                       && !bank_busy[sweep_index[2:0]];
 
   // ISSUE
   table_op_t internal_op;
-  table_op_t issue_op;
-  logic issue_valid;
   logic issue_hit;
   logic issue_read;
   logic [BANKS-1:0] buffer_hit;
@@ -265,21 +291,21 @@ module toe_table
 
   always_comb begin
     issue_op = internal_op;
-    if (header_take) begin
+    if (entry_valid) begin
       issue_op = '0;
       issue_op.header = 1'b1;
-      issue_op.index = header_op.index;
-      issue_op.tag = header_op.tag;
-      issue_op.word = header_op.seq;
-      issue_op.length = header_op.length;
-      issue_op.fin = header_op.fin;
-      issue_op.rst = header_op.rst;
+      issue_op.index = entry_op.index;
+      issue_op.tag = entry_op.tag;
+      issue_op.word = entry_op.seq;
+      issue_op.length = entry_op.length;
+      issue_op.fin = entry_op.fin;
+      issue_op.rst = entry_op.rst;
     end
   end
 
   // An op whose block waits in a buffer or in the result register takes it
   // from there and leaves the bank free for a drain.
-  assign issue_valid = header_take || internal_take;
+  assign issue_valid = entry_valid || internal_take;
   assign done_hit = done_write && done_index == issue_op.index;
   assign issue_hit = buffer_hit != '0 || done_hit;
   assign issue_read = issue_valid && !issue_hit || sweep_take;
@@ -318,8 +344,6 @@ module toe_table
       .drain(drain),
       .drain_row(drain_row),
       .drain_data(drain_data),
-      .lookup_here(first_valid && first_op.index[2:0] == 3'(b)),
-      .lookup_row(first_op.index[10:3]),
       .forward_hit(forward_hit[b]),
       .forward_data(forward_data[b])
     );
@@ -382,6 +406,7 @@ module toe_table
 
   always_ff @(posedge clk) begin
     first_op <= read_op;
+    first_end <= read_op.word + 32'(read_op.length);
     first_from_done <= second_valid && second_op.index == read_op.index;
   end
 
@@ -415,13 +440,19 @@ module toe_table
   assign macro_cb = channel_data[0] | channel_data[1] | channel_data[2];
 
   // FORWARD
+  // Each source is compared with the tag before the select.
+  logic first_tag_match;
+
   always_comb begin
     if (first_from_done) begin
       first_cb = done_cb;
+      first_tag_match = done_cb.tag == first_op.tag;
     end else if (forward_hit != '0) begin
       first_cb = buffered_cb;
+      first_tag_match = buffered_cb.tag == first_op.tag;
     end else begin
       first_cb = macro_cb;
+      first_tag_match = macro_cb.tag == first_op.tag;
     end
   end
 
@@ -438,95 +469,231 @@ module toe_table
   always_ff @(posedge clk) begin
     second_op <= first_op;
     second_cb <= first_cb;
-    second_tag_match <= first_cb.tag == first_op.tag;
-    second_end <= first_op.word + 32'(first_op.length);
+    second_tag_match <= first_tag_match;
+    second_end <= first_end;
     second_bypass <= second_valid && second_op.index == first_op.index;
   end
 
   // SECOND STAGE
-  // The result register holds the op one cycle ahead, so it replaces the
-  // block that was forwarded a cycle earlier.
+  // The update is computed for the forwarded block and for the block in the
+  // result register side by side, and the bypass selects the outcome. The
+  // sequence compares of the bypassed block are made a cycle early, so the
+  // loop through the result register holds the next-state logic and a mux.
+  typedef struct packed {
+    cb_t cb;
+    logic write;
+    logic rcv_from_word;
+    logic extent_take;
+    logic hole_take;
+    segment_kind_t segment_kind;
+    logic tracked;
+    logic opened;
+    logic fin;
+    logic rst;
+    logic carried;
+    seq_t rcv_before;
+    seq_t hole_end;
+    logic plan_write;
+    logic [7:0] position;
+    logic [15:0] skip;
+    logic [8:0] count;
+    logic applied;
+    logic merged;
+    logic [HOLES_PER_CONN-1:0] freed_mask;
+    logic extent_freed;
+  } outcome_t;
+
+  typedef struct packed {
+    logic start_at_or_below;
+    logic end_at_or_below;
+    logic truncated;
+    logic start_inside;
+    logic at_rcv_nxt;
+  } order_t;
+
   cb_t update_cb;
-  logic update_tag_match;
-  cb_t next_cb;
-  logic next_write;
-  logic next_extent_take;
-  logic next_hole_take;
-  segment_kind_t next_segment_kind;
-  logic next_tracked;
-  logic next_opened;
-  logic next_fin;
-  logic next_rst;
-  logic next_carried;
-  seq_t next_rcv_before;
-  seq_t next_hole_end;
-  logic next_plan_write;
-  logic [7:0] next_position;
-  logic [15:0] next_skip;
-  logic [8:0] next_count;
-  logic next_applied;
-  logic next_merged;
-  logic [HOLES_PER_CONN-1:0] next_freed_mask;
-  logic next_extent_freed;
+  cb_t [1:0] source_cb;
+  logic [1:0] source_tag_match;
+  order_t [1:0] source_order;
+  outcome_t [1:0] outcome;
+  outcome_t chosen;
 
+  assign source_cb[0] = second_cb;
+  assign source_cb[1] = done_cb;
+  assign source_tag_match[0] = second_tag_match;
+  assign source_tag_match[1] = bypass_tag_match;
   assign update_cb = second_bypass ? done_cb : second_cb;
-  assign update_tag_match = second_bypass ? done_cb.tag == second_op.tag : second_tag_match;
 
-  toe_table_update update (
-    .header(second_op.header),
-    .kind(second_op.kind),
-    .tag(second_op.tag),
-    .word(second_op.word),
-    .segment_end(second_end),
-    .length(second_op.length),
-    .fin(second_op.fin),
-    .rst(second_op.rst),
-    .hole(second_op.hole),
-    .drop_open(second_op.drop_open),
-    .consumed(second_op.consumed),
-    .served(second_op.served),
-    .admit(second_op.admit),
-    .close(second_op.close),
-    .cb(update_cb),
-    .tag_match(update_tag_match),
-    .epoch(epoch),
-    .age_limit(cfg.age_limit),
-    .extent_available(extent_available),
-    .extent_next(extent_next),
-    .hole_available(hole_available),
-    .hole_next(hole_next),
-    .cb_next(next_cb),
-    .write(next_write),
-    .extent_take(next_extent_take),
-    .hole_take(next_hole_take),
-    .segment_kind(next_segment_kind),
-    .tracked(next_tracked),
-    .opened(next_opened),
-    .fin_accepted(next_fin),
-    .rst_accepted(next_rst),
-    .carried(next_carried),
-    .rcv_before(next_rcv_before),
-    .hole_end(next_hole_end),
-    .plan_write(next_plan_write),
-    .plan_position(next_position),
-    .plan_skip(next_skip),
-    .plan_count(next_count),
-    .applied(next_applied),
-    .merged(next_merged),
-    .freed_mask(next_freed_mask),
-    .extent_freed(next_extent_freed)
-  );
+  // SEQUENCE COMPARES
+  // Each compare is the sign of one difference in serial arithmetic. Against
+  // the forwarded block they are made here from registers.
+  logic [8:0] stored_window;
+  seq_t start_distance;
+  seq_t end_distance;
+  seq_t edge_beyond_end;
+  seq_t start_beyond_edge;
 
-  assign extent_take = second_valid && next_extent_take;
-  assign hole_take = second_valid && next_hole_take;
+  assign stored_window = 9'd256 - second_cb.held;
+  assign start_distance = second_cb.rcv_nxt - second_op.word;
+  assign end_distance = second_cb.rcv_nxt - second_end;
+  assign edge_beyond_end = second_cb.rcv_nxt + 32'(stored_window) - second_end;
+  assign start_beyond_edge = second_op.word - second_cb.rcv_nxt - 32'(stored_window);
+  assign source_order[0].start_at_or_below = !start_distance[31];
+  assign source_order[0].end_at_or_below = !end_distance[31];
+  assign source_order[0].truncated = edge_beyond_end[31];
+  assign source_order[0].start_inside = start_beyond_edge[31];
+  assign source_order[0].at_rcv_nxt = second_op.word == second_cb.rcv_nxt;
+
+  // BYPASS COMPARES
+  // An op one cycle behind on the same bank always issues in a header slot,
+  // since the bank is busy in the other slots. The op ahead is then an
+  // internal op that issued with its bank idle, so it neither opened its
+  // block nor took the bypass itself. The block that it hands over keeps the
+  // tag and rcv_nxt of the block that it read, or takes rcv_nxt from its
+  // value. Both are compared here with the op in the first stage, and the
+  // compares against the right edge keep bits 30 to 9 reduced and the low
+  // nine bits, so that the window of the handed block only adds a 9-bit
+  // carry in the second stage.
+  localparam int RCV_CHOICES = 2;
+
+  typedef struct packed {
+    logic start_sign;                             // rcv_nxt - word
+    logic at_word;
+    logic end_sign;                               // rcv_nxt - segment end
+    logic end_ones;
+    logic [8:0] end_low;
+    logic edge_sign;                              // word - rcv_nxt
+    logic edge_zeros;
+    logic [8:0] edge_low;
+  } partial_t;
+
+  seq_t [RCV_CHOICES-1:0] rcv_value;
+  partial_t [RCV_CHOICES-1:0] partial;
+  partial_t [RCV_CHOICES-1:0] bypass_partial;
+  logic [RCV_CHOICES-1:0] rcv_choice;
+  logic [RCV_CHOICES-1:0] bypass_choice;
+
+  assign rcv_value[0] = second_cb.rcv_nxt;
+  assign rcv_value[1] = second_op.word;
+
+  for (genvar choice = 0; choice < RCV_CHOICES; choice++) begin : candidate
+    seq_t below_start;
+    seq_t below_end;
+    seq_t above;
+
+    assign below_start = rcv_value[choice] - first_op.word;
+    assign below_end = rcv_value[choice] - first_end;
+    assign above = first_op.word - rcv_value[choice];
+    assign partial[choice].start_sign = below_start[31];
+    assign partial[choice].at_word = rcv_value[choice] == first_op.word;
+    assign partial[choice].end_sign = below_end[31];
+    assign partial[choice].end_ones = &below_end[30:9];
+    assign partial[choice].end_low = below_end[8:0];
+    assign partial[choice].edge_sign = above[31];
+    assign partial[choice].edge_zeros = above[30:9] == '0;
+    assign partial[choice].edge_low = above[8:0];
+  end
+
+  assign rcv_choice[0] = !outcome[0].rcv_from_word;
+  assign rcv_choice[1] = outcome[0].rcv_from_word;
+
+  always_ff @(posedge clk) begin
+    bypass_partial <= partial;
+    bypass_choice <= rcv_choice;
+    bypass_tag_match <= second_cb.tag == first_op.tag;
+  end
+
+  partial_t picked;
+  logic [8:0] bypass_window;
+  logic [9:0] end_low_sum;
+  logic [9:0] edge_low_difference;
+
+  always_comb begin
+    picked = '0;
+    for (int choice = 0; choice < RCV_CHOICES; choice++) begin
+      picked = picked | bypass_partial[choice] & {$bits(partial_t){bypass_choice[choice]}};
+    end
+  end
+
+  assign bypass_window = 9'd256 - done_cb.held;
+  assign end_low_sum = {1'b0, picked.end_low} + {1'b0, bypass_window};
+  assign edge_low_difference = {1'b0, picked.edge_low} - {1'b0, bypass_window};
+  assign source_order[1].start_at_or_below = !picked.start_sign;
+  assign source_order[1].end_at_or_below = !picked.end_sign;
+  assign source_order[1].truncated = picked.end_sign ^ (picked.end_ones && end_low_sum[9]);
+  assign source_order[1].start_inside = picked.edge_sign ^ (picked.edge_zeros && edge_low_difference[9]);
+  assign source_order[1].at_rcv_nxt = picked.at_word;
+
+  for (genvar source = 0; source < 2; source++) begin : update
+    toe_table_update logic_unit (
+      .header(second_op.header),
+      .kind(second_op.kind),
+      .tag(second_op.tag),
+      .word(second_op.word),
+      .segment_end(second_end),
+      .length(second_op.length),
+      .fin(second_op.fin),
+      .rst(second_op.rst),
+      .hole(second_op.hole),
+      .drop_open(second_op.drop_open),
+      .consumed(second_op.consumed),
+      .served(second_op.served),
+      .admit(second_op.admit),
+      .close(second_op.close),
+      .cb(source_cb[source]),
+      .tag_match(source_tag_match[source]),
+      .start_at_or_below(source_order[source].start_at_or_below),
+      .end_at_or_below(source_order[source].end_at_or_below),
+      .truncated(source_order[source].truncated),
+      .start_inside(source_order[source].start_inside),
+      .at_rcv_nxt(source_order[source].at_rcv_nxt),
+      .epoch(epoch),
+      .age_limit(cfg.age_limit),
+      .extent_available(extent_available),
+      .extent_next(extent_next),
+      .hole_available(hole_available),
+      .hole_next(hole_next),
+      .cb_next(outcome[source].cb),
+      .write(outcome[source].write),
+      .rcv_from_word(outcome[source].rcv_from_word),
+      .extent_take(outcome[source].extent_take),
+      .hole_take(outcome[source].hole_take),
+      .segment_kind(outcome[source].segment_kind),
+      .tracked(outcome[source].tracked),
+      .opened(outcome[source].opened),
+      .fin_accepted(outcome[source].fin),
+      .rst_accepted(outcome[source].rst),
+      .carried(outcome[source].carried),
+      .rcv_before(outcome[source].rcv_before),
+      .hole_end(outcome[source].hole_end),
+      .plan_write(outcome[source].plan_write),
+      .plan_position(outcome[source].position),
+      .plan_skip(outcome[source].skip),
+      .plan_count(outcome[source].count),
+      .applied(outcome[source].applied),
+      .merged(outcome[source].merged),
+      .freed_mask(outcome[source].freed_mask),
+      .extent_freed(outcome[source].extent_freed)
+    );
+  end
+
+  assign chosen = second_bypass ? outcome[1] : outcome[0];
+  assign extent_take = second_valid && chosen.extent_take;
+  assign hole_take = second_valid && chosen.hole_take;
 
   // SWEEP CHECK
   // A block found old is proposed for OP_AGE. The sweep reads behind it are
   // dropped and the walk resumes after it, or at it when the proposal
   // register is still full.
+  logic [1:0] source_old;
   logic sweep_old;
 
-  assign sweep_old = update_cb.state != CB_FREE && epoch - update_cb.epoch >= cfg.age_limit;
+  for (genvar source = 0; source < 2; source++) begin : age_check
+    assign source_old[source] = source_cb[source].state != CB_FREE
+                                && epoch - source_cb[source].epoch >= cfg.age_limit;
+  end
+
+  assign sweep_old = second_bypass ? source_old[1] : source_old[0];
   assign sweep_rewind = second_sweep && sweep_old;
 
   always_ff @(posedge clk) begin
@@ -561,7 +728,7 @@ module toe_table
       done_write <= 1'b0;
     end else begin
       done_valid <= second_valid;
-      done_write <= second_valid && next_write;
+      done_write <= second_valid && chosen.write;
     end
   end
 
@@ -569,27 +736,27 @@ module toe_table
     done_header <= second_op.header;
     done_kind <= second_op.kind;
     done_index <= second_op.index;
-    done_cb <= next_cb;
-    done_segment_kind <= next_segment_kind;
-    done_tracked <= next_tracked;
-    done_opened <= next_opened;
-    done_fin <= next_fin;
-    done_rst <= next_rst;
-    done_carried <= next_carried;
-    done_rcv_before <= next_rcv_before;
-    done_hole_taken <= next_hole_take;
+    done_cb <= chosen.cb;
+    done_segment_kind <= chosen.segment_kind;
+    done_tracked <= chosen.tracked;
+    done_opened <= chosen.opened;
+    done_fin <= chosen.fin;
+    done_rst <= chosen.rst;
+    done_carried <= chosen.carried;
+    done_rcv_before <= chosen.rcv_before;
+    done_hole_taken <= chosen.hole_take;
     done_hole <= hole_next;
     done_hole_start <= second_op.word;
-    done_hole_end <= next_hole_end;
-    done_extent_taken <= next_extent_take;
-    done_plan_write <= next_plan_write;
-    done_position <= next_position;
-    done_skip <= next_skip;
-    done_count <= next_count;
-    done_applied <= next_applied;
-    done_merged <= next_merged;
-    done_freed_mask <= next_freed_mask;
-    done_extent_freed <= next_extent_freed;
+    done_hole_end <= chosen.hole_end;
+    done_extent_taken <= chosen.extent_take;
+    done_plan_write <= chosen.plan_write;
+    done_position <= chosen.position;
+    done_skip <= chosen.skip;
+    done_count <= chosen.count;
+    done_applied <= chosen.applied;
+    done_merged <= chosen.merged;
+    done_freed_mask <= chosen.freed_mask;
+    done_extent_freed <= chosen.extent_freed;
   end
 
   // OUTPUTS

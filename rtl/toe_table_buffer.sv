@@ -27,8 +27,6 @@ module toe_table_buffer
   output cb_t drain_data,
 
   // FIRST-STAGE FORWARD
-  input  logic lookup_here,
-  input  logic [7:0] lookup_row,
   output logic forward_hit,
   output cb_t forward_data
 );
@@ -43,14 +41,12 @@ module toe_table_buffer
   logic [1:0] issue_match;
   logic [1:0] pending_match;
   logic [1:0] fill_match;
-  logic [1:0] lookup_match;
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
       issue_match[entry] = valid[entry] && issue_here && row[entry] == issue_row;
       pending_match[entry] = valid[entry] && pending_here && row[entry] == pending_row;
       fill_match[entry] = valid[entry] && fill && row[entry] == fill_row;
-      lookup_match[entry] = valid[entry] && lookup_here && row[entry] == lookup_row;
     end
   end
 
@@ -78,16 +74,6 @@ module toe_table_buffer
     end
   end
 
-  // FORWARD
-  assign forward_hit = lookup_match != 2'b00;
-
-  always_comb begin
-    forward_data = '0;
-    for (int entry = 0; entry < 2; entry++) begin
-      forward_data = forward_data | data[entry] & {CB_BITS{lookup_match[entry]}};
-    end
-  end
-
   // FILL
   // A result of a buffered row overwrites that entry, otherwise it takes an
   // entry that is free after this cycle's drain.
@@ -101,6 +87,32 @@ module toe_table_buffer
   assign allocate[0] = fill && fill_match == 2'b00 && free_after[0];
   assign allocate[1] = fill && fill_match == 2'b00 && !free_after[0] && free_after[1];
   assign load = fill_match | allocate;
+
+  // FORWARD
+  // The entry that the first stage forwards is chosen one cycle early from
+  // the op in the read stage. That entry cannot drain meanwhile, and a fill
+  // of the same row lands in the entry that it loads.
+  logic [1:0] lookup_next;
+  logic [1:0] lookup_match;
+
+  assign lookup_next = fill && pending_here && fill_row == pending_row ? load : pending_match;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_match <= 2'b00;
+    end else begin
+      lookup_match <= lookup_next;
+    end
+  end
+
+  assign forward_hit = lookup_match != 2'b00;
+
+  always_comb begin
+    forward_data = '0;
+    for (int entry = 0; entry < 2; entry++) begin
+      forward_data = forward_data | data[entry] & {CB_BITS{lookup_match[entry]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -21,6 +21,11 @@ module toe_table_update
   // CONTROL BLOCK
   input  cb_t cb,
   input  logic tag_match,
+  input  logic start_at_or_below,                 // sequence compares against cb
+  input  logic end_at_or_below,
+  input  logic truncated,
+  input  logic start_inside,
+  input  logic at_rcv_nxt,
   input  epoch_t epoch,
   input  epoch_t age_limit,
 
@@ -33,6 +38,7 @@ module toe_table_update
   // OUTCOME
   output cb_t cb_next,
   output logic write,
+  output logic rcv_from_word,                     // internal op wrote rcv_nxt from its value
   output logic extent_take,
   output logic hole_take,
   output segment_kind_t segment_kind,
@@ -79,29 +85,10 @@ module toe_table_update
   assign window = 9'd256 - cb.held;
   assign right_edge = cb.rcv_nxt + 32'(window);
 
-  // SEQUENCE COMPARES
-  // Each compare is the sign of one difference in serial arithmetic, and the
-  // two against the right edge are written as three-operand sums so that they
-  // do not wait for right_edge.
-  seq_t start_distance;
-  seq_t end_distance;
-  seq_t edge_beyond_end;
-  seq_t start_beyond_edge;
-  logic start_at_or_below;
-  logic end_at_or_below;
-  logic truncated;
-  logic start_inside;
-  logic at_rcv_nxt;
+  // SEQUENCE DISTANCE
+  logic [15:0] start_distance;
 
-  assign start_distance = cb.rcv_nxt - word;
-  assign end_distance = cb.rcv_nxt - segment_end;
-  assign edge_beyond_end = cb.rcv_nxt + 32'(window) - segment_end;
-  assign start_beyond_edge = word - cb.rcv_nxt - 32'(window);
-  assign start_at_or_below = !start_distance[31];
-  assign end_at_or_below = !end_distance[31];
-  assign truncated = edge_beyond_end[31];
-  assign start_inside = start_beyond_edge[31];
-  assign at_rcv_nxt = word == cb.rcv_nxt;
+  assign start_distance = cb.rcv_nxt[15:0] - word[15:0];
 
   // HEADER CASES
   logic in_order_data;
@@ -200,7 +187,7 @@ module toe_table_update
   assign plan_write = opens && payload
                       || header_changes && (in_order_data && in_order_count != 9'd0 || hole_listed);
   assign plan_position = header_found && in_order_data ? cb.rcv_nxt[7:0] : word[7:0];
-  assign plan_skip = header_found && in_order_data ? start_distance[15:0] : 16'd0;
+  assign plan_skip = header_found && in_order_data ? start_distance : 16'd0;
 
   always_comb begin
     if (!header_found) begin
@@ -261,7 +248,7 @@ module toe_table_update
   end
 
   assign merge_listed = merge_match != '0;
-  assign merge_advance = merge_listed && start_distance[31];
+  assign merge_advance = merge_listed && !start_at_or_below;
   assign merged = !header && found && kind == OP_MERGE && merge_listed;
 
   always_comb begin
@@ -295,6 +282,7 @@ module toe_table_update
   // written as zero, which lets synthesis drop them from the buffers.
   always_comb begin
     cb_next = cb;
+    rcv_from_word = 1'b0;
     new_slots = old_slots;
     cb_next.spare = '0;
     freed_mask = '0;
@@ -339,6 +327,7 @@ module toe_table_update
       case (kind)
         OP_ROLLBACK: begin
           cb_next.rcv_nxt = word;
+          rcv_from_word = 1'b1;
           cb_next.held = cb.held - rollback_bytes;
           cb_next.hole_count = 3'd0;
           freed_mask = listed;
@@ -364,6 +353,7 @@ module toe_table_update
             cb_next.hole_count = last_slot;
             if (merge_advance) begin
               cb_next.rcv_nxt = word;
+              rcv_from_word = 1'b1;
               cb_next.held = merge_held;
             end
           end

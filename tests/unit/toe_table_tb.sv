@@ -91,7 +91,7 @@ module toe_table_tb;
     logic header;
     header_op_t header_op;
     internal_op_t op;
-    int cycle;
+    int cycle;                                    // issue cycle
   } issued_t;
 
   issued_t issued [$];
@@ -576,6 +576,8 @@ module toe_table_tb;
 
   // MONITOR
   logic last_header_ready;
+  logic last_header_take;
+  logic last_bypass;
   logic [7:0] buffer_overflow;
 
   // A result of a bank with both entries held and none combining or
@@ -602,6 +604,8 @@ module toe_table_tb;
       model_epoch_cycle = 0;
       model_epoch = '0;
       last_header_ready = 1'b0;
+      last_header_take = 1'b0;
+      last_bypass = 1'b0;
     end else begin
       // handshake rules
       if (header_ready && (last_header_ready || !clear_done || !header_space)) begin
@@ -617,6 +621,12 @@ module toe_table_tb;
       if (!clear_done && (reasm_op_ready || delta_ready)) begin
         fail("internal op taken during the clear");
       end
+      // The bypass compares of the table assume an internal op ahead that
+      // took no bypass itself.
+      if (dut.second_valid && dut.second_bypass && (dut.done_header || last_bypass)) begin
+        fail("bypass behind a header op or behind a bypass");
+      end
+      last_bypass = dut.second_valid && dut.second_bypass;
 
       // coverage from inside the pipeline
       if (dut.second_valid && dut.second_bypass) begin
@@ -659,23 +669,19 @@ module toe_table_tb;
         fail("allocator take without an op");
       end
       if (issued.size() != 0 && issued[0].cycle < cycle - 4) begin
-        fail("op without a result four cycles after it was taken");
+        fail("op without a result four cycles after it was issued");
         void'(issued.pop_front());
       end
       if (count != '0 && !(internal_valid && internal_result.kind == OP_AGE)) begin
         fail("counter pulse without an aging free");
       end
 
-      // ops taken in this cycle
-      if (int'(header_valid && header_ready) + int'(reasm_op_valid && reasm_op_ready)
+      // ops issued in this cycle
+      // A header op issues in the cycle after it is taken, an internal op at
+      // once, so an internal op taken with a header op goes ahead of it.
+      if (int'(last_header_take) + int'(reasm_op_valid && reasm_op_ready)
           + int'(delta_valid && delta_ready) > 1) begin
-        fail("more than one op taken in a cycle");
-      end
-      if (header_valid && header_ready) begin
-        entry.header = 1'b1;
-        entry.header_op = header_op;
-        entry.cycle = cycle;
-        issued.push_back(entry);
+        fail("more than one op issued in a cycle");
       end
       if (reasm_op_valid && reasm_op_ready) begin
         entry.header = 1'b0;
@@ -689,6 +695,13 @@ module toe_table_tb;
         entry.cycle = cycle;
         issued.push_back(entry);
       end
+      if (header_valid && header_ready) begin
+        entry.header = 1'b1;
+        entry.header_op = header_op;
+        entry.cycle = cycle + 1;
+        issued.push_back(entry);
+      end
+      last_header_take = header_valid && header_ready;
 
       // epoch model
       if (model_epoch_cycle >= int'(cfg.epoch_cycles) - 1) begin
@@ -1017,6 +1030,17 @@ module toe_table_tb;
     repeat (4000) @(posedge clk);
     settle();
     finish_case("delta_then_header", seen_bypass > 20, pipeline_coverage());
+
+    // Internal ops and header ops packed on two blocks, so that the bypass
+    // hands rolled back, merged and closed blocks to the op behind.
+    start_case(65535);
+    indices = '{11'h512, 11'h513};
+    header_percent = 100;
+    reasm_percent = 50;
+    delta_percent = 100;
+    repeat (6000) @(posedge clk);
+    settle();
+    finish_case("bypass_packed", seen_bypass > 150 && seen_kind[SEG_IN_ORDER] > 100, pipeline_coverage());
 
     // Header ops on every even cycle into one bank, internal ops waiting on it.
     start_case(65535);
