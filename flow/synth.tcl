@@ -36,6 +36,12 @@ foreach unit $units {
   setattr -mod -set keep_hierarchy 1 [lindex $found 0]
 }
 
+# The SipRound adders keep their own module so that ABC maps them against a
+# tight target. Against the full period it trades their prefix trees for
+# area, and two of them in series then miss the clock.
+setattr -mod -set sipround_adder 1 toe_cookie_carry*
+setattr -mod -set keep_hierarchy 1 toe_cookie_carry*
+
 # GENERIC SYNTHESIS
 synth -top $design_top -flatten -noabc -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -57,8 +63,11 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
+set adder_period 250
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
-  -constr $constraints -D $core_period
+  -constr $constraints -D $adder_period A:sipround_adder
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+  -constr $constraints -D $core_period * A:sipround_adder %d
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
@@ -70,23 +79,33 @@ proc count_cells {selection} {
 }
 
 tee -o $build_dir/1_synth_stat.rpt stat -top $design_top {*}$lib_args
-set report [open $build_dir/1_synth_units.rpt w]
-puts $report [format "%-18s %8s" unit cells]
-set total 0
+set unit_counts {}
+set counted 0
 foreach unit $units module $unit_modules {
-  set count [count_cells "$module/t:*"]
-  puts $report [format "%-18s %8d" $unit $count]
-  incr total $count
+  set count [count_cells "$module/t:*_ASAP7_*"]
+  dict set unit_counts $unit $count
+  incr counted $count
 }
 set others [count_cells "$design_top/t:*_ASAP7_*"]
-puts $report [format "%-18s %8d" top $others]
-puts $report [format "%-18s %8d" total [expr {$total + $others}]]
-close $report
+incr counted $others
 
 # NETLIST
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
 check -assert -mapped
+
+# The adders were still modules of their own when the units were counted, so
+# their cells are added to the cookie unit here.
+set total [count_cells "$design_top/t:*_ASAP7_*"]
+dict incr unit_counts cookie [expr {$total - $counted}]
+set report [open $build_dir/1_synth_units.rpt w]
+puts $report [format "%-18s %8s" unit cells]
+foreach unit $units {
+  puts $report [format "%-18s %8d" $unit [dict get $unit_counts $unit]]
+}
+puts $report [format "%-18s %8d" top $others]
+puts $report [format "%-18s %8d" total $total]
+close $report
 tee -o $build_dir/1_synth_area.rpt stat {*}$lib_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
