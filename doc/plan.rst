@@ -345,13 +345,24 @@ looked up by connection index.
 - A header result with ``tracked`` set, or a merge result with ``merged``
   set, finds the connection's entry or allocates one, and counts one pending
   event in it. A new entry takes its first unconsumed byte, queries served and
-  admitted from the result's snapshot.
+  admitted from the result's snapshot, and the known query length of its
+  extent (below).
 - Every event of a tracked connection lowers the pending count.
 - An entry is freed when its pending count is zero and no delta of it is in
   flight.
 
 Sizing follows from that: at most 16 entries in the verdict queue, 8 in the
 event queue, one event in work and up to 4 deltas in flight, 29 in all.
+
+A walk that stops before a query is complete also keeps the query's end,
+with the first unconsumed byte that it belongs to, in a store of one entry
+per extent. A connection that holds part of a query always owns an extent,
+so the store covers every such connection, while the tracking entry is freed
+as soon as no event of the connection is pending. A new tracking entry whose
+first unconsumed byte matches the store starts with the known length, and its
+event needs no read of the prefix cell. An extent release reported in an
+internal result clears the store entry, so a new owner of the extent never
+sees it.
 
 Events find their tracking entry through a 16-place order queue filled by
 the results, since every tracked result becomes exactly one event in order.

@@ -129,6 +129,7 @@ module toe_extract
   logic event_accept;
   logic [4:0] walk_entry;
   conn_index_t walk_index;
+  extent_t walk_extent;
   logic walk_cache;
   logic [7:0] pass_length;
   logic [8:0] finish_first;
@@ -160,6 +161,7 @@ module toe_extract
     .write_first(track_write_first),
     .write_length_known(walk_cache),
     .write_end(track_write_end),
+    .write_extent(walk_extent),
     .write_queries(track_write_queries),
     .write_admitted(track_write_admitted),
     .write_closing(track_write_closing),
@@ -435,7 +437,6 @@ module toe_extract
   conn_index_t walk_index_q;
   flow_tag_t walk_tag;
   seq_t walk_rcv_nxt;
-  extent_t walk_extent;
   logic walk_fin;
   logic walk_acknowledge;
   logic [31:0] walk_client_address;

@@ -36,6 +36,7 @@ module toe_extract_track
   input  logic [8:0] write_first,
   input  logic write_length_known,
   input  logic [8:0] write_end,
+  input  extent_t write_extent,
   input  logic [3:0] write_queries,
   input  logic write_admitted,
   input  logic write_closing,
@@ -60,6 +61,10 @@ module toe_extract_track
   logic [8:0] take_first;
   logic [3:0] take_queries;
   logic take_admitted;
+  logic take_extent_valid;
+  extent_t take_extent;
+  logic take_known;                               // a new entry starts with a known length
+  logic [8:0] take_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -79,6 +84,8 @@ module toe_extract_track
       take_held <= result.after.held;
       take_queries <= result.after.queries;
       take_admitted <= result.after.admitted;
+      take_extent_valid <= result.after.extent_valid;
+      take_extent <= result.after.extent;
     end else begin
       take_counted <= 1'b1;
       take_index <= internal_result.index;
@@ -86,6 +93,8 @@ module toe_extract_track
       take_held <= internal_result.after.held;
       take_queries <= internal_result.after.queries;
       take_admitted <= internal_result.after.admitted;
+      take_extent_valid <= internal_result.after.extent_valid;
+      take_extent <= internal_result.after.extent;
     end
   end
 
@@ -155,10 +164,98 @@ module toe_extract_track
   assign write_take = write_valid & write_ready;
   assign bus_index = allocate ? take_index : write_index;
   assign bus_first = allocate ? take_first : write_first;
-  assign bus_length_known = allocate ? 1'b0 : write_length_known;
-  assign bus_end = allocate ? '0 : write_end;
+  assign bus_length_known = allocate ? take_known : write_length_known;
+  assign bus_end = allocate ? take_end : write_end;
   assign bus_queries = allocate ? take_queries : write_queries;
   assign bus_admitted = allocate ? take_admitted : write_admitted;
+
+  // KNOWN LENGTHS BY EXTENT
+  // A connection with part of a query held always owns an extent, so the
+  // length that a walk found is also kept by extent. It then outlives the
+  // tracking entry, and a new entry starts with it while the first
+  // unconsumed byte is unchanged. A released extent forgets it.
+  logic keep_valid;
+  extent_t keep_extent;
+  logic keep_known;
+  logic [8:0] keep_first;
+  logic [8:0] keep_end;
+  logic forget_valid;
+  extent_t forget_extent;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      keep_valid <= 1'b0;
+      forget_valid <= 1'b0;
+    end else begin
+      keep_valid <= write_take;
+      forget_valid <= internal_valid & internal_result.extent_freed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_take) begin
+      keep_extent <= write_extent;
+      keep_known <= write_length_known & !write_closing;
+      keep_first <= write_first;
+      keep_end <= write_end;
+    end
+    forget_extent <= internal_result.extent;
+  end
+
+  logic [EXTENTS-1:0] known_valid;
+  logic [EXTENTS-1:0][8:0] known_first;
+  logic [EXTENTS-1:0][8:0] known_end;
+
+  for (genvar e = 0; e < EXTENTS; e++) begin : g_known
+    logic keep_here;
+    logic forget_here;
+    logic known_clk;
+
+    assign keep_here = keep_valid & keep_extent == 7'(e);
+    assign forget_here = forget_valid & forget_extent == 7'(e);
+
+    toe_clock_gate known_gate (
+      .clk(clk),
+      .enable(keep_here),
+      .test_enable(test_enable),
+      .gated_clk(known_clk)
+    );
+
+    always_ff @(posedge known_clk) begin
+      known_first[e] <= keep_first;
+      known_end[e] <= keep_end;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset | forget_here) begin
+        known_valid[e] <= 1'b0;
+      end else if (keep_here) begin
+        known_valid[e] <= keep_known;
+      end
+    end
+  end
+
+  // The pending keep and forget are newer than the store.
+  logic known_hit;
+  logic [8:0] known_start;
+
+  always_comb begin
+    if (forget_valid & forget_extent == take_extent) begin
+      known_hit = 1'b0;
+      known_start = keep_first;
+      take_end = keep_end;
+    end else if (keep_valid & keep_extent == take_extent) begin
+      known_hit = keep_known;
+      known_start = keep_first;
+      take_end = keep_end;
+    end else begin
+      known_hit = known_valid[take_extent];
+      known_start = known_first[take_extent];
+      take_end = known_end[take_extent];
+    end
+  end
+
+  assign take_known = take_extent_valid & known_hit & known_start == take_first;
 
   // ENTRY FIELDS
   for (genvar i = 0; i < TRACK_ENTRIES; i++) begin : g_entry
