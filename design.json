@@ -63,7 +63,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=handshake",
+      "+test=reorder",
+      "+test=checksum",
+      "+test=prefix",
+      "+test=aging",
+      "+test=ahb",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=limits",
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
