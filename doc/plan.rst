@@ -362,7 +362,8 @@ as soon as no event of the connection is pending. A new tracking entry whose
 first unconsumed byte matches the store starts with the known length, and its
 event needs no read of the prefix cell. An extent release reported in an
 internal result clears the store entry, so a new owner of the extent never
-sees it.
+sees it. A change of ``MAX_QUERY_LENGTH`` empties the store, because a length
+found under the old limit can be invalid under the new one.
 
 Events find their tracking entry through a 16-place order queue filled by
 the results, since every tracked result becomes exactly one event in order.

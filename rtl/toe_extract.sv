@@ -138,6 +138,7 @@ module toe_extract
     .clk(clk),
     .reset(reset),
     .test_enable(test_enable),
+    .max_query_length(cfg.max_query_length),
     .result_valid(result_valid),
     .result(result),
     .internal_valid(internal_valid),

@@ -5,6 +5,7 @@ module toe_extract_track
   input  logic clk,
   input  logic reset,
   input  logic test_enable,
+  input  logic [7:0] max_query_length,
 
   // TABLE RESULTS
   input  logic result_valid,
@@ -202,6 +203,20 @@ module toe_extract_track
     forget_extent <= internal_result.extent;
   end
 
+  // A new length limit applies to lengths already found, so the store is
+  // emptied when the limit changes.
+  logic [7:0] limit_seen;
+  logic limit_changed;
+
+  always_ff @(posedge clk) begin
+    limit_seen <= max_query_length;
+    if (reset) begin
+      limit_changed <= 1'b0;
+    end else begin
+      limit_changed <= limit_seen != max_query_length;
+    end
+  end
+
   logic [EXTENTS-1:0] known_valid;
   logic [EXTENTS-1:0][8:0] known_first;
   logic [EXTENTS-1:0][8:0] known_end;
@@ -227,7 +242,7 @@ module toe_extract_track
     end
 
     always_ff @(posedge clk) begin
-      if (reset | forget_here) begin
+      if (reset | forget_here | limit_changed) begin
         known_valid[e] <= 1'b0;
       end else if (keep_here) begin
         known_valid[e] <= keep_known;
@@ -240,7 +255,7 @@ module toe_extract_track
   logic [8:0] known_start;
 
   always_comb begin
-    if (forget_valid & forget_extent == take_extent) begin
+    if (limit_changed | (forget_valid & forget_extent == take_extent)) begin
       known_hit = 1'b0;
       known_start = keep_first;
       take_end = keep_end;
