@@ -15,8 +15,9 @@ control port on a 400 MHz fabric clock.
 
 The block is not signed off. It has its specification, reference and Murphi
 models, full-size RTL with unit benches, a top-level bench, constraints, and
-a flow that reaches global placement (scripts for scan, clock tree, routing,
-ECO and GDS exist but have not run on this design). Figures below come from
+a flow that reaches global placement. Scan stitching and the scan shift and
+reset checks have run on the placed design; the scripts for the clock tree,
+routing, ECO and GDS have run only on a smaller trial netlist. Figures below come from
 the runs named in `runs/index.rst`; the bench figures are from commit 3488c76.
 
 | Target | Limit | Measured | Source |
