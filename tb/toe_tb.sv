@@ -107,6 +107,7 @@ package toe_tb_pkg;
     logic [31:0] rdata;
     bit error;
     bit done;
+    bit aborted;
 
     function new(bit is_write, logic [11:0] at, logic [31:0] value = 0, logic [2:0] bytes = 3'd2);
       write = is_write;
@@ -1070,6 +1071,9 @@ module toe_tb;
 
   always @(posedge hclk) hcycle <= hcycle + 1;
 
+  // The bench drives every input and samples every output on the falling edge, so that no
+  // order among the rising-edge processes, gated clocks included, can change what it sees.
+
   // CORE RESET MONITOR
   // Counts edges with rst_n low and high. The pin is synchronized over three edges, and the
   // outputs then have three more edges to go idle, so the idle check starts at the seventh edge
@@ -1081,7 +1085,7 @@ module toe_tb;
   bit outputs_live = 0;
   longint tready_rise_cycle = -1;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     int low;
     int high;
     low = rst_n ? 0 : core_low_edges + 1;
@@ -1104,15 +1108,6 @@ module toe_tb;
     outputs_live <= core_armed && rst_n && high > 6;
   end
 
-  // FABRIC RESET MONITOR
-  int fabric_low_edges = 0;
-
-  always @(posedge hclk) begin
-    fabric_low_edges = hresetn ? 0 : fabric_low_edges + 1;
-    if (fabric_low_edges >= 5 && (!ahb_hreadyout || ahb_hresp))
-      fail("AHB response not OKAY and ready during the fabric reset");
-  end
-
   // INGRESS SOURCE
   frame ingress_queue[$];
   frame ingress_frame;
@@ -1133,27 +1128,15 @@ module toe_tb;
     ingress_queue.push_back(f);
   endfunction
 
-  always @(posedge clk) begin
+  // A beat presented on the falling edge is taken on the next rising edge when s_axis_tready
+  // is high, since every output of the block comes from a register.
+  always @(negedge clk) begin
     if (!rst_n) begin
       ingress_queue.delete();
       ingress_frame = null;
       ingress_beat = 0;
-      s_axis_tvalid <= 1'b0;
+      s_axis_tvalid = 1'b0;
     end else begin
-      if (s_axis_tvalid && s_axis_tready) begin
-        if (cycle >= measure_start && cycle < measure_end) begin
-          measured_beats++;
-          if (ingress_beat == 0) measured_segments++;
-        end
-        if (ingress_beat == ingress_frame.data.size() - 1) begin
-          foreach (ingress_frame.completes[i]) ingress_frame.completes[i].ingress_cycle = cycle;
-          ingress_frame = null;
-        end else begin
-          ingress_beat++;
-        end
-      end else if (s_axis_tvalid && core_high_edges > 300) begin
-        ingress_stalls++;
-      end
       if (ingress_frame == null && ingress_queue.size() != 0) begin
         ingress_frame = ingress_queue.pop_front();
         ingress_beat = 0;
@@ -1161,16 +1144,30 @@ module toe_tb;
       end
       if (ingress_frame != null && ingress_gap > 0) begin
         ingress_gap--;
-        s_axis_tvalid <= 1'b0;
+        s_axis_tvalid = 1'b0;
       end else if (ingress_frame != null) begin
-        s_axis_tvalid <= 1'b1;
-        s_axis_tdata <= ingress_frame.data[ingress_beat];
-        s_axis_tkeep <= ingress_frame.keep[ingress_beat];
-        s_axis_tlast <= ingress_beat == ingress_frame.data.size() - 1;
-        s_axis_tuser <= ingress_beat == 0 ? ingress_frame.user : 200'(junk_random.wide());
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = ingress_frame.data[ingress_beat];
+        s_axis_tkeep = ingress_frame.keep[ingress_beat];
+        s_axis_tlast = ingress_beat == ingress_frame.data.size() - 1;
+        s_axis_tuser = ingress_beat == 0 ? ingress_frame.user : 200'(junk_random.wide());
+        if (s_axis_tready) begin
+          if (cycle >= measure_start && cycle < measure_end) begin
+            measured_beats++;
+            if (ingress_beat == 0) measured_segments++;
+          end
+          if (s_axis_tlast) begin
+            foreach (ingress_frame.completes[i]) ingress_frame.completes[i].ingress_cycle = cycle;
+            ingress_frame = null;
+          end else begin
+            ingress_beat++;
+          end
+        end else if (core_high_edges > 300) begin
+          ingress_stalls++;
+        end
       end else begin
-        s_axis_tvalid <= 1'b0;
-        s_axis_tdata <= {junk_random.wide(), junk_random.wide()};
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata = {junk_random.wide(), junk_random.wide()};
       end
     end
   end
@@ -1235,65 +1232,68 @@ module toe_tb;
     if (m_axis_tlast) egress_query = null;
   endfunction
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
+    m_axis_tready = choose_ready(0);
     if (rst_n && outputs_live) begin
       if (egress_hold &&
           (!m_axis_tvalid || egress_held != {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser}))
         fail("m_axis beat changed or withdrawn while held off");
       if (m_axis_tvalid && m_axis_tready) egress_beat();
-      egress_hold <= m_axis_tvalid && !m_axis_tready;
-      egress_held <= {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
+      egress_hold = m_axis_tvalid && !m_axis_tready;
+      egress_held = {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
     end else begin
-      egress_hold <= 1'b0;
+      egress_hold = 1'b0;
       egress_query = null;
     end
-    m_axis_tready <= choose_ready(0);
   end
 
   // RESPONSE DESCRIPTOR SINK
   bit response_hold = 0;
   logic [127:0] response_held;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
+    rsp_ready = choose_ready(1);
     if (rst_n && outputs_live) begin
       if (response_hold && (!rsp_valid || rsp_data != response_held))
         fail("rsp descriptor changed or withdrawn while held off");
       if (rsp_valid && rsp_ready) sb.check_response(rsp_data);
-      response_hold <= rsp_valid && !rsp_ready;
-      response_held <= rsp_data;
+      response_hold = rsp_valid && !rsp_ready;
+      response_held = rsp_data;
     end else begin
-      response_hold <= 1'b0;
+      response_hold = 1'b0;
     end
-    rsp_ready <= choose_ready(1);
   end
 
   // ADMISSION SINK
   bit admission_hold = 0;
   logic [63:0] admission_held;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
+    adm_ready = choose_ready(2);
     if (rst_n && outputs_live) begin
       if (admission_hold && (!adm_valid || adm_data != admission_held))
         fail("adm message changed or withdrawn while held off");
       if (adm_valid && adm_ready) sb.check_admission(adm_data);
-      admission_hold <= adm_valid && !adm_ready;
-      admission_held <= adm_data;
+      admission_hold = adm_valid && !adm_ready;
+      admission_held = adm_data;
     end else begin
-      admission_hold <= 1'b0;
+      admission_hold = 1'b0;
     end
-    adm_ready <= choose_ready(2);
   end
 
   // AHB-LITE MASTER
+  // The master works on falling edges: it reads the data-phase response of the current cycle
+  // and drives this cycle's address phase and write data, which the slave samples on the next
+  // rising edge.
   task automatic drive_address(transfer t);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= t.address;
-    ahb_hwrite <= t.write;
-    ahb_hsize <= t.size;
-    ahb_hburst <= 3'(random.below(8));
-    ahb_hprot <= 4'(random.below(16));
-    ahb_hmastlock <= 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = t.address;
+    ahb_hwrite = t.write;
+    ahb_hsize = t.size;
+    ahb_hburst = 3'(random.below(8));
+    ahb_hprot = 4'(random.below(16));
+    ahb_hmastlock = 1'b0;
   endtask
 
   // In the register run, idle cycles carry junk address and control, which a slave that
@@ -1301,60 +1301,82 @@ module toe_tb;
   bit ahb_idle_junk = 0;
 
   task automatic drive_idle();
-    ahb_hsel <= 1'(random.below(2));
-    ahb_htrans <= 2'b00;
+    ahb_hsel = 1'(random.below(2));
+    ahb_htrans = 2'b00;
     if (ahb_idle_junk) begin
-      ahb_haddr <= 12'(random.next());
-      ahb_hwrite <= 1'(random.below(2));
-      ahb_hsize <= 3'(random.below(8));
+      ahb_haddr = 12'(random.next());
+      ahb_hwrite = 1'(random.below(2));
+      ahb_hsize = 3'(random.below(8));
     end
   endtask
 
-  // Runs the transfers back to back, each address phase overlapping the previous data phase.
-  // A fabric reset abandons whatever is left, as the master would be reset with the slave.
-  task automatic ahb_run(transfer ops[$]);
-    int next = 0;
-    int current = -1;
-    int waited = 0;
-    bit error_first = 0;
-    @(posedge hclk);
-    drive_address(ops[0]);
-    forever begin
-      @(posedge hclk);
-      if (!hresetn) begin
+  // One process owns the bus. It takes transfers from a queue back to back, each address
+  // phase overlapping the previous data phase, and checks the responses. A fabric reset
+  // abandons whatever is queued once it acts, in the cycle after the third edge following the
+  // pin, as it would for a master reset through its own synchronizer.
+  transfer ahb_queue[$];
+  transfer ahb_current;
+  transfer ahb_presented;
+  transfer ahb_written;
+  int fabric_low_edges = 0;
+  bit fabric_armed = 0;
+  bit ahb_error_first = 0;
+  int ahb_waited = 0;
+
+  always @(negedge hclk) begin
+    fabric_low_edges = hresetn ? 0 : fabric_low_edges + 1;
+    if (fabric_low_edges >= 5) fabric_armed = 1;
+    if (fabric_low_edges >= 5 && (!ahb_hreadyout || ahb_hresp))
+      fail("AHB response not OKAY and ready during the fabric reset");
+    if (fabric_low_edges >= 4) begin
+      if (ahb_current != null) ahb_current.aborted = 1;
+      if (ahb_presented != null) ahb_presented.aborted = 1;
+      foreach (ahb_queue[i]) ahb_queue[i].aborted = 1;
+      ahb_queue.delete();
+      ahb_current = null;
+      ahb_presented = null;
+      ahb_error_first = 0;
+      ahb_waited = 0;
+      drive_idle();
+    end else begin
+      if (ahb_current != null && ahb_written != ahb_current) begin
+        ahb_hwdata = ahb_current.write ? ahb_current.wdata : random.next();
+        ahb_written = ahb_current;
+      end
+      if (ahb_presented == null && ahb_queue.size() != 0) begin
+        ahb_presented = ahb_queue.pop_front();
+        drive_address(ahb_presented);
+      end else if (ahb_presented == null) begin
         drive_idle();
-        return;
       end
       if (ahb_hreadyout) begin
-        if (current >= 0) begin
-          if (ahb_hresp && !error_first)
-            fail($sformatf("ERROR response to %03x without its first cycle", ops[current].address));
-          if (!ahb_hresp && error_first)
-            fail($sformatf("ERROR response to %03x ended as OKAY", ops[current].address));
-          ops[current].rdata = ahb_hrdata;
-          ops[current].error = ahb_hresp;
-          ops[current].done = 1;
+        if (ahb_current != null) begin
+          if (ahb_hresp && !ahb_error_first)
+            fail($sformatf("ERROR response to %03x without its first cycle", ahb_current.address));
+          if (!ahb_hresp && ahb_error_first)
+            fail($sformatf("ERROR response to %03x ended as OKAY", ahb_current.address));
+          ahb_current.rdata = ahb_hrdata;
+          ahb_current.error = ahb_hresp;
+          ahb_current.done = 1;
         end
-        error_first = 0;
-        waited = 0;
-        if (next >= ops.size()) begin
-          ahb_hwdata <= random.next();
-          break;
-        end
-        current = next;
-        next++;
-        ahb_hwdata <= ops[current].write ? ops[current].wdata : random.next();
-        if (next < ops.size()) drive_address(ops[next]);
-        else drive_idle();
+        ahb_current = ahb_presented;
+        ahb_presented = null;
+        ahb_error_first = 0;
+        ahb_waited = 0;
       end else begin
-        if (!ahb_hresp && error_first)
-          fail($sformatf("ERROR response to %03x withdrawn", ops[current].address));
-        error_first = ahb_hresp;
-        waited++;
-        if (waited > 2000) fail($sformatf("AHB transfer to %03x never completes",
-                                          ops[current].address));
+        if (!ahb_hresp && ahb_error_first)
+          fail($sformatf("ERROR response to %03x withdrawn", ahb_current.address));
+        ahb_error_first = ahb_hresp;
+        ahb_waited++;
+        if (ahb_waited > 2000)
+          fail($sformatf("AHB transfer to %03x never completes", ahb_current.address));
       end
     end
+  end
+
+  task automatic ahb_run(transfer ops[$]);
+    foreach (ops[i]) ahb_queue.push_back(ops[i]);
+    while (!ops[$].done && !ops[$].aborted) @(posedge hclk);
   endtask
 
   task automatic ahb_access(bit write, logic [11:0] address, logic [31:0] value,
@@ -1422,7 +1444,7 @@ module toe_tb;
     int quiet = 0;
     longint start = cycle;
     while (quiet < quiet_cycles) begin
-      @(posedge clk);
+      @(negedge clk);
       if (ingress_idle() && sb.pending() == "" && !m_axis_tvalid && !rsp_valid && !adm_valid)
         quiet++;
       else
@@ -1514,26 +1536,31 @@ module toe_tb;
   endtask
 
   // RESETS
-  // Each reset changes on its own clock's falling edge, away from the sampling edge.
+  // Each reset pin changes a quarter period after its clock's rising edge, clear of both the
+  // edge that samples it and the falling edge on which the bench drives and samples.
   task automatic assert_core_reset();
-    @(negedge clk);
+    @(posedge clk);
+    #(clk_period / 4.0);
     rst_n = 1'b0;
     sb.reset();
     ingress_queue.delete();
   endtask
 
   task automatic release_core_reset();
-    @(negedge clk);
+    @(posedge clk);
+    #(clk_period / 4.0);
     rst_n = 1'b1;
   endtask
 
   task automatic assert_fabric_reset();
-    @(negedge hclk);
+    @(posedge hclk);
+    #(hclk_period / 4.0);
     hresetn = 1'b0;
   endtask
 
   task automatic release_fabric_reset();
-    @(negedge hclk);
+    @(posedge hclk);
+    #(hclk_period / 4.0);
     hresetn = 1'b1;
   endtask
 
@@ -2209,6 +2236,20 @@ module toe_tb;
       expect_register(REG_RESOLVER + 12'(8 * r + 4), value);
     end
 
+    // only the field bits are stored
+    write_register(REG_CONTROL, 32'hFFFF_FFFF);
+    expect_register(REG_CONTROL, 1, "for CONTROL");
+    write_register(REG_CONTROL, 32'hFFFF_FFFE);
+    expect_register(REG_CONTROL, 0, "for CONTROL");
+    write_register(REG_RESOLVER + 12'h04, 32'h7FFF_1234);
+    expect_register(REG_RESOLVER + 12'h04, 32'h0000_1234, "for RESOLVER_PORT0");
+    write_register(REG_QUERIES_PER_CONNECTION, 32'hFFFF_FFF7);
+    expect_register(REG_QUERIES_PER_CONNECTION, 7, "for QUERIES_PER_CONNECTION");
+    write_register(REG_MAX_QUERY_LENGTH, 32'h0000_0100);
+    expect_register(REG_MAX_QUERY_LENGTH, 17, "for MAX_QUERY_LENGTH");
+    write_register(REG_EPOCH_CYCLES, 32'hFFFF_0800);
+    expect_register(REG_EPOCH_CYCLES, 32'h0000_0800, "for EPOCH_CYCLES");
+
     // limits are stored as the nearest held value
     held = '{17, 254, 100, 5, 0, 255, 16};
     stored = '{17, 254, 100, 17, 17, 254, 17};
@@ -2408,10 +2449,12 @@ module toe_tb;
         fail($sformatf("transfer inside the fabric reset's end answered %0d with %08x", error,
                        value));
     end else begin
-      wait_hclk(2);
+      wait_hclk(3);
     end
     ahb_access(0, REG_ID, 0, value, error);
-    if (error || value != ID_VALUE) fail("first transfer after the fabric reset not served");
+    if (error || value != ID_VALUE)
+      fail($sformatf("first transfer after the fabric reset answered %0d with %08x", error,
+                     value));
   endtask
 
   task automatic check_reset_values();
@@ -2518,15 +2561,18 @@ module toe_tb;
       prove_alive();
     end
 
-    // no replay after an odd number of transfers
-    write_register(REG_MAX_QUERY_LENGTH, 100);
-    expect_register(REG_MAX_QUERY_LENGTH, 100);
-    write_register(REG_QUERIES_PER_CONNECTION, 7);
-    assert_core_reset();
-    wait_clk(50);
-    release_core_reset();
-    wait_core_ready();
-    check_reset_values();
+    // no replay of the last write after a core reset, with either parity of transfers
+    for (int extra = 0; extra < 2; extra++) begin
+      write_register(REG_MAX_QUERY_LENGTH, 100);
+      expect_register(REG_MAX_QUERY_LENGTH, 100);
+      if (extra != 0) expect_register(REG_ID, ID_VALUE);
+      write_register(REG_QUERIES_PER_CONNECTION, 7);
+      assert_core_reset();
+      wait_clk(50);
+      release_core_reset();
+      wait_core_ready();
+      check_reset_values();
+    end
 
     // a core reset landing in each cycle of a register write
     time_transfer(span);
@@ -2572,16 +2618,19 @@ module toe_tb;
     end
     write_register(REG_MAX_QUERY_LENGTH, 254);
 
-    // a counter clear as the odd transfer must not come back after a fabric reset
-    write_register(REG_COUNTER_CLEAR, 32'h0000_FFFF);
-    sb.clear_counters(16'hFFFF);
-    for (int i = 0; i < 3; i++) send(sb.syn(sb.add_client(i)));
-    settle();
-    assert_fabric_reset();
-    wait_hclk(16);
-    release_fabric_reset();
-    fabric_reset_end(0);
-    check_counters();
+    // a counter clear as the last transfer must not come back after a fabric reset
+    for (int extra = 0; extra < 2; extra++) begin
+      if (extra != 0) expect_register(REG_ID, ID_VALUE);
+      write_register(REG_COUNTER_CLEAR, 32'h0000_FFFF);
+      sb.clear_counters(16'hFFFF);
+      for (int i = 0; i < 3; i++) send(sb.syn(sb.add_client(i)));
+      settle();
+      assert_fabric_reset();
+      wait_hclk(16);
+      release_fabric_reset();
+      fabric_reset_end(0);
+      check_counters();
+    end
     prove_alive();
   endtask
 
