@@ -18,22 +18,22 @@ models, full-size RTL with unit benches, a top-level bench, constraints, and
 a flow that reaches global placement. Scan stitching and the scan shift and
 reset checks have run on the placed design; the scripts for the clock tree,
 routing, ECO and GDS have run only on a smaller trial netlist. Figures below come from
-the runs named in `runs/index.rst`; the bench figures are from commit 3488c76.
+the runs named in `runs/index.rst`; the bench figures are from commit 6574840.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | WNS -224 ps, TNS -313 ns at global placement | run 2, 97d37bb |
 | Fabric clock | 2.5 ns | +824 ps at global placement | run 2 |
 | Hold at FF | 10 ps uncertainty, slack >= 0 | not run | |
-| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 390 beats, 195 segments | `+test=workload`, 3488c76 |
-| Uncontended latency | 28 cycles | 28 cycles | `+test=latency`, 3488c76 |
+| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 389 beats, 194 segments | `+test=workload`, 6574840 |
+| Uncontended latency | 28 cycles | 28 cycles | `+test=latency`, 6574840 |
 | Insertion delay and skew | 350 ps, 80 ps | not measured on this design | |
 | SLVT share | 35% | about 15% of cells after synthesis | run 1 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 250.9 x 351.3 um | run 1 |
 | Signal routing | M1 to M7 | set in the flow, not routed yet | |
 | Static IR drop | 3% per rail | not run | |
 | Size | about 50,000 cells | 115,428 cells after synthesis | run 2 |
-| Bench | every run passes | 9 of 12 runs pass | signoff bench, 3488c76 |
+| Bench | every run passes | 8 of 12 runs pass | signoff bench, 6574840 |
 
 ### Closed
 
@@ -52,7 +52,9 @@ the runs named in `runs/index.rst`; the bench figures are from commit 3488c76.
 - The workload runs at 195 segments per 1,000 cycles, because the extractor
   walks one connection at a time.
 - The design is 2.3 times the size estimate of the requirements.
-- The AHB bench run fails on a race in the bench.
+- The AHB bench run expects the old held range of `AGE_LIMIT`, and the
+  resets run sees the first transfer after a fabric reset answered with 0,
+  not yet traced.
 - The locked limits give no port budgets for the shift mode
   (`signoff/pending`).
 - Findings 23, 24 and 26 of the design review have no fix yet.
