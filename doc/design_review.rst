@@ -238,10 +238,12 @@ marked open is not in the design yet, and its case stands as a listed miss.
        that must read the prefix cell takes at least 4 cycles, so one event
        in work cannot keep up.
      - serious
-     - The tracking entry keeps a known query length, so an event that
-       cannot complete a query needs no read, and other connections' events
-       go on during a walk.
-     - ``+test=workload`` (both rates measured)
+     - A known query length is kept per extent, so an event that cannot
+       complete a query needs no read, and other connections' events go on
+       during a walk. The workload then reached 195 segments per 1,000
+       cycles. The one walk engine still limits it, and overlapping walks
+       are an architecture change that needs its own review.
+     - ``+test=workload`` (both rates measured; a listed miss)
    * - 23
      - A rollback of a closed connection's last segment lands after the same
        flow reopened the slot, and applies to the new connection.
