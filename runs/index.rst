@@ -38,3 +38,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 250.9 x 351.3
      - ``02_placement.rst``
+   * - 3
+     - f9a9f6c
+     - timing-driven global placement
+     - -307
+     - -335
+     - not run
+     - not run
+     - not run
+     - 255.0 x 356.9
+     - ``03_placement.rst``

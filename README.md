@@ -9,7 +9,7 @@ valid query of a connection admits its source to the allow-list. The block
 is flat in ASAP7 with 18 SRAM macros, on a 943 ps core clock with an AHB-Lite
 control port on a 400 MHz fabric clock.
 
-![Placed block, units coloured, from run 2](runs/02_placement.png)
+![Placed block, units coloured, from run 3](runs/03_placement.png)
 
 ## Status
 
@@ -22,17 +22,17 @@ the runs named in `runs/index.rst`; the bench figures are from commit 6574840.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | WNS -224 ps, TNS -313 ns at global placement | run 2, 97d37bb |
-| Fabric clock | 2.5 ns | +824 ps at global placement | run 2 |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | WNS -307 ps, TNS -335 ns at global placement (cookie ring; reassembly, ingress and control now close) | run 3, f9a9f6c |
+| Fabric clock | 2.5 ns | met at global placement | run 3 |
 | Hold at FF | 10 ps uncertainty, slack >= 0 | not run | |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 389 beats, 194 segments | `+test=workload`, 6574840 |
 | Uncontended latency | 28 cycles | 28 cycles | `+test=latency`, 6574840 |
 | Insertion delay and skew | 350 ps, 80 ps | not measured on this design | |
 | SLVT share | 35% | about 15% of cells after synthesis | run 1 |
-| Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 250.9 x 351.3 um | run 1 |
+| Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 255.0 x 356.9 um | run 3 |
 | Signal routing | M1 to M7 | set in the flow, not routed yet | |
 | Static IR drop | 3% per rail | not run | |
-| Size | about 50,000 cells | 115,428 cells after synthesis | run 2 |
+| Size | about 50,000 cells | 124,530 cells after synthesis | run 3 |
 | Bench | every run passes | 8 of 12 runs pass | signoff bench, 6574840 |
 
 ### Closed
@@ -47,7 +47,7 @@ the runs named in `runs/index.rst`; the bench figures are from commit 6574840.
 
 ### Open
 
-- Placed timing is 224 ps short, not within the 5% bar. The SipRound ring and
+- Placed timing is 307 ps short, not within the 5% bar. The SipRound ring and
   the extractor's prefix walk still need about 1,000 and 920 ps of logic.
 - The workload runs at 195 segments per 1,000 cycles, because the extractor
   walks one connection at a time.
