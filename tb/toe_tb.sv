@@ -717,8 +717,10 @@ package toe_tb_pkg;
           count(COOKIE_FAIL);
           return;
         end
-        if (length > 0 && extents_in_use() >= EXTENTS)
-          fail($sformatf("bench sequencing: %s opens with data and no extent free", c.name()));
+        if (length > 0 && extents_in_use() >= EXTENTS) begin
+          count(NO_EXTENT);
+          return;
+        end
         count(OPENED);
         slot[c.index] = c;
         c.open = 1;
@@ -746,11 +748,11 @@ package toe_tb_pkg;
         else count_maybe(OUTSIDE);
         return;
       end
-      if (length == 0 && !fin) return;
+      if (length == 0 && !fin && start >= c.rcv_nxt) return;
 
       right_edge = c.consumed + WINDOW;
       if (length == 0) begin
-        accepted_fin = start == c.rcv_nxt;
+        accepted_fin = fin && start == c.rcv_nxt;
       end else if (finish <= c.rcv_nxt) begin
       end else if (start <= c.rcv_nxt) begin
         if (!c.holds_extent() && extents_in_use() >= EXTENTS) begin
@@ -1157,7 +1159,7 @@ module toe_tb;
             if (ingress_beat == 0) measured_segments++;
           end
           if (s_axis_tlast) begin
-            foreach (ingress_frame.completes[i]) ingress_frame.completes[i].ingress_cycle = cycle;
+            if (ingress_frame.completes.size() != 0) ingress_frame.completes[0].ingress_cycle = cycle;
             ingress_frame = null;
           end else begin
             ingress_beat++;
@@ -1558,10 +1560,13 @@ module toe_tb;
     hresetn = 1'b0;
   endtask
 
+  longint fabric_release_hcycle = 0;
+
   task automatic release_fabric_reset();
     @(posedge hclk);
     #(hclk_period / 4.0);
     hresetn = 1'b1;
+    fabric_release_hcycle = hcycle;
   endtask
 
   // Polls until register transfers are served again after a core reset.
@@ -1896,6 +1901,8 @@ module toe_tb;
     send(sb.segment(c, 0, 30));
     settle();
     send(sb.segment(c, 0, 30));
+    settle();
+    send(sb.segment(c, 29, 29));
     settle();
     send(sb.segment(c, 20, 40));
     send(sb.segment(c, 60, 80));
@@ -2263,8 +2270,8 @@ module toe_tb;
       write_register(REG_QUERIES_PER_CONNECTION, held[i]);
       expect_register(REG_QUERIES_PER_CONNECTION, stored[i], "for QUERIES_PER_CONNECTION");
     end
-    held = '{2, 15, 9, 0, 1};
-    stored = '{2, 15, 9, 2, 2};
+    held = '{2, 12, 9, 15, 0, 1};
+    stored = '{2, 12, 9, 12, 2, 2};
     foreach (held[i]) begin
       write_register(REG_AGE_LIMIT, held[i]);
       expect_register(REG_AGE_LIMIT, stored[i], "for AGE_LIMIT");
@@ -2448,9 +2455,8 @@ module toe_tb;
       if (error || (value != 0 && value != ID_VALUE))
         fail($sformatf("transfer inside the fabric reset's end answered %0d with %08x", error,
                        value));
-    end else begin
-      wait_hclk(3);
     end
+    while (hcycle < fabric_release_hcycle + 3) @(posedge hclk);
     ahb_access(0, REG_ID, 0, value, error);
     if (error || value != ID_VALUE)
       fail($sformatf("first transfer after the fabric reset answered %0d with %08x", error,
@@ -2613,8 +2619,8 @@ module toe_tb;
       if (value != previous && value != after)
         fail($sformatf("MAX_QUERY_LENGTH reads %0d after a fabric reset %0d cycles in", value,
                        offset));
-      write_register(REG_AGE_LIMIT, 2 + offset % 13);
-      expect_register(REG_AGE_LIMIT, 2 + offset % 13, "after a fabric reset");
+      write_register(REG_AGE_LIMIT, 2 + offset % 11);
+      expect_register(REG_AGE_LIMIT, 2 + offset % 11, "after a fabric reset");
     end
     write_register(REG_MAX_QUERY_LENGTH, 254);
 
