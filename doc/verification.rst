@@ -33,6 +33,8 @@ Bench structure
   Otherwise it may come from a snapshot older than the bench's model, so it
   must lie between the value implied by the last descriptor the client had
   seen and the exact value.
+- The interface lists no ACK for a hole merge, so the bench takes one where
+  it fits the connection's state and skips it otherwise.
 - A client never sends beyond the right edge that the block last advertised
   while consumption is still in flight, because the outcome would then
   depend on internal timing. The bench stops with a sequencing error if a
