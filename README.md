@@ -18,26 +18,27 @@ models, full-size RTL with unit benches, a top-level bench, constraints, and
 a flow that reaches global placement. Scan stitching and the scan shift and
 reset checks have run on the placed design; the scripts for the clock tree,
 routing, ECO and GDS have run only on a smaller trial netlist. Figures below come from
-the runs named in `runs/index.rst`; the bench figures are from commit 6574840.
+the runs named in `runs/index.rst`; the bench figures are from commit 414fa09.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 943 ps, WNS >= 0 | WNS -307 ps, TNS -335 ns at global placement (cookie ring; reassembly, ingress and control now close) | run 3, f9a9f6c |
 | Fabric clock | 2.5 ns | met at global placement | run 3 |
 | Hold at FF | 10 ps uncertainty, slack >= 0 | not run | |
-| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 389 beats, 194 segments | `+test=workload`, 6574840 |
-| Uncontended latency | 28 cycles | 28 cycles | `+test=latency`, 6574840 |
+| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 389 beats, 194 segments | `+test=workload`, 414fa09 |
+| Uncontended latency | 28 cycles | 28 cycles | `+test=latency`, 414fa09 |
 | Insertion delay and skew | 350 ps, 80 ps | not measured on this design | |
 | SLVT share | 35% | about 15% of cells after synthesis | run 1 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 255.0 x 356.9 um | run 3 |
 | Signal routing | M1 to M7 | set in the flow, not routed yet | |
 | Static IR drop | 3% per rail | not run | |
 | Size | about 50,000 cells | 124,530 cells after synthesis | run 3 |
-| Bench | every run passes | 8 of 12 runs pass | signoff bench, 6574840 |
+| Bench | every run passes | 10 of 12 runs pass | signoff bench, 414fa09 |
 
 ### Closed
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`), design review table
+- Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
+  (`doc/verification.rst`), design review table
   with 27 findings (`doc/design_review.rst`), integration notes started.
 - Python reference model with its tests, and the two Murphi models
   (`make model`), which found three faults in the first plan.
@@ -52,9 +53,6 @@ the runs named in `runs/index.rst`; the bench figures are from commit 6574840.
 - The workload runs at 195 segments per 1,000 cycles, because the extractor
   walks one connection at a time.
 - The design is 2.3 times the size estimate of the requirements.
-- The AHB bench run expects the old held range of `AGE_LIMIT`, and the
-  resets run sees the first transfer after a fabric reset answered with 0,
-  not yet traced.
 - The locked limits give no port budgets for the shift mode
   (`signoff/pending`).
 - Findings 23, 24 and 26 of the design review have no fix yet.
