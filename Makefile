@@ -4,7 +4,7 @@ SHELL := /bin/bash
 # ---------------------------------------------------------------- FLOW
 
 include flow/config.mk
-export FLOW_BUILD FLOW_THREADS RTL_FILES FLOW_SDC PLACE_TIMING_DRIVEN SETUP_REPAIR_TNS
+export FLOW_BUILD FLOW_THREADS RTL_FILES FLOW_SDC PLACE_TIMING_DRIVEN SETUP_REPAIR_TNS ROUTE_ITERATIONS ECO_REPAIR
 
 OPENROAD := openroad -no_init -exit
 FLOW_SETTINGS := flow/settings.tcl

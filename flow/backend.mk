@@ -42,7 +42,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	@cat $(FLOW_BUILD)/global_route.rpt
 
 $(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb FORCE
-	$(call content_hash,$< $(BACKEND_COMMON) flow/detail_route.tcl)
+	$(call content_hash,$< $(BACKEND_COMMON) flow/detail_route.tcl,route iterations $(ROUTE_ITERATIONS))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	@rm -f $@
@@ -50,7 +50,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	@cat $(FLOW_BUILD)/detail_route.rpt
 
 $(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb FORCE
-	$(call content_hash,$< $(BACKEND_COMMON) flow/eco.tcl,setup repair $(SETUP_REPAIR_TNS))
+	$(call content_hash,$< $(BACKEND_COMMON) flow/eco.tcl,setup repair $(SETUP_REPAIR_TNS) eco repair $(ECO_REPAIR) route iterations $(ROUTE_ITERATIONS))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
 	@rm -f $@

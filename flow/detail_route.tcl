@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $build_dir/route_drc.rpt \
   -save_guide_updates \
+  -droute_end_iter $route_iterations \
   -verbose 1
 
 set violations [detailed_route_num_drvs]

@@ -34,7 +34,7 @@ foreach slack $before {
   }
 }
 
-if {$misses} {
+if {$misses && $eco_repair} {
   # SNAPSHOT
   set placed {}
   foreach inst [$block getInsts] {
@@ -102,6 +102,7 @@ if {$misses} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route \
     -output_drc $build_dir/eco_drc.rpt \
+    -droute_end_iter $route_iterations \
     -verbose 1
   puts "router violations after the ECO: [detailed_route_num_drvs]"
 }
