@@ -4,6 +4,9 @@ set ::clock_tree_built 1
 load_stage 5_1_grt.odb
 
 # DETAILED ROUTE
+# A first pass to GDS can stop the router after a few iterations and keep
+# its violations on record. The default routes to the end.
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $build_dir/route_drc.rpt \

@@ -34,6 +34,9 @@ foreach slack $before {
   }
 }
 
+# A first pass can skip the repairs and keep its misses on record.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 if {$misses && $eco_repair} {
   # SNAPSHOT
   set placed {}

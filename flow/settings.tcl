@@ -71,9 +71,3 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-
-# A first pass to GDS can stop the detailed router after a few iterations and
-# skip the ECO's repairs, leaving its violations in the record. The defaults
-# route to the end and repair.
-set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
