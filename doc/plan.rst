@@ -584,12 +584,79 @@ reassembly bank sees about 2.5 accesses a cycle over the four banks at
 access in four cycles on each bank.
 
 The latency budget from the last beat of a segment to its first egress beat
-is 28 cycles. Writing the last cell takes 8 cycles, event release 1, the
-extractor's lookup and prefix read 3, the header check 1, the query read and
-rotation 3 and the output register 1, 17 in all. A handshake ACK that
-carries its query also waits for the cookie verdict. The bench measures 28
-cycles as the worst uncontended case over plain segments and such ACKs, so
-the budget has no margin left.
+is 28 cycles without contention, counted from the cycle in which the port
+takes the last beat to the cycle in which the first egress beat is valid.
+Each cycle is one register stage. A segment short enough to hold a query
+reaches its last beat before the table has returned its plan, so the writer
+waits for the plan and the path runs through the header op and the table,
+not through the delay line. The table counts the stages for the worst case
+seen, a three-beat segment whose payload covers three cells and whose
+query prefix straddles two cells.
+
+.. list-table:: Uncontended latency, stages in path order
+   :header-rows: 1
+
+   * - Stage
+     - Plain segment
+     - Handshake ACK with its query
+   * - ingress beat register
+     - 1
+     - 1
+   * - header op, waiting for an even cycle
+     - 1
+     - 1
+   * - table: entry register, bank input register, macro read, first and
+       second stage
+     - 5
+     - 5
+   * - writer: plan register, cursor, one more cycle for each further cell
+     - 4
+     - 4
+   * - writer: issue register and read grant, delay-line fetch, two rotator
+       stages (the second merges the read cell), head register and bank
+       write, written report
+     - 6
+     - 6
+   * - verdict queue: report counted, event released
+     - 1
+     - 1
+   * - verdict queue: ``OP_OPEN`` sent before the event leaves
+     - 0
+     - 1
+   * - extractor event queue place
+     - 1
+     - 1
+   * - extractor class stage: tracking lookup and event class
+     - 1
+     - 1
+   * - cell requests, one visit a cycle up to the visit that completes the
+       first query beat (two visits, three when the prefix straddles two
+       cells)
+     - 3
+     - 3
+   * - buffer read, from the grant to the data register in ``reasm``
+     - 3
+     - 3
+   * - extractor rotate stage
+     - 1
+     - 1
+   * - output register, behind the merge and the header check
+     - 1
+     - 1
+   * - total
+     - 28
+     - 29
+
+Two stages lie beside the path. A new tracking entry takes its known length
+and its other fields a cycle after its allocation, eleven cycles before the
+event's class stage reads them in the case above. The cookie verdict of a
+handshake ACK arrives two or three cycles before the writer's report. A
+plain segment therefore has no margin, and a handshake ACK that carries its
+query misses the budget by one cycle, the cycle in which its ``OP_OPEN`` is
+sent. A segment takes a cycle less for each of these: its header op is
+taken at once, its payload covers one cell fewer, its prefix lies in one
+cell. The latency test sends two- and three-beat segments only, so longer
+segments are not measured.
 
 Clocks and resets
 -----------------
