@@ -775,6 +775,34 @@ module toe_table_tb;
     cycle++;
   end
 
+  // ENTRY REGISTER WAITS
+  // Each internal source is timed from its own register: the delta and
+  // reassembly entry registers and the sweep's aging proposal. A wait counts
+  // the cycles before the one in which the op is granted.
+  localparam int ENTRY_WAIT_BOUND [3] = '{168, 96, 24};
+  localparam string SOURCE_NAME [3] = '{"reassembly", "delta", "aging"};
+
+  int entry_wait [3];
+  int longest_entry_wait [3];
+  logic [2:0] entry_held;
+
+  assign entry_held = {dut.age_valid && !dut.grant_age,
+                       dut.delta_entry_valid && !dut.grant_delta,
+                       dut.reasm_entry_valid && !dut.grant_reasm};
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 3; s++) begin
+      if (reset || !entry_held[s]) begin
+        entry_wait[s] = 0;
+      end else begin
+        entry_wait[s]++;
+        if (entry_wait[s] > longest_entry_wait[s]) begin
+          longest_entry_wait[s] = entry_wait[s];
+        end
+      end
+    end
+  end
+
   // STIMULUS
   function automatic conn_index_t pick_index();
     return indices[$urandom_range(indices.size() - 1)];
@@ -1002,6 +1030,7 @@ module toe_table_tb;
     seen_rst = 0;
     seen_probe = 0;
     longest_wait = 0;
+    longest_entry_wait = '{default: 0};
     header_takes = 0;
     model_clear();
     indices.delete();
@@ -1038,9 +1067,17 @@ module toe_table_tb;
 
   task automatic finish_case(string name, logic covered, string coverage);
     string verdict;
+    for (int s = 0; s < 3; s++) begin
+      if (longest_entry_wait[s] > ENTRY_WAIT_BOUND[s]) begin
+        fail($sformatf("%s op waited %0d cycles in its entry register, bound %0d", SOURCE_NAME[s],
+                       longest_entry_wait[s], ENTRY_WAIT_BOUND[s]));
+      end
+    end
     verdict = errors == 0 && covered ? "PASS" : "FAIL";
     $display("%s %-18s errors %0d, headers %0d, internal %0d, %s", verdict, name, errors, seen_header,
              seen_internal, coverage);
+    $display("  entry waits: reassembly %0d, delta %0d, aging %0d", longest_entry_wait[0], longest_entry_wait[1],
+             longest_entry_wait[2]);
     if (errors == 0 && !covered) begin
       $display("  case did not reach its coverage goal");
     end
