@@ -267,14 +267,19 @@ bank is not read. Two buffered writes of the same row are combined.
   until one is admitted, which takes the next header slot on any bank. The
   count restarts after any admission, so it bounds the internal ops
   together and not each source. An op that may not go on its busy bank
-  waits as long as other sources keep issuing. In the table unit bench
-  (seeds 1 to 4) a reassembly op has waited up to 91 cycles in its entry
-  register (case ``bypass_packed``) and a delta up to 37
-  (``sweep_four_flows``). A wait count per source (reassembly, delta, aging)
-  kept every source below 14 cycles in the same cases, but lengthened the
-  issue path by about 60 ps in one synthesis run and is not in the design.
-  The pipeline model has one internal source and does not check either
-  bound.
+  waits as long as other sources keep issuing. A wait count per source
+  lengthened the issue path by about 60 ps in one synthesis run and is not
+  in the design.
+- No wait bound per source follows from the scheduler, so the table unit
+  bench holds each source to a bound of its own in every case.
+  A wait is counted in the source's own register (the aging op's is the
+  sweep's proposal register) over the cycles before the one that grants it.
+  The bounds are 168 cycles for a reassembly op, 96 for a delta and 24 for
+  an aging op. Over seeds 1 to 100 the longest waits were 155 (case
+  ``bypass_packed``), 85 (``sweep_four_flows``) and 20
+  (``sweep_one_flow``). These bounds hold for the bench's traffic and are
+  not a property of the scheduler. The pipeline model has one internal
+  source and does not check them.
 
 A header op waits one cycle in an input register before it is issued, so the
 plan and results leave the table 5 cycles after the header op was accepted.
