@@ -505,14 +505,16 @@ listed miss.
        arrive together. Each waits for the 8-cycle rule in turn, so the third
        issues after about 13 cycles, not the 11 that the plan stated.
      - minor
-     - The plan now states that the rule bounds the internal ops together and
-       not each source, with the waits measured in the table unit bench (a
-       reassembly op up to 91 cycles, a delta up to 37). Proposed: a wait
-       count per source, which kept every source below 14 cycles in the unit
-       bench but added about 60 ps to the issue path, and a pipeline model
-       with every internal source and the new rules.
-     - plan, Table pipeline; the per-source bound and its model check are
-       open
+     - No requirement sets a wait bound for each internal source. The plan
+       states that the 8-cycle rule bounds the internal ops together, and it
+       now gives a bound per source in its own register, taken from the
+       table unit bench with a small margin. The unit bench checks that
+       bound in every case. A wait count per source in the scheduler was
+       measured to cost about 60 ps on the issue path and is not in the
+       design.
+     - table unit bench, every case (each source's longest wait is printed
+       and a wait over its bound fails the case); plan, Table pipeline. A
+       pipeline model with every internal source is open
    * - 42
      - A handshake ACK that carries its query is measured at 28 cycles, the
        limit. The extractor's class stage and the tracking entry's late known
@@ -520,10 +522,17 @@ listed miss.
        register between event release and the prefix read would make the
        case 29.
      - moderate
-     - Proposed: describe both stages, add them to the latency breakdown, and
-       overlap the class stage with the wait for the cookie verdict or
-       remove a cycle elsewhere, then measure the case again.
-     - open; ``+test=latency`` measures 28 today
+     - The plan's latency table now names every stage from the ingress beat
+       register to the output register, the class stage among them, and
+       shows the tracking entry's late fields beside the path, written
+       eleven cycles before the class stage reads them. The count also
+       found the cycle in which a handshake ACK's ``OP_OPEN`` is sent before
+       its event leaves, while the cookie verdict arrives before the
+       writer's report. A plain segment takes 28 cycles, so there is no
+       margin. A handshake ACK that carries its query takes 29, one cycle
+       over the limit. Taking a cycle out of its path is open.
+     - ``+test=latency`` at ac72d89 measures 28 on the default seed. With
+       ``+seed=24`` it measures 29 and fails (14 of seeds 1 to 600), a miss
    * - 43
      - At 6 holes a connection's CB needs 137 bits, and the requirements
        accept 2 to 6 holes. At 5 holes no bit is spare.
