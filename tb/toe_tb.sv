@@ -1765,6 +1765,26 @@ module toe_tb;
       endcase
       settle();
     end
+
+    // Every start lane of a one-query segment, as a handshake ACK that
+    // carries it and as a plain segment after the ACK, each sent on both
+    // phases of the table's two-cycle slot. The slow shapes are rare in
+    // random draws, so they are swept.
+    for (int a = 0; a < 256; a++) begin
+      client c = sb.add_client(a % 4, a);
+      bit carried = a[5];
+      void'(c.add_query(random, 24 + a % 17));
+      if (!carried) begin
+        handshake(c);
+        settle();
+      end else begin
+        send(sb.syn(c));
+        wait_cookie(c);
+      end
+      while (cycle % 2 != longint'(a[6])) @(negedge clk);
+      send(sb.segment(c, 0, c.stream.size()));
+      settle();
+    end
     $display("FIGURE uncontended_latency_cycles %0d", sb.worst_latency);
     if (sb.latency_samples == 0) fail("no query latency was measured");
     if (sb.worst_latency > 28)
