@@ -142,8 +142,12 @@ are at the slow corner.
      - 608 / 255 ps
 
 At the typical and fast corners run 8's tree gives 539 / 254 ps and
-510 / 259 ps after global routing. With the clones, hold repair after the
-tree needed 1,347 buffers instead of 27,031 (run 8 against run 5).
+510 / 259 ps after global routing. Hold repair after the tree left
+23,558 buffers in run 8's database and 27,031 in run 5's, counted by name
+in each database; the last line of the repair log gives only its final
+pass (1,347), which we first took for the total. Either way repair stopped
+at its area limit with hold still failing, because the spread of the tree
+sets hold.
 
 The trunk reaches the tap in about 125 ps and the tree adds four to five
 levels below it, so the body of the sinks arrives between 350 and 450 ps even

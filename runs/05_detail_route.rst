@@ -24,6 +24,6 @@ second pass. No GDS or sign-off run came from it.
 
 The violations sit where the hold buffers and the SRAM wrapper registers
 crowd the cell rows (M2 end-of-line keep-outs and shorts between pin access
-wires). With the gate clones, run 8's tree needed 1,347 hold buffers instead
-of 27,031, so the next detailed route starts from that tree. A route at this
+wires). With the gate clones, run 8's tree still took 23,558 hold buffers
+(27,031 here), so the next detailed route meets nearly as many. A route at this
 size needs about 40 GB with 6 threads and the machine to itself.

@@ -64,8 +64,9 @@ became 2,459 with their clones.
 
 After the clock tree, with estimated wires, setup repair closed the slow
 corner to -1.3 ps (one endpoint, a clock gate enable in the extractor), and
-hold repair took 1,347 buffers where run 5's tree took 27,031. Hold repair
-stopped short (RSZ-0064) at -59.7 ps (slow) and -64.7 ps (fast). Global
+hold repair inserted 23,558 buffers (counted in the database; run 5's tree
+took 27,031, and the 1,347 of the repair log is its final pass only). Hold
+repair stopped short (RSZ-0064) at -59.7 ps (slow) and -64.7 ps (fast). Global
 routing ended without overflow at 26.9% usage after 15 extra iterations:
 
 ::

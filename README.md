@@ -26,7 +26,7 @@ no whole sign-off run exist yet. Figures below come from the runs named in
 | Core clock, setup at SS with 5% OCV | 943 ps, WNS >= -47 ps placed, >= 0 signed off | WNS -15.16 ps, one failing endpoint, at global placement | run 9, 3afccab |
 | | | -1.3 ps after the clock tree (estimated wires), -509 ps at global route | run 8, back end |
 | Fabric clock | 2.5 ns | met at global placement | run 9 |
-| Hold at FF | 10 ps uncertainty, slack >= 0 | -65 ps after the clock tree and 1,347 hold buffers, -196 ps at global route | run 8, back end |
+| Hold at FF | 10 ps uncertainty, slack >= 0 | -65 ps after the clock tree and 23,558 hold buffers, -196 ps at global route | run 8, back end |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 932 beats, 466 segments (938 and 469 on seed 2) | `+test=workload`, cfd85b7 |
 | Uncontended latency | 28 cycles | 28 cycles | `+test=latency`, cfd85b7 |
 | Insertion delay and skew | 350 ps, 80 ps | 608 ps latest sink, 255 ps skew (slow corner, global-route parasitics) | run 8, back end |
@@ -53,8 +53,8 @@ no whole sign-off run exist yet. Figures below come from the runs named in
   unit case that failed before.
 - Constraints for both modes, and a flow through global placement with the
   floorplan check and the early sign-off in CI.
-- The clock tree clones every clock gate into leaf-level gates, which cut
-  hold repair from 27,031 to 1,347 buffers.
+- The clock tree clones every clock gate into leaf-level gates, so gated
+  and free registers hang at the same depth.
 - Bench line coverage 98.5% and branch coverage 98.2%, measured on a copy
   with the workload rate check off (signoff gives no figure while a run
   fails).
