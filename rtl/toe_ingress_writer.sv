@@ -34,7 +34,7 @@ module toe_ingress_writer
   input  logic [3:0][255:0] rb_read_data
 );
 
-  localparam int WRITE_DEPTH = 4;                 // places behind the head register
+  localparam int WRITE_DEPTH = 6;                 // entries behind the head register
   localparam int SLOT_BITS = $clog2(PAYLOAD_DEPTH);
   localparam int PLAN_BITS = $clog2(PLAN_DEPTH);
 
@@ -326,49 +326,102 @@ module toe_ingress_writer
   logic [4:0] merge_reports;
 
   // WRITE QUEUE
-  // The head register drives the bank ports, and the queue behind it holds
-  // the cells that wait for it.
+  // The head register drives the bank ports. The cells behind it wait in
+  // entries that leave in any order, so that a write can step around the
+  // bank that the cursor reads next. Two copies of one cell are always
+  // passed over together, so they are written in order.
   logic [255:0] write_data [WRITE_DEPTH];
   logic [1:0] write_bank [WRITE_DEPTH];
   logic [7:0] write_row [WRITE_DEPTH];
   logic [4:0] write_reports [WRITE_DEPTH];
   logic [WRITE_DEPTH-1:0] write_valid;
-  logic [1:0] write_in;
-  logic [1:0] write_out;
-  logic [2:0] queue_count;
-  logic [2:0] write_count;                        // head and queue
+  logic [WRITE_DEPTH-1:0] older [WRITE_DEPTH];   // older[i][j]: entry i came before entry j
+  logic [3:0] write_count;                        // merged cells not yet written
   logic head_valid;
   logic [255:0] head_data;
   logic [1:0] head_bank;
   logic [7:0] head_row;
   logic [4:0] head_reports;
+  logic [WRITE_DEPTH-1:0] head_older;             // entries older than the head cell
   logic write_granted;
   logic head_free;
-  logic queue_present;
-  logic head_from_merge;
+  logic held;                                     // a merged cell waits in last_data
+  logic arriving;
+  logic queue_full;                               // every entry holds a cell
+  logic [WRITE_DEPTH-1:0] valid_next;
+  logic [1:0] skipped;
+  logic hazard_seen;
+  logic avoid;
+  logic [WRITE_DEPTH-1:0] eligible;
+  logic [WRITE_DEPTH-1:0] pick;
+  logic pick_entry;
+  logic pick_arriving;
+  logic head_load;
+  logic [WRITE_DEPTH-1:0] free_first;
+  logic [WRITE_DEPTH-1:0] push_slot;
   logic queue_push;
-
-  function automatic logic [1:0] write_next(input logic [1:0] pointer);
-    return pointer == 2'(WRITE_DEPTH - 1) ? 2'd0 : pointer + 2'd1;
-  endfunction
+  logic hold_next;
 
   assign write_granted = (writer_grant & writer_write) != 4'd0;
   assign head_free = !head_valid || write_granted;
-  assign queue_present = queue_count != 3'd0;
-  assign head_from_merge = cell_valid && !queue_present;
-  assign queue_push = cell_valid && !(head_free && !queue_present);
+  assign arriving = cell_valid || held;
+
+  // HEAD SELECTION
+  // The cell under the cursor is read in the next cycle, so a write is
+  // picked from another bank when one is waiting. A full queue or a held
+  // cell takes the oldest cell, and so does every pick after two skipped
+  // cycles until the cursor issues again, which keeps writes moving while
+  // the cursor waits. A cursor held by a hazard waits for a write of its
+  // own cell, so no bank is avoided then.
+  assign avoid = cursor_valid && !hazard_seen && skipped != 2'd2 && !held && !queue_full;
+
+  always_comb begin
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      eligible[i] = write_valid[i] && !(avoid && write_bank[i] == cursor_bank);
+    end
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      pick[i] = eligible[i];
+      for (int j = 0; j < WRITE_DEPTH; j++) begin
+        if (j != i && eligible[j] && older[j][i]) begin
+          pick[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign pick_entry = eligible != '0;
+  assign pick_arriving = !pick_entry && arriving && !(avoid && merge_bank == cursor_bank);
+  assign head_load = head_free && (pick_entry || pick_arriving);
+
+  // The merged cell takes a free entry, or else the entry that moves into
+  // the head in this cycle.
+  always_comb begin
+    free_first = '0;
+    for (int i = WRITE_DEPTH - 1; i >= 0; i--) begin
+      if (!write_valid[i]) begin
+        free_first = '0;
+        free_first[i] = 1'b1;
+      end
+    end
+  end
+
+  assign push_slot = queue_full ? pick : free_first;
+  assign queue_push = arriving && !(head_free && pick_arriving) && (!queue_full || head_free);
+  assign hold_next = arriving && !(head_free && pick_arriving) && !queue_push;
 
   // ADMISSION
   // Every cell in flight holds a write place, because read data comes back
-  // on a fixed cycle and the merge cannot wait.
+  // on a fixed cycle and the merge cannot wait. The places are the head,
+  // the entries and last_data, which keeps a merged cell that found the
+  // queue full until an entry frees.
   logic [3:0] places_used;
   logic admit;
   logic hazard;
   logic cell_ready;
   logic cell_go;
 
-  assign places_used = 4'(issue_valid && issue_cell) + 4'(fetch_cell) + 4'(coarse_valid) + 4'(cell_valid) + 4'(write_count);
-  assign admit = places_used < 4'(WRITE_DEPTH + 1);
+  assign places_used = 4'(issue_valid && issue_cell) + 4'(fetch_cell) + 4'(coarse_valid) + 4'(cell_valid) + write_count;
+  assign admit = places_used < 4'(WRITE_DEPTH + 2);
 
   // A cell that is read must see every earlier version of itself in memory.
   // Only the cell just before it is taken from the merge instead.
@@ -376,7 +429,7 @@ module toe_ingress_writer
     hazard = issue_valid && issue_cell && issue_bank == cell_bank && issue_row == cell_row;
     hazard = hazard || (fetch_cell && fetch_bank == cell_bank && fetch_row == cell_row);
     hazard = hazard || (coarse_valid && coarse_bank == cell_bank && coarse_row == cell_row);
-    hazard = hazard || (cell_valid && merge_bank == cell_bank && merge_row == cell_row);
+    hazard = hazard || (arriving && merge_bank == cell_bank && merge_row == cell_row);
     hazard = hazard || (head_valid && head_bank == cell_bank && head_row == cell_row);
     for (int i = 0; i < WRITE_DEPTH; i++) begin
       hazard = hazard || (write_valid[i] && write_bank[i] == cell_bank && write_row[i] == cell_row);
@@ -390,13 +443,20 @@ module toe_ingress_writer
   // WRITTEN REPORTS
   logic [3:0] pending_reports;                    // segments without writes, waiting behind the cells in flight
   logic [5:0] ready_reports;
-  logic [5:0] reports_base;
+  logic [5:0] reports_kept;
+  logic [5:0] reports_written;
+  logic [5:0] deferred;                           // reports of cells written ahead of older ones
+  logic [5:0] deferred_kept;
+  logic [WRITE_DEPTH-1:0] deferred_wait;          // entries that must be written first
+  logic deferred_head;                            // so must the head cell
+  logic deferred_release;
+  logic head_ahead;
   logic outstanding;
   logic flush;
   logic segment_done;
   logic quiet_done;
 
-  assign outstanding = issue_valid || fetch_cell || coarse_valid || cell_valid || write_count != 3'd0;
+  assign outstanding = issue_valid || fetch_cell || coarse_valid || cell_valid || write_count != 4'd0 || deferred != 6'd0;
   assign flush = !outstanding && !cell_ready && pending_reports != 4'd0;
 
   // CURSOR UPDATE
@@ -558,12 +618,45 @@ module toe_ingress_writer
       if (advance) begin
         pending_reports <= ((cell_ready || flush) ? 4'd0 : pending_reports) + 4'(quiet_done);
       end
-      ready_reports <= write_granted ? reports_base + 6'(head_reports) : reports_base;
+      if (flush) begin
+        ready_reports <= write_granted ? reports_written + 6'(pending_reports) : reports_kept + 6'(pending_reports);
+      end else begin
+        ready_reports <= write_granted ? reports_written : reports_kept;
+      end
     end
   end
 
-  assign reports_base = ready_reports + (flush ? 6'(pending_reports) : 6'd0) - 6'(ready_reports != 6'd0);
   assign written_valid = ready_reports != 6'd0;
+
+  // The grant and the flush only select between sums formed from registers.
+  assign reports_kept = ready_reports - 6'(ready_reports != 6'd0) + (deferred_release ? deferred : 6'd0);
+  assign reports_written = reports_kept + (head_ahead ? 6'd0 : 6'(head_reports));
+  assign deferred_kept = deferred_release ? 6'd0 : deferred;
+
+  // A report leaves only when every older cell is written, so the reports of
+  // a cell written ahead wait until the entries that were older are written.
+  logic [WRITE_DEPTH-1:0] wait_joined;
+
+  assign head_ahead = head_older != '0;
+  assign deferred_release = deferred != 6'd0 && deferred_wait == '0 && !deferred_head;
+  assign wait_joined = deferred_wait | (write_granted && head_ahead ? head_older : '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      deferred <= '0;
+      deferred_wait <= '0;
+      deferred_head <= 1'b0;
+    end else begin
+      deferred <= write_granted && head_ahead ? deferred_kept + 6'(head_reports) : deferred_kept;
+      if (head_load && pick_entry) begin
+        deferred_wait <= wait_joined & ~pick;
+        deferred_head <= (wait_joined & pick) != '0;
+      end else begin
+        deferred_wait <= wait_joined;
+        deferred_head <= deferred_head && !head_free;
+      end
+    end
+  end
 
   // FETCH STAGE
   always_ff @(posedge clk) begin
@@ -680,7 +773,8 @@ module toe_ingress_writer
   // MERGE
   // The read data of a cell arrives in the cycle that the cell sits in
   // rotate_cell, and the merge result goes straight into the write queue. A
-  // chained cell issued no read, so no read bus is valid for it.
+  // chained cell issued no read, so no read bus is valid for it. A held cell
+  // is offered again from last_data with no lane taken from rotate_cell.
   logic [31:0] merge_mask;
   logic [255:0] read_data;
   logic [255:0] base_data;
@@ -690,13 +784,13 @@ module toe_ingress_writer
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      merge_mask[lane] = 6'(lane) >= 6'(merge_low) && 6'(lane) < merge_high;
+      merge_mask[lane] = !held && 6'(lane) >= 6'(merge_low) && 6'(lane) < merge_high;
     end
     read_data = '0;
     for (int bank = 0; bank < 4; bank++) begin
       read_data = read_data | (writer_read_valid[bank] ? rb_read_data[bank] : '0);
     end
-    base_data = read_data | (merge_chain ? last_data : '0);
+    base_data = read_data | (merge_chain || held ? last_data : '0);
     for (int lane = 0; lane < 32; lane++) begin
       merged[8*lane +: 8] = merge_mask[lane] ? rotate_cell[8*lane +: 8] : base_data[8*lane +: 8];
     end
@@ -714,14 +808,12 @@ module toe_ingress_writer
   end
 
   // WRITE QUEUE STORAGE
-  // The cells behind the head register. A merge goes straight into the head
-  // register when it is free and nothing waits.
   for (genvar i = 0; i < WRITE_DEPTH; i++) begin : write_entry
     logic entry_clk;
 
     toe_clock_gate gate (
       .clk(clk),
-      .enable(queue_push && write_in == 2'(i)),
+      .enable(queue_push && push_slot[i]),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -744,34 +836,67 @@ module toe_ingress_writer
     assign write_reports[i] = reports;
   end
 
+  // A pushed entry is younger than every other entry.
+  assign valid_next = (queue_push ? push_slot : '0) | (write_valid & ~(head_free ? pick : '0));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= '0;
-      write_in <= '0;
-      write_out <= '0;
-      queue_count <= '0;
-      write_count <= '0;
-    end else begin
+      queue_full <= 1'b0;
       for (int i = 0; i < WRITE_DEPTH; i++) begin
-        if (queue_push && write_in == 2'(i)) begin
-          write_valid[i] <= 1'b1;
-        end else if (head_free && queue_present && write_out == 2'(i)) begin
-          write_valid[i] <= 1'b0;
+        older[i] <= '0;
+      end
+      write_count <= '0;
+      held <= 1'b0;
+      hazard_seen <= 1'b0;
+      skipped <= '0;
+    end else begin
+      write_valid <= valid_next;
+      queue_full <= valid_next == '1;
+      for (int i = 0; i < WRITE_DEPTH; i++) begin
+        for (int j = 0; j < WRITE_DEPTH; j++) begin
+          if (queue_push && push_slot[j]) begin
+            older[i][j] <= i != j;
+          end else if (queue_push && push_slot[i]) begin
+            older[i][j] <= 1'b0;
+          end
         end
       end
-      if (queue_push) begin
-        write_in <= write_next(write_in);
+      write_count <= write_count + 4'(cell_valid) - 4'(write_granted);
+      held <= hold_next;
+      hazard_seen <= hazard && want_cell;
+      if (cell_go || !cursor_valid) begin
+        skipped <= '0;
+      end else if (head_free && !head_load && (arriving || write_valid != '0) && skipped != 2'd2) begin
+        skipped <= skipped + 2'd1;
       end
-      if (head_free && queue_present) begin
-        write_out <= write_next(write_out);
-      end
-      queue_count <= queue_count + 3'(queue_push) - 3'(head_free && queue_present);
-      write_count <= write_granted ? write_count + 3'(cell_valid) - 3'd1 : write_count + 3'(cell_valid);
     end
   end
 
   // HEAD REGISTER
   logic head_clk;
+  logic [255:0] pick_data;
+  logic [1:0] pick_bank;
+  logic [7:0] pick_row;
+  logic [4:0] pick_reports;
+  logic [WRITE_DEPTH-1:0] pick_older;
+
+  always_comb begin
+    pick_data = '0;
+    pick_bank = '0;
+    pick_row = '0;
+    pick_reports = '0;
+    pick_older = '0;
+    for (int i = 0; i < WRITE_DEPTH; i++) begin
+      pick_data = pick_data | (pick[i] ? write_data[i] : '0);
+      pick_bank = pick_bank | (pick[i] ? write_bank[i] : '0);
+      pick_row = pick_row | (pick[i] ? write_row[i] : '0);
+      pick_reports = pick_reports | (pick[i] ? write_reports[i] : '0);
+      for (int j = 0; j < WRITE_DEPTH; j++) begin
+        pick_older[j] = pick_older[j] | (pick[i] && older[j][i] && write_valid[j]);
+      end
+    end
+  end
 
   toe_clock_gate head_gate (
     .clk(clk),
@@ -781,16 +906,18 @@ module toe_ingress_writer
   );
 
   always_ff @(posedge head_clk) begin
-    if (queue_present) begin
-      head_data <= write_data[write_out];
-      head_bank <= write_bank[write_out];
-      head_row <= write_row[write_out];
-      head_reports <= write_reports[write_out];
+    if (pick_entry) begin
+      head_data <= pick_data;
+      head_bank <= pick_bank;
+      head_row <= pick_row;
+      head_reports <= pick_reports;
+      head_older <= pick_older;
     end else begin
       head_data <= merged;
       head_bank <= merge_bank;
       head_row <= merge_row;
       head_reports <= merge_reports;
+      head_older <= write_valid;
     end
   end
 
@@ -798,7 +925,7 @@ module toe_ingress_writer
     if (reset) begin
       head_valid <= 1'b0;
     end else if (head_free) begin
-      head_valid <= queue_present || cell_valid;
+      head_valid <= pick_entry || pick_arriving;
     end
   end
 
@@ -814,10 +941,10 @@ module toe_ingress_writer
     for (int bank = 0; bank < 4; bank++) begin
       if (!head_free) begin
         head_next[bank] = writer_write[bank];
-      end else if (queue_present) begin
-        head_next[bank] = write_bank[write_out] == 2'(bank);
+      end else if (pick_entry) begin
+        head_next[bank] = pick_bank == 2'(bank);
       end else begin
-        head_next[bank] = cell_valid && merge_bank == 2'(bank);
+        head_next[bank] = pick_arriving && merge_bank == 2'(bank);
       end
       if (advance) begin
         read_next[bank] = cell_ready && cell_read && cell_bank == 2'(bank);
@@ -827,8 +954,8 @@ module toe_ingress_writer
     end
     if (!head_free) begin
       head_next_row = head_row;
-    end else if (queue_present) begin
-      head_next_row = write_row[write_out];
+    end else if (pick_entry) begin
+      head_next_row = pick_row;
     end else begin
       head_next_row = merge_row;
     end
