@@ -746,6 +746,40 @@ module toe_ingress_tb;
     finish();
   endtask
 
+  // Two-beat segments every second cycle that each straddle two cells, so
+  // the writer reads and writes one cell in every cycle.
+  task automatic test_straddle();
+    Frame frame;
+    int first_cycle;
+    int first_beats;
+    int first_headers;
+    int cycles;
+    start("straddle");
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < 1200; i++) begin
+      int conn;
+      conn = 64 + (i * 11) % 96;
+      conn_next[conn] = (conn_next[conn] + 31) / 32 * 32 + 23 + i % 9;
+      frame = data_frame(conn, 10, 0, 0, 0, 1'b0, 0);
+      queue_frame(frame);
+    end
+    repeat (100) @(posedge clk);
+    first_cycle = cycle;
+    first_beats = beats_taken;
+    first_headers = headers_taken;
+    repeat (2000) @(posedge clk);
+    cycles = cycle - first_cycle;
+    $display("FIGURE straddle_beats_per_kcycle %0d", (beats_taken - first_beats) * 1000 / cycles);
+    $display("FIGURE straddle_headers_per_kcycle %0d", (headers_taken - first_headers) * 1000 / cycles);
+    if (beats_taken - first_beats < cycles - 2) begin
+      error($sformatf("%0d beats in %0d cycles", beats_taken - first_beats, cycles));
+    end
+    if (2 * (headers_taken - first_headers) < cycles - 4) begin
+      error($sformatf("%0d headers in %0d cycles", headers_taken - first_headers, cycles));
+    end
+    finish();
+  endtask
+
   // Backpressure from the table and the cookie unit fills every queue.
   task automatic test_backpressure();
     Frame frame;
@@ -778,6 +812,7 @@ module toe_ingress_tb;
     test_merge("grant_stall", 30, 20);
     test_backpressure();
     test_rate();
+    test_straddle();
     $display("FIGURE last_beat_to_written_cycles %0d to %0d", latency_min, latency_max);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
