@@ -284,6 +284,7 @@ module toe_reasm_queue
   logic head_done;
   logic checksum_passed;
   logic cookie_passed;
+  logic judged;                                  // checksum and cookie verdicts of a header entry are in
   logic verdicts_in;
   logic complete;
   logic pass;
@@ -319,13 +320,18 @@ module toe_reasm_queue
   assign head_done = |(done & head_select);
   assign checksum_passed = checksum_bits[0];
   assign cookie_passed = cookie_bits[0];
-  assign verdicts_in = head_entry.merge | ((checksum_count != '0) & (cookie_count != '0) & (written_count != '0));
+  assign judged = (checksum_count != '0) & (cookie_count != '0);
+  assign verdicts_in = head_entry.merge | (judged & (written_count != '0));
   assign complete = head_done & verdicts_in;
   assign pass = ~head_void & (head_entry.merge | (checksum_passed & (~head_entry.opened | cookie_passed)));
 
+  // An opening entry at the head sends OP_OPEN as soon as both verdicts have
+  // passed, while its last cell may still be in the writer. The op only turns
+  // pending into open, which nothing else reads, and the event still waits
+  // for the writer's report, so the cookie no longer adds a cycle to it.
   assign needs_open = pass & head_entry.opened & ~open_sent;
   assign needs_rollback = ~pass & ~head_void & ~head_entry.merge & head_entry.tracked & ~rollback_back;
-  assign head_op_request = complete & (needs_open | (needs_rollback & ~rollback_sent));
+  assign head_op_request = (head_done & judged & needs_open) | (complete & needs_rollback & ~rollback_sent);
   assign rollback_return = internal_valid & (internal_result.kind == OP_ROLLBACK) & rollback_sent & ~rollback_back;
   assign engine_discard = complete & needs_rollback & (engine_index == head_entry.index);
 
