@@ -278,10 +278,17 @@ module toe_reasm_tb;
   // EVENT AND COUNTER MONITOR
   event_t events[$];
   int counted[COUNTERS];
+  int written_cycle = 0;
+  int event_cycle = 0;
 
   always @(posedge clk) begin
     if (!reset && event_valid && event_ready) begin
       events.push_back(event_out);
+      event_cycle = cycle;
+    end
+
+    if (!reset && written_valid) begin
+      written_cycle = cycle;
     end
 
     for (int counter = 0; counter < COUNTERS; counter++) begin
@@ -491,6 +498,27 @@ module toe_reasm_tb;
     end
     check(counted[COUNT_OPENED] == 1, "handshake: OPENED counted once");
     check(counted[COUNT_COOKIE_FAIL] == 1, "handshake: COOKIE_FAIL counted once");
+  endtask
+
+  // The cookie verdict of a handshake ACK comes before the writer's report,
+  // so OP_OPEN is already sent when the report arrives and the event leaves
+  // in the cycle after it, as a plain segment's does.
+  task automatic test_open_early();
+    clear_records();
+    written_hold = 1'b1;
+
+    segment(make_result(13, SEG_IN_ORDER, 16'h0d0d, 5000, 5020, 1'b1), 361);
+    step(40);
+    check(checksum_queue.size() == 0 && cookie_queue.size() == 0, "open early: both verdicts delivered");
+    check(ops.size() == 1 && ops[0].kind == OP_OPEN && ops[0].index == 11'd13, "open early: OP_OPEN sent before the writer's report");
+    check(events.size() == 0, "open early: event waits for the writer's report");
+
+    written_hold = 1'b0;
+    wait_events(1);
+    step(10);
+    check(events.size() == 1 && event_is(events[0], 361, 1'b1) && events[0].opened, "open early: opening entry passes");
+    check(event_cycle == written_cycle + 1, $sformatf("open early: event %0d cycles after the report, expected 1", event_cycle - written_cycle));
+    check(ops.size() == 1, "open early: one op");
   endtask
 
   // A failing segment's rollback returns after the connection was freed and
@@ -1267,6 +1295,7 @@ module toe_reasm_tb;
     test_rollback();
     test_reopen_rollback();
     test_handshake();
+    test_open_early();
     test_merges();
     test_merge_flood();
     test_merge_rollback(0, 800);
