@@ -877,6 +877,7 @@ module toe_ingress_writer
   logic head_clk;
   logic [255:0] pick_data;
   logic [1:0] pick_bank;
+  logic [3:0] pick_port;                          // bank of the picked entry, one-hot
   logic [7:0] pick_row;
   logic [4:0] pick_reports;
   logic [WRITE_DEPTH-1:0] pick_older;
@@ -884,12 +885,16 @@ module toe_ingress_writer
   always_comb begin
     pick_data = '0;
     pick_bank = '0;
+    pick_port = '0;
     pick_row = '0;
     pick_reports = '0;
     pick_older = '0;
     for (int i = 0; i < WRITE_DEPTH; i++) begin
       pick_data = pick_data | (pick[i] ? write_data[i] : '0);
       pick_bank = pick_bank | (pick[i] ? write_bank[i] : '0);
+      for (int bank = 0; bank < 4; bank++) begin
+        pick_port[bank] = pick_port[bank] | (pick[i] && write_bank[i] == 2'(bank));
+      end
       pick_row = pick_row | (pick[i] ? write_row[i] : '0);
       pick_reports = pick_reports | (pick[i] ? write_reports[i] : '0);
       for (int j = 0; j < WRITE_DEPTH; j++) begin
@@ -942,7 +947,7 @@ module toe_ingress_writer
       if (!head_free) begin
         head_next[bank] = writer_write[bank];
       end else if (pick_entry) begin
-        head_next[bank] = pick_bank == 2'(bank);
+        head_next[bank] = pick_port[bank];
       end else begin
         head_next[bank] = pick_arriving && merge_bank == 2'(bank);
       end
