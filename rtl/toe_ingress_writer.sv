@@ -335,7 +335,7 @@ module toe_ingress_writer
   logic [7:0] write_row [WRITE_DEPTH];
   logic [4:0] write_reports [WRITE_DEPTH];
   logic [WRITE_DEPTH-1:0] write_valid;
-  logic [WRITE_DEPTH-1:0] older [WRITE_DEPTH];   // older[i][j]: entry i came before entry j
+  logic [WRITE_DEPTH-1:0] older [WRITE_DEPTH];   // set where entry i came before entry j
   logic [3:0] write_count;                        // merged cells not yet written
   logic head_valid;
   logic [255:0] head_data;
