@@ -204,10 +204,10 @@ they were. Three points can be reached by no input and are excluded in
 These points stay uncovered but are reachable, so they are not excluded:
 
 - The write queue behind the writer's head register in
-  ``toe_ingress_writer`` (14 of the 17 uncovered points). It fills only
-  when the extractor has waited three cycles for a bank and takes it from a
-  pending head write. Interleaved segments of two to five bytes do not bring
-  that about.
+  ``toe_ingress_writer`` (14 of the 17 uncovered points at ``2100b7f``).
+  That queue was replaced at ``46eb60f`` by six entries that leave in any
+  order, which the sustained run fills, so these points must be counted
+  again.
 - The drop of a buffer read that arrives out of turn in ``toe_extract``.
   The backpressure run reached it on the RTL at ``bac9a95`` and no longer
   does.
