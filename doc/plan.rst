@@ -386,7 +386,10 @@ event needs none of them). The entry passes when the checksum passed and,
 for an entry that opened the CB, the cookie passed.
 
 - A passing entry becomes an event. An entry that opened the CB first issues
-  ``OP_OPEN``.
+  ``OP_OPEN``, as soon as it is at the head with both verdicts passed. The op
+  does not wait for the writer's report, because it only turns pending into
+  open and no op or result tells the two apart. The event still waits for
+  the report.
 - A failing entry of a tracked connection first issues ``OP_ROLLBACK`` with
   the ``rcv_nxt`` that its op read. When the rollback result returns, every
   other entry still in the queue whose snapshot tag equals the rollback's
@@ -625,9 +628,6 @@ query prefix straddles two cells.
    * - verdict queue: report counted, event released
      - 1
      - 1
-   * - verdict queue: ``OP_OPEN`` sent before the event leaves
-     - 0
-     - 1
    * - extractor event queue place
      - 1
      - 1
@@ -650,18 +650,20 @@ query prefix straddles two cells.
      - 1
    * - total
      - 28
-     - 29
+     - 28
 
 Two stages lie beside the path. A new tracking entry takes its known length
 and its other fields a cycle after its allocation, eleven cycles before the
 event's class stage reads them in the case above. The cookie verdict of a
-handshake ACK arrives two or three cycles before the writer's report. A
-plain segment therefore has no margin, and a handshake ACK that carries its
-query misses the budget by one cycle, the cycle in which its ``OP_OPEN`` is
-sent. A segment takes a cycle less for each of these: its header op is
-taken at once, its payload covers one cell fewer, its prefix lies in one
-cell. The latency test sends two- and three-beat segments only, so longer
-segments are not measured.
+handshake ACK arrives two or three cycles before the writer's report, and
+its ``OP_OPEN`` leaves in the cycle after both verdicts are in, so the op
+has gone when the report arrives. Both kinds therefore take 28 cycles and
+have no margin. A segment takes a cycle less for each of these: its header
+op is taken at once, its payload covers one cell fewer, its prefix lies in
+one cell. Over seeds 1 to 600 of the latency test, the worst plain segment
+takes 28 cycles on every seed, and the worst handshake ACK 27 on 580 seeds
+and 28 on the other 20. The test sends two- and three-beat segments only,
+so longer segments are not measured.
 
 Clocks and resets
 -----------------
