@@ -526,13 +526,16 @@ listed miss.
        register to the output register, the class stage among them, and
        shows the tracking entry's late fields beside the path, written
        eleven cycles before the class stage reads them. The count also
-       found the cycle in which a handshake ACK's ``OP_OPEN`` is sent before
-       its event leaves, while the cookie verdict arrives before the
-       writer's report. A plain segment takes 28 cycles, so there is no
-       margin. A handshake ACK that carries its query takes 29, one cycle
-       over the limit. Taking a cycle out of its path is open.
-     - ``+test=latency`` at ac72d89 measures 28 on the default seed. With
-       ``+seed=24`` it measures 29 and fails (14 of seeds 1 to 600), a miss
+       found that a handshake ACK's ``OP_OPEN`` was sent only after the
+       writer's report, a cycle before its event could leave, so the ACK
+       took 29 cycles. The verdict queue now sends ``OP_OPEN`` as soon as
+       the entry is at the head with both verdicts passed, two or three
+       cycles before the report. Both kinds take 28 cycles, so there is
+       no margin.
+     - ``+test=latency`` at cd00642 measures 28 on every seed from 1 to
+       600 (plain segments 28, handshake ACKs 27 on 580 seeds and 28 on
+       20), where it measured 29 on every seed before; reassembly unit
+       bench case ``open early``
    * - 43
      - At 6 holes a connection's CB needs 137 bits, and the requirements
        accept 2 to 6 holes. At 5 holes no bit is spare.
