@@ -159,6 +159,17 @@ three to five times the half-perimeter. A clock range of M5 to M7 did not
 help (the worst such net went from 247 to 389 ps in the study), and neither
 did a clock range of M6 and M7 in an earlier trial, which did not route.
 
+On run 9's tree, before any routing, the latest arrival over all 33,708
+``clk`` sinks is already 446 ps and the spread 115 ps (331.6 to 446.1 ps,
+estimated wires, slow corner). A sink takes the trunk (122 ps), a root split
+and five levels of BUFx16f at 35 to 50 ps each, and a clone (about 40 ps).
+So the target needs both fewer levels above the clones and routes that keep
+the estimate. Tighter clusters (40 um for registers, 30 um for gates) with
+``-balance_levels`` did not change this (450 ps, spread 113 ps). For scale,
+the farthest register lies about 630 um of Manhattan distance from the
+southwest clock pin, which at 0.3 ps/um of buffered M5 is 190 ps before
+the tree fans out to 33,000 sinks.
+
 Still open:
 
 - keeping the tree buffers and the wrapper registers out of the channels,
