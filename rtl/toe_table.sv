@@ -209,6 +209,9 @@ module toe_table
   // register in the next one, so the odd cycles are the header issue slots.
   // The wait limit is checked one cycle early for the same reason.
   logic [3:0] waited;
+  logic waited_out;
+  logic sweep_holds;
+  logic idle_ahead;
   logic starved;
   logic sweep_late;
   logic sweep_mixed;
@@ -218,7 +221,9 @@ module toe_table
   logic entry_valid;
   header_op_t entry_op;
 
-  assign starved = waited >= 4'(WAIT_LIMIT - 1) || sweep_late && (sweep_mixed || age_valid);
+  assign waited_out = waited >= 4'(WAIT_LIMIT - 1);
+  assign sweep_holds = sweep_late && (sweep_mixed || age_valid);
+  assign starved = waited_out && !(idle_ahead && !(sweep_late && !age_valid)) || sweep_holds;
   assign header_ready = even && clear_done && header_space && !starved;
   assign header_take = header_valid && header_ready;
   assign header_slot = !even;
@@ -328,9 +333,46 @@ module toe_table
       end
       if (internal_take || !(reasm_entry_valid || delta_entry_valid || age_valid)) begin
         waited <= 4'd0;
-      end else if (!starved) begin
+      end else if (!waited_out && !sweep_holds) begin
         waited <= waited + 4'd1;
       end
+    end
+  end
+
+  // IDLE BANK AHEAD
+  // A header op is not refused for the wait limit when a waiting op finds
+  // its bank idle in the acceptance cycle, since that op issues there and
+  // needs no header slot. The limit is only reached after a cycle without an
+  // internal issue, so the busy banks of the acceptance cycle follow a cycle
+  // early from the entry register and the pipeline, and the check is
+  // registered.
+  logic [BANKS-1:0] busy_ahead;
+  logic reasm_ahead_valid;
+  logic delta_ahead_valid;
+  logic [2:0] reasm_ahead_bank;
+  logic [2:0] delta_ahead_bank;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      busy_ahead[b] = entry_valid && entry_op.index[2:0] == 3'(b)
+                      || read_valid && read_op.index[2:0] == 3'(b)
+                      || first_valid && first_op.index[2:0] == 3'(b)
+                      || second_valid && second_op.index[2:0] == 3'(b);
+    end
+  end
+
+  assign reasm_ahead_valid = reasm_entry_valid || clear_done && reasm_op_valid;
+  assign reasm_ahead_bank = reasm_entry_valid ? reasm_entry.index[2:0] : reasm_op.index[2:0];
+  assign delta_ahead_valid = delta_entry_valid || clear_done && delta_valid;
+  assign delta_ahead_bank = delta_entry_valid ? delta_entry.index[2:0] : delta_op.index[2:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      idle_ahead <= 1'b0;
+    end else begin
+      idle_ahead <= reasm_ahead_valid && !busy_ahead[reasm_ahead_bank]
+                    || delta_ahead_valid && !busy_ahead[delta_ahead_bank]
+                    || age_valid && !busy_ahead[age_index[2:0]];
     end
   end
 

@@ -126,6 +126,7 @@ module toe_table_tb;
   int seen_forward_result;
   int seen_skip_read;
   int seen_starved;
+  int refused_idle;                               // header ops refused while an op issued on an idle bank
   int seen_aged;
   int seen_merged;
   int seen_holes_freed;
@@ -670,6 +671,10 @@ module toe_table_tb;
       if (dut.even && dut.starved) begin
         seen_starved++;
       end
+      if (dut.even && dut.header_valid && dut.header_space && !dut.header_ready && dut.internal_take
+          && !dut.bank_busy[dut.issue_op.index[2:0]]) begin
+        refused_idle++;
+      end
 
       // results
       if (result_valid) begin
@@ -1021,6 +1026,7 @@ module toe_table_tb;
     seen_forward_result = 0;
     seen_skip_read = 0;
     seen_starved = 0;
+    refused_idle = 0;
     seen_aged = 0;
     seen_merged = 0;
     seen_holes_freed = 0;
@@ -1180,6 +1186,22 @@ module toe_table_tb;
     finish_case("single_flow_rate", slot_takes >= 990 && seen_starved == 0 && seen_internal > 900
                 && seen_behind_header > 900,
                 $sformatf("header ops in 1000 slots %0d, %s", slot_takes, pipeline_coverage()));
+
+    // Header ops in every slot over all banks, and internal ops that often
+    // wait out the limit. A header op must not be refused in a cycle in which
+    // a waiting op issues on an idle bank, since that op needs no header slot.
+    start_case(65535);
+    indices.delete();
+    for (int i = 0; i < 24; i++) begin
+      indices.push_back({8'(i * 7 + 1), 3'(i)});
+    end
+    header_percent = 100;
+    reasm_percent = 30;
+    delta_percent = 50;
+    repeat (4000) @(posedge clk);
+    settle();
+    finish_case("limit_idle_bank", seen_starved > 20 && refused_idle == 0,
+                $sformatf("refused beside an idle-bank issue %0d, %s", refused_idle, pipeline_coverage()));
 
     // The last segment of a connection fails its checksum after the
     // connection closed and the same flow opened the slot again. Its rollback
