@@ -265,6 +265,9 @@ bank is not read. Two buffered writes of the same row are combined.
   its sequence compare cannot be made a cycle early behind a header op.
 - If an internal op has waited 8 cycles the scheduler refuses header ops
   until one is admitted, which takes the next header slot on any bank. The
+  refusal is made in the cycle before that slot, in which header ops are
+  accepted, and not when a waiting op finds its bank idle in that cycle,
+  because that op then issues at once and needs no header slot. The
   count restarts after any admission, so it bounds the internal ops
   together and not each source. An op that may not go on its busy bank
   waits as long as other sources keep issuing. A wait count per source
@@ -275,8 +278,8 @@ bank is not read. Two buffered writes of the same row are combined.
   A wait is counted in the source's own register (the aging op's is the
   sweep's proposal register) over the cycles before the one that grants it.
   The bounds are 168 cycles for a reassembly op, 96 for a delta and 24 for
-  an aging op. Over seeds 1 to 100 the longest waits were 155 (case
-  ``bypass_packed``), 85 (``sweep_four_flows``) and 20
+  an aging op. Over seeds 1 to 100 the longest waits were 151 (case
+  ``bypass_packed``), 79 (``sweep_four_flows``) and 20
   (``sweep_one_flow``). These bounds hold for the bench's traffic and are
   not a property of the scheduler. The pipeline model has one internal
   source and does not check them.
