@@ -5,5 +5,5 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_SDC := constraints/func.sdc
 PLACE_TIMING_DRIVEN ?= 1
 SETUP_REPAIR_TNS ?= 100
-ROUTE_ITERATIONS ?= 64
+ROUTE_ITERATIONS ?=
 ECO_REPAIR ?= 1

@@ -36,7 +36,10 @@ foreach slack $before {
 
 # A first pass can skip the repairs and keep its misses on record.
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
-set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+set iteration_options {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  set iteration_options [list -droute_end_iter [expr {$::env(ROUTE_ITERATIONS) - 1}]]
+}
 if {$misses && $eco_repair} {
   # SNAPSHOT
   set placed {}
@@ -105,7 +108,7 @@ if {$misses && $eco_repair} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route \
     -output_drc $build_dir/eco_drc.rpt \
-    -droute_end_iter $route_iterations \
+    {*}$iteration_options \
     -verbose 1
   puts "router violations after the ECO: [detailed_route_num_drvs]"
 }
