@@ -128,3 +128,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 264.6 x 370.4
      - ``09_placement.rst``
+   * - 9, back end
+     - 3afccab
+     - global route; detailed route stopped after its first iteration
+     - -543 (global route)
+     - -376
+     - -311 (slow), -326 (fast)
+     - 0
+     - 62,319 after the first iteration
+     - 264.6 x 370.4
+     - ``09_back_end.rst``

@@ -1,0 +1,96 @@
+Run 9, back end: first pass to GDS
+==================================
+
+Run 9's placed database (RTL 3afccab) went through scan, the clock tree and
+global routing with the stage scripts of that commit, then into detailed
+routing with the script of 3274742, at 6 threads. The pass was meant to
+reach GDS and a whole sign-off run with every miss in view, so the router
+was to stop after its first iteration (``ROUTE_ITERATIONS=1``) and the ECO
+stage only to extract and report (``ECO_REPAIR=0``). It did not get there:
+the router takes that setting as the number of its last iteration, counted
+from 0, and began a second one, which would have run past the time left,
+so it was stopped. No GDS and no sign-off run came of it. The later RTL
+(the writer, the verdict queue and the table after 3afccab) is not in it.
+
+Scan
+----
+
+Stitching gave 16 chains on ``clk`` of 2,104 or 2,105 flops and one of 107
+on ``hclk``.
+
+Clock tree
+----------
+
+The 350 core clock gates became 2,372 with their clones, over 33,672 core
+registers. We read the arrival at every ``clk`` sink (33,708 register and
+SRAM clock pins, latest rise arrival, slow corner, estimated wires) on the
+tree before repair:
+
+::
+
+    sinks 33708  min 331.6  p1 343.8  median 382.2  p99 431.4  max 446.1 ps
+    under a buffer    8,104 sinks  331.6 .. 406.9 ps
+    under a clone    25,568 sinks  341.3 .. 446.1 ps
+    SRAM clock pins      36 pins   348.0 .. 409.9 ps
+
+So before routing the tree already misses insertion by 96 ps and its spread
+is 115 ps (88 ps between the first and 99th percentile). The 921 sinks over
+420 ps hang on 87 clones in the ingress writer, the response unit, the
+extractor and the reassembly unit, far from the tap. A sink takes the trunk
+(122 ps), a root split and five levels of BUFx16f at 35 to 50 ps each, then
+the clone (about 40 ps). A trial with cluster diameters of 40 um (registers)
+and 30 um (gates) and ``-balance_levels`` gave 337 / 392 / 450 ps (minimum,
+median, maximum) and was not kept.
+
+The repair after the tree left setup at -62.0 ps (clone enables in the
+extractor) and hold at -68.6 ps (slow) and -75.4 ps (fast). Hold repair
+found 21,751 failing endpoints and stopped at its area limit after 24,161
+buffers (RSZ-0064). Report_clock_latency, which sets the early arrival with
+the 5% derate against the late one, gives 206 to 446 ps.
+
+Global route
+------------
+
+Global routing on M2 to M7 ended without overflow at 27.7% usage (M3 42.6%,
+M2 35.5%). Timing fell as in run 8, for the same reason:
+
+::
+
+    corner    setup WNS      setup TNS     hold WNS       hold TNS
+    slow         -542.8      -375847.3       -311.3      -360959.8
+    fast          -54.0         -486.8       -325.5      -600211.4
+
+Detailed route
+--------------
+
+Pin access took 30 minutes. The first iteration took 1 h 28 min (run 5:
+2 h 37 min) and peaked at 45.6 GB, so a placement beside it pushed the
+machine into swap. It left 62,319 violations, 40,385 of them on M2, where
+the 24,161 hold buffers and the SRAM wrapper registers crowd the rows:
+
+::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+    EOL                  0      0   3584      0    946      0    273
+    Metal Spacing      367      0   1527      0   3466      0    298
+    Recheck             29      0   8314      0   5464      0   1545
+    Short                0      1   5929    227   2050     28    353
+    eolKeepOut           0      0  21031      0   3137      0   1144
+    Total wire length = 1907069 um, vias 2139973
+
+The second iteration had not reached 10% after 7 minutes and was stopped.
+``flow/detail_route.tcl`` now lowers ``ROUTE_ITERATIONS`` by one before it
+passes it on (6a498de).
+
+What follows
+------------
+
+- Every back-end miss here starts at the tree: its spread before routing
+  (115 ps) sets the 21,751 hold endpoints and the 24,161 hold buffers, and
+  those buffers crowd M2 for the router. The tree comes first in the next
+  pass.
+- The 500 ps setup loss from estimate to global route is the same as in
+  run 8 (extractor rotation nets and clock nets detouring around the
+  channels).
+- No GDS, no own checks on a final layout and no whole sign-off run exist
+  yet.
