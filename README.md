@@ -16,26 +16,27 @@ control port on a 400 MHz fabric clock.
 The block is not signed off. It has its specification, reference and Murphi
 models, full-size RTL with unit benches, a top-level bench, constraints, and
 a flow that reaches global placement in CI. The back end has run on the full
-design through scan, the clock tree and global routing (runs 5 and 8), and
-one detailed route was stopped after its first pass (run 5), so no GDS and
-no whole sign-off run exist yet. Figures below come from the runs named in
-`runs/index.rst`. The bench figures are from commit cfd85b7.
+design through scan, the clock tree and global routing (runs 5, 8 and 9),
+and detailed routing has been stopped after its first pass twice (runs 5 and
+9), so no GDS and no whole sign-off run exist yet. Figures below come from
+the runs named in `runs/index.rst`. The bench figures are from commit
+6a498de.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 943 ps, WNS >= -47 ps placed, >= 0 signed off | WNS -15.16 ps, one failing endpoint, at global placement | run 9, 3afccab |
-| | | -1.3 ps after the clock tree (estimated wires), -509 ps at global route | run 8, back end |
+| | | -62.0 ps after the clock tree (estimated wires), -543 ps at global route | run 9, back end |
 | Fabric clock | 2.5 ns | met at global placement | run 9 |
-| Hold at FF | 10 ps uncertainty, slack >= 0 | -65 ps after the clock tree and 23,558 hold buffers, -196 ps at global route | run 8, back end |
-| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 932 beats, 466 segments (938 and 469 on seed 2) | `+test=workload`, cfd85b7 |
-| Uncontended latency | 28 cycles | 28 cycles | `+test=latency`, cfd85b7 |
-| Insertion delay and skew | 350 ps, 80 ps | 608 ps latest sink, 255 ps skew (slow corner, global-route parasitics) | run 8, back end |
+| Hold at FF | 10 ps uncertainty, slack >= 0 | -75 ps after the clock tree and 24,161 hold buffers, -326 ps at global route | run 9, back end |
+| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 977 beats, 488 segments (979 and 489 on seed 2) | `+test=workload`, 6a498de |
+| Uncontended latency | 28 cycles | 28 cycles, over every start lane on both slot phases | `+test=latency`, 6a498de |
+| Insertion delay and skew | 350 ps, 80 ps | 446 ps latest sink and 115 ps spread before routing (estimated wires); 608 ps and 255 ps after global route in run 8 | run 9, back end |
 | SLVT share | 35% | 12.8% of cells after placement | run 9 |
-| Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 264.6 x 370.4 um | run 9 |
-| Signal routing | M1 to M7 | global route on M2 to M7 without overflow, 27% usage; detailed route not finished | runs 5 and 8 |
+| Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.7 x 372.1 um | run 11 floorplan, 62df3e2 |
+| Signal routing | M1 to M7 | global route on M2 to M7 without overflow, 27.7% usage; 62,319 router violations after the first detailed-route iteration | run 9, back end |
 | Static IR drop | 3% per rail | not run; bump sources at a 50 um pitch are set | |
-| Size | about 50,000 cells | 146,843 cells after synthesis (sign-off bar 150,000; extractor 41,321, table 21,540) | run 10 synthesis, 9251996 |
-| Bench | every run passes | 10 of 12 runs pass | signoff bench, cfd85b7 |
+| Size | about 50,000 cells | 148,070 cells after synthesis (sign-off bar 150,000) | run 11 synthesis, 62df3e2 |
+| Bench | every run passes | 10 of 12 runs pass (both workload runs fail on rate) | signoff bench, 6a498de |
 
 ### Closed
 
@@ -48,40 +49,49 @@ no whole sign-off run exist yet. Figures below come from the runs named in
 - RTL of every unit at full size, each with a unit bench that passes.
 - Placed timing is within 5% of the period: WNS -15 ps with one failing
   endpoint (run 9, 3afccab), from -47 ps in run 8 and -187 ps in run 6.
-- Design review findings 23, 24 and 26 (late rollback after a reopen, one
-  flow at the full header rate, aging under full load) are fixed, each with a
-  unit case that failed before.
+- The uncontended latency is within 28 cycles for plain segments and for
+  handshake ACKs that carry their query. The latency run now sweeps every
+  start lane on both phases of the table's slot, which found a 29-cycle
+  ACK that random draws met on 14 of 600 seeds; the verdict queue now sends
+  `OP_OPEN` without waiting for the writer's report.
+- The ingress writer takes its writes out of order around the bank that the
+  cursor reads, which took the workload from 932 to 969 beats, and the table
+  no longer refuses a header slot for an op that issues in it anyway (977).
+- Design review findings 23, 24, 26, 38, 40, 41 and 42 are fixed or
+  answered, each with a unit case or a measured run.
 - Constraints for both modes, and a flow through global placement with the
   floorplan check and the early sign-off in CI.
-- The clock tree clones every clock gate into leaf-level gates, so gated
-  and free registers hang at the same depth.
 - Bench line coverage 98.5% and branch coverage 98.2%, measured on a copy
   with the workload rate check off (signoff gives no figure while a run
   fails).
 
 ### Open
 
-- The extractor and table changes after 3afccab are not placed yet (a
-  placement of 9251996 was still running at this commit).
+- The workload reaches 488 of 500 segments per 1,000 cycles. Of the 41
+  refused header slots, 24 fall in the first 120 cycles, where two-pass
+  walks of the opening segments keep the extractor's reader busy every
+  cycle and its event queue full, and 13 come from the table's limit on a
+  waiting internal op. Mutants and the coverage figure wait for a passing
+  bench.
+- The RTL after 3afccab (writer, verdict queue, table) has not been placed
+  to the end of a run yet.
+- The clock tree misses insertion and skew already before routing (446 ps
+  and 115 ps, run 9), and global routing makes it worse (608 ps and 255 ps,
+  run 8). Its spread also drives hold repair to about 24,000 buffers, which
+  crowd M2 for the router.
 - Timing falls by about 500 ps from placement to global routing, because
   the worst extractor nets and the clock nets detour around the macro
   channels.
-- The workload reaches 466 of 500 segments per 1,000 cycles. Most of the
-  loss is the ingress writer, which serialises segments that straddle two
-  cells.
-- The design is 2.9 times the size estimate of the requirements, and within
-  3% of sign-off's size bar (1.5 times the planned 100,000 cells).
-- The clock tree misses insertion and skew (608 ps and 255 ps at the slow
-  corner after global route, run 8).
-- Detailed routing did not converge on run 5's database (59,887 violations
-  after the first pass, 42 GB). GDS, the own checks on a final layout and a
-  whole sign-off run have not been made. RTL freeze is not declared, so the
+- Detailed routing leaves about 60,000 violations after its first iteration
+  (runs 5 and 9, 45 GB). GDS, the own checks on a final layout and a whole
+  sign-off run have not been made. RTL freeze is not declared, so the
   outline is not fixed yet.
+- The design is 3 times the size estimate of the requirements, and within
+  1.3% of sign-off's size bar (1.5 times the planned 100,000 cells).
 - The locked limits give no port budgets for the shift mode
   (`signoff/pending`).
-- Design review findings 38 to 43 of the table and extractor changes are
-  recorded, and not all are fixed (`doc/design_review.rst`).
-- Mutants are not run, because they need a passing bench.
+- Design review findings 39 and 43 are answered in the plan, and the
+  pipeline model with every internal source (finding 41) is not written.
 - ECO A and ECO B are not started.
 
 ## Layout of the repository
