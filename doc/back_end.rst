@@ -165,7 +165,11 @@ estimated wires, slow corner). A sink takes the trunk (122 ps), a root split
 and five levels of BUFx16f at 35 to 50 ps each, and a clone (about 40 ps).
 So the target needs both fewer levels above the clones and routes that keep
 the estimate. Tighter clusters (40 um for registers, 30 um for gates) with
-``-balance_levels`` did not change this (450 ps, spread 113 ps). For scale,
+``-balance_levels`` did not change this (450 ps, spread 113 ps). Larger
+clusters (60 registers, 40 gates) end the register tree's H-tree a level
+higher and gave a latest arrival of 424 ps, with 74 ps between the first and
+99th percentile against 88, but a spread of 117 ps, since the earliest sinks
+came earlier too. For scale,
 the farthest register lies about 630 um of Manhattan distance from the
 southwest clock pin, which at 0.3 ps/um of buffered M5 is 190 ps before
 the tree fans out to 33,000 sinks.
