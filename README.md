@@ -32,10 +32,10 @@ the runs named in `runs/index.rst`. The bench figures are from commit
 | Uncontended latency | 28 cycles | 28 cycles, over every start lane on both slot phases | `+test=latency`, 6a498de |
 | Insertion delay and skew | 350 ps, 80 ps | 446 ps latest sink and 115 ps spread before routing (estimated wires); 608 ps and 255 ps after global route in run 8 | run 9, back end |
 | SLVT share | 35% | 12.8% of cells after placement | run 9 |
-| Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.7 x 372.1 um | run 11 floorplan, 62df3e2 |
+| Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.6 x 371.8 um | landing-check floorplan, 6a498de |
 | Signal routing | M1 to M7 | global route on M2 to M7 without overflow, 27.7% usage; 62,319 router violations after the first detailed-route iteration | run 9, back end |
 | Static IR drop | 3% per rail | not run; bump sources at a 50 um pitch are set | |
-| Size | about 50,000 cells | 148,070 cells after synthesis (sign-off bar 150,000) | run 11 synthesis, 62df3e2 |
+| Size | about 50,000 cells | 147,575 cells after synthesis (sign-off bar 150,000; extractor 41,076, ingress 28,997) | landing-check synthesis, 6a498de |
 | Bench | every run passes | 10 of 12 runs pass (both workload runs fail on rate) | signoff bench, 6a498de |
 
 ### Closed
@@ -87,7 +87,7 @@ the runs named in `runs/index.rst`. The bench figures are from commit
   sign-off run have not been made. RTL freeze is not declared, so the
   outline is not fixed yet.
 - The design is 3 times the size estimate of the requirements, and within
-  1.3% of sign-off's size bar (1.5 times the planned 100,000 cells).
+  1.7% of sign-off's size bar (1.5 times the planned 100,000 cells).
 - The locked limits give no port budgets for the shift mode
   (`signoff/pending`).
 - Design review findings 39 and 43 are answered in the plan, and the
