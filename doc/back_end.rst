@@ -93,7 +93,7 @@ Below the trunk the tree is built as follows:
   leaves of the tree like the ungated registers. A clone has the enable and
   test enable of its gate, so the function is unchanged.
 - CTS builds the tree from the last trunk stage over the ungated registers
-  and the gates (clusters of up to 30 registers or 20 gates within 60 um,
+  and the gates (clusters of up to 60 registers or 40 gates within 60 um,
   buffers at most 90 um apart). It puts the gates on a tree of their own and
   balances it against the registers' tree with delay buffers.
 - The SRAM clock pins are taken off before CTS. Afterwards each gets a leaf
