@@ -138,3 +138,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - 62,319 after the first iteration
      - 264.6 x 370.4
      - ``09_back_end.rst``
+   * - 11
+     - 62df3e2
+     - timing-driven global placement
+     - -0.72
+     - -0.001
+     - not run
+     - not run
+     - not run
+     - 265.7 x 372.1
+     - ``11_placement.rst``
