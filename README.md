@@ -9,7 +9,7 @@ valid query of a connection admits its source to the allow-list. The block
 is flat in ASAP7 with 18 SRAM macros, on a 943 ps core clock with an AHB-Lite
 control port on a 400 MHz fabric clock.
 
-![Placed block, units coloured, from run 9](runs/09_placement.png)
+![Placed block, units coloured, from run 11](runs/11_placement.png)
 
 ## Status
 
@@ -24,14 +24,14 @@ the runs named in `runs/index.rst`. The bench figures are from commit
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= -47 ps placed, >= 0 signed off | WNS -15.16 ps, one failing endpoint, at global placement | run 9, 3afccab |
+| Core clock, setup at SS with 5% OCV | 943 ps, WNS >= -47 ps placed, >= 0 signed off | WNS -0.72 ps, two failing endpoints, at global placement | run 11, 62df3e2 |
 | | | -62.0 ps after the clock tree (estimated wires), -543 ps at global route | run 9, back end |
-| Fabric clock | 2.5 ns | met at global placement | run 9 |
+| Fabric clock | 2.5 ns | met at global placement | run 11 |
 | Hold at FF | 10 ps uncertainty, slack >= 0 | -75 ps after the clock tree and 24,161 hold buffers, -326 ps at global route | run 9, back end |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 977 beats, 488 segments (979 and 489 on seed 2) | `+test=workload`, 6a498de |
 | Uncontended latency | 28 cycles | 28 cycles, over every start lane on both slot phases | `+test=latency`, 6a498de |
 | Insertion delay and skew | 350 ps, 80 ps | 446 ps latest sink and 115 ps spread before routing (estimated wires); 608 ps and 255 ps after global route in run 8 | run 9, back end |
-| SLVT share | 35% | 12.8% of cells after placement | run 9 |
+| SLVT share | 35% | 12.9% of cells after placement | run 11 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.6 x 371.8 um | landing-check floorplan, 6a498de |
 | Signal routing | M1 to M7 | global route on M2 to M7 without overflow, 27.7% usage; 62,319 router violations after the first detailed-route iteration | run 9, back end |
 | Static IR drop | 3% per rail | not run; bump sources at a 50 um pitch are set | |
@@ -47,8 +47,8 @@ the runs named in `runs/index.rst`. The bench figures are from commit
   (`make model`), which found three faults in the first plan and check the
   table's admission of an op behind an op of its own row.
 - RTL of every unit at full size, each with a unit bench that passes.
-- Placed timing is within 5% of the period: WNS -15 ps with one failing
-  endpoint (run 9, 3afccab), from -47 ps in run 8 and -187 ps in run 6.
+- Placed timing is within 5% of the period: WNS -0.72 ps with two failing
+  endpoints (run 11, 62df3e2), from -15 ps in run 9 and -47 ps in run 8.
 - The uncontended latency is within 28 cycles for plain segments and for
   handshake ACKs that carry their query. The latency run now sweeps every
   start lane on both phases of the table's slot, which found a 29-cycle
@@ -73,8 +73,8 @@ the runs named in `runs/index.rst`. The bench figures are from commit
   cycle and its event queue full, and 13 come from the table's limit on a
   waiting internal op. Mutants and the coverage figure wait for a passing
   bench.
-- The RTL after 3afccab (writer, verdict queue, table) has not been placed
-  to the end of a run yet.
+- The table change after 62df3e2 (1e2baac) is not placed, and no RTL after
+  3afccab has gone past placement.
 - The clock tree misses insertion and skew already before routing (446 ps
   and 115 ps, run 9), and global routing makes it worse (608 ps and 255 ps,
   run 8). Its spread also drives hold repair to about 24,000 buffers, which
