@@ -544,3 +544,65 @@ listed miss.
        which keeps the 8 bits that ECO A needs if the prefix byte goes into
        the CB as the requirements describe.
      - plan, Table pipeline
+   * - 44
+     - The writer now leaves its cells in any order around the bank under
+       the cursor, but the plan still says only that the writer reports a
+       segment's last cell written and keeps its most recent cells. Take a
+       segment whose three cells lie in banks 1, 2 and 3 while the next
+       segment's cursor sits on bank 1. The first cell, which holds the
+       prefix, is passed over and the last cell is written first. A report
+       made on the last cell, as the plan words it, releases the event
+       while the prefix cell is still queued, and the extractor reads the
+       old cell. The RTL holds such a report until every older cell is
+       written, keeps two copies of one cell in order and stalls a
+       partial-cell read behind any queued copy except the cell just
+       before it, but none of these rules or the 8 places are in the plan.
+     - moderate
+     - Proposed: the plan's reassembly section states the write queue
+       (head register, six entries, the merge register, 8 places counted
+       from issue), that two copies of one cell are written in order, that
+       a partial cell is read only when no copy of it is queued or in
+       flight except the one just before it, and that a report leaves only
+       when every older cell is written. Open.
+     - ingress unit bench, every case (each report is followed three
+       cycles later by a check of every byte of its op; 10 passed at
+       ec88b16). Whether a case makes a last cell pass an earlier cell of
+       its own segment is not counted
+   * - 45
+     - The wait-limit exemption uses any waiting source. A delta of block
+       0x008 waits on bank 0 behind one flow at the full header rate on
+       0x000. Its count reaches the limit, and in the cycle before the
+       acceptance cycle a reassembly op of 0x005 arrives on idle bank 5.
+       The header op is accepted, the reassembly op issues, the count
+       restarts, and the header slot that the delta needed goes to the
+       flow. With reassembly ops offered in 25% of cycles the delta waited
+       941 to 1,493 cycles (seeds 1 to 3), against 529 to 727 before the
+       exemption, while the flow took about 80 more header slots in
+       20,000 cycles.
+     - minor
+     - Proposed: form ``idle_ahead`` over every waiting source (each
+       valid source finds its bank idle), still one register. In the same
+       case this gives exactly the waits from before the exemption. Those
+       still pass the delta bound of 96 from 12% of cycles on, because the
+       count restarts on any admission (finding 41). A count that restarts
+       only when the op it follows is granted would bound each source. The
+       pipeline model also lacks the exemption. Open.
+     - none yet. A table unit bench case with separate index lists per
+       source measured the figures above and is not in the bench
+   * - 46
+     - ``OP_OPEN`` turns pending into open, and no op, result or port reads
+       the difference, so the op only takes an internal slot and holds the
+       event. An opening entry sends it once it is at the head with both
+       verdicts in. A handshake ACK whose verdicts and report are all in
+       when it reaches the head (behind a failing entry that waits for its
+       rollback), or whose cookie verdict comes after its report (the
+       cookie unit busy with SYNs), sends the op only then and leaves a
+       cycle after a plain segment in the same place. The plan's statement
+       that the op has gone when the report arrives holds only for an ACK
+       that is at the head early with its cookie verdict on time.
+     - minor
+     - Proposed: open the CB directly in the open state and drop
+       ``OP_OPEN``, since a failed cookie already frees the CB by its
+       rollback with ``drop_open``. Otherwise let the event leave in the
+       cycle in which the op is loaded. Open.
+     - none yet
