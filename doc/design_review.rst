@@ -566,8 +566,10 @@ listed miss.
        when every older cell is written. Open.
      - ingress unit bench, every case (each report is followed three
        cycles later by a check of every byte of its op; 10 passed at
-       ec88b16). Whether a case makes a last cell pass an earlier cell of
-       its own segment is not counted
+       ec88b16). A count added to a copy of the bench found 190 cells
+       written ahead of an older cell in one run, 184 of them carrying
+       reports, with every byte check passing. The bench itself does not
+       count them
    * - 45
      - The wait-limit exemption uses any waiting source. A delta of block
        0x008 waits on bank 0 behind one flow at the full header rate on
