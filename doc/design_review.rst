@@ -563,7 +563,8 @@ listed miss.
        from issue), that two copies of one cell are written in order, that
        a partial cell is read only when no copy of it is queued or in
        flight except the one just before it, and that a report leaves only
-       when every older cell is written. Open.
+       when every older cell is written. Done: the plan's reassembly buffer
+       section now states these rules.
      - ingress unit bench, every case (each report is followed three
        cycles later by a check of every byte of its op; 10 passed at
        ec88b16). A count added to a copy of the bench found 190 cells

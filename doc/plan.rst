@@ -374,6 +374,21 @@ granted.
 The writer keeps its most recent cells, so a merge that follows a write of
 the same cell takes the written data and never a stale read.
 
+Cells wait for their bank in a write queue of a head register and six
+entries, with one more place in the merge register, so 8 cells can be in
+flight from issue to write. The head takes the oldest entry whose bank is
+not the bank that the cursor reads next. It takes the oldest of all when
+the queue is full, when a merged cell is held, after two passed-over cycles
+or while the cursor waits on a hazard. So cells can reach memory out of
+order, and three rules keep that invisible:
+
+- Two copies of one cell are written in the order they were made.
+- A partial cell is read only when no copy of it is queued or in flight,
+  except the cell just before it, which the merge takes from the writer.
+- A segment's report leaves only when every cell older than its last cell
+  is written, so the event never finds an older cell of its payload still
+  queued.
+
 Verdict queue and events
 ------------------------
 
