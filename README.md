@@ -41,7 +41,7 @@ the runs named in `runs/index.rst`. The bench figures are from commit
 ### Closed
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
-  (`doc/verification.rst`), design review table with 43 findings
+  (`doc/verification.rst`), design review table with 46 findings
   (`doc/design_review.rst`), integration notes started.
 - Python reference model with its tests, and the two Murphi models
   (`make model`), which found three faults in the first plan and check the
@@ -91,7 +91,12 @@ the runs named in `runs/index.rst`. The bench figures are from commit
 - The locked limits give no port budgets for the shift mode
   (`signoff/pending`).
 - Design review findings 39 and 43 are answered in the plan, and the
-  pipeline model with every internal source (finding 41) is not written.
+  pipeline model with every internal source (finding 41) is not written. A
+  review of this round's changes found three more: 44 (the writer's queue
+  rules missing from the plan) is fixed in the plan; 45 (the table's
+  wait-limit exemption can pass over the op that waited, so a delta waited
+  up to 1,493 cycles in a unit-bench case) and 46 (``OP_OPEN`` changes a
+  state that nothing reads) are open.
 - ECO A and ECO B are not started.
 
 ## Layout of the repository
