@@ -94,3 +94,36 @@ What follows
   channels).
 - No GDS, no own checks on a final layout and no whole sign-off run exist
   yet.
+
+Run 9b: the larger clusters through the tree stage
+--------------------------------------------------
+
+Run 9's scan database went through the tree stage and global routing again
+with the cluster sizes of 6f92528 (leaves of up to 60 registers or 40
+gates), at 8 threads. After repair, with estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Latest sink
+     - Setup, slow
+     - Hold, slow / fast
+     - Hold endpoints
+     - Hold buffers
+   * - run 9 (30 / 20)
+     - 446 ps
+     - -62.0 ps
+     - -68.6 / -75.4 ps
+     - 21,751
+     - 24,161
+   * - run 9b (60 / 40)
+     - 424 ps
+     - -55.7 ps
+     - -80.2 / -83.9 ps
+     - 23,327
+     - 26,038
+
+The larger leaves take 22 ps off the latest sink, but the earliest sinks
+come earlier too (189 against 206 ps in the early, derated arrival), so hold
+needs 1,877 more buffers. The spread stays the problem to solve.
