@@ -169,7 +169,8 @@ the estimate. Tighter clusters (40 um for registers, 30 um for gates) with
 clusters (60 registers, 40 gates) end the register tree's H-tree a level
 higher and gave a latest arrival of 424 ps, with 74 ps between the first and
 99th percentile against 88, but a spread of 117 ps, since the earliest sinks
-came earlier too. Larger again (80 registers and 60 gates within 80 um)
+came earlier too. Through the tree stage (run 9b) they left setup at
+-55.7 ps against -62.0, but hold repair took 26,038 buffers against 24,161. Larger again (80 registers and 60 gates within 80 um)
 was worse, 498 ps, because the leaf nets grew long. For scale,
 the farthest register lies about 630 um of Manhattan distance from the
 southwest clock pin, which at 0.3 ps/um of buffered M5 is 190 ps before
