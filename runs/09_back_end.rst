@@ -127,3 +127,15 @@ gates), at 8 threads. After repair, with estimated wires:
 The larger leaves take 22 ps off the latest sink, but the earliest sinks
 come earlier too (189 against 206 ps in the early, derated arrival), so hold
 needs 1,877 more buffers. The spread stays the problem to solve.
+
+Global routing of run 9b ended without overflow at 27.7% usage:
+
+::
+
+    corner    setup WNS      setup TNS     hold WNS       hold TNS
+    slow         -571.2      -344436.2       -260.8      -263442.3
+    fast         -168.1        -3384.5       -284.3      -530484.0
+
+Against run 9, setup WNS is 28 ps worse and TNS 31 ns better, and hold is
+50 ps better at the slow corner and 41 ps at the fast one. The clock was not
+measured with global-route parasitics in this run.
