@@ -148,3 +148,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.7 x 372.1
      - ``11_placement.rst``
+   * - 9b, back end
+     - 3afccab
+     - global route, leaves of 60 registers or 40 gates
+     - -571 (global route)
+     - -344
+     - -261 (slow), -284 (fast)
+     - 0
+     - not run
+     - 264.6 x 370.4
+     - ``09_back_end.rst``
