@@ -553,6 +553,16 @@ puts [exec cat $build_dir/cts_sram.rpt]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant net, and repair_design does
+# not buffer a tie net. In run 9b one tie cell drove 529 pins across the core
+# with a 9.3 ns slew, so every load now gets a tie cell of its own beside it.
+foreach {cell pin} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
 estimate_parasitics -placement
 repair_design
 # Setup repair is bounded in passes. Paths that miss by more than buffering
