@@ -198,3 +198,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.8 x 372.1
      - outline in the plan, Floorplan and budgets
+   * - 12c, trials
+     - 62df3e2
+     - global route of run 12b's tree again with no derate above M3; tree trials with smaller leaves
+     - -81 (global route, no derate above M3)
+     - -11
+     - +3 (slow), -27 (fast)
+     - 0
+     - not run
+     - 265.7 x 372.1
+     - ``15_global_route.rst``
