@@ -538,6 +538,18 @@ package toe_tb_pkg;
       return c;
     endfunction
 
+    // A flow chosen in full, for a cookie worked out beforehand.
+    function client add_fixed_client(logic [31:0] address, logic [15:0] port, int resolver,
+                                      logic [31:0] isn);
+      client c = new();
+      c.number = next_number++;
+      place(c, address, port, resolver);
+      c.isn = isn;
+      by_key[key_of(address, port, resolver)] = c;
+      clients.push_back(c);
+      return c;
+    endfunction
+
     function logic [31:0] expected_cookie(client c, logic [31:0] isn, bit select);
       logic [63:0] hash = siphash(secret[select],
                                   {c.address, c.server_address, c.port, c.server_port, isn});
@@ -1801,6 +1813,7 @@ module toe_tb;
     client probe;
     client stranger;
     client shim;
+    client carried;
     logic [127:0] new_secret;
     configure();
 
@@ -1916,6 +1929,18 @@ module toe_tb;
                     .lead(5)));
     settle();
     send(sb.segment(shim, shim.query_starts[1], shim.stream.size(), .vlan(1), .lead(1)));
+    settle();
+
+    // The secret and flow below were found by a search on the reference model, which gives
+    // the cookie 28a9a16f. In SipRound 5 their v2 + v1 carries from bit 23 to bit 55 through
+    // bits that all propagate, which random flows almost never do.
+    new_secret = 128'h404952f7392fef93_74e04cd1370d8053;
+    for (int w = 0; w < 4; w++) write_register(REG_SECRET0 + 12'(4 * w), new_secret[32 * w +: 32]);
+    sb.secret[0] = new_secret;
+    carried = sb.add_fixed_client(32'h0A4C348C, 16'd15156, 0, 32'h6C19111A);
+    if (sb.expected_cookie(carried, carried.isn, 0) != 32'h28A9A16F)
+      fail("bench SipHash disagrees with the reference model");
+    send(sb.syn(carried));
     settle();
   endtask
 
