@@ -2555,6 +2555,7 @@ module toe_tb;
     client fresh[$];
     client others[$];
     client holder[4];
+    client tracked[$];
     configure(.queries(15));
     for (int i = 0; i < 24; i++) begin
       group.push_back(query_client(i % 4, 13));
@@ -2617,6 +2618,27 @@ module toe_tb;
     while (cycle < stall_until[0]) @(posedge clk);
     settle();
     foreach (holder[i]) send(sb.segment(holder[i], 50, holder[i].stream.size()));
+    settle();
+
+    // Sixteen clients are tracked at once while m_axis is held off, so the last one takes the
+    // sixteenth tracking entry. Its two segments go back to back, and the second event waits
+    // at the head of the event queue for the walk of the first, which counts two queries.
+    set_queries_per_connection(4);
+    for (int i = 0; i < 16; i++) begin
+      tracked.push_back(query_client(i % 4, 4, i < 15 ? 33 : 17, i < 15 ? 40 : 30));
+      send(sb.syn(tracked[i]));
+    end
+    settle();
+    foreach (tracked[i]) send(sb.segment(tracked[i], 0, 0));
+    settle();
+    stall_until[0] = cycle + 400;
+    for (int i = 0; i < 15; i++) send_queries(tracked[i], 1);
+    send(sb.segment(tracked[15], 0, tracked[15].query_starts[2]));
+    tracked[15].sent = tracked[15].query_starts[2];
+    send_queries(tracked[15], 1);
+    while (cycle < stall_until[0]) @(posedge clk);
+    settle();
+    foreach (tracked[i]) send_queries(tracked[i], 4);
     settle();
   endtask
 
