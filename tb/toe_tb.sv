@@ -1959,6 +1959,8 @@ module toe_tb;
     client repeater;
     client wide;
     client follower;
+    client edge_client[4];
+    int lengths[4] = '{17, 20, 28, 40};
     configure(.queries(15));
     a = even_client(0, 28, 5);
     b = even_client(1, 28, 3);
@@ -2050,6 +2052,29 @@ module toe_tb;
     send(sb.segment(follower, 25, 35));
     settle();
     send(sb.segment(follower, 35, follower.stream.size()));
+    settle();
+
+    // four held ranges, the last two bytes past a segment that completes a query
+    // When the query's consumption lands before the last merge, only the next prefix stays held.
+    foreach (lengths[i]) begin
+      edge_client[i] = even_client(i, lengths[i], 3);
+      handshake(edge_client[i]);
+    end
+    settle();
+    foreach (edge_client[i]) begin
+      int query_end = lengths[i] + 2;
+      send(sb.segment(edge_client[i], query_end - 10, query_end - 5));
+      send(sb.segment(edge_client[i], query_end - 6, query_end));
+      send(sb.segment(edge_client[i], query_end - 5, query_end - 2));
+      send(sb.segment(edge_client[i], query_end - 1, query_end + 2));
+    end
+    settle();
+    foreach (edge_client[i]) begin
+      send(sb.segment(edge_client[i], 0, lengths[i] + 2));
+      settle();
+    end
+    foreach (edge_client[i])
+      send(sb.segment(edge_client[i], lengths[i] + 4, edge_client[i].stream.size()));
     settle();
   endtask
 
