@@ -958,6 +958,12 @@ package toe_tb_pkg;
                           kind, seq, ack - c.isn - 1, window),
                 $sformatf("expected %s kind %0d seq %08x ack %0d window %0d to %0d", e.label,
                           e.kind, e.seq, e.ack - c.isn - 1, e.window_low, e.window_high)});
+        // A skipped ACK and the required one behind it cannot be told apart when they carry
+        // the same fields, so the required one becomes optional once either has been seen.
+        if (e.optional && c.responses.size() != 0 && kind == c.responses[0].kind &&
+            seq == c.responses[0].seq && ack == c.responses[0].ack &&
+            window >= c.responses[0].window_low && window <= c.responses[0].window_high)
+          c.responses[0].optional = 1;
         c.consumed_acked = e.consumed;
         if (kind == KIND_ACK) c.right_edge = int'(ack - c.isn - 1) + window;
       end
@@ -1960,6 +1966,7 @@ module toe_tb;
     client wide;
     client follower;
     client edge_client[4];
+    client cut[48];
     int lengths[4] = '{17, 20, 28, 40};
     configure(.queries(15));
     a = even_client(0, 28, 5);
@@ -2075,6 +2082,28 @@ module toe_tb;
     end
     foreach (edge_client[i])
       send(sb.segment(edge_client[i], lengths[i] + 4, edge_client[i].stream.size()));
+    settle();
+
+    // A range cut at the right edge goes one cycle later in each try behind the segment that
+    // reaches a held range, so that in some try it meets the merge one cycle ahead. The merge
+    // leaves rcv_nxt as it is and nothing is consumed before the cut, so the order is free.
+    for (int g = 0; g < 48; g++) begin
+      cut[g] = sb.add_client(g % 4);
+      void'(cut[g].add_query(random, 250));
+      repeat (2) void'(cut[g].add_query(random, 28));
+      handshake(cut[g]);
+    end
+    settle();
+    foreach (cut[g]) send(sb.segment(cut[g], 40, 45));
+    settle();
+    foreach (cut[g]) begin
+      send(sb.segment(cut[g], 0, 45));
+      send(sb.segment(cut[g], 250, 300), g);
+      settle();
+    end
+    foreach (cut[g]) send(sb.segment(cut[g], 45, 250));
+    settle();
+    foreach (cut[g]) send(sb.segment(cut[g], 256, cut[g].stream.size()));
     settle();
   endtask
 
