@@ -2110,6 +2110,7 @@ module toe_tb;
   // CHECKSUM FAILURES
   task automatic test_checksum();
     client c[12];
+    client retry[40];
     int lengths[$];
     configure(.queries(15));
     lengths = '{30, 40, 20, 20};
@@ -2242,6 +2243,27 @@ module toe_tb;
     send(sb.segment(c[11], 0, 150, .corruption(CUT_FRAME)));
     settle();
     send(sb.segment(c[11], 0, 150));
+    settle();
+
+    // A good resend follows a corrupted handshake ACK one cycle later in each try, so that in
+    // some try it meets the rollback that frees the slot one cycle ahead. A voided resend opens
+    // nothing, so every client sends it once more, and no try may count NO_EXTENT.
+    for (int g = 0; g < 40; g++) begin
+      retry[g] = even_client(g % 4, 20, 1);
+      send(sb.syn(retry[g]));
+    end
+    settle();
+    foreach (retry[g]) begin
+      send(sb.segment(retry[g], 0, 22, .corruption(BAD_CHECKSUM_FIELD)));
+      sb.count_maybe(OPENED);
+      send(sb.segment(retry[g], 0, 22), g);
+      wait_clk(120);
+    end
+    foreach (retry[g]) begin
+      client resent = retry[g];
+      send(sb.segment(resent, 0, 22));
+      resent.responses[resent.responses.size() - 1].optional = 1;
+    end
     settle();
   endtask
 
