@@ -197,9 +197,18 @@ to the chip. The tree is built for M7's resistance, about two thirds of
 M5's, so its buffers stand 110 um apart. On run 12's scan database at global
 route this took the latest clock sink from 606 to 481 ps and the first to
 99th percentile from 355 to 598 ps to 306 to 442 ps, against the tree
-built for M5 and routed on M4 to M7. Global routing also holds M2 and M3
-back further (adjustments of 0.5 and 0.35 against 0.25 elsewhere) to leave
-room for pin access. ASAP7 states no antenna rules and the platform has no diode cell,
+built for M5 and routed on M4 to M7. Global routing holds M2 and M3 back
+(adjustments of 0.5 and 0.35) to leave room for pin access, and takes no
+derate above M3. Over the macro array only M5 to M7 are free, and with a
+derate of 0.25 there the clock nets between tree levels and the table's
+nets went round the array. On run 12b's tree database, dropping that
+derate took setup at global route from -348 to -81 ps and the latest clock
+sink from 540 to 419 ps (run 12c). Smaller register leaves (30 or 20
+sinks) made the 99th percentile worse, since the leaf stage stays under
+100 ps and more leaves only add nets across the array.
+
+Every load of a constant gets a tie cell of its own in the tree stage,
+before ``repair_design``, which does not buffer tie nets. ASAP7 states no antenna rules and the platform has no diode cell,
 so the antenna step only checks.
 
 The ECO stage extracts the routed database and repairs only while a slack is
