@@ -226,23 +226,76 @@ leaves the table (design review, finding 28), and the case passes.
 Mutants
 -------
 
-We ran sign-off's mutant check on a copy of the tree with the workload's rate
-check off, since the check gives no verdict while a run fails. The first draw
-caught 23 of 30 mutants over all modules (bar 26) and 16 of 20 in control
-logic (bar 14). The limits run now also holds all 512 hole pool descriptors at
-once, four ranges on each of the 128 extents, and fills them in rounds. A pool
-allocator that hands out one descriptor twice then fails on a wrong ACK, and
-the draw catches 24 of 30. Of the other six, a lost reset of the acknowledge
-synchronizer in the bridge and a two-cycle shift of the epoch counter's reset
-value cannot be seen at the ports, because the synchronizer settles within
-the reset's minimum length and the interface gives no phase for epochs. A
-missing end of a walk's read pass only costs rate. A stuck transmit term deep
-in one SipHash adder needs a carry through 16 bits of that adder in a late
-round, which the ports cannot steer and 2,048 random cookies did not give. A wrong extent release after a merge needs the consumption
-delta to land before the merge, an order that the block chooses. A lookup of
-one tracking entry (15) on one classification port needs 16 tracked
-connections while the class stage is empty, and our cases for it did not reach
-that port.
+We ran sign-off's mutant check (``signoff run signoff/toe.toml --only
+mutants``) on a copy of the tree with the workload's rate check off, since the
+check gives no verdict while a run fails. The RTL is frozen, so every row
+below has the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - commit ``eb8e11e``, the first draw
+     - 23
+     - 16
+   * - commit ``8668125``, all 512 hole pool descriptors held at once in the
+       limits run
+     - 24
+     - 16
+   * - commit ``fd5331a``, the cases below
+     - 27
+     - 18
+
+These cases were added for survivors:
+
+- The handshake run ends with a SYN whose cookie needs a carry from bit 23 to
+  bit 55 of the v2 + v1 addition in SipRound 5. The secret and flow were found
+  by a search on the reference model with one carry-transmit term of that
+  adder forced to 0, and the bench checks that its own SipHash gives the
+  model's cookie (28a9a16f).
+- The backpressure run tracks sixteen clients at once while ``m_axis`` is held
+  off, and the last one sends two segments back to back. Its second event is
+  classified again at the head of the event queue after the first walk writes
+  back, so a wrong query count for the sixteenth tracking entry closes the
+  connection one query early.
+- The reorder run holds four ranges whose last merge reaches two bytes past a
+  segment that completes a query. When the consumption lands first, that
+  merge leaves only the next prefix held and must keep the extent.
+- The reorder run also sends a range cut at the right edge behind the segment
+  that reaches a held range, one cycle later in each of 48 tries. The
+  checksum run sends a good resend behind a corrupted handshake ACK, one cycle
+  later in each of 40 tries. One try of each meets the merge or the rollback
+  one cycle ahead, which takes the second stage's bypass copy of the update
+  logic, and no other case reaches that copy with a cut range or an open.
+
+Five survivors are left, and we found no input at the ports that shows them:
+
+- A lost reset of the acknowledge synchronizer in the bridge. Either reset
+  clears both toggles in its first cycles, so the synchronizer holds 0 long
+  before the reset's minimum length has passed.
+- A two-cycle shift of the epoch counter's reset value. The interface gives
+  the age limit in epochs and no phase for them, so the aging time is known
+  only to within an epoch and a sweep pass.
+- A missing end of a walk's read pass. The reads of the next pass are
+  rewound and issued again, which costs only time. The four one-beat queries
+  of one segment in the prefix run leave 9 cycles apart, and 21 to 23 cycles
+  apart with the fault, but the interface gives no figure for later queries
+  of a segment, and the workload runs already miss their rate.
+- The own-prefix and complete-query terms of the next prefix's capture stuck
+  at 1. They differ only before a pass has read its own prefix, when the
+  visit compared lies beyond the visits taken, or once the query is found
+  incomplete or out of range, when the slot leaves its fetch state in the
+  next cycle and takes no further cell.
+- The writer's report count reloaded while its issue read waits for a bank.
+  The read waits only when the extractor has waited three cycles on that bank
+  or the writer's own write takes it, which happens ten times over the twelve
+  runs, all in the workload and limits runs. In five of those the fault gives
+  one report too many, so the verdict queue counts one report ahead from then
+  on. That shows only when an event leaves before its last cell is written,
+  and neither the runs nor long one-segment queries sent after the workload
+  got there.
 
 Table pipeline model
 --------------------
