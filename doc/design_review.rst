@@ -727,3 +727,40 @@ listed miss.
      - none in the bench: the case that met it was reworked to send each
        connection's segments far apart (``+test=limits``, all 512 hole
        descriptors held and filled in five rounds)
+   * - 50
+     - A fourth request pair whose order changes the outcome. With bytes 40
+       to 49 held, bytes 0 to 44 and then 250 to 299 are sent back to back.
+       The first segment reaches the held range, and the second is
+       acknowledged with 45 (window 211) if it is applied before the merge
+       and with 50 (window 206) after it. A bench case written to the
+       interface, which listed three such pairs, failed on the unchanged RTL.
+     - minor
+     - The interface lists this as a fourth case in which the order of a
+       segment and an internal update is free and changes the outcome. The
+       RTL is unchanged.
+     - ``+test=reorder``: the cut-range case was reworked to use a merge
+       that leaves ``rcv_nxt`` unchanged (2e3aada)
+   * - 51
+     - The interface said that later queries of one segment follow at the
+       egress rate. In the prefix run the four one-beat queries of one
+       segment leave at cycles 1021, 1030, 1039 and 1048, one every nine
+       cycles, since each needs the walk to reach its beat.
+     - minor
+     - The interface now says that later queries follow in stream order as
+       the walk reaches them, with no bound, and gives the nine-cycle
+       spacing as an example. The latency target covers only the first
+       query of a segment.
+     - ``+test=prefix`` checks the order of the queries, not their spacing
+   * - 52
+     - The interface gave no phase for the epoch count and did not say in
+       which epoch a segment is recorded, so a bench could not bound the
+       aging time closer than one epoch. A mutant that shifts the epoch
+       counter's reset value by two cycles survives every run.
+     - minor
+     - The interface now states that the count starts from 0 after the core
+       reset and that a segment records the epoch in which its update is
+       applied. Aging still completes up to one sweep pass after the limit,
+       which is far more than two cycles, so the mutant stays a listed
+       survivor.
+     - ``+test=aging`` (bounds the aging time by the limit and one sweep
+       pass)

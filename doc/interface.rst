@@ -205,7 +205,9 @@ unconsumed byte:
   complete queries before it have been sent, and the connection is freed.
 - A connection with no segment for ``AGE_LIMIT`` epochs is freed silently and
   counted (``AGED``). Epochs count only cycles in which no output is held off.
-  A connection can be freed up to one sweep pass after it reaches the limit.
+  The epoch count starts from 0 in the first cycle after the core reset, and
+  every segment records the epoch in which its update is applied. A
+  connection can be freed up to one sweep pass after it reaches the limit.
 
 Queries
 -------
@@ -229,7 +231,8 @@ remains.
 From the last beat of a segment that completes a query to the first beat of
 the first query that it completes on ``m_axis`` takes at most 28 cycles when
 no output is held off and no other walk is in work. Later queries of the same
-segment follow at the egress rate in the same case.
+segment follow in stream order as the walk reaches them. No bound is given
+for them: one-beat queries of one segment leave about nine cycles apart.
 
 Queries of one connection leave in stream order. Whole queries of different
 connections can leave in any order, since the extractor walks up to five
@@ -542,7 +545,7 @@ Requests that meet
 - A segment's update and an internal update of the same connection (merge,
   rollback, consumption, aging) are applied one after the other in
   an order that the block chooses. The outcome is the same either way, with
-  three exceptions. Aging a connection and a new segment of it can meet: aging
+  four exceptions. Aging a connection and a new segment of it can meet: aging
   wins if it is applied first, and the segment then reopens the slot as a
   handshake. A segment that carries bytes beyond the last advertised right
   edge can meet a consumption of its connection: those bytes are accepted up
@@ -552,7 +555,11 @@ Requests that meet
   held if the merge is applied first, and otherwise dropped and counted
   (``OUTSIDE``) with an ACK of the old ``rcv_nxt``. For example, with four
   5-byte ranges held at offsets 42 to 77, bytes 32 to 41 and then 47 to 51
-  sent back to back give an ACK of 52 or of 42.
+  sent back to back give an ACK of 52 or of 42. Last, a segment that
+  follows one whose bytes reach a held range can be acknowledged before or
+  after that range's merge: with bytes 40 to 49 held, bytes 0 to 44 and
+  then 250 to 299 sent back to back give the second an ACK of 45 (window
+  211) or of 50 (window 206).
 - The writer and the extractor can address one buffer cell in the same
   cycle. The writer goes first. The extractor reads only acknowledged bytes,
   which the writer never changes, so the order is free.
