@@ -207,4 +207,4 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - 0
      - not run
      - 265.7 x 372.1
-     - ``15_global_route.rst``
+     - ``12c_global_route.rst``
