@@ -208,3 +208,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.7 x 372.1
      - ``12c_global_route.rst``
+   * - 15
+     - eb8e11e
+     - make from a clean clone: global route (detailed route running)
+     - -78 (global route; -23.7 placed, -1.7 after the tree)
+     - -16
+     - -11 (slow), -74 (fast)
+     - 0
+     - not run yet
+     - 265.8 x 372.1
+     - ``15_release.rst``

@@ -1,0 +1,77 @@
+Run 15: the frozen RTL through make from a clean clone
+=======================================================
+
+Run 15 is the first run of the frozen RTL (eb8e11e) from a clean clone with
+an empty build folder. ``make place`` ran at fcdd6d5 with 8 threads, and the
+clone then took main at fd5331a (a tie cell per constant load, no derate
+above M3 in global routing) for ``make global-route``, also at 8 threads.
+The stages before the tree are the same at both commits, so nothing was
+rebuilt. Detailed routing runs one iteration at 12 threads
+(``ROUTE_ITERATIONS=1``).
+
+.. figure:: 15_placement.png
+
+   Run 15 after global placement, one colour per unit.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS / TNS at SS
+     - Hold slow / fast
+     - Notes
+   * - synthesis
+     - 7.5 min
+     - not timed
+     - not timed
+     - 148,679 cells, as in run 14
+   * - global placement
+     - 103 min (floorplan, taps and grid 5.5 min before it)
+     - -23.7 ps / -0.71 ns
+     - not timed
+     - 34,431 scan flops, 353 clock gates
+   * - scan, tree and repair
+     - 5 min and 31 min
+     - -1.7 ps / -4.3 ps
+     - +25.7 / +7.4 ps
+     - 760 tie cells, 7,966 hold buffers (12,346 in run 12b)
+   * - global route
+     - 13 min
+     - -78.0 ps / -16.4 ns
+     - -11.2 / -73.7 ps
+     - no overflow, 21.1% usage (M2 36.9%, M3 42.8%)
+
+At global route the core clock reaches its 34,360 sinks between 287.5 and
+415.4 ps (1st percentile 316.6, median 365.6, 99th percentile 404.3 ps),
+which still misses the insertion limit of 350 ps and the skew limit of
+80 ps.
+
+Worst paths at global route
+---------------------------
+
+The worst setup endpoints are clock-gate enables again, now in the verdict
+queue's store:
+
+::
+
+    reasm.verdicts.place_store[7].store.gate.gate_clone_2085/ENA   -77.96 (VIOLATED)
+    launch  connection_table.done_valid_reg/CLK   408.8 ps
+    capture gate_clone_2085/CLK                   269.7 ps (after 943)
+
+The enable is launched by a register 409 ps into the tree and checked at a
+gate that the gates' own tree reaches at 270 ps. Two things make that gap.
+The launching leaf hangs on ``clknet_4_9_0``, which still takes 115 ps
+from its driver to that leaf. And the gates' tree reaches the gates about
+95 ps before the median register, where the gate's own delay (about 40 ps)
+would be enough. The worst hold endpoints are the table's SRAM write-data
+registers at the fast corner (-73.7 ps), which the ECO stage repairs.
+
+Still to run
+------------
+
+Detailed routing, the ECO stage, fill, GDS and the whole sign-off run
+(``make signoff`` with the same ``ROUTE_ITERATIONS``).
