@@ -39,7 +39,7 @@ eb8e11e, and the sign-off bench gave the same at 0275f78.
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000) | runs 14 and 15, eb8e11e |
 | Bench | every run passes | 10 of 12 runs pass (both workload runs fail on rate) | fd5331a |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 on a copy with the workload's rate check off (no verdict on the real bench) | fd5331a |
-| Whole sign-off run | SIGNOFF PASS | lock, design, size, placement, equiv, grid, parasitics, corners and macros pass; bench, coverage, mutants, gatesim (workload only), structure, rtl, crossings, slack (setup -620 ps, hold -272 ps), electrical, drc and lvs fail; power and IR give no figure. Structure and crossings pass since, on the same layout with the current entries | run 9b |
+| Whole sign-off run | SIGNOFF PASS | lock, design, size, placement, equiv, grid, parasitics, corners and macros pass; bench, coverage, mutants, gatesim (workload only), structure, rtl, crossings, slack (setup -620 ps, hold -272 ps), electrical, drc and lvs fail; power and IR give no figure. Structure and crossings pass since, on the same layout with the current entries. There, exceptions and constrained pass, sdc fails on the scan ports' budgets, which the locked limits do not give, and clocks on clock slew (up to 420 ps at TT against 60 ps) and on 15 port registers away from the mean arrival | run 9b |
 
 ### Closed
 
