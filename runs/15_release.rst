@@ -44,6 +44,11 @@ Stages
      - -78.0 ps / -16.4 ns
      - -11.2 / -73.7 ps
      - no overflow, 21.1% usage (M2 36.9%, M3 42.8%)
+   * - detailed route, one iteration
+     - 56 min at 12 threads (pin access 13 min)
+     - not timed
+     - not timed
+     - 51,074 router violations, peak 43.6 GB
 
 At global route the core clock reaches its 34,360 sinks between 287.5 and
 415.4 ps (1st percentile 316.6, median 365.6, 99th percentile 404.3 ps),
@@ -70,8 +75,18 @@ from its driver to that leaf. And the gates' tree reaches the gates about
 would be enough. The worst hold endpoints are the table's SRAM write-data
 registers at the fast corner (-73.7 ps), which the ECO stage repairs.
 
+Detailed route
+--------------
+
+The router's first iteration took 41.5 minutes at 12 threads, against
+about 2 hours at 6 threads in run 9b, and left 51,074 violations (62,056 in
+run 9b). Of the 34,968 markers in its report, 21,645 are on M2 and 7,788 on
+M3, led by M2 end-of-line keep-out (8,992) and M2 shorts (3,599). A third
+of the markers lie in the channels east of the second and third macro
+columns (x from 120 to 140 um and from 180 to 200 um), as in run 9b.
+
 Still to run
 ------------
 
-Detailed routing, the ECO stage, fill, GDS and the whole sign-off run
-(``make signoff`` with the same ``ROUTE_ITERATIONS``).
+The ECO stage, fill, GDS and the whole sign-off run (``make signoff`` with
+``ROUTE_ITERATIONS=1``).

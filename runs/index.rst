@@ -210,11 +210,11 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - ``12c_global_route.rst``
    * - 15
      - eb8e11e
-     - make from a clean clone: global route (detailed route running)
+     - make from a clean clone: detailed route, one iteration
      - -78 (global route; -23.7 placed, -1.7 after the tree)
      - -16
      - -11 (slow), -74 (fast)
      - 0
-     - not run yet
+     - 51,074 after the first iteration
      - 265.8 x 372.1
      - ``15_release.rst``
