@@ -15,8 +15,8 @@ control port on a 400 MHz fabric clock.
 
 The block is not signed off. The RTL is frozen at eb8e11e with its outline
 (core 265.842 x 372.060 um, die 268.002 x 374.220 um). Run 15 takes that RTL
-through `make` from a clean clone and has reached global routing; its
-detailed routing, ECO stage and sign-off run are not finished. The back end
+through `make` from a clean clone and has reached one detailed-route
+iteration; its ECO stage, GDS and sign-off run are not finished. The back end
 reached GDS once before, in run 9b (RTL 3afccab, one detailed-route
 iteration), and that layout went through a whole sign-off run. Figures
 below name their run (`runs/index.rst`). The bench figures are from commit
@@ -34,7 +34,7 @@ eb8e11e, and the sign-off bench gave the same at 0275f78.
 | Insertion delay and skew | 350 ps, 80 ps | sinks between 287.5 and 415.4 ps at global route (1st to 99th percentile 316.6 to 404.3 ps); 577 ps and 343 ps on run 9b's final layout (slow, functional mode) | runs 15, 9b |
 | SLVT share | 35% | 12.6% of cells on the final layout | run 9b |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
-| Signal routing | M1 to M7 | 62,056 router violations after one iteration; sign-off DRC and LVS fail on them | run 9b |
+| Signal routing | M1 to M7 | 51,074 router violations after one iteration (56 min at 12 threads); in run 9b 62,056, on which sign-off DRC and LVS failed | runs 15, 9b |
 | Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which fails on rate | run 9b |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000) | runs 14 and 15, eb8e11e |
 | Bench | every run passes | 10 of 12 runs pass (both workload runs fail on rate) | fd5331a |
@@ -84,10 +84,10 @@ eb8e11e, and the sign-off bench gave the same at 0275f78.
   arrive between 287 and 415 ps (run 15). The clock gates' own tree reaches
   the gates about 95 ps before the median register, and the worst setup
   paths (-78 ps) are gate enables checked against it.
-- Detailed routing left about 62,000 violations after its first iteration
-  in run 9b (2.5 h and 45 GB at 6 threads), so DRC and LVS fail, and the
-  router's runtime decides how the back end is run. Run 15's detailed route
-  is one iteration, as a first pass.
+- Detailed routing has only been run for one iteration, as a first pass:
+  51,074 violations in run 15 (41.5 min for the iteration and 43.6 GB at
+  12 threads), mostly M2 in the channels east of the second and third
+  macro columns, so DRC and LVS will fail.
 - `make signoff` has not finished from a clean checkout. Run 15 is that
   run, stage by stage: its stages up to global routing are built.
 - IR drop and power, hand-off views and ECO A and ECO B are not done.
