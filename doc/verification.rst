@@ -275,13 +275,13 @@ Five survivors are left, and we found no input at the ports that shows them:
 - A lost reset of the acknowledge synchronizer in the bridge. Either reset
   clears both toggles in its first cycles, so the synchronizer holds 0 long
   before the reset's minimum length has passed.
-- A two-cycle shift of the epoch counter's reset value. The interface gives
-  the age limit in epochs and no phase for them, so the aging time is known
-  only to within an epoch and a sweep pass.
+- A two-cycle shift of the epoch counter's reset value. The interface now
+  gives the epoch's phase after reset, but a connection is freed up to one
+  sweep pass after it reaches the age limit, which hides two cycles.
 - A missing end of a walk's read pass. The reads of the next pass are
   rewound and issued again, which costs only time. The four one-beat queries
   of one segment in the prefix run leave 9 cycles apart, and 21 to 23 cycles
-  apart with the fault, but the interface gives no figure for later queries
+  apart with the fault, but the interface gives no bound for later queries
   of a segment, and the workload runs already miss their rate.
 - The own-prefix and complete-query terms of the next prefix's capture stuck
   at 1. They differ only before a pass has read its own prefix, when the
