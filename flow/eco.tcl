@@ -105,6 +105,19 @@ if {$misses && $eco_repair} {
   }
   puts "nets rerouted: [dict size $touched]"
   global_route -end_incremental
+
+  # On kept wires the router stopped with DRT-1231 (a register input with no
+  # access point, on nets that the repair had not touched) in run 15, so
+  # every wire is taken off and routed again along its guides.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route \
     -output_drc $build_dir/eco_drc.rpt \
