@@ -85,8 +85,30 @@ M3, led by M2 end-of-line keep-out (8,992) and M2 shorts (3,599). A third
 of the markers lie in the channels east of the second and third macro
 columns (x from 120 to 140 um and from 180 to 200 um), as in run 9b.
 
+ECO stage
+---------
+
+``make gds ROUTE_ITERATIONS=1`` at 12 threads extracted the routed block
+and repaired it, then stopped in its own detailed route:
+
+::
+
+    worst setup and hold before, slow then fast: -146.7 -35.3 203.4 -91.5
+    setup repair   WNS -114.5 -> -26.2 ps, 1,193 -> 7 failing endpoints
+    [INFO RSZ-0032] Inserted 3812 hold buffers.
+    nets rerouted: 10168
+    [ERROR DRT-1231] Pin ingress.writer.write_entry\[4\].reports\[4\]_reg/D does not have access point
+    Error: eco.tcl, 114 DRT-1231
+
+Four register inputs had no access point once the repaired cells were
+legalized beside the kept wires. The ECO stage now takes every wire off
+after the incremental global route and routes the whole block again along
+its guides (079991f), which costs a full detailed-route iteration but
+leaves the router nothing stale. That version has not run yet.
+
 Still to run
 ------------
 
-The ECO stage, fill, GDS and the whole sign-off run (``make signoff`` with
-``ROUTE_ITERATIONS=1``).
+The ECO stage again, fill, GDS and the whole sign-off run
+(``make signoff ROUTE_ITERATIONS=1`` in the same clone, after it takes
+079991f or later, which rebuilds only the ECO stage and what follows).

@@ -210,7 +210,7 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - ``12c_global_route.rst``
    * - 15
      - eb8e11e
-     - make from a clean clone: detailed route, one iteration
+     - make from a clean clone: detailed route, one iteration; the ECO stage stopped in its route
      - -78 (global route; -23.7 placed, -1.7 after the tree)
      - -16
      - -11 (slow), -74 (fast)
