@@ -16,7 +16,9 @@ control port on a 400 MHz fabric clock.
 The block is not signed off. The RTL is frozen at eb8e11e with its outline
 (core 265.842 x 372.060 um, die 268.002 x 374.220 um). Run 15 takes that RTL
 through `make` from a clean clone and has reached one detailed-route
-iteration; its ECO stage, GDS and sign-off run are not finished. The back end
+iteration. Its ECO stage repaired setup and hold and then stopped in its
+own detailed route (DRT-1231), so GDS and the sign-off run of the frozen
+RTL are not done yet. The back end
 reached GDS once before, in run 9b (RTL 3afccab, one detailed-route
 iteration), and that layout went through a whole sign-off run. Figures
 below name their run (`runs/index.rst`). The bench figures are from commit
@@ -25,7 +27,7 @@ eb8e11e, and the sign-off bench gave the same at 0275f78.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 943 ps, WNS >= -47 ps placed, >= 0 signed off | WNS -23.7 ps at global placement | run 15, eb8e11e |
-| | | -1.7 ps after the clock tree (estimated wires), -78.0 ps (TNS -16.4 ns) at global route | run 15, eb8e11e |
+| | | -1.7 ps after the clock tree (estimated wires), -78.0 ps (TNS -16.4 ns) at global route, -146.7 ps extracted after one detailed-route iteration and -26.2 ps after the ECO stage's repair (before its route) | run 15, eb8e11e |
 | | | -620 ps, TNS -401 ns, extracted after one detailed-route iteration | run 9b, 3afccab |
 | Fabric clock | 2.5 ns | met at global route | run 15 |
 | Hold at FF | 10 ps uncertainty, slack >= 0 | +7.4 ps after the tree with 7,966 hold buffers, -73.7 ps at global route (run 15); -265 ps extracted (run 9b) | runs 15, 9b |
@@ -89,7 +91,9 @@ eb8e11e, and the sign-off bench gave the same at 0275f78.
   12 threads), mostly M2 in the channels east of the second and third
   macro columns, so DRC and LVS will fail.
 - `make signoff` has not finished from a clean checkout. Run 15 is that
-  run, stage by stage: its stages up to global routing are built.
+  run, stage by stage: its stages up to the first detailed-route iteration
+  are built, and the ECO stage, changed to route every wire again after
+  DRT-1231, has not run since.
 - IR drop and power, hand-off views and ECO A and ECO B are not done.
 - The design is 3 times the size estimate of the requirements, and within
   1% of sign-off's size bar (1.5 times the planned 100,000 cells).
