@@ -213,8 +213,10 @@ so the antenna step only checks.
 
 The ECO stage extracts the routed database and repairs only while a slack is
 negative. Cells that repair does not touch are locked during legalization,
-the wires of every net whose pins were added, resized or moved are removed,
-and the router then routes those nets again. Hold endpoints that repair
+the nets whose pins were added, resized or moved are routed again globally.
+Every wire is then taken off and the router routes the whole block again
+along its guides, because on kept wires it stopped with DRT-1231 (register
+inputs without an access point) in run 15. Hold endpoints that repair
 leaves get a delay cell each, at most 100, so that the stage stays within
 the size of an ECO.
 

@@ -30,7 +30,7 @@ eb8e11e, and the sign-off bench gave the same at 0275f78.
 | | | -1.7 ps after the clock tree (estimated wires), -78.0 ps (TNS -16.4 ns) at global route, -146.7 ps extracted after one detailed-route iteration and -26.2 ps after the ECO stage's repair (before its route) | run 15, eb8e11e |
 | | | -620 ps, TNS -401 ns, extracted after one detailed-route iteration | run 9b, 3afccab |
 | Fabric clock | 2.5 ns | met at global route | run 15 |
-| Hold at FF | 10 ps uncertainty, slack >= 0 | +7.4 ps after the tree with 7,966 hold buffers, -73.7 ps at global route (run 15); -265 ps extracted (run 9b) | runs 15, 9b |
+| Hold at FF | 10 ps uncertainty, slack >= 0 | +7.4 ps after the tree with 7,966 hold buffers, -73.7 ps at global route, -91.5 ps extracted after one detailed-route iteration (run 15); -265 ps extracted (run 9b) | runs 15, 9b |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 983 beats, 491 segments (982 and 491 on seed 2) | `+test=workload`, eb8e11e |
 | Uncontended latency | 28 cycles | 28 cycles, over every start lane on both slot phases | `+test=latency`, eb8e11e |
 | Insertion delay and skew | 350 ps, 80 ps | sinks between 287.5 and 415.4 ps at global route (1st to 99th percentile 316.6 to 404.3 ps); 577 ps and 343 ps on run 9b's final layout (slow, functional mode) | runs 15, 9b |
