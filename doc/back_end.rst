@@ -248,9 +248,12 @@ second time.
 The ECO stage extracts the routed database and repairs only while a slack is
 negative. Cells that repair does not touch are locked during legalization,
 the nets whose pins were added, resized or moved are routed again globally.
-Every wire is then taken off and the router routes the whole block again
-along its guides, because on kept wires it stopped with DRT-1231 (register
-inputs without an access point) in run 15. Hold endpoints that repair
+Their wires are taken off, and so are the wires of every cell within
+0.5 um of a changed cell. In run 15 the router stopped with DRT-1231 on a
+register input that repair had not touched, because its kept wire ended on
+an access point that a legalized neighbour now covered. Should the router
+still stop, every wire is taken off and the whole block is routed again
+along its guides. Hold endpoints that repair
 leaves get a delay cell each, at most 100, so that the stage stays within
 the size of an ECO.
 

@@ -82,12 +82,52 @@ if {$misses && $eco_repair} {
   }
 
   # REROUTE
-  # Wires of every net whose pins were added, resized or moved are taken off,
-  # so the router does not keep a stale path.
-  set touched {}
+  # Wires of every net whose pins were added, resized or moved are taken
+  # off, and so are the wires of the cells beside them. In run 15 the router
+  # stopped with DRT-1231 on an untouched register input whose kept wire
+  # ended on an access point that a legalized neighbour had covered.
+  set dbu [$block getDbUnitsPerMicron]
+  set bin_size [expr {5 * $dbu}]
+  set margin [expr {$dbu / 2}]
+  set changed_bins {}
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+      for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+        dict lappend changed_bins "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    for {set bx [expr {[$box xMin] / $bin_size}]} {!$near && $bx <= [$box xMax] / $bin_size} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin_size}]} {!$near && $by <= [$box yMax] / $bin_size} {incr by} {
+        if {![dict exists $changed_bins "$bx,$by"]} {
+          continue
+        }
+        foreach area [dict get $changed_bins "$bx,$by"] {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {!$near} {
       continue
     }
     foreach term [$inst getITerms] {
@@ -103,26 +143,35 @@ if {$misses && $eco_repair} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "nets rerouted: [dict size $touched]"
+  puts "cells changed: $changed, nets rerouted: [dict size $touched]"
   global_route -end_incremental
 
-  # On kept wires the router stopped with DRT-1231 (a register input with no
-  # access point, on nets that the repair had not touched) in run 15, so
-  # every wire is taken off and routed again along its guides.
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  detailed_route \
-    -output_drc $build_dir/eco_drc.rpt \
-    {*}$iteration_options \
-    -verbose 1
+  set routed [expr {![catch {
+    detailed_route \
+      -output_drc $build_dir/eco_drc.rpt \
+      {*}$iteration_options \
+      -verbose 1
+  } message]}]
+
+  # Should the router still find a pin without access, every wire is taken
+  # off and the block is routed again along its guides.
+  if {!$routed} {
+    puts "incremental route stopped: $message"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route \
+      -output_drc $build_dir/eco_drc.rpt \
+      {*}$iteration_options \
+      -verbose 1
+  }
   puts "router violations after the ECO: [detailed_route_num_drvs]"
 }
 
