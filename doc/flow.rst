@@ -185,11 +185,7 @@ any unconstrained endpoint other than an open ``SI`` pin. Placement is
 timing-driven and routability-driven at a target density of 60%. The placer's
 timing loop buffers and resizes as it goes, and ``scan_en`` is kept out of it
 because it is held 0 in the functional mode and fans out to every scan flop.
-Its buffer tree is built once the chains are stitched. After the placer,
-setup is repaired on placement parasitics by sizing and Vt swaps. On run
-16's placed database this took the worst slack from -57.9 to +0.2 ps with
-119 cells changed, since every failing endpoint lay behind one table
-register. CI skips this step with the timing loop. Signal
+Its buffer tree is built once the chains are stitched. Signal
 routing is set to M2 to M7 and clock routing to M6 and M7 for the later
 stages. M1 holds the cell pins and rails and is reached only for pin access,
 and M8 and M9 are left to the chip's grid.

@@ -112,16 +112,6 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 }
 unset_dont_touch [get_nets scan_en]
 
-# SETUP REPAIR
-# Run 16's netlist placed at -57.9 ps, with every failing endpoint behind one
-# table register (reasm_entry). On that placement, sizing and Vt swaps took
-# it to +0.2 ps with 119 cells changed. CI places without the timing loop
-# and skips this step too.
-if {$::env(PLACE_TIMING_DRIVEN)} {
-  estimate_parasitics -placement
-  repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 10
-}
-
 # REPORT
 estimate_parasitics -placement
 set report $build_dir/3_1_place_global.rpt
