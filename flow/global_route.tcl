@@ -5,6 +5,22 @@ load_stage 4_2_cts.odb
 
 set block [ord::get_db_block]
 
+# UPPER TREE RULE
+# The tree stage gives the nets above the leaves a wide rule on M7. On run
+# 16's tree, global routing with them was still clearing overflow after 69
+# rounds. Three rounds left 217 overflows on M7 and 45 on M6, and none once
+# the 77 tree nets lost their rules (74 of them that one, 3 from the tree
+# builder), so only the trunk and the roots keep a wide rule here.
+set narrowed 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match clknet_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr narrowed
+  }
+}
+puts "upper tree nets back on the default rule: $narrowed"
+
 # LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Over the macro array only M5 to M7 are free, and a derate of 0.25 there
