@@ -1,0 +1,168 @@
+Run 16: the proved netlist through the tree, global and detailed route
+=====================================================================
+
+Run 16 takes the netlist that keeps every RTL register (synthesis 95ed721,
+RTL eb8e11e) from its placement (``16_clock_tree.rst``) through the tree,
+global route, detailed route, the ECO stage and GDS in the clean clone.
+The tree and later stages ran at 4e9250f with ``FLOW_THREADS=12`` and
+``ROUTE_ITERATIONS=2``. The placed, scan and tree stages are the same at
+that commit as at b3dbc69, where placement ran, so nothing before global
+route was rebuilt.
+
+Placed setup
+------------
+
+Every one of the 70 failing endpoints after placement (-57.9 ps) lies
+behind ``connection_table.reasm_entry[84]``, the top bit of the queued
+reassembly op's index. It reaches the verdict queue's ``header_space`` and
+the table's SRAM address registers through the index compare of the
+arbitration. On the placed database, with the stage's constraints and
+placement parasitics, one ``repair_timing -setup`` closed it with Vt swaps:
+
+::
+
+       Iter |  Resized |    WNS   |   EnTNS   | Viol | Worst
+         0* |        0 |  -57.904 |   -1327.9 |   70 | reasm.verdicts.header_space_reg/D
+     final  |      119 |    0.195 |       0.0 |    0 | ingress.header_op[65]_reg/D
+    Resized 119 instances: 2 up, 0 up match, 0 down, 117 VT
+
+So the path does not call for an RTL change. The step belongs in the
+placement stage (dea0fb2), but it waits for the next placement (88c95ed),
+since this clone keeps its placed stages for routing.
+
+Tree stage
+----------
+
+The balance step inserted 248 delay buffers in four rounds (68 on run 15's
+netlist), against a latest sink of 401.6 ps on placement parasitics. Setup
+repair took the worst slack from -282.5 to -29.5 ps, and hold repair
+inserted 12,060 buffers (11,485 on run 15's netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - slow
+     - -30.9 ps
+     - -392.8 ps
+     - +15.0 ps
+   * - fast
+     - +143.6 ps
+     - 0
+     - +2.1 ps
+
+The worst setup endpoints are again the write buffers' gate clones in the
+table, whose enables are checked at gates that the tree reaches early.
+
+Global route
+------------
+
+The first global route of this tree did not converge. After 69 rounds of
+overflow removal (about 80 minutes) it was stopped. A probe of the same
+database with three rounds and ``-allow_congestion`` left overflow only on
+the clock layers:
+
+::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M6       2403688   395534      16.46%       1 /  0 /  45
+    M7       2438700    92458       3.79%       0 /  2 / 217
+
+With the wide rule taken off the 77 tree nets above the leaves, and kept on
+the trunk and the tree roots, the same probe had no overflow. The rule on
+nets in the north of the block only (bounding box above 200 or 250 um) also
+routed, but made the tree less even:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wide rule on
+     - Overflow
+     - Core clock sinks, slow corner (min / p99 / max)
+   * - trunk, roots and upper nets
+     - 262 (three rounds)
+     - not read
+   * - trunk and roots
+     - 0
+     - 261.1 / 380.4 / 389.4 ps
+   * - trunk, roots, upper nets below y = 250 um
+     - 0
+     - 263.1 / 427.8 / 442.0 ps
+   * - trunk, roots, upper nets below y = 200 um
+     - 0
+     - 261.0 / 388.5 / 403.3 ps
+   * - none
+     - 0
+     - 299.4 / 415.5 / 427.7 ps
+
+The global-route stage therefore takes the rule off the upper nets
+(4e9250f). The tree stage still assigns it, and moves to the trunk alone
+when that stage runs again. On run 15's placement the same upper rule had
+routed after six rounds, so this placement crowds the clock layers more at
+the same places.
+
+With the trunk and roots alone on a wide rule, global routing had no
+overflow after two rounds. Repair there took 286 resizes and 93 buffers for
+setup and 427 hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup WNS / TNS, slow
+     - Hold, slow / fast
+   * - before repair
+     - -50.0 ps
+     - -16.8 ps (slow)
+   * - after repair
+     - -51.4 ps / -1.43 ns
+     - +6.1 / +4.7 ps
+
+The setup that remains is the table write buffers' gate clones again:
+
+::
+
+    connection_table.bank[6].write_buffer.slot[1].gate.gate_clone_182/ENA  -51.35 (VIOLATED)
+    connection_table.bank[2].write_buffer.slot[0].gate.gate_clone_64/ENA   -44.64 (VIOLATED)
+
+Their enables start at registers about 390 ps into the tree and are checked
+at gate clones that the tree reaches about 140 ps earlier. The core clock
+reaches its 34,887 sinks between 261.1 and 389.4 ps (1st percentile 326.7,
+median 347.5, 99th percentile 380.4 ps). The tree's delay buffers were
+placed on placement parasitics, and on global-route parasitics the earliest
+groups are 128 ps ahead of the latest sink, so the balance has to be made
+again at global route, outside the incremental session in which it failed
+last time.
+
+Detailed route
+--------------
+
+Detailed routing ran two iterations at 12 threads, with the machine to
+itself. Pin access took 11.4 minutes, and the two iterations 42.1 and 47.4
+minutes, with a peak of 47.8 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time
+     - M2 end-of-line keep-out
+     - M3 spacing
+   * - 0
+     - 49,618
+     - 42.1 min
+     - 16,848
+     - 2,459
+   * - 1
+     - 7,435
+     - 47.4 min
+     - 2,751
+     - 1,009
+
+Run 15 stopped after its first iteration at 51,074. The second iteration
+removed 85% of the violations, so the router is converging on this
+placement, and the next run lets it run to the end.
