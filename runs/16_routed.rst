@@ -166,3 +166,28 @@ minutes, with a peak of 47.8 GB:
 Run 15 stopped after its first iteration at 51,074. The second iteration
 removed 85% of the violations, so the router is converging on this
 placement, and the next run lets it run to the end.
+
+Extraction and GDS
+------------------
+
+The ECO stage ran without repair (``ECO_REPAIR=0``), so that the layout
+reached GDS and the checks in this session. Its extraction of the routed
+layout gives:
+
+::
+
+    slack            before      after
+    slow setup        -95.8      -95.8
+    slow hold          -4.3       -4.3
+    fast setup        170.9      170.9
+    fast hold         -25.0      -25.0
+    tns max -4164.28
+
+Setup is 44 ps worse extracted than on the global-route estimate, and hold
+at the fast corner is 30 ps worse. Final and GDS took 6 minutes. The
+picture shows M3 to M7 of the GDS. M6 and M7 carry most of the traffic over
+the macro array, and M7 the table's nets over the middle column.
+
+.. figure:: 16_routed.png
+
+   Run 16's GDS, M3 to M7.
