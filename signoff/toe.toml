@@ -31,11 +31,6 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tuser[117]", "m_axis_tuser[118]", "m_axis_tuser[119]", "m_axis_tuser[120]", "m_axis_tuser[121]", "m_axis_tuser[122]", "m_axis_tuser[123]", "m_axis_tuser[124]", "m_axis_tuser[125]", "m_axis_tuser[126]", "m_axis_tuser[127]"]
-reason = "bits 127:117 of the query egress tuser are zero by the interface"
-
-[[allow]]
-what = "constant_output"
 names = ["rsp_data[13]", "rsp_data[14]", "rsp_data[15]"]
 reason = "bits 15:13 of a response descriptor are zero by the interface"
 
