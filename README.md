@@ -18,14 +18,13 @@ The block is not signed off. The RTL is frozen at eb8e11e with its outline
 through `make` from a clean clone to GDS, with one detailed-route iteration
 and an ECO stage that routes the block again, and then through a whole
 sign-off run and the own checks. Its figures below are from commit 1ae1f5a
-(flow) on RTL eb8e11e. Since then synthesis keeps the RTL's registers as the
-rtl check pairs them (95ed721), the clock tree, port buffers and repair at
-global route are rebuilt (run 16, on run 15's scan database), and the GDS
-keeps every database shape (68ef2e1). No routed layout has these yet. Run 16's
-own netlist (149,772 cells) is placed and its chains stitched; the tree and
-later stages have not run. Run 16's figures come from the flow at b3dbc69.
-Figures name their run (`runs/index.rst`). The bench figures are from
-commit eb8e11e, and the sign-off bench of run 15 gave the same.
+(flow) on RTL eb8e11e. Run 16 takes the netlist that keeps every RTL
+register (synthesis 95ed721) from a clean clone through a rebuilt clock
+tree, global route with repair, two detailed-route iterations and an ECO
+stage without repair to GDS, with the flow at 4e9250f. Its sign-off groups
+and own checks ran one by one on that GDS, not as a whole run. Figures name
+their run (`runs/index.rst`). The bench figures are from commit eb8e11e,
+and the sign-off bench of run 15 gave the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
