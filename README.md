@@ -30,16 +30,18 @@ and the sign-off bench of run 15 gave the same.
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 943 ps, WNS >= -47 ps placed, >= 0 signed off | -151 ps at sign-off (442 endpoints, TNS -10.2 ns); met at TT and FF | run 15 |
 | | | -23.7 ps at global placement, -1.7 ps after the tree, -78.0 ps at global route, -148.3 ps extracted after the ECO stage | run 15 |
-| | | -57.9 ps at global placement of the netlist that keeps every RTL register (outside the 5% bar); on run 15's netlist with the new tree, -61.4 ps at global route and -10.2 ps after the repair there (hold +13.6 ps slow, +3.7 ps fast) | run 16 |
+| | | -57.9 ps at global placement of the netlist that keeps every RTL register (outside the 5% bar; +0.2 ps after one setup repair on that placement, which the placement stage now runs); -30.9 ps after the tree, -51.4 ps at global route after repair, -95.8 ps extracted after two detailed-route iterations (TNS -4.16 ns), no ECO repair | run 16 |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
+| | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 983 beats, 491 segments (982 and 491 on seed 2) | `+test=workload`, eb8e11e |
 | Uncontended latency | 28 cycles | 28 cycles, over every start lane on both slot phases | `+test=latency`, eb8e11e |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
-| | | new tree after the global-route stage on run 15's scan database: sinks between 290.3 and 362.8 ps at SS (72.5 ps), not yet routed | run 16 |
+| | | insertion 423.9 ps and skew 129.2 ps at SS on the final layout, functional mode (sinks from 294.6 ps); 261.1 to 389.4 ps at global route, where the upper tree nets lost their wide rule to clear overflow | run 16 |
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
 | Signal routing | M1 to M7 | 53,125 router violations after one iteration; sign-off DRC fails 22 of 24 items (M3 corner spacing 3,985, M2 757 and more) and LVS finds 2,593 shorts | run 15 |
+| | | 49,618 router violations after the first iteration and 7,435 after the second; LVS finds 232 shorts | run 16 |
 | Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which fails on rate | run 15 |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
 | Bench | every run passes | 10 of 12 runs pass (both workload runs fail on rate) | run 15 |
@@ -58,8 +60,14 @@ and the sign-off bench of run 15 gave the same.
 - RTL of every unit at full size, each with a unit bench that passes, frozen
   at eb8e11e.
 - Placed timing of the frozen RTL is within 5% of the period: WNS -23.7 ps
-  (run 15). The netlist that keeps every RTL register for the rtl check is
-  not: -57.9 ps placed (run 16), 11 ps outside the bar.
+  (run 15). The netlist that keeps every RTL register for the rtl check
+  placed at -57.9 ps (run 16), 11 ps outside the bar, with every failing
+  endpoint behind one table register. One setup repair on that placement
+  (117 Vt swaps, 2 resizes) took it to +0.2 ps, and the placement stage
+  runs that repair from the next placement on.
+- The rtl check passes on run 16's final netlist: every register and macro
+  input matches the RTL (162 of 107,883 compare points rest on 20,000
+  random cycles rather than a proof).
 - The uncontended latency is within 28 cycles on every start lane.
 - The bench catches 27 of the 30 mutants of the main draw and 18 of the 20
   in control logic, on a copy with the workload's rate check off; the five
@@ -82,7 +90,8 @@ and the sign-off bench of run 15 gave the same.
   nets from going round the macro array (run 12c).
 - On run 15's final layout the scan shift through all 17 chains, the
   four-state reset run, the SLVT share and the floorplan check pass. The
-  clock check fails on insertion and skew.
+  scan shift and the four-state reset run pass again on run 16's. The
+  clock check fails on insertion and skew on both.
 
 ### Open
 
@@ -94,21 +103,22 @@ and the sign-off bench of run 15 gave the same.
   and a few more behind the verdict queue and the table's wait limit. A
   second rotator would take the design over sign-off's size bar. Bench,
   coverage, mutants, gatesim, power and IR give no verdict while it fails.
-- Setup at SS misses by 151 ps. The worst paths are clock-gate enables:
-  the write buffers' gates are reached 146 ps before the register that
-  launches their enable, and `adm_ready` crosses six hold buffers to the
-  admission queue's gate.
-- The clock tree misses insertion and skew (436 ps and 147 ps at SS on run 15's final
-  layout, against 350 and 80 ps). The rebuilt tree reaches its sinks
-  between 290 and 363 ps at global route (run 16), which still misses the
-  insertion limit by 13 ps before routing.
-- Detailed routing has only been run for one iteration: 53,125 violations
-  in run 15, mostly M2 and M3 in the channels east of the second and third
-  macro columns. One iteration at 12 threads peaks at 47.8 GB.
-- The rtl check, the port buffers, the shift-mode hold at the reset
-  synchronizer and the new tree are fixed in the flow but not yet on a
-  routed layout. The rtl check proves every register on a floorplan of the
-  new netlist, and the GDS keeps the 73 shapes that run 15's lost.
+- Setup at SS misses by 151 ps in run 15 and by 95.8 ps in run 16
+  (extracted, before ECO repair). The worst paths are clock-gate enables:
+  the write buffers' gate clones are reached about 140 ps before the
+  register that launches their enable.
+- The clock tree misses insertion and skew (436 ps and 147 ps at SS on run
+  15's final layout, 424 ps and 129 ps on run 16's, against 350 and 80 ps).
+  In run 16 the upper tree nets lost their wide rule at global route to
+  clear overflow on M6 and M7, and the tree's delay buffers were placed on
+  placement parasitics only.
+- Detailed routing has not been run to the end. In run 16 the second
+  iteration took the violations from 49,618 to 7,435, mostly M2
+  end-of-line keep-outs and M3 spacing. One iteration at 12 threads takes
+  42 to 47 minutes and peaks at 47.8 GB, so a route must run alone.
+- Run 16's GDS has not had a whole sign-off run. Its groups ran one by
+  one, and the ECO stage with repair (now rerouting only the nets it
+  changes and their neighbours) has not run on it.
 - IR drop and power, and ECO A and ECO B are not done.
 - The design is 3 times the size estimate of the requirements, and within
   1% of sign-off's size bar (1.5 times the planned 100,000 cells).
