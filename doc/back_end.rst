@@ -86,7 +86,12 @@ register tree took 112 to 129 ps from one buffer to the next. The core tree
 nets above the leaves are wide on M7 only (``clock_wide_vertical``). Wide on
 M6 as well, they crowded the horizontal tracks at the pins of the upper
 table macros, where the macros leave only M6, and global routing dropped
-the rule net by net after 60 rounds without clearing its overflow.
+the rule net by net after 60 rounds without clearing its overflow. On run
+16's own placement the M7 rule alone still left 217 overflows on M7 and 45
+on M6 after three rounds, and global routing had not cleared them after 69.
+The global-route stage therefore takes the rule off every tree net above
+the leaves and keeps it on the trunk and the roots. That routed with no
+overflow, with the core sinks between 261 and 389 ps at global route.
 
 Every buffer and clock gate of the tree is SLVT. That is a few thousand
 cells, well inside the SLVT limit, and it took about 30 ps off the
