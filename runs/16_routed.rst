@@ -191,3 +191,73 @@ the macro array, and M7 the table's nets over the middle column.
 .. figure:: 16_routed.png
 
    Run 16's GDS, M3 to M7.
+
+Checks on the GDS
+-----------------
+
+Sign-off groups ran one by one on run 16's final layout, each with
+``signoff run signoff/toe.toml --only`` and a folder of its own, so there is
+no whole sign-off run of this layout yet. The own checks ran through
+``make own-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 16
+     - Run 15
+   * - rtl
+     - pass (162 of 107,883 compare points on 20,000 random cycles)
+     - 6,928 of 34,778 registers and 104 macro inputs not proved
+   * - equiv, crossings, placement
+     - pass
+     - pass
+   * - structure
+     - fails only on 11 allowance names that match nothing (the
+       registers that drive ``m_axis_tuser[127:117]`` are now kept), so
+       the allowance is dropped
+     - pass
+   * - lvs
+     - 232 shorts, every other item passes
+     - 2,593 shorts
+   * - slack, functional mode (sign-off's own reports)
+     - setup -95.8 ps at SS, hold -8.8 ps at SS (``scan_in[7]`` into the
+       verdict queue) and -25.0 ps at FF
+     - setup -151 ps, hold -4.2 ps at FF
+   * - scan shift through all 17 chains
+     - pass
+     - pass
+   * - four-state reset
+     - pass
+     - pass
+   * - clock tree, functional mode at SS
+     - insertion 423.9 ps, skew 129.2 ps
+     - insertion 436.4 ps, skew 146.5 ps
+
+The latest core clock sink is a table write-buffer register at 423.9 ps and
+the earliest an ingress rotator register at 294.6 ps. The extracted tree is
+35 ps slower at its latest sink than its global-route estimate.
+
+Not run or not finished
+-----------------------
+
+- The drc group and the timing groups in the shift mode had not reported
+  when the session's runs were stopped, and the clock check ran only in
+  the functional mode at SS. The electrical and clocks groups of sign-off
+  had not reported either.
+- The ECO stage did not repair, so its incremental reroute has not run.
+- Detailed routing stopped after two iterations by setting.
+- Bench, coverage, mutants, gatesim, power and IR were not run on this
+  layout. They stop at the workload's rate in any case.
+
+Next
+----
+
+- Run the placement stage's setup repair from the next placement.
+- Balance the tree on global-route parasitics outside the incremental
+  session: one round that inserts as many delay buffers as each early group
+  needs, then global routing again before repair.
+- Delay the write buffers' gate clones, whose enables are checked about
+  140 ps before their launching registers.
+- Route to the end alone, repair in the ECO stage, then the whole sign-off
+  run from the clean clone.
