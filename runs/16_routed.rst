@@ -230,9 +230,9 @@ no whole sign-off run of this layout yet. The own checks ran through
    * - four-state reset
      - pass
      - pass
-   * - clock tree, functional mode at SS
-     - insertion 423.9 ps, skew 129.2 ps
-     - insertion 436.4 ps, skew 146.5 ps
+   * - clock tree, functional mode (SS, TT, FF)
+     - insertion 423.9, 355.3, 321.7 ps; skew 129.2, 111.6, 104.1 ps
+     - insertion 436.4, 376.0, 347.2 ps; skew 146.5, 143.8, 144.5 ps
 
 The latest core clock sink is a table write-buffer register at 423.9 ps and
 the earliest an ingress rotator register at 294.6 ps. The extracted tree is
@@ -242,8 +242,8 @@ Not run or not finished
 -----------------------
 
 - The drc group and the timing groups in the shift mode had not reported
-  when the session's runs were stopped, and the clock check ran only in
-  the functional mode at SS. The electrical and clocks groups of sign-off
+  when the session's runs were stopped, and the clock check had not reached
+  the shift mode. The electrical and clocks groups of sign-off
   had not reported either.
 - The ECO stage did not repair, so its incremental reroute has not run.
 - Detailed routing stopped after two iterations by setting.
