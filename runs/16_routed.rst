@@ -224,6 +224,12 @@ no whole sign-off run of this layout yet. The own checks ran through
      - setup -95.8 ps at SS, hold -8.8 ps at SS (``scan_in[7]`` into the
        verdict queue) and -25.0 ps at FF
      - setup -151 ps, hold -4.2 ps at FF
+   * - drc
+     - 3 of 15 items pass; V1 enclosure by M2 51,463, M3 corner spacing
+       3,438, M2 corner spacing 583, M4 spacing 40 and 30, M4 bends 38 and
+       seven more rules with 1 to 32
+     - 22 of 24 items fail; M3 corner spacing 3,985, M2 corner spacing 757
+       (no V1 enclosure count in the record)
    * - scan shift through all 17 chains
      - pass
      - pass
@@ -241,10 +247,11 @@ the earliest an ingress rotator register at 294.6 ps. The extracted tree is
 Not run or not finished
 -----------------------
 
-- The drc group and the timing groups in the shift mode had not reported
-  when the session's runs were stopped, and the clock check had not reached
-  the shift mode. The electrical and clocks groups of sign-off
-  had not reported either.
+- The timing groups of sign-off (slack in the shift mode, clocks and
+  electrical) had not reported when the session's runs were stopped. The
+  clock check gave the same verdicts in the shift mode, and the SLVT share
+  and floorplan checks did not run. Whether the 51,463 V1 enclosure
+  markers are new since the GDS splits joined M2 paths is not known yet.
 - The ECO stage did not repair, so its incremental reroute has not run.
 - Detailed routing stopped after two iterations by setting.
 - Bench, coverage, mutants, gatesim, power and IR were not run on this

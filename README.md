@@ -41,7 +41,7 @@ and the sign-off bench of run 15 gave the same.
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
 | Signal routing | M1 to M7 | 53,125 router violations after one iteration; sign-off DRC fails 22 of 24 items (M3 corner spacing 3,985, M2 757 and more) and LVS finds 2,593 shorts | run 15 |
-| | | 49,618 router violations after the first iteration and 7,435 after the second; LVS finds 232 shorts | run 16 |
+| | | 49,618 router violations after the first iteration and 7,435 after the second; sign-off DRC passes 3 of 15 items (V1 enclosure by M2 51,463, M3 corner spacing 3,438, M2 583 and more) and LVS finds 232 shorts | run 16 |
 | Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which fails on rate | run 15 |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
 | Bench | every run passes | 10 of 12 runs pass (both workload runs fail on rate) | run 15 |
