@@ -25,7 +25,7 @@ define logged
 	@$(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: flow synth floorplan tapcell pdn place ci-flow check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: flow synth floorplan tapcell pdn place place-repair ci-flow check-floorplan check-floorplan-bad early clean-flow FORCE
 FORCE:
 
 flow: place
@@ -34,6 +34,7 @@ floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 tapcell: $(FLOW_BUILD)/2_2_tapcell.odb
 pdn: $(FLOW_BUILD)/2_3_pdn.odb
 place: $(FLOW_BUILD)/3_1_place_global.odb
+place-repair: $(FLOW_BUILD)/3_2_place_repair.odb
 
 $(FLOW_BUILD)/1_synth.hash: FORCE
 	$(call content_hash,$(RTL_FILES) $(FLOW_SETTINGS) flow/synth.tcl,$(RTL_FILES))
@@ -72,6 +73,14 @@ $(FLOW_BUILD)/3_1_place_global.odb: $(FLOW_BUILD)/3_1_place_global.hash
 	@rm -f $@
 	$(call logged,$(OPENROAD) flow/place.tcl,3_1_place_global)
 	@cat $(FLOW_BUILD)/3_1_place_global.rpt
+
+$(FLOW_BUILD)/3_2_place_repair.hash: $(FLOW_BUILD)/3_1_place_global.odb FORCE
+	$(call content_hash,$< $(FLOW_SETTINGS) flow/place_repair.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/3_2_place_repair.odb: $(FLOW_BUILD)/3_2_place_repair.hash
+	@rm -f $@
+	$(call logged,$(OPENROAD) flow/place_repair.tcl,3_2_place_repair)
+	@cat $(FLOW_BUILD)/3_2_place_repair.rpt
 
 check-floorplan: $(FLOW_BUILD)/3_1_place_global.odb
 	$(OPENROAD) checks/floorplan_check.tcl

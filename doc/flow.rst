@@ -39,6 +39,10 @@ Settings that more than one script or the floorplan check reads are kept in
      - ``3_1_place_global.odb``
      - scan flop swap, constraint and endpoint checks, timing-driven
        placement, routing layers
+   * - placement repair
+     - ``place_repair.tcl``
+     - ``3_2_place_repair.odb``
+     - setup repair on placement parasitics by Vt swaps and sizing
 
 Synthesis
 ---------
@@ -185,7 +189,12 @@ any unconstrained endpoint other than an open ``SI`` pin. Placement is
 timing-driven and routability-driven at a target density of 60%. The placer's
 timing loop buffers and resizes as it goes, and ``scan_en`` is kept out of it
 because it is held 0 in the functional mode and fans out to every scan flop.
-Its buffer tree is built once the chains are stitched. Signal
+Its buffer tree is built once the chains are stitched. Setup is then
+repaired on placement parasitics by Vt swaps and sizing in a stage of its
+own (``place_repair.tcl``), so that a change to the repair does not place the
+block again. On run 16's placed database this took the worst slack from
+-57.9 to +0.2 ps with 119 cells changed, since every failing endpoint lay
+behind one table register. CI stops at global placement, before it. Signal
 routing is set to M2 to M7 and clock routing to M6 and M7 for the later
 stages. M1 holds the cell pins and rails and is reached only for pin access,
 and M8 and M9 are left to the chip's grid.

@@ -17,7 +17,7 @@ gds: $(FLOW_BUILD)/6_final.gds
 backend: gds
 
 # STAGES
-$(FLOW_BUILD)/4_1_scan.hash: $(FLOW_BUILD)/3_1_place_global.odb FORCE
+$(FLOW_BUILD)/4_1_scan.hash: $(FLOW_BUILD)/3_2_place_repair.odb FORCE
 	$(call content_hash,$< $(BACKEND_COMMON) flow/scan.tcl)
 
 $(FLOW_BUILD)/4_1_scan.odb: $(FLOW_BUILD)/4_1_scan.hash

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/load.tcl
-load_stage 3_1_place_global.odb
+load_stage 3_2_place_repair.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
