@@ -21,7 +21,7 @@ repair_timing -setup -repair_tns 0 -skip_last_gasp -max_passes 10
 estimate_parasitics -placement
 set report $build_dir/3_2_place_repair.rpt
 set channel [open $report w]
-puts $channel [format "before repair: worst setup %.1f ps, total %.1f ps" {*}[lmap value $before {expr {$value * 1e12}}]]
+puts $channel [format "before repair: worst setup %.1f ps, total %.1f ps" {*}$before]
 close $channel
 report_worst_slack -max >> $report
 report_tns >> $report
