@@ -284,21 +284,20 @@ clock_tree_synthesis \
   -distance_between_buffers 110
 repair_clock_nets
 
-# The nets above the leaves are wide on M7 only. In run 15 a level-four net
-# of the register tree took 112 to 129 ps from one buffer to the next, and
-# the leaf inputs spread over 85 ps at that level. Wide on M6 as well, they
-# crowded the horizontal tracks at the pins of the upper table macros, and
-# global routing gave up the rule net by net after 60 rounds.
-create_ndr -name clock_wide_vertical -width {M7 0.16} -spacing {M7 0.064}
-set wide_nets 0
+# UPPER TREE RULE
+# Only the trunk keeps a wide rule. On run 16's tree, global routing was still
+# clearing overflow after 69 rounds with the nets above the leaves wide on M7
+# (217 overflows on M7 and 45 on M6 after three rounds), and had none once
+# those 77 nets, 3 of them on the tree builder's own rule, were on the
+# default rule.
+set narrowed 0
 foreach net [$block getNets] {
-  if {![string match clknet_*clock_trunk_* [$net getName]] || [string match clknet_leaf_* [$net getName]]} {
-    continue
+  if {[string match clknet_* [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr narrowed
   }
-  assign_ndr -ndr clock_wide_vertical -net [$net getName]
-  incr wide_nets
 }
-puts "core tree nets above the leaves on the vertical wide rule: $wide_nets"
+puts "core tree nets above the leaves back on the default rule: $narrowed"
 
 # SRAM CLOCKS
 # Each SRAM clock pin gets a leaf buffer of its own, placed beside the pin

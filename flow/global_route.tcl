@@ -5,22 +5,6 @@ load_stage 4_2_cts.odb
 
 set block [ord::get_db_block]
 
-# UPPER TREE RULE
-# The tree stage gives the nets above the leaves a wide rule on M7. On run
-# 16's tree, global routing with them was still clearing overflow after 69
-# rounds. Three rounds left 217 overflows on M7 and 45 on M6, and none once
-# the 77 tree nets lost their rules (74 of them that one, 3 from the tree
-# builder), so only the trunk and the roots keep a wide rule here.
-set narrowed 0
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [string match clknet_* [$net getName]]} {
-    $net setNonDefaultRule NULL
-    incr narrowed
-  }
-}
-puts "upper tree nets back on the default rule: $narrowed"
-
 # LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Over the macro array only M5 to M7 are free, and a derate of 0.25 there
@@ -35,14 +19,23 @@ set_global_routing_layer_adjustment M3 0.35
 
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
 
+# BALANCE
+# The tree was balanced on placement parasitics, and in run 16 the clock
+# sinks spread from 261 to 389 ps here. The groups are aligned again on the
+# global-route parasitics and the block is routed again. Delay buffers
+# inserted inside an incremental session stopped repair with EST-0104 in an
+# earlier run.
+source flow/clock_balance.tcl
+align_clock_tree global_routing
+if {$::balance_changed} {
+  global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion_balance.rpt -verbose
+}
+
 # REPAIR
 # Setup and hold are repaired on the global-route parasitics, with the
 # changed nets routed again incrementally. Run 15 reached -78 ps of setup and
 # -73.7 ps of hold at the fast corner here and left both to the ECO stage,
-# which then had to route the whole block a second time. The tree is not
-# balanced again here: delay buffers inserted by odb inside an incremental
-# session stopped repair with EST-0104, and insert_buffer stopped with a
-# floating-point exception in the detailed placer (pointOffMacro).
+# which then had to route the whole block a second time.
 estimate_parasitics -global_routing
 set before [list [worst_slack -max] [worst_slack -min]]
 global_route -start_incremental
@@ -56,8 +49,8 @@ estimate_parasitics -global_routing
 puts [format "worst setup and hold before repair %.1f %.1f ps" {*}$before]
 
 # WIDE CLOCK NETS
-# The trunk and the upper tree keep their wide rules from the clock tree stage.
-# The layers that their guides take are reported below.
+# The trunk keeps its wide rule from the clock tree stage. The layers that its
+# guides take are reported below.
 set wide_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
