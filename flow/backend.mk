@@ -3,12 +3,13 @@
 BACKEND_COMMON := $(FLOW_SETTINGS) flow/load.tcl $(FLOW_SDC)
 CHECK_BUILD := $(FLOW_BUILD)/checks
 
-.PHONY: scan cts global-route detail-route eco final gds backend
+.PHONY: scan cts clock-align global-route detail-route eco final gds backend
 .PHONY: check-scan check-scan-bad check-reset check-reset-bad check-clocks check-clocks-bad
 .PHONY: check-vt check-vt-bad check-layout own-checks own-checks-bad signoff
 
 scan: $(FLOW_BUILD)/4_1_scan.odb
 cts: $(FLOW_BUILD)/4_2_cts.odb
+clock-align: $(FLOW_BUILD)/4_3_clock_align.odb
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 detail-route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
@@ -33,8 +34,16 @@ $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_BUILD)/4_2_cts.hash
 	$(call logged,$(OPENROAD) flow/cts.tcl,4_2_cts)
 	@cat $(FLOW_BUILD)/cts.rpt
 
-$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/4_2_cts.odb FORCE
-	$(call content_hash,$< $(BACKEND_COMMON) flow/global_route.tcl,setup repair $(SETUP_REPAIR_TNS))
+$(FLOW_BUILD)/4_3_clock_align.hash: $(FLOW_BUILD)/4_2_cts.odb FORCE
+	$(call content_hash,$< $(BACKEND_COMMON) flow/routing.tcl flow/clock_balance.tcl flow/clock_align.tcl)
+
+$(FLOW_BUILD)/4_3_clock_align.odb: $(FLOW_BUILD)/4_3_clock_align.hash
+	@rm -f $@
+	$(call logged,$(OPENROAD) flow/clock_align.tcl,4_3_clock_align)
+	@grep -E "^(alignment|core tree nets)" $(FLOW_BUILD)/4_3_clock_align.log
+
+$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/4_3_clock_align.odb FORCE
+	$(call content_hash,$< $(BACKEND_COMMON) flow/routing.tcl flow/global_route.tcl,setup repair $(SETUP_REPAIR_TNS))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	@rm -f $@

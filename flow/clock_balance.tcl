@@ -223,6 +223,5 @@ proc align_clock_tree {parasitics} {
     }
   }
   puts [format "alignment on %s parasitics: floor %.1f ps, %d delay buffers removed, %d inserted" $parasitics $floor $removed $inserted]
-  set ::balance_changed [expr {$removed + $inserted}]
   detailed_placement
 }

@@ -1,35 +1,13 @@
 source flow/settings.tcl
 source flow/load.tcl
+source flow/routing.tcl
 set ::clock_tree_built 1
-load_stage 4_2_cts.odb
+load_stage 4_3_clock_align.odb
 
 set block [ord::get_db_block]
 
-# LAYERS
-set_routing_layers -signal $signal_layers -clock $clock_layers
-# Over the macro array only M5 to M7 are free, and a derate of 0.25 there
-# sent clock and table nets round the array. On run 12b's tree database,
-# with no derate above M3, setup went from -348 to -81 ps and the latest
-# clock sink from 540 to 419 ps, with M4 to M7 at 19% usage or less.
-set_global_routing_layer_adjustment $signal_layers 0.0
-# M2 and M3 are held back further for pin access, since 40,385 of run 9's
-# 62,319 violations after the first detailed-route pass were on M2.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-
+routing_layers
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
-
-# BALANCE
-# The tree was balanced on placement parasitics, and in run 16 the clock
-# sinks spread from 261 to 389 ps here. The groups are aligned again on the
-# global-route parasitics and the block is routed again. Delay buffers
-# inserted inside an incremental session stopped repair with EST-0104 in an
-# earlier run.
-source flow/clock_balance.tcl
-align_clock_tree global_routing
-if {$::balance_changed} {
-  global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion_balance.rpt -verbose
-}
 
 # REPAIR
 # Setup and hold are repaired on the global-route parasitics, with the
@@ -49,8 +27,8 @@ estimate_parasitics -global_routing
 puts [format "worst setup and hold before repair %.1f %.1f ps" {*}$before]
 
 # WIDE CLOCK NETS
-# The trunk keeps its wide rule from the clock tree stage. The layers that its
-# guides take are reported below.
+# The trunk and the first levels of the core tree are on the wide rule. The
+# layers that their guides take are reported below.
 set wide_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
