@@ -23,10 +23,15 @@ only when the sha256 of its inputs changes. The rules are in
      - ``4_2_cts.odb``
      - core clock trunk, CTS below the tap and the clock gates, SRAM clock
        pins, repair at both corners
+   * - clock alignment
+     - ``clock_align.tcl``
+     - ``4_3_clock_align.odb``
+     - wide rule on the first tree levels, global route, delay buffers
+       removed or added on its parasitics
    * - global route
      - ``global_route.tcl``
      - ``5_1_grt.odb``
-     - M2 to M7, antenna check
+     - M2 to M7, repair at both corners, antenna check
    * - detailed route
      - ``detail_route.tcl``
      - ``5_2_route.odb``
@@ -83,15 +88,20 @@ legal widths on those layers, so the earlier rule of twice the width was not
 a legal width at all. The wide rule cuts the resistance of those nets by
 five. In run 15 the trunk took 113 ps, and one level-four net of the
 register tree took 112 to 129 ps from one buffer to the next. The core tree
-nets above the leaves are wide on M7 only (``clock_wide_vertical``). Wide on
-M6 as well, they crowded the horizontal tracks at the pins of the upper
-table macros, where the macros leave only M6, and global routing dropped
-the rule net by net after 60 rounds without clearing its overflow. On run
-16's own placement the M7 rule alone still left 217 overflows on M7 and 45
-on M6 after three rounds, and global routing had not cleared them after 69.
-The global-route stage therefore takes the rule off every tree net above
-the leaves and keeps it on the trunk and the roots. That routed with no
-overflow, with the core sinks between 261 and 389 ps at global route.
+nets above the leaves were then made wide on M7 only. Wide on M6 as well,
+they crowded the horizontal tracks at the pins of the upper table macros,
+where the macros leave only M6, and global routing dropped the rule net by
+net after 60 rounds without clearing its overflow. On run 16's own
+placement the M7 rule alone still left 217 overflows on M7 and 45 on M6
+after three rounds, and global routing had not cleared them after 69.
+Without the rule on those 77 nets it routed with no overflow, with the core
+sinks between 261 and 389 ps at global route. The tree stage therefore
+takes every rule off the tree nets above the leaves. The clock alignment
+stage then puts the first levels of the core tree, 42 nets of levels 0 to
+4, on ``clock_wide``. On run 17's tree at global route this took the
+latest sink from 398.6 to 377.5 ps and the median from 347.0 to 321.7 ps
+with no overflow. With level 5 as well (74 nets) global routing was still
+clearing overflow after 13 rounds.
 
 Every buffer and clock gate of the tree is SLVT. That is a few thousand
 cells, well inside the SLVT limit, and it took about 30 ps off the
@@ -111,19 +121,28 @@ Below the trunk the tree is built as follows:
   With leaves of 60 registers within 60 um, run 15 had up to 150 ps of
   clock slew at the typical corner on 682 register clock pins, against the
   60 ps that sign-off allows in ASAP7.
-- The tree is balanced by delay buffers (BUFx4, LVT) in front of its leaf
-  buffers, on placement parasitics in the tree stage. Each leaf
-  buffer of the core tree and each SRAM clock buffer is a group with the
-  register and SRAM clock pins below it, through the gates. A group whose
-  earliest sink is more than 60 ps before the latest sink of the block gets
-  one buffer a round, as long as its own latest sink stays at least 20 ps
-  inside. CTS's own balancing of the two trees reports CTS-0179 on every
-  sink and adds four buffers, because it measures from its root net and the
-  clock is defined at the port. A second balance on global-route parasitics
-  failed in both ways we tried: buffers inserted through the database inside
-  an incremental global route stopped the repair after it (EST-0104), and
-  ``insert_buffer`` stopped with a floating-point exception in the detailed
-  placer.
+- The tree is balanced by delay buffers (BUFx4, LVT) on placement
+  parasitics in the tree stage. Each leaf buffer of the core tree and each
+  SRAM clock buffer is a group with the register and SRAM clock pins below
+  it, through the gates, and so is each gate or register that CTS hangs
+  directly on a buffer above the leaves. Run 16 left those gates out, and
+  the ingress writer's rotator registers behind them were the earliest
+  sinks of its final layout (294.6 ps, against 423.9 ps for the latest). A
+  group whose earliest sink is more than 60 ps before the latest sink of
+  the block gets one buffer a round, as long as its own latest sink stays
+  at least 20 ps inside. CTS's own balancing of the two trees reports
+  CTS-0179 on every sink and adds four buffers, because it measures from
+  its root net and the clock is defined at the port.
+- The groups are aligned again on global-route parasitics. On run 16's
+  final layout the 14 latest leaves sat behind delay buffers that the
+  placement estimate had put there, near the load centroid. The floor is
+  the latest sink of the block once every delay buffer that could come out
+  is out. Each group then loses or gains as many buffers, at about 20 ps
+  each, as bring its latest sink to within one buffer below the floor. On
+  run 17's tree this removed 2 buffers and inserted 674. The alignment is
+  a stage of its own (``clock_align.tcl``), and the global-route stage
+  routes the block afresh, since after buffers are put into the database
+  the estimator of the same session stops with EST-0104.
 - The SRAM clock pins are taken off before CTS. Afterwards each gets a leaf
   buffer of its own beside the pin, fed by the net above the nearest leaf of
   the ungated register tree, so the SRAMs arrive within about 30 ps of the
