@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # with no overflow. All 77 nets above the leaves had overflowed in run 16.
 set wide_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^clknet_(\d+)_.*clock_trunk_} [$net getName]] -> level] && $level <= 4} {
+  if {[regexp {^clknet_(\d+)_.*clock_trunk_} [$net getName] -> level] && $level <= 4} {
     assign_ndr -ndr clock_wide -net [$net getName]
     incr wide_nets
   }
