@@ -58,13 +58,19 @@ corner_slacks $channel
 # CLOCK ARRIVAL
 # Latest rise arrival at every core clock sink, slow corner, from the
 # global-route parasitics.
+# Each sink's place and arrival also go to clock_sinks.tsv for the map.
 set arrivals {}
+set sink_table [open $build_dir/clock_sinks.tsv w]
 foreach pin [concat [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] [get_pins -hierarchical */clk -filter "direction == input"]] {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path ne "NULL"} {
-    lappend arrivals [expr {[$path arrival] * 1e12}]
+    set arrival [expr {[$path arrival] * 1e12}]
+    lappend arrivals $arrival
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    puts $sink_table [format "%s\t%.2f\t%.2f\t%.1f" [get_full_name $pin] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $arrival]
   }
 }
+close $sink_table
 set arrivals [lsort -real $arrivals]
 set count [llength $arrivals]
 puts $channel [format "clk sinks %d: earliest %.1f, 1st percentile %.1f, median %.1f, 99th percentile %.1f, latest %.1f ps" \
