@@ -82,6 +82,12 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final_gds.hash
 	@rm -f $@
 	$(call logged,$(PYTHON_EXE) flow/stream.py $(FLOW_BUILD),6_final_gds)
 
+# CLOCK MAP
+# Core clock sinks coloured by their arrival at global route, in 10 ps bins.
+.PHONY: clock-map
+clock-map: $(FLOW_BUILD)/5_1_grt.odb
+	$(PYTHON_EXE) flow/clock_map.py $(FLOW_BUILD)/clock_sinks.tsv $(FLOW_BUILD)/clock_map.png
+
 # IR SOURCES
 # The bump points for the IR drop check follow the die, so they are written
 # again from the final layout whenever the outline changes, and committed.
