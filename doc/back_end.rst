@@ -40,6 +40,10 @@ only when the sha256 of its inputs changes. The rules are in
      - ``eco.tcl``
      - ``5_3_eco.odb``
      - extraction, incremental repair and reroute while any slack is negative
+   * - via caps
+     - ``via_caps.py``
+     - ``5_4_via_caps.odb``, ``via_caps.rpt``
+     - 1 nm M2 end cap on every pad-only VIA12 under a VIA23
    * - final
      - ``final.tcl``, ``stream.py``
      - ``6_final.odb``, ``.v``, ``.def``, ``.gds``
@@ -280,6 +284,26 @@ still stop, every wire is taken off and the whole block is routed again
 along its guides. Hold endpoints that repair
 leaves get a delay cell each, at most 100, so that the stage stays within
 the size of an ECO.
+
+Via end caps
+------------
+
+The router reaches many cell pins with a VIA12 stacked straight under a
+VIA23 and no M2 wire between them. The M2 is then only the two via pads,
+28 x 18 nm, which end exactly 5 nm past the cut on both sides, and the DRC
+deck asks for more than 5 nm on at least one side (V1.M2.EN.2). Run 16 had
+147,428 such stacks and 51,463 markers in the windows that sign-off drew
+(run 15: 53,663). ``via_caps.py`` adds a 1 x 18 nm M2 patch to each, on the
+side with the larger gap to the next M2 shape of its track. The gaps come
+from an index of every M2 shape in the database: wires, via pads, patches,
+cell and macro pins and obstructions, and the power grid. On run 16's ECO
+database it patched 73,157 stacks east and 74,239 west in about 2.5 minutes,
+the smallest gap left was 25 nm, and the V1s of the streamed GDS without an
+M2 side over 5 nm went from 147,396 to none (own geometry count, not the
+sign-off deck). A stack that has no room on either side stops the stage.
+Another 32 stacks lie under an M2 wire of another net, which already
+encloses the cut. They are shorts, are listed in the stage's log and left
+as they are.
 
 GDS
 ---

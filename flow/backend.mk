@@ -3,7 +3,7 @@
 BACKEND_COMMON := $(FLOW_SETTINGS) flow/load.tcl $(FLOW_SDC)
 CHECK_BUILD := $(FLOW_BUILD)/checks
 
-.PHONY: scan cts clock-align global-route detail-route eco final gds backend
+.PHONY: scan cts clock-align global-route detail-route eco via-caps final gds backend
 .PHONY: check-scan check-scan-bad check-reset check-reset-bad check-clocks check-clocks-bad
 .PHONY: check-vt check-vt-bad check-layout own-checks own-checks-bad signoff
 
@@ -13,6 +13,7 @@ clock-align: $(FLOW_BUILD)/4_3_clock_align.odb
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 detail-route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
+via-caps: $(FLOW_BUILD)/5_4_via_caps.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 backend: gds
@@ -66,7 +67,15 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
 	$(call logged,$(OPENROAD) flow/eco.tcl,5_3_eco)
 	@cat $(FLOW_BUILD)/eco.rpt
 
-$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
+$(FLOW_BUILD)/5_4_via_caps.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call content_hash,$< flow/via_caps.py)
+
+$(FLOW_BUILD)/5_4_via_caps.odb: $(FLOW_BUILD)/5_4_via_caps.hash
+	@rm -f $@
+	$(call logged,openroad -python -exit flow/via_caps.py,5_4_via_caps)
+	@cat $(FLOW_BUILD)/via_caps.rpt
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_4_via_caps.odb FORCE
 	$(call content_hash,$< $(BACKEND_COMMON) flow/final.tcl)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage 5_4_via_caps.odb
 
 # FILL
 # Plain fillers carry only the rails, so they can go in after routing without
