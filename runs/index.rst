@@ -248,3 +248,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - 7,435 router violations
      - 265.8 x 372.1
      - ``16_routed.rst``
+   * - 17
+     - eb8e11e, synthesis 95ed721, flow 5fc9db0
+     - global route (placement repair stage, tree balance with gate groups, wide rule on tree levels 0 to 4, alignment on global-route parasitics)
+     - +0.2 after placement repair, -28.4 after the tree, -10.7 at global route after repair (-11.6 in the stage's report)
+     - 0, -0.16, -0.08
+     - +13.8 (slow), -1.1 (fast) at global route
+     - 0
+     - not run
+     - 265.8 x 372.1
+     - ``17_global_route.rst``
