@@ -299,8 +299,11 @@ from an index of every M2 shape in the database: wires, via pads, patches,
 cell and macro pins and obstructions, and the power grid. On run 16's ECO
 database it patched 73,157 stacks east and 74,239 west in about 2.5 minutes,
 the smallest gap left was 25 nm, and the V1s of the streamed GDS without an
-M2 side over 5 nm went from 147,396 to none (own geometry count, not the
-sign-off deck). A stack that has no room on either side stops the stage.
+M2 side over 5 nm went from 147,396 to none by our own geometry count.
+Sign-off's DRC on that GDS, with the same 206 windows as on run 16's own,
+found no V1.M2.EN.2 marker (51,463 before) and 26 V1 corner-spacing markers
+(32 before), with every other rule's count unchanged. A stack that has no
+room on either side stops the stage.
 Another 32 stacks lie under an M2 wire of another net, which already
 encloses the cut. They are shorts, are listed in the stage's log and left
 as they are.
