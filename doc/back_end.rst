@@ -142,8 +142,12 @@ Below the trunk the tree is built as follows:
   placement estimate had put there, near the load centroid. The floor is
   the latest sink of the block once every delay buffer that could come out
   is out. Each group then loses or gains as many buffers, at about 20 ps
-  each, as bring its latest sink to within one buffer below the floor. On
-  run 17's tree this removed 2 buffers and inserted 674. The alignment is
+  each, as bring its latest sink to within one buffer below the floor.
+  Here every core clock gate is a group of its own, and a leaf that drives
+  gates is none, because on run 17's tree a leaf of gates held registers
+  from 273 ps to the floor. A buffer counts 27 ps, as measured once routed,
+  and the SRAM groups aim 20 ps before the floor, since aligned to it they
+  quadrupled the hold buffers at global route. The alignment is
   a stage of its own (``clock_align.tcl``), and the global-route stage
   routes the block afresh, since after buffers are put into the database
   the estimator of the same session stops with EST-0104.

@@ -59,23 +59,57 @@ proc upper_tree_sinks {} {
   return $found
 }
 
-# Groups of the core tree as {instance clock-input sinks}.
-proc clock_groups {} {
+# Groups of the core tree as {instance clock-input sinks}. With per_gate,
+# every core clock gate is a group of its own and a leaf that drives gates
+# is none, since one leaf can hold gates whose registers are far apart in
+# time.
+proc clock_groups {{per_gate 0}} {
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string match clkbuf_leaf_*clock_trunk_* $name] || [string match clock_sram_* $name]} {
+    if {[string match clock_sram_* $name] || ([string match clkbuf_leaf_*clock_trunk_* $name] && !($per_gate && [drives_gate $inst]))} {
       lappend groups [list $inst A [group_sinks [[$inst findITerm Y] getNet]]]
+    } elseif {$per_gate && [string match ICG* [[$inst getMaster] getName]] && [core_clocked $inst]} {
+      lappend groups [list $inst CLK [group_sinks [[$inst findITerm GCLK] getNet]]]
     }
   }
   foreach inst [upper_tree_sinks] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend groups [list $inst CLK [group_sinks [[$inst findITerm GCLK] getNet]]]
-    } else {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
       lappend groups [list $inst CLK [list [list [$inst getName] CLK]]]
+    } elseif {!$per_gate} {
+      lappend groups [list $inst CLK [group_sinks [[$inst findITerm GCLK] getNet]]]
     }
   }
   return $groups
+}
+
+proc drives_gate {inst} {
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A gate is on the core tree when its clock comes down from the trunk.
+proc core_clocked {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match *clock_trunk_* [[$driver getInst] getName]]} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
 }
 
 # Earliest and latest sink of each group as {instance clock-input earliest latest}.
@@ -197,23 +231,31 @@ proc balance_clock_tree {parasitics} {
 # sat behind such buffers near the load centroid. Each group's latest sink
 # is moved to within one buffer below the block's floor, the latest sink that
 # remains once every removable buffer is out, by removing or adding delay
-# buffers in one step, since each step costs a routing pass.
+# buffers in one step, since each step costs a routing pass. The SRAM groups
+# aim 20 ps early, so that hold at the SRAM inputs takes few buffers. A
+# chained buffer took about 28 ps once routed on run 17's tree, where 20 ps
+# had put the latest sink 37 ps past the floor.
+set align_buffer_delay 27.0
+set sram_lead 20.0
+
 proc align_clock_tree {parasitics} {
+  global align_buffer_delay sram_lead
   set_propagated_clock [all_clocks]
-  set groups [clock_groups]
+  set groups [clock_groups 1]
   set ::next_delay [delay_count]
   set spans [group_spans $parasitics $groups]
   set floor 0.0
   foreach span $spans {
     lassign $span inst input_pin earliest latest
     set removable [llength [delay_chain $inst $input_pin]]
-    set floor [expr {max($floor, $latest - 20.0 * $removable)}]
+    set floor [expr {max($floor, $latest - $align_buffer_delay * $removable)}]
   }
   set removed 0
   set inserted 0
   foreach span $spans {
     lassign $span inst input_pin earliest latest
-    set shift [expr {int(floor(($floor - $latest) / 20.0))}]
+    set target [expr {[string match clock_sram_* [$inst getName]] ? $floor - $sram_lead : $floor}]
+    set shift [expr {int(floor(($target - $latest) / $align_buffer_delay))}]
     if {$shift < 0} {
       remove_delay $inst $input_pin [expr {-$shift}]
       incr removed [expr {-$shift}]
@@ -222,6 +264,6 @@ proc align_clock_tree {parasitics} {
       incr inserted $shift
     }
   }
-  puts [format "alignment on %s parasitics: floor %.1f ps, %d delay buffers removed, %d inserted" $parasitics $floor $removed $inserted]
+  puts [format "alignment on %s parasitics: %d groups, floor %.1f ps, %d delay buffers removed, %d inserted" $parasitics [llength $spans] $floor $removed $inserted]
   detailed_placement
 }

@@ -158,13 +158,45 @@ latest 10 ps).
 
    Run 17's core clock sinks at global route (``make clock-map``).
 
+Alignment by gate
+-----------------
+
+A probe then aligned the same tree database with every core clock gate as
+a group of its own, leaves that drive gates as none, and the SRAM groups
+aimed 30 ps before the floor, followed by the global-route stage as it
+stands. It made 2,959 groups and inserted 6,629 delay buffers against the
+same floor of 377.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route after repair
+     - Setup WNS / TNS, slow
+     - Hold, slow / fast
+     - Hold buffers
+     - Core clock sinks (min / p1 / median / p99 / max)
+   * - run 17 (leaf groups)
+     - -11.6 ps / -0.08 ns
+     - +13.8 / -1.1 ps
+     - 1,794
+     - 273.0 / 350.4 / 373.4 / 395.8 / 402.9 ps
+   * - probe (gate groups)
+     - -23.8 ps / -0.09 ns
+     - +17.4 / +5.0 ps
+     - 603
+     - 321.4 / 352.5 / 374.2 / 394.4 / 414.8 ps
+
+The early outliers are gone, and the earliest sinks are now SRAM clock pins
+as intended. The latest are the ``ctrl.counter[5]`` registers, which the
+probe moved from 273 to 414.8 ps with five buffers, about 28 ps each
+against the 20 ps that the alignment counted on. The flow takes the gate
+groups, counts 27 ps a buffer, and aims the SRAM groups 20 ps early, since
+the own clock check counts the SRAM pins in the skew. That version has not
+run yet.
+
 Not run
 -------
 
 Detailed route, the ECO stage with repair, the new via caps stage and the
 GDS did not run on this tree, since the whole sign-off run of run 16's
-layout held the machine's memory. Each group of the alignment is still a
-leaf buffer, so gates with early registers under a leaf that also drives
-late gates stay early, and the SRAM groups are aligned to the floor. The
-next run makes every core clock gate a group of its own and aims the SRAM
-groups 30 ps before the floor, then routes to the end.
+layout held the machine's memory for the rest of the session.
