@@ -21,16 +21,21 @@ sign-off run and the own checks. Its figures below are from commit 1ae1f5a
 (flow) on RTL eb8e11e. Run 16 takes the netlist that keeps every RTL
 register (synthesis 95ed721) from a clean clone through a rebuilt clock
 tree, global route with repair, two detailed-route iterations and an ECO
-stage without repair to GDS, with the flow at 4e9250f. Its sign-off groups
-and own checks ran one by one on that GDS, not as a whole run. Figures name
-their run (`runs/index.rst`). The bench figures are from commit eb8e11e,
-and the sign-off bench of run 15 gave the same.
+stage without repair to GDS, with the flow at 4e9250f, and then through
+`make signoff` in that clone (`ROUTE_ITERATIONS=2 ECO_REPAIR=0`, every
+stage up to date), which is a whole sign-off run of its GDS and the own
+checks. Run 17 takes the same placement through the placement repair
+stage, the tree and a clock alignment at global route (flow 5fc9db0) and
+stops there. Figures name their run (`runs/index.rst`). The bench figures
+are from commit eb8e11e, and the sign-off bench of runs 15 and 16 gave the
+same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 943 ps, WNS >= -47 ps placed, >= 0 signed off | -151 ps at sign-off (442 endpoints, TNS -10.2 ns); met at TT and FF | run 15 |
 | | | -23.7 ps at global placement, -1.7 ps after the tree, -78.0 ps at global route, -148.3 ps extracted after the ECO stage | run 15 |
 | | | -57.9 ps at global placement of the netlist that keeps every RTL register (outside the 5% bar; +0.2 ps after one setup repair on that placement, which the placement stage now runs); -30.9 ps after the tree, -51.4 ps at global route after repair, -95.8 ps extracted after two detailed-route iterations (TNS -4.16 ns), no ECO repair | run 16 |
+| | | +0.2 ps after the placement repair stage, -28.4 ps after the tree, -11.6 ps at global route after repair (TNS -0.08 ns); not routed further | run 17 |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
@@ -38,10 +43,12 @@ and the sign-off bench of run 15 gave the same.
 | Uncontended latency | 28 cycles | 28 cycles, over every start lane on both slot phases | `+test=latency`, eb8e11e |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
 | | | insertion 423.9 ps and skew 129.2 ps at SS on the final layout (355.3 and 111.6 ps at TT, 321.7 and 104.1 ps at FF), functional mode; 261.1 to 389.4 ps at global route, where the upper tree nets lost their wide rule to clear overflow | run 16 |
+| | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own the earliest sink came to 321.4 ps (probe) | run 17 |
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
 | Signal routing | M1 to M7 | 53,125 router violations after one iteration; sign-off DRC fails 22 of 24 items (M3 corner spacing 3,985, M2 757 and more) and LVS finds 2,593 shorts | run 15 |
 | | | 49,618 router violations after the first iteration and 7,435 after the second; sign-off DRC passes 3 of 15 items (V1 enclosure by M2 51,463, M3 corner spacing 3,438, M2 583 and more) and LVS finds 232 shorts | run 16 |
+| | | with the via caps stage on run 16's layout: sign-off DRC finds no V1 enclosure marker and 3 of 14 items pass | run 16, 63d53fe |
 | Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which fails on rate | run 15 |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
 | Bench | every run passes | 10 of 12 runs pass (both workload runs fail on rate) | run 15 |
@@ -63,8 +70,8 @@ and the sign-off bench of run 15 gave the same.
   (run 15). The netlist that keeps every RTL register for the rtl check
   placed at -57.9 ps (run 16), 11 ps outside the bar, with every failing
   endpoint behind one table register. One setup repair on that placement
-  (117 Vt swaps, 2 resizes) took it to +0.2 ps, and the placement stage
-  runs that repair from the next placement on.
+  (117 Vt swaps, 2 resizes) took it to +0.2 ps. That repair is now a
+  stage of its own after global placement, and gave +0.2 ps in run 17.
 - The rtl check passes on run 16's final netlist: every register and macro
   input matches the RTL (162 of 107,883 compare points rest on 20,000
   random cycles rather than a proof).
@@ -106,19 +113,22 @@ and the sign-off bench of run 15 gave the same.
 - Setup at SS misses by 151 ps in run 15 and by 95.8 ps in run 16
   (extracted, before ECO repair). The worst paths are clock-gate enables:
   the write buffers' gate clones are reached about 140 ps before the
-  register that launches their enable.
+  register that launches their enable. Run 17 is at -11.6 ps at global
+  route, on the same kind of paths.
 - The clock tree misses insertion and skew (436 ps and 147 ps at SS on run
   15's final layout, 424 ps and 129 ps on run 16's, against 350 and 80 ps).
-  In run 16 the upper tree nets lost their wide rule at global route to
-  clear overflow on M6 and M7, and the tree's delay buffers were placed on
-  placement parasitics only.
+  Run 17 put the first tree levels on the wide rule and aligns the tree on
+  global-route parasitics. Its median sink there is 373 ps, so the
+  insertion limit needs a faster tree, not only balance: from the tap at
+  122 ps the tree levels take about 200 ps to the leaves on run 16's
+  layout. The alignment by gate has run only as a probe at global route.
 - Detailed routing has not been run to the end. In run 16 the second
   iteration took the violations from 49,618 to 7,435, mostly M2
   end-of-line keep-outs and M3 spacing. One iteration at 12 threads takes
-  42 to 47 minutes and peaks at 47.8 GB, so a route must run alone.
-- Run 16's GDS has not had a whole sign-off run. Its groups ran one by
-  one, and the ECO stage with repair (now rerouting only the nets it
-  changes and their neighbours) has not run on it.
+  42 to 47 minutes and peaks at 47.8 GB, so a route must run alone. Run
+  17 stopped at global route, and the ECO stage with repair (which reroutes
+  only the nets it changes and their neighbours) has not run on any layout
+  yet. The via caps stage ran only on a copy of run 16's layout.
 - IR drop and power, and ECO A and ECO B are not done.
 - The design is 3 times the size estimate of the requirements, and within
   1% of sign-off's size bar (1.5 times the planned 100,000 cells).
