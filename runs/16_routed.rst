@@ -244,18 +244,70 @@ The latest core clock sink is a table write-buffer register at 423.9 ps and
 the earliest an ingress rotator register at 294.6 ps. The extracted tree is
 35 ps slower at its latest sink than its global-route estimate.
 
+Whole sign-off run
+------------------
+
+Later, ``make signoff ROUTE_ITERATIONS=2 ECO_REPAIR=0`` ran in the same
+clone, where every stage was up to date, so it went straight to
+``signoff run signoff/toe.toml`` and the own checks. The sign-off run took
+4 h 51 min (13:04 to 17:59) and ended ``SIGNOFF FAIL``:
+
+::
+
+    SIGNOFF FAIL toe (not signed off): 14 passed; failed: routing, clocks,
+    goals, record; open: bench, coverage, mutants, gatesim, power, ir, drc,
+    lvs, slack, electrical, sdc; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result on run 16's layout
+   * - lock, size, structure, design, equiv, crossings, rtl, placement,
+       parasitics, corners, grid, exceptions, constrained, macros
+     - pass
+   * - clocks
+     - every item passes; the group fails only because its pending row
+       (run 15's clock slew and port-register skew) no longer covers a
+       miss, so the row is removed
+   * - bench, coverage, mutants, gatesim, power, ir
+     - stop at the workload's rate (983 and 491 per 1,000 cycles)
+   * - goals
+     - no figure for the two throughput goals, for the same reason
+   * - slack
+     - setup -95.8 ps at SS in the functional mode (215 of 74,730
+       endpoints, -4.16 ns in all), met in the shift mode; hold -8.8 ps at
+       SS, -9.5 ps at TT and -25.0 ps at FF (226 endpoints) in both modes
+   * - electrical
+     - 97 pins over the 320 ps slew limit at SS (worst 393.8 ps, the scan
+       enables of the table write buffers' gate clones), 51 at TT and 66
+       at FF; the port items pass
+   * - routing
+     - 3 of 43 items pass; the router's own rules find corner spacing on
+       M3 11,193, M4 3,029, M2 1,645 and more, and 7 cut shorts
+   * - drc, lvs
+     - as above (3 of 15 items, 232 shorts)
+   * - sdc
+     - the scan ports' budgets and the functional ports in the shift mode,
+       which the locked limits do not give
+   * - record
+     - ``runs/signoff.csv`` has no row, since no whole run has recorded
+
+The worst setup path runs from
+``connection_table.bank[7].write_buffer.lookup_match[1]_reg`` to
+``connection_table.second_read[100]_reg``, and the hold misses at FF are
+scan inputs of the verdict queue's stores. The routing group reported
+last. It runs the router's rule check strip by strip, and its first strip
+took from 14:36 to 16:50 while the timing audits ran beside it; the other
+strips took 2 to 4 minutes each. The own checks followed in the same
+``make signoff``.
+
 Not run or not finished
 -----------------------
 
-- The timing groups of sign-off (slack in the shift mode, clocks and
-  electrical) had not reported when the session's runs were stopped. The
-  clock check gave the same verdicts in the shift mode, and the SLVT share
-  and floorplan checks did not run. Whether the 51,463 V1 enclosure
-  markers are new since the GDS splits joined M2 paths is not known yet.
 - The ECO stage did not repair, so its incremental reroute has not run.
 - Detailed routing stopped after two iterations by setting.
-- Bench, coverage, mutants, gatesim, power and IR were not run on this
-  layout. They stop at the workload's rate in any case.
 
 Next
 ----
