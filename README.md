@@ -87,7 +87,10 @@ same.
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
   and Liberty view for each corner from that layout. These views are of a
-  layout that is not signed off.
+  layout that is not signed off. On run 16's layout, from a clean clone
+  with two detailed-route iterations and no ECO repair, the whole sign-off
+  run reported every group (4 h 51 min), and its misses stand in
+  `signoff/pending`.
 - Scan chains are stitched again by clock leaf once the tree exists, and
   the tree stage repairs hold with 7,966 buffers (26,038 in run 9b). Hold
   after the ECO stage is within 5 ps at FF.
