@@ -45,6 +45,7 @@ same.
 | | | insertion 423.9 ps and skew 129.2 ps at SS on the final layout (355.3 and 111.6 ps at TT, 321.7 and 104.1 ps at FF), functional mode; 261.1 to 389.4 ps at global route, where the upper tree nets lost their wide rule to clear overflow | run 16 |
 | | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own the earliest sink came to 321.4 ps (probe) | run 17 |
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
+| | | 13.7% of 173,263 cells on the final layout | run 16 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
 | Signal routing | M1 to M7 | 53,125 router violations after one iteration; sign-off DRC fails 22 of 24 items (M3 corner spacing 3,985, M2 757 and more) and LVS finds 2,593 shorts | run 15 |
 | | | 49,618 router violations after the first iteration and 7,435 after the second; sign-off DRC passes 3 of 15 items (V1 enclosure by M2 51,463, M3 corner spacing 3,438, M2 583 and more) and LVS finds 232 shorts | run 16 |
@@ -101,8 +102,9 @@ same.
   nets from going round the macro array (run 12c).
 - On run 15's final layout the scan shift through all 17 chains, the
   four-state reset run, the SLVT share and the floorplan check pass. The
-  scan shift and the four-state reset run pass again on run 16's. The
-  clock check fails on insertion and skew on both.
+  scan shift, the four-state reset run, the SLVT share (13.7%) and the
+  floorplan check pass again on run 16's. The clock check fails on
+  insertion and skew on both.
 
 ### Open
 
