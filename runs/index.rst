@@ -240,7 +240,7 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - ``16_clock_tree.rst``
    * - 16, routed
      - eb8e11e, synthesis 95ed721, flow 4e9250f
-     - GDS after two detailed-route iterations, ECO stage without repair
+     - GDS after two detailed-route iterations, ECO stage without repair; whole sign-off run (make signoff)
      - -30.9 after the tree, -51.4 at global route after repair, -95.8 extracted
      - -0.39, -1.43, -4.16
      - -4.3 (slow), -25.0 (fast) extracted
