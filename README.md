@@ -172,5 +172,6 @@ pytest, and `rumur` for `make model`.
 | `make ci` | sign-off function checks, unit benches, model tests, the flow to global placement, early sign-off and the floorplan check |
 | `make flow` | synthesis, floorplan, taps, power grid and global placement |
 | `make signoff` | every stage to GDS, then `signoff run signoff/toe.toml` and the own checks |
+| `make clock-map` | a picture of the core clock sinks coloured by arrival at global route |
 | `make handoff` | GDS, netlist, LEF, SDC, and a SPEF and a Liberty view per corner from the final layout |
 | `make model` | the three Murphi models in ten runs (outside CI, about 15 minutes) |
