@@ -191,8 +191,30 @@ as intended. The latest are the ``ctrl.counter[5]`` registers, which the
 probe moved from 273 to 414.8 ps with five buffers, about 28 ps each
 against the 20 ps that the alignment counted on. The flow takes the gate
 groups, counts 27 ps a buffer, and aims the SRAM groups 20 ps early, since
-the own clock check counts the SRAM pins in the skew. That version has not
-run yet.
+the own clock check counts the SRAM pins in the skew. That version, run
+with the committed alignment and global-route scripts (281dbc5) on the same
+tree database, inserted 4,479 delay buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route after repair
+     - Setup WNS / TNS, slow
+     - Hold, slow / fast
+     - Hold buffers
+     - Core clock sinks (min / p1 / median / p99 / max)
+   * - 281dbc5 on run 17's tree
+     - -25.1 ps / -0.26 ns
+     - +19.3 / +3.0 ps
+     - 550
+     - 321.7 / 337.7 / 355.2 / 374.1 / 379.8 ps
+
+The sinks now span 58.1 ps at global route, inside the 80 ps skew limit,
+with an SRAM clock pin earliest and admission-queue registers latest. The
+latest sink is 2.3 ps past the floor, and the insertion is 29.8 ps over
+the 350 ps limit before detailed routing adds its share (35 ps on run 16).
+Setup lost 13.5 ps against run 17's leaf alignment, again at gate-clone
+enables.
 
 Not run
 -------

@@ -43,7 +43,7 @@ same.
 | Uncontended latency | 28 cycles | 28 cycles, over every start lane on both slot phases | `+test=latency`, eb8e11e |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
 | | | insertion 423.9 ps and skew 129.2 ps at SS on the final layout (355.3 and 111.6 ps at TT, 321.7 and 104.1 ps at FF), functional mode; 261.1 to 389.4 ps at global route, where the upper tree nets lost their wide rule to clear overflow | run 16 |
-| | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own the earliest sink came to 321.4 ps (probe) | run 17 |
+| | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own, 27 ps counted a buffer and the SRAMs 20 ps early (281dbc5, on run 17's tree): 321.7 to 379.8 ps at global route, a spread of 58.1 ps | run 17 |
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | | | 13.7% of 173,263 cells on the final layout | run 16 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
@@ -127,7 +127,9 @@ same.
   global-route parasitics. Its median sink there is 373 ps, so the
   insertion limit needs a faster tree, not only balance: from the tap at
   122 ps the tree levels take about 200 ps to the leaves on run 16's
-  layout. The alignment by gate has run only as a probe at global route.
+  layout. The alignment by gate, run on run 17's tree with the committed
+  scripts, brought the sinks at global route within 58.1 ps (321.7 to
+  379.8 ps), but has not been routed further.
 - Detailed routing has not been run to the end. In run 16 the second
   iteration took the violations from 49,618 to 7,435, mostly M2
   end-of-line keep-outs and M3 spacing. One iteration at 12 threads takes
