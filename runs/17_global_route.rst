@@ -216,6 +216,11 @@ the 350 ps limit before detailed routing adds its share (35 ps on run 16).
 Setup lost 13.5 ps against run 17's leaf alignment, again at gate-clone
 enables.
 
+.. figure:: 17_clock_map_gates.png
+
+   The same tree aligned by gate (281dbc5), at global route, in the same
+   10 ps bins below its latest sink.
+
 Not run
 -------
 
