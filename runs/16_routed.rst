@@ -248,7 +248,9 @@ Whole sign-off run
 ------------------
 
 Later, ``make signoff ROUTE_ITERATIONS=2 ECO_REPAIR=0`` ran in the same
-clone, where every stage was up to date, so it went straight to
+clone, brought to 32f79f0 (after 4e9250f only records, the README,
+``signoff/pending`` and ``signoff/toe.toml`` changed), where every stage was
+up to date, so it went straight to
 ``signoff run signoff/toe.toml`` and the own checks. The sign-off run took
 4 h 51 min (13:04 to 17:59) and ended ``SIGNOFF FAIL``:
 
