@@ -303,7 +303,11 @@ scan inputs of the verdict queue's stores. The routing group reported
 last. It runs the router's rule check strip by strip, and its first strip
 took from 14:36 to 16:50 while the timing audits ran beside it; the other
 strips took 2 to 4 minutes each. The own checks followed in the same
-``make signoff``. The SLVT share and the floorplan check, run on the same
+``make signoff``: the scan shift through all 17 chains and the four-state
+reset run pass, and the clock check fails at the slow corner in the
+functional mode as before; its other corners and modes, the SLVT share
+and the floorplan check of the target were still to come when the session
+stopped it. The SLVT share and the floorplan check, run on the same
 final layout beside it, pass: SLVT is 13.7% of 173,263 cells (LVT 28.8%,
 RVT 57.5%), and the pins, macro orientations, routing layers, scan flops
 and clock gates are as the floorplan sets them.
