@@ -232,14 +232,23 @@ From the last beat of a segment that completes a query to the first beat of
 the first query that it completes on ``m_axis`` takes at most 28 cycles when
 no output is held off and no other walk is in work. Later queries of the same
 segment follow in stream order as the walk reaches them. No bound is given
-for them: one-beat queries of one segment leave about nine cycles apart.
+for them: one-beat queries that lie in one 64-byte stretch of the stream
+leave on consecutive cycles, and the first in the next stretch about seven
+cycles later. The beats of a longer query can leave with gaps of a few
+cycles between them (``m_axis_tvalid`` low), never with another query's
+beat between them.
 
 Queries of one connection leave in stream order. Whole queries of different
 connections can leave in any order, since the extractor walks up to five
-connections at once. The sustained rate of one segment every two cycles
-assumes that segments of one connection arrive at least eight cycles apart,
-as they do over four or more connections in turn. One connection alone is
-served at its walk rate, and the block holds ``s_axis_tready`` low as needed.
+segments at once. The sustained rate of one segment every two cycles holds
+when segments of one connection arrive at least eight cycles apart, and at
+least twelve when both complete queries, as they do over four or more
+connections in turn at up to three beats a segment. It also needs a segment
+of ``n`` beats to complete at most ``n - 1`` queries of up to 32 bytes (for
+example two 17-byte queries in a three-beat segment, but not five in five
+beats), and a query longer than 32 bytes counts once for each 32 bytes. One
+connection alone, or traffic beyond this, is served at the walk rate, and
+the block holds ``s_axis_tready`` low as needed.
 
 Query egress
 ------------

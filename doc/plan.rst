@@ -64,8 +64,37 @@ waits in the delay line until its plan is known and is then rotated to its
 stream position and written. Three ordered verdict streams reach the verdict
 queue, one entry per header op each: the checksum verdict, the cookie verdict
 and the writer's report that the segment's last cell is written. An entry
-leaves the queue as an event when all three are in and every older entry has
-left. A failing entry issues a rollback op first.
+leaves the queue as an event when its checksum verdict and report are in, and
+its cookie verdict too if it opened its CB, and every older entry has left. A
+failing entry issues a rollback op first.
+
+Ingress queues
+--------------
+
+The ingress keeps one segment queue of four places for SYN frames and header
+ops in frame order. The table takes header ops from it and skips SYNs, and
+the cookie unit takes both, because every header op gets a cookie verdict in
+case it opens its CB. The cookie unit takes one op every two cycles, which is
+also the fastest segment rate, so a cycle that its side of the queue loses is
+never made up while segments keep coming at that rate.
+
+- A SYN goes to the cookie unit as soon as it reaches the head of the cookie
+  side, without waiting for its checksum. Its checksum verdict waits in a
+  queue of SYN verdicts with a place for every SYN between the segment queue
+  and the ring's exit, and the SYN-ACK descriptor leaves the exit only with
+  a passing verdict. A failing SYN's cookie is dropped there. The verdict is
+  known a few cycles after the SYN's last beat and the cookie takes at least
+  ten rounds, so the exit never waits for it. In ``eb8e11e`` a SYN waits at
+  the head of the cookie side for its checksum, which cost 7 and 3 beats in
+  the workload's measured window (seeds 1 and 2).
+- The payload delay line has 10 places. At the full rate it holds five
+  beats that wait for their plans (traced on the workload), and room is
+  kept for the beat that may be taken, the one after it and two that the
+  writer has popped but not yet read. With nine places five was the most
+  that kept ``s_axis_tready`` high, so each writer cycle lost to the
+  extractor's guaranteed read cost a beat (5 and 1 in the measured window).
+  With ten the line reaches six for a few cycles and the writer catches
+  up.
 
 Header op semantics
 -------------------
@@ -263,31 +292,44 @@ bank is not read. Two buffered writes of the same row are combined.
   its own row. One flow at the full header rate therefore keeps every header
   slot while its deltas follow its header ops. A merge is left out because
   its sequence compare cannot be made a cycle early behind a header op.
-- The scheduler keeps one wait count. It follows one waiting op and
-  restarts only when that op is admitted, and then follows the op still
-  waiting, a delta first, then a reassembly op, then an aging op. If the
-  followed op has waited 8 cycles the scheduler refuses header ops until it
-  is admitted, which takes the next header slot on any bank unless an aging
-  op or, by turns, the other source takes that slot first. The refusal is
-  made in the cycle before that slot, in which header ops are accepted, and
-  not when the followed op may go on its bank in that cycle by the rule
-  above, because it then issues at once and needs no header slot. Another
-  op issuing there leaves the followed op waiting and does not count. A wait
-  count for every source lengthened the issue path by about 60 ps in one
-  synthesis run and is not in the design.
+- The scheduler keeps one wait count. It follows one waiting op and restarts
+  only when that op is admitted, and then follows the op still waiting, a
+  delta first, then a reassembly op, then an aging op. Once the followed op
+  has waited 16 cycles, a header op of its bank is held in the header input
+  register until the followed op is admitted, which takes the next header
+  slot unless an aging op or, by turns, the other source takes it first. No
+  header op is accepted while the input register holds one. A header op of
+  another bank issues as before, since it cannot keep the followed op's bank
+  busy, and that bank drains once no header op of it issues. The hold is
+  decided in the issue cycle from the table's own registers (the wait count,
+  the followed op's bank and the input register's bank), so ``header_ready``
+  sees only the register that holds the op. Another op issuing in the held
+  slot leaves the followed op waiting and does not count. A wait count for
+  every source lengthened the issue path by about 60 ps in one synthesis run
+  and is not in the design.
+- In ``eb8e11e`` the limit is 8 cycles and a waiting op refuses header ops
+  of every bank in the cycle before the slot, which cost 3 and 2 beats in
+  the workload's measured window. There the count stood at 7 in 9 and 6
+  cycles (seeds 1 and 2, traced), and each further cycle of waiting is about
+  0.6 times as common as the one before, so a limit of 16 leaves about one
+  wait in ten windows at the limit, and only a header op of that bank in
+  the next two slots then costs a slot.
 - The bound that the count gives a source also depends on the sweep, which
   holds the count, and on the op followed ahead of it, so each source has a
   bound of its own. A wait is counted in the source's own register (the
   aging op's is the sweep's proposal register) over the cycles before the
-  one that grants it. The bounds are 38 cycles for a reassembly op, 32 for
-  a delta and 24 for an aging op, and the table unit bench holds every case
-  to them. The first two are the longest waits that the sources model finds
-  against any traffic on one bank, and an aging op waits at most 20 cycles
-  there. The model has two rows of the bank, no ops of other banks and no
-  epochs, so the bounds are not shown for a third row of a bank or for ops
-  of other banks in the same cycles (Verification, Table pipeline model).
-  Over seeds 1 to 100 the bench's random cases waited at most 23 cycles
-  for a reassembly op (case ``behind_header``), 24 for a delta
+  one that grants it. At the limits of ``eb8e11e`` (8 cycles, and 16 for a
+  late sweep) the bounds are 38 cycles for a reassembly op, 32 for a delta
+  and 24 for an aging op, and the table unit bench holds every case to them.
+  The first two are the longest waits that the sources model finds against
+  any traffic on one bank, and an aging op waits at most 20 cycles there. At
+  the limits of this revision (16, and 32 for a late sweep) the sources
+  model is to be run again, and its longest waits replace these bounds
+  (Protocol models). The model has two rows of the bank, no ops of other
+  banks and no epochs, so the bounds are not shown for a third row of a bank
+  or for ops of other banks in the same cycles (Verification, Table pipeline
+  model). Over seeds 1 to 100 the bench's random cases waited at most 23
+  cycles for a reassembly op (case ``behind_header``), 24 for a delta
   (``random``) and 14 for an aging op (``sweep_four_flows``).
 
 A header op waits one cycle in an input register before it is issued, so the
@@ -328,13 +370,17 @@ reads nothing while the proposal register is full, and it moves to the next
 row only once all eight banks of the row are read and none of them showed an
 old CB that was not proposed.
 
-The sweep has no slots of its own, so a row that has waited 16 cycles holds
+The sweep has no slots of its own, so a row that has waited 32 cycles holds
 off internal ops until a cycle without an op comes. While a bank that it
-still needs holds two rows, or while its aging op waits, it also refuses
-header ops. The aging op goes ahead of the other internal ops, because the
-sweep stops until it issues. One flow at the full header rate therefore
-loses only the slots of its aging ops and about one delta slot a row, and
-four flows in different rows of one bank keep about 73% of the header slots.
+still needs holds two rows, or while its aging op waits, it also holds back
+header ops of the banks that it still needs, in the same way as a waiting
+internal op does (Table pipeline). Header ops of other banks go on. In
+``eb8e11e`` the limit is 16 and a late sweep refuses every header op, which
+cost a beat in the workload's measured window (seed 1). The aging op goes
+ahead of the other internal ops, because the sweep stops until it issues.
+One flow at the full header rate therefore loses only the slots of its aging
+ops and about one delta slot a row, and four flows in different rows of one
+bank keep about 73% of the header slots.
 
 The minimum epoch length is 1,024 cycles and the minimum age limit 2, so a CB
 with a segment in flight is never aged while the outputs keep moving. The
@@ -344,10 +390,12 @@ which leaves 19 epochs (19,456 cycles at least) for the sweep to reach every
 CB. Under full header load, with internal ops in about half of the other
 slots, a pass takes about 2,300 cycles (7,000 when the sweep read only idle
 banks). With one bank kept busy throughout and a delta always waiting, a row
-takes about 22 cycles and a pass about 5,600. A 4-bit epoch left three
-epochs, and a pass that read one CB at a time took about 16,000 cycles.
-Internal ops do not refresh the epoch. Nothing writes the closing state in
-this revision, and the table treats it as open.
+takes about 22 cycles and a pass about 5,600 at the earlier limit of 16. At
+32 such a row can take up to about 38 cycles and a pass about 9,700, still
+half of the 19,456. A 4-bit epoch left three epochs, and a pass that read
+one CB at a time took about 16,000 cycles. Internal ops do not refresh the
+epoch. Nothing writes the closing state in this revision, and the table
+treats it as open.
 
 Reassembly buffer
 -----------------
@@ -369,13 +417,18 @@ the take, in time for the next header op. Only header ops take, so takes
 are always at least two cycles apart.
 
 Each bank has two requesters: the writer, which reads partial cells and
-writes merged ones, and the extractor, which reads. The writer goes first. An
-extractor request that has waited three cycles wins the next cycle, so the
-extractor gets one access in four on each bank at least. That wait is kept in
-a register, so each grant is one gate on the requests, which must come from
-flops in the requesting units. A grant in cycle 0 returns read data from a
-register in ``reasm`` in cycle 3, with a valid bit to the requester that was
-granted.
+writes merged ones, and the extractor, which reads. A writer read goes
+first. A writer write gives way to an extractor request, because a write can
+wait in the write queue while an extractor request holds its whole visit,
+but a write refused in the cycle before goes first. An extractor request
+that has waited three cycles wins the next cycle over a read or a write, so
+the extractor gets one access in four on each bank at least, and a write
+waits at most two cycles unless the extractor has waited three. Both waits
+are kept in registers, so each grant is two gates on the requests, which
+must come from flops in the requesting units. The extractor requests up to
+three banks at once (Extractor), and each bank grants on its own. A grant in
+cycle 0 returns read data from a register in ``reasm`` in cycle 3, with a
+valid bit to the requester that was granted.
 
 The writer keeps its most recent cells, so a merge that follows a write of
 the same cell takes the written data and never a stale read.
@@ -405,9 +458,16 @@ queue does. A header op is counted as a used place from its acceptance.
 ``header_space`` is high while at least 6 places are free, which covers the
 ops in the table pipeline and one merge. An entry records the header result
 and the segment's information. It leaves the queue, oldest first, when its
-checksum and cookie verdicts and the writer's report are all in (a merge
-event needs none of them). The entry passes when the checksum passed and,
-for an entry that opened the CB, the cookie passed.
+checksum verdict and the writer's report are in, and for an entry that
+opened the CB also its cookie verdict (a merge event needs none of them).
+The entry passes when the checksum passed and, for an entry that opened the
+CB, the cookie passed. Cookie verdicts arrive in header-op order, so the
+queue counts the verdicts owed to entries that have already left and drops
+each one as it arrives. In ``eb8e11e`` every entry waits for its cookie
+verdict, which comes last. In the workload's steady part the queue then
+holds 7 to 9 entries and ``header_space`` falls at 11 (at cycle 5043 of
+seed 1, ten checksum verdicts were in against one cookie verdict), which
+cost 1 and 2 beats in the measured window.
 
 - A passing entry becomes an event. An entry that opened the CB needs no op
   of its own, because the table opens the CB in the open state at once and
@@ -443,7 +503,7 @@ set is appended to the verdict queue as an already passing entry.
 Extractor
 ---------
 
-Events reach the event queue (8 places) in commit order. The tracking table
+Events reach the event queue (6 places) in commit order. The tracking table
 has 32 entries, one for every connection that has a header result or merge
 event between the table and the end of its event, or a delta in flight. It is
 looked up by connection index.
@@ -457,13 +517,14 @@ looked up by connection index.
 - An entry is freed when its pending count is zero and no delta of it is in
   flight.
 
-Sizing follows from that: at most 16 entries in the verdict queue, 8 in the
-event queue, 5 walks and the 3 places of the descriptor queue, 32 in all.
+Sizing follows from that: at most 16 entries in the verdict queue, 6 in the
+event queue, 5 walks and the 5 places of the descriptor queue, 32 in all.
 Every delta in flight, a silent close's included, holds one of those places
 until its result returns, so no connection is held by a delta alone.
 An allocation and a walk's write-back take different entries, so both are
 written in the same cycle. A write-back writes only the walk's fields (first
-unconsumed byte, known length, queries served, admitted, closing). The
+unconsumed byte, known length, queries served, admitted, closing), and it is
+made as soon as the walk's outcome is known, before its finish (below). The
 pending count is formed once a cycle from the result's increment and the
 releases, so a header result of the walk's own connection can be counted in
 the same cycle, and the entry is freed on the new count.
@@ -473,11 +534,11 @@ with the first unconsumed byte that it belongs to, in a store of one entry
 per extent. A connection that holds part of a query always owns an extent,
 so the store covers every such connection, while the tracking entry is freed
 as soon as no event of the connection is pending. A new tracking entry whose
-first unconsumed byte matches the store starts with the known length, and its
-event needs no read of the prefix cell. An extent release reported in an
-internal result clears the store entry, so a new owner of the extent never
-sees it. A change of ``MAX_QUERY_LENGTH`` empties the store, because a length
-found under the old limit can be invalid under the new one.
+first unconsumed byte matches the store starts with the known length, and
+its event's walk issues all the query's visits at once. An extent release
+reported in an internal result clears the store entry, so a new owner of the
+extent never sees it. A change of ``MAX_QUERY_LENGTH`` empties the store,
+because a length found under the old limit can be invalid under the new one.
 
 Events find their tracking entry through a 16-place order queue filled by
 the results, since every tracked result becomes exactly one event in order.
@@ -518,37 +579,80 @@ finishing walk waits only while the spare is taken and never for
 ``adm_ready``, which comes from the far side of the die.
 
 Up to five walks are in work at once, each in its own slot with the event's
-context. Their reads overlap, because a walk spends most of its time waiting
-for the buffer. The rules that keep them apart are these:
+context. A walk reads the buffer in visits, and a visit sends at most one
+query beat. Beat ``k`` of a query that starts at stream byte ``q`` holds
+bytes ``q + 32k`` to ``q + 32k + 31``, and its visit reads the cell of its
+first byte and the cell after it, even when the beat starts in lane 0,
+because a replay can use it. Cells beyond the held bytes are not requested.
+The two cells are consecutive, so they lie in different banks. Each bank
+grants its cell on its own, and a cell that comes back first waits in its
+half of the window register until the other arrives.
 
-- A walk never starts while another walk of the same connection holds a
-  slot, and any other event of that connection waits at the head of the
-  queue until that walk has finished. The events of one connection are
-  therefore handled strictly in order.
-- A walk reads in passes, one pass for each prefix from which it rotates the
-  data. Cells beyond the held bytes are not requested, but their visits
-  still go through the merge stage, because each beat is completed by the
-  visit after it. A new walk whose query length is unknown and which holds
-  fewer than 19 bytes, too few for the shortest valid query and its prefix,
-  visits only the cells of its prefix. Passes wait in a ring in the order
-  they were started and issue their cell reads in that order, so the cells
-  of one pass return back to back and the queries of different walks never
-  interleave on ``m_axis``.
-- A read that finds the rotate stage full is issued again together with
-  every later read, so a held egress delays the walks and loses nothing.
-  While the egress is held, the rotate stage keeps its beat whether or not
-  that beat belongs to a query, so it counts as full. No read is issued
-  while the egress is held with the rotate stage full.
-  Cells of a walk that has ended are dropped, and a walk with a query ends
-  only after the query's last beat has left the merge stage, so a read
-  issued again always belongs to a walk whose extent is still held.
-- The next prefix is checked a cycle after it is read, and the end of a sent
-  query or a failed header check reaches the walk's slot a cycle after the
-  merge stage. A walk whose next query is not complete ends there. Only a
-  walk with another complete query starts a second pass.
-- Walks finish one a cycle, in any order between connections. Deltas wait in
-  two slots for the table, and a walk or event that needs a delta waits
-  while both are full. Descriptors wait for their deltas in a queue of three
+The rotator has three stages. The window register holds the cells as read.
+The coarse stage shifts them by whole eight-byte steps and picks the two
+bytes in front of the beat, which are the query's prefix in the first visit
+of a query, into a length register. The fine stage shifts by single bytes,
+checks the DNS header and loads the output register. So the length and
+whether the query is complete are registers when the first beat is sent, and
+a query of one beat leaves with the visit that read its prefix. When that
+prefix starts in lane 30 or 31 of a cell, the first visit also reads those
+two lanes of the cell before (a third bank), since the beat then starts in
+the next cell.
+
+The rules that keep walks apart and in order are these:
+
+- A walk takes its queries one after another. When the next query's prefix
+  lies in the cells of the walk's last visit, within the held bytes, and an
+  empty request cycle was kept for it (below), the window register keeps
+  its cells for one more cycle and the coarse stage takes them again at
+  that prefix (a replay). It reads the length, and the query is sent from
+  those cells if it lies whole in them and an empty request cycle was kept
+  for each of its beats. Any other query gets a pass, one visit for each of
+  its beats, issued back to back.
+- A visit is followed by one empty request cycle for each replay that its
+  cells can hold (another prefix and at least 17 bytes held in them, at
+  most two), so that no cell arrives while the window register is in use.
+  A replay that turns out not to be needed leaves its empty cycle unused.
+- Passes wait in a ring in the order they were started and issue their
+  visits in that order, so the beats of one query reach the fine stage back
+  to back and the queries of different walks never interleave on
+  ``m_axis``. A pass whose query length is known (from the tracking entry or
+  from a replay) issues all its visits at once. A pass whose length is not
+  known issues its first visit only and keeps the head of the ring until
+  the length register is loaded. A query of one beat, or one that is not
+  complete or not valid, then leaves the ring with that visit. A longer
+  query takes its further visits at once, and every visit issued behind its
+  first one is dropped before the fine stage and issued again after them (a
+  rewind), so its first beat leaves at once and no other beat comes between
+  its beats.
+- A read that finds the rotator held is issued again together with every
+  later read, so a held egress delays the walks and loses nothing. While the
+  egress is held, the rotator keeps its window and its beat whether or not
+  they belong to a query, and no read is issued while the egress is held
+  with the output register full. Cells of a walk that has ended are dropped,
+  and a walk with a query ends only after the query's last beat has left the
+  fine stage, so a read issued again always belongs to a walk whose extent
+  is still held.
+- The end of a sent query or a failed header check reaches the walk's slot
+  a cycle after the fine stage. A walk ends at a failed header check, at
+  the query limit, when fewer than two bytes remain after its last sent
+  query, or when the prefix after that query has been read (in a replay or
+  in a visit) and gives a query that is not complete or not valid. No walk
+  ends on the strength of a prefix that it has not read, so the cases of
+  design review rows 54 and 55 cannot arise.
+- A walk writes back its tracking entry as soon as its outcome is known: in
+  the cycle in which the end of its last query reaches its slot, or in which
+  it decides to end without another query. Its finish (delta, descriptor,
+  admission) follows later. A walk never starts while another walk of the
+  same connection is in work and has not written back, and any other event
+  of that connection waits at the head of the queue until then. The events
+  of one connection are therefore walked strictly in order, each from the
+  state that the walk before it left.
+- Walks finish one a cycle, in any order between connections, and in the
+  order they started within one connection: a slot that started behind
+  another walk of its connection waits for that walk's finish. Deltas wait
+  in two slots for the table, and a walk or event that needs a delta waits
+  while both are full. Descriptors wait for their deltas in a queue of five
   places, and a walk or event that needs a place waits while it is full.
 
 A length prefix outside 17 to the configured maximum is an invalid query as
@@ -612,6 +716,18 @@ to 990 beats per 1000 cycles, but the first stayed at 983. Its review found
 a lost query (design review rows 54 and 55), so ``3660f99`` took it out,
 and the RTL is again that of ``eb8e11e``.
 
+This revision of the plan changes rules for the same reason and for design
+review row 56: the ingress queues, the table's wait limit and late sweep,
+the reassembly banks' arbiter, the verdict queue's cookie verdicts, and the
+extractor's visits, replays, write-back and queue sizes (Extractor rate,
+below). None of them is in the RTL yet, which is still that of
+``eb8e11e``. They add about 1,600 cells: about 850 in the extractor (its
+new rotator path 1,930 more than the old one and the next-prefix capture
+2,430 fewer, both synthesized alone, with about 1,400 for the new control),
+550 in the ingress (the tenth payload place 504, synthesized with the
+ingress) and about 140 in the table and the reassembly unit. The
+utilization moves from 46.0% to about 46.2%.
+
 Each cycle of 943 ps keeps 30 ps of setup uncertainty and about 5% of derate,
 so about 870 ps remain for clock-to-output, logic, wire and setup. We hold
 logic inside a unit to about 620 ps with ideal wires, which leaves about
@@ -622,24 +738,136 @@ the table's first stage then has about 350 ps for the bank tree, the tag
 compare and about 150 um of wire.
 
 Each table bank serves a header op with one read and one write every two
-cycles, and the odd cycles carry the internal ops and the sweep. Each
-reassembly bank sees about 2.5 accesses a cycle over the four banks at
-10-byte segments, 62% of the ports, and the extractor is granted at least one
-access in four cycles on each bank.
+cycles, and the odd cycles carry the internal ops and the sweep. In the
+workload's steady part the writer holds 1.15 reassembly banks a cycle and
+the extractor's reads 0.33 on ``eb8e11e`` (traced), 37% of the four ports.
+Visits of two cells at about 0.4 a cycle raise the extractor's share to
+about 0.8, so the banks are busy in about half of all cycles, and the
+extractor is granted at least one access in four cycles on each bank.
 
-The walks, not the reader, limit segments that carry several whole
-queries. A three-beat segment with two 17- or 18-byte queries needs four
-or five visits and holds a walk slot for 22 to 27 cycles, and an event of
-a connection that is still walking waits at the head of the event queue.
-Counted from these figures (design review row 56), four connections that
-send such segments in turn at one beat a cycle fill the event and verdict
-queues after about 40 segments, and the ingress then takes 0.44 to 0.55
-beats a cycle. No bench run measures this case. This revision does not
-hold the throughput target for such traffic, and the workload's opening
-(112 such segments) leaves a backlog in its measured window. Holding it
-needs a walk's next pass to start once its prefix is checked, events of a
-walking connection to wait aside in order, and at least nine walk slots
-with a tracking table of 36 entries.
+Extractor rate
+~~~~~~~~~~~~~~
+
+The throughput target needs every header slot, so at one beat a cycle no
+cycle of the ingress may be lost. The frozen extractor does not reach it.
+On both workload runs of the testbench the opening's 112 walks (two 18- or
+17-byte queries in one three-beat handshake ACK) each take five visits,
+three for the first pass and two for the second, and hold a slot for 26.6
+cycles on average (20 to 33 on seed 1, 26.4 and 21 to 40 on seed 2). The
+reader then makes 570 visits in the 653 cycles of the opening, the five
+slots are all busy in 449 of its 623 cycles, and the event queue is full
+in as many. These figures come from a traced copy of ``eb8e11e`` over the
+4,000-cycle window, which also accounts for every lost beat:
+
+.. list-table:: Lost beats of the frozen RTL in the measured window
+   :header-rows: 1
+
+   * - Cause
+     - Seed 1
+     - Seed 2
+     - Removed by
+   * - backlog of the opening walks (event queue full, verdict queue full)
+     - 51
+     - 52
+     - visits of two cells, replays, early write-back
+   * - verdict queue full behind a full extractor later on
+     - 0
+     - 10
+     - as above, and five descriptor places
+   * - ingress queue full on the cookie side behind a SYN waiting for its
+       checksum
+     - 7
+     - 3
+     - SYN sent before its checksum is known
+   * - payload line full after the writer lost a bank to the extractor's
+       guaranteed read
+     - 5
+     - 1
+     - writes give way to the extractor, tenth payload place
+   * - header ops refused at the table's wait limit
+     - 3
+     - 2
+     - limit of 16, only the followed op's bank held back
+   * - header op refused by a late sweep
+     - 1
+     - 0
+     - sweep limit of 32, only the banks it needs held back
+   * - verdict queue full while its head waits for a cookie verdict
+     - 1
+     - 2
+     - an entry that did not open its CB leaves without it
+   * - total
+     - 68
+     - 70
+     -
+
+We size the extractor for the two cases that carry the most queries for
+their beats: the workload's opening and design review row 56, four
+connections in turn sending three-beat segments that each carry two
+17-byte queries (one segment every three cycles, each connection every 12
+cycles). Under the frozen rules row 56 needs five visits a segment, 1.67 a
+cycle, against a reader that makes at most one, so no number of walk slots
+holds it. With visits of one cell it would need at least 3.1 a segment even
+with no visit wasted, because a 17-byte query and its prefix straddle a
+cell boundary at 18 of the 32 start lanes.
+
+- Reader. A two-query segment now needs one visit, one replay and one empty
+  request cycle at 29 of its 32 start lanes. At lanes 27 to 29 its second
+  query ends past the two cells and takes a visit of its own, a third
+  request cycle. A visit waits while the writer holds one of its banks.
+  Replaying the writer's traced bank requests against visits of two cells, a
+  visit waits 0.28 to 0.43 cycles in the opening and 0.85 to 0.88 in the
+  steady part of the workload while writes go first, and 0.16 to 0.20 and
+  0.34 to 0.35 when writes give way (against 0.13 and 0.52 cycles for the
+  frozen one-cell visits, 75 wait cycles for 583 visits and 818 for
+  1,576). A segment then
+  takes 2.2 to 2.4 of the reader's 3 cycles. In the workload's steady part
+  the walks need about 0.4 visits a cycle: one for each query beat and at
+  most one for each prefix that no replay reads, at 0.16 queries a cycle
+  (10-byte segments, queries of 17 to 40 bytes), against 0.41 visits and
+  0.21 wait cycles a cycle traced on the frozen RTL.
+- Walk slots. From dispatch to the free slot a two-query walk takes about
+  11 cycles: its visit is granted the cycle after dispatch, read in 3 more
+  and passes the window, coarse and fine stages, the replay follows a cycle
+  later, the end reaches the slot a cycle after that and the walk writes
+  back, and the finish takes 3 more. The same walk took 20 cycles on the
+  frozen RTL with one bank wait (cycles 1124 to 1144 of seed 1). At one
+  walk every three cycles that is about 3.7 of the 5 slots.
+- Connections. The walk ahead writes back 8 cycles after it started, and
+  the connection's next event is classified in the cycle after and
+  dispatched in the one after that: 10 cycles of the 12 that row 56 gives
+  each connection. On the frozen RTL the next event waited for the walk's
+  finish, 22 to 27 cycles in row 56.
+- Descriptor places. A place is held from the finish until the delta has
+  returned and the descriptor has left: 10.4 cycles on average in the
+  steady workload (1.46 of 3 places in use at 0.140 deltas a cycle, full in
+  698 of 3,841 cycles). At one delta every three cycles that is 3.5 places,
+  so the queue has five, and the event queue gives up two places to keep
+  the tracking table at 32 entries (16 + 6 + 5 + 5).
+
+A cycle model of these rules (dispatch in order, five slots, one request a
+cycle with the empty cycles, bank waits drawn at random for each bank and
+cycle, write-back and finish times as above) keeps 333 walks per 1000 cycles
+for the opening and for row 56 with each bank busy in 20% of cycles, with at
+most 3 events queued, 3.3 slots and 3.3 descriptor places in use on average.
+The traced writer holds a bank in 15% to 29% of cycles, about half of them
+for writes, which now give way. At 25% row 56 still keeps the rate with up
+to 6 events queued. With three descriptor places both stop at 300 walks per
+1000 cycles.
+
+The block therefore holds one beat a cycle and one segment every two
+cycles for traffic that meets all of these:
+
+- its walks need at most ``n - 1`` request cycles for a segment of ``n``
+  beats: one for each visit, one for each replay and about 0.4 for the bank
+  waits of each visit, where a visit serves the whole queries that lie in
+  its two cells and each further beat of a longer query takes a visit of
+  its own. Two 17-byte queries in three beats need 2.4, and five in five
+  beats exceed it;
+- two segments of one connection that both complete queries are at least
+  12 cycles apart, and other segments of one connection at least 8;
+- header ops spread over the table's banks, as the keyed hash spreads them;
+- no output is held off.
 
 The latency budget from the last beat of a segment to its first egress beat
 is 28 cycles without contention, counted from the cycle in which the port
@@ -684,34 +912,38 @@ query prefix straddles two cells.
    * - extractor class stage: tracking lookup and event class
      - 1
      - 1
-   * - cell requests, one visit a cycle up to the visit that completes the
-       first query beat (two visits, three when the prefix straddles two
-       cells)
-     - 3
-     - 3
+   * - cell request: the one visit that holds the first query's prefix and
+       first beat, up to three banks granted together
+     - 1
+     - 1
    * - buffer read, from the grant to the data register in ``reasm``
      - 3
      - 3
-   * - extractor rotate stage
+   * - extractor window register
      - 1
      - 1
-   * - output register, behind the merge and the header check
+   * - coarse stage and length register
+     - 1
+     - 1
+   * - output register, behind the fine stage and the header check
      - 1
      - 1
    * - total
-     - 28
-     - 28
+     - 27
+     - 27
 
 Two stages lie beside the path. A new tracking entry takes its known length
 and its other fields a cycle after its allocation, eleven cycles before the
 event's class stage reads them in the case above. The cookie verdict of a
 handshake ACK arrives two or three cycles before the writer's report, so it
-adds nothing. Both kinds therefore take 28 cycles and have no margin. A
+adds nothing. Both kinds therefore take 27 cycles, one under the limit. A
 segment takes a cycle less for each of these: its header op is taken at
-once, its payload covers one cell fewer, its prefix lies in one cell. Over
-seeds 1 to 600 of the latency test, the worst query takes 28 cycles on
-every seed. The test sends two- and three-beat segments only, so longer
-segments are not measured.
+once, its payload covers one cell fewer. Where the prefix lies no longer
+matters, and a first query longer than one beat sends that beat with the
+same visit. On ``eb8e11e``, whose count was 28 with three visits and one
+rotator stage, the worst query of the latency test takes 28 cycles on every
+seed from 1 to 600. The count of 27 is not yet measured. The test sends
+two- and three-beat segments only, so longer segments are not measured.
 
 Clocks and resets
 -----------------
@@ -792,3 +1024,28 @@ the buffer and deadlock, and each copy per source checks that source's bound
 above. The bounds for a delta and a reassembly op are the longest waits it
 finds. It leaves out a third row, ops of other banks and epochs, so it lets
 the sweep find either row old at any read.
+
+The table rules of this revision (a wait limit of 16 that holds back only a
+header op of the followed op's bank, and a sweep limit of 32 with the same
+hold) change both pipeline models, and they must be brought to them before
+the RTL change lands. In ``pipeline.m`` and ``sources.m`` every header op is
+on the modelled bank, so a held op takes the place of a refusal one for one.
+Each model also needs a header op of another bank in any header slot, one
+that takes the slot and touches no row of the bank. They must then check:
+
+- that a header op of another bank is never held, and that the followed op
+  is still admitted within its bound when such ops fill the header slots;
+- that a held header op stays in its input register, that no header op is
+  accepted behind it, and that it sees the CB left by the op that took its
+  slot, through the forward or the bypass;
+- that the write buffer never overflows and no state is stuck;
+- that an internal op waits at most 19 cycles in the pipeline model (11 at
+  the limit of 8).
+
+The sources model's longest wait for each source at the new limits becomes
+that source's bound under Table pipeline, and the copies that must fail move
+to one cycle below it. The larger limits lengthen the runs, and a copy that
+runs past five minutes is cut down, with what it leaves out stated here.
+``stream.m`` needs no change: the extractor's early write-back moves only
+its own tracking entry ahead of the CB, and every ACK still leaves after
+its delta.
