@@ -41,8 +41,8 @@ module toe_table
 );
 
   localparam int BANKS = 8;
-  localparam int WAIT_LIMIT = 8;
-  localparam int SWEEP_LIMIT = 16;                // cycles a sweep row may wait
+  localparam int WAIT_LIMIT = 16;
+  localparam int SWEEP_LIMIT = 32;                // cycles a sweep row may wait
   localparam int SELECT_COPIES = 4;
   localparam int SLICE_BITS = CB_BITS / SELECT_COPIES;
   localparam int SOURCES = 4;                     // header entry, reassembly, delta, age
@@ -219,40 +219,53 @@ module toe_table
     assign bank_open[b] = !bank_busy[b] || !bank_recent[b] && !bank_paired[b] && buffer_valid[b] == 2'b00;
   end
 
-  // HEADER ADMISSION
+  // HEADER ENTRY
   // A header op is accepted in an even cycle and issued from the entry
   // register in the next one, so the odd cycles are the header issue slots.
-  // The wait limit is checked one cycle early for the same reason.
-  logic [3:0] waited;
+  // An op held at issue stays in the register for a later slot, and nothing
+  // is accepted behind it, so the hold reaches header_ready only through
+  // entry_valid.
+  logic [4:0] waited;
   logic waited_out;
+  logic [BANKS-1:0] limit_bank;                   // followed op's bank once the count is at the limit
   logic sweep_holds;
-  logic open_ahead;                               // the followed op finds its bank open next cycle
-  logic starved;
   logic sweep_late;
   logic sweep_mixed;
   logic age_valid;
   logic header_take;
   logic header_slot;
+  logic header_hold;
+  logic header_issue;
   logic entry_valid;
+  logic entry_gated_clk;
   header_op_t entry_op;
+  logic [BANKS-1:0] entry_bank;                   // one-hot bank of entry_op
 
-  assign waited_out = waited >= 4'(WAIT_LIMIT - 1);
+  assign waited_out = waited >= 5'(WAIT_LIMIT);
   assign sweep_holds = sweep_late && (sweep_mixed || age_valid);
-  assign starved = waited_out && !(open_ahead && !(sweep_late && !age_valid)) || sweep_holds;
-  assign header_ready = even && clear_done && header_space && !starved;
+  assign header_ready = even && clear_done && header_space && !entry_valid;
   assign header_take = header_valid && header_ready;
   assign header_slot = !even;
+  assign header_issue = entry_valid && header_slot && !header_hold;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= 1'b0;
     end else begin
-      entry_valid <= header_take;
+      entry_valid <= header_take || entry_valid && !header_issue;
     end
   end
 
-  always_ff @(posedge clk) begin
+  toe_clock_gate entry_gate (
+    .clk(clk),
+    .enable(!entry_valid),
+    .test_enable(test_enable),
+    .gated_clk(entry_gated_clk)
+  );
+
+  always_ff @(posedge entry_gated_clk) begin
     entry_op <= header_op;
+    entry_bank <= BANKS'(1) << header_op.index[2:0];
   end
 
   // DELTA ENTRY
@@ -302,15 +315,16 @@ module toe_table
   end
 
   // INTERNAL ARBITRATION
-  // Header slots without a header op take an internal op on any bank. In
-  // the other slots an op also goes on a busy bank when the op issued one
-  // cycle earlier has its block and nothing else of the bank is in flight or
-  // buffered. It takes the block by the bypass and reads nothing, and its
-  // result can only take the one buffer entry of its own row, so the buffer
-  // holds at most that row when the next header op of the bank arrives. A
-  // merge is left out, because its order compares cannot follow a header op.
-  // An aging op goes first, since the sweep stops until it is issued and a
-  // steady stream of deltas would otherwise hold it back for good.
+  // A header slot that issues no header op takes an internal op on any
+  // bank. In the other slots an op also goes on a busy bank when the op
+  // issued one cycle earlier has its block and nothing else of the bank is in
+  // flight or buffered. It takes the block by the bypass and reads nothing,
+  // and its result can only take the one buffer entry of its own row, so the
+  // buffer holds at most that row when the next header op of the bank
+  // arrives. A merge is left out, because its order compares cannot follow a
+  // header op. An aging op goes first, since the sweep stops until it is
+  // issued and a steady stream of deltas would otherwise hold it back for
+  // good.
   conn_index_t age_index;
   logic internal_slot;
   logic reasm_eligible;
@@ -323,7 +337,7 @@ module toe_table
   logic reasm_alone;
   logic delta_alone;
 
-  assign internal_slot = clear_done && !entry_valid && !(sweep_late && !age_valid);
+  assign internal_slot = clear_done && !header_issue && !(sweep_late && !age_valid);
   assign reasm_alone = source_alone[1] && reasm_entry.kind != OP_MERGE;
   assign delta_alone = source_alone[2];
   assign reasm_eligible = reasm_entry_valid && internal_slot
@@ -356,6 +370,7 @@ module toe_table
   logic [2:0] remaining;
   logic [2:0] followed;
   logic [2:0] follow_next;
+  logic [2:0] followed_bank;
 
   assign waiting = {age_valid, delta_entry_valid, reasm_entry_valid};
   assign granted = {grant_age, grant_delta, grant_reasm};
@@ -372,51 +387,6 @@ module toe_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      followed <= 3'b000;
-      waited <= 4'd0;
-    end else if (followed == 3'b000 || (followed & granted) != 3'b000) begin
-      followed <= follow_next;
-      waited <= 4'(followed == 3'b000 && follow_next != 3'b000 && !sweep_holds);
-    end else if (!waited_out && !sweep_holds) begin
-      waited <= waited + 4'd1;
-    end
-  end
-
-  // OPEN BANK AHEAD
-  // A header op is not refused for the wait limit when the followed op finds
-  // its bank open in the acceptance cycle, since that op can issue there and
-  // needs no header slot. Any other op issuing there leaves the followed op
-  // waiting, so it does not count. The limit is only reached after a cycle in
-  // which the followed op did not issue, so the occupancy of the acceptance
-  // cycle follows a cycle early from the entry register, the pipeline and the
-  // buffers, and the check is registered. A buffer is taken as empty then
-  // only if it holds at most one entry, that entry drains now and no result
-  // arrives.
-  logic [BANKS-1:0] drain_ready;
-  logic [BANKS-1:0] open_next;
-  logic [BANKS-1:0] swept_full;                   // a sweep read here would keep a buffer entry that must drain
-  logic [2:0] followed_bank;
-  logic followed_taken;
-
-  for (genvar b = 0; b < BANKS; b++) begin : bank_ahead
-    logic [3:0] here;
-    logic filling;
-    logic empty_next;
-
-    assign here = {entry_valid && entry_op.index[2:0] == 3'(b),
-                   read_valid && read_op.index[2:0] == 3'(b),
-                   first_valid && first_op.index[2:0] == 3'(b),
-                   second_valid && second_op.index[2:0] == 3'(b)};
-    assign filling = done_write && done_index[2:0] == 3'(b);
-    assign empty_next = !filling && (buffer_valid[b] == 2'b00 || buffer_valid[b] != 2'b11 && drain_ready[b]);
-    assign open_next[b] = here == 4'b0000 || here[3:2] == 2'b00 && here[1:0] != 2'b11 && empty_next;
-    assign swept_full[b] = here[1:0] != 2'b00 && buffer_valid[b] != 2'b00;
-  end
-
-  // An internal op issued in this slot, or a sweep read that stops a drain,
-  // is decided too late for open_next, so it clears the check at its flop.
   always_comb begin
     followed_bank = age_index[2:0];
     if (followed[0]) begin
@@ -426,19 +396,22 @@ module toe_table
     end
   end
 
-  assign followed_taken = grant_reasm && reasm_entry.index[2:0] == followed_bank
-                          || grant_delta && delta_entry.index[2:0] == followed_bank
-                          || grant_age && age_index[2:0] == followed_bank
-                          || !issue_valid && sweep_ready[followed_bank] && swept_full[followed_bank];
-
+  // The bank is noted as the count reaches the limit, so that the hold at
+  // issue compares two one-hot registers.
   always_ff @(posedge clk) begin
     if (reset) begin
-      open_ahead <= 1'b0;
-    end else begin
-      open_ahead <= (followed[0] && open_next[reasm_entry.index[2:0]]
-                     || followed[1] && open_next[delta_entry.index[2:0]]
-                     || followed[2] && open_next[age_index[2:0]])
-                    && !followed_taken;
+      followed <= 3'b000;
+      waited <= 5'd0;
+      limit_bank <= '0;
+    end else if (followed == 3'b000 || (followed & granted) != 3'b000) begin
+      followed <= follow_next;
+      waited <= 5'(followed == 3'b000 && follow_next != 3'b000 && !sweep_holds);
+      limit_bank <= '0;
+    end else if (!waited_out && !sweep_holds) begin
+      waited <= waited + 5'd1;
+      if (waited == 5'(WAIT_LIMIT - 1)) begin
+        limit_bank <= BANKS'(1) << followed_bank;
+      end
     end
   end
 
@@ -456,7 +429,7 @@ module toe_table
   logic sweep_take;
   logic sweep_next;
   logic propose;
-  logic [4:0] sweep_waited;
+  logic [5:0] sweep_waited;
   logic [3:0] stage_valid;
   conn_index_t [3:0] stage_index;
   logic [3:0][3:0] stage_apart;                   // same bank, other row
@@ -495,9 +468,10 @@ module toe_table
   // Sweep wait limit
   // A row that has waited SWEEP_LIMIT cycles holds off internal ops, so that
   // a cycle without an op comes. While a bank it needs holds two rows, or its
-  // aging op waits, it also refuses header ops until the bank has settled or
-  // the op has issued. Without this one flow at the full header rate, or a
-  // few flows on one bank, stop aging for the whole table.
+  // aging op waits, it also holds header ops of the banks it still needs
+  // until the bank has settled or the op has issued. Without this one flow
+  // at the full header rate, or a few flows on one bank, stop aging for the
+  // whole table.
   always_ff @(posedge clk) begin
     if (reset) begin
       sweep_waited <= '0;
@@ -506,14 +480,27 @@ module toe_table
     end else begin
       if (sweep_next) begin
         sweep_waited <= '0;
-      end else if (clear_done && sweep_waited != 5'(SWEEP_LIMIT)) begin
-        sweep_waited <= sweep_waited + 5'd1;
+      end else if (clear_done && sweep_waited != 6'(SWEEP_LIMIT)) begin
+        sweep_waited <= sweep_waited + 6'd1;
       end
-      sweep_late <= sweep_waited == 5'(SWEEP_LIMIT) && !sweep_next
+      sweep_late <= sweep_waited == 6'(SWEEP_LIMIT) && !sweep_next
                     && ((sweep_done | sweep_bank) != '1 || age_valid || propose);
       sweep_mixed <= (bank_mixed & ~sweep_done) != '0;
     end
   end
+
+  // HEADER HOLD
+  // A header op stays in the entry register at issue when its bank is the
+  // one that the followed op has waited the limit for, or one that a late
+  // sweep still needs: a bank of the row not yet read, or that of its aging
+  // op. The slot then takes an internal op of any bank. Header ops of other
+  // banks issue as before, since they cannot keep those banks busy.
+  logic [BANKS-1:0] age_bank;
+  logic [BANKS-1:0] sweep_needs;
+
+  assign age_bank = {BANKS{age_valid}} & (BANKS'(1) << age_index[2:0]);
+  assign sweep_needs = {BANKS{sweep_holds}} & (~sweep_done | age_bank);
+  assign header_hold = (entry_bank & (limit_bank | sweep_needs)) != '0;
 
   // ISSUE
   table_op_t internal_op;
@@ -552,7 +539,7 @@ module toe_table
 
   always_comb begin
     issue_op = internal_op;
-    if (entry_valid) begin
+    if (header_issue) begin
       issue_op = '0;
       issue_op.header = 1'b1;
       issue_op.index = entry_op.index;
@@ -583,7 +570,7 @@ module toe_table
   assign source_index[1] = reasm_entry.index;
   assign source_index[2] = delta_entry.index;
   assign source_index[3] = age_index;
-  assign pick[0] = entry_valid;
+  assign pick[0] = header_issue;
   assign pick[1] = grant_reasm;
   assign pick[2] = grant_delta;
   assign pick[3] = grant_age;
@@ -637,7 +624,7 @@ module toe_table
     end
   end
 
-  assign issue_valid = entry_valid || internal_take;
+  assign issue_valid = header_issue || internal_take;
   assign issue_hit = (pick & source_hit) != '0;
   assign issue_read = issue_valid && !issue_hit;
 
@@ -679,7 +666,6 @@ module toe_table
       .fill_row(done_index[10:3]),
       .fill_data(done_cb),
       .drain(drain),
-      .drain_ready(drain_ready[b]),
       .drain_row(drain_row),
       .drain_data(drain_data),
       .forward_hit(forward_hit[b]),

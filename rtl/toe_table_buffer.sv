@@ -23,7 +23,6 @@ module toe_table_buffer
 
   // DRAIN TO THE MACRO
   output logic drain,
-  output logic drain_ready,                       // an entry drains unless the bank is read
   output logic [7:0] drain_row,
   output cb_t drain_data,
 
@@ -63,7 +62,6 @@ module toe_table_buffer
   logic [1:0] choose;
 
   assign candidate = valid & ~pending_match & ~fill_match;
-  assign drain_ready = candidate != 2'b00;
   assign choose[0] = candidate[0] && (!oldest || !candidate[1]);
   assign choose[1] = candidate[1] && !choose[0];
   assign drain = !bank_read && (choose & ~issue_match) != 2'b00;
