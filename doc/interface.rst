@@ -223,32 +223,91 @@ connection is answered with FIN-ACK and freed (``CLOSED``), and bytes after
 the last query are discarded.
 
 An invalid query is counted (``INVALID_QUERY``), answered with RST and the
-connection freed (``RESETS``). In this revision a length prefix whose first
-byte ends the received data is treated the same way: the connection is reset
-when, after all complete queries of a segment are sent, exactly one byte
-remains.
+connection freed (``RESETS``). No query after it is sent, even one that the
+same segment carries. In this revision a length prefix whose first byte ends
+the received data is treated the same way: the connection is reset when,
+after all complete queries of a segment are sent, exactly one byte remains.
 
 From the last beat of a segment that completes a query to the first beat of
 the first query that it completes on ``m_axis`` takes at most 28 cycles when
-no output is held off and no other walk is in work. Later queries of the same
-segment follow in stream order as the walk reaches them. No bound is given
-for them: one-beat queries that lie in one 64-byte stretch of the stream
-leave on consecutive cycles, and the first in the next stretch about seven
-cycles later. The beats of a longer query can leave with gaps of a few
+no output is held off, no other walk is in work and the writer holds none of
+the buffer banks that the query's first read needs. A writer that holds them
+can add up to three cycles. Later queries of the same segment follow in
+stream order as the walk reaches them. No bound is given for them: one-beat
+queries that lie in one 64-byte stretch of the stream leave on consecutive
+cycles, and the first in the next stretch six or seven cycles later. The
+beats of a longer query can leave with gaps of a few
 cycles between them (``m_axis_tvalid`` low), never with another query's
 beat between them.
 
 Queries of one connection leave in stream order. Whole queries of different
 connections can leave in any order, since the extractor walks up to five
-segments at once. The sustained rate of one segment every two cycles holds
-when segments of one connection arrive at least eight cycles apart, and at
-least twelve when both complete queries, as they do over four or more
-connections in turn at up to three beats a segment. It also needs a segment
-of ``n`` beats to complete at most ``n - 1`` queries of up to 32 bytes (for
-example two 17-byte queries in a three-beat segment, but not five in five
-beats), and a query longer than 32 bytes counts once for each 32 bytes. One
-connection alone, or traffic beyond this, is served at the walk rate, and
-the block holds ``s_axis_tready`` low as needed.
+segments at once.
+
+The block takes one beat a cycle and one segment every two cycles for
+traffic that meets all of the conditions below. Other traffic is served at
+the rate at which the extractor can walk it, and the block holds
+``s_axis_tready`` low as needed.
+
+A segment is walked when it completes a query, or when it brings a length
+prefix that no earlier walk of its connection has read. A walk reads the
+received bytes in visits. A visit reads 64 bytes of the stream from a
+multiple of 32: the 32-byte block that holds the first byte of a query beat
+and the block after it, where beat ``j`` of a query whose first byte (after
+the prefix) is stream byte ``q`` starts at ``q + 32j``. A later query is
+replayed from the visit before it, with no visit of its own, when that
+visit's 64 bytes hold its prefix and every byte of it. The walk also reads
+the prefix after its last query when at least two of its bytes are
+received, in a replay or a visit by the same rule. Each walk is counted as
+follows:
+
+.. list-table:: Cost of a walk
+   :header-rows: 1
+
+   * - Part of the walk
+     - Request cycles
+     - Walk time in cycles
+   * - first visit
+     - 1.4
+     - 12
+   * - each further visit for a further beat of a query whose length is
+       known when the walk reads its first beat
+     - 1.4
+     - 1
+   * - each further visit that needs a length that the walk itself reads
+       first: the second beat of a first query longer than 32 bytes whose
+       prefix the walk reads, and the first beat of a later query that is
+       not replayed
+     - 1.4, and 5 more for the long first query
+     - 6
+   * - each later query that a visit's 64 bytes can hold: at least 19
+       received bytes of them follow the query before it, a query whose
+       length the walk has not yet read counting as 17 bytes; at most two
+       a visit
+     - 1
+     - 0
+
+The conditions are:
+
+- over any 16 consecutive segments, the request cycles of their walks add
+  up to at most 0.8 times their beats, and the walk times to at most four
+  times their beats;
+- a segment that is walked arrives at least one walk time after the
+  previous walked segment of its connection, and any two segments of one
+  connection arrive at least eight cycles apart;
+- the header ops spread over the connection table's banks, as the keyed
+  hash spreads them;
+- no output is held off.
+
+For example, four connections in turn that send three-beat segments, each
+with two 17-byte queries, meet them when every first prefix starts in
+stream lanes 0 to 26, 30 or 31 (its stream byte modulo 32): a walk costs
+2.4 request cycles and 12 cycles of walk time, and each connection sends
+every 12 cycles. From lanes 27 to 29 the second query takes a visit of its
+own, 2.8 request cycles and a walk time of 18, and the rate is not held.
+Neither is it for three-beat segments that each carry one whole 40-byte
+query, at 7.8 request cycles a segment. One connection alone is served at
+the walk rate.
 
 Query egress
 ------------
@@ -569,9 +628,12 @@ Requests that meet
   after that range's merge: with bytes 40 to 49 held, bytes 0 to 44 and
   then 250 to 299 sent back to back give the second an ACK of 45 (window
   211) or of 50 (window 206).
-- The writer and the extractor can address one buffer cell in the same
-  cycle. The writer goes first. The extractor reads only acknowledged bytes,
-  which the writer never changes, so the order is free.
+- The writer and the extractor can address one buffer bank in the same
+  cycle. A writer read goes first, and a writer write gives way to the
+  extractor's read unless the write was refused in the cycle before. An
+  extractor read that has waited three cycles goes first. The extractor
+  reads only acknowledged bytes, which the writer never changes, so the
+  outcome is the same in either order.
 - An AHB transfer during a core reset gets ERROR, as above.
 - A counter event in the cycle of its clear is lost.
 - A register written while traffic flows takes effect for segments whose first

@@ -87,14 +87,21 @@ never made up while segments keep coming at that rate.
   ten rounds, so the exit never waits for it. In ``eb8e11e`` a SYN waits at
   the head of the cookie side for its checksum, which cost 7 and 3 beats in
   the workload's measured window (seeds 1 and 2).
-- The payload delay line has 10 places. At the full rate it holds five
-  beats that wait for their plans (traced on the workload), and room is
-  kept for the beat that may be taken, the one after it and two that the
-  writer has popped but not yet read. With nine places five was the most
-  that kept ``s_axis_tready`` high, so each writer cycle lost to the
-  extractor's guaranteed read cost a beat (5 and 1 in the measured window).
-  With ten the line reaches six for a few cycles and the writer catches
-  up.
+- The payload delay line has 14 places. A payload beat waits about 10
+  cycles for its plan: the header op leaves two cycles after the first
+  beat, the table takes five, and the plan register, cursor, issue and
+  fetch follow. So about 10 beats wait for every payload beat that arrives
+  per cycle, and four more places are kept for the beat that may be taken,
+  the one after it and two that the writer has popped but not yet read. The
+  line therefore needs 4 + 10 p places at p payload beats a cycle. Long
+  segments at one beat a cycle bring p close to 1, which gives the 14
+  places. Eight-beat segments (seven payload beats) need about 13 and row
+  56's three-beat segments (two payload beats) about 11. The workload's
+  steady part (p = 0.5) agrees with the count: the traced line holds five
+  waiting beats there. In ``eb8e11e`` the line has nine places, five was
+  the most that kept ``s_axis_tready`` high, and each writer cycle lost to
+  the extractor's guaranteed read cost a beat (5 and 1 in the measured
+  window).
 
 Header op semantics
 -------------------
@@ -503,7 +510,7 @@ set is appended to the verdict queue as an already passing entry.
 Extractor
 ---------
 
-Events reach the event queue (6 places) in commit order. The tracking table
+Events reach the event queue (5 places) in commit order. The tracking table
 has 32 entries, one for every connection that has a header result or merge
 event between the table and the end of its event, or a delta in flight. It is
 looked up by connection index.
@@ -517,17 +524,19 @@ looked up by connection index.
 - An entry is freed when its pending count is zero and no delta of it is in
   flight.
 
-Sizing follows from that: at most 16 entries in the verdict queue, 6 in the
-event queue, 5 walks and the 5 places of the descriptor queue, 32 in all.
+Sizing follows from that: at most 16 entries in the verdict queue, 5 in the
+event queue, 5 walks and the 6 places of the descriptor queue, 32 in all.
 Every delta in flight, a silent close's included, holds one of those places
 until its result returns, so no connection is held by a delta alone.
 An allocation and a walk's write-back take different entries, so both are
 written in the same cycle. A write-back writes only the walk's fields (first
 unconsumed byte, known length, queries served, admitted, closing), and it is
 made as soon as the walk's outcome is known, before its finish (below). The
-pending count is formed once a cycle from the result's increment and the
-releases, so a header result of the walk's own connection can be counted in
-the same cycle, and the entry is freed on the new count.
+walk's event keeps its pending count until its descriptor leaves, or until
+its finish when it has neither a descriptor nor a delta, never only until
+the write-back. The pending count is formed once a cycle from the result's
+increment and the releases, so a header result of the walk's own connection
+can be counted in the same cycle, and the entry is freed on the new count.
 
 A walk that stops before a query is complete also keeps the query's end,
 with the first unconsumed byte that it belongs to, in a store of one entry
@@ -613,6 +622,20 @@ The rules that keep walks apart and in order are these:
   cells can hold (another prefix and at least 17 bytes held in them, at
   most two), so that no cell arrives while the window register is in use.
   A replay that turns out not to be needed leaves its empty cycle unused.
+- A walk starts another query, in a replay or in a pass, only while the
+  connection's query count leaves room for it: the queries served before
+  the walk, with every query of the walk that the coarse stage has taken,
+  must be fewer than ``QUERIES_PER_CONNECTION``. The check cannot wait for
+  the slot, because a replayed query reaches the fine stage in the cycle in
+  which the end of the query ahead of it reaches the slot. For the same
+  reason the fine stage keeps a one-bit register beside it, set when the
+  first beat of a query fails the header check and cleared when the window
+  register loads new cells, and it drops a replayed beat while that
+  register is set. The walk then ends at the failed check, and the replayed
+  query is neither sent nor counted. The pass of a later query starts only
+  after the coarse stage has taken the query before it, so its cells reach
+  the fine stage after that query's end or failed check has reached the
+  slot, and a walk that has ended there drops them.
 - Passes wait in a ring in the order they were started and issue their
   visits in that order, so the beats of one query reach the fine stage back
   to back and the queries of different walks never interleave on
@@ -642,18 +665,32 @@ The rules that keep walks apart and in order are these:
   design review rows 54 and 55 cannot arise.
 - A walk writes back its tracking entry as soon as its outcome is known: in
   the cycle in which the end of its last query reaches its slot, or in which
-  it decides to end without another query. Its finish (delta, descriptor,
-  admission) follows later. A walk never starts while another walk of the
-  same connection is in work and has not written back, and any other event
-  of that connection waits at the head of the queue until then. The events
-  of one connection are therefore walked strictly in order, each from the
-  state that the walk before it left.
-- Walks finish one a cycle, in any order between connections, and in the
-  order they started within one connection: a slot that started behind
-  another walk of its connection waits for that walk's finish. Deltas wait
-  in two slots for the table, and a walk or event that needs a delta waits
-  while both are full. Descriptors wait for their deltas in a queue of five
-  places, and a walk or event that needs a place waits while it is full.
+  it decides to end without another query. In the same cycle a walk that
+  will send a descriptor or issue a delta takes its place in the
+  descriptor queue, and the place counts its delta as in flight. The finish
+  (delta, descriptor, admission) follows later and fills the place in. A
+  walk that finds no free place waits to write back. The write-back is made
+  in the cycle in which the end reaches the slot and is not registered
+  first, because a registered write-back leaves row 56 no connection margin
+  (Extractor rate).
+- A walk never starts while another walk of the same connection is in work
+  and has not written back, and any other event of that connection waits at
+  the head of the queue until then. After the write-back, an ACK or retire
+  of the connection finds the walk's place and queues behind it like any
+  event behind a waiting descriptor, so its descriptor leaves after the
+  walk's and the window that it advertises is not ahead of the walk's delta.
+  The entry stays held by the walk's event and its place. The events of one
+  connection are therefore walked strictly in order, each from the state
+  that the walk before it left.
+- A returning delta belongs to the oldest place that waits for one, so
+  deltas are pushed in the order of their places. Walks therefore finish one
+  a cycle in the order of their write-backs, and an event that pushes a
+  delta at dispatch (a silent close, a split prefix or a FIN without a walk)
+  waits while a place taken at a write-back has no delta yet. Deltas wait in
+  two slots for the table, and a finish or event that needs a delta waits
+  while both are full. Descriptors wait for their deltas in a queue of six
+  places, and a write-back or event that needs a place waits while it is
+  full.
 
 A length prefix outside 17 to the configured maximum is an invalid query as
 soon as the prefix is read, because a longer query could never complete in a
@@ -721,12 +758,25 @@ review row 56: the ingress queues, the table's wait limit and late sweep,
 the reassembly banks' arbiter, the verdict queue's cookie verdicts, and the
 extractor's visits, replays, write-back and queue sizes (Extractor rate,
 below). None of them is in the RTL yet, which is still that of
-``eb8e11e``. They add about 1,600 cells: about 850 in the extractor (its
-new rotator path 1,930 more than the old one and the next-prefix capture
-2,430 fewer, both synthesized alone, with about 1,400 for the new control),
-550 in the ingress (the tenth payload place 504, synthesized with the
-ingress) and about 140 in the table and the reassembly unit. The
-utilization moves from 46.0% to about 46.2%.
+``eb8e11e``. They add about 3,700 logic cells:
+
+- about 950 in the extractor: its new rotator path 1,930 more than the old
+  one and the next-prefix capture 2,430 fewer (both synthesized alone),
+  about 1,400 for the new control, about 150 for the query-count check of
+  a replay, the failed-check register, the places taken at the write-back
+  and the finish order, and about 90 fewer for an event queue of 5 and a
+  descriptor queue of 6 places (6 and 5 synthesized gave 59 fewer than 8
+  and 3);
+- about 2,570 in the ingress: five more payload places at 504 cells each
+  (ten places against nine, synthesized with the ingress, 115 um2 a place)
+  and about 50 for the SYN verdicts;
+- about 140 in the table and the reassembly unit.
+
+The frozen RTL has 143,934 logic cells, buffers and ties aside, so the
+revision comes to about 147,600 against the size bar of 150,000, a margin of
+about 2,400. The payload places are mostly flops, so the cell area grows by
+about 720 um2 and the utilization of the fixed core from 46.0% to about
+46.7%.
 
 Each cycle of 943 ps keeps 30 ps of setup uncertainty and about 5% of derate,
 so about 870 ps remain for clock-to-output, logic, wire and setup. We hold
@@ -773,7 +823,7 @@ in as many. These figures come from a traced copy of ``eb8e11e`` over the
    * - verdict queue full behind a full extractor later on
      - 0
      - 10
-     - as above, and five descriptor places
+     - as above, and six descriptor places
    * - ingress queue full on the cookie side behind a SYN waiting for its
        checksum
      - 7
@@ -783,7 +833,7 @@ in as many. These figures come from a traced copy of ``eb8e11e`` over the
        guaranteed read
      - 5
      - 1
-     - writes give way to the extractor, tenth payload place
+     - writes give way to the extractor, 14 payload places
    * - header ops refused at the table's wait limit
      - 3
      - 2
@@ -811,63 +861,145 @@ holds it. With visits of one cell it would need at least 3.1 a segment even
 with no visit wasted, because a 17-byte query and its prefix straddle a
 cell boundary at 18 of the 32 start lanes.
 
-- Reader. A two-query segment now needs one visit, one replay and one empty
-  request cycle at 29 of its 32 start lanes. At lanes 27 to 29 its second
-  query ends past the two cells and takes a visit of its own, a third
-  request cycle. A visit waits while the writer holds one of its banks.
-  Replaying the writer's traced bank requests against visits of two cells, a
-  visit waits 0.28 to 0.43 cycles in the opening and 0.85 to 0.88 in the
-  steady part of the workload while writes go first, and 0.16 to 0.20 and
-  0.34 to 0.35 when writes give way (against 0.13 and 0.52 cycles for the
-  frozen one-cell visits, 75 wait cycles for 583 visits and 818 for
-  1,576). A segment then
-  takes 2.2 to 2.4 of the reader's 3 cycles. In the workload's steady part
-  the walks need about 0.4 visits a cycle: one for each query beat and at
-  most one for each prefix that no replay reads, at 0.16 queries a cycle
-  (10-byte segments, queries of 17 to 40 bytes), against 0.41 visits and
-  0.21 wait cycles a cycle traced on the frozen RTL.
-- Walk slots. From dispatch to the free slot a two-query walk takes about
-  11 cycles: its visit is granted the cycle after dispatch, read in 3 more
-  and passes the window, coarse and fine stages, the replay follows a cycle
-  later, the end reaches the slot a cycle after that and the walk writes
-  back, and the finish takes 3 more. The same walk took 20 cycles on the
-  frozen RTL with one bank wait (cycles 1124 to 1144 of seed 1). At one
-  walk every three cycles that is about 3.7 of the 5 slots.
-- Connections. The walk ahead writes back 8 cycles after it started, and
-  the connection's next event is classified in the cycle after and
-  dispatched in the one after that: 10 cycles of the 12 that row 56 gives
-  each connection. On the frozen RTL the next event waited for the walk's
-  finish, 22 to 27 cycles in row 56.
-- Descriptor places. A place is held from the finish until the delta has
-  returned and the descriptor has left: 10.4 cycles on average in the
-  steady workload (1.46 of 3 places in use at 0.140 deltas a cycle, full in
-  698 of 3,841 cycles). At one delta every three cycles that is 3.5 places,
-  so the queue has five, and the event queue gives up two places to keep
-  the tracking table at 32 entries (16 + 6 + 5 + 5).
+Cycles below are counted from the dispatch ``d`` of a walk. Its first visit
+is granted in ``d + 1``, its cells are in the data register in ``reasm`` in
+``d + 4``, in the window register in ``d + 5`` and through the coarse stage
+and the length register in ``d + 6``, and the first query beat is in the
+output register in ``d + 7``. The end of that query reaches the slot in
+``d + 8``, and a replayed query follows a cycle behind.
 
-A cycle model of these rules (dispatch in order, five slots, one request a
-cycle with the empty cycles, bank waits drawn at random for each bank and
-cycle, write-back and finish times as above) keeps 333 walks per 1000 cycles
-for the opening and for row 56 with each bank busy in 20% of cycles, with at
-most 3 events queued, 3.3 slots and 3.3 descriptor places in use on average.
-The traced writer holds a bank in 15% to 29% of cycles, about half of them
-for writes, which now give way. At 25% row 56 still keeps the rate with up
-to 6 events queued. With three descriptor places both stop at 300 walks per
-1000 cycles.
+- Reader. A two-query segment needs one visit and the empty request cycle
+  kept for its replay when its first prefix starts in lanes 0 to 26, 30 or
+  31, because the second query then lies whole in the two cells. From lanes
+  27 to 29 fewer than 17 bytes of the second query lie in the cells, so no
+  empty cycle is kept, and the second query takes a pass of its own whose
+  visit reads its prefix: two visits. Two 18-byte queries keep an empty
+  cycle from lanes 25 and 26 as well, where the replay finds the second
+  query cut off and a visit follows (three request cycles), and take two
+  visits from lanes 27 to 29. A visit waits while the writer holds one of
+  its banks. Replaying the writer's traced bank requests against visits of
+  two cells, a visit waits 0.28 to 0.43 cycles in the opening and 0.85 to
+  0.88 in the steady part of the workload while writes go first, and 0.16
+  to 0.20 and 0.34 to 0.35 when writes give way (against 0.13 and 0.52
+  cycles for the frozen one-cell visits, 75 wait cycles for 583 visits and
+  818 for 1,576). A segment of the opening then takes 2.2 to 2.3 of the
+  reader's 3 cycles. In the workload's steady part the walks need about 0.4
+  visits a cycle: one for each query beat and at most one for each prefix
+  that no replay reads, at 0.16 queries a cycle (10-byte segments, queries
+  of 17 to 40 bytes), against 0.41 visits and 0.21 wait cycles a cycle
+  traced on the frozen RTL.
+- Walk slots. A two-query walk writes back in ``d + 9``, when the end of
+  its replayed query reaches the slot, finishes in ``d + 11`` and frees its
+  slot in ``d + 12``. A walk whose second query takes a visit of its own
+  requests it once the coarse stage has taken the query before it (in
+  ``d + 7``, or ``d + 8`` behind a replay), and takes 5 or 6 cycles more.
+  The same two-query walk took 20 cycles on the frozen RTL with one bank
+  wait (cycles 1124 to 1144 of seed 1). At one walk every three cycles, 12
+  cycles a walk are 4 of the 5 slots.
+- Connections. The class stage reads the entry written back in ``d + 9`` in
+  the next cycle, and the connection's next event is dispatched in
+  ``d + 11``: 11 cycles of the 12 that row 56 gives each connection. The
+  cycle left over covers a single bank wait of the walk ahead, and a longer
+  one delays every later event, because events leave in order. A
+  write-back that was registered first would take that cycle as well, and
+  the cycle model below then stops at 317 to 326 walks per 1000 cycles. A
+  walk whose second query takes a visit of its own writes back 5 or 6
+  cycles later, so the connection's next event can come only 16 or 17
+  cycles after the walk ahead started. On the frozen RTL the next event
+  waited for the walk's finish, 22 to 27 cycles in row 56. Taking the
+  descriptor place at the write-back adds no cycle while a place is free.
+- Descriptor places. A place is held from the write-back, through the
+  finish two cycles later, until the delta has returned and the descriptor
+  has left. From the finish that took 10.4 cycles on average in the steady
+  workload (1.46 of 3 places in use at 0.140 deltas a cycle, full in 698 of
+  3,841 cycles), so a place is now held about 12.4 cycles, 4.1 places at
+  one delta every three cycles. With five places a write-back waits for a
+  place in 11% to 15% of the walks of the cycle model below and row 56 is at
+  its edge, so the queue has six, with which 1% to 2% wait. The event queue
+  gives up three places to keep the tracking table at 32 entries
+  (16 + 5 + 5 + 6).
 
-The block therefore holds one beat a cycle and one segment every two
-cycles for traffic that meets all of these:
+A cycle model of these rules gives the walks per 1000 cycles below. It has
+events dispatched in order, five slots, one request a cycle with the empty
+cycles, bank waits drawn for each bank and cycle, the write-back when the
+last end reaches the slot, the descriptor place taken there and held for
+the finish and a delta trip of at least 7 and on average 10.4 cycles, and
+the connection's next event dispatched two cycles after the write-back. A
+segment arrives every three cycles, and more than 16 events waiting stands
+for a full verdict queue. Each row gives three seeds of 20,000 cycles with
+bank waits of 0.18 to 0.38 cycles a visit, which cover the replayed waits.
 
-- its walks need at most ``n - 1`` request cycles for a segment of ``n``
-  beats: one for each visit, one for each replay and about 0.4 for the bank
-  waits of each visit, where a visit serves the whole queries that lie in
-  its two cells and each further beat of a longer query takes a visit of
-  its own. Two 17-byte queries in three beats need 2.4, and five in five
-  beats exceed it;
-- two segments of one connection that both complete queries are at least
-  12 cycles apart, and other segments of one connection at least 8;
-- header ops spread over the table's banks, as the keyed hash spreads them;
-- no output is held off.
+.. list-table:: Cycle model, three-beat two-query segments, six places
+   :header-rows: 1
+
+   * - Traffic
+     - Walks per 1000 cycles
+     - Events waiting
+   * - row 56, first prefixes in lanes 0 to 26, 30 and 31
+     - 333
+     - never more than 16
+   * - the same with the write-back registered first
+     - 317 to 326
+     - over 16 in 89% to 95% of cycles
+   * - row 56, first prefixes spread evenly over the 32 lanes
+     - 308 to 321
+     - over 16 in 93% to 98% of cycles
+   * - row 56, first prefixes in lanes 27 to 29
+     - 220 to 239
+     - over 16 in 99% of cycles
+   * - opening: a new connection each segment, 17- and 18-byte pairs
+       spread over the lanes
+     - 333
+     - never more than 16
+
+The interface states the traffic that holds the full rate (Queries). Its
+figures come from two counts for each segment that completes a query:
+
+- Request cycles, which the reader serves one a cycle: one for each visit
+  with 0.4 for its bank waits, one for each empty cycle kept for a replay,
+  and five more when the first query is longer than 32 bytes and its prefix
+  is read by the walk itself. Such a query requests its further visits only
+  once its length register has loaded, five cycles after its first visit,
+  and every visit issued in between is rewound. The interface allows 0.8
+  of the beats, which is row 56's 2.4 request cycles in three beats. The
+  model holds those over the whole range of waits, and traffic with more
+  was not modelled. The share is averaged over 16 segments, about as many
+  events as the verdict queue (10 places before ``header_space`` falls)
+  and the event queue (5) keep between the table and the reader.
+- Walk time, from dispatch to the free slot: 12 cycles when the walk's
+  queries and the prefix after them lie in its first visit's cells, one
+  more for each further visit issued back to back (the beats of a query of
+  known length) and six more for each visit that waits for a length read by
+  an earlier visit or replay of the walk. A connection's next walk can
+  start only a cycle short of the walk time after the one ahead. Five slots
+  hold the walks in work, and the interface allows four slots' worth on
+  average, which is what row 56 uses.
+
+By these counts the traffic of the cases above fares as follows:
+
+- Row 56 with its first prefixes in lanes 0 to 26, 30 and 31 holds the full
+  rate: 2.4 request cycles in three beats, which is the bound, and walks of
+  12 cycles at 12-cycle spacing, with one cycle of connection margin that
+  depends on the write-back in one cycle.
+- Row 56 with its first prefixes spread over the lanes does not. Three
+  segments in 32 take a second visit, 2.8 request cycles and a walk of up
+  to 18 cycles, longer than the connection's 12, so the model gives 0.92 to
+  0.96 beats a cycle. From lanes 27 to 29 alone it gives 0.66 to 0.72.
+- One 40-byte query alone in each three-beat segment (four connections in
+  turn) does not: 1.4 + 5 + 1.4 = 7.8 request cycles in three beats and a
+  walk of up to 18 cycles, so the ingress takes about 0.4 beats a cycle.
+- The workload's opening holds. Each connection sends one such segment, so
+  no connection spacing applies, and the model holds 333 walks per 1000
+  cycles. Counted with 0.4 cycles of waiting a visit, its 17- and 18-byte
+  pairs come to 2.44 and 2.53 request cycles a segment, a little above the
+  interface's bound. With its replayed waits (0.16 to 0.20 a visit) they
+  come to 2.2 to 2.3.
+- The workload's steady part holds: about 0.4 visits a cycle with their
+  waits and few empty cycles come to about 0.6 request cycles a beat. A
+  query's length is known before the segment that completes it, from the
+  prefix read behind the query before it or by an earlier segment, so no
+  first query pays the five cycles, and each of its many connections sends
+  far less often than every 12 cycles.
 
 The latency budget from the last beat of a segment to its first egress beat
 is 28 cycles without contention, counted from the cycle in which the port
@@ -936,8 +1068,15 @@ Two stages lie beside the path. A new tracking entry takes its known length
 and its other fields a cycle after its allocation, eleven cycles before the
 event's class stage reads them in the case above. The cookie verdict of a
 handshake ACK arrives two or three cycles before the writer's report, so it
-adds nothing. Both kinds therefore take 27 cycles, one under the limit. A
-segment takes a cycle less for each of these: its header op is taken at
+adds nothing. Both kinds therefore take 27 cycles, one under the limit.
+The count assumes that the writer holds none of the visit's banks. A writer
+read goes ahead of the visit on its bank, and so does a write that was
+refused in the cycle before, so the visit can wait until its fourth cycle,
+when the extractor wins, and the first beat is then valid after 30 cycles
+(a read in the first cycle, the refused write in the second, the next
+segment's partial-cell read in the third). That is contention, which the
+requirement leaves out, and the interface's bound of 28 cycles states the
+condition. A segment takes a cycle less for each of these: its header op is taken at
 once, its payload covers one cell fewer. Where the prefix lies no longer
 matters, and a first query longer than one beat sends that beat with the
 same visit. On ``eb8e11e``, whose count was 28 with three visits and one
