@@ -869,3 +869,134 @@ listed miss.
        as first data and after an acknowledged query, at lanes 0, 16, 31
        and one drawn lane, is answered with RST and counted in
        ``RESETS``, with no query, on seeds 1 to 10 (e7736fe)
+
+Review of the rate revision
+---------------------------
+
+The rules drafted to hold the sustained rate (visits of two cells, the
+three-stage rotator with replays, the early write-back, the SYN sent ahead of
+its checksum, writes that give way to the extractor and the table's wait
+limit of 16) were reviewed from the requirements, the plan and the interface
+alone, before any of them reached the RTL. Cycles in the failing cases count
+from the grant ``g`` of a visit, whose first beat is in the output register
+in ``g + 6``. The covering cases are planned with the RTL change and do not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 60
+     - ``QUERIES_PER_CONNECTION`` is 1 and a three-beat handshake ACK
+       carries two valid 17-byte queries, the first prefix in lane 0. The
+       fine stage takes the first query in ``g + 5`` and the replayed second
+       in ``g + 6``, but the first query's end reaches the slot only in
+       ``g + 7``, so the second query leaves and ``QUERIES`` counts 2 on a
+       connection limited to one. When the first query fails the header
+       check (QR 1), the second is sent behind a query that resets the
+       connection.
+     - serious
+     - A walk starts another query, in a replay or a pass, only while the
+       queries served before it and those that the coarse stage has taken
+       leave room under the limit. A one-bit register beside the fine
+       stage, set by a failed header check, drops a replayed beat behind
+       it. A later pass starts only after the coarse stage has taken the
+       query before it, so a walk ended by the slot drops its cells.
+     - ``+test=prefix`` case ``two_query_segments`` (planned): limit 1
+       with first prefixes in lanes 0, 16 and 27 to 30, and a QR-set first
+       query, each with the second query never leaving, one FIN-ACK or one
+       RST, and ``QUERIES`` and ``INVALID_QUERY`` checked
+   * - 61
+     - Segment S1 of a connection completes one query and leaves the first
+       bytes of a 40-byte query, and S2 brings 10 more. Walk W1 writes back
+       in ``w`` and finishes in ``w + 3``. S2's event, classified in
+       ``w + 1``, finds its query's end beyond its ``rcv_nxt``, no
+       descriptor of the connection waiting and no delta in flight, so its
+       ACK leaves before S1's and advertises a window past the edge that the
+       table enforces until W1's delta lands. Had the pending count been
+       released at the write-back, the entry could be freed before the
+       delta, and a header result in that gap would take a stale snapshot
+       and send W1's query again.
+     - serious
+     - At the write-back the walk takes its descriptor place, which counts
+       its delta as in flight, and the finish fills the place in. The
+       walk's event keeps its pending count until its descriptor leaves.
+       Later events of the connection queue behind the place as behind any
+       waiting descriptor. Because a returning delta belongs to the oldest
+       place that waits for one, walks finish in write-back order and a
+       delta pushed at dispatch waits while a place still lacks its delta.
+       The descriptor queue grows to six places and the event queue shrinks
+       to five. The connection margin, recounted, is 11 of row 56's 12
+       cycles with the write-back in one cycle.
+     - ``+test=prefix`` case ``finishing_walks`` (planned): the S1 and S2
+       shape with S2 and a third segment moved across the first walk's end,
+       descriptors in segment order, no window past the enforced edge, no
+       query twice; ``stream.m`` with the write-back ahead of the finish
+   * - 62
+     - The full-rate bound allowed ``n - 1`` request cycles for an
+       ``n``-beat segment, while its own example, two 17-byte queries in
+       three beats, needs 2.4. Four connections in turn sending one whole
+       40-byte query in each three-beat segment met the interface's
+       condition, yet the query's length is read by its first visit and
+       its second visit comes five cycles later, so each segment costs
+       about 7.8 request cycles and the ingress takes about 0.4 beats a
+       cycle. Opening-style segments whose first prefix lies in lanes 27
+       to 29 need a second visit and write back 5 or 6 cycles later than
+       the 12-cycle connection spacing allows.
+     - serious
+     - The interface gives each walk request cycles (1.4 a visit, 1 a
+       replay, 5 more for a long first query of unknown length) and a walk
+       time (12 cycles, 1 for each further visit, 6 for each visit that
+       waits for a length). Over any 16 segments the request cycles stay
+       within 0.8 of the beats and the walk times within four times the
+       beats, and a connection's walked segments are a walk time apart.
+       Row 56 holds the rate when its first prefixes avoid lanes 27 to 29,
+       and not when they are spread (0.92 to 0.96 beats a cycle in the
+       cycle model). The workload's opening and steady part hold.
+     - ``+test=workload +seed=2`` figure ``row56_beats_per_kcycle``
+       (planned), which must reach 1,000 with first prefixes in lanes 0 to
+       26, 30 and 31
+   * - 63
+     - The payload delay line of ten places was sized on the workload's
+       steady part, one payload beat every two cycles, where five beats
+       wait about 10 cycles for their plans. Row 56 and the opening bring
+       two payload beats in every three cycles, so about 6.7 beats wait
+       beside the four reserved places, and ``s_axis_tready`` falls in the
+       sizing case itself. Full-size segments need about nine.
+     - serious
+     - The line has 4 + 10 p places at ``p`` payload beats a cycle, 14 for
+       long segments at one beat a cycle. The five more places than the
+       frozen RTL's nine cost about 2,520 cells, and the revision comes to
+       about 147,600 logic cells against the size bar of 150,000.
+     - ``+test=workload +seed=2`` figure ``row56_beats_per_kcycle``
+       (planned); ingress unit bench with a line held full behind a late
+       plan (planned)
+   * - 64
+     - The interface promised 28 cycles when no output is held off and no
+       other walk is in work, which does not exclude the writer. The
+       first visit's bank is taken by a writer read in ``g``, by the write
+       refused there in ``g + 1`` and by the next segment's partial-cell
+       read in ``g + 2``, so the extractor wins it in ``g + 3`` and the first
+       beat is valid after 30 cycles.
+     - minor
+     - The interface's condition adds that the writer holds none of the
+       banks of the query's first read, and says that a writer holding them
+       adds up to three cycles. The requirement's bound is without
+       contention, so it is met.
+     - ``+test=latency`` (planned for the changed RTL: 27 cycles counted,
+       every start lane, no other traffic)
+   * - 65
+     - The interface's list of requests that meet still said that the
+       writer goes first at a buffer bank, while a writer write now gives
+       way to an extractor read.
+     - minor
+     - The bullet now gives the order (writer reads first, writes after
+       extractor reads unless refused the cycle before, an extractor read
+       that has waited three cycles first) and says that the outcome is the
+       same either way.
+     - none (the order does not change the outcome)

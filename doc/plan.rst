@@ -626,12 +626,12 @@ The rules that keep walks apart and in order are these:
   connection's query count leaves room for it: the queries served before
   the walk, with every query of the walk that the coarse stage has taken,
   must be fewer than ``QUERIES_PER_CONNECTION``. The check cannot wait for
-  the slot, because a replayed query reaches the fine stage in the cycle in
-  which the end of the query ahead of it reaches the slot. For the same
-  reason the fine stage keeps a one-bit register beside it, set when the
-  first beat of a query fails the header check and cleared when the window
-  register loads new cells, and it drops a replayed beat while that
-  register is set. The walk then ends at the failed check, and the replayed
+  the slot, because a replayed query is loaded into the output register in
+  the cycle in which the end of the query ahead of it reaches the slot. For
+  the same reason the fine stage keeps a one-bit register beside it, set
+  when the first beat of a query fails the header check and cleared when
+  the window register loads new cells, and it drops a replayed beat while
+  that register is set. The walk then ends at the failed check, and the replayed
   query is neither sent nor counted. The pass of a later query starts only
   after the coarse stage has taken the query before it, so its cells reach
   the fine stage after that query's end or failed check has reached the
