@@ -125,10 +125,16 @@ module toe_table_tb;
   int seen_forward_buffer;
   int seen_forward_result;
   int seen_skip_read;
-  int seen_starved;
-  int limit_refused;                              // header ops refused for the wait limit
-  int refused_idle;                               // header ops refused while the followed op issued on an open bank
-  int accepted_closed;                            // header ops let past the limit while the followed op's bank was not open
+  int seen_held;                                  // issue slots in which the header op was held
+  int held_limit;                                 // held for the wait limit
+  int held_sweep;                                 // held for a late sweep
+  int issued_foreign;                             // issued at the wait limit on a bank other than the followed op's
+  int sweep_foreign;                              // issued on a bank that a holding sweep no longer needs
+  int held_same_block;                            // held ops whose slot went to an op of their own block
+  int refused_behind;                             // acceptance cycles refused behind a held op
+  int sweep_late_seen;
+  int earliest_late;                              // fewest cycles on a row before the sweep was late
+  int longest_row;                                // most cycles the sweep spent on one row
   int seen_aged;
   int seen_merged;
   int seen_holes_freed;
@@ -149,6 +155,7 @@ module toe_table_tb;
   int extent_percent;
   int hole_percent;
   int space_percent;
+  int tag_error_percent;                          // header ops with another flow's tag
   conn_index_t indices [$];
   conn_index_t reasm_indices [$];                 // when not empty, the reassembly ops' own blocks
   conn_index_t delta_indices [$];                 // when not empty, the deltas' own blocks
@@ -597,22 +604,50 @@ module toe_table_tb;
 
   // MONITOR
   logic last_header_ready;
-  logic last_header_take;
   logic last_bypass;
   logic [7:0] buffer_overflow;
 
-  // The wait-limit exemption holds only while the followed op may issue on
-  // its own bank in the acceptance cycle.
-  function automatic logic followed_bank_open();
-    logic [2:0] bank;
-    if (dut.followed[0]) begin
-      bank = dut.reasm_entry.index[2:0];
-    end else if (dut.followed[1]) begin
-      bank = dut.delta_entry.index[2:0];
-    end else begin
-      bank = dut.age_index[2:0];
-    end
-    return dut.bank_open[bank];
+  // WAIT COUNT REFERENCE
+  // The count rebuilt from the sources' registers and grants. It follows one
+  // waiting op, restarts only when that op is granted and then follows a
+  // waiting delta, reassembly op or aging op, in that order. It stands still
+  // while a late sweep holds and stops at the limit.
+  localparam int WAIT_LIMIT = 16;
+  localparam int SWEEP_LIMIT = 32;
+  int model_followed;                             // -1 for none, or 0 reassembly, 1 delta, 2 aging
+  int model_waited;
+  int row_cycles;                                 // since the sweep moved to its row
+  logic header_pending;                           // taken and not yet issued
+  header_op_t pending_op;
+  logic held_last;                                // the pending op was held in the last slot
+  logic slot_taken;                               // an internal op issued in that slot
+  conn_index_t slot_index;
+
+  // The front of each queue of taken ops is the op in its entry register.
+  function automatic int followed_bank();
+    case (model_followed)
+      0: return int'(reasm_accepted[0].index[2:0]);
+      1: return int'(delta_accepted[0].index[2:0]);
+      2: return int'(dut.age_index[2:0]);
+      default: return -1;
+    endcase
+  endfunction
+
+  // A late sweep holds header ops of the banks of its row that it has not
+  // read and of the bank of its waiting aging op, while one of those banks
+  // holds two rows or the aging op waits.
+  function automatic logic sweep_needs(int bank);
+    return dut.sweep_late && (dut.sweep_mixed || dut.age_valid)
+           && (!dut.sweep_done[bank] || dut.age_valid && int'(dut.age_index[2:0]) == bank);
+  endfunction
+
+  function automatic logic model_granted(int source);
+    case (source)
+      0: return dut.grant_reasm;
+      1: return dut.grant_delta;
+      2: return dut.grant_age;
+      default: return 1'b0;
+    endcase
   endfunction
 
   // A result of a bank with both entries held and none combining or
@@ -638,10 +673,14 @@ module toe_table_tb;
       issued.delete();
       delta_accepted.delete();
       reasm_accepted.delete();
+      model_followed = -1;
+      model_waited = 0;
+      row_cycles = 0;
+      header_pending = 1'b0;
+      held_last = 1'b0;
       model_epoch_cycle = 0;
       model_epoch = '0;
       last_header_ready = 1'b0;
-      last_header_take = 1'b0;
       last_bypass = 1'b0;
     end else begin
       // handshake rules
@@ -684,20 +723,77 @@ module toe_table_tb;
       if (dut.issue_valid && dut.issue_hit) begin
         seen_skip_read++;
       end
-      if (dut.even && dut.starved) begin
-        seen_starved++;
+      // header hold
+      // In each issue slot the header op in the entry register must be held
+      // exactly when its bank is the followed op's at the wait limit or one
+      // that a holding sweep needs, and nothing is accepted behind it.
+      if (header_pending && !dut.even) begin
+        int bank;
+        logic limit_hold;
+        logic sweep_hold;
+        bank = int'(pending_op.index[2:0]);
+        limit_hold = model_waited >= WAIT_LIMIT && followed_bank() == bank;
+        sweep_hold = sweep_needs(bank);
+        if (dut.header_issue && limit_hold) begin
+          fail($sformatf("header op on %h issued while the followed op waited %0d cycles on its bank",
+                         pending_op.index, model_waited));
+        end else if (dut.header_issue && sweep_hold) begin
+          fail($sformatf("header op on %h issued on a bank that the late sweep needs", pending_op.index));
+        end else if (!dut.header_issue && !limit_hold && !sweep_hold) begin
+          fail($sformatf("header op on %h held, followed op on bank %0d after %0d cycles", pending_op.index,
+                         followed_bank(), model_waited));
+        end
+        if (!dut.header_issue) begin
+          seen_held++;
+          held_limit += int'(limit_hold);
+          held_sweep += int'(sweep_hold);
+          held_last = 1'b1;
+          slot_taken = dut.grant_reasm || dut.grant_delta || dut.grant_age;
+          slot_index = dut.grant_reasm ? reasm_accepted[0].index
+                     : dut.grant_delta ? delta_accepted[0].index : dut.age_index;
+        end else begin
+          issued_foreign += int'(model_waited >= WAIT_LIMIT && followed_bank() != bank);
+          sweep_foreign += int'(dut.sweep_holds && !sweep_hold);
+          held_same_block += int'(held_last && slot_taken && slot_index == pending_op.index);
+          held_last = 1'b0;
+        end
       end
-      if (dut.even && dut.clear_done && dut.header_valid && dut.header_space && !dut.header_ready
-          && !dut.sweep_holds) begin
-        limit_refused++;
+      if (header_pending && dut.even && header_valid && header_space && clear_done) begin
+        refused_behind++;
+        if (header_ready) begin
+          fail("header op accepted while the entry register holds one");
+        end
       end
-      if (dut.even && dut.header_valid && dut.header_space && !dut.header_ready
-          && (dut.followed & dut.granted) != 3'b000 && dut.bank_open[dut.issue_op.index[2:0]]) begin
-        refused_idle++;
+      if (!header_pending && dut.even && header_space && clear_done && !header_ready) begin
+        fail("header op refused in an acceptance cycle with the entry register free");
       end
-      if (dut.even && header_valid && header_ready && dut.waited_out && !followed_bank_open()) begin
-        accepted_closed++;
-        fail("header op accepted at the wait limit while the followed op's bank is not open");
+      if (dut.waited != 5'(model_waited)) begin
+        fail($sformatf("wait count %0d, expected %0d", dut.waited, model_waited));
+      end
+      if (model_followed < 0 || model_granted(model_followed)) begin
+        int next;
+        next = dut.delta_entry_valid && !dut.grant_delta ? 1
+             : dut.reasm_entry_valid && !dut.grant_reasm ? 0
+             : dut.age_valid && !dut.grant_age ? 2 : -1;
+        model_waited = model_followed < 0 && next >= 0 && !dut.sweep_holds ? 1 : 0;
+        model_followed = next;
+      end else if (model_waited < WAIT_LIMIT && !dut.sweep_holds) begin
+        model_waited++;
+      end
+
+      // sweep lateness
+      if (dut.sweep_late && row_cycles < SWEEP_LIMIT) begin
+        fail($sformatf("sweep late after %0d cycles on its row", row_cycles));
+      end
+      if (dut.sweep_late) begin
+        sweep_late_seen++;
+        earliest_late = row_cycles < earliest_late ? row_cycles : earliest_late;
+      end
+      if (dut.sweep_next) begin
+        longest_row = row_cycles > longest_row ? row_cycles : longest_row;
+        row_cycles = 0;
+      end else if (dut.clear_done) begin
+        row_cycles++;
       end
 
       // results
@@ -739,11 +835,22 @@ module toe_table_tb;
       end
 
       // ops issued in this cycle
-      // A header op issues in the cycle after it is taken. Reassembly and
-      // delta ops wait in their entry registers and issue when the table
-      // grants them, at the earliest in the cycle after they were taken.
-      if (int'(last_header_take) + int'(dut.grant_reasm) + int'(dut.grant_delta) > 1) begin
+      // A header op issues from its entry register in the first issue slot
+      // that does not hold it. Reassembly and delta ops wait in their entry
+      // registers and issue when the table grants them, at the earliest in
+      // the cycle after they were taken.
+      if (int'(dut.header_issue) + int'(dut.grant_reasm) + int'(dut.grant_delta) + int'(dut.grant_age) > 1) begin
         fail("more than one op issued in a cycle");
+      end
+      if (dut.header_issue) begin
+        if (!header_pending) begin
+          fail("header op issued without one taken");
+        end
+        entry.header = 1'b1;
+        entry.header_op = pending_op;
+        entry.cycle = cycle;
+        issued.push_back(entry);
+        header_pending = 1'b0;
       end
       if (dut.grant_reasm) begin
         if (reasm_accepted.size() == 0) begin
@@ -778,13 +885,10 @@ module toe_table_tb;
         fail("delta op taken while the entry register was full");
       end
       if (header_valid && header_ready) begin
-        entry.header = 1'b1;
-        entry.header_op = header_op;
-        entry.cycle = cycle + 1;
-        issued.push_back(entry);
+        header_pending = 1'b1;
+        pending_op = header_op;
       end
-      last_header_take = header_valid && header_ready;
-      header_takes += int'(last_header_take);
+      header_takes += int'(header_valid && header_ready);
       sweep_reads += $countones(dut.sweep_bank);
 
       // epoch model
@@ -808,8 +912,10 @@ module toe_table_tb;
   // ENTRY REGISTER WAITS
   // Each internal source is timed from its own register: the delta and
   // reassembly entry registers and the sweep's aging proposal. A wait counts
-  // the cycles before the one in which the op is granted.
-  localparam int ENTRY_WAIT_BOUND [3] = '{38, 32, 24};
+  // the cycles before the one in which the op is granted. The bounds are
+  // provisional, twice those found at the limits of 8 and 16 cycles, until
+  // the sources model gives them at 16 and 32.
+  localparam int ENTRY_WAIT_BOUND [3] = '{76, 64, 48};
   localparam string SOURCE_NAME [3] = '{"reassembly", "delta", "aging"};
 
   int entry_wait [3];
@@ -845,7 +951,7 @@ module toe_table_tb;
     cb = model[index];
     op = '0;
     op.index = index;
-    op.tag = $urandom_range(99) < 6 ? main_tag[index] ^ 16'h5a5a : main_tag[index];
+    op.tag = $urandom_range(99) < tag_error_percent ? main_tag[index] ^ 16'h5a5a : main_tag[index];
     choice = $urandom_range(99);
     if (choice < 12) begin
       op.length = 16'd0;
@@ -1059,6 +1165,7 @@ module toe_table_tb;
     extent_percent = 90;
     hole_percent = 90;
     space_percent = 100;
+    tag_error_percent = 6;
     reset = 1'b1;
     cfg = '0;
     cfg.epoch_cycles = 16'(epoch_cycles);
@@ -1078,10 +1185,16 @@ module toe_table_tb;
     seen_forward_buffer = 0;
     seen_forward_result = 0;
     seen_skip_read = 0;
-    seen_starved = 0;
-    limit_refused = 0;
-    refused_idle = 0;
-    accepted_closed = 0;
+    seen_held = 0;
+    held_limit = 0;
+    held_sweep = 0;
+    issued_foreign = 0;
+    sweep_foreign = 0;
+    held_same_block = 0;
+    refused_behind = 0;
+    sweep_late_seen = 0;
+    earliest_late = 1 << 30;
+    longest_row = 0;
     seen_aged = 0;
     seen_merged = 0;
     seen_holes_freed = 0;
@@ -1125,8 +1238,8 @@ module toe_table_tb;
     reasm_percent = 0;
     delta_percent = 0;
     repeat (200) @(posedge clk);
-    if (header_valid || reasm_op_valid || delta_valid || issued.size() != 0 || delta_accepted.size() != 0
-        || reasm_accepted.size() != 0) begin
+    if (header_valid || reasm_op_valid || delta_valid || header_pending || issued.size() != 0
+        || delta_accepted.size() != 0 || reasm_accepted.size() != 0) begin
       fail("offers still waiting at the end of the case");
     end
   endtask
@@ -1155,14 +1268,15 @@ module toe_table_tb;
   endtask
 
   function automatic string pipeline_coverage();
-    return $sformatf("bypass %0d (%0d behind a header op, %0d chained), result forward %0d, buffer forward %0d, skipped reads %0d, starved %0d, wait %0d",
+    return $sformatf("bypass %0d (%0d behind a header op, %0d chained), result forward %0d, buffer forward %0d, skipped reads %0d, held %0d, wait %0d",
                      seen_bypass, seen_behind_header, seen_chained, seen_forward_result, seen_forward_buffer,
-                     seen_skip_read, seen_starved, longest_wait);
+                     seen_skip_read, seen_held, longest_wait);
   endfunction
 
   initial begin
     int seed;
     int slot_takes;
+    int held_before;
     header_op_t stale;
     internal_op_t command;
     flow_tag_t old_token;
@@ -1248,14 +1362,14 @@ module toe_table_tb;
     repeat (2000) @(posedge clk);
     slot_takes = header_takes - slot_takes;
     settle();
-    finish_case("single_flow_rate", slot_takes >= 990 && seen_starved == 0 && seen_internal > 900
+    finish_case("single_flow_rate", slot_takes >= 990 && seen_held == 0 && seen_internal > 900
                 && seen_behind_header > 900,
                 $sformatf("header ops in 1000 slots %0d, %s", slot_takes, pipeline_coverage()));
 
-    // Header ops in every slot over all banks, and internal ops that often
-    // wait out the limit. A header op must not be refused in a cycle in which
-    // the op that the wait count follows issues on an idle bank, since that op
-    // needs no header slot.
+    // Header ops in every slot over all banks, and internal ops that now and
+    // then wait out the limit. Only a header op of the followed op's bank may
+    // be held, and no header op is refused for the limit in its acceptance
+    // cycle, so the followed op issuing on an idle bank costs no slot.
     start_case(65535);
     indices.delete();
     for (int i = 0; i < 24; i++) begin
@@ -1266,9 +1380,8 @@ module toe_table_tb;
     delta_percent = 50;
     repeat (4000) @(posedge clk);
     settle();
-    finish_case("limit_idle_bank", seen_starved > 20 && refused_idle == 0 && accepted_closed == 0,
-                $sformatf("refused beside an idle-bank issue %0d, accepted beside a closed bank %0d, %s", refused_idle,
-                          accepted_closed, pipeline_coverage()));
+    finish_case("limit_idle_bank", seen_held > 5,
+                $sformatf("issued at the limit on another bank %0d, %s", issued_foreign, pipeline_coverage()));
 
     // One flow at the full header rate on block 000 keeps bank 0 busy, and a
     // delta of block 008 always waits for that bank. Reassembly ops of block
@@ -1284,7 +1397,7 @@ module toe_table_tb;
     delta_percent = 100;
     repeat (8000) @(posedge clk);
     settle();
-    finish_case("delta_waits", seen_starved > 100 && seen_internal_kind[OP_DELTA] > 200,
+    finish_case("delta_waits", seen_held > 100 && seen_internal_kind[OP_DELTA] > 200,
                 $sformatf("deltas %0d, %s", seen_internal_kind[OP_DELTA], pipeline_coverage()));
 
     // Header ops in every slot alternate between blocks of banks 1 and 2, so
@@ -1305,9 +1418,68 @@ module toe_table_tb;
     repeat (2000) @(posedge clk);
     slot_takes = header_takes - slot_takes;
     settle();
-    finish_case("delta_between", limit_refused <= 4 && slot_takes >= 940 && seen_internal_kind[OP_DELTA] > 300,
-                $sformatf("refused for the wait limit %0d, header ops in 1000 slots %0d, deltas %0d, %s", limit_refused,
+    finish_case("delta_between", held_limit <= 4 && slot_takes >= 940 && seen_internal_kind[OP_DELTA] > 300,
+                $sformatf("held for the wait limit %0d, header ops in 1000 slots %0d, deltas %0d, %s", held_limit,
                           slot_takes, seen_internal_kind[OP_DELTA], pipeline_coverage()));
+
+    // One flow at the full header rate on block 0c8 keeps bank 0 busy, and
+    // reassembly ops of block 1d0, another row of bank 0, always wait. None
+    // can ride behind the flow, so each waits out the limit, the next header
+    // op of the bank is held and the waiting op takes its slot. Nothing may
+    // be accepted while the op is held.
+    start_case(65535);
+    indices = '{11'h0c8};
+    reasm_indices = '{11'h1d0};
+    header_percent = 100;
+    reasm_percent = 100;
+    repeat (100) @(posedge clk);
+    slot_takes = header_takes;
+    held_before = held_limit;
+    repeat (2000) @(posedge clk);
+    slot_takes = header_takes - slot_takes;
+    held_before = held_limit - held_before;
+    settle();
+    if (longest_entry_wait[0] < WAIT_LIMIT || longest_entry_wait[0] > WAIT_LIMIT + 1) begin
+      fail($sformatf("reassembly op waited %0d cycles, expected %0d or %0d", longest_entry_wait[0], WAIT_LIMIT,
+                     WAIT_LIMIT + 1));
+    end
+    finish_case("hold_waited_bank", held_limit > 50 && refused_behind > 50 && slot_takes + held_before >= 995,
+                $sformatf("held %0d, refused behind a held op %0d, header ops in 1000 slots %0d (%0d held), %s",
+                          held_limit, refused_behind, slot_takes, held_before, pipeline_coverage()));
+
+    // Header ops in every slot take two blocks of bank 0 and one of bank 5 in
+    // turn, so bank 0 is never open for reassembly ops of a third row of it.
+    // At the limit a header op of bank 5 must issue and the next one of bank
+    // 0 is held. The header ops carry their own tags, because a block opened
+    // by another flow makes them collide and write nothing, which leaves
+    // bank 0 open behind the op of bank 5.
+    start_case(65535);
+    tag_error_percent = 0;
+    indices = '{11'h0c8, 11'h0e0, 11'h0cd};
+    in_turn = 1'b1;
+    reasm_indices = '{11'h1d0};
+    header_percent = 100;
+    reasm_percent = 100;
+    repeat (4000) @(posedge clk);
+    settle();
+    finish_case("hold_other_bank", held_limit > 50 && issued_foreign > 50,
+                $sformatf("held %0d, issued at the limit on another bank %0d, %s", held_limit, issued_foreign,
+                          pipeline_coverage()));
+
+    // Reassembly ops of the flow's own block wait behind it as well, and a
+    // held header op must then see the block that the op in its slot left,
+    // through the result register, the buffer or the bypass.
+    start_case(65535);
+    indices = '{11'h2e9};
+    reasm_indices = '{11'h2e9};
+    header_percent = 100;
+    reasm_percent = 100;
+    delta_percent = 20;
+    repeat (4000) @(posedge clk);
+    settle();
+    finish_case("hold_same_block", held_same_block > 50 && seen_merged > 20,
+                $sformatf("held behind an op of their block %0d, merged %0d, %s", held_same_block, seen_merged,
+                          pipeline_coverage()));
 
     // The last segment of a connection fails its checksum after the
     // connection closed and the same flow opened the slot again. Its rollback
@@ -1421,7 +1593,7 @@ module toe_table_tb;
     delta_percent = 60;
     repeat (6000) @(posedge clk);
     settle();
-    finish_case("buffer_full", seen_starved > 20 && seen_skip_read > 0 && longest_wait <= 32,
+    finish_case("buffer_full", seen_held > 20 && seen_skip_read > 0 && longest_wait <= ENTRY_WAIT_BOUND[1],
                 pipeline_coverage());
 
     // Rollbacks against in-order and out-of-order advances.
@@ -1544,8 +1716,11 @@ module toe_table_tb;
     // One connection sends pure ACKs at the full header rate, so its bank
     // always has an op in flight, with a delta always waiting behind it. The
     // sweep must still pass that bank in every row and age the idle blocks,
-    // and the flow must keep its header slots.
-    start_case(256);
+    // and the flow must keep its header slots. The epoch is 512 cycles, so
+    // that an idle block stays old (30 epochs) for longer than a pass of the
+    // sweep under this load, which is about 7,000 to 10,000 cycles at the
+    // limit of 32.
+    start_case(512);
     cfg.age_limit = 4'd2;
     indices.delete();
     for (int i = 0; i < 12; i++) begin
@@ -1563,7 +1738,7 @@ module toe_table_tb;
     header_percent = 100;
     delta_percent = 100;
     slot_takes = header_takes;
-    repeat (7000) @(posedge clk);
+    repeat (11000) @(posedge clk);
     slot_takes = header_takes - slot_takes;
     for (int i = 0; i < 12; i++) begin
       if (model[11'h100 + 11'(i)].state != CB_FREE) begin
@@ -1571,14 +1746,14 @@ module toe_table_tb;
       end
     end
     settle();
-    finish_case("sweep_one_flow", idle_open >= 8 && slot_takes >= 3465,
-                $sformatf("idle blocks %0d, aged %0d, header ops in 3500 slots %0d, sweep reads %0d", idle_open,
-                          seen_aged, slot_takes, sweep_reads));
+    finish_case("sweep_one_flow", idle_open >= 8 && slot_takes >= 5445,
+                $sformatf("idle blocks %0d, aged %0d, header ops in 5500 slots %0d, sweep reads %0d, longest row %0d",
+                          idle_open, seen_aged, slot_takes, sweep_reads, longest_row));
 
     // Four connections in different rows of one bank take every header slot
     // in turn. The bank never holds a single row, so the sweep must hold off
     // the ops until it has read the bank.
-    start_case(256);
+    start_case(512);
     cfg.age_limit = 4'd2;
     indices.delete();
     for (int i = 0; i < 12; i++) begin
@@ -1596,7 +1771,7 @@ module toe_table_tb;
     header_percent = 100;
     delta_percent = 30;
     slot_takes = header_takes;
-    repeat (7000) @(posedge clk);
+    repeat (12000) @(posedge clk);
     slot_takes = header_takes - slot_takes;
     for (int i = 0; i < 12; i++) begin
       if (model[11'h100 + 11'(i)].state != CB_FREE) begin
@@ -1604,9 +1779,42 @@ module toe_table_tb;
       end
     end
     settle();
-    finish_case("sweep_four_flows", idle_open >= 8 && slot_takes >= 2300,
-                $sformatf("idle blocks %0d, aged %0d, header ops in 3500 slots %0d, sweep reads %0d", idle_open,
-                          seen_aged, slot_takes, sweep_reads));
+    finish_case("sweep_four_flows", idle_open >= 8 && slot_takes >= 3940,
+                $sformatf("idle blocks %0d, aged %0d, header ops in 6000 slots %0d, sweep reads %0d, longest row %0d",
+                          idle_open, seen_aged, slot_takes, sweep_reads, longest_row));
+
+    // Four connections in different rows of bank 3 keep that bank mixed, and
+    // a fifth on bank 6 takes every fifth header slot. The sweep must be late
+    // once its row has waited the limit and not before, and then it holds
+    // header ops of bank 3 while those of bank 6, which it has read, go on.
+    start_case(512);
+    cfg.age_limit = 4'd2;
+    indices.delete();
+    for (int i = 0; i < 12; i++) begin
+      indices.push_back(11'h100 + 11'(i));
+    end
+    header_percent = 100;
+    repeat (80) @(posedge clk);
+    header_percent = 0;
+    repeat (10) @(posedge clk);
+    idle_open = 0;
+    for (int i = 0; i < 12; i++) begin
+      idle_open += int'(model[11'h100 + 11'(i)].state != CB_FREE);
+    end
+    indices = '{11'h2c3, 11'h30b, 11'h353, 11'h39b, 11'h1e6};
+    in_turn = 1'b1;
+    header_percent = 100;
+    delta_percent = 30;
+    repeat (12000) @(posedge clk);
+    for (int i = 0; i < 12; i++) begin
+      if (model[11'h100 + 11'(i)].state != CB_FREE) begin
+        fail($sformatf("idle block %h not aged while the flood lasted", 11'h100 + 11'(i)));
+      end
+    end
+    settle();
+    finish_case("sweep_late", idle_open >= 8 && held_sweep > 50 && sweep_foreign >= 5 && earliest_late <= SWEEP_LIMIT + 1,
+                $sformatf("held for the sweep %0d, issued beside its hold %0d, late cycles %0d, earliest late %0d, longest row %0d",
+                          held_sweep, sweep_foreign, sweep_late_seen, earliest_late, longest_row));
 
     // The longest wait of a reassembly op in the sources model, replayed step
     // by step on blocks 0x140 and 0x148 of bank 0, which stand for the
