@@ -2528,6 +2528,107 @@ module toe_tb;
     // the connections stay open for one more query
     foreach (shaped[k]) send_queries(shaped[k], 1);
     settle();
+
+    two_query_segments();
+    finishing_walks();
+  endtask
+
+  // The first two queries of a client in one three-beat segment, as its handshake ACK or
+  // after an empty one, on one phase of the table's two-cycle slot, with m_axis held off for
+  // some cycles from the segment on.
+  task automatic query_pair(client c, bit carried, int parity, int hold);
+    if (carried) begin
+      send(sb.syn(c));
+      wait_cookie(c);
+    end else begin
+      handshake(c);
+      settle();
+    end
+    while (cycle % 2 != parity) @(negedge clk);
+    send(sb.segment(c, 0, c.query_starts[2]));
+    c.sent = c.query_starts[2];
+    if (hold > 0) hold_egress(c, -1, hold);
+    settle();
+  endtask
+
+  // Two 17-byte queries in one three-beat segment, most with the first prefix in lane 0. At a
+  // limit of one query the first closes the connection with FIN-ACK, and a first query with
+  // QR set resets it. The second query never leaves, and the rest of the stream, sent later,
+  // must find the slot free and fail as a handshake.
+  task automatic two_query_segments();
+    client limited[10];
+    client invalid[8];
+    int lanes[10] = '{0, 0, 0, 0, 0, 16, 27, 28, 29, 30};
+    int holds[10] = '{0, 0, 30, 24, 0, 0, 0, 0, 0, 0};
+
+    set_queries_per_connection(1);
+    foreach (limited[k]) begin
+      limited[k] = sb.add_client(k % 4, 32 * random.below(8) + lanes[k]);
+      repeat (2) void'(limited[k].add_query(random, 17));
+      void'(limited[k].add_query(random, 20));
+      write_register(REG_COUNTER_CLEAR, 32'(1) << QUERIES);
+      sb.clear_counters(16'(1) << QUERIES);
+      query_pair(limited[k], k != 4, k % 2, holds[k]);
+      expect_counter(QUERIES, 1, 1);
+    end
+    foreach (limited[k]) send(sb.segment(limited[k], limited[k].sent, limited[k].stream.size()));
+    settle();
+    set_queries_per_connection(15);
+    check_counters();
+
+    foreach (invalid[k]) begin
+      invalid[k] = sb.add_client(k % 4, 32 * random.below(8) + lanes[k]);
+      void'(invalid[k].add_query(random, 17, QUERY_QR));
+      void'(invalid[k].add_query(random, 17));
+      void'(invalid[k].add_query(random, 20));
+      query_pair(invalid[k], k != 4, k % 2, holds[k]);
+    end
+    foreach (invalid[k]) send(sb.segment(invalid[k], invalid[k].sent, invalid[k].stream.size()));
+    settle();
+    check_counters();
+  endtask
+
+  // A segment completes one query and brings the prefix and three bytes of a 40-byte query,
+  // and the next adds ten bytes, which leaves that query incomplete. The second ACK must
+  // still follow the first. A third segment ends the query, and each try moves the second
+  // and third segments by a few cycles across the first walk's end and delta. As soon as the
+  // second ACK is seen the client fills the window it advertised, which must be taken whole.
+  task automatic finishing_walks();
+    client racer[64];
+    int second_gaps[4] = '{0, 4, 8, 14};
+    foreach (racer[t]) begin
+      racer[t] = sb.add_client(t % 4, random.below(256));
+      void'(racer[t].add_query(random, random.range(17, 40)));
+      void'(racer[t].add_query(random, 40));
+      while (racer[t].stream.size() < 320)
+        void'(racer[t].add_query(random, random.range(17, 40)));
+      handshake(racer[t]);
+    end
+    settle();
+
+    foreach (racer[t]) begin
+      client c = racer[t];
+      int second = c.query_starts[1];
+      int third = c.query_starts[2];
+      int advertised;
+      longint start = cycle;
+      send(sb.segment(c, 0, second + 5));
+      send(sb.segment(c, second + 5, second + 15), second_gaps[t / 16]);
+      send(sb.segment(c, second + 15, third), t % 16);
+      c.sent = third;
+      while (c.responses.size() > 1) begin
+        @(posedge clk);
+        if (cycle - start > 2000) fail($sformatf("no ACK of the second segment of %s", c.name()));
+      end
+      advertised = c.right_edge;
+      if (c.splits_prefix(advertised)) advertised--;
+      if (advertised > c.sent) begin
+        send(sb.segment(c, c.sent, advertised));
+        c.sent = advertised;
+      end
+      send_within_window(c, c.stream.size());
+      settle();
+    end
   endtask
 
   // AGING
