@@ -1730,6 +1730,7 @@ module toe_tb;
     int population = 112;
     int beats;
     int segments;
+    int paired_beats = 1000;
     workload_alignment = variant == 1 ? 0 : 8'h50;
     workload_opening = variant == 1 ? 40 : 38;
     configure(.queries(workload_lifetime));
@@ -1754,8 +1755,64 @@ module toe_tb;
     $display("FIGURE beats_per_kcycle %0d", beats);
     $display("FIGURE segments_per_kcycle %0d", segments);
     settle();
-    if (beats < 1000 || segments < 500)
-      fail($sformatf("sustained rate %0d beats and %0d segments per 1000 cycles", beats, segments));
+    if (variant == 2) begin
+      check_counters();
+      paired_rate(paired_beats);
+    end
+    if (beats < 1000 || segments < 500 || paired_beats < 1000)
+      fail($sformatf("sustained rate %0d beats and %0d segments per 1000 cycles%s", beats,
+                     segments, variant == 2 ? $sformatf(", %0d beats with two queries a segment",
+                                                        paired_beats) : ""));
+  endtask
+
+  // TWO QUERIES A SEGMENT
+  // Four connections in turn send three-beat segments of two 17-byte queries at one beat a
+  // cycle, each connection every twelve cycles. The core is reset first, because the workload
+  // leaves most extents holding bytes. Each client is opened beforehand and sends six segments
+  // inside its first window, then the next client of its turn takes over. Its stream starts
+  // at a multiple of 32, so the first prefixes lie in lanes 0, 6, 12, 18, 24 and 30, where
+  // the interface holds the full rate for this traffic.
+  task automatic paired_rate(output int beats);
+    client turns[4][$];
+    int window = 2000;
+    int per_client = 6;
+    int turn = 0;
+    assert_core_reset();
+    wait_clk(50);
+    release_core_reset();
+    wait_core_ready();
+    configure(.queries(15));
+    for (int k = 0; k < window / (3 * per_client * 4) + 3; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        client c = sb.add_client(t, 32 * random.below(8));
+        repeat (2 * per_client) void'(c.add_query(random, 17));
+        turns[t].push_back(c);
+        send(sb.syn(c));
+      end
+    end
+    settle();
+    foreach (turns[t, k]) send(sb.segment(turns[t][k], 0, 0));
+    settle();
+
+    measured_beats = 0;
+    measure_start = cycle + 64;
+    measure_end = measure_start + window;
+    while (cycle < measure_end) begin
+      @(posedge clk);
+      while (ingress_queue.size() < 2) begin
+        client c;
+        if (turns[turn].size() == 0)
+          fail("bench sequencing: too few clients for the paired traffic");
+        c = turns[turn][0];
+        send(sb.segment(c, c.sent, c.sent + 38));
+        c.sent += 38;
+        if (c.sent == c.stream.size()) void'(turns[turn].pop_front());
+        turn = (turn + 1) % 4;
+      end
+    end
+    beats = measured_beats * 1000 / window;
+    $display("FIGURE row56_beats_per_kcycle %0d", beats);
+    settle();
   endtask
 
   // LATENCY
