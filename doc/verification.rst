@@ -111,8 +111,15 @@ Runs
        query (RST), and four-beat segments of three 17-byte queries from
        lanes 25, 26, 30 and 31 of a cell, with every output ready, with
        ``m_axis`` held off while the queries leave, and among other clients'
-       segments.
-     - 2, 5, 8
+       segments. Then two 17-byte queries in one three-beat segment, mostly
+       a handshake ACK with the first prefix in lane 0, at a query limit of
+       one (one query, FIN-ACK, ``QUERIES`` read back as 1) and with QR set
+       in the first query (RST, no query), the later bytes of each failing
+       as a handshake. Last, 64 tries of a segment that completes a query
+       and brings the start of a 40-byte one, ten more bytes and the rest of
+       that query at staggered gaps, with the advertised window filled as
+       soon as the second ACK is seen.
+     - 2, 5, 8, 60, 61
    * - ``+test=aging``
      - Epoch of 1,024 cycles and an age limit of 2. Idle connections are
        freed and counted, two of them on the indices right after another
@@ -152,12 +159,47 @@ Runs
      - 4
    * - ``+test=workload +seed=2``
      - The workload with other random data and stream offsets aligned at
-       0x50 instead of 0.
-     - 3, 9
+       0x50 instead of 0. After a core reset, the traffic of design review
+       row 56 for 2,000 cycles: four connections in turn send three-beat
+       segments of two 17-byte queries at one beat a cycle, with first
+       prefixes in lanes 0, 6, 12, 18, 24 and 30. Prints
+       ``FIGURE row56_beats_per_kcycle`` and fails below 1,000, since the
+       interface holds the full rate for this traffic.
+     - 3, 9, 56, 62, 63
 
 Finding 10 is a floorplan matter and has no bench run. The base revision
 resets on a split prefix, which ``+test=prefix`` checks; ECO A changes that
 check.
+
+The cases for rows 60 to 63 come from the review of the rate revision. The
+rules that rows 60 and 61 test hold in the frozen RTL too, and on it the
+prefix run passes with them on seeds 1 to 10. Row 56's traffic gives 509
+beats per 1,000 cycles there (507 with the table change ``1be67f6``), so the
+second workload run fails on that figure as well as on its own (982). We
+saw each new case of the prefix run fail on a bad input, in a private copy
+of the frozen RTL with one fault at a time and the run starting at these
+cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Case
+     - First failure
+   * - query limit compared with "more than"
+     - ``two_query_segments``, limit of one
+     - a second query on the first connection
+   * - header check ignored
+     - ``two_query_segments``, QR set
+     - no RST for that connection
+   * - an ACK not held behind its connection's waiting descriptor
+     - ``finishing_walks``
+     - the second ACK (stream offset 57, window 241) ahead of the first
+       (offset 47)
+   * - the window filled 30 bytes past the advertised edge, with the
+       bench's own guard off
+     - ``finishing_walks``
+     - the block acknowledges up to the edge (offset 287, 317 expected)
 
 Coverage
 --------
@@ -477,5 +519,5 @@ Running it
        rtl/toe_pkg.sv rtl/*.sv tb/models/*.v tb/toe_tb.sv
    build/bench/obj/toe_tb +test=workload +period_ns=0.943
 
-Each run takes well under a second on RTL, so all twelve together take a few
-seconds.
+The twelve runs take about 7 s together on RTL. The latency run (about
+1.8 s) and the prefix run (about 1.2 s) are the longest.
