@@ -11,6 +11,8 @@ module toe_cookie
   input  logic cookie_valid,
   output logic cookie_ready,
   input  cookie_request_t cookie_request,
+  input  logic syn_checksum_valid,
+  input  logic syn_checksum_pass,
 
   // VERDICTS FOR HEADER OPS
   output logic verdict_valid,
@@ -365,10 +367,64 @@ module toe_cookie
     exit_ack <= operation_q[3].isn + 32'd1;
   end
 
-  // A SYN-ACK that the response queue refuses holds the exit, and the whole
-  // ring waits behind it.
-  assign synack_valid = exit_valid && exit_operation.syn;
-  assign advance = !(synack_valid && !synack_ready);
+  // SYN CHECKSUM VERDICTS
+  // Verdicts come in SYN order, often before the SYN itself has reached this
+  // unit. At most 13 SYNs lie between the ingress segment queue and the exit
+  // (four queued, three request registers, five ring positions and the exit),
+  // so the queue never fills and takes no ready. The head verdict sits in a
+  // register of its own to keep the queue's read mux off synack_valid.
+  localparam int CHECKSUM_DEPTH = 16;
+
+  logic checksum_bits [CHECKSUM_DEPTH];
+  logic [3:0] checksum_write;
+  logic [3:0] checksum_read;
+  logic checksum_stored;
+  logic checksum_store;
+  logic head_valid;
+  logic head_pass;
+  logic head_free;
+  logic exit_syn;
+
+  assign exit_syn = exit_valid && exit_operation.syn;
+  assign head_free = !head_valid || (advance && exit_syn);
+  assign checksum_stored = checksum_write != checksum_read;
+  assign checksum_store = syn_checksum_valid && (checksum_stored || !head_free);
+
+  always_ff @(posedge clk) begin
+    if (checksum_store) begin
+      checksum_bits[checksum_write] <= syn_checksum_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checksum_write <= '0;
+      checksum_read <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (checksum_store) begin
+        checksum_write <= checksum_write + 4'd1;
+      end
+      if (head_free && checksum_stored) begin
+        checksum_read <= checksum_read + 4'd1;
+      end
+      if (head_free) begin
+        head_valid <= checksum_stored || syn_checksum_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_pass <= checksum_stored ? checksum_bits[checksum_read] : syn_checksum_pass;
+    end
+  end
+
+  // A SYN waits at the exit for its verdict and leaves without a SYN-ACK when
+  // the verdict fails. A SYN-ACK that the response queue refuses also holds
+  // the exit, and the whole ring waits behind either.
+  assign synack_valid = exit_syn && head_valid && head_pass;
+  assign advance = !exit_syn || (head_valid && (!head_pass || synack_ready));
 
   // SYN-ACK DESCRIPTOR
   assign synack.seq = {exit_operation.key, exit_hash};

@@ -16,7 +16,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 --build-
   "$root/tests/unit/toe_cookie_tb.sv" \
   > "$out/build.log" 2>&1 || { grep -E '%Error' "$out/build.log" | head -20; echo "0 passed, 1 failed"; exit 1; }
 
-"$out/obj/toe_cookie_tb" > "$out/run.log" 2>&1 || true
+timeout 300 "$out/obj/toe_cookie_tb" > "$out/run.log" 2>&1 || true
 grep -E '^FAIL|^cookie:' "$out/run.log" | head -40 || true
 
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.log" | tail -1 || true)

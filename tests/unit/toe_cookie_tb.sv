@@ -8,6 +8,8 @@ module toe_cookie_tb;
   logic cookie_valid = 1'b0;
   logic cookie_ready;
   cookie_request_t cookie_request;
+  logic syn_checksum_valid = 1'b0;
+  logic syn_checksum_pass = 1'b0;
   logic verdict_valid;
   logic verdict_pass;
   logic synack_valid;
@@ -23,6 +25,8 @@ module toe_cookie_tb;
     .cookie_valid(cookie_valid),
     .cookie_ready(cookie_ready),
     .cookie_request(cookie_request),
+    .syn_checksum_valid(syn_checksum_valid),
+    .syn_checksum_pass(syn_checksum_pass),
     .verdict_valid(verdict_valid),
     .verdict_pass(verdict_pass),
     .synack_valid(synack_valid),
@@ -135,8 +139,45 @@ module toe_cookie_tb;
     published[15] = 64'ha129ca6149be45e5;
   end
 
+  // SYN CHECKSUM VERDICTS
+  // SYNs are numbered in request order from the last reset. A verdict comes
+  // a few cycles after its SYN was taken, long after it, or up to five SYNs
+  // ahead of the requests, as when the ingress still queues them.
+  typedef enum int {VERDICT_PROMPT, VERDICT_LATE, VERDICT_AHEAD} verdict_mode_t;
+  verdict_mode_t verdict_mode = VERDICT_PROMPT;
+  int fail_percent = 0;
+  bit syn_plan [$];                             // checksum outcome of each SYN
+  int syn_taken = 0;
+  int syn_verdicts = 0;
+  int syn_due [$];                              // cycle at which each taken SYN's verdict is given
+  int late_synacks = 0;
+  int dropped_synacks = 0;
+
+  function automatic bit syn_outcome(input int index);
+    while (syn_plan.size() <= index) syn_plan.push_back($urandom_range(0, 99) >= fail_percent);
+    return syn_plan[index];
+  endfunction
+
+  always @(posedge clk) begin
+    bit give;
+    syn_checksum_valid <= 1'b0;
+    if (!reset) begin
+      if (verdict_mode == VERDICT_AHEAD) begin
+        give = syn_verdicts < syn_taken + 5;
+      end else begin
+        give = syn_verdicts < syn_taken && cycle >= syn_due[syn_verdicts];
+      end
+      if (give) begin
+        syn_checksum_valid <= 1'b1;
+        syn_checksum_pass <= syn_outcome(syn_verdicts);
+        syn_verdicts++;
+      end
+    end
+  end
+
   // SCOREBOARD
   response_t expected_synack [$];
+  int expected_index [$];
   logic expected_verdict [$];
   int accepted_cycle [$];
   int cycle = 0;
@@ -174,6 +215,7 @@ module toe_cookie_tb;
       cookie = cookie_of(key ? cfg.cookie_secret_1 : cfg.cookie_secret_0, key, original);
       if (cookie_request.syn) begin
         response_t response;
+        syn_due.push_back(cycle + (verdict_mode == VERDICT_LATE ? $urandom_range(30, 40) : $urandom_range(0, 6)));
         response.seq = cookie;
         response.ack = cookie_request.seq + 1;
         response.client_address = cookie_request.client_address;
@@ -182,7 +224,13 @@ module toe_cookie_tb;
         response.window = 9'd256;
         response.resolver = cookie_request.resolver;
         response.kind = RSP_SYN_ACK;
-        expected_synack.push_back(response);
+        if (syn_outcome(syn_taken)) begin
+          expected_synack.push_back(response);
+          expected_index.push_back(syn_taken);
+        end else begin
+          dropped_synacks++;
+        end
+        syn_taken++;
       end else begin
         expected_verdict.push_back(cookie == ack_less);
         accepted_cycle.push_back(cycle + 1);
@@ -195,8 +243,12 @@ module toe_cookie_tb;
         check(1'b0, "SYN-ACK without a request");
       end else begin
         response_t want;
+        int index;
         want = expected_synack.pop_front();
+        index = expected_index.pop_front();
         check(synack == want, $sformatf("SYN-ACK %h, expected %h", synack, want));
+        check(syn_verdicts > index, $sformatf("SYN-ACK of SYN %0d ahead of its checksum verdict", index));
+        if (verdict_mode == VERDICT_LATE) late_synacks++;
       end
       synacks_sent++;
     end
@@ -262,7 +314,14 @@ module toe_cookie_tb;
     cookie_request = request;
     cookie_valid = 1'b1;
     @(posedge clk);
-    while (!cookie_ready_at_edge) @(posedge clk);
+    for (int wait_cycles = 0; !cookie_ready_at_edge; wait_cycles++) begin
+      if (wait_cycles == 2000) begin
+        check(1'b0, "request refused for 2000 cycles");
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+      end
+      @(posedge clk);
+    end
     #1;
     cookie_valid = 1'b0;
     repeat (gap) @(posedge clk);
@@ -276,7 +335,7 @@ module toe_cookie_tb;
   task automatic drain();
     int guard;
     guard = 0;
-    while ((expected_synack.size() != 0 || expected_verdict.size() != 0) && guard < 2000) begin
+    while ((expected_synack.size() != 0 || expected_verdict.size() != 0 || syn_verdicts < syn_taken) && guard < 2000) begin
       @(posedge clk);
       guard++;
     end
@@ -300,8 +359,28 @@ module toe_cookie_tb;
     pressure = 1'b0;
   endtask
 
+  int hold_cycles = 0;
+  int held_ahead = 0;
+  int held_taken = 0;
+  int hold_start = 0;
+
+  int peak_held = 0;
+
   always @(posedge clk) begin
-    if (pressure) begin
+    int held;
+    held = int'(4'(dut.checksum_write - dut.checksum_read)) + int'(dut.head_valid);
+    if (!reset && held > peak_held) peak_held = held;
+    if (hold_cycles != 0) begin
+      hold_cycles <= hold_cycles - 1;
+      held_ahead <= syn_verdicts - syn_taken;
+      held_taken <= syn_taken;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (hold_cycles != 0) begin
+      synack_ready <= 1'b0;
+    end else if (pressure) begin
       synack_ready <= ($urandom_range(0, 99) < 60);
     end else begin
       synack_ready <= 1'b1;
@@ -355,6 +434,7 @@ module toe_cookie_tb;
     drain();
 
     // Random tuples, both secrets, ingress pacing of one request in two cycles
+    fail_percent = 25;
     for (int round = 0; round < 4; round++) begin
       cfg.cookie_secret_0 = {$urandom(), $urandom(), $urandom(), $urandom()};
       cfg.cookie_secret_1 = {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -377,6 +457,32 @@ module toe_cookie_tb;
     run_phase(300, 70, 0, 2, 1'b1);
     run_phase(200, 100, 0, 0, 1'b1);
 
+    // SYN verdicts long after their SYNs hold the exit and the ACK verdicts
+    // behind it
+    verdict_mode = VERDICT_LATE;
+    run_phase(120, 50, 1, 3, 1'b0);
+    check(late_synacks > 0, "no SYN-ACK waited for a late verdict");
+    verdict_mode = VERDICT_PROMPT;
+
+    // SYNs back to back, a third of them failing, at the ingress pace
+    fail_percent = 33;
+    waits_before = stalled_offers;
+    run_phase(200, 100, 1, 1, 1'b0);
+    check(stalled_offers == waits_before, $sformatf("back-to-back SYNs waited %0d cycles", stalled_offers - waits_before));
+
+    // SYNs behind a held response queue, their verdicts up to five SYNs
+    // ahead of the requests
+    verdict_mode = VERDICT_AHEAD;
+    fail_percent = 0;
+    waits_before = stalled_offers;
+    hold_start = syn_taken;
+    hold_cycles = 200;
+    run_phase(80, 80, 0, 1, 1'b0);
+    check(stalled_offers > waits_before && held_ahead == 5,
+          $sformatf("held ring: %0d waits, %0d verdicts ahead", stalled_offers - waits_before, held_ahead));
+    verdict_mode = VERDICT_PROMPT;
+    fail_percent = 25;
+
     // Reset in mid-traffic
     fork
       run_phase(60, 50, 1, 2, 1'b1);
@@ -394,6 +500,11 @@ module toe_cookie_tb;
     #1;
     expected_synack.delete();
     expected_verdict.delete();
+    expected_index.delete();
+    syn_plan.delete();
+    syn_due.delete();
+    syn_taken = 0;
+    syn_verdicts = 0;
     synacks_sent = 0;
     syn_counted = 0;
     accepted_cycle.delete();
@@ -402,7 +513,11 @@ module toe_cookie_tb;
 
     check(expected_synack.size() == 0 && expected_verdict.size() == 0, "results missing at the end");
     check(syn_counted == synacks_sent, $sformatf("SYN counter %0d, SYN-ACKs %0d", syn_counted, synacks_sent));
-    $display("cookie: verdict latency 13 cycles paced, up to %0d with irregular gaps, %0d SYN-ACKs", irregular_latency, synacks_sent);
+    check(dropped_synacks > 0, "no SYN failed its checksum");
+    $display("cookie: verdict latency 13 cycles paced, up to %0d with irregular gaps, %0d SYN-ACKs after the reset",
+             irregular_latency, synacks_sent);
+    $display("cookie: %0d SYN-ACKs dropped on failing checksums, %0d after a late verdict, %0d SYNs taken in the held ring, at most %0d verdicts held",
+             dropped_synacks, late_synacks, held_taken - hold_start, peak_held);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
