@@ -33,6 +33,8 @@ module toe_ingress
   output logic cookie_valid,
   input  logic cookie_ready,
   output cookie_request_t cookie_request,
+  output logic syn_checksum_valid,
+  output logic syn_checksum_pass,
 
   // REASSEMBLY BUFFER WRITER
   output logic [3:0] writer_request,
@@ -50,7 +52,6 @@ module toe_ingress
   localparam int PAYLOAD_DEPTH = 9;
   localparam int PLAN_DEPTH = 6;
   localparam int VERDICT_DEPTH = 8;
-  localparam int SYN_DEPTH = 4;
 
   typedef enum logic [1:0] {
     FRAME_DROP = 2'd0,                            // no enabled resolver
@@ -620,18 +621,14 @@ module toe_ingress
   end
 
   // COOKIE REQUEST ISSUE
-  // A SYN waits for its checksum and is dropped here when it fails. The
-  // resolver's own address and port stand for the destination, which matched
-  // them on the first beat.
+  // A SYN leaves before its checksum is known, and the cookie unit holds its
+  // SYN-ACK at the ring exit until the verdict comes. The resolver's own
+  // address and port stand for the destination, which matched them on the
+  // first beat.
   logic [1:0] cookie_slot;
   logic cookie_present;
   logic cookie_syn;
-  logic cookie_candidate;
   logic cookie_load;
-  logic cookie_drop;
-  logic cookie_pop;
-  logic syn_known;
-  logic syn_pass;
 
   segment_entry_t cookie_entry;
 
@@ -639,10 +636,7 @@ module toe_ingress
   assign cookie_entry = entry[cookie_slot];
   assign cookie_present = cookie_out != queue_in;
   assign cookie_syn = entry_syn[cookie_slot];
-  assign cookie_candidate = cookie_present && (!cookie_syn || (syn_known && syn_pass));
-  assign cookie_drop = cookie_present && cookie_syn && syn_known && !syn_pass;
-  assign cookie_load = cookie_candidate && (!cookie_valid || cookie_ready);
-  assign cookie_pop = cookie_load || cookie_drop;
+  assign cookie_load = cookie_present && (!cookie_valid || cookie_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -684,45 +678,23 @@ module toe_ingress
       if (header_load || header_skip) begin
         header_out <= header_out + 3'd1;
       end
-      if (cookie_pop) begin
+      if (cookie_load) begin
         cookie_out <= cookie_out + 3'd1;
       end
     end
   end
 
   // SYN VERDICTS
-  logic syn_bits [SYN_DEPTH];
-  logic [1:0] syn_in;
-  logic [1:0] syn_out;
-  logic [2:0] syn_count;
-  logic syn_push;
-  logic syn_pop;
-
-  assign syn_push = fold_valid && fold_class == FRAME_SYN;
-  assign syn_pop = cookie_pop && cookie_syn;
-  assign syn_known = syn_count != 0;
-  assign syn_pass = syn_bits[syn_out];
-
   always_ff @(posedge clk) begin
-    if (syn_push) begin
-      syn_bits[syn_in] <= fold_pass;
+    if (reset) begin
+      syn_checksum_valid <= 1'b0;
+    end else begin
+      syn_checksum_valid <= fold_valid && fold_class == FRAME_SYN;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      syn_in <= '0;
-      syn_out <= '0;
-      syn_count <= '0;
-    end else begin
-      if (syn_push) begin
-        syn_in <= syn_in + 2'd1;
-      end
-      if (syn_pop) begin
-        syn_out <= syn_out + 2'd1;
-      end
-      syn_count <= syn_count + 3'(syn_push) - 3'(syn_pop);
-    end
+    syn_checksum_pass <= fold_pass;
   end
 
   // CHECKSUM VERDICTS

@@ -16,7 +16,7 @@ if [ ! -x "$build/toe_ingress_tb" ] || [ "$(cat "$build/stamp" 2>/dev/null)" != 
   echo "$stamp" > "$build/stamp"
 fi
 
-"$build/toe_ingress_tb" "$@" > "$build/run.log"
+timeout 300 "$build/toe_ingress_tb" "$@" > "$build/run.log"
 grep -v '^- ' "$build/run.log" | grep -v ' passed, ' || true
 summary=$(grep ' passed, ' "$build/run.log" | tail -1)
 echo "${summary:-0 passed, 1 failed}"

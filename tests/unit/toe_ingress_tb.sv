@@ -27,6 +27,8 @@ module toe_ingress_tb;
   logic cookie_valid;
   logic cookie_ready;
   cookie_request_t cookie_request;
+  logic syn_checksum_valid;
+  logic syn_checksum_pass;
   logic [3:0] writer_request;
   logic [3:0] writer_grant;
   logic [3:0] writer_write;
@@ -189,6 +191,7 @@ module toe_ingress_tb;
   Frame expect_ops[$];
   Frame expect_cookies[$];
   bit expect_verdicts[$];
+  bit expect_syn_verdicts[$];
   int expect_counts[COUNTERS];
   int seen_counts[COUNTERS];
   int ops_accepted;
@@ -215,7 +218,10 @@ module toe_ingress_tb;
       return;
     end
     if (!frame.pass) expect_counts[COUNT_CHECKSUM_FAIL]++;
-    if (frame.kind == 1 && frame.pass) expect_cookies.push_back(frame);
+    if (frame.kind == 1) begin
+      expect_cookies.push_back(frame);
+      expect_syn_verdicts.push_back(frame.pass);
+    end
     if (frame.kind == 2) begin
       expect_ops.push_back(frame);
       expect_cookies.push_back(frame);
@@ -348,13 +354,20 @@ module toe_ingress_tb;
   end
 
   // COOKIE MODEL
+  // The unit takes one request in two cycles at most, like the cookie ring.
   int cookie_stall_percent;
+  bit cookie_held;
+  int syn_requests;
+  int syn_verdicts;
+  int syn_verdicts_ahead;                         // verdicts seen before their SYN's request
+  bit requests_first;
 
   always @(posedge clk) begin
-    cookie_ready <= !reset && !(cookie_valid && cookie_ready)
+    cookie_ready <= !reset && !(cookie_valid && cookie_ready) && !cookie_held
                  && !(cookie_stall_percent != 0 && $urandom_range(99) < cookie_stall_percent);
     if (!reset && cookie_valid && cookie_ready) begin
       Frame frame;
+      if (cookie_request.syn) syn_requests++;
       if (expect_cookies.size() == 0) begin
         error("unexpected cookie request");
       end else begin
@@ -378,6 +391,15 @@ module toe_ingress_tb;
         end else if (expect_verdicts.pop_front() != checksum_pass) begin
           error("checksum verdict");
         end
+      end
+      if (syn_checksum_valid) begin
+        if (expect_syn_verdicts.size() == 0) begin
+          error("unexpected SYN checksum verdict");
+        end else if (expect_syn_verdicts.pop_front() != syn_checksum_pass) begin
+          error("SYN checksum verdict");
+        end
+        if (syn_verdicts >= syn_requests) syn_verdicts_ahead++;
+        syn_verdicts++;
       end
       if (written_valid) begin
         if (written_seen >= ops_accepted) begin
@@ -490,6 +512,8 @@ module toe_ingress_tb;
     bubble_percent = 0;
     header_stall_percent = 0;
     cookie_stall_percent = 0;
+    cookie_held = 1'b0;
+    requests_first = 1'b0;
     grant_stall_percent = 0;
     extractor_percent = 0;
     send_queue.delete();
@@ -497,6 +521,7 @@ module toe_ingress_tb;
     expect_ops.delete();
     expect_cookies.delete();
     expect_verdicts.delete();
+    expect_syn_verdicts.delete();
     check_due.delete();
     check_op.delete();
     for (int i = 0; i < COUNTERS; i++) begin
@@ -508,6 +533,9 @@ module toe_ingress_tb;
     frames_sent = 0;
     beats_taken = 0;
     headers_taken = 0;
+    syn_requests = 0;
+    syn_verdicts = 0;
+    syn_verdicts_ahead = 0;
     for (int e = 0; e < 128; e++) begin
       for (int p = 0; p < 256; p++) begin
         owner[e][p] = -1;
@@ -543,15 +571,20 @@ module toe_ingress_tb;
     int timeout;
     timeout = 0;
     while ((send_queue.size() != 0 || drive_frame != null || expect_ops.size() != 0
-            || expect_cookies.size() != 0 || expect_verdicts.size() != 0 || written_seen != ops_accepted
+            || expect_cookies.size() != 0 || expect_verdicts.size() != 0 || expect_syn_verdicts.size() != 0
+            || written_seen != ops_accepted
             || check_due.size() != 0) && timeout < 20000) begin
       @(posedge clk);
       timeout++;
     end
     repeat (8) @(posedge clk);
     if (timeout >= 20000) begin
-      error($sformatf("timeout: %0d ops, %0d cookies, %0d verdicts, %0d of %0d written",
-                      expect_ops.size(), expect_cookies.size(), expect_verdicts.size(), written_seen, ops_accepted));
+      error($sformatf("timeout: %0d ops, %0d cookies, %0d verdicts, %0d SYN verdicts, %0d of %0d written",
+                      expect_ops.size(), expect_cookies.size(), expect_verdicts.size(), expect_syn_verdicts.size(),
+                      written_seen, ops_accepted));
+    end
+    if (requests_first && syn_verdicts_ahead != 0) begin
+      error($sformatf("%0d of %0d SYN verdicts came before their cookie requests", syn_verdicts_ahead, syn_verdicts));
     end
     for (int i = 0; i < COUNTERS; i++) begin
       if (seen_counts[i] != expect_counts[i]) begin
@@ -800,6 +833,90 @@ module toe_ingress_tb;
     finish();
   endtask
 
+  // SYNs go to the cookie unit ahead of their checksum verdicts, passing or
+  // failing, with two and three beats and the cookie side free.
+  task automatic test_syn_ahead();
+    Frame frame;
+    byte unsigned payload[$];
+    start("syn_ahead");
+    for (int i = 0; i < 40; i++) begin
+      int r;
+      r = i % 4;
+      frame = build(32'h0f000000 + 32'(i), cfg.resolver_address[r], 16'(7000 + i), cfg.resolver_port[r],
+                    32'(i * 7919), 32'h0, 8'h02, payload, (i % 3) * 12, (i % 2) * 8, 0, i % 3 == 1, 0);
+      queue_frame(frame);
+      if (i % 5 == 4) begin
+        frame = data_frame(110 + i % 3, 5 + i, 0, 0, 0, 1'b0, 0);
+        queue_frame(frame);
+      end
+    end
+    bubble_percent = 30;
+    requests_first = 1'b1;
+    finish();
+  endtask
+
+  // Two-beat SYNs and data segments back to back, one every second cycle,
+  // keep every beat while the cookie unit takes one request in two cycles.
+  task automatic test_syn_back_to_back();
+    Frame frame;
+    byte unsigned payload[$];
+    int first_cycle;
+    int first_beats;
+    int cycles;
+    start("syn_back_to_back");
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < 500; i++) begin
+      int r;
+      r = i % 4;
+      if (i % 3 == 2) begin
+        frame = data_frame(64 + (i * 7) % 40, 6, 0, 0, 0, i % 11 == 3, 0);
+      end else begin
+        frame = build(32'h10000000 + 32'(i), cfg.resolver_address[r], 16'(8000 + i), cfg.resolver_port[r],
+                      32'(i * 104729), 32'h0, 8'h02, payload, 0, 0, 0, i % 4 == 1, 0);
+      end
+      queue_frame(frame);
+    end
+    repeat (100) @(posedge clk);
+    first_cycle = cycle;
+    first_beats = beats_taken;
+    repeat (600) @(posedge clk);
+    cycles = cycle - first_cycle;
+    $display("FIGURE syn_beats_per_kcycle %0d", (beats_taken - first_beats) * 1000 / cycles);
+    if (beats_taken - first_beats < cycles - 2) begin
+      error($sformatf("%0d beats in %0d cycles", beats_taken - first_beats, cycles));
+    end
+    finish();
+  endtask
+
+  // With the cookie side held, SYN verdicts still leave in order while the
+  // SYNs wait, and every request follows once the cookie unit takes them.
+  task automatic test_syn_stalled();
+    Frame frame;
+    byte unsigned payload[$];
+    start("syn_stalled_ring");
+    cookie_held = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      int r;
+      r = i % 4;
+      if (i % 6 == 5) begin
+        frame = data_frame(120 + i % 4, 12, 0, 0, 0, 1'b0, 0);
+      end else begin
+        frame = build(32'h11000000 + 32'(i), cfg.resolver_address[r], 16'(9000 + i), cfg.resolver_port[r],
+                      32'(i * 31337), 32'h0, 8'h02, payload, (i % 2) * 12, 0, 0, i % 3 == 0, 0);
+      end
+      queue_frame(frame);
+    end
+    repeat (120) @(posedge clk);
+    $display("- syn_stalled_ring: %0d SYN verdicts, %0d SYN requests, %0d beats while held",
+             syn_verdicts, syn_requests, beats_taken);
+    if (syn_requests != 0 || syn_verdicts < 4) begin
+      error($sformatf("%0d SYN verdicts and %0d SYN requests while the cookie side was held", syn_verdicts, syn_requests));
+    end
+    cookie_held = 1'b0;
+    cookie_stall_percent = 40;
+    finish();
+  endtask
+
   initial begin
     reset = 1'b1;
     clear_done = 1'b0;
@@ -807,6 +924,9 @@ module toe_ingress_tb;
     test_hash();
     test_resolver();
     test_syn();
+    test_syn_ahead();
+    test_syn_back_to_back();
+    test_syn_stalled();
     test_plans();
     test_merge("merge", 0, 0);
     test_merge("grant_stall", 30, 20);
