@@ -813,6 +813,33 @@ module toe_ingress_tb;
     finish();
   endtask
 
+  // Segments at one beat a cycle with payload in two of three beats, or in
+  // seven of eight, while the extractor takes a bank now and then. Each
+  // payload beat waits for its plan in the delay line.
+  task automatic test_payload_line(string name, int length, int segments);
+    Frame frame;
+    int first_cycle;
+    int first_beats;
+    int cycles;
+    start(name);
+    extractor_percent = 5;
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < segments; i++) begin
+      frame = data_frame(64 + (i * 11) % 96, length, 0, 0, 0, 1'b0, 0);
+      queue_frame(frame);
+    end
+    repeat (100) @(posedge clk);
+    first_cycle = cycle;
+    first_beats = beats_taken;
+    repeat (2000) @(posedge clk);
+    cycles = cycle - first_cycle;
+    $display("FIGURE %s_beats_per_kcycle %0d", name, (beats_taken - first_beats) * 1000 / cycles);
+    if (beats_taken - first_beats < cycles - 2) begin
+      error($sformatf("%0d beats in %0d cycles", beats_taken - first_beats, cycles));
+    end
+    finish();
+  endtask
+
   // Backpressure from the table and the cookie unit fills every queue.
   task automatic test_backpressure();
     Frame frame;
@@ -933,6 +960,8 @@ module toe_ingress_tb;
     test_backpressure();
     test_rate();
     test_straddle();
+    test_payload_line("payload_line", 40, 800);
+    test_payload_line("payload_line_long", 200, 300);
     $display("FIGURE last_beat_to_written_cycles %0d to %0d", latency_min, latency_max);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
