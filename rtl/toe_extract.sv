@@ -97,7 +97,7 @@ module toe_extract
 
   localparam int QUEUE_PLACES = EVENT_PLACES;
   localparam int WALKS = 5;
-  localparam int WAITS = 3;
+  localparam int WAITS = 6;
 
   typedef logic [$clog2(WALKS)-1:0] walk_t;
 

@@ -7,7 +7,7 @@ package toe_pkg;
   localparam int EXTENTS = 128;
   localparam int POOL_HOLES = 512;
   localparam int VERDICT_PLACES = 16;
-  localparam int EVENT_PLACES = 8;
+  localparam int EVENT_PLACES = 5;
   localparam int TRACK_ENTRIES = 32;
   localparam int WINDOW_BYTES = 256;
   localparam int CB_BITS = 128;

@@ -1220,9 +1220,9 @@ module toe_extract_tb;
     fixed_size = 0;
 
     // One connection sends 40-byte queries in 10-byte segments every two
-    // cycles while deltas take 7 cycles or more. The three events after a
-    // completing walk are acknowledged behind its descriptor, so the wait
-    // queue fills and the next event must wait for a place.
+    // cycles while deltas take 17 cycles or more. The events after a
+    // completing walk are acknowledged behind its descriptor, so the six
+    // wait places fill and the next event must wait for a place.
     clear_connections();
     cfg.queries_per_connection = 4'd15;
     open_connection(0);
@@ -1231,7 +1231,7 @@ module toe_extract_tb;
     end
     segment_size = 10;
     fixed_size = 1;
-    delta_latency = 6;
+    delta_latency = 16;
     wait_full_cycles = 0;
     begin
       int start;
@@ -1246,7 +1246,7 @@ module toe_extract_tb;
     cfg.queries_per_connection = 4'd4;
     fixed_size = 0;
 
-    // Three walks wait for late deltas, five hold the slots, eight events
+    // Six walks wait for late deltas, five hold the slots, five events
     // queue behind a silent close and sixteen results wait for the event
     // queue: 32 connections, the most the tracking table can be asked for.
     clear_connections();
