@@ -220,7 +220,9 @@ header has QR 0, opcode 0, QDCOUNT 1, ANCOUNT 0, NSCOUNT 0 and ARCOUNT at most
 counted (``QUERIES``). The first valid query of a connection also sends an
 admission message (``ADMITTED``). After ``QUERIES_PER_CONNECTION`` queries the
 connection is answered with FIN-ACK and freed (``CLOSED``), and bytes after
-the last query are discarded.
+the last query are discarded. A connection that has already sent as many
+queries as a newly lowered limit, or more, sends no further query, and its
+next segment that is walked (below) closes it the same way.
 
 An invalid query is counted (``INVALID_QUERY``), answered with RST and the
 connection freed (``RESETS``). No query after it is sent, even one that the
@@ -233,9 +235,10 @@ the first query that it completes on ``m_axis`` takes at most 28 cycles when
 no output is held off, no other walk is in work and the writer holds none of
 the buffer banks that the query's first read needs. A writer that holds them
 can add up to three cycles. Later queries of the same segment follow in
-stream order as the walk reaches them. No bound is given for them: one-beat
-queries that lie in one 64-byte stretch of the stream leave on consecutive
-cycles, and the first in the next stretch six or seven cycles later. The
+stream order as the walk reaches them. No bound is given for them: up to
+three one-beat queries that lie, with their prefixes, in the 64 bytes that
+the first one's visit reads (below) leave on consecutive cycles, and the
+next query six or seven cycles later. The
 beats of a longer query can leave with gaps of a few
 cycles between them (``m_axis_tvalid`` low), never with another query's
 beat between them.
@@ -269,32 +272,36 @@ follows:
      - Walk time in cycles
    * - first visit
      - 1.4
-     - 12
-   * - each further visit for a further beat of a query whose length is
-       known when the walk reads its first beat
+     - 11
+   * - each replay, at most two a visit: a later query, or the prefix
+       after the walk's last query, when at least 19 received bytes from
+       its prefix on follow the query before it in the visit's 64 bytes, a
+       query whose length the walk has not yet read counting as 17 bytes
+     - 1
+     - 1
+   * - the first visit of a later query that does not lie whole in the
+       64 bytes of the visit before it
+     - 1.4
+     - 6
+   * - the second visit of a query longer than 32 bytes whose length is not
+       known when its first visit is issued, that is, whose prefix that
+       visit reads (a first query or a later one)
+     - 6.4
+     - 6
+   * - each other visit for a further beat of a query
      - 1.4
      - 1
-   * - each further visit that needs a length that the walk itself reads
-       first: the second beat of a first query longer than 32 bytes whose
-       prefix the walk reads, and the first beat of a later query that is
-       not replayed
-     - 1.4, and 5 more for the long first query
-     - 6
-   * - each later query that a visit's 64 bytes can hold: at least 19
-       received bytes of them follow the query before it, a query whose
-       length the walk has not yet read counting as 17 bytes; at most two
-       a visit
-     - 1
-     - 0
 
-The conditions are:
+The length of a query is known when its first visit is issued if an
+earlier walk of the connection read its prefix, or if a replay of the walk
+read it. The conditions are:
 
-- over any 16 consecutive segments, the request cycles of their walks add
+- over any 10 consecutive segments, the request cycles of their walks add
   up to at most 0.8 times their beats, and the walk times to at most four
   times their beats;
-- a segment that is walked arrives at least one walk time after the
-  previous walked segment of its connection, and any two segments of one
-  connection arrive at least eight cycles apart;
+- a segment that is walked arrives at least one walk time (that of the
+  walk before it) after the previous walked segment of its connection, and
+  any two segments of one connection arrive at least eight cycles apart;
 - the header ops spread over the connection table's banks, as the keyed
   hash spreads them;
 - no output is held off.
@@ -304,9 +311,11 @@ with two 17-byte queries, meet them when every first prefix starts in
 stream lanes 0 to 26, 30 or 31 (its stream byte modulo 32): a walk costs
 2.4 request cycles and 12 cycles of walk time, and each connection sends
 every 12 cycles. From lanes 27 to 29 the second query takes a visit of its
-own, 2.8 request cycles and a walk time of 18, and the rate is not held.
+own, 2.8 request cycles and a walk time of 17, and the rate is not held.
 Neither is it for three-beat segments that each carry one whole 40-byte
-query, at 7.8 request cycles a segment. One connection alone is served at
+query, at 7.8 request cycles a segment, nor for a connection that sends
+three 17-byte queries in the 64 bytes of one visit every 12 cycles, whose
+two replays give a walk time of 13. One connection alone is served at
 the walk rate.
 
 Query egress

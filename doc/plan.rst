@@ -78,27 +78,42 @@ case it opens its CB. The cookie unit takes one op every two cycles, which is
 also the fastest segment rate, so a cycle that its side of the queue loses is
 never made up while segments keep coming at that rate.
 
-- A SYN goes to the cookie unit as soon as it reaches the head of the cookie
-  side, without waiting for its checksum. Its checksum verdict waits in a
-  queue of SYN verdicts with a place for every SYN between the segment queue
-  and the ring's exit, and the SYN-ACK descriptor leaves the exit only with
-  a passing verdict. A failing SYN's cookie is dropped there. The verdict is
-  known a few cycles after the SYN's last beat and the cookie takes at least
-  ten rounds, so the exit never waits for it. In ``eb8e11e`` a SYN waits at
-  the head of the cookie side for its checksum, which cost 7 and 3 beats in
-  the workload's measured window (seeds 1 and 2).
-- The payload delay line has 14 places. A payload beat waits about 10
+- A SYN goes to the cookie unit once it is at the head of the cookie side
+  and its last beat has been taken, without waiting for its checksum. Its
+  checksum verdict waits in a queue of SYN verdicts with a place for every
+  SYN between the segment queue and the ring's exit, and the SYN-ACK
+  descriptor leaves the exit only with a passing verdict. A failing SYN's
+  cookie is dropped there. The verdict is known a few cycles after the
+  SYN's last beat and the cookie takes at least ten rounds, so the exit
+  never waits for it, however long the frame is and whatever gaps its
+  source leaves between beats. A SYN sent at its first beat could reach
+  the exit before the last beat of a long or paused frame, with no verdict
+  to pair. A two-beat SYN has its last beat by the time it reaches the head,
+  and the next frame's first beat cannot come earlier, so the rule costs no
+  cycle of the cookie side. In ``eb8e11e`` a SYN waits at the head of the
+  cookie side for its checksum, which cost 7 and 3 beats in the workload's
+  measured window (seeds 1 and 2).
+- The payload delay line has 15 places. A payload beat waits about 10
   cycles for its plan: the header op leaves two cycles after the first
   beat, the table takes five, and the plan register, cursor, issue and
   fetch follow. So about 10 beats wait for every payload beat that arrives
   per cycle, and four more places are kept for the beat that may be taken,
-  the one after it and two that the writer has popped but not yet read. The
-  line therefore needs 4 + 10 p places at p payload beats a cycle. Long
-  segments at one beat a cycle bring p close to 1, which gives the 14
-  places. Eight-beat segments (seven payload beats) need about 13 and row
-  56's three-beat segments (two payload beats) about 11. The workload's
-  steady part (p = 0.5) agrees with the count: the traced line holds five
-  waiting beats there. In ``eb8e11e`` the line has nine places, five was
+  the one after it and two that the writer has popped but not yet read.
+  The table takes header ops in even cycles only, so a segment whose first
+  beat falls in an odd cycle waits one cycle more, and every payload beat
+  of it waits 11 cycles. The line therefore needs 4 + 10 p places at p
+  payload beats a cycle, and one more for that wait. Segments of an even
+  length keep the parity of their first beat, so a stream of them that
+  starts in an odd cycle pays the wait on every segment. Long segments at
+  one beat a cycle bring p close to 1, which gives the 15 places. Twelve-
+  and sixteen-beat segments need 15, eight-beat segments (seven payload
+  beats) 14 and row 56's three-beat segments (two payload beats) about 12.
+  A header op held at the table's wait limit (Table pipeline) leaves two
+  cycles later, and its payload beats then wait two cycles more, which the
+  line does not cover at one beat a cycle. The hold already costs a header
+  slot and is rare. The workload's steady part (p = 0.5) agrees with the
+  count: the traced line holds five waiting beats there. In ``eb8e11e`` the
+  line has nine places, five was
   the most that kept ``s_axis_tready`` high, and each writer cycle lost to
   the extractor's guaranteed read cost a beat (5 and 1 in the measured
   window).
@@ -340,7 +355,8 @@ bank is not read. Two buffered writes of the same row are combined.
   (``random``) and 14 for an aging op (``sweep_four_flows``).
 
 A header op waits one cycle in an input register before it is issued, so the
-plan and results leave the table 5 cycles after the header op was accepted.
+plan and results leave the table 5 cycles after the header op was accepted,
+or 7 when the op is held at the wait limit for one header slot.
 Delta and reassembly ops also wait in input registers of their own and
 compete for issue from there, so their internal results leave 5 cycles after
 they were accepted at the earliest. An aging op is issued from the sweep's
@@ -380,9 +396,9 @@ old CB that was not proposed.
 The sweep has no slots of its own, so a row that has waited 32 cycles holds
 off internal ops until a cycle without an op comes. While a bank that it
 still needs holds two rows, or while its aging op waits, it also holds back
-header ops of the banks that it still needs, in the same way as a waiting
-internal op does (Table pipeline). Header ops of other banks go on. In
-``eb8e11e`` the limit is 16 and a late sweep refuses every header op, which
+header ops of the banks that it still needs and of the bank of its waiting
+aging op, in the same way as a waiting internal op does (Table pipeline).
+Header ops of other banks go on. In ``eb8e11e`` the limit is 16 and a late sweep refuses every header op, which
 cost a beat in the workload's measured window (seed 1). The aging op goes
 ahead of the other internal ops, because the sweep stops until it issues.
 One flow at the full header rate therefore loses only the slots of its aging
@@ -398,8 +414,12 @@ CB. Under full header load, with internal ops in about half of the other
 slots, a pass takes about 2,300 cycles (7,000 when the sweep read only idle
 banks). With one bank kept busy throughout and a delta always waiting, a row
 takes about 22 cycles and a pass about 5,600 at the earlier limit of 16. At
-32 such a row can take up to about 38 cycles and a pass about 9,700, still
-half of the 19,456. A 4-bit epoch left three epochs, and a pass that read
+32 the table unit bench measures that load (case ``sweep_one_flow``, seeds 1
+to 5): single rows take up to 68 to 80 cycles, about 2,900 bank reads are
+made in 11,000 cycles, about 30 cycles a row, and a pass therefore takes
+about 7,700 cycles, 40% of the 19,456. Rows of 76 cycles throughout would
+take the whole 19,456, and the bench does not show that they cannot follow
+one another. A 4-bit epoch left three epochs, and a pass that read
 one CB at a time took about 16,000 cycles. Internal ops do not refresh the
 epoch. Nothing writes the closing state in this revision, and the table
 treats it as open.
@@ -628,14 +648,19 @@ The rules that keep walks apart and in order are these:
   must be fewer than ``QUERIES_PER_CONNECTION``. The check cannot wait for
   the slot, because a replayed query is loaded into the output register in
   the cycle in which the end of the query ahead of it reaches the slot. For
-  the same reason the fine stage keeps a one-bit register beside it, set
-  when the first beat of a query fails the header check and cleared when
-  the window register loads new cells, and it drops a replayed beat while
-  that register is set. The walk then ends at the failed check, and the replayed
-  query is neither sent nor counted. The pass of a later query starts only
-  after the coarse stage has taken the query before it, so its cells reach
-  the fine stage after that query's end or failed check has reached the
-  slot, and a walk that has ended there drops them.
+  the same reason every beat carries a replay bit from the coarse stage on,
+  and the fine stage keeps a one-bit failed register that only it writes.
+  The register is set when the fine stage takes a first beat that fails the
+  header check, and cleared when it takes a first beat without the replay
+  bit that passes. While it is set, the fine stage drops every replayed
+  beat, and a beat that is dropped changes nothing. A load of the window
+  register leaves the failed register alone, whatever walk the cells
+  belong to, because they reach the fine stage only after the replays of
+  the cells before them. The walk then ends at the failed check, and the
+  replayed query is neither sent nor counted. The pass of a later query
+  starts only after the coarse stage has taken the query before it, so its
+  cells reach the fine stage after that query's end or failed check has
+  reached the slot, and a walk that has ended there drops them.
 - Passes wait in a ring in the order they were started and issue their
   visits in that order, so the beats of one query reach the fine stage back
   to back and the queries of different walks never interleave on
@@ -645,9 +670,13 @@ The rules that keep walks apart and in order are these:
   the length register is loaded. A query of one beat, or one that is not
   complete or not valid, then leaves the ring with that visit. A longer
   query takes its further visits at once, and every visit issued behind its
-  first one is dropped before the fine stage and issued again after them (a
-  rewind), so its first beat leaves at once and no other beat comes between
-  its beats.
+  first one is dropped between the window register and the coarse stage and
+  issued again after them (a rewind), so its first beat leaves at once and
+  no other beat comes between its beats. The first visit behind it is in
+  the window register in the cycle in which the length register is loaded,
+  so the drop is decided from that register, and no rewound cell reaches the
+  coarse stage. A rewound prefix is therefore never taken, counted against
+  the query limit or written into the length register.
 - A read that finds the rotator held is issued again together with every
   later read, so a held egress delays the walks and loses nothing. While the
   egress is held, the rotator keeps its window and its beat whether or not
@@ -695,16 +724,17 @@ The rules that keep walks apart and in order are these:
 A length prefix outside 17 to the configured maximum is an invalid query as
 soon as the prefix is read, because a longer query could never complete in a
 256-byte window. A merge event that lets the walk consume bytes is
-acknowledged like any other event. The query limit is compared with "at
-least", so lowering ``QUERIES_PER_CONNECTION`` closes a connection that is
-already past it after its next query.
+acknowledged like any other event. A walk of a connection whose served
+queries already reach ``QUERIES_PER_CONNECTION`` (the limit was lowered
+below them) starts no query and closes the connection with FIN-ACK.
 
 A connection closes when:
 
 - an invalid query is found: RST, ``CLOSE_RESET``;
 - exactly one byte of a prefix remains after the walk: RST, ``CLOSE_RESET``
   (ECO A changes this);
-- the configured number of queries has been sent: FIN-ACK, ``CLOSE_FIN``;
+- the configured number of queries has been sent, or had been sent before
+  the walk: FIN-ACK, ``CLOSE_FIN``;
 - the event carried an in-order FIN: FIN-ACK after the walk, ``CLOSE_FIN``;
 - the event carried an accepted RST: nothing is sent, ``CLOSE_SILENT``.
 
@@ -758,25 +788,26 @@ review row 56: the ingress queues, the table's wait limit and late sweep,
 the reassembly banks' arbiter, the verdict queue's cookie verdicts, and the
 extractor's visits, replays, write-back and queue sizes (Extractor rate,
 below). None of them is in the RTL yet, which is still that of
-``eb8e11e``. They add about 3,700 logic cells:
+``eb8e11e``. They add about 4,200 logic cells:
 
-- about 950 in the extractor: its new rotator path 1,930 more than the old
+- about 970 in the extractor: its new rotator path 1,930 more than the old
   one and the next-prefix capture 2,430 fewer (both synthesized alone),
-  about 1,400 for the new control, about 150 for the query-count check of
-  a replay, the failed-check register, the places taken at the write-back
-  and the finish order, and about 90 fewer for an event queue of 5 and a
-  descriptor queue of 6 places (6 and 5 synthesized gave 59 fewer than 8
-  and 3);
-- about 2,570 in the ingress: five more payload places at 504 cells each
+  about 1,400 for the new control, about 170 for the query-count check of
+  a replay, the replay bit and the failed register, the rewind ahead of
+  the coarse stage, the places taken at the write-back and the finish
+  order, and about 90 fewer for an event queue of 5 and a descriptor queue
+  of 6 places (6 and 5 synthesized gave 59 fewer than 8 and 3);
+- about 3,070 in the ingress: six more payload places at 504 cells each
   (ten places against nine, synthesized with the ingress, 115 um2 a place)
-  and about 50 for the SYN verdicts;
+  and about 50 for the SYN verdicts and the hold of a SYN until its last
+  beat;
 - about 140 in the table and the reassembly unit.
 
 The frozen RTL has 143,934 logic cells, buffers and ties aside, so the
-revision comes to about 147,600 against the size bar of 150,000, a margin of
-about 2,400. The payload places are mostly flops, so the cell area grows by
-about 720 um2 and the utilization of the fixed core from 46.0% to about
-46.7%.
+revision comes to about 148,100 against the size bar of 150,000, a margin of
+about 1,900. The payload places are mostly flops, so the cell area grows by
+about 840 um2 and the utilization of the fixed core from 46.0% to about
+46.9%.
 
 Each cycle of 943 ps keeps 30 ps of setup uncertainty and about 5% of derate,
 so about 870 ps remain for clock-to-output, logic, wire and setup. We hold
@@ -803,11 +834,12 @@ cycle of the ingress may be lost. The frozen extractor does not reach it.
 On both workload runs of the testbench the opening's 112 walks (two 18- or
 17-byte queries in one three-beat handshake ACK) each take five visits,
 three for the first pass and two for the second, and hold a slot for 26.6
-cycles on average (20 to 33 on seed 1, 26.4 and 21 to 40 on seed 2). The
-reader then makes 570 visits in the 653 cycles of the opening, the five
-slots are all busy in 449 of its 623 cycles, and the event queue is full
-in as many. These figures come from a traced copy of ``eb8e11e`` over the
-4,000-cycle window, which also accounts for every lost beat:
+cycles on average (20 to 33 on seed 1, 26.4 and 21 to 40 on seed 2), 560
+visits in all. On seed 1 the five slots are all busy in 449 of the 624
+cycles from the first opening walk's dispatch (cycle 1124) to the last
+one's, and the event queue is full in 450 of them. These figures come from
+a traced copy of ``eb8e11e`` over the 4,000-cycle window, which also
+accounts for every lost beat:
 
 .. list-table:: Lost beats of the frozen RTL in the measured window
    :header-rows: 1
@@ -833,7 +865,7 @@ in as many. These figures come from a traced copy of ``eb8e11e`` over the
        guaranteed read
      - 5
      - 1
-     - writes give way to the extractor, 14 payload places
+     - writes give way to the extractor, 15 payload places
    * - header ops refused at the table's wait limit
      - 3
      - 2
@@ -861,12 +893,19 @@ holds it. With visits of one cell it would need at least 3.1 a segment even
 with no visit wasted, because a 17-byte query and its prefix straddle a
 cell boundary at 18 of the 32 start lanes.
 
-Cycles below are counted from the dispatch ``d`` of a walk. Its first visit
-is granted in ``d + 1``, its cells are in the data register in ``reasm`` in
-``d + 4``, in the window register in ``d + 5`` and through the coarse stage
-and the length register in ``d + 6``, and the first query beat is in the
-output register in ``d + 7``. The end of that query reaches the slot in
-``d + 8``, and a replayed query follows a cycle behind.
+Cycles below are counted from the dispatch ``d`` of a walk. The event's
+tracking entry is looked up in the cycle before ``d``, while the event is at
+the head of the event queue, and the class register holds the result in
+``d``, the cycle in which the walk takes its slot and its first visit is
+loaded into the request register. A tracking write in cycle ``w`` makes a
+class of the same entry stale, and the lookup is made again in ``w + 1``,
+so an event waiting behind a walk of its connection is dispatched in
+``w + 2`` at the earliest. The first visit is granted in ``d + 1``, its
+cells are in the data register in ``reasm`` in ``d + 4``, in the window
+register in ``d + 5`` and through the coarse stage and the length register
+in ``d + 6``, and the first query beat is in the output register in
+``d + 7``. The end of that query reaches the slot in ``d + 8``, and each
+replay follows a cycle behind.
 
 - Reader. A two-query segment needs one visit and the empty request cycle
   kept for its replay when its first prefix starts in lanes 0 to 26, 30 or
@@ -874,9 +913,9 @@ output register in ``d + 7``. The end of that query reaches the slot in
   27 to 29 fewer than 17 bytes of the second query lie in the cells, so no
   empty cycle is kept, and the second query takes a pass of its own whose
   visit reads its prefix: two visits. Two 18-byte queries keep an empty
-  cycle from lanes 25 and 26 as well, where the replay finds the second
-  query cut off and a visit follows (three request cycles), and take two
-  visits from lanes 27 to 29. A visit waits while the writer holds one of
+  cycle from lane 25 as well, where the replay finds the second query cut
+  off and a visit follows (three request cycles), and take two visits from
+  lanes 26 to 29. A visit waits while the writer holds one of
   its banks. Replaying the writer's traced bank requests against visits of
   two cells, a visit waits 0.28 to 0.43 cycles in the opening and 0.85 to
   0.88 in the steady part of the workload while writes go first, and 0.16
@@ -888,26 +927,33 @@ output register in ``d + 7``. The end of that query reaches the slot in
   that no replay reads, at 0.16 queries a cycle (10-byte segments, queries
   of 17 to 40 bytes), against 0.41 visits and 0.21 wait cycles a cycle
   traced on the frozen RTL.
-- Walk slots. A two-query walk writes back in ``d + 9``, when the end of
-  its replayed query reaches the slot, finishes in ``d + 11`` and frees its
-  slot in ``d + 12``. A walk whose second query takes a visit of its own
-  requests it once the coarse stage has taken the query before it (in
-  ``d + 7``, or ``d + 8`` behind a replay), and takes 5 or 6 cycles more.
-  The same two-query walk took 20 cycles on the frozen RTL with one bank
-  wait (cycles 1124 to 1144 of seed 1). At one walk every three cycles, 12
-  cycles a walk are 4 of the 5 slots.
-- Connections. The class stage reads the entry written back in ``d + 9`` in
-  the next cycle, and the connection's next event is dispatched in
-  ``d + 11``: 11 cycles of the 12 that row 56 gives each connection. The
-  cycle left over covers a single bank wait of the walk ahead, and a longer
-  one delays every later event, because events leave in order. A
-  write-back that was registered first would take that cycle as well, and
-  the cycle model below then stops at 317 to 326 walks per 1000 cycles. A
-  walk whose second query takes a visit of its own writes back 5 or 6
-  cycles later, so the connection's next event can come only 16 or 17
-  cycles after the walk ahead started. On the frozen RTL the next event
-  waited for the walk's finish, 22 to 27 cycles in row 56. Taking the
-  descriptor place at the write-back adds no cycle while a place is free.
+- Walk slots. A walk with ``r`` replays and no further visit writes back in
+  ``d + 8 + r``, when the end of its last query reaches the slot (or its
+  last replay has read a prefix that ends it), finishes two cycles later
+  and frees its slot in ``d + 11 + r``. Row 56's two-query walk has one
+  replay, writes back in ``d + 9`` and frees its slot in ``d + 12``. A walk
+  whose second query takes a visit of its own requests it once the coarse
+  stage has taken the query before it (in ``d + 7``, or ``d + 8`` behind a
+  replay), and takes 5 or 6 cycles more. The same two-query walk took 20
+  cycles on the frozen RTL with one bank wait (cycles 1124 to 1144 of seed
+  1). At one walk every three cycles, 12 cycles a walk are 4 of the 5
+  slots.
+- Connections. A write-back in ``d + 8 + r`` lets the connection's next
+  event be dispatched in ``d + 10 + r``, one cycle before the slot is free.
+  For row 56 that is ``d + 11``, 11 cycles of the 12 that row 56 gives each
+  connection, and a walk with two replays allows the next dispatch only in
+  ``d + 12``. The interface therefore counts a walk time of 11 cycles and
+  one more for each replay (below), so that a connection that sends one
+  walk time apart always keeps one cycle. That cycle covers a single bank
+  wait of the walk ahead, and a longer one delays every later event,
+  because events leave in order. A write-back that was registered first
+  would take that cycle as well, and the cycle model below then loses 24
+  to 50 beats in 1000. A walk whose second query takes a visit of its own
+  writes back 5 or 6 cycles later, so the connection's next event can come
+  only 16 or 17 cycles after the walk ahead started. On the frozen RTL the
+  next event waited for the walk's finish, 22 to 27 cycles in row 56.
+  Taking the descriptor place at the write-back adds no cycle while a
+  place is free.
 - Descriptor places. A place is held from the write-back, through the
   finish two cycles later, until the delta has returned and the descriptor
   has left. From the finish that took 10.4 cycles on average in the steady
@@ -919,61 +965,93 @@ output register in ``d + 7``. The end of that query reaches the slot in
   gives up three places to keep the tracking table at 32 entries
   (16 + 5 + 5 + 6).
 
-A cycle model of these rules gives the walks per 1000 cycles below. It has
-events dispatched in order, five slots, one request a cycle with the empty
-cycles, bank waits drawn for each bank and cycle, the write-back when the
-last end reaches the slot, the descriptor place taken there and held for
-the finish and a delta trip of at least 7 and on average 10.4 cycles, and
-the connection's next event dispatched two cycles after the write-back. A
-segment arrives every three cycles, and more than 16 events waiting stands
-for a full verdict queue. Each row gives three seeds of 20,000 cycles with
-bank waits of 0.18 to 0.38 cycles a visit, which cover the replayed waits.
+The queues between the table and the reader hold fewer events than their
+places suggest. A verdict place is used from the header op's acceptance,
+and an entry can leave only when the writer's report is in, about 16 cycles
+after the acceptance. At one segment every three cycles about six places
+are therefore held by entries that cannot leave yet, and ``header_space``
+falls when an eleventh is used, with about five entries ready to leave
+behind the five events of the event queue: about ten events wait for the
+reader. The ingress queue's four places then hold the next header ops, and
+a beat is lost when they are full too, about four segments later.
+
+A cycle model of these rules gives the figures below. Segments arrive at
+one beat a cycle. Each takes an ingress queue place at its first beat (the
+beat is lost when none of the four is free), its header op is accepted in
+an even cycle two or more cycles later while ``header_space`` is high, and
+it holds a verdict place from there until it leaves the queue, in order,
+16 cycles after its acceptance at the earliest and only into a free place
+of the event queue. Its event is dispatched two cycles after it left at
+the earliest. Dispatch is in order, with five slots, one request a cycle
+with the empty cycles, bank waits drawn for each visit, the write-back when
+the last end reaches the slot, the descriptor place taken there and held
+for the finish and a delta trip of at least 7 and on average 10.4 cycles,
+and the connection's next event dispatched two cycles after the
+write-back. Each row gives three seeds of 20,000 cycles, measured after
+the first 2,000, with bank waits of 0.18 and 0.37 cycles a visit, which
+cover the replayed waits. An earlier version of the model stood a backlog
+of 16 events for a full verdict queue and counted no place before an entry
+could leave, so it missed the fall of ``header_space`` at about ten.
 
 .. list-table:: Cycle model, three-beat two-query segments, six places
    :header-rows: 1
 
    * - Traffic
+     - Beats per 1000 cycles
      - Walks per 1000 cycles
-     - Events waiting
+     - Most entries in the verdict and event queues
    * - row 56, first prefixes in lanes 0 to 26, 30 and 31
+     - 1000
      - 333
-     - never more than 16
+     - 9 (6 in the verdict queue), ``header_space`` never low
    * - the same with the write-back registered first
+     - 950 to 976
      - 317 to 326
-     - over 16 in 89% to 95% of cycles
+     - 16, ``header_space`` low in 51% to 53% of cycles
    * - row 56, first prefixes spread evenly over the 32 lanes
-     - 308 to 321
-     - over 16 in 93% to 98% of cycles
+     - 936 to 963
+     - 312 to 321
+     - 16, low in 47% to 51% of cycles
    * - row 56, first prefixes in lanes 27 to 29
-     - 220 to 239
-     - over 16 in 99% of cycles
+     - 697 to 717
+     - 232 to 239
+     - 16, low in 60% to 62% of cycles
    * - opening: a new connection each segment, 17- and 18-byte pairs
        spread over the lanes
+     - 1000
      - 333
-     - never more than 16
+     - 9 (6 in the verdict queue), ``header_space`` never low
 
 The interface states the traffic that holds the full rate (Queries). Its
 figures come from two counts for each segment that completes a query:
 
 - Request cycles, which the reader serves one a cycle: one for each visit
   with 0.4 for its bank waits, one for each empty cycle kept for a replay,
-  and five more when the first query is longer than 32 bytes and its prefix
-  is read by the walk itself. Such a query requests its further visits only
-  once its length register has loaded, five cycles after its first visit,
-  and every visit issued in between is rewound. The interface allows 0.8
-  of the beats, which is row 56's 2.4 request cycles in three beats. The
-  model holds those over the whole range of waits, and traffic with more
-  was not modelled. The share is averaged over 16 segments, about as many
-  events as the verdict queue (10 places before ``header_space`` falls)
-  and the event queue (5) keep between the table and the reader.
-- Walk time, from dispatch to the free slot: 12 cycles when the walk's
-  queries and the prefix after them lie in its first visit's cells, one
-  more for each further visit issued back to back (the beats of a query of
-  known length) and six more for each visit that waits for a length read by
-  an earlier visit or replay of the walk. A connection's next walk can
-  start only a cycle short of the walk time after the one ahead. Five slots
-  hold the walks in work, and the interface allows four slots' worth on
-  average, which is what row 56 uses.
+  and five more for every query longer than 32 bytes whose length is not
+  known when its first visit is issued, whether it is the walk's first
+  query or a later one. Such a query requests its further visits only once
+  its length register has loaded, five cycles after its first visit, and
+  every visit issued in between is rewound. A query whose length comes from
+  the tracking entry or from a replay issues all its visits at once and
+  pays nothing more. The interface allows 0.8 of the beats, which is row
+  56's 2.4 request cycles in three beats. The model holds those over the
+  whole range of waits. The share is averaged over 10 segments, about the
+  ten events that wait between the table and the reader when
+  ``header_space`` falls. In the model, bursts that meet the average over
+  10 to 24 segments hold the full rate with at most 12 entries in the two
+  queues: a new connection each segment, with blocks of walks of one
+  40-byte query of unknown length (7.8 request cycles) or of two queries
+  in two visits (2.8) between segments without a walk. A block of 11 or 12
+  such 40-byte walks in a row is the first to lose beats.
+- Walk time, from dispatch to the free slot: 11 cycles for the first
+  visit, one more for each replay (a replay that only reads the prefix
+  after the walk's last query included), one more for each further visit
+  issued back to back (the beats of a query whose length is known) and six
+  more for each visit that waits for a length read by an earlier visit or
+  replay of the walk. A connection's next walk can start a cycle short of
+  the walk time after the one ahead. Five slots hold the walks in work, and
+  the interface allows four slots' worth on average, which is what row 56
+  uses.
 
 By these counts the traffic of the cases above fares as follows:
 
@@ -982,23 +1060,32 @@ By these counts the traffic of the cases above fares as follows:
   12 cycles at 12-cycle spacing, with one cycle of connection margin that
   depends on the write-back in one cycle.
 - Row 56 with its first prefixes spread over the lanes does not. Three
-  segments in 32 take a second visit, 2.8 request cycles and a walk of up
-  to 18 cycles, longer than the connection's 12, so the model gives 0.92 to
-  0.96 beats a cycle. From lanes 27 to 29 alone it gives 0.66 to 0.72.
+  segments in 32 take a second visit, 2.8 request cycles and a walk time of
+  17, longer than the connection's 12, so the model gives 0.94 to 0.96
+  beats a cycle. From lanes 27 to 29 alone it gives 0.70 to 0.72.
 - One 40-byte query alone in each three-beat segment (four connections in
   turn) does not: 1.4 + 5 + 1.4 = 7.8 request cycles in three beats and a
-  walk of up to 18 cycles, so the ingress takes about 0.4 beats a cycle.
-- The workload's opening holds. Each connection sends one such segment, so
-  no connection spacing applies, and the model holds 333 walks per 1000
-  cycles. Counted with 0.4 cycles of waiting a visit, its 17- and 18-byte
-  pairs come to 2.44 and 2.53 request cycles a segment, a little above the
-  interface's bound. With its replayed waits (0.16 to 0.20 a visit) they
-  come to 2.2 to 2.3.
+  walk time of 17, so the ingress takes about 0.4 beats a cycle.
+- A later query longer than 32 bytes whose prefix no replay reads pays the
+  same five cycles. Five-beat segments that each carry a 17-byte query from
+  lane 28 and then a 75-byte one need 1.4 + 1.4 + 6.4 + 1.4 = 10.6 request
+  cycles, and three such connections in turn, each segment followed by a
+  two-beat pure ACK, leave the ingress about 0.66 beats a cycle.
+- Three 17-byte queries in the 64 bytes of one visit take two replays and a
+  walk time of 13, so a connection that sends such segments every 12
+  cycles does not hold the rate, while one that sends them every 13 does.
+- The workload's opening holds in the model. Each connection sends one
+  such segment, so no connection spacing applies, and the model holds 333
+  walks per 1000 cycles. Counted with 0.4 cycles of waiting a visit, its
+  17- and 18-byte pairs come to 2.44 and 2.49 request cycles a segment and
+  to walk times of 12.5 and 12.8 on average, a little above the
+  interface's bounds of 2.4 and 12. With its replayed waits (0.16 to 0.20
+  a visit) the request cycles come to 2.2 to 2.3.
 - The workload's steady part holds: about 0.4 visits a cycle with their
   waits and few empty cycles come to about 0.6 request cycles a beat. A
   query's length is known before the segment that completes it, from the
   prefix read behind the query before it or by an earlier segment, so no
-  first query pays the five cycles, and each of its many connections sends
+  query pays the five cycles, and each of its many connections sends
   far less often than every 12 cycles.
 
 The latency budget from the last beat of a segment to its first egress beat
@@ -1038,10 +1125,11 @@ query prefix straddles two cells.
    * - verdict queue: report counted, event released
      - 1
      - 1
-   * - extractor event queue place
+   * - extractor event queue place: tracking lookup and event class
      - 1
      - 1
-   * - extractor class stage: tracking lookup and event class
+   * - extractor class register: dispatch (``d``), first visit loaded into
+       the request register
      - 1
      - 1
    * - cell request: the one visit that holds the first query's prefix and
@@ -1066,7 +1154,7 @@ query prefix straddles two cells.
 
 Two stages lie beside the path. A new tracking entry takes its known length
 and its other fields a cycle after its allocation, eleven cycles before the
-event's class stage reads them in the case above. The cookie verdict of a
+event's lookup reads them in the case above. The cookie verdict of a
 handshake ACK arrives two or three cycles before the writer's report, so it
 adds nothing. Both kinds therefore take 27 cycles, one under the limit.
 The count assumes that the writer holds none of the visit's banks. A writer
