@@ -1000,3 +1000,204 @@ exist yet.
        that has waited three cycles first) and says that the outcome is the
        same either way.
      - none (the order does not change the outcome)
+
+Second review of the rate revision
+----------------------------------
+
+The rate revision with rows 60 to 65 fixed was reviewed again from the
+requirements, the plan and the interface alone. Cycles in the failing cases
+count from the dispatch ``d`` of a walk, whose first visit is granted in
+``d + 1`` and whose first beat is in the output register in ``d + 7``. The
+covering cases are planned with the RTL change and do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 66
+     - Walk A's first query fails the header check (QR 1), and A's cells
+       hold a second query to be replayed. Walk B's visit is granted two
+       cycles after A's. B's cells load the window register in ``d + 7``,
+       at the edge at which the fine stage sets the failed-check bit for
+       A's first query, and a window load cleared that bit. If the clear
+       wins, A's replayed query is sent behind an invalid one. If the set
+       wins, the bit stays set until the window loads again, and a valid
+       replay of B that follows is dropped.
+     - serious
+     - Every beat carries a replay bit from the coarse stage on. The fine
+       stage alone writes the failed register: a first beat that fails the
+       check sets it, and a first beat without the replay bit that passes
+       clears it. Replayed beats are dropped while it is set, and window
+       loads leave it alone.
+     - ``+test=prefix`` case ``failed_then_replay`` (planned): an invalid
+       first query with a replayable valid one behind it, the next walk's
+       visit 0, 1 and 2 cycles after the empty cycle and a valid replay in
+       that walk, with no query after the invalid one, one RST, the next
+       walk's queries sent, and ``QUERIES`` and ``INVALID_QUERY`` checked;
+       extractor unit bench with the same timing
+   * - 67
+     - Two connections each send a four-beat segment every 12 cycles with
+       three queries (17, 17 and 24 bytes) in the 64 bytes of one visit,
+       and two more send pure ACKs between them. The interface counted 12
+       cycles of walk time and nothing for a replay, so the traffic met its
+       conditions. Two replays write back in ``d + 10`` and allow the
+       connection's next dispatch only in ``d + 12``, which leaves no cycle
+       for a bank wait. The connection's lag grows with every first-visit
+       wait (13 to 41 cycles after 100 walks), until the event queue fills
+       and ``s_axis_tready`` falls.
+     - serious
+     - The walk time is 11 cycles for the first visit and one more for each
+       replay, a replay that reads only the next prefix included, so a
+       connection that sends one walk time apart keeps one cycle whatever
+       its replays. The interface names the 13-cycle walk in its examples.
+     - extractor unit bench case ``connection_spacing`` (planned): walks
+       with 0, 1 and 2 replays, each followed by an event of the same
+       connection that is dispatched exactly two cycles after the
+       write-back; ``+test=workload +seed=2`` figure
+       ``row56_beats_per_kcycle`` (planned)
+   * - 68
+     - Five-beat segments each carry a 17-byte query from lane 28 and a
+       75-byte query behind it, and three such connections take turns,
+       each segment followed by a two-beat pure ACK. The first visit holds
+       15 bytes of the second query, so it is not replayed, and its pass
+       waits five cycles for its own length register. The five rewound
+       cycles were charged only to a walk's first query, so the traffic
+       counted 5.6 request cycles in seven beats, the bound, while the
+       reader needs 10.6, and the ingress takes about 0.66 beats a cycle.
+     - serious
+     - The five cycles are charged to every query longer than 32 bytes whose
+       length is not known when its first visit is issued, first or later.
+       The interface's table gives that second visit 6.4 request cycles and
+       has a row for every other further beat. The plan's traffic list
+       names the case as one that does not hold the rate.
+     - extractor unit bench case ``long_later_query`` (planned): the
+       rewound request cycles of the later 75-byte query counted by grants
+       (five), its three beats back to back on ``m_axis``
+   * - 69
+     - A 16-beat SYN (450 data bytes), or a three-beat SYN whose source
+       holds ``tvalid`` low for 12 cycles before its last beat. Sent to the
+       cookie unit as soon as it reached the head of the cookie side, the
+       SYN reaches the ring's exit about ten cycles later, before its
+       checksum verdict exists. The exit had no rule for that, so a SYN-ACK
+       could leave for a SYN that then fails its checksum, or a verdict
+       could be paired with the next SYN.
+     - serious
+     - A SYN goes to the cookie unit only once its last beat has been
+       taken. Its verdict then trails it by a few cycles, inside the ten
+       rounds. A two-beat SYN has its last beat by the time it reaches the
+       head, so the gain over ``eb8e11e`` is kept.
+     - ``+test=handshake`` cases ``long_syn`` and ``paused_syn`` (planned):
+       a 16-beat SYN and a three-beat SYN with a 12-cycle gap, each with a
+       good and a bad checksum, giving one SYN-ACK and none, with ``SYN``
+       and ``CHECKSUM_FAIL`` counted; ingress unit bench: no cookie
+       request before the SYN's last beat
+   * - 70
+     - Twelve-beat segments arrive back to back at one beat a cycle, the
+       first beat in an odd cycle. Each header op waits a cycle for an even
+       slot, so every payload beat waits 11 cycles for its plan and the
+       line needs 15 places. With 14 it overflows by one on every segment,
+       since segments of an even length keep the parity of their start.
+     - serious
+     - The line has 15 places, 4 + 10 ``p`` and one for the even-slot wait.
+       Six places more than the frozen nine cost about 3,020 cells, so the
+       revision comes to about 148,100 logic cells (a margin of about 1,900
+       under 150,000) and the utilization to about 46.9%. A header op held
+       at the wait limit leaves the table two cycles later, which the line
+       does not cover; that hold already costs a header slot.
+     - ingress unit bench case ``payload_line_odd`` (planned): 12- and
+       16-beat segments back to back from an odd cycle with plans 5 cycles
+       after acceptance, ``s_axis_tready`` high throughout with 15 places
+       and low with 14; ``+test=limits`` long segments at one beat a cycle
+       (planned)
+   * - 71
+     - The cycle model took more than 16 waiting events for a full verdict
+       queue. A verdict place is used from the header op's acceptance and
+       the entry can leave about 16 cycles later, so at one segment every
+       three cycles about six places hold entries that cannot leave yet,
+       and ``header_space`` falls with about ten events waiting: in row 56,
+       six entries in flight, five events queued and five ready entries
+       behind them use eleven places, while the model counted ten events
+       and no loss. The interface's averaging window of 16 segments rested
+       on the same count.
+     - serious
+     - The model counts verdict places from acceptance, lets an entry leave
+       16 cycles after it, stops the ingress when its four queue places are
+       full, and counts lost beats. Row 56 with lanes 0 to 26, 30 and 31
+       and the opening still take 1000 beats per 1000 cycles with at most
+       nine entries in the verdict and event queues. Spread lanes give 936
+       to 963, lanes 27 to 29 give 697 to 717 and a registered write-back
+       950 to 976. The averaging window is 10 segments, and bursts that
+       meet it over 10 to 24 segments hold in the model.
+     - the cycle model of the plan's Extractor rate (three seeds of 20,000
+       cycles a row); ``+test=workload +seed=2`` figure
+       ``row56_beats_per_kcycle`` (planned)
+   * - 72
+     - The latency table had the class stage followed at once by the cell
+       request, which makes the class stage the dispatch cycle, while the
+       rate section had the class stage read a write-back of ``d + 9`` in
+       ``d + 10`` and dispatch in ``d + 11``. Either the latency is 28
+       cycles (31 with the writer) or the connection margin is two cycles,
+       and the rejection of a registered write-back rests on a miscount.
+     - minor
+     - The tracking lookup is made while the event is at the head of the
+       event queue, and the class register holds the result in the
+       dispatch cycle ``d``, as on ``eb8e11e``, whose measured 28 cycles
+       count the same stages. A write-back in ``w`` is seen by the lookup
+       in ``w + 1``, and the next event is dispatched in ``w + 2``. The
+       latency table names both stages and stays at 27 (30 with the
+       writer), and the margin stays at one cycle.
+     - ``+test=latency`` (planned for the changed RTL: 27 cycles);
+       extractor unit bench case ``connection_spacing`` (planned)
+   * - 73
+     - ``QUERIES_PER_CONNECTION`` is 4 and a connection has sent three
+       queries. The limit is written to 2, and a segment then completes a
+       fourth query. The plan's sentence on the "at least" compare sends it
+       and closes after it, while the walk's start rule starts no query at
+       all, and the interface gave neither outcome.
+     - minor
+     - A walk of a connection whose served queries already reach the limit
+       starts no query and closes the connection with FIN-ACK. The
+       interface says so, and the plan's sentence is gone.
+     - ``+test=limits`` case ``lowered_query_limit`` (planned): the limit
+       lowered from 4 to 2 after three queries, then a segment that
+       completes a query, giving FIN-ACK and no query, with ``QUERIES``
+       and ``CLOSED`` checked
+   * - 74
+     - Walk B, with two of four queries served, has its first visit issued
+       behind walk A's first query, which is longer than 32 bytes and of
+       unknown length. Rewound cells were dropped before the fine stage,
+       so B's cells had passed the coarse stage: its first query was
+       counted as taken, then reissued and counted again, and its replayed
+       second query failed the room check, closing the connection after
+       three queries instead of four. B's prefix also overwrote A's length
+       register before A's second beat.
+     - minor
+     - Rewound cells are dropped between the window register and the
+       coarse stage, decided from A's length register, which is loaded in
+       the cycle in which the first visit behind A is in the window
+       register. A rewound prefix is never taken, counted or loaded.
+     - ``+test=prefix`` case ``rewound_walk`` (planned): the A and B shape,
+       with B sending exactly two queries and then FIN-ACK and A's 40-byte
+       query intact
+   * - 75
+     - The interface said that one-beat queries in one 64-byte stretch of
+       the stream leave on consecutive cycles, but a prefix in lane 20 and
+       three 17-byte queries lie in bytes 20 to 76 while the visit reads
+       bytes 0 to 63, so the third leaves six or seven cycles later. The
+       cost table had no row for the third and later beats of a query of
+       unknown length. The plan gave the opening as 653 and 623 cycles and
+       570 visits, against 112 walks of five visits.
+     - minor
+     - The interface speaks of the 64 bytes that the first query's visit
+       reads, and the cost table has a row for every other further beat.
+       The opening figures were taken from the trace again: 560 visits,
+       and on seed 1 all five slots busy in 449 of the 624 cycles from the
+       first opening walk's dispatch to the last one's. Pairs of 18-byte
+       queries keep an empty cycle from lane 25 only and take two visits
+       from lanes 26 to 29, 2.49 request cycles on average, not 2.53.
+     - none (wording and figures)
