@@ -621,22 +621,37 @@ module toe_ingress
   end
 
   // COOKIE REQUEST ISSUE
-  // A SYN leaves before its checksum is known, and the cookie unit holds its
-  // SYN-ACK at the ring exit until the verdict comes. The resolver's own
-  // address and port stand for the destination, which matched them on the
-  // first beat.
+  // A SYN leaves once its last beat is taken, without waiting for its
+  // checksum, so that its verdict always reaches the ring exit ahead of it.
+  // The resolver's own address and port stand for the destination, which
+  // matched them on the first beat.
   logic [1:0] cookie_slot;
   logic cookie_present;
   logic cookie_syn;
+  logic cookie_newest;
+  logic cookie_open;
   logic cookie_load;
+  logic frame_queued;                             // the newest entry's frame has more beats to come
 
   segment_entry_t cookie_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_queued <= 1'b0;
+    end else if (queue_push) begin
+      frame_queued <= !beat_last;
+    end else if (beat_valid && beat_last) begin
+      frame_queued <= 1'b0;
+    end
+  end
 
   assign cookie_slot = cookie_out[1:0];
   assign cookie_entry = entry[cookie_slot];
   assign cookie_present = cookie_out != queue_in;
   assign cookie_syn = entry_syn[cookie_slot];
-  assign cookie_load = cookie_present && (!cookie_valid || cookie_ready);
+  assign cookie_newest = cookie_out + 3'd1 == queue_in;
+  assign cookie_open = cookie_syn && cookie_newest && frame_queued && !(beat_valid && beat_last);
+  assign cookie_load = cookie_present && !cookie_open && (!cookie_valid || cookie_ready);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -57,6 +57,7 @@ module toe_ingress_tb;
     int resolver;
     int payload_offset;
     int payload_length;
+    int pause;                                    // cycles without tvalid before the last beat
     write_plan_t plan;
   endclass
 
@@ -183,6 +184,7 @@ module toe_ingress_tb;
     else if (flags[4] && !flags[1]) frame.kind = 2;
     else frame.kind = 3;
     frame.plan = '0;
+    frame.pause = 0;
     return frame;
   endfunction
 
@@ -256,7 +258,9 @@ module toe_ingress_tb;
   int last_beat_cycles[$];
   int latency_min = 1000, latency_max = 0;
   int drive_beat;
+  int drive_pause;
   int bubble_percent;
+  int syn_ends;                                   // SYN frames whose last beat was taken
 
   always @(posedge clk) begin
     if (reset) begin
@@ -267,6 +271,7 @@ module toe_ingress_tb;
         beats_taken++;
         if (s_axis_tlast) begin
           if (drive_frame.kind == 2) last_beat_cycles.push_back(cycle);
+          if (drive_frame.kind == 1) syn_ends++;
           drive_frame = null;
           frames_sent++;
         end else begin
@@ -276,8 +281,12 @@ module toe_ingress_tb;
       if (drive_frame == null && send_queue.size() != 0) begin
         drive_frame = send_queue.pop_front();
         drive_beat = 0;
+        drive_pause = drive_frame.pause;
       end
-      if (drive_frame != null && !(bubble_percent != 0 && $urandom_range(99) < bubble_percent)) begin
+      if (drive_frame != null && drive_pause != 0 && (drive_beat + 1) * 32 >= drive_frame.data.size()) begin
+        drive_pause--;
+        s_axis_tvalid <= 1'b0;
+      end else if (drive_frame != null && !(bubble_percent != 0 && $urandom_range(99) < bubble_percent)) begin
         s_axis_tvalid <= 1'b1;
         for (int i = 0; i < 32; i++) begin
           int index;
@@ -367,7 +376,10 @@ module toe_ingress_tb;
                  && !(cookie_stall_percent != 0 && $urandom_range(99) < cookie_stall_percent);
     if (!reset && cookie_valid && cookie_ready) begin
       Frame frame;
-      if (cookie_request.syn) syn_requests++;
+      if (cookie_request.syn) begin
+        if (syn_requests >= syn_ends) error("SYN cookie request before the SYN's last beat");
+        syn_requests++;
+      end
       if (expect_cookies.size() == 0) begin
         error("unexpected cookie request");
       end else begin
@@ -534,6 +546,7 @@ module toe_ingress_tb;
     beats_taken = 0;
     headers_taken = 0;
     syn_requests = 0;
+    syn_ends = 0;
     syn_verdicts = 0;
     syn_verdicts_ahead = 0;
     for (int e = 0; e < 128; e++) begin
@@ -860,17 +873,22 @@ module toe_ingress_tb;
     finish();
   endtask
 
-  // SYNs go to the cookie unit ahead of their checksum verdicts, passing or
-  // failing, with two and three beats and the cookie side free.
+  // SYNs go to the cookie unit after their last beat and ahead of their
+  // checksum verdicts, passing or failing, with two and three beats, with 450
+  // data bytes in 16 beats, or with a 12-cycle pause before the last beat.
   task automatic test_syn_ahead();
     Frame frame;
     byte unsigned payload[$];
+    byte unsigned data[$];
     start("syn_ahead");
+    for (int i = 0; i < 450; i++) data.push_back(8'(i * 13 + 7));
     for (int i = 0; i < 40; i++) begin
       int r;
       r = i % 4;
       frame = build(32'h0f000000 + 32'(i), cfg.resolver_address[r], 16'(7000 + i), cfg.resolver_port[r],
-                    32'(i * 7919), 32'h0, 8'h02, payload, (i % 3) * 12, (i % 2) * 8, 0, i % 3 == 1, 0);
+                    32'(i * 7919), 32'h0, 8'h02, i % 8 == 6 ? data : payload, (i % 3) * 12, (i % 2) * 8, 0,
+                    i % 3 == 1 || i % 16 == 6, 0);
+      if (i % 8 == 3) frame.pause = 12;
       queue_frame(frame);
       if (i % 5 == 4) begin
         frame = data_frame(110 + i % 3, 5 + i, 0, 0, 0, 1'b0, 0);
