@@ -420,9 +420,12 @@ module toe_cookie
     end
   end
 
-  // A SYN waits at the exit for its verdict and leaves without a SYN-ACK when
-  // the verdict fails. A SYN-ACK that the response queue refuses also holds
-  // the exit, and the whole ring waits behind either.
+  // A SYN leaves the exit with its SYN-ACK on a passing verdict and without
+  // one on a failing verdict. The ingress sends a SYN only after its last
+  // beat, so its verdict is normally in before the SYN gets here. The exit
+  // still waits for a missing verdict, which keeps each verdict with its own
+  // SYN. A SYN-ACK that the response queue refuses holds the exit, and the
+  // whole ring waits behind it.
   assign synack_valid = exit_syn && head_valid && head_pass;
   assign advance = !exit_syn || (head_valid && (!head_pass || synack_ready));
 
