@@ -1201,3 +1201,175 @@ covering cases are planned with the RTL change and do not exist yet.
        queries keep an empty cycle from lane 25 only and take two visits
        from lanes 26 to 29, 2.49 request cycles on average, not 2.53.
      - none (wording and figures)
+
+Third review of the rate revision
+---------------------------------
+
+The rate revision with rows 60 to 75 fixed was reviewed a third time from
+the requirements, the plan and the interface alone. Cycles count from the
+dispatch ``d`` of a walk, as in the second review. Row 80 is a case of the
+frozen design that the revision's restated latency bound left out. Its fix
+is open: the interface states the case as an exception, and its covering
+case stands as a listed miss. The other covering cases are planned with
+the RTL change and do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 76
+     - One walk holds a 40-byte query Q1 from lane 0 and a 17-byte query Q2
+       behind it. Q1's first visit counts its unread length as 17 and keeps
+       two empty cycles. In ``d + 6`` the length register shows 40 and
+       Q1's second visit is issued, but Q2's prefix lies in the first
+       visit's cells, so the coarse stage replays it. ``m_axis`` carries
+       Q1's first beat, Q2 and then Q1's last 8 bytes as a message of their
+       own, and Q2's length overwrites Q1's. With Q1's length known from an
+       earlier segment, the empty cycles after its first visit break the
+       back-to-back pass and allow the same replay.
+     - serious
+     - A replay is made only when the query ahead ends in the beat just
+       taken (its length at most 32 times the beats taken of it), and
+       empty cycles are kept only after the visit that sends a query's last
+       beat, a query of unread length counting as 17 bytes. The other
+       visits of a pass stay back to back, and the next prefix is replayed
+       from the cells of the query's last visit.
+     - ``+test=prefix`` case ``long_then_replay`` (planned): the Q1 and Q2
+       shape with Q1's length unread and known, both queries whole and in
+       order on ``m_axis``, Q1's beats back to back; extractor unit bench:
+       grants counted, no replay from the first visit
+   * - 77
+     - An earlier segment read the prefix of a 40-byte query whose header
+       has QR 1, so the segment that completes it issues both visits back
+       to back. The fine stage fails the first beat in ``d + 6``, but the
+       second beat has no replay bit and reaches the fine stage in
+       ``d + 7``, before the failure reaches the slot, so 8 bytes of an
+       invalid query leave with ``tlast``. A later query that a replay read
+       and that takes its own pass fails the same way.
+     - serious
+     - While the failed register is set, the fine stage also drops every
+       beat that is not a first beat. Beats carry their position, and the
+       beats of one query reach the fine stage with no other beat between
+       them.
+     - ``+test=prefix`` case ``failed_long_query`` (planned): both shapes,
+       nothing on ``m_axis``, one RST, ``INVALID_QUERY`` 1 and ``QUERIES``
+       unchanged; extractor unit bench with the same timing
+   * - 78
+     - Four connections in turn send four-beat segments every 16 cycles,
+       each with a 17-byte query from lane 0 and a 33-byte one behind it.
+       The interface counted the 33-byte query as one replay (2.4 request
+       cycles, walk time 12), so the traffic met every condition. The first
+       visit keeps only one empty cycle, so the 33-byte query takes a pass
+       of two visits: 5.2 request cycles in four beats, a walk time of 19,
+       and about 0.77 beats a cycle at the ingress.
+     - serious
+     - The interface counts the queries as the plan serves them: a later
+       query is replayed only from the visit that sends the last beat of
+       the query before it, and only when that visit's replays cover each
+       of its beats. Any other later query is counted with a first visit
+       (1.4, 6) and a visit for each further beat. The plan and the
+       interface give the case as one that does not hold the rate.
+     - extractor unit bench case ``two_beat_later_query`` (planned): the
+       17- and 33-byte segment, four visits' worth of request cycles counted
+       by grants (one empty), write-back in ``d + 16``
+   * - 79
+     - Four connections in turn each send a row 56 segment and, eight
+       cycles later, a two-beat keepalive, one beat a cycle. The interface
+       spaced only walked segments a walk time apart, so the traffic met
+       its conditions. Each keepalive's event waits at the head of the
+       event queue until its connection's walk has written back, in
+       ``d + 11``, and holds every event behind it. Each 20-cycle period
+       needs at least 24 cycles of dispatch, and the cycle model gives 805
+       to 820 beats per 1000 cycles.
+     - serious
+     - The interface spaces every segment of a connection, walked or not,
+       at least one walk time after the connection's previous walked
+       segment. Five connections with each keepalive a walk time after its
+       walked segment hold the full rate in the cycle model in all 984
+       orders of a period, whatever the keepalive's release time (8 to 16
+       cycles).
+     - the plan's cycle model (both keepalive rows); ``+test=workload
+       +seed=2`` figure ``keepalive_beats_per_kcycle`` (planned), which must
+       reach 1,000 for the five-connection traffic
+   * - 80
+     - A client sends bytes 16 to 31 first, which are held as a range, and
+       then bytes 0 to 15, whose prefix gives a 30-byte query. The filling
+       segment's event is released in cycle 18. Its walk finds the query
+       incomplete, and the query leaves only through the merge: the hole
+       engine's read and issue (7 cycles), the merge's table trip (5), the
+       merge event (1) and the extractor (9). The first beat is valid after
+       40 cycles, against the requirement's 28 without contention, and
+       after up to 88 when four held ranges are merged in turn.
+     - serious, open
+     - Open. This revision keeps the frozen path and states the case in
+       the plan's latency section (40 cycles with one range held, at most
+       44, 60, 75 and 88 for one to four ranges merged in turn) and in the
+       interface as an exception to the 28-cycle bound, to be put to the
+       customer. The case is closed by issuing the merge from the header
+       result of the filling segment instead of after its event, which
+       takes the engine's read and the merge's table trip off the path.
+     - ``+test=latency`` case ``hole_fill`` (planned): the two-segment
+       shape with one and with four held ranges, printing
+       ``FIGURE hole_fill_latency_cycles``, a listed miss against 28 and
+       checked against the stated 40 and 88
+   * - 81
+     - Two 18-byte queries from lane 26: the first counted as 17 puts the
+       next prefix at 45 and 17 more bytes end at 63, so the empty cycle is
+       kept, as for the 17-byte pair at lane 26. The replay finds the second
+       query cut off and a visit follows. Row 75 had lane 26 take two
+       visits, which gave 2.49 request cycles for the opening's 18-byte
+       pairs.
+     - minor
+     - Lanes 25 and 26 keep the empty cycle and then take a visit (3.8
+       request cycles, walk time 18), lanes 27 to 29 take two visits (2.8,
+       17), so the 18-byte pairs average 2.53 request cycles and 12.84
+       cycles of walk time. The opening still holds the full rate in the
+       cycle model, with at most 10 entries in the two queues.
+     - none (figures; the plan's cycle model)
+   * - 82
+     - A 40-byte first query of unknown length keeps two empty cycles after
+       its first visit, so the first visit behind it is issued in ``d + 3``
+       and its cells reach the window register in ``d + 8``, two cycles
+       after the length register is loaded. The plan decided the rewind's
+       drop in the load cycle, which would let those cells through. A bank
+       wait of the first visit shifts the cycles the same way.
+     - minor
+     - The drop is held from the length register's load until the cells of
+       the query's first further visit reach the window register, and
+       every cell that arrives in between is dropped. Only a first beat
+       loads the length register.
+     - ``+test=prefix`` case ``rewound_walk`` (planned), extended with two
+       empty cycles after the long query's first visit and a bank wait on
+       it
+   * - 83
+     - The interface's table charged a replay to the first visit of a
+       40-byte query of unknown length (23 bytes follow it when counted as
+       17), which gives 8.8 request cycles and 18 of walk time, while its
+       text and the plan gave 7.8. The empty cycle lies among the five
+       rewound cycles.
+     - minor
+     - The replay row is counted only for the visit that sends the last
+       beat of the query before it, the rule of row 76, so the table gives
+       7.8 and a walk time of 17.
+     - none (wording)
+   * - 84
+     - A silent close, a split prefix, a FIN without a walk or a walk at a
+       lowered query limit writes its tracking entry and takes a descriptor
+       place at dispatch. Dispatched in the cycle in which another walk's
+       end reaches its slot, it makes two write-backs and two places in one
+       cycle, and the plan gave neither an order nor a stall.
+     - minor
+     - The tracking table takes one walk write a cycle beside an
+       allocation. A walk's write-back goes first, because it carries the
+       connection margin, and an event that writes at dispatch stays in the
+       class register for a cycle. Walks that wait for a place write back
+       oldest first, one a cycle.
+     - extractor unit bench case ``dispatch_write_back`` (planned): an RST
+       and a lowered-limit walk each dispatched in the cycle of another
+       connection's write-back, both entries written, places and deltas in
+       write-back order

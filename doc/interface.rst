@@ -234,8 +234,12 @@ From the last beat of a segment that completes a query to the first beat of
 the first query that it completes on ``m_axis`` takes at most 28 cycles when
 no output is held off, no other walk is in work and the writer holds none of
 the buffer banks that the query's first read needs. A writer that holds them
-can add up to three cycles. Later queries of the same segment follow in
-stream order as the walk reaches them. No bound is given for them: up to
+can add up to three cycles. A query whose bytes become whole only when a
+held range (an earlier out-of-order segment) is merged is an exception in
+this revision: its first beat takes 40 cycles when that range is the only
+one held, and at most 44, 60, 75 or 88 cycles when one, two, three or four
+held ranges must be merged in turn. Later queries of the same segment
+follow in stream order as the walk reaches them. No bound is given for them: up to
 three one-beat queries that lie, with their prefixes, in the 64 bytes that
 the first one's visit reads (below) leave on consecutive cycles, and the
 next query six or seven cycles later. The
@@ -258,11 +262,12 @@ received bytes in visits. A visit reads 64 bytes of the stream from a
 multiple of 32: the 32-byte block that holds the first byte of a query beat
 and the block after it, where beat ``j`` of a query whose first byte (after
 the prefix) is stream byte ``q`` starts at ``q + 32j``. A later query is
-replayed from the visit before it, with no visit of its own, when that
-visit's 64 bytes hold its prefix and every byte of it. The walk also reads
-the prefix after its last query when at least two of its bytes are
-received, in a replay or a visit by the same rule. Each walk is counted as
-follows:
+replayed, with no visit of its own, from the visit that sends the last beat
+of the query before it, when that visit's 64 bytes hold its prefix and
+every byte of it and the visit's replays (below) cover each of its beats.
+A replayed query takes one replay for each beat. The walk also reads the
+prefix after its last query when at least two of its bytes are received,
+in a replay or a visit by the same rule. Each walk is counted as follows:
 
 .. list-table:: Cost of a walk
    :header-rows: 1
@@ -273,14 +278,15 @@ follows:
    * - first visit
      - 1.4
      - 11
-   * - each replay, at most two a visit: a later query, or the prefix
-       after the walk's last query, when at least 19 received bytes from
-       its prefix on follow the query before it in the visit's 64 bytes, a
-       query whose length the walk has not yet read counting as 17 bytes
+   * - each replay, at most two a visit and only for the visit that sends
+       the last beat of the query before it: a later query's beat, or the
+       prefix after the walk's last query, when at least 19 received bytes
+       from its prefix on follow the query before it in the visit's 64
+       bytes, a query whose length the walk has not yet read counting as
+       17 bytes
      - 1
      - 1
-   * - the first visit of a later query that does not lie whole in the
-       64 bytes of the visit before it
+   * - the first visit of a later query that is not replayed
      - 1.4
      - 6
    * - the second visit of a query longer than 32 bytes whose length is not
@@ -299,9 +305,10 @@ read it. The conditions are:
 - over any 10 consecutive segments, the request cycles of their walks add
   up to at most 0.8 times their beats, and the walk times to at most four
   times their beats;
-- a segment that is walked arrives at least one walk time (that of the
-  walk before it) after the previous walked segment of its connection, and
-  any two segments of one connection arrive at least eight cycles apart;
+- every segment of a connection, walked or not, arrives at least one walk
+  time (that of the walk before it) after the previous walked segment of
+  its connection, and any two segments of one connection arrive at least
+  eight cycles apart;
 - the header ops spread over the connection table's banks, as the keyed
   hash spreads them;
 - no output is held off.
@@ -315,8 +322,12 @@ own, 2.8 request cycles and a walk time of 17, and the rate is not held.
 Neither is it for three-beat segments that each carry one whole 40-byte
 query, at 7.8 request cycles a segment, nor for a connection that sends
 three 17-byte queries in the 64 bytes of one visit every 12 cycles, whose
-two replays give a walk time of 13. One connection alone is served at
-the walk rate.
+two replays give a walk time of 13. Four-beat segments with a 17-byte
+query from lane 0 and a 33-byte one behind it, and nothing after it, get
+one replay, so the 33-byte query takes two visits of its own: 5.2 request
+cycles in four beats. A keepalive sent eight cycles after a walked segment
+of its connection does not meet the spacing either. One connection alone
+is served at the walk rate.
 
 Query egress
 ------------

@@ -630,18 +630,29 @@ the next cell.
 
 The rules that keep walks apart and in order are these:
 
-- A walk takes its queries one after another. When the next query's prefix
-  lies in the cells of the walk's last visit, within the held bytes, and an
-  empty request cycle was kept for it (below), the window register keeps
-  its cells for one more cycle and the coarse stage takes them again at
-  that prefix (a replay). It reads the length, and the query is sent from
-  those cells if it lies whole in them and an empty request cycle was kept
-  for each of its beats. Any other query gets a pass, one visit for each of
-  its beats, issued back to back.
-- A visit is followed by one empty request cycle for each replay that its
-  cells can hold (another prefix and at least 17 bytes held in them, at
-  most two), so that no cell arrives while the window register is in use.
-  A replay that turns out not to be needed leaves its empty cycle unused.
+- A walk takes its queries one after another. When the query ahead ends in
+  the beat that the coarse stage has just taken, the next query's prefix
+  lies in the same cells, within the held bytes, and an empty request cycle
+  was kept for it (below), the window register keeps its cells for one more
+  cycle and the coarse stage takes them again at that prefix (a replay).
+  It reads the length, and the query is sent from those cells if it lies
+  whole in them and an empty request cycle was kept for each of its beats.
+  Any other query gets a pass, one visit for each of its beats, issued back
+  to back. The query ahead ends in the beat when its length is at most 32
+  times the beats taken of it, a compare of the length register with the
+  beat's position. A longer query therefore sends all its beats before a
+  later prefix is looked at, and that prefix is replayed from the cells of
+  the query's last visit.
+- The visit that sends the last beat of a query is followed by one empty
+  request cycle for each replay that its cells can hold (another prefix
+  and at least 17 bytes held in them, at most two), so that no cell
+  arrives while the window register is in use. The other visits of a pass
+  keep none and stay back to back. A query whose length the walk has not
+  read counts as 17 bytes, so the first visit of a query of unknown length
+  is taken to be its last. When the length register then shows a longer
+  query, no replay is made, and the empty cycles lie among the five in
+  which the ring head waits for that register (below). A replay that turns
+  out not to be needed leaves its empty cycle unused as well.
 - A walk starts another query, in a replay or in a pass, only while the
   connection's query count leaves room for it: the queries served before
   the walk, with every query of the walk that the coarse stage has taken,
@@ -653,7 +664,13 @@ The rules that keep walks apart and in order are these:
   The register is set when the fine stage takes a first beat that fails the
   header check, and cleared when it takes a first beat without the replay
   bit that passes. While it is set, the fine stage drops every replayed
-  beat, and a beat that is dropped changes nothing. A load of the window
+  beat and every beat that is not a first beat, and a beat that is dropped
+  changes nothing. Every beat carries its position in its query. The
+  further beats of a query of known length follow its first beat back to
+  back and reach the fine stage before a failed check reaches the slot, so
+  the register must drop them. The beats of one query reach the fine stage
+  with no other beat between them, so a further beat always finds the
+  register as its own first beat left it. A load of the window
   register leaves the failed register alone, whatever walk the cells
   belong to, because they reach the fine stage only after the replays of
   the cells before them. The walk then ends at the failed check, and the
@@ -672,11 +689,18 @@ The rules that keep walks apart and in order are these:
   query takes its further visits at once, and every visit issued behind its
   first one is dropped between the window register and the coarse stage and
   issued again after them (a rewind), so its first beat leaves at once and
-  no other beat comes between its beats. The first visit behind it is in
-  the window register in the cycle in which the length register is loaded,
-  so the drop is decided from that register, and no rewound cell reaches the
-  coarse stage. A rewound prefix is therefore never taken, counted against
-  the query limit or written into the length register.
+  no other beat comes between its beats. The drop is held from the cycle
+  in which the length register is loaded until the cells of the query's
+  first further visit reach the window register, and every cell that
+  arrives in between is dropped. The request register keeps a visit until
+  every bank that it asks has granted, and the buffer returns cells a fixed
+  time after the grant, so no cell of a visit behind the first one reaches
+  the window register before the length register is loaded. Empty cycles
+  and bank waits of the first visit only move those cells later, so the
+  drop cannot be decided in the load cycle alone. No rewound cell reaches
+  the coarse stage, and a rewound prefix is therefore never taken, counted
+  against the query limit or written into the length register. Only the
+  first beat of a query loads the length register.
 - A read that finds the rotator held is issued again together with every
   later read, so a held egress delays the walks and loses nothing. While the
   egress is held, the rotator keeps its window and its beat whether or not
@@ -702,6 +726,16 @@ The rules that keep walks apart and in order are these:
   in the cycle in which the end reaches the slot and is not registered
   first, because a registered write-back leaves row 56 no connection margin
   (Extractor rate).
+- The tracking table takes one write of a walk's fields a cycle, beside an
+  allocation. Ends reach the slots from the fine stage, one a cycle. Walks
+  that wait for a place write back oldest first, one a cycle, and a walk
+  whose end reaches its slot while another waits writes back after it. An
+  event that writes its entry at dispatch (a silent close, a split prefix,
+  a FIN without a walk, or a walk that starts no query at a lowered limit)
+  is not dispatched in a cycle in which a walk writes back and stays in the
+  class register for the next cycle. The write-back goes first because it
+  carries the connection margin. So two such writes never meet, and the
+  descriptor queue takes at most one place a cycle, in write-back order.
 - A walk never starts while another walk of the same connection is in work
   and has not written back, and any other event of that connection waits at
   the head of the queue until then. After the write-back, an ACK or retire
@@ -913,9 +947,9 @@ replay follows a cycle behind.
   27 to 29 fewer than 17 bytes of the second query lie in the cells, so no
   empty cycle is kept, and the second query takes a pass of its own whose
   visit reads its prefix: two visits. Two 18-byte queries keep an empty
-  cycle from lane 25 as well, where the replay finds the second query cut
-  off and a visit follows (three request cycles), and take two visits from
-  lanes 26 to 29. A visit waits while the writer holds one of
+  cycle from lanes 25 and 26 as well, where the replay finds the second
+  query cut off and a visit follows (three request cycles), and take two
+  visits from lanes 27 to 29. A visit waits while the writer holds one of
   its banks. Replaying the writer's traced bank requests against visits of
   two cells, a visit waits 0.28 to 0.43 cycles in the opening and 0.85 to
   0.88 in the steady part of the workload while writes go first, and 0.16
@@ -953,7 +987,10 @@ replay follows a cycle behind.
   only 16 or 17 cycles after the walk ahead started. On the frozen RTL the
   next event waited for the walk's finish, 22 to 27 cycles in row 56.
   Taking the descriptor place at the write-back adds no cycle while a
-  place is free.
+  place is free. An event that is not walked (an ACK or a retire) waits
+  at the head of the event queue for the same write-back, so the spacing
+  applies to every segment that follows a walked one, and events behind
+  the waiting one wait with it.
 - Descriptor places. A place is held from the write-back, through the
   finish two cycles later, until the delta has returned and the descriptor
   has left. From the finish that took 10.4 cycles on average in the steady
@@ -993,7 +1030,7 @@ cover the replayed waits. An earlier version of the model stood a backlog
 of 16 events for a full verdict queue and counted no place before an entry
 could leave, so it missed the fall of ``header_space`` at about ten.
 
-.. list-table:: Cycle model, three-beat two-query segments, six places
+.. list-table:: Cycle model, three-beat two-query segments, six places, with keepalives in the last two rows
    :header-rows: 1
 
    * - Traffic
@@ -1020,7 +1057,17 @@ could leave, so it missed the fall of ``header_space`` at about ten.
        spread over the lanes
      - 1000
      - 333
-     - 9 (6 in the verdict queue), ``header_space`` never low
+     - 10 (18-byte pairs), ``header_space`` never low
+   * - row 56 walks of four connections, each followed 8 cycles later by
+       a two-beat keepalive of its connection
+     - 805 to 820
+     - 161 to 164
+     - 16, low in 40% to 42% of cycles
+   * - the same over five connections, each keepalive at least 12 cycles
+       after its walked segment
+     - 1000
+     - 200
+     - 9, ``header_space`` never low
 
 The interface states the traffic that holds the full rate (Queries). Its
 figures come from two counts for each segment that completes a query:
@@ -1033,7 +1080,13 @@ figures come from two counts for each segment that completes a query:
   its length register has loaded, five cycles after its first visit, and
   every visit issued in between is rewound. A query whose length comes from
   the tracking entry or from a replay issues all its visits at once and
-  pays nothing more. The interface allows 0.8 of the beats, which is row
+  pays nothing more. Empty cycles are counted only after the visit that
+  sends the last beat of the query ahead. Those that the first visit of a
+  longer query of unknown length keeps lie among its five cycles and are
+  not counted again, so a 40-byte first query alone costs 7.8. A later
+  query is replayed only while the empty cycles kept cover each of its
+  beats, and any other later query is counted with a visit for each beat.
+  The interface allows 0.8 of the beats, which is row
   56's 2.4 request cycles in three beats. The model holds those over the
   whole range of waits. The share is averaged over 10 segments, about the
   ten events that wait between the table and the reader when
@@ -1044,8 +1097,9 @@ figures come from two counts for each segment that completes a query:
   in two visits (2.8) between segments without a walk. A block of 11 or 12
   such 40-byte walks in a row is the first to lose beats.
 - Walk time, from dispatch to the free slot: 11 cycles for the first
-  visit, one more for each replay (a replay that only reads the prefix
-  after the walk's last query included), one more for each further visit
+  visit, one more for each replay (each beat of a replayed query, and a
+  replay that only reads the prefix after the walk's last query), one more
+  for each further visit
   issued back to back (the beats of a query whose length is known) and six
   more for each visit that waits for a length read by an earlier visit or
   replay of the walk. A connection's next walk can start a cycle short of
@@ -1074,10 +1128,27 @@ By these counts the traffic of the cases above fares as follows:
 - Three 17-byte queries in the 64 bytes of one visit take two replays and a
   walk time of 13, so a connection that sends such segments every 12
   cycles does not hold the rate, while one that sends them every 13 does.
+- A later query of two beats is replayed only when two empty cycles were
+  kept. Four-beat segments that each carry a 17-byte query from lane 0
+  and a 33-byte one behind it, with no byte after it, keep one empty cycle
+  (the 33-byte query counted as 17 leaves too few bytes for a second). The
+  replay reads the length 33, and the query takes a pass of two visits:
+  1.4 + 1 + 1.4 + 1.4 = 5.2 request cycles in four beats, a write-back in
+  ``d + 16`` and a walk time of 19. The reader alone limits the ingress to
+  about 0.77 beats a cycle.
+- A segment that is not walked must also come a walk time after the
+  connection's walked one, because its event waits at the head of the
+  event queue for the write-back. Four connections in turn that each send
+  a row 56 segment and, eight cycles after it, a two-beat keepalive stall
+  the queue in every period of 20 cycles, and the model gives 805 to 820
+  beats per 1000 cycles. With five connections and each keepalive a walk
+  time after its walked segment, every order of the ten segments of a
+  period (984 orders) holds the full rate in the model, with the
+  keepalive's entry releasable 8, 12 or 16 cycles after its acceptance.
 - The workload's opening holds in the model. Each connection sends one
   such segment, so no connection spacing applies, and the model holds 333
   walks per 1000 cycles. Counted with 0.4 cycles of waiting a visit, its
-  17- and 18-byte pairs come to 2.44 and 2.49 request cycles a segment and
+  17- and 18-byte pairs come to 2.44 and 2.53 request cycles a segment and
   to walk times of 12.5 and 12.8 on average, a little above the
   interface's bounds of 2.4 and 12. With its replayed waits (0.16 to 0.20
   a visit) the request cycles come to 2.2 to 2.3.
@@ -1171,6 +1242,50 @@ same visit. On ``eb8e11e``, whose count was 28 with three visits and one
 rotator stage, the worst query of the latency test takes 28 cycles on every
 seed from 1 to 600. The count of 27 is not yet measured. The test sends
 two- and three-beat segments only, so longer segments are not measured.
+
+A query whose bytes become whole only through the merge of a held range
+misses the limit, and the frozen design has no shorter path for it. The
+segment that fills the gap in front of the range is released as an event
+in cycle 18, as above. Its walk reads the prefix and finds the query
+incomplete, and the hole engine takes the same event as its job. The query
+is sent by the walk of the merge's event, whose length is then known:
+
+.. list-table:: Latency through one merge, stages after the filling segment's event is released
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - hole engine: job loaded with the event, descriptor read issued
+     - 1
+   * - pool read: wrapper input register, macro read, data register
+     - 3
+   * - range compare register, engine issue state
+     - 2
+   * - reassembly op register, taken by the table
+     - 1
+   * - table: entry register, bank input register, macro read, first and
+       second stage
+     - 5
+   * - verdict queue: merge entry placed, event released
+     - 1
+   * - extractor, event queue place to output register (as above)
+     - 9
+   * - total after cycle 18
+     - 22
+
+The first beat is therefore valid after 40 cycles when the range is the
+only one listed. The engine reads one descriptor a cycle, so each further
+listed descriptor adds a cycle. A merge event that leaves ranges listed is
+released only once the engine is idle, a cycle after its own merge has
+returned. A query that needs several ranges, each merged from the event of
+the merge before it, pays the path from release to release again for each
+range: 12 cycles, one for each descriptor then listed, and the idle cycle
+while ranges stay listed. With four hole slots the bounds are 44,
+60, 75 and 88 cycles for one, two, three and four ranges merged in turn,
+all four slots listed. The interface states these as an exception to the
+limit, and design review row 80 keeps the case open. Issuing the merge
+from the header result, before the event, would take the engine and the
+merge's table trip off the path.
 
 Clocks and resets
 -----------------
