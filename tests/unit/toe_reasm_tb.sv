@@ -1307,6 +1307,189 @@ module toe_reasm_tb;
     check(writer_reads.size() == 0 && reader_reads.size() == 0, "banks: every granted read returned");
   endtask
 
+  // BANK ARBITER
+  // Requests are set after a rising edge and the grants that they give in
+  // that cycle are sampled before the next one.
+  logic [3:0] writer_granted;
+  logic [3:0] reader_granted;
+
+  task automatic offer(input int bank, input bit write_request, input bit write, input bit read_request, input int row = 0);
+    writer_request[bank] = write_request;
+    writer_write[bank] = write_request & write;
+    writer_row[bank] = 8'(row);
+    writer_data[bank] = pattern(bank, row + 40);
+    reader_request[bank] = read_request;
+    reader_row[bank] = 8'(row + 1);
+    #2;
+    writer_granted = writer_grant;
+    reader_granted = reader_grant;
+    step();
+  endtask
+
+  task automatic idle_banks();
+    writer_request = '0;
+    writer_write = '0;
+    reader_request = '0;
+    step(6);
+  endtask
+
+  task automatic test_arbiter();
+    int reader_valid_cycle[4];
+    int grant_cycle[4];
+    logic [3:0] waiting;
+
+    // A writer read goes ahead of the extractor, which takes the next cycle.
+    offer(1, 1'b1, 1'b0, 1'b1);
+    check(writer_granted[1] && !reader_granted[1], "arbiter: writer read goes ahead of the extractor");
+    offer(1, 1'b0, 1'b0, 1'b1);
+    check(reader_granted[1], "arbiter: extractor granted once the read is done");
+    idle_banks();
+
+    // A write gives way, and the refused write goes first in the next cycle,
+    // also against a new extractor request.
+    offer(1, 1'b1, 1'b1, 1'b1);
+    check(!writer_granted[1] && reader_granted[1], "arbiter: writer write gives way to the extractor");
+    offer(1, 1'b1, 1'b1, 1'b1);
+    check(writer_granted[1] && !reader_granted[1], "arbiter: refused write goes first in the next cycle");
+    offer(1, 1'b1, 1'b1, 1'b1);
+    check(!writer_granted[1] && reader_granted[1], "arbiter: a write granted last cycle gives way again");
+    idle_banks();
+
+    // The extractor loses to the refused write and two reads, so it has
+    // waited three cycles and then goes ahead of a read.
+    offer(2, 1'b1, 1'b1, 1'b1);
+    check(reader_granted[2], "arbiter: first visit takes the bank from a write");
+    offer(2, 1'b1, 1'b1, 1'b1);
+    check(writer_granted[2] && !reader_granted[2], "arbiter: refused write ahead of the next visit");
+    offer(2, 1'b1, 1'b0, 1'b1);
+    check(writer_granted[2] && !reader_granted[2], "arbiter: read ahead of a visit that waited one cycle");
+    offer(2, 1'b1, 1'b0, 1'b1);
+    check(writer_granted[2] && !reader_granted[2], "arbiter: read ahead of a visit that waited two cycles");
+    offer(2, 1'b1, 1'b0, 1'b1);
+    check(!writer_granted[2] && reader_granted[2], "arbiter: a visit that waited three cycles goes ahead of a read");
+    offer(2, 1'b1, 1'b0, 1'b0);
+    check(writer_granted[2], "arbiter: the read goes in the cycle after");
+    idle_banks();
+
+    // After three reads the waiting visit also goes ahead of a write that
+    // was not refused, and that write goes first in the next cycle.
+    offer(3, 1'b1, 1'b0, 1'b1);
+    offer(3, 1'b1, 1'b0, 1'b1);
+    offer(3, 1'b1, 1'b0, 1'b1);
+    check(writer_granted[3] && !reader_granted[3], "arbiter: three reads ahead of the visit");
+    offer(3, 1'b1, 1'b1, 1'b1);
+    check(!writer_granted[3] && reader_granted[3], "arbiter: a visit that waited three cycles goes ahead of a write");
+    offer(3, 1'b1, 1'b1, 1'b1);
+    check(writer_granted[3] && !reader_granted[3], "arbiter: the write refused behind it goes next");
+    idle_banks();
+
+    // Three banks requested together, each granted on its own: bank 0 at
+    // once, bank 1 behind one writer read, bank 2 behind two. The visit
+    // keeps its request up only on the banks still waiting.
+    for (int bank = 0; bank < 4; bank++) begin
+      reader_valid_cycle[bank] = -1;
+      grant_cycle[bank] = -1;
+    end
+    waiting = 4'b0111;
+    reader_row[0] = 8'd4;
+    reader_row[1] = 8'd5;
+    reader_row[2] = 8'd4;
+    writer_row[1] = 8'd2;
+    writer_row[2] = 8'd3;
+    for (int item = 0; item < 8; item++) begin
+      writer_request = 4'b0000;
+      writer_request[1] = item < 1;
+      writer_request[2] = item < 2;
+      writer_write = '0;
+      reader_request = waiting;
+      #2;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (reader_grant[bank]) begin
+          grant_cycle[bank] = item;
+        end
+        if (reader_read_valid[bank]) begin
+          reader_valid_cycle[bank] = item;
+        end
+      end
+      waiting = waiting & ~reader_grant;
+      step();
+    end
+    reader_request = '0;
+    check(grant_cycle[0] == 0 && grant_cycle[1] == 1 && grant_cycle[2] == 2 && grant_cycle[3] == -1, "arbiter: three banks of one visit granted apart");
+    check(reader_valid_cycle[0] == 3 && reader_valid_cycle[1] == 4 && reader_valid_cycle[2] == 5 && reader_valid_cycle[3] == -1, "arbiter: each bank returns its cell three cycles after its own grant");
+    idle_banks();
+  endtask
+
+  // Random requests on every bank, each held until it is granted, as both
+  // units do. Waits count the cycles from the request to its grant.
+  task automatic test_arbiter_random();
+    int writer_since[4];
+    int reader_since[4];
+    int worst_write;
+    int worst_read;
+    int worst_visit;
+    int both;
+    int writes;
+    int visits;
+
+    worst_write = 0;
+    worst_read = 0;
+    worst_visit = 0;
+    both = 0;
+    writes = 0;
+    visits = 0;
+    writer_request = '0;
+    reader_request = '0;
+    for (int item = 0; item < 3000; item++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (!writer_request[bank] && $urandom_range(9) < 7) begin
+          writer_request[bank] = 1'b1;
+          writer_write[bank] = $urandom_range(1);
+          writer_row[bank] = 8'($urandom_range(15));
+          writer_data[bank] = {8{$urandom()}};
+          writer_since[bank] = item;
+        end
+        if (!reader_request[bank] && $urandom_range(9) < 5) begin
+          reader_request[bank] = 1'b1;
+          reader_row[bank] = 8'($urandom_range(15));
+          reader_since[bank] = item;
+        end
+      end
+      #2;
+      for (int bank = 0; bank < 4; bank++) begin
+        both += int'(writer_grant[bank] && reader_grant[bank]);
+        if (writer_grant[bank]) begin
+          if (writer_write[bank]) begin
+            worst_write = item - writer_since[bank] + 1 > worst_write ? item - writer_since[bank] + 1 : worst_write;
+            writes++;
+          end else begin
+            worst_read = item - writer_since[bank] + 1 > worst_read ? item - writer_since[bank] + 1 : worst_read;
+          end
+        end
+        if (reader_grant[bank]) begin
+          worst_visit = item - reader_since[bank] + 1 > worst_visit ? item - reader_since[bank] + 1 : worst_visit;
+          visits++;
+        end
+      end
+      writer_granted = writer_grant;
+      reader_granted = reader_grant;
+      step();
+      writer_request = writer_request & ~writer_granted;
+      writer_write = writer_write & ~writer_granted;
+      reader_request = reader_request & ~reader_granted;
+    end
+    writer_request = '0;
+    writer_write = '0;
+    reader_request = '0;
+    step(6);
+    check(both == 0, "arbiter random: one grant a bank and cycle");
+    check(worst_visit <= 4, $sformatf("arbiter random: a visit granted within four cycles (worst %0d)", worst_visit));
+    check(worst_write <= 2, $sformatf("arbiter random: a write granted within two cycles (worst %0d)", worst_write));
+    check(worst_read <= 2, $sformatf("arbiter random: a writer read granted within two cycles (worst %0d)", worst_read));
+    check(worst_visit == 4 && worst_write == 2, "arbiter random: both worst waits reached");
+    check(writes > 1000 && visits > 1000, "arbiter random: writes and visits both granted often");
+  endtask
+
   // SEQUENCE
   initial begin
     reset = 1'b1;
@@ -1327,6 +1510,8 @@ module toe_reasm_tb;
     test_merge_order();
     test_backpressure();
     test_banks();
+    test_arbiter();
+    test_arbiter_random();
     test_allocators();
     test_group_drain(0, 80, 16);
     test_group_drain(1, 224, 32);
