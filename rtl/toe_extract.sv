@@ -61,6 +61,7 @@ module toe_extract
     conn_index_t index;
     flow_tag_t tag;
     seq_t rcv_nxt;
+    logic [3:0] last_cell;                        // cell of the last held byte, stream bits 8:5
     extent_t extent;
     logic [8:0] first;                            // snapshot first unconsumed byte, low bits
     logic [3:0] queries;
@@ -83,9 +84,8 @@ module toe_extract
 
   typedef enum logic [1:0] {
     SLOT_IDLE = 2'd0,
-    SLOT_FETCH = 2'd1,
-    SLOT_SETUP = 2'd2,
-    SLOT_FINISH = 2'd3
+    SLOT_WALK = 2'd1,
+    SLOT_DONE = 2'd2                              // written back, waiting for its finish
   } slot_state_t;
 
   typedef enum logic [1:0] {
@@ -101,18 +101,38 @@ module toe_extract
 
   typedef logic [$clog2(WALKS)-1:0] walk_t;
 
+  typedef struct packed {
+    walk_t slot;
+    logic [2:0] visit;
+    logic last;                                   // last visit of its pass
+    logic unknown;                                // first visit of a pass whose length is not known
+    logic [4:0] shift;                            // lane of the beat's first byte
+    logic [1:0] replays;                          // empty request cycles kept behind the visit
+  } visit_t;
+
   function automatic logic length_in_range(input logic [7:0] length, input logic high, input logic [7:0] limit);
     return !high & length >= 8'd17 & length <= limit;
   endfunction
 
-  function automatic logic [7:0] pick_lane(input logic [255:0] data, input logic [255:0] previous, input logic [4:0] lane,
-                                           input logic [4:0] shift);
-    logic [4:0] source_lane;
-    source_lane = lane + {2'b0, shift[2:0]};
-    if (shift != '0 & {1'b0, lane} + {1'b0, shift} <= 6'd31) begin
-      return previous[8*lane +: 8];
+  function automatic logic [3:0] beats_of(input logic [7:0] length);
+    return 4'((length - 8'd1) >> 5) + 4'd1;
+  endfunction
+
+  // Empty request cycles kept behind a query's last visit: one for each
+  // further prefix and 17 bytes that its cells hold, at most two.
+  function automatic logic [1:0] replays_of(input logic [9:0] held_after, input logic [6:0] window_after);
+    logic [9:0] bytes;
+    bytes = held_after[9] ? 10'd0 : held_after;
+    if ({3'b0, window_after} < bytes) begin
+      bytes = {3'b0, window_after};
     end
-    return data[8*source_lane +: 8];
+    if (bytes >= 10'd38) begin
+      return 2'd2;
+    end
+    if (bytes >= 10'd19) begin
+      return 2'd1;
+    end
+    return 2'd0;
   endfunction
 
   // TRACKING TABLE
@@ -129,8 +149,11 @@ module toe_extract
   logic [1:0] lookup_closing;
   logic track_write_ready;
   logic track_write_valid;
+  logic [4:0] track_write_entry;
   logic [8:0] track_write_first;
+  logic track_write_known;
   logic [8:0] track_write_end;
+  extent_t track_write_extent;
   logic [3:0] track_write_queries;
   logic track_write_admitted;
   logic track_write_closing;
@@ -141,10 +164,6 @@ module toe_extract
   queued_event_t [QUEUE_PLACES-1:0] place;
   queued_event_t head;
   logic event_accept;
-  logic [4:0] finish_entry;
-  conn_index_t finish_index;
-  extent_t finish_extent;
-  logic finish_cache;
 
   toe_extract_track track (
     .clk(clk),
@@ -169,11 +188,11 @@ module toe_extract
     .lookup_closing(lookup_closing),
     .write_ready(track_write_ready),
     .write_valid(track_write_valid),
-    .write_entry(finish_entry),
+    .write_entry(track_write_entry),
     .write_first(track_write_first),
-    .write_length_known(finish_cache),
+    .write_length_known(track_write_known),
     .write_end(track_write_end),
-    .write_extent(finish_extent),
+    .write_extent(track_write_extent),
     .write_queries(track_write_queries),
     .write_admitted(track_write_admitted),
     .write_closing(track_write_closing),
@@ -201,6 +220,7 @@ module toe_extract
     incoming.index = event_in.index;
     incoming.tag = event_in.after.tag;
     incoming.rcv_nxt = event_in.after.rcv_nxt;
+    incoming.last_cell = 4'((event_in.after.rcv_nxt[8:0] - 9'd1) >> 5);
     incoming.extent = event_in.after.extent;
     incoming.first = event_in.after.rcv_nxt[8:0] - event_in.after.held;
     incoming.queries = event_in.after.queries;
@@ -374,7 +394,7 @@ module toe_extract
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      candidate_changed[c] = (track_write_valid & track_write_ready & finish_entry == place[c].entry)
+      candidate_changed[c] = (track_write_valid & track_write_entry == place[c].entry)
                            | (close_valid & head.entry == place[c].entry);
     end
   end
@@ -414,29 +434,26 @@ module toe_extract
   logic [WALKS-1:0] finish_chosen;                // finish_slot, one-hot
   logic [WAITS-1:0] wait_valid;
   logic [WAITS-1:0] wait_returned;
+  logic [WAITS-1:0] wait_filled;                  // descriptor written, which a write-back place lacks until its finish
   logic [WAITS-1:0] wait_send;
   logic [WAITS-1:0][4:0] wait_entry;
   response_t [WAITS-1:0] wait_descriptor;
   logic wait_room;
   logic delta_room;
+  logic delta_owed;                               // a place taken at a write-back has no delta yet
   logic response_free;
   logic admission_free;
   logic admission_spare_valid;                    // a message behind the output register
   logic wait_to_response;
   logic finish_fire;
-  logic finish_load;
   logic wait_pop;
-  logic finish_delta;
-  logic finish_queue;
-  logic finish_push;
-  logic finish_response;
-  logic finish_claims_wait;
-  logic finish_claims_response;
+  logic writeback_claim;                          // a write-back that needs a place can go this cycle
 
   assign wait_room = !wait_valid[WAITS-1];
   assign response_free = !response_valid | response_ready;
   assign admission_free = !admission_spare_valid;
-  assign wait_to_response = wait_valid[0] & wait_returned[0] & wait_send[0] & response_free;
+  assign wait_to_response = wait_valid[0] & wait_returned[0] & wait_filled[0] & wait_send[0] & response_free;
+  assign delta_owed = |(wait_valid & ~wait_filled & ~wait_returned);
 
   // DISPATCH
   // An ACK or retire of a connection with a descriptor still waiting joins
@@ -448,8 +465,8 @@ module toe_extract
   logic walk_free;
   logic head_conflict;
   logic head_waits;
-  logic head_slot_held;                           // the head's connection holds a walk slot
-  logic head_descriptor_waits;                    // the head's connection has a descriptor waiting
+  logic head_slot_held;                           // the head's connection has a walk not yet written back
+  logic head_descriptor_waits;                    // the head's connection holds a place in the wait queue
   logic dispatch_allowed;
   logic ack_direct;
   logic dispatch_delta;
@@ -462,12 +479,14 @@ module toe_extract
   assign head_conflict = head.counted & head_slot_held;
   assign head_waits = head.counted & head_descriptor_waits;
 
+  // A delta pushed at dispatch waits behind every place taken at a
+  // write-back, so deltas leave and return in the order of their places.
   always_comb begin
     case (class_category)
-      CLASS_ACK: dispatch_allowed = ack_direct | (wait_room & !finish_claims_wait);
-      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & delta_room & !finish_claims_wait;
+      CLASS_ACK: dispatch_allowed = ack_direct | (wait_room & !writeback_claim);
+      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & delta_room & !writeback_claim & !delta_owed;
       CLASS_WALK: dispatch_allowed = walk_free;
-      CLASS_RETIRE: dispatch_allowed = !head_waits | (wait_room & !finish_claims_wait);
+      CLASS_RETIRE: dispatch_allowed = !head_waits | (wait_room & !writeback_claim);
       default: dispatch_allowed = 1'b1;
     endcase
   end
@@ -475,7 +494,7 @@ module toe_extract
   assign dispatch_fire = class_valid & !head_conflict & dispatch_allowed;
   assign dispatch_delta = dispatch_fire
                         & (class_category == CLASS_SILENT | class_category == CLASS_SPLIT | class_category == CLASS_FIN);
-  assign ack_direct = !head_waits & response_free & !wait_to_response & !finish_claims_response;
+  assign ack_direct = !head_waits & response_free & !wait_to_response;
   assign dispatch_queue = dispatch_fire & ((head_waits & class_category == CLASS_RETIRE)
                                          | (!ack_direct & class_category == CLASS_ACK));
   assign dispatch_response = dispatch_fire & class_category == CLASS_ACK & ack_direct;
@@ -504,65 +523,72 @@ module toe_extract
   end
 
   // WALK SLOTS
-  // Each slot carries the walk of one event. Passes of different slots share
-  // the reader port, the rotator and the egress in the order of the pass
-  // ring, so the cells of one pass reach the merge stage back to back.
+  // Each slot carries the walk of one event. A walk takes its queries one
+  // after another, either in a pass of visits from the ring or in a replay
+  // of the cells of its last visit, and writes back its tracking entry as
+  // soon as it takes no further query.
   slot_state_t [WALKS-1:0] slot_state;
-  logic [WALKS-1:0] slot_pass;                    // toggles with every pass
   logic [WALKS-1:0][4:0] slot_entry;
   conn_index_t [WALKS-1:0] slot_index;
   flow_tag_t [WALKS-1:0] slot_tag;
   seq_t [WALKS-1:0] slot_rcv_nxt;
   seq_t [WALKS-1:0] slot_rcv_plus;
   extent_t [WALKS-1:0] slot_extent;
+  logic [WALKS-1:0][3:0] slot_last_cell;
   logic [WALKS-1:0] slot_fin;
   logic [WALKS-1:0] slot_acknowledge;
   logic [WALKS-1:0][31:0] slot_client_address;
   logic [WALKS-1:0][15:0] slot_client_port;
   logic [WALKS-1:0][1:0] slot_resolver;
   seq_t [WALKS-1:0] slot_ack;
-  logic [WALKS-1:0][8:0] slot_first;
   logic [WALKS-1:0][8:0] slot_room;               // 256 less the bytes held at dispatch
-  logic [WALKS-1:0][3:0] slot_queries;
 
-  logic [WALKS-1:0][8:0] pass_position;
-  logic [WALKS-1:0][8:0] pass_remaining;
-  logic [WALKS-1:0] have_length;
-  logic [WALKS-1:0][7:0] pass_length;
-  logic [WALKS-1:0] too_long;
-  logic [WALKS-1:0] length_bad;
-  logic [WALKS-1:0] query_ok;
-  logic [WALKS-1:0][4:0] pass_shift;
-  logic [WALKS-1:0][1:0] beat_offset;
-  logic [WALKS-1:0][3:0] visit_last;              // visit of the query's last beat
-  logic [WALKS-1:0][3:0] visit_high;              // visit that holds the next prefix's high byte
-  logic [WALKS-1:0][3:0] visit_low;               // visit that holds the next prefix's low byte
-  logic [WALKS-1:0][4:0] pass_lane_low;           // lane of the next prefix's low byte
-  logic [WALKS-1:0][3:0] visits;
-  logic [WALKS-1:0][3:0] pass_cells;              // visits that read a cell, the rest only clock the merge
-  logic [WALKS-1:0] target_own;
-  logic [WALKS-1:0] next_captured;
-  logic [WALKS-1:0][7:0] high_byte;
-  logic [WALKS-1:0][7:0] next_low;
-  logic [WALKS-1:0] next_high;                    // the next prefix's high byte is not zero
-  logic [WALKS-1:0] next_checked;                // next_fits and next_bad hold the next prefix's checks
-  logic [WALKS-1:0] next_fits;
-  logic [WALKS-1:0] next_bad;
-  logic [WALKS-1:0] a_done;
-  logic [WALKS-1:0] header_bad;
+  // Query that the walk takes next
+  logic [WALKS-1:0][8:0] query_position;          // stream byte of its prefix
+  logic [WALKS-1:0][8:0] query_remaining;         // bytes held from its prefix on
+  logic [WALKS-1:0] query_known;
+  logic [WALKS-1:0][7:0] query_length;
 
+  // Pass of the walk
+  logic [WALKS-1:0][2:0] pass_cell;               // cell of the first beat's first byte
+  logic [WALKS-1:0][4:0] pass_shift;              // lane of that byte
+  logic [WALKS-1:0][3:0] pass_visits;
+  logic [WALKS-1:0][3:0] pass_taken;              // visits taken by the coarse stage
+  logic [WALKS-1:0] pass_known;                   // pass_visits is final
+  logic [WALKS-1:0] pass_prefix;                  // the first visit also reads the cell before
+  logic [WALKS-1:0][3:0] pass_held;               // cells with held bytes from pass_cell on
+  logic [WALKS-1:0][1:0] pass_last_replays;
+  logic [WALKS-1:0] pass_done;
+  logic [WALKS-1:0] in_ring;
+  logic [WALKS-1:0] need_pass;
+
+  // Progress and outcome
+  logic [WALKS-1:0][3:0] taken_count;             // queries before the walk and taken by the coarse stage
+  logic [WALKS-1:0] room;                         // taken_count below the query limit
+  logic [WALKS-1:0] failed;                       // a first beat failed its header check
+  logic [WALKS-1:0] stopped;                      // the walk takes no further query
+  outcome_t [WALKS-1:0] outcome;
+  logic [WALKS-1:0] cache_known;
+  logic [WALKS-1:0][8:0] cache_end;
   logic [WALKS-1:0][8:0] consumed;
   logic [WALKS-1:0][3:0] served;
+  logic [WALKS-1:0][3:0] query_count;             // queries before the walk and sent by it
+  logic [WALKS-1:0][8:0] next_first;              // first unconsumed byte after the sent queries
   logic [WALKS-1:0] admit;
   logic [WALKS-1:0] admitted_now;
-  outcome_t [WALKS-1:0] outcome;
-  logic [WALKS-1:0] walk_cache;
 
   // Slot picks
   logic free_any;
   walk_t free_slot;
   logic setup_from_slot;
   walk_t setup_slot;
+  logic [WALKS-1:0] setup_wanted;
+  logic ring_pop;
+  walk_t head_slot;
+
+  for (genvar s = 0; s < WALKS; s++) begin : g_want
+    assign setup_wanted[s] = need_pass[s] & !failed[s] & (!in_ring[s] | (ring_pop & head_slot == walk_t'(s)));
+  end
 
   always_comb begin
     free_any = 1'b0;
@@ -574,7 +600,7 @@ module toe_extract
         free_any = 1'b1;
         free_slot = walk_t'(s);
       end
-      if (slot_state[s] == SLOT_SETUP) begin
+      if (setup_wanted[s]) begin
         setup_from_slot = 1'b1;
         setup_slot = walk_t'(s);
       end
@@ -583,256 +609,211 @@ module toe_extract
 
   assign walk_free = free_any & !setup_from_slot;
 
-  // PASS DECISIONS
-  // A slot decides its pass from its own registers, so passes of other
-  // slots go on through the merge stage in the same cycle. The next prefix
-  // is checked a cycle after its capture, so that a walk whose next query
-  // is not complete finishes without another pass.
-  logic [WALKS-1:0] transition;
-  logic [WALKS-1:0] advance;
-  logic [WALKS-1:0] restart;
-  outcome_t [WALKS-1:0] outcome_next;
-  logic [WALKS-1:0] cache_next;
-  logic [WALKS-1:0][8:0] leftover;
-  logic [WALKS-1:0] leftover_none;
-  logic [WALKS-1:0] leftover_one;
-  logic [WALKS-1:0] limit_hit;
-
-  for (genvar s = 0; s < WALKS; s++) begin : g_decide
-    assign leftover[s] = pass_remaining[s] - {1'b0, pass_length[s]} - 9'd2;
-    assign limit_hit[s] = slot_queries[s] + served[s] >= cfg.queries_per_connection;
-
-    // The leftover checks are read only once the query is sent, which is
-    // cycles after the pass length last changed, so they come from registers.
-    always_ff @(posedge clk) begin
-      leftover_none[s] <= leftover[s] == 9'd0;
-      leftover_one[s] <= leftover[s] == 9'd1;
-    end
-
-    always_comb begin
-      transition[s] = 1'b0;
-      advance[s] = 1'b0;
-      restart[s] = 1'b0;
-      outcome_next[s] = END_NORMAL;
-      cache_next[s] = 1'b0;
-      if (slot_state[s] == SLOT_FETCH) begin
-        transition[s] = 1'b1;
-        if (header_bad[s] | length_bad[s]) begin
-          outcome_next[s] = END_INVALID;
-        end else if (!have_length[s] & pass_remaining[s][8:1] == '0) begin
-          outcome_next[s] = pass_remaining[s][0] ? END_SPLIT : END_NORMAL;
-        end else if (have_length[s] & !query_ok[s]) begin
-          cache_next[s] = 1'b1;
-        end else if (a_done[s] & limit_hit[s]) begin
-          outcome_next[s] = END_LIMIT;
-        end else if (a_done[s] & leftover_none[s]) begin
-          outcome_next[s] = END_NORMAL;
-        end else if (a_done[s] & leftover_one[s]) begin
-          outcome_next[s] = END_SPLIT;
-        end else if (a_done[s] & next_checked[s]) begin
-          advance[s] = 1'b1;
-          restart[s] = next_fits[s];
-          outcome_next[s] = next_bad[s] ? END_INVALID : END_NORMAL;
-          cache_next[s] = !next_bad[s] & !next_fits[s];
-        end else begin
-          transition[s] = 1'b0;
-        end
-      end
-    end
-  end
-
   // PASS SETUP
-  // A pass reads the cells from one prefix on, rotated so that the query
-  // behind that prefix starts in lane 0. A restarting slot goes first, and a
-  // new walk waits for the next cycle.
+  // A pass reads the beats of one query from the lane of its first body
+  // byte. A walk that needs its next pass goes first, and a new walk waits
+  // for the next cycle.
   logic setup_now;
+  logic setup_fetch;
   walk_t setup_target;
   logic [8:0] setup_position;
   logic [8:0] setup_remaining;
-  logic setup_have;
+  logic setup_known;
   logic [7:0] setup_length;
   extent_t setup_extent;
-  logic [4:0] setup_shift;
-  logic [1:0] setup_offset;
-  logic [3:0] setup_visits;
-  logic [3:0] setup_cells;
-  logic setup_length_bad;
-  logic setup_query_ok;
-  logic setup_fetch;
+  logic [3:0] setup_last_cell;
   logic [7:0] dispatch_length;
   logic dispatch_length_bad;
-  logic dispatch_query_ok;
   logic dispatch_fetch;
-
-  assign setup_now = dispatch_walk | setup_from_slot;
-  assign setup_target = setup_from_slot ? setup_slot : free_slot;
-
-  always_comb begin
-    if (setup_from_slot) begin
-      setup_position = pass_position[setup_slot];
-      setup_remaining = pass_remaining[setup_slot];
-      setup_length = pass_length[setup_slot];
-      setup_extent = slot_extent[setup_slot];
-    end else begin
-      setup_position = class_first;
-      setup_remaining = class_remaining;
-      setup_length = dispatch_length;
-      setup_extent = head.extent;
-    end
-  end
 
   assign dispatch_length = 8'(class_span - 9'd2);
   assign dispatch_length_bad = class_length_known & !length_in_range(dispatch_length, 1'b0, cfg.max_query_length);
   // A walk of a known query is classified only when the query is held whole.
-  assign dispatch_query_ok = class_length_known & !dispatch_length_bad;
-  assign dispatch_fetch = class_remaining[8:1] != '0 & (!class_length_known | dispatch_query_ok);
+  assign dispatch_fetch = class_remaining[8:1] != '0 & !dispatch_length_bad;
 
-  // A slot restarts only after its next prefix was checked to fit, so the
-  // new pass has a good length and a complete query.
-  assign setup_have = setup_from_slot | class_length_known;
-  assign setup_length_bad = !setup_from_slot & dispatch_length_bad;
-  assign setup_query_ok = setup_from_slot | dispatch_query_ok;
+  assign setup_now = dispatch_walk | setup_from_slot;
+  assign setup_target = setup_from_slot ? setup_slot : free_slot;
   assign setup_fetch = setup_from_slot | dispatch_fetch;
 
-  assign setup_shift = setup_position[4:0] + 5'd2;
-  assign setup_offset = setup_shift == 5'd1 ? 2'd2 : 2'd1;
-
-  // Visits that matter to the merge stage are counted here from the length,
-  // so that the merge stage only compares the visit number.
-  logic [8:0] setup_length_plus;
-  logic [3:0] setup_visit_last;
-  logic [3:0] setup_visit_high;
-  logic [3:0] setup_visit_low;
-
-  assign setup_length_plus = {1'b0, setup_length} + 9'd1;
-  assign setup_visit_last = {2'b0, setup_offset} + {1'b0, 3'((setup_length - 8'd1) >> 5)};
-  assign setup_visit_high = {2'b0, setup_offset} + {1'b0, setup_length[7:5]};
-  assign setup_visit_low = {2'b0, setup_offset} + setup_length_plus[8:5];
-
-  // Cells past the held bytes are not read, but their visits still pass
-  // through the merge stage, because a beat is completed by the visit after
-  // it.
-  assign setup_cells = 4'((10'(setup_position[4:0]) + 10'(setup_remaining) + 10'd31) >> 5);
-
-  // Visits of a new walk are counted from the class registers and those of
-  // a restart from the slot, so that the choice between them comes last.
-  logic [1:0] restart_offset;
-  logic [3:0] restart_visits;
-  logic [1:0] dispatch_offset;
-  logic [3:0] dispatch_visits;
-  logic dispatch_prefix_only;
-
-  assign restart_offset = pass_position[setup_slot][4:0] == 5'd31 ? 2'd2 : 2'd1;
-  assign restart_visits = 4'((pass_remaining[setup_slot] + 9'd29) >> 5) + {2'b0, restart_offset};
-  assign dispatch_offset = class_first[4:0] == 5'd31 ? 2'd2 : 2'd1;
-  assign dispatch_visits = 4'((class_remaining + 9'd29) >> 5) + {2'b0, dispatch_offset};
-
-  // A new walk whose held bytes cannot hold the shortest valid query reads
-  // its prefix and nothing more.
-  assign dispatch_prefix_only = !class_length_known & class_remaining < 9'd19;
-
   always_comb begin
-    if (!setup_fetch) begin
-      setup_visits = 4'd0;
-    end else if (setup_from_slot) begin
-      setup_visits = restart_visits;
-    end else if (dispatch_prefix_only) begin
-      setup_visits = {2'b0, dispatch_offset};
+    if (setup_from_slot) begin
+      setup_position = query_position[setup_slot];
+      setup_remaining = query_remaining[setup_slot];
+      setup_known = query_known[setup_slot];
+      setup_length = query_length[setup_slot];
+      setup_extent = slot_extent[setup_slot];
+      setup_last_cell = slot_last_cell[setup_slot];
     end else begin
-      setup_visits = dispatch_visits;
+      setup_position = class_first;
+      setup_remaining = class_remaining;
+      setup_known = class_length_known;
+      setup_length = dispatch_length;
+      setup_extent = head.extent;
+      setup_last_cell = head.last_cell;
     end
   end
 
+  logic [8:0] setup_start;                        // first body byte of the query
+  logic [4:0] setup_lane;
+  logic [8:0] setup_held_bytes;                   // held from setup_start on
+  logic [3:0] setup_held;
+  logic setup_prefix;
+  logic [3:0] setup_visits;
+  logic [5:0] setup_tail;                         // bytes of the query's last beat
+  logic [9:0] setup_after;
+  logic [6:0] setup_window;
+  logic [1:0] setup_replays;
+
+  assign setup_start = setup_position + 9'd2;
+  assign setup_lane = setup_start[4:0];
+  assign setup_held_bytes = setup_remaining - 9'd2;
+  assign setup_held = setup_held_bytes == '0 & setup_lane == '0 ? 4'd0 : setup_last_cell - setup_start[8:5] + 4'd1;
+  assign setup_prefix = !setup_known & setup_lane[4:1] == '0;
+  assign setup_visits = setup_known ? beats_of(setup_length) : 4'd1;
+  assign setup_tail = !setup_known ? 6'd17 : setup_length[4:0] == '0 ? 6'd32 : {1'b0, setup_length[4:0]};
+  assign setup_after = {1'b0, setup_held_bytes} - (setup_known ? {2'b0, setup_length} : 10'd17);
+  assign setup_window = 7'd64 - {2'b0, setup_lane} - {1'b0, setup_tail};
+  assign setup_replays = replays_of(setup_after, setup_window);
+
   // PASS RING
-  // Passes with cells to read wait here in issue order. The head is the pass
-  // whose cells arrive next. It leaves when its last cell is taken or when
-  // its slot decides early.
+  // Passes wait here in the order they were set up and issue their visits
+  // in that order. The issue pointer runs ahead of the coarse stage, and a
+  // pass leaves at the head once the coarse stage has taken all its visits.
   walk_t [WALKS-1:0] ring;
   logic [2:0] ring_count;
   logic [2:0] issue_offset;                       // ring place of the pass being issued
-  logic [3:0] issue_next;
-  logic [3:0] expect_next;
-  logic [2:0] generation;
-  walk_t head_slot;
-  logic ring_pop;
+  logic [2:0] issue_next;                         // its next visit
   logic ring_push;
-  logic head_done;
 
   assign head_slot = ring[0];
+  assign ring_pop = ring_count != '0 & pass_done[head_slot];
+  assign ring_push = setup_now & setup_fetch;
 
   // CELL REQUESTS
+  // A visit requests the cell of its beat's first byte and the cell after
+  // it, and the first visit of a query of unknown length whose prefix
+  // starts in lane 30 or 31 also the cell before. The cells are consecutive,
+  // so they lie in different banks, and each bank grants on its own. A
+  // request stays up only on the banks still waiting.
   logic request_valid;
-  logic [1:0] request_bank;
-  logic [7:0] request_row;
-  logic [3:0] request_visit;
-  logic [2:0] request_generation;
   walk_t request_slot;
-  logic request_pass;
+  logic [2:0] request_visit;
+  logic request_last;
+  logic request_unknown;
   logic [4:0] request_shift;
-  logic request_granted;
-  logic request_dummy;                            // a visit without a read, granted at once
+  logic [1:0] request_bank;                       // bank of the beat's first cell
+  logic request_granted;                          // every requested bank granted
+  logic [1:0] request_replays;
   logic request_free;
   logic request_load;
-  logic issue_from_ring;
-  walk_t issue_slot;
-  logic [2:0] issue_cell_base;
-  extent_t issue_extent;
-  logic [3:0] issue_visits;
-  logic issue_dummy;
-  logic issue_pass;
-  logic [4:0] issue_shift;
-  logic [3:0] issue_visit;
-  logic issue_ok;
-  logic issue_last;
-  logic [2:0] issue_cell;
-  logic [1:0] issue_bank;
-  logic [3:0] issue_lanes;
+  logic [1:0] hold;                               // empty request cycles still to keep
   logic egress_held;
-  logic rotate_valid;
+  logic coarse_valid;
+  walk_t coarse_slot;
+  logic length_rewind;
   logic arrival_drop;
-  logic arrival_accept;
+  logic rewind;
 
   // The grant crosses the die, so it only selects between next states that
   // are ready before it arrives.
-  assign request_granted = (request_valid & request_dummy) | |(reader_grant & reader_request);
-  assign request_free = !request_valid | request_granted;
+  assign request_granted = request_valid & (reader_request & ~reader_grant) == '0;
+  assign request_replays = request_last ? pass_last_replays[request_slot] : 2'd0;
+  assign request_free = !request_valid | (request_granted & request_replays == '0);
+  assign rewind = length_rewind | arrival_drop;
 
-  assign issue_from_ring = issue_offset != ring_count;
+  // Ring source
+  logic from_ring;
+  walk_t ring_slot;
+  logic [2:0] ring_cell;
+  logic [3:0] ring_next_plus;
+
+  assign from_ring = issue_offset < ring_count;
+  assign ring_slot = ring[issue_offset];
+  assign ring_cell = pass_cell[ring_slot] + issue_next;
+  assign ring_next_plus = {1'b0, issue_next} + 4'd1;
+
+  // Rewind source: the second visit of the query whose length was just read
+  logic [7:0] coarse_length;
+  logic [2:0] rewind_cell;
+  logic rewind_last;
+
+  assign rewind_cell = pass_cell[coarse_slot] + 3'd1;
+  assign rewind_last = coarse_length <= 8'd64;
+
+  logic issue_ring;
+  logic issue_setup;
+  walk_t issue_slot;
+  logic [2:0] issue_visit;
+  logic issue_last;
+  logic issue_unknown;
+  logic [4:0] issue_shift;
+  logic [2:0] issue_cell;
+  extent_t issue_extent;
+  logic issue_low;
+  logic issue_high;
+  logic issue_prefix;
+  logic [1:0] issue_bank;
+  logic [3:0] issue_lanes;
+  logic [3:0][7:0] issue_row;
+
+  assign issue_ring = from_ring & request_free & hold == '0 & !(egress_held & coarse_valid) & !length_rewind;
+  assign issue_setup = !from_ring & ring_push & request_free & hold == '0 & !(egress_held & coarse_valid) & !length_rewind;
+  assign request_load = length_rewind | issue_ring | issue_setup;
 
   always_comb begin
-    if (issue_from_ring) begin
-      issue_slot = ring[issue_offset];
-      issue_cell_base = pass_position[issue_slot][7:5];
-      issue_extent = slot_extent[issue_slot];
-      issue_visits = visits[issue_slot];
-      issue_pass = slot_pass[issue_slot];
-      issue_shift = pass_shift[issue_slot];
+    if (length_rewind) begin
+      issue_slot = coarse_slot;
+      issue_visit = 3'd1;
+      issue_last = rewind_last;
+      issue_unknown = 1'b0;
+      issue_shift = pass_shift[coarse_slot];
+      issue_cell = rewind_cell;
+      issue_extent = slot_extent[coarse_slot];
+      issue_low = 4'd1 < pass_held[coarse_slot];
+      issue_high = 4'd2 < pass_held[coarse_slot];
+      issue_prefix = 1'b0;
+    end else if (from_ring) begin
+      issue_slot = ring_slot;
       issue_visit = issue_next;
-      issue_ok = !transition[issue_slot];
+      issue_last = ring_next_plus == pass_visits[ring_slot];
+      issue_unknown = issue_next == '0 & !pass_known[ring_slot];
+      issue_shift = pass_shift[ring_slot];
+      issue_cell = ring_cell;
+      issue_extent = slot_extent[ring_slot];
+      issue_low = {1'b0, issue_next} < pass_held[ring_slot];
+      issue_high = ring_next_plus < pass_held[ring_slot];
+      issue_prefix = issue_next == '0 & pass_prefix[ring_slot];
     end else begin
       issue_slot = setup_target;
-      issue_cell_base = setup_position[7:5];
-      issue_extent = setup_extent;
-      issue_visits = setup_visits;
-      issue_pass = !slot_pass[setup_target];
-      issue_shift = setup_shift;
       issue_visit = '0;
-      issue_ok = setup_now & setup_fetch;
+      issue_last = setup_visits == 4'd1;
+      issue_unknown = !setup_known;
+      issue_shift = setup_lane;
+      issue_cell = setup_start[7:5];
+      issue_extent = setup_extent;
+      issue_low = setup_held != '0;
+      issue_high = setup_held > 4'd1;
+      issue_prefix = setup_prefix;
     end
-    issue_ok = issue_ok & !(egress_held & rotate_valid);
   end
 
-  assign issue_last = issue_visit + 4'd1 == issue_visits;
-  // The first visit of a pass always reads, so only the ring's registers
-  // decide a visit without a read.
-  assign issue_dummy = issue_from_ring & issue_next >= pass_cells[issue_slot];
-  assign issue_cell = issue_cell_base + issue_visit[2:0];
   assign issue_bank = issue_cell[1:0] + issue_extent[1:0];
-  assign request_load = request_free & issue_ok;
 
   always_comb begin
+    logic [2:0] next_cell;
+    logic [2:0] previous_cell;
+    next_cell = issue_cell + 3'd1;
+    previous_cell = issue_cell - 3'd1;
     for (int b = 0; b < 4; b++) begin
-      issue_lanes[b] = issue_ok & !issue_dummy & issue_bank == 2'(b);
+      issue_lanes[b] = (issue_low & issue_bank == 2'(b)) | (issue_high & issue_bank + 2'd1 == 2'(b))
+                     | (issue_prefix & issue_bank - 2'd1 == 2'(b));
+      if (issue_bank == 2'(b)) begin
+        issue_row[b] = {issue_extent, issue_cell[2]};
+      end else if (issue_bank + 2'd1 == 2'(b)) begin
+        issue_row[b] = {issue_extent, next_cell[2]};
+      end else begin
+        issue_row[b] = {issue_extent, previous_cell[2]};
+      end
     end
   end
 
@@ -840,124 +821,118 @@ module toe_extract
     if (reset) begin
       request_valid <= 1'b0;
       reader_request <= '0;
+    end else if (length_rewind) begin
+      request_valid <= 1'b1;
+      reader_request <= issue_lanes;
+    end else if (arrival_drop) begin
+      request_valid <= 1'b0;
+      reader_request <= '0;
+    end else if (request_load) begin
+      request_valid <= 1'b1;
+      reader_request <= issue_lanes;
     end else begin
-      request_valid <= issue_ok | (request_valid & !request_granted);
-      if (request_free) begin
-        reader_request <= issue_lanes;
-      end
+      request_valid <= request_valid & !request_granted;
+      reader_request <= reader_request & ~reader_grant;
     end
   end
 
-  // Loaded whenever the request is free, since a request that is not
-  // issued leaves them unused.
   always_ff @(posedge clk) begin
-    if (request_free) begin
-      request_bank <= issue_bank;
-      request_dummy <= issue_dummy;
-      request_row <= {issue_extent, issue_cell[2]};
-      request_visit <= issue_visit;
-      request_generation <= generation;
+    if (request_load) begin
       request_slot <= issue_slot;
-      request_pass <= issue_pass;
+      request_visit <= issue_visit;
+      request_last <= issue_last;
+      request_unknown <= issue_unknown;
       request_shift <= issue_shift;
+      request_bank <= issue_bank;
+      reader_row <= issue_row;
     end
   end
+
+  // A visit with replays keeps its empty cycles once every bank has granted.
+  always_ff @(posedge clk) begin
+    if (reset | rewind) begin
+      hold <= '0;
+    end else if (request_granted & request_replays != '0) begin
+      hold <= request_replays - 2'd1;
+    end else if (hold != '0) begin
+      hold <= hold - 2'd1;
+    end
+  end
+
+  // ISSUE POINTER
+  // A rewind points the issue back at the visit that is to arrive next: the
+  // second visit of a long query whose length was just read, or the visit
+  // whose cell found the window in use.
+  visit_t [2:0] flight_visit;
+  logic [2:0] flight_visit_valid;
+  walk_t drop_slot;
+  logic [2:0] drop_visit;
+  logic [2:0] drop_place;
+  logic [2:0] rewind_place;
+  logic [2:0] count_after_pop;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      reader_row[b] = request_row;
+    if (flight_visit_valid[2]) begin
+      drop_slot = flight_visit[2].slot;
+      drop_visit = flight_visit[2].visit;
+    end else if (flight_visit_valid[1]) begin
+      drop_slot = flight_visit[1].slot;
+      drop_visit = flight_visit[1].visit;
+    end else if (flight_visit_valid[0]) begin
+      drop_slot = flight_visit[0].slot;
+      drop_visit = flight_visit[0].visit;
+    end else begin
+      drop_slot = request_slot;
+      drop_visit = request_visit;
     end
+    drop_place = '0;
+    rewind_place = '0;
+    for (int i = WALKS - 1; i >= 0; i--) begin
+      if (3'(i) < ring_count & ring[i] == drop_slot) begin
+        drop_place = 3'(i);
+      end
+      if (3'(i) < ring_count & ring[i] == coarse_slot) begin
+        rewind_place = 3'(i);
+      end
+    end
+    drop_place = drop_place - 3'(ring_pop);
+    rewind_place = rewind_place - 3'(ring_pop);
   end
 
-  // ARRIVALS
-  // The grant-to-data delay is fixed, so a short shift register names the
-  // cell that each returning read belongs to.
-  logic [2:0] flight_valid;
-  logic [2:0] flight_dummy;
-  logic [2:0][1:0] flight_bank;
-  logic [2:0][3:0] flight_visit;
-  logic [2:0][2:0] flight_generation;
-  walk_t [2:0] flight_slot;
-  logic [2:0] flight_pass;
-  logic [2:0][4:0] flight_shift;
+  assign count_after_pop = ring_count - 3'(ring_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      flight_valid <= '0;
+      issue_offset <= '0;
+      issue_next <= '0;
+    end else if (length_rewind) begin
+      issue_offset <= rewind_place + 3'(rewind_last);
+      issue_next <= rewind_last ? 3'd0 : 3'd2;
+    end else if (arrival_drop) begin
+      issue_offset <= drop_place;
+      issue_next <= drop_visit;
+    end else if (issue_ring) begin
+      issue_offset <= issue_offset - 3'(ring_pop) + 3'(issue_last);
+      issue_next <= issue_last ? 3'd0 : issue_next + 3'd1;
+    end else if (issue_setup) begin
+      issue_offset <= count_after_pop + 3'(issue_last);
+      issue_next <= issue_last ? 3'd0 : 3'd1;
     end else begin
-      flight_valid <= {flight_valid[1:0], request_granted};
+      issue_offset <= issue_offset - 3'(ring_pop);
     end
   end
-
-  always_ff @(posedge clk) begin
-    flight_bank <= {flight_bank[1:0], request_bank};
-    flight_dummy <= {flight_dummy[1:0], request_dummy};
-    flight_visit <= {flight_visit[1:0], request_visit};
-    flight_generation <= {flight_generation[1:0], request_generation};
-    flight_slot <= {flight_slot[1:0], request_slot};
-    flight_pass <= {flight_pass[1:0], request_pass};
-    flight_shift <= {flight_shift[1:0], request_shift};
-  end
-
-  // The bank and the coarse rotation of an arriving cell are also kept
-  // one-hot, a copy for every four byte lanes, because one select for all
-  // 256 bits is too slow on its buffer tree at placement.
-  localparam int SELECT_COPIES = 8;
-
-  logic [SELECT_COPIES-1:0][3:0] arrival_bank;
-  logic [SELECT_COPIES-1:0][3:0] arrival_quarter;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
-      for (int b = 0; b < 4; b++) begin
-        arrival_bank[copy][b] <= flight_bank[1] == 2'(b);
-        arrival_quarter[copy][b] <= flight_shift[1][4:3] == 2'(b);
-      end
-    end
-  end
-
-  // A cell of a pass that was decided early is dropped quietly. A cell of
-  // the head pass that finds the rotate stage full rewinds the requests to
-  // it, since every later cell would arrive out of place.
-  logic arrival_live;
-  logic rotate_free;
-  logic rotate_consume;
-  logic [255:0] arrival_data;
-
-  assign arrival_live = flight_valid[2] & (reader_read_valid[flight_bank[2]] | flight_dummy[2])
-                      & flight_generation[2] == generation
-                      & ring_count != '0 & flight_slot[2] == head_slot & flight_pass[2] == slot_pass[head_slot]
-                      & !transition[head_slot];
-  assign arrival_accept = arrival_live & flight_visit[2] == expect_next & rotate_free;
-  assign arrival_drop = arrival_live & !arrival_accept;
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      arrival_data[8*i +: 8] = '0;
-      for (int b = 0; b < 4; b++) begin
-        arrival_data[8*i +: 8] = arrival_data[8*i +: 8] | ({8{arrival_bank[i / 4][b]}} & rb_read_data[b][8*i +: 8]);
-      end
-    end
-  end
-
-  assign head_done = arrival_accept & expect_next + 4'd1 == visits[head_slot];
-  assign ring_pop = ring_count != '0 & (head_done | transition[head_slot]);
-  assign ring_push = setup_now & setup_fetch;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ring_count <= '0;
     end else begin
-      ring_count <= ring_count - 3'(ring_pop) + 3'(ring_push);
+      ring_count <= count_after_pop + 3'(ring_push);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WALKS; i++) begin
-      logic [2:0] place_after;
-      place_after = ring_count - 3'(ring_pop);
-      if (ring_push & place_after == 3'(i)) begin
+      if (ring_push & count_after_pop == 3'(i)) begin
         ring[i] <= setup_target;
       end else if (ring_pop & i < WALKS - 1) begin
         ring[i] <= ring[i + 1];
@@ -965,209 +940,390 @@ module toe_extract
     end
   end
 
-  logic [2:0] offset_after_pop;
+  // ARRIVALS
+  // The grant-to-data delay is fixed, so a short shift register per bank
+  // names the window part of each returning cell, and the visit itself
+  // follows its last grant. Cells of one visit arrive before any cell of
+  // the next, because a visit is requested only after every bank of the one
+  // before it has granted. A rewind drops everything in flight.
+  localparam logic [1:0] PART_LOW = 2'd0;
+  localparam logic [1:0] PART_HIGH = 2'd1;
+  localparam logic [1:0] PART_PREFIX = 2'd3;
 
-  assign offset_after_pop = issue_offset - 3'(ring_pop & issue_offset != '0);
+  logic [3:0][2:0] flight_valid;
+  logic [3:0][2:0][1:0] flight_part;
+  visit_t request_record;
+
+  always_comb begin
+    request_record.slot = request_slot;
+    request_record.visit = request_visit;
+    request_record.last = request_last;
+    request_record.unknown = request_unknown;
+    request_record.shift = request_shift;
+    request_record.replays = request_replays;
+  end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_offset <= '0;
-      issue_next <= '0;
-      expect_next <= '0;
-      generation <= '0;
+    if (reset | rewind) begin
+      flight_valid <= '0;
+      flight_visit_valid <= '0;
     end else begin
-      if (arrival_drop) begin
-        issue_offset <= '0;
-        issue_next <= expect_next;
-        generation <= generation + 3'd1;
-      end else if (request_load & issue_last) begin
-        issue_offset <= offset_after_pop + 3'd1;
-        issue_next <= '0;
-      end else if (request_load) begin
-        issue_offset <= offset_after_pop;
-        issue_next <= issue_visit + 4'd1;
-      end else begin
-        issue_offset <= offset_after_pop;
-        if (ring_pop & issue_offset == '0) begin
-          issue_next <= '0;
-        end
+      for (int b = 0; b < 4; b++) begin
+        flight_valid[b] <= {flight_valid[b][1:0], request_valid & reader_request[b] & reader_grant[b]};
       end
-      if (ring_pop) begin
-        expect_next <= '0;
-      end else if (arrival_accept) begin
-        expect_next <= expect_next + 4'd1;
-      end
+      flight_visit_valid <= {flight_visit_valid[1:0], request_granted};
     end
   end
 
-  // ROTATE STAGE
-  logic rotate_clk;
-  logic [255:0] rotate_data;
-  logic [3:0] rotate_visit;
-  walk_t rotate_slot;
-  logic rotate_pass;
-  logic [4:0] rotate_shift;
-  logic [4:0] header_shift;                       // copy of rotate_shift for the header lanes alone
-  logic [4:0] pick_shift;                         // copy of rotate_shift for the prefix picks alone
-  walk_t egress_slot;                             // copy of rotate_slot for the egress context alone
-  logic [WALKS-1:0] rotate_select;                // rotate_slot, one-hot, for the slot captures
-  logic [WALKS-1:0] stage_select;                 // rotate_slot, one-hot, for the slot fields
-  logic [255:0] coarse;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      flight_part[b] <= {flight_part[b][1:0], 2'(b) - request_bank};
+    end
+    flight_visit <= {flight_visit[1:0], request_record};
+  end
+
+  // The part selects of an arriving cell are also kept one-hot, a copy for
+  // every four byte lanes, because one select for all 256 bits is too slow
+  // on its buffer tree at placement.
+  localparam int SELECT_COPIES = 8;
+
+  logic [SELECT_COPIES-1:0][3:0] arrival_low;
+  logic [SELECT_COPIES-1:0][3:0] arrival_high;
+  logic [3:0] arrival_prefix;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      for (int b = 0; b < 4; b++) begin
+        arrival_low[copy][b] <= flight_valid[b][1] & flight_part[b][1] == PART_LOW;
+        arrival_high[copy][b] <= flight_valid[b][1] & flight_part[b][1] == PART_HIGH;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      arrival_prefix[b] <= flight_valid[b][1] & flight_part[b][1] == PART_PREFIX;
+    end
+  end
+
+  // WINDOW REGISTER
+  // The window holds the cells of one visit: two bytes of the cell before
+  // (window bytes 0 and 1), the beat's first cell (2 to 33) and the cell
+  // after it (34 to 65). After the visit's own step the coarse stage may
+  // take it again once for each empty request cycle kept behind the visit,
+  // and until then an arriving cell is dropped and requested again.
+  logic window_valid;                             // a whole visit waiting for its coarse step
+  logic [1:0] window_use;                         // replay steps still reserved
+  visit_t window_visit;
+  logic [WALKS-1:0] window_select;                // window_visit.slot, one-hot
+  logic [255:0] window_low;
+  logic [255:0] window_high;
+  logic [15:0] window_prefix;
+  logic coarse_advance;
+  logic visit_step;
+  logic window_accept;
+  logic [3:0] arriving;
+  logic low_arrives;
+  logic high_arrives;
+  logic prefix_arrives;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      arriving[b] = flight_valid[b][2] & reader_read_valid[b];
+    end
+  end
+
+  assign low_arrives = |(arriving & {flight_part[3][2] == PART_LOW, flight_part[2][2] == PART_LOW,
+                                      flight_part[1][2] == PART_LOW, flight_part[0][2] == PART_LOW});
+  assign high_arrives = |(arriving & {flight_part[3][2] == PART_HIGH, flight_part[2][2] == PART_HIGH,
+                                       flight_part[1][2] == PART_HIGH, flight_part[0][2] == PART_HIGH});
+  assign prefix_arrives = |(arriving & {flight_part[3][2] == PART_PREFIX, flight_part[2][2] == PART_PREFIX,
+                                         flight_part[1][2] == PART_PREFIX, flight_part[0][2] == PART_PREFIX});
+
+  assign window_accept = (!window_valid & window_use == '0)
+                       | (coarse_advance & ((window_valid & window_visit.replays == '0)
+                                          | (!window_valid & window_use == 2'd1)));
+  assign arrival_drop = arriving != '0 & !window_accept & !length_rewind;
+
+  logic [255:0] arrival_low_data;
+  logic [255:0] arrival_high_data;
+  logic [15:0] arrival_prefix_data;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      coarse[8*i +: 8] = '0;
-      for (int q = 0; q < 4; q++) begin
-        coarse[8*i +: 8] = coarse[8*i +: 8] | ({8{arrival_quarter[i / 4][q]}} & arrival_data[8*((i + 8*q) % 32) +: 8]);
+      arrival_low_data[8*i +: 8] = '0;
+      arrival_high_data[8*i +: 8] = '0;
+      for (int b = 0; b < 4; b++) begin
+        arrival_low_data[8*i +: 8] = arrival_low_data[8*i +: 8] | ({8{arrival_low[i / 4][b]}} & rb_read_data[b][8*i +: 8]);
+        arrival_high_data[8*i +: 8] = arrival_high_data[8*i +: 8] | ({8{arrival_high[i / 4][b]}} & rb_read_data[b][8*i +: 8]);
       end
+    end
+    arrival_prefix_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      arrival_prefix_data = arrival_prefix_data | ({16{arrival_prefix[b]}} & rb_read_data[b][255:240]);
     end
   end
 
-  toe_clock_gate rotate_gate (
+  logic low_clk;
+  logic high_clk;
+  logic prefix_clk;
+
+  toe_clock_gate low_gate (
     .clk(clk),
-    .enable(arrival_accept),
+    .enable(low_arrives & window_accept),
     .test_enable(test_enable),
-    .gated_clk(rotate_clk)
+    .gated_clk(low_clk)
   );
 
-  (* keep *)
-  always_ff @(posedge rotate_clk) begin
-    rotate_data <= coarse;
-    rotate_visit <= flight_visit[2];
-    rotate_slot <= flight_slot[2];
-    rotate_pass <= flight_pass[2];
-    rotate_shift <= flight_shift[2];
+  toe_clock_gate high_gate (
+    .clk(clk),
+    .enable(high_arrives & window_accept),
+    .test_enable(test_enable),
+    .gated_clk(high_clk)
+  );
+
+  toe_clock_gate prefix_gate (
+    .clk(clk),
+    .enable(prefix_arrives & window_accept),
+    .test_enable(test_enable),
+    .gated_clk(prefix_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    window_low <= arrival_low_data;
+  end
+
+  always_ff @(posedge high_clk) begin
+    window_high <= arrival_high_data;
+  end
+
+  always_ff @(posedge prefix_clk) begin
+    window_prefix <= arrival_prefix_data;
+  end
+
+  logic window_load;
+
+  assign window_load = flight_visit_valid[2] & window_accept & !length_rewind;
+
+  always_ff @(posedge clk) begin
+    if (reset | length_rewind) begin
+      window_valid <= 1'b0;
+      window_use <= '0;
+    end else begin
+      if (visit_step) begin
+        window_use <= window_visit.replays;
+      end else if (!window_valid & window_use != '0 & coarse_advance) begin
+        window_use <= window_use - 2'd1;
+      end
+      window_valid <= window_load | (window_valid & !visit_step);
+    end
   end
 
   (* keep *)
-  always_ff @(posedge rotate_clk) begin
-    header_shift <= flight_shift[2];
+  always_ff @(posedge clk) begin
+    if (window_load) begin
+      window_visit <= flight_visit[2];
+      for (int s = 0; s < WALKS; s++) begin
+        window_select[s] <= flight_visit[2].slot == walk_t'(s);
+      end
+    end
   end
 
-  (* keep *)
-  always_ff @(posedge rotate_clk) begin
-    pick_shift <= flight_shift[2];
+  // COARSE STAGE
+  // The coarse stage shifts the window by whole eight-byte steps, keeping
+  // the 41 bytes from which the fine stage takes the beat, and picks the two
+  // bytes in front of the beat into the length register. It takes a visit
+  // once the window holds it whole, or takes the window again (a replay) at
+  // the next query's prefix or at the next beat of a replayed query.
+  logic [WALKS-1:0] coarse_select;                // coarse_slot, one-hot
+  logic [327:0] coarse_data;
+  logic [2:0] coarse_fine;                        // byte shift left to the fine stage
+  logic [2:0] header_fine;                        // copy of coarse_fine for the header lanes alone
+  logic [5:0] coarse_shift;                       // window byte of the beat's prefix
+  logic coarse_first;                             // first beat of its query
+  logic coarse_read;                              // the length was read by this step
+  logic coarse_replay;
+  logic coarse_last;                              // last beat of a query of known length
+  logic coarse_fresh;                             // first cycle of the beat in the coarse register
+  logic coarse_length_high;                       // the length register's first byte is not zero
+  logic [7:0] coarse_left;                        // query bytes from this beat on
+  logic [8:0] coarse_position;                    // stream byte of the query's prefix
+  logic [8:0] coarse_remaining;                   // bytes held from that prefix on
+  logic [6:0] coarse_window_left;                 // window bytes from the beat on
+  logic replay_beat;
+  logic replay_query;
+  logic replay_step;
+  logic coarse_load;
+  logic [5:0] replay_shift;
+  logic [5:0] step_shift;
+  logic [7:0] step_hot;
+  logic [527:0] window_bytes;
+  logic [327:0] shifted;
+  logic [15:0] picked;
+
+  assign coarse_advance = !coarse_valid | egress_ready;
+  assign visit_step = window_valid & coarse_advance & !length_rewind;
+  assign replay_step = replay_beat | replay_query;
+  assign coarse_load = visit_step | replay_step;
+
+  assign window_bytes = {window_high, window_low, window_prefix};
+  assign step_shift = window_valid ? {1'b0, window_visit.shift} : replay_shift;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      step_hot[c] = step_shift[5:3] == 3'(c);
+    end
+    for (int j = 0; j < 41; j++) begin
+      shifted[8*j +: 8] = '0;
+      for (int c = 0; c < 8; c++) begin
+        if (8 * c + j < 66) begin
+          shifted[8*j +: 8] = shifted[8*j +: 8] | ({8{step_hot[c]}} & window_bytes[8*(8*c + j) +: 8]);
+        end
+      end
+    end
+    picked = '0;
+    for (int f = 0; f < 8; f++) begin
+      if (step_shift[2:0] == 3'(f)) begin
+        picked = {shifted[8*f +: 8], shifted[8*(f + 1) +: 8]};
+      end
+    end
   end
 
-  (* keep *)
-  always_ff @(posedge rotate_clk) begin
-    egress_slot <= flight_slot[2];
+  // Context of a visit's own step, from the window and its walk
+  logic [8:0] window_position;
+  logic [8:0] window_remaining;
+  logic [7:0] window_length;
+
+  always_comb begin
+    window_position = '0;
+    window_remaining = '0;
+    window_length = '0;
     for (int s = 0; s < WALKS; s++) begin
-      rotate_select[s] <= flight_slot[2] == walk_t'(s);
-      stage_select[s] <= flight_slot[2] == walk_t'(s);
+      if (window_select[s]) begin
+        window_position = window_position | query_position[s];
+        window_remaining = window_remaining | query_remaining[s];
+        window_length = window_length | query_length[s];
+      end
+    end
+  end
+
+  // Context of a replay, from the step before it
+  logic [7:0] next_shift;
+  logic [8:0] next_position;
+  logic [8:0] next_remaining;
+
+  assign next_shift = {2'b0, coarse_shift} + coarse_left + 8'd2;
+  assign next_position = coarse_position + {1'b0, coarse_length} + 9'd2;
+  assign next_remaining = coarse_remaining - {1'b0, coarse_length} - 9'd2;
+  assign replay_shift = replay_beat ? coarse_shift + 6'd32 : next_shift[5:0];
+
+  logic coarse_clk;
+
+  toe_clock_gate coarse_gate (
+    .clk(clk),
+    .enable(coarse_load),
+    .test_enable(test_enable),
+    .gated_clk(coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk) begin
+    coarse_data <= shifted;
+    coarse_shift <= step_shift;
+    if (visit_step) begin
+      coarse_slot <= window_visit.slot;
+      coarse_first <= window_visit.visit == '0;
+      coarse_read <= window_visit.unknown;
+      coarse_replay <= 1'b0;
+      coarse_last <= window_visit.last;
+      coarse_position <= window_position;
+      coarse_remaining <= window_remaining;
+      coarse_window_left <= 7'd64 - {2'b0, window_visit.shift};
+      if (window_visit.unknown) begin
+        coarse_length <= picked[7:0];
+        coarse_length_high <= picked[15:8] != '0;
+        coarse_left <= picked[7:0];
+      end else begin
+        coarse_length <= window_length;
+        coarse_length_high <= 1'b0;
+        coarse_left <= {window_length[7:5] - window_visit.visit, window_length[4:0]};
+      end
+    end else if (replay_beat) begin
+      coarse_first <= 1'b0;
+      coarse_read <= 1'b0;
+      coarse_last <= 1'b1;
+      coarse_window_left <= coarse_window_left - 7'd32;
+      coarse_left <= coarse_left - 8'd32;
+    end else begin
+      coarse_first <= 1'b1;
+      coarse_read <= 1'b1;
+      coarse_replay <= 1'b1;
+      coarse_position <= next_position;
+      coarse_remaining <= next_remaining;
+      coarse_window_left <= coarse_window_left - 7'(coarse_left) - 7'd2;
+      coarse_length <= picked[7:0];
+      coarse_length_high <= picked[15:8] != '0;
+      coarse_left <= picked[7:0];
+    end
+  end
+
+  // The fine shift and the slot are also kept in copies, so that the header
+  // check and the slot fields stay off the fan-out of the shift to the whole
+  // beat.
+  (* keep *)
+  always_ff @(posedge coarse_clk) begin
+    coarse_fine <= step_shift[2:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge coarse_clk) begin
+    header_fine <= step_shift[2:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge coarse_clk) begin
+    for (int s = 0; s < WALKS; s++) begin
+      coarse_select[s] <= visit_step ? window_visit.slot == walk_t'(s) : coarse_select[s];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rotate_valid <= 1'b0;
-    end else if (arrival_accept) begin
-      rotate_valid <= 1'b1;
-    end else if (rotate_consume) begin
-      rotate_valid <= 1'b0;
-    end
-  end
-
-  // MERGE AND PARSE
-  logic [255:0] fine;
-  logic [255:0] rotate_previous;
-  logic [255:0] merged;
-  logic [31:0] take_previous;
-  logic rotate_live;
-  logic emitted_valid;
-  logic rejected_valid;
-  walk_t emitted_slot;
-  logic [7:0] stage_length;
-  logic [1:0] stage_offset;
-  logic stage_query_ok;
-  logic stage_done;
-  logic stage_target_own;
-  logic stage_captured;
-  logic [7:0] stage_high_byte;
-  logic [8:0] stage_remaining;
-  logic [3:0] stage_visit_last;
-  logic [3:0] stage_visit_high;
-  logic [3:0] stage_visit_low;
-  logic [4:0] stage_lane_low;
-  logic stage_active;
-  logic in_query;
-  logic at_first;
-  logic at_last;
-  logic header_ok;
-  logic emit_want;
-  logic egress_ready;
-  logic stage_take;
-  logic egress_load;
-
-  // The slot fields are picked by AND-OR on the one-hot copy.
-  logic stage_fetch;
-  logic stage_pass;
-  logic stage_transition;
-
-  always_comb begin
-    stage_fetch = 1'b0;
-    stage_pass = 1'b0;
-    stage_transition = 1'b0;
-    stage_length = '0;
-    stage_offset = '0;
-    stage_query_ok = 1'b0;
-    stage_done = 1'b0;
-    stage_target_own = 1'b0;
-    stage_captured = 1'b0;
-    stage_high_byte = '0;
-    stage_remaining = '0;
-    stage_visit_last = '0;
-    stage_visit_high = '0;
-    stage_visit_low = '0;
-    stage_lane_low = '0;
-    for (int s = 0; s < WALKS; s++) begin
-      if (stage_select[s]) begin
-        stage_fetch = stage_fetch | slot_state[s] == SLOT_FETCH;
-        stage_pass = stage_pass | slot_pass[s];
-        stage_transition = stage_transition | transition[s];
-        stage_length = stage_length | pass_length[s];
-        stage_offset = stage_offset | beat_offset[s];
-        stage_query_ok = stage_query_ok | query_ok[s];
-        stage_done = stage_done | a_done[s];
-        stage_target_own = stage_target_own | target_own[s];
-        stage_captured = stage_captured | next_captured[s];
-        stage_high_byte = stage_high_byte | high_byte[s];
-        stage_remaining = stage_remaining | pass_remaining[s];
-        stage_visit_last = stage_visit_last | visit_last[s];
-        stage_visit_high = stage_visit_high | visit_high[s];
-        stage_visit_low = stage_visit_low | visit_low[s];
-        stage_lane_low = stage_lane_low | pass_lane_low[s];
+      coarse_valid <= 1'b0;
+      coarse_fresh <= 1'b0;
+    end else begin
+      if (coarse_advance) begin
+        coarse_valid <= coarse_load;
       end
+      coarse_fresh <= coarse_load;
     end
   end
 
-  assign rotate_live = rotate_valid & stage_fetch & stage_pass == rotate_pass & !stage_transition
-                     & !(rejected_valid & emitted_slot == rotate_slot);
+  // FINE STAGE
+  // The fine stage shifts by single bytes, checks the header of a first
+  // beat and the length that the coarse stage read, and loads the output
+  // register.
+  logic [255:0] fine;
+  logic [95:0] header_lanes;
+  logic header_ok;
+  logic egress_ready;
+  logic fine_take;
+  logic length_ok;
+  logic complete;                                 // the query is held whole
+  logic whole;                                    // the query lies whole in the window
+  logic read_sends;                               // a query read here is sent from these cells
+  logic at_last;
+  logic sendable;
+  logic egress_load;
+  logic room_here;
+  logic failed_here;
+  logic [9:0] length_plus;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      fine[8*i +: 8] = rotate_data[8*((i + int'(rotate_shift[2:0])) % 32) +: 8];
-      take_previous[i] = rotate_shift != '0 & 6'(i) + {1'b0, rotate_shift} <= 6'd31;
-      merged[8*i +: 8] = take_previous[i] ? rotate_previous[8*i +: 8] : fine[8*i +: 8];
+      fine[8*i +: 8] = coarse_data[8*(i + 2 + int'(coarse_fine)) +: 8];
     end
-  end
-
-  assign stage_active = rotate_live;
-  assign in_query = stage_query_ok & !stage_done & rotate_visit >= {2'b0, stage_offset} & rotate_visit <= stage_visit_last;
-  assign at_first = rotate_visit == {2'b0, stage_offset};
-  assign at_last = rotate_visit == stage_visit_last;
-
-  // QR 0, opcode 0, QDCOUNT 1, ANCOUNT 0, NSCOUNT 0, ARCOUNT at most 1.
-  // Lanes 2 to 11 are merged again from their own copy of the shift, which
-  // keeps the check off the shift's fan-out to the whole rotator.
-  logic [95:0] header_lanes;
-
-  always_comb begin
+    // QR 0, opcode 0, QDCOUNT 1, ANCOUNT 0, NSCOUNT 0, ARCOUNT at most 1
     header_lanes = '0;
     for (int i = 2; i < 12; i++) begin
-      header_lanes[8*i +: 8] = header_shift != '0 & 6'(i) + {1'b0, header_shift} <= 6'd31
-                             ? rotate_previous[8*i +: 8]
-                             : rotate_data[8*((i + int'(header_shift[2:0])) % 32) +: 8];
+      header_lanes[8*i +: 8] = coarse_data[8*(i + 2 + int'(header_fine)) +: 8];
     end
   end
 
@@ -1178,253 +1334,70 @@ module toe_extract
                    & {header_lanes[87:80], header_lanes[95:88]} <= 16'd1;
 
   assign egress_ready = !m_axis_tvalid | m_axis_tready;
+  assign fine_take = coarse_valid & egress_ready;
 
-  // A held egress holds the rotate stage whether or not its beat is a query
-  // beat, so the captures and the arrival do not wait for the query decode.
-  // A cell refused then is read again.
-  assign rotate_free = !rotate_valid | egress_ready;
-  assign rotate_consume = rotate_valid & egress_ready;
-  assign stage_take = stage_active & egress_ready;
-  assign emit_want = stage_active & in_query;
-  assign egress_load = emit_want & egress_ready & (!at_first | header_ok);
-
-  // EMISSION RECORD
-  // The end of a sent query and a failed header check reach the slot
-  // registers a cycle later, so the header check does not feed them. A slot
-  // with a failed check waiting here takes no further beat.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      emitted_valid <= 1'b0;
-      rejected_valid <= 1'b0;
-    end else begin
-      emitted_valid <= egress_load & at_last;
-      rejected_valid <= stage_take & in_query & at_first & !header_ok;
+  always_comb begin
+    room_here = 1'b0;
+    failed_here = 1'b0;
+    for (int s = 0; s < WALKS; s++) begin
+      room_here = room_here | (coarse_select[s] & room[s]);
+      failed_here = failed_here | (coarse_select[s] & failed[s]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    emitted_slot <= egress_slot;
-  end
+  assign length_plus = {2'b0, coarse_length} + 10'd2;
+  assign length_ok = length_in_range(coarse_length, coarse_length_high, cfg.max_query_length);
+  assign complete = {1'b0, coarse_remaining} >= length_plus;
+  assign whole = {1'b0, coarse_length} <= {2'b0, coarse_window_left};
+  // A replayed query of two beats needs a second empty cycle for its
+  // second beat.
+  assign read_sends = length_ok & complete & (!coarse_replay | (whole & (coarse_length <= 8'd32 | window_use != '0)));
+  assign at_last = coarse_read ? coarse_length <= 8'd32 : coarse_last;
+  assign sendable = coarse_valid & !failed_here & (!coarse_first | ((!coarse_read | read_sends) & header_ok));
+  assign egress_load = sendable & egress_ready;
 
-  logic previous_clk;
+  // Replays are decided here from registers, for the step after the beat
+  // in the fine stage. The query in the fine stage may still fail its header
+  // check, and its slot's failed flag then drops the replayed beat.
+  logic replay_base;
 
-  toe_clock_gate previous_gate (
-    .clk(clk),
-    .enable(stage_take),
-    .test_enable(test_enable),
-    .gated_clk(previous_clk)
-  );
+  assign replay_base = fine_take & !window_valid & window_use != '0 & !failed_here;
+  assign replay_beat = replay_base & coarse_first & coarse_read & coarse_replay & coarse_length > 8'd32
+                     & length_ok & complete & whole;
+  assign replay_query = replay_base & at_last & (!coarse_read | read_sends) & room_here
+                      & {1'b0, coarse_remaining} >= length_plus + 10'd2
+                      & {1'b0, coarse_left} + 9'd3 <= {2'b0, coarse_window_left};
 
-  always_ff @(posedge previous_clk) begin
-    rotate_previous <= fine;
-  end
+  // A long query whose length was read by its own first visit takes its
+  // further visits at once, and every visit issued behind the first is
+  // dropped and issued again after them.
+  logic first_visit_read;
+  logic [3:0] read_beats;
+  logic [1:0] read_replays;
 
-  // PREFIX CAPTURE
-  // The prefix of the pass's own query sits in lanes 30 and 31 of beat -1.
-  // The prefix after it is picked from the beats by its offset. The picks
-  // merge their own lane again from a kept copy of the shift, which keeps
-  // them off the shift's fan-out to the whole rotator.
-  logic [15:0] own_value;
-  logic own_take;
-  logic own_length_bad;
-  logic own_query_ok;
-  logic [8:0] own_length_plus;
-  logic [3:0] own_visit_last;
-  logic [3:0] own_visit_high;
-  logic [3:0] own_visit_low;
-  logic next_hit_high;
-  logic next_hit_low;
-  logic [7:0] next_pick_high;
-  logic [7:0] next_pick_low;
-  logic [7:0] next_high_byte;
-
-  assign own_value = {merged[247:240], merged[255:248]};
-  assign own_take = stage_take & stage_target_own & rotate_visit + 4'd1 == {2'b0, stage_offset};
-  assign own_length_bad = !length_in_range(own_value[7:0], own_value[15:8] != '0, cfg.max_query_length);
-  assign own_query_ok = !own_length_bad & stage_remaining >= {1'b0, own_value[7:0]} + 9'd2;
-
-  assign own_length_plus = {1'b0, own_value[7:0]} + 9'd1;
-  assign own_visit_last = {2'b0, stage_offset} + {1'b0, 3'((own_value[7:0] - 8'd1) >> 5)};
-  assign own_visit_high = {2'b0, stage_offset} + {1'b0, own_value[7:5]};
-  assign own_visit_low = {2'b0, stage_offset} + own_length_plus[8:5];
-
-  assign next_hit_high = stage_take & !stage_target_own & stage_query_ok & !stage_captured & rotate_visit == stage_visit_high;
-  assign next_hit_low = stage_take & !stage_target_own & stage_query_ok & !stage_captured & rotate_visit == stage_visit_low;
-  assign next_pick_high = pick_lane(rotate_data, rotate_previous, stage_length[4:0], pick_shift);
-  assign next_pick_low = pick_lane(rotate_data, rotate_previous, stage_lane_low, pick_shift);
-  assign next_high_byte = next_hit_high ? next_pick_high : stage_high_byte;
-
-  // SLOT REGISTERS
-  for (genvar s = 0; s < WALKS; s++) begin : g_slot
-    logic dispatch_here;
-    logic setup_here;
-    logic take_here;
-    logic emit_here;
-    logic context_clk;
-
-    assign dispatch_here = dispatch_walk & free_slot == walk_t'(s);
-    assign setup_here = setup_now & setup_target == walk_t'(s);
-    assign take_here = stage_take & rotate_select[s];
-    assign emit_here = emitted_valid & emitted_slot == walk_t'(s);
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        slot_state[s] <= SLOT_IDLE;
-        slot_pass[s] <= 1'b0;
-      end else begin
-        case (slot_state[s])
-          SLOT_IDLE: begin
-            if (dispatch_here) begin
-              slot_state[s] <= SLOT_FETCH;
-            end
-          end
-          SLOT_FETCH: begin
-            if (transition[s]) begin
-              slot_state[s] <= restart[s] ? SLOT_SETUP : SLOT_FINISH;
-            end
-          end
-          SLOT_SETUP: begin
-            slot_state[s] <= SLOT_FETCH;
-          end
-          default: begin
-            if (finish_fire & finish_chosen[s]) begin
-              slot_state[s] <= SLOT_IDLE;
-            end
-          end
-        endcase
-        if (setup_here) begin
-          slot_pass[s] <= !slot_pass[s];
-        end
-      end
-    end
-
-    toe_clock_gate context_gate (
-      .clk(clk),
-      .enable(dispatch_here),
-      .test_enable(test_enable),
-      .gated_clk(context_clk)
-    );
-
-    always_ff @(posedge context_clk) begin
-      slot_entry[s] <= head.entry;
-      slot_index[s] <= head.index;
-      slot_tag[s] <= head.tag;
-      slot_rcv_nxt[s] <= head.rcv_nxt;
-      slot_rcv_plus[s] <= class_rcv_plus;
-      slot_extent[s] <= head.extent;
-      slot_fin[s] <= head.fin;
-      slot_acknowledge[s] <= head.acknowledge;
-      slot_client_address[s] <= head.client_address;
-      slot_client_port[s] <= head.client_port;
-      slot_resolver[s] <= head.resolver;
-      slot_ack[s] <= head.ack;
-      slot_first[s] <= class_first;
-      slot_room[s] <= 9'd256 - class_remaining;
-      slot_queries[s] <= class_queries;
-    end
-
-    // Pass registers follow a setup, a restart at the next prefix and the
-    // merge stage's captures for this slot.
-    always_ff @(posedge clk) begin
-      if (setup_here) begin
-        pass_position[s] <= setup_position;
-        pass_remaining[s] <= setup_remaining;
-        have_length[s] <= setup_have;
-        pass_length[s] <= setup_length;
-        too_long[s] <= 1'b0;
-        length_bad[s] <= setup_length_bad;
-        query_ok[s] <= setup_query_ok;
-        pass_shift[s] <= setup_shift;
-        beat_offset[s] <= setup_offset;
-        visit_last[s] <= setup_visit_last;
-        visit_high[s] <= setup_visit_high;
-        visit_low[s] <= setup_visit_low;
-        pass_lane_low[s] <= setup_length_plus[4:0];
-        visits[s] <= setup_visits;
-        pass_cells[s] <= setup_cells;
-        target_own[s] <= !setup_have;
-        next_captured[s] <= 1'b0;
-        a_done[s] <= 1'b0;
-        header_bad[s] <= 1'b0;
-      end else if (advance[s]) begin
-        pass_position[s] <= pass_position[s] + {1'b0, pass_length[s]} + 9'd2;
-        pass_remaining[s] <= leftover[s];
-        have_length[s] <= 1'b1;
-        pass_length[s] <= next_low[s];
-        too_long[s] <= next_high[s];
-      end else if (take_here) begin
-        if (own_take) begin
-          have_length[s] <= 1'b1;
-          pass_length[s] <= own_value[7:0];
-          visit_last[s] <= own_visit_last;
-          visit_high[s] <= own_visit_high;
-          visit_low[s] <= own_visit_low;
-          pass_lane_low[s] <= own_length_plus[4:0];
-          too_long[s] <= own_value[15:8] != '0;
-          length_bad[s] <= own_length_bad;
-          query_ok[s] <= own_query_ok;
-          target_own[s] <= 1'b0;
-        end
-        if (next_hit_high) begin
-          high_byte[s] <= next_pick_high;
-        end
-        if (next_hit_low) begin
-          next_captured[s] <= 1'b1;
-          next_low[s] <= next_pick_low;
-          next_high[s] <= next_high_byte != '0;
-        end
-      end
-      if (rejected_valid & emitted_slot == walk_t'(s)) begin
-        header_bad[s] <= 1'b1;
-      end
-      if (emit_here) begin
-        a_done[s] <= 1'b1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (setup_here) begin
-        next_checked[s] <= 1'b0;
-      end else if (next_captured[s]) begin
-        next_checked[s] <= 1'b1;
-      end
-      next_bad[s] <= !length_in_range(next_low[s], next_high[s], cfg.max_query_length);
-      next_fits[s] <= length_in_range(next_low[s], next_high[s], cfg.max_query_length)
-                    & leftover[s] >= {1'b0, next_low[s]} + 9'd2;
-    end
-
-    // Walk totals
-    always_ff @(posedge clk) begin
-      if (dispatch_here) begin
-        consumed[s] <= '0;
-        served[s] <= '0;
-        admit[s] <= 1'b0;
-        admitted_now[s] <= class_admitted;
-      end else if (emit_here) begin
-        consumed[s] <= consumed[s] + {1'b0, pass_length[s]} + 9'd2;
-        served[s] <= served[s] + 4'd1;
-        admit[s] <= admit[s] | !admitted_now[s];
-        admitted_now[s] <= 1'b1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (transition[s]) begin
-        outcome[s] <= outcome_next[s];
-        walk_cache[s] <= cache_next[s];
-      end
-    end
-  end
+  // The length register's checks are taken in the first cycle that the
+  // coarse register holds the beat, whether or not the egress takes it then.
+  assign first_visit_read = coarse_fresh & coarse_read & !coarse_replay;
+  assign length_rewind = first_visit_read & !failed_here & length_ok & complete & coarse_length > 8'd32;
+  assign read_beats = beats_of(coarse_length);
+  assign read_replays = replays_of({1'b0, coarse_remaining} - length_plus,
+                                   7'd64 - {2'b0, coarse_shift[4:0]}
+                                   - (coarse_length[4:0] == '0 ? 7'd32 : {2'b0, coarse_length[4:0]}));
 
   // QUERY EGRESS
   logic egress_clk;
   logic [31:0] last_keep;
   egress_user_t egress_user;
+  walk_t egress_slot;
   logic [1:0] egress_resolver;
 
   always_comb begin
+    egress_slot = '0;
+    for (int s = 0; s < WALKS; s++) begin
+      egress_slot = egress_slot | (coarse_select[s] ? walk_t'(s) : '0);
+    end
     for (int i = 0; i < 32; i++) begin
-      last_keep[i] = stage_length[4:0] == '0 | 5'(i) < stage_length[4:0];
+      last_keep[i] = coarse_left[5:0] >= 6'd32 | 6'(i) < coarse_left[5:0];
     end
   end
 
@@ -1434,7 +1407,7 @@ module toe_extract
     egress_user.reserved = '0;
     egress_user.index = slot_index[egress_slot];
     egress_user.resolver = egress_resolver;
-    egress_user.length = stage_length;
+    egress_user.length = coarse_length;
     egress_user.server_port = cfg.resolver_port[egress_resolver];
     egress_user.client_port = slot_client_port[egress_slot];
     egress_user.server_address = cfg.resolver_address[egress_resolver];
@@ -1449,7 +1422,7 @@ module toe_extract
   );
 
   always_ff @(posedge egress_clk) begin
-    m_axis_tdata <= merged;
+    m_axis_tdata <= fine;
     m_axis_tkeep <= at_last ? last_keep : '1;
     m_axis_tlast <= at_last;
     m_axis_tuser <= egress_user;
@@ -1469,149 +1442,456 @@ module toe_extract
     end
   end
 
-  // FINISH
-  // One finishing slot is chosen a cycle ahead, and its small results are
-  // computed into registers then, so that the finish sees only flops and
-  // the wide context behind a registered select.
-  logic [8:0] finish_first;
-  logic [8:0] finish_room;
-  logic [7:0] finish_length;
-  logic [8:0] finish_end;
-  close_action_t finish_close;
-  logic finish_needs_delta;
-  logic finish_send;
-  seq_t finish_ack;                               // rcv_nxt, plus one when the FIN-ACK acknowledges the FIN
-  logic [3:0] finish_queries;
-  logic [8:0] finish_consumed;
-  logic [3:0] finish_served;
-  logic finish_admit;
-  logic finish_admitted;
-  logic finish_invalid;
-  logic finish_behind;
-  logic finish_ready;
-  response_t finish_descriptor;
-  logic [1:0] finish_resolver;
-  logic [31:0] finish_client_address;
+  // END RECORD
+  // The end of a sent query reaches the slot registers a cycle later, so
+  // the header check does not feed the slot's sums.
+  logic ended_valid;
+  walk_t ended_slot;
+  logic [7:0] ended_length;
 
-  logic pick_any;
-  walk_t pick_slot;
-  logic [WALKS-1:0] pick_select;                  // pick_slot, one-hot
-  close_action_t pick_close;
-  logic [8:0] pick_first;
-
-  always_comb begin
-    logic lower;
-    lower = 1'b0;
-    pick_slot = '0;
-    for (int s = 0; s < WALKS; s++) begin
-      logic candidate;
-      candidate = slot_state[s] == SLOT_FINISH & !(finish_valid & finish_chosen[s]);
-      pick_select[s] = candidate & !lower;
-      pick_slot = pick_slot | (pick_select[s] ? walk_t'(s) : '0);
-      lower = lower | candidate;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ended_valid <= 1'b0;
+    end else begin
+      ended_valid <= egress_load & at_last;
     end
-    pick_any = lower;
   end
 
-  // The picked slot's context is read by AND-OR on the one-hot pick.
-  logic [4:0] pick_entry;
-  logic [8:0] pick_slot_first;
-  logic [8:0] pick_room;
-  logic [7:0] pick_length;
-  outcome_t pick_outcome;
-  logic pick_fin;
-  logic pick_acknowledge;
-  seq_t pick_rcv_nxt;
-  seq_t pick_rcv_plus;
-  logic [3:0] pick_queries;
-  logic [8:0] pick_consumed;
-  logic [3:0] pick_served;
-  logic pick_admit;
-  logic pick_admitted;
-  logic pick_cache;
+  always_ff @(posedge clk) begin
+    ended_slot <= egress_slot;
+    ended_length <= coarse_length;
+  end
 
+  // SLOT REGISTERS
+  logic writeback_fire;
+  logic [WALKS-1:0] writeback_select;             // the slot writing back, one-hot
+  logic [8:0] cache_end_next;
+  outcome_t fine_outcome;
+  logic fine_stop;
+  logic fine_pass;                                // the walk needs a pass for its next query
+  logic fine_known;                               // that query's length was read
+  logic fine_undo;                                // a replayed query goes to a pass instead
+  logic fine_fail;
+  logic fine_cache;
+
+  // Decisions of the fine stage for its walk, taken once per beat
   always_comb begin
-    pick_entry = '0;
-    pick_slot_first = '0;
-    pick_room = '0;
-    pick_length = '0;
-    pick_outcome = END_NORMAL;
-    pick_fin = 1'b0;
-    pick_acknowledge = 1'b0;
-    pick_rcv_nxt = '0;
-    pick_rcv_plus = '0;
-    pick_queries = '0;
-    pick_consumed = '0;
-    pick_served = '0;
-    pick_admit = 1'b0;
-    pick_admitted = 1'b0;
-    pick_cache = 1'b0;
-    for (int s = 0; s < WALKS; s++) begin
-      if (pick_select[s]) begin
-        pick_entry = pick_entry | slot_entry[s];
-        pick_slot_first = pick_slot_first | slot_first[s];
-        pick_room = pick_room | slot_room[s];
-        pick_length = pick_length | pass_length[s];
-        pick_outcome = outcome_t'(pick_outcome | outcome[s]);
-        pick_fin = pick_fin | slot_fin[s];
-        pick_acknowledge = pick_acknowledge | slot_acknowledge[s];
-        pick_rcv_nxt = pick_rcv_nxt | slot_rcv_nxt[s];
-        pick_rcv_plus = pick_rcv_plus | slot_rcv_plus[s];
-        pick_queries = pick_queries | slot_queries[s];
-        pick_consumed = pick_consumed | consumed[s];
-        pick_served = pick_served | served[s];
-        pick_admit = pick_admit | admit[s];
-        pick_admitted = pick_admitted | admitted_now[s];
-        pick_cache = pick_cache | walk_cache[s];
+    fine_outcome = END_NORMAL;
+    fine_stop = 1'b0;
+    fine_pass = 1'b0;
+    fine_known = 1'b0;
+    fine_undo = 1'b0;
+    fine_fail = 1'b0;
+    fine_cache = 1'b0;
+    if (coarse_first & coarse_read & !length_ok) begin
+      fine_stop = 1'b1;
+      fine_outcome = END_INVALID;
+    end else if (coarse_first & coarse_read & !complete) begin
+      fine_stop = 1'b1;
+      fine_cache = 1'b1;
+    end else if (coarse_first & coarse_read & !read_sends) begin
+      fine_pass = 1'b1;
+      fine_known = 1'b1;
+      fine_undo = 1'b1;
+    end else if (coarse_first & !header_ok) begin
+      fine_stop = 1'b1;
+      fine_fail = 1'b1;
+      fine_outcome = END_INVALID;
+    end else if (at_last & !room_here) begin
+      fine_stop = 1'b1;
+      fine_outcome = END_LIMIT;
+    end else if (at_last & next_remaining[8:1] == '0) begin
+      fine_stop = 1'b1;
+      fine_outcome = next_remaining[0] ? END_SPLIT : END_NORMAL;
+    end else if (at_last & !replay_query) begin
+      fine_pass = 1'b1;
+    end
+  end
+
+  assign cache_end_next = next_position;
+
+  for (genvar s = 0; s < WALKS; s++) begin : g_slot
+    logic dispatch_here;
+    logic setup_here;
+    logic fine_here;
+    logic decide_here;
+    logic end_here;
+    logic step_first_here;
+    logic context_clk;
+    logic [3:0] taken_next;
+
+    assign dispatch_here = dispatch_walk & free_slot == walk_t'(s);
+    assign setup_here = setup_now & setup_target == walk_t'(s);
+    assign fine_here = fine_take & coarse_select[s];
+    assign decide_here = fine_here & !failed[s];
+    assign end_here = ended_valid & ended_slot == walk_t'(s);
+    assign step_first_here = (visit_step & window_select[s] & window_visit.visit == '0)
+                           | (replay_query & coarse_select[s]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_state[s] <= SLOT_IDLE;
+      end else begin
+        case (slot_state[s])
+          SLOT_IDLE: begin
+            if (dispatch_here) begin
+              slot_state[s] <= SLOT_WALK;
+            end
+          end
+          SLOT_WALK: begin
+            if (writeback_select[s]) begin
+              slot_state[s] <= SLOT_DONE;
+            end
+          end
+          default: begin
+            if (finish_fire & finish_chosen[s]) begin
+              slot_state[s] <= SLOT_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+
+    toe_clock_gate context_gate (
+      .clk(clk),
+      .enable(dispatch_here),
+      .test_enable(test_enable),
+      .gated_clk(context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      slot_entry[s] <= head.entry;
+      slot_index[s] <= head.index;
+      slot_tag[s] <= head.tag;
+      slot_rcv_nxt[s] <= head.rcv_nxt;
+      slot_rcv_plus[s] <= class_rcv_plus;
+      slot_extent[s] <= head.extent;
+      slot_last_cell[s] <= head.last_cell;
+      slot_fin[s] <= head.fin;
+      slot_acknowledge[s] <= head.acknowledge;
+      slot_client_address[s] <= head.client_address;
+      slot_client_port[s] <= head.client_port;
+      slot_resolver[s] <= head.resolver;
+      slot_ack[s] <= head.ack;
+      slot_room[s] <= 9'd256 - class_remaining;
+    end
+
+    // Query and pass registers
+    always_ff @(posedge clk) begin
+      if (dispatch_here) begin
+        query_position[s] <= class_first;
+        query_remaining[s] <= class_remaining;
+        query_known[s] <= class_length_known;
+        query_length[s] <= dispatch_length;
+      end else if (decide_here & fine_pass) begin
+        query_position[s] <= fine_known ? coarse_position : next_position;
+        query_remaining[s] <= fine_known ? coarse_remaining : next_remaining;
+        query_known[s] <= fine_known;
+        query_length[s] <= coarse_length;
+      end else if (coarse_select[s] & first_visit_read) begin
+        query_known[s] <= 1'b1;
+        query_length[s] <= coarse_length;
+      end
+
+      if (setup_here) begin
+        pass_cell[s] <= setup_start[7:5];
+        pass_shift[s] <= setup_lane;
+        pass_visits[s] <= setup_visits;
+        pass_known[s] <= setup_known;
+        pass_prefix[s] <= setup_prefix;
+        pass_held[s] <= setup_held;
+        pass_last_replays[s] <= setup_replays;
+      end else if (coarse_select[s] & first_visit_read) begin
+        pass_known[s] <= 1'b1;
+        if (length_rewind) begin
+          pass_visits[s] <= read_beats;
+          pass_last_replays[s] <= read_replays;
+        end
+      end
+
+      if (setup_here) begin
+        pass_taken[s] <= '0;
+      end else if (visit_step & window_select[s]) begin
+        pass_taken[s] <= pass_taken[s] + 4'd1;
+      end
+    end
+
+    assign pass_done[s] = pass_known[s] & pass_taken[s] == pass_visits[s];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        in_ring[s] <= 1'b0;
+        need_pass[s] <= 1'b0;
+      end else begin
+        if (setup_here & setup_fetch) begin
+          in_ring[s] <= 1'b1;
+        end else if (ring_pop & head_slot == walk_t'(s)) begin
+          in_ring[s] <= 1'b0;
+        end
+        if (dispatch_here | setup_here) begin
+          need_pass[s] <= 1'b0;
+        end else if (decide_here & fine_pass) begin
+          need_pass[s] <= 1'b1;
+        end
+      end
+    end
+
+    // The query count is checked a cycle ahead of the replay or pass that
+    // needs it, from the count that the coarse stage's take of this cycle
+    // leaves.
+    assign taken_next = taken_count[s] + 4'(step_first_here) - 4'(decide_here & fine_undo);
+
+    always_ff @(posedge clk) begin
+      if (dispatch_here) begin
+        taken_count[s] <= class_queries;
+        room[s] <= class_queries < cfg.queries_per_connection;
+      end else begin
+        taken_count[s] <= taken_next;
+        room[s] <= taken_next < cfg.queries_per_connection;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (dispatch_here) begin
+        failed[s] <= 1'b0;
+        stopped[s] <= !dispatch_fetch;
+        outcome[s] <= dispatch_length_bad ? END_INVALID : class_remaining[0] ? END_SPLIT : END_NORMAL;
+        cache_known[s] <= 1'b0;
+      end else if (decide_here & fine_stop & !stopped[s]) begin
+        stopped[s] <= 1'b1;
+        failed[s] <= fine_fail;
+        outcome[s] <= fine_outcome;
+        cache_known[s] <= fine_cache;
+        cache_end[s] <= cache_end_next;
+      end
+    end
+
+    // Walk totals, as each query's end reaches the slot
+    always_ff @(posedge clk) begin
+      if (dispatch_here) begin
+        consumed[s] <= '0;
+        served[s] <= '0;
+        query_count[s] <= class_queries;
+        next_first[s] <= class_first;
+        admit[s] <= 1'b0;
+        admitted_now[s] <= class_admitted;
+      end else if (end_here) begin
+        consumed[s] <= consumed[s] + {1'b0, ended_length} + 9'd2;
+        served[s] <= served[s] + 4'd1;
+        query_count[s] <= query_count[s] + 4'd1;
+        next_first[s] <= next_first[s] + {1'b0, ended_length} + 9'd2;
+        admit[s] <= admit[s] | !admitted_now[s];
+        admitted_now[s] <= 1'b1;
       end
     end
   end
 
+  // EARLY WRITE-BACK
+  // A walk writes back its tracking entry in the cycle in which the end of
+  // its last query has reached the slot, and takes its descriptor place
+  // then if it will send a descriptor or issue a delta. The fields are kept
+  // per slot as the ends arrive, so this cycle is a select and the entry
+  // write. It is not registered first, because the connection's next event
+  // is then classified a cycle later, which costs the last cycle of the
+  // connection margin at three-beat segments of four connections in turn.
+  close_action_t [WALKS-1:0] walk_close;
+  logic [WALKS-1:0] walk_delta;                   // the walk issues a delta
+  logic [WALKS-1:0] walk_place;                   // the walk sends a descriptor or issues a delta
+  logic [WALKS-1:0] writeback_ready;
+  logic [WALKS-1:0] writeback_go;
+  logic writeback_push;
+  logic [4:0] writeback_entry;
+  logic writeback_delta;
+
+  for (genvar s = 0; s < WALKS; s++) begin : g_close
+    logic back_busy;                              // a beat of the walk is still in the fine stage or the end record
+
+    always_comb begin
+      if (outcome[s] == END_INVALID | outcome[s] == END_SPLIT) begin
+        walk_close[s] = CLOSE_RESET;
+      end else if (outcome[s] == END_LIMIT | slot_fin[s]) begin
+        walk_close[s] = CLOSE_FIN;
+      end else begin
+        walk_close[s] = CLOSE_NONE;
+      end
+    end
+
+    assign walk_delta[s] = consumed[s] != '0 | walk_close[s] != CLOSE_NONE;
+    assign walk_place[s] = walk_delta[s] | slot_acknowledge[s];
+    assign back_busy = (coarse_valid & coarse_select[s]) | (ended_valid & ended_slot == walk_t'(s));
+    assign writeback_ready[s] = slot_state[s] == SLOT_WALK & stopped[s] & !in_ring[s] & !back_busy;
+    assign writeback_go[s] = writeback_ready[s] & (!walk_place[s] | wait_room) & track_write_ready;
+  end
+
   always_comb begin
-    if (pick_outcome == END_INVALID | pick_outcome == END_SPLIT) begin
-      pick_close = CLOSE_RESET;
-    end else if (pick_outcome == END_LIMIT | pick_fin) begin
-      pick_close = CLOSE_FIN;
-    end else begin
-      pick_close = CLOSE_NONE;
+    logic lower;
+    lower = 1'b0;
+    for (int s = 0; s < WALKS; s++) begin
+      writeback_select[s] = writeback_go[s] & !lower;
+      lower = lower | writeback_go[s];
+    end
+    writeback_fire = lower;
+  end
+
+  assign writeback_claim = |(writeback_ready & walk_place);
+
+  always_comb begin
+    track_write_entry = '0;
+    track_write_first = '0;
+    track_write_known = 1'b0;
+    track_write_end = '0;
+    track_write_extent = '0;
+    track_write_queries = '0;
+    track_write_admitted = 1'b0;
+    track_write_closing = 1'b0;
+    writeback_push = 1'b0;
+    writeback_delta = 1'b0;
+    for (int s = 0; s < WALKS; s++) begin
+      if (writeback_select[s]) begin
+        track_write_entry = track_write_entry | slot_entry[s];
+        track_write_first = track_write_first | next_first[s];
+        track_write_known = track_write_known | cache_known[s];
+        track_write_end = track_write_end | cache_end[s];
+        track_write_extent = track_write_extent | slot_extent[s];
+        track_write_queries = track_write_queries | query_count[s];
+        track_write_admitted = track_write_admitted | admitted_now[s];
+        track_write_closing = track_write_closing | walk_close[s] != CLOSE_NONE;
+        writeback_push = writeback_push | walk_place[s];
+        writeback_delta = writeback_delta | walk_delta[s];
+      end
     end
   end
 
-  assign pick_first = pick_slot_first + pick_consumed;
+  assign track_write_valid = writeback_fire;
+  assign writeback_entry = track_write_entry;
+
+  // FINISH ORDER
+  // Written-back walks finish one a cycle in the order of their write-backs,
+  // so their deltas are pushed in the order of their places.
+  walk_t [WALKS-1:0] finish_order;
+  logic [2:0] finish_count;
+  logic finish_load;
+  logic finish_take;
+  logic [2:0] finish_count_after;
+
+  assign finish_load = !finish_valid | finish_fire;
+  assign finish_take = finish_load & finish_count != '0;
+  assign finish_count_after = finish_count - 3'(finish_take);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      finish_count <= '0;
+    end else begin
+      finish_count <= finish_count_after + 3'(writeback_fire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WALKS; i++) begin
+      if (writeback_fire & finish_count_after == 3'(i)) begin
+        for (int s = 0; s < WALKS; s++) begin
+          if (writeback_select[s]) begin
+            finish_order[i] <= walk_t'(s);
+          end
+        end
+      end else if (finish_take & i < WALKS - 1) begin
+        finish_order[i] <= finish_order[i + 1];
+      end
+    end
+  end
+
+  // FINISH
+  // The finishing walk's small results are computed into registers when it
+  // reaches the head of the order, so that the finish sees only flops.
+  logic [WALKS-1:0] pick_select;                  // finish_order[0], one-hot
+  logic [4:0] pick_entry;
+  logic [8:0] pick_room;
+  close_action_t pick_close;
+  logic pick_fin;
+  logic pick_acknowledge;
+  seq_t pick_rcv_nxt;
+  seq_t pick_rcv_plus;
+  logic [8:0] pick_consumed;
+  logic [3:0] pick_served;
+  logic pick_admit;
+  logic pick_invalid;
+
+  always_comb begin
+    for (int s = 0; s < WALKS; s++) begin
+      pick_select[s] = finish_order[0] == walk_t'(s);
+    end
+    pick_entry = '0;
+    pick_room = '0;
+    pick_close = CLOSE_NONE;
+    pick_fin = 1'b0;
+    pick_acknowledge = 1'b0;
+    pick_rcv_nxt = '0;
+    pick_rcv_plus = '0;
+    pick_consumed = '0;
+    pick_served = '0;
+    pick_admit = 1'b0;
+    pick_invalid = 1'b0;
+    for (int s = 0; s < WALKS; s++) begin
+      if (pick_select[s]) begin
+        pick_entry = pick_entry | slot_entry[s];
+        pick_room = pick_room | slot_room[s];
+        pick_close = close_action_t'(pick_close | walk_close[s]);
+        pick_fin = pick_fin | slot_fin[s];
+        pick_acknowledge = pick_acknowledge | slot_acknowledge[s];
+        pick_rcv_nxt = pick_rcv_nxt | slot_rcv_nxt[s];
+        pick_rcv_plus = pick_rcv_plus | slot_rcv_plus[s];
+        pick_consumed = pick_consumed | consumed[s];
+        pick_served = pick_served | served[s];
+        pick_admit = pick_admit | admit[s];
+        pick_invalid = pick_invalid | outcome[s] == END_INVALID;
+      end
+    end
+  end
+
+  logic [4:0] finish_entry;
+  logic [8:0] finish_room;
+  close_action_t finish_close;
+  logic finish_needs_delta;
+  logic finish_send;
+  seq_t finish_ack;                               // rcv_nxt, plus one when the FIN-ACK acknowledges the FIN
+  logic [8:0] finish_consumed;
+  logic [3:0] finish_served;
+  logic finish_admit;
+  logic finish_invalid;
+  logic finish_ready;
+  logic finish_delta;
+  logic finish_fill;
+  response_t finish_descriptor;
+  conn_index_t finish_index;
+  logic [1:0] finish_resolver;
+  logic [31:0] finish_client_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       finish_valid <= 1'b0;
-    end else if (!finish_valid | finish_fire) begin
-      finish_valid <= pick_any;
+    end else if (finish_load) begin
+      finish_valid <= finish_count != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (finish_load) begin
-      finish_slot <= pick_slot;
-      finish_chosen <= pick_select;
+      finish_slot <= finish_order[0];
+      finish_chosen <= pick_select & {WALKS{finish_count != '0}};
       finish_entry <= pick_entry;
-      finish_first <= pick_first;
       finish_room <= pick_room;
-      finish_length <= pick_length;
       finish_close <= pick_close;
       finish_needs_delta <= pick_consumed != '0 | pick_close != CLOSE_NONE;
       finish_send <= pick_consumed != '0 | pick_close != CLOSE_NONE | pick_acknowledge;
       finish_ack <= pick_close == CLOSE_FIN & pick_fin ? pick_rcv_plus : pick_rcv_nxt;
-      finish_queries <= pick_queries + pick_served;
       finish_consumed <= pick_consumed;
       finish_served <= pick_served;
       finish_admit <= pick_admit;
-      finish_admitted <= pick_admitted;
-      finish_cache <= pick_cache;
-      finish_invalid <= pick_outcome == END_INVALID;
+      finish_invalid <= pick_invalid;
     end
   end
 
-  assign finish_end = finish_first + {1'b0, finish_length} + 9'd2;
   assign finish_index = slot_index[finish_slot];
-  assign finish_extent = slot_extent[finish_slot];
   assign finish_resolver = slot_resolver[finish_slot];
   assign finish_client_address = slot_client_address[finish_slot];
 
@@ -1632,70 +1912,15 @@ module toe_extract
     end
   end
 
-  // The wait places that hold the finishing walk's entry are marked when the
-  // finish register loads and follow the queue's shifts after that, so the
-  // finish compares no entries. No event of that connection is dispatched
-  // while its walk holds a slot, so no push can match it.
-  logic [WAITS-1:0] wait_finish;
-
-  assign finish_load = !finish_valid | finish_fire;
-  assign finish_behind = |wait_finish;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WAITS; i++) begin
-      logic valid_after;
-      logic [4:0] entry_after;
-      logic mark_after;
-      if (i < WAITS - 1) begin
-        valid_after = wait_pop ? wait_valid[i + 1] : wait_valid[i];
-        entry_after = wait_pop ? wait_entry[i + 1] : wait_entry[i];
-        mark_after = wait_pop ? wait_finish[i + 1] : wait_finish[i];
-      end else begin
-        valid_after = wait_valid[i] & !wait_pop;
-        entry_after = wait_entry[i];
-        mark_after = wait_finish[i] & !wait_pop;
-      end
-      if (finish_load) begin
-        wait_finish[i] <= valid_after & entry_after == pick_entry;
-      end else begin
-        wait_finish[i] <= mark_after;
-      end
-    end
-  end
-
-  always_comb begin
-    if (finish_needs_delta) begin
-      finish_ready = wait_room & delta_room;
-    end else if (finish_behind) begin
-      finish_ready = wait_room;
-    end else begin
-      finish_ready = !finish_send | (response_free & !wait_to_response);
-    end
-    finish_ready = finish_valid & finish_ready & track_write_ready & (admission_free | !finish_admit);
-  end
-
-  // Dispatch yields to a finishing walk that wants the same resource, ready
-  // or not, so that its fire never waits for the finish's ready chain.
-  assign finish_claims_wait = finish_valid & track_write_ready & (finish_needs_delta | finish_behind);
-  assign finish_claims_response = finish_valid & track_write_ready & !finish_needs_delta & finish_send & !finish_behind;
-
+  assign finish_ready = finish_valid & (!finish_needs_delta | delta_room) & (admission_free | !finish_admit);
   assign finish_fire = finish_ready;
   assign finish_delta = finish_fire & finish_needs_delta;
-  assign finish_queue = finish_fire & !finish_needs_delta & finish_behind;
-  assign finish_push = finish_delta | finish_queue;
-  assign finish_response = finish_fire & !finish_needs_delta & finish_send & !finish_behind;
+  assign finish_fill = finish_fire & finish_send;
 
-  assign track_write_valid = finish_fire;
-  assign track_write_first = finish_first;
-  assign track_write_end = finish_end;
-  assign track_write_queries = finish_queries;
-  assign track_write_admitted = finish_admitted;
-  assign track_write_closing = finish_close != CLOSE_NONE;
-
-  assign release_valid[1] = finish_fire & !finish_needs_delta & !finish_behind;
+  assign release_valid[1] = finish_fire & !finish_send;
   assign release_entry[1] = finish_entry;
 
-  // WRITE-BACK
+  // DELTAS
   // Deltas leave through two slots, so the table's late ready reaches only
   // the slot flags and the read pointer. A delta is pushed only while a slot
   // is free by the registered flags.
@@ -1780,26 +2005,31 @@ module toe_extract
 
   // DESCRIPTORS WAITING FOR THEIR DELTA
   // A descriptor that follows a delta leaves only after the delta's result,
-  // so the window it advertises is never ahead of the control block. An event
+  // so the window it advertises is never ahead of the control block. A walk
+  // takes its place at the write-back and fills it at its finish. An event
   // queued behind its connection's descriptor enters as already returned.
   logic wait_push;
+  logic dispatch_push;
   logic push_returned;
+  logic push_filled;
   logic push_send;
   logic [4:0] push_entry;
-  response_t push_descriptor;
 
-  assign wait_push = finish_push | dispatch_delta | dispatch_queue;
-  assign wait_pop = wait_valid[0] & wait_returned[0] & (!wait_send[0] | response_free);
-  assign push_returned = finish_queue | dispatch_queue;
-  assign push_send = finish_push ? finish_send
-                                 : class_category == CLASS_ACK | class_category == CLASS_SPLIT | class_category == CLASS_FIN;
-  assign push_entry = finish_push ? finish_entry : head.entry;
-  assign push_descriptor = finish_push ? finish_descriptor : dispatch_descriptor;
+  assign dispatch_push = dispatch_delta | dispatch_queue;
+  assign wait_push = (writeback_fire & writeback_push) | dispatch_push;
+  assign wait_pop = wait_valid[0] & wait_returned[0] & wait_filled[0] & (!wait_send[0] | response_free);
+  assign push_returned = writeback_fire & writeback_push ? !writeback_delta : dispatch_queue;
+  assign push_filled = !(writeback_fire & writeback_push);
+  assign push_send = writeback_fire & writeback_push
+                   | class_category == CLASS_ACK | class_category == CLASS_SPLIT | class_category == CLASS_FIN;
+  assign push_entry = writeback_fire & writeback_push ? writeback_entry : head.entry;
 
-  // A returning delta belongs to the oldest descriptor still waiting for one.
+  // A returning delta belongs to the oldest place that waits for one.
   logic [WAITS-1:0] wait_mark;
   logic [WAITS-1:0] returned_marked;
   logic [WAITS-1:0] shifted_valid;
+  logic [WAITS-1:0] shifted_filled;
+  logic [WAITS-1:0] fill_mark;
   logic [WAITS-1:0] load_push;
   logic [WAITS-1:0] load_shift;
 
@@ -1815,17 +2045,23 @@ module toe_extract
   assign returned_marked = wait_returned | wait_mark;
 
   always_comb begin
+    logic unfilled_older;
     for (int i = 0; i < WAITS; i++) begin
       if (i < WAITS - 1) begin
         shifted_valid[i] = wait_pop ? wait_valid[i + 1] : wait_valid[i];
+        shifted_filled[i] = wait_pop ? wait_filled[i + 1] : wait_filled[i];
         load_shift[i] = wait_pop & wait_valid[i + 1];
       end else begin
         shifted_valid[i] = wait_valid[i] & !wait_pop;
+        shifted_filled[i] = wait_filled[i];
         load_shift[i] = 1'b0;
       end
     end
+    unfilled_older = 1'b0;
     for (int i = 0; i < WAITS; i++) begin
       load_push[i] = wait_push & !shifted_valid[i] & (i == 0 || shifted_valid[i - 1]);
+      fill_mark[i] = finish_fill & shifted_valid[i] & !shifted_filled[i] & !unfilled_older;
+      unfilled_older = unfilled_older | (shifted_valid[i] & !shifted_filled[i]);
     end
   end
 
@@ -1843,39 +2079,58 @@ module toe_extract
       if (reset) begin
         wait_valid[i] <= 1'b0;
         wait_returned[i] <= 1'b0;
+        wait_filled[i] <= 1'b0;
       end else begin
         wait_valid[i] <= shifted_valid[i] | load_push[i];
         wait_returned[i] <= load_push[i] ? push_returned : returned_next;
+        wait_filled[i] <= load_push[i] ? push_filled : shifted_filled[i] | fill_mark[i];
       end
     end
 
     toe_clock_gate wait_gate (
       .clk(clk),
-      .enable(load_push[i] | load_shift[i]),
+      .enable(load_push[i] | load_shift[i] | fill_mark[i]),
       .test_enable(test_enable),
       .gated_clk(wait_clk)
     );
 
     if (i < WAITS - 1) begin : g_data
       always_ff @(posedge wait_clk) begin
-        wait_send[i] <= load_push[i] ? push_send : wait_send[i + 1];
-        wait_entry[i] <= load_push[i] ? push_entry : wait_entry[i + 1];
-        wait_descriptor[i] <= load_push[i] ? push_descriptor : wait_descriptor[i + 1];
+        if (load_push[i]) begin
+          wait_send[i] <= push_send;
+          wait_entry[i] <= push_entry;
+          wait_descriptor[i] <= dispatch_descriptor;
+        end else if (fill_mark[i]) begin
+          wait_descriptor[i] <= finish_descriptor;
+          if (load_shift[i]) begin
+            wait_send[i] <= wait_send[i + 1];
+            wait_entry[i] <= wait_entry[i + 1];
+          end
+        end else begin
+          wait_send[i] <= wait_send[i + 1];
+          wait_entry[i] <= wait_entry[i + 1];
+          wait_descriptor[i] <= wait_descriptor[i + 1];
+        end
       end
     end else begin : g_data_last
       always_ff @(posedge wait_clk) begin
-        wait_send[i] <= push_send;
-        wait_entry[i] <= push_entry;
-        wait_descriptor[i] <= push_descriptor;
+        if (load_push[i]) begin
+          wait_send[i] <= push_send;
+          wait_entry[i] <= push_entry;
+          wait_descriptor[i] <= dispatch_descriptor;
+        end else begin
+          wait_descriptor[i] <= finish_descriptor;
+        end
       end
     end
   end
 
   assign release_valid[2] = wait_pop;
+  assign release_entry[2] = wait_entry[0];
 
   // HEAD MATCHES
-  // Whether the head's connection holds a slot or has a descriptor waiting
-  // is registered. Both events that can be the head in the next cycle are
+  // Whether the head's connection holds a walk or a wait place is
+  // registered. Both events that can be the head in the next cycle are
   // compared with the slots and wait places as they will be then, and the
   // dispatch picks one, so the dispatch itself compares no entries.
   logic [1:0] next_slot_held;
@@ -1886,13 +2141,13 @@ module toe_extract
       logic head_match;
       logic push_match;
       head_match = head.entry == place[c].entry;
-      push_match = finish_push ? finish_entry == place[c].entry : head_match;
+      push_match = writeback_fire & writeback_push ? writeback_entry == place[c].entry : head_match;
       next_slot_held[c] = 1'b0;
       for (int s = 0; s < WALKS; s++) begin
         logic taken;
         logic kept;
         taken = dispatch_walk & free_slot == walk_t'(s);
-        kept = slot_state[s] != SLOT_IDLE & !(finish_fire & finish_chosen[s]);
+        kept = slot_state[s] == SLOT_WALK & !writeback_select[s];
         next_slot_held[c] = next_slot_held[c] | (taken & head_match) | (kept & slot_entry[s] == place[c].entry);
       end
       next_descriptor_waits[c] = 1'b0;
@@ -1909,23 +2164,13 @@ module toe_extract
     head_slot_held <= next_slot_held[dispatch_fire];
     head_descriptor_waits <= next_descriptor_waits[dispatch_fire];
   end
-  assign release_entry[2] = wait_entry[0];
 
   // RESPONSES
   logic response_load;
   response_t response_next;
 
-  assign response_load = wait_to_response | finish_response | dispatch_response;
-
-  always_comb begin
-    if (wait_to_response) begin
-      response_next = wait_descriptor[0];
-    end else if (finish_response) begin
-      response_next = finish_descriptor;
-    end else begin
-      response_next = dispatch_descriptor;
-    end
-  end
+  assign response_load = wait_to_response | dispatch_response;
+  assign response_next = wait_to_response ? wait_descriptor[0] : dispatch_descriptor;
 
   always_ff @(posedge clk) begin
     if (reset) begin

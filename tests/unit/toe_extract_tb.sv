@@ -76,6 +76,7 @@ module toe_extract_tb;
 
   // KNOBS
   int grant_percent = 100;
+  int odd_bank_wait = 0;                          // odd banks grant only after waiting this long
   int egress_percent = 100;
   int response_percent = 100;
   int admission_percent = 100;
@@ -126,7 +127,8 @@ module toe_extract_tb;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      reader_grant[b] = reader_request[b] & (allow[b] | waited[b] >= 3);
+      reader_grant[b] = reader_request[b] & (b % 2 == 1 && odd_bank_wait > 0 ? waited[b] >= odd_bank_wait
+                                                                             : allow[b] | waited[b] >= 3);
       reader_read_valid[b] = pipe_valid[2][b];
       rb_read_data[b] = buffer[b][pipe_row[2][b]];
     end
@@ -158,6 +160,7 @@ module toe_extract_tb;
   bit conn_opened [CONNECTIONS];
   bit conn_fin [CONNECTIONS];
   bit conn_rst [CONNECTIONS];
+  bit conn_rst_alone [CONNECTIONS];               // the RST comes in a segment of its own
   int conn_probes [CONNECTIONS];
   int conn_after [CONNECTIONS];                   // sends nothing before this connection's extent is released
   bit conn_released [CONNECTIONS];
@@ -165,6 +168,7 @@ module toe_extract_tb;
   int stream_head [CONNECTIONS];
   int stream_tail [CONNECTIONS];
   int index_owner [2048];
+  int size_plan [CONNECTIONS][$];                 // sizes of the next segments, before segment_size applies
 
   // control block as the table holds it
   logic [31:0] cb_rcv_nxt [CONNECTIONS];
@@ -187,6 +191,9 @@ module toe_extract_tb;
   int length_head [CONNECTIONS];
   int length_tail [CONNECTIONS];
   logic [74:0] expect_response [CONNECTIONS][64];
+  int expect_deltas [CONNECTIONS][64];            // deltas of the connection returned before the descriptor may leave
+  int ref_deltas [CONNECTIONS];
+  int returned_deltas [CONNECTIONS];
   int response_head [CONNECTIONS];
   int response_tail [CONNECTIONS];
   int expect_admission [CONNECTIONS];
@@ -224,6 +231,7 @@ module toe_extract_tb;
         3: body[11] = 8'h02;
         4: body[2] = 8'h09;
         5: body[7] = 8'h01;
+        6: body[9] = 8'h01;
         default: ;
       endcase
     end
@@ -245,6 +253,7 @@ module toe_extract_tb;
     conn_opened[c] = 1'b0;
     conn_fin[c] = 1'b0;
     conn_rst[c] = 1'b0;
+    conn_rst_alone[c] = 1'b0;
     conn_probes[c] = 0;
     conn_after[c] = -1;
     conn_released[c] = 1'b0;
@@ -274,6 +283,7 @@ module toe_extract_tb;
   // REFERENCE EXTRACTOR
   task automatic expect_descriptor(int c, response_kind_t kind, logic [31:0] ack, int window, logic [31:0] seq);
     expect_response[c][response_tail[c]] = {kind, ack, 9'(window), seq};
+    expect_deltas[c][response_tail[c]] = ref_deltas[c];
     response_tail[c]++;
     if (kind == RSP_RST) begin
       expect_count[COUNT_RESETS]++;
@@ -306,6 +316,7 @@ module toe_extract_tb;
     end
     if (e.rst) begin
       ref_closing[c] = 1'b1;
+      ref_deltas[c]++;
       return;
     end
     consumed = 0;
@@ -364,6 +375,9 @@ module toe_extract_tb;
       end
     end
     held = int'(e.after.rcv_nxt - ref_first[c]);
+    if (reset_sent || closed || e.fin || consumed > 0) begin
+      ref_deltas[c]++;
+    end
     if (reset_sent) begin
       ref_closing[c] = 1'b1;
       expect_descriptor(c, RSP_RST, e.after.rcv_nxt, 0, e.info.ack);
@@ -463,7 +477,7 @@ module toe_extract_tb;
       r.fin = 1'b1;
       r.carried = 1'b1;
       conn_live[c] = 1'b0;
-    end else if (stream_tail[c] == stream_head[c] && conn_rst[c]) begin
+    end else if (stream_tail[c] == stream_head[c] && conn_rst[c] && !(conn_rst_alone[c] && n > 0)) begin
       r.rst = 1'b1;
       conn_live[c] = 1'b0;
     end
@@ -528,6 +542,7 @@ module toe_extract_tb;
         if (delta_return_cycle[c] < 0) begin
           delta_return_cycle[c] = cycle;
         end
+        returned_deltas[c]++;
         if (op.kind != OP_DELTA || op.tag != conn_tag[c]) begin
           $display("ERROR cycle %0d: delta op kind %0d tag %h for connection %0d", cycle, op.kind, op.tag, c);
           errors++;
@@ -575,9 +590,8 @@ module toe_extract_tb;
       $display("cycle %0d: event accept %0d entry %0d", cycle, index_owner[event_in.index], dut.order_entry);
     end
     if (verbose && dut.finish_fire) begin
-      $display("cycle %0d: finish %0d slot %0d entry %0d close %0d consumed %0d cache %0d", cycle,
-               index_owner[dut.finish_index], dut.finish_slot, dut.finish_entry, dut.finish_close, dut.finish_consumed,
-               dut.finish_cache);
+      $display("cycle %0d: finish %0d slot %0d entry %0d close %0d consumed %0d", cycle,
+               index_owner[dut.finish_index], dut.finish_slot, dut.finish_entry, dut.finish_close, dut.finish_consumed);
     end
     event_taken <= event_valid & event_ready;
     delta_taken <= delta_valid & delta_ready;
@@ -592,9 +606,23 @@ module toe_extract_tb;
   int accept_cycle_of [CONNECTIONS];
   int beat_cycle_of [CONNECTIONS];
   int grants_seen = 0;
+  int replays_seen = 0;
+  int replay_beats_seen = 0;
+  int third_banks_seen = 0;
+  int split_grants_seen = 0;
+  int writeback_waits = 0;
+  int allocation_meets_writeback = 0;
+  int unknown_grant_cycle [8];
+  int length_rewinds = 0;
+  int rewind_delay = 0;
+  int rewind_delay_most = 0;
+  int writeback_order [$];
+  int first_writeback_cycle = -1;                // of connection 0
+  int first_finish_cycle = -1;
+  int zero_dispatches [$];
+  int silent_behind_walk = 0;
   int visits_seen = 0;                            // cell visits issued, with or without a read
   int rewinds_seen = 0;
-  logic [2:0] generation_seen;
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -676,6 +704,10 @@ module toe_extract_tb;
       if (c < 0 || response_head[c] == response_tail[c]) begin
         $display("ERROR cycle %0d: unexpected descriptor %h", cycle, response);
         errors++;
+      end else if (returned_deltas[c] < expect_deltas[c][response_head[c]]) begin
+        $display("ERROR cycle %0d: descriptor %h of connection %0d ahead of its delta (%0d of %0d returned)", cycle,
+                 response, c, returned_deltas[c], expect_deltas[c][response_head[c]]);
+        errors++;
       end else if (expect_response[c][response_head[c]] != got || response.client_address != conn_address[c]
                    || response.client_port != conn_port[c] || response.resolver != conn_resolver[c]
                    || response.reserved != '0) begin
@@ -715,7 +747,7 @@ module toe_extract_tb;
       visits_seen += int'(dut.request_valid & dut.request_granted);
       for (int s = 0; s < dut.WALKS; s++) begin
         for (int t = s + 1; t < dut.WALKS; t++) begin
-          if (dut.slot_state[s] != 0 && dut.slot_state[t] != 0 && dut.slot_entry[s] == dut.slot_entry[t]) begin
+          if (dut.slot_state[s] == 1 && dut.slot_state[t] == 1 && dut.slot_entry[s] == dut.slot_entry[t]) begin
             $display("ERROR cycle %0d: slots %0d and %0d both walk entry %0d", cycle, s, t, dut.slot_entry[s]);
             errors++;
           end
@@ -751,8 +783,8 @@ module toe_extract_tb;
         entries_peak = $countones(dut.track.entry_valid);
       end
       if (dut.track.take_valid && dut.track.take_counted && dut.track.any_hit && dut.track_write_valid
-          && dut.track.hit_entry == dut.finish_entry) begin
-        if (dut.release_valid[1]) begin
+          && dut.track.hit_entry == dut.track_write_entry) begin
+        if (!dut.writeback_delta) begin
           meet_release++;
         end else begin
           meet_delta++;
@@ -775,8 +807,53 @@ module toe_extract_tb;
         end
       end
       rewinds += int'(dut.arrival_drop);
-      rewinds_seen += int'(dut.generation != generation_seen);
-      generation_seen <= dut.generation;
+      rewinds_seen += int'(dut.rewind);
+      replays_seen += int'(dut.replay_query);
+      replay_beats_seen += int'(dut.replay_beat);
+      third_banks_seen += int'(dut.request_load && $countones(dut.issue_lanes) == 3);
+      split_grants_seen += int'(dut.request_valid && (dut.reader_request & dut.reader_grant) != '0 && !dut.request_granted);
+      writeback_waits += int'((dut.writeback_ready & dut.walk_place) != '0 && !dut.wait_room);
+      allocation_meets_writeback += int'(dut.track.allocate && dut.track_write_valid);
+      if (dut.request_granted && dut.request_visit == '0 && dut.request_unknown) begin
+        unknown_grant_cycle[dut.request_slot] = cycle;
+      end
+      if (dut.length_rewind) begin
+        length_rewinds++;
+        rewind_delay = cycle - unknown_grant_cycle[dut.coarse_slot];
+        if (rewind_delay > rewind_delay_most) begin
+          rewind_delay_most = rewind_delay;
+        end
+      end
+      // walks finish in the order of their write-backs
+      for (int s = 0; s < dut.WALKS; s++) begin
+        if (dut.writeback_select[s]) begin
+          writeback_order.push_back(s);
+          if (index_owner[dut.slot_index[s]] == 0 && first_writeback_cycle < 0) begin
+            first_writeback_cycle = cycle;
+          end
+        end
+      end
+      if (dut.dispatch_fire && index_owner[dut.head.index] == 0) begin
+        zero_dispatches.push_back(cycle);
+      end
+      if (dut.finish_fire && index_owner[dut.finish_index] == 0 && first_finish_cycle < 0) begin
+        first_finish_cycle = cycle;
+      end
+      if (dut.finish_fire) begin
+        if (writeback_order.size() == 0 || writeback_order[0] != int'(dut.finish_slot)) begin
+          $display("ERROR cycle %0d: slot %0d finishes out of write-back order", cycle, dut.finish_slot);
+          errors++;
+        end else begin
+          void'(writeback_order.pop_front());
+        end
+      end
+      if (dut.class_valid && dut.class_category == 3 && !dut.dispatch_fire) begin
+        for (int s = 0; s < dut.WALKS; s++) begin
+          if (dut.slot_state[s] == 2 && dut.slot_entry[s] == dut.head.entry) begin
+            silent_behind_walk++;
+          end
+        end
+      end
       deltas_seen += int'(delta_valid & delta_ready);
       walks_seen += int'(dut.dispatch_walk);
     end
@@ -838,9 +915,17 @@ module toe_extract_tb;
         // choose the next segment for the coming even cycle
         for (int k = 0; k < CONNECTIONS; k++) begin
           int c;
+          int size;
           header_result_t r;
           c = (turn + k) % CONNECTIONS;
-          if (send_segment(c, fixed_size ? segment_size : int'($urandom_range(segment_floor, segment_size)), r) != 0) begin
+          size = fixed_size ? segment_size : int'($urandom_range(segment_floor, segment_size));
+          if (size_plan[c].size() > 0 && conn_live[c] && stream_tail[c] != stream_head[c]) begin
+            size = size_plan[c][0];
+          end
+          if (send_segment(c, size, r) != 0) begin
+            if (size_plan[c].size() > 0) begin
+              void'(size_plan[c].pop_front());
+            end
             next_result = r;
             next_result_valid = 1'b1;
             queue_event(c, r, 1'b1, 1'b0);
@@ -937,9 +1022,15 @@ module toe_extract_tb;
       response_tail[c] = 0;
       expect_admission[c] = 0;
       delta_return_cycle[c] = -1;
+      size_plan[c] = {};
+      ref_deltas[c] = 0;
+      returned_deltas[c] = 0;
       accept_cycle_of[c] = -1;
       beat_cycle_of[c] = -1;
     end
+    first_writeback_cycle = -1;
+    first_finish_cycle = -1;
+    zero_dispatches.delete();
     for (int i = 0; i < COUNTERS; i++) begin
       expect_count[i] = 0;
       seen_count[i] = 0;
@@ -1149,7 +1240,7 @@ module toe_extract_tb;
 
     // A 200-byte query in 10-byte segments: once the first walk has read the
     // prefix, only the completing event reads the buffer (2 cells for the
-    // prefix, at most 9 for the query).
+    // prefix, and two cells for each of the query's seven visits).
     clear_connections();
     open_connection(0);
     add_query(0, 200, 0);
@@ -1157,8 +1248,8 @@ module toe_extract_tb;
     fixed_size = 1;
     grants_seen = 0;
     run_traffic("events_without_read", 2000);
-    if (grants_seen > 11) begin
-      late_failure("events_without_read", $sformatf("%0d cells read, at most 11 expected", grants_seen));
+    if (grants_seen > 16) begin
+      late_failure("events_without_read", $sformatf("%0d cells read, at most 16 expected", grants_seen));
     end
 
     // The same with 60 cycles between segments, so the tracking entry is
@@ -1173,8 +1264,8 @@ module toe_extract_tb;
     grants_seen = 0;
     run_traffic("known_length_from_store", 4000);
     segment_gap = 2;
-    if (grants_seen > 11) begin
-      late_failure("known_length_from_store", $sformatf("%0d cells read, at most 11 expected", grants_seen));
+    if (grants_seen > 16) begin
+      late_failure("known_length_from_store", $sformatf("%0d cells read, at most 16 expected", grants_seen));
     end
 
     // Two connections complete a query each in events two cycles apart. The
@@ -1220,7 +1311,7 @@ module toe_extract_tb;
     fixed_size = 0;
 
     // One connection sends 40-byte queries in 10-byte segments every two
-    // cycles while deltas take 17 cycles or more. The events after a
+    // cycles while deltas take 31 cycles or more. The events after a
     // completing walk are acknowledged behind its descriptor, so the six
     // wait places fill and the next event must wait for a place.
     clear_connections();
@@ -1231,7 +1322,7 @@ module toe_extract_tb;
     end
     segment_size = 10;
     fixed_size = 1;
-    delta_latency = 16;
+    delta_latency = 30;
     wait_full_cycles = 0;
     begin
       int start;
@@ -1246,14 +1337,16 @@ module toe_extract_tb;
     cfg.queries_per_connection = 4'd4;
     fixed_size = 0;
 
-    // Six walks wait for late deltas, five hold the slots, five events
-    // queue behind a silent close and sixteen results wait for the event
-    // queue: 32 connections, the most the tracking table can be asked for.
+    // Six walks wait for late deltas in the descriptor places, five more
+    // hold the slots because no place is free, a silent close waits at the
+    // head of the event queue with four events behind it, and sixteen
+    // results wait for the event queue: 32 connections, the most the
+    // tracking table can be asked for.
     clear_connections();
     cfg.queries_per_connection = 4'd4;
     for (int c = 0; c < 32; c++) begin
       open_connection(c);
-      if (c == 8) begin
+      if (c == 11) begin
         conn_rst[c] = 1'b1;
       end else begin
         add_query(c, 30, 0);
@@ -1264,8 +1357,13 @@ module toe_extract_tb;
     delta_latency = 150;
     pending_limit = VERDICT_PLACES;
     entries_peak = 0;
+    writeback_waits = 0;
     run_traffic("tracking_bound", 3000);
     $display("FIGURE extract_tracking_peak %0d", entries_peak);
+    $display("FIGURE extract_writeback_waits %0d", writeback_waits);
+    if (writeback_waits == 0) begin
+      late_failure("tracking_bound", "no write-back waited for a descriptor place");
+    end
     if (entries_peak != 32) begin
       late_failure("tracking_bound", $sformatf("%0d entries held at most, 32 expected", entries_peak));
     end
@@ -1444,8 +1542,9 @@ module toe_extract_tb;
 
     // Twenty-four connections in turn send one 40-byte query in each 42-byte
     // segment from random start lanes, with every grant and egress beat
-    // ready. Each walk must read the cells of its own segment once, so the
-    // reader grants equal the cells that the segments span.
+    // ready. No walk knows its length before its first visit reads it, so
+    // the second visit is requested five cycles after the first, and every
+    // visit issued in between is issued again: seven request cycles a walk.
     clear_connections();
     cfg.queries_per_connection = 4'd15;
     begin
@@ -1469,11 +1568,289 @@ module toe_extract_tb;
       run_traffic("one_query_per_segment", 8000);
       spent = cycle - start;
       $display("FIGURE extract_one_query_cycles_grants %0d %0d of %0d cells", spent, grants_seen, spanned);
-      if (grants_seen > spanned) begin
-        late_failure("one_query_per_segment", $sformatf("%0d cells read, %0d spanned", grants_seen, spanned));
+      if (spent > 7 * 12 * MIX + 100) begin
+        late_failure("one_query_per_segment", $sformatf("%0d cycles for %0d walks", spent, 12 * MIX));
       end
     end
     cfg.queries_per_connection = 4'd4;
+    fixed_size = 0;
+
+    // Every connection opens with its first prefix in lane c of cell 3, so
+    // that each visit reads across the row change to cell 4, and prefixes in
+    // lanes 30 and 31 take the cell before as a third bank. Odd banks grant
+    // two cycles after even ones, so one cell of each visit waits in its half
+    // of the window register for the other.
+    clear_connections();
+    for (int c = 0; c < 32; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + 96 + c);
+      ref_first[c] = cb_rcv_nxt[c];
+      if (c % 2 == 0) begin
+        add_query(c, 17, 0);
+        add_query(c, 40, 0);
+      end else begin
+        add_query(c, 30, 0);
+        add_query(c, 17, 0);
+      end
+    end
+    segment_size = 61;
+    fixed_size = 1;
+    odd_bank_wait = 2;
+    third_banks_seen = 0;
+    split_grants_seen = 0;
+    run_traffic("every_lane_visits", 4000);
+    odd_bank_wait = 0;
+    $display("FIGURE extract_third_banks_split_grants %0d %0d", third_banks_seen, split_grants_seen);
+    if (third_banks_seen == 0 || split_grants_seen == 0) begin
+      late_failure("every_lane_visits", "no visit of three banks or no visit granted apart");
+    end
+
+    // One- and two-beat queries from every start lane in segments of random
+    // size, with the egress held on about half the cycles.
+    clear_connections();
+    for (int c = 0; c < 32; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + c);
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, 17, 0);
+      add_query(c, 40, 0);
+      add_query(c, 32, 0);
+      add_query(c, 33, 0);
+    end
+    segment_size = 60;
+    segment_floor = 8;
+    fixed_size = 0;
+    egress_percent = 50;
+    run_traffic("every_lane_beats", 8000);
+    egress_percent = 100;
+    segment_floor = 1;
+
+    // Two 17-byte queries in one segment, first prefix in lanes 0, 16 and
+    // 26. At a query limit of 1 the replay must not start and the second
+    // query never leaves; at a limit of 2 both leave, the second from the
+    // replay.
+    for (int limit = 1; limit <= 2; limit++) begin
+      clear_connections();
+      cfg.queries_per_connection = 4'(limit);
+      for (int c = 0; c < 3; c++) begin
+        open_connection(c);
+        cb_rcv_nxt[c] = 32'(4096 * (c + 1) + (c == 0 ? 0 : c == 1 ? 16 : 26));
+        ref_first[c] = cb_rcv_nxt[c];
+        add_query(c, 17, 0);
+        add_query(c, 17, 0);
+      end
+      segment_size = 38;
+      fixed_size = 1;
+      replays_seen = 0;
+      run_traffic($sformatf("replay_limit_%0d", limit), 1000);
+      $display("FIGURE extract_replays_at_limit_%0d %0d", limit, replays_seen);
+      if (limit == 1 && replays_seen != 0) begin
+        late_failure("replay_limit_1", "a replay started at the query limit");
+      end
+      if (limit == 2 && replays_seen != 3) begin
+        late_failure("replay_limit_2", $sformatf("%0d replays, 3 expected", replays_seen));
+      end
+    end
+    cfg.queries_per_connection = 4'd4;
+
+    // A first query with QR set and a valid one behind it in the same
+    // segment: the replay of the second starts before the header check of
+    // the first is known, and its beat must be dropped.
+    clear_connections();
+    for (int c = 0; c < 3; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + (c == 0 ? 0 : c == 1 ? 16 : 26));
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, 17, 2);
+      add_query(c, 17, 0);
+    end
+    segment_size = 38;
+    fixed_size = 1;
+    replays_seen = 0;
+    run_traffic("replay_after_failed_check", 1000);
+    if (replays_seen == 0) begin
+      late_failure("replay_after_failed_check", "no replay was started behind the failed check");
+    end
+
+    // Three 17-byte queries in 57 bytes take two replays of one visit, at a
+    // limit of 2 (the third never leaves) and of 4.
+    for (int limit = 2; limit <= 4; limit += 2) begin
+      clear_connections();
+      cfg.queries_per_connection = 4'(limit);
+      for (int c = 0; c < 4; c++) begin
+        open_connection(c);
+        cb_rcv_nxt[c] = 32'(4096 * (c + 1) + 2 * c);
+        ref_first[c] = cb_rcv_nxt[c];
+        for (int i = 0; i < 3; i++) begin
+          add_query(c, 17, 0);
+        end
+      end
+      segment_size = 57;
+      fixed_size = 1;
+      replays_seen = 0;
+      run_traffic($sformatf("second_replay_limit_%0d", limit), 1000);
+      $display("FIGURE extract_second_replays_%0d %0d", limit, replays_seen);
+      if (replays_seen != (limit == 2 ? 4 : 8)) begin
+        late_failure($sformatf("second_replay_limit_%0d", limit), $sformatf("%0d replays", replays_seen));
+      end
+    end
+    cfg.queries_per_connection = 4'd4;
+
+    // A 17-byte query and a 40-byte one in 61 bytes from lanes 0 and 2: the
+    // second lies whole in the visit's cells and leaves in two replayed
+    // beats, with the egress held between them on about half the cycles.
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + 2 * (c % 2));
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, 17, 0);
+      add_query(c, 40, 0);
+    end
+    segment_size = 61;
+    fixed_size = 1;
+    egress_percent = 50;
+    replay_beats_seen = 0;
+    run_traffic("two_beat_replay", 2000);
+    egress_percent = 100;
+    $display("FIGURE extract_replayed_second_beats %0d", replay_beats_seen);
+    if (replay_beats_seen != 8) begin
+      late_failure("two_beat_replay", $sformatf("%0d replayed second beats, 8 expected", replay_beats_seen));
+    end
+
+    // A 40-byte first query whose length its own first visit reads, with
+    // other walks' visits issued behind that visit. Its second visit is
+    // requested five cycles after the first was granted, and the visits
+    // issued in between are issued again behind it.
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + 3 * c);
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, c % 2 == 0 ? 40 : 17, 0);
+      add_query(c, 17, 0);
+    end
+    segment_size = 42;
+    fixed_size = 1;
+    length_rewinds = 0;
+    rewind_delay_most = 0;
+    run_traffic("long_first_query", 2000);
+    $display("FIGURE extract_length_rewinds_delay %0d %0d", length_rewinds, rewind_delay_most);
+    if (length_rewinds == 0 || rewind_delay_most != 5) begin
+      late_failure("long_first_query", $sformatf("%0d rewinds, at most %0d cycles after the first grant",
+                                                 length_rewinds, rewind_delay_most));
+    end
+
+    // Three 17-byte queries in segments whose first prefix starts in lanes
+    // 25, 26, 30 and 31, with grants and the egress held often: every query
+    // leaves exactly once (design review rows 54 and 55).
+    for (int split = 0; split < 2; split++) begin
+      clear_connections();
+      for (int c = 0; c < 8; c++) begin
+        int lanes [4] = '{25, 26, 30, 31};
+        open_connection(c);
+        cb_rcv_nxt[c] = 32'(4096 * (c + 1) + lanes[c % 4]);
+        ref_first[c] = cb_rcv_nxt[c];
+        for (int i = 0; i < 6; i++) begin
+          add_query(c, 17, 0);
+        end
+        if (split == 1) begin
+          size_plan[c] = '{40, 17, 40, 17};
+        end
+      end
+      cfg.queries_per_connection = 4'd8;
+      segment_size = 57;
+      fixed_size = 1;
+      grant_percent = 40;
+      egress_percent = 40;
+      run_traffic($sformatf("three_queries_late_lanes_%0d", split), 4000);
+      grant_percent = 100;
+      egress_percent = 100;
+      cfg.queries_per_connection = 4'd4;
+    end
+
+    // A walk completes a 30-byte query and reads the prefix and one byte of
+    // a 40-byte one; the connection's next segment brings 10 more bytes. The
+    // segment spacing and a held admission output sweep its event over the
+    // cycles from the walk's write-back to its finish: its ACK must follow
+    // the walk's descriptor, advertise the window of the written entry, and
+    // find the entry still held (design review row 61).
+    begin
+      int between;
+      int offsets [int];
+      between = 0;
+      for (int hold = 0; hold <= 12; hold += 6) begin
+        for (int gap = 8; gap <= 28; gap += 2) begin
+          clear_connections();
+          open_connection(0);
+          cb_rcv_nxt[0] = 32'(4096 + 5);
+          ref_first[0] = cb_rcv_nxt[0];
+          add_query(0, 30, 0);
+          add_query(0, 40, 0);
+          size_plan[0] = '{35, 10};
+          segment_size = 40;
+          fixed_size = 1;
+          segment_gap = gap;
+          admission_percent = hold == 0 ? 100 : 0;
+          fork
+            begin
+              repeat (12 + hold) @(negedge clk);
+              admission_percent = 100;
+            end
+          join_none
+          run_traffic($sformatf("writeback_then_ack_%0d_%0d", hold, gap), 1000);
+          if (zero_dispatches.size() > 1 && first_writeback_cycle >= 0) begin
+            offsets[zero_dispatches[1] - first_writeback_cycle] = 1;
+            if (zero_dispatches[1] > first_writeback_cycle && zero_dispatches[1] <= first_finish_cycle) begin
+              between++;
+            end
+          end
+        end
+      end
+      admission_percent = 100;
+      segment_gap = 2;
+      $display("FIGURE extract_row61_between %0d offsets %p", between, offsets);
+      if (between == 0) begin
+        late_failure("writeback_then_ack_12_28", "no event was dispatched between the write-back and the finish");
+      end
+    end
+
+    // Walks of two connections write back in one order while the first would
+    // finish last, because the admission output and its spare are full; a
+    // third connection's RST reaches the head between its walk's write-back
+    // and finish, and its silent close must wait for the walk's delta. Every
+    // walk finishes in write-back order, and every descriptor leaves after
+    // its own delta's result.
+    clear_connections();
+    for (int c = 0; c < 6; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1));
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, 20, 0);
+    end
+    // connection 4 is admitted already, connection 5 sends an RST behind its query
+    cb_admitted[4] = 1'b1;
+    ref_admitted[4] = 1'b1;
+    conn_rst[5] = 1'b1;
+    conn_rst_alone[5] = 1'b1;
+    segment_size = 22;
+    fixed_size = 1;
+    admission_percent = 0;
+    delta_latency = 12;
+    silent_behind_walk = 0;
+    fork
+      begin
+        repeat (80) @(negedge clk);
+        admission_percent = 100;
+      end
+    join_none
+    run_traffic("finish_in_writeback_order", 2000);
+    admission_percent = 100;
+    delta_latency = 4;
+    $display("FIGURE extract_silent_behind_walk %0d", silent_behind_walk);
+    if (silent_behind_walk == 0) begin
+      late_failure("finish_in_writeback_order", "no RST waited between its walk's write-back and finish");
+    end
     fixed_size = 0;
 
     // random mix at the workload rate
@@ -1492,11 +1869,16 @@ module toe_extract_tb;
     end
     segment_size = 10;
     event_accept_cycle.delete();
+    allocation_meets_writeback = 0;
     begin
       int start;
       start = cycle;
       run_traffic("workload", 40000);
       $display("FIGURE extract_events_per_kcycle %0d", event_accept_cycle.size() * 1000 / (cycle - start));
+    end
+    $display("FIGURE extract_allocation_meets_writeback %0d", allocation_meets_writeback);
+    if (allocation_meets_writeback == 0) begin
+      late_failure("workload", "no allocation met a write-back in the same cycle");
     end
 
     $display("%0d passed, %0d failed", passed, failed);
