@@ -141,6 +141,8 @@ module toe
   logic cookie_valid;
   logic cookie_ready;
   cookie_request_t cookie_request;
+  logic syn_checksum_valid;
+  logic syn_checksum_pass;
   logic cookie_verdict_valid;
   logic cookie_verdict_pass;
   logic synack_valid;
@@ -243,6 +245,8 @@ module toe
     .cookie_valid(cookie_valid),
     .cookie_ready(cookie_ready),
     .cookie_request(cookie_request),
+    .syn_checksum_valid(syn_checksum_valid),
+    .syn_checksum_pass(syn_checksum_pass),
     .writer_request(writer_request),
     .writer_grant(writer_grant),
     .writer_write(writer_write),
@@ -261,6 +265,8 @@ module toe
     .cookie_valid(cookie_valid),
     .cookie_ready(cookie_ready),
     .cookie_request(cookie_request),
+    .syn_checksum_valid(syn_checksum_valid),
+    .syn_checksum_pass(syn_checksum_pass),
     .verdict_valid(cookie_verdict_valid),
     .verdict_pass(cookie_verdict_pass),
     .synack_valid(synack_valid),
