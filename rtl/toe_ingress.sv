@@ -49,7 +49,7 @@ module toe_ingress
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int PAYLOAD_DEPTH = 14;
+  localparam int PAYLOAD_DEPTH = 15;
   localparam int PLAN_DEPTH = 6;
   localparam int VERDICT_DEPTH = 8;
 

@@ -303,8 +303,8 @@ module toe_ingress_tb;
   end
 
   // TABLE MODEL
-  // Header ops are taken on even cycles and each returns its plan four
-  // cycles later.
+  // Header ops are taken on even cycles and each returns its plan five
+  // cycles after its acceptance, as the table does without contention.
   int header_stall_percent;
   int plan_due[$];
   write_plan_t plan_queue[$];
@@ -338,7 +338,7 @@ module toe_ingress_tb;
               || header_info.resolver != 2'(frame.resolver) || header_info.ack != frame.ack) begin
             error("segment info fields");
           end
-          plan_due.push_back(cycle + 4);
+          plan_due.push_back(cycle + 5);
           plan_queue.push_back(frame.plan);
           if (frame.plan.write) begin
             for (int i = 0; i < frame.plan.count; i++) begin
@@ -826,10 +826,12 @@ module toe_ingress_tb;
     finish();
   endtask
 
-  // Segments at one beat a cycle with payload in two of three beats, or in
-  // seven of eight, while the extractor takes a bank now and then. Each
-  // payload beat waits for its plan in the delay line.
-  task automatic test_payload_line(string name, int length, int segments);
+  // Segments at one beat a cycle with payload in two of three beats, seven
+  // of eight or eleven of twelve, while the extractor takes a bank now and
+  // then. Each payload beat waits for its plan in the delay line, one cycle
+  // longer when its segment starts in the cycle parity that misses the
+  // table's even slot.
+  task automatic test_payload_line(string name, int length, int segments, int parity);
     Frame frame;
     int first_cycle;
     int first_beats;
@@ -837,6 +839,7 @@ module toe_ingress_tb;
     start(name);
     extractor_percent = 5;
     repeat (4) @(posedge clk);
+    while (cycle % 2 != parity) @(posedge clk);
     for (int i = 0; i < segments; i++) begin
       frame = data_frame(64 + (i * 11) % 96, length, 0, 0, 0, 1'b0, 0);
       queue_frame(frame);
@@ -978,8 +981,10 @@ module toe_ingress_tb;
     test_backpressure();
     test_rate();
     test_straddle();
-    test_payload_line("payload_line", 40, 800);
-    test_payload_line("payload_line_long", 200, 300);
+    test_payload_line("payload_line", 40, 800, 0);
+    test_payload_line("payload_line_long", 200, 300, 0);
+    test_payload_line("payload_line_even", 330, 200, 0);
+    test_payload_line("payload_line_odd", 330, 200, 1);
     $display("FIGURE last_beat_to_written_cycles %0d to %0d", latency_min, latency_max);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
