@@ -55,6 +55,7 @@ module toe_reasm_queue
   localparam int PENDING_BITS = $clog2(PENDING_PLACES);
   localparam int VERDICT_DEPTH = 32;
   localparam int VERDICT_BITS = $clog2(VERDICT_DEPTH);
+  localparam int OWED_BITS = $clog2(VERDICT_PLACES) + 1;
 
   typedef struct packed {
     conn_index_t index;
@@ -242,6 +243,34 @@ module toe_reasm_queue
   logic [VERDICT_BITS:0] cookie_count;
   logic [VERDICT_BITS:0] written_count;
   logic verdict_pop;
+  logic cookie_present;
+  logic cookie_pop;
+  logic cookie_owe;
+  logic cookie_drop;
+  logic cookie_push;
+  logic [OWED_BITS-1:0] cookie_owed;             // verdicts of entries that left without one
+
+  // Only an opening entry waits for its cookie verdict. Any other entry
+  // takes the oldest verdict if one is in, and otherwise leaves one owed,
+  // which is dropped when it arrives. A verdict that arrives in the cycle in
+  // which an entry leaves owing one is dropped in its place. While verdicts
+  // are owed the stream is empty, so an opening entry finds its own verdict
+  // at the front.
+  assign cookie_present = cookie_count != '0;
+  assign cookie_pop = verdict_pop & cookie_present;
+  assign cookie_owe = verdict_pop & ~cookie_present;
+  assign cookie_drop = cookie_verdict_valid & ((cookie_owed != '0) | cookie_owe);
+  assign cookie_push = cookie_verdict_valid & ~cookie_drop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cookie_owed <= '0;
+    end else if (cookie_owe && !cookie_verdict_valid) begin
+      cookie_owed <= cookie_owed + OWED_BITS'(1);
+    end else if (cookie_verdict_valid && !cookie_owe && cookie_owed != '0) begin
+      cookie_owed <= cookie_owed - OWED_BITS'(1);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -251,12 +280,16 @@ module toe_reasm_queue
     end else begin
       if (verdict_pop) begin
         checksum_count <= checksum_count + (VERDICT_BITS+1)'(checksum_valid) - (VERDICT_BITS+1)'(1);
-        cookie_count <= cookie_count + (VERDICT_BITS+1)'(cookie_verdict_valid) - (VERDICT_BITS+1)'(1);
         written_count <= written_count + (VERDICT_BITS+1)'(written_valid) - (VERDICT_BITS+1)'(1);
       end else begin
         checksum_count <= checksum_count + (VERDICT_BITS+1)'(checksum_valid);
-        cookie_count <= cookie_count + (VERDICT_BITS+1)'(cookie_verdict_valid);
         written_count <= written_count + (VERDICT_BITS+1)'(written_valid);
+      end
+
+      if (cookie_pop) begin
+        cookie_count <= cookie_count + (VERDICT_BITS+1)'(cookie_push) - (VERDICT_BITS+1)'(1);
+      end else begin
+        cookie_count <= cookie_count + (VERDICT_BITS+1)'(cookie_push);
       end
     end
   end
@@ -269,9 +302,9 @@ module toe_reasm_queue
         checksum_bits[position] <= checksum_bits[position+1];
       end
 
-      if (cookie_verdict_valid && (verdict_pop ? cookie_count == (VERDICT_BITS+1)'(position + 1) : cookie_count == (VERDICT_BITS+1)'(position))) begin
+      if (cookie_push && (cookie_pop ? cookie_count == (VERDICT_BITS+1)'(position + 1) : cookie_count == (VERDICT_BITS+1)'(position))) begin
         cookie_bits[position] <= cookie_verdict_pass;
-      end else if (verdict_pop && position < VERDICT_DEPTH - 1) begin
+      end else if (cookie_pop && position < VERDICT_DEPTH - 1) begin
         cookie_bits[position] <= cookie_bits[position+1];
       end
     end
@@ -284,7 +317,7 @@ module toe_reasm_queue
   logic head_done;
   logic checksum_passed;
   logic cookie_passed;
-  logic judged;                                  // checksum and cookie verdicts of a header entry are in
+  logic judged;                                  // verdicts that a header entry needs are in
   logic verdicts_in;
   logic complete;
   logic pass;
@@ -318,7 +351,7 @@ module toe_reasm_queue
   assign head_done = |(done & head_select);
   assign checksum_passed = checksum_bits[0];
   assign cookie_passed = cookie_bits[0];
-  assign judged = (checksum_count != '0) & (cookie_count != '0);
+  assign judged = (checksum_count != '0) & (~head_entry.opened | cookie_present);
   assign verdicts_in = head_entry.merge | (judged & (written_count != '0));
   assign complete = head_done & verdicts_in;
   assign pass = ~head_void & (head_entry.merge | (checksum_passed & (~head_entry.opened | cookie_passed)));

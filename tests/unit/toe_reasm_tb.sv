@@ -251,6 +251,8 @@ module toe_reasm_tb;
   bit checksum_hold = 1'b0;
   bit cookie_hold = 1'b0;
   bit written_hold = 1'b0;
+  int cookie_allow = -1;                         // cookie verdicts still allowed, -1 for any number
+  int cookie_rate = 3;
 
   always begin
     @(posedge clk);
@@ -264,9 +266,12 @@ module toe_reasm_tb;
       checksum_pass = checksum_queue.pop_front();
     end
 
-    if (!cookie_hold && cookie_queue.size() > 0 && $urandom_range(3) == 0) begin
+    if (!cookie_hold && cookie_allow != 0 && cookie_queue.size() > 0 && $urandom_range(cookie_rate) == 0) begin
       cookie_verdict_valid = 1'b1;
       cookie_verdict_pass = cookie_queue.pop_front();
+      if (cookie_allow > 0) begin
+        cookie_allow--;
+      end
     end
 
     if (!written_hold && written_queue > 0 && $urandom_range(1) == 0) begin
@@ -421,14 +426,12 @@ module toe_reasm_tb;
     step(40);
     check(events.size() == 0, "stream order: nothing released without cookie and written verdicts");
 
+    // None of these entries opened its CB, so none waits for a cookie verdict.
     written_hold = 1'b0;
-    step(30);
-    check(events.size() == 0, "stream order: nothing released without cookie verdicts");
-
-    cookie_hold = 1'b0;
     wait_events(6);
     step(10);
-    check(events.size() == 6, "stream order: one event per header op");
+    check(events.size() == 6, "stream order: one event per header op without cookie verdicts");
+    cookie_hold = 1'b0;
     for (int item = 0; item < 6 && item < events.size(); item++) begin
       check(event_is(events[item], 101 + item, 1'b1), $sformatf("stream order: event %0d passes in order", item));
     end
@@ -571,6 +574,148 @@ module toe_reasm_tb;
     end
     check(counted[COUNT_COOKIE_FAIL] == 1, "reopen rollback: COOKIE_FAIL counted");
     op_latency = 5;
+  endtask
+
+  // COOKIE VERDICTS OWED
+  // The owed count and the same-cycle cases of the cookie stream are read
+  // inside the queue, since no port shows them.
+  int owed_peak = 0;
+  int owe_with_arrival = 0;                      // an entry leaves owing as its own verdict arrives
+  int owe_with_drop = 0;                         // ... as an older owed verdict arrives
+  int verdicts_dropped = 0;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (int'(dut.verdicts.cookie_owed) > owed_peak) begin
+        owed_peak = int'(dut.verdicts.cookie_owed);
+      end
+      if (dut.verdicts.cookie_owe && cookie_verdict_valid) begin
+        if (dut.verdicts.cookie_owed == '0) begin
+          owe_with_arrival++;
+        end else begin
+          owe_with_drop++;
+        end
+      end
+      verdicts_dropped += int'(dut.verdicts.cookie_drop);
+    end
+  end
+
+  // Entries that opened nothing leave on their checksum verdicts and reports
+  // while every cookie verdict is held. An opening entry behind them must
+  // then wait until the owed verdicts have been dropped and take its own,
+  // which differs from each of them. A second opening entry whose own
+  // verdict fails behind owed passing ones is rolled back with drop_open.
+  task automatic test_cookie_owed(input int plain, input int first_id);
+    string name;
+    int dropped_before;
+    int after_owed;
+    name = $sformatf("cookie owed %0d", plain);
+    clear_records();
+    while (cookie_queue.size() > 0) begin
+      step();
+    end
+    step(4);
+    owed_peak = 0;
+    dropped_before = verdicts_dropped;
+    cookie_allow = 0;
+
+    for (int item = 0; item < plain; item++) begin
+      segment(make_result(90 + item % 4, SEG_IN_ORDER, flow_tag_t'(16'h0900 + item % 4), 100 * item, 100 * item + 10), first_id + item, 1'b1, 1'b0);
+    end
+    segment(make_result(95, SEG_IN_ORDER, 16'h0950, 7000, 7010, 1'b1), first_id + plain, 1'b1, 1'b1);
+    wait_events(plain);
+    step(40);
+    check(events.size() == plain, $sformatf("%s: entries that opened nothing leave ahead of their cookie verdicts", name));
+    for (int item = 0; item < plain && item < events.size(); item++) begin
+      check(event_is(events[item], first_id + item, 1'b1), $sformatf("%s: event %0d passes in order", name, item));
+    end
+    check(owed_peak == plain, $sformatf("%s: %0d verdicts owed at the peak, expected %0d", name, owed_peak, plain));
+
+    cookie_allow = plain;
+    while (cookie_allow > 0) begin
+      step();
+    end
+    step(20);
+    check(events.size() == plain, $sformatf("%s: opening entry waits while owed verdicts are dropped", name));
+    check(verdicts_dropped - dropped_before == plain, $sformatf("%s: every owed verdict dropped", name));
+
+    cookie_allow = 1;
+    wait_events(plain + 1);
+    step(10);
+    check(events.size() == plain + 1 && event_is(events[plain], first_id + plain, 1'b1) && events[plain].opened, $sformatf("%s: opening entry passes on its own verdict", name));
+    check(event_cycle == cookie_cycle + 1, $sformatf("%s: opening entry leaves in the cycle after its verdict", name));
+    check(ops.size() == 0, $sformatf("%s: no op for passing entries", name));
+
+    // Owed verdicts that pass, then an opening entry whose own verdict fails.
+    after_owed = events.size();
+    cookie_allow = 0;
+    for (int item = 0; item < 3; item++) begin
+      segment(make_result(96 + item, SEG_IN_ORDER, flow_tag_t'(16'h0960 + item), 300, 310), first_id + plain + 1 + item, 1'b1, 1'b1);
+    end
+    segment(make_result(99, SEG_IN_ORDER, 16'h0990, 8000, 8020, 1'b1), first_id + plain + 4, 1'b1, 1'b0);
+    segment(make_result(99, SEG_IN_ORDER, 16'h0990, 8020, 8040), first_id + plain + 5, 1'b1, 1'b1);
+    segment(make_result(98, SEG_IN_ORDER, 16'h0962, 310, 320), first_id + plain + 6, 1'b1, 1'b1);
+    wait_events(after_owed + 3);
+    step(30);
+    check(events.size() == after_owed + 3, $sformatf("%s: second opening entry waits for its verdict", name));
+    cookie_allow = -1;
+    wait_events(after_owed + 6);
+    step(20);
+    check(events.size() == after_owed + 6, $sformatf("%s: every entry leaves once", name));
+    if (events.size() == after_owed + 6) begin
+      check(event_is(events[after_owed + 3], first_id + plain + 4, 1'b0) && events[after_owed + 3].opened, $sformatf("%s: opening entry fails on its own verdict", name));
+      check(event_is(events[after_owed + 4], first_id + plain + 5, 1'b0), $sformatf("%s: data behind the failed cookie is voided", name));
+      check(event_is(events[after_owed + 5], first_id + plain + 6, 1'b1), $sformatf("%s: other connection passes", name));
+    end
+    check(ops.size() == 1 && ops[0].kind == OP_ROLLBACK && ops[0].index == 11'd99 && ops[0].drop_open && ops[0].value == 32'd8000, $sformatf("%s: failed cookie rolls back with drop_open", name));
+    check(counted[COUNT_COOKIE_FAIL] == 1 && counted[COUNT_OPENED] == 1, $sformatf("%s: OPENED and COOKIE_FAIL counted once each", name));
+    check(dut.verdicts.cookie_owed == '0 && cookie_queue.size() == 0, $sformatf("%s: nothing owed at the end", name));
+  endtask
+
+  // Opening and plain entries of distinct connections with random checksum
+  // and cookie verdicts at random times. Every event must follow its own
+  // verdicts, and the release of an owing entry must meet an arriving
+  // verdict both with and without older verdicts owed.
+  task automatic test_cookie_mix();
+    bit expected[$];
+    bit opening;
+    bit checksum_ok;
+    bit cookie_ok;
+    bit matched;
+    int failures;
+    clear_records();
+    owe_with_arrival = 0;
+    owe_with_drop = 0;
+    owed_peak = 0;
+    failures = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      cookie_rate = round % 2 == 0 ? 1 : 4;
+      for (int item = 0; item < 40; item++) begin
+        opening = $urandom_range(4) == 0;
+        checksum_ok = $urandom_range(7) != 0;
+        cookie_ok = $urandom_range(1) == 0;
+        segment(make_result(200 + item, SEG_IN_ORDER, flow_tag_t'(16'h2000 + item), 1000, 1010, opening), 1000 + 40 * round + item, checksum_ok, cookie_ok);
+        expected.push_back(checksum_ok && (!opening || cookie_ok));
+        failures += int'(!(checksum_ok && (!opening || cookie_ok)));
+      end
+      wait_events(40 * (round + 1), 2000);
+    end
+    cookie_rate = 3;
+    step(20);
+
+    matched = events.size() == 160;
+    foreach (events[item]) begin
+      if (item < expected.size()) begin
+        matched &= event_is(events[item], 1000 + item, expected[item]);
+      end
+    end
+    check(matched, "cookie mix: each of 160 events passes or fails on its own verdicts, in order");
+    check(count_ops(OP_ROLLBACK) == failures, "cookie mix: one rollback for every failing entry");
+    check(owe_with_arrival > 0, "cookie mix: an entry left owing as its own verdict arrived");
+    check(owe_with_drop > 0, "cookie mix: an entry left owing as an older owed verdict arrived");
+    check(dut.verdicts.cookie_owed == '0 && dut.verdicts.cookie_count == '0, "cookie mix: nothing owed or stored at the end");
+    $display("cookie mix: %0d owed at the peak, %0d and %0d same-cycle releases", owed_peak, owe_with_arrival, owe_with_drop);
   endtask
 
   // HOLE MERGES
@@ -1509,6 +1654,9 @@ module toe_reasm_tb;
     test_merge_rollback(8, 830);
     test_merge_order();
     test_backpressure();
+    test_cookie_owed(10, 1400);
+    test_cookie_owed(16, 1500);
+    test_cookie_mix();
     test_banks();
     test_arbiter();
     test_arbiter_random();
