@@ -1,16 +1,19 @@
 -- Connection-table update pipeline of one bank, cycle by cycle: bank read,
 -- first stage with write-buffer forward, second stage with result bypass,
--- two-entry write buffer, header ops on even cycles, internal ops and sweep
--- reads. Every op advances its block's version whether it applies or not, so
--- the flow tag, the incarnation count and the age check are left out, and the
--- other banks appear only as cycles in which this bank issues nothing.
+-- two-entry write buffer, header ops through their input register, internal
+-- ops and sweep reads. Every op advances its block's version whether it
+-- applies or not, so the flow tag, the incarnation count and the age check
+-- are left out. A header op of another bank takes its slot and touches no
+-- row of this bank, and the other banks appear otherwise only as cycles in
+-- which this bank issues nothing.
 
 const
   ROWS: 3;            -- three control blocks in one bank
   VERSIONS: 4;        -- each op advances its block's version modulo this
   BUFFER: 2;
-  WAIT_LIMIT: 8;              -- header ops are refused from here on
-  WAIT_EXTRA: 3;              -- longest further wait that the plan allows
+  WAIT_LIMIT: 16;             -- a header op of the waiting op's bank is held from here on
+  WAIT_BOUND: 20;             -- longest wait of an internal op
+  HOLD: true;                 -- false issues a held header op as if the limit were never reached
   SKIP_READ_ON_HIT: true;
   RESERVE_FOR_INTERNAL: true;
   OTHER_ROW_CHECK: true;      -- false drops the other-row check of an op behind its block
@@ -32,7 +35,10 @@ type
   end;
 
 var
-  even: boolean;
+  slot: boolean;             -- the header input register issues in this cycle
+  entry_valid: boolean;      -- header input register
+  entry_here: boolean;       -- its op is on this bank
+  entry_row: row_t;
   sram: array [row_t] of version_t;
   reference: array [row_t] of version_t;
   issue: stage_t;            -- address in the wrapper registers
@@ -44,7 +50,7 @@ var
   internal_row: row_t;
   internal_merge: boolean;
   sweep_read: boolean;       -- a sweep read is in the issue registers
-  waited: 0..WAIT_LIMIT+WAIT_EXTRA;
+  waited: 0..WAIT_BOUND;
 
 function next_version(v: version_t): version_t;
 begin
@@ -87,8 +93,10 @@ begin
          !(exists i: 1..BUFFER do buffer[i].valid & buffer[i].row != r endexists);
 end;
 
--- One clock edge. The arguments choose what the sources offer this cycle.
-procedure step(header_offer: boolean; header_row: row_t; internal_offer: boolean; internal_new_row: row_t;
+-- One clock edge. The arguments choose what the sources offer this cycle:
+-- a header op for the input register (0 for none, ROWS + 1 for another
+-- bank), an internal op and a sweep read.
+procedure step(header_offer: 0..ROWS+1; internal_offer: boolean; internal_new_row: row_t;
                internal_new_merge: boolean; sweep_offer: boolean);
 var
   new_issue: stage_t;
@@ -96,6 +104,7 @@ var
   new_second: stage_t;
   new_result: slot_t;
   bank_read: boolean;
+  held: boolean;
   take_header: boolean;
   take_internal: boolean;
   behind: boolean;
@@ -112,37 +121,43 @@ begin
     internal_merge := internal_new_merge;
   endif;
 
+  -- HOLD
+  -- The decision uses registers only: the wait count, the waiting op's bank
+  -- and the input register's bank.
+  held := HOLD & slot & entry_valid & entry_here & internal_waiting & waited >= WAIT_LIMIT;
+
   -- SCHEDULER
+  -- A header slot whose op is held, or that has none, takes an internal op.
   -- Outside a header slot an internal op goes on a bank with room, or, other
   -- than a merge, follows an op of its own row on a busy bank. That op skips
   -- the read and takes the bypass.
-  take_header := even & header_offer & waited < WAIT_LIMIT;
+  take_header := slot & entry_valid & !held;
   behind := internal_waiting & !internal_merge & issue.valid & issue.row = internal_row &
             (!OTHER_ROW_CHECK | alone(internal_row));
-  take_internal := !take_header & internal_waiting & (even | !RESERVE_FOR_INTERNAL | room() | behind);
+  take_internal := !take_header & internal_waiting & (slot | !RESERVE_FOR_INTERNAL | room() | behind);
   new_sweep := sweep_offer & !take_header & !take_internal & bank_idle() & buffer_count() = 0;
 
-  new_issue.valid := take_header | take_internal;
-  if take_header then
-    new_issue.row := header_row;
+  new_issue.valid := take_header & entry_here | take_internal;
+  if take_header & entry_here then
+    new_issue.row := entry_row;
     new_issue.internal := false;
-    hit := buffered(header_row) | (result.valid & result.row = header_row) |
-           (issue.valid & issue.row = header_row);
+    hit := buffered(entry_row) | (result.valid & result.row = entry_row) |
+           (issue.valid & issue.row = entry_row);
     new_issue.read := !(SKIP_READ_ON_HIT & hit);
     if !new_issue.read then
       for i: 1..BUFFER do
-        if buffer[i].valid & buffer[i].row = header_row then
+        if buffer[i].valid & buffer[i].row = entry_row then
           new_issue.data := buffer[i].data;
         endif;
       endfor;
-      if result.valid & result.row = header_row then
+      if result.valid & result.row = entry_row then
         new_issue.data := result.data;
       endif;
     endif;
   elsif take_internal then
     new_issue.row := internal_row;
     new_issue.internal := true;
-    new_issue.read := even | !behind;
+    new_issue.read := slot | !behind;
   else
     undefine new_issue.row;
     undefine new_issue.internal;
@@ -158,8 +173,24 @@ begin
     undefine internal_merge;
     waited := 0;
   elsif internal_waiting then
-    assert waited < WAIT_LIMIT + WAIT_EXTRA "an internal op waited too long";
+    assert waited < WAIT_BOUND "an internal op waited past its bound";
     waited := waited + 1;
+  endif;
+
+  -- HEADER INPUT REGISTER
+  -- No header op is accepted while the register holds one.
+  if take_header then
+    entry_valid := false;
+    undefine entry_here;
+    undefine entry_row;
+  endif;
+  if header_offer != 0 then
+    assert !slot & !entry_valid "a header op was accepted behind a held one";
+    entry_valid := true;
+    entry_here := header_offer <= ROWS;
+    if entry_here then
+      entry_row := header_offer;
+    endif;
   endif;
 
   -- BANK: the op in the issue registers reads at this edge
@@ -252,29 +283,31 @@ begin
   second := new_second;
   result := new_result;
   sweep_read := new_sweep;
-  even := !even;
+  slot := !slot;
 end;
 
 -- Choices that cannot change the step are left out to keep the rule count
--- down: a header op outside its slot, an internal op while one waits and a
--- sweep read on a busy bank.
-ruleset header_offer: boolean; header_row: row_t; internal_offer: boolean; internal_new_row: row_t;
+-- down: a header op while the input register cannot take it, an internal op
+-- while one waits and a sweep read on a busy bank.
+ruleset header_offer: 0..ROWS+1; internal_offer: boolean; internal_new_row: row_t;
         internal_new_merge: boolean; sweep_offer: boolean do
   rule "clock"
-    (header_offer -> even & waited < WAIT_LIMIT) &
-    (!header_offer -> header_row = 1) &
+    (header_offer != 0 -> !slot & !entry_valid) &
     (internal_offer -> !internal_waiting) &
     (!internal_offer -> internal_new_row = 1 & !internal_new_merge) &
     (sweep_offer -> bank_idle() & buffer_count() = 0)
   ==>
   begin
-    step(header_offer, header_row, internal_offer, internal_new_row, internal_new_merge, sweep_offer);
+    step(header_offer, internal_offer, internal_new_row, internal_new_merge, sweep_offer);
   endrule;
 endruleset;
 
 startstate
 begin
-  even := true;
+  slot := false;
+  entry_valid := false;
+  undefine entry_here;
+  undefine entry_row;
   for r: row_t do
     sram[r] := 0;
     reference[r] := 0;

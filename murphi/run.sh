@@ -1,27 +1,37 @@
 #!/bin/bash
-# Builds and checks the three Murphi models, then the stream model with the
-# first rollback rules, the pipeline model without the other-row check of an
-# op behind its block and the sources model with the delta and reassembly
-# bounds one cycle lower, which must all fail. Every check runs, and the
-# script fails if any of them failed.
+# Builds and checks the three Murphi models, then copies that must fail: the
+# stream model with the first rollback rules and with each half of the
+# write-back rule undone, the pipeline model without the other-row check,
+# without the hold and with its wait bound one cycle lower, and the sources
+# model with the delta and reassembly bounds one cycle lower. Every check
+# runs, and the script fails if any of them failed.
 set -u
 build=${1:-build/murphi}
+threads=${THREADS:-4}
 mkdir -p "$build"
 passed=0
 failed=0
 
-# A run that does not end within five minutes fails.
+# A run that does not end within five minutes fails, or within three hours
+# with FULL.
+limit=300
+if [ -n "${FULL:-}" ]; then
+  limit=10800
+fi
+
 check() {
   local model=$1
   local name=$2
   shift 2
   echo "$name"
-  rumur --threads 2 --deadlock-detection stuck "$@" "$model" --output "$build/$name.c" || return 1
+  rumur --threads "$threads" --deadlock-detection stuck "$@" "$model" --output "$build/$name.c" || return 1
   gcc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || return 1
-  timeout 300 "$build/$name" > "$build/$name.log" 2>&1
+  timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
   grep -v "^[[:space:]]*thread [0-9]*:" "$build/$name.log" | tail -n 4
   grep -q "No error found" "$build/$name.log"
 }
+
+# The message is an extended regular expression.
 
 expect_pass() {
   if check "$@"; then
@@ -35,7 +45,7 @@ expect_pass() {
 expect_error() {
   local message=$1
   shift
-  if ! check "$@" && grep -q "$message" "$build/$2.log"; then
+  if ! check "$@" && grep -q -E "$message" "$build/$2.log"; then
     passed=$((passed + 1))
   else
     echo "FAIL $2 did not report: $message"
@@ -69,8 +79,25 @@ if derive murphi/stream.m "$build/stream_original.m" 's/ORIGINAL_ROLLBACK: false
   expect_error "a byte not received correctly was delivered" "$build/stream_original.m" stream_original
 fi
 
+if derive murphi/stream.m "$build/stream_place.m" 's/WRITEBACK_PLACE: true/WRITEBACK_PLACE: false/'; then
+  expect_error "client was allowed beyond the block's window|descriptors left out of segment order" \
+    "$build/stream_place.m" stream_place
+fi
+
+if derive murphi/stream.m "$build/stream_release.m" 's/WRITEBACK_HOLD: true/WRITEBACK_HOLD: false/'; then
+  expect_error "a query was sent twice" "$build/stream_release.m" stream_release
+fi
+
 if derive murphi/pipeline.m "$build/pipeline_other_row.m" 's/OTHER_ROW_CHECK: true/OTHER_ROW_CHECK: false/'; then
   expect_error "write buffer overflow" "$build/pipeline_other_row.m" pipeline_other_row
+fi
+
+if derive murphi/pipeline.m "$build/pipeline_no_hold.m" 's/HOLD: true;/HOLD: false;/'; then
+  expect_error "an internal op waited past its bound" "$build/pipeline_no_hold.m" pipeline_no_hold
+fi
+
+if derive murphi/pipeline.m "$build/pipeline_short.m" 's/WAIT_BOUND: 20;/WAIT_BOUND: 19;/'; then
+  expect_error "an internal op waited past its bound" "$build/pipeline_short.m" pipeline_short
 fi
 
 # SOURCES

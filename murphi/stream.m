@@ -1,5 +1,8 @@
 -- One connection's byte stream between a client and the block, with
--- reordering, checksum failures, holes, merges, rollback and consumption.
+-- reordering, checksum failures, holes, merges, rollback, and consumption by
+-- walks that write back their tracking entry before they finish. Queries end
+-- at the positions of the layout chosen at the start, and a walk sends every
+-- query that ends at or below its event's rcv_nxt.
 
 const
   STREAM: 4;
@@ -9,7 +12,12 @@ const
   QUEUE: 4;
   BAD_LIMIT: 1;
   OPS: 4;
+  WALKS: 2;                  -- walks written back and not yet finished
+  DELTAS: 2;
+  PLACES: 2;                 -- descriptor queue
   ORIGINAL_ROLLBACK: false;  -- true restores the plan's first rollback rules
+  WRITEBACK_PLACE: true;     -- false takes a walk's descriptor place only at its finish
+  WRITEBACK_HOLD: true;      -- false releases the walk's event at the write-back and counts its delta at the finish
 
 type
   position: 0..STREAM;
@@ -40,6 +48,16 @@ type
     slot: 1..HOLES;
     value: position;
   end;
+  descriptor: record
+    returned: boolean;       -- its delta has left the second stage
+    walk: boolean;           -- its walk's event is released when it leaves
+    ack: position;
+    first: position;         -- first unconsumed byte after the walk, for the window
+  end;
+  walk: record
+    consumed: position;      -- the walk's delta, as the new first unconsumed byte
+    ack: position;
+  end;
 
 var
   -- CLIENT
@@ -50,24 +68,28 @@ var
 
   -- NETWORK
   network: array [1..INFLIGHT] of record present: boolean; seg: segment; end;
-  ack_pending: boolean;
-  ack_value: position;
-  ack_edge: position;
 
   -- CONTROL BLOCK
   rcv_nxt: position;
   cb_consumed: position;
   holes: array [1..HOLES] of hole;
 
-  -- BUFFER, QUEUES, EXTRACTOR
+  -- BUFFER, QUEUES
   buffer: array [0..STREAM-1] of cell_state;
   queue: array [1..QUEUE] of record present: boolean; e: entry; end;
   ops: array [1..OPS] of record present: boolean; op: internal_op; end;
   rollback_issued: boolean;
-  delivered: position;
-  delta_pending: boolean;
-  delta_value: position;
-  ack_after_delta: position;
+
+  -- EXTRACTOR
+  boundary: array [1..STREAM-1] of boolean;  -- a query ends here
+  tracked: boolean;          -- the connection has a tracking entry
+  pending: 0..QUEUE+WALKS+PLACES;  -- its results whose events are not yet released
+  in_flight: 0..WALKS+DELTAS;  -- its deltas counted as in flight
+  first: position;           -- its first unconsumed byte
+  sent: position;            -- bytes sent as queries
+  finishing: array [1..WALKS] of record present: boolean; w: walk; end;
+  deltas: array [1..DELTAS] of record present: boolean; value: position; counted: boolean; end;
+  places: array [1..PLACES] of record present: boolean; d: descriptor; end;
 
 function min(a: wide; b: wide): position;
 begin
@@ -149,6 +171,92 @@ begin
   endfor;
 end;
 
+-- TRACKING ENTRY
+-- A result finds the entry or allocates one from its snapshot, and the entry
+-- is freed once no result is pending and no delta is in flight.
+procedure track(consumed: position);
+begin
+  if !tracked then
+    tracked := true;
+    first := consumed;
+    pending := 0;
+    in_flight := 0;
+  endif;
+  pending := pending + 1;
+end;
+
+procedure release_entry();
+begin
+  if tracked & pending = 0 & in_flight = 0 then
+    tracked := false;
+    undefine first;
+  endif;
+end;
+
+-- The end of the last whole query between from and upto
+function query_end(from: position; upto: position): position;
+var last: position;
+begin
+  last := from;
+  for p: 1..STREAM do
+    if p > from & p <= upto & (p = STREAM | boundary[p]) then
+      last := p;
+    endif;
+  endfor;
+  return last;
+end;
+
+function places_count(): 0..PLACES;
+var n: 0..PLACES;
+begin
+  n := 0;
+  for i: 1..PLACES do
+    if places[i].present then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+procedure place_push(returned: boolean; walk: boolean; ack: position; after: position);
+var placed: boolean;
+begin
+  placed := false;
+  for i: 1..PLACES do
+    if !placed & !places[i].present then
+      places[i].present := true;
+      places[i].d.returned := returned;
+      places[i].d.walk := walk;
+      places[i].d.ack := ack;
+      places[i].d.first := after;
+      placed := true;
+    endif;
+  endfor;
+  assert placed "descriptor queue overflow";
+end;
+
+-- The oldest descriptor still waiting for a delta gets it.
+procedure place_return();
+var done: boolean;
+begin
+  done := false;
+  for i: 1..PLACES do
+    if !done & places[i].present & !places[i].d.returned then
+      places[i].d.returned := true;
+      done := true;
+    endif;
+  endfor;
+  assert done "a delta returned with no descriptor waiting for it";
+end;
+
+function walks_full(): boolean;
+begin
+  return finishing[WALKS].present;
+end;
+
+function deltas_full(): boolean;
+begin
+  return deltas[DELTAS].present;
+end;
+
 -- CLIENT
 ruleset s: 0..STREAM-1; f: 1..STREAM; good: boolean do
   rule "client sends"
@@ -184,15 +292,26 @@ ruleset i: 1..INFLIGHT do
 endruleset;
 
 rule "client takes an ACK"
-  ack_pending
+  places[1].present & places[1].d.returned
 ==>
+var d: descriptor;
 begin
-  assert ack_value <= sent_max "ACK beyond the data sent";
-  if ack_value > acked then acked := ack_value; endif;
-  if ack_edge > allowed then allowed := ack_edge; endif;
-  ack_pending := false;
-  undefine ack_value;
-  undefine ack_edge;
+  d := places[1].d;
+  assert d.ack <= sent_max "ACK beyond the data sent";
+  assert d.ack >= acked "descriptors left out of segment order";
+  acked := d.ack;
+  if min(STREAM, d.first + WINDOW) > allowed then allowed := min(STREAM, d.first + WINDOW); endif;
+  for i: 1..PLACES do
+    if i < PLACES then
+      places[i] := places[i+1];
+    endif;
+  endfor;
+  places[PLACES].present := false;
+  undefine places[PLACES].d;
+  if d.walk then
+    pending := pending - 1;
+    release_entry();
+  endif;
 endrule;
 
 -- HEADER OP
@@ -244,35 +363,66 @@ ruleset i: 1..INFLIGHT do
     endif;
     e.snapshot := rcv_nxt;
     queue_push(e);
+    track(cb_consumed);
   endrule;
 endruleset;
 
--- VERDICT RELEASE
-rule "release a passing entry"
-  queue[1].present & queue[1].e.good & !delta_pending
+-- EVENTS AND WALKS
+-- A walk sends its queries and writes back its tracking entry in one step,
+-- since no other event of the connection starts before the write-back. At
+-- the write-back it takes its descriptor place, which counts its delta as in
+-- flight, and its event stays pending until that descriptor leaves. An event
+-- that consumes nothing is acknowledged behind any descriptor still waiting.
+rule "event"
+  queue[1].present & queue[1].e.good & !walks_full() & places_count() < PLACES
 ==>
 var e: entry;
     op: internal_op;
+    upto: position;
+    placed: boolean;
 begin
   e := queue[1].e;
   queue_pop();
+  assert tracked "an event found no tracking entry";
+  assert first >= sent "a query was sent twice";
+  assert first <= sent "a query was skipped";
 
   for p: 0..STREAM-1 do
-    if p >= delivered & p < e.snapshot then
+    if p >= first & p < e.snapshot then
       assert buffer[p] = GOOD "a byte not received correctly was delivered";
     endif;
   endfor;
 
-  if e.snapshot > delivered then
-    delivered := e.snapshot;
-    delta_pending := true;
-    delta_value := delivered;
-    ack_after_delta := e.snapshot;
-  elsif e.kind != HOLE & e.kind != MERGE then
-    ack_pending := true;
-    ack_value := e.snapshot;
-    ack_edge := min(STREAM, cb_consumed + WINDOW);
+  upto := query_end(first, e.snapshot);
+  if upto = first | !WRITEBACK_HOLD then
+    pending := pending - 1;
   endif;
+  if upto > first then
+    sent := upto;
+    first := upto;
+    placed := false;
+    for i: 1..WALKS do
+      if !placed & !finishing[i].present then
+        finishing[i].present := true;
+        finishing[i].w.consumed := upto;
+        if WRITEBACK_PLACE then
+          undefine finishing[i].w.ack;
+        else
+          finishing[i].w.ack := e.snapshot;
+        endif;
+        placed := true;
+      endif;
+    endfor;
+    if WRITEBACK_PLACE then
+      place_push(false, WRITEBACK_HOLD, e.snapshot, upto);
+    endif;
+    if WRITEBACK_HOLD then
+      in_flight := in_flight + 1;
+    endif;
+  elsif e.kind != HOLE & e.kind != MERGE then
+    place_push(true, false, e.snapshot, first);
+  endif;
+  release_entry();
 
   if e.kind = IN_ORDER | e.kind = MERGE then
     for h: 1..HOLES do
@@ -283,6 +433,39 @@ begin
         ops_push(op);
       endif;
     endfor;
+  endif;
+endrule;
+
+-- Walks finish in the order they started.
+rule "walk finishes"
+  finishing[1].present & !deltas_full() & (WRITEBACK_PLACE | places_count() < PLACES)
+==>
+var w: walk;
+    placed: boolean;
+begin
+  w := finishing[1].w;
+  for i: 1..WALKS do
+    if i < WALKS then
+      finishing[i] := finishing[i+1];
+    endif;
+  endfor;
+  finishing[WALKS].present := false;
+  undefine finishing[WALKS].w;
+
+  placed := false;
+  for i: 1..DELTAS do
+    if !placed & !deltas[i].present then
+      deltas[i].present := true;
+      deltas[i].value := w.consumed;
+      deltas[i].counted := WRITEBACK_HOLD | tracked;
+      placed := true;
+    endif;
+  endfor;
+  if !WRITEBACK_HOLD & tracked then
+    in_flight := in_flight + 1;
+  endif;
+  if !WRITEBACK_PLACE then
+    place_push(false, WRITEBACK_HOLD, w.ack, w.consumed);
   endif;
 endrule;
 
@@ -323,6 +506,7 @@ begin
       if op.value > rcv_nxt then rcv_nxt := op.value; endif;
       e.snapshot := rcv_nxt;
       queue_push(e);
+      track(cb_consumed);
     endif;
   else
     assert queue[1].present & !queue[1].e.good "rollback without a failing head";
@@ -343,73 +527,101 @@ begin
         holes[h].listed := false;
       endfor;
     endif;
+    pending := pending - queue_count();
     for i: 1..QUEUE do
       queue[i].present := false;
       undefine queue[i].e;
     endfor;
+    release_entry();
     rollback_issued := false;
   endif;
 endrule;
 
 rule "delta op"
-  delta_pending
+  deltas[1].present
 ==>
 begin
-  cb_consumed := delta_value;
-  delta_pending := false;
-  ack_pending := true;
-  ack_value := ack_after_delta;
-  ack_edge := min(STREAM, cb_consumed + WINDOW);
-  undefine delta_value;
-  undefine ack_after_delta;
+  cb_consumed := deltas[1].value;
+  if deltas[1].counted then
+    in_flight := in_flight - 1;
+  endif;
+  for i: 1..DELTAS do
+    if i < DELTAS then
+      deltas[i] := deltas[i+1];
+    endif;
+  endfor;
+  deltas[DELTAS].present := false;
+  undefine deltas[DELTAS].value;
+  undefine deltas[DELTAS].counted;
+  place_return();
+  release_entry();
 endrule;
 
 rule "stream complete"
-  delivered = STREAM & acked = STREAM
+  sent = STREAM & acked = STREAM
 ==>
 begin
 endrule;
 
-startstate
-begin
-  sent_max := 0;
-  acked := 0;
-  allowed := WINDOW;
-  bad_used := 0;
-  for i: 1..INFLIGHT do
-    network[i].present := false;
-    undefine network[i].seg;
-  endfor;
-  ack_pending := false;
-  undefine ack_value;
-  undefine ack_edge;
-  rcv_nxt := 0;
-  cb_consumed := 0;
-  for h: 1..HOLES do
-    holes[h].listed := false;
-    holes[h].start := 0;
-    holes[h].finish := 0;
-  endfor;
-  for p: 0..STREAM-1 do
-    buffer[p] := EMPTY;
-  endfor;
-  for i: 1..QUEUE do
-    queue[i].present := false;
-    undefine queue[i].e;
-  endfor;
-  for i: 1..OPS do
-    ops[i].present := false;
-    undefine ops[i].op;
-  endfor;
-  rollback_issued := false;
-  delivered := 0;
-  delta_pending := false;
-  undefine delta_value;
-  undefine ack_after_delta;
-endstartstate;
+-- Queries of 1 and 3 bytes, or two of 2 bytes. The first fills the window
+-- with its second query, and the second leaves part of a query after a
+-- segment that ends inside it.
+ruleset layout: 1..2 do
+  startstate
+  begin
+    for p: 1..STREAM-1 do
+      boundary[p] := p = layout;
+    endfor;
+    sent_max := 0;
+    acked := 0;
+    allowed := WINDOW;
+    bad_used := 0;
+    for i: 1..INFLIGHT do
+      network[i].present := false;
+      undefine network[i].seg;
+    endfor;
+    rcv_nxt := 0;
+    cb_consumed := 0;
+    for h: 1..HOLES do
+      holes[h].listed := false;
+      holes[h].start := 0;
+      holes[h].finish := 0;
+    endfor;
+    for p: 0..STREAM-1 do
+      buffer[p] := EMPTY;
+    endfor;
+    for i: 1..QUEUE do
+      queue[i].present := false;
+      undefine queue[i].e;
+    endfor;
+    for i: 1..OPS do
+      ops[i].present := false;
+      undefine ops[i].op;
+    endfor;
+    rollback_issued := false;
+    tracked := false;
+    pending := 0;
+    in_flight := 0;
+    undefine first;
+    sent := 0;
+    for i: 1..WALKS do
+      finishing[i].present := false;
+      undefine finishing[i].w;
+    endfor;
+    for i: 1..DELTAS do
+      deltas[i].present := false;
+      undefine deltas[i].value;
+      undefine deltas[i].counted;
+    endfor;
+    for i: 1..PLACES do
+      places[i].present := false;
+      undefine places[i].d;
+    endfor;
+  endstartstate;
+endruleset;
 
-invariant "delivered bytes never outrun the data sent"
-  delivered <= sent_max;
+invariant "sent bytes never outrun the data sent"
+  sent <= sent_max;
 
-invariant "rcv_nxt never falls below the delivered bytes"
-  rcv_nxt >= delivered;
+invariant "rcv_nxt never falls below the sent bytes"
+  rcv_nxt >= sent;
