@@ -46,8 +46,18 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
-verdict [expr {abs($utilization - $target_utilization) <= 0.005}] \
-  [format "utilization %.1f%% at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+
+# Once the RTL is frozen the outline is held, and later RTL changes move
+# the utilization instead, so the outline itself is checked.
+if {[info exists frozen_core]} {
+  lassign $frozen_core frozen_width frozen_height
+  verdict [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] \
+    [format "core outline %.3f x %.3f um, frozen at %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
+  puts [format "note  utilization %.1f%% at the floorplan, %.0f%% at RTL freeze" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+} else {
+  verdict [expr {abs($utilization - $target_utilization) <= 0.005}] \
+    [format "utilization %.1f%% at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 set ratio [expr {$core_height / $core_width}]
 verdict [expr {abs($ratio - $aspect_ratio) <= 0.01}] [format "core %.2f x %.2f um, %.3f:1 tall" $core_width $core_height $ratio]
 
