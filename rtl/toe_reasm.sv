@@ -206,17 +206,14 @@ module toe_reasm
   );
 
   // REASSEMBLY BUFFER BANKS
-  // A writer read wins a bank, and a writer write gives way to the extractor
-  // unless it was refused in the cycle before. An extractor that has waited
-  // three cycles wins over either. The grants leave combinationally from the
-  // requests, so both waits are decoded into registers a cycle ahead and each
-  // grant stays two gates on the requests.
+  // The writer wins a bank unless the extractor has waited three cycles, so
+  // the extractor gets at least one access in every four cycles. The grants
+  // leave combinationally from the requests, so the wait is decoded into a
+  // register one cycle ahead and the grant is a single gate on each request.
   for (genvar bank = 0; bank < 4; bank++) begin : rb_bank
     logic [1:0] waited;
     logic starved;                             // extractor waited three cycles
-    logic write_refused;                       // write request not granted last cycle
     logic reader_first;
-    logic write_yields;
     logic enable;
     logic write_enable;
     logic [7:0] address;
@@ -226,9 +223,8 @@ module toe_reasm
     logic [127:0] high_data;
 
     assign reader_first = reader_request[bank] & starved;
-    assign write_yields = writer_write[bank] & reader_request[bank] & ~write_refused;
-    assign writer_grant[bank] = writer_request[bank] & ~reader_first & ~write_yields;
-    assign reader_grant[bank] = reader_request[bank] & (reader_first | ~writer_request[bank] | (writer_write[bank] & ~write_refused));
+    assign writer_grant[bank] = writer_request[bank] & ~reader_first;
+    assign reader_grant[bank] = reader_request[bank] & (reader_first | ~writer_request[bank]);
     assign enable = writer_grant[bank] | reader_grant[bank];
     assign write_enable = writer_grant[bank] & writer_write[bank];
     assign address = reader_grant[bank] ? reader_row[bank] : writer_row[bank];
@@ -237,7 +233,6 @@ module toe_reasm
       if (reset) begin
         waited <= '0;
         starved <= 1'b0;
-        write_refused <= 1'b0;
         writer_reading <= '0;
         reader_reading <= '0;
         writer_read_valid[bank] <= 1'b0;
@@ -251,7 +246,6 @@ module toe_reasm
           starved <= 1'b0;
         end
 
-        write_refused <= writer_request[bank] & writer_write[bank] & ~writer_grant[bank];
         writer_reading <= {writer_reading[0], writer_grant[bank] & ~writer_write[bank]};
         reader_reading <= {reader_reading[0], reader_grant[bank]};
         writer_read_valid[bank] <= writer_reading[1];
