@@ -1373,3 +1373,87 @@ the RTL change and do not exist yet.
        and a lowered-limit walk each dispatched in the cycle of another
        connection's write-back, both entries written, places and deltas in
        write-back order
+
+Trace of the rate revision
+--------------------------
+
+With its RTL in, the rate revision lost beats on both workload runs (964
+and 972 beats per 1000 cycles) and on row 56's traffic (996). A private
+trace of the testbench on the branch found every lost beat and the plan
+faults below. Changes A, B and C are those of the plan's Extractor rate.
+The covering runs pass in the traced copy with all three changes (1000
+beats and 500 segments per 1000 cycles on both seeds, 1000 on row 56) and
+stay misses until B and C are in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 85
+     - Seed 1 of the workload, cycle 1986: the verdict queue holds 11
+       entries and ``header_space`` is low while its head waits for a
+       writer report that comes 20 cycles after the header op's
+       acceptance. Writes gave way to visits, so the writer was refused in
+       274 and 304 cycles of the window, and its reports came 13 to 29
+       cycles after the acceptance. At the workload's one segment in two
+       cycles an entry held its place about 14 cycles, seven places. The
+       plan counted only the visit's shorter wait, and its verdict-queue
+       analysis was made at row 56's one segment in three cycles. The
+       queue was the first cause of 100 and 70 lost beats.
+     - serious
+     - A: the writer goes first again, and an extractor request that has
+       waited three cycles wins. Reports come 13 to 20 cycles after the
+       acceptance. The plan's verdict-queue analysis is made at one
+       segment in two cycles.
+     - ``+test=workload``, seeds 1 and 2; reassembly unit bench, arbiter
+       cases
+   * - 86
+     - Seed 1, cycles 1546 to 1726: each of the 112 opened connections
+       sends a 10-byte segment whose prefix (stream byte 40) no walk has
+       read, one every two cycles. Each takes a walk that only reads the
+       prefix, writes back in ``d + 8`` or ``d + 9`` behind a writer read,
+       finishes two cycles later and frees its slot a cycle after that:
+       11 or 12 cycles. Five slots carry 0.42 walks a cycle against 0.5,
+       the event queue fills and 16 two-beat segments are lost. The plan
+       never counted these walks, and their walk time of 11 for two beats
+       breaks the interface's own bound of four times the beats.
+     - serious
+     - B: a write-back goes straight into an idle finish register, and a
+       slot is free in its own finish cycle, so such a walk holds its slot
+       9 cycles, 10 with a bank wait. The interface counts a first visit
+       as 9 cycles of walk time, allows 4.5 times the beats and asks for
+       the walk time and two cycles between a connection's segments. The
+       margin stays thin (plan, Extractor rate).
+     - ``+test=workload``, seeds 1 and 2
+   * - 87
+     - In the workload's steady part a walk completes a query of known
+       length and finds the next query's prefix with fewer than 17 of its
+       bytes after it in the visit's cells. No empty cycle is kept, so a
+       second pass reads the prefix alone: the walk writes back in
+       ``d + 15`` to ``d + 17`` and holds its slot 17 to 25 cycles. All
+       five slots are busy in 571 and 644 cycles of the window, and a full
+       event queue loses 38 and 35 beats.
+     - serious
+     - C: the visit that sends a query's last beat keeps an empty cycle
+       whenever another prefix lies in its cells, and the replay reads it.
+       Row 56's pairs from lanes 27 to 29 then cost 3.8 request cycles
+       instead of 2.8. That traffic is outside the interface's conditions
+       with or without C.
+     - ``+test=workload``, seeds 1 and 2; ``+test=workload +seed=2``
+       (row 56)
+   * - 88
+     - A walk in a slot sets up its next pass in a cycle in which the head
+       event is a walk and a slot is free. The RTL holds the dispatch for
+       that cycle (``walk_free = free_any & !setup_from_slot``), which the
+       plan does not state and neither its counts nor the cycle model
+       charge. On the revision's first RTL a walk waited this way in 77
+       and 79 cycles of the window, never the first cause of a lost beat.
+     - minor
+     - Text: the plan states the stall. With C it is met in 0 and 1
+       cycles.
+     - none (wording); ``+test=workload``

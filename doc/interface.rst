@@ -265,9 +265,12 @@ the prefix) is stream byte ``q`` starts at ``q + 32j``. A later query is
 replayed, with no visit of its own, from the visit that sends the last beat
 of the query before it, when that visit's 64 bytes hold its prefix and
 every byte of it and the visit's replays (below) cover each of its beats.
-A replayed query takes one replay for each beat. The walk also reads the
-prefix after its last query when at least two of its bytes are received,
-in a replay or a visit by the same rule. Each walk is counted as follows:
+A replayed query takes one replay for each beat. When the 64 bytes hold a
+later query's prefix but not every byte of it, a replay reads the prefix
+and the query's visits are issued with its length known. The walk also
+reads the prefix after its last query when both of its bytes are received,
+in a replay when they lie in the visit's 64 bytes and otherwise in a visit.
+Each walk is counted as follows:
 
 .. list-table:: Cost of a walk
    :header-rows: 1
@@ -277,13 +280,12 @@ in a replay or a visit by the same rule. Each walk is counted as follows:
      - Walk time in cycles
    * - first visit
      - 1.4
-     - 11
+     - 9
    * - each replay, at most two a visit and only for the visit that sends
-       the last beat of the query before it: a later query's beat, or the
-       prefix after the walk's last query, when at least 19 received bytes
-       from its prefix on follow the query before it in the visit's 64
-       bytes, a query whose length the walk has not yet read counting as
-       17 bytes
+       the last beat of the query before it: one when a further prefix is
+       received within the visit's 64 bytes after that query, and a second
+       when at least 38 received bytes follow the query there, a query
+       whose length the walk has not yet read counting as 17 bytes
      - 1
      - 1
    * - the first visit of a later query that is not replayed
@@ -303,12 +305,12 @@ earlier walk of the connection read its prefix, or if a replay of the walk
 read it. The conditions are:
 
 - over any 10 consecutive segments, the request cycles of their walks add
-  up to at most 0.8 times their beats, and the walk times to at most four
+  up to at most 0.8 times their beats, and the walk times to at most 4.5
   times their beats;
-- every segment of a connection, walked or not, arrives at least one walk
-  time (that of the walk before it) after the previous walked segment of
-  its connection, and any two segments of one connection arrive at least
-  eight cycles apart;
+- every segment of a connection, walked or not, arrives at least two
+  cycles more than one walk time (that of the walk before it) after the
+  previous walked segment of its connection, and any two segments of one
+  connection arrive at least eight cycles apart;
 - the header ops spread over the connection table's banks, as the keyed
   hash spreads them;
 - no output is held off.
@@ -316,18 +318,23 @@ read it. The conditions are:
 For example, four connections in turn that send three-beat segments, each
 with two 17-byte queries, meet them when every first prefix starts in
 stream lanes 0 to 26, 30 or 31 (its stream byte modulo 32): a walk costs
-2.4 request cycles and 12 cycles of walk time, and each connection sends
-every 12 cycles. From lanes 27 to 29 the second query takes a visit of its
-own, 2.8 request cycles and a walk time of 17, and the rate is not held.
-Neither is it for three-beat segments that each carry one whole 40-byte
-query, at 7.8 request cycles a segment, nor for a connection that sends
+2.4 request cycles and 10 cycles of walk time, and each connection sends
+every 12 cycles. From lanes 27 to 29 a replay reads only the second prefix
+and the second query takes a visit of its own, 3.8 request cycles and a
+walk time of 16, and the rate is not held. Neither is it for three-beat
+segments that each carry one whole 40-byte query, at 7.8 request cycles a
+segment, nor for a connection that sends
 three 17-byte queries in the 64 bytes of one visit every 12 cycles, whose
-two replays give a walk time of 13. Four-beat segments with a 17-byte
+two replays give a walk time of 11. Four-beat segments with a 17-byte
 query from lane 0 and a 33-byte one behind it, and nothing after it, get
 one replay, so the 33-byte query takes two visits of its own: 5.2 request
 cycles in four beats. A keepalive sent eight cycles after a walked segment
 of its connection does not meet the spacing either. One connection alone
-is served at the walk rate.
+is served at the walk rate. New connections that each send a two-beat
+segment whose prefix no walk has read, one every two cycles, cost 1.4
+request cycles and 9 cycles of walk time a segment and meet the
+conditions, with no walk slot to spare when most visits wait for the
+writer.
 
 Query egress
 ------------
@@ -649,9 +656,8 @@ Requests that meet
   then 250 to 299 sent back to back give the second an ACK of 45 (window
   211) or of 50 (window 206).
 - The writer and the extractor can address one buffer bank in the same
-  cycle. A writer read goes first, and a writer write gives way to the
-  extractor's read unless the write was refused in the cycle before. An
-  extractor read that has waited three cycles goes first. The extractor
+  cycle. The writer goes first, read or write, unless the extractor's read
+  has waited three cycles, which then goes first. The extractor
   reads only acknowledged bytes, which the writer never changes, so the
   outcome is the same in either order.
 - An AHB transfer during a core reset gets ERROR, as above.

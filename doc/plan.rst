@@ -55,18 +55,20 @@ unit-to-unit stream is valid/ready unless stated otherwise, and every stream
 keeps its order.
 
 A frame enters at the west edge. On its first beat the ingress registers the
-``tuser`` fields, starts the flow hash and, for a segment that needs the
-table, sends a cookie request. Two cycles later the header op is offered to
-the table. The table takes header ops on even cycles only. It returns a write
-plan to the writer and a header result to the reassembly unit and to the
-extractor, both in the cycle that the op leaves the second stage. The payload
-waits in the delay line until its plan is known and is then rotated to its
-stream position and written. Three ordered verdict streams reach the verdict
-queue, one entry per header op each: the checksum verdict, the cookie verdict
-and the writer's report that the segment's last cell is written. An entry
-leaves the queue as an event when its checksum verdict and report are in, and
-its cookie verdict too if it opened its CB, and every older entry has left. A
-failing entry issues a rollback op first.
+``tuser`` fields, starts the flow hash and places the segment in its segment
+queue. Two cycles later the header op is offered to the table. The cookie
+unit takes the queued header ops and SYNs in frame order, a SYN only once
+its last beat has been taken (Ingress queues). The table takes header ops on
+even cycles only. It returns a write plan to the writer and a header result
+to the reassembly unit and to the extractor, both in the cycle that the op
+leaves the second stage. The payload waits in the delay line until its plan
+is known and is then rotated to its stream position and written. Three
+ordered verdict streams reach the verdict queue, one entry per header op
+each: the checksum verdict, the cookie verdict and the writer's report that
+the segment's last cell is written. An entry leaves the queue as an event
+when its checksum verdict and report are in, and its cookie verdict too if
+it opened its CB, and every older entry has left. A failing entry issues a
+rollback op first.
 
 Ingress queues
 --------------
@@ -80,19 +82,22 @@ never made up while segments keep coming at that rate.
 
 - A SYN goes to the cookie unit once it is at the head of the cookie side
   and its last beat has been taken, without waiting for its checksum. Its
-  checksum verdict waits in a queue of SYN verdicts with a place for every
-  SYN between the segment queue and the ring's exit, and the SYN-ACK
-  descriptor leaves the exit only with a passing verdict. A failing SYN's
-  cookie is dropped there. The verdict is known a few cycles after the
-  SYN's last beat and the cookie takes at least ten rounds, so the exit
-  never waits for it, however long the frame is and whatever gaps its
-  source leaves between beats. A SYN sent at its first beat could reach
-  the exit before the last beat of a long or paused frame, with no verdict
-  to pair. A two-beat SYN has its last beat by the time it reaches the head,
-  and the next frame's first beat cannot come earlier, so the rule costs no
-  cycle of the cookie side. In ``eb8e11e`` a SYN waits at the head of the
-  cookie side for its checksum, which cost 7 and 3 beats in the workload's
-  measured window (seeds 1 and 2).
+  checksum verdict waits in a queue of 16 SYN verdicts, and the SYN-ACK
+  descriptor leaves the exit only with a passing verdict. With ``rsp_ready``
+  held low, 13 verdicts can wait there: four for SYNs in the segment queue,
+  three in the cookie unit's request registers, five in the round ring and
+  one at its exit. The other three places are spare, and 16 lets the queue's
+  4-bit pointers wrap. The queue never fills, so it has no ready toward the
+  ingress. A failing SYN's cookie is dropped there. The verdict is known a
+  few cycles after the SYN's last beat and the cookie takes at least ten
+  rounds, so the exit never waits for it, however long the frame is and
+  whatever gaps its source leaves between beats. A SYN sent at its first
+  beat could reach the exit before the last beat of a long or paused frame,
+  with no verdict to pair. A two-beat SYN has its last beat by the time it
+  reaches the head, and the next frame's first beat cannot come earlier, so
+  the rule costs no cycle of the cookie side. In ``eb8e11e`` a SYN waits at
+  the head of the cookie side for its checksum, which cost 7 and 3 beats in
+  the workload's measured window (seeds 1 and 2).
 - The payload delay line has 15 places. A payload beat waits about 10
   cycles for its plan: the header op leaves two cycles after the first
   beat, the table takes five, and the plan register, cursor, issue and
@@ -105,9 +110,12 @@ never made up while segments keep coming at that rate.
   payload beats a cycle, and one more for that wait. Segments of an even
   length keep the parity of their first beat, so a stream of them that
   starts in an odd cycle pays the wait on every segment. Long segments at
-  one beat a cycle bring p close to 1, which gives the 15 places. Twelve-
-  and sixteen-beat segments need 15, eight-beat segments (seven payload
-  beats) 14 and row 56's three-beat segments (two payload beats) about 12.
+  one beat a cycle bring p close to 1, which gives the 15 places. The
+  count is an upper bound. The ingress unit bench, with every plan
+  returned five cycles after acceptance and extractor reads in 5% of the
+  cycles, measures 13 places for twelve-beat segments in either parity, 12
+  for eight-beat and 10 for three-beat segments at one beat a cycle. The
+  15 places therefore keep two spare, about 1,000 cells.
   A header op held at the table's wait limit (Table pipeline) leaves two
   cycles later, and its payload beats then wait two cycles more, which the
   line does not cover at one beat a cycle. The hold already costs a header
@@ -346,10 +354,14 @@ bank is not read. Two buffered writes of the same row are combined.
   The first two are the longest waits that the sources model finds against
   any traffic on one bank, and an aging op waits at most 20 cycles there. At
   the limits of this revision (16, and 32 for a late sweep) the sources
-  model is to be run again, and its longest waits replace these bounds
-  (Protocol models). The model has two rows of the bank, no ops of other
-  banks and no epochs, so the bounds are not shown for a third row of a bank
-  or for ops of other banks in the same cycles (Verification, Table pipeline
+  model has not yet given its longest waits, which will replace these bounds
+  (Protocol models). Until then the table unit bench holds a reassembly op,
+  a delta and an aging op to 76, 64 and 48 cycles, twice the bounds above,
+  and these are not shown bounds. Its case ``reassembly_worst`` replays the
+  model's trace at the earlier limits and fails until the model gives one at
+  the new limits. The model has two rows of the bank, no ops of other banks
+  and no epochs, so the bounds are not shown for a third row of a bank or
+  for ops of other banks in the same cycles (Verification, Table pipeline
   model). Over seeds 1 to 100 the bench's random cases waited at most 23
   cycles for a reassembly op (case ``behind_header``), 24 for a delta
   (``random``) and 14 for an aging op (``sweep_four_flows``).
@@ -444,21 +456,27 @@ the take, in time for the next header op. Only header ops take, so takes
 are always at least two cycles apart.
 
 Each bank has two requesters: the writer, which reads partial cells and
-writes merged ones, and the extractor, which reads. A writer read goes
-first. A writer write gives way to an extractor request, because a write can
-wait in the write queue while an extractor request holds its whole visit,
-but a write refused in the cycle before goes first. An extractor request
-that has waited three cycles wins the next cycle over a read or a write, so
-the extractor gets one access in four on each bank at least, and a write
-waits at most two cycles unless the extractor has waited three. Both waits
-are kept in registers, so each grant is two gates on the requests, which
-must come from flops in the requesting units. The extractor requests up to
+writes merged ones, and the extractor, which reads. The writer goes first.
+An extractor request that has waited three cycles wins the next cycle over
+a read or a write, so the extractor gets one access in four on each bank at
+least, and a writer request waits at most one cycle. The wait is kept in a
+register per bank, so each grant is two gates on the requests, which must
+come from flops in the requesting units. The extractor requests up to
 three banks at once (Extractor), and each bank grants on its own. A grant in
 cycle 0 returns read data from a register in ``reasm`` in cycle 3, with a
 valid bit to the requester that was granted.
 
 The writer keeps its most recent cells, so a merge that follows a write of
 the same cell takes the written data and never a stale read.
+
+The writer must go first because its last-cell report releases the verdict
+queue's head. In the workload (traced, below) its requests are refused in 9
+and 14 cycles of the 4,000-cycle window, and each report comes 13 to 20
+cycles after the header op's acceptance, 13.8 on average. In ``582d15f`` a
+write gave way to a visit unless it had been refused in the cycle before.
+That shortened the visits' waits, but the writer was refused in 274 and 304
+cycles, reports came up to 29 cycles after the acceptance (18% of them
+after more than 16), and the verdict queue filled (design review row 85).
 
 Cells wait for their bank in a write queue of a head register and six
 entries, with one more place in the merge register, so 8 cells can be in
@@ -479,20 +497,23 @@ Verdict queue and events
 ------------------------
 
 The verdict queue has 16 places, one per header result and per merge event.
-Every entry is placed at the tail in the cycle in which its result leaves the
-table, so the queue keeps the table's result order, as the extractor's order
-queue does. A header op is counted as a used place from its acceptance.
-``header_space`` is high while at least 6 places are free, which covers the
-ops in the table pipeline and one merge. An entry records the header result
-and the segment's information. It leaves the queue, oldest first, when its
-checksum verdict and the writer's report are in, and for an entry that
-opened the CB also its cookie verdict (a merge event needs none of them).
-The entry passes when the checksum passed and, for an entry that opened the
-CB, the cookie passed. Cookie verdicts arrive in header-op order, so the
-queue counts the verdicts owed to entries that have already left and drops
-each one as it arrives. In ``eb8e11e`` every entry waits for its cookie
-verdict, which comes last. In the workload's steady part the queue then
-holds 7 to 9 entries and ``header_space`` falls at 11 (at cycle 5043 of
+Every entry is placed at the tail in the cycle in which its result leaves
+the table, so the queue keeps the table's result order, as the extractor's
+order queue does. A header op is counted as a used place from its
+acceptance. ``header_space`` is high while at least 6 places are free, which
+covers the ops in the table pipeline and one merge. An entry records the
+header result and the segment's information. It leaves the queue, oldest
+first, when its checksum verdict and the writer's report are in, and for an
+entry that opened the CB also its cookie verdict (a merge event needs none
+of them). The entry passes when the checksum passed and, for an entry that
+opened the CB, the cookie passed. Cookie verdicts arrive in header-op order,
+so the queue counts the verdicts owed to entries that have already left and
+drops each one as it arrives. A verdict is owed only while its header op's
+cookie op is still in the ingress segment queue (four places) or inside the
+cookie unit (about ten), so at most 16 are owed, and the count
+(``cookie_owed``) has five bits. In ``eb8e11e`` every entry waits for its
+cookie verdict, which comes last. In the workload's steady part the queue
+then holds 7 to 9 entries and ``header_space`` falls at 11 (at cycle 5043 of
 seed 1, ten checksum verdicts were in against one cookie verdict), which
 cost 1 and 2 beats in the measured window.
 
@@ -608,14 +629,18 @@ finishing walk waits only while the spare is taken and never for
 ``adm_ready``, which comes from the far side of the die.
 
 Up to five walks are in work at once, each in its own slot with the event's
-context. A walk reads the buffer in visits, and a visit sends at most one
-query beat. Beat ``k`` of a query that starts at stream byte ``q`` holds
-bytes ``q + 32k`` to ``q + 32k + 31``, and its visit reads the cell of its
-first byte and the cell after it, even when the beat starts in lane 0,
-because a replay can use it. Cells beyond the held bytes are not requested.
-The two cells are consecutive, so they lie in different banks. Each bank
-grants its cell on its own, and a cell that comes back first waits in its
-half of the window register until the other arrives.
+context. A slot is free for a new walk in the cycle in which its walk
+finishes. A new walk and the next pass of a walk already in a slot share the
+pass setup, and the pass goes first, so a walk is dispatched only in a cycle
+in which no slot sets up a pass, even with a slot free (``walk_free =
+free_any & !setup_from_slot``). A walk reads the buffer in visits, and a
+visit sends at most one query beat. Beat ``k`` of a query that starts at
+stream byte ``q`` holds bytes ``q + 32k`` to ``q + 32k + 31``, and its visit
+reads the cell of its first byte and the cell after it, even when the beat
+starts in lane 0, because a replay can use it. Cells beyond the held bytes
+are not requested. The two cells are consecutive, so they lie in different
+banks. Each bank grants its cell on its own, and a cell that comes back
+first waits in its half of the window register until the other arrives.
 
 The rotator has three stages. The window register holds the cells as read.
 The coarse stage shifts them by whole eight-byte steps and picks the two
@@ -644,15 +669,18 @@ The rules that keep walks apart and in order are these:
   later prefix is looked at, and that prefix is replayed from the cells of
   the query's last visit.
 - The visit that sends the last beat of a query is followed by one empty
-  request cycle for each replay that its cells can hold (another prefix
-  and at least 17 bytes held in them, at most two), so that no cell
-  arrives while the window register is in use. The other visits of a pass
-  keep none and stay back to back. A query whose length the walk has not
-  read counts as 17 bytes, so the first visit of a query of unknown length
-  is taken to be its last. When the length register then shows a longer
-  query, no replay is made, and the empty cycles lie among the five in
-  which the ring head waits for that register (below). A replay that turns
-  out not to be needed leaves its empty cycle unused as well.
+  request cycle when its cells hold another prefix after that query, and by
+  a second when they hold at least 38 bytes after it (two prefixes, each
+  with 17 bytes behind it), so that no cell arrives while the window
+  register is in use. The first replay then reads the next prefix even when
+  its query is not held whole, and the walk ends there or knows the query's
+  length for its pass. The other visits of a pass keep none and stay back to
+  back. A query whose length the walk has not read counts as 17 bytes, so
+  the first visit of a query of unknown length is taken to be its last. When
+  the length register then shows a longer query, no replay is made, and the
+  empty cycles lie among the five in which the ring head waits for that
+  register (below). A replay that turns out not to be needed leaves its
+  empty cycle unused as well.
 - A walk starts another query, in a replay or in a pass, only while the
   connection's query count leaves room for it: the queries served before
   the walk, with every query of the walk that the coarse stage has taken,
@@ -719,13 +747,15 @@ The rules that keep walks apart and in order are these:
 - A walk writes back its tracking entry as soon as its outcome is known: in
   the cycle in which the end of its last query reaches its slot, or in which
   it decides to end without another query. In the same cycle a walk that
-  will send a descriptor or issue a delta takes its place in the
-  descriptor queue, and the place counts its delta as in flight. The finish
-  (delta, descriptor, admission) follows later and fills the place in. A
-  walk that finds no free place waits to write back. The write-back is made
-  in the cycle in which the end reaches the slot and is not registered
-  first, because a registered write-back leaves row 56 no connection margin
-  (Extractor rate).
+  will send a descriptor or issue a delta takes its place in the descriptor
+  queue, and the place counts its delta as in flight. The finish (delta,
+  descriptor, admission) follows later and fills the place in. A write-back
+  that finds the finish register idle and no finish waiting goes straight
+  into it and finishes in the next cycle. Otherwise it joins the finish
+  order. A walk that finds no free place waits to write back. The write-back
+  is made in the cycle in which the end reaches the slot and is not
+  registered first, because a registered write-back leaves row 56 no
+  connection margin (Extractor rate).
 - The tracking table takes one write of a walk's fields a cycle, beside an
   allocation. Ends reach the slots from the fine stage, one a cycle. Walks
   that wait for a place write back oldest first, one a cycle, and a walk
@@ -819,23 +849,28 @@ and the RTL is again that of ``eb8e11e``.
 
 This revision of the plan changes rules for the same reason and for design
 review row 56: the ingress queues, the table's wait limit and late sweep,
-the reassembly banks' arbiter, the verdict queue's cookie verdicts, and the
-extractor's visits, replays, write-back and queue sizes (Extractor rate,
-below). None of them is in the RTL yet, which is still that of
-``eb8e11e``. They add about 4,200 logic cells:
+the verdict queue's cookie verdicts, and the extractor's visits, replays,
+write-back and queue sizes (Extractor rate, below). Their RTL is in. The
+reassembly banks' arbiter was changed as well and is back to the frozen
+rule, and two extractor rules follow from a trace of the testbench
+(Extractor rate). They add about 4,200 logic cells, estimated as follows:
 
-- about 970 in the extractor: its new rotator path 1,930 more than the old
-  one and the next-prefix capture 2,430 fewer (both synthesized alone),
-  about 1,400 for the new control, about 170 for the query-count check of
-  a replay, the replay bit and the failed register, the rewind ahead of
-  the coarse stage, the places taken at the write-back and the finish
-  order, and about 90 fewer for an event queue of 5 and a descriptor queue
-  of 6 places (6 and 5 synthesized gave 59 fewer than 8 and 3);
+- about 1,020 in the extractor: its new rotator path 1,930 more than the
+  old one and the next-prefix capture 2,430 fewer (both synthesized
+  alone), about 1,400 for the new control, about 170 for the query-count
+  check of a replay, the replay bit and the failed register, the rewind
+  ahead of the coarse stage, the places taken at the write-back and the
+  finish order, about 50 for a write-back straight into an idle finish
+  register and a slot free in its finish cycle (not synthesized), and
+  about 90 fewer for an event queue of 5 and a descriptor queue of 6
+  places (6 and 5 synthesized gave 59 fewer than 8 and 3);
 - about 3,070 in the ingress: six more payload places at 504 cells each
   (ten places against nine, synthesized with the ingress, 115 um2 a place)
   and about 50 for the SYN verdicts and the hold of a SYN until its last
   beat;
-- about 140 in the table and the reassembly unit.
+- about 120 in the table and the reassembly unit, now that the
+  arbiter's four ``write_refused`` registers and their gates (about 20
+  cells) are out again.
 
 The frozen RTL has 143,934 logic cells, buffers and ties aside, so the
 revision comes to about 148,100 against the size bar of 150,000, a margin of
@@ -899,7 +934,7 @@ accounts for every lost beat:
        guaranteed read
      - 5
      - 1
-     - writes give way to the extractor, 15 payload places
+     - 15 payload places
    * - header ops refused at the table's wait limit
      - 3
      - 2
@@ -916,6 +951,92 @@ accounts for every lost beat:
      - 68
      - 70
      -
+
+The revision's RTL as first built (``f40fadb``) still loses beats: 964 and
+972 beats per 1000 cycles on the two workload runs (482 and 486 segments)
+and 996 on row 56's traffic. A private trace of the testbench on the
+branch, over the same window and not a committed run, finds every lost
+beat:
+
+.. list-table:: Lost beats of the revision's first RTL in the measured window
+   :header-rows: 1
+
+   * - Cause
+     - Seed 1
+     - Seed 2
+     - Row 56
+     - Removed by
+   * - verdict queue full (11 places used), its head waiting for a late
+       writer report
+     - 100 to 104
+     - 70 to 76
+     - 0
+     - writer first at the banks (A)
+   * - event queue full behind five busy walk slots
+     - 38
+     - 35
+     - 0
+     - slot free in its finish cycle (B), next prefix read by a replay (C)
+   * - payload line full while the writer waits for its banks
+     - 0
+     - 0
+     - 8
+     - writer first at the banks (A)
+
+The wait limit, the sweep, the cookie side, the descriptor places, the
+delta slots and the wait for owed deltas never refused first. Three changes
+remove the losses:
+
+- A. A writer request goes first at its bank, and an extractor request
+  that has waited three cycles wins (Reassembly buffer).
+- B. A walk's write-back goes straight into the finish register when that
+  is idle, and a slot counts as free in its own finish cycle, so a walk
+  holds its slot two cycles less (Walk slots, below).
+- C. The visit that sends the last beat of a query keeps an empty request
+  cycle whenever another prefix lies in its cells, not only when 17 bytes
+  of that query follow it, so the replay reads the prefix and no pass is
+  needed for it.
+
+.. list-table:: Workload runs with the changes, beats and segments per 1000 cycles (traced copies)
+   :header-rows: 1
+
+   * - Changes
+     - Seed 1
+     - Seed 2
+     - Row 56 (beats)
+   * - none
+     - 964 / 482
+     - 972 / 486
+     - 996
+   * - A
+     - 979 / 489
+     - 982 / 491
+     - 989
+   * - A, B
+     - 991 / 495
+     - 990 / 495
+     - 1000
+   * - A, C
+     - 990 / 495
+     - 990 / 495
+     - 997
+   * - B, C
+     - 988 / 494
+     - 985 / 493
+     - 984
+   * - A, B, C
+     - 1000 / 500
+     - 1000 / 500
+     - 1000
+
+With all three the other eleven runs pass as well, and the worst latency
+stays at 27 cycles. What is left is a thin margin. ``header_space`` is low
+in 8 and 4 cycles of the window and the verdict queue reaches 11 used places
+once. No walk slot is free for a dispatch in 192 and 187 cycles (every
+slot's state is busy in 360 and 348, counting slots in their finish cycle),
+about half of them in the opening below. Walks hold their slot 10.5 and 10.6
+cycles on average against 15.2 and 15.4 before, and the slots are in use
+2.1 and 2.2 on average against 3.05 and 3.06.
 
 We size the extractor for the two cases that carry the most queries for
 their beats: the workload's opening and design review row 56, four
@@ -944,73 +1065,92 @@ replay follows a cycle behind.
 - Reader. A two-query segment needs one visit and the empty request cycle
   kept for its replay when its first prefix starts in lanes 0 to 26, 30 or
   31, because the second query then lies whole in the two cells. From lanes
-  27 to 29 fewer than 17 bytes of the second query lie in the cells, so no
-  empty cycle is kept, and the second query takes a pass of its own whose
-  visit reads its prefix: two visits. Two 18-byte queries keep an empty
-  cycle from lanes 25 and 26 as well, where the replay finds the second
-  query cut off and a visit follows (three request cycles), and take two
-  visits from lanes 27 to 29. A visit waits while the writer holds one of
-  its banks. Replaying the writer's traced bank requests against visits of
-  two cells, a visit waits 0.28 to 0.43 cycles in the opening and 0.85 to
-  0.88 in the steady part of the workload while writes go first, and 0.16
-  to 0.20 and 0.34 to 0.35 when writes give way (against 0.13 and 0.52
-  cycles for the frozen one-cell visits, 75 wait cycles for 583 visits and
-  818 for 1,576). A segment of the opening then takes 2.2 to 2.3 of the
-  reader's 3 cycles. In the workload's steady part the walks need about 0.4
-  visits a cycle: one for each query beat and at most one for each prefix
-  that no replay reads, at 0.16 queries a cycle (10-byte segments, queries
-  of 17 to 40 bytes), against 0.41 visits and 0.21 wait cycles a cycle
-  traced on the frozen RTL.
+  27 to 29 fewer than 17 bytes of the second query lie in the cells, but its
+  prefix does, so the empty cycle is kept, the replay reads the prefix, and
+  the second query takes a pass of its own of known length: two visits and
+  the empty cycle, 3.8 request cycles. Without the empty cycle (before C)
+  the pass read the prefix itself, at 2.8 request cycles, and this one case
+  is one cycle worse. Two 18-byte queries do the same from lanes 25 to 29. A
+  visit waits while the writer holds one of its banks, since the writer goes
+  first. In the trace of the revision with the three changes, visits wait
+  0.82 and 0.88 cycles on average in the opening's prefix-only walks
+  (below), most of them behind a writer read, and 0.39 and 0.48 in the
+  steady part (seeds 1 and 2), against 0.13 and 0.52 cycles for the frozen
+  one-cell visits. A segment of the opening's handshake ACKs then takes
+  about 2.4 to 2.5 of the reader's 3 cycles. In the workload's steady part
+  the walks need about one visit for each query beat at 0.16 queries a
+  cycle (10-byte segments, queries of 17 to 40 bytes), since a replay now
+  reads nearly every next prefix: 0.24 visits a cycle in the trace with the
+  three changes, against 0.33 before C and 0.41 visits and 0.21 wait cycles
+  a cycle on the frozen RTL.
 - Walk slots. A walk with ``r`` replays and no further visit writes back in
   ``d + 8 + r``, when the end of its last query reaches the slot (or its
-  last replay has read a prefix that ends it), finishes two cycles later
-  and frees its slot in ``d + 11 + r``. Row 56's two-query walk has one
-  replay, writes back in ``d + 9`` and frees its slot in ``d + 12``. A walk
-  whose second query takes a visit of its own requests it once the coarse
-  stage has taken the query before it (in ``d + 7``, or ``d + 8`` behind a
-  replay), and takes 5 or 6 cycles more. The same two-query walk took 20
-  cycles on the frozen RTL with one bank wait (cycles 1124 to 1144 of seed
-  1). At one walk every three cycles, 12 cycles a walk are 4 of the 5
-  slots.
+  last replay has read a prefix that ends it). With the finish register idle
+  it finishes in ``d + 9 + r``, and its slot takes a new walk in that cycle,
+  so the slot is held ``9 + r`` cycles. Row 56's two-query walk has one
+  replay, writes back in ``d + 9`` and frees its slot in ``d + 10``. Before
+  B the write-back waited a cycle in the finish order and the slot was free
+  a cycle after the finish, ``d + 11 + r``. Freeing the slot in its finish
+  cycle puts the finish condition, about four gates from registers, in front
+  of the walk dispatch in the class stage, a path of 941 ps in the
+  extractor's unit synthesis, and adds a path from the write-back select
+  into the finish registers. A walk whose second query takes a visit of its
+  own requests it once the coarse stage has taken the query before it (in
+  ``d + 7``, or ``d + 8`` behind a replay), and takes 5 or 6 cycles more.
+  The same two-query walk took 20 cycles on the frozen RTL with one bank
+  wait (cycles 1124 to 1144 of seed 1). At one walk every three cycles, 10
+  cycles a walk are 3.3 of the 5 slots. The opening's prefix-only walks, one
+  every two cycles, need 4.5 slots at 9 cycles a walk and all five with a
+  bank wait each.
 - Connections. A write-back in ``d + 8 + r`` lets the connection's next
-  event be dispatched in ``d + 10 + r``, one cycle before the slot is free.
-  For row 56 that is ``d + 11``, 11 cycles of the 12 that row 56 gives each
+  event be dispatched in ``d + 10 + r``, a cycle after the slot is free. For
+  row 56 that is ``d + 11``, 11 cycles of the 12 that row 56 gives each
   connection, and a walk with two replays allows the next dispatch only in
-  ``d + 12``. The interface therefore counts a walk time of 11 cycles and
-  one more for each replay (below), so that a connection that sends one
-  walk time apart always keeps one cycle. That cycle covers a single bank
-  wait of the walk ahead, and a longer one delays every later event,
-  because events leave in order. A write-back that was registered first
-  would take that cycle as well, and the cycle model below then loses 24
-  to 50 beats in 1000. A walk whose second query takes a visit of its own
-  writes back 5 or 6 cycles later, so the connection's next event can come
-  only 16 or 17 cycles after the walk ahead started. On the frozen RTL the
-  next event waited for the walk's finish, 22 to 27 cycles in row 56.
-  Taking the descriptor place at the write-back adds no cycle while a
-  place is free. An event that is not walked (an ACK or a retire) waits
-  at the head of the event queue for the same write-back, so the spacing
-  applies to every segment that follows a walked one, and events behind
-  the waiting one wait with it.
-- Descriptor places. A place is held from the write-back, through the
-  finish two cycles later, until the delta has returned and the descriptor
-  has left. From the finish that took 10.4 cycles on average in the steady
-  workload (1.46 of 3 places in use at 0.140 deltas a cycle, full in 698 of
-  3,841 cycles), so a place is now held about 12.4 cycles, 4.1 places at
-  one delta every three cycles. With five places a write-back waits for a
-  place in 11% to 15% of the walks of the cycle model below and row 56 is at
-  its edge, so the queue has six, with which 1% to 2% wait. The event queue
-  gives up three places to keep the tracking table at 32 entries
+  ``d + 12``. The interface therefore counts a walk time of 9 cycles and one
+  more for each replay (below), and asks a connection to send two cycles
+  more than the walk time apart, so that it always keeps one cycle. That
+  cycle covers a single bank wait of the walk ahead, and a longer one delays
+  every later event, because events leave in order. A write-back that was
+  registered first would take that cycle as well, and the cycle model below
+  then loses 24 to 50 beats in 1000. A walk whose second query takes a visit
+  of its own writes back 5 or 6 cycles later, so the connection's next event
+  can come only 16 or 17 cycles after the walk ahead started. On the frozen
+  RTL the next event waited for the walk's finish, 22 to 27 cycles in row
+  56. Taking the descriptor place at the write-back adds no cycle while a
+  place is free. An event that is not walked (an ACK or a retire) waits at
+  the head of the event queue for the same write-back, so the spacing
+  applies to every segment that follows a walked one, and events behind the
+  waiting one wait with it.
+- Descriptor places. A place is held from the write-back, through the finish
+  a cycle later (or later behind a waiting finish), until the delta has
+  returned and the descriptor has left. From the finish that took 10.4
+  cycles on average in the steady workload (1.46 of 3 places in use at 0.140
+  deltas a cycle, full in 698 of 3,841 cycles), so a place is held about
+  11.4 cycles, 3.8 places at one delta every three cycles. The cycle model
+  below holds it for the two cycles of the earlier finish, so its figures
+  for the places are on the safe side. With five places a write-back waits
+  for a place in 11% to 15% of the walks of the cycle model below and row 56
+  is at its edge, so the queue has six, with which 1% to 2% wait. The event
+  queue gives up three places to keep the tracking table at 32 entries
   (16 + 5 + 5 + 6).
 
 The queues between the table and the reader hold fewer events than their
 places suggest. A verdict place is used from the header op's acceptance,
-and an entry can leave only when the writer's report is in, about 16 cycles
-after the acceptance. At one segment every three cycles about six places
+and an entry can leave only when the writer's report is in, 13 to 20 cycles
+after the acceptance and 13.8 on average in the trace with the writer
+first. At the workload's one segment every two cycles about seven places
 are therefore held by entries that cannot leave yet, and ``header_space``
-falls when an eleventh is used, with about five entries ready to leave
-behind the five events of the event queue: about ten events wait for the
-reader. The ingress queue's four places then hold the next header ops, and
-a beat is lost when they are full too, about four segments later.
+falls when an eleventh is used, with about four entries ready to leave
+behind the five events of the event queue: about nine events wait for the
+reader. At row 56's one segment every three cycles about five places are
+held and about ten events wait. The ingress queue's four places then hold
+the next header ops, and a beat is lost when they are full too, about four
+segments later. A late report holds its own place and every entry behind
+it, which is why the writer goes first at the banks (Reassembly buffer).
+With writes giving way, the queue stood at 11 places in 117 and 100 cycles
+of the window and was the first cause of most lost beats (design review
+row 85). With the writer first it reaches 11 places in one cycle of each
+window.
 
 A cycle model of these rules gives the figures below. Segments arrive at
 one beat a cycle. Each takes an ingress queue place at its first beat (the
@@ -1028,7 +1168,10 @@ write-back. Each row gives three seeds of 20,000 cycles, measured after
 the first 2,000, with bank waits of 0.18 and 0.37 cycles a visit, which
 cover the replayed waits. An earlier version of the model stood a backlog
 of 16 events for a full verdict queue and counted no place before an entry
-could leave, so it missed the fall of ``header_space`` at about ten.
+could leave, so it missed the fall of ``header_space`` at about ten. The
+model's 16 cycles to release are more than the 13.8 traced with the writer
+first, and the table below frees a slot two cycles after the write-back,
+as before B.
 
 .. list-table:: Cycle model, three-beat two-query segments, six places, with keepalives in the last two rows
    :header-rows: 1
@@ -1069,6 +1212,26 @@ could leave, so it missed the fall of ``header_space`` at about ten.
      - 200
      - 9, ``header_space`` never low
 
+With a slot free a cycle after its write-back (B), and C where stated, the
+model gives the following. The keepalive rows were not run again, since B
+changes no connection's spacing.
+
+.. list-table:: Cycle model with B and C
+   :header-rows: 1
+
+   * - Traffic
+     - Beats per 1000 cycles
+   * - row 56, first prefixes in lanes 0 to 26, 30 and 31
+     - 1000, ``header_space`` never low
+   * - row 56, first prefixes spread evenly over the 32 lanes
+     - 928 to 964, and 905 to 942 with C
+   * - row 56, first prefixes in lanes 27 to 29
+     - 696 to 718, and 626 to 634 with C
+   * - two-beat segments of new connections, each with a prefix-only walk,
+       without end
+     - 1000 with up to 0.7 cycles of bank wait a visit, 989 at 0.9 and
+       970 at 1.1 (869 to 889 with the slot freed as before B)
+
 The interface states the traffic that holds the full rate (Queries). Its
 figures come from two counts for each segment that completes a query:
 
@@ -1086,6 +1249,7 @@ figures come from two counts for each segment that completes a query:
   not counted again, so a 40-byte first query alone costs 7.8. A later
   query is replayed only while the empty cycles kept cover each of its
   beats, and any other later query is counted with a visit for each beat.
+  An empty cycle kept only to read the next prefix counts as well.
   The interface allows 0.8 of the beats, which is row
   56's 2.4 request cycles in three beats. The model holds those over the
   whole range of waits. The share is averaged over 10 segments, about the
@@ -1096,37 +1260,45 @@ figures come from two counts for each segment that completes a query:
   40-byte query of unknown length (7.8 request cycles) or of two queries
   in two visits (2.8) between segments without a walk. A block of 11 or 12
   such 40-byte walks in a row is the first to lose beats.
-- Walk time, from dispatch to the free slot: 11 cycles for the first
+- Walk time, from dispatch to the free slot: 9 cycles for the first
   visit, one more for each replay (each beat of a replayed query, and a
   replay that only reads the prefix after the walk's last query), one more
   for each further visit
   issued back to back (the beats of a query whose length is known) and six
   more for each visit that waits for a length read by an earlier visit or
-  replay of the walk. A connection's next walk can start a cycle short of
-  the walk time after the one ahead. Five slots hold the walks in work, and
-  the interface allows four slots' worth on average, which is what row 56
-  uses.
+  replay of the walk. A connection's next walk can start a cycle after the
+  walk time of the one ahead, and the interface asks for two. Five slots
+  hold the walks in work, and the interface allows four and a half slots'
+  worth on average, which is what the opening's prefix-only walks use (row
+  56 uses 3.3).
 
 By these counts the traffic of the cases above fares as follows:
 
 - Row 56 with its first prefixes in lanes 0 to 26, 30 and 31 holds the full
   rate: 2.4 request cycles in three beats, which is the bound, and walks of
-  12 cycles at 12-cycle spacing, with one cycle of connection margin that
+  10 cycles at 12-cycle spacing, with one cycle of connection margin that
   depends on the write-back in one cycle.
 - Row 56 with its first prefixes spread over the lanes does not. Three
-  segments in 32 take a second visit, 2.8 request cycles and a walk time of
-  17, longer than the connection's 12, so the model gives 0.94 to 0.96
-  beats a cycle. From lanes 27 to 29 alone it gives 0.70 to 0.72.
+  segments in 32 keep an empty cycle that reads the second prefix and
+  then take a second visit, 3.8 request cycles and a walk time of 16,
+  which with the two cycles of spacing is longer than the connection's
+  12, so the model gives 0.91 to 0.94 beats a cycle. From lanes 27 to 29
+  alone it gives 0.63. Without C (2.8 request cycles, a walk time of 15)
+  the figures were 0.93 to 0.96 and 0.70 to 0.72. A narrower rule, an
+  empty cycle only when the held bytes end inside the visit's cells, would
+  spare this case and was not measured.
 - One 40-byte query alone in each three-beat segment (four connections in
   turn) does not: 1.4 + 5 + 1.4 = 7.8 request cycles in three beats and a
-  walk time of 17, so the ingress takes about 0.4 beats a cycle.
+  walk time of 15, so the ingress takes about 0.4 beats a cycle.
 - A later query longer than 32 bytes whose prefix no replay reads pays the
-  same five cycles. Five-beat segments that each carry a 17-byte query from
-  lane 28 and then a 75-byte one need 1.4 + 1.4 + 6.4 + 1.4 = 10.6 request
-  cycles, and three such connections in turn, each segment followed by a
-  two-beat pure ACK, leave the ingress about 0.66 beats a cycle.
+  same five cycles. With C a replay reads the prefix whenever it lies in
+  the cells of the query ahead. Five-beat segments that each carry a
+  17-byte query from lane 28 and then a 75-byte one now need 1.4 + 1 +
+  3 x 1.4 = 6.6 request cycles (10.6 before C) and a walk time of 18. With
+  a two-beat pure ACK after each segment that is still above 0.8 of the
+  seven beats, and the case was not modelled again.
 - Three 17-byte queries in the 64 bytes of one visit take two replays and a
-  walk time of 13, so a connection that sends such segments every 12
+  walk time of 11, so a connection that sends such segments every 12
   cycles does not hold the rate, while one that sends them every 13 does.
 - A later query of two beats is replayed only when two empty cycles were
   kept. Four-beat segments that each carry a 17-byte query from lane 0
@@ -1134,30 +1306,56 @@ By these counts the traffic of the cases above fares as follows:
   (the 33-byte query counted as 17 leaves too few bytes for a second). The
   replay reads the length 33, and the query takes a pass of two visits:
   1.4 + 1 + 1.4 + 1.4 = 5.2 request cycles in four beats, a write-back in
-  ``d + 16`` and a walk time of 19. The reader alone limits the ingress to
+  ``d + 16`` and a walk time of 17. The reader alone limits the ingress to
   about 0.77 beats a cycle.
-- A segment that is not walked must also come a walk time after the
-  connection's walked one, because its event waits at the head of the
-  event queue for the write-back. Four connections in turn that each send
-  a row 56 segment and, eight cycles after it, a two-beat keepalive stall
-  the queue in every period of 20 cycles, and the model gives 805 to 820
-  beats per 1000 cycles. With five connections and each keepalive a walk
-  time after its walked segment, every order of the ten segments of a
-  period (984 orders) holds the full rate in the model, with the
-  keepalive's entry releasable 8, 12 or 16 cycles after its acceptance.
-- The workload's opening holds in the model. Each connection sends one
-  such segment, so no connection spacing applies, and the model holds 333
-  walks per 1000 cycles. Counted with 0.4 cycles of waiting a visit, its
-  17- and 18-byte pairs come to 2.44 and 2.53 request cycles a segment and
-  to walk times of 12.5 and 12.8 on average, a little above the
-  interface's bounds of 2.4 and 12. With its replayed waits (0.16 to 0.20
-  a visit) the request cycles come to 2.2 to 2.3.
-- The workload's steady part holds: about 0.4 visits a cycle with their
-  waits and few empty cycles come to about 0.6 request cycles a beat. A
-  query's length is known before the segment that completes it, from the
-  prefix read behind the query before it or by an earlier segment, so no
-  query pays the five cycles, and each of its many connections sends
-  far less often than every 12 cycles.
+- A segment that is not walked must also come two cycles more than a walk
+  time after the connection's walked one, because its event waits at the
+  head of the event queue for the write-back. Four connections in turn that
+  each send a row 56 segment and, eight cycles after it, a two-beat
+  keepalive stall the queue in every period of 20 cycles, and the model
+  gives 805 to 820 beats per 1000 cycles. With five connections and each
+  keepalive 12 cycles after its walked segment, every order of the ten
+  segments of a period (984 orders) holds the full rate in the model, with
+  the keepalive's entry releasable 8, 12 or 16 cycles after its acceptance.
+- The workload's opening starts with the handshake ACKs, which hold in
+  the model with B and C as before. Each connection sends one such
+  segment, so no connection spacing applies, and the model holds 333 walks
+  per 1000 cycles with at most 9 entries in the two queues. Counted with
+  0.4 cycles of waiting a visit, its 17- and 18-byte pairs come to 2.53
+  and 2.62 request cycles a segment with C and to walk times of 10.6 and
+  10.9 on average, within the interface's 13.5 for three beats and a
+  little above its 2.4 request cycles.
+- Each of the 112 opened connections then sends a 10-byte segment whose
+  prefix (stream byte 40 on seed 1, 38 on seed 2) no walk has read, so
+  each takes a walk that only reads that prefix, one every two cycles for
+  about 224 cycles. The earlier counts left these walks out. Before B such
+  a walk wrote back in ``d + 8``, or ``d + 9`` behind a writer read,
+  and held its slot 11 or 12 cycles, so five slots carried about 0.42
+  walks a cycle against 0.5, and its walk time of 11 for two beats broke
+  the interface's own bound of four times the beats (design review row
+  86). With B it holds its slot 9 cycles, 10 with a bank wait, so the five
+  slots carry 0.5 to 0.56 walks a cycle, and the walk time of 9 meets the
+  interface's four and a half times the beats. The margin is thin. The
+  traced visits of these walks wait 0.82 and 0.88 cycles on average, no
+  slot is free for a dispatch in 95 and 94 of the first 250 cycles of the
+  window, and ``header_space`` stays high there. In the cycle model such walks without end hold the full rate up
+  to about 0.7 cycles of bank wait a visit and lose 1% and 3% at 0.9 and
+  1.1. The workload's 112 hold because the verdict and event queues take
+  up the rest, and a longer run of such segments (more connections opened
+  together) at these waits would lose beats.
+- The workload's steady part holds. Most of its walks complete a query and
+  read the next query's prefix behind it. Before C, when fewer than 17 bytes
+  of that query were held, the visit kept no empty cycle and the prefix took
+  a pass of its own: walks of 17 to 25 cycles, all five slots busy in 571
+  and 644 cycles of the window, and 38 and 35 beats lost (design review row
+  87). With C the replay reads the prefix and the walk ends, so the visits
+  of the steady part fall from about 1,230 to about 900 in the window. About
+  0.24 visits a cycle with their waits and an empty cycle for most queries
+  come to about 0.5 request cycles a beat. A query's length is then known
+  before the segment that completes it, from the prefix read behind the
+  query before it or by an earlier segment, so no query pays the five
+  cycles, and each of its many connections sends far less often than every
+  12 cycles.
 
 The latency budget from the last beat of a segment to its first egress beat
 is 28 cycles without contention, counted from the cycle in which the port
@@ -1229,11 +1427,9 @@ event's lookup reads them in the case above. The cookie verdict of a
 handshake ACK arrives two or three cycles before the writer's report, so it
 adds nothing. Both kinds therefore take 27 cycles, one under the limit.
 The count assumes that the writer holds none of the visit's banks. A writer
-read goes ahead of the visit on its bank, and so does a write that was
-refused in the cycle before, so the visit can wait until its fourth cycle,
-when the extractor wins, and the first beat is then valid after 30 cycles
-(a read in the first cycle, the refused write in the second, the next
-segment's partial-cell read in the third). That is contention, which the
+request, read or write, goes ahead of the visit on its bank, so the visit
+can wait until its fourth cycle, when the extractor wins, and the first
+beat is then valid after 30 cycles. That is contention, which the
 requirement leaves out, and the interface's bound of 28 cycles states the
 condition. A segment takes a cycle less for each of these: its header op is taken at
 once, its payload covers one cell fewer. Where the prefix lies no longer
