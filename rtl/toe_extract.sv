@@ -118,21 +118,54 @@ module toe_extract
     return 4'((length - 8'd1) >> 5) + 4'd1;
   endfunction
 
-  // Empty request cycles kept behind a query's last visit: one for each
-  // further prefix and 17 bytes that its cells hold, at most two.
-  function automatic logic [1:0] replays_of(input logic [9:0] held_after, input logic [6:0] window_after);
-    logic [9:0] bytes;
-    bytes = held_after[9] ? 10'd0 : held_after;
-    if ({3'b0, window_after} < bytes) begin
-      bytes = {3'b0, window_after};
-    end
-    if (bytes >= 10'd38) begin
+  // Empty request cycles kept behind a query's last visit: one when another
+  // prefix is held inside the visit's 64 bytes after the query, and a
+  // second when 38 bytes are (two prefixes with 17 bytes behind each). The
+  // held bytes count from the query's first body byte, and the span is the
+  // lane of that byte plus the bytes of the query's last beat.
+  function automatic logic [1:0] replays_for(input logic [8:0] held_bytes, input logic [7:0] length,
+                                            input logic [6:0] span);
+    if ({1'b0, held_bytes} >= {2'b0, length} + 10'd38 & span <= 7'd26) begin
       return 2'd2;
     end
-    if (bytes >= 10'd19) begin
+    if ({1'b0, held_bytes} >= {2'b0, length} + 10'd2 & span <= 7'd62) begin
       return 2'd1;
     end
     return 2'd0;
+  endfunction
+
+  function automatic logic [5:0] tail_of(input logic [7:0] length);
+    return length[4:0] == '0 ? 6'd32 : {1'b0, length[4:0]};
+  endfunction
+
+  typedef struct packed {
+    logic [2:0] start_cell;                       // cell of the first beat's first byte
+    logic [4:0] lane;                             // lane of that byte
+    logic [3:0] visits;
+    logic known;
+    logic prefix;                                 // the first visit also reads the cell before
+    logic [3:0] held;                             // cells with held bytes from that cell on
+    logic [1:0] replays;                          // empty request cycles behind the last visit
+  } pass_t;
+
+  // A query of unknown length counts as 17 bytes.
+  function automatic pass_t pass_of(input logic [8:0] position, input logic [8:0] remaining, input logic known,
+                                    input logic [7:0] length, input logic [3:0] last_cell);
+    pass_t pass;
+    logic [8:0] start;
+    logic [8:0] held_bytes;
+    logic [7:0] counted;
+    start = position + 9'd2;
+    held_bytes = remaining - 9'd2;
+    counted = known ? length : 8'd17;
+    pass.start_cell = start[7:5];
+    pass.lane = start[4:0];
+    pass.visits = known ? beats_of(length) : 4'd1;
+    pass.known = known;
+    pass.prefix = !known & start[4:1] == '0;
+    pass.held = held_bytes == '0 & start[4:0] == '0 ? 4'd0 : last_cell - start[8:5] + 4'd1;
+    pass.replays = replays_for(held_bytes, counted, {2'b0, start[4:0]} + {1'b0, tail_of(counted)});
+    return pass;
   endfunction
 
   // TRACKING TABLE
@@ -448,6 +481,7 @@ module toe_extract
   logic finish_fire;
   logic wait_pop;
   logic writeback_claim;                          // a write-back that needs a place can go this cycle
+  logic writeback_waiting;                        // a walk is ready to write back
 
   assign wait_room = !wait_valid[WAITS-1];
   assign response_free = !response_valid | response_ready;
@@ -481,10 +515,12 @@ module toe_extract
 
   // A delta pushed at dispatch waits behind every place taken at a
   // write-back, so deltas leave and return in the order of their places.
+  // Its entry write also waits for any walk ready to write back, which goes
+  // first because it carries the connection's spacing.
   always_comb begin
     case (class_category)
       CLASS_ACK: dispatch_allowed = ack_direct | (wait_room & !writeback_claim);
-      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & delta_room & !writeback_claim & !delta_owed;
+      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & delta_room & !writeback_waiting & !delta_owed;
       CLASS_WALK: dispatch_allowed = walk_free;
       CLASS_RETIRE: dispatch_allowed = !head_waits | (wait_room & !writeback_claim);
       default: dispatch_allowed = 1'b1;
@@ -587,7 +623,7 @@ module toe_extract
   walk_t head_slot;
 
   for (genvar s = 0; s < WALKS; s++) begin : g_want
-    assign setup_wanted[s] = need_pass[s] & !failed[s] & (!in_ring[s] | (ring_pop & head_slot == walk_t'(s)));
+    assign setup_wanted[s] = need_pass[s] & !failed[s] & !in_ring[s];
   end
 
   always_comb begin
@@ -596,7 +632,7 @@ module toe_extract
     setup_from_slot = 1'b0;
     setup_slot = '0;
     for (int s = WALKS - 1; s >= 0; s--) begin
-      if (slot_state[s] == SLOT_IDLE) begin
+      if (slot_state[s] == SLOT_IDLE | (finish_fire & finish_chosen[s])) begin
         free_any = 1'b1;
         free_slot = walk_t'(s);
       end
@@ -612,68 +648,54 @@ module toe_extract
   // PASS SETUP
   // A pass reads the beats of one query from the lane of its first body
   // byte. A walk that needs its next pass goes first, and a new walk waits
-  // for the next cycle.
+  // for the next cycle. Each walk forms its next pass from its own
+  // registers, so the choice between walks comes last.
   logic setup_now;
   logic setup_fetch;
   walk_t setup_target;
-  logic [8:0] setup_position;
-  logic [8:0] setup_remaining;
-  logic setup_known;
-  logic [7:0] setup_length;
+  logic [WALKS-1:0] setup_select;                 // setup_slot, one-hot
+  pass_t [WALKS-1:0] own_pass;
+  pass_t dispatch_pass;
+  pass_t setup_pass;
   extent_t setup_extent;
-  logic [3:0] setup_last_cell;
   logic [7:0] dispatch_length;
   logic dispatch_length_bad;
   logic dispatch_fetch;
+  logic dispatch_over_limit;
 
   assign dispatch_length = 8'(class_span - 9'd2);
   assign dispatch_length_bad = class_length_known & !length_in_range(dispatch_length, 1'b0, cfg.max_query_length);
   // A walk of a known query is classified only when the query is held whole.
-  assign dispatch_fetch = class_remaining[8:1] != '0 & !dispatch_length_bad;
+  // A connection whose queries already reach a lowered limit takes no query.
+  assign dispatch_over_limit = class_queries >= cfg.queries_per_connection;
+  assign dispatch_fetch = class_remaining[8:1] != '0 & !dispatch_length_bad & !dispatch_over_limit;
 
   assign setup_now = dispatch_walk | setup_from_slot;
   assign setup_target = setup_from_slot ? setup_slot : free_slot;
   assign setup_fetch = setup_from_slot | dispatch_fetch;
 
-  always_comb begin
-    if (setup_from_slot) begin
-      setup_position = query_position[setup_slot];
-      setup_remaining = query_remaining[setup_slot];
-      setup_known = query_known[setup_slot];
-      setup_length = query_length[setup_slot];
-      setup_extent = slot_extent[setup_slot];
-      setup_last_cell = slot_last_cell[setup_slot];
-    end else begin
-      setup_position = class_first;
-      setup_remaining = class_remaining;
-      setup_known = class_length_known;
-      setup_length = dispatch_length;
-      setup_extent = head.extent;
-      setup_last_cell = head.last_cell;
-    end
+  for (genvar s = 0; s < WALKS; s++) begin : g_own
+    assign own_pass[s] = pass_of(query_position[s], query_remaining[s], query_known[s], query_length[s],
+                                 slot_last_cell[s]);
+    assign setup_select[s] = setup_from_slot & setup_slot == walk_t'(s);
   end
 
-  logic [8:0] setup_start;                        // first body byte of the query
-  logic [4:0] setup_lane;
-  logic [8:0] setup_held_bytes;                   // held from setup_start on
-  logic [3:0] setup_held;
-  logic setup_prefix;
-  logic [3:0] setup_visits;
-  logic [5:0] setup_tail;                         // bytes of the query's last beat
-  logic [9:0] setup_after;
-  logic [6:0] setup_window;
-  logic [1:0] setup_replays;
+  assign dispatch_pass = pass_of(class_first, class_remaining, class_length_known, dispatch_length, head.last_cell);
 
-  assign setup_start = setup_position + 9'd2;
-  assign setup_lane = setup_start[4:0];
-  assign setup_held_bytes = setup_remaining - 9'd2;
-  assign setup_held = setup_held_bytes == '0 & setup_lane == '0 ? 4'd0 : setup_last_cell - setup_start[8:5] + 4'd1;
-  assign setup_prefix = !setup_known & setup_lane[4:1] == '0;
-  assign setup_visits = setup_known ? beats_of(setup_length) : 4'd1;
-  assign setup_tail = !setup_known ? 6'd17 : setup_length[4:0] == '0 ? 6'd32 : {1'b0, setup_length[4:0]};
-  assign setup_after = {1'b0, setup_held_bytes} - (setup_known ? {2'b0, setup_length} : 10'd17);
-  assign setup_window = 7'd64 - {2'b0, setup_lane} - {1'b0, setup_tail};
-  assign setup_replays = replays_of(setup_after, setup_window);
+  always_comb begin
+    setup_pass = dispatch_pass;
+    setup_extent = head.extent;
+    if (setup_from_slot) begin
+      setup_pass = '0;
+      setup_extent = '0;
+      for (int s = 0; s < WALKS; s++) begin
+        if (setup_select[s]) begin
+          setup_pass = setup_pass | own_pass[s];
+          setup_extent = setup_extent | slot_extent[s];
+        end
+      end
+    end
+  end
 
   // PASS RING
   // Passes wait here in the order they were set up and issue their visits
@@ -786,14 +808,14 @@ module toe_extract
     end else begin
       issue_slot = setup_target;
       issue_visit = '0;
-      issue_last = setup_visits == 4'd1;
-      issue_unknown = !setup_known;
-      issue_shift = setup_lane;
-      issue_cell = setup_start[7:5];
+      issue_last = setup_pass.visits == 4'd1;
+      issue_unknown = !setup_pass.known;
+      issue_shift = setup_pass.lane;
+      issue_cell = setup_pass.start_cell;
       issue_extent = setup_extent;
-      issue_low = setup_held != '0;
-      issue_high = setup_held > 4'd1;
-      issue_prefix = setup_prefix;
+      issue_low = setup_pass.held != '0;
+      issue_high = setup_pass.held > 4'd1;
+      issue_prefix = setup_pass.prefix;
     end
   end
 
@@ -1014,10 +1036,12 @@ module toe_extract
   logic [1:0] window_use;                         // replay steps still reserved
   visit_t window_visit;
   logic [WALKS-1:0] window_select;                // window_visit.slot, one-hot
+  logic [3:0] window_hot;                         // window_visit.shift[4:3], one-hot
   logic [255:0] window_low;
   logic [255:0] window_high;
   logic [15:0] window_prefix;
   logic coarse_advance;
+  logic egress_ready;
   logic visit_step;
   logic window_accept;
   logic [3:0] arriving;
@@ -1124,6 +1148,9 @@ module toe_extract
       for (int s = 0; s < WALKS; s++) begin
         window_select[s] <= flight_visit[2].slot == walk_t'(s);
       end
+      for (int c = 0; c < 4; c++) begin
+        window_hot[c] <= flight_visit[2].shift[4:3] == 2'(c);
+      end
     end
   end
 
@@ -1137,7 +1164,7 @@ module toe_extract
   logic [327:0] coarse_data;
   logic [2:0] coarse_fine;                        // byte shift left to the fine stage
   logic [2:0] header_fine;                        // copy of coarse_fine for the header lanes alone
-  logic [5:0] coarse_shift;                       // window byte of the beat's prefix
+  logic [6:0] coarse_shift;                       // window byte of the beat's prefix
   logic coarse_first;                             // first beat of its query
   logic coarse_read;                              // the length was read by this step
   logic coarse_replay;
@@ -1151,39 +1178,65 @@ module toe_extract
   logic replay_beat;
   logic replay_query;
   logic replay_step;
+  logic replay_more;                              // a replay would take the next beat of the same query
   logic coarse_load;
-  logic [5:0] replay_shift;
-  logic [5:0] step_shift;
-  logic [7:0] step_hot;
+  logic coarse_enable;
+  logic [6:0] replay_shift;
+  logic [6:0] step_shift;
+  logic [8:0] step_hot;
   logic [527:0] window_bytes;
+  logic [711:0] by_eight;
+  logic [583:0] by_sixteen;
   logic [327:0] shifted;
+  logic [8:0][15:0] lane_pair;                    // the two window bytes at each eight-byte step
   logic [15:0] picked;
 
   assign coarse_advance = !coarse_valid | egress_ready;
   assign visit_step = window_valid & coarse_advance & !length_rewind;
   assign replay_step = replay_beat | replay_query;
   assign coarse_load = visit_step | replay_step;
+  // The coarse register loads whenever a step is possible, and its valid
+  // bit tells whether one was taken, so the late replay decision reaches
+  // only that bit and not the clock gate of the whole register.
+  assign coarse_enable = coarse_advance & (window_valid | window_use != '0);
 
   assign window_bytes = {window_high, window_low, window_prefix};
-  assign step_shift = window_valid ? {1'b0, window_visit.shift} : replay_shift;
+  assign step_shift = window_valid ? {2'b0, window_visit.shift} : replay_shift;
 
+  // The step is taken in shifts of 8, 16 and 32 bytes, in the order in
+  // which the replay's adder delivers their bits, and a replay at window byte
+  // 64 reads only the prefix in the last two bytes. The length pick selects
+  // by the low bits of the shift first for the same reason.
   always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      step_hot[c] = step_shift[5:3] == 3'(c);
+    for (int c = 0; c < 9; c++) begin
+      step_hot[c] = window_valid ? c < 4 & window_hot[c % 4] : replay_shift[6:3] == 4'(c);
+    end
+    for (int j = 0; j < 89; j++) begin
+      by_eight[8*j +: 8] = '0;
+      if (step_shift[3] & j + 8 < 66) begin
+        by_eight[8*j +: 8] = window_bytes[8*(j + 8) +: 8];
+      end else if (!step_shift[3] & j < 66) begin
+        by_eight[8*j +: 8] = window_bytes[8*j +: 8];
+      end
+    end
+    for (int j = 0; j < 73; j++) begin
+      by_sixteen[8*j +: 8] = step_shift[4] ? by_eight[8*(j + 16) +: 8] : by_eight[8*j +: 8];
     end
     for (int j = 0; j < 41; j++) begin
-      shifted[8*j +: 8] = '0;
-      for (int c = 0; c < 8; c++) begin
-        if (8 * c + j < 66) begin
-          shifted[8*j +: 8] = shifted[8*j +: 8] | ({8{step_hot[c]}} & window_bytes[8*(8*c + j) +: 8]);
-        end
+      shifted[8*j +: 8] = step_shift[5] ? by_sixteen[8*(j + 32) +: 8] : by_sixteen[8*j +: 8];
+      if (step_shift[6]) begin
+        shifted[8*j +: 8] = j < 2 ? window_bytes[8*(64 + j) +: 8] : 8'd0;
       end
     end
     picked = '0;
-    for (int f = 0; f < 8; f++) begin
-      if (step_shift[2:0] == 3'(f)) begin
-        picked = {shifted[8*f +: 8], shifted[8*(f + 1) +: 8]};
+    for (int c = 0; c < 9; c++) begin
+      lane_pair[c] = '0;
+      for (int f = 0; f < 8; f++) begin
+        if (step_shift[2:0] == 3'(f) & 8 * c + f + 1 < 66) begin
+          lane_pair[c] = {window_bytes[8*(8*c + f) +: 8], window_bytes[8*(8*c + f + 1) +: 8]};
+        end
       end
+      picked = picked | ({16{step_hot[c]}} & lane_pair[c]);
     end
   end
 
@@ -1210,16 +1263,17 @@ module toe_extract
   logic [8:0] next_position;
   logic [8:0] next_remaining;
 
-  assign next_shift = {2'b0, coarse_shift} + coarse_left + 8'd2;
+  assign next_shift = {1'b0, coarse_shift} + coarse_left + 8'd2;
   assign next_position = coarse_position + {1'b0, coarse_length} + 9'd2;
   assign next_remaining = coarse_remaining - {1'b0, coarse_length} - 9'd2;
-  assign replay_shift = replay_beat ? coarse_shift + 6'd32 : next_shift[5:0];
+  assign replay_more = coarse_read & coarse_replay & coarse_length > 8'd32;
+  assign replay_shift = replay_more ? coarse_shift + 7'd32 : next_shift[6:0];
 
   logic coarse_clk;
 
   toe_clock_gate coarse_gate (
     .clk(clk),
-    .enable(coarse_load),
+    .enable(coarse_enable),
     .test_enable(test_enable),
     .gated_clk(coarse_clk)
   );
@@ -1227,7 +1281,7 @@ module toe_extract
   always_ff @(posedge coarse_clk) begin
     coarse_data <= shifted;
     coarse_shift <= step_shift;
-    if (visit_step) begin
+    if (window_valid) begin
       coarse_slot <= window_visit.slot;
       coarse_first <= window_visit.visit == '0;
       coarse_read <= window_visit.unknown;
@@ -1245,7 +1299,7 @@ module toe_extract
         coarse_length_high <= 1'b0;
         coarse_left <= {window_length[7:5] - window_visit.visit, window_length[4:0]};
       end
-    end else if (replay_beat) begin
+    end else if (replay_more) begin
       coarse_first <= 1'b0;
       coarse_read <= 1'b0;
       coarse_last <= 1'b1;
@@ -1280,7 +1334,7 @@ module toe_extract
   (* keep *)
   always_ff @(posedge coarse_clk) begin
     for (int s = 0; s < WALKS; s++) begin
-      coarse_select[s] <= visit_step ? window_visit.slot == walk_t'(s) : coarse_select[s];
+      coarse_select[s] <= window_valid ? window_select[s] : coarse_select[s];
     end
   end
 
@@ -1303,7 +1357,6 @@ module toe_extract
   logic [255:0] fine;
   logic [95:0] header_lanes;
   logic header_ok;
-  logic egress_ready;
   logic fine_take;
   logic length_ok;
   logic complete;                                 // the query is held whole
@@ -1366,7 +1419,7 @@ module toe_extract
                      & length_ok & complete & whole;
   assign replay_query = replay_base & at_last & (!coarse_read | read_sends) & room_here
                       & {1'b0, coarse_remaining} >= length_plus + 10'd2
-                      & {1'b0, coarse_left} + 9'd3 <= {2'b0, coarse_window_left};
+                      & {1'b0, coarse_left} + 9'd2 <= {2'b0, coarse_window_left};
 
   // A long query whose length was read by its own first visit takes its
   // further visits at once, and every visit issued behind the first is
@@ -1380,9 +1433,8 @@ module toe_extract
   assign first_visit_read = coarse_fresh & coarse_read & !coarse_replay;
   assign length_rewind = first_visit_read & !failed_here & length_ok & complete & coarse_length > 8'd32;
   assign read_beats = beats_of(coarse_length);
-  assign read_replays = replays_of({1'b0, coarse_remaining} - length_plus,
-                                   7'd64 - {2'b0, coarse_shift[4:0]}
-                                   - (coarse_length[4:0] == '0 ? 7'd32 : {2'b0, coarse_length[4:0]}));
+  assign read_replays = replays_for(coarse_remaining - 9'd2, coarse_length,
+                                    {2'b0, coarse_shift[4:0]} + {1'b0, tail_of(coarse_length)});
 
   // QUERY EGRESS
   logic egress_clk;
@@ -1462,6 +1514,18 @@ module toe_extract
     ended_length <= coarse_length;
   end
 
+  // Slots whose beat the fine stage took, a superset of the end record kept
+  // one-hot, so that a walk's write-back sees flops only.
+  logic [WALKS-1:0] fine_was;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fine_was <= '0;
+    end else begin
+      fine_was <= coarse_select & {WALKS{fine_take}};
+    end
+  end
+
   // SLOT REGISTERS
   logic writeback_fire;
   logic [WALKS-1:0] writeback_select;             // the slot writing back, one-hot
@@ -1469,7 +1533,6 @@ module toe_extract
   outcome_t fine_outcome;
   logic fine_stop;
   logic fine_pass;                                // the walk needs a pass for its next query
-  logic fine_known;                               // that query's length was read
   logic fine_undo;                                // a replayed query goes to a pass instead
   logic fine_fail;
   logic fine_cache;
@@ -1479,7 +1542,6 @@ module toe_extract
     fine_outcome = END_NORMAL;
     fine_stop = 1'b0;
     fine_pass = 1'b0;
-    fine_known = 1'b0;
     fine_undo = 1'b0;
     fine_fail = 1'b0;
     fine_cache = 1'b0;
@@ -1491,7 +1553,6 @@ module toe_extract
       fine_cache = 1'b1;
     end else if (coarse_first & coarse_read & !read_sends) begin
       fine_pass = 1'b1;
-      fine_known = 1'b1;
       fine_undo = 1'b1;
     end else if (coarse_first & !header_ok) begin
       fine_stop = 1'b1;
@@ -1510,6 +1571,15 @@ module toe_extract
 
   assign cache_end_next = next_position;
 
+  // The walk's query registers follow every beat that reads a length or
+  // ends a query, so their load needs none of the length checks: the query
+  // stays while its own further beats come, or when a replayed query goes
+  // to a pass, and moves on to the prefix behind it otherwise. A walk that
+  // stops never reads them again.
+  logic query_stays;
+
+  assign query_stays = coarse_read & (!at_last | (coarse_replay & !whole));
+
   for (genvar s = 0; s < WALKS; s++) begin : g_slot
     logic dispatch_here;
     logic setup_here;
@@ -1518,6 +1588,7 @@ module toe_extract
     logic end_here;
     logic step_first_here;
     logic context_clk;
+    pass_t pass_here;
     logic [3:0] taken_next;
 
     assign dispatch_here = dispatch_walk & free_slot == walk_t'(s);
@@ -1525,6 +1596,7 @@ module toe_extract
     assign fine_here = fine_take & coarse_select[s];
     assign decide_here = fine_here & !failed[s];
     assign end_here = ended_valid & ended_slot == walk_t'(s);
+    assign pass_here = setup_from_slot ? own_pass[s] : dispatch_pass;
     assign step_first_here = (visit_step & window_select[s] & window_visit.visit == '0)
                            | (replay_query & coarse_select[s]);
 
@@ -1544,7 +1616,9 @@ module toe_extract
             end
           end
           default: begin
-            if (finish_fire & finish_chosen[s]) begin
+            if (dispatch_here) begin
+              slot_state[s] <= SLOT_WALK;
+            end else if (finish_fire & finish_chosen[s]) begin
               slot_state[s] <= SLOT_IDLE;
             end
           end
@@ -1583,24 +1657,21 @@ module toe_extract
         query_remaining[s] <= class_remaining;
         query_known[s] <= class_length_known;
         query_length[s] <= dispatch_length;
-      end else if (decide_here & fine_pass) begin
-        query_position[s] <= fine_known ? coarse_position : next_position;
-        query_remaining[s] <= fine_known ? coarse_remaining : next_remaining;
-        query_known[s] <= fine_known;
-        query_length[s] <= coarse_length;
-      end else if (coarse_select[s] & first_visit_read) begin
-        query_known[s] <= 1'b1;
+      end else if (decide_here & (at_last | coarse_read)) begin
+        query_position[s] <= query_stays ? coarse_position : next_position;
+        query_remaining[s] <= query_stays ? coarse_remaining : next_remaining;
+        query_known[s] <= query_stays;
         query_length[s] <= coarse_length;
       end
 
       if (setup_here) begin
-        pass_cell[s] <= setup_start[7:5];
-        pass_shift[s] <= setup_lane;
-        pass_visits[s] <= setup_visits;
-        pass_known[s] <= setup_known;
-        pass_prefix[s] <= setup_prefix;
-        pass_held[s] <= setup_held;
-        pass_last_replays[s] <= setup_replays;
+        pass_cell[s] <= pass_here.start_cell;
+        pass_shift[s] <= pass_here.lane;
+        pass_visits[s] <= pass_here.visits;
+        pass_known[s] <= pass_here.known;
+        pass_prefix[s] <= pass_here.prefix;
+        pass_held[s] <= pass_here.held;
+        pass_last_replays[s] <= pass_here.replays;
       end else if (coarse_select[s] & first_visit_read) begin
         pass_known[s] <= 1'b1;
         if (length_rewind) begin
@@ -1655,7 +1726,13 @@ module toe_extract
       if (dispatch_here) begin
         failed[s] <= 1'b0;
         stopped[s] <= !dispatch_fetch;
-        outcome[s] <= dispatch_length_bad ? END_INVALID : class_remaining[0] ? END_SPLIT : END_NORMAL;
+        if (dispatch_over_limit) begin
+          outcome[s] <= END_LIMIT;
+        end else if (dispatch_length_bad) begin
+          outcome[s] <= END_INVALID;
+        end else begin
+          outcome[s] <= class_remaining[0] ? END_SPLIT : END_NORMAL;
+        end
         cache_known[s] <= 1'b0;
       end else if (decide_here & fine_stop & !stopped[s]) begin
         stopped[s] <= 1'b1;
@@ -1704,7 +1781,7 @@ module toe_extract
   logic writeback_delta;
 
   for (genvar s = 0; s < WALKS; s++) begin : g_close
-    logic back_busy;                              // a beat of the walk is still in the fine stage or the end record
+    logic back_busy;                              // a beat of the walk is still in the coarse register or the end record
 
     always_comb begin
       if (outcome[s] == END_INVALID | outcome[s] == END_SPLIT) begin
@@ -1718,22 +1795,58 @@ module toe_extract
 
     assign walk_delta[s] = consumed[s] != '0 | walk_close[s] != CLOSE_NONE;
     assign walk_place[s] = walk_delta[s] | slot_acknowledge[s];
-    assign back_busy = (coarse_valid & coarse_select[s]) | (ended_valid & ended_slot == walk_t'(s));
+    assign back_busy = (coarse_valid & coarse_select[s]) | fine_was[s];
     assign writeback_ready[s] = slot_state[s] == SLOT_WALK & stopped[s] & !in_ring[s] & !back_busy;
-    assign writeback_go[s] = writeback_ready[s] & (!walk_place[s] | wait_room) & track_write_ready;
   end
+
+  // Walks ready to write back go oldest first, one a cycle, so a walk that
+  // waits for a place is never passed by one that became ready after it.
+  // Each pair of slots keeps which of the two became ready first.
+  logic [WALKS-1:0] writeback_was_ready;
+  logic [WALKS-1:0][WALKS-1:0] ready_before;      // [s][t]: slot s became ready before slot t
+  logic [WALKS-1:0][WALKS-1:0] ahead;             // [t][s]: both ready, t first
 
   always_comb begin
-    logic lower;
-    lower = 1'b0;
     for (int s = 0; s < WALKS; s++) begin
-      writeback_select[s] = writeback_go[s] & !lower;
-      lower = lower | writeback_go[s];
+      logic passed;
+      passed = 1'b0;
+      for (int t = 0; t < WALKS; t++) begin
+        if (t == s) begin
+          ahead[t][s] = 1'b0;
+        end else if (writeback_was_ready[t] & writeback_was_ready[s]) begin
+          ahead[t][s] = ready_before[t][s];
+        end else if (writeback_was_ready[t] | writeback_was_ready[s]) begin
+          ahead[t][s] = writeback_was_ready[t];
+        end else begin
+          ahead[t][s] = t < s;
+        end
+        passed = passed | (writeback_ready[t] & ahead[t][s]);
+      end
+      writeback_go[s] = writeback_ready[s] & !passed & (!walk_place[s] | wait_room) & track_write_ready;
     end
-    writeback_fire = lower;
   end
 
+  assign writeback_select = writeback_go;
+  assign writeback_fire = |writeback_go;
   assign writeback_claim = |(writeback_ready & walk_place);
+  assign writeback_waiting = |writeback_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writeback_was_ready <= '0;
+    end else begin
+      writeback_was_ready <= writeback_ready & ~writeback_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < WALKS; s++) begin
+      for (int t = 0; t < WALKS; t++) begin
+        ready_before[s][t] <= writeback_ready[s] & !writeback_go[s]
+                            & (!writeback_ready[t] | writeback_go[t] | ahead[s][t]);
+      end
+    end
+  end
 
   always_comb begin
     track_write_entry = '0;
@@ -1767,28 +1880,34 @@ module toe_extract
 
   // FINISH ORDER
   // Written-back walks finish one a cycle in the order of their write-backs,
-  // so their deltas are pushed in the order of their places.
+  // so their deltas are pushed in the order of their places. A write-back
+  // that finds the finish register free and no finish waiting goes straight
+  // into it.
   walk_t [WALKS-1:0] finish_order;
   logic [2:0] finish_count;
   logic finish_load;
   logic finish_take;
+  logic finish_straight;
+  logic finish_queue;
   logic [2:0] finish_count_after;
 
   assign finish_load = !finish_valid | finish_fire;
   assign finish_take = finish_load & finish_count != '0;
+  assign finish_straight = finish_load & finish_count == '0 & writeback_fire;
+  assign finish_queue = writeback_fire & !finish_straight;
   assign finish_count_after = finish_count - 3'(finish_take);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       finish_count <= '0;
     end else begin
-      finish_count <= finish_count_after + 3'(writeback_fire);
+      finish_count <= finish_count_after + 3'(finish_queue);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WALKS; i++) begin
-      if (writeback_fire & finish_count_after == 3'(i)) begin
+      if (finish_queue & finish_count_after == 3'(i)) begin
         for (int s = 0; s < WALKS; s++) begin
           if (writeback_select[s]) begin
             finish_order[i] <= walk_t'(s);
@@ -1802,8 +1921,10 @@ module toe_extract
 
   // FINISH
   // The finishing walk's small results are computed into registers when it
-  // reaches the head of the order, so that the finish sees only flops.
-  logic [WALKS-1:0] pick_select;                  // finish_order[0], one-hot
+  // reaches the head of the order or writes back straight into the finish
+  // register, so that the finish sees only flops.
+  logic [WALKS-1:0] pick_select;                  // the walk loading the finish register, one-hot
+  walk_t pick_slot;
   logic [4:0] pick_entry;
   logic [8:0] pick_room;
   close_action_t pick_close;
@@ -1818,8 +1939,9 @@ module toe_extract
 
   always_comb begin
     for (int s = 0; s < WALKS; s++) begin
-      pick_select[s] = finish_order[0] == walk_t'(s);
+      pick_select[s] = finish_count != '0 ? finish_order[0] == walk_t'(s) : writeback_select[s];
     end
+    pick_slot = '0;
     pick_entry = '0;
     pick_room = '0;
     pick_close = CLOSE_NONE;
@@ -1833,6 +1955,7 @@ module toe_extract
     pick_invalid = 1'b0;
     for (int s = 0; s < WALKS; s++) begin
       if (pick_select[s]) begin
+        pick_slot = pick_slot | walk_t'(s);
         pick_entry = pick_entry | slot_entry[s];
         pick_room = pick_room | slot_room[s];
         pick_close = close_action_t'(pick_close | walk_close[s]);
@@ -1870,14 +1993,14 @@ module toe_extract
     if (reset) begin
       finish_valid <= 1'b0;
     end else if (finish_load) begin
-      finish_valid <= finish_count != '0;
+      finish_valid <= finish_count != '0 | writeback_fire;
     end
   end
 
   always_ff @(posedge clk) begin
     if (finish_load) begin
-      finish_slot <= finish_order[0];
-      finish_chosen <= pick_select & {WALKS{finish_count != '0}};
+      finish_slot <= pick_slot;
+      finish_chosen <= pick_select & {WALKS{finish_count != '0 | writeback_fire}};
       finish_entry <= pick_entry;
       finish_room <= pick_room;
       finish_close <= pick_close;

@@ -332,6 +332,11 @@ module toe_extract_tb;
       if (remaining < 2) begin
         break;
       end
+      // a walk at a lowered limit takes no query
+      if (consumed == 0 && ref_served[c] >= int'(cfg.queries_per_connection)) begin
+        closed = 1'b1;
+        break;
+      end
       length = {get_byte(conn_extent[c], int'(position)), get_byte(conn_extent[c], int'(position + 1))};
       if (verbose) begin
         $display("  prefix at %h length %0d remaining %0d", position, length, remaining);
@@ -617,7 +622,8 @@ module toe_extract_tb;
   int rewind_delay = 0;
   int rewind_delay_most = 0;
   int writeback_order [$];
-  int first_writeback_cycle = -1;                // of connection 0
+  int watch = 0;                                  // connection whose walk timing is recorded
+  int first_writeback_cycle = -1;
   int first_finish_cycle = -1;
   int zero_dispatches [$];
   int silent_behind_walk = 0;
@@ -828,15 +834,15 @@ module toe_extract_tb;
       for (int s = 0; s < dut.WALKS; s++) begin
         if (dut.writeback_select[s]) begin
           writeback_order.push_back(s);
-          if (index_owner[dut.slot_index[s]] == 0 && first_writeback_cycle < 0) begin
+          if (index_owner[dut.slot_index[s]] == watch && first_writeback_cycle < 0) begin
             first_writeback_cycle = cycle;
           end
         end
       end
-      if (dut.dispatch_fire && index_owner[dut.head.index] == 0) begin
+      if (dut.dispatch_fire && index_owner[dut.head.index] == watch) begin
         zero_dispatches.push_back(cycle);
       end
-      if (dut.finish_fire && index_owner[dut.finish_index] == 0 && first_finish_cycle < 0) begin
+      if (dut.finish_fire && index_owner[dut.finish_index] == watch && first_finish_cycle < 0) begin
         first_finish_cycle = cycle;
       end
       if (dut.finish_fire) begin
@@ -1770,11 +1776,13 @@ module toe_extract_tb;
     end
 
     // A walk completes a 30-byte query and reads the prefix and one byte of
-    // a 40-byte one; the connection's next segment brings 10 more bytes. The
-    // segment spacing and a held admission output sweep its event over the
-    // cycles from the walk's write-back to its finish: its ACK must follow
-    // the walk's descriptor, advertise the window of the written entry, and
-    // find the entry still held (design review row 61).
+    // a 40-byte one; the connection's next segment brings 10 more bytes. Two
+    // other connections' first queries ahead of it fill the admission output
+    // and its spare while adm_ready is held low, so the walk's finish waits
+    // after its write-back. The segment spacing and the length of the hold
+    // sweep the next event over the cycles from the write-back to the finish:
+    // its ACK must follow the walk's descriptor, advertise the window of the
+    // written entry, and find the entry still held (design review row 61).
     begin
       int between;
       int offsets [int];
@@ -1782,19 +1790,26 @@ module toe_extract_tb;
       for (int hold = 0; hold <= 12; hold += 6) begin
         for (int gap = 8; gap <= 28; gap += 2) begin
           clear_connections();
-          open_connection(0);
-          cb_rcv_nxt[0] = 32'(4096 + 5);
-          ref_first[0] = cb_rcv_nxt[0];
-          add_query(0, 30, 0);
-          add_query(0, 40, 0);
-          size_plan[0] = '{35, 10};
+          for (int c = 0; c < 3; c++) begin
+            open_connection(c);
+            cb_rcv_nxt[c] = 32'(4096 * (c + 1) + 5);
+            ref_first[c] = cb_rcv_nxt[c];
+          end
+          add_query(0, 20, 0);
+          add_query(1, 20, 0);
+          add_query(2, 30, 0);
+          add_query(2, 40, 0);
+          size_plan[0] = '{22};
+          size_plan[1] = '{22};
+          size_plan[2] = '{35, 10};
           segment_size = 40;
           fixed_size = 1;
           segment_gap = gap;
+          watch = 2;
           admission_percent = hold == 0 ? 100 : 0;
           fork
             begin
-              repeat (12 + hold) @(negedge clk);
+              repeat (30 + hold) @(negedge clk);
               admission_percent = 100;
             end
           join_none
@@ -1807,6 +1822,7 @@ module toe_extract_tb;
           end
         end
       end
+      watch = 0;
       admission_percent = 100;
       segment_gap = 2;
       $display("FIGURE extract_row61_between %0d offsets %p", between, offsets);
@@ -1851,6 +1867,25 @@ module toe_extract_tb;
     if (silent_behind_walk == 0) begin
       late_failure("finish_in_writeback_order", "no RST waited between its walk's write-back and finish");
     end
+    fixed_size = 0;
+
+    // A walk of a connection whose served queries already reach a lowered
+    // limit takes no query and closes with FIN-ACK, and one a query below it
+    // takes one.
+    clear_connections();
+    cfg.queries_per_connection = 4'd2;
+    for (int c = 0; c < 4; c++) begin
+      open_connection(c);
+      conn_opened[c] = 1'b1;
+      cb_queries[c] = 4'(c);
+      ref_served[c] = c;
+      add_query(c, 20, 0);
+      add_query(c, 20, 0);
+    end
+    segment_size = 44;
+    fixed_size = 1;
+    run_traffic("lowered_limit", 1000);
+    cfg.queries_per_connection = 4'd4;
     fixed_size = 0;
 
     // random mix at the workload rate
