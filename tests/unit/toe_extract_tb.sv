@@ -82,6 +82,8 @@ module toe_extract_tb;
   int admission_percent = 100;
   int delta_percent = 100;
   int event_delay = 2;
+  int event_jitter = 3;
+  int event_lag [CONNECTIONS];                    // further delay of one connection's events
   int delta_latency = 4;
   int zero_window_watch = -1;
   int early_watch = -1;
@@ -429,7 +431,7 @@ module toe_extract_tb;
     end
     e.info.ack = $urandom;
     pending_event.push_back(e);
-    pending_time.push_back(cycle + event_delay + int'($urandom_range(0, 3)));
+    pending_time.push_back(cycle + event_delay + (c >= 0 ? event_lag[c] : 0) + int'($urandom_range(0, event_jitter)));
     pending_owner.push_back(c);
   endtask
 
@@ -627,6 +629,8 @@ module toe_extract_tb;
   int first_finish_cycle = -1;
   int zero_dispatches [$];
   int silent_behind_walk = 0;
+  int silent_meets_writeback = 0;
+  int limit_walk_meets_writeback = 0;
   int visits_seen = 0;                            // cell visits issued, with or without a read
   int rewinds_seen = 0;
 
@@ -853,6 +857,8 @@ module toe_extract_tb;
           void'(writeback_order.pop_front());
         end
       end
+      silent_meets_writeback += int'(dut.class_valid && dut.class_category == 3 && dut.writeback_waiting);
+      limit_walk_meets_writeback += int'(dut.dispatch_walk && dut.dispatch_over_limit && dut.writeback_fire);
       if (dut.class_valid && dut.class_category == 3 && !dut.dispatch_fire) begin
         for (int s = 0; s < dut.WALKS; s++) begin
           if (dut.slot_state[s] == 2 && dut.slot_entry[s] == dut.head.entry) begin
@@ -1029,6 +1035,7 @@ module toe_extract_tb;
       expect_admission[c] = 0;
       delta_return_cycle[c] = -1;
       size_plan[c] = {};
+      event_lag[c] = 0;
       ref_deltas[c] = 0;
       returned_deltas[c] = 0;
       accept_cycle_of[c] = -1;
@@ -1868,6 +1875,42 @@ module toe_extract_tb;
       late_failure("finish_in_writeback_order", "no RST waited between its walk's write-back and finish");
     end
     fixed_size = 0;
+
+    // An RST and a walk at a lowered limit reach the head of the event queue
+    // in the cycle of another connection's write-back, as the spacing is
+    // swept: the RST waits a cycle in the class register, both entries are
+    // written, and places and deltas keep the write-back order.
+    silent_meets_writeback = 0;
+    limit_walk_meets_writeback = 0;
+    event_jitter = 0;
+    for (int run = 0; run < 64; run++) begin
+      clear_connections();
+      cfg.queries_per_connection = 4'd2;
+      for (int c = 0; c < 2; c++) begin
+        open_connection(c);
+        conn_opened[c] = 1'b1;
+      end
+      add_query(0, 20, 0);
+      if (run % 2 == 0) begin
+        conn_rst[1] = 1'b1;
+      end else begin
+        cb_queries[1] = 4'd2;
+        ref_served[1] = 2;
+        add_query(1, 20, 0);
+      end
+      event_lag[1] = (run / 2) % 2;
+      segment_size = 22;
+      fixed_size = 1;
+      segment_gap = 2 + 2 * (run / 4);
+      run_traffic($sformatf("dispatch_write_back_%0d", run), 1000);
+    end
+    event_jitter = 3;
+    segment_gap = 2;
+    cfg.queries_per_connection = 4'd4;
+    $display("FIGURE extract_dispatch_meets_writeback %0d %0d", silent_meets_writeback, limit_walk_meets_writeback);
+    if (silent_meets_writeback == 0 || limit_walk_meets_writeback == 0) begin
+      late_failure("dispatch_write_back_63", "no RST or lowered-limit walk met a write-back");
+    end
 
     // A walk of a connection whose served queries already reach a lowered
     // limit takes no query and closes with FIN-ACK, and one a query below it
