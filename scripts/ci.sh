@@ -24,10 +24,8 @@ step() {
 }
 
 # SIGN-OFF FUNCTION CHECKS
-# Mutants join once every bench run passes, since a mutant is judged against
-# a passing bench.
-step "signoff lock, design, bench, coverage" \
-  signoff run signoff/toe.toml --only lock,design,bench,coverage --out build/signoff/ci_function
+step "signoff lock, design, bench, coverage, mutants" \
+  signoff run signoff/toe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # OWN TESTS
 for runner in tests/unit/run_*.sh; do
