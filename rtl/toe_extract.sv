@@ -149,14 +149,10 @@ module toe_extract
   } pass_t;
 
   // A query of unknown length counts as 17 bytes.
-  function automatic pass_t pass_of(input logic [8:0] position, input logic [8:0] remaining, input logic known,
+  function automatic pass_t pass_of(input logic [8:0] start, input logic [8:0] held_bytes, input logic known,
                                     input logic [7:0] length, input logic [3:0] last_cell);
     pass_t pass;
-    logic [8:0] start;
-    logic [8:0] held_bytes;
     logic [7:0] counted;
-    start = position + 9'd2;
-    held_bytes = remaining - 9'd2;
     counted = known ? length : 8'd17;
     pass.start_cell = start[7:5];
     pass.lane = start[4:0];
@@ -580,8 +576,8 @@ module toe_extract
   logic [WALKS-1:0][8:0] slot_room;               // 256 less the bytes held at dispatch
 
   // Query that the walk takes next
-  logic [WALKS-1:0][8:0] query_position;          // stream byte of its prefix
-  logic [WALKS-1:0][8:0] query_remaining;         // bytes held from its prefix on
+  logic [WALKS-1:0][8:0] query_start;             // stream byte after its prefix
+  logic [WALKS-1:0][8:0] query_held;              // bytes held from query_start on
   logic [WALKS-1:0] query_known;
   logic [WALKS-1:0][7:0] query_length;
 
@@ -656,6 +652,8 @@ module toe_extract
   logic [WALKS-1:0] setup_select;                 // setup_slot, one-hot
   pass_t [WALKS-1:0] own_pass;
   pass_t dispatch_pass;
+  logic [8:0] dispatch_start;
+  logic [8:0] dispatch_held;
   pass_t setup_pass;
   extent_t setup_extent;
   logic [7:0] dispatch_length;
@@ -675,12 +673,14 @@ module toe_extract
   assign setup_fetch = setup_from_slot | dispatch_fetch;
 
   for (genvar s = 0; s < WALKS; s++) begin : g_own
-    assign own_pass[s] = pass_of(query_position[s], query_remaining[s], query_known[s], query_length[s],
+    assign own_pass[s] = pass_of(query_start[s], query_held[s], query_known[s], query_length[s],
                                  slot_last_cell[s]);
     assign setup_select[s] = setup_from_slot & setup_slot == walk_t'(s);
   end
 
-  assign dispatch_pass = pass_of(class_first, class_remaining, class_length_known, dispatch_length, head.last_cell);
+  assign dispatch_start = class_first + 9'd2;
+  assign dispatch_held = class_remaining - 9'd2;
+  assign dispatch_pass = pass_of(dispatch_start, dispatch_held, class_length_known, dispatch_length, head.last_cell);
 
   always_comb begin
     setup_pass = dispatch_pass;
@@ -1172,8 +1172,8 @@ module toe_extract
   logic coarse_fresh;                             // first cycle of the beat in the coarse register
   logic coarse_length_high;                       // the length register's first byte is not zero
   logic [7:0] coarse_left;                        // query bytes from this beat on
-  logic [8:0] coarse_position;                    // stream byte of the query's prefix
-  logic [8:0] coarse_remaining;                   // bytes held from that prefix on
+  logic [8:0] coarse_start;                       // stream byte after the query's prefix
+  logic [8:0] coarse_held;                        // bytes held from coarse_start on
   logic [6:0] coarse_window_left;                 // window bytes from the beat on
   logic replay_beat;
   logic replay_query;
@@ -1241,18 +1241,18 @@ module toe_extract
   end
 
   // Context of a visit's own step, from the window and its walk
-  logic [8:0] window_position;
-  logic [8:0] window_remaining;
+  logic [8:0] window_start;
+  logic [8:0] window_held;
   logic [7:0] window_length;
 
   always_comb begin
-    window_position = '0;
-    window_remaining = '0;
+    window_start = '0;
+    window_held = '0;
     window_length = '0;
     for (int s = 0; s < WALKS; s++) begin
       if (window_select[s]) begin
-        window_position = window_position | query_position[s];
-        window_remaining = window_remaining | query_remaining[s];
+        window_start = window_start | query_start[s];
+        window_held = window_held | query_held[s];
         window_length = window_length | query_length[s];
       end
     end
@@ -1260,12 +1260,12 @@ module toe_extract
 
   // Context of a replay, from the step before it
   logic [7:0] next_shift;
-  logic [8:0] next_position;
-  logic [8:0] next_remaining;
+  logic [8:0] next_start;
+  logic [8:0] next_held;                          // negative when fewer than two bytes follow the query
 
   assign next_shift = {1'b0, coarse_shift} + coarse_left + 8'd2;
-  assign next_position = coarse_position + {1'b0, coarse_length} + 9'd2;
-  assign next_remaining = coarse_remaining - {1'b0, coarse_length} - 9'd2;
+  assign next_start = coarse_start + {1'b0, coarse_length} + 9'd2;
+  assign next_held = coarse_held - {1'b0, coarse_length} - 9'd2;
   assign replay_more = coarse_read & coarse_replay & coarse_length > 8'd32;
   assign replay_shift = replay_more ? coarse_shift + 7'd32 : next_shift[6:0];
 
@@ -1287,8 +1287,8 @@ module toe_extract
       coarse_read <= window_visit.unknown;
       coarse_replay <= 1'b0;
       coarse_last <= window_visit.last;
-      coarse_position <= window_position;
-      coarse_remaining <= window_remaining;
+      coarse_start <= window_start;
+      coarse_held <= window_held;
       coarse_window_left <= 7'd64 - {2'b0, window_visit.shift};
       if (window_visit.unknown) begin
         coarse_length <= picked[7:0];
@@ -1309,8 +1309,8 @@ module toe_extract
       coarse_first <= 1'b1;
       coarse_read <= 1'b1;
       coarse_replay <= 1'b1;
-      coarse_position <= next_position;
-      coarse_remaining <= next_remaining;
+      coarse_start <= next_start;
+      coarse_held <= next_held;
       coarse_window_left <= coarse_window_left - 7'(coarse_left) - 7'd2;
       coarse_length <= picked[7:0];
       coarse_length_high <= picked[15:8] != '0;
@@ -1367,7 +1367,6 @@ module toe_extract
   logic egress_load;
   logic room_here;
   logic failed_here;
-  logic [9:0] length_plus;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -1398,9 +1397,8 @@ module toe_extract
     end
   end
 
-  assign length_plus = {2'b0, coarse_length} + 10'd2;
   assign length_ok = length_in_range(coarse_length, coarse_length_high, cfg.max_query_length);
-  assign complete = {1'b0, coarse_remaining} >= length_plus;
+  assign complete = coarse_held >= {1'b0, coarse_length};
   assign whole = {1'b0, coarse_length} <= {2'b0, coarse_window_left};
   // A replayed query of two beats needs a second empty cycle for its
   // second beat.
@@ -1418,7 +1416,7 @@ module toe_extract
   assign replay_beat = replay_base & coarse_first & coarse_read & coarse_replay & coarse_length > 8'd32
                      & length_ok & complete & whole;
   assign replay_query = replay_base & at_last & (!coarse_read | read_sends) & room_here
-                      & {1'b0, coarse_remaining} >= length_plus + 10'd2
+                      & {1'b0, coarse_held} >= {2'b0, coarse_length} + 10'd2
                       & {1'b0, coarse_left} + 9'd2 <= {2'b0, coarse_window_left};
 
   // A long query whose length was read by its own first visit takes its
@@ -1433,7 +1431,7 @@ module toe_extract
   assign first_visit_read = coarse_fresh & coarse_read & !coarse_replay;
   assign length_rewind = first_visit_read & !failed_here & length_ok & complete & coarse_length > 8'd32;
   assign read_beats = beats_of(coarse_length);
-  assign read_replays = replays_for(coarse_remaining - 9'd2, coarse_length,
+  assign read_replays = replays_for(coarse_held, coarse_length,
                                     {2'b0, coarse_shift[4:0]} + {1'b0, tail_of(coarse_length)});
 
   // QUERY EGRESS
@@ -1561,15 +1559,15 @@ module toe_extract
     end else if (at_last & !room_here) begin
       fine_stop = 1'b1;
       fine_outcome = END_LIMIT;
-    end else if (at_last & next_remaining[8:1] == '0) begin
+    end else if (at_last & next_held[8]) begin
       fine_stop = 1'b1;
-      fine_outcome = next_remaining[0] ? END_SPLIT : END_NORMAL;
+      fine_outcome = next_held[0] ? END_SPLIT : END_NORMAL;
     end else if (at_last & !replay_query) begin
       fine_pass = 1'b1;
     end
   end
 
-  assign cache_end_next = next_position;
+  assign cache_end_next = coarse_start + {1'b0, coarse_length};
 
   // The walk's query registers follow every beat that reads a length or
   // ends a query, so their load needs none of the length checks: the query
@@ -1653,13 +1651,13 @@ module toe_extract
     // Query and pass registers
     always_ff @(posedge clk) begin
       if (dispatch_here) begin
-        query_position[s] <= class_first;
-        query_remaining[s] <= class_remaining;
+        query_start[s] <= dispatch_start;
+        query_held[s] <= dispatch_held;
         query_known[s] <= class_length_known;
         query_length[s] <= dispatch_length;
       end else if (decide_here & (at_last | coarse_read)) begin
-        query_position[s] <= query_stays ? coarse_position : next_position;
-        query_remaining[s] <= query_stays ? coarse_remaining : next_remaining;
+        query_start[s] <= query_stays ? coarse_start : next_start;
+        query_held[s] <= query_stays ? coarse_held : next_held;
         query_known[s] <= query_stays;
         query_length[s] <= coarse_length;
       end
@@ -1739,6 +1737,13 @@ module toe_extract
         failed[s] <= fine_fail;
         outcome[s] <= fine_outcome;
         cache_known[s] <= fine_cache;
+      end
+    end
+
+    // The end of a query read here is kept whether or not the walk stops at
+    // it, and only cache_known tells whether it is used.
+    always_ff @(posedge clk) begin
+      if (decide_here & coarse_read) begin
         cache_end[s] <= cache_end_next;
       end
     end
