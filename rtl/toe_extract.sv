@@ -1573,7 +1573,10 @@ module toe_extract
   // ends a query, so their load needs none of the length checks: the query
   // stays while its own further beats come, or when a replayed query goes
   // to a pass, and moves on to the prefix behind it otherwise. A walk that
-  // stops never reads them again.
+  // stops never reads them again. A length read by a first visit is also
+  // loaded at once, because a held egress keeps that beat in the coarse
+  // register while the query's further visits reach the window, and their
+  // step takes the length from here.
   logic query_stays;
 
   assign query_stays = coarse_read & (!at_last | (coarse_replay & !whole));
@@ -1659,6 +1662,8 @@ module toe_extract
         query_start[s] <= query_stays ? coarse_start : next_start;
         query_held[s] <= query_stays ? coarse_held : next_held;
         query_known[s] <= query_stays;
+        query_length[s] <= coarse_length;
+      end else if (coarse_select[s] & first_visit_read) begin
         query_length[s] <= coarse_length;
       end
 
