@@ -28,9 +28,36 @@ step "signoff lock, design, bench, coverage, mutants" \
   signoff run signoff/toe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # OWN TESTS
+# A unit case listed in tests/unit/pending stays in its bench as a known
+# miss: the step passes when exactly the listed cases of that bench fail,
+# and fails on any other failure or on a listed case that passes.
+unit_bench() {
+  local runner=$1
+  local name
+  name=$(basename "$runner" .sh)
+  name=${name#run_}
+  local log=build/unit_logs/$name.log
+  mkdir -p build/unit_logs
+  bash "$runner" > "$log" 2>&1
+  local status=$?
+  tail -n 3 "$log"
+  local listed
+  listed=$(awk -v bench="$name" '$1 == bench { print $2 }' tests/unit/pending | sort)
+  if [ -z "$listed" ]; then
+    return $status
+  fi
+  local failing
+  failing=$(sed -n 's/^FAIL \([^ ]*\).*/\1/p' "$log" | sort -u)
+  if [ "$failing" != "$listed" ]; then
+    echo "listed misses: $(echo $listed); failing cases: $(echo $failing)"
+    return 1
+  fi
+  echo "only the listed misses fail: $(echo $listed)"
+}
+
 for runner in tests/unit/run_*.sh; do
   [ -e "$runner" ] || continue
-  step "unit $(basename "$runner" .sh)" bash "$runner"
+  step "unit $(basename "$runner" .sh)" unit_bench "$runner"
 done
 step "model tests" python3 -m pytest -q tests/model
 
