@@ -1754,6 +1754,23 @@ module toe_extract_tb;
                                                  length_rewinds, rewind_delay_most));
     end
 
+    // The same with the egress held on most cycles, so that the first beat
+    // often waits in the coarse register until the second visit's cells are
+    // in the window: the second beat must still take the length just read.
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + 3 * c);
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, c % 2 == 0 ? 40 : 17, 0);
+      add_query(c, 17, 0);
+    end
+    segment_size = 42;
+    fixed_size = 1;
+    egress_percent = 20;
+    run_traffic("long_first_query_held", 4000);
+    egress_percent = 100;
+
     // Three 17-byte queries in segments whose first prefix starts in lanes
     // 25, 26, 30 and 31, with grants and the egress held often: every query
     // leaves exactly once (design review rows 54 and 55).
