@@ -356,6 +356,18 @@ as detailed routing itself, and with two iterations it did not finish in
 the session. Routing only the changed nets needs the router to keep the
 other wires fixed, which the flow does not yet do.
 
+The router does keep them in part. When a database already carries routes,
+its first three iterations skip every net that has wires and route only the
+others, but each iteration still sets up and checks every region of the
+block. We called the router once more on run 18's routed database (7,471
+violations, nothing taken off) with four threads: pin access took 37
+minutes, and its first iteration had covered 10% of the block after 10.8
+minutes with 28 GB, as fast per thread as a first route, and it started
+from no known violation. We stopped it there. So routing cannot be resumed
+cheaply from a saved database, and an ECO after detailed routing costs up
+to three whole passes before the router turns to the violations. Repairs
+that can be made before detailed routing should be made there.
+
 Via end caps
 ------------
 

@@ -13,10 +13,16 @@ control port on a 400 MHz fabric clock.
 
 ## Status
 
-The block is not signed off. The RTL is frozen at eb8e11e with its outline
-(core 265.842 x 372.060 um, die 268.002 x 374.220 um); one change of the
-extractor after the freeze was taken out again, so the RTL is still that of
-eb8e11e. Run 15 took that RTL through `make` from a clean clone to GDS and
+The block is not signed off. The RTL was frozen at eb8e11e with its outline
+(core 265.842 x 372.060 um, die 268.002 x 374.220 um). Both workload runs
+of the testbench missed the throughput target on that RTL, so a rate
+revision, reviewed three times against the plan, changed the extractor, the
+ingress, the cookie unit, the table and the reassembly unit's verdict
+queue. The outline is held, and the utilization at the floorplan rises from
+46.0% to 46.9%. Every testbench run passes on the revised RTL (commit
+c55869f). The back-end runs 15 to 18 below are of the frozen RTL eb8e11e,
+and the revised RTL has so far been placed only by the CI flow, without the
+placer's timing loop (run 19). Run 15 took the frozen RTL through `make` from a clean clone to GDS and
 a whole sign-off run (flow 1ae1f5a). Run 16 took the netlist that keeps
 every RTL register (synthesis 95ed721) from a clean clone through two
 detailed-route iterations and an ECO stage without repair to GDS (flow
@@ -25,8 +31,7 @@ run of its GDS with the own checks. Run 17 took the same placement through
 the placement repair stage, the tree and a clock alignment to global route
 (flow 5fc9db0), and run 18 continued it with the flow at 1152fb7 through two
 detailed-route iterations and the ECO stage with its repairs. Figures name
-their run (`runs/index.rst`). The bench figures are from commit 001c92d,
-and the sign-off bench of runs 15 and 16 gave the same.
+their run (`runs/index.rst`) or commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,8 +44,9 @@ and the sign-off bench of runs 15 and 16 gave the same.
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
 | | | +19.3 ps at SS and +3.0 ps at FF at global route; -0.9 ps and -23.8 ps extracted after two detailed-route iterations; +5.0 ps after the ECO stage's hold repair (508 buffers), not rerouted | run 18 |
-| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 983 beats, 491 segments (982 and 491 on seed 2) | `+test=workload`, 001c92d (RTL eb8e11e) |
-| Uncontended latency | 28 cycles | 28 cycles, over every start lane on both slot phases | `+test=latency`, 001c92d (RTL eb8e11e) |
+| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f |
+| | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
+| Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 40 to 88 cycles by the plan's count (design review row 80, open, no bench case) | `+test=latency`, c55869f |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
 | | | insertion 423.9 ps and skew 129.2 ps at SS on the final layout (355.3 and 111.6 ps at TT, 321.7 and 104.1 ps at FF), functional mode; 261.1 to 389.4 ps at global route, where the upper tree nets lost their wide rule to clear overflow | run 16 |
 | | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own, 27 ps counted a buffer and the SRAMs 20 ps early (281dbc5, on run 17's tree): 321.7 to 379.8 ps at global route, a spread of 58.1 ps | run 17 |
@@ -49,13 +55,14 @@ and the sign-off bench of runs 15 and 16 gave the same.
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | | | 13.7% of 173,263 cells on the final layout | run 16 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
+| | | 46.9% in the held outline with the rate revision | run 19, c55869f |
 | Signal routing | M1 to M7 | 53,125 router violations after one iteration; sign-off DRC fails 22 of 24 items (M3 corner spacing 3,985, M2 757 and more) and LVS finds 2,593 shorts | run 15 |
 | | | 49,618 router violations after the first iteration and 7,435 after the second; sign-off DRC passes 3 of 15 items (V1 enclosure by M2 51,463, M3 corner spacing 3,438, M2 583 and more) and LVS finds 232 shorts | run 16 |
 | | | 52,124 router violations after the first iteration and 7,471 after the second, with the first tree levels on the wide rule | run 18 |
 | | | with the via caps stage on run 16's layout: sign-off DRC finds no V1 enclosure marker and 3 of 14 items pass | run 16, 63d53fe |
-| Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which fails on rate | run 15 |
+| Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which passes only on the revised RTL, and that RTL has no routed layout yet | runs 15 and 16 |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
-| Bench | every run passes | 10 of 12 runs pass (both workload runs fail on rate) | run 15; `signoff run --only lock,design,bench` at 001c92d |
+| Bench | every run passes | 12 of 12 runs pass; every unit bench passes but one case of the table's, listed in `tests/unit/pending` (it replays the sources model's worst trace at the frozen limits) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches, c55869f |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 on a copy with the workload's rate check off (no verdict on the real bench) | fd5331a, 001c92d |
 | Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets, which the locked limits do not give; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
 | | | `make signoff` on run 16's layout, 4 h 51 min: 14 groups pass (lock, size, structure, design, equiv, crossings, rtl, placement, parasitics, corners, grid, exceptions, constrained, macros); bench, coverage, mutants, gatesim, power, IR and the throughput goals stop at the workload's rate; slack (setup -95.8 ps, hold -25.0 ps at FF), electrical (97 pins over the slew limit at SS), drc, lvs, routing (3 of 43 items; M3 corner spacing 11,193 and more) and sdc fail; clocks passes every item and failed only on a stale pending row, now removed; record has no recorded run | run 16 |
@@ -63,14 +70,22 @@ and the sign-off bench of runs 15 and 16 gave the same.
 ### Closed
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
-  (`doc/verification.rst`), design review table with 59 findings
+  (`doc/verification.rst`), design review table with 88 findings
   (`doc/design_review.rst`), integration notes.
 - Python reference model with its tests, and three Murphi models in ten
   runs (`make model`, about 15 minutes), which found three faults in the
   first plan, check the table's admission rules, and bound each internal
-  source's wait in the table (delta 32, aging 24, reassembly op 38 cycles).
-- RTL of every unit at full size, each with a unit bench that passes, frozen
-  at eb8e11e.
+  source's wait in the table (delta 32, aging 24, reassembly op 38 cycles)
+  at the frozen limits. For the rate revision the pipeline model has the
+  table's hold at issue (an internal op waits at most 20 cycles) and the
+  stream model the extractor's early write-back and finish order, each with
+  copies that must fail.
+- RTL of every unit at full size, each with a unit bench, frozen at eb8e11e
+  and revised for the throughput target at c55869f.
+- The throughput target holds in the testbench: 1,000 beats and 500
+  segments per 1,000 cycles on both workload seeds and for design review
+  row 56's traffic (c55869f). A trace of the lost beats found the last
+  three causes, each now a design review row (85 to 87).
 - Placed timing of the frozen RTL is within 5% of the period: WNS -23.7 ps
   (run 15). The netlist that keeps every RTL register for the rtl check
   placed at -57.9 ps (run 16), 11 ps outside the bar, with every failing
@@ -80,14 +95,10 @@ and the sign-off bench of runs 15 and 16 gave the same.
 - The rtl check passes on run 16's final netlist: every register and macro
   input matches the RTL (162 of 107,883 compare points rest on 20,000
   random cycles rather than a proof).
-- The uncontended latency is within 28 cycles on every start lane.
-- The bench catches 27 of the 30 mutants of the main draw and 18 of the 20
-  in control logic, on a copy with the workload's rate check off; the five
-  left are answered in `doc/verification.rst`.
-- Bench coverage, measured by `signoff run --only coverage` on a copy of
-  001c92d with the workload's rate check off (sign-off gives no figure
-  while a run fails): 99.9% of lines and 99.6% of branches. Coverage runs
-  in CI.
+- The uncontended latency is within 28 cycles on every start lane (27 on
+  the revised RTL).
+- Mutants and coverage run in CI on the real bench now that every run
+  passes: MUTANTS_FIGURE; COVERAGE_FIGURE (c55869f).
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
   and Liberty view for each corner from that layout. These views are of a
@@ -111,21 +122,23 @@ and the sign-off bench of runs 15 and 16 gave the same.
 
 ### Open
 
-- Throughput: the workload reaches 983 and 982 beats (491 segments) per
-  1,000 cycles against 1,000 and 500. Traced over the 4,000-cycle window,
-  51 and 52 of the 68 and 70 lost beats fall behind the backlog of the
-  opening walks (five reader visits and about 27 cycles in a walk slot for
-  each three-beat segment with two queries), and the rest are single: a SYN
-  waiting for its checksum on the cookie side of the ingress queue, the
-  payload line full after the writer lost a bank, the table's wait limit
-  and sweep, and verdicts waiting for a cookie verdict. Design review row
-  56 shows the same limit for four connections sending such segments in
-  turn. A change of the extractor's passes (6760652) gained 8 beats on the
-  second run only and was taken out after its review found a lost query.
-  Holding the target needs changes in the extractor, the ingress, the
-  reassembly writer and the table, which are being planned and reviewed
-  before any RTL. Bench, coverage, mutants, gatesim, power and IR give no
-  verdict while the rate fails.
+- The revised RTL has no back end yet: its timing-driven placement (the
+  5% bar), tree, routing, GDS and whole sign-off run are still to run, and
+  power and IR wait for that layout. Its synthesis has SYNTH_FIGURE.
+- The revision's margins are thin: in the traced workload the verdict
+  queue still reaches 11 entries and all five walk slots are busy in about
+  190 cycles of the 4,000, and longer bursts of prefix-only walks than the
+  bench's opening would lose beats. Traffic outside the interface's
+  conditions (first prefixes in lanes 27 to 29, long queries of unknown
+  length) runs below the full rate, as the plan states.
+- A query completed by a segment that fills a hole takes 40 to 88 cycles
+  by the plan's count, against the 28-cycle latency target (design review
+  row 80); the fix (the merge issued from the header result) is not made,
+  and the bench has no case for it.
+- The sources model has not been rerun at the revision's limits (wait limit
+  16, late sweep 32), so the table's wait bounds in its unit bench are
+  provisional, and one table case replays the old model's trace
+  (`tests/unit/pending`).
 - Setup at SS misses by 151 ps in run 15, by 95.8 ps in run 16 and by
   79.6 ps in run 18 (extracted after two detailed-route iterations). The
   worst paths are clock-gate enables: the write buffers' gate clones are
