@@ -811,7 +811,9 @@ listed miss.
        from lanes 25, 26, 30 and 31, every output ready, with
        ``m_axis_tready`` held low at several points of the walk, and back
        to back with other connections' segments; every query arrives once
-       and in order on seeds 1 to 10 (9cff7cb)
+       and in order on seeds 1 to 10 (9cff7cb), on the frozen RTL and at
+       c55869f. Extractor unit bench cases ``three_queries_late_lanes_0``
+       and ``_1``, with grants and the egress held often
    * - 55
      - With the same change, from lane 25 the third prefix is split across
        the last byte of one cell and the first of the next. "Up to the
@@ -820,7 +822,8 @@ listed miss.
        lone prefix byte.
      - moderate
      - The change is taken out (``3660f99``).
-     - the ``+test=prefix`` case of row 54 (lane 25)
+     - the ``+test=prefix`` case of row 54 (lane 25) and the extractor unit
+       bench cases of row 54
    * - 56
      - Four connections in turn send three-beat segments with two 17-byte
        queries each, at one beat a cycle, which the interface allows. Each
@@ -831,13 +834,18 @@ listed miss.
        connections it is 0.56 to 0.68. The throughput target is missed for
        such traffic, and the workload's opening builds the same backlog.
      - serious
-     - None in this revision. The plan states the limit and what holding
-       the target needs: a walk's next pass started once its prefix is
-       checked, events of a walking connection waiting aside in order,
-       and at least nine walk slots with a tracking table of 36 entries.
-     - miss: ``+test=workload`` and ``+test=workload +seed=2`` fail on
-       their rate (983 and 982 beats per 1000 cycles); no run sends this
-       exact traffic
+     - None in the frozen revision. The plan stated the limit and what
+       holding the target would need: a walk's next pass started once its
+       prefix is checked, events of a walking connection waiting aside in
+       order, and at least nine walk slots with a tracking table of 36
+       entries. The rate revision (rows 60 to 88) holds the target instead
+       with five walk slots, visits of two cells, replays and an early
+       write-back.
+     - ``+test=workload +seed=2`` sends this traffic after its workload
+       (9eaed77), with first prefixes in lanes 0, 6, 12, 18, 24 and 30, and
+       prints ``FIGURE row56_beats_per_kcycle``: 1,000 at c55869f, 509 on
+       the frozen RTL. Both workload runs give 1,000 beats and 500 segments
+       per 1,000 cycles at c55869f (983 and 982 beats on the frozen RTL)
    * - 57
      - The visit budget that came with the change (1.63 visits per event)
        was counted without the change's own one-cell rule (1.38 with it),
@@ -854,7 +862,8 @@ listed miss.
      - minor
      - The latency note is back to the frozen rules with the change taken
        out.
-     - ``+test=latency`` (28 cycles on every start lane, both slot phases)
+     - ``+test=latency``: 27 cycles at c55869f on every start lane and both
+       slot phases (28 on the frozen RTL)
    * - 59
      - An open connection that holds no bytes receives a one-byte segment,
        the first byte of a prefix. The plan acknowledges an event with
@@ -868,7 +877,8 @@ listed miss.
      - ``+test=prefix``: a one-byte segment on an empty open connection,
        as first data and after an acknowledged query, at lanes 0, 16, 31
        and one drawn lane, is answered with RST and counted in
-       ``RESETS``, with no query, on seeds 1 to 10 (e7736fe)
+       ``RESETS``, with no query, on seeds 1 to 10 (e7736fe), on the
+       frozen RTL and at c55869f
 
 Review of the rate revision
 ---------------------------
@@ -879,8 +889,9 @@ its checksum, writes that give way to the extractor and the table's wait
 limit of 16) were reviewed from the requirements, the plan and the interface
 alone, before any of them reached the RTL. Cycles in the failing cases count
 from the grant ``g`` of a visit, whose first beat is in the output register
-in ``g + 6``. The covering cases are planned with the RTL change and do not
-exist yet.
+in ``g + 6``. The revision's RTL is complete at c55869f, where every named
+top-level run and unit case passes. A case that was planned here and never
+written is named as missing in its row.
 
 .. list-table::
    :header-rows: 1
@@ -907,10 +918,13 @@ exist yet.
        stage, set by a failed header check, drops a replayed beat behind
        it. A later pass starts only after the coarse stage has taken the
        query before it, so a walk ended by the slot drops its cells.
-     - ``+test=prefix`` case ``two_query_segments`` (planned): limit 1
-       with first prefixes in lanes 0, 16 and 27 to 30, and a QR-set first
-       query, each with the second query never leaving, one FIN-ACK or one
-       RST, and ``QUERIES`` and ``INVALID_QUERY`` checked
+     - ``+test=prefix`` case ``two_query_segments`` (893d94f): limit 1 with
+       first prefixes in lanes 0, 16 and 27 to 30, and a QR-set first query
+       from lanes 0, 16, 27 and 28, each with the second query never
+       leaving, one FIN-ACK or one RST, ``QUERIES`` read back as 1 after
+       each pair at the limit and every counter checked. Extractor unit bench cases
+       ``replay_limit_1``, ``replay_limit_2`` and
+       ``replay_after_failed_check``
    * - 61
      - Segment S1 of a connection completes one query and leaves the first
        bytes of a 40-byte query, and S2 brings 10 more. Walk W1 writes back
@@ -933,10 +947,15 @@ exist yet.
        The descriptor queue grows to six places and the event queue shrinks
        to five. The connection margin, recounted, is 11 of row 56's 12
        cycles with the write-back in one cycle.
-     - ``+test=prefix`` case ``finishing_walks`` (planned): the S1 and S2
-       shape with S2 and a third segment moved across the first walk's end,
-       descriptors in segment order, no window past the enforced edge, no
-       query twice; ``stream.m`` with the write-back ahead of the finish
+     - ``+test=prefix`` case ``finishing_walks`` (893d94f): 64 tries of the
+       S1 and S2 shape with S2 and a third segment moved across the first
+       walk's end, descriptors in segment order, the advertised window
+       filled as soon as the second ACK is seen, no query twice. Extractor
+       unit bench cases ``writeback_then_ack`` (the next event swept over
+       the cycles from the write-back to the finish) and
+       ``finish_in_writeback_order``. ``stream.m`` with the write-back ahead
+       of the finish, where copies with the place taken at the finish or the
+       event released at the write-back must fail (77a8742)
    * - 62
      - The full-rate bound allowed ``n - 1`` request cycles for an
        ``n``-beat segment, while its own example, two 17-byte queries in
@@ -959,8 +978,11 @@ exist yet.
        and not when they are spread (0.92 to 0.96 beats a cycle in the
        cycle model). The workload's opening and steady part hold.
      - ``+test=workload +seed=2`` figure ``row56_beats_per_kcycle``
-       (planned), which must reach 1,000 with first prefixes in lanes 0 to
-       26, 30 and 31
+       (9eaed77), which must reach 1,000: 1,000 at c55869f. The bench's
+       first prefixes are in lanes 0, 6, 12, 18, 24 and 30, not every lane
+       of 0 to 26, 30 and 31. Extractor unit bench case
+       ``one_query_per_segment`` (a 40-byte query of unknown length in
+       each segment, at most seven cycles a walk)
    * - 63
      - The payload delay line of ten places was sized on the workload's
        steady part, one payload beat every two cycles, where five beats
@@ -973,9 +995,13 @@ exist yet.
        long segments at one beat a cycle. The five more places than the
        frozen RTL's nine cost about 2,520 cells, and the revision comes to
        about 147,600 logic cells against the size bar of 150,000.
-     - ``+test=workload +seed=2`` figure ``row56_beats_per_kcycle``
-       (planned); ingress unit bench with a line held full behind a late
-       plan (planned)
+     - ``+test=workload +seed=2`` figure ``row56_beats_per_kcycle``: 1,000
+       at c55869f. Ingress unit bench cases ``payload_line`` and
+       ``payload_line_long`` (2ea87e2), one beat a cycle with plans five
+       cycles after acceptance, each required to take 1,000 beats per
+       1,000 cycles. Missing: the unit case with the line held full behind
+       a late plan was not written. The unit bench's ``backpressure`` case
+       refuses header ops in 85% of cycles and checks every byte written
    * - 64
      - The interface promised 28 cycles when no output is held off and no
        other walk is in work, which does not exclude the writer. The
@@ -988,8 +1014,9 @@ exist yet.
        banks of the query's first read, and says that a writer holding them
        adds up to three cycles. The requirement's bound is without
        contention, so it is met.
-     - ``+test=latency`` (planned for the changed RTL: 27 cycles counted,
-       every start lane, no other traffic)
+     - ``+test=latency``: 27 cycles at c55869f, every start lane on both
+       slot phases, no other traffic. The writer's added cycles are not
+       measured
    * - 65
      - The interface's list of requests that meet still said that the
        writer goes first at a buffer bank, while a writer write now gives
@@ -1008,7 +1035,9 @@ The rate revision with rows 60 to 65 fixed was reviewed again from the
 requirements, the plan and the interface alone. Cycles in the failing cases
 count from the dispatch ``d`` of a walk, whose first visit is granted in
 ``d + 1`` and whose first beat is in the output register in ``d + 7``. The
-covering cases are planned with the RTL change and do not exist yet.
+revision's RTL is complete at c55869f, where every named top-level run and
+unit case passes. A case that was planned here and never written is named
+as missing in its row.
 
 .. list-table::
    :header-rows: 1
@@ -1034,12 +1063,14 @@ covering cases are planned with the RTL change and do not exist yet.
        check sets it, and a first beat without the replay bit that passes
        clears it. Replayed beats are dropped while it is set, and window
        loads leave it alone.
-     - ``+test=prefix`` case ``failed_then_replay`` (planned): an invalid
-       first query with a replayable valid one behind it, the next walk's
-       visit 0, 1 and 2 cycles after the empty cycle and a valid replay in
-       that walk, with no query after the invalid one, one RST, the next
-       walk's queries sent, and ``QUERIES`` and ``INVALID_QUERY`` checked;
-       extractor unit bench with the same timing
+     - Missing: the ``+test=prefix`` case ``failed_then_replay`` and a unit
+       case with its timing were not written, so no case places the next
+       walk's visit 0, 1 or 2 cycles after the empty cycle. The QR-set
+       shapes of ``two_query_segments`` (row 60) send an invalid first
+       query with a replayable valid one behind it (no query after it, one
+       RST, counters checked), and the extractor unit bench case
+       ``replay_after_failed_check`` drops the replayed beat from lanes 0,
+       16 and 26
    * - 67
      - Two connections each send a four-beat segment every 12 cycles with
        three queries (17, 17 and 24 bytes) in the 64 bytes of one visit,
@@ -1055,11 +1086,10 @@ covering cases are planned with the RTL change and do not exist yet.
        replay, a replay that reads only the next prefix included, so a
        connection that sends one walk time apart keeps one cycle whatever
        its replays. The interface names the 13-cycle walk in its examples.
-     - extractor unit bench case ``connection_spacing`` (planned): walks
-       with 0, 1 and 2 replays, each followed by an event of the same
-       connection that is dispatched exactly two cycles after the
-       write-back; ``+test=workload +seed=2`` figure
-       ``row56_beats_per_kcycle`` (planned)
+     - Missing: the extractor unit bench case ``connection_spacing`` was not
+       written. ``+test=workload +seed=2`` figure
+       ``row56_beats_per_kcycle``: 1,000 at c55869f, with each connection
+       sending every 12 cycles
    * - 68
      - Five-beat segments each carry a 17-byte query from lane 28 and a
        75-byte query behind it, and three such connections take turns,
@@ -1075,9 +1105,10 @@ covering cases are planned with the RTL change and do not exist yet.
        The interface's table gives that second visit 6.4 request cycles and
        has a row for every other further beat. The plan's traffic list
        names the case as one that does not hold the rate.
-     - extractor unit bench case ``long_later_query`` (planned): the
-       rewound request cycles of the later 75-byte query counted by grants
-       (five), its three beats back to back on ``m_axis``
+     - Missing: the extractor unit bench case ``long_later_query`` was not
+       written, and no case counts the rewound request cycles of a later
+       query. The unit case ``every_lane_beats`` sends later 33- and
+       40-byte queries in random segments and checks only their bytes
    * - 69
      - A 16-beat SYN (450 data bytes), or a three-beat SYN whose source
        holds ``tvalid`` low for 12 cycles before its last beat. Sent to the
@@ -1091,11 +1122,13 @@ covering cases are planned with the RTL change and do not exist yet.
        taken. Its verdict then trails it by a few cycles, inside the ten
        rounds. A two-beat SYN has its last beat by the time it reaches the
        head, so the gain over ``eb8e11e`` is kept.
-     - ``+test=handshake`` cases ``long_syn`` and ``paused_syn`` (planned):
-       a 16-beat SYN and a three-beat SYN with a 12-cycle gap, each with a
-       good and a bad checksum, giving one SYN-ACK and none, with ``SYN``
-       and ``CHECKSUM_FAIL`` counted; ingress unit bench: no cookie
-       request before the SYN's last beat
+     - Missing: the ``+test=handshake`` cases ``long_syn`` and
+       ``paused_syn`` were not written, so the top-level bench sends no
+       16-beat or paused SYN. Ingress unit bench case ``syn_ahead``
+       (e3f7757): SYNs with 450 data bytes in 16 beats and SYNs paused 12
+       cycles before their last beat, passing and failing, with no cookie
+       request before the last beat. The cookie unit bench holds a SYN at
+       the ring's exit until its verdict (66a2b08)
    * - 70
      - Twelve-beat segments arrive back to back at one beat a cycle, the
        first beat in an odd cycle. Each header op waits a cycle for an even
@@ -1109,11 +1142,13 @@ covering cases are planned with the RTL change and do not exist yet.
        under 150,000) and the utilization to about 46.9%. A header op held
        at the wait limit leaves the table two cycles later, which the line
        does not cover; that hold already costs a header slot.
-     - ingress unit bench case ``payload_line_odd`` (planned): 12- and
-       16-beat segments back to back from an odd cycle with plans 5 cycles
-       after acceptance, ``s_axis_tready`` high throughout with 15 places
-       and low with 14; ``+test=limits`` long segments at one beat a cycle
-       (planned)
+     - Ingress unit bench cases ``payload_line_odd`` and
+       ``payload_line_even`` (e7ebd92): twelve-beat segments back to back
+       from an odd and an even cycle with plans 5 cycles after acceptance,
+       1,000 beats per 1,000 cycles with 15 places. The bench needed 13
+       places when it was written, so it does not fail with 14, and it
+       sends no 16-beat segments. Missing: the ``+test=limits`` case with
+       long segments at one beat a cycle was not written
    * - 71
      - The cycle model took more than 16 waiting events for a full verdict
        queue. A verdict place is used from the header op's acceptance and
@@ -1134,8 +1169,9 @@ covering cases are planned with the RTL change and do not exist yet.
        950 to 976. The averaging window is 10 segments, and bursts that
        meet it over 10 to 24 segments hold in the model.
      - the cycle model of the plan's Extractor rate (three seeds of 20,000
-       cycles a row); ``+test=workload +seed=2`` figure
-       ``row56_beats_per_kcycle`` (planned)
+       cycles a row), whose figures are in the plan. The model itself is
+       not kept in the repository. ``+test=workload +seed=2`` figure
+       ``row56_beats_per_kcycle``: 1,000 at c55869f
    * - 72
      - The latency table had the class stage followed at once by the cell
        request, which makes the class stage the dispatch cycle, while the
@@ -1151,8 +1187,8 @@ covering cases are planned with the RTL change and do not exist yet.
        in ``w + 1``, and the next event is dispatched in ``w + 2``. The
        latency table names both stages and stays at 27 (30 with the
        writer), and the margin stays at one cycle.
-     - ``+test=latency`` (planned for the changed RTL: 27 cycles);
-       extractor unit bench case ``connection_spacing`` (planned)
+     - ``+test=latency``: 27 cycles at c55869f. Missing: the extractor unit
+       bench case ``connection_spacing`` was not written
    * - 73
      - ``QUERIES_PER_CONNECTION`` is 4 and a connection has sent three
        queries. The limit is written to 2, and a segment then completes a
@@ -1163,10 +1199,13 @@ covering cases are planned with the RTL change and do not exist yet.
      - A walk of a connection whose served queries already reach the limit
        starts no query and closes the connection with FIN-ACK. The
        interface says so, and the plan's sentence is gone.
-     - ``+test=limits`` case ``lowered_query_limit`` (planned): the limit
-       lowered from 4 to 2 after three queries, then a segment that
-       completes a query, giving FIN-ACK and no query, with ``QUERIES``
-       and ``CLOSED`` checked
+     - Missing: the ``+test=limits`` case ``lowered_query_limit`` was not
+       written, so the top-level bench never lowers the limit below a
+       connection's served queries. Extractor unit bench case
+       ``lowered_limit`` (9d54dc4): a limit of 2 with 0 to 3 queries
+       served, FIN-ACK and no query at the limit, one query below it, and
+       counters checked, and the odd runs of ``dispatch_write_back`` (row
+       84)
    * - 74
      - Walk B, with two of four queries served, has its first visit issued
        behind walk A's first query, which is longer than 32 bytes and of
@@ -1181,9 +1220,12 @@ covering cases are planned with the RTL change and do not exist yet.
        coarse stage, decided from A's length register, which is loaded in
        the cycle in which the first visit behind A is in the window
        register. A rewound prefix is never taken, counted or loaded.
-     - ``+test=prefix`` case ``rewound_walk`` (planned): the A and B shape,
-       with B sending exactly two queries and then FIN-ACK and A's 40-byte
-       query intact
+     - Missing: the ``+test=prefix`` case ``rewound_walk`` was not written.
+       Extractor unit bench cases ``long_first_query`` and
+       ``long_first_query_held`` send 40-byte first queries of unknown
+       length with other walks' visits issued behind them and rewound, and
+       check every query, descriptor and counter, but no walk behind is at
+       its query limit
    * - 75
      - The interface said that one-beat queries in one 64-byte stretch of
        the stream leave on consecutive cycles, but a prefix in lane 20 and
@@ -1209,9 +1251,10 @@ The rate revision with rows 60 to 75 fixed was reviewed a third time from
 the requirements, the plan and the interface alone. Cycles count from the
 dispatch ``d`` of a walk, as in the second review. Row 80 is a case of the
 frozen design that the revision's restated latency bound left out. Its fix
-is open: the interface states the case as an exception, and its covering
-case stands as a listed miss. The other covering cases are planned with
-the RTL change and do not exist yet.
+is open, and the interface states the case as an exception. The revision's
+RTL is complete at c55869f, where every named top-level run and unit case
+passes. A case that was planned here and never written is named as missing
+in its row.
 
 .. list-table::
    :header-rows: 1
@@ -1239,10 +1282,12 @@ the RTL change and do not exist yet.
        beat, a query of unread length counting as 17 bytes. The other
        visits of a pass stay back to back, and the next prefix is replayed
        from the cells of the query's last visit.
-     - ``+test=prefix`` case ``long_then_replay`` (planned): the Q1 and Q2
-       shape with Q1's length unread and known, both queries whole and in
-       order on ``m_axis``, Q1's beats back to back; extractor unit bench:
-       grants counted, no replay from the first visit
+     - Missing: the ``+test=prefix`` case ``long_then_replay`` and the
+       unit case that counts grants were not written, and no case sends a
+       long query with a short one behind it in one segment on purpose.
+       The extractor unit bench case ``every_lane_beats`` (17-, 40-, 32-
+       and 33-byte queries in random segments, the egress held on about
+       half the cycles) can meet the shape only by chance
    * - 77
      - An earlier segment read the prefix of a 40-byte query whose header
        has QR 1, so the segment that completes it issues both visits back
@@ -1256,9 +1301,12 @@ the RTL change and do not exist yet.
        beat that is not a first beat. Beats carry their position, and the
        beats of one query reach the fine stage with no other beat between
        them.
-     - ``+test=prefix`` case ``failed_long_query`` (planned): both shapes,
-       nothing on ``m_axis``, one RST, ``INVALID_QUERY`` 1 and ``QUERIES``
-       unchanged; extractor unit bench with the same timing
+     - Missing: the ``+test=prefix`` case ``failed_long_query`` and a unit
+       case with its timing were not written. The prefix run fails each
+       header check on 30-byte queries, which take one beat, and the
+       extractor unit bench case ``invalid_headers`` sends 40-byte queries
+       with each failed check in random segments. Neither forces either
+       shape
    * - 78
      - Four connections in turn send four-beat segments every 16 cycles,
        each with a 17-byte query from lane 0 and a 33-byte one behind it.
@@ -1274,9 +1322,10 @@ the RTL change and do not exist yet.
        of its beats. Any other later query is counted with a first visit
        (1.4, 6) and a visit for each further beat. The plan and the
        interface give the case as one that does not hold the rate.
-     - extractor unit bench case ``two_beat_later_query`` (planned): the
-       17- and 33-byte segment, four visits' worth of request cycles counted
-       by grants (one empty), write-back in ``d + 16``
+     - Missing: the extractor unit bench case ``two_beat_later_query`` was
+       not written, and no run sends the 17- and 33-byte segment. The
+       nearest case, ``two_beat_replay``, sends a 17- and a 40-byte query
+       whose replays cover both beats of the second
    * - 79
      - Four connections in turn each send a row 56 segment and, eight
        cycles later, a two-beat keepalive, one beat a cycle. The interface
@@ -1293,9 +1342,10 @@ the RTL change and do not exist yet.
        walked segment hold the full rate in the cycle model in all 984
        orders of a period, whatever the keepalive's release time (8 to 16
        cycles).
-     - the plan's cycle model (both keepalive rows); ``+test=workload
-       +seed=2`` figure ``keepalive_beats_per_kcycle`` (planned), which must
-       reach 1,000 for the five-connection traffic
+     - the plan's cycle model (both keepalive rows), whose figures are in
+       the plan. The model itself is not kept in the repository. Missing:
+       the figure ``keepalive_beats_per_kcycle`` was not written, and
+       ``+test=workload +seed=2`` sends no keepalive traffic
    * - 80
      - A client sends bytes 16 to 31 first, which are held as a range, and
        then bytes 0 to 15, whose prefix gives a 30-byte query. The filling
@@ -1313,10 +1363,9 @@ the RTL change and do not exist yet.
        customer. The case is closed by issuing the merge from the header
        result of the filling segment instead of after its event, which
        takes the engine's read and the merge's table trip off the path.
-     - ``+test=latency`` case ``hole_fill`` (planned): the two-segment
-       shape with one and with four held ranges, printing
-       ``FIGURE hole_fill_latency_cycles``, a listed miss against 28 and
-       checked against the stated 40 and 88
+     - Missing: the ``+test=latency`` case ``hole_fill`` was not written,
+       so the latency run sends no held range, the case is not measured and
+       it is not a listed miss. The README gives the case as open
    * - 81
      - Two 18-byte queries from lane 26: the first counted as 17 puts the
        next prefix at 45 and 17 more bytes end at 63, so the empty cycle is
@@ -1343,9 +1392,13 @@ the RTL change and do not exist yet.
        the query's first further visit reach the window register, and
        every cell that arrives in between is dropped. Only a first beat
        loads the length register.
-     - ``+test=prefix`` case ``rewound_walk`` (planned), extended with two
-       empty cycles after the long query's first visit and a bank wait on
-       it
+     - Missing: the ``+test=prefix`` case ``rewound_walk`` (row 74) was not
+       written. Extractor unit bench cases ``long_first_query`` (rewinds
+       counted, the second visit five cycles after the first grant),
+       ``long_first_query_held`` (the egress held on most cycles) and
+       ``held_back_visit_needed`` (38-byte first queries with grants
+       refused in 30% of cycles) drop rewound cells and check every query,
+       but none was built for the two empty cycles
    * - 83
      - The interface's table charged a replay to the first visit of a
        40-byte query of unknown length (23 bytes follow it when counted as
@@ -1369,10 +1422,11 @@ the RTL change and do not exist yet.
        connection margin, and an event that writes at dispatch stays in the
        class register for a cycle. Walks that wait for a place write back
        oldest first, one a cycle.
-     - extractor unit bench case ``dispatch_write_back`` (planned): an RST
-       and a lowered-limit walk each dispatched in the cycle of another
-       connection's write-back, both entries written, places and deltas in
-       write-back order
+     - extractor unit bench case ``dispatch_write_back`` (e60d121), runs
+       0 to 63: an RST and a lowered-limit walk each reaching the head of
+       the event queue in the cycle of another connection's write-back,
+       swept over the spacing, both entries written, places, deltas and
+       finishes in write-back order
 
 Trace of the rate revision
 --------------------------
@@ -1382,8 +1436,9 @@ and 972 beats per 1000 cycles) and on row 56's traffic (996). A private
 trace of the testbench on the branch found every lost beat and the plan
 faults below. Changes A, B and C are those of the plan's Extractor rate.
 The covering runs pass in the traced copy with all three changes (1000
-beats and 500 segments per 1000 cycles on both seeds, 1000 on row 56) and
-stay misses until B and C are in the RTL.
+beats and 500 segments per 1000 cycles on both seeds, 1000 on row 56). A is
+in the RTL at 0397771 and B and C at 9d54dc4, and at c55869f the covering
+runs give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -1410,8 +1465,12 @@ stay misses until B and C are in the RTL.
        waited three cycles wins. Reports come 13 to 20 cycles after the
        acceptance. The plan's verdict-queue analysis is made at one
        segment in two cycles.
-     - ``+test=workload``, seeds 1 and 2; reassembly unit bench, arbiter
-       cases
+     - ``+test=workload``, seeds 1 and 2: 1,000 beats and 500 segments per
+       1,000 cycles at c55869f. The reassembly unit bench's arbiter cases
+       went out with the order they tested (0397771), and its case
+       ``banks`` checks the order that stays: the writer first, and an
+       extractor read that has waited three cycles granted, one access in
+       four under a writer flood
    * - 86
      - Seed 1, cycles 1546 to 1726: each of the 112 opened connections
        sends a 10-byte segment whose prefix (stream byte 40) no walk has
@@ -1429,7 +1488,8 @@ stay misses until B and C are in the RTL.
        as 9 cycles of walk time, allows 4.5 times the beats and asks for
        the walk time and two cycles between a connection's segments. The
        margin stays thin (plan, Extractor rate).
-     - ``+test=workload``, seeds 1 and 2
+     - ``+test=workload``, seeds 1 and 2: 1,000 beats and 500 segments per
+       1,000 cycles at c55869f
    * - 87
      - In the workload's steady part a walk completes a query of known
        length and finds the next query's prefix with fewer than 17 of its
@@ -1444,8 +1504,11 @@ stay misses until B and C are in the RTL.
        Row 56's pairs from lanes 27 to 29 then cost 3.8 request cycles
        instead of 2.8. That traffic is outside the interface's conditions
        with or without C.
-     - ``+test=workload``, seeds 1 and 2; ``+test=workload +seed=2``
-       (row 56)
+     - ``+test=workload``, seeds 1 and 2, and ``+test=workload +seed=2``
+       figure ``row56_beats_per_kcycle``: 1,000 beats and 500 segments,
+       and 1,000 on row 56, at c55869f. The bench's row 56 traffic has no
+       first prefix in lanes 27 to 29, so the cost of C there is not
+       measured
    * - 88
      - A walk in a slot sets up its next pass in a cycle in which the head
        event is a walk and a slot is free. The RTL holds the dispatch for
@@ -1456,4 +1519,4 @@ stay misses until B and C are in the RTL.
      - minor
      - Text: the plan states the stall. With C it is met in 0 and 1
        cycles.
-     - none (wording); ``+test=workload``
+     - none (wording); ``+test=workload``, which passes at c55869f
