@@ -67,13 +67,13 @@ Runs
        queries. Stream offsets are equal across the first clients. Prints
        ``FIGURE beats_per_kcycle`` and ``FIGURE segments_per_kcycle`` over
        4,000 cycles and fails below 1,000 and 500. It is the power run.
-     - 3, 9
+     - 3, 9, 85 to 88
    * - ``+test=latency``
      - Uncontended single-query segments of two and three beats, and
        handshake ACKs that carry the query. Prints
        ``FIGURE uncontended_latency_cycles`` (worst case, last ingress beat
        to first egress beat) and fails above 28.
-     - 1
+     - 1, 58, 64, 72
    * - ``+test=handshake``
      - SYN-ACK fields on every resolver, with TCP options and a VLAN tag, a
        SYN repeated on an open connection, a bad cookie with a follower and
@@ -119,7 +119,7 @@ Runs
        and brings the start of a 40-byte one, ten more bytes and the rest of
        that query at staggered gaps, with the advertised window filled as
        soon as the second ACK is seen.
-     - 2, 5, 8, 60, 61
+     - 2, 5, 8, 54, 55, 59 to 61
    * - ``+test=aging``
      - Epoch of 1,024 cycles and an age limit of 2. Idle connections are
        freed and counted, two of them on the indices right after another
@@ -165,20 +165,23 @@ Runs
        prefixes in lanes 0, 6, 12, 18, 24 and 30. Prints
        ``FIGURE row56_beats_per_kcycle`` and fails below 1,000, since the
        interface holds the full rate for this traffic.
-     - 3, 9, 56, 62, 63
+     - 3, 9, 56, 62, 63, 67, 71, 87
 
 Finding 10 is a floorplan matter and has no bench run. The base revision
 resets on a split prefix, which ``+test=prefix`` checks; ECO A changes that
 check.
 
 The cases for rows 60 to 63 come from the review of the rate revision. The
-rules that rows 60 and 61 test hold in the frozen RTL too, and on it the
-prefix run passes with them on seeds 1 to 10. Row 56's traffic gives 509
-beats per 1,000 cycles there (507 with the table change ``1be67f6``), so the
-second workload run fails on that figure as well as on its own (982). We
-saw each new case of the prefix run fail on a bad input, in a private copy
-of the frozen RTL with one fault at a time and the run starting at these
-cases:
+rules that rows 60 and 61 test hold in the frozen RTL too, and the prefix
+run passes with them on seeds 1 to 10, on the frozen RTL and at
+``c55869f``. Several cases that the rate revision's reviews planned were
+never written (``failed_then_replay``, ``long_then_replay``,
+``failed_long_query`` and ``rewound_walk`` in the prefix run, ``long_syn``
+and ``paused_syn`` in the handshake run, ``lowered_query_limit`` in the
+limits run, ``hole_fill`` in the latency run and the keepalive figure), and
+the design review table says so in their rows. We saw each new case of the
+prefix run fail on a bad input, in a private copy of the frozen RTL with one
+fault at a time and the run starting at these cases:
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +204,68 @@ cases:
      - ``finishing_walks``
      - the block acknowledges up to the edge (offset 287, 317 expected)
 
+Results
+-------
+
+All twelve runs pass at ``c55869f``, the rate revision of the extractor,
+ingress, cookie unit, table and verdict queue. On the frozen RTL both
+workload runs failed on their rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and figure
+     - Bar
+     - Frozen RTL (bench ``001c92d``)
+     - ``c55869f``
+   * - ``+test=workload``, beats and segments per 1,000 cycles
+     - 1,000 and 500
+     - 983 and 491
+     - 1,000 and 500
+   * - ``+test=workload +seed=2``, beats and segments per 1,000 cycles
+     - 1,000 and 500
+     - 982 and 491
+     - 1,000 and 500
+   * - ``+test=workload +seed=2``, ``row56_beats_per_kcycle``
+     - 1,000
+     - 509
+     - 1,000
+   * - ``+test=latency``, ``uncontended_latency_cycles``
+     - at most 28
+     - 28
+     - 27
+   * - the other nine runs
+     - ``BENCH PASS``
+     - pass
+     - pass
+
+Every unit bench passes at ``c55869f`` except one case, the table's
+``reassembly_worst``, which ``tests/unit/pending`` lists as a known miss.
+The case replays the sources model's worst trace, which was found at the
+frozen limits (wait limit 8, late sweep 16). At the revision's limits of 16
+and 32 the table holds a header op that the trace offers, and the
+reassembly op waits 13 cycles instead of the trace's 38. The model has not
+yet been run at the new limits (Table pipeline model). CI's unit step passes
+only when exactly the listed cases fail, so the case stays in its bench.
+
 Coverage
 --------
 
 Sign-off's coverage check builds the bench with line and branch coverage and
 merges all twelve runs. The bar is 90% of the RTL's lines and of its
 branches, with each module counted once however often it is instantiated.
-The check gives no figure while any run fails, and three runs fail today
-(both workload runs on their rate, and the last backpressure case below). We
-therefore measured on a copy of the tree in which the workload's rate check
-is off and that backpressure case is taken out, with
+The check gives no figure while any run fails. On the frozen RTL both
+workload runs failed on their rate, and the last backpressure case below
+failed for a time, so the first three rows were measured on copies of the
+tree with the workload's rate check off (and, for the first two, that
+backpressure case taken out), with
 ``signoff run signoff/toe.toml --only coverage``. The second row comes from
-the report in ``build/coverage/scratch3_run``.
+the report in ``build/coverage/scratch3_run``. Every run passes on the rate
+revision, so the last row comes from the bench as it stands, with no check
+turned off. It was measured by
+``signoff run --only lock,design,bench,coverage,mutants`` on a snapshot of
+the rate revision with the same rules, not on ``c55869f`` itself, whose
+figures the README gives.
 
 .. list-table::
    :header-rows: 1
@@ -230,12 +283,16 @@ the report in ``build/coverage/scratch3_run``.
        of design review rows 54 to 59, only the workload's rate check off
      - 99.9% (2,785 of 2,787)
      - 99.6% (939 of 943)
+   * - a snapshot of the rate revision with the same rules as ``c55869f``,
+       every run passing
+     - 99.9% (2,923 of 2,927)
+     - 99.5% (1,006 of 1,011)
 
-Every uncovered point was checked against the interface and the plan. Where
-some input should reach it, a case was added to an existing run (those are
-the later cases listed in the table of runs), so the twelve runs stay as
-they were. One point can be reached by no input and is excluded in
-``signoff/toe.toml``:
+Every uncovered point of the frozen RTL was checked against the interface
+and the plan. Where some input should reach it, a case was added to an
+existing run (those are the later cases listed in the table of runs), so the
+twelve runs stay as they were. One point can be reached by no input and is
+excluded in ``signoff/toe.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -277,13 +334,26 @@ then read one another's tracking entries (an RST for a valid query, ACK
 windows of 324 and 482). Header entries now take their place when their result
 leaves the table (design review, finding 28), and the case passes.
 
+The points left uncovered on the rate revision's snapshot have not yet been
+checked against the interface and the plan:
+
+- In ``toe_table``, the wait count reaching the limit of 16, which no run
+  reaches, and the count taking up an aging op that is left waiting alone.
+- In ``toe_ingress_writer``, a push while the write queue is full, and a
+  flush of the report count in a cycle with a granted write.
+- In ``toe_extract``, the invalid outcome of a walk dispatched with a known
+  query length out of range. The snapshot's extractor differs in form from
+  that of ``c55869f``, so this point must be found again there.
+
 Mutants
 -------
 
 We ran sign-off's mutant check (``signoff run signoff/toe.toml --only
-mutants``) on a copy of the tree with the workload's rate check off, since the
-check gives no verdict while a run fails. The RTL is frozen, so every row
-below has the same draw.
+mutants``) on copies of the frozen tree with the workload's rate check off,
+since the check gives no verdict while a run fails. Those rows share one
+draw on the frozen RTL. The last row is a new draw, made on the same
+snapshot as the last coverage row with every run passing. The README gives
+the figures for ``c55869f`` itself.
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +375,9 @@ below has the same draw.
        rows 54 to 59
      - 27
      - 18
+   * - the rate revision's snapshot, same rules as ``c55869f``
+     - 27
+     - 17
 
 These cases were added for survivors:
 
@@ -328,7 +401,8 @@ These cases were added for survivors:
   one cycle ahead, which takes the second stage's bypass copy of the update
   logic, and no other case reaches that copy with a cut range or an open.
 
-Five survivors are left, and we found no input at the ports that shows them:
+Five survivors were left in the frozen draw, and we found no input at the
+ports that shows them:
 
 - A lost reset of the acknowledge synchronizer in the bridge. Either reset
   clears both toggles in its first cycles, so the synchronizer holds 0 long
@@ -362,8 +436,24 @@ at its test-enable pin, so that the store loads in every cycle. We put the
 same fault by hand into a copy of the frozen RTL with the bench of
 ``1cca95a``. Only ``+test=workload +seed=2`` shows it (an ACK with a window
 of 236 instead of 256), and every other run passes, the limits run's
-known-length case included. That run fails on its rate anyway, so today no
-passing run catches this fault.
+known-length case included. That run then failed on its rate anyway.
+
+The draw on the rate revision's snapshot leaves six survivors. Three are
+faults met before, and the three in control logic are new and have not been
+looked at yet:
+
+- The acknowledge synchronizer's lost reset and the epoch counter's reset
+  value shifted by two cycles, both answered above.
+- The clock gate of extent 48's known-length store made transparent at its
+  test-enable pin, as above. The second workload run, which showed it on the
+  frozen RTL, passes with it on the revision.
+- The compare that places an arriving cookie verdict in the verdict queue's
+  cookie bits, inverted (``toe_reasm_queue``).
+- ``extent_available`` inverted in the table's check for a segment that
+  opens a connection with payload and finds no free extent
+  (``toe_table_update``).
+- The pass setup of walk slot 4 stuck off, in the snapshot's extractor
+  (``toe_extract``).
 
 Table pipeline model
 --------------------
@@ -376,8 +466,19 @@ the other-row check of that admission removed, the buffer overflows within
 nine cycles, and ``make model`` requires that copy to fail. Because every op
 advances its block whether it applies or not, the model leaves out the flow
 tag, the incarnation count and the age check, and it shows the other banks
-only as cycles that issue nothing to its own. It passes with 4.85 million
-states in 112 s on two threads.
+only as cycles that issue nothing to its own. Before the rate revision it
+passed with 4.85 million states in 112 s on two threads.
+
+For the rate revision the pipeline model gained the table's header input
+register, a header op of another bank that takes its slot, and the hold at
+issue at the 16-cycle limit. An internal op then waits at most 20 cycles,
+and copies without the hold and with that bound at 19 must fail. The stream
+model (``murphi/stream.m``) gained the extractor's tracking entry, its
+write-back and finish in write-back order, the descriptor queue and query
+ends. Copies with the descriptor place taken only at the finish (design
+review row 61's window) and with the event released at the write-back (a
+query sent twice) must fail. We did not run ``make model`` for these notes,
+so their state counts and times are not given here.
 
 The sources model (``murphi/sources.m``) adds the scheduler as the RTL
 builds it. The delta, the reassembly op and the aging op each have their own
@@ -392,7 +493,10 @@ every op of that source from the cycle after it is loaded to the cycle that
 grants it, as the unit bench counts them. An assertion fails when a count
 passes the plan's bound for its source (38 cycles for a reassembly op, 32
 for a delta and 24 for an aging op). Two further copies, with the delta
-bound at 31 and the reassembly bound at 37, must fail, and they do.
+bound at 31 and the reassembly bound at 37, must fail, and they do. The
+model has the frozen limits (8 cycles, and 16 for a late sweep) and has not
+yet been run at the rate revision's 16 and 32, so the table unit bench holds
+each source to twice these bounds until it is, as the plan states.
 
 Every run is exhaustive with no depth bound, on two threads:
 
@@ -435,7 +539,8 @@ Every run is exhaustive with no depth bound, on two threads:
      - 157 s
      - fails as required
 
-The ten runs of ``make model`` take 15 min together. We found each
+At the frozen limits the ten runs of ``make model`` took 15 min together.
+We found each
 source's longest wait by moving its bound in copies. A delta waits at most
 32 cycles and a reassembly op 38, so both bounds are met exactly. An aging
 op waits at most 20 cycles (a copy passes at 20 and fails at 19), four
@@ -464,11 +569,13 @@ passed over as follows:
 The table unit bench replays the case as ``reassembly_worst``. Blocks
 0x140 and 0x148 of bank 0 stand for the model's two rows, and from the
 cycle after the sweep leaves row 39 each of the 51 steps offers what the
-model's step offers. The RTL takes every offer in its cycle, both aging ops
-free their blocks, every other op changes its block as in the model, and
-the reassembly op waits 38 cycles. The case fails if an offer is refused, an
-op changes nothing or the wait is not 38, and with the bench's bound set to
-37 it fails on the wait. Two points of the replay go beyond the model:
+model's step offers. The case fails if an offer is refused, an op changes
+nothing or the wait is not 38. On the frozen RTL the table took every offer
+in its cycle, both aging ops freed their blocks, every other op changed its
+block as in the model, and the reassembly op waited 38 cycles, and with the
+bench's bound set to 37 the case failed on the wait. At the rate revision's
+limits it fails and is listed as a miss (Results). Two points of the replay
+go beyond the model:
 
 - The sweep reads row 40 and then row 41, so the two aging ops must be on
   different rows. The shortest 38-cycle trace of the model as written puts
@@ -519,5 +626,5 @@ Running it
        rtl/toe_pkg.sv rtl/*.sv tb/models/*.v tb/toe_tb.sv
    build/bench/obj/toe_tb +test=workload +period_ns=0.943
 
-The twelve runs take about 7 s together on RTL. The latency run (about
-1.8 s) and the prefix run (about 1.2 s) are the longest.
+The twelve runs take about 7 s together on the RTL of ``c55869f``. The
+latency run (about 1.3 s) and the prefix run (about 1.2 s) are the longest.
