@@ -1505,85 +1505,221 @@ Protocol models
 ---------------
 
 Three Murphi models check the rules above (``make model``, outside CI).
-``make model`` makes ten exhaustive runs on two threads: each model as
-written, one copy of the sources model for the wait bound of each source,
-and four copies that must fail (the stream model with the first rollback
-rules, the pipeline model without the other-row check, and the sources
-model with the delta and reassembly bounds one cycle lower). Every run ends
-within five minutes, the longest in 165 s (``sources_reassembly``), and the
-ten take 15 min together.
+``make model`` makes fifteen exhaustive runs on four threads: each model,
+one copy of the sources model for the wait bound of each source, and nine
+copies that must fail. Every run ends within five minutes, the longest in
+171 s (``sources``), and the fifteen take 17 minutes together with their
+builds. A failing run's states are those explored when it stopped.
+
+.. list-table:: ``make model`` runs, four threads
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - States
+     - Time
+     - Result
+   * - ``stream``
+     - data, ownership, order, window, deadlock
+     - 17,743,414
+     - 82 s
+     - pass
+   * - ``stream_original``
+     - first rollback rules
+     - 771,938
+     - 3 s
+     - fails as required
+   * - ``stream_place``
+     - descriptor place taken at the finish
+     - 47,484
+     - 0 s
+     - fails as required
+   * - ``stream_release``
+     - event released at the write-back
+     - 4,910
+     - 0 s
+     - fails as required
+   * - ``pipeline``
+     - data, buffer, deadlock, wait 20
+     - 16,027,968
+     - 167 s
+     - pass
+   * - ``pipeline_other_row``
+     - no other-row check
+     - 144,711
+     - 1 s
+     - fails as required
+   * - ``pipeline_no_hold``
+     - no hold
+     - 6,537,950
+     - 54 s
+     - fails as required
+   * - ``pipeline_short``
+     - wait 19
+     - 9,697,158
+     - 94 s
+     - fails as required
+   * - ``sources``
+     - data, buffer, deadlock
+     - 4,955,824
+     - 171 s
+     - pass
+   * - ``sources_delta``
+     - delta 43
+     - 2,283,199
+     - 71 s
+     - pass
+   * - ``sources_delta_short``
+     - delta 42
+     - 2,269,533
+     - 72 s
+     - fails as required
+   * - ``sources_reassembly``
+     - reassembly op 47
+     - 3,183,270
+     - 106 s
+     - pass
+   * - ``sources_reassembly_short``
+     - reassembly op 46
+     - 2,913,645
+     - 93 s
+     - fails as required
+   * - ``sources_aging``
+     - aging op 15
+     - 818,884
+     - 26 s
+     - pass
+   * - ``sources_aging_short``
+     - aging op 14
+     - 790,213
+     - 24 s
+     - fails as required
 
 ``murphi/stream.m`` plays one client against the block's rules for one
 connection: a 4-byte stream, a 3-byte window, one hole slot, two segments in
 the network that can be reordered or lost, one checksum failure, the verdict
-queue, rollback, the hole engine's merges in table order and the extractor's
-consumption with its ACK after the delta. It checks that no byte that was not
-received intact is delivered (data), that delivery never outruns what was
-sent and ``rcv_nxt`` never falls below it (order and ownership), that the
-block never lets the client send beyond the window it enforces, and that no
-state is stuck. It leaves out connection setup, the query walk and more than
-one connection, which the testbench covers. With the first rollback rules of
-the plan (restore only after an in-order failure, free only overlapped holes)
-it finds the corrupted merge of a held range that a failed retransmission
-overwrote. We changed the rules to the ones above, and the model then passes
-(7.8 million states).
+queue, rollback, the hole engine's merges in table order and the extractor
+with its early write-back. A walk sends every query that ends at or below
+its event's ``rcv_nxt`` and writes back the tracking entry at once. There it
+takes its descriptor place, which counts its delta as in flight, and its
+event stays pending until that descriptor leaves. Walks finish in
+write-back order, and the finish issues the delta. An event that consumes
+nothing is acknowledged behind any descriptor still waiting, with the window
+from the tracking entry. A result allocates the tracking entry from its
+snapshot when there is none, and the entry is freed when nothing is pending
+and no delta is in flight.
+
+The model checks that no byte that was not received intact is delivered
+(data), that no query is sent twice or skipped and that the sent bytes never
+outrun what the client sent or ``rcv_nxt`` (ownership), that descriptors
+leave in segment order, so acknowledgment numbers never fall, that the block
+never lets the client send beyond the window it enforces, and that no state
+is stuck. Queries end at fixed positions, 1 and 4 or 2 and 4, since no query
+is longer than the window. A query of four bytes would stall with the window
+shut, which the real block cannot do because a query and its prefix take at
+most 256 bytes.
+
+- With the first rollback rules of the plan (restore only after an in-order
+  failure, free only overlapped holes) it finds the corrupted merge of a
+  held range that a failed retransmission overwrote.
+- With the descriptor place taken at the finish, as first drafted, it finds
+  design review row 61 in nine steps. The client sends byte 0 twice. The
+  first copy's walk writes back, and the duplicate's event is acknowledged
+  at once with a window from the new first unconsumed byte. The client's
+  bytes 1 to 3 then reach a CB whose delta has not landed and whose edge is
+  still 3.
+- With the event released at the write-back and the delta counted only at
+  the finish, the entry is freed between the two. The duplicate's header
+  result then allocates a new entry from a snapshot that has not seen the
+  delta, and its event sends byte 0 again (six steps).
+
+With the rules above it passes. It leaves out connection setup, closes,
+more than one connection and other query layouts, and it has two descriptor
+places and two walks between write-back and finish instead of six and five.
+All seven layouts of the 4-byte stream take 79 million states and eight
+minutes.
 
 ``murphi/pipeline.m`` is one bank of the table cycle by cycle with three rows:
-the issue registers, the bank read, the first stage with its forward, the
-second stage with its bypass, the result register, the two-entry write buffer
-with its drain and row combining, header ops on even cycles and internal ops
-with their admission rule and the 8-cycle limit. It checks that every op sees
-the CB left by every earlier op, that the buffer never overflows and that an
-internal op waits at most 11 cycles. It found two faults in our first
-forwarding rules, both now in the text above: a header op that skipped its
-read lost the CB when the buffer drained before its first stage, and the
-forward took the buffer's entry over a newer result. Without the admission
-rule it overflows the buffer (the design review's third finding). The model
-also admits an internal op behind an op of its own row outside a header slot,
-and without the condition that no other row of the bank is in flight or
-buffered it overflows the buffer within nine cycles. A buffered entry is held
-back from draining while an op of its row is in the read stage, which is
-what makes that condition necessary. The model takes the bank
-port in the cycle in which an op issues, as the wrapper's input registers
-do, skips a header op's read only for a row in the buffer, the result
-register or the read stage, and holds an entry from draining while any op of
-its row is in the read stage, all as the RTL does. Before these changes it
-missed a buffer overflow that the table unit bench found with a wider
-admission (one op in any stage and an empty buffer), which the model now
-finds within seven cycles. It passes the admission above (4.9 million
-states, about two and a half minutes).
+the header input register, the issue registers, the bank read, the first
+stage with its forward, the second stage with its bypass, the result
+register, the two-entry write buffer with its drain and row combining, and
+internal ops with their admission rule. A header op of another bank takes
+its slot and touches no row of the bank. Once the internal op has waited 16
+cycles, a header op of the bank is held in its input register and the
+internal op takes the slot. The model checks that every op sees the CB left
+by every earlier op, which includes a held op seeing the CB of the op that
+took its slot, that the buffer never overflows, that no state is stuck and
+that an internal op waits at most 20 cycles. A held op stays in its register
+with nothing accepted behind it, and a header op of another bank is never
+held, both by construction, since the hold compares the banks from
+registers.
 
-``murphi/sources.m`` is the scheduler of one bank of two rows cycle by
-cycle: the delta, reassembly and aging sources in their own registers, the
-wait count with its 8-cycle refusal and open-bank exemption, turns between
-deltas and reassembly ops, the other-row check of an op behind its block and
-the sweep with its 16-cycle lateness rule. As written it checks the data,
-the buffer and deadlock, and each copy per source checks that source's bound
-above. The bounds for a delta and a reassembly op are the longest waits it
-finds. It leaves out a third row, ops of other banks and epochs, so it lets
+The longest wait is 20 cycles, one more than we expected. A merge cannot
+follow the header ops of its own row, so it waits while they take every
+slot. When it has waited 16 cycles, the input register holds a header op of
+another bank, which is not held and takes the slot. The bank is still
+draining its last result, so the merge finds no room in the next cycle
+either, another bank's op takes the next slot, and the merge is admitted in
+the cycle after that. Without the hold the wait has no bound.
+
+The model found two faults in our first forwarding rules, both now in the
+text above: a header op that skipped its read lost the CB when the buffer
+drained before its first stage, and the forward took the buffer's entry over
+a newer result. Without the admission rule it overflows the buffer (the
+design review's third finding). An internal op admitted behind an op of its
+own row outside a header slot overflows the buffer within nine cycles unless
+no other row of the bank is in flight or buffered. A buffered entry is held
+back from draining while an op of its row is in the read stage, which is
+what makes that condition necessary. The model takes the bank port in the
+cycle in which an op issues, as the wrapper's input registers do, skips a
+header op's read only for a row in the buffer, the result register or the
+read stage, and holds an entry from draining while any op of its row is in
+the read stage, all as the RTL does.
+
+``murphi/sources.m`` is the scheduler of one bank of two rows cycle by cycle:
+the delta, reassembly and aging sources in their own registers, the header
+input register with the hold at the 16-cycle limit, turns between deltas and
+reassembly ops, the other-row check of an op behind its block, and the sweep
+with its 32-cycle lateness rule and its hold. A header op of another bank
+takes its slot. Only a late sweep can hold it, and only while the other
+banks are not yet read, so the model chooses whether such an op's bank is
+one that the sweep still needs. As written the model checks the data, the
+buffer and deadlock, and each copy per source counts that source's wait. It
+leaves out a third row, internal ops of other banks and epochs, so it lets
 the sweep find either row old at any read.
 
-The table rules of this revision (a wait limit of 16 that holds back only a
-header op of the followed op's bank, and a sweep limit of 32 with the same
-hold) change both pipeline models, and they must be brought to them before
-the RTL change lands. In ``pipeline.m`` and ``sources.m`` every header op is
-on the modelled bank, so a held op takes the place of a refusal one for one.
-Each model also needs a header op of another bank in any header slot, one
-that takes the slot and touches no row of the bank. They must then check:
+At the limits of 16 and 32 the longest waits are 83 cycles for a
+reassembly op, 69 for a delta and 40 for an aging op. They replace the
+provisional bounds under Table pipeline (76, 64 and 48), the first two of
+which they exceed. Each comes from one run of its copy with the bound
+raised and a cover for every length of wait, on three threads: 78 minutes
+and 116.0 million states for the reassembly copy, 46 minutes and 71.9
+million for the delta copy, and 6 minutes and 9.0 million for the aging
+copy.
 
-- that a header op of another bank is never held, and that the followed op
-  is still admitted within its bound when such ops fill the header slots;
-- that a held header op stays in its input register, that no header op is
-  accepted behind it, and that it sees the CB left by the op that took its
-  slot, through the forward or the bypass;
-- that the write buffer never overflows and no state is stuck;
-- that an internal op waits at most 19 cycles in the pipeline model (11 at
-  the limit of 8).
+``make model`` therefore cuts the runs down. The model itself runs at 16
+and 32 with a header op of another bank only where the followed op has
+waited the limit, which is where such an op differs from one of the bank,
+because it is not held. With such an op in any slot it takes 9.8 million
+states and about five minutes. The copies run at limits of 4 and 8 with the
+same cut, where the waits are at most 47, 43 and 15 cycles. Each copy
+passes at its bound, and a copy one cycle lower fails. ``FULL=1 make
+model`` runs the model as written and the copies at 16 and 32 with the
+bounds above, which takes several hours, and its reassembly copy one cycle
+lower leaves the 83-cycle trace for the table unit bench.
 
-The sources model's longest wait for each source at the new limits becomes
-that source's bound under Table pipeline, and the copies that must fail move
-to one cycle below it. The larger limits lengthen the runs, and a copy that
-runs past five minutes is cut down, with what it leaves out stated here.
-``stream.m`` needs no change: the extractor's early write-back moves only
-its own tracking entry ahead of the CB, and every ACK still leaves after
-its delta.
+The hold alone does not keep these waits near the limit. Once the followed
+op has waited the limit, header ops of other banks can still take every
+slot, so the followed op goes only outside a slot, on an open bank. An
+aging op, which goes first, or a reassembly op that follows an op of its
+own row can take that cycle and keep the bank busy again, and the count
+does not restart for them. At the limits of 8 and 16 a delta then waits up
+to 51 cycles (53 with header ops of other banks in any slot), a reassembly
+op 59 and an aging op 23, against 32, 38 and 20 with the refusal of
+``eb8e11e``. In the longest delta wait the count first follows an aging op
+for 12 cycles, the late sweep then stops it for 5 while the bank holds two
+rows, the bank's header ops take every slot until the count reaches the
+limit after 25 cycles, and for the last 26 cycles header ops of other
+banks take the slots while an aging op and rollbacks behind their own
+row's ops take the free cycles of the bank. No requirement sets these
+bounds, but the table unit bench holds its cases to them.

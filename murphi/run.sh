@@ -3,8 +3,8 @@
 # stream model with the first rollback rules and with each half of the
 # write-back rule undone, the pipeline model without the other-row check,
 # without the hold and with its wait bound one cycle lower, and the sources
-# model with the delta and reassembly bounds one cycle lower. Every check
-# runs, and the script fails if any of them failed.
+# model with each bound one cycle lower. Every check runs, and the script
+# fails if any of them failed.
 set -u
 build=${1:-build/murphi}
 threads=${THREADS:-4}
@@ -101,27 +101,46 @@ if derive murphi/pipeline.m "$build/pipeline_short.m" 's/WAIT_BOUND: 20;/WAIT_BO
 fi
 
 # SOURCES
-# The model as written checks the data, the buffer and deadlock. Each copy
-# below counts the wait of one source and leaves the data out.
-expect_pass murphi/sources.m sources --pack-state off
+# The model checks the data, the buffer and deadlock at the limits of 16 and
+# 32. With a header op of another bank in any slot that takes about five
+# minutes, so it is offered only where the followed op has waited the limit.
+# Each copy below counts the wait of one source and leaves the data out. At
+# 16 and 32 the copies take up to 78 minutes each on three threads, so they
+# run at limits of 4 and 8, and with the bounds that the model gives there.
+# FULL=1 runs the model as written and the copies at 16 and 32 with the
+# plan's bounds.
+if [ -n "${FULL:-}" ]; then
+  expect_pass murphi/sources.m sources --pack-state off
+elif derive murphi/sources.m "$build/sources.m" "s/OTHER_BANKS: true;/OTHER_BANKS: false;/"; then
+  expect_pass "$build/sources.m" sources --pack-state off
+fi
+
+declare -A bound message
+message=([DELTA]="a delta waited past its bound" [REASSEMBLY]="a reassembly op waited past its bound"
+         [AGING]="an aging op waited past its bound")
+if [ -n "${FULL:-}" ]; then
+  bound=([DELTA]=69 [REASSEMBLY]=83 [AGING]=40)
+  limits=()
+else
+  bound=([DELTA]=43 [REASSEMBLY]=47 [AGING]=15)
+  limits=("s/WAIT_LIMIT: 16;/WAIT_LIMIT: 4;/" "s/SWEEP_LIMIT: 32;/SWEEP_LIMIT: 8;/"
+          "s/OTHER_BANKS: true;/OTHER_BANKS: false;/"
+          "s/DELTA_BOUND: 69;/DELTA_BOUND: ${bound[DELTA]};/"
+          "s/REASSEMBLY_BOUND: 83;/REASSEMBLY_BOUND: ${bound[REASSEMBLY]};/"
+          "s/AGING_BOUND: 40;/AGING_BOUND: ${bound[AGING]};/")
+fi
 
 for source in DELTA REASSEMBLY AGING; do
   name=sources_${source,,}
   if derive murphi/sources.m "$build/$name.m" "s/WATCHED: NONE;/WATCHED: $source;/" \
-       "s/DATA_CHECK: true;/DATA_CHECK: false;/"; then
+       "s/DATA_CHECK: true;/DATA_CHECK: false;/" "${limits[@]}"; then
     expect_pass "$build/$name.m" "$name" --pack-state off
+    if derive "$build/$name.m" "$build/${name}_short.m" \
+         "s/${source}_BOUND: ${bound[$source]};/${source}_BOUND: $((bound[$source] - 1));/"; then
+      expect_error "${message[$source]}" "$build/${name}_short.m" "${name}_short" --pack-state off
+    fi
   fi
 done
-
-if derive "$build/sources_delta.m" "$build/sources_delta_short.m" "s/DELTA_BOUND: 32;/DELTA_BOUND: 31;/"; then
-  expect_error "a delta waited past its bound" "$build/sources_delta_short.m" sources_delta_short --pack-state off
-fi
-
-if derive "$build/sources_reassembly.m" "$build/sources_reassembly_short.m" \
-     "s/REASSEMBLY_BOUND: 38;/REASSEMBLY_BOUND: 37;/"; then
-  expect_error "a reassembly op waited past its bound" "$build/sources_reassembly_short.m" \
-    sources_reassembly_short --pack-state off
-fi
 
 echo "model: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,23 +1,26 @@
 -- Connection-table scheduler cycle by cycle with its three internal sources,
--- the wait count and the sweep, over one bank in detail. The other banks are
--- idle apart from their sweep reads unless OTHERS is 1.
+-- the wait count and the sweep, over one bank in detail. Internal ops are all
+-- on that bank. A header op of another bank takes its issue slot and touches
+-- nothing here, and the other banks are otherwise idle apart from their sweep
+-- reads.
 
 const
   ROWS: 2;                    -- rows of the bank in detail
-  WAIT_LIMIT: 8;
-  SWEEP_LIMIT: 16;
-  REASSEMBLY_BOUND: 38;
-  DELTA_BOUND: 32;
-  AGING_BOUND: 24;
-  OTHERS: 0;                  -- 1 adds ops of the other banks, which find their banks open
+  WAIT_LIMIT: 16;
+  SWEEP_LIMIT: 32;
+  REASSEMBLY_BOUND: 83;
+  DELTA_BOUND: 69;
+  AGING_BOUND: 40;
   OTHER_ROW_CHECK: true;      -- false drops the other-row check of an op behind its block
+  OTHER_BANKS: true;          -- false offers a header op of another bank only at the wait limit
   DATA_CHECK: true;           -- false drops the copies' freshness, which no wait depends on
 
 type
   row_t: 1..ROWS;
   entry_t: 0..1;
-  choice_t: 0..ROWS+OTHERS;   -- nothing, a row of the bank, or another bank
-  offer_t: 0..2*ROWS+OTHERS;  -- as choice_t, and then a merge on a row of the bank
+  choice_t: 0..ROWS;          -- nothing or a row
+  offer_t: 0..2*ROWS;         -- as choice_t, and then a merge on a row
+  header_t: 0..ROWS+2;        -- as choice_t, then another bank that the sweep still needs, then one it does not
   source_t: enum { NONE, REASSEMBLY, DELTA, AGING };
   stage_t: record
     valid: boolean;           -- an op of the bank
@@ -32,17 +35,24 @@ type
   end;
   request_t: record
     valid: boolean;
-    here: boolean;            -- on the bank in detail
     row: row_t;
     merge: boolean;
+  end;
+  grant_t: record
+    aging: boolean;
+    reassembly: boolean;
+    delta: boolean;
   end;
 
 const
   WATCHED: NONE;              -- the one source whose wait is counted
+  OTHER_NEEDED: ROWS + 1;
+  OTHER_DONE: ROWS + 2;
 
 var
   accept: boolean;            -- header ops are accepted in this cycle and issued in the next
-  entry_valid: boolean;
+  entry_valid: boolean;       -- header input register
+  entry_bank: header_t;       -- where a held op goes, kept only while it is held
   sram: array [row_t] of boolean;
   read: stage_t;              -- address in the wrapper registers
   first: stage_t;             -- read data, forward from the buffer
@@ -54,8 +64,7 @@ var
   aging: request_t;
   prefer_delta: boolean;
   followed: source_t;
-  waited: 0..WAIT_LIMIT-1;
-  open_ahead: boolean;
+  waited: 0..WAIT_LIMIT;
   sweep_done: boolean;        -- this bank read in the sweep's row
   sweep_read: boolean;
   sweep_check: boolean;
@@ -63,15 +72,13 @@ var
   other_done: boolean;        -- the other banks read in the sweep's row
   other_read: boolean;
   other_check: boolean;
-  other_old: boolean;
   old_row: row_t;
   sweep_waited: 0..SWEEP_LIMIT;
   sweep_late: boolean;
   sweep_mixed: boolean;
-  header_ready: boolean;      -- the ready flags repeat terms of the step for the rule guard
-  reassembly_ready: boolean;
-  delta_ready: boolean;
-  watched_wait: 0..REASSEMBLY_BOUND;  -- the longest of the three bounds
+  watched_wait: 0..REASSEMBLY_BOUND+DELTA_BOUND+AGING_BOUND;
+  delta_ready: array [header_t] of boolean;       -- the ready flags repeat terms of the step for the rule guard,
+  reassembly_ready: array [header_t] of boolean;  -- one for each place of the op in the input register
 
 function same(s: stage_t; r: row_t): boolean;
 begin
@@ -109,14 +116,14 @@ begin
   return read.valid | first.valid | second.valid | result.valid;
 end;
 
-function bank_open(q: request_t): boolean;
+function bank_open(): boolean;
 begin
-  return !q.here | !busy() | !read.valid & !first.valid & !(second.valid & result.valid) & buffer_empty();
+  return !busy() | !read.valid & !first.valid & !(second.valid & result.valid) & buffer_empty();
 end;
 
 function alone(q: request_t): boolean;
 begin
-  return q.here & same(read, q.row) & !q.merge &
+  return same(read, q.row) & !q.merge &
          (!OTHER_ROW_CHECK |
           !other_row(first, q.row) & !other_row(second, q.row) & !other_row(result, q.row) &
           !held_other(q.row));
@@ -152,48 +159,80 @@ begin
   return candidate(0) | candidate(1);
 end;
 
--- ADMISSION
+-- HOLD
+-- In its issue cycle a header op is held when the followed op has waited the
+-- limit and needs its bank, or when the late sweep needs its bank, which
+-- includes the bank of its waiting aging op. Every internal op is on the bank
+-- in detail, so only a header op of that bank can be held for the followed
+-- op.
 function sweep_holds(): boolean;
 begin
   return sweep_late & (sweep_mixed | aging.valid);
 end;
 
-function starved(): boolean;
+function sweep_needs(h: header_t): boolean;
 begin
-  return waited >= WAIT_LIMIT - 1 & !(open_ahead & !(sweep_late & !aging.valid)) | sweep_holds();
+  if h = OTHER_NEEDED then
+    return !other_done;
+  elsif h = OTHER_DONE then
+    return false;
+  else
+    return !sweep_done | aging.valid;
+  endif;
 end;
 
-function internal_slot(): boolean;
+function hold(h: header_t): boolean;
 begin
-  return !entry_valid & !(sweep_late & !aging.valid);
+  return !accept & entry_valid &
+         (h <= ROWS & followed != NONE & waited >= WAIT_LIMIT | sweep_holds() & sweep_needs(h));
 end;
 
-function eligible(q: request_t; behind_allowed: boolean): boolean;
+-- ADMISSION
+-- A header slot whose op is held, or that has none, takes an internal op on
+-- any bank.
+function internal_slot(h: header_t): boolean;
 begin
-  return q.valid & internal_slot() & (!accept | bank_open(q) | behind_allowed & alone(q));
+  return !(!accept & entry_valid & !hold(h)) & !(sweep_late & !aging.valid);
+end;
+
+function eligible(q: request_t; slot_open: boolean; behind_allowed: boolean): boolean;
+begin
+  return q.valid & slot_open & (!accept | bank_open() | behind_allowed & alone(q));
 end;
 
 -- The aging op goes first, and deltas and reassembly ops take turns.
-function grant_aging(): boolean;
+function grants(h: header_t): grant_t;
+var
+  slot_open: boolean;
+  aging_eligible: boolean;
+  reassembly_eligible: boolean;
+  delta_eligible: boolean;
+  g: grant_t;
 begin
-  return eligible(aging, false);
+  slot_open := internal_slot(h);
+  aging_eligible := eligible(aging, slot_open, false);
+  reassembly_eligible := eligible(reassembly, slot_open, true);
+  delta_eligible := eligible(delta, slot_open, true);
+  g.aging := aging_eligible;
+  g.reassembly := reassembly_eligible & !aging_eligible & (!delta_eligible | !prefer_delta);
+  g.delta := delta_eligible & !aging_eligible & !g.reassembly;
+  return g;
 end;
 
-function grant_reassembly(): boolean;
-begin
-  return eligible(reassembly, true) & !eligible(aging, false) & (!eligible(delta, true) | !prefer_delta);
-end;
-
-function grant_delta(): boolean;
-begin
-  return eligible(delta, true) & !eligible(aging, false) & !grant_reassembly();
-end;
-
+-- Every row of the bank gives the same grants.
 procedure refresh();
+var g: grant_t;
 begin
-  header_ready := accept & !starved();
-  reassembly_ready := !reassembly.valid | grant_reassembly();
-  delta_ready := !delta.valid | grant_delta();
+  for h: header_t do
+    if h > 1 & h <= ROWS then
+      delta_ready[h] := delta_ready[1];
+      reassembly_ready[h] := reassembly_ready[1];
+    else
+      g := grants(h);
+      delta_ready[h] := !delta.valid | g.delta;
+      reassembly_ready[h] := !reassembly.valid | g.reassembly;
+    endif;
+  endfor;
 end;
 
 -- ROW AND ENTRY ORDER
@@ -250,6 +289,11 @@ begin
     mirror(delta.row);
     mirror(aging.row);
     mirror(old_row);
+    if !isundefined(entry_bank) then
+      if entry_bank <= ROWS then
+        entry_bank := ROWS + 1 - entry_bank;
+      endif;
+    endif;
   endif;
 end;
 
@@ -269,28 +313,26 @@ procedure load(var q: request_t; offer: offer_t);
 begin
   q.valid := offer != 0;
   if offer = 0 then
-    undefine q.here;
     undefine q.row;
     undefine q.merge;
   else
-    q.here := offer <= ROWS | offer > ROWS + OTHERS;
-    q.merge := offer > ROWS + OTHERS;
-    if offer <= ROWS then
-      q.row := offer;
-    elsif q.merge then
-      q.row := offer - ROWS - OTHERS;
+    q.merge := offer > ROWS;
+    if q.merge then
+      q.row := offer - ROWS;
     else
-      undefine q.row;
+      q.row := offer;
     endif;
   endif;
 end;
 
 -- One clock edge. In an acceptance cycle header tells whether a header op
--- is offered, and in an issue cycle where the accepted op goes.
-procedure step(header: choice_t; delta_offer: choice_t; reassembly_offer: offer_t; old_here: 0..ROWS;
-               old_other: 0..OTHERS);
+-- is offered, and in an issue cycle where the op in the input register goes.
+procedure step(header: header_t; delta_offer: choice_t; reassembly_offer: offer_t; old_here: 0..ROWS);
 var
   holding: boolean;
+  held_now: boolean;
+  issue_header: boolean;
+  granted: grant_t;
   grant_r: boolean;
   grant_d: boolean;
   grant_a: boolean;
@@ -301,11 +343,6 @@ var
   other_ready: boolean;
   bank_read: boolean;
   was_mixed: boolean;
-  entry_here: boolean;
-  open_next: boolean;
-  swept_full: boolean;
-  followed_here: boolean;
-  followed_taken: boolean;
   waiting: boolean;
   propose: boolean;
   sweep_next: boolean;
@@ -316,22 +353,24 @@ var
   value: boolean;
   new_second: stage_t;
   new_result: stage_t;
-  entry_valid_next: boolean;
 begin
   -- ADMISSION
   holding := sweep_holds();
-  grant_a := grant_aging();
-  grant_r := grant_reassembly();
-  grant_d := grant_delta();
-  entry_valid_next := accept & !starved() & header != 0;
+  held_now := hold(header);
+  issue_header := !accept & entry_valid & !held_now;
+  granted := grants(header);
+  grant_a := granted.aging;
+  grant_r := granted.reassembly;
+  grant_d := granted.delta;
 
   -- ISSUE
   -- An op whose row is held in the buffer or the result register, or was
   -- issued one cycle earlier, skips its read.
-  issued := entry_valid | grant_r | grant_d | grant_a;
-  if entry_valid then
-    take.here := header <= ROWS;
-    if take.here then
+  issued := issue_header | grant_r | grant_d | grant_a;
+  undefine take;
+  if issue_header then
+    take.valid := header <= ROWS;
+    if take.valid then
       take.row := header;
     endif;
   elsif grant_r then
@@ -341,9 +380,9 @@ begin
   elsif grant_a then
     take := aging;
   else
-    take.here := false;
+    take.valid := false;
   endif;
-  issue.valid := issued & take.here;
+  issue.valid := take.valid;
   if issue.valid then
     issue.row := take.row;
     issue.read := !(held(take.row) | same(result, take.row) | same(read, take.row));
@@ -365,6 +404,22 @@ begin
     undefine issue.fresh;
   endif;
 
+  -- HEADER INPUT REGISTER
+  -- A held op keeps its place, and nothing is accepted behind it.
+  if accept then
+    if header != 0 then
+      assert !entry_valid "a header op was accepted behind a held one";
+      entry_valid := true;
+    endif;
+  else
+    entry_valid := held_now;
+    if held_now then
+      entry_bank := header;
+    else
+      undefine entry_bank;
+    endif;
+  endif;
+
   -- SWEEP READ
   -- In a cycle without an op the sweep reads every bank whose ops in flight
   -- and buffered blocks all belong to one row.
@@ -376,31 +431,6 @@ begin
   else
     bank_read := sweep_ready;
   endif;
-
-  -- OPEN BANK AHEAD
-  -- An op issued now, or a sweep read that stops a drain the check counted
-  -- on, clears the check of its bank.
-  entry_here := entry_valid & header <= ROWS;
-  open_next := !(entry_here | read.valid | first.valid | second.valid) |
-               !entry_here & !read.valid & !(first.valid & second.valid) & !result.valid &
-               (buffer_empty() | !buffer_full() & drain_ready());
-  swept_full := (first.valid | second.valid) & !buffer_empty();
-  switch followed
-  case REASSEMBLY:
-    followed_here := reassembly.here;
-  case DELTA:
-    followed_here := delta.here;
-  case AGING:
-    followed_here := aging.here;
-  else
-    followed_here := false;
-  endswitch;
-  if followed_here then
-    followed_taken := issue.valid & !entry_valid | !issued & sweep_ready & swept_full;
-  else
-    followed_taken := followed = REASSEMBLY & grant_r | followed = DELTA & grant_d | followed = AGING & grant_a;
-  endif;
-  open_ahead := followed != NONE & (!followed_here | open_next) & !followed_taken;
 
   -- WAIT COUNT
   -- The count follows one waiting op and restarts only when that op is
@@ -422,7 +452,7 @@ begin
       waited := 0;
     endif;
     followed := next_follow;
-  elsif waited < WAIT_LIMIT - 1 & !holding then
+  elsif waited < WAIT_LIMIT & !holding then
     waited := waited + 1;
   endif;
 
@@ -462,27 +492,21 @@ begin
   endif;
 
   -- SWEEP
-  -- A read is checked two cycles later, and the first old block is proposed
-  -- in the cycle after. Any other old block of the read is read again.
-  propose := (sweep_old | other_old) & !aging.valid;
+  -- A read is checked two cycles later, and an old block is proposed in the
+  -- cycle after. The other banks show no old block.
+  propose := sweep_old & !aging.valid;
   sweep_next := sweep_done & other_done & !sweep_read & !other_read & !sweep_check & !other_check &
-                !sweep_old & !other_old;
+                !sweep_old;
   sweep_late := sweep_waited = SWEEP_LIMIT & !sweep_next &
                 (!(sweep_done | sweep_ready & !issued) | !(other_done | other_ready & !issued) |
                  aging.valid | propose);
   sweep_mixed := was_mixed & !sweep_done;
   if propose then
     aging.valid := true;
-    aging.here := sweep_old;
     aging.merge := false;
-    if sweep_old then
-      aging.row := old_row;
-    else
-      undefine aging.row;
-    endif;
+    aging.row := old_row;
   elsif grant_a then
     aging.valid := false;
-    undefine aging.here;
     undefine aging.row;
     undefine aging.merge;
   endif;
@@ -495,10 +519,9 @@ begin
       sweep_waited := sweep_waited + 1;
     endif;
     sweep_done := (sweep_done | sweep_ready & !issued) & !(sweep_old & !propose);
-    other_done := (other_done | other_ready & !issued) & !(other_old & !(propose & !sweep_old));
+    other_done := other_done | other_ready & !issued;
   endif;
   sweep_old := sweep_check & old_here != 0;
-  other_old := other_check & old_other != 0;
   sweep_check := sweep_read;
   other_check := other_read;
   sweep_read := sweep_ready & !issued;
@@ -613,16 +636,11 @@ begin
     undefine first.read;
   endif;
   read := issue;
-  entry_valid := entry_valid_next;
   accept := !accept;
   order_entries(oldest);
   order_rows();
 
-  -- The open-bank check is read only at the wait limit in an acceptance
-  -- cycle, and the mixed-bank flag only while the sweep is late.
-  if !accept | waited < WAIT_LIMIT - 1 then
-    open_ahead := false;
-  endif;
+  -- The mixed-bank flag is read only while the sweep is late.
   if !sweep_late then
     sweep_mixed := false;
   endif;
@@ -630,20 +648,26 @@ begin
 end;
 
 -- Choices that cannot change the step are left out to keep the rule count
--- down: an offer that its entry register cannot take, a header op that is
--- refused, and an old block where no sweep read is checked.
-ruleset header: choice_t; delta_offer: choice_t; reassembly_offer: offer_t; old_here: 0..ROWS;
-        old_other: 0..OTHERS do
+-- down: an offer that its entry register cannot take, a header op while the
+-- input register is taken, another bank that the sweep needs while nothing
+-- can hold it, and an old block where no sweep read is checked. Without
+-- OTHER_BANKS a header op of another bank comes only where the followed op
+-- has waited the limit, which is where it differs most from one of this
+-- bank, since it is not held.
+ruleset header: header_t; delta_offer: choice_t; reassembly_offer: offer_t; old_here: 0..ROWS do
   rule "clock"
+    (accept -> header = 0 | header = 1 & !entry_valid) &
+    (!accept & !entry_valid -> header = 0) &
+    (!accept & entry_valid & !isundefined(entry_bank) -> header = entry_bank) &
+    (!accept & entry_valid & isundefined(entry_bank) ->
+       header != 0 & (header = OTHER_NEEDED -> sweep_holds() & !other_done) &
+       (header > ROWS & !OTHER_BANKS -> followed != NONE & waited >= WAIT_LIMIT)) &
     (old_here != 0 -> sweep_check) &
-    (old_other != 0 -> other_check) &
-    (delta_offer != 0 -> delta_ready) &
-    (reassembly_offer != 0 -> reassembly_ready) &
-    (accept -> header = 0 | header = 1 & header_ready) &
-    (!accept -> (header != 0) = entry_valid)
+    (delta_offer != 0 -> delta_ready[header]) &
+    (reassembly_offer != 0 -> reassembly_ready[header])
   ==>
   begin
-    step(header, delta_offer, reassembly_offer, old_here, old_other);
+    step(header, delta_offer, reassembly_offer, old_here);
   endrule;
 endruleset;
 
@@ -651,6 +675,7 @@ startstate
 begin
   accept := true;
   entry_valid := false;
+  undefine entry_bank;
   for r: row_t do
     if DATA_CHECK then
       sram[r] := true;
@@ -671,7 +696,6 @@ begin
     undefine buffer[e].fresh;
   endfor;
   reassembly.valid := false;
-  undefine reassembly.here;
   undefine reassembly.row;
   undefine reassembly.merge;
   delta := reassembly;
@@ -679,7 +703,6 @@ begin
   prefer_delta := false;
   followed := NONE;
   waited := 0;
-  open_ahead := false;
   sweep_done := false;
   sweep_read := false;
   sweep_check := false;
@@ -687,7 +710,6 @@ begin
   other_done := false;
   other_read := false;
   other_check := false;
-  other_old := false;
   undefine old_row;
   sweep_waited := 0;
   sweep_late := false;
