@@ -354,12 +354,11 @@ bank is not read. Two buffered writes of the same row are combined.
   The first two are the longest waits that the sources model finds against
   any traffic on one bank, and an aging op waits at most 20 cycles there. At
   the limits of this revision (16, and 32 for a late sweep) the sources
-  model has not yet given its longest waits, which will replace these bounds
-  (Protocol models). Until then the table unit bench holds a reassembly op,
-  a delta and an aging op to 76, 64 and 48 cycles, twice the bounds above,
-  and these are not shown bounds. Its case ``reassembly_worst`` replays the
-  model's trace at the earlier limits and fails until the model gives one at
-  the new limits. The model has two rows of the bank, no ops of other banks
+  model gives 83 cycles for a reassembly op, 69 for a delta and 40 for an
+  aging op (Protocol models), and the table unit bench holds every case to
+  them. Its case ``reassembly_worst`` replays the model's trace at the
+  earlier limits and fails until that trace is taken again at the new
+  limits, which takes the model over an hour. The model has two rows of the bank, no ops of other banks
   and no epochs, so the bounds are not shown for a third row of a bank or
   for ops of other banks in the same cycles (Verification, Table pipeline
   model). Over seeds 1 to 100 the bench's random cases waited at most 23
@@ -876,7 +875,10 @@ The frozen RTL has 143,934 logic cells, buffers and ties aside, so the
 revision comes to about 148,100 against the size bar of 150,000, a margin of
 about 1,900. The payload places are mostly flops, so the cell area grows by
 about 840 um2 and the utilization of the fixed core from 46.0% to about
-46.9%.
+46.9%. Synthesized (run 19), the revised RTL has 148,234 logic cells
+(154,431 in all), a margin of 1,766, and the utilization at the floorplan
+is 46.9%. The extractor came to 43,900 cells against 41,698 before, about
+1,200 more than estimated.
 
 Each cycle of 943 ps keeps 30 ps of setup uncertainty and about 5% of derate,
 so about 870 ps remain for clock-to-output, logic, wire and setup. We hold

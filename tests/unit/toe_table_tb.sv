@@ -913,9 +913,9 @@ module toe_table_tb;
   // Each internal source is timed from its own register: the delta and
   // reassembly entry registers and the sweep's aging proposal. A wait counts
   // the cycles before the one in which the op is granted. The bounds are
-  // provisional, twice those found at the limits of 8 and 16 cycles, until
-  // the sources model gives them at 16 and 32.
-  localparam int ENTRY_WAIT_BOUND [3] = '{76, 64, 48};
+  // the longest waits that the sources model finds at the limits of 16 and
+  // 32 cycles.
+  localparam int ENTRY_WAIT_BOUND [3] = '{83, 69, 40};
   localparam string SOURCE_NAME [3] = '{"reassembly", "delta", "aging"};
 
   int entry_wait [3];

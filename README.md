@@ -62,8 +62,10 @@ their run (`runs/index.rst`) or commit.
 | | | with the via caps stage on run 16's layout: sign-off DRC finds no V1 enclosure marker and 3 of 14 items pass | run 16, 63d53fe |
 | Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which passes only on the revised RTL, and that RTL has no routed layout yet | runs 15 and 16 |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
+| | | 154,431 cells after synthesis, 148,234 logic cells, buffers and ties aside (sign-off's size check passes, bar 150,000) | run 19, c55869f |
 | Bench | every run passes | 12 of 12 runs pass; every unit bench passes but one case of the table's, listed in `tests/unit/pending` (it replays the sources model's worst trace at the frozen limits) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches, c55869f |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 on a copy with the workload's rate check off (no verdict on the real bench) | fd5331a, 001c92d |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20; survivors in `doc/verification.rst` | CI on a clean clone of c55869f |
+| Coverage | 90% of lines and branches | 99.7% of lines and 99.3% of branches | CI on a clean clone of c55869f |
 | Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets, which the locked limits do not give; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
 | | | `make signoff` on run 16's layout, 4 h 51 min: 14 groups pass (lock, size, structure, design, equiv, crossings, rtl, placement, parasitics, corners, grid, exceptions, constrained, macros); bench, coverage, mutants, gatesim, power, IR and the throughput goals stop at the workload's rate; slack (setup -95.8 ps, hold -25.0 ps at FF), electrical (97 pins over the slew limit at SS), drc, lvs, routing (3 of 43 items; M3 corner spacing 11,193 and more) and sdc fail; clocks passes every item and failed only on a stale pending row, now removed; record has no recorded run | run 16 |
 
@@ -98,7 +100,10 @@ their run (`runs/index.rst`) or commit.
 - The uncontended latency is within 28 cycles on every start lane (27 on
   the revised RTL).
 - Mutants and coverage run in CI on the real bench now that every run
-  passes: MUTANTS_FIGURE; COVERAGE_FIGURE (c55869f).
+  passes: 27 of the 30 mutants of the main draw and 17 of the 20 in
+  control logic are caught, and coverage reaches 99.7% of lines (2,962 of
+  2,970) and 99.3% of branches (1,023 of 1,030), by `signoff run --only
+  lock,design,bench,coverage,mutants` on a clean clone of c55869f.
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
   and Liberty view for each corner from that layout. These views are of a
@@ -124,7 +129,8 @@ their run (`runs/index.rst`) or commit.
 
 - The revised RTL has no back end yet: its timing-driven placement (the
   5% bar), tree, routing, GDS and whole sign-off run are still to run, and
-  power and IR wait for that layout. Its synthesis has SYNTH_FIGURE.
+  power and IR wait for that layout. Its synthesis has 154,431 cells, 148,234 of them logic cells (buffers
+  and ties aside) against sign-off's size bar of 150,000 (run 19).
 - The revision's margins are thin: in the traced workload the verdict
   queue still reaches 11 entries and all five walk slots are busy in about
   190 cycles of the 4,000, and longer bursts of prefix-only walks than the
@@ -164,8 +170,9 @@ their run (`runs/index.rst`) or commit.
   layout are not measured. The via caps stage ran only on a copy of run
   16's layout.
 - IR drop and power, and ECO A and ECO B are not done.
-- The design is 3 times the size estimate of the requirements, and within
-  1% of sign-off's size bar (1.5 times the planned 100,000 cells).
+- The design is 3 times the size estimate of the requirements, and its
+  148,234 logic cells are within 1.2% of sign-off's size bar (1.5 times the
+  planned 100,000 cells).
 - The locked limits give no port budgets for the scan ports, or for the
   functional ports in the shift mode (`signoff/pending`).
 
