@@ -1520,3 +1520,30 @@ runs give the same figures.
      - Text: the plan states the stall. With C it is met in 0 and 1
        cycles.
      - none (wording); ``+test=workload``, which passes at c55869f
+   * - 89
+     - The pipeline model at the revision's limits: a merge waits behind
+       header ops of its own row until the count reaches 16 cycles, and
+       then two header ops of another bank, which are not held, take the
+       next slots while the bank's write buffer drains. The merge is
+       admitted after 20 cycles, one more than the plan's bound of 19.
+     - minor
+     - Text: the plan states 20 cycles.
+     - ``make model``: ``pipeline`` passes at 20 and ``pipeline_short``
+       fails at 19
+   * - 90
+     - The sources model at 16 and 32: an aging op holds the count for 12
+       cycles, a late sweep with two rows in the bank freezes it for 5,
+       the bank's header ops take every slot up to the limit at 25 cycles,
+       and then header ops of other banks take the slots while an aging op
+       and rollbacks right behind ops of their own row take the bank's free
+       cycles. A delta waits 69 cycles and a reassembly op 83, above the
+       table unit bench's provisional 64 and 76.
+     - minor (no requirement sets these bounds)
+     - The plan and the table unit bench take the model's bounds (83, 69
+       and 40 cycles). Admitting no other internal op to the bank once the
+       followed op has waited the limit would bring them near the limit,
+       but is not modelled and not made.
+     - ``make model`` sources copies at limits 4 and 8, one run per source
+       at 16 and 32 (78, 46 and 6 minutes); the table unit bench at the
+       new bounds. ``reassembly_worst`` still replays the trace of the
+       earlier limits and is a listed miss

@@ -72,7 +72,7 @@ their run (`runs/index.rst`) or commit.
 ### Closed
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
-  (`doc/verification.rst`), design review table with 88 findings
+  (`doc/verification.rst`), design review table with 90 findings
   (`doc/design_review.rst`), integration notes.
 - Python reference model with its tests, and three Murphi models in ten
   runs (`make model`, about 15 minutes), which found three faults in the
