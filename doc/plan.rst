@@ -877,7 +877,7 @@ about 1,900. The payload places are mostly flops, so the cell area grows by
 about 840 um2 and the utilization of the fixed core from 46.0% to about
 46.9%. Synthesized (run 19), the revised RTL has 148,234 logic cells
 (154,431 in all), a margin of 1,766, and the utilization at the floorplan
-is 46.9%. The extractor came to 43,900 cells against 41,698 before, about
+is 47.2%. The extractor came to 43,900 cells against 41,698 before, about
 1,200 more than estimated.
 
 Each cycle of 943 ps keeps 30 ps of setup uncertainty and about 5% of derate,

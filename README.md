@@ -19,7 +19,7 @@ of the testbench missed the throughput target on that RTL, so a rate
 revision, reviewed three times against the plan, changed the extractor, the
 ingress, the cookie unit, the table and the reassembly unit's verdict
 queue. The outline is held, and the utilization at the floorplan rises from
-46.0% to 46.9%. Every testbench run passes on the revised RTL (commit
+46.0% to 47.2%. Every testbench run passes on the revised RTL (commit
 c55869f). The back-end runs 15 to 18 below are of the frozen RTL eb8e11e,
 and the revised RTL has so far been placed only by the CI flow, without the
 placer's timing loop (run 19). Run 15 took the frozen RTL through `make` from a clean clone to GDS and
@@ -55,7 +55,7 @@ their run (`runs/index.rst`) or commit.
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | | | 13.7% of 173,263 cells on the final layout | run 16 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
-| | | 46.9% in the held outline with the rate revision | run 19, c55869f |
+| | | 47.2% in the held outline with the rate revision | run 19, c55869f |
 | Signal routing | M1 to M7 | 53,125 router violations after one iteration; sign-off DRC fails 22 of 24 items (M3 corner spacing 3,985, M2 757 and more) and LVS finds 2,593 shorts | run 15 |
 | | | 49,618 router violations after the first iteration and 7,435 after the second; sign-off DRC passes 3 of 15 items (V1 enclosure by M2 51,463, M3 corner spacing 3,438, M2 583 and more) and LVS finds 232 shorts | run 16 |
 | | | 52,124 router violations after the first iteration and 7,471 after the second, with the first tree levels on the wide rule | run 18 |
