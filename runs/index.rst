@@ -268,3 +268,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - 7,471 router violations
      - 265.8 x 372.1
      - ``18_routed.rst``
+   * - 19
+     - c55869f (rate revision)
+     - global placement, no timing loop (CI flow)
+     - -14,480 (no repair)
+     - -31,336
+     - not run
+     - not run
+     - not run
+     - 265.8 x 372.1 (held outline, 47.2%)
+     - ``19_rate_revision.rst``
