@@ -627,6 +627,9 @@ module toe_extract_tb;
   int watch = 0;                                  // connection whose walk timing is recorded
   int first_writeback_cycle = -1;
   int first_finish_cycle = -1;
+  int last_writeback_cycle = -1;
+  int spacing_least = -1;                         // fewest cycles from a write-back of watch to its next dispatch
+  int visits_total = 0;
   int zero_dispatches [$];
   int silent_behind_walk = 0;
   int silent_meets_writeback = 0;
@@ -841,11 +844,18 @@ module toe_extract_tb;
           if (index_owner[dut.slot_index[s]] == watch && first_writeback_cycle < 0) begin
             first_writeback_cycle = cycle;
           end
+          if (index_owner[dut.slot_index[s]] == watch) begin
+            last_writeback_cycle = cycle;
+          end
         end
       end
       if (dut.dispatch_fire && index_owner[dut.head.index] == watch) begin
         zero_dispatches.push_back(cycle);
+        if (last_writeback_cycle >= 0 && (cycle - last_writeback_cycle < spacing_least || spacing_least < 0)) begin
+          spacing_least = cycle - last_writeback_cycle;
+        end
       end
+      visits_total += int'(dut.request_load);
       if (dut.finish_fire && index_owner[dut.finish_index] == watch && first_finish_cycle < 0) begin
         first_finish_cycle = cycle;
       end
@@ -1042,6 +1052,7 @@ module toe_extract_tb;
       beat_cycle_of[c] = -1;
     end
     first_writeback_cycle = -1;
+    last_writeback_cycle = -1;
     first_finish_cycle = -1;
     zero_dispatches.delete();
     for (int i = 0; i < COUNTERS; i++) begin
@@ -1946,6 +1957,147 @@ module toe_extract_tb;
     fixed_size = 1;
     run_traffic("lowered_limit", 1000);
     cfg.queries_per_connection = 4'd4;
+    fixed_size = 0;
+
+    // A query whose length an earlier segment read and whose header has QR
+    // set takes both its visits back to back; its second beat reaches the
+    // fine stage before the failed check reaches the slot and must be
+    // dropped (design review row 77). A later query that a replay read and
+    // that takes its own pass fails the same way.
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + 3 * c);
+      ref_first[c] = cb_rcv_nxt[c];
+      if (c % 2 == 0) begin
+        add_query(c, 40, 2);
+        size_plan[c] = '{10, 32};
+      end else begin
+        add_query(c, 17, 0);
+        add_query(c, 40, 2);
+        size_plan[c] = '{61};
+      end
+    end
+    segment_size = 40;
+    fixed_size = 1;
+    egress_percent = 60;
+    run_traffic("failed_long_query", 3000);
+    egress_percent = 100;
+
+    // A 40-byte first query of unknown length with a 17-byte query behind it
+    // in the same segment: the second prefix lies in the first visit's cells,
+    // but no replay is made before the long query's last beat, so the long
+    // query's beats leave together and the short one follows from a replay
+    // of the second visit (design review row 76). Each walk takes two visits.
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + c);
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, 40, 0);
+      add_query(c, 17, 0);
+    end
+    segment_size = 61;
+    fixed_size = 1;
+    visits_total = 0;
+    run_traffic("long_then_replay", 2000);
+    $display("FIGURE extract_long_then_replay_visits %0d", visits_total);
+    if (visits_total > 8 * 2 + 8 * 5) begin
+      late_failure("long_then_replay", $sformatf("%0d visits for 8 walks of two visits", visits_total));
+    end
+
+    // Four-beat segments with a 17-byte query from lane 0 and a 33-byte one
+    // behind it and nothing after: one empty cycle is kept, the replay reads
+    // the length 33, and the second query takes a pass of two visits
+    // (design review row 78). Three visits a walk.
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1));
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, 17, 0);
+      add_query(c, 33, 0);
+    end
+    segment_size = 54;
+    fixed_size = 1;
+    visits_total = 0;
+    run_traffic("two_beat_later_query", 2000);
+    $display("FIGURE extract_two_beat_later_visits %0d", visits_total);
+    if (visits_total != 24) begin
+      late_failure("two_beat_later_query", $sformatf("%0d visits, 24 expected", visits_total));
+    end
+
+    // A 17-byte query from lane 28 and a 75-byte one behind it in one
+    // segment: the replay after the first query reads the second's length,
+    // so its three visits go at once and no visit is issued again (design
+    // review row 68).
+    clear_connections();
+    for (int c = 0; c < 4; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1) + 28);
+      ref_first[c] = cb_rcv_nxt[c];
+      add_query(c, 17, 0);
+      add_query(c, 75, 0);
+    end
+    segment_size = 96;
+    fixed_size = 1;
+    length_rewinds = 0;
+    visits_total = 0;
+    run_traffic("long_later_query", 2000);
+    $display("FIGURE extract_long_later_visits_rewinds %0d %0d", visits_total, length_rewinds);
+    if (length_rewinds != 0 || visits_total != 16) begin
+      late_failure("long_later_query", $sformatf("%0d visits and %0d rewinds", visits_total, length_rewinds));
+    end
+
+    // Walk A's first query has QR set and a valid one to replay behind it;
+    // walk B's visit follows A's empty cycle by 0 to 3 cycles, and B's own
+    // replay must still be sent (design review row 66).
+    for (int lag = 0; lag < 4; lag++) begin
+      clear_connections();
+      for (int c = 0; c < 2; c++) begin
+        open_connection(c);
+        cb_rcv_nxt[c] = 32'(4096 * (c + 1));
+        ref_first[c] = cb_rcv_nxt[c];
+        add_query(c, 17, c == 0 ? 2 : 0);
+        add_query(c, 17, 0);
+      end
+      event_jitter = 0;
+      event_lag[1] = lag;
+      segment_size = 38;
+      fixed_size = 1;
+      run_traffic($sformatf("failed_then_replay_%0d", lag), 1000);
+      event_jitter = 3;
+    end
+
+    // Two connections each send a segment of two 17-byte queries every 8
+    // cycles, so the next one arrives before the walk ahead has written back
+    // and waits at the head: it is dispatched two cycles after that
+    // write-back, which leaves one cycle of the 12 that row 56 gives a
+    // connection (design review rows 67 and 72).
+    clear_connections();
+    cfg.queries_per_connection = 4'd15;
+    for (int c = 0; c < 2; c++) begin
+      open_connection(c);
+      cb_rcv_nxt[c] = 32'(4096 * (c + 1));
+      ref_first[c] = cb_rcv_nxt[c];
+      for (int i = 0; i < 12; i++) begin
+        add_query(c, 17, 0);
+      end
+    end
+    segment_size = 38;
+    fixed_size = 1;
+    segment_gap = 4;
+    event_jitter = 0;
+    watch = 0;
+    spacing_least = -1;
+    run_traffic("connection_spacing", 2000);
+    event_jitter = 3;
+    segment_gap = 2;
+    cfg.queries_per_connection = 4'd4;
+    $display("FIGURE extract_connection_spacing %0d", spacing_least);
+    if (spacing_least != 2) begin
+      late_failure("connection_spacing", $sformatf("next event %0d cycles after the write-back", spacing_least));
+    end
     fixed_size = 0;
 
     // random mix at the workload rate
