@@ -438,22 +438,55 @@ same fault by hand into a copy of the frozen RTL with the bench of
 of 236 instead of 256), and every other run passes, the limits run's
 known-length case included. That run then failed on its rate anyway.
 
-The draw on the rate revision's snapshot leaves six survivors. Three are
-faults met before, and the three in control logic are new and have not been
-looked at yet:
+The draw on ``c55869f`` leaves six survivors (27 of 30 and 17 of 20). The
+acknowledge synchronizer's lost reset and the epoch counter's reset value
+shifted by two cycles are answered above. We put each of the other four by
+hand into a copy of ``c55869f`` and ran the benches on it. The draw judges
+the top-level runs only, so a fault that only a unit bench finds still counts
+as a survivor there.
 
-- The acknowledge synchronizer's lost reset and the epoch counter's reset
-  value shifted by two cycles, both answered above.
-- The clock gate of extent 48's known-length store made transparent at its
-  test-enable pin, as above. The second workload run, which showed it on the
-  frozen RTL, passes with it on the revision.
-- The compare that places an arriving cookie verdict in the verdict queue's
-  cookie bits, inverted (``toe_reasm_queue``).
-- ``extent_available`` inverted in the table's check for a segment that
-  opens a connection with payload and finds no free extent
-  (``toe_table_update``).
-- The pass setup of walk slot 4 stuck off, in the snapshot's extractor
-  (``toe_extract``).
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Failing with it
+     - Seen with the fault
+   * - Clock gate of extent 48's known-length store made transparent at its
+       test-enable pin (``toe_extract_track``)
+     - none yet
+     - see below
+   * - Compare that places an arriving cookie verdict in the verdict queue's
+       cookie bits, inverted (``toe_reasm_queue``)
+     - reassembly unit bench, ``cookie owed`` and ``cookie mix``
+     - 21 checks fail, opening entries leave on another entry's verdict
+   * - ``extent_available`` inverted in the open check of the table's bypass
+       copy of the update logic (``toe_table_update``)
+     - table unit bench, 16 of its 25 cases that pass on ``c55869f``
+     - a header op that opens with payload is classed ``NO_EXTENT``
+   * - Pass setup of walk slot 0 stuck off for ``pass_held``
+       (``toe_extract``)
+     - ``+test=reorder`` as it stands
+     - byte 32 of the 240-byte query is wrong, seeds 1 to 5
+
+A trial reorder case did not show the extent-48 fault. It had 56
+connections hold the first 45 bytes of a query of their own length, with
+the low nine bits of every sequence number equal, and completed each query
+150 cycles after a 5-byte segment of another such connection. A trace of
+extent 48 showed that the store held the first byte of the query completed
+just before, so nothing of the other connection was written back after it.
+The fault stays open.
+
+The checksum run's retries no longer reach the bypass copy with an open. On
+``c55869f`` the closest good resend reaches the table's second stage about
+two cycles behind the rollback of its corrupted handshake ACK, and no header
+op took the bypass in that run. The table unit bench reaches that copy in
+its random and bypass cases.
+
+In our copy the slot-0 ``pass_held`` register is never loaded and the reorder
+run fails on seeds 1 to 5. We take it that sign-off's copy holds a value at
+or above the cells of every pass. The fault then only requests cells that
+hold nothing yet, which should cost bank cycles and change no output, so we
+add no case for it.
 
 Table pipeline model
 --------------------
