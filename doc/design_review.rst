@@ -1070,7 +1070,12 @@ as missing in its row.
        query with a replayable valid one behind it (no query after it, one
        RST, counters checked), and the extractor unit bench case
        ``replay_after_failed_check`` drops the replayed beat from lanes 0,
-       16 and 26
+       16 and 26.
+       The extractor unit bench cases ``failed_then_replay_0`` to ``_3``
+       (walk B's visit 0 to 3 cycles behind walk A's empty cycle, A's first
+       query failing) were added later (23f44e3) and pass on the RTL of
+       c55869f; without the failed register's drop of further beats they
+       fail.
    * - 67
      - Two connections each send a four-beat segment every 12 cycles with
        three queries (17, 17 and 24 bytes) in the 64 bytes of one visit,
@@ -1089,7 +1094,10 @@ as missing in its row.
      - Missing: the extractor unit bench case ``connection_spacing`` was not
        written. ``+test=workload +seed=2`` figure
        ``row56_beats_per_kcycle``: 1,000 at c55869f, with each connection
-       sending every 12 cycles
+       sending every 12 cycles.
+       The extractor unit bench case ``connection_spacing`` (the next event
+       of a connection dispatched two cycles after its walk's write-back)
+       was added later (23f44e3) and passes on the RTL of c55869f.
    * - 68
      - Five-beat segments each carry a 17-byte query from lane 28 and a
        75-byte query behind it, and three such connections take turns,
@@ -1108,7 +1116,11 @@ as missing in its row.
      - Missing: the extractor unit bench case ``long_later_query`` was not
        written, and no case counts the rewound request cycles of a later
        query. The unit case ``every_lane_beats`` sends later 33- and
-       40-byte queries in random segments and checks only their bytes
+       40-byte queries in random segments and checks only their bytes.
+       The extractor unit bench case ``long_later_query`` (17 bytes from
+       lane 28 and 75 behind: 16 visits for 4 walks, no rewind) was added
+       later (23f44e3) and passes on the RTL of c55869f; without an empty
+       cycle for a lone prefix it fails.
    * - 69
      - A 16-beat SYN (450 data bytes), or a three-beat SYN whose source
        holds ``tvalid`` low for 12 cycles before its last beat. Sent to the
@@ -1287,7 +1299,10 @@ in its row.
        long query with a short one behind it in one segment on purpose.
        The extractor unit bench case ``every_lane_beats`` (17-, 40-, 32-
        and 33-byte queries in random segments, the egress held on about
-       half the cycles) can meet the shape only by chance
+       half the cycles) can meet the shape only by chance.
+       The extractor unit bench case ``long_then_replay`` (a 40-byte first
+       query of unknown length with a 17-byte one behind it in one segment)
+       was added later (23f44e3) and passes on the RTL of c55869f.
    * - 77
      - An earlier segment read the prefix of a 40-byte query whose header
        has QR 1, so the segment that completes it issues both visits back
@@ -1306,7 +1321,11 @@ in its row.
        header check on 30-byte queries, which take one beat, and the
        extractor unit bench case ``invalid_headers`` sends 40-byte queries
        with each failed check in random segments. Neither forces either
-       shape
+       shape.
+       The extractor unit bench case ``failed_long_query`` (40-byte queries
+       with QR set, read by an earlier segment or by a replay: nothing of
+       either leaves) was added later (23f44e3) and passes on the RTL of
+       c55869f.
    * - 78
      - Four connections in turn send four-beat segments every 16 cycles,
        each with a 17-byte query from lane 0 and a 33-byte one behind it.
@@ -1325,7 +1344,10 @@ in its row.
      - Missing: the extractor unit bench case ``two_beat_later_query`` was
        not written, and no run sends the 17- and 33-byte segment. The
        nearest case, ``two_beat_replay``, sends a 17- and a 40-byte query
-       whose replays cover both beats of the second
+       whose replays cover both beats of the second.
+       The extractor unit bench case ``two_beat_later_query`` (17 and 33
+       bytes from lane 0: 24 visits for 8 walks) was added later (23f44e3)
+       and passes on the RTL of c55869f.
    * - 79
      - Four connections in turn each send a row 56 segment and, eight
        cycles later, a two-beat keepalive, one beat a cycle. The interface
