@@ -137,6 +137,13 @@ their run (`runs/index.rst`) or commit.
   bench's opening would lose beats. Traffic outside the interface's
   conditions (first prefixes in lanes 27 to 29, long queries of unknown
   length) runs below the full rate, as the plan states.
+- Six mutants of the draw on c55869f survive the top-level bench. Two in
+  control logic (the verdict queue's cookie placement, the table's bypass
+  copy of the open check) fail the unit benches but no top-level run, and
+  the clock gate of one extent's known-length store made transparent is
+  still not shown by any case (`doc/verification.rst`).
+- Several covering cases that design review rows 63 to 80 planned were not
+  written (each row says which); some now exist as extractor unit cases.
 - A query completed by a segment that fills a hole takes 40 to 88 cycles
   by the plan's count, against the 28-cycle latency target (design review
   row 80); the fix (the merge issued from the header result) is not made,
