@@ -29,8 +29,8 @@ Units and data flow
        hash, header-op issue, payload delay line, two-stage rotator, writer
    * - ``cookie``
      - ``toe_cookie``
-     - SipHash-2-4 with five round units used twice, SYN-ACK descriptors,
-       cookie verdicts
+     - SipHash-2-4 with five round units used twice, SYN checksum verdict
+       queue, SYN-ACK descriptors, cookie verdicts
    * - ``connection_table``
      - ``toe_table``
      - eight CT banks, write buffers, forwarding, op scheduler, initial clear,
@@ -57,11 +57,12 @@ keeps its order.
 A frame enters at the west edge. On its first beat the ingress registers the
 ``tuser`` fields, starts the flow hash and places the segment in its segment
 queue. Two cycles later the header op is offered to the table. The cookie
-unit takes the queued header ops and SYNs in frame order, a SYN only once
-its last beat has been taken (Ingress queues). The table takes header ops on
-even cycles only. It returns a write plan to the writer and a header result
-to the reassembly unit and to the extractor, both in the cycle that the op
-leaves the second stage. The payload waits in the delay line until its plan
+unit takes the queued header ops and SYNs in frame order. A SYN is sent to
+it once its last beat has been taken, before its checksum verdict is known,
+and the verdict follows on a stream of its own (Ingress queues). The table
+takes header ops on even cycles only. It returns a write plan to the writer
+and a header result to the reassembly unit and to the extractor, both in the
+cycle that the op leaves the second stage. The payload waits in the delay line until its plan
 is known and is then rotated to its stream position and written. Three
 ordered verdict streams reach the verdict queue, one entry per header op
 each: the checksum verdict, the cookie verdict and the writer's report that
@@ -82,22 +83,26 @@ never made up while segments keep coming at that rate.
 
 - A SYN goes to the cookie unit once it is at the head of the cookie side
   and its last beat has been taken, without waiting for its checksum. Its
-  checksum verdict waits in a queue of 16 SYN verdicts, and the SYN-ACK
-  descriptor leaves the exit only with a passing verdict. With ``rsp_ready``
-  held low, 13 verdicts can wait there: four for SYNs in the segment queue,
-  three in the cookie unit's request registers, five in the round ring and
-  one at its exit. The other three places are spare, and 16 lets the queue's
-  4-bit pointers wrap. The queue never fills, so it has no ready toward the
-  ingress. A failing SYN's cookie is dropped there. The verdict is known a
-  few cycles after the SYN's last beat and the cookie takes at least ten
-  rounds, so the exit never waits for it, however long the frame is and
-  whatever gaps its source leaves between beats. A SYN sent at its first
-  beat could reach the exit before the last beat of a long or paused frame,
-  with no verdict to pair. A two-beat SYN has its last beat by the time it
-  reaches the head, and the next frame's first beat cannot come earlier, so
-  the rule costs no cycle of the cookie side. In ``eb8e11e`` a SYN waits at
-  the head of the cookie side for its checksum, which cost 7 and 3 beats in
-  the workload's measured window (seeds 1 and 2).
+  checksum verdict waits in the cookie unit's SYN verdict queue, and the
+  SYN-ACK descriptor leaves the exit only with a passing verdict. The queue
+  holds a verdict for every SYN between the ingress segment queue and the
+  ring's exit. With ``rsp_ready`` held low that is 13 SYNs: four in the
+  segment queue, three in request registers (the ingress's and the cookie
+  unit's request and skid registers), five in the round ring and one at the
+  exit. The queue is a head register, which pairs with the SYN at the exit,
+  and an array of 16 entries with 4-bit pointers, of which 15 can be used.
+  That gives 16 places against the 13 needed, so three are spare. The queue
+  never fills, so it has no ready toward the ingress. A failing SYN's cookie
+  is dropped at the exit. The verdict is known a few cycles after the SYN's
+  last beat and the cookie takes at least ten rounds, so the exit never
+  waits for it, however long the frame is and whatever gaps its source
+  leaves between beats. A SYN sent at its first beat could reach the exit
+  before the last beat of a long or paused frame, with no verdict to pair. A
+  two-beat SYN has its last beat by the time it reaches the head, and the
+  next frame's first beat cannot come earlier, so the rule costs no cycle of
+  the cookie side. In ``eb8e11e`` a SYN waits at the head of the cookie side
+  for its checksum, which cost 7 and 3 beats in the workload's measured
+  window (seeds 1 and 2).
 - The payload delay line has 15 places. A payload beat waits about 10
   cycles for its plan: the header op leaves two cycles after the first
   beat, the table takes five, and the plan register, cursor, issue and
@@ -111,20 +116,32 @@ never made up while segments keep coming at that rate.
   length keep the parity of their first beat, so a stream of them that
   starts in an odd cycle pays the wait on every segment. Long segments at
   one beat a cycle bring p close to 1, which gives the 15 places. The
-  count is an upper bound. The ingress unit bench, with every plan
+  count is an upper bound: 12, 14 and 15 places for three-, eight- and
+  twelve-beat segments, whose payload fills two of three, seven of eight
+  and eleven of twelve beats.
+- The ingress unit bench measures the need at ``c55869f`` with every plan
   returned five cycles after acceptance and extractor reads in 5% of the
-  cycles, measures 13 places for twelve-beat segments in either parity, 12
-  for eight-beat and 10 for three-beat segments at one beat a cycle. The
-  15 places therefore keep two spare, about 1,000 cells.
-  A header op held at the table's wait limit (Table pipeline) leaves two
-  cycles later, and its payload beats then wait two cycles more, which the
-  line does not cover at one beat a cycle. The hold already costs a header
-  slot and is rare. The workload's steady part (p = 0.5) agrees with the
-  count: the traced line holds five waiting beats there. In ``eb8e11e`` the
-  line has nine places, five was
-  the most that kept ``s_axis_tready`` high, and each writer cycle lost to
-  the extractor's guaranteed read cost a beat (5 and 1 in the measured
-  window).
+  cycles, as the smallest line (``PAYLOAD_DEPTH`` lowered in a copy of
+  ``toe_ingress``) that keeps 1,000 beats per 1,000 cycles at one beat a
+  cycle. Three-beat segments (case ``payload_line``) need 11 places,
+  eight-beat ones (``payload_line_long``) 12 and twelve-beat ones
+  (``payload_line_even`` and ``payload_line_odd``) 13 in either parity.
+  The 15 places keep two spare over the longest segments, about 850 cells
+  at run 19's growth of the ingress (2,594 cells for six more places and
+  the SYN rule).
+- A header op held at issue (Table pipeline) leaves the table two cycles
+  later for each header slot in which it is held, and its payload beats wait
+  as long. The two spare places cover one held slot. With every plan
+  returned seven cycles after acceptance (a copy of the bench at
+  ``c55869f``), the line of 15 places still keeps 1,000 beats per 1,000
+  cycles in all four cases, and at nine cycles it falls to 889 for
+  eight-beat and 923 for twelve-beat segments. A hold of two slots or more
+  therefore lowers ``s_axis_tready`` at one beat a cycle. Holds already cost
+  header slots and are rare. The workload's steady part (p = 0.5) agrees
+  with the count: the traced line holds five waiting beats there. In
+  ``eb8e11e`` the line has nine places, five was the most that kept
+  ``s_axis_tready`` high, and each writer cycle lost to the extractor's
+  guaranteed read cost a beat (5 and 1 in the measured window).
 
 Header op semantics
 -------------------
