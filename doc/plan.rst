@@ -383,8 +383,18 @@ bank is not read. Two buffered writes of the same row are combined.
   (``random``) and 14 for an aging op (``sweep_four_flows``).
 
 A header op waits one cycle in an input register before it is issued, so the
-plan and results leave the table 5 cycles after the header op was accepted,
-or 7 when the op is held at the wait limit for one header slot.
+plan and results leave the table 5 cycles after the header op was accepted
+at the earliest. An op held at issue, by the wait limit or by a late sweep
+(Epochs and aging), leaves two cycles later for each header slot in which it
+is held. The hold at the wait limit ends when the followed op is granted,
+which can take more than one slot, because an aging op or, by turns, the
+other source can take the held slot first. Over seeds 1 to 8 the table unit
+bench at ``c55869f`` (a copy that counts the held slots of each op) holds
+an op for up to two slots at the wait limit (cases ``delta_waits``,
+``hold_same_block`` and ``allocation``) and up to three for a late sweep
+(``behind_header``, ``buffer_full``, ``sweep_four_flows`` and
+``sweep_late``), so its results leave 5, 7, 9 or 11 cycles after
+acceptance. The payload line covers one held slot (Ingress queues).
 Delta and reassembly ops also wait in input registers of their own and
 compete for issue from there, so their internal results leave 5 cycles after
 they were accepted at the earliest. An aging op is issued from the sweep's
