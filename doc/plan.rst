@@ -436,31 +436,71 @@ off internal ops until a cycle without an op comes. While a bank that it
 still needs holds two rows, or while its aging op waits, it also holds back
 header ops of the banks that it still needs and of the bank of its waiting
 aging op, in the same way as a waiting internal op does (Table pipeline).
-Header ops of other banks go on. In ``eb8e11e`` the limit is 16 and a late sweep refuses every header op, which
-cost a beat in the workload's measured window (seed 1). The aging op goes
-ahead of the other internal ops, because the sweep stops until it issues.
-One flow at the full header rate therefore loses only the slots of its aging
-ops and about one delta slot a row, and four flows in different rows of one
-bank keep about 73% of the header slots.
+The aging op's bank is held even when the row has already been read there,
+so that the held slot goes to the aging op, which the sweep waits for. The
+hold is decided from the sweep's own registers (``sweep_late``,
+``sweep_mixed``, ``sweep_done``, ``age_valid`` and ``age_index``). Header
+ops of other banks go on. In ``eb8e11e`` the limit is 16 and a late sweep
+refuses every header op, which cost a beat in the workload's measured window
+(seed 1). The aging op goes ahead of the other internal ops, because the
+sweep stops until it issues. In the table unit bench at ``c55869f`` (seeds 1
+to 8) one flow at the full header rate keeps 5,498 or 5,499 of 5,500 header
+slots (case ``sweep_one_flow``), and four flows in different rows of one
+bank keep 5,109 to 5,161 of 6,000, 85% to 86% (``sweep_four_flows``, deltas
+offered in 30% of the cycles).
 
 The minimum epoch length is 1,024 cycles and the minimum age limit 2, so a CB
 with a segment in flight is never aged while the outputs keep moving. The
 epoch has one bit more than the 4-bit age limit, so a CB is aged while its
 age lies between the limit and 31. The age limit is held at 12 or below,
 which leaves 19 epochs (19,456 cycles at least) for the sweep to reach every
-CB. Under full header load, with internal ops in about half of the other
-slots, a pass takes about 2,300 cycles (7,000 when the sweep read only idle
-banks). With one bank kept busy throughout and a delta always waiting, a row
-takes about 22 cycles and a pass about 5,600 at the earlier limit of 16. At
-32 the table unit bench measures that load (case ``sweep_one_flow``, seeds 1
-to 5): single rows take up to 68 to 80 cycles, about 2,900 bank reads are
-made in 11,000 cycles, about 30 cycles a row, and a pass therefore takes
-about 7,700 cycles, 40% of the 19,456. Rows of 76 cycles throughout would
-take the whole 19,456, and the bench does not show that they cannot follow
-one another. A 4-bit epoch left three epochs, and a pass that read
-one CB at a time took about 16,000 cycles. Internal ops do not refresh the
-epoch. Nothing writes the closing state in this revision, and the table
-treats it as open.
+CB. A 4-bit epoch left three epochs, and a pass that read one CB at a time
+took about 16,000 cycles. Internal ops do not refresh the epoch. Nothing
+writes the closing state in this revision, and the table treats it as open.
+
+The row times below come from the table unit bench at ``c55869f``, seeds 1
+to 8, counted in a copy of the bench from one move of the sweep to the next.
+In each case the sweep ages the bench's 12 idle CBs, eight in row 32 and
+four in row 33.
+
+.. list-table:: Sweep row times under load, cycles
+   :header-rows: 1
+
+   * - Case and load
+     - Other rows
+     - Row 32 and row 33
+     - Pass
+   * - ``aging_full_load``: a header op in every slot, reassembly ops
+       offered in 10% and deltas in 25% of the cycles
+     - up to 42, 10.8 to 11.1 on average over all rows
+     - 55 to 71 and 56 to 72
+     - about 2,800
+   * - ``sweep_four_flows``: four flows in different rows of one bank,
+       deltas in 30% of the cycles
+     - up to 42, 21.6 to 23.9 on average over all rows
+     - 40 to 48 and 32 to 41
+     - 5,500 to 6,100
+   * - ``sweep_one_flow``: one flow at the full header rate with a delta
+       always waiting
+     - 38
+     - 69 to 81 and 50 to 56
+     - 9,728 with no old CB
+
+``sweep_one_flow`` sets the margin. While the flow runs no cycle is free of
+an op, because its header ops take the odd cycles and its deltas follow them
+in the even ones, so every row waits the 32 cycles of the sweep limit and is
+read in the free cycle that the late sweep makes. A pass of 256 rows at 38
+cycles takes 9,728 cycles, 50% of the 19,456. Each CB that a row ages adds
+up to about 5.4 cycles at this load, 43 for the eight of row 32 at its worst
+(81 against 38), because the sweep reads nothing until the aging op has
+issued and then needs another free cycle to read the bank again. The other
+9,728 cycles of the margin therefore cover about 1,800 aging ops in one
+pass, and the margin holds while a pass ages no more CBs than that. A pass
+that ages every CB of the table at this load takes about 256 x 81 = 20,736
+cycles, which is over the margin. A CB that became old just after the sweep
+left its row is then 32.25 epochs old at the shortest epoch when its row is
+read again, its age has wrapped, and it is aged only once it is 12 epochs
+old again. The bench does not build that case.
 
 Reassembly buffer
 -----------------
@@ -1705,17 +1745,19 @@ header op's read only for a row in the buffer, the result register or the
 read stage, and holds an entry from draining while any op of its row is in
 the read stage, all as the RTL does.
 
-``murphi/sources.m`` is the scheduler of one bank of two rows cycle by cycle:
-the delta, reassembly and aging sources in their own registers, the header
-input register with the hold at the 16-cycle limit, turns between deltas and
-reassembly ops, the other-row check of an op behind its block, and the sweep
-with its 32-cycle lateness rule and its hold. A header op of another bank
-takes its slot. Only a late sweep can hold it, and only while the other
-banks are not yet read, so the model chooses whether such an op's bank is
-one that the sweep still needs. As written the model checks the data, the
-buffer and deadlock, and each copy per source counts that source's wait. It
-leaves out a third row, internal ops of other banks and epochs, so it lets
-the sweep find either row old at any read.
+``murphi/sources.m`` is the scheduler of one bank of two rows cycle by
+cycle: the delta, reassembly and aging sources in their own registers, the
+header input register with the hold at the 16-cycle limit, turns between
+deltas and reassembly ops, the other-row check of an op behind its block,
+and the sweep with its 32-cycle lateness rule and its hold. A header op of
+another bank takes its slot. Only a late sweep can hold it, while its bank
+is not yet read or is the bank of the sweep's waiting aging op. The modelled
+bank holds every aging op, so for another bank only the first applies, and
+the model chooses whether such an op's bank is one that the sweep still
+needs. As written the model checks the data, the buffer and deadlock, and
+each copy per source counts that source's wait. It leaves out a third row,
+internal ops of other banks and epochs, so it lets the sweep find either row
+old at any read.
 
 At the limits of 16 and 32 the longest waits are 83 cycles for a
 reassembly op, 69 for a delta and 40 for an aging op. They replace the
