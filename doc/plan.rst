@@ -752,49 +752,51 @@ The rules that keep walks apart and in order are these:
   the walk, with every query of the walk that the coarse stage has taken,
   must be fewer than ``QUERIES_PER_CONNECTION``. The check cannot wait for
   the slot, because a replayed query is loaded into the output register in
-  the cycle in which the end of the query ahead of it reaches the slot. For
-  the same reason every beat carries a replay bit from the coarse stage on,
-  and the fine stage keeps a one-bit failed register that only it writes.
-  The register is set when the fine stage takes a first beat that fails the
-  header check, and cleared when it takes a first beat without the replay
-  bit that passes. While it is set, the fine stage drops every replayed
-  beat and every beat that is not a first beat, and a beat that is dropped
-  changes nothing. Every beat carries its position in its query. The
-  further beats of a query of known length follow its first beat back to
-  back and reach the fine stage before a failed check reaches the slot, so
-  the register must drop them. The beats of one query reach the fine stage
-  with no other beat between them, so a further beat always finds the
-  register as its own first beat left it. A load of the window
-  register leaves the failed register alone, whatever walk the cells
-  belong to, because they reach the fine stage only after the replays of
-  the cells before them. The walk then ends at the failed check, and the
-  replayed query is neither sent nor counted. The pass of a later query
-  starts only after the coarse stage has taken the query before it, so its
-  cells reach the fine stage after that query's end or failed check has
-  reached the slot, and a walk that has ended there drops them.
+  the cycle in which the end of the query ahead of it reaches the slot.
+- For the same reason each walk slot has a failed flag (``failed``, five
+  flops), which only the fine stage sets. It is set when the fine stage
+  takes a first beat of the slot's walk that fails the header check, which
+  also stops the walk, and it is cleared only when a new walk is dispatched
+  into the slot. While it is set, no beat of the slot is sent or changes the
+  walk, no replay or rewind is made from its beats and no pass of the walk
+  is set up. The further beats of a query of known length follow its first
+  beat back to back and reach the fine stage before the failed check reaches
+  the slot, and a replay decided in the cycle in which the failing beat is
+  in the fine stage reaches the coarse register a cycle later, so the flag
+  must drop both. The flag belongs to the walk, so beats of other walks
+  between them are never dropped by it. The walk ends at the failed check,
+  and the replayed query is neither sent nor counted. The walk writes back
+  only once no pass of it is left in the ring and none of its beats is in
+  the coarse register or the end record, so no beat of a failed walk is left
+  when its slot takes a new walk.
 - Passes wait in a ring in the order they were started and issue their
   visits in that order, so the beats of one query reach the fine stage back
-  to back and the queries of different walks never interleave on
-  ``m_axis``. A pass whose query length is known (from the tracking entry or
-  from a replay) issues all its visits at once. A pass whose length is not
-  known issues its first visit only and keeps the head of the ring until
-  the length register is loaded. A query of one beat, or one that is not
+  to back and the queries of different walks never interleave on ``m_axis``.
+  A pass whose query length is known (from the tracking entry or from a
+  replay) issues all its visits at once. A pass whose length is not known
+  issues its first visit only and keeps the head of the ring until the
+  length register is loaded. A query of one beat, or one that is not
   complete or not valid, then leaves the ring with that visit. A longer
   query takes its further visits at once, and every visit issued behind its
-  first one is dropped between the window register and the coarse stage and
-  issued again after them (a rewind), so its first beat leaves at once and
-  no other beat comes between its beats. The drop is held from the cycle
-  in which the length register is loaded until the cells of the query's
-  first further visit reach the window register, and every cell that
-  arrives in between is dropped. The request register keeps a visit until
-  every bank that it asks has granted, and the buffer returns cells a fixed
-  time after the grant, so no cell of a visit behind the first one reaches
-  the window register before the length register is loaded. Empty cycles
-  and bank waits of the first visit only move those cells later, so the
-  drop cannot be decided in the load cycle alone. No rewound cell reaches
-  the coarse stage, and a rewound prefix is therefore never taken, counted
-  against the query limit or written into the length register. Only the
-  first beat of a query loads the length register.
+  first one is dropped before it reaches the coarse stage and issued again
+  after them (a rewind), so its first beat leaves at once and no other beat
+  comes between its beats.
+- The rewind is decided and completed in one cycle, the first in which the
+  coarse register holds the first beat with its new length
+  (``coarse_fresh``), whether or not the egress takes the beat then. In that
+  cycle the request register is loaded with the query's second visit and the
+  window register does not step. At its end the window register, the replay
+  steps it still reserves, the empty request cycles still to keep and the
+  record of every cell granted so far are cleared, and the issue pointer is
+  set behind the rewound visit. A cell whose grant record is cleared still
+  comes back from the buffer a fixed time after its grant, but it loads
+  nothing, so a cell of a dropped visit is ignored however late its bank
+  granted it. A visit is requested only after every bank of the visit before
+  it has granted, so the cells of the second visit issued after the first
+  one reach the window register in the rewind cycle at the earliest, and no
+  rewound cell reaches the coarse stage. A rewound prefix is therefore never
+  taken, counted against the query limit or written into the length
+  register. Only the first beat of a query loads the length register.
 - A read that finds the rotator held is issued again together with every
   later read, so a held egress delays the walks and loses nothing. While the
   egress is held, the rotator keeps its window and its beat whether or not
@@ -826,11 +828,16 @@ The rules that keep walks apart and in order are these:
   allocation. Ends reach the slots from the fine stage, one a cycle. Walks
   that wait for a place write back oldest first, one a cycle, and a walk
   whose end reaches its slot while another waits writes back after it. An
-  event that writes its entry at dispatch (a silent close, a split prefix,
-  a FIN without a walk, or a walk that starts no query at a lowered limit)
-  is not dispatched in a cycle in which a walk writes back and stays in the
-  class register for the next cycle. The write-back goes first because it
-  carries the connection margin. So two such writes never meet, and the
+  event that writes its entry at dispatch (a silent close, a split prefix or
+  a FIN without a walk) is not dispatched in a cycle in which a walk is
+  ready to write back and stays in the class register for the next cycle.
+  The write-back goes first because it carries the connection margin. A walk
+  that takes no query (its connection's served queries already reach a
+  lowered ``QUERIES_PER_CONNECTION``, its known length lies outside the
+  configured range, or an opened event holds fewer than two bytes) is
+  dispatched like any walk, even in a write-back cycle, and is stopped at
+  once. It writes back through the write-back order in ``d + 1`` at the
+  earliest, not at dispatch. So two entry writes never meet, and the
   descriptor queue takes at most one place a cycle, in write-back order.
 - A walk never starts while another walk of the same connection is in work
   and has not written back, and any other event of that connection waits at
@@ -924,7 +931,7 @@ rule, and two extractor rules follow from a trace of the testbench
 - about 1,020 in the extractor: its new rotator path 1,930 more than the
   old one and the next-prefix capture 2,430 fewer (both synthesized
   alone), about 1,400 for the new control, about 170 for the query-count
-  check of a replay, the replay bit and the failed register, the rewind
+  check of a replay, the replay bit and the failed flags, the rewind
   ahead of the coarse stage, the places taken at the write-back and the
   finish order, about 50 for a write-back straight into an idle finish
   register and a slot free in its finish cycle (not synthesized), and
