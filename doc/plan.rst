@@ -949,10 +949,72 @@ The frozen RTL has 143,934 logic cells, buffers and ties aside, so the
 revision comes to about 148,100 against the size bar of 150,000, a margin of
 about 1,900. The payload places are mostly flops, so the cell area grows by
 about 840 um2 and the utilization of the fixed core from 46.0% to about
-46.9%. Synthesized (run 19), the revised RTL has 148,234 logic cells
-(154,431 in all), a margin of 1,766, and the utilization at the floorplan
-is 47.2%. The extractor came to 43,900 cells against 41,698 before, about
-1,200 more than estimated.
+46.9%.
+
+Synthesized from a clean clone of ``c55869f`` (run 19), the revised RTL has
+148,234 logic cells (154,431 in all), a margin of 1,766 under the size bar,
+and the utilization at the floorplan is 47.2%. The units compare with the
+estimate as follows (all cells of each unit after synthesis):
+
+.. list-table:: Unit sizes after synthesis, run 19, cells
+   :header-rows: 1
+
+   * - Unit
+     - ``eb8e11e``
+     - ``c55869f``
+     - Change
+     - Estimated
+   * - ``ingress``
+     - 29,112
+     - 31,706
+     - +2,594
+     - +3,070
+   * - ``cookie``
+     - 23,367
+     - 23,133
+     - -234
+     - 0
+   * - ``connection_table``
+     - 22,818
+     - 23,111
+     - +293
+     - +120 with ``reasm``
+   * - ``reasm``
+     - 22,686
+     - 22,490
+     - -196
+     -
+   * - ``extract``
+     - 41,698
+     - 43,900
+     - +2,202
+     - +1,020
+   * - ``resp``
+     - 5,109
+     - 5,109
+     - 0
+     - 0
+   * - ``ctrl``
+     - 4,923
+     - 4,923
+     - 0
+     - 0
+   * - top
+     - 59
+     - 59
+     - 0
+     - 0
+   * - total
+     - 149,772
+     - 154,431
+     - +4,659
+     - +4,210
+
+The extractor came to about 1,200 cells more than estimated, the ingress to
+about 480 fewer and the cookie, table and reassembly units together to
+about 260 fewer, so the logic cells grew by 4,300 against about 4,200
+estimated. The cookie unit took the SYN verdict queue (16 one-bit entries
+and a head register) and still came out 234 cells smaller.
 
 Each cycle of 943 ps keeps 30 ps of setup uncertainty and about 5% of derate,
 so about 870 ps remain for clock-to-output, logic, wire and setup. We hold
