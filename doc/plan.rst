@@ -494,13 +494,13 @@ cycles takes 9,728 cycles, 50% of the 19,456. Each CB that a row ages adds
 up to about 5.4 cycles at this load, 43 for the eight of row 32 at its worst
 (81 against 38), because the sweep reads nothing until the aging op has
 issued and then needs another free cycle to read the bank again. The other
-9,728 cycles of the margin therefore cover about 1,800 aging ops in one
-pass, and the margin holds while a pass ages no more CBs than that. A pass
-that ages every CB of the table at this load takes about 256 x 81 = 20,736
-cycles, which is over the margin. A CB that became old just after the sweep
-left its row is then 32.25 epochs old at the shortest epoch when its row is
-read again, its age has wrapped, and it is aged only once it is 12 epochs
-old again. The bench does not build that case.
+9,728 cycles of the margin therefore cover about 1,800 aging ops in one pass
+at that cost, and the whole table only at 4.75 cycles an op or less. A pass
+that ages every CB of the table at the worst cost takes about 256 x 81 =
+20,736 cycles, which is over the margin. A CB that became old just after the
+sweep left its row is then 32.25 epochs old at the shortest epoch when its
+row is read again, its age has wrapped, and it is aged only once it is 12
+epochs old again. The bench does not build that case.
 
 Reassembly buffer
 -----------------
