@@ -170,7 +170,10 @@ module toe_extract_tb;
   int stream_head [CONNECTIONS];
   int stream_tail [CONNECTIONS];
   int index_owner [2048];
-  int size_plan [CONNECTIONS][$];                 // sizes of the next segments, before segment_size applies
+  // Keyed by connection rather than a fixed array of CONNECTIONS queues,
+  // because Verilator 5.046 corrupts a fixed array of queues whose size is
+  // not a power of two when it is indexed by a variable.
+  int size_plan [int][$];                         // sizes of the next segments, before segment_size applies
 
   // control block as the table holds it
   logic [31:0] cb_rcv_nxt [CONNECTIONS];
