@@ -305,12 +305,17 @@ module toe_ingress_tb;
   // TABLE MODEL
   // Header ops are taken on even cycles and each returns its plan five
   // cycles after its acceptance, as the table does without contention.
+  // An op held in the table's input register returns its plan two cycles
+  // later for each header slot that it is held, and no op is taken meanwhile.
   int header_stall_percent;
+  int hold_every;
+  int hold_slots[$];
+  int held_through;
   int plan_due[$];
   write_plan_t plan_queue[$];
 
   always @(posedge clk) begin
-    header_ready <= !reset && ((cycle + 1) % 2 == 0)
+    header_ready <= !reset && ((cycle + 1) % 2 == 0) && cycle + 1 > held_through
                  && !(header_stall_percent != 0 && $urandom_range(99) < header_stall_percent);
     plan_valid <= 1'b0;
     if (reset) begin
@@ -338,7 +343,14 @@ module toe_ingress_tb;
               || header_info.resolver != 2'(frame.resolver) || header_info.ack != frame.ack) begin
             error("segment info fields");
           end
-          plan_due.push_back(cycle + 5);
+          if (hold_every != 0 && ops_accepted % hold_every == hold_every - 1) begin
+            int slots;
+            slots = hold_slots[(ops_accepted / hold_every) % hold_slots.size()];
+            held_through = cycle + 2 * slots;
+            plan_due.push_back(cycle + 5 + 2 * slots);
+          end else begin
+            plan_due.push_back(cycle + 5);
+          end
           plan_queue.push_back(frame.plan);
           if (frame.plan.write) begin
             for (int i = 0; i < frame.plan.count; i++) begin
@@ -528,6 +540,9 @@ module toe_ingress_tb;
     requests_first = 1'b0;
     grant_stall_percent = 0;
     extractor_percent = 0;
+    hold_every = 0;
+    hold_slots.delete();
+    held_through = 0;
     send_queue.delete();
     last_beat_cycles.delete();
     expect_ops.delete();
@@ -856,6 +871,47 @@ module toe_ingress_tb;
     finish();
   endtask
 
+  // Sixteen-beat segments at one beat a cycle from an odd cycle, the line's
+  // sizing case, with every fourth op held in the table for one header slot
+  // and now and then for two or six. A hold leaves more beats waiting than
+  // the line has places, so s_axis_tready must fall until the late plan
+  // comes, and every byte must still be written.
+  task automatic test_late_plan();
+    Frame frame;
+    int first_cycle;
+    int first_beats;
+    int cycles;
+    int refused;
+    start("payload_line_late_plan");
+    extractor_percent = 5;
+    hold_every = 4;
+    hold_slots = '{1, 1, 1, 6, 1, 2, 1, 1};
+    repeat (4) @(posedge clk);
+    while (cycle % 2 != 1) @(posedge clk);
+    for (int i = 0; i < 160; i++) begin
+      frame = data_frame(64 + (i * 11) % 96, 458, 0, 0, 0, 1'b0, 0);
+      queue_frame(frame);
+    end
+    repeat (100) @(posedge clk);
+    first_cycle = cycle;
+    first_beats = beats_taken;
+    refused = 0;
+    repeat (2000) begin
+      @(posedge clk);
+      if (s_axis_tvalid && !s_axis_tready) refused++;
+    end
+    cycles = cycle - first_cycle;
+    $display("FIGURE payload_line_late_plan_beats_per_kcycle %0d", (beats_taken - first_beats) * 1000 / cycles);
+    $display("- payload_line_late_plan: s_axis_tready low in %0d of %0d cycles with a beat offered", refused, cycles);
+    if (refused == 0) begin
+      error("s_axis_tready never fell while late plans held the payload line");
+    end
+    if (beats_taken - first_beats + refused < cycles - 2) begin
+      error($sformatf("%0d beats and %0d refused cycles in %0d cycles", beats_taken - first_beats, refused, cycles));
+    end
+    finish();
+  endtask
+
   // Backpressure from the table and the cookie unit fills every queue.
   task automatic test_backpressure();
     Frame frame;
@@ -985,6 +1041,7 @@ module toe_ingress_tb;
     test_payload_line("payload_line_long", 200, 300, 0);
     test_payload_line("payload_line_even", 330, 200, 0);
     test_payload_line("payload_line_odd", 330, 200, 1);
+    test_late_plan();
     $display("FIGURE last_beat_to_written_cycles %0d to %0d", latency_min, latency_max);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
