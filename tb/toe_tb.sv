@@ -2005,6 +2005,94 @@ module toe_tb;
       fail("bench SipHash disagrees with the reference model");
     send(sb.syn(carried));
     settle();
+
+    long_syn();
+    paused_syn();
+  endtask
+
+  // Open connections whose queries go between the SYNs below, each with four queries.
+  task automatic open_talkers(output client talker[8]);
+    foreach (talker[k]) begin
+      talker[k] = query_client(k % 4, 4);
+      send(sb.syn(talker[k]));
+    end
+    settle();
+    foreach (talker[k]) send(sb.segment(talker[k], 0, 0));
+    settle();
+  endtask
+
+  // A SYN of 16 beats that carries the first 450 bytes of its client's stream. The block
+  // answers it as any SYN and keeps none of its bytes, so the client sends them again once
+  // the connection is open.
+  function automatic frame long_syn_frame(client c, corruption_t corruption);
+    byte_queue_t payload;
+    frame f = sb.syn(c, corruption);
+    for (int i = 0; i < 450; i++) payload.push_back(c.stream[i]);
+    f = sb.build(c, c.isn, 32'h0, FLAG_SYN, payload, corruption, 0, 0, 0);
+    f.label = $sformatf("long SYN of %s", c.name());
+    if (f.data.size() != 16)
+      fail($sformatf("bench sequencing: long SYN of %0d beats", f.data.size()));
+    return f;
+  endfunction
+
+  // Long SYNs, passing, with a bad checksum and ending three bytes short, each followed at
+  // once by a two-beat SYN and by queries of open connections.
+  task automatic long_syn();
+    client talker[8];
+    client caller[8];
+    client follower[8];
+    corruption_t corruptions[4] = '{INTACT, BAD_PAYLOAD, INTACT, SHORT_FRAME};
+    open_talkers(talker);
+
+    foreach (caller[k]) begin
+      caller[k] = sb.add_client(k % 4);
+      while (caller[k].stream.size() < 450)
+        void'(caller[k].add_query(random, random.range(17, 60)));
+      follower[k] = query_client((k + 1) % 4, 2);
+      send(long_syn_frame(caller[k], corruptions[k % 4]));
+      send(sb.syn(follower[k], k % 8 == 6 ? BAD_CHECKSUM_FIELD : INTACT));
+      send_queries(talker[k], 1);
+      send_queries(talker[(k + 3) % 8], 1);
+    end
+    settle();
+
+    // the answered clients open with the bytes that their SYN carried
+    foreach (caller[k])
+      if (caller[k].have_cookie) send(sb.segment(caller[k], 0, caller[k].query_starts[2]));
+    foreach (follower[k])
+      if (follower[k].have_cookie) send(sb.segment(follower[k], 0, follower[k].stream.size()));
+    foreach (talker[k]) send_queries(talker[k], 2);
+    settle();
+    check_counters();
+  endtask
+
+  // SYNs whose source holds tvalid low before their last beat, of two beats and of three (40
+  // option bytes), each followed at once by a two-beat SYN. Every pairing of a passing and a
+  // failing checksum is sent, so a verdict paired with the wrong SYN shows as a SYN-ACK too
+  // many or too few.
+  task automatic paused_syn();
+    client talker[8];
+    client caller[32];
+    client follower[32];
+    int pauses[8] = '{12, 12, 1, 5, 12, 12, 9, 16};
+    open_talkers(talker);
+
+    foreach (caller[k]) begin
+      caller[k] = query_client(k % 4, 2);
+      follower[k] = query_client((k + 2) % 4, 2);
+      send(sb.syn(caller[k], k % 2 == 1 ? BAD_CHECKSUM_FIELD : INTACT, .options(k >= 16 ? 40 : 0)),
+           0, pauses[k / 4]);
+      send(sb.syn(follower[k], k % 4 >= 2 ? BAD_PAYLOAD : INTACT));
+      send_queries(talker[k % 8], 1);
+    end
+    settle();
+
+    foreach (caller[k])
+      if (caller[k].have_cookie) send(sb.segment(caller[k], 0, caller[k].stream.size()));
+    foreach (follower[k])
+      if (follower[k].have_cookie) send(sb.segment(follower[k], 0, follower[k].stream.size()));
+    settle();
+    check_counters();
   endtask
 
   // REORDERING
