@@ -3381,6 +3381,133 @@ module toe_tb;
         send(sb.segment(paired[i], paired[i].query_starts[1] + 12, paired[i].stream.size()));
     end
     settle();
+
+    long_segments();
+    lowered_query_limit();
+  endtask
+
+  // Sixteen-beat segments back to back at one beat a cycle, in four rounds that start on
+  // either cycle parity. Each connection holds the prefix of a 252-byte query, and each
+  // segment brings 458 bytes from its rcv_nxt. The window takes the query and the next
+  // prefix, and the rest is dropped and sent again in the next round. A walk then costs 12.2
+  // request cycles in 16 beats, so every beat must be taken at once. The fourth query closes
+  // each connection.
+  task automatic long_segments();
+    client group[16];
+    int beats = 0;
+    int stalls = 0;
+    int rate;
+    foreach (group[i]) begin
+      group[i] = sb.add_client(i % 4);
+      repeat (6) void'(group[i].add_query(random, 252));
+      send(sb.syn(group[i]));
+    end
+    settle();
+    foreach (group[i]) send(sb.segment(group[i], 0, 2));
+    settle();
+
+    for (int round = 0; round < 4; round++) begin
+      int round_start = ingress_stalls;
+      while (cycle % 2 != round % 2) @(negedge clk);
+      foreach (group[i]) begin
+        frame f = sb.segment(group[i], group[i].rcv_nxt, group[i].rcv_nxt + 458);
+        if (f.data.size() != 16)
+          fail($sformatf("bench sequencing: long segment of %0d beats", f.data.size()));
+        send(f);
+        beats += 16;
+      end
+      settle();
+      stalls += ingress_stalls - round_start;
+    end
+    rate = beats * 1000 / (beats + stalls);
+    $display("FIGURE long_segment_beats_per_kcycle %0d", rate);
+    if (rate < 1000) fail($sformatf("%0d beats of long segments waited %0d cycles", beats, stalls));
+  endtask
+
+  // A walked segment of a connection whose served queries already reach a lowered limit. No
+  // query leaves, and the connection is answered with FIN-ACK and freed.
+  function automatic frame limit_segment(client c, int finish);
+    byte_queue_t payload;
+    frame f;
+    if (!c.open || c.served < sb.queries_per_connection || c.sent != c.rcv_nxt ||
+        finish > c.consumed + WINDOW)
+      fail($sformatf("bench sequencing: %s is not held at the query limit", c.name()));
+    for (int i = c.sent; i < finish; i++) payload.push_back(c.stream[i]);
+    f = sb.build(c, c.seq_at(c.sent), c.cookie + 32'd1, FLAG_ACK, payload, INTACT, 0, 0, 0);
+    f.label = $sformatf("segment [%0d,%0d) at the query limit of %s", c.sent, finish, c.name());
+    sb.count(SEGMENTS);
+    c.rcv_nxt = finish;
+    c.sent = finish;
+    sb.push_response(c, KIND_FIN_ACK, c.cookie + 32'd1, c.rcv_nxt,
+                     WINDOW - (c.rcv_nxt - c.consumed), WINDOW, "FIN-ACK at a lowered limit");
+    sb.count(CLOSED);
+    sb.close(c);
+    return f;
+  endfunction
+
+  // QUERIES_PER_CONNECTION goes from 4 to 2 while other connections' walks are in flight, and
+  // those walks send at most one query each, so either value gives them the same outcome.
+  // Every segment of the held connections arrives after the write. Those that have sent two
+  // or three queries send no more: a segment that is not walked is acknowledged, and the next
+  // one, which completes a query, is answered with FIN-ACK. A connection with one query sent
+  // sends one more and closes, one with none goes on. A closed connection's next segment
+  // finds its slot free and fails as a handshake.
+  task automatic lowered_query_limit();
+    client held[12];
+    client busy[32];
+    frame later[$];
+    frame mixed[$];
+    foreach (held[k]) begin
+      held[k] = query_client(k % 4, 6);
+      send(sb.syn(held[k]));
+    end
+    foreach (busy[k]) begin
+      busy[k] = query_client(k % 4, 3);
+      send(sb.syn(busy[k]));
+    end
+    settle();
+    foreach (held[k]) begin
+      held[k].sent = held[k].query_starts[k % 4] + 5;
+      send(sb.segment(held[k], 0, held[k].sent));
+    end
+    foreach (busy[k]) send(sb.segment(busy[k], 0, 0));
+    settle();
+
+    // walks in flight across the register write
+    foreach (busy[k]) begin
+      send(sb.segment(busy[k], 0, 12));
+      send(sb.segment(busy[k], 12, busy[k].query_starts[1] + 5));
+      busy[k].sent = busy[k].query_starts[1] + 5;
+    end
+    wait_clk(24);
+    set_queries_per_connection(2);
+    if (ingress_idle()) fail("bench sequencing: the traffic ended before the limit write did");
+
+    foreach (held[k]) begin
+      client c = held[k];
+      int next = c.query_starts[k % 4 + 1];
+      if (k % 4 >= 2) begin
+        later.push_back(sb.segment(c, c.sent, c.sent + 4));
+        c.sent += 4;
+        later.push_back(limit_segment(c, next));
+      end else begin
+        later.push_back(sb.segment(c, c.sent, next));
+        c.sent = next;
+      end
+    end
+    foreach (busy[k]) begin
+      mixed.push_back(sb.segment(busy[k], busy[k].sent, busy[k].query_starts[2]));
+      if (k % 2 == 1 && later.size() != 0) mixed.push_back(later.pop_front());
+    end
+    foreach (later[i]) mixed.push_back(later[i]);
+    foreach (mixed[i]) send(mixed[i]);
+    settle();
+
+    foreach (held[k])
+      if (k % 4 != 0) send(sb.segment(held[k], held[k].sent, held[k].sent + 10));
+    settle();
+    set_queries_per_connection(4);
+    check_counters();
   endtask
 
   // MAIN
