@@ -1731,6 +1731,7 @@ module toe_tb;
     int beats;
     int segments;
     int paired_beats = 1000;
+    int keepalive_beats = 1000;
     workload_alignment = variant == 1 ? 0 : 8'h50;
     workload_opening = variant == 1 ? 40 : 38;
     configure(.queries(workload_lifetime));
@@ -1758,11 +1759,71 @@ module toe_tb;
     if (variant == 2) begin
       check_counters();
       paired_rate(paired_beats);
+      keepalive_rate(keepalive_beats);
     end
     if (beats < 1000 || segments < 500 || paired_beats < 1000)
       fail($sformatf("sustained rate %0d beats and %0d segments per 1000 cycles%s", beats,
                      segments, variant == 2 ? $sformatf(", %0d beats with two queries a segment",
                                                         paired_beats) : ""));
+    if (keepalive_beats < 1000)
+      fail($sformatf("%0d beats per 1000 cycles with keepalives", keepalive_beats));
+  endtask
+
+  // KEEPALIVES
+  // Five connections in turn send three-beat segments of two 17-byte queries, as in the
+  // two-query run, each connection every 25 cycles. After each walked segment comes a
+  // two-beat keepalive, one byte below rcv_nxt, of the connection whose walked segment came
+  // three turns earlier. Every keepalive thus arrives 13 cycles after its connection's walked
+  // segment and 12 before the next one, at least the walk time of 10 cycles and two more, so
+  // the rate must hold. The traffic follows the two-query run, whose connections hold no
+  // bytes, without a reset.
+  task automatic keepalive_rate(output int beats);
+    // Eight queues for five turns, since Verilator 5.046 mixes up the queues of an array whose
+    // size is not a power of two when a loop fills them.
+    client turns[8][$];
+    client walked[5];
+    int window = 1000;
+    int per_client = 6;
+    int turn = 0;
+    bit keepalive = 0;
+    for (int k = 0; k < window / (25 * per_client) + 3; k++) begin
+      for (int t = 0; t < 5; t++) begin
+        client c = sb.add_client(t % 4, 32 * random.below(8));
+        repeat (2 * per_client) void'(c.add_query(random, 17));
+        turns[t].push_back(c);
+        send(sb.syn(c));
+      end
+    end
+    settle();
+    foreach (turns[t, k]) send(sb.segment(turns[t][k], 0, 0));
+    settle();
+
+    measured_beats = 0;
+    measure_start = cycle + 64;
+    measure_end = measure_start + window;
+    while (cycle < measure_end) begin
+      @(posedge clk);
+      while (ingress_queue.size() < 2) begin
+        client c;
+        if (!keepalive) begin
+          if (turns[turn].size() == 0)
+            fail("bench sequencing: too few clients for the keepalive traffic");
+          c = turns[turn][0];
+          send(sb.segment(c, c.sent, c.sent + 38));
+          c.sent += 38;
+          walked[turn] = c;
+          if (c.sent == c.stream.size()) void'(turns[turn].pop_front());
+        end else begin
+          c = walked[(turn + 3) % 5];
+          if (c != null) send(sb.segment(c, c.sent - 1, c.sent - 1));
+          turn = (turn + 1) % 5;
+        end
+        keepalive = !keepalive;
+      end
+    end
+    beats = measured_beats * 1000 / window;
+    $display("FIGURE keepalive_beats_per_kcycle %0d", beats);
+    settle();
   endtask
 
   // TWO QUERIES A SEGMENT
