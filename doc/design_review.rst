@@ -999,9 +999,16 @@ written is named as missing in its row.
        at c55869f. Ingress unit bench cases ``payload_line`` and
        ``payload_line_long`` (2ea87e2), one beat a cycle with plans five
        cycles after acceptance, each required to take 1,000 beats per
-       1,000 cycles. Missing: the unit case with the line held full behind
-       a late plan was not written. The unit bench's ``backpressure`` case
-       refuses header ops in 85% of cycles and checks every byte written
+       1,000 cycles. Ingress unit bench case ``payload_line_late_plan``
+       (a67ff9f, RTL of c55869f): 16-beat segments at one beat a cycle from
+       an odd cycle, every fourth header op held in the table for one, two
+       or six header slots, so its plan comes 7, 9 or 17 cycles after
+       acceptance and no op is taken meanwhile. ``s_axis_tready`` falls in
+       48 of 2,000 cycles (976 beats per 1,000) and every byte is written.
+       In a copy of the ingress with room for two beats more than the
+       line's places it fails on overwritten bytes. The unit bench's
+       ``backpressure`` case refuses header ops in 85% of cycles and checks
+       every byte written
    * - 64
      - The interface promised 28 cycles when no output is held off and no
        other walk is in work, which does not exclude the writer. The
@@ -1134,9 +1141,18 @@ as missing in its row.
        taken. Its verdict then trails it by a few cycles, inside the ten
        rounds. A two-beat SYN has its last beat by the time it reaches the
        head, so the gain over ``eb8e11e`` is kept.
-     - Missing: the ``+test=handshake`` cases ``long_syn`` and
-       ``paused_syn`` were not written, so the top-level bench sends no
-       16-beat or paused SYN. Ingress unit bench case ``syn_ahead``
+     - ``+test=handshake`` cases ``long_syn`` and ``paused_syn``
+       (25a8062, RTL of c55869f): 16-beat SYNs with 450 bytes of their
+       client's stream (passing, with a bad checksum and three bytes
+       short), and two- and three-beat SYNs paused 1 to 16 cycles before
+       their last beat, each followed at once by a two-beat SYN of the
+       other verdict and by other clients' queries. Every passing SYN gets
+       its SYN-ACK with the bench's cookie and no failing one does, no
+       query or admission leaves for a SYN's bytes, and the answered
+       clients then open and send their queries, on seeds 1 and 2. In a
+       copy of the RTL that sends a SYN at its first beat and lets it pass
+       the exit without its verdict, each case fails on its first failing
+       SYN, which gets a SYN-ACK. Ingress unit bench case ``syn_ahead``
        (e3f7757): SYNs with 450 data bytes in 16 beats and SYNs paused 12
        cycles before their last beat, passing and failing, with no cookie
        request before the last beat. The cookie unit bench holds a SYN at
@@ -1159,8 +1175,16 @@ as missing in its row.
        from an odd and an even cycle with plans 5 cycles after acceptance,
        1,000 beats per 1,000 cycles with 15 places. The bench needed 13
        places when it was written, so it does not fail with 14, and it
-       sends no 16-beat segments. Missing: the ``+test=limits`` case with
-       long segments at one beat a cycle was not written
+       sends no 16-beat segments. ``+test=limits`` case ``long_segments``
+       (0cea7fb, RTL of c55869f): 16 connections send 16-beat segments
+       back to back at one beat a cycle in four rounds from either cycle
+       parity, each with 458 bytes of which the window takes a 252-byte
+       query and the next prefix. Every query leaves byte for byte, the
+       fourth closes each connection with FIN-ACK, and figure
+       ``long_segment_beats_per_kcycle``, which must be 1,000, is 1,000 on
+       seeds 1 and 2 (887 in a copy of the RTL with the line cut to nine
+       places). The case still passes with no room check on the line, so
+       this traffic never fills it
    * - 71
      - The cycle model took more than 16 waiting events for a full verdict
        queue. A verdict place is used from the header op's acceptance and
@@ -1211,9 +1235,17 @@ as missing in its row.
      - A walk of a connection whose served queries already reach the limit
        starts no query and closes the connection with FIN-ACK. The
        interface says so, and the plan's sentence is gone.
-     - Missing: the ``+test=limits`` case ``lowered_query_limit`` was not
-       written, so the top-level bench never lowers the limit below a
-       connection's served queries. Extractor unit bench case
+     - ``+test=limits`` case ``lowered_query_limit`` (0cea7fb, RTL of
+       c55869f): the limit goes from 4 to 2 while 32 other connections'
+       walks are in flight, each sending at most one query across the
+       write, and then 12 connections with 0 to 3 queries served send
+       among those connections' second queries. With 2 or 3 served a
+       segment that is not walked is acknowledged and the walked one gets
+       FIN-ACK and no query, with 1 one query and FIN-ACK, with none one
+       query and an ACK, and a closed connection's next segment fails as a
+       handshake, every counter checked, on seeds 1 and 2. In a copy of
+       the RTL that compares the served queries with the limit for
+       equality, a fourth query leaves. Extractor unit bench case
        ``lowered_limit`` (9d54dc4): a limit of 2 with 0 to 3 queries
        served, FIN-ACK and no query at the limit, one query below it, and
        counters checked, and the odd runs of ``dispatch_write_back`` (row
@@ -1365,9 +1397,14 @@ in its row.
        orders of a period, whatever the keepalive's release time (8 to 16
        cycles).
      - the plan's cycle model (both keepalive rows), whose figures are in
-       the plan. The model itself is not kept in the repository. Missing:
-       the figure ``keepalive_beats_per_kcycle`` was not written, and
-       ``+test=workload +seed=2`` sends no keepalive traffic
+       the plan. The model itself is not kept in the repository.
+       ``+test=workload +seed=2`` figure ``keepalive_beats_per_kcycle``
+       (5c38d5a, RTL of c55869f): five connections in turn send row 56's
+       segments, each followed 13 cycles later by a two-beat keepalive of
+       its connection, over 1,000 cycles. It must reach 1,000 and gives
+       1,000. The row's four connections with the keepalive 8 cycles
+       behind give 809 in a copy of the bench, within the model's 805 to
+       820
    * - 80
      - A client sends bytes 16 to 31 first, which are held as a range, and
        then bytes 0 to 15, whose prefix gives a 30-byte query. The filling
