@@ -1731,6 +1731,7 @@ module toe_tb;
     int beats;
     int segments;
     int paired_beats = 1000;
+    int keepalive_beats = 1000;
     workload_alignment = variant == 1 ? 0 : 8'h50;
     workload_opening = variant == 1 ? 40 : 38;
     configure(.queries(workload_lifetime));
@@ -1758,11 +1759,71 @@ module toe_tb;
     if (variant == 2) begin
       check_counters();
       paired_rate(paired_beats);
+      keepalive_rate(keepalive_beats);
     end
     if (beats < 1000 || segments < 500 || paired_beats < 1000)
       fail($sformatf("sustained rate %0d beats and %0d segments per 1000 cycles%s", beats,
                      segments, variant == 2 ? $sformatf(", %0d beats with two queries a segment",
                                                         paired_beats) : ""));
+    if (keepalive_beats < 1000)
+      fail($sformatf("%0d beats per 1000 cycles with keepalives", keepalive_beats));
+  endtask
+
+  // KEEPALIVES
+  // Five connections in turn send three-beat segments of two 17-byte queries, as in the
+  // two-query run, each connection every 25 cycles. After each walked segment comes a
+  // two-beat keepalive, one byte below rcv_nxt, of the connection whose walked segment came
+  // three turns earlier. Every keepalive thus arrives 13 cycles after its connection's walked
+  // segment and 12 before the next one, at least the walk time of 10 cycles and two more, so
+  // the rate must hold. The traffic follows the two-query run, whose connections hold no
+  // bytes, without a reset.
+  task automatic keepalive_rate(output int beats);
+    // Eight queues for five turns, since Verilator 5.046 mixes up the queues of an array whose
+    // size is not a power of two when a loop fills them.
+    client turns[8][$];
+    client walked[5];
+    int window = 1000;
+    int per_client = 6;
+    int turn = 0;
+    bit keepalive = 0;
+    for (int k = 0; k < window / (25 * per_client) + 3; k++) begin
+      for (int t = 0; t < 5; t++) begin
+        client c = sb.add_client(t % 4, 32 * random.below(8));
+        repeat (2 * per_client) void'(c.add_query(random, 17));
+        turns[t].push_back(c);
+        send(sb.syn(c));
+      end
+    end
+    settle();
+    foreach (turns[t, k]) send(sb.segment(turns[t][k], 0, 0));
+    settle();
+
+    measured_beats = 0;
+    measure_start = cycle + 64;
+    measure_end = measure_start + window;
+    while (cycle < measure_end) begin
+      @(posedge clk);
+      while (ingress_queue.size() < 2) begin
+        client c;
+        if (!keepalive) begin
+          if (turns[turn].size() == 0)
+            fail("bench sequencing: too few clients for the keepalive traffic");
+          c = turns[turn][0];
+          send(sb.segment(c, c.sent, c.sent + 38));
+          c.sent += 38;
+          walked[turn] = c;
+          if (c.sent == c.stream.size()) void'(turns[turn].pop_front());
+        end else begin
+          c = walked[(turn + 3) % 5];
+          if (c != null) send(sb.segment(c, c.sent - 1, c.sent - 1));
+          turn = (turn + 1) % 5;
+        end
+        keepalive = !keepalive;
+      end
+    end
+    beats = measured_beats * 1000 / window;
+    $display("FIGURE keepalive_beats_per_kcycle %0d", beats);
+    settle();
   endtask
 
   // TWO QUERIES A SEGMENT
@@ -2005,6 +2066,94 @@ module toe_tb;
       fail("bench SipHash disagrees with the reference model");
     send(sb.syn(carried));
     settle();
+
+    long_syn();
+    paused_syn();
+  endtask
+
+  // Open connections whose queries go between the SYNs below, each with four queries.
+  task automatic open_talkers(output client talker[8]);
+    foreach (talker[k]) begin
+      talker[k] = query_client(k % 4, 4);
+      send(sb.syn(talker[k]));
+    end
+    settle();
+    foreach (talker[k]) send(sb.segment(talker[k], 0, 0));
+    settle();
+  endtask
+
+  // A SYN of 16 beats that carries the first 450 bytes of its client's stream. The block
+  // answers it as any SYN and keeps none of its bytes, so the client sends them again once
+  // the connection is open.
+  function automatic frame long_syn_frame(client c, corruption_t corruption);
+    byte_queue_t payload;
+    frame f = sb.syn(c, corruption);
+    for (int i = 0; i < 450; i++) payload.push_back(c.stream[i]);
+    f = sb.build(c, c.isn, 32'h0, FLAG_SYN, payload, corruption, 0, 0, 0);
+    f.label = $sformatf("long SYN of %s", c.name());
+    if (f.data.size() != 16)
+      fail($sformatf("bench sequencing: long SYN of %0d beats", f.data.size()));
+    return f;
+  endfunction
+
+  // Long SYNs, passing, with a bad checksum and ending three bytes short, each followed at
+  // once by a two-beat SYN and by queries of open connections.
+  task automatic long_syn();
+    client talker[8];
+    client caller[8];
+    client follower[8];
+    corruption_t corruptions[4] = '{INTACT, BAD_PAYLOAD, INTACT, SHORT_FRAME};
+    open_talkers(talker);
+
+    foreach (caller[k]) begin
+      caller[k] = sb.add_client(k % 4);
+      while (caller[k].stream.size() < 450)
+        void'(caller[k].add_query(random, random.range(17, 60)));
+      follower[k] = query_client((k + 1) % 4, 2);
+      send(long_syn_frame(caller[k], corruptions[k % 4]));
+      send(sb.syn(follower[k], k % 8 == 6 ? BAD_CHECKSUM_FIELD : INTACT));
+      send_queries(talker[k], 1);
+      send_queries(talker[(k + 3) % 8], 1);
+    end
+    settle();
+
+    // the answered clients open with the bytes that their SYN carried
+    foreach (caller[k])
+      if (caller[k].have_cookie) send(sb.segment(caller[k], 0, caller[k].query_starts[2]));
+    foreach (follower[k])
+      if (follower[k].have_cookie) send(sb.segment(follower[k], 0, follower[k].stream.size()));
+    foreach (talker[k]) send_queries(talker[k], 2);
+    settle();
+    check_counters();
+  endtask
+
+  // SYNs whose source holds tvalid low before their last beat, of two beats and of three (40
+  // option bytes), each followed at once by a two-beat SYN. Every pairing of a passing and a
+  // failing checksum is sent, so a verdict paired with the wrong SYN shows as a SYN-ACK too
+  // many or too few.
+  task automatic paused_syn();
+    client talker[8];
+    client caller[32];
+    client follower[32];
+    int pauses[8] = '{12, 12, 1, 5, 12, 12, 9, 16};
+    open_talkers(talker);
+
+    foreach (caller[k]) begin
+      caller[k] = query_client(k % 4, 2);
+      follower[k] = query_client((k + 2) % 4, 2);
+      send(sb.syn(caller[k], k % 2 == 1 ? BAD_CHECKSUM_FIELD : INTACT, .options(k >= 16 ? 40 : 0)),
+           0, pauses[k / 4]);
+      send(sb.syn(follower[k], k % 4 >= 2 ? BAD_PAYLOAD : INTACT));
+      send_queries(talker[k % 8], 1);
+    end
+    settle();
+
+    foreach (caller[k])
+      if (caller[k].have_cookie) send(sb.segment(caller[k], 0, caller[k].stream.size()));
+    foreach (follower[k])
+      if (follower[k].have_cookie) send(sb.segment(follower[k], 0, follower[k].stream.size()));
+    settle();
+    check_counters();
   endtask
 
   // REORDERING
@@ -3293,6 +3442,133 @@ module toe_tb;
         send(sb.segment(paired[i], paired[i].query_starts[1] + 12, paired[i].stream.size()));
     end
     settle();
+
+    long_segments();
+    lowered_query_limit();
+  endtask
+
+  // Sixteen-beat segments back to back at one beat a cycle, in four rounds that start on
+  // either cycle parity. Each connection holds the prefix of a 252-byte query, and each
+  // segment brings 458 bytes from its rcv_nxt. The window takes the query and the next
+  // prefix, and the rest is dropped and sent again in the next round. A walk then costs 12.2
+  // request cycles in 16 beats, so every beat must be taken at once. The fourth query closes
+  // each connection.
+  task automatic long_segments();
+    client group[16];
+    int beats = 0;
+    int stalls = 0;
+    int rate;
+    foreach (group[i]) begin
+      group[i] = sb.add_client(i % 4);
+      repeat (6) void'(group[i].add_query(random, 252));
+      send(sb.syn(group[i]));
+    end
+    settle();
+    foreach (group[i]) send(sb.segment(group[i], 0, 2));
+    settle();
+
+    for (int round = 0; round < 4; round++) begin
+      int round_start = ingress_stalls;
+      while (cycle % 2 != round % 2) @(negedge clk);
+      foreach (group[i]) begin
+        frame f = sb.segment(group[i], group[i].rcv_nxt, group[i].rcv_nxt + 458);
+        if (f.data.size() != 16)
+          fail($sformatf("bench sequencing: long segment of %0d beats", f.data.size()));
+        send(f);
+        beats += 16;
+      end
+      settle();
+      stalls += ingress_stalls - round_start;
+    end
+    rate = beats * 1000 / (beats + stalls);
+    $display("FIGURE long_segment_beats_per_kcycle %0d", rate);
+    if (rate < 1000) fail($sformatf("%0d beats of long segments waited %0d cycles", beats, stalls));
+  endtask
+
+  // A walked segment of a connection whose served queries already reach a lowered limit. No
+  // query leaves, and the connection is answered with FIN-ACK and freed.
+  function automatic frame limit_segment(client c, int finish);
+    byte_queue_t payload;
+    frame f;
+    if (!c.open || c.served < sb.queries_per_connection || c.sent != c.rcv_nxt ||
+        finish > c.consumed + WINDOW)
+      fail($sformatf("bench sequencing: %s is not held at the query limit", c.name()));
+    for (int i = c.sent; i < finish; i++) payload.push_back(c.stream[i]);
+    f = sb.build(c, c.seq_at(c.sent), c.cookie + 32'd1, FLAG_ACK, payload, INTACT, 0, 0, 0);
+    f.label = $sformatf("segment [%0d,%0d) at the query limit of %s", c.sent, finish, c.name());
+    sb.count(SEGMENTS);
+    c.rcv_nxt = finish;
+    c.sent = finish;
+    sb.push_response(c, KIND_FIN_ACK, c.cookie + 32'd1, c.rcv_nxt,
+                     WINDOW - (c.rcv_nxt - c.consumed), WINDOW, "FIN-ACK at a lowered limit");
+    sb.count(CLOSED);
+    sb.close(c);
+    return f;
+  endfunction
+
+  // QUERIES_PER_CONNECTION goes from 4 to 2 while other connections' walks are in flight, and
+  // those walks send at most one query each, so either value gives them the same outcome.
+  // Every segment of the held connections arrives after the write. Those that have sent two
+  // or three queries send no more: a segment that is not walked is acknowledged, and the next
+  // one, which completes a query, is answered with FIN-ACK. A connection with one query sent
+  // sends one more and closes, one with none goes on. A closed connection's next segment
+  // finds its slot free and fails as a handshake.
+  task automatic lowered_query_limit();
+    client held[12];
+    client busy[32];
+    frame later[$];
+    frame mixed[$];
+    foreach (held[k]) begin
+      held[k] = query_client(k % 4, 6);
+      send(sb.syn(held[k]));
+    end
+    foreach (busy[k]) begin
+      busy[k] = query_client(k % 4, 3);
+      send(sb.syn(busy[k]));
+    end
+    settle();
+    foreach (held[k]) begin
+      held[k].sent = held[k].query_starts[k % 4] + 5;
+      send(sb.segment(held[k], 0, held[k].sent));
+    end
+    foreach (busy[k]) send(sb.segment(busy[k], 0, 0));
+    settle();
+
+    // walks in flight across the register write
+    foreach (busy[k]) begin
+      send(sb.segment(busy[k], 0, 12));
+      send(sb.segment(busy[k], 12, busy[k].query_starts[1] + 5));
+      busy[k].sent = busy[k].query_starts[1] + 5;
+    end
+    wait_clk(24);
+    set_queries_per_connection(2);
+    if (ingress_idle()) fail("bench sequencing: the traffic ended before the limit write did");
+
+    foreach (held[k]) begin
+      client c = held[k];
+      int next = c.query_starts[k % 4 + 1];
+      if (k % 4 >= 2) begin
+        later.push_back(sb.segment(c, c.sent, c.sent + 4));
+        c.sent += 4;
+        later.push_back(limit_segment(c, next));
+      end else begin
+        later.push_back(sb.segment(c, c.sent, next));
+        c.sent = next;
+      end
+    end
+    foreach (busy[k]) begin
+      mixed.push_back(sb.segment(busy[k], busy[k].sent, busy[k].query_starts[2]));
+      if (k % 2 == 1 && later.size() != 0) mixed.push_back(later.pop_front());
+    end
+    foreach (later[i]) mixed.push_back(later[i]);
+    foreach (mixed[i]) send(mixed[i]);
+    settle();
+
+    foreach (held[k])
+      if (k % 4 != 0) send(sb.segment(held[k], held[k].sent, held[k].sent + 10));
+    settle();
+    set_queries_per_connection(4);
+    check_counters();
   endtask
 
   // MAIN
