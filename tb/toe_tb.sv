@@ -2588,6 +2588,10 @@ module toe_tb;
 
     two_query_segments();
     finishing_walks();
+    failed_then_replay();
+    rewound_walk();
+    long_then_replay();
+    failed_long_query();
   endtask
 
   // The first two queries of a client in one three-beat segment, as its handshake ACK or
@@ -2686,6 +2690,176 @@ module toe_tb;
       send_within_window(c, c.stream.size());
       settle();
     end
+  endtask
+
+
+  // Alignment that places stream byte offset of a new client in the given lane of a cell.
+  function automatic int lane_alignment(int lane, int offset);
+    return (32 * random.below(8) + lane - offset + 512) % 256;
+  endfunction
+
+  // Walk A's first 17-byte query has QR set, and the cells of its visit hold a valid one
+  // behind it for a replay. Walk B follows with two valid 17-byte queries, the second of them
+  // a replay. A's first prefix lies in lane 0 or 30, so its payload covers two or three cells,
+  // and B's segment follows after 0 to 3 idle cycles on both phases of the table's slot, which
+  // moves B's visit over the cycles around A's empty cycle. A is reset and sends nothing, and
+  // both of B's queries leave. The rest of each stream is sent afterwards: A's must find the
+  // slot free and fail as a handshake, and B's third query must leave.
+  task automatic failed_then_replay();
+    int first_lanes[2] = '{0, 30};
+    int second_lanes[2] = '{0, 12};
+    client first[32];
+    client second[32];
+    foreach (first[k]) begin
+      first[k] = sb.add_client(k % 4, lane_alignment(first_lanes[k % 2], 0));
+      void'(first[k].add_query(random, 17, QUERY_QR));
+      void'(first[k].add_query(random, 17));
+      void'(first[k].add_query(random, 20));
+      second[k] = sb.add_client((k + 1) % 4, lane_alignment(second_lanes[k / 2 % 2], 0));
+      repeat (2) void'(second[k].add_query(random, 17));
+      void'(second[k].add_query(random, 20));
+      send(sb.syn(first[k]));
+      send(sb.syn(second[k]));
+    end
+    settle();
+    foreach (first[k]) begin
+      send(sb.segment(first[k], 0, 0));
+      send(sb.segment(second[k], 0, 0));
+    end
+    settle();
+
+    foreach (first[k]) begin
+      while (cycle % 2 != k / 16) @(negedge clk);
+      send(sb.segment(first[k], 0, 38));
+      send(sb.segment(second[k], 0, 38), k / 4 % 4);
+      settle();
+    end
+    check_counters();
+
+    foreach (first[k]) begin
+      send(sb.segment(first[k], 38, first[k].stream.size()));
+      send(sb.segment(second[k], 38, second[k].stream.size()));
+    end
+    settle();
+  endtask
+
+  // Walk A's 40-byte first query is of unknown length, so its first visit reads the prefix
+  // and every visit issued behind it is rewound. A's segment holds the query alone, which
+  // keeps one empty cycle after that visit, or with a 17-byte query behind it, which keeps
+  // two, from lane 0 or 5. Walk B has two of its four queries served and follows after 0 to 3
+  // idle cycles with its third and fourth, 17 bytes each from lane 0, 12, 26 or 30, and a
+  // fifth. B's rewound first visit must be counted once: A's queries leave whole, B's third
+  // and fourth leave and B closes with FIN-ACK, the fifth discarded. The rest of A's stream
+  // must then leave, and the rest of B's must find the slot free.
+  task automatic rewound_walk();
+    int first_lanes[2] = '{0, 5};
+    int second_lanes[4] = '{0, 12, 26, 30};
+    int first_ends[64];
+    client first[64];
+    client second[64];
+    set_queries_per_connection(4);
+    foreach (first[k]) begin
+      first[k] = sb.add_client(k % 4, lane_alignment(first_lanes[k / 2 % 2], 0));
+      void'(first[k].add_query(random, 40));
+      void'(first[k].add_query(random, 17));
+      void'(first[k].add_query(random, 20));
+      first_ends[k] = k % 2 == 0 ? 42 : 61;
+      second[k] = sb.add_client((k + 2) % 4, lane_alignment(second_lanes[k / 4 % 4], 44));
+      repeat (2) void'(second[k].add_query(random, 20));
+      repeat (2) void'(second[k].add_query(random, 17));
+      repeat (2) void'(second[k].add_query(random, 20));
+      send(sb.syn(first[k]));
+      send(sb.syn(second[k]));
+    end
+    settle();
+    foreach (first[k]) begin
+      send(sb.segment(first[k], 0, 0));
+      send(sb.segment(second[k], 0, 44));
+    end
+    settle();
+
+    foreach (first[k]) begin
+      while (cycle % 2 != (k / 2 + k / 16) % 2) @(negedge clk);
+      send(sb.segment(first[k], 0, first_ends[k]));
+      send(sb.segment(second[k], 44, 104), k / 16);
+      settle();
+    end
+    check_counters();
+
+    foreach (first[k]) begin
+      send(sb.segment(first[k], first_ends[k], first[k].stream.size()));
+      send(sb.segment(second[k], 104, second[k].stream.size()));
+    end
+    settle();
+    set_queries_per_connection(15);
+  endtask
+
+  // A 40-byte query and a 17-byte one behind it in one segment, the first prefix in lanes 0
+  // to 7, so that the second prefix lies in the cells of the long query's first visit. The
+  // long query's length is read by that visit, or by an earlier segment that brought its
+  // prefix and eight bytes. Its two beats must leave as one message, with the short query
+  // after it, with m_axis always ready and ready on half of the cycles.
+  task automatic long_then_replay();
+    client c[32];
+    foreach (c[k]) begin
+      c[k] = sb.add_client(k % 4, lane_alignment(k % 8, 0));
+      void'(c[k].add_query(random, 40));
+      void'(c[k].add_query(random, 17));
+      void'(c[k].add_query(random, 20));
+      c[k].sent = k / 8 % 2 == 0 ? 0 : 10;
+      send(sb.syn(c[k]));
+    end
+    settle();
+    foreach (c[k]) send(sb.segment(c[k], 0, c[k].sent));
+    settle();
+
+    foreach (c[k]) begin
+      ready_percent[0] = k < 16 ? 100 : 50;
+      while (cycle % 2 != (k + k / 8) % 2) @(negedge clk);
+      send(sb.segment(c[k], c[k].sent, 61));
+      settle();
+    end
+    ready_percent[0] = 100;
+    check_counters();
+
+    foreach (c[k]) send(sb.segment(c[k], 61, c[k].stream.size()));
+    settle();
+  endtask
+
+  // A 40-byte query with QR set, whose length an earlier segment read, so that the segment
+  // completing it issues both its visits back to back, or whose length a replay read behind a
+  // valid 17-byte query, so that it takes a pass of its own. The first prefix lies in lanes 0
+  // to 21, with m_axis always ready or ready on 60% of the cycles. Nothing of the 40-byte
+  // query may leave and the connection is reset. The rest of the stream, sent later, must
+  // find the slot free and fail as a handshake.
+  task automatic failed_long_query();
+    int starts[32];
+    int ends[32];
+    client c[32];
+    foreach (c[k]) begin
+      c[k] = sb.add_client(k % 4, lane_alignment(3 * (k / 2 % 8), 0));
+      if (k % 2 == 1) void'(c[k].add_query(random, 17));
+      void'(c[k].add_query(random, 40, QUERY_QR));
+      void'(c[k].add_query(random, 20));
+      starts[k] = k % 2 == 0 ? 10 : 0;
+      ends[k] = k % 2 == 0 ? 42 : 61;
+      send(sb.syn(c[k]));
+    end
+    settle();
+    foreach (c[k]) send(sb.segment(c[k], 0, starts[k]));
+    settle();
+
+    foreach (c[k]) begin
+      ready_percent[0] = k < 16 ? 100 : 60;
+      while (cycle % 2 != k / 4 % 2) @(negedge clk);
+      send(sb.segment(c[k], starts[k], ends[k]));
+      settle();
+    end
+    ready_percent[0] = 100;
+    check_counters();
+
+    foreach (c[k]) send(sb.segment(c[k], ends[k], c[k].stream.size()));
+    settle();
   endtask
 
   // AGING
