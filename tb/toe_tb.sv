@@ -1864,6 +1864,80 @@ module toe_tb;
     if (sb.latency_samples == 0) fail("no query latency was measured");
     if (sb.worst_latency > 28)
       fail($sformatf("uncontended latency %0d cycles, limit 28", sb.worst_latency));
+    hole_fill();
+  endtask
+
+  // Sends one segment that completes no query itself and measures from the cycle in which its
+  // last beat is taken to the cycle in which the next query beat leaves. A marker in the
+  // frame's list takes the ingress cycle, since the scoreboard times only queries that a
+  // segment completes directly.
+  task automatic timed_fill(client c, int start, int finish, output longint latency);
+    expected_query marker = new();
+    frame f = sb.segment(c, start, finish);
+    longint began = cycle;
+    if (f.completes.size() != 0)
+      fail($sformatf("bench sequencing: %s completes a query itself", f.label));
+    marker.label = f.label;
+    f.completes.push_back(marker);
+    send(f);
+    latency = -1;
+    while (latency < 0) begin
+      @(negedge clk);
+      #(clk_period / 4.0);
+      if (marker.ingress_cycle >= 0 && m_axis_tvalid && m_axis_tready) begin
+        if (m_axis_tuser[116:106] != c.index)
+          fail($sformatf("query of connection %0d leaves before the one that %s completes",
+                         m_axis_tuser[116:106], f.label));
+        latency = cycle - marker.ingress_cycle;
+      end
+      if (cycle - began > 2000) fail($sformatf("no query leaves after %s", f.label));
+    end
+  endtask
+
+  // Queries that become whole only when held ranges are merged. With one range, bytes 16 to
+  // 31 of a 30-byte query are held and bytes 0 to 15 fill the gap, from 16 start lanes on
+  // both phases of the table's slot. With four, the four slots hold adjacent ranges of a
+  // 40-byte query, sent in four orders, so that each merge's event leads to the next and the
+  // last one completes the query. The interface bounds these apart from the 28-cycle limit.
+  task automatic hole_fill();
+    int orders[4][4] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{2, 0, 3, 1}};
+    longint latency;
+    longint worst_one = -1;
+    longint worst_four = -1;
+    for (int k = 0; k < 16; k++) begin
+      client c = sb.add_client(k % 4, 5 * k % 32 + 32 * random.below(8));
+      void'(c.add_query(random, 30));
+      handshake(c);
+      settle();
+      send(sb.segment(c, 16, 32));
+      settle();
+      while (cycle % 2 != k % 2) @(negedge clk);
+      timed_fill(c, 0, 16, latency);
+      if (latency > worst_one) worst_one = latency;
+      settle();
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      client c = sb.add_client(k % 4, random.below(256));
+      void'(c.add_query(random, 40));
+      handshake(c);
+      settle();
+      foreach (orders[k % 4][i]) begin
+        int range = orders[k % 4][i];
+        send(sb.segment(c, 10 + 8 * range, 18 + 8 * range));
+      end
+      settle();
+      while (cycle % 2 != k / 4) @(negedge clk);
+      timed_fill(c, 0, 10, latency);
+      if (latency > worst_four) worst_four = latency;
+      settle();
+    end
+
+    $display("FIGURE hole_fill_latency_cycles %0d", worst_one);
+    $display("FIGURE hole_fill_four_ranges_latency_cycles %0d", worst_four);
+    if (worst_one > 40 || worst_four > 88)
+      fail({$sformatf("query completed by held ranges after %0d cycles with one ", worst_one),
+            $sformatf("(limit 40) and %0d with four in turn (limit 88)", worst_four)});
   endtask
 
   // HANDSHAKE
