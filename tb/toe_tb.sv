@@ -2767,7 +2767,7 @@ module toe_tb;
   endtask
 
 
-  // Alignment that places stream byte offset of a new client in the given lane of a cell.
+  // Alignment of a new client that puts the stream byte at the given offset in the given lane.
   function automatic int lane_alignment(int lane, int offset);
     return (32 * random.below(8) + lane - offset + 512) % 256;
   endfunction
@@ -2776,14 +2776,15 @@ module toe_tb;
   // behind it for a replay. Walk B follows with two valid 17-byte queries, the second of them
   // a replay. A's first prefix lies in lane 0 or 30, so its payload covers two or three cells,
   // and B's segment follows after 0 to 3 idle cycles on both phases of the table's slot, which
-  // moves B's visit over the cycles around A's empty cycle. A is reset and sends nothing, and
-  // both of B's queries leave. The rest of each stream is sent afterwards: A's must find the
+  // moves B's visit over the cycles around A's empty cycle. Each shape goes twice, at other
+  // cells of the extents, since the banks move the visits too. A is reset and sends nothing,
+  // and both of B's queries leave. The rest of each stream is sent afterwards: A's must find the
   // slot free and fail as a handshake, and B's third query must leave.
   task automatic failed_then_replay();
     int first_lanes[2] = '{0, 30};
     int second_lanes[2] = '{0, 12};
-    client first[32];
-    client second[32];
+    client first[64];
+    client second[64];
     foreach (first[k]) begin
       first[k] = sb.add_client(k % 4, lane_alignment(first_lanes[k % 2], 0));
       void'(first[k].add_query(random, 17, QUERY_QR));
@@ -2803,7 +2804,7 @@ module toe_tb;
     settle();
 
     foreach (first[k]) begin
-      while (cycle % 2 != k / 16) @(negedge clk);
+      while (cycle % 2 != k / 16 % 2) @(negedge clk);
       send(sb.segment(first[k], 0, 38));
       send(sb.segment(second[k], 0, 38), k / 4 % 4);
       settle();
