@@ -1063,19 +1063,18 @@ as missing in its row.
        check sets it, and a first beat without the replay bit that passes
        clears it. Replayed beats are dropped while it is set, and window
        loads leave it alone.
-     - Missing: the ``+test=prefix`` case ``failed_then_replay`` and a unit
-       case with its timing were not written, so no case places the next
-       walk's visit 0, 1 or 2 cycles after the empty cycle. The QR-set
-       shapes of ``two_query_segments`` (row 60) send an invalid first
-       query with a replayable valid one behind it (no query after it, one
-       RST, counters checked), and the extractor unit bench case
-       ``replay_after_failed_check`` drops the replayed beat from lanes 0,
-       16 and 26.
-       The extractor unit bench cases ``failed_then_replay_0`` to ``_3``
-       (walk B's visit 0 to 3 cycles behind walk A's empty cycle, A's first
-       query failing) were added later (23f44e3) and pass on the RTL of
-       c55869f; without the failed register's drop of further beats they
-       fail.
+     - ``+test=prefix`` case ``failed_then_replay`` (ab8762e): 64 pairs of
+       three-beat segments. Walk A's first 17-byte query has QR set and a
+       valid one behind it (first prefix in lane 0 or 30), and walk B's two
+       valid 17-byte queries (lane 0 or 12) follow after 0 to 3 idle cycles
+       on both slot phases. A is reset and sends nothing, both of B's
+       queries leave, and the counters are checked. B's cells reach the
+       window register 0 to 4 cycles after A's failed check, in the same
+       edge in some pairs. The case passes on the RTL of c55869f on seeds 1
+       and 2 and fails on a copy in which every window load clears the
+       failed flags (A's replayed query leaves). The extractor unit bench
+       cases ``failed_then_replay_0`` to ``_3`` (23f44e3) place B's visit
+       by the cycle and pass at c55869f.
    * - 67
      - Two connections each send a four-beat segment every 12 cycles with
        three queries (17, 17 and 24 bytes) in the 64 bytes of one visit,
@@ -1232,12 +1231,18 @@ as missing in its row.
        coarse stage, decided from A's length register, which is loaded in
        the cycle in which the first visit behind A is in the window
        register. A rewound prefix is never taken, counted or loaded.
-     - Missing: the ``+test=prefix`` case ``rewound_walk`` was not written.
-       Extractor unit bench cases ``long_first_query`` and
-       ``long_first_query_held`` send 40-byte first queries of unknown
-       length with other walks' visits issued behind them and rewound, and
-       check every query, descriptor and counter, but no walk behind is at
-       its query limit
+     - ``+test=prefix`` case ``rewound_walk`` (ab8762e): 64 tries at a
+       limit of four. Walk A's segment holds a 40-byte first query of
+       unknown length from lane 0 or 5, alone or with a 17-byte query
+       behind it, and walk B, with two queries served, follows after 0 to 3
+       idle cycles with its third and fourth queries (17 bytes, from lane
+       0, 12, 26 or 30) and a fifth. A's queries leave whole, B's third and
+       fourth leave, B closes with FIN-ACK and the fifth is discarded, and
+       the counters are checked. It passes on the RTL of c55869f on seeds 1
+       and 2 and fails on a copy whose rewind leaves cells in flight (a
+       beat of B inside A's query). Extractor unit bench cases
+       ``long_first_query`` and ``long_first_query_held`` check the rewinds
+       by the cycle
    * - 75
      - The interface said that one-beat queries in one 64-byte stretch of
        the stream leave on consecutive cycles, but a prefix in lane 20 and
@@ -1294,15 +1299,15 @@ in its row.
        beat, a query of unread length counting as 17 bytes. The other
        visits of a pass stay back to back, and the next prefix is replayed
        from the cells of the query's last visit.
-     - Missing: the ``+test=prefix`` case ``long_then_replay`` and the
-       unit case that counts grants were not written, and no case sends a
-       long query with a short one behind it in one segment on purpose.
-       The extractor unit bench case ``every_lane_beats`` (17-, 40-, 32-
-       and 33-byte queries in random segments, the egress held on about
-       half the cycles) can meet the shape only by chance.
-       The extractor unit bench case ``long_then_replay`` (a 40-byte first
-       query of unknown length with a 17-byte one behind it in one segment)
-       was added later (23f44e3) and passes on the RTL of c55869f.
+     - ``+test=prefix`` case ``long_then_replay`` (ab8762e): a 40-byte and
+       a 17-byte query in one segment, first prefix in lanes 0 to 7, the
+       long query's length read by its own first visit or by an earlier
+       segment that brought its prefix and eight bytes, with ``m_axis``
+       always ready and ready on half of the cycles (32 tries). The long
+       query leaves as one message and the short one after it. It passes on
+       the RTL of c55869f on seeds 1 and 2 and fails on a copy that replays
+       after a long query's first beat. The extractor unit bench case
+       ``long_then_replay`` (23f44e3) counts the visits.
    * - 77
      - An earlier segment read the prefix of a 40-byte query whose header
        has QR 1, so the segment that completes it issues both visits back
@@ -1316,16 +1321,16 @@ in its row.
        beat that is not a first beat. Beats carry their position, and the
        beats of one query reach the fine stage with no other beat between
        them.
-     - Missing: the ``+test=prefix`` case ``failed_long_query`` and a unit
-       case with its timing were not written. The prefix run fails each
-       header check on 30-byte queries, which take one beat, and the
-       extractor unit bench case ``invalid_headers`` sends 40-byte queries
-       with each failed check in random segments. Neither forces either
-       shape.
-       The extractor unit bench case ``failed_long_query`` (40-byte queries
-       with QR set, read by an earlier segment or by a replay: nothing of
-       either leaves) was added later (23f44e3) and passes on the RTL of
-       c55869f.
+     - ``+test=prefix`` case ``failed_long_query`` (ab8762e): a 40-byte
+       query with QR set whose length an earlier segment read, or which a
+       replay read behind a valid 17-byte query, first prefix in lanes 0 to
+       21, with ``m_axis`` always ready or ready on 60% of the cycles (32
+       tries). Nothing of the 40-byte query leaves, the connection is reset
+       and the rest of its stream fails as a handshake. It passes on the RTL
+       of c55869f on seeds 1 and 2 and fails on a copy whose failed flag
+       drops only replayed beats (the 40-byte query leaves). The extractor
+       unit bench case ``failed_long_query`` (23f44e3) sends the same
+       shapes.
    * - 78
      - Four connections in turn send four-beat segments every 16 cycles,
        each with a 17-byte query from lane 0 and a 33-byte one behind it.
@@ -1385,9 +1390,17 @@ in its row.
        customer. The case is closed by issuing the merge from the header
        result of the filling segment instead of after its event, which
        takes the engine's read and the merge's table trip off the path.
-     - Missing: the ``+test=latency`` case ``hole_fill`` was not written,
-       so the latency run sends no held range, the case is not measured and
-       it is not a listed miss. The README gives the case as open
+     - ``+test=latency`` case ``hole_fill`` (c1b69e9), a miss. Bytes 16 to
+       31 of a 30-byte query held and bytes 0 to 15 sent, from 16 start
+       lanes on both slot phases, give ``hole_fill_latency_cycles`` 41 and
+       42 on seeds 1 and 2, over 40. A 40-byte query held as four adjacent
+       ranges (four orders) and then filled gives
+       ``hole_fill_four_ranges_latency_cycles`` 92 on both, over 88. Both
+       on the RTL of c55869f. A merge event is ready a cycle after its
+       table result, but the extractor's order queue registers the result
+       twice before it takes the event, so the event waits two more cycles
+       (one when the engine's idle cycle already holds it), which the plan
+       does not count. The README gives the case as open
    * - 81
      - Two 18-byte queries from lane 26: the first counted as 17 puts the
        next prefix at 45 and 17 more bytes end at 63, so the empty cycle is
@@ -1414,13 +1427,15 @@ in its row.
        the query's first further visit reach the window register, and
        every cell that arrives in between is dropped. Only a first beat
        loads the length register.
-     - Missing: the ``+test=prefix`` case ``rewound_walk`` (row 74) was not
-       written. Extractor unit bench cases ``long_first_query`` (rewinds
+     - ``+test=prefix`` case ``rewound_walk`` (row 74, ab8762e), whose
+       40-byte first query with a 17-byte one behind it keeps the two empty
+       cycles, with another walk's visit behind it: passes on the RTL of
+       c55869f on seeds 1 and 2. It places no bank wait on the first visit
+       on purpose. Extractor unit bench cases ``long_first_query`` (rewinds
        counted, the second visit five cycles after the first grant),
        ``long_first_query_held`` (the egress held on most cycles) and
        ``held_back_visit_needed`` (38-byte first queries with grants
-       refused in 30% of cycles) drop rewound cells and check every query,
-       but none was built for the two empty cycles
+       refused in 30% of cycles) drop rewound cells and check every query
    * - 83
      - The interface's table charged a replay to the first visit of a
        40-byte query of unknown length (23 bytes follow it when counted as
