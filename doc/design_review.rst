@@ -1437,7 +1437,9 @@ in its row.
        table result, but the extractor's order queue registers the result
        twice before it takes the event, so the event waits two more cycles
        (one when the engine's idle cycle already holds it), which the plan
-       does not count. The README gives the case as open
+       does not count (row 91). With the plan and the interface corrected
+       to 42 and 93 cycles the case holds them. The requirement's 28
+       cycles stay missed, and the README gives the case as open
    * - 81
      - Two 18-byte queries from lane 26: the first counted as 17 puts the
        next prefix at 45 and 17 more bytes end at 63, so the empty cycle is
@@ -1621,3 +1623,39 @@ runs give the same figures.
        at 16 and 32 (78, 46 and 6 minutes); the table unit bench at the
        new bounds. ``reassembly_worst`` still replays the trace of the
        earlier limits and is a listed miss
+   * - 91
+     - The ``+test=latency`` case ``hole_fill`` at c1b69e9 measured 41 and
+       42 cycles with one held range and 92 with four merged in turn,
+       against the plan's and the interface's 40 and 88. A merge event is
+       offered a cycle after its table result, but the extractor takes it
+       only once its order place in the tracking table is known, two
+       registers later. The plan's count of the merge path left that wait
+       out.
+     - minor (the case already misses the requirement, row 80)
+     - The plan's table of the merge path has the two cycles, and the
+       plan and the interface give 42 cycles with one range held and 46,
+       63, 79 and 93 with one to four merged in turn (the idle cycle of
+       the engine hides one of the two for every merge but the last). The
+       bench holds the case to 42 and 93. The fix of row 80 removes the
+       merge path from the latency altogether.
+     - ``+test=latency`` case ``hole_fill`` against 42 and 93 cycles
+   * - 92
+     - One flow sends header ops at the full rate with a delta always
+       waiting, so every sweep row waits the 32-cycle limit and a pass
+       takes 9,728 cycles. If nearly every CB of the table turned old
+       during that pass, each aged CB adds up to 5.4 cycles (row 32 of the
+       table unit bench, eight aged CBs, 81 cycles), and the pass takes
+       about 256 x 81 = 20,736 cycles. At the shortest epoch of 1,024
+       cycles and an age limit of 12 the margin is 19 epochs (19,456
+       cycles). A CB that turned old just after the sweep left its row is
+       then 32.25 epochs old when its row is read again, its age has
+       wrapped, and it is freed about 12 epochs late, against the
+       interface's bound of one sweep pass after the limit.
+     - moderate, open
+     - Open. The plan states the margin and the load that breaks it. The
+       fix is to hold ``EPOCH_CYCLES`` from 2,048, which doubles the
+       margin to 38,912 cycles, with the register, the interface and the
+       ``+test=ahb`` case that checks the held value changed together with
+       the next RTL change.
+     - None yet. The table unit bench ages 12 CBs, and the row's case was
+       worked out from its row times, not run

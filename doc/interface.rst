@@ -236,9 +236,9 @@ no output is held off, no other walk is in work and the writer holds none of
 the buffer banks that the query's first read needs. A writer that holds them
 can add up to three cycles. A query whose bytes become whole only when a
 held range (an earlier out-of-order segment) is merged is an exception in
-this revision: its first beat takes 40 cycles when that range is the only
-one held, and at most 44, 60, 75 or 88 cycles when one, two, three or four
-held ranges must be merged in turn. Later queries of the same segment
+this revision: its first beat takes at most 42 cycles when that range is
+the only one held, and at most 46, 63, 79 or 93 cycles when one, two, three
+or four held ranges must be merged in turn. Later queries of the same segment
 follow in stream order as the walk reaches them. No bound is given for them: up to
 three one-beat queries that lie, with their prefixes, in the 64 bytes that
 the first one's visit reads (below) leave on consecutive cycles, and the

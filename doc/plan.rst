@@ -1602,21 +1602,29 @@ is sent by the walk of the merge's event, whose length is then known:
      - 5
    * - verdict queue: merge entry placed, event released
      - 1
+   * - extractor: tracking table order place (allocation and order push
+       registers) before the event is taken
+     - 2
    * - extractor, event queue place to output register (as above)
      - 9
    * - total after cycle 18
-     - 22
+     - 24
 
-The first beat is therefore valid after 40 cycles when the range is the
-only one listed. The engine reads one descriptor a cycle, so each further
-listed descriptor adds a cycle. A merge event that leaves ranges listed is
-released only once the engine is idle, a cycle after its own merge has
-returned. A query that needs several ranges, each merged from the event of
-the merge before it, pays the path from release to release again for each
-range: 12 cycles, one for each descriptor then listed, and the idle cycle
-while ranges stay listed. With four hole slots the bounds are 44,
-60, 75 and 88 cycles for one, two, three and four ranges merged in turn,
-all four slots listed. The interface states these as an exception to the
+The first beat is therefore valid after 42 cycles when the range is the
+only one listed. The event waits two cycles for its order place in the
+tracking table, because the place is known only after the allocation and
+order push registers. The engine reads one descriptor a cycle, so each
+further listed descriptor adds a cycle. A merge event that leaves ranges
+listed is released only once the engine is idle, a cycle after its own merge
+has returned. A query that needs several ranges, each merged from the event
+of the merge before it, pays the path from release to release again for
+each range: 13 cycles, one for each descriptor then listed, and the idle
+cycle while ranges stay listed. The idle cycle hides one of the two order
+place cycles of every merge but the last. With four hole slots the bounds
+are 46, 63, 79 and 93 cycles for one, two, three and four ranges merged in
+turn, all four slots listed. The ``+test=latency`` case ``hole_fill``
+measures 41 and 42 cycles with one range (seeds 1 and 2) and 92 with four
+merged in turn. The interface states these bounds as an exception to the
 limit, and design review row 80 keeps the case open. Issuing the merge
 from the header result, before the event, would take the engine and the
 merge's table trip off the path.

@@ -1996,9 +1996,9 @@ module toe_tb;
 
     $display("FIGURE hole_fill_latency_cycles %0d", worst_one);
     $display("FIGURE hole_fill_four_ranges_latency_cycles %0d", worst_four);
-    if (worst_one > 40 || worst_four > 88)
+    if (worst_one > 42 || worst_four > 93)
       fail({$sformatf("query completed by held ranges after %0d cycles with one ", worst_one),
-            $sformatf("(limit 40) and %0d with four in turn (limit 88)", worst_four)});
+            $sformatf("(limit 42) and %0d with four in turn (limit 93)", worst_four)});
   endtask
 
   // HANDSHAKE
