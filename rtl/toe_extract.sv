@@ -778,12 +778,6 @@ module toe_extract
   logic [3:0] issue_lanes;
   logic [3:0][7:0] issue_row;
 
-  // The request registers load whenever the request is free, and the issue
-  // only decides whether the new request is valid, so the grant reaches a
-  // select of a few registers.
-  logic issue_ready;
-
-  assign issue_ready = (from_ring | ring_push) & hold == '0 & !(egress_held & coarse_valid);
   assign issue_ring = from_ring & request_free & hold == '0 & !(egress_held & coarse_valid) & !length_rewind;
   assign issue_setup = !from_ring & ring_push & request_free & hold == '0 & !(egress_held & coarse_valid) & !length_rewind;
   assign request_load = length_rewind | issue_ring | issue_setup;
@@ -855,9 +849,9 @@ module toe_extract
     end else if (arrival_drop) begin
       request_valid <= 1'b0;
       reader_request <= '0;
-    end else if (request_free) begin
-      request_valid <= issue_ready;
-      reader_request <= issue_lanes & {4{issue_ready}};
+    end else if (request_load) begin
+      request_valid <= 1'b1;
+      reader_request <= issue_lanes;
     end else begin
       request_valid <= request_valid & !request_granted;
       reader_request <= reader_request & ~reader_grant;
@@ -865,7 +859,7 @@ module toe_extract
   end
 
   always_ff @(posedge clk) begin
-    if (request_free | length_rewind) begin
+    if (request_load) begin
       request_slot <= issue_slot;
       request_visit <= issue_visit;
       request_last <= issue_last;
@@ -1042,7 +1036,7 @@ module toe_extract
   logic [1:0] window_use;                         // replay steps still reserved
   visit_t window_visit;
   logic [WALKS-1:0] window_select;                // window_visit.slot, one-hot
-  logic [1:0] window_hot;                         // window_visit.shift[4], one-hot
+  logic [3:0] window_hot;                         // window_visit.shift[4:3], one-hot
   logic [255:0] window_low;
   logic [255:0] window_high;
   logic [15:0] window_prefix;
@@ -1154,8 +1148,9 @@ module toe_extract
       for (int s = 0; s < WALKS; s++) begin
         window_select[s] <= flight_visit[2].slot == walk_t'(s);
       end
-      window_hot[0] <= !flight_visit[2].shift[4];
-      window_hot[1] <= flight_visit[2].shift[4];
+      for (int c = 0; c < 4; c++) begin
+        window_hot[c] <= flight_visit[2].shift[4:3] == 2'(c);
+      end
     end
   end
 
@@ -1188,12 +1183,12 @@ module toe_extract
   logic coarse_enable;
   logic [6:0] replay_shift;
   logic [6:0] step_shift;
-  logic [4:0] step_hot;                           // step_shift[6:4], one-hot
+  logic [8:0] step_hot;
   logic [527:0] window_bytes;
   logic [711:0] by_eight;
   logic [583:0] by_sixteen;
   logic [327:0] shifted;
-  logic [4:0][15:0] lane_pair;                    // the two window bytes at each 16-byte step
+  logic [8:0][15:0] lane_pair;                    // the two window bytes at each eight-byte step
   logic [15:0] picked;
 
   assign coarse_advance = !coarse_valid | egress_ready;
@@ -1210,12 +1205,11 @@ module toe_extract
 
   // The step is taken in shifts of 8, 16 and 32 bytes, in the order in
   // which the replay's adder delivers their bits, and a replay at window byte
-  // 64 reads only the prefix in the last two bytes. The length pick takes
-  // the two bytes by the low bits of the shift from the eight-byte shift,
-  // ahead of the high bits that select among the 16-byte steps.
+  // 64 reads only the prefix in the last two bytes. The length pick selects
+  // by the low bits of the shift first for the same reason.
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      step_hot[k] = window_valid ? k < 2 & window_hot[k % 2] : replay_shift[6:4] == 3'(k);
+    for (int c = 0; c < 9; c++) begin
+      step_hot[c] = window_valid ? c < 4 & window_hot[c % 4] : replay_shift[6:3] == 4'(c);
     end
     for (int j = 0; j < 89; j++) begin
       by_eight[8*j +: 8] = '0;
@@ -1235,14 +1229,14 @@ module toe_extract
       end
     end
     picked = '0;
-    for (int k = 0; k < 5; k++) begin
-      lane_pair[k] = '0;
+    for (int c = 0; c < 9; c++) begin
+      lane_pair[c] = '0;
       for (int f = 0; f < 8; f++) begin
-        if (step_shift[2:0] == 3'(f)) begin
-          lane_pair[k] = {by_eight[8*(16*k + f) +: 8], by_eight[8*(16*k + f + 1) +: 8]};
+        if (step_shift[2:0] == 3'(f) & 8 * c + f + 1 < 66) begin
+          lane_pair[c] = {window_bytes[8*(8*c + f) +: 8], window_bytes[8*(8*c + f + 1) +: 8]};
         end
       end
-      picked = picked | ({16{step_hot[k]}} & lane_pair[k]);
+      picked = picked | ({16{step_hot[c]}} & lane_pair[c]);
     end
   end
 
@@ -1418,19 +1412,12 @@ module toe_extract
   // check, and its slot's failed flag then drops the replayed beat.
   logic replay_base;
 
-  // m_axis_tready arrives late from the east edge, so it joins the replay
-  // decisions last.
-  logic replay_beat_ready;
-  logic replay_query_ready;
-
-  assign replay_base = coarse_valid & !window_valid & window_use != '0 & !failed_here;
-  assign replay_beat_ready = replay_base & coarse_first & coarse_read & coarse_replay & coarse_length > 8'd32
-                           & length_ok & complete & whole;
-  assign replay_query_ready = replay_base & at_last & (!coarse_read | read_sends) & room_here
-                            & {1'b0, coarse_held} >= {2'b0, coarse_length} + 10'd2
-                            & {1'b0, coarse_left} + 9'd2 <= {2'b0, coarse_window_left};
-  assign replay_beat = replay_beat_ready & egress_ready;
-  assign replay_query = replay_query_ready & egress_ready;
+  assign replay_base = fine_take & !window_valid & window_use != '0 & !failed_here;
+  assign replay_beat = replay_base & coarse_first & coarse_read & coarse_replay & coarse_length > 8'd32
+                     & length_ok & complete & whole;
+  assign replay_query = replay_base & at_last & (!coarse_read | read_sends) & room_here
+                      & {1'b0, coarse_held} >= {2'b0, coarse_length} + 10'd2
+                      & {1'b0, coarse_left} + 9'd2 <= {2'b0, coarse_window_left};
 
   // A long query whose length was read by its own first visit takes its
   // further visits at once, and every visit issued behind the first is
@@ -1575,7 +1562,7 @@ module toe_extract
     end else if (at_last & next_held[8]) begin
       fine_stop = 1'b1;
       fine_outcome = next_held[0] ? END_SPLIT : END_NORMAL;
-    end else if (at_last & !replay_query_ready) begin
+    end else if (at_last & !replay_query) begin
       fine_pass = 1'b1;
     end
   end
@@ -1603,10 +1590,7 @@ module toe_extract
     logic step_first_here;
     logic context_clk;
     pass_t pass_here;
-    logic [3:0] taken_up;
-    logic [3:0] taken_down;
-    logic take_one;
-    logic give_back;
+    logic [3:0] taken_next;
 
     assign dispatch_here = dispatch_walk & free_slot == walk_t'(s);
     assign setup_here = setup_now & setup_target == walk_t'(s);
@@ -1728,28 +1712,16 @@ module toe_extract
 
     // The query count is checked a cycle ahead of the replay or pass that
     // needs it, from the count that the coarse stage's take of this cycle
-    // leaves. A take and an undo of one walk never meet in a cycle, so the
-    // count and its compare are prepared for both and the late replay
-    // decision only selects.
-    assign taken_up = taken_count[s] + 4'd1;
-    assign taken_down = taken_count[s] - 4'd1;
-    assign take_one = step_first_here;
-    assign give_back = decide_here & fine_undo;
+    // leaves.
+    assign taken_next = taken_count[s] + 4'(step_first_here) - 4'(decide_here & fine_undo);
 
     always_ff @(posedge clk) begin
       if (dispatch_here) begin
         taken_count[s] <= class_queries;
         room[s] <= class_queries < cfg.queries_per_connection;
       end else begin
-        if (take_one) begin
-          taken_count[s] <= taken_up;
-          room[s] <= taken_up < cfg.queries_per_connection;
-        end else if (give_back) begin
-          taken_count[s] <= taken_down;
-          room[s] <= taken_down < cfg.queries_per_connection;
-        end else begin
-          room[s] <= taken_count[s] < cfg.queries_per_connection;
-        end
+        taken_count[s] <= taken_next;
+        room[s] <= taken_next < cfg.queries_per_connection;
       end
     end
 
