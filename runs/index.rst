@@ -278,3 +278,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.8 x 372.1 (held outline, 47.2%)
      - ``19_rate_revision.rst``
+   * - 20
+     - c55869f (rate revision)
+     - timing-driven global placement and placement repair
+     - -243.3 placed, -142.3 after repair
+     - -16.67, -2.65
+     - not run
+     - not run
+     - not run
+     - 265.8 x 372.1
+     - ``20_placement.rst``
