@@ -21,8 +21,9 @@ ingress, the cookie unit, the table and the reassembly unit's verdict
 queue. The outline is held, and the utilization at the floorplan rises from
 46.0% to 47.2%. Every testbench run passes on the revised RTL (commit
 c55869f). The back-end runs 15 to 18 below are of the frozen RTL eb8e11e,
-and the revised RTL has so far been placed only by the CI flow, without the
-placer's timing loop (run 19). Run 15 took the frozen RTL through `make` from a clean clone to GDS and
+and the revised RTL has been placed by the CI flow (run 19) and with the
+placer's timing loop (run 20, -142.3 ps after placement repair, outside the
+5% bar). Run 15 took the frozen RTL through `make` from a clean clone to GDS and
 a whole sign-off run (flow 1ae1f5a). Run 16 took the netlist that keeps
 every RTL register (synthesis 95ed721) from a clean clone through two
 detailed-route iterations and an ECO stage without repair to GDS (flow
@@ -46,7 +47,7 @@ their run (`runs/index.rst`) or commit.
 | | | +19.3 ps at SS and +3.0 ps at FF at global route; -0.9 ps and -23.8 ps extracted after two detailed-route iterations; +5.0 ps after the ECO stage's hold repair (508 buffers), not rerouted | run 18 |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f |
 | | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
-| Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 40 to 88 cycles by the plan's count (design review row 80, open, no bench case) | `+test=latency`, c55869f |
+| Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open) | `+test=latency`, c55869f |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
 | | | insertion 423.9 ps and skew 129.2 ps at SS on the final layout (355.3 and 111.6 ps at TT, 321.7 and 104.1 ps at FF), functional mode; 261.1 to 389.4 ps at global route, where the upper tree nets lost their wide rule to clear overflow | run 16 |
 | | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own, 27 ps counted a buffer and the SRAMs 20 ps early (281dbc5, on run 17's tree): 321.7 to 379.8 ps at global route, a spread of 58.1 ps | run 17 |
@@ -127,9 +128,12 @@ their run (`runs/index.rst`) or commit.
 
 ### Open
 
-- The revised RTL has no back end yet: its timing-driven placement (the
-  5% bar), tree, routing, GDS and whole sign-off run are still to run, and
-  power and IR wait for that layout. Its synthesis has 154,431 cells, 148,234 of them logic cells (buffers
+- The revised RTL misses the 5% bar: run 20 placed c55869f at -243.3 ps
+  and -142.3 ps after placement repair, every failing endpoint on the
+  extractor's room bits behind the replay decision. The extractor changes
+  that shorten this path are not yet in the RTL. Tree, routing, GDS and a
+  whole sign-off run of the revision are still to run, and power and IR
+  wait for that layout. Its synthesis has 154,431 cells, 148,234 of them logic cells (buffers
   and ties aside) against sign-off's size bar of 150,000 (run 19).
 - The revision's margins are thin: in the traced workload the verdict
   queue still reaches 11 entries and all five walk slots are busy in about
@@ -142,12 +146,19 @@ their run (`runs/index.rst`) or commit.
   copy of the open check) fail the unit benches but no top-level run, and
   the clock gate of one extent's known-length store made transparent is
   still not shown by any case (`doc/verification.rst`).
-- Several covering cases that design review rows 63 to 80 planned were not
-  written (each row says which); some now exist as extractor unit cases.
-- A query completed by a segment that fills a hole takes 40 to 88 cycles
-  by the plan's count, against the 28-cycle latency target (design review
-  row 80); the fix (the merge issued from the header result) is not made,
-  and the bench has no case for it.
+- The covering cases that design review rows 63 to 82 planned now exist
+  and pass (top-level handshake, limits, prefix and latency cases, the
+  workload's keepalive figure and an ingress unit case). The 16-beat limits
+  case never fills the payload line, and no case uses the line's two spare
+  places.
+- A query completed by a segment that fills a hole takes 41 to 42 cycles
+  with one held range and 92 with four merged in turn (`+test=latency`
+  case `hole_fill`, bounds 42 and 93 in the corrected plan), against the
+  28-cycle latency target (design review rows 80 and 91); the fix (the
+  merge issued from the header result) is not made.
+- Under one flow at the full header rate with almost the whole table aged
+  in one pass, a sweep pass can outlast the age field's margin at the
+  shortest epoch (design review row 92, open).
 - The sources model has not been rerun at the revision's limits (wait limit
   16, late sweep 32), so the table's wait bounds in its unit bench are
   provisional, and one table case replays the old model's trace
