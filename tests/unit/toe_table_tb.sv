@@ -1076,19 +1076,35 @@ module toe_table_tb;
   end
 
   // SOURCES MODEL TRACE
-  // One character a step, from the model's reset state: the row of the
-  // header op offered in an acceptance step (a dash in an issue step), the
-  // row of a delta or reassembly op offered, and the number of aging frees of
-  // that op's block between its offer and its update.
-  localparam string SOURCES_HEADER = "0-0-1-2-2-2-1-1-2-2-0-1-0-2-1-1-2-0-0-2-2-2-1-0-0-0";
-  localparam string SOURCES_DELTA = "001100000000000000001000000000000000000000020000000";
-  localparam string SOURCES_DELTA_AHEAD = "000000000000000000001000000000000000000000000000000";
-  localparam string SOURCES_REASSEMBLY = "000102000000100000000000000000000000000000000000000";
-  localparam string SOURCES_REASSEMBLY_AHEAD = "000000000000100000000000000000000000000000000000000";
-  localparam int SOURCES_WAIT = 38;
+  // The counterexample of the sources model at the limits of 16 and 32 with
+  // the reassembly bound at 82, one character a step from its reset state.
+  // A step names the block of each op offered in it: a header op in an
+  // acceptance step (a dash in an issue step), a delta, and a rollback or,
+  // in capitals, a merge. The ahead strings count the aging frees of the
+  // op's block between its offer and its update.
+  localparam string SOURCES_HEADER =
+    "0-0-a-a-a-o-o-a-a-a-a-a-a-a-a-e-o-o-e-0-0-b-b-b-b-e-e-b-e-0-o-o-e-e-e-e-e-e-c-c-0-c-o-o-0-o-o-o-o-o-";
+  localparam string SOURCES_DELTA =
+    "00000a0a000000000000000000000000000e00000000000000000000000000000e0e0e0e0e0e0000000c00000c0000000000";
+  localparam string SOURCES_DELTA_AHEAD =
+    "0000000000000000000000000000000000000000000000000000000000000000000000000000000000000000010000000000";
+  localparam string SOURCES_REASSEMBLY =
+    "aa0a00000a000000D00000000000000000000000000000000000000000000000000000000000000000000000000000000000";
+  localparam string SOURCES_REASSEMBLY_AHEAD =
+    "0000000000000000100000000000000000000000000000000000000000000000000000000000000000000000000000000000";
+  localparam int SOURCES_WAIT = 83;
+  localparam int SOURCES_AGED = 4;
+  localparam int SOURCES_VOID = 2;               // internal ops that find their block aged
 
-  function automatic int model_row(byte code);
-    return code inside {"1", "2"} ? int'(code - "0") : 0;
+  function automatic conn_index_t trace_block(byte code);
+    case (code)
+      "a", "A": return 11'h140;
+      "b", "B": return 11'h148;
+      "c", "C": return 11'h150;
+      "d", "D": return 11'h158;
+      "e", "E": return 11'h1e0;
+      default: return 11'h645;
+    endcase
   endfunction
 
   function automatic int frees_ahead(byte code);
@@ -1286,7 +1302,7 @@ module toe_table_tb;
     logic reopened;
     int idle_open;
     conn_index_t keep;
-    conn_index_t pair [2];
+    byte opened [6] = '{"a", "b", "c", "d", "e", "o"};
     header_op_t ack;
     logic shifted;
     int refused;
@@ -1817,25 +1833,30 @@ module toe_table_tb;
                           held_sweep, sweep_foreign, sweep_late_seen, earliest_late, longest_row));
 
     // The longest wait of a reassembly op in the sources model, replayed step
-    // by step on blocks 0x140 and 0x148 of bank 0, which stand for the
-    // model's rows 1 and 2. The sweep reads row 40 before row 41, so the
-    // model's first aging op must be on row 1. A step offers what the model's
-    // step offers, and an offer not taken in its cycle is a difference from
-    // the model. The age limit is 0 while the steps run, below the 2 to 12
-    // that the register holds, because the model lets the sweep find the
-    // block of its row old at any check. An internal op carries the tag that
-    // its block will have when it is applied, one incarnation on for every
-    // aging free of the block between the offer and the update.
+    // by step on bank 0. The model's sweep finds its first row old in each of
+    // four passes, but the table's sweep moves on by one row a pass, so that
+    // row is block a in the pass over row 40, b over row 41, c over row 42
+    // and d over row 43. No op of the row is in flight or buffered when one
+    // block hands over to the next. The merge that waits is put on the block
+    // of its grant, since its row decides nothing before then. The second row
+    // is block e in row 60, which the sweep does not reach, and a header op
+    // of another bank goes to bank 5. A step offers what the model's step
+    // offers, and an offer not taken in its cycle is a difference from the
+    // model. The age limit is 0 while the steps run, below the 2 to 12 that
+    // the register holds, so every open block that the sweep reads is old.
+    // The delta right behind c's aging op and the merge, granted after d's,
+    // find their blocks free and change nothing, which the model, without
+    // data, does not see. An internal op carries the tag that its block will
+    // have at its update.
     start_case(65535);
     directed = 1'b1;
     extent_percent = 100;
     hole_percent = 100;
     cfg.age_limit = 4'd12;
-    pair = '{11'h140, 11'h148};
-    for (int i = 0; i < 2; i++) begin
+    foreach (opened[i]) begin
       ack = '0;
-      ack.index = pair[i];
-      ack.tag = main_tag[pair[i]];
+      ack.index = trace_block(opened[i]);
+      ack.tag = main_tag[ack.index];
       ack.seq = 32'd5000;
       send_header(ack);
     end
@@ -1880,26 +1901,26 @@ module toe_table_tb;
       if (step == SOURCES_HEADER.len()) begin
         break;
       end
-      if (model_row(SOURCES_HEADER[step]) != 0) begin
+      if (!(SOURCES_HEADER[step] inside {"0", "-"})) begin
         ack = '0;
-        ack.index = pair[model_row(SOURCES_HEADER[step]) - 1];
+        ack.index = trace_block(SOURCES_HEADER[step]);
         ack.tag = main_tag[ack.index];
         ack.seq = 32'd5000;
         header_valid <= 1'b1;
         header_op <= ack;
       end
-      if (model_row(SOURCES_DELTA[step]) != 0) begin
+      if (SOURCES_DELTA[step] != "0") begin
         command = '0;
         command.kind = OP_DELTA;
-        command.index = pair[model_row(SOURCES_DELTA[step]) - 1];
+        command.index = trace_block(SOURCES_DELTA[step]);
         command.tag = ahead_token(command.index, frees_ahead(SOURCES_DELTA_AHEAD[step]));
         delta_valid <= 1'b1;
         delta_op <= command;
       end
-      if (model_row(SOURCES_REASSEMBLY[step]) != 0) begin
+      if (SOURCES_REASSEMBLY[step] != "0") begin
         command = '0;
-        command.kind = OP_ROLLBACK;
-        command.index = pair[model_row(SOURCES_REASSEMBLY[step]) - 1];
+        command.kind = SOURCES_REASSEMBLY[step] inside {["A":"Z"]} ? OP_MERGE : OP_ROLLBACK;
+        command.index = trace_block(SOURCES_REASSEMBLY[step]);
         command.tag = ahead_token(command.index, frees_ahead(SOURCES_REASSEMBLY_AHEAD[step]));
         command.value = 32'd5000;
         reasm_op_valid <= 1'b1;
@@ -1912,7 +1933,8 @@ module toe_table_tb;
     settle();
     $display("  reassembly op waited %0d cycles, bound %0d; aging frees %0d, ops not applied %0d",
              longest_entry_wait[0], ENTRY_WAIT_BOUND[0], seen_internal_kind[OP_AGE] - aged_before, not_applied);
-    finish_case("reassembly_worst", refused == 0 && longest_entry_wait[0] == SOURCES_WAIT && not_applied == 0,
+    finish_case("reassembly_worst", refused == 0 && longest_entry_wait[0] == SOURCES_WAIT
+                && seen_internal_kind[OP_AGE] - aged_before == SOURCES_AGED && not_applied == SOURCES_VOID,
                 $sformatf("refused offers %0d, %s", refused, pipeline_coverage()));
 
     $display("%0d passed, %0d failed", passed, failed);
