@@ -1567,5 +1567,6 @@ runs give the same figures.
        but is not modelled and not made.
      - ``make model`` sources copies at limits 4 and 8, one run per source
        at 16 and 32 (78, 46 and 6 minutes); the table unit bench at the
-       new bounds. ``reassembly_worst`` still replays the trace of the
-       earlier limits and is a listed miss
+       new bounds, whose case ``reassembly_worst`` replays the trace of
+       ``sources_reassembly_short`` at 16 and 32 (100 steps, four aging
+       ops on blocks of rows 40 to 43) and sees the merge wait 83 cycles
