@@ -373,9 +373,9 @@ bank is not read. Two buffered writes of the same row are combined.
   the limits of this revision (16, and 32 for a late sweep) the sources
   model gives 83 cycles for a reassembly op, 69 for a delta and 40 for an
   aging op (Protocol models), and the table unit bench holds every case to
-  them. Its case ``reassembly_worst`` replays the model's trace at the
-  earlier limits and fails until that trace is taken again at the new
-  limits, which takes the model over an hour. The model has two rows of the bank, no ops of other banks
+  them. Its case ``reassembly_worst`` replays the model's worst trace at
+  these limits (100 steps), and the table grants the merge after 83
+  cycles, as the model does. The model has two rows of the bank, no ops of other banks
   and no epochs, so the bounds are not shown for a third row of a bank or
   for ops of other banks in the same cycles (Verification, Table pipeline
   model). Over seeds 1 to 100 the bench's random cases waited at most 23

@@ -64,7 +64,7 @@ their run (`runs/index.rst`) or commit.
 | Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which passes only on the revised RTL, and that RTL has no routed layout yet | runs 15 and 16 |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
 | | | 154,431 cells after synthesis, 148,234 logic cells, buffers and ties aside (sign-off's size check passes, bar 150,000) | run 19, c55869f |
-| Bench | every run passes | 12 of 12 runs pass; every unit bench passes but one case of the table's, listed in `tests/unit/pending` (it replays the sources model's worst trace at the frozen limits) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches, c55869f |
+| Bench | every run passes | 12 of 12 runs pass, with the cases of design review rows 63 to 82 (measured on 788a5f2, whose RTL is that of c55869f); every unit bench passes, the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | top-level runs and unit benches one by one; `signoff run --only lock,design,bench,coverage,mutants` last at c55869f |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20; survivors in `doc/verification.rst` | CI on a clean clone of c55869f |
 | Coverage | 90% of lines and branches | 99.7% of lines and 99.3% of branches | CI on a clean clone of c55869f |
 | Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets, which the locked limits do not give; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
@@ -159,10 +159,6 @@ their run (`runs/index.rst`) or commit.
 - Under one flow at the full header rate with almost the whole table aged
   in one pass, a sweep pass can outlast the age field's margin at the
   shortest epoch (design review row 92, open).
-- The sources model has not been rerun at the revision's limits (wait limit
-  16, late sweep 32), so the table's wait bounds in its unit bench are
-  provisional, and one table case replays the old model's trace
-  (`tests/unit/pending`).
 - Setup at SS misses by 151 ps in run 15, by 95.8 ps in run 16 and by
   79.6 ps in run 18 (extracted after two detailed-route iterations). The
   worst paths are clock-gate enables: the write buffers' gate clones are
