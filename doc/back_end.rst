@@ -417,14 +417,17 @@ Hand-off views
 
 ``make handoff`` writes the views for chip integration from the final layout
 into ``build/flow/handoff``: the GDS, the netlist without taps and fillers,
-an abstract LEF with our pin order, the functional SDC, and a SPEF and a
-Liberty timing model for each of the slow, typical and fast corners. Each
-corner is written in an OpenROAD session of its own, because with several
-corners loaded the fast view took the slow clock-to-output and would hide
-hold misses at the top. The views are written with no driving cell on the
-ports, so that no driver of ours is counted in their arcs. The three SPEF
-files are the same, since the platform's extraction rules give one RC
-corner.
+an abstract LEF with our pin order, the SDC of the functional and the scan
+shift mode (``toe_func.sdc``, ``toe_shift.sdc``), a SPEF for each of the slow,
+typical and fast corners, and a Liberty timing model for each mode and corner
+(``toe_MODE_CORNER.lib``). The shift views carry the arcs from ``scan_en`` and
+the shift clocks, which the functional views hold constant. Each view is
+written in an OpenROAD session of its own, because with several corners
+loaded the fast view took the slow clock-to-output and would hide hold
+misses at the top. The views are written with no driving cell on the ports,
+so that no driver of ours is counted in their arcs. The three SPEF files are
+the same, since the platform's extraction rules give one RC corner. The
+views are written again when the layout, the script or either SDC changes.
 
 Note that ``make handoff`` must be given the same ``ROUTE_ITERATIONS``,
 ``SETUP_REPAIR_TNS`` and ``ECO_REPAIR`` as the run that built the layout.

@@ -194,18 +194,22 @@ signoff: gds
 	exit $$failed
 
 # HAND-OFF VIEWS
-# GDS, netlist, LEF, SDC, and SPEF and Liberty views for each corner, written
-# from the final layout. Each corner's view comes from a session of its own.
+# GDS, netlist, LEF, the SDC of each mode, a SPEF for each corner and a
+# Liberty view for each mode and corner, written from the final layout. Each
+# view comes from a session of its own.
 HANDOFF_DIR := $(FLOW_BUILD)/handoff
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/toe_$(mode)_$(corner).lib))
 
 .PHONY: handoff
-handoff: $(FLOW_BUILD)/6_final.gds $(addprefix $(HANDOFF_DIR)/toe_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
+handoff: $(FLOW_BUILD)/6_final.gds $(HANDOFF_VIEWS)
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_DIR)/toe.gds
 	@ls $(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/handoff.hash: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call content_hash,$< flow/handoff.tcl $(FLOW_SDC))
+	$(call content_hash,$< flow/handoff.tcl $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))))
 
 $(HANDOFF_DIR)/toe_%.lib: $(HANDOFF_DIR)/handoff.hash
-	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/$*.log; exit 1; }
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -n 30 $(HANDOFF_DIR)/$*.log; exit 1; }
