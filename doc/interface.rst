@@ -160,8 +160,10 @@ A connection is found by a keyed Toeplitz hash of the client address, the
 resolver address, the client port and the resolver port (96 input bits in that
 order, most significant bit first, against the 128-bit flow key). The hash's
 bits 10:0 are the connection index and bits 26:11 the flow tag. Two flows with
-one index share the slot: the second is dropped and counted (``COLLISION``)
-while the first holds it.
+one index and different tags share the slot: the second is dropped and
+counted (``COLLISION``) while the first holds it. Two flows whose hashes agree
+in bits 26:0 are one flow to the block: the second's segments are applied to
+the first's connection.
 
 The cookie is SipHash-2-4 over 16 message bytes, the client address, the
 resolver address, the client port, the resolver port and the client's initial
@@ -202,7 +204,8 @@ unconsumed byte:
 - An RST at exactly ``rcv_nxt`` frees the connection without a reply. Other
   RSTs are ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
-  complete queries before it have been sent, and the connection is freed.
+  complete queries before it have reached the egress register, and the
+  connection is freed.
 - A connection with no segment for ``AGE_LIMIT`` epochs is freed silently and
   counted (``AGED``). Epochs count only cycles in which no output is held off.
   The epoch count starts from 0 in the first cycle after the core reset, and
@@ -423,8 +426,9 @@ The transmit rewriter holds the resolver addresses and ports by index.
      - 0
 
 The descriptors of one connection leave in the order of its segments. A
-keepalive or window probe (no payload and no FIN, with a sequence number below
-``rcv_nxt``) is acknowledged like a duplicate. A segment dropped without an
+closing descriptor can leave before the beats of the queries ahead of it have
+left ``m_axis``. A keepalive or window probe (no payload and no FIN, with a
+sequence number below ``rcv_nxt``) is acknowledged like a duplicate. A segment dropped without an
 acknowledgment (no extent, checksum, collision, unknown) gets no descriptor.
 
 Admission messages
@@ -584,7 +588,8 @@ verdict is released.
      - data segments dropped for want of buffer
    * - 9
      - ``OUTSIDE``
-     - segments beyond the window or without a hole slot
+     - segments beyond the window or without a hole slot, RSTs not at
+       ``rcv_nxt``, and empty segments above ``rcv_nxt``
    * - 10
      - ``QUERIES``
      - queries sent
@@ -616,16 +621,20 @@ copy of the synchronized reset. Below, a reset's start and end are those
 edges.
 
 - ``rst_n`` resets the core: every connection, queue and register returns to
-  its reset value. Within four ``clk`` edges of its assertion
-  ``s_axis_tready``, ``m_axis_tvalid``, ``rsp_valid`` and ``adm_valid`` are
-  low and stay low until four edges after its release. The table is then
-  cleared in 256 cycles, and ``s_axis_tready`` rises when the clear ends. The
-  first beat offered in that cycle is taken.
-- ``hresetn`` resets the AHB side and the bridge. ``ahb_hreadyout`` is high and
-  ``ahb_hresp`` OKAY during it. The core and its registers keep their state.
-  The first transfer whose address phase follows the reset's end is served
-  normally. A transfer between the pin's release and the reset's end may be
-  ignored (OKAY, reads 0, writes nothing).
+  its reset value. The port registers clear one edge after the units'
+  copies, so within five ``clk`` edges of its assertion ``s_axis_tready``,
+  ``m_axis_tvalid``, ``rsp_valid`` and ``adm_valid`` are low, and they stay
+  low through the reset and the table clear after it.
+  ``s_axis_tready`` rises with the 261st ``clk`` edge after ``rst_n`` rises,
+  the 256-cycle clear included. The first beat offered in that cycle is
+  taken.
+- ``hresetn`` resets the AHB side and the bridge. ``ahb_hreadyout`` is high
+  and ``ahb_hresp`` OKAY from the fourth ``hclk`` edge after ``hresetn`` falls
+  until the reset ends. Before that edge an ERROR response in progress, or a
+  random power-up state, can still show. The core and its registers keep
+  their state. The first transfer whose address phase follows the reset's
+  end is served normally. A transfer between the pin's release and the
+  reset's end may be ignored (OKAY, reads 0, writes nothing).
 - Either reset clears both halves of the bridge, so a transfer in flight is
   performed at most once and never replayed.
 - From the moment that the AHB side sees the core reset until the core is out
@@ -638,23 +647,31 @@ Requests that meet
 - Segments of one connection are applied in arrival order, and each sees the
   changes of the one before it.
 - A segment's update and an internal update of the same connection (merge,
-  rollback, consumption, aging) are applied one after the other in
-  an order that the block chooses. The outcome is the same either way, with
-  four exceptions. Aging a connection and a new segment of it can meet: aging
-  wins if it is applied first, and the segment then reopens the slot as a
-  handshake. A segment that carries bytes beyond the last advertised right
-  edge can meet a consumption of its connection: those bytes are accepted up
-  to the edge that the consumption moves if it is applied first, and dropped
-  beyond the old edge otherwise. A segment that needs a hole slot while all
-  ``HOLES_PER_CONN`` ranges are held can meet the merge that frees one: it is
-  held if the merge is applied first, and otherwise dropped and counted
-  (``OUTSIDE``) with an ACK of the old ``rcv_nxt``. For example, with four
-  5-byte ranges held at offsets 42 to 77, bytes 32 to 41 and then 47 to 51
-  sent back to back give an ACK of 52 or of 42. Last, a segment that
-  follows one whose bytes reach a held range can be acknowledged before or
-  after that range's merge: with bytes 40 to 49 held, bytes 0 to 44 and
-  then 250 to 299 sent back to back give the second an ACK of 45 (window
-  211) or of 50 (window 206).
+  rollback, consumption, aging) are applied one after the other in an order
+  that the block chooses. The outcome is the same either way, with five
+  exceptions:
+
+  - Aging a connection and a new segment of it can meet. Aging wins if it is
+    applied first, and the segment then reopens the slot as a handshake.
+  - A segment that carries bytes beyond the last advertised right edge can
+    meet a consumption of its connection. Those bytes are accepted up to the
+    edge that the consumption moves if it is applied first, and dropped
+    beyond the old edge otherwise.
+  - A segment that needs a hole slot while all ``HOLES_PER_CONN`` ranges are
+    held can meet the merge that frees one. It is held if the merge is
+    applied first, and otherwise dropped and counted (``OUTSIDE``) with an
+    ACK of the old ``rcv_nxt``. For example, with four 5-byte ranges held at
+    offsets 42 to 77, bytes 32 to 41 and then 47 to 51 sent back to back give
+    an ACK of 52 or of 42.
+  - A segment that follows one whose bytes reach a held range can be
+    acknowledged before or after that range's merge. For example, with bytes
+    40 to 49 held, bytes 0 to 44 and then 250 to 299 sent back to back give
+    the second an ACK of 45 (window 211) or of 50 (window 206).
+  - A segment that arrives while a close of its connection is in work (a FIN
+    at ``rcv_nxt``, or the walk that sends the last allowed query or finds an
+    invalid query or a split prefix) is discarded without output if it is
+    applied before the close, and meets a free slot otherwise.
+
 - The writer and the extractor can address one buffer bank in the same
   cycle. The writer goes first, read or write, unless the extractor's read
   has waited three cycles, which then goes first. The extractor
