@@ -136,7 +136,12 @@ on the first beat:
      - TCP segment length in bytes, header included
 
 The payload length is the segment length minus (payload offset minus TCP header
-offset). A frame is taken in this order:
+offset). The block does not read the TCP header, so a payload offset inside
+it is taken as given, and the header bytes from that offset on are payload,
+the first of them at the segment's sequence number. A frame whose payload offset lies below
+the TCP header offset or beyond the segment's end fails the checksum step
+below whatever its checksum, so it is dropped without a descriptor and
+counted (``CHECKSUM_FAIL``). A frame is taken in this order:
 
 #. A frame whose destination address and port match no enabled resolver is
    dropped and counted (``NOT_RESOLVER``).
@@ -189,7 +194,8 @@ unconsumed byte:
   Up to ``HOLES_PER_CONN`` (4) ranges are held per connection, from a pool of
   512. A segment that finds no hole slot or no pool descriptor is dropped and
   acknowledged (``OUTSIDE``). Held ranges are merged once the bytes before
-  them arrive.
+  them arrive. Ranges reached at once are merged in an order that the block
+  chooses.
 - A segment that brings nothing new is acknowledged again.
 - At most 128 connections hold buffered bytes at once. A data segment of
   another connection is dropped without an acknowledgment and counted
@@ -211,6 +217,14 @@ unconsumed byte:
   The epoch count starts from 0 in the first cycle after the core reset, and
   every segment records the epoch in which its update is applied. A
   connection can be freed up to one sweep pass after it reaches the limit.
+  Under one flow at the full header rate a pass takes 9,728 cycles (38 a
+  row) when it frees nothing, and about 20,736 cycles (81 a row) when it
+  frees every connection of the table. A connection stays old for at least
+  31 minus ``AGE_LIMIT`` epochs before its age wraps, which is 19 epochs
+  (19,456 cycles at the shortest epoch) at ``AGE_LIMIT`` 12. Where a pass
+  takes longer, a connection can be missed once its age has wrapped, and it
+  is then freed only after its age has reached the limit again, 32 epochs
+  after it first did.
 
 Queries
 -------
@@ -230,8 +244,9 @@ next segment that is walked (below) closes it the same way.
 An invalid query is counted (``INVALID_QUERY``), answered with RST and the
 connection freed (``RESETS``). No query after it is sent, even one that the
 same segment carries. In this revision a length prefix whose first byte ends
-the received data is treated the same way: the connection is reset when,
-after all complete queries of a segment are sent, exactly one byte remains.
+the received data is answered with RST and the connection freed
+(``RESETS``), without an ``INVALID_QUERY`` count. This happens when, after
+all complete queries of a segment are sent, exactly one byte remains.
 
 From the last beat of a segment that completes a query to the first beat of
 the first query that it completes on ``m_axis`` takes at most 28 cycles when
@@ -264,7 +279,8 @@ prefix that no earlier walk of its connection has read. A walk reads the
 received bytes in visits. A visit reads 64 bytes of the stream from a
 multiple of 32: the 32-byte block that holds the first byte of a query beat
 and the block after it, where beat ``j`` of a query whose first byte (after
-the prefix) is stream byte ``q`` starts at ``q + 32j``. A later query is
+the prefix) is stream byte ``q`` starts at ``q + 32j``. Stream byte ``q`` is
+the byte's TCP sequence number. A later query is
 replayed, with no visit of its own, from the visit that sends the last beat
 of the query before it, when that visit's 64 bytes hold its prefix and
 every byte of it and the visit's replays (below) cover each of its beats.
@@ -410,14 +426,16 @@ The transmit rewriter holds the resolver addresses and ports by index.
      - 256
    * - ACK
      - a passing segment with payload or FIN, or a probe below ``rcv_nxt``,
-       kept open
-     - the segment's acknowledgment number
-     - ``rcv_nxt`` after the segment
+       kept open, or a merge of held ranges whose walk sends a query
+     - the segment's acknowledgment number, for a merge that of a segment
+       applied from the one that reached the range until the merge
+     - ``rcv_nxt`` after the segment or the merge
      - 256 minus the bytes still held after the queries it completed
    * - FIN-ACK
      - the last allowed query, or a FIN
      - the segment's acknowledgment number
-     - ``rcv_nxt``, plus 1 for a FIN
+     - ``rcv_nxt``, plus 1 for a FIN. When the last allowed query and a FIN
+       at ``rcv_nxt`` come in one segment it is ``rcv_nxt + 1``.
      - 256 minus held
    * - RST
      - an invalid query or a split prefix
@@ -507,7 +525,8 @@ addresses read 0, ignore writes and answer OKAY.
      - ``RESOLVER_PORT``\ r
      - RW
      - 0
-     - bits 15:0 port, bit 31 enable
+     - bits 15:0 port, bit 31 enable. Two enabled resolvers with one
+       address and port match at the lower index.
    * - 0x060
      - ``MAX_QUERY_LENGTH``
      - RW
@@ -637,9 +656,16 @@ edges.
   reset's end may be ignored (OKAY, reads 0, writes nothing).
 - Either reset clears both halves of the bridge, so a transfer in flight is
   performed at most once and never replayed.
-- From the moment that the AHB side sees the core reset until the core is out
-  of reset, the clear has ended and the bridge is idle, every transfer to a
-  register gets an ERROR response and writes nothing.
+- From the moment that the AHB side sees the core reset, two or three
+  ``hclk`` edges after its start, until the core is out of reset, the clear
+  has ended and the bridge is idle, every transfer to a register gets an
+  ERROR response and writes nothing. The AHB side sees the core's reset and
+  clear state through two-stage synchronizers, and a transfer is judged at
+  the ``hclk`` edge that ends its address phase. A transfer whose address
+  phase ends at any of the first three ``hclk`` edges after
+  ``s_axis_tready`` rises can therefore still get ERROR. A transfer already
+  accepted and still waiting for the core gets ERROR once the AHB side sees
+  a core reset.
 
 Requests that meet
 ------------------
