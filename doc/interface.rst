@@ -54,7 +54,8 @@ Ports
      - in
      - 32
      - clk
-     - valid bytes, contiguous from lane 0
+     - valid bytes, contiguous from lane 0. Every beat but the last carries
+       32 bytes.
    * - ``s_axis_tlast``
      - in
      - 1
@@ -135,13 +136,13 @@ on the first beat:
    * - 199:184
      - TCP segment length in bytes, header included
 
-The payload length is the segment length minus (payload offset minus TCP header
-offset). The block does not read the TCP header, so a payload offset inside
-it is taken as given, and the header bytes from that offset on are payload,
-the first of them at the segment's sequence number. A frame whose payload offset lies below
-the TCP header offset or beyond the segment's end fails the checksum step
-below whatever its checksum, so it is dropped without a descriptor and
-counted (``CHECKSUM_FAIL``). A frame is taken in this order:
+The payload length is the segment length minus (payload offset minus TCP
+header offset). The block does not read the TCP header, so a payload offset
+inside it is taken as given, and the header bytes from that offset on are
+payload, the first of them at the segment's sequence number. A frame whose
+payload offset lies below the TCP header offset or beyond the segment's end
+fails the checksum step below whatever its checksum, so it is dropped without
+a descriptor and counted (``CHECKSUM_FAIL``). A frame is taken in this order:
 
 #. A frame whose destination address and port match no enabled resolver is
    dropped and counted (``NOT_RESOLVER``).
@@ -200,13 +201,17 @@ unconsumed byte:
 - At most 128 connections hold buffered bytes at once. A data segment of
   another connection is dropped without an acknowledgment and counted
   (``NO_EXTENT``), and the client resends it. A handshake ACK that carries
-  data and finds no free extent does not open the connection either.
+  data and finds no free extent does not open the connection either. An
+  extent is free for another connection once the update that consumes its
+  last byte or frees its connection is applied. A data segment that comes
+  before then is dropped as ``NO_EXTENT``.
 - A checksum failure rolls the connection back to the state before the failed
   segment and drops every later segment of that connection that is still
   waiting for its verdict, and every held range. None of them was
-  acknowledged, so the client resends them. A failure that is decided after
-  its connection was freed changes nothing, even when the same flow has
-  opened the slot again.
+  acknowledged, so the client resends them. A later segment whose update is
+  applied after the rollback is applied to the rolled-back connection and
+  counted as such. A failure that is decided after its connection was freed
+  changes nothing, even when the same flow has opened the slot again.
 - An RST at exactly ``rcv_nxt`` frees the connection without a reply. Other
   RSTs are ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
@@ -257,13 +262,12 @@ held range (an earlier out-of-order segment) is merged is an exception in
 this revision: its first beat takes at most 42 cycles when that range is
 the only one held, and at most 46, 63, 79 or 93 cycles when one, two, three
 or four held ranges must be merged in turn. Later queries of the same segment
-follow in stream order as the walk reaches them. No bound is given for them: up to
-three one-beat queries that lie, with their prefixes, in the 64 bytes that
-the first one's visit reads (below) leave on consecutive cycles, and the
-next query six or seven cycles later. The
-beats of a longer query can leave with gaps of a few
-cycles between them (``m_axis_tvalid`` low), never with another query's
-beat between them.
+follow in stream order as the walk reaches them. No bound is given for
+them. For example, up to three one-beat queries that lie, with their
+prefixes, in the 64 bytes that the first one's visit reads (below) leave on
+consecutive cycles, and the next query six or seven cycles later. The beats
+of a longer query can leave with gaps of a few cycles between them
+(``m_axis_tvalid`` low), never with another query's beat between them.
 
 Queries of one connection leave in stream order. Whole queries of different
 connections can leave in any order, since the extractor walks up to five
@@ -446,8 +450,9 @@ The transmit rewriter holds the resolver addresses and ports by index.
 The descriptors of one connection leave in the order of its segments. A
 closing descriptor can leave before the beats of the queries ahead of it have
 left ``m_axis``. A keepalive or window probe (no payload and no FIN, with a
-sequence number below ``rcv_nxt``) is acknowledged like a duplicate. A segment dropped without an
-acknowledgment (no extent, checksum, collision, unknown) gets no descriptor.
+sequence number below ``rcv_nxt``) is acknowledged like a duplicate. A segment
+dropped without an acknowledgment (no extent, checksum, collision, unknown)
+gets no descriptor.
 
 Admission messages
 ------------------
@@ -632,11 +637,12 @@ Resets
 ------
 
 Both clocks must run during either reset, and each reset must stay asserted
-for at least 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles). Each reset pin is
-sampled by its own clock. The fabric reset takes effect three ``hclk`` edges
-after ``hresetn`` falls and ends three edges after it rises. The core reset
-takes four ``clk`` edges each way, because every core unit registers its own
-copy of the synchronized reset. Below, a reset's start and end are those
+for at least 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles). ``hclk`` may stop
+while neither reset is asserted and no transfer is in flight. Each reset pin
+is sampled by its own clock. The fabric reset takes effect three ``hclk``
+edges after ``hresetn`` falls and ends three edges after it rises. The core
+reset takes four ``clk`` edges each way, because every core unit registers its
+own copy of the synchronized reset. Below, a reset's start and end are those
 edges.
 
 - ``rst_n`` resets the core: every connection, queue and register returns to
@@ -690,14 +696,18 @@ Requests that meet
     offsets 42 to 77, bytes 32 to 41 and then 47 to 51 sent back to back give
     an ACK of 52 or of 42.
   - A segment that follows one whose bytes reach a held range can be
-    acknowledged before or after that range's merge. For example, with bytes
-    40 to 49 held, bytes 0 to 44 and then 250 to 299 sent back to back give
-    the second an ACK of 45 (window 211) or of 50 (window 206).
+    acknowledged before or after that range's merge, and a checksum failure
+    of the segment behind it can drop that range or come after its merge.
+    For example, with bytes 40 to 49 held, bytes 0 to 44 and then 250 to 299
+    sent back to back give the second an ACK of 45 (window 211) or of 50
+    (window 206).
   - A segment that arrives while a close of its connection is in work (a FIN
     at ``rcv_nxt``, or the walk that sends the last allowed query or finds an
     invalid query or a split prefix) is discarded without output if it is
     applied before the close, and meets a free slot otherwise.
 
+- No bound is given for how long a merge waits behind segments of its own
+  connection.
 - The writer and the extractor can address one buffer bank in the same
   cycle. The writer goes first, read or write, unless the extractor's read
   has waited three cycles, which then goes first. The extractor

@@ -80,9 +80,13 @@ their run (`runs/index.rst`) or commit.
   first plan, check the table's admission rules, and bound each internal
   source's wait in the table (delta 32, aging 24, reassembly op 38 cycles)
   at the frozen limits. For the rate revision the pipeline model has the
-  table's hold at issue (an internal op waits at most 20 cycles) and the
-  stream model the extractor's early write-back and finish order, each with
-  copies that must fail.
+  table's hold at issue and the stream model the extractor's early
+  write-back and finish order, each with copies that must fail. In the
+  pipeline model an internal op waits at most 20 cycles, which is that
+  model's figure for its own case (one internal source on one bank, without
+  the late sweep). With all three sources and the late sweep the sources
+  model gives 83 cycles for a reassembly op, 69 for a delta and 40 for an
+  aging op at the revision's limits.
 - RTL of every unit at full size, each with a unit bench, frozen at eb8e11e
   and revised for the throughput target at c55869f.
 - The throughput target holds in the testbench: 1,000 beats and 500
