@@ -54,7 +54,8 @@ Ports
      - in
      - 32
      - clk
-     - valid bytes, contiguous from lane 0
+     - valid bytes, contiguous from lane 0. Every beat but the last carries
+       32 bytes.
    * - ``s_axis_tlast``
      - in
      - 1
@@ -135,8 +136,13 @@ on the first beat:
    * - 199:184
      - TCP segment length in bytes, header included
 
-The payload length is the segment length minus (payload offset minus TCP header
-offset). A frame is taken in this order:
+The payload length is the segment length minus (payload offset minus TCP
+header offset). The block does not read the TCP header, so a payload offset
+inside it is taken as given, and the header bytes from that offset on are
+payload, the first of them at the segment's sequence number. A frame whose
+payload offset lies below the TCP header offset or beyond the segment's end
+fails the checksum step below whatever its checksum, so it is dropped without
+a descriptor and counted (``CHECKSUM_FAIL``). A frame is taken in this order:
 
 #. A frame whose destination address and port match no enabled resolver is
    dropped and counted (``NOT_RESOLVER``).
@@ -160,8 +166,10 @@ A connection is found by a keyed Toeplitz hash of the client address, the
 resolver address, the client port and the resolver port (96 input bits in that
 order, most significant bit first, against the 128-bit flow key). The hash's
 bits 10:0 are the connection index and bits 26:11 the flow tag. Two flows with
-one index share the slot: the second is dropped and counted (``COLLISION``)
-while the first holds it.
+one index and different tags share the slot: the second is dropped and
+counted (``COLLISION``) while the first holds it. Two flows whose hashes agree
+in bits 26:0 are one flow to the block: the second's segments are applied to
+the first's connection.
 
 The cookie is SipHash-2-4 over 16 message bytes, the client address, the
 resolver address, the client port, the resolver port and the client's initial
@@ -187,27 +195,41 @@ unconsumed byte:
   Up to ``HOLES_PER_CONN`` (4) ranges are held per connection, from a pool of
   512. A segment that finds no hole slot or no pool descriptor is dropped and
   acknowledged (``OUTSIDE``). Held ranges are merged once the bytes before
-  them arrive.
+  them arrive. Ranges reached at once are merged in an order that the block
+  chooses.
 - A segment that brings nothing new is acknowledged again.
 - At most 128 connections hold buffered bytes at once. A data segment of
   another connection is dropped without an acknowledgment and counted
   (``NO_EXTENT``), and the client resends it. A handshake ACK that carries
-  data and finds no free extent does not open the connection either.
+  data and finds no free extent does not open the connection either. An
+  extent is free for another connection once the update that consumes its
+  last byte or frees its connection is applied. A data segment that comes
+  before then is dropped as ``NO_EXTENT``.
 - A checksum failure rolls the connection back to the state before the failed
   segment and drops every later segment of that connection that is still
   waiting for its verdict, and every held range. None of them was
-  acknowledged, so the client resends them. A failure that is decided after
-  its connection was freed changes nothing, even when the same flow has
-  opened the slot again.
+  acknowledged, so the client resends them. A later segment whose update is
+  applied after the rollback is applied to the rolled-back connection and
+  counted as such. A failure that is decided after its connection was freed
+  changes nothing, even when the same flow has opened the slot again.
 - An RST at exactly ``rcv_nxt`` frees the connection without a reply. Other
   RSTs are ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
-  complete queries before it have been sent, and the connection is freed.
+  complete queries before it have reached the egress register, and the
+  connection is freed.
 - A connection with no segment for ``AGE_LIMIT`` epochs is freed silently and
   counted (``AGED``). Epochs count only cycles in which no output is held off.
   The epoch count starts from 0 in the first cycle after the core reset, and
   every segment records the epoch in which its update is applied. A
   connection can be freed up to one sweep pass after it reaches the limit.
+  Under one flow at the full header rate a pass takes 9,728 cycles (38 a
+  row) when it frees nothing, and about 20,736 cycles (81 a row) when it
+  frees every connection of the table. A connection stays old for at least
+  31 minus ``AGE_LIMIT`` epochs before its age wraps, which is 19 epochs
+  (19,456 cycles at the shortest epoch) at ``AGE_LIMIT`` 12. Where a pass
+  takes longer, a connection can be missed once its age has wrapped, and it
+  is then freed only after its age has reached the limit again, 32 epochs
+  after it first did.
 
 Queries
 -------
@@ -227,8 +249,9 @@ next segment that is walked (below) closes it the same way.
 An invalid query is counted (``INVALID_QUERY``), answered with RST and the
 connection freed (``RESETS``). No query after it is sent, even one that the
 same segment carries. In this revision a length prefix whose first byte ends
-the received data is treated the same way: the connection is reset when,
-after all complete queries of a segment are sent, exactly one byte remains.
+the received data is answered with RST and the connection freed
+(``RESETS``), without an ``INVALID_QUERY`` count. This happens when, after
+all complete queries of a segment are sent, exactly one byte remains.
 
 From the last beat of a segment that completes a query to the first beat of
 the first query that it completes on ``m_axis`` takes at most 28 cycles when
@@ -239,13 +262,12 @@ held range (an earlier out-of-order segment) is merged is an exception in
 this revision: its first beat takes at most 42 cycles when that range is
 the only one held, and at most 46, 63, 79 or 93 cycles when one, two, three
 or four held ranges must be merged in turn. Later queries of the same segment
-follow in stream order as the walk reaches them. No bound is given for them: up to
-three one-beat queries that lie, with their prefixes, in the 64 bytes that
-the first one's visit reads (below) leave on consecutive cycles, and the
-next query six or seven cycles later. The
-beats of a longer query can leave with gaps of a few
-cycles between them (``m_axis_tvalid`` low), never with another query's
-beat between them.
+follow in stream order as the walk reaches them. No bound is given for
+them. For example, up to three one-beat queries that lie, with their
+prefixes, in the 64 bytes that the first one's visit reads (below) leave on
+consecutive cycles, and the next query six or seven cycles later. The beats
+of a longer query can leave with gaps of a few cycles between them
+(``m_axis_tvalid`` low), never with another query's beat between them.
 
 Queries of one connection leave in stream order. Whole queries of different
 connections can leave in any order, since the extractor walks up to five
@@ -261,7 +283,8 @@ prefix that no earlier walk of its connection has read. A walk reads the
 received bytes in visits. A visit reads 64 bytes of the stream from a
 multiple of 32: the 32-byte block that holds the first byte of a query beat
 and the block after it, where beat ``j`` of a query whose first byte (after
-the prefix) is stream byte ``q`` starts at ``q + 32j``. A later query is
+the prefix) is stream byte ``q`` starts at ``q + 32j``. Stream byte ``q`` is
+the byte's TCP sequence number. A later query is
 replayed, with no visit of its own, from the visit that sends the last beat
 of the query before it, when that visit's 64 bytes hold its prefix and
 every byte of it and the visit's replays (below) cover each of its beats.
@@ -407,14 +430,16 @@ The transmit rewriter holds the resolver addresses and ports by index.
      - 256
    * - ACK
      - a passing segment with payload or FIN, or a probe below ``rcv_nxt``,
-       kept open
-     - the segment's acknowledgment number
-     - ``rcv_nxt`` after the segment
+       kept open, or a merge of held ranges whose walk sends a query
+     - the segment's acknowledgment number, for a merge that of a segment
+       applied from the one that reached the range until the merge
+     - ``rcv_nxt`` after the segment or the merge
      - 256 minus the bytes still held after the queries it completed
    * - FIN-ACK
      - the last allowed query, or a FIN
      - the segment's acknowledgment number
-     - ``rcv_nxt``, plus 1 for a FIN
+     - ``rcv_nxt``, plus 1 for a FIN. When the last allowed query and a FIN
+       at ``rcv_nxt`` come in one segment it is ``rcv_nxt + 1``.
      - 256 minus held
    * - RST
      - an invalid query or a split prefix
@@ -423,9 +448,11 @@ The transmit rewriter holds the resolver addresses and ports by index.
      - 0
 
 The descriptors of one connection leave in the order of its segments. A
-keepalive or window probe (no payload and no FIN, with a sequence number below
-``rcv_nxt``) is acknowledged like a duplicate. A segment dropped without an
-acknowledgment (no extent, checksum, collision, unknown) gets no descriptor.
+closing descriptor can leave before the beats of the queries ahead of it have
+left ``m_axis``. A keepalive or window probe (no payload and no FIN, with a
+sequence number below ``rcv_nxt``) is acknowledged like a duplicate. A segment
+dropped without an acknowledgment (no extent, checksum, collision, unknown)
+gets no descriptor.
 
 Admission messages
 ------------------
@@ -503,7 +530,8 @@ addresses read 0, ignore writes and answer OKAY.
      - ``RESOLVER_PORT``\ r
      - RW
      - 0
-     - bits 15:0 port, bit 31 enable
+     - bits 15:0 port, bit 31 enable. Two enabled resolvers with one
+       address and port match at the lower index.
    * - 0x060
      - ``MAX_QUERY_LENGTH``
      - RW
@@ -584,7 +612,8 @@ verdict is released.
      - data segments dropped for want of buffer
    * - 9
      - ``OUTSIDE``
-     - segments beyond the window or without a hole slot
+     - segments beyond the window or without a hole slot, RSTs not at
+       ``rcv_nxt``, and empty segments above ``rcv_nxt``
    * - 10
      - ``QUERIES``
      - queries sent
@@ -608,29 +637,41 @@ Resets
 ------
 
 Both clocks must run during either reset, and each reset must stay asserted
-for at least 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles). Each reset pin is
-sampled by its own clock. The fabric reset takes effect three ``hclk`` edges
-after ``hresetn`` falls and ends three edges after it rises. The core reset
-takes four ``clk`` edges each way, because every core unit registers its own
-copy of the synchronized reset. Below, a reset's start and end are those
+for at least 16 ``hclk`` cycles (40 ns, 43 ``clk`` cycles). ``hclk`` may stop
+while neither reset is asserted and no transfer is in flight. Each reset pin
+is sampled by its own clock. The fabric reset takes effect three ``hclk``
+edges after ``hresetn`` falls and ends three edges after it rises. The core
+reset takes four ``clk`` edges each way, because every core unit registers its
+own copy of the synchronized reset. Below, a reset's start and end are those
 edges.
 
 - ``rst_n`` resets the core: every connection, queue and register returns to
-  its reset value. Within four ``clk`` edges of its assertion
-  ``s_axis_tready``, ``m_axis_tvalid``, ``rsp_valid`` and ``adm_valid`` are
-  low and stay low until four edges after its release. The table is then
-  cleared in 256 cycles, and ``s_axis_tready`` rises when the clear ends. The
-  first beat offered in that cycle is taken.
-- ``hresetn`` resets the AHB side and the bridge. ``ahb_hreadyout`` is high and
-  ``ahb_hresp`` OKAY during it. The core and its registers keep their state.
-  The first transfer whose address phase follows the reset's end is served
-  normally. A transfer between the pin's release and the reset's end may be
-  ignored (OKAY, reads 0, writes nothing).
+  its reset value. The port registers clear one edge after the units'
+  copies, so within five ``clk`` edges of its assertion ``s_axis_tready``,
+  ``m_axis_tvalid``, ``rsp_valid`` and ``adm_valid`` are low, and they stay
+  low through the reset and the table clear after it.
+  ``s_axis_tready`` rises with the 261st ``clk`` edge after ``rst_n`` rises,
+  the 256-cycle clear included. The first beat offered in that cycle is
+  taken.
+- ``hresetn`` resets the AHB side and the bridge. ``ahb_hreadyout`` is high
+  and ``ahb_hresp`` OKAY from the fourth ``hclk`` edge after ``hresetn`` falls
+  until the reset ends. Before that edge an ERROR response in progress, or a
+  random power-up state, can still show. The core and its registers keep
+  their state. The first transfer whose address phase follows the reset's
+  end is served normally. A transfer between the pin's release and the
+  reset's end may be ignored (OKAY, reads 0, writes nothing).
 - Either reset clears both halves of the bridge, so a transfer in flight is
   performed at most once and never replayed.
-- From the moment that the AHB side sees the core reset until the core is out
-  of reset, the clear has ended and the bridge is idle, every transfer to a
-  register gets an ERROR response and writes nothing.
+- From the moment that the AHB side sees the core reset, two or three
+  ``hclk`` edges after its start, until the core is out of reset, the clear
+  has ended and the bridge is idle, every transfer to a register gets an
+  ERROR response and writes nothing. The AHB side sees the core's reset and
+  clear state through two-stage synchronizers, and a transfer is judged at
+  the ``hclk`` edge that ends its address phase. A transfer whose address
+  phase ends at any of the first three ``hclk`` edges after
+  ``s_axis_tready`` rises can therefore still get ERROR. A transfer already
+  accepted and still waiting for the core gets ERROR once the AHB side sees
+  a core reset.
 
 Requests that meet
 ------------------
@@ -638,23 +679,35 @@ Requests that meet
 - Segments of one connection are applied in arrival order, and each sees the
   changes of the one before it.
 - A segment's update and an internal update of the same connection (merge,
-  rollback, consumption, aging) are applied one after the other in
-  an order that the block chooses. The outcome is the same either way, with
-  four exceptions. Aging a connection and a new segment of it can meet: aging
-  wins if it is applied first, and the segment then reopens the slot as a
-  handshake. A segment that carries bytes beyond the last advertised right
-  edge can meet a consumption of its connection: those bytes are accepted up
-  to the edge that the consumption moves if it is applied first, and dropped
-  beyond the old edge otherwise. A segment that needs a hole slot while all
-  ``HOLES_PER_CONN`` ranges are held can meet the merge that frees one: it is
-  held if the merge is applied first, and otherwise dropped and counted
-  (``OUTSIDE``) with an ACK of the old ``rcv_nxt``. For example, with four
-  5-byte ranges held at offsets 42 to 77, bytes 32 to 41 and then 47 to 51
-  sent back to back give an ACK of 52 or of 42. Last, a segment that
-  follows one whose bytes reach a held range can be acknowledged before or
-  after that range's merge: with bytes 40 to 49 held, bytes 0 to 44 and
-  then 250 to 299 sent back to back give the second an ACK of 45 (window
-  211) or of 50 (window 206).
+  rollback, consumption, aging) are applied one after the other in an order
+  that the block chooses. The outcome is the same either way, with five
+  exceptions:
+
+  - Aging a connection and a new segment of it can meet. Aging wins if it is
+    applied first, and the segment then reopens the slot as a handshake.
+  - A segment that carries bytes beyond the last advertised right edge can
+    meet a consumption of its connection. Those bytes are accepted up to the
+    edge that the consumption moves if it is applied first, and dropped
+    beyond the old edge otherwise.
+  - A segment that needs a hole slot while all ``HOLES_PER_CONN`` ranges are
+    held can meet the merge that frees one. It is held if the merge is
+    applied first, and otherwise dropped and counted (``OUTSIDE``) with an
+    ACK of the old ``rcv_nxt``. For example, with four 5-byte ranges held at
+    offsets 42 to 77, bytes 32 to 41 and then 47 to 51 sent back to back give
+    an ACK of 52 or of 42.
+  - A segment that follows one whose bytes reach a held range can be
+    acknowledged before or after that range's merge, and a checksum failure
+    of the segment behind it can drop that range or come after its merge.
+    For example, with bytes 40 to 49 held, bytes 0 to 44 and then 250 to 299
+    sent back to back give the second an ACK of 45 (window 211) or of 50
+    (window 206).
+  - A segment that arrives while a close of its connection is in work (a FIN
+    at ``rcv_nxt``, or the walk that sends the last allowed query or finds an
+    invalid query or a split prefix) is discarded without output if it is
+    applied before the close, and meets a free slot otherwise.
+
+- No bound is given for how long a merge waits behind segments of its own
+  connection.
 - The writer and the extractor can address one buffer bank in the same
   cycle. The writer goes first, read or write, unless the extractor's read
   has waited three cycles, which then goes first. The extractor
