@@ -32,37 +32,37 @@ uncertainty_ns = [0.010, 0.030]
 
 [[timing.port]]
 name = ["s_axis_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = ["m_axis_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["rsp_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["adm_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.510]
 output_ns = [0.0, 0.510]
 
 [[timing.port]]
 name = ["ahb_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_*"]
-modes = ["shift"]
+modes = ["func", "shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
