@@ -288,3 +288,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.8 x 372.1
      - ``20_placement.rst``
+   * - 21
+     - c55869f (rate revision)
+     - global placement without the timing loop, placement repair and scan stitching, early sign-off
+     - -14,480 placed, -3,579.5 after repair (CI placement)
+     - -31,336, -29,765
+     - not run
+     - not run
+     - not run
+     - 265.8 x 372.1
+     - ``21_port_budgets.rst``
