@@ -67,7 +67,7 @@ their run (`runs/index.rst`) or commit.
 | Bench | every run passes | 12 of 12 runs pass, with the cases of design review rows 63 to 82 (measured on 788a5f2, whose RTL is that of c55869f); every unit bench passes, the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | top-level runs and unit benches one by one; `signoff run --only lock,design,bench,coverage,mutants` last at c55869f |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20; survivors in `doc/verification.rst` | CI on a clean clone of c55869f |
 | Coverage | 90% of lines and branches | 99.7% of lines and 99.3% of branches | CI on a clean clone of c55869f |
-| Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets, which the locked limits do not give; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
+| Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
 | | | `make signoff` on run 16's layout, 4 h 51 min: 14 groups pass (lock, size, structure, design, equiv, crossings, rtl, placement, parasitics, corners, grid, exceptions, constrained, macros); bench, coverage, mutants, gatesim, power, IR and the throughput goals stop at the workload's rate; slack (setup -95.8 ps, hold -25.0 ps at FF), electrical (97 pins over the slew limit at SS), drc, lvs, routing (3 of 43 items; M3 corner spacing 11,193 and more) and sdc fail; clocks passes every item and failed only on a stale pending row, now removed; record has no recorded run | run 16 |
 
 ### Closed
@@ -111,8 +111,9 @@ their run (`runs/index.rst`) or commit.
   lock,design,bench,coverage,mutants` on a clean clone of c55869f.
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
-  and Liberty view for each corner from that layout. These views are of a
-  layout that is not signed off. On run 16's layout, from a clean clone
+  and Liberty view for each corner from that layout, in the functional mode
+  only (the target now writes both modes). These views are of a layout that
+  is not signed off. On run 16's layout, from a clean clone
   with two detailed-route iterations and no ECO repair, the whole sign-off
   run reported every group (4 h 51 min), and its misses stand in
   `signoff/pending`.
@@ -191,8 +192,11 @@ their run (`runs/index.rst`) or commit.
 - The design is 3 times the size estimate of the requirements, and its
   148,234 logic cells are within 1.2% of sign-off's size bar (1.5 times the
   planned 100,000 cells).
-- The locked limits give no port budgets for the scan ports, or for the
-  functional ports in the shift mode (`signoff/pending`).
+- The locked limits give every port a budget in both modes, the scan ports
+  40% of their clock's period and the functional ports their budgets in ps.
+  The early run passes the sdc group on the stitched CI placement (run 21).
+  The whole run's sdc items, and `make handoff` with its views of both modes,
+  need a routed layout of the present RTL, which has not been made.
 
 ## Layout of the repository
 
@@ -226,5 +230,5 @@ pytest, and `rumur` for `make model`.
 | `make flow` | synthesis, floorplan, taps, power grid and global placement |
 | `make signoff` | every stage to GDS, then `signoff run signoff/toe.toml` and the own checks |
 | `make clock-map` | a picture of the core clock sinks coloured by arrival at global route |
-| `make handoff` | GDS, netlist, LEF, SDC, and a SPEF and a Liberty view per corner from the final layout |
+| `make handoff` | GDS, netlist, LEF, the SDC of each mode, a SPEF per corner and a Liberty view per mode and corner from the final layout |
 | `make model` | the three Murphi models in ten runs (outside CI, about 15 minutes) |
