@@ -203,8 +203,9 @@ unconsumed byte:
   (``NO_EXTENT``), and the client resends it. A handshake ACK that carries
   data and finds no free extent does not open the connection either. An
   extent is free for another connection once the update that consumes its
-  last byte or frees its connection is applied. A data segment that comes
-  before then is dropped as ``NO_EXTENT``.
+  last byte or frees its connection is applied, or, after an RST at
+  ``rcv_nxt``, once the extractor has ended the connection's walks. A data
+  segment that comes before then is dropped as ``NO_EXTENT``.
 - A checksum failure rolls the connection back to the state before the failed
   segment and drops every later segment of that connection that is still
   waiting for its verdict, and every held range. None of them was
@@ -212,8 +213,11 @@ unconsumed byte:
   applied after the rollback is applied to the rolled-back connection and
   counted as such. A failure that is decided after its connection was freed
   changes nothing, even when the same flow has opened the slot again.
-- An RST at exactly ``rcv_nxt`` frees the connection without a reply. Other
-  RSTs are ignored.
+- An RST at exactly ``rcv_nxt`` frees the connection without a reply, when
+  its header is applied and before its checksum is checked, so the flow's
+  next segment finds the slot free. A checksum failure of the RST, or of an
+  earlier segment decided after it, does not bring the connection back.
+  Other RSTs are ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
   complete queries before it have reached the egress register, and the
   connection is freed.
