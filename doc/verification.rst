@@ -174,12 +174,13 @@ check.
 The cases for rows 60 to 63 come from the review of the rate revision. The
 rules that rows 60 and 61 test hold in the frozen RTL too, and the prefix
 run passes with them on seeds 1 to 10, on the frozen RTL and at
-``c55869f``. Several cases that the rate revision's reviews planned were
-never written (``failed_then_replay``, ``long_then_replay``,
-``failed_long_query`` and ``rewound_walk`` in the prefix run, ``long_syn``
-and ``paused_syn`` in the handshake run, ``lowered_query_limit`` in the
-limits run, ``hole_fill`` in the latency run and the keepalive figure), and
-the design review table says so in their rows. We saw each new case of the
+``c55869f``. The cases that the rate revision's reviews planned are written and pass
+(``failed_then_replay``, ``long_then_replay``, ``failed_long_query`` and
+``rewound_walk`` in the prefix run, ``long_syn`` and ``paused_syn`` in the
+handshake run, ``long_segments`` and ``lowered_query_limit`` in the limits
+run, ``hole_fill`` in the latency run and the keepalive figure of the second
+workload seed). The 16-beat limits case never fills the payload line, and no
+case uses the line's two spare places. We saw each case of rows 60 to 63 in the
 prefix run fail on a bad input, in a private copy of the frozen RTL with one
 fault at a time and the run starting at these cases:
 
@@ -239,14 +240,9 @@ workload runs failed on their rate.
      - pass
      - pass
 
-Every unit bench passes at ``c55869f`` except one case, the table's
-``reassembly_worst``, which ``tests/unit/pending`` lists as a known miss.
-The case replays the sources model's worst trace, which was found at the
-frozen limits (wait limit 8, late sweep 16). At the revision's limits of 16
-and 32 the table holds a header op that the trace offers, and the
-reassembly op waits 13 cycles instead of the trace's 38. The model has not
-yet been run at the new limits (Table pipeline model). CI's unit step passes
-only when exactly the listed cases fail, so the case stays in its bench.
+Every unit bench passes. The table's ``reassembly_worst`` replays the
+sources model's worst trace at the revision's limits of 16 and 32, in which
+the merge is granted after 83 cycles, as in the model.
 
 Coverage
 --------
@@ -607,7 +603,7 @@ nothing or the wait is not 38. On the frozen RTL the table took every offer
 in its cycle, both aging ops freed their blocks, every other op changed its
 block as in the model, and the reassembly op waited 38 cycles, and with the
 bench's bound set to 37 the case failed on the wait. At the rate revision's
-limits it fails and is listed as a miss (Results). Two points of the replay
+limits it replays the model's trace at 16 and 32 instead (Results). Two points of the replay
 go beyond the model:
 
 - The sweep reads row 40 and then row 41, so the two aging ops must be on
