@@ -62,6 +62,7 @@ module toe_extract
     flow_tag_t tag;
     seq_t rcv_nxt;
     logic [3:0] last_cell;                        // cell of the last held byte, stream bits 8:5
+    logic extent_valid;
     extent_t extent;
     logic [8:0] first;                            // snapshot first unconsumed byte, low bits
     logic [3:0] queries;
@@ -250,6 +251,7 @@ module toe_extract
     incoming.tag = event_in.after.tag;
     incoming.rcv_nxt = event_in.after.rcv_nxt;
     incoming.last_cell = 4'((event_in.after.rcv_nxt[8:0] - 9'd1) >> 5);
+    incoming.extent_valid = event_in.after.extent_valid;
     incoming.extent = event_in.after.extent;
     incoming.first = event_in.after.rcv_nxt[8:0] - event_in.after.held;
     incoming.queries = event_in.after.queries;
@@ -381,13 +383,16 @@ module toe_extract
     assign walk = candidate.opened
                 | (candidate_remaining[c][8:1] != '0 & (!candidate_length_known[c] | !behind[8]));
 
+    // An RST at rcv_nxt freed its block in the table and left the extent
+    // taken, so its event releases the extent even when it failed, was
+    // voided or meets a close in work.
     always_comb begin
       if (!candidate.counted) begin
         candidate_category[c] = CLASS_DROP;
-      end else if (!candidate.good | closing) begin
-        candidate_category[c] = CLASS_RETIRE;
       end else if (candidate.rst) begin
         candidate_category[c] = CLASS_SILENT;
+      end else if (!candidate.good | closing) begin
+        candidate_category[c] = CLASS_RETIRE;
       end else if (walk) begin
         candidate_category[c] = CLASS_WALK;
       end else if (candidate_remaining[c] == 9'd1) begin
@@ -2084,7 +2089,10 @@ module toe_extract
       delta_next.served = '0;
       delta_next.admit = 1'b0;
       case (class_category)
-        CLASS_SILENT: delta_next.close = CLOSE_SILENT;
+        CLASS_SILENT: begin
+          delta_next.close = CLOSE_SILENT;
+          delta_next.value = seq_t'({head.extent_valid, head.extent});
+        end
         CLASS_SPLIT: delta_next.close = CLOSE_RESET;
         default: delta_next.close = CLOSE_FIN;
       endcase

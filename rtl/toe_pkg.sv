@@ -117,7 +117,7 @@ package toe_pkg;
     logic tracked;                                // the connection gets or keeps an extractor entry
     logic opened;                                 // this op opened the block
     logic fin;                                    // FIN accepted in order
-    logic rst;                                    // RST accepted at rcv_nxt
+    logic rst;                                    // RST accepted at rcv_nxt, which freed the block
     logic carried;                                // payload or FIN: the event is acknowledged
     seq_t rcv_before;                             // rcv_nxt that the op read
     logic hole_taken;
@@ -125,6 +125,7 @@ package toe_pkg;
     seq_t hole_start;
     seq_t hole_end;
     logic extent_taken;
+    logic [HOLES_PER_CONN-1:0] holes_freed_valid; // RST: slots of after.hole_slot freed with the block
     snapshot_t after;
   } header_result_t;
 
@@ -140,14 +141,14 @@ package toe_pkg;
     CLOSE_NONE = 2'd0,
     CLOSE_FIN = 2'd1,                             // free the block, FIN-ACK was sent
     CLOSE_RESET = 2'd2,                           // free the block, RST was sent
-    CLOSE_SILENT = 2'd3                           // free the block, nothing sent
+    CLOSE_SILENT = 2'd3                           // release the extent of a block that an RST freed
   } close_action_t;
 
   typedef struct packed {
     internal_kind_t kind;
     conn_index_t index;
     flow_tag_t tag;
-    seq_t value;                                  // rollback: rcv_before, merge: range end
+    seq_t value;                                  // rollback: rcv_before, merge: range end, silent close: {extent_valid, extent}
     hole_index_t hole;                            // merge: pool index
     logic drop_open;                              // rollback of the op that opened the block
     logic [8:0] consumed;                         // delta: bytes consumed

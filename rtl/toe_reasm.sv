@@ -156,7 +156,9 @@ module toe_reasm
 
   // ALLOCATORS
   // The eight cells of an extent are always taken and released together, so
-  // the free-cell bitmap keeps one flop for each extent.
+  // the free-cell bitmap keeps one flop for each extent. Holes come back from
+  // internal results and from the header result of an RST that freed its
+  // block, which never arrive in the same cycle.
   logic [EXTENTS-1:0] extent_release;
   logic [POOL_HOLES-1:0] hole_release;
   extent_t freed_extent;
@@ -164,8 +166,16 @@ module toe_reasm
   hole_index_t [HOLES_PER_CONN-1:0] freed_hole;
 
   assign freed_extent = internal_result.extent;
-  assign freed_valid = internal_result.holes_freed_valid & {HOLES_PER_CONN{internal_valid}};
-  assign freed_hole = internal_result.holes_freed;
+
+  always_comb begin
+    if (result_valid) begin
+      freed_valid = result.holes_freed_valid;
+      freed_hole = result.after.hole_slot;
+    end else begin
+      freed_valid = internal_result.holes_freed_valid & {HOLES_PER_CONN{internal_valid}};
+      freed_hole = internal_result.holes_freed;
+    end
+  end
 
   always_comb begin
     extent_release = '0;

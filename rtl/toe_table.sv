@@ -179,6 +179,8 @@ module toe_table
   logic done_merged;
   logic [HOLES_PER_CONN-1:0] done_freed_mask;
   logic done_extent_freed;
+  logic done_extent_from_word;
+  extent_t done_word_extent;
 
   // BANK OCCUPANCY
   // An op outside a header slot may use a bank only while none of its ops is
@@ -905,6 +907,7 @@ module toe_table
     logic [8:0] window;
     logic write;
     logic rcv_from_word;
+    logic extent_from_word;
     logic extent_take;
     logic hole_take;
     segment_kind_t segment_kind;
@@ -1095,6 +1098,7 @@ module toe_table
       .window_next(outcome[source].window),
       .write(outcome[source].write),
       .rcv_from_word(outcome[source].rcv_from_word),
+      .extent_from_word(outcome[source].extent_from_word),
       .extent_take(outcome[source].extent_take),
       .hole_take(outcome[source].hole_take),
       .segment_kind(outcome[source].segment_kind),
@@ -1230,6 +1234,8 @@ module toe_table
     done_merged <= chosen.merged;
     done_freed_mask <= chosen.freed_mask;
     done_extent_freed <= chosen.extent_freed;
+    done_extent_from_word <= chosen.extent_from_word;
+    done_word_extent <= second_op.word[6:0];
   end
 
   // The bypass takes its own copy of the block, so that the loop through
@@ -1248,10 +1254,15 @@ module toe_table
   end
 
   // OUTPUTS
+  // The snapshot of an RST that freed its block shows the incarnation that
+  // the RST ended, so that a rollback of the RST carries the old connection's
+  // tag and misses a connection that the flow has opened since.
   snapshot_t done_snapshot;
+  logic [INCARNATION_BITS-1:0] snapshot_incarnation;
 
+  assign snapshot_incarnation = done_cb.incarnation - INCARNATION_BITS'(done_rst);
   assign done_snapshot.state = done_cb.state;
-  assign done_snapshot.tag = seen_tag(done_cb.tag, done_cb.incarnation, 1'b0);
+  assign done_snapshot.tag = seen_tag(done_cb.tag, snapshot_incarnation, 1'b0);
   assign done_snapshot.rcv_nxt = done_cb.rcv_nxt;
   assign done_snapshot.held = done_cb.held;
   assign done_snapshot.extent_valid = done_cb.extent_valid;
@@ -1282,6 +1293,7 @@ module toe_table
   assign result.hole_start = done_hole_start;
   assign result.hole_end = done_hole_end;
   assign result.extent_taken = done_extent_taken;
+  assign result.holes_freed_valid = done_freed_mask;
   assign result.after = done_snapshot;
 
   assign internal_valid = done_valid && !done_header;
@@ -1292,7 +1304,7 @@ module toe_table
   assign internal_result.holes_freed_valid = done_freed_mask;
   assign internal_result.holes_freed = done_cb.hole_slot;
   assign internal_result.extent_freed = done_extent_freed;
-  assign internal_result.extent = done_cb.extent;
+  assign internal_result.extent = done_extent_from_word ? done_word_extent : done_cb.extent;
   assign internal_result.rcv_before = done_rcv_before;
   assign internal_result.after = done_snapshot;
 

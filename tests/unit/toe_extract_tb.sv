@@ -163,6 +163,8 @@ module toe_extract_tb;
   bit conn_fin [CONNECTIONS];
   bit conn_rst [CONNECTIONS];
   bit conn_rst_alone [CONNECTIONS];               // the RST comes in a segment of its own
+  int conn_rst_verdict [CONNECTIONS];             // the RST's event passes (0), failed (1) or is voided (2)
+  int silent_releases [CONNECTIONS];              // silent closes that carried the connection's extent
   int conn_probes [CONNECTIONS];
   int conn_after [CONNECTIONS];                   // sends nothing before this connection's extent is released
   bit conn_released [CONNECTIONS];
@@ -259,6 +261,7 @@ module toe_extract_tb;
     conn_fin[c] = 1'b0;
     conn_rst[c] = 1'b0;
     conn_rst_alone[c] = 1'b0;
+    conn_rst_verdict[c] = 0;
     conn_probes[c] = 0;
     conn_after[c] = -1;
     conn_released[c] = 1'b0;
@@ -308,6 +311,14 @@ module toe_extract_tb;
     bit header_good;
     int held;
 
+    // The table freed the block of an accepted RST and left its extent to the
+    // silent close, so the close is sent whatever the event's verdict and
+    // whether or not a close of the connection is in work.
+    if (c >= 0 && e.rst && e.tracked) begin
+      ref_closing[c] = 1'b1;
+      ref_deltas[c]++;
+      return;
+    end
     if (c < 0 || !e.pass || e.void_entry || ref_closing[c]) begin
       return;
     end
@@ -318,11 +329,6 @@ module toe_extract_tb;
       ref_first[c] = e.after.rcv_nxt - 32'(e.after.held);
       ref_served[c] = int'(e.after.queries);
       ref_admitted[c] = e.after.admitted;
-    end
-    if (e.rst) begin
-      ref_closing[c] = 1'b1;
-      ref_deltas[c]++;
-      return;
     end
     consumed = 0;
     closed = 1'b0;
@@ -566,6 +572,14 @@ module toe_extract_tb;
         cb_admitted[c] |= op.admit;
         if (op.close != CLOSE_NONE) begin
           cb_closed[c] = 1'b1;
+        end
+        if (op.close == CLOSE_SILENT) begin
+          if (op.value != {24'd0, 1'b1, 7'(conn_extent[c])} || op.consumed != 0 || op.served != 0 || op.admit) begin
+            $display("ERROR cycle %0d: silent close of connection %0d carries %h, expected extent %0d", cycle, c,
+                     op.value, conn_extent[c]);
+            errors++;
+          end
+          silent_releases[c]++;
         end
         internal_valid = 1'b1;
         internal_result = '0;
@@ -953,7 +967,7 @@ module toe_extract_tb;
             end
             next_result = r;
             next_result_valid = 1'b1;
-            queue_event(c, r, 1'b1, 1'b0);
+            queue_event(c, r, !(r.rst && conn_rst_verdict[c] != 0), r.rst && conn_rst_verdict[c] == 2);
             turn = c + 1;
             last_offer = cycle;
             break;
@@ -1051,6 +1065,7 @@ module toe_extract_tb;
       event_lag[c] = 0;
       ref_deltas[c] = 0;
       returned_deltas[c] = 0;
+      silent_releases[c] = 0;
       accept_cycle_of[c] = -1;
       beat_cycle_of[c] = -1;
     end
@@ -1203,6 +1218,33 @@ module toe_extract_tb;
     conn_rst[2] = 1'b1;
     segment_size = 24;
     run_traffic("limit_fin_rst", 4000);
+
+    // An RST at rcv_nxt freed its block in the table, so its event must send
+    // the silent close with the extent when it passed, failed its checksum,
+    // was voided, or met the close of an invalid query in work.
+    clear_connections();
+    for (int c = 0; c < 5; c++) begin
+      open_connection(c);
+      add_query(c, 20 + c, c == 3 ? 1 : 0);
+      conn_rst[c] = 1'b1;
+      conn_rst_alone[c] = 1'b1;
+    end
+    conn_rst_verdict[1] = 1;
+    conn_rst_verdict[2] = 2;
+    conn_rst_verdict[4] = 1;
+    // Connection 3's events wait long enough for its RST to be sent behind
+    // the invalid query.
+    event_lag[3] = 24;
+    segment_size = 30;
+    fixed_size = 1;
+    run_traffic("rst_releases_extent", 3000);
+    fixed_size = 0;
+    for (int c = 0; c < 5; c++) begin
+      if (silent_releases[c] != 1) begin
+        late_failure("rst_releases_extent", $sformatf("connection %0d sent %0d silent closes, expected 1", c,
+                                                      silent_releases[c]));
+      end
+    end
 
     // backpressure on every output and slow reader grants
     clear_connections();

@@ -1035,6 +1035,8 @@ module toe_reasm_tb;
     int ready_misses;
     bit unique_ok;
     internal_result_t value;
+    header_result_t reset_result;
+    header_result_t plain_result;
 
     taken = 0;
     ready_misses = 0;
@@ -1144,6 +1146,42 @@ module toe_reasm_tb;
       step(3);
     end
     check(taken == 3 && seen_hole[3] && seen_hole[511] && seen_hole[256], "holes: exactly the freed descriptors are retaken");
+
+    // The header result of an RST at rcv_nxt returns the descriptors that it
+    // marks, taken from its snapshot's hole slots. Another header result
+    // with slots listed returns none.
+    foreach (seen_hole[hole]) begin
+      seen_hole[hole] = 1'b0;
+    end
+    reset_result = make_result(61, SEG_IN_ORDER, 16'h0610, 900, 900);
+    reset_result.rst = 1'b1;
+    reset_result.carried = 1'b0;
+    reset_result.after.state = CB_FREE;
+    reset_result.after.hole_count = 3'd3;
+    reset_result.after.hole_slot[0] = 9'd17;
+    reset_result.after.hole_slot[1] = 9'd300;
+    reset_result.after.hole_slot[2] = 9'd444;
+    reset_result.holes_freed_valid = 4'b0101;
+    plain_result = make_result(62, SEG_IN_ORDER, 16'h0620, 900, 910);
+    plain_result.after.hole_count = 3'd2;
+    plain_result.after.hole_slot[0] = 9'd5;
+    plain_result.after.hole_slot[1] = 9'd6;
+    segment(reset_result, 1600);
+    segment(plain_result, 1601);
+    step(40);
+    taken = 0;
+    while (hole_available && taken < 8) begin
+      if (cycle % 2 == 1) begin
+        step();
+      end
+      seen_hole[hole_next] = 1'b1;
+      hole_take = 1'b1;
+      step();
+      hole_take = 1'b0;
+      taken++;
+      step(3);
+    end
+    check(taken == 2 && seen_hole[17] && seen_hole[444], "holes: an RST's header result returns the descriptors it marks");
 
     // A release that arrives between two takes two cycles apart, with one or
     // two indices ready at the first take, is handed out after them.
@@ -1311,6 +1349,9 @@ module toe_reasm_tb;
       for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
         if (internal_valid && internal_result.holes_freed_valid[slot]) begin
           hole_held[internal_result.holes_freed[slot]] = 1'b0;
+        end
+        if (result_valid && result.holes_freed_valid[slot]) begin
+          hole_held[result.after.hole_slot[slot]] = 1'b0;
         end
       end
     end

@@ -145,6 +145,11 @@ module toe_table_tb;
   int seen_probe;
   int longest_wait;
   int not_applied;                                 // internal results that changed nothing
+  int seen_release;                                // silent closes that released an extent
+  int seen_open_forward;                          // opens that took the block of the op ahead from the result register
+  int seen_open_bypass;                           // opens that took the bypass behind an internal op
+  int seen_open_after_rst;                        // opens of a block that an RST freed, within 64 cycles
+  int seen_stale_close;                           // closes of an ended connection that met its reopened block
   int header_takes;
   int sweep_reads;
 
@@ -156,6 +161,8 @@ module toe_table_tb;
   int hole_percent;
   int space_percent;
   int tag_error_percent;                          // header ops with another flow's tag
+  int rst_percent;                                // header ops with RST set, half of them at rcv_nxt
+  int stale_percent;                              // internal ops with the tag of the flow's last connection
   conn_index_t indices [$];
   conn_index_t reasm_indices [$];                 // when not empty, the reassembly ops' own blocks
   conn_index_t delta_indices [$];                 // when not empty, the deltas' own blocks
@@ -176,6 +183,47 @@ module toe_table_tb;
   logic header_taken;
   logic reasm_taken;
   logic delta_taken;
+
+  // POOL ACCOUNTING
+  // Every take counts its index out and every reported release counts it
+  // back, so a count below zero is a double release and a count left at
+  // the end of a case that closes every connection is a leak. An RST that
+  // frees its block leaves the extent to the silent close, which the
+  // stimulus then owes.
+  int extents_out [EXTENTS];
+  int holes_out [POOL_HOLES];
+  seq_t release_owed [CONNS][$];
+  int rst_freed_at [CONNS];                       // result cycle of the last RST that freed the block
+
+  function automatic logic pool_full();
+    foreach (extents_out[extent]) begin
+      if (extents_out[extent] != 0) begin
+        return 1'b0;
+      end
+    end
+    foreach (holes_out[hole]) begin
+      if (holes_out[hole] != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string pool_left();
+    string text;
+    text = "";
+    foreach (extents_out[extent]) begin
+      if (extents_out[extent] != 0) begin
+        text = {text, $sformatf(" extent %0d (%0d)", extent, extents_out[extent])};
+      end
+    end
+    foreach (holes_out[hole]) begin
+      if (holes_out[hole] != 0) begin
+        text = {text, $sformatf(" hole %0d (%0d)", hole, holes_out[hole])};
+      end
+    end
+    return text;
+  endfunction
 
   assign extent_next = extent_counter;
   assign hole_next = hole_counter;
@@ -286,6 +334,8 @@ module toe_table_tb;
     seq_t right_edge;
     seq_t stop;
     logic [8:0] window;
+    hole_index_t freed [$];
+    hole_index_t got_freed [$];
     string where;
 
     op = entry.header_op;
@@ -345,9 +395,17 @@ module toe_table_tb;
       end
     end else if (cb.tag != op.tag) begin
       kind = SEG_COLLISION;
+    end else if (op.rst && op.seq == cb.rcv_nxt) begin
+      kind = SEG_IN_ORDER;
+      rst = 1'b1;
+      tracked = 1'b1;
+      next.state = CB_FREE;
+      next.incarnation = cb.incarnation + 1'b1;
+      for (int slot = 0; slot < cb.hole_count; slot++) begin
+        freed.push_back(cb.holes[slot]);
+      end
     end else if (op.rst) begin
-      kind = op.seq == cb.rcv_nxt ? SEG_IN_ORDER : SEG_OUTSIDE;
-      rst = op.seq == cb.rcv_nxt;
+      kind = SEG_OUTSIDE;
       tracked = 1'b1;
       next.epoch = now;
     end else if (op.length == 0) begin
@@ -445,6 +503,31 @@ module toe_table_tb;
                      plan.skip, plan.count, next.extent, position, skip, bytes));
     end
     check_snapshot(result.after, next, where);
+    for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
+      if (result.holes_freed_valid[slot]) begin
+        got_freed.push_back(result.after.hole_slot[slot]);
+      end
+    end
+    got_freed.sort();
+    freed.sort();
+    if (got_freed != freed) begin
+      fail($sformatf("%s: %0d holes freed, expected %0d", where, got_freed.size(), freed.size()));
+    end
+    // The RST's snapshot carries the tag of the connection that it ended.
+    if (rst && (result.after.tag != token(cb) || result.after.extent_valid != cb.extent_valid
+                || cb.extent_valid && result.after.extent != cb.extent)) begin
+      fail($sformatf("%s: RST snapshot tag %h extent %0d %0d, expected %h %0d %0d", where, result.after.tag,
+                     result.after.extent_valid, result.after.extent, token(cb), cb.extent_valid, cb.extent));
+    end
+    if (rst) begin
+      release_owed[op.index].push_back(seq_t'({cb.extent_valid, cb.extent}));
+      rst_freed_at[op.index] = at;
+    end
+    if (opened && at - rst_freed_at[op.index] <= 64) begin
+      seen_open_after_rst++;
+      seen_open_forward += int'(open_forward);
+      seen_open_bypass += int'(open_bypass);
+    end
 
     model[op.index] = next;
     seen_kind[kind]++;
@@ -473,6 +556,8 @@ module toe_table_tb;
     logic merged;
     logic frees;
     logic extent_freed;
+    extent_t freed_extent;
+    logic release_only;
     hole_index_t freed [$];
     hole_index_t got_freed [$];
     string where;
@@ -487,6 +572,16 @@ module toe_table_tb;
     merged = 1'b0;
     frees = 1'b0;
     extent_freed = 1'b0;
+    freed_extent = cb.extent;
+    // A silent close releases the extent that its RST left and never
+    // touches the block, whatever it holds now.
+    release_only = !sweep && op.kind == OP_DELTA && op.close == CLOSE_SILENT;
+    if (release_only) begin
+      found = 1'b0;
+      extent_freed = op.value[7];
+      freed_extent = op.value[6:0];
+      seen_release += int'(extent_freed);
+    end
     where = $sformatf("internal op %0d on %h", internal_result.kind, internal_result.index);
 
     if (!sweep && (internal_result.kind != op.kind || internal_result.index != op.index)) begin
@@ -564,8 +659,8 @@ module toe_table_tb;
     end
     if (internal_result.extent_freed != extent_freed) begin
       fail($sformatf("%s: extent_freed %0d, expected %0d", where, internal_result.extent_freed, extent_freed));
-    end else if (extent_freed && internal_result.extent != cb.extent) begin
-      fail($sformatf("%s: extent %0d freed, expected %0d", where, internal_result.extent, cb.extent));
+    end else if (extent_freed && internal_result.extent != freed_extent) begin
+      fail($sformatf("%s: extent %0d freed, expected %0d", where, internal_result.extent, freed_extent));
     end
     if (applied && internal_result.rcv_before != cb.rcv_nxt) begin
       fail($sformatf("%s: rcv_before %h, expected %h", where, internal_result.rcv_before, cb.rcv_nxt));
@@ -587,6 +682,10 @@ module toe_table_tb;
       fail($sformatf("%s: allocator take from an internal op", where));
     end
     check_snapshot(internal_result.after, next, where);
+    if (!sweep && op.kind == OP_DELTA && op.close != CLOSE_NONE && !applied && cb.state == CB_OPEN
+        && (op.tag ^ cb.tag) < 16'(1 << INCARNATION_BITS)) begin
+      seen_stale_close++;
+    end
 
     model[internal_result.index] = next;
     seen_internal_kind[internal_result.kind]++;
@@ -603,6 +702,19 @@ module toe_table_tb;
   endtask
 
   // MONITOR
+  // Whether the op now in the result register opened its block with the
+  // block of the op ahead from the result register or from the bypass.
+  logic second_from_done;
+  logic open_forward;
+  logic open_bypass;
+
+  always @(posedge clk) begin
+    second_from_done <= dut.first_from_done;
+    open_forward <= dut.second_valid && dut.second_op.header && dut.chosen.opened && !dut.second_bypass
+                    && second_from_done;
+    open_bypass <= dut.second_valid && dut.second_op.header && dut.chosen.opened && dut.second_bypass;
+  end
+
   logic last_header_ready;
   logic last_bypass;
   logic [7:0] buffer_overflow;
@@ -796,6 +908,33 @@ module toe_table_tb;
         row_cycles++;
       end
 
+      // pool accounting
+      if (extent_take) begin
+        extents_out[extent_next]++;
+      end
+      if (hole_take) begin
+        holes_out[hole_next]++;
+      end
+      if (internal_valid && internal_result.extent_freed) begin
+        extents_out[internal_result.extent]--;
+        if (extents_out[internal_result.extent] < 0) begin
+          fail($sformatf("extent %0d released twice", internal_result.extent));
+        end
+      end
+      for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
+        hole_index_t hole;
+        logic freed;
+        freed = internal_valid ? internal_result.holes_freed_valid[slot]
+                               : result_valid && result.holes_freed_valid[slot];
+        hole = internal_valid ? internal_result.holes_freed[slot] : result.after.hole_slot[slot];
+        if (freed) begin
+          holes_out[hole]--;
+          if (holes_out[hole] < 0) begin
+            fail($sformatf("hole descriptor %0d released twice", hole));
+          end
+        end
+      end
+
       // results
       if (result_valid) begin
         last_result = result;
@@ -880,6 +1019,9 @@ module toe_table_tb;
       end
       if (delta_valid && delta_ready) begin
         delta_accepted.push_back(delta_op);
+        if (!directed && delta_op.close == CLOSE_SILENT) begin
+          void'(release_owed[delta_op.index].pop_front());
+        end
       end
       if (delta_accepted.size() > 1) begin
         fail("delta op taken while the entry register was full");
@@ -940,6 +1082,16 @@ module toe_table_tb;
   end
 
   // STIMULUS
+  // The token of the flow's connection before the current or last one on
+  // the block.
+  function automatic flow_tag_t stale_token(conn_index_t index);
+    model_cb_t cb;
+    cb = model[index];
+    cb.tag = main_tag[index];
+    cb.incarnation = cb.incarnation - INCARNATION_BITS'(cb.state == CB_FREE ? 1 : $urandom_range(1, 2));
+    return token(cb);
+  endfunction
+
   function automatic conn_index_t pick_index();
     return indices[$urandom_range(indices.size() - 1)];
   endfunction
@@ -980,7 +1132,7 @@ module toe_table_tb;
       op.seq = $urandom();
     end
     op.fin = op.fin || $urandom_range(99) < 6;
-    op.rst = $urandom_range(99) < 3;
+    op.rst = $urandom_range(99) < rst_percent;
     if (op.rst && $urandom_range(1) == 0) begin
       op.seq = cb.rcv_nxt;
     end
@@ -995,6 +1147,9 @@ module toe_table_tb;
     op = '0;
     op.index = index;
     op.tag = $urandom_range(99) < 5 ? main_tag[index] ^ 16'h0f0f : (cb.state == CB_FREE ? main_tag[index] : token(cb));
+    if (stale_percent != 0 && $urandom_range(99) < stale_percent) begin
+      op.tag = stale_token(index);
+    end
     choice = $urandom_range(99);
     if (choice < 25 && recent_opened[index]) begin
       op.kind = OP_ROLLBACK;
@@ -1024,10 +1179,21 @@ module toe_table_tb;
     op.kind = OP_DELTA;
     op.index = index;
     op.tag = $urandom_range(99) < 5 ? main_tag[index] ^ 16'h0f0f : (cb.state == CB_FREE ? main_tag[index] : token(cb));
+    if (stale_percent != 0 && $urandom_range(99) < stale_percent) begin
+      op.tag = stale_token(index);
+    end
     op.consumed = cb.held == 0 ? 9'd0 : 9'($urandom_range(0, int'(cb.held)));
     op.served = 4'($urandom_range(0, 2));
     op.admit = $urandom_range(3) == 0;
-    op.close = $urandom_range(99) < 8 ? close_action_t'($urandom_range(1, 3)) : CLOSE_NONE;
+    op.close = $urandom_range(99) < 8 ? close_action_t'($urandom_range(1, 2)) : CLOSE_NONE;
+    if (release_owed[index].size() != 0 && $urandom_range(1) == 0) begin
+      op = '0;
+      op.kind = OP_DELTA;
+      op.index = index;
+      op.tag = 16'($urandom());
+      op.close = CLOSE_SILENT;
+      op.value = release_owed[index][0];
+    end
     return op;
   endfunction
 
@@ -1157,6 +1323,186 @@ module toe_table_tb;
     repeat (8) @(negedge clk);
   endtask
 
+  // Header ops offered one after another, each in the acceptance cycle after
+  // the one before was taken, so that they reach consecutive header slots.
+  // A delta offered meanwhile is dropped once it is taken.
+  task automatic offer_header(header_op_t op);
+    @(negedge clk);
+    header_valid <= 1'b1;
+    header_op <= op;
+    do begin
+      @(negedge clk);
+      if (delta_taken) begin
+        delta_valid <= 1'b0;
+      end
+    end while (!header_taken);
+    header_valid <= 1'b0;
+  endtask
+
+  // RST AND REOPEN
+  // A connection with 40 bytes and one held range is reset at rcv_nxt, and
+  // the same flow's handshake ACK follows after gap idle header slots. With
+  // behind set, a late delta of the old connection is offered so that it
+  // issues right behind the RST and the ACK takes the bypass behind it. The
+  // old connection's late rollback, merge and FIN close must then miss the
+  // new block, its silent close must release only the old extent, and the
+  // new connection's own close must apply.
+  task automatic rst_reopen(conn_index_t index, int gap, logic behind, logic release_first, output logic reopened);
+    header_op_t op;
+    internal_op_t command;
+    flow_tag_t old_token;
+    flow_tag_t new_token;
+    extent_t old_extent;
+    hole_index_t old_hole;
+    string where;
+
+    where = $sformatf("rst_reopen %h gap %0d", index, gap);
+    op = '0;
+    op.index = index;
+    op.tag = main_tag[index];
+    op.seq = 32'd7000;
+    op.length = 16'd40;
+    send_header(op);
+    old_extent = last_result.after.extent;
+    op.seq = 32'd7060;
+    op.length = 16'd20;
+    send_header(op);
+    old_hole = last_result.hole;
+    old_token = last_result.after.tag;
+    if (last_result.kind != SEG_HOLE) begin
+      fail($sformatf("%s: the range was not held", where));
+    end
+
+    // RST, the late delta and the reopening ACK
+    op.seq = 32'd7040;
+    op.length = 16'd0;
+    op.rst = 1'b1;
+    offer_header(op);
+    if (behind) begin
+      command = '0;
+      command.kind = OP_DELTA;
+      command.index = index;
+      command.tag = old_token;
+      command.consumed = 9'd10;
+      command.served = 4'd1;
+      delta_valid <= 1'b1;
+      delta_op <= command;
+    end
+    for (int wait_cycle = 0; wait_cycle < 2 * gap; wait_cycle++) begin
+      @(negedge clk);
+      if (delta_taken) begin
+        delta_valid <= 1'b0;
+      end
+    end
+    if (release_first) begin
+      repeat (8) @(negedge clk);
+      command = '0;
+      command.kind = OP_DELTA;
+      command.index = index;
+      command.tag = old_token;
+      command.close = CLOSE_SILENT;
+      command.value = {24'd0, 1'b1, old_extent};
+      send_delta(command);
+      void'(release_owed[index].pop_front());
+    end
+    op.seq = 32'h8000_0001 + 32'(gap);
+    op.length = 16'd30;
+    op.rst = 1'b0;
+    offer_header(op);
+    repeat (12) @(negedge clk);
+    reopened = last_result.opened && last_result.index == index && last_result.after.state == CB_OPEN;
+    new_token = last_result.after.tag;
+    if (!reopened) begin
+      fail($sformatf("%s: the handshake ACK did not open the block", where));
+    end
+
+    // Late ops of the old connection
+    command = '0;
+    command.kind = OP_ROLLBACK;
+    command.index = index;
+    command.tag = old_token;
+    command.value = 32'd7000;
+    send_reasm(command);
+    command = '0;
+    command.kind = OP_MERGE;
+    command.index = index;
+    command.tag = old_token;
+    command.hole = old_hole;
+    command.value = 32'd7080;
+    send_reasm(command);
+    command = '0;
+    command.kind = OP_DELTA;
+    command.index = index;
+    command.tag = old_token;
+    command.consumed = 9'd40;
+    command.close = CLOSE_FIN;
+    send_delta(command);
+    if (!release_first) begin
+      command = '0;
+      command.kind = OP_DELTA;
+      command.index = index;
+      command.tag = old_token;
+      command.close = CLOSE_SILENT;
+      command.value = {24'd0, 1'b1, old_extent};
+      send_delta(command);
+      void'(release_owed[index].pop_front());
+      if (!last_internal.extent_freed || last_internal.extent != old_extent || last_internal.applied) begin
+        fail($sformatf("%s: silent close released %0d extent %0d applied %0d, expected extent %0d only", where,
+                       last_internal.extent_freed, last_internal.extent, last_internal.applied, old_extent));
+      end
+    end
+    if (last_internal.after.state != CB_OPEN || last_internal.after.tag != new_token
+        || last_internal.after.held != 9'd30 || last_internal.after.rcv_nxt != op.seq + 32'd30) begin
+      fail($sformatf("%s: the old connection's ops changed the new block", where));
+    end
+
+    // The new connection closes
+    command = '0;
+    command.kind = OP_DELTA;
+    command.index = index;
+    command.tag = new_token;
+    command.consumed = 9'd30;
+    command.close = CLOSE_FIN;
+    send_delta(command);
+    if (!last_internal.applied || !last_internal.extent_freed || last_internal.after.state != CB_FREE) begin
+      fail($sformatf("%s: the new connection's close did not apply", where));
+    end
+  endtask
+
+  // Every block that is still open is reset at rcv_nxt, and the releases
+  // that the RSTs owe are sent, so that every extent and descriptor is back.
+  task automatic close_all();
+    header_op_t op;
+    internal_op_t command;
+    directed = 1'b1;
+    repeat (40) @(negedge clk);
+    header_valid <= 1'b0;
+    reasm_op_valid <= 1'b0;
+    delta_valid <= 1'b0;
+    repeat (40) @(negedge clk);
+    for (int index = 0; index < CONNS; index++) begin
+      if (model[index].state != CB_FREE) begin
+        op = '0;
+        op.index = conn_index_t'(index);
+        op.tag = model[index].tag;
+        op.seq = model[index].rcv_nxt;
+        op.rst = 1'b1;
+        send_header(op);
+      end
+    end
+    for (int index = 0; index < CONNS; index++) begin
+      while (release_owed[index].size() != 0) begin
+        command = '0;
+        command.kind = OP_DELTA;
+        command.index = conn_index_t'(index);
+        command.close = CLOSE_SILENT;
+        command.value = release_owed[index].pop_front();
+        send_delta(command);
+      end
+    end
+    directed = 1'b0;
+  endtask
+
   // SRAM SCRAMBLE
   // Garbage in every macro before a reset shows that the clear reaches all rows.
   logic scramble = 1'b0;
@@ -1182,6 +1528,8 @@ module toe_table_tb;
     hole_percent = 90;
     space_percent = 100;
     tag_error_percent = 6;
+    rst_percent = 3;
+    stale_percent = 0;
     reset = 1'b1;
     cfg = '0;
     cfg.epoch_cycles = 16'(epoch_cycles);
@@ -1221,6 +1569,17 @@ module toe_table_tb;
     seen_probe = 0;
     longest_wait = 0;
     not_applied = 0;
+    seen_release = 0;
+    seen_open_forward = 0;
+    seen_open_bypass = 0;
+    seen_open_after_rst = 0;
+    seen_stale_close = 0;
+    rst_freed_at = '{default: -1000};
+    extents_out = '{default: 0};
+    holes_out = '{default: 0};
+    foreach (release_owed[i]) begin
+      release_owed[i].delete();
+    end
     longest_entry_wait = '{default: 0};
     header_takes = 0;
     model_clear();
@@ -1307,6 +1666,9 @@ module toe_table_tb;
     logic shifted;
     int refused;
     int aged_before;
+    int gaps [7] = '{0, 1, 2, 3, 5, 10, 20};
+    logic reopened_all;
+    logic opened_now_first;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1936,6 +2298,73 @@ module toe_table_tb;
     finish_case("reassembly_worst", refused == 0 && longest_entry_wait[0] == SOURCES_WAIT
                 && seen_internal_kind[OP_AGE] - aged_before == SOURCES_AGED && not_applied == SOURCES_VOID,
                 $sformatf("refused offers %0d, %s", refused, pipeline_coverage()));
+
+    // An RST at rcv_nxt frees its block in its own header op. The same flow's
+    // handshake ACK in the next header slot takes the freed block from the
+    // result register, and behind a late delta of the old connection it
+    // takes the bypass. Later ACKs read the buffer or the macro.
+    start_case(65535);
+    directed = 1'b1;
+    extent_percent = 100;
+    hole_percent = 100;
+    reopened_all = 1'b1;
+    foreach (gaps[g]) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        logic opened_now;
+        rst_reopen(conn_index_t'(11'h3a0 + 11'(g * 16 + variant * 8 + g % 8)), gaps[g], variant == 1, 1'b0,
+                   opened_now);
+        reopened_all &= opened_now;
+      end
+    end
+    rst_reopen(11'h47b, 0, 1'b0, 1'b1, opened_now_first);
+    reopened_all &= opened_now_first;
+    directed = 1'b0;
+    settle();
+    if (!pool_full()) begin
+      fail($sformatf("still out after every connection closed:%s", pool_left()));
+    end
+    finish_case("rst_reopen", reopened_all && seen_open_forward >= 1 && seen_open_bypass >= 1
+                && seen_open_after_rst >= 2 * $size(gaps) + 1 && seen_stale_close >= 2 * $size(gaps) && pool_full(),
+                $sformatf("reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d",
+                          seen_open_after_rst, seen_open_forward, seen_open_bypass, seen_stale_close, seen_release));
+
+    // RSTs at rcv_nxt and reopens of two blocks at the full header rate, with
+    // late deltas and reassembly ops of the flows' ended connections, the
+    // releases that the RSTs owe and some aging. Every block is reset at
+    // the end, and every extent and descriptor must be back exactly once.
+    for (int aging = 0; aging < 2; aging++) begin
+      start_case(aging == 1 ? 200 : 65535);
+      cfg.age_limit = 4'd2;
+      indices = '{11'h2d5, 11'h2dd};
+      tag_error_percent = 0;
+      rst_percent = 30;
+      stale_percent = 30;
+      for (int round = 0; round < (aging == 1 ? 4 : 6); round++) begin
+        header_percent = 100;
+        reasm_percent = 40;
+        delta_percent = 60;
+        repeat (aging == 1 ? 400 : 1000) @(posedge clk);
+        if (aging == 1) begin
+          header_percent = 0;
+          reasm_percent = 0;
+          delta_percent = 0;
+          repeat (3000) @(posedge clk);
+        end
+      end
+      settle();
+      close_all();
+      settle();
+      if (!pool_full()) begin
+        fail($sformatf("still out after every connection closed:%s", pool_left()));
+      end
+      finish_case(aging == 1 ? "rst_churn_aging" : "rst_churn", seen_rst > (aging == 1 ? 40 : 100)
+                  && seen_open_after_rst > (aging == 1 ? 20 : 50)
+                  && seen_open_forward > 5 && seen_stale_close > 2 && seen_release > 20
+                  && seen_kind[SEG_HOLE] > 20 && (aging == 0 || seen_aged > 0) && pool_full(),
+                  $sformatf("RSTs %0d, reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d, held ranges %0d, aged %0d",
+                            seen_rst, seen_open_after_rst, seen_open_forward, seen_open_bypass, seen_stale_close,
+                            seen_release, seen_kind[SEG_HOLE], seen_aged));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
