@@ -1660,3 +1660,24 @@ runs give the same figures.
        the next RTL change.
      - None yet. The table unit bench ages 12 CBs, and the row's case was
        worked out from its row times, not run
+   * - 93
+     - Cycle 899 a SYN, 909 to 911 its handshake ACK with a 30-byte query,
+       1001 and 1002 an RST at ``rcv_nxt``, and 1003 to 1006 the same
+       flow's handshake ACK for a new ISN with a 58-byte query. The RST's
+       header op left the CB open until the extractor's silent close
+       reached the table, about 12 cycles later and without bound while an
+       output held the extractor back. The ACK met the old CB, was counted
+       in ``OUTSIDE`` and opened nothing.
+     - serious
+     - The RST's header op frees the CB and its holes. The extent stays
+       taken until the silent close, which carries it and only releases
+       it, because walks of the old connection can still read it (plan,
+       Closes by RST). The RST's event sends the close also when it failed,
+       was voided or meets a close in work. Open: a flow that sends
+       handshake ACKs and RSTs at ``rcv_nxt`` in turn frees its slot four
+       times in eight header ops, which the two-bit incarnation count does
+       not cover (plan, Internal ops).
+     - ``+test=handshake`` case ``rst_then_reopen``; table unit bench cases
+       ``rst_reopen``, ``rst_churn`` and ``rst_churn_aging``; extractor
+       unit bench case ``rst_releases_extent``; the reassembly unit bench's
+       allocator check of a release by a header result

@@ -171,7 +171,9 @@ segment that matches a resolver, has ACK set and has SYN clear.
      - ``SEG_COLLISION``, nothing changes
    * - open, same tag
      - RST at exactly ``rcv_nxt``
-     - ``SEG_IN_ORDER`` with ``rst`` set; the extractor frees the CB
+     - ``SEG_IN_ORDER`` with ``rst`` set; the CB is freed in this op with
+       its holes, and its extent stays taken for the extractor's silent
+       close (Closes by RST)
    * - open, same tag
      - RST elsewhere
      - ``SEG_OUTSIDE``, no ACK is ever sent for an RST
@@ -220,11 +222,23 @@ applies.
 A snapshot shows the flow tag with the CB's incarnation count in its two low
 bits (exclusive or). The count advances whenever the CB is freed, so an op of
 an earlier connection on the slot misses it even after the same flow has
-opened it again. Header ops compare the flow tag alone. Two bits are enough.
-Once the old connection is freed, the entries of a new one wait in the
-verdict queue behind the old connection's failing entry, so before its
-rollback lands only aging can free the slot again, and aging stops while the
-outputs are held.
+opened it again. Header ops compare the flow tag alone. The snapshot of an
+RST that freed its CB shows the incarnation before the free, so the ops that
+follow from it carry the tag of the connection that it ended.
+
+Two bits hold while an op lands before its slot has been freed four times.
+Without RSTs a rollback always does: the entries of a new connection wait
+in the verdict queue behind the old one's failing entry, so before the
+rollback lands only aging can free the slot again, and aging stops while
+the outputs are held. An RST at ``rcv_nxt`` frees the CB in its header op,
+though, so one flow that sends handshake ACKs and RSTs at ``rcv_nxt`` in
+turn frees its slot four times in eight header ops (16 cycles). A rollback,
+merge or delta of the first of those connections that lands later applies
+to the fifth. Only that flow's connection changes, but a misapplied delta or
+merge can release its extent while its walks still read it. No bench builds
+the case, and it stays open (design review row 93). A wider count from the
+spare bits needs a bound on the header ops that can pass a delta or a merge
+on its way to the table, which the plan does not give yet.
 
 .. list-table::
    :header-rows: 1
@@ -244,21 +258,64 @@ outputs are held.
    * - ``OP_DELTA``
      - extractor
      - held drops by the consumed bytes, queries served and admitted are
-       updated, and a close action frees the CB
+       updated, and ``CLOSE_FIN`` or ``CLOSE_RESET`` frees the CB;
+       ``CLOSE_SILENT`` only releases the extent in its value (Closes by RST)
    * - ``OP_AGE``
      - aging sweep, inside the table
      - frees the CB if its epoch is still older than the age limit
 
-Whenever held reaches zero with no hole listed, or the CB is freed, the extent
-is released in the same second stage and reported in the internal result.
-Freed pool indices are reported the same way. The reassembly unit returns both
-to its bitmaps.
+Whenever held reaches zero with no hole listed, or an internal op frees the
+CB, the extent is released in the same second stage and reported in the
+internal result. Freed pool indices are reported the same way. The
+reassembly unit returns both to its bitmaps.
 
 We free every hole on a rollback, not only those the failed bytes overlap. A
 failed in-order segment can overwrite held bytes of a later range, and the
 client resends anything that was never acknowledged. We also restore
 ``rcv_nxt`` whatever the failed segment's kind, because a failure voids the
 later entries of the connection, which may have advanced it.
+
+Closes by RST
+-------------
+
+An RST at ``rcv_nxt`` frees its CB in the header op, so the flow's next
+segment finds the CB free and opens it as a handshake, also in the next
+header slot through the result register or behind an internal op through
+the bypass. The free does not wait for the RST's checksum verdict and sends
+nothing. The written CB keeps its other fields. The header result marks the
+listed pool indices in ``holes_freed_valid`` over the snapshot's hole slots,
+and the reassembly unit frees them at once. The extent stays taken, with
+``extent_valid`` and ``extent`` kept in the RST's snapshot, until the
+extractor's silent close for the RST's event. That ``OP_DELTA`` with
+``CLOSE_SILENT`` carries them in bits 7 and 6:0 of its value, never applies
+to the CB, whatever connection holds it by then, and reports the extent
+released in its internal result.
+
+The extent waits because walks of the old connection can still read it. The
+RST's event is dispatched only when no walk of its tracking entry is in
+work, and cells of a walk that has ended are dropped (Extractor), so from
+the dispatch on no read of the old connection is used. The silent close then
+takes at least five cycles to reach the table, and the allocator offers the
+extent again two cycles after its release, so a new owner writes it later
+still. Every close by a delta rests on the same order. The pool indices need
+no wait. Only the hole engine reads the old connection's descriptors, and
+each merge that it issues carries the old tag, misses the freed or reopened
+CB and frees nothing, so a descriptor that another connection has taken
+meanwhile is read to no effect.
+
+Each extent and descriptor comes back exactly once. An op of the old
+connection that landed before the RST has already changed the CB that the
+RST's snapshot shows. Every op that lands after it misses the CB, as far as
+the incarnation count reaches (Internal ops): a rollback of a failed entry,
+the RST's own rollback when its checksum fails, a merge, a consumption or a
+close in work. So the header result is the only release
+of the indices that it marks, and the silent close the only release of the
+extent. The RST's event therefore sends the silent close whether it passed,
+failed its checksum or was voided by an earlier failure, and also when a
+close of the connection is in work. A failure decided after the RST's op
+changes nothing, so an RST at ``rcv_nxt`` with a bad checksum still ends the
+connection. Aging reads no free CB, and a reopened CB ages with the new
+connection's own extent and descriptors.
 
 Table pipeline
 --------------
@@ -873,7 +930,8 @@ A connection closes when:
 - the configured number of queries has been sent, or had been sent before
   the walk: FIN-ACK, ``CLOSE_FIN``;
 - the event carried an in-order FIN: FIN-ACK after the walk, ``CLOSE_FIN``;
-- the event carried an accepted RST: nothing is sent, ``CLOSE_SILENT``.
+- the event carried an accepted RST, which freed the CB in its header op:
+  nothing is sent, and ``CLOSE_SILENT`` releases the extent (Closes by RST).
 
 A closing connection sends no ACK of its own for that event, and later
 events of it send nothing.
