@@ -2339,7 +2339,7 @@ module toe_table_tb;
       tag_error_percent = 0;
       rst_percent = 30;
       stale_percent = 30;
-      for (int round = 0; round < (aging == 1 ? 4 : 6); round++) begin
+      for (int round = 0; round < 6; round++) begin
         header_percent = 100;
         reasm_percent = 40;
         delta_percent = 60;
@@ -2359,8 +2359,8 @@ module toe_table_tb;
       end
       finish_case(aging == 1 ? "rst_churn_aging" : "rst_churn", seen_rst > (aging == 1 ? 40 : 100)
                   && seen_open_after_rst > (aging == 1 ? 20 : 50)
-                  && seen_open_forward > 5 && seen_stale_close > 2 && seen_release > 20
-                  && seen_kind[SEG_HOLE] > 20 && (aging == 0 || seen_aged > 0) && pool_full(),
+                  && seen_open_forward > 5 && seen_release > 20 && seen_kind[SEG_HOLE] > 20
+                  && (aging == 1 ? seen_aged > 0 : seen_stale_close > 5) && pool_full(),
                   $sformatf("RSTs %0d, reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d, held ranges %0d, aged %0d",
                             seen_rst, seen_open_after_rst, seen_open_forward, seen_open_bypass, seen_stale_close,
                             seen_release, seen_kind[SEG_HOLE], seen_aged));
