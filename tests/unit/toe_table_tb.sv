@@ -1469,6 +1469,103 @@ module toe_table_tb;
     end
   endtask
 
+  // INCARNATION WRAP
+  // A connection with data and a held range is reset at rcv_nxt, and its
+  // flow then alternates pure handshake ACKs and RSTs at rcv_nxt in
+  // consecutive header slots until the block has been freed INCARNATION_FREES
+  // times. A rollback, a merge and a FIN close made from the first
+  // connection's snapshot are issued only then, and each must miss the block
+  // that the flow's last ACK opened.
+  localparam int INCARNATION_FREES = 116;
+
+  task automatic rst_incarnation_wrap(conn_index_t index, output logic missed);
+    header_op_t op;
+    internal_op_t rollback;
+    internal_op_t merge;
+    internal_op_t close;
+    flow_tag_t new_token;
+    seq_t reopen_seq;
+    int rst_before;
+    string where;
+
+    where = $sformatf("rst_incarnation_wrap %h", index);
+    missed = 1'b1;
+
+    // First connection
+    op = '0;
+    op.index = index;
+    op.tag = main_tag[index];
+    op.seq = 32'd7000;
+    op.length = 16'd40;
+    send_header(op);
+    op.seq = 32'd7060;
+    op.length = 16'd20;
+    send_header(op);
+    if (last_result.kind != SEG_HOLE) begin
+      fail($sformatf("%s: the range was not held", where));
+    end
+
+    // Held-back ops of the first connection
+    rollback = '0;
+    rollback.kind = OP_ROLLBACK;
+    rollback.index = index;
+    rollback.tag = last_result.after.tag;
+    rollback.value = 32'd7000;
+    merge = '0;
+    merge.kind = OP_MERGE;
+    merge.index = index;
+    merge.tag = last_result.after.tag;
+    merge.hole = last_result.hole;
+    merge.value = 32'd7080;
+    close = '0;
+    close.kind = OP_DELTA;
+    close.index = index;
+    close.tag = last_result.after.tag;
+    close.consumed = 9'd40;
+    close.close = CLOSE_FIN;
+
+    // Frees at the full header rate
+    rst_before = seen_rst;
+    op.seq = 32'd7040;
+    op.length = 16'd0;
+    op.rst = 1'b1;
+    offer_header(op);
+    for (int free = 1; free < INCARNATION_FREES; free++) begin
+      op.seq = 32'h9000_0000 + 32'(free * 1000);
+      op.rst = 1'b0;
+      offer_header(op);
+      op.rst = 1'b1;
+      offer_header(op);
+    end
+    reopen_seq = 32'hA000_0000;
+    op.seq = reopen_seq;
+    op.length = 16'd30;
+    op.rst = 1'b0;
+    offer_header(op);
+    repeat (12) @(negedge clk);
+    new_token = last_result.after.tag;
+    if (!last_result.opened || last_result.after.state != CB_OPEN || seen_rst - rst_before != INCARNATION_FREES) begin
+      fail($sformatf("%s: %0d RSTs freed the block and the last ACK opened %0d, expected %0d and 1", where,
+                     seen_rst - rst_before, last_result.opened, INCARNATION_FREES));
+    end
+
+    // Late ops of the first connection
+    send_reasm(rollback);
+    missed &= !last_internal.applied;
+    send_reasm(merge);
+    missed &= !last_internal.applied && !last_internal.merged;
+    send_delta(close);
+    missed &= !last_internal.applied && !last_internal.extent_freed;
+    if (!missed) begin
+      fail($sformatf("%s: a late op of the first connection applied to the block opened after %0d frees", where,
+                     INCARNATION_FREES));
+    end
+    if (last_internal.after.state != CB_OPEN || last_internal.after.tag != new_token
+        || last_internal.after.held != 9'd30 || last_internal.after.rcv_nxt != reopen_seq + 32'd30) begin
+      fail($sformatf("%s: the first connection's ops changed the new block", where));
+    end
+  endtask
+
   // Every block that is still open is reset at rcv_nxt, and the releases
   // that the RSTs owe are sent, so that every extent and descriptor is back.
   task automatic close_all();
@@ -1669,6 +1766,7 @@ module toe_table_tb;
     int gaps [7] = '{0, 1, 2, 3, 5, 10, 20};
     logic reopened_all;
     logic opened_now_first;
+    logic wrap_missed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2327,6 +2425,24 @@ module toe_table_tb;
                 && seen_open_after_rst >= 2 * $size(gaps) + 1 && seen_stale_close >= 2 * $size(gaps) && pool_full(),
                 $sformatf("reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d",
                           seen_open_after_rst, seen_open_forward, seen_open_bypass, seen_stale_close, seen_release));
+
+    // One flow frees its block at the full header rate as often as the
+    // plan's bound allows while ops of its first connection are held back.
+    start_case(65535);
+    directed = 1'b1;
+    extent_percent = 100;
+    hole_percent = 100;
+    rst_incarnation_wrap(11'h5a3, wrap_missed);
+    directed = 1'b0;
+    settle();
+    close_all();
+    settle();
+    if (!pool_full()) begin
+      fail($sformatf("still out after every connection closed:%s", pool_left()));
+    end
+    finish_case("rst_incarnation_wrap", wrap_missed && pool_full(),
+                $sformatf("frees %0d, RSTs %0d, reopened after an RST %0d, releases %0d", INCARNATION_FREES, seen_rst,
+                          seen_open_after_rst, seen_release));
 
     // RSTs at rcv_nxt and reopens of two blocks at the full header rate, with
     // late deltas and reassembly ops of the flows' ended connections, the
