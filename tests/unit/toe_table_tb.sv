@@ -1474,17 +1474,43 @@ module toe_table_tb;
   // flow then alternates pure handshake ACKs and RSTs at rcv_nxt in
   // consecutive header slots until the block has been freed INCARNATION_FREES
   // times. A rollback, a merge and a FIN close made from the first
-  // connection's snapshot are issued only then, and each must miss the block
-  // that the flow's last ACK opened.
-  localparam int INCARNATION_FREES = 116;
+  // connection's snapshot are held back. They are issued against the block
+  // that the flow opened after 4, 8, 16, 32 and 64 frees and after the last
+  // one, so a count of any width from 2 to 6 bits is caught, and each must
+  // miss.
+  localparam int INCARNATION_FREES = 117;
+
+  task automatic late_ops(internal_op_t rollback, internal_op_t merge, internal_op_t close, int frees,
+                          inout logic missed);
+    snapshot_t opened;
+    logic missed_now;
+    repeat (12) @(negedge clk);
+    opened = last_result.after;
+    if (!last_result.opened || opened.state != CB_OPEN) begin
+      fail($sformatf("rst_incarnation_wrap: the ACK after %0d frees did not open the block", frees));
+    end
+    send_reasm(rollback);
+    missed_now = !last_internal.applied;
+    send_reasm(merge);
+    missed_now &= !last_internal.applied && !last_internal.merged;
+    send_delta(close);
+    missed_now &= !last_internal.applied && !last_internal.extent_freed;
+    if (!missed_now) begin
+      fail($sformatf("rst_incarnation_wrap: a late op of the first connection applied to the block opened after %0d frees",
+                     frees));
+    end
+    if (last_internal.after.state != CB_OPEN || last_internal.after.tag != opened.tag
+        || last_internal.after.held != opened.held || last_internal.after.rcv_nxt != opened.rcv_nxt) begin
+      fail($sformatf("rst_incarnation_wrap: the first connection's ops changed the block opened after %0d frees", frees));
+    end
+    missed &= missed_now;
+  endtask
 
   task automatic rst_incarnation_wrap(conn_index_t index, output logic missed);
     header_op_t op;
     internal_op_t rollback;
     internal_op_t merge;
     internal_op_t close;
-    flow_tag_t new_token;
-    seq_t reopen_seq;
     int rst_before;
     string where;
 
@@ -1534,35 +1560,19 @@ module toe_table_tb;
       op.seq = 32'h9000_0000 + 32'(free * 1000);
       op.rst = 1'b0;
       offer_header(op);
+      if (free >= 4 && (free & (free - 1)) == 0) begin
+        late_ops(rollback, merge, close, free, missed);
+      end
       op.rst = 1'b1;
       offer_header(op);
     end
-    reopen_seq = 32'hA000_0000;
-    op.seq = reopen_seq;
+    op.seq = 32'hA000_0000;
     op.length = 16'd30;
     op.rst = 1'b0;
     offer_header(op);
-    repeat (12) @(negedge clk);
-    new_token = last_result.after.tag;
-    if (!last_result.opened || last_result.after.state != CB_OPEN || seen_rst - rst_before != INCARNATION_FREES) begin
-      fail($sformatf("%s: %0d RSTs freed the block and the last ACK opened %0d, expected %0d and 1", where,
-                     seen_rst - rst_before, last_result.opened, INCARNATION_FREES));
-    end
-
-    // Late ops of the first connection
-    send_reasm(rollback);
-    missed &= !last_internal.applied;
-    send_reasm(merge);
-    missed &= !last_internal.applied && !last_internal.merged;
-    send_delta(close);
-    missed &= !last_internal.applied && !last_internal.extent_freed;
-    if (!missed) begin
-      fail($sformatf("%s: a late op of the first connection applied to the block opened after %0d frees", where,
-                     INCARNATION_FREES));
-    end
-    if (last_internal.after.state != CB_OPEN || last_internal.after.tag != new_token
-        || last_internal.after.held != 9'd30 || last_internal.after.rcv_nxt != reopen_seq + 32'd30) begin
-      fail($sformatf("%s: the first connection's ops changed the new block", where));
+    late_ops(rollback, merge, close, INCARNATION_FREES, missed);
+    if (seen_rst - rst_before != INCARNATION_FREES) begin
+      fail($sformatf("%s: %0d RSTs freed the block, expected %0d", where, seen_rst - rst_before, INCARNATION_FREES));
     end
   endtask
 
