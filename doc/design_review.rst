@@ -250,7 +250,7 @@ marked open is not in the design yet, and its case stands as a listed miss.
      - A rollback of a closed connection's last segment lands after the same
        flow reopened the slot, and applies to the new connection.
      - moderate
-     - A 2-bit incarnation count in spare CB bits advances whenever the CB is
+     - An incarnation count in spare CB bits advances whenever the CB is
        freed. Snapshots show the flow tag with the count folded into its low
        bits, and every internal op carries the tag of its snapshot, so an op
        of an earlier connection misses even when the same flow has reopened
@@ -545,9 +545,9 @@ listed miss.
      - At 6 holes a connection's CB needs 137 bits, and the requirements
        accept 2 to 6 holes. At 5 holes no bit is spare.
      - minor
-     - The plan derives the hole limit beside the CB fields. It stops at 4,
-       which keeps the 8 bits that ECO A needs if the prefix byte goes into
-       the CB as the requirements describe.
+     - The plan derives the hole limit beside the CB fields. It stops at 4.
+       ECO A keeps the prefix byte in the extent (row 8), so it needs no
+       spare bits.
      - plan, Table pipeline
    * - 44
      - The writer now leaves its cells in any order around the bank under
@@ -1673,11 +1673,15 @@ runs give the same figures.
        taken until the silent close, which carries it and only releases
        it, because walks of the old connection can still read it (plan,
        Closes by RST). The RST's event sends the close also when it failed,
-       was voided or meets a close in work. Open: a flow that sends
-       handshake ACKs and RSTs at ``rcv_nxt`` in turn frees its slot four
-       times in eight header ops, which the two-bit incarnation count does
-       not cover (plan, Internal ops).
+       was voided or meets a close in work. A flow that sends handshake
+       ACKs and RSTs at ``rcv_nxt`` in turn frees its slot once in four
+       cycles, which wrapped a two-bit incarnation count within 16 cycles.
+       The count is 7 bits, above the plan's bound of 117 frees between an
+       internal op's snapshot and its second stage (plan, Internal ops).
      - ``+test=handshake`` case ``rst_then_reopen``; table unit bench cases
-       ``rst_reopen``, ``rst_churn`` and ``rst_churn_aging``; extractor
+       ``rst_reopen``, ``rst_incarnation_wrap`` (117 frees at the full
+       header rate, and a late rollback, merge and FIN close of the first
+       connection after 4, 8, 16, 32, 64 and 117 of them), ``rst_churn``
+       and ``rst_churn_aging``; extractor
        unit bench case ``rst_releases_extent``; the reassembly unit bench's
        allocator check of a release by a header result

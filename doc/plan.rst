@@ -219,26 +219,54 @@ or shows another tag does nothing but report ``applied`` low. The sweep's
 ``OP_AGE`` carries no tag, because it frees whatever CB is still old when it
 applies.
 
-A snapshot shows the flow tag with the CB's incarnation count in its two low
-bits (exclusive or). The count advances whenever the CB is freed, so an op of
-an earlier connection on the slot misses it even after the same flow has
-opened it again. Header ops compare the flow tag alone. The snapshot of an
-RST that freed its CB shows the incarnation before the free, so the ops that
-follow from it carry the tag of the connection that it ended.
+A snapshot shows the flow tag with the CB's incarnation count in its seven
+low bits (exclusive or). The count advances whenever the CB is freed, so an
+op of an earlier connection on the slot misses it even after the same flow
+has opened it again. Header ops compare the flow tag alone. The snapshot of
+an RST that freed its CB shows the incarnation before the free, so the ops
+that follow from it carry the tag of the connection that it ended.
 
-Two bits hold while an op lands before its slot has been freed four times.
-Without RSTs a rollback always does: the entries of a new connection wait
-in the verdict queue behind the old one's failing entry, so before the
-rollback lands only aging can free the slot again, and aging stops while
-the outputs are held. An RST at ``rcv_nxt`` frees the CB in its header op,
-though, so one flow that sends handshake ACKs and RSTs at ``rcv_nxt`` in
-turn frees its slot four times in eight header ops (16 cycles). A rollback,
-merge or delta of the first of those connections that lands later applies
-to the fifth. Only that flow's connection changes, but a misapplied delta or
-merge can release its extent while its walks still read it. No bench builds
-the case, and it stays open (design review row 93). A wider count from the
-spare bits needs a bound on the header ops that can pass a delta or a merge
-on its way to the table, which the plan does not give yet.
+The count holds while fewer than 128 frees of the slot fall between the
+snapshot that an op carries and the op's second stage. Every free after the
+first needs an open, which only a header op makes, and a free by RST needs
+a header op of its own as well, because an RST never opens. Header ops take
+even cycles only, so one flow frees its slot by RST at most once in four
+cycles. The other frees are slower. A rollback with ``drop_open`` frees only
+from the head of the verdict queue, one rollback at a time, once the open's
+cookie verdict is in. Aging needs a full epoch of 1,024 cycles or more with
+the outputs moving, and every op below lands well within that while they
+move, so aging can only be the first free. We bound each source in turn:
+
+- Rollback. The failing entry keeps its verdict-queue place until the
+  rollback result returns, and every later header result of the slot queues
+  behind it. The queue has 16 places, counted from acceptance, and
+  ``header_space`` stops the ingress before it fills, so at most 15 header ops
+  of the slot pass the table after the failing one. That allows 8 frees (the
+  connection's own RST, then seven open and RST pairs).
+- Delta. Every header result of the slot after the walked event is still
+  held when the delta lands: in the verdict queue (16), the event queue (5),
+  the one walk of the connection that can be in work before its write-back,
+  or the descriptor queue behind the delta's place (5), since an ACK, retire
+  or silent close of the connection waits for its earlier deltas. That is 27
+  header ops whatever the outputs do, and at most 28 frees even if every open
+  is freed by its own ``drop_open`` rollback.
+- Merge. The triggering entry has at most 15 later header results behind it
+  when it leaves the queue, as for a rollback. The hole engine then reads up
+  to four descriptors in at most 12 cycles (a descriptor write delays a
+  read by a cycle) and issues its merges one at a time. The last one waits
+  behind a rollback already loaded and three merges of its job, each granted
+  within 83 cycles of reaching the table's entry register (Table pipeline),
+  and reaches the second stage 3 cycles after its grant. That is at most
+  12 + 5 x 84 + 3 = 435 cycles, or 218 header slots, so 233 header ops of
+  the slot. With the first connection closed by a delta meanwhile, they make 116
+  open and RST pairs and 117 frees in all.
+
+The merge sets the bound at 117 frees, and 7 bits (128) is the narrowest
+count above it. The margin of 11 frees is small, but the bound itself is
+loose. It takes five of the sources model's worst waits in a row, with every
+header slot of the bank going to the one flow, although a wait at the limit
+holds the header ops of that bank. It also rests on the model's waits, which
+are not shown for a third row of a bank or for ops of other banks.
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +376,14 @@ Each CB is 128 bits. The bank is ``index[2:0]`` and the row ``index[10:3]``.
    * - admitted
      - 1
    * - incarnation count
-     - 2
+     - 7
    * - spare
-     - 9 at 4 holes
+     - 4 at 4 holes
 
-The fixed fields take 83 bits and each hole slot 9, so 4 holes use 119 bits,
-5 use all 128 and 6 would need 137. ``HOLES_PER_CONN`` therefore stops at 4,
-which also keeps the 8 bits that ECO A needs if its prefix byte is held in
-the CB as the requirements describe rather than in the extent.
+The fixed fields take 88 bits and each hole slot 9, so 4 holes use 124 bits
+and 5 would need 133. ``HOLES_PER_CONN`` therefore stops at 4. The 4 spare
+bits cannot hold the prefix byte of ECO A, which stays in the extent
+(design review row 8).
 
 An op is issued in cycle 0 into the bank wrappers' input registers. The macro
 reads at the end of cycle 1. Cycle 2 is the first stage: the read data, the

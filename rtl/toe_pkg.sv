@@ -11,7 +11,7 @@ package toe_pkg;
   localparam int TRACK_ENTRIES = 32;
   localparam int WINDOW_BYTES = 256;
   localparam int CB_BITS = 128;
-  localparam int INCARNATION_BITS = 2;
+  localparam int INCARNATION_BITS = 7;
   localparam int CB_EPOCH_BITS = 5;
   localparam int CB_USED_BITS = 76 + CB_EPOCH_BITS + 9 * HOLES_PER_CONN + INCARNATION_BITS;
   localparam int CB_SPARE_BITS = CB_BITS - CB_USED_BITS;
@@ -35,7 +35,7 @@ package toe_pkg;
 
   typedef struct packed {
     logic [CB_SPARE_BITS-1:0] spare;
-    logic [INCARNATION_BITS-1:0] incarnation;     // frees of the slot, modulo 4
+    logic [INCARNATION_BITS-1:0] incarnation;     // frees of the slot, modulo 128
     logic admitted;
     logic [3:0] queries;
     cb_epoch_t epoch;
