@@ -171,7 +171,9 @@ segment that matches a resolver, has ACK set and has SYN clear.
      - ``SEG_COLLISION``, nothing changes
    * - open, same tag
      - RST at exactly ``rcv_nxt``
-     - ``SEG_IN_ORDER`` with ``rst`` set; the extractor frees the CB
+     - ``SEG_IN_ORDER`` with ``rst`` set; the CB is freed in this op with
+       its holes, and its extent stays taken for the extractor's silent
+       close (Closes by RST)
    * - open, same tag
      - RST elsewhere
      - ``SEG_OUTSIDE``, no ACK is ever sent for an RST
@@ -217,14 +219,54 @@ or shows another tag does nothing but report ``applied`` low. The sweep's
 ``OP_AGE`` carries no tag, because it frees whatever CB is still old when it
 applies.
 
-A snapshot shows the flow tag with the CB's incarnation count in its two low
-bits (exclusive or). The count advances whenever the CB is freed, so an op of
-an earlier connection on the slot misses it even after the same flow has
-opened it again. Header ops compare the flow tag alone. Two bits are enough.
-Once the old connection is freed, the entries of a new one wait in the
-verdict queue behind the old connection's failing entry, so before its
-rollback lands only aging can free the slot again, and aging stops while the
-outputs are held.
+A snapshot shows the flow tag with the CB's incarnation count in its seven
+low bits (exclusive or). The count advances whenever the CB is freed, so an
+op of an earlier connection on the slot misses it even after the same flow
+has opened it again. Header ops compare the flow tag alone. The snapshot of
+an RST that freed its CB shows the incarnation before the free, so the ops
+that follow from it carry the tag of the connection that it ended.
+
+The count holds while fewer than 128 frees of the slot fall between the
+snapshot that an op carries and the op's second stage. Every free after the
+first needs an open, which only a header op makes, and a free by RST needs
+a header op of its own as well, because an RST never opens. Header ops take
+even cycles only, so one flow frees its slot by RST at most once in four
+cycles. The other frees are slower. A rollback with ``drop_open`` frees only
+from the head of the verdict queue, one rollback at a time, once the open's
+cookie verdict is in. Aging needs a full epoch of 1,024 cycles or more with
+the outputs moving, and every op below lands well within that while they
+move, so aging can only be the first free. We bound each source in turn:
+
+- Rollback. The failing entry keeps its verdict-queue place until the
+  rollback result returns, and every later header result of the slot queues
+  behind it. The queue has 16 places, counted from acceptance, and
+  ``header_space`` stops the ingress before it fills, so at most 15 header ops
+  of the slot pass the table after the failing one. That allows 8 frees (the
+  connection's own RST, then seven open and RST pairs).
+- Delta. Every header result of the slot after the walked event is still
+  held when the delta lands: in the verdict queue (16), the event queue (5),
+  the one walk of the connection that can be in work before its write-back,
+  or the descriptor queue behind the delta's place (5), since an ACK, retire
+  or silent close of the connection waits for its earlier deltas. That is 27
+  header ops whatever the outputs do, and at most 28 frees even if every open
+  is freed by its own ``drop_open`` rollback.
+- Merge. The triggering entry has at most 15 later header results behind it
+  when it leaves the queue, as for a rollback. The hole engine then reads up
+  to four descriptors in at most 12 cycles (a descriptor write delays a
+  read by a cycle) and issues its merges one at a time. The last one waits
+  behind a rollback already loaded and three merges of its job, each granted
+  within 83 cycles of reaching the table's entry register (Table pipeline),
+  and reaches the second stage 3 cycles after its grant. That is at most
+  12 + 5 x 84 + 3 = 435 cycles, or 218 header slots, so 233 header ops of
+  the slot. With the first connection closed by a delta meanwhile, they make 116
+  open and RST pairs and 117 frees in all.
+
+The merge sets the bound at 117 frees, and 7 bits (128) is the narrowest
+count above it. The margin of 11 frees is small, but the bound itself is
+loose. It takes five of the sources model's worst waits in a row, with every
+header slot of the bank going to the one flow, although a wait at the limit
+holds the header ops of that bank. It also rests on the model's waits, which
+are not shown for a third row of a bank or for ops of other banks.
 
 .. list-table::
    :header-rows: 1
@@ -244,21 +286,64 @@ outputs are held.
    * - ``OP_DELTA``
      - extractor
      - held drops by the consumed bytes, queries served and admitted are
-       updated, and a close action frees the CB
+       updated, and ``CLOSE_FIN`` or ``CLOSE_RESET`` frees the CB;
+       ``CLOSE_SILENT`` only releases the extent in its value (Closes by RST)
    * - ``OP_AGE``
      - aging sweep, inside the table
      - frees the CB if its epoch is still older than the age limit
 
-Whenever held reaches zero with no hole listed, or the CB is freed, the extent
-is released in the same second stage and reported in the internal result.
-Freed pool indices are reported the same way. The reassembly unit returns both
-to its bitmaps.
+Whenever held reaches zero with no hole listed, or an internal op frees the
+CB, the extent is released in the same second stage and reported in the
+internal result. Freed pool indices are reported the same way. The
+reassembly unit returns both to its bitmaps.
 
 We free every hole on a rollback, not only those the failed bytes overlap. A
 failed in-order segment can overwrite held bytes of a later range, and the
 client resends anything that was never acknowledged. We also restore
 ``rcv_nxt`` whatever the failed segment's kind, because a failure voids the
 later entries of the connection, which may have advanced it.
+
+Closes by RST
+-------------
+
+An RST at ``rcv_nxt`` frees its CB in the header op, so the flow's next
+segment finds the CB free and opens it as a handshake, also in the next
+header slot through the result register or behind an internal op through
+the bypass. The free does not wait for the RST's checksum verdict and sends
+nothing. The written CB keeps its other fields. The header result marks the
+listed pool indices in ``holes_freed_valid`` over the snapshot's hole slots,
+and the reassembly unit frees them at once. The extent stays taken, with
+``extent_valid`` and ``extent`` kept in the RST's snapshot, until the
+extractor's silent close for the RST's event. That ``OP_DELTA`` with
+``CLOSE_SILENT`` carries them in bits 7 and 6:0 of its value, never applies
+to the CB, whatever connection holds it by then, and reports the extent
+released in its internal result.
+
+The extent waits because walks of the old connection can still read it. The
+RST's event is dispatched only when no walk of its tracking entry is in
+work, and cells of a walk that has ended are dropped (Extractor), so from
+the dispatch on no read of the old connection is used. The silent close then
+takes at least five cycles to reach the table, and the allocator offers the
+extent again two cycles after its release, so a new owner writes it later
+still. Every close by a delta rests on the same order. The pool indices need
+no wait. Only the hole engine reads the old connection's descriptors, and
+each merge that it issues carries the old tag, misses the freed or reopened
+CB and frees nothing, so a descriptor that another connection has taken
+meanwhile is read to no effect.
+
+Each extent and descriptor comes back exactly once. An op of the old
+connection that landed before the RST has already changed the CB that the
+RST's snapshot shows. Every op that lands after it misses the CB, as far as
+the incarnation count reaches (Internal ops): a rollback of a failed entry,
+the RST's own rollback when its checksum fails, a merge, a consumption or a
+close in work. So the header result is the only release
+of the indices that it marks, and the silent close the only release of the
+extent. The RST's event therefore sends the silent close whether it passed,
+failed its checksum or was voided by an earlier failure, and also when a
+close of the connection is in work. A failure decided after the RST's op
+changes nothing, so an RST at ``rcv_nxt`` with a bad checksum still ends the
+connection. Aging reads no free CB, and a reopened CB ages with the new
+connection's own extent and descriptors.
 
 Table pipeline
 --------------
@@ -291,14 +376,14 @@ Each CB is 128 bits. The bank is ``index[2:0]`` and the row ``index[10:3]``.
    * - admitted
      - 1
    * - incarnation count
-     - 2
+     - 7
    * - spare
-     - 9 at 4 holes
+     - 4 at 4 holes
 
-The fixed fields take 83 bits and each hole slot 9, so 4 holes use 119 bits,
-5 use all 128 and 6 would need 137. ``HOLES_PER_CONN`` therefore stops at 4,
-which also keeps the 8 bits that ECO A needs if its prefix byte is held in
-the CB as the requirements describe rather than in the extent.
+The fixed fields take 88 bits and each hole slot 9, so 4 holes use 124 bits
+and 5 would need 133. ``HOLES_PER_CONN`` therefore stops at 4. The 4 spare
+bits cannot hold the prefix byte of ECO A, which stays in the extent
+(design review row 8).
 
 An op is issued in cycle 0 into the bank wrappers' input registers. The macro
 reads at the end of cycle 1. Cycle 2 is the first stage: the read data, the
@@ -873,7 +958,8 @@ A connection closes when:
 - the configured number of queries has been sent, or had been sent before
   the walk: FIN-ACK, ``CLOSE_FIN``;
 - the event carried an in-order FIN: FIN-ACK after the walk, ``CLOSE_FIN``;
-- the event carried an accepted RST: nothing is sent, ``CLOSE_SILENT``.
+- the event carried an accepted RST, which freed the CB in its header op:
+  nothing is sent, and ``CLOSE_SILENT`` releases the extent (Closes by RST).
 
 A closing connection sends no ACK of its own for that event, and later
 events of it send nothing.
