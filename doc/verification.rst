@@ -33,7 +33,9 @@ Bench structure
   unselected cycles.
 - Descriptors are matched per connection in order, queries per connection in
   order with every byte, ``tkeep``, ``tlast`` and ``tuser`` field, and
-  admissions by connection index.
+  admissions by connection index. When a flow opens a second connection
+  while the first still has outputs to send, each output goes to the
+  connection that expects it next.
 - The ACK window is checked exactly when the segment completed a query.
   Otherwise it may come from a snapshot older than the bench's model, so it
   must lie between the value implied by the last descriptor the client had
@@ -80,7 +82,14 @@ Runs
        a later segment, a key select change with old cookies valid until
        the secret is rewritten, a collision until the first flow closes,
        unknown frames, frames for no resolver, and odd TCP header offsets
-       from a shim ahead of the Ethernet header.
+       from a shim ahead of the Ethernet header. Last, ``rst_then_reopen``
+       sends an RST at ``rcv_nxt`` and 1 to 40 cycles after it a handshake
+       ACK of the same flow for a new ISN, which must open a new connection
+       with its query, an admission and an ACK. Each spacing is sent three
+       times on flows of its own: with the outputs ready, with them held off
+       around the two segments, and with them held off from before the first
+       connection's query. Four of the cases also have a SYN between the two
+       segments.
      -
    * - ``+test=reorder``
      - Four holes and a fifth range past the limit (``OUTSIDE``), merges one

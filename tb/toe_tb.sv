@@ -310,6 +310,8 @@ package toe_tb_pkg;
     logic [199:0] user;
     int gap;                                      // idle cycles before the first beat
     int beat_gap;                                 // idle cycles after each beat but the last
+    longint first_taken = -1;                     // cycles of its first and last beat
+    longint last_taken = -1;
     expected_query completes[$];
     string label;
   endclass
@@ -347,6 +349,7 @@ package toe_tb_pkg;
     int right_edge;                               // advertised, as a stream offset
     bit settled;                                  // no consumption in flight since the last settle
     int phase;
+    client successor;                             // later connection of the same flow
 
     function string name();
       return $sformatf("client %0d (index %0d)", number, index);
@@ -534,6 +537,19 @@ package toe_tb_pkg;
       end
       c.isn = random.next();
       by_key[key_of(c.address, c.port, c.resolver)] = c;
+      clients.push_back(c);
+      return c;
+    endfunction
+
+    // A later connection of an existing flow, with its own ISN and stream.
+    function client add_same_flow(client other);
+      client c = new();
+      client last = other;
+      c.number = next_number++;
+      place(c, other.address, other.port, other.resolver);
+      c.isn = random.next();
+      while (last.successor != null) last = last.successor;
+      last.successor = c;
       clients.push_back(c);
       return c;
     endfunction
@@ -916,6 +932,38 @@ package toe_tb_pkg;
       return by_key[key];
     endfunction
 
+    // A flow that opens again can still owe outputs of its earlier connection, and the
+    // interface orders outputs only within a connection. Each descriptor or query therefore
+    // goes to the connection of the flow that expects it next, or else to the first one that
+    // expects any.
+    function client response_owner(client first, int kind, logic [31:0] ack);
+      client waiting = null;
+      for (client c = first; c != null; c = c.successor) begin
+        if (kind == KIND_SYN_ACK) begin
+          if (c.synacks.size() != 0 && c.synacks[0].isn + 32'd1 == ack) return c;
+          if (c.synacks.size() != 0 && waiting == null) waiting = c;
+        end else begin
+          if (c.responses.size() != 0 && c.responses[0].ack == ack) return c;
+          if (c.responses.size() != 0 && waiting == null) waiting = c;
+        end
+      end
+      return waiting != null ? waiting : first;
+    endfunction
+
+    function client query_owner(client first, logic [255:0] data);
+      client waiting = null;
+      for (client c = first; c != null; c = c.successor) begin
+        if (c.queries.size() != 0) begin
+          bit same = 1;
+          for (int i = 0; i < BEAT_BYTES && i < c.queries[0].bytes.size(); i++)
+            if (data[8 * i +: 8] != c.queries[0].bytes[i]) same = 0;
+          if (same) return c;
+          if (waiting == null) waiting = c;
+        end
+      end
+      return waiting != null ? waiting : first;
+    endfunction
+
     function void check_response(logic [127:0] data);
       int kind = data[1:0];
       int resolver = data[3:2];
@@ -924,7 +972,7 @@ package toe_tb_pkg;
       logic [31:0] address = data[63:32];
       logic [31:0] ack = data[95:64];
       logic [31:0] seq = data[127:96];
-      client c = find(address, port, resolver, "descriptor");
+      client c = response_owner(find(address, port, resolver, "descriptor"), kind, ack);
       if (data[15:13] != 0) fail($sformatf("descriptor for %s has reserved bits set", c.name()));
       if (kind == KIND_SYN_ACK) begin
         cookie_expectation e;
@@ -1189,6 +1237,8 @@ module toe_tb;
         s_axis_tlast = ingress_beat == ingress_frame.data.size() - 1;
         s_axis_tuser = ingress_beat == 0 ? ingress_frame.user : 200'(junk_random.wide());
         if (s_axis_tready) begin
+          if (ingress_beat == 0) ingress_frame.first_taken = cycle;
+          if (s_axis_tlast) ingress_frame.last_taken = cycle;
           if (cycle >= measure_start && cycle < measure_end) begin
             measured_beats++;
             if (ingress_beat == 0) measured_segments++;
@@ -1233,8 +1283,8 @@ module toe_tb;
     int lanes;
     if (egress_query == null) begin
       egress_user = m_axis_tuser;
-      egress_client = sb.find(egress_user[31:0], egress_user[79:64], int'(egress_user[105:104]),
-                              "query");
+      egress_client = sb.query_owner(sb.find(egress_user[31:0], egress_user[79:64],
+                                             int'(egress_user[105:104]), "query"), m_axis_tdata);
       if (egress_user[63:32] != egress_client.server_address ||
           egress_user[95:80] != egress_client.server_port ||
           egress_user[116:106] != egress_client.index || egress_user[127:117] != 0)
@@ -2143,6 +2193,7 @@ module toe_tb;
 
     long_syn();
     paused_syn();
+    rst_then_reopen();
   endtask
 
   // Open connections whose queries go between the SYNs below, each with four queries.
@@ -2228,6 +2279,85 @@ module toe_tb;
       if (follower[k].have_cookie) send(sb.segment(follower[k], 0, follower[k].stream.size()));
     settle();
     check_counters();
+  endtask
+
+  // An RST at rcv_nxt frees the slot at once, so a handshake ACK of the same flow for a new
+  // ISN right behind it opens a new connection. The ACK's first beat is taken spacing cycles
+  // after the RST's last beat. With hold set, every output is held off for hold cycles, from
+  // 40 cycles before the RST or, with early set, from before the first connection's query.
+  task automatic reopen_after_rst(int resolver, int spacing, int hold, bit early,
+                                  bit syn_between);
+    client old;
+    client renewed;
+    frame rst_segment;
+    frame ack_segment;
+    longint start;
+    int taken;
+    string variant = $sformatf("rst_then_reopen, spacing %0d", spacing);
+    if (hold != 0) variant = {variant, early ? ", outputs held off from the first query" :
+                                               ", outputs held off"};
+    if (syn_between) variant = {variant, ", SYN between"};
+
+    // first connection, one 30-byte query
+    old = query_client(resolver, 1, 30, 30);
+    send(sb.syn(old));
+    wait_cookie(old);
+    if (hold != 0 && early) begin
+      for (int k = 0; k < 3; k++) stall_until[k] = cycle + hold;
+      wait_clk(20);
+    end
+    send(sb.segment(old, 0, old.stream.size()));
+    if (early) wait_clk(90);
+    else settle();
+
+    // the same flow with a new ISN, a 58-byte query and a 20-byte one
+    renewed = sb.add_same_flow(old);
+    void'(renewed.add_query(random, 58));
+    void'(renewed.add_query(random, 20));
+    renewed.cookie = sb.expected_cookie(renewed, renewed.isn, sb.key_select);
+    renewed.right_edge = WINDOW;
+
+    // RST and handshake ACK
+    if (hold != 0 && !early) begin
+      for (int k = 0; k < 3; k++) stall_until[k] = cycle + hold;
+      wait_clk(40);
+    end
+    rst_segment = sb.segment(old, old.stream.size(), old.stream.size(), FLAG_ACK | FLAG_RST);
+    send(rst_segment);
+    if (syn_between) send(sb.syn(renewed));
+    ack_segment = sb.segment(renewed, 0, renewed.query_starts[1]);
+    send(ack_segment, syn_between ? spacing - 3 : spacing - 1);
+    while (ack_segment.first_taken < 0) @(posedge clk);
+    taken = int'(ack_segment.first_taken - rst_segment.last_taken);
+    if (taken != spacing) fail($sformatf("bench sequencing: %s, ACK taken %0d cycles after the RST",
+                                         variant, taken));
+
+    // OPENED, the query, the admission and the ACK of 60
+    while (cycle < stall_until[0]) @(posedge clk);
+    start = cycle;
+    while (!old.quiet() || !renewed.quiet()) begin
+      @(negedge clk);
+      if (cycle - start > 2000)
+        fail($sformatf("%s: outputs missing for %s", variant,
+                       old.quiet() ? renewed.waiting() : old.waiting()));
+    end
+    settle();
+
+    // the new connection goes on from its own rcv_nxt
+    send(sb.segment(renewed, renewed.query_starts[1], renewed.stream.size()));
+    settle();
+    check_counters();
+  endtask
+
+  task automatic rst_then_reopen();
+    int spacings[9] = '{1, 2, 3, 5, 7, 9, 11, 17, 40};
+    foreach (spacings[k]) reopen_after_rst(k % 4, spacings[k], 0, 0, 0);
+    foreach (spacings[k]) reopen_after_rst((k + 2) % 4, spacings[k], 300, 0, 0);
+    foreach (spacings[k]) reopen_after_rst((k + 1) % 4, spacings[k], 400, 1, 0);
+    reopen_after_rst(1, 3, 0, 0, 1);
+    reopen_after_rst(2, 40, 0, 0, 1);
+    reopen_after_rst(3, 5, 300, 0, 1);
+    reopen_after_rst(0, 9, 400, 1, 1);
   endtask
 
   // REORDERING
