@@ -88,8 +88,9 @@ Runs
        with its query, an admission and an ACK. Each spacing is sent three
        times on flows of its own: with the outputs ready, with them held off
        around the two segments, and with them held off from before the first
-       connection's query. Four of the cases also have a SYN between the two
-       segments.
+       connection's segment, which then carries a second query so that its
+       walk is still waiting at the RST (here also at 200 cycles). Four of
+       the cases also have a SYN between the two segments.
      -
    * - ``+test=reorder``
      - Four holes and a fifth range past the limit (``OUTSIDE``), merges one

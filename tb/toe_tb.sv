@@ -2300,6 +2300,8 @@ module toe_tb;
 
     // first connection, one 30-byte query
     old = query_client(resolver, 1, 30, 30);
+    // A second query keeps the first connection's walk waiting for m_axis at the RST.
+    if (early) void'(old.add_query(random, 20));
     send(sb.syn(old));
     wait_cookie(old);
     if (hold != 0 && early) begin
@@ -2353,11 +2355,12 @@ module toe_tb;
     int spacings[9] = '{1, 2, 3, 5, 7, 9, 11, 17, 40};
     foreach (spacings[k]) reopen_after_rst(k % 4, spacings[k], 0, 0, 0);
     foreach (spacings[k]) reopen_after_rst((k + 2) % 4, spacings[k], 300, 0, 0);
-    foreach (spacings[k]) reopen_after_rst((k + 1) % 4, spacings[k], 400, 1, 0);
+    foreach (spacings[k]) reopen_after_rst((k + 1) % 4, spacings[k], 600, 1, 0);
+    reopen_after_rst(2, 200, 600, 1, 0);
     reopen_after_rst(1, 3, 0, 0, 1);
     reopen_after_rst(2, 40, 0, 0, 1);
     reopen_after_rst(3, 5, 300, 0, 1);
-    reopen_after_rst(0, 9, 400, 1, 1);
+    reopen_after_rst(0, 40, 600, 1, 1);
   endtask
 
   // REORDERING
