@@ -1685,3 +1685,89 @@ runs give the same figures.
        and ``rst_churn_aging``; extractor
        unit bench case ``rst_releases_extent``; the reassembly unit bench's
        allocator check of a release by a header result
+
+Review of the RST free
+----------------------
+
+The change of row 93, in which an RST at ``rcv_nxt`` frees its CB in the
+header op, was reviewed from the requirements, the plan and the interface
+alone. The reviewer's case of a flow that churns its slot faster than a
+two-bit count covers is row 93's, and the 7-bit count closes it. The other
+findings are below. Rows 94 to 96 are open: the free must precede the RST's
+checksum verdict, which comes 13 to 20 cycles after the header op, because
+the flow's next segment can arrive two cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 94
+     - A connection holds 10 bytes of a query. Its next segment at
+       ``rcv_nxt`` arrives corrupted, with the RST flag set and a failing
+       checksum. The header op frees the CB, the RST's rollback misses the
+       free CB, and the silent close releases the held bytes. The intact
+       retransmission then finds a free slot, is taken as a handshake ACK
+       with the ISN one below its sequence number and fails its cookie, so
+       the query is lost and every retransmission counts ``COOKIE_FAIL``.
+     - serious, open
+     - Open. The interface states that a checksum failure of an RST at
+       ``rcv_nxt`` does not bring the connection back. The planned fix is a
+       rollback of the RST that reopens the CB with the old incarnation
+       when the slot is still free, and keeps the extent taken.
+     - None yet
+   * - 95
+     - Segment S1 (20 bytes at ``rcv_nxt`` N) fails its checksum, and an RST
+       at N + 20 follows before the verdict. The RST meets the speculative
+       ``rcv_nxt`` and frees the CB, and S1's rollback misses it. The
+       intact S1 then fails its cookie as in row 94.
+     - moderate, open
+     - Open, with the fix of row 94. The interface states that a failure
+       of an earlier segment decided after the RST does not bring the
+       connection back.
+     - None yet
+   * - 96
+     - Flows P (tag T) and Q (tag T with a low bit flipped) share an index.
+       Internal ops find their CB by the tag with the incarnation folded
+       into its low bits, so an op of P at incarnation i matches Q's CB at
+       the incarnation that folds to the same tag. A late rollback, merge
+       or delta of P then changes Q. The RST free makes late ops of a freed
+       connection common, and the 7-bit count widens the range of tags that
+       can alias.
+     - serious, open
+     - Open. The fix is to carry the incarnation as a field of its own in
+       snapshots, internal ops and verdict entries, and compare it beside
+       the tag. The flow hash is keyed, so a client cannot choose such a
+       pair.
+     - None yet
+   * - 97
+     - RST, then a handshake ACK without data, then another RST. The plan
+       says that the freed CB keeps its fields and does not say which ones
+       an open writes, so the old extent, queries served and the admitted
+       bit could carry over to the new connection.
+     - serious as planned
+     - The plan now states that an open writes every field but the
+       incarnation and the hole slots, whose count it sets to zero. The
+       RTL did so already.
+     - ``+test=handshake`` case ``rst_then_reopen`` (admission and the
+       follow-up query of the new connection); table unit case
+       ``rst_reopen``
+   * - 98
+     - All 128 extents are taken and one connection is closed by an RST. A
+       new flow's handshake ACK with data that comes before the RST's
+       silent close is dropped (``NO_EXTENT``), with 127 connections open.
+     - minor
+     - The interface states that the extent of a connection freed by an
+       RST is free once the extractor has ended its walks.
+     - None
+   * - 99
+     - Bytes 100 to 199 are held, and bytes 0 to 99 and then an RST at 200
+       arrive back to back. The RST is at ``rcv_nxt`` only if the merge is
+       applied first. Aging can also free the CB just before the RST.
+     - minor
+     - The interface states both outcomes under Requests that meet.
+     - None

@@ -684,7 +684,7 @@ Requests that meet
   changes of the one before it.
 - A segment's update and an internal update of the same connection (merge,
   rollback, consumption, aging) are applied one after the other in an order
-  that the block chooses. The outcome is the same either way, with five
+  that the block chooses. The outcome is the same either way, with six
   exceptions:
 
   - Aging a connection and a new segment of it can meet. Aging wins if it is
@@ -709,6 +709,11 @@ Requests that meet
     at ``rcv_nxt``, or the walk that sends the last allowed query or finds an
     invalid query or a split prefix) is discarded without output if it is
     applied before the close, and meets a free slot otherwise.
+  - An RST whose sequence number becomes ``rcv_nxt`` only when a held range
+    is merged can meet that merge. It frees the connection if the merge is
+    applied first, and is ignored (``OUTSIDE``) otherwise. An RST at
+    ``rcv_nxt`` can also meet the aging of its connection. If aging is
+    applied first, the RST finds a free slot and is counted (``UNKNOWN``).
 
 - No bound is given for how long a merge waits behind segments of its own
   connection.

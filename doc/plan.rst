@@ -310,7 +310,9 @@ An RST at ``rcv_nxt`` frees its CB in the header op, so the flow's next
 segment finds the CB free and opens it as a handshake, also in the next
 header slot through the result register or behind an internal op through
 the bypass. The free does not wait for the RST's checksum verdict and sends
-nothing. The written CB keeps its other fields. The header result marks the
+nothing. The written CB keeps its other fields. An open writes every field
+but the incarnation and the hole slots, whose count it sets to zero, so
+nothing of the old connection carries over to the next one. The header result marks the
 listed pool indices in ``holes_freed_valid`` over the snapshot's hole slots,
 and the reassembly unit frees them at once. The extent stays taken, with
 ``extent_valid`` and ``extent`` kept in the RST's snapshot, until the
