@@ -19,8 +19,11 @@ of the testbench missed the throughput target on that RTL, so a rate
 revision, reviewed three times against the plan, changed the extractor, the
 ingress, the cookie unit, the table and the reassembly unit's verdict
 queue. The outline is held, and the utilization at the floorplan rises from
-46.0% to 47.2%. Every testbench run passes on the revised RTL (commit
-c55869f). The back-end runs 15 to 18 below are of the frozen RTL eb8e11e,
+46.0% to 47.2%. An RST at `rcv_nxt` now frees its connection in its own
+table update, so that the flow's next segment can open the slot again, and
+the incarnation count that keeps late internal ops off a reopened slot is
+7 bits (design review rows 93 to 99). Every testbench run and every unit
+bench passes on that RTL (commit 2998c91). The back-end runs 15 to 18 below are of the frozen RTL eb8e11e,
 and the revised RTL has been placed by the CI flow (run 19) and with the
 placer's timing loop (run 20, -142.3 ps after placement repair, outside the
 5% bar). Run 15 took the frozen RTL through `make` from a clean clone to GDS and
@@ -64,9 +67,9 @@ their run (`runs/index.rst`) or commit.
 | Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which passes only on the revised RTL, and that RTL has no routed layout yet | runs 15 and 16 |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
 | | | 154,431 cells after synthesis, 148,234 logic cells, buffers and ties aside (sign-off's size check passes, bar 150,000) | run 19, c55869f |
-| Bench | every run passes | 12 of 12 runs pass, with the cases of design review rows 63 to 82 (measured on 788a5f2, whose RTL is that of c55869f); every unit bench passes, the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | top-level runs and unit benches one by one; `signoff run --only lock,design,bench,coverage,mutants` last at c55869f |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20; survivors in `doc/verification.rst` | CI on a clean clone of c55869f |
-| Coverage | 90% of lines and branches | 99.7% of lines and 99.3% of branches | CI on a clean clone of c55869f |
+| Bench | every run passes | 12 of 12 runs pass, with the cases of design review rows 63 to 82 and the handshake case `rst_then_reopen` (row 93); every unit bench passes (table 30 of 30), the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches at 2998c91 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20, the same six survivors as on c55869f (`doc/verification.rst`) | `signoff run --only lock,design,bench,coverage,mutants` at 2998c91 |
+| Coverage | 90% of lines and branches | 99.8% of lines and 99.4% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 2998c91 |
 | Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
 | | | `make signoff` on run 16's layout, 4 h 51 min: 14 groups pass (lock, size, structure, design, equiv, crossings, rtl, placement, parasitics, corners, grid, exceptions, constrained, macros); bench, coverage, mutants, gatesim, power, IR and the throughput goals stop at the workload's rate; slack (setup -95.8 ps, hold -25.0 ps at FF), electrical (97 pins over the slew limit at SS), drc, lvs, routing (3 of 43 items; M3 corner spacing 11,193 and more) and sdc fail; clocks passes every item and failed only on a stale pending row, now removed; record has no recorded run | run 16 |
 
@@ -106,9 +109,9 @@ their run (`runs/index.rst`) or commit.
   the revised RTL).
 - Mutants and coverage run in CI on the real bench now that every run
   passes: 27 of the 30 mutants of the main draw and 17 of the 20 in
-  control logic are caught, and coverage reaches 99.7% of lines (2,962 of
-  2,970) and 99.3% of branches (1,023 of 1,030), by `signoff run --only
-  lock,design,bench,coverage,mutants` on a clean clone of c55869f.
+  control logic are caught, and coverage reaches 99.8% of lines and 99.4%
+  of branches, by `signoff run --only lock,design,bench,coverage,mutants`
+  at 2998c91.
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
   and Liberty view for each corner from that layout, in the functional mode
@@ -146,7 +149,8 @@ their run (`runs/index.rst`) or commit.
   bench's opening would lose beats. Traffic outside the interface's
   conditions (first prefixes in lanes 27 to 29, long queries of unknown
   length) runs below the full rate, as the plan states.
-- Six mutants of the draw on c55869f survive the top-level bench. Two in
+- Six mutants of the draw survive the top-level bench, the same on c55869f
+  and on 2998c91. Two in
   control logic (the verdict queue's cookie placement, the table's bypass
   copy of the open check) fail the unit benches but no top-level run, and
   the clock gate of one extent's known-length store made transparent is
@@ -188,6 +192,19 @@ their run (`runs/index.rst`) or commit.
   the session, so the ECO reroute, the via caps stage and GDS of an ECO'd
   layout are not measured. The via caps stage ran only on a copy of run
   16's layout.
+- The RST free at `rcv_nxt` (design review row 93) opens three faults that
+  are not fixed (rows 94 to 96). An RST at `rcv_nxt` frees its connection
+  before its checksum is checked, so a corrupted segment that shows the RST
+  flag, or an RST behind a failing segment, ends the connection, and the
+  client's resends then fail their cookie. Internal ops find their
+  connection by the flow tag with the incarnation folded into its low bits,
+  so two flows of one index whose tags differ only in those bits can take
+  each other's late ops. The change has been placed only (run 22), and no
+  layout of it is routed or signed off.
+- The 7-bit incarnation count rests on a bound of 117 frees while an
+  internal op is in flight, derived from the sources model's 83-cycle
+  merge wait (plan, Internal ops). It leaves 4 spare bits in the CB; ECO A
+  keeps its prefix byte in the extent and needs none.
 - IR drop and power, and ECO A and ECO B are not done.
 - The design is 3 times the size estimate of the requirements, and its
   148,234 logic cells are within 1.2% of sign-off's size bar (1.5 times the
