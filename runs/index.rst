@@ -298,3 +298,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.8 x 372.1
      - ``21_port_budgets.rst``
+   * - 22
+     - e02c41e (RST free, two-bit incarnation)
+     - timing-driven global placement and placement repair
+     - -172.2 placed, -75.2 after repair
+     - -19.99, -0.90
+     - not run
+     - not run
+     - not run
+     - 265.8 x 372.1
+     - ``22_placement.rst``
