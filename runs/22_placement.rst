@@ -51,10 +51,11 @@ Result
      - -75.2
      - -0.90
 
-The RST free adds no failing path: every failing endpoint after repair is
-again a room bit of the extractor's walk slots, behind the replay decision,
-as in run 20. The table's second stage, which now also writes the RST's
-free, does not appear among the worst paths. The gain over run 20 is in the
+The five worst endpoints after repair are again the room bits of the
+extractor's walk slots, behind the replay decision, as in run 20. The
+table's second stage, which now also writes the RST's free, is not among
+them; the report lists only these five, so the other failing endpoints
+were not read. The gain over run 20 is in the
 same extractor path and comes from the placement, since the extractor's RTL
 is unchanged. The design is still 28 ps outside the 5% bar (-47 ps).
 

@@ -26,7 +26,9 @@ the incarnation count that keeps late internal ops off a reopened slot is
 bench passes on that RTL (commit 2998c91). The back-end runs 15 to 18 below are of the frozen RTL eb8e11e,
 and the revised RTL has been placed by the CI flow (run 19) and with the
 placer's timing loop (run 20, -142.3 ps after placement repair, outside the
-5% bar). Run 15 took the frozen RTL through `make` from a clean clone to GDS and
+5% bar). The RST free placed at -75.2 ps after placement repair (run 22,
+e02c41e, before the 7-bit count), still outside the bar on the extractor's
+room bits. Run 15 took the frozen RTL through `make` from a clean clone to GDS and
 a whole sign-off run (flow 1ae1f5a). Run 16 took the netlist that keeps
 every RTL register (synthesis 95ed721) from a clean clone through two
 detailed-route iterations and an ECO stage without repair to GDS (flow
@@ -44,6 +46,8 @@ their run (`runs/index.rst`) or commit.
 | | | -57.9 ps at global placement of the netlist that keeps every RTL register (outside the 5% bar; +0.2 ps after one setup repair on that placement, which the placement stage now runs); -30.9 ps after the tree, -51.4 ps at global route after repair, -95.8 ps extracted after two detailed-route iterations (TNS -4.16 ns), no ECO repair | run 16 |
 | | | +0.2 ps after the placement repair stage, -28.4 ps after the tree, -11.6 ps at global route after repair (TNS -0.08 ns); not routed further | run 17 |
 | | | -28.4 ps after the tree, -25.1 ps at global route after repair (TNS -0.26 ns), -79.6 ps extracted after two detailed-route iterations; the ECO stage's repair took it to -12.3 ps (6 endpoints, gate-clone enables) on the routed parasitics, but its reroute did not finish in the session | run 18 |
+| | | -243.3 ps at global placement and -142.3 ps after placement repair (TNS -2.65 ns), extractor room bits | run 20, c55869f |
+| | | -172.2 ps at global placement and -75.2 ps after placement repair (TNS -0.90 ns), the same endpoints | run 22, e02c41e |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
