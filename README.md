@@ -141,9 +141,10 @@ their run (`runs/index.rst`) or commit.
 ### Open
 
 - The revised RTL misses the 5% bar: run 20 placed c55869f at -243.3 ps
-  and -142.3 ps after placement repair, every failing endpoint on the
-  extractor's room bits behind the replay decision. The extractor changes
-  that shorten this path are not yet in the RTL. Tree, routing, GDS and a
+  and -142.3 ps after placement repair, and run 22 the RST free at -172.2
+  ps and -75.2 ps, the worst endpoints on the extractor's room bits behind
+  the replay decision in both. The extractor changes that shorten this path
+  are not yet in the RTL. Tree, routing, GDS and a
   whole sign-off run of the revision are still to run, and power and IR
   wait for that layout. Its synthesis has 154,431 cells, 148,234 of them logic cells (buffers
   and ties aside) against sign-off's size bar of 150,000 (run 19).
