@@ -52,9 +52,9 @@ their run (`runs/index.rst`) or commit.
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
 | | | +19.3 ps at SS and +3.0 ps at FF at global route; -0.9 ps and -23.8 ps extracted after two detailed-route iterations; +5.0 ps after the ECO stage's hold repair (508 buffers), not rerouted | run 18 |
-| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f |
+| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f and 2998c91 |
 | | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
-| Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open) | `+test=latency`, c55869f |
+| Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open) | `+test=latency`, c55869f and 2998c91 |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
 | | | insertion 423.9 ps and skew 129.2 ps at SS on the final layout (355.3 and 111.6 ps at TT, 321.7 and 104.1 ps at FF), functional mode; 261.1 to 389.4 ps at global route, where the upper tree nets lost their wide rule to clear overflow | run 16 |
 | | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own, 27 ps counted a buffer and the SRAMs 20 ps early (281dbc5, on run 17's tree): 321.7 to 379.8 ps at global route, a spread of 58.1 ps | run 17 |
@@ -80,7 +80,7 @@ their run (`runs/index.rst`) or commit.
 ### Closed
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
-  (`doc/verification.rst`), design review table with 90 findings
+  (`doc/verification.rst`), design review table with 99 findings
   (`doc/design_review.rst`), integration notes.
 - Python reference model with its tests, and three Murphi models in ten
   runs (`make model`, about 15 minutes), which found three faults in the
