@@ -101,16 +101,37 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-# scan_en reaches every scan flop and is held 0 in the functional mode, so
-# the placer's timing loop leaves it alone. Its buffer tree is built after
-# the chains are stitched.
-set_dont_touch [get_nets scan_en]
+# scan_en reaches every scan flop and clock gate (about 37,000 pins) and is
+# held 0 in the functional mode, so it carries no timed path here. Its
+# Steiner tree takes about 20 s to estimate, and the timing loop estimated
+# it again after each change to a flop, which kept the loop's first design
+# repair running for hours. The SE pins therefore leave the net for global
+# placement and join it again before the report. Its buffer tree is built
+# after the chains are stitched.
+set scan_enable_pins {}
+foreach term [$scan_enable getITerms] {
+  lappend scan_enable_pins [list [[$term getInst] getName] [[$term getMTerm] getName]]
+}
+foreach term [$scan_enable getITerms] {
+  $term disconnect
+}
+puts "[llength $scan_enable_pins] scan enable pins leave scan_en for global placement"
 if {$::env(PLACE_TIMING_DRIVEN)} {
   global_placement -density $place_density -timing_driven -routability_driven
 } else {
   global_placement -density $place_density -routability_driven
 }
-unset_dont_touch [get_nets scan_en]
+foreach pin $scan_enable_pins {
+  lassign $pin name mterm
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name left the design during global placement"
+  }
+  [$inst findITerm $mterm] connect $scan_enable
+}
+if {[llength [$scan_enable getITerms]] != [llength $scan_enable_pins]} {
+  error "scan_en has [llength [$scan_enable getITerms]] pins after placement, not [llength $scan_enable_pins]"
+}
 
 # REPORT
 estimate_parasitics -placement
