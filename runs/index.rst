@@ -308,3 +308,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.8 x 372.1
      - ``22_placement.rst``
+   * - 23
+     - 2998c91 (RST free, 7-bit incarnation), flow 4cd9fee
+     - timing-driven global placement with the SE pins off ``scan_en``, placement repair, scan stitching; later stages in ``23_back_end.rst``
+     - -121.4 placed, -53.7 after repair
+     - -12.73, -0.71
+     - see record
+     - see record
+     - see record
+     - 265.8 x 372.1
+     - ``23_back_end.rst``
