@@ -187,9 +187,14 @@ The stage reads ``constraints/func.sdc`` and stops on any name that matches
 nothing, on inputs or outputs without a delay, on unclocked registers and on
 any unconstrained endpoint other than an open ``SI`` pin. Placement is
 timing-driven and routability-driven at a target density of 60%. The placer's
-timing loop buffers and resizes as it goes, and ``scan_en`` is kept out of it
-because it is held 0 in the functional mode and fans out to every scan flop.
-Its buffer tree is built once the chains are stitched. Setup is then
+timing loop buffers and resizes as it goes. ``scan_en`` is held 0 in the
+functional mode and reaches every scan flop and clock gate (about 37,000
+pins), so its pins leave the net for global placement and join it again
+before the stage's report, and the stage stops if any fails to return.
+Left on the net, they made the loop estimate that net's Steiner tree, about
+20 s each time, after each change to a flop, and one design repair of the
+loop ran for hours (run 23). Its buffer tree is built once the chains are
+stitched. Setup is then
 repaired on placement parasitics by Vt swaps and sizing in a stage of its
 own (``place_repair.tcl``), so that a change to the repair does not place the
 block again. On run 16's placed database this took the worst slack from
