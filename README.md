@@ -27,8 +27,11 @@ bench passes on that RTL (commit 2998c91). The back-end runs 15 to 18 below are 
 and the revised RTL has been placed by the CI flow (run 19) and with the
 placer's timing loop (run 20, -142.3 ps after placement repair, outside the
 5% bar). The RST free placed at -75.2 ps after placement repair (run 22,
-e02c41e, before the 7-bit count), still outside the bar on the extractor's
-room bits. Run 15 took the frozen RTL through `make` from a clean clone to GDS and
+e02c41e, before the 7-bit count). Run 23 took the present RTL (2998c91)
+with the flow at 4cd9fee, whose placement takes the scan enable pins off
+their net for the timing loop, through placement (-53.7 ps after repair,
+still 6.7 ps outside the bar on the extractor's room bits) and further
+stages as its record says. Run 15 took the frozen RTL through `make` from a clean clone to GDS and
 a whole sign-off run (flow 1ae1f5a). Run 16 took the netlist that keeps
 every RTL register (synthesis 95ed721) from a clean clone through two
 detailed-route iterations and an ECO stage without repair to GDS (flow
@@ -48,6 +51,7 @@ their run (`runs/index.rst`) or commit.
 | | | -28.4 ps after the tree, -25.1 ps at global route after repair (TNS -0.26 ns), -79.6 ps extracted after two detailed-route iterations; the ECO stage's repair took it to -12.3 ps (6 endpoints, gate-clone enables) on the routed parasitics, but its reroute did not finish in the session | run 18 |
 | | | -243.3 ps at global placement and -142.3 ps after placement repair (TNS -2.65 ns), extractor room bits | run 20, c55869f |
 | | | -172.2 ps at global placement and -75.2 ps after placement repair (TNS -0.90 ns), the same endpoints | run 22, e02c41e |
+| | | -121.4 ps at global placement and -53.7 ps after placement repair (TNS -0.71 ns, 56 endpoints), the same endpoints | run 23, 2998c91 RTL, flow 4cd9fee |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
@@ -141,9 +145,10 @@ their run (`runs/index.rst`) or commit.
 ### Open
 
 - The revised RTL misses the 5% bar: run 20 placed c55869f at -243.3 ps
-  and -142.3 ps after placement repair, and run 22 the RST free at -172.2
-  ps and -75.2 ps, the worst endpoints on the extractor's room bits behind
-  the replay decision in both. The extractor changes that shorten this path
+  and -142.3 ps after placement repair, run 22 the RST free at -172.2
+  ps and -75.2 ps, and run 23 the present RTL at -121.4 ps and -53.7 ps,
+  the worst endpoints on the extractor's room bits behind the replay
+  decision in all three. The extractor changes that shorten this path
   are not yet in the RTL. Tree, routing, GDS and a
   whole sign-off run of the revision are still to run, and power and IR
   wait for that layout. Its synthesis has 154,431 cells, 148,234 of them logic cells (buffers
@@ -204,8 +209,8 @@ their run (`runs/index.rst`) or commit.
   client's resends then fail their cookie. Internal ops find their
   connection by the flow tag with the incarnation folded into its low bits,
   so two flows of one index whose tags differ only in those bits can take
-  each other's late ops. The change has been placed only (run 22), and no
-  layout of it is routed or signed off.
+  each other's late ops. No layout of the change is routed or signed off
+  (run 23 is its furthest).
 - The 7-bit incarnation count rests on a bound of 117 frees while an
   internal op is in flight, derived from the sources model's 83-cycle
   merge wait (plan, Internal ops). It leaves 4 spare bits in the CB; ECO A
