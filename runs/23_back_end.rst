@@ -96,3 +96,40 @@ Scan stitching
 
 Sixteen chains of 2,299 flops on the core clock and one of 103 on the
 fabric clock, stitched by the scan stage in 7 minutes (05:08 to 05:15).
+
+Clock tree
+----------
+
+The tree stage (05:15 to 06:34 at 12 threads; a CI dry run shared the
+machine for most of it) built the trunk of three buffers and the tree,
+balanced it on placement parasitics in six rounds (185 delay buffers), and
+then repaired on placement parasitics with the tree propagated:
+
+::
+
+    corner    setup WNS      setup TNS     hold WNS       hold TNS
+    slow          -97.9       -15107.4         16.5            0.0
+    fast          113.2            0.0          6.1            0.0
+
+Setup repair after the tree took the slow corner from -295.0 ps (1,868
+endpoints) to -93.7 ps with 1,493 cells resized, 401 buffers and 13
+clones, and hold repair took the hold miss of -59.6 ps to the 10 ps margin
+with 13,433 hold buffers (7,966 in run 15, 11,485 in run 16). The five
+worst setup endpoints are the enables of the gate clones of one table write
+buffer (``bank[2].write_buffer.slot[1]``); their paths were not read in
+full this time. Gate clones are clocked early in this tree: the report's
+largest setup skew is a verdict-queue register at 383.4 ps against an
+extractor gate clone at 267.1 ps. Runs 16 to 18 failed on the same kind of
+endpoint, where the tree stage gave -30.9 ps (run 16) and
+-28.4 ps (runs 17 and 18) on the frozen RTL. Core clock sinks on placement
+parasitics reach 199.2 to 396.4 ps (skew 197.3 ps) before the alignment
+stage.
+
+What was not run
+----------------
+
+The clock alignment stage started at 06:34 and had not reported when the
+session closed. Global and detailed routing, the ECO stage, GDS, the
+hand-off views of both modes and a whole sign-off run of this RTL were not
+run. The stage databases up to the tree are kept in the build folder, so a
+later run starts from the alignment stage.

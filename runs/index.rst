@@ -310,11 +310,11 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - ``22_placement.rst``
    * - 23
      - 2998c91 (RST free, 7-bit incarnation), flow 4cd9fee
-     - timing-driven global placement with the SE pins off ``scan_en``, placement repair, scan stitching; later stages in ``23_back_end.rst``
-     - -121.4 placed, -53.7 after repair
-     - -12.73, -0.71
-     - see record
-     - see record
-     - see record
+     - timing-driven global placement with the SE pins off ``scan_en``, placement repair, scan stitching, clock tree
+     - -121.4 placed, -53.7 after repair, -97.9 after the tree
+     - -12.73, -0.71, -15.11
+     - +16.5 SS, +6.1 FF after the tree (13,433 hold buffers)
+     - not run
+     - not run
      - 265.8 x 372.1
      - ``23_back_end.rst``
