@@ -30,8 +30,10 @@ placer's timing loop (run 20, -142.3 ps after placement repair, outside the
 e02c41e, before the 7-bit count). Run 23 took the present RTL (2998c91)
 with the flow at 4cd9fee, whose placement takes the scan enable pins off
 their net for the timing loop, through placement (-53.7 ps after repair,
-still 6.7 ps outside the bar on the extractor's room bits) and further
-stages as its record says. Run 15 took the frozen RTL through `make` from a clean clone to GDS and
+still 6.7 ps outside the bar on the extractor's room bits) and the
+clock tree (-97.9 ps setup at SS on the table write buffers' gate-clone
+enables, hold met); its alignment, routing, GDS, hand-off views and
+sign-off have not run. Run 15 took the frozen RTL through `make` from a clean clone to GDS and
 a whole sign-off run (flow 1ae1f5a). Run 16 took the netlist that keeps
 every RTL register (synthesis 95ed721) from a clean clone through two
 detailed-route iterations and an ECO stage without repair to GDS (flow
@@ -52,10 +54,12 @@ their run (`runs/index.rst`) or commit.
 | | | -243.3 ps at global placement and -142.3 ps after placement repair (TNS -2.65 ns), extractor room bits | run 20, c55869f |
 | | | -172.2 ps at global placement and -75.2 ps after placement repair (TNS -0.90 ns), the same endpoints | run 22, e02c41e |
 | | | -121.4 ps at global placement and -53.7 ps after placement repair (TNS -0.71 ns, 56 endpoints), the same endpoints | run 23, 2998c91 RTL, flow 4cd9fee |
+| | | -97.9 ps after the tree (TNS -15.1 ns, gate-clone enables of one table write buffer), not aligned or routed | run 23 |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
 | | | +19.3 ps at SS and +3.0 ps at FF at global route; -0.9 ps and -23.8 ps extracted after two detailed-route iterations; +5.0 ps after the ECO stage's hold repair (508 buffers), not rerouted | run 18 |
+| | | +16.5 ps at SS and +6.1 ps at FF after the tree, 13,433 hold buffers | run 23 |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f and 2998c91 |
 | | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
 | Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open) | `+test=latency`, c55869f and 2998c91 |
@@ -64,6 +68,7 @@ their run (`runs/index.rst`) or commit.
 | | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own, 27 ps counted a buffer and the SRAMs 20 ps early (281dbc5, on run 17's tree): 321.7 to 379.8 ps at global route, a spread of 58.1 ps | run 17 |
 | | | 321.7 to 379.8 ps at global route (1st to 99th percentile 337.7 to 374.1 ps), from `make` with the aligned tree | run 18 |
 | | | insertion 451.9 ps and skew 102.3 ps at SS after two detailed-route iterations, before the ECO stage (372.9 and 85.9 ps at TT, 332.3 and 82.5 ps at FF), functional mode; the latest sink sits behind two alignment buffers whose leaf took 80 ps once routed | run 18 |
+| | | 199.2 to 396.4 ps at SS on placement parasitics after the tree stage, before alignment | run 23 |
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | | | 13.7% of 173,263 cells on the final layout | run 16 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
@@ -149,9 +154,9 @@ their run (`runs/index.rst`) or commit.
   ps and -75.2 ps, and run 23 the present RTL at -121.4 ps and -53.7 ps,
   the worst endpoints on the extractor's room bits behind the replay
   decision in all three. The extractor changes that shorten this path
-  are not yet in the RTL. Tree, routing, GDS and a
-  whole sign-off run of the revision are still to run, and power and IR
-  wait for that layout. Its synthesis has 154,431 cells, 148,234 of them logic cells (buffers
+  are not yet in the RTL. Run 23 reached the clock tree with the present
+  RTL; the alignment, routing, GDS and a whole sign-off run of the
+  revision are still to run, and power and IR wait for that layout. Its synthesis has 154,431 cells, 148,234 of them logic cells (buffers
   and ties aside) against sign-off's size bar of 150,000 (run 19).
 - The revision's margins are thin: in the traced workload the verdict
   queue still reaches 11 entries and all five walk slots are busy in about
@@ -223,7 +228,8 @@ their run (`runs/index.rst`) or commit.
   40% of their clock's period and the functional ports their budgets in ps.
   The early run passes the sdc group on the stitched CI placement (run 21).
   The whole run's sdc items, and `make handoff` with its views of both modes,
-  need a routed layout of the present RTL, which has not been made.
+  need a routed layout of the present RTL, which has not been made (run 23
+  stopped after the tree).
 
 ## Layout of the repository
 
