@@ -129,7 +129,8 @@ What was not run
 ----------------
 
 The clock alignment stage started at 06:34 and had not reported when the
-session closed. Global and detailed routing, the ECO stage, GDS, the
+session closed: it had put 42 core tree nets on the wide rule, and its
+global route was in overflow removal (extra iteration 21 of 100) at 06:58. Global and detailed routing, the ECO stage, GDS, the
 hand-off views of both modes and a whole sign-off run of this RTL were not
 run. The stage databases up to the tree are kept in the build folder, so a
 later run starts from the alignment stage.
