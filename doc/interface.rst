@@ -283,7 +283,11 @@ the rate at which the extractor can walk it, and the block holds
 ``s_axis_tready`` low as needed.
 
 A segment is walked when it completes a query, or when it brings a length
-prefix that no earlier walk of its connection has read. A walk reads the
+prefix that no earlier walk of its connection has read. A write of
+``MAX_QUERY_LENGTH`` makes the block forget the lengths that it has read, so
+the next segment of a connection that holds two or more unconsumed bytes is
+then walked whatever it carries (a range held above ``rcv_nxt``, a duplicate
+or a pure ACK), and the walk reads the prefix again. A walk reads the
 received bytes in visits. A visit reads 64 bytes of the stream from a
 multiple of 32: the 32-byte block that holds the first byte of a query beat
 and the block after it, where beat ``j`` of a query whose first byte (after
@@ -726,4 +730,7 @@ Requests that meet
 - A counter event in the cycle of its clear is lost.
 - A register written while traffic flows takes effect for segments whose first
   beat arrives after the write's data phase ends. For segments already inside
-  the block the old or the new value can apply.
+  the block the old or the new value can apply. A change of ``MAX_QUERY_LENGTH``
+  also applies to a length prefix already read. A length outside the new
+  range is an invalid query, found at any later segment of the connection up
+  to the one that completes the query.
