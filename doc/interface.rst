@@ -213,11 +213,14 @@ unconsumed byte:
   applied after the rollback is applied to the rolled-back connection and
   counted as such. A failure that is decided after its connection was freed
   changes nothing, even when the same flow has opened the slot again.
-- An RST at exactly ``rcv_nxt`` frees the connection without a reply, when
-  its header is applied and before its checksum is checked, so the flow's
-  next segment finds the slot free. A checksum failure of the RST, or of an
-  earlier segment decided after it, does not bring the connection back.
-  Other RSTs are ignored.
+- An RST at exactly ``rcv_nxt`` frees the connection without a reply when
+  its header is applied, so the flow's next segment finds the slot free.
+  The header waits for the RST's checksum verdict, about three cycles after
+  its last beat, and the segments behind it wait as long. An RST that fails
+  its checksum is discarded and counted (``CHECKSUM_FAIL``), and the
+  connection stays as it was. A checksum failure of an earlier segment
+  decided after the RST does not bring the connection back. Other RSTs are
+  ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
   complete queries before it have reached the egress register, and the
   connection is freed.

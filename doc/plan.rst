@@ -142,6 +142,16 @@ never made up while segments keep coming at that rate.
   ``eb8e11e`` the line has nine places, five was the most that kept
   ``s_axis_tready`` high, and each writer cycle lost to the extractor's
   guaranteed read cost a beat (5 and 1 in the measured window).
+- An RST's header op waits at the head of the table side until every
+  earlier op has passed its checksum verdict on and the RST's own verdict
+  heads the verdict ring, and then carries that verdict in ``rst_failed``.
+  The RST frees its CB in the header op (Closes by RST), and a free decided
+  before the checksum could not be undone once the flow has opened the slot
+  again. The verdict is in three cycles after the last beat, so a two-beat
+  RST leaves three cycles later than other ops, and the ops behind it wait
+  as long. The delay line keeps no payload of an RST, because no RST
+  writes bytes and an RST longer than the line would otherwise hold its
+  own last beat out behind its op.
 
 Header op semantics
 -------------------
@@ -219,10 +229,12 @@ or shows another tag does nothing but report ``applied`` low. The sweep's
 ``OP_AGE`` carries no tag, because it frees whatever CB is still old when it
 applies.
 
-A snapshot shows the flow tag with the CB's incarnation count in its seven
-low bits (exclusive or). The count advances whenever the CB is freed, so an
-op of an earlier connection on the slot misses it even after the same flow
-has opened it again. Header ops compare the flow tag alone. The snapshot of
+A snapshot shows the CB's incarnation count above the flow tag, a 23-bit
+connection tag, and internal ops, verdict entries and extractor entries
+carry that tag. The count advances whenever the CB is freed, so an op of an
+earlier connection on the slot misses it even after the same flow or
+another flow of the index has opened it again. Header ops compare the flow
+tag alone. The snapshot of
 an RST that freed its CB shows the incarnation before the free, so the ops
 that follow from it carry the tag of the connection that it ended.
 
@@ -309,8 +321,10 @@ Closes by RST
 An RST at ``rcv_nxt`` frees its CB in the header op, so the flow's next
 segment finds the CB free and opens it as a handshake, also in the next
 header slot through the result register or behind an internal op through
-the bypass. The free does not wait for the RST's checksum verdict and sends
-nothing. The written CB keeps its other fields. An open writes every field
+the bypass. The header op carries the RST's checksum verdict (Ingress
+queues). An RST with ``rst_failed`` set writes nothing, is not tracked and
+gets no rollback, so the connection goes on as if it never came. A passing
+RST frees the CB and sends nothing. The written CB keeps its other fields. An open writes every field
 but the incarnation and the hole slots, whose count it sets to zero, so
 nothing of the old connection carries over to the next one. The header result marks the
 listed pool indices in ``holes_freed_valid`` over the snapshot's hole slots,
@@ -337,14 +351,12 @@ Each extent and descriptor comes back exactly once. An op of the old
 connection that landed before the RST has already changed the CB that the
 RST's snapshot shows. Every op that lands after it misses the CB, as far as
 the incarnation count reaches (Internal ops): a rollback of a failed entry,
-the RST's own rollback when its checksum fails, a merge, a consumption or a
-close in work. So the header result is the only release
+a merge, a consumption or a close in work. So the header result is the only release
 of the indices that it marks, and the silent close the only release of the
-extent. The RST's event therefore sends the silent close whether it passed,
-failed its checksum or was voided by an earlier failure, and also when a
-close of the connection is in work. A failure decided after the RST's op
-changes nothing, so an RST at ``rcv_nxt`` with a bad checksum still ends the
-connection. Aging reads no free CB, and a reopened CB ages with the new
+extent. The RST's event therefore sends the silent close whether it passed
+or was voided by an earlier failure, and also when a close of the
+connection is in work. A failure of an earlier segment decided after the
+RST's op changes nothing, so such an RST still ends the connection. Aging reads no free CB, and a reopened CB ages with the new
 connection's own extent and descriptors.
 
 Table pipeline

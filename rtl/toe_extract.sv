@@ -59,7 +59,7 @@ module toe_extract
     logic rst;
     logic acknowledge;                            // carried data or FIN of an acknowledged kind
     conn_index_t index;
-    flow_tag_t tag;
+    conn_tag_t tag;
     seq_t rcv_nxt;
     logic [3:0] last_cell;                        // cell of the last held byte, stream bits 8:5
     logic extent_valid;
@@ -567,7 +567,7 @@ module toe_extract
   slot_state_t [WALKS-1:0] slot_state;
   logic [WALKS-1:0][4:0] slot_entry;
   conn_index_t [WALKS-1:0] slot_index;
-  flow_tag_t [WALKS-1:0] slot_tag;
+  conn_tag_t [WALKS-1:0] slot_tag;
   seq_t [WALKS-1:0] slot_rcv_nxt;
   seq_t [WALKS-1:0] slot_rcv_plus;
   extent_t [WALKS-1:0] slot_extent;

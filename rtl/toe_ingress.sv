@@ -189,7 +189,7 @@ module toe_ingress
                         || user_payload_offset < user_tcp_offset
                         || payload_bytes[17];
   assign start_length = start_malformed ? 16'd0 : payload_bytes[15:0];
-  assign start_payload = start_class == FRAME_OP && start_length != 16'd0;
+  assign start_payload = start_class == FRAME_OP && start_length != 16'd0 && !user_flags[2];
 
   // PSEUDO-HEADER SUM
   // Words are summed as they sit in the frame. An odd TCP offset swaps every
@@ -566,6 +566,7 @@ module toe_ingress
   logic [26:0] header_hash;
 
   segment_entry_t header_entry;
+  logic rst_judged;
 
   assign header_slot = header_out[1:0];
   assign header_entry = entry[header_slot];
@@ -577,7 +578,8 @@ module toe_ingress
   assign header_candidate = header_present
                          && !entry_syn[header_slot]
                          && (entry_hashed[header_slot] || header_hashing)
-                         && segment_flight < 4'(PLAN_DEPTH);
+                         && segment_flight < 4'(PLAN_DEPTH)
+                         && (!header_entry.rst || rst_judged);
   assign header_load = header_candidate && (!header_valid || header_ready);
   assign header_accept = header_valid && header_ready;
 
@@ -607,11 +609,12 @@ module toe_ingress
     header_op.length <= header_entry.length;
     header_op.fin <= header_entry.fin;
     header_op.rst <= header_entry.rst;
+    header_op.rst_failed <= header_entry.rst && !checksum_pass;
     header_info.client_address <= header_entry.client_address;
     header_info.client_port <= header_entry.client_port;
     header_info.resolver <= header_entry.resolver;
     header_info.ack <= header_entry.ack;
-    header_empty <= header_entry.length == 16'd0;
+    header_empty <= header_entry.length == 16'd0 || header_entry.rst;
     header_lane <= header_entry.lane;
   end
 
@@ -725,6 +728,11 @@ module toe_ingress
   assign verdict_push = fold_valid && fold_class == FRAME_OP;
   assign checksum_valid = verdict_count != 0 && accepted_count != 0;
   assign checksum_pass = verdict_bits[verdict_out];
+
+  // An RST takes effect at once in the table, so its op waits until every
+  // earlier op has passed its verdict on and its own verdict heads the ring.
+  // The op then carries that verdict, and a failed RST changes nothing.
+  assign rst_judged = verdict_count != 0 && accepted_count == 0 && !header_taken && !header_valid;
 
   always_ff @(posedge clk) begin
     if (verdict_push) begin

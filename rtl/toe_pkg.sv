@@ -19,6 +19,7 @@ package toe_pkg;
   // BASIC TYPES
   typedef logic [10:0] conn_index_t;
   typedef logic [15:0] flow_tag_t;
+  typedef logic [INCARNATION_BITS+15:0] conn_tag_t;  // incarnation above the flow tag
   typedef logic [31:0] seq_t;
   typedef logic [6:0] extent_t;
   typedef logic [8:0] hole_index_t;
@@ -57,6 +58,7 @@ package toe_pkg;
     logic [15:0] length;                          // payload bytes
     logic fin;
     logic rst;
+    logic rst_failed;                             // RST whose checksum failed: changes nothing
   } header_op_t;
 
   typedef struct packed {
@@ -89,7 +91,7 @@ package toe_pkg;
   // SNAPSHOT OF A CONTROL BLOCK AFTER AN OP
   typedef struct packed {
     cb_state_t state;
-    flow_tag_t tag;
+    conn_tag_t tag;
     seq_t rcv_nxt;
     held_t held;
     logic extent_valid;
@@ -147,7 +149,7 @@ package toe_pkg;
   typedef struct packed {
     internal_kind_t kind;
     conn_index_t index;
-    flow_tag_t tag;
+    conn_tag_t tag;
     seq_t value;                                  // rollback: rcv_before, merge: range end, silent close: {extent_valid, extent}
     hole_index_t hole;                            // merge: pool index
     logic drop_open;                              // rollback of the op that opened the block

@@ -41,7 +41,7 @@ module toe_reasm_holes
 
   // JOB
   conn_index_t index;
-  flow_tag_t tag;
+  conn_tag_t tag;
   seq_t rcv_nxt;
   logic [2:0] listed;
   hole_index_t [HOLES_PER_CONN-1:0] slot;

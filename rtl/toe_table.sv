@@ -51,11 +51,12 @@ module toe_table
     logic header;
     internal_kind_t kind;
     conn_index_t index;
-    flow_tag_t tag;
+    conn_tag_t tag;                               // header: flow tag alone
     seq_t word;                                   // header: sequence number, internal: value
     logic [15:0] length;
     logic fin;
     logic rst;
+    logic rst_failed;
     hole_index_t hole;
     logic drop_open;
     logic [8:0] consumed;
@@ -65,13 +66,13 @@ module toe_table
   } table_op_t;
 
   // TAG SEEN BY AN OP
-  // Snapshots report the tag with the block's incarnation folded into its
-  // low bits, and every internal op carries the tag of a snapshot. An op of
-  // an earlier connection on the slot, even of the same flow, then finds
-  // another tag. Header ops carry the flow tag alone.
-  function automatic flow_tag_t seen_tag(flow_tag_t tag, logic [INCARNATION_BITS-1:0] incarnation,
+  // Snapshots report the block's incarnation above the flow tag, and every
+  // internal op carries the tag of a snapshot. An op of an earlier
+  // connection on the slot, even of the same flow, then finds another tag.
+  // Header ops carry the flow tag alone.
+  function automatic conn_tag_t seen_tag(flow_tag_t tag, logic [INCARNATION_BITS-1:0] incarnation,
                                          logic header);
-    seen_tag = tag ^ flow_tag_t'(incarnation & {INCARNATION_BITS{!header}});
+    seen_tag = {incarnation & {INCARNATION_BITS{!header}}, tag};
   endfunction
 
   // PHASE AND INITIAL CLEAR
@@ -545,11 +546,12 @@ module toe_table
       issue_op = '0;
       issue_op.header = 1'b1;
       issue_op.index = entry_op.index;
-      issue_op.tag = entry_op.tag;
+      issue_op.tag = conn_tag_t'(entry_op.tag);
       issue_op.word = entry_op.seq;
       issue_op.length = entry_op.length;
       issue_op.fin = entry_op.fin;
       issue_op.rst = entry_op.rst;
+      issue_op.rst_failed = entry_op.rst_failed;
     end
   end
 
@@ -1031,7 +1033,7 @@ module toe_table
   always_ff @(posedge clk) begin
     bypass_partial <= partial;
     bypass_choice <= rcv_choice;
-    bypass_tag_match <= seen_tag(chosen.opened ? second_op.tag : ahead_tag, ahead_incarnation, first_op.header)
+    bypass_tag_match <= seen_tag(chosen.opened ? flow_tag_t'(second_op.tag) : ahead_tag, ahead_incarnation, first_op.header)
                         == first_op.tag;
   end
 
@@ -1068,12 +1070,13 @@ module toe_table
     toe_table_update logic_unit (
       .header(update_header[source]),
       .kind(second_op.kind),
-      .tag(second_op.tag),
+      .tag(flow_tag_t'(second_op.tag)),
       .word(second_op.word),
       .segment_end(second_end),
       .length(second_op.length),
       .fin(second_op.fin),
       .rst(second_op.rst),
+      .rst_failed(second_op.rst_failed),
       .hole(second_op.hole),
       .drop_open(second_op.drop_open),
       .consumed(second_op.consumed),
@@ -1255,8 +1258,8 @@ module toe_table
 
   // OUTPUTS
   // The snapshot of an RST that freed its block shows the incarnation that
-  // the RST ended, so that a rollback of the RST carries the old connection's
-  // tag and misses a connection that the flow has opened since.
+  // the RST ended, so that the RST's entry and its silent close carry the
+  // old connection's tag and miss a connection that the flow has opened since.
   snapshot_t done_snapshot;
   logic [INCARNATION_BITS-1:0] snapshot_incarnation;
 

@@ -11,6 +11,7 @@ module toe_table_update
   input  logic [15:0] length,
   input  logic fin,
   input  logic rst,
+  input  logic rst_failed,
   input  hole_index_t hole,
   input  logic drop_open,
   input  logic [8:0] consumed,
@@ -143,10 +144,12 @@ module toe_table_update
   logic header_changes;
   logic probe;
 
+  // An RST whose checksum has failed writes nothing and is not tracked, so
+  // no rollback follows it.
   assign header_found = header && found;
-  assign header_changes = header_found && !extent_missing;
+  assign header_changes = header_found && !extent_missing && !rst_failed;
   assign opened = opens;
-  assign rst_accepted = header_found && rst && at_rcv_nxt;
+  assign rst_accepted = header_found && rst && !rst_failed && at_rcv_nxt;
   // A keepalive or window probe below rcv_nxt is acknowledged like a duplicate.
   assign probe = header_found && !payload && start_at_or_below && !at_rcv_nxt;
   assign carried = !rst && (payload || fin || probe);

@@ -339,6 +339,10 @@ module toe_ingress_tb;
               || header_op.fin != frame.flags[0] || header_op.rst != frame.flags[2]) begin
             error($sformatf("header op fields seq %h length %0d", header_op.seq, header_op.length));
           end
+          if (header_op.rst_failed != (frame.flags[2] && !frame.pass)) begin
+            error($sformatf("RST at seq %h carries rst_failed %0d, its checksum %s", header_op.seq,
+                            header_op.rst_failed, frame.pass ? "passed" : "failed"));
+          end
           if (header_info.client_address != frame.client_address || header_info.client_port != frame.client_port
               || header_info.resolver != 2'(frame.resolver) || header_info.ack != frame.ack) begin
             error("segment info fields");
@@ -652,6 +656,29 @@ module toe_ingress_tb;
       queue_frame(frame);
     end
     bubble_percent = 20;
+    finish();
+  endtask
+
+  // RSTs with and without payload, intact, corrupted and cut short, among
+  // data frames. Each RST's op must carry its verdict, and an RST longer
+  // than the payload store must not stall the ingress.
+  task automatic test_rst_verdict();
+    Frame frame;
+    byte unsigned payload[$];
+    int lengths[6] = '{0, 0, 12, 40, 600, 1400};
+    start("rst_verdict");
+    for (int i = 0; i < 36; i++) begin
+      if (i % 3 == 1) begin
+        payload.delete();
+        for (int b = 0; b < lengths[i % 6]; b++) payload.push_back(8'(b * 13 + i));
+        frame = build(32'h0a020000 + 32'(i), cfg.resolver_address[i % 4], 16'(2048 + i), cfg.resolver_port[i % 4],
+                      32'(7000 + i), 32'h5000, 8'h14, payload, (i % 2) * 8, 0, 0, i % 4 == 1, i % 9 == 4 ? 3 : 0);
+      end else begin
+        frame = data_frame(30 + i % 5, 20 + i, 0, 0, 0, 1'b0, 0);
+      end
+      queue_frame(frame);
+    end
+    bubble_percent = 10;
     finish();
   endtask
 
@@ -1025,6 +1052,7 @@ module toe_ingress_tb;
     reset = 1'b1;
     clear_done = 1'b0;
     test_checksum();
+    test_rst_verdict();
     test_hash();
     test_resolver();
     test_syn();

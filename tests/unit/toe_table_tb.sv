@@ -142,6 +142,7 @@ module toe_table_tb;
   int seen_drop_open;
   int seen_fin;
   int seen_rst;
+  int seen_rst_failed;                            // RSTs whose checksum had failed
   int seen_probe;
   int longest_wait;
   int not_applied;                                 // internal results that changed nothing
@@ -255,9 +256,9 @@ module toe_table_tb;
     end
   endfunction
 
-  // Snapshots and internal ops carry the tag with the incarnation folded in.
-  function automatic flow_tag_t token(model_cb_t cb);
-    return cb.tag ^ flow_tag_t'(cb.incarnation);
+  // Snapshots and internal ops carry the incarnation above the tag.
+  function automatic conn_tag_t token(model_cb_t cb);
+    return {cb.incarnation, cb.tag};
   endfunction
 
   // SNAPSHOT CHECK
@@ -395,6 +396,9 @@ module toe_table_tb;
       end
     end else if (cb.tag != op.tag) begin
       kind = SEG_COLLISION;
+    end else if (op.rst && op.rst_failed) begin
+      kind = op.seq == cb.rcv_nxt ? SEG_IN_ORDER : SEG_OUTSIDE;
+      seen_rst_failed++;
     end else if (op.rst && op.seq == cb.rcv_nxt) begin
       kind = SEG_IN_ORDER;
       rst = 1'b1;
@@ -683,7 +687,7 @@ module toe_table_tb;
     end
     check_snapshot(internal_result.after, next, where);
     if (!sweep && op.kind == OP_DELTA && op.close != CLOSE_NONE && !applied && cb.state == CB_OPEN
-        && (op.tag ^ cb.tag) < 16'(1 << INCARNATION_BITS)) begin
+        && flow_tag_t'(op.tag) == cb.tag) begin
       seen_stale_close++;
     end
 
@@ -1084,7 +1088,7 @@ module toe_table_tb;
   // STIMULUS
   // The token of the flow's connection before the current or last one on
   // the block.
-  function automatic flow_tag_t stale_token(conn_index_t index);
+  function automatic conn_tag_t stale_token(conn_index_t index);
     model_cb_t cb;
     cb = model[index];
     cb.tag = main_tag[index];
@@ -1133,6 +1137,7 @@ module toe_table_tb;
     end
     op.fin = op.fin || $urandom_range(99) < 6;
     op.rst = $urandom_range(99) < rst_percent;
+    op.rst_failed = op.rst && $urandom_range(3) == 0;
     if (op.rst && $urandom_range(1) == 0) begin
       op.seq = cb.rcv_nxt;
     end
@@ -1277,7 +1282,7 @@ module toe_table_tb;
     return int'(code - "0");
   endfunction
 
-  function automatic flow_tag_t ahead_token(conn_index_t index, int frees);
+  function automatic conn_tag_t ahead_token(conn_index_t index, int frees);
     model_cb_t cb;
     cb = model[index];
     cb.incarnation = cb.incarnation + INCARNATION_BITS'(frees);
@@ -1350,8 +1355,8 @@ module toe_table_tb;
   task automatic rst_reopen(conn_index_t index, int gap, logic behind, logic release_first, output logic reopened);
     header_op_t op;
     internal_op_t command;
-    flow_tag_t old_token;
-    flow_tag_t new_token;
+    conn_tag_t old_token;
+    conn_tag_t new_token;
     extent_t old_extent;
     hole_index_t old_hole;
     string where;
@@ -1467,6 +1472,130 @@ module toe_table_tb;
     if (!last_internal.applied || !last_internal.extent_freed || last_internal.after.state != CB_FREE) begin
       fail($sformatf("%s: the new connection's close did not apply", where));
     end
+  endtask
+
+  // TAG ALIAS
+  // Flow P (tag T) is reset at rcv_nxt and flow Q (tag T with bit 0 flipped)
+  // opens the same block at the next incarnation. P's late ops carry T at
+  // the old incarnation and must miss Q's block.
+  task automatic tag_alias(conn_index_t index, output logic kept);
+    header_op_t op;
+    internal_op_t command;
+    conn_tag_t old_token;
+    conn_tag_t new_token;
+    extent_t old_extent;
+    string where;
+
+    where = $sformatf("tag_alias %h", index);
+    op = '0;
+    op.index = index;
+    op.tag = main_tag[index];
+    op.seq = 32'd9000;
+    op.length = 16'd45;
+    send_header(op);
+    old_extent = last_result.after.extent;
+    old_token = last_result.after.tag;
+    op.seq = 32'd9045;
+    op.length = 16'd0;
+    op.rst = 1'b1;
+    send_header(op);
+    if (!last_result.rst) begin
+      fail($sformatf("%s: the RST did not free the block", where));
+    end
+    op.tag = main_tag[index] ^ 16'h0001;
+    op.seq = 32'h4000_0001;
+    op.length = 16'd95;
+    op.rst = 1'b0;
+    send_header(op);
+    new_token = last_result.after.tag;
+    if (!last_result.opened) begin
+      fail($sformatf("%s: Q's handshake ACK did not open the block", where));
+    end
+
+    // P's late ops
+    command = '0;
+    command.kind = OP_DELTA;
+    command.index = index;
+    command.tag = old_token;
+    command.consumed = 9'd45;
+    command.served = 4'd1;
+    command.admit = 1'b1;
+    send_delta(command);
+    command = '0;
+    command.kind = OP_ROLLBACK;
+    command.index = index;
+    command.tag = old_token;
+    command.value = 32'd9000;
+    send_reasm(command);
+    command = '0;
+    command.kind = OP_DELTA;
+    command.index = index;
+    command.tag = old_token;
+    command.close = CLOSE_SILENT;
+    command.value = {24'd0, 1'b1, old_extent};
+    send_delta(command);
+    void'(release_owed[index].pop_front());
+    kept = !last_internal.applied && last_internal.after.state == CB_OPEN && last_internal.after.tag == new_token
+           && last_internal.after.held == 9'd95 && last_internal.after.rcv_nxt == 32'h4000_0001 + 32'd95
+           && last_internal.after.queries == 4'd0 && !last_internal.after.admitted;
+    if (!kept) begin
+      fail($sformatf("%s: P's late ops changed Q's block (held %0d, queries %0d, rcv_nxt %h)", where,
+                     last_internal.after.held, last_internal.after.queries, last_internal.after.rcv_nxt));
+    end
+
+    // Q closes
+    command = '0;
+    command.kind = OP_DELTA;
+    command.index = index;
+    command.tag = new_token;
+    command.consumed = 9'd95;
+    command.close = CLOSE_FIN;
+    send_delta(command);
+    if (!last_internal.applied || last_internal.after.state != CB_FREE) begin
+      fail($sformatf("%s: Q's close did not apply", where));
+    end
+  endtask
+
+  // FAILED RST
+  // An RST at rcv_nxt whose checksum failed leaves the block as it was and
+  // is not tracked, so the next in-order segment is accepted.
+  task automatic rst_failed_kept(conn_index_t index, output logic kept);
+    header_op_t op;
+    internal_op_t command;
+    conn_tag_t token_before;
+    string where;
+
+    where = $sformatf("rst_failed %h", index);
+    op = '0;
+    op.index = index;
+    op.tag = main_tag[index];
+    op.seq = 32'd5000;
+    op.length = 16'd40;
+    send_header(op);
+    token_before = last_result.after.tag;
+    op.seq = 32'd5040;
+    op.length = 16'd0;
+    op.rst = 1'b1;
+    op.rst_failed = 1'b1;
+    send_header(op);
+    kept = !last_result.rst && !last_result.tracked && last_result.after.state == CB_OPEN
+           && last_result.after.tag == token_before && last_result.after.rcv_nxt == 32'd5040;
+    op.length = 16'd41;
+    op.rst = 1'b0;
+    op.rst_failed = 1'b0;
+    send_header(op);
+    kept = kept && last_result.kind == SEG_IN_ORDER && last_result.tracked
+           && last_result.after.rcv_nxt == 32'd5081 && last_result.after.held == 9'd81;
+    if (!kept) begin
+      fail($sformatf("%s: the failed RST changed the block", where));
+    end
+    command = '0;
+    command.kind = OP_DELTA;
+    command.index = index;
+    command.tag = last_result.after.tag;
+    command.consumed = 9'd81;
+    command.close = CLOSE_FIN;
+    send_delta(command);
   endtask
 
   // INCARNATION WRAP
@@ -1673,6 +1802,7 @@ module toe_table_tb;
     seen_drop_open = 0;
     seen_fin = 0;
     seen_rst = 0;
+    seen_rst_failed = 0;
     seen_probe = 0;
     longest_wait = 0;
     not_applied = 0;
@@ -1761,9 +1891,9 @@ module toe_table_tb;
     int held_before;
     header_op_t stale;
     internal_op_t command;
-    flow_tag_t old_token;
-    flow_tag_t stale_token;
-    flow_tag_t new_token;
+    conn_tag_t old_token;
+    conn_tag_t stale_token;
+    conn_tag_t new_token;
     seq_t stale_before;
     logic reopened;
     int idle_open;
@@ -1777,6 +1907,8 @@ module toe_table_tb;
     logic reopened_all;
     logic opened_now_first;
     logic wrap_missed;
+    logic alias_kept;
+    logic failed_kept;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -2454,6 +2586,24 @@ module toe_table_tb;
                 $sformatf("frees %0d, RSTs %0d, reopened after an RST %0d, releases %0d", INCARNATION_FREES, seen_rst,
                           seen_open_after_rst, seen_release));
 
+    // A late update of a reset flow on a block that another flow of the
+    // index has opened since, and an RST whose checksum failed.
+    start_case(65535);
+    directed = 1'b1;
+    extent_percent = 100;
+    hole_percent = 100;
+    tag_alias(11'h6c4, alias_kept);
+    rst_failed_kept(11'h6cc, failed_kept);
+    directed = 1'b0;
+    settle();
+    close_all();
+    settle();
+    if (!pool_full()) begin
+      fail($sformatf("still out after every connection closed:%s", pool_left()));
+    end
+    finish_case("tag_alias_rst_failed", alias_kept && failed_kept && pool_full(),
+                $sformatf("alias kept %0d, failed RST kept %0d", alias_kept, failed_kept));
+
     // RSTs at rcv_nxt and reopens of two blocks at the full header rate, with
     // late deltas and reassembly ops of the flows' ended connections, the
     // releases that the RSTs owe and some aging. Every block is reset at
@@ -2484,11 +2634,12 @@ module toe_table_tb;
         fail($sformatf("still out after every connection closed:%s", pool_left()));
       end
       finish_case(aging == 1 ? "rst_churn_aging" : "rst_churn", seen_rst > (aging == 1 ? 40 : 100)
+                  && seen_rst_failed > (aging == 1 ? 10 : 30)
                   && seen_open_after_rst > (aging == 1 ? 20 : 50)
                   && seen_open_forward > 5 && seen_release > 20 && seen_kind[SEG_HOLE] > 20
                   && (aging == 1 ? seen_aged > 0 : seen_stale_close > 5) && pool_full(),
-                  $sformatf("RSTs %0d, reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d, held ranges %0d, aged %0d",
-                            seen_rst, seen_open_after_rst, seen_open_forward, seen_open_bypass, seen_stale_close,
+                  $sformatf("RSTs %0d, failed RSTs %0d, reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d, held ranges %0d, aged %0d",
+                            seen_rst, seen_rst_failed, seen_open_after_rst, seen_open_forward, seen_open_bypass, seen_stale_close,
                             seen_release, seen_kind[SEG_HOLE], seen_aged));
     end
 
