@@ -1693,9 +1693,8 @@ The change of row 93, in which an RST at ``rcv_nxt`` frees its CB in the
 header op, was reviewed from the requirements, the plan and the interface
 alone. The reviewer's case of a flow that churns its slot faster than a
 two-bit count covers is row 93's, and the 7-bit count closes it. The other
-findings are below. Rows 94 to 96 are open: the free must precede the RST's
-checksum verdict, which comes 13 to 20 cycles after the header op, because
-the flow's next segment can arrive two cycles later.
+findings are below. Rows 94 and 96 are fixed by the change reviewed in the
+next table. Row 95 keeps the outcome that the interface gives.
 
 .. list-table::
    :header-rows: 1
@@ -1714,22 +1713,25 @@ the flow's next segment can arrive two cycles later.
        retransmission then finds a free slot, is taken as a handshake ACK
        with the ISN one below its sequence number and fails its cookie, so
        the query is lost and every retransmission counts ``COOKIE_FAIL``.
-     - serious, open
-     - Open. The interface states that a checksum failure of an RST at
-       ``rcv_nxt`` does not bring the connection back. The planned fix is a
-       rollback of the RST that reopens the CB with the old incarnation
-       when the slot is still free, and keeps the extent taken.
-     - None yet
+     - serious
+     - An RST's header op waits for its own checksum verdict in the
+       ingress and carries it (``rst_failed``). A failed RST writes
+       nothing, is not tracked and sends no silent close, so the connection
+       stays open.
+     - ``+test=checksum`` case ``rst_checksum_fail`` (bad checksum field
+       and a flipped header bit, 20 to 300 cycles before the resend,
+       outputs ready and held off); table unit case
+       ``tag_alias_rst_failed``; ingress unit case ``rst_verdict``
    * - 95
      - Segment S1 (20 bytes at ``rcv_nxt`` N) fails its checksum, and an RST
        at N + 20 follows before the verdict. The RST meets the speculative
        ``rcv_nxt`` and frees the CB, and S1's rollback misses it. The
        intact S1 then fails its cookie as in row 94.
-     - moderate, open
-     - Open, with the fix of row 94. The interface states that a failure
-       of an earlier segment decided after the RST does not bring the
-       connection back.
-     - None yet
+     - moderate
+     - Kept. The interface gives both outcomes under Requests that meet:
+       the RST frees the connection if it is applied before the rollback,
+       and is ignored (``OUTSIDE``) otherwise.
+     - None
    * - 96
      - Flows P (tag T) and Q (tag T with a low bit flipped) share an index.
        Internal ops find their CB by the tag with the incarnation folded
@@ -1738,12 +1740,12 @@ the flow's next segment can arrive two cycles later.
        or delta of P then changes Q. The RST free makes late ops of a freed
        connection common, and the 7-bit count widens the range of tags that
        can alias.
-     - serious, open
-     - Open. The fix is to carry the incarnation as a field of its own in
-       snapshots, internal ops and verdict entries, and compare it beside
-       the tag. The flow hash is keyed, so a client cannot choose such a
-       pair.
-     - None yet
+     - serious
+     - Snapshots, internal ops, verdict entries and extractor entries carry
+       a 23-bit connection tag, the incarnation above the flow tag, and
+       internal ops compare all of it.
+     - ``+test=handshake`` case ``late_update_alias``; table unit case
+       ``tag_alias_rst_failed``
    * - 97
      - RST, then a handshake ACK without data, then another RST. The plan
        says that the freed CB keeps its fields and does not say which ones
@@ -1771,3 +1773,114 @@ the flow's next segment can arrive two cycles later.
      - minor
      - The interface states both outcomes under Requests that meet.
      - None
+
+Review of the RST verdict wait
+------------------------------
+
+The fixes of rows 94 and 96 (an RST's header op waits for its checksum
+verdict, and a 23-bit connection tag) were reviewed from the requirements,
+the plan and the interface alone. Rows 100 to 110 are the findings. Where
+the fix is a statement in the plan or the interface, the RTL already did
+what the statement says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 100
+     - An RST without ACK, then an RST+ACK at ``rcv_nxt``. If the verdict
+       ring held a verdict for every frame, the first one's would never
+       leave and the RST+ACK would wait for good.
+     - serious as planned
+     - The plan states that the ring holds the verdicts of header ops only,
+       that a verdict leaves once its op is accepted, and that the RST's
+       verdict still goes on to the verdict queue.
+     - ingress unit case ``rst_verdict`` (RSTs among data frames, checked
+       counts and verdicts)
+   * - 101
+     - Two-beat segments every second cycle with RSTs mixed in. Each RST
+       leaves three cycles late and is taken up to four cycles late, and
+       the segments behind it wait as long, so an RST flood lowers the
+       header rate.
+     - moderate
+     - Kept. RSTs are outside the interface's full-rate conditions.
+       Taking a two-beat RST at once and adding its verdict at the
+       table's first stage would recover the slots.
+     - None
+   * - 102
+     - An RST of one connection, then two cycles later a segment of
+       another that completes a query. Its header op is taken up to four
+       cycles late, so the query can take 31 cycles instead of 28.
+     - moderate
+     - Kept. The interface gives the four cycles as an exception to the
+       latency bound. The figure comes from the ingress pipeline and has
+       not been measured.
+     - None
+   * - 103
+     - A data segment fails its checksum, then a failed RST at its end,
+       or an RST+FIN at ``rcv_nxt``. If the extractor keyed the silent
+       close on a failed or voided RST, or on ``fin``, it would release a
+       live extent or none.
+     - serious as planned
+     - The plan states that a failed RST reports ``rst``, ``fin`` and
+       ``carried`` low and writes no epoch, that a passing RST sets
+       ``rst`` alone, and that the silent close is keyed on ``rst``.
+     - table unit cases ``rst_churn`` and ``tag_alias_rst_failed``
+   * - 104
+     - An RST+ACK with three payload beats, then a data segment. If the
+       writer popped the RST's beats by its payload length, it would take
+       the next segment's.
+     - serious as planned
+     - The plan states that the delay line keeps no payload of an RST and
+       that the writer takes it as a segment without payload.
+     - ingress unit case ``rst_verdict`` (RSTs of 12 to 1,400 bytes,
+       following bytes checked)
+   * - 105
+     - A segment fails its checksum and an RST at its end follows two or
+       40 cycles later. The outcome depends on whether the RST or the
+       rollback is applied first, and the interface did not list it.
+     - moderate
+     - The interface lists both outcomes under Requests that meet (row 95).
+     - None
+   * - 106
+     - A long or paused RST whose cookie verdict reaches the verdict queue
+       before the RST's entry.
+     - minor
+     - The plan states that an early cookie verdict waits in order, as it
+       can behind an op held by the table.
+     - None
+   * - 107
+     - An RST and a held header slot together delay the payload beats of
+       the segments behind them beyond the delay line's spare places.
+     - minor
+     - Kept, since RSTs are outside the full-rate conditions (row 101).
+     - None
+   * - 108
+     - Flow A closes and flow B of the same index sends a handshake ACK
+       with a bad cookie. If the open's snapshot showed A's tag, B's
+       ``drop_open`` rollback would miss B's CB.
+     - serious as planned
+     - The plan states that a snapshot shows the written CB, so the
+       rollback carries B's tag and the count of the open.
+     - table unit case ``rst_churn`` (random ``drop_open`` rollbacks of
+       reopened blocks against the bench's model)
+   * - 109
+     - The 23-bit tag widens about 90 registers by 7 bits.
+     - minor
+     - Synthesis grew by 1,020 cells (run 24). The index and the count
+       alone would identify a connection within the count's bound, but
+       the flow tag is kept so that every compare stays one equality.
+     - None
+   * - 110
+     - The Murphi stream model has no closes, no second connection and
+       no reopen, so the RST free and the tag are not model-checked.
+     - moderate, open
+     - Open. A model with one RST, a failing segment before it, a reopen
+       and a 2-bit count would check the single release of the extent and
+       that no stale op applies.
+     - None yet

@@ -218,9 +218,7 @@ unconsumed byte:
   The header waits for the RST's checksum verdict, about three cycles after
   its last beat, and the segments behind it wait as long. An RST that fails
   its checksum is discarded and counted (``CHECKSUM_FAIL``), and the
-  connection stays as it was. A checksum failure of an earlier segment
-  decided after the RST does not bring the connection back. Other RSTs are
-  ignored.
+  connection stays as it was. Other RSTs are ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
   complete queries before it have reached the egress register, and the
   connection is freed.
@@ -264,7 +262,9 @@ From the last beat of a segment that completes a query to the first beat of
 the first query that it completes on ``m_axis`` takes at most 28 cycles when
 no output is held off, no other walk is in work and the writer holds none of
 the buffer banks that the query's first read needs. A writer that holds them
-can add up to three cycles. A query whose bytes become whole only when a
+can add up to three cycles, and an RST whose first beat comes up to four
+cycles before the segment's first beat up to four more, because the RST's
+header waits for its checksum (Connections). A query whose bytes become whole only when a
 held range (an earlier out-of-order segment) is merged is an exception in
 this revision: its first beat takes at most 42 cycles when that range is
 the only one held, and at most 46, 63, 79 or 93 cycles when one, two, three
@@ -347,7 +347,9 @@ read it. The conditions are:
   connection arrive at least eight cycles apart;
 - the header ops spread over the connection table's banks, as the keyed
   hash spreads them;
-- no output is held off.
+- no output is held off;
+- no segment is an RST, since an RST holds the header updates behind it
+  for up to four cycles.
 
 For example, four connections in turn that send three-beat segments, each
 with two 17-byte queries, meet them when every first prefix starts in
@@ -691,7 +693,7 @@ Requests that meet
   changes of the one before it.
 - A segment's update and an internal update of the same connection (merge,
   rollback, consumption, aging) are applied one after the other in an order
-  that the block chooses. The outcome is the same either way, with six
+  that the block chooses. The outcome is the same either way, with seven
   exceptions:
 
   - Aging a connection and a new segment of it can meet. Aging wins if it is
@@ -716,6 +718,11 @@ Requests that meet
     at ``rcv_nxt``, or the walk that sends the last allowed query or finds an
     invalid query or a split prefix) is discarded without output if it is
     applied before the close, and meets a free slot otherwise.
+  - An RST at the ``rcv_nxt`` that an earlier segment of the connection
+    advanced can meet the rollback of that segment's checksum failure. If
+    the RST is applied first, it frees the connection and the rollback
+    changes nothing. Otherwise the RST is no longer at ``rcv_nxt`` and is
+    ignored (``OUTSIDE``).
   - An RST whose sequence number becomes ``rcv_nxt`` only when a held range
     is merged can meet that merge. It frees the connection if the merge is
     applied first, and is ignored (``OUTSIDE``) otherwise. An RST at

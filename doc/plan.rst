@@ -142,16 +142,27 @@ never made up while segments keep coming at that rate.
   ``eb8e11e`` the line has nine places, five was the most that kept
   ``s_axis_tready`` high, and each writer cycle lost to the extractor's
   guaranteed read cost a beat (5 and 1 in the measured window).
-- An RST's header op waits at the head of the table side until every
-  earlier op has passed its checksum verdict on and the RST's own verdict
-  heads the verdict ring, and then carries that verdict in ``rst_failed``.
-  The RST frees its CB in the header op (Closes by RST), and a free decided
-  before the checksum could not be undone once the flow has opened the slot
-  again. The verdict is in three cycles after the last beat, so a two-beat
-  RST leaves three cycles later than other ops, and the ops behind it wait
-  as long. The delay line keeps no payload of an RST, because no RST
-  writes bytes and an RST longer than the line would otherwise hold its
-  own last beat out behind its op.
+- The ingress keeps the checksum verdicts of header ops, and only of them,
+  in a ring of eight in frame order. A verdict leaves for the verdict queue
+  once its op has been accepted by the table, so the pairing of verdicts
+  and entries is unchanged. An RST's header op waits at the head of the
+  table side until no earlier op is still waiting or in flight to the
+  table and the RST's own verdict heads the ring, and then carries that
+  verdict in ``rst_failed``. The verdict itself still goes on to the
+  verdict queue. The RST frees its CB in the header op (Closes by RST), and
+  a free decided before the checksum could not be undone once the flow has
+  opened the slot again. The verdict is in three cycles after the last
+  beat, so a two-beat RST leaves three cycles later than other ops and is
+  taken up to four cycles later at the table's even slots, and the ops
+  behind it wait as long. RSTs are therefore outside the interface's
+  full-rate conditions. The cookie side does not wait, so the cookie
+  verdict of an RST can reach the verdict queue before the RST's entry. It
+  waits there in order like any other early cookie verdict, as it can
+  behind an op held by the table.
+- The delay line keeps no payload of an RST, and the writer takes an RST as
+  a segment without payload, whatever its length. No RST writes bytes, and
+  an RST longer than the line would otherwise hold its own last beat out
+  behind its op.
 
 Header op semantics
 -------------------
@@ -229,9 +240,12 @@ or shows another tag does nothing but report ``applied`` low. The sweep's
 ``OP_AGE`` carries no tag, because it frees whatever CB is still old when it
 applies.
 
-A snapshot shows the CB's incarnation count above the flow tag, a 23-bit
-connection tag, and internal ops, verdict entries and extractor entries
-carry that tag. The count advances whenever the CB is freed, so an op of an
+A snapshot shows the written CB's incarnation count above its flow tag, a
+23-bit connection tag, and internal ops, verdict entries and extractor
+entries carry that tag. An open writes the flow tag of its op and keeps the
+count, which the free before it advanced, so a ``drop_open`` rollback finds
+the CB that its open wrote. The wider tag cost about 1,000 cells at
+synthesis (154,525 in run 23, 155,545 in run 24). The count advances whenever the CB is freed, so an op of an
 earlier connection on the slot misses it even after the same flow or
 another flow of the index has opened it again. Header ops compare the flow
 tag alone. The snapshot of
@@ -322,9 +336,11 @@ An RST at ``rcv_nxt`` frees its CB in the header op, so the flow's next
 segment finds the CB free and opens it as a handshake, also in the next
 header slot through the result register or behind an internal op through
 the bypass. The header op carries the RST's checksum verdict (Ingress
-queues). An RST with ``rst_failed`` set writes nothing, is not tracked and
-gets no rollback, so the connection goes on as if it never came. A passing
-RST frees the CB and sends nothing. The written CB keeps its other fields. An open writes every field
+queues). An RST with ``rst_failed`` set writes nothing, not even the epoch,
+is not tracked, gets no rollback and reports ``rst``, ``fin`` and
+``carried`` low, so the connection goes on as if it never came. A passing
+RST frees the CB and sends nothing. Its result sets ``rst`` alone, never
+``fin`` or ``carried``, and the extractor keys the silent close on ``rst``. The written CB keeps its other fields. An open writes every field
 but the incarnation and the hole slots, whose count it sets to zero, so
 nothing of the old connection carries over to the next one. The header result marks the
 listed pool indices in ``holes_freed_valid`` over the snapshot's hole slots,
