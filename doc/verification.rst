@@ -90,8 +90,14 @@ Runs
        around the two segments, and with them held off from before the first
        connection's segment, which then carries a second query so that its
        walk is still waiting at the RST (here also at 200 cycles). Four of
-       the cases also have a SYN between the two segments.
-     -
+       the cases also have a SYN between the two segments. Then
+       ``late_update_alias``, each try after a core reset: flow P opens,
+       sends a 43-byte query and an RST at ``rcv_nxt`` 0 to 2 cycles later,
+       and flow Q of the same index, whose flow tag is P's with bit 0
+       flipped (solved over the bench's Toeplitz hash), opens right behind
+       it with two queries. Q's next query must be sent and acknowledged
+       with a window of 256. Two of the five tries hold the outputs off.
+     - 94, 96
    * - ``+test=reorder``
      - Four holes and a fifth range past the limit (``OUTSIDE``), merges one
        by one and in a chain, duplicates, partial overlap, overlapping holes,
@@ -106,8 +112,13 @@ Runs
        corrupted retransmission over a held range, a bad range with a good
        segment right behind it, a corrupted handshake ACK, a short frame, a
        corrupted SYN, and a frame that ends 40 bytes into a 150-byte
-       payload.
-     - 6
+       payload. Last, ``rst_checksum_fail``: an RST at ``rcv_nxt`` with a
+       bad checksum field or a flipped window bit, then the next query 20,
+       60, 150 or 300 cycles later and again after every verdict is in. The
+       connection must stay open, and the resend must give the query and an
+       ACK with a window of 256. The first copy may be dropped behind the
+       failure. Four tries hold the outputs off.
+     - 6, 94
    * - ``+test=prefix``
      - Four queries in one segment, one query over six segments, boundary
        lengths 17 and the limit, ARCOUNT 1, a split prefix (RST), each failed

@@ -541,6 +541,77 @@ package toe_tb_pkg;
       return c;
     endfunction
 
+    // A flow whose hash bits 26:0 differ from another's by exactly the given bits. The hash
+    // is linear in the client address and port, so the change to those 48 bits is solved
+    // over GF(2) against the flow key. The top byte of the address is kept where it is free.
+    function client add_aliasing_client(client other, logic [26:0] difference);
+      client c = new();
+      logic [47:0] row[27];
+      logic [26:0] target = difference;
+      int pivot[27];
+      int rank = 0;
+      logic [47:0] pivots = 0;
+      logic [47:0] change;
+      c.number = next_number++;
+
+      // one column per client bit
+      for (int i = 0; i < 27; i++) row[i] = 0;
+      for (int j = 0; j < 48; j++) begin
+        logic [47:0] single = 48'd1 << j;
+        logic [31:0] column = toeplitz(flow_key, single[47:16], 32'h0, single[15:0], 16'h0);
+        for (int i = 0; i < 27; i++) row[i][j] = column[i];
+      end
+
+      // reduced row echelon form
+      for (int j = 0; j < 48 && rank < 27; j++) begin
+        int found = -1;
+        for (int i = rank; i < 27 && found < 0; i++) if (row[i][j]) found = i;
+        if (found < 0) continue;
+        if (found != rank) begin
+          logic [47:0] swap_row = row[found];
+          logic swap_bit = target[found];
+          row[found] = row[rank];
+          target[found] = target[rank];
+          row[rank] = swap_row;
+          target[rank] = swap_bit;
+        end
+        for (int i = 0; i < 27; i++) begin
+          if (i != rank && row[i][j]) begin
+            row[i] ^= row[rank];
+            target[i] ^= target[rank];
+          end
+        end
+        pivot[rank] = j;
+        pivots[j] = 1'b1;
+        rank++;
+      end
+      for (int i = rank; i < 27; i++)
+        if (target[i]) fail("bench sequencing: no client change gives the hash difference");
+
+      // free bits at random, then each pivot bit from its row
+      for (int tries = 0; ; tries++) begin
+        logic [31:0] upper;
+        logic [31:0] address;
+        logic [15:0] port;
+        if (tries > 1000) fail("bench sequencing: no aliasing flow found");
+        upper = random.next();
+        change = {upper[15:0], random.next()} & ~pivots;
+        change[47:40] = 8'h0;
+        for (int r = 0; r < rank; r++) change[pivot[r]] = target[r] ^ (^(row[r] & change));
+        address = other.address ^ change[47:16];
+        port = other.port ^ change[15:0];
+        place(c, address, port, other.resolver);
+        if (port >= 16'd1024 && !by_key.exists(key_of(address, port, other.resolver))) break;
+      end
+      if (c.index != other.index || {c.tag, c.index} != ({other.tag, other.index} ^ difference))
+        fail($sformatf("bench sequencing: aliasing flow has index %0d tag %04x, not %0d %04x",
+                       c.index, c.tag, other.index, other.tag ^ difference[26:11]));
+      c.isn = random.next();
+      by_key[key_of(c.address, c.port, c.resolver)] = c;
+      clients.push_back(c);
+      return c;
+    endfunction
+
     // A later connection of an existing flow, with its own ISN and stream.
     function client add_same_flow(client other);
       client c = new();
@@ -1019,10 +1090,21 @@ package toe_tb_pkg;
 
     function void check_admission(logic [63:0] data);
       int index = data[46:36];
+      int pick = 0;
+      client owners[$];
       client c;
       if (!admission_owner.exists(index) || admission_owner[index].size() == 0)
         fail($sformatf("unexpected admission message %016x", data));
-      c = admission_owner[index].pop_front();
+      // Two flows of one index are two connections, whose admissions can leave in any order.
+      owners = admission_owner[index];
+      foreach (owners[i]) begin
+        if (owners[i].address == data[31:0] && 2'(owners[i].resolver) == data[33:32]) begin
+          pick = i;
+          break;
+        end
+      end
+      c = owners[pick];
+      admission_owner[index].delete(pick);
       if (data[31:0] != c.address || data[33:32] != 2'(c.resolver) || data[35:34] != 2'd1 ||
           data[63:47] != 0)
         fail($sformatf("admission message %016x for %s, expected address %08x resolver %0d", data,
@@ -1562,6 +1644,23 @@ module toe_tb;
       end
     end
     foreach (sb.clients[i]) sb.clients[i].settled = 1;
+  endtask
+
+  // Waits until every client of the group has seen the outputs that it expects, counting from
+  // the end of any output stall.
+  task automatic wait_outputs(client group[$], string variant, int limit = 2000);
+    longint start;
+    while (cycle < stall_until[0] || cycle < stall_until[1] || cycle < stall_until[2])
+      @(posedge clk);
+    start = cycle;
+    forever begin
+      client late = null;
+      foreach (group[i]) if (late == null && !group[i].quiet()) late = group[i];
+      if (late == null) break;
+      @(negedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("%s: outputs missing for %s", variant, late.waiting()));
+    end
   endtask
 
   // Holds a segment back until it fits the window that the block last advertised.
@@ -2194,6 +2293,7 @@ module toe_tb;
     long_syn();
     paused_syn();
     rst_then_reopen();
+    late_update_alias();
   endtask
 
   // Open connections whose queries go between the SYNs below, each with four queries.
@@ -2361,6 +2461,59 @@ module toe_tb;
     reopen_after_rst(2, 40, 0, 0, 1);
     reopen_after_rst(3, 5, 300, 0, 1);
     reopen_after_rst(0, 40, 600, 1, 1);
+  endtask
+
+  // Flows P and Q share a connection index, and Q's flow tag is P's with bit 0 flipped. P's
+  // RST frees its connection while P's query is still being consumed, and Q's handshake ACK
+  // opens the slot right behind it, gap idle cycles after the RST. No late update of P may
+  // change Q. Each try starts from a core reset, so every block is at its first incarnation.
+  task automatic alias_after_rst(int gap, int hold);
+    client p;
+    client q;
+    client group[$];
+    string variant = $sformatf("late_update_alias, gap %0d", gap);
+    if (hold != 0) variant = {variant, ", outputs held off"};
+
+    assert_core_reset();
+    wait_clk(50);
+    release_core_reset();
+    wait_core_ready();
+    configure();
+
+    // P with one 43-byte query, Q with queries of 49, 42 and 59 bytes
+    p = query_client(random.below(4), 1, 43, 43);
+    q = sb.add_aliasing_client(p, 27'd1 << 11);
+    void'(q.add_query(random, 49));
+    void'(q.add_query(random, 42));
+    void'(q.add_query(random, 59));
+    group = '{p, q};
+    send(sb.syn(q));
+    send(sb.syn(p));
+    wait_cookie(q);
+    wait_cookie(p);
+    wait_clk(10);
+    send(sb.segment(p, 0, 0));
+    wait_clk(50);
+
+    // P's query, P's RST and Q's handshake ACK with two queries, back to back
+    if (hold != 0) for (int k = 0; k < 3; k++) stall_until[k] = cycle + hold;
+    send(sb.segment(p, 0, 45));
+    send(sb.segment(p, 45, 45, FLAG_ACK | FLAG_RST), gap);
+    send(sb.segment(q, 0, q.query_starts[2]));
+    wait_outputs(group, variant);
+    wait_clk(100);
+
+    // Q's third query
+    send(sb.segment(q, q.query_starts[2], q.stream.size()));
+    wait_outputs(group, variant);
+    settle();
+    check_counters();
+  endtask
+
+  task automatic late_update_alias();
+    for (int gap = 0; gap < 3; gap++) alias_after_rst(gap, 0);
+    alias_after_rst(0, 300);
+    alias_after_rst(2, 150);
   endtask
 
   // REORDERING
@@ -2678,6 +2831,111 @@ module toe_tb;
       resent.responses[resent.responses.size() - 1].optional = 1;
     end
     settle();
+    rst_checksum_fail();
+  endtask
+
+  function automatic void flip_frame_bit(frame f, int at, int bit_index);
+    f.data[at / BEAT_BYTES][8 * (at % BEAT_BYTES) + bit_index] ^= 1'b1;
+  endfunction
+
+  // An RST at rcv_nxt whose checksum fails is dropped, and its connection stays open. A copy of
+  // the next segment, taken spacing cycles after the RST, may still wait for the RST's verdict,
+  // so it may be dropped or accepted. A second copy sent once every verdict is out must be
+  // accepted, or acknowledged again as a duplicate. With hold set, every output is held off for
+  // hold cycles from 40 cycles before the RST or, with early set, from before the query
+  // segment, whose outputs then still wait at the RST.
+  task automatic failed_rst(int resolver, int spacing, bit header_bit, int hold, bit early);
+    client c;
+    client group[$];
+    frame rst_segment;
+    frame copy;
+    expected_query copy_query;
+    expected_response copy_response;
+    int saved_rcv_nxt;
+    int saved_consumed;
+    int saved_served;
+    longint start;
+    int taken;
+    string variant = $sformatf("rst_checksum_fail, spacing %0d", spacing);
+    variant = {variant, header_bit ? ", window bit flipped" : ", bad checksum field"};
+    if (hold != 0) variant = {variant, early ? ", outputs held off from the query" :
+                                               ", outputs held off"};
+
+    // open, then one 38-byte query
+    c = query_client(resolver, 1, 38, 38);
+    void'(c.add_query(random, 39));
+    group.push_back(c);
+    send(sb.syn(c));
+    wait_cookie(c);
+    wait_clk(10);
+    send(sb.segment(c, 0, 0));
+    if (hold != 0 && early) for (int k = 0; k < 3; k++) stall_until[k] = cycle + hold;
+    send(sb.segment(c, 0, 40), 2);
+    if (!early) wait_outputs(group, variant);
+    wait_clk(100);
+
+    // RST at rcv_nxt with a failing checksum
+    if (hold != 0 && !early) begin
+      for (int k = 0; k < 3; k++) stall_until[k] = cycle + hold;
+      wait_clk(40);
+    end
+    rst_segment = sb.segment(c, 40, 40, FLAG_ACK | FLAG_RST, BAD_CHECKSUM_FIELD);
+    // The checksum field gets its right value back and a bit of the window field flips instead.
+    if (header_bit) begin
+      flip_frame_bit(rst_segment, ETHERNET_BYTES + IP_BYTES + 16, 0);
+      flip_frame_bit(rst_segment, ETHERNET_BYTES + IP_BYTES + 14, 3);
+    end
+
+    // first copy of the next query segment
+    saved_rcv_nxt = c.rcv_nxt;
+    saved_consumed = c.consumed;
+    saved_served = c.served;
+    copy = sb.segment(c, 40, 81);
+    if (copy.completes.size() != 1)
+      fail($sformatf("bench sequencing: %s, the model closed the connection", variant));
+    copy_query = c.queries[$];
+    copy_response = c.responses[$];
+    send(rst_segment);
+    send(copy, spacing - 1);
+    while (copy.first_taken < 0) @(posedge clk);
+    taken = int'(copy.first_taken - rst_segment.last_taken);
+    if (taken != spacing)
+      fail($sformatf("bench sequencing: %s, copy taken %0d cycles after the RST", variant, taken));
+
+    // Whatever the copy still owes after 1,000 cycles was dropped behind the RST's verdict, and
+    // the model forgets it.
+    while (cycle < stall_until[0] || cycle < stall_until[1] || cycle < stall_until[2])
+      @(posedge clk);
+    start = cycle;
+    while (!c.quiet() && cycle - start < 1000) @(negedge clk);
+    if (!c.quiet()) begin
+      if (c.queries.size() != 1 || c.queries[0] != copy_query || c.responses.size() != 1 ||
+          c.responses[0] != copy_response || c.admissions != 0)
+        fail($sformatf("%s: outputs missing for %s", variant, c.waiting()));
+      void'(c.queries.pop_back());
+      void'(c.responses.pop_back());
+      c.rcv_nxt = saved_rcv_nxt;
+      c.consumed = saved_consumed;
+      c.served = saved_served;
+      sb.count(QUERIES, -1);
+    end
+
+    // second copy, after every verdict
+    send(sb.segment(c, 40, 81));
+    wait_outputs(group, variant);
+    settle();
+    check_counters();
+  endtask
+
+  task automatic rst_checksum_fail();
+    int spacings[4] = '{20, 60, 150, 300};
+    set_queries_per_connection(4);
+    foreach (spacings[k]) failed_rst(k % 4, spacings[k], 0, 0, 0);
+    foreach (spacings[k]) failed_rst((k + 1) % 4, spacings[k], 1, 0, 0);
+    failed_rst(2, 20, 0, 400, 0);
+    failed_rst(3, 150, 1, 400, 0);
+    failed_rst(0, 20, 1, 600, 1);
+    failed_rst(1, 300, 0, 600, 1);
   endtask
 
   // LENGTH PREFIXES AND CLOSES
