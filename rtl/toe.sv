@@ -128,6 +128,8 @@ module toe
   logic header_ready;
   header_op_t header_op;
   segment_info_t header_info;
+  logic taken_frame_open;
+  logic [VERDICT_RING-1:0] verdict_ring;
   logic header_space;
   logic plan_valid;
   write_plan_t plan;
@@ -237,6 +239,8 @@ module toe
     .header_ready(header_ready),
     .header_op(header_op),
     .header_info(header_info),
+    .taken_frame_open(taken_frame_open),
+    .verdict_ring(verdict_ring),
     .plan_valid(plan_valid),
     .plan(plan),
     .checksum_valid(checksum_valid),
@@ -286,6 +290,8 @@ module toe
     .header_ready(header_ready),
     .header_op(header_op),
     .header_space(header_space),
+    .taken_frame_open(taken_frame_open),
+    .verdict_ring(verdict_ring),
     .plan_valid(plan_valid),
     .plan(plan),
     .result_valid(result_valid),

@@ -21,6 +21,8 @@ module toe_ingress
   input  logic header_ready,
   output header_op_t header_op,
   output segment_info_t header_info,
+  output logic taken_frame_open,                  // the op taken last still has beats to come
+  output logic [VERDICT_RING-1:0] verdict_ring,
   input  logic plan_valid,
   input  write_plan_t plan,
 
@@ -51,7 +53,7 @@ module toe_ingress
   localparam int QUEUE_DEPTH = 4;
   localparam int PAYLOAD_DEPTH = 15;
   localparam int PLAN_DEPTH = 6;
-  localparam int VERDICT_DEPTH = 8;
+  localparam int VERDICT_DEPTH = VERDICT_RING;
 
   typedef enum logic [1:0] {
     FRAME_DROP = 2'd0,                            // no enabled resolver
@@ -542,6 +544,18 @@ module toe_ingress
     end
   end
 
+  logic frame_queued;                             // the newest entry's frame has more beats to come
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_queued <= 1'b0;
+    end else if (queue_push) begin
+      frame_queued <= !beat_last;
+    end else if (beat_valid && beat_last) begin
+      frame_queued <= 1'b0;
+    end
+  end
+
   assign header_used = queue_in - header_out;
   assign cookie_used = queue_in - cookie_out;
   assign queue_used = header_used > cookie_used ? header_used : cookie_used;
@@ -566,7 +580,9 @@ module toe_ingress
   logic [26:0] header_hash;
 
   segment_entry_t header_entry;
-  logic rst_judged;
+  logic header_entry_open;
+  logic header_frame_open;
+  logic [$clog2(VERDICT_DEPTH)-1:0] op_slot;
 
   assign header_slot = header_out[1:0];
   assign header_entry = entry[header_slot];
@@ -578,8 +594,7 @@ module toe_ingress
   assign header_candidate = header_present
                          && !entry_syn[header_slot]
                          && (entry_hashed[header_slot] || header_hashing)
-                         && segment_flight < 4'(PLAN_DEPTH)
-                         && (!header_entry.rst || rst_judged);
+                         && segment_flight < 4'(PLAN_DEPTH);
   assign header_load = header_candidate && (!header_valid || header_ready);
   assign header_accept = header_valid && header_ready;
 
@@ -587,9 +602,39 @@ module toe_ingress
     if (reset) begin
       header_valid <= 1'b0;
       header_taken <= 1'b0;
+      op_slot <= '0;
     end else begin
       header_valid <= header_load || (header_valid && !header_ready);
       header_taken <= header_accept;
+      if (header_load) begin
+        op_slot <= op_slot + 1'b1;
+      end
+    end
+  end
+
+  // RST FRAME END
+  // The table reads an RST's checksum verdict two cycles after issue and
+  // holds the op at issue while its frame still has beats to come. Only the
+  // newest queue entry can be in that state, and only the frame's own last
+  // beat ends it.
+  assign header_entry_open = header_out + 3'd1 == queue_in && frame_queued && !(beat_valid && beat_last);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_frame_open <= 1'b0;
+      taken_frame_open <= 1'b0;
+    end else begin
+      if (header_load) begin
+        header_frame_open <= header_entry_open;
+      end else if (beat_valid && beat_last) begin
+        header_frame_open <= 1'b0;
+      end
+
+      if (header_accept) begin
+        taken_frame_open <= header_frame_open && !(beat_valid && beat_last);
+      end else if (beat_valid && beat_last) begin
+        taken_frame_open <= 1'b0;
+      end
     end
   end
 
@@ -609,7 +654,7 @@ module toe_ingress
     header_op.length <= header_entry.length;
     header_op.fin <= header_entry.fin;
     header_op.rst <= header_entry.rst;
-    header_op.rst_failed <= header_entry.rst && !checksum_pass;
+    header_op.verdict_slot <= op_slot;
     header_info.client_address <= header_entry.client_address;
     header_info.client_port <= header_entry.client_port;
     header_info.resolver <= header_entry.resolver;
@@ -634,19 +679,8 @@ module toe_ingress
   logic cookie_newest;
   logic cookie_open;
   logic cookie_load;
-  logic frame_queued;                             // the newest entry's frame has more beats to come
 
   segment_entry_t cookie_entry;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      frame_queued <= 1'b0;
-    end else if (queue_push) begin
-      frame_queued <= !beat_last;
-    end else if (beat_valid && beat_last) begin
-      frame_queued <= 1'b0;
-    end
-  end
 
   assign cookie_slot = cookie_out[1:0];
   assign cookie_entry = entry[cookie_slot];
@@ -717,7 +751,8 @@ module toe_ingress
 
   // CHECKSUM VERDICTS
   // A verdict leaves only after its header op was taken, to keep it behind
-  // its entry in the verdict queue.
+  // its entry in the verdict queue. The ring also stays readable by the
+  // table, since a verdict is overwritten only eight ops later.
   logic verdict_bits [VERDICT_DEPTH];
   logic [2:0] verdict_in;
   logic [2:0] verdict_out;
@@ -729,10 +764,9 @@ module toe_ingress
   assign checksum_valid = verdict_count != 0 && accepted_count != 0;
   assign checksum_pass = verdict_bits[verdict_out];
 
-  // An RST takes effect at once in the table, so its op waits until every
-  // earlier op has passed its verdict on and its own verdict heads the ring.
-  // The op then carries that verdict, and a failed RST changes nothing.
-  assign rst_judged = verdict_count != 0 && accepted_count == 0 && !header_taken && !header_valid;
+  for (genvar slot = 0; slot < VERDICT_DEPTH; slot++) begin : ring_out
+    assign verdict_ring[slot] = verdict_bits[slot];
+  end
 
   always_ff @(posedge clk) begin
     if (verdict_push) begin

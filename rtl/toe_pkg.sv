@@ -12,6 +12,7 @@ package toe_pkg;
   localparam int WINDOW_BYTES = 256;
   localparam int CB_BITS = 128;
   localparam int INCARNATION_BITS = 7;
+  localparam int VERDICT_RING = 8;                // checksum verdicts of header ops in flight
   localparam int CB_EPOCH_BITS = 5;
   localparam int CB_USED_BITS = 76 + CB_EPOCH_BITS + 9 * HOLES_PER_CONN + INCARNATION_BITS;
   localparam int CB_SPARE_BITS = CB_BITS - CB_USED_BITS;
@@ -58,7 +59,7 @@ package toe_pkg;
     logic [15:0] length;                          // payload bytes
     logic fin;
     logic rst;
-    logic rst_failed;                             // RST whose checksum failed: changes nothing
+    logic [$clog2(VERDICT_RING)-1:0] verdict_slot;  // place of the segment's checksum verdict
   } header_op_t;
 
   typedef struct packed {

@@ -14,6 +14,8 @@ module toe_table
   output logic header_ready,
   input  header_op_t header_op,
   input  logic header_space,
+  input  logic taken_frame_open,
+  input  logic [VERDICT_RING-1:0] verdict_ring,
   output logic plan_valid,
   output write_plan_t plan,
   output logic result_valid,
@@ -56,7 +58,7 @@ module toe_table
     logic [15:0] length;
     logic fin;
     logic rst;
-    logic rst_failed;
+    logic [$clog2(VERDICT_RING)-1:0] verdict_slot;
     hole_index_t hole;
     logic drop_open;
     logic [8:0] consumed;
@@ -493,6 +495,8 @@ module toe_table
   end
 
   // HEADER HOLD
+  // An RST also stays until its frame has ended, so that its checksum
+  // verdict is in the ring when the first stage reads it.
   // A header op stays in the entry register at issue when its bank is the
   // one that the followed op has waited the limit for, or one that a late
   // sweep still needs: a bank of the row not yet read, or that of its aging
@@ -503,7 +507,7 @@ module toe_table
 
   assign age_bank = {BANKS{age_valid}} & (BANKS'(1) << age_index[2:0]);
   assign sweep_needs = {BANKS{sweep_holds}} & (~sweep_done | age_bank);
-  assign header_hold = (entry_bank & (limit_bank | sweep_needs)) != '0;
+  assign header_hold = (entry_bank & (limit_bank | sweep_needs)) != '0 || entry_op.rst && taken_frame_open;
 
   // ISSUE
   table_op_t internal_op;
@@ -551,7 +555,7 @@ module toe_table
       issue_op.length = entry_op.length;
       issue_op.fin = entry_op.fin;
       issue_op.rst = entry_op.rst;
-      issue_op.rst_failed = entry_op.rst_failed;
+      issue_op.verdict_slot = entry_op.verdict_slot;
     end
   end
 
@@ -852,8 +856,14 @@ module toe_table
     end
   end
 
+  // A failed RST changes nothing. Its verdict is read here rather than
+  // waited for in front of the table, so an RST costs the header path no
+  // more than any other segment.
+  logic second_rst_failed;
+
   always_ff @(posedge clk) begin
     second_taken <= first_op;
+    second_rst_failed <= first_op.rst && !verdict_ring[first_op.verdict_slot];
     second_read <= first_cb;
     second_window <= first_window;
     second_tag_match <= first_tag_match;
@@ -1076,7 +1086,7 @@ module toe_table
       .length(second_op.length),
       .fin(second_op.fin),
       .rst(second_op.rst),
-      .rst_failed(second_op.rst_failed),
+      .rst_failed(second_rst_failed),
       .hole(second_op.hole),
       .drop_open(second_op.drop_open),
       .consumed(second_op.consumed),

@@ -37,6 +37,8 @@ module toe_ingress_tb;
   logic [3:0] writer_read_valid;
   logic [3:0][255:0] rb_read_data;
   logic [COUNTERS-1:0] count;
+  logic taken_frame_open;
+  logic [VERDICT_RING-1:0] verdict_ring;
   logic test_enable = 1'b0;
 
   toe_ingress dut (.*);
@@ -58,6 +60,7 @@ module toe_ingress_tb;
     int payload_offset;
     int payload_length;
     int pause;                                    // cycles without tvalid before the last beat
+    int end_cycle = -1;                           // cycle in which the last beat was taken
     write_plan_t plan;
   endclass
 
@@ -270,6 +273,7 @@ module toe_ingress_tb;
       if (s_axis_tvalid && s_axis_tready) begin
         beats_taken++;
         if (s_axis_tlast) begin
+          drive_frame.end_cycle = cycle;
           if (drive_frame.kind == 2) last_beat_cycles.push_back(cycle);
           if (drive_frame.kind == 1) syn_ends++;
           drive_frame = null;
@@ -314,7 +318,58 @@ module toe_ingress_tb;
   int plan_due[$];
   write_plan_t plan_queue[$];
 
+  // The table reads an op's checksum verdict from the ring two cycles after
+  // the first cycle that follows the op's take with taken_frame_open low.
+  // The flag may be high only while the frame of the op taken last still
+  // has beats to come. A beat reaches the parser one cycle after it is taken.
+  Frame armed_frame;
+  int armed_slot;
+  int ring_read_cycle[$];
+  int ring_read_slot[$];
+  bit ring_read_pass[$];
+  int ring_reads;
+  int open_cycles;
+  bit needs_open_take;
+
+  task automatic ring_check();
+    if (reset) begin
+      armed_frame = null;
+      ring_read_cycle.delete();
+      ring_read_slot.delete();
+      ring_read_pass.delete();
+    end else begin
+      if (armed_frame != null) begin
+        if (taken_frame_open) begin
+          open_cycles++;
+          if (armed_frame.end_cycle >= 0 && armed_frame.end_cycle + 1 < cycle) begin
+            error($sformatf("taken_frame_open high %0d cycles after the frame of the op taken last ended",
+                            cycle - armed_frame.end_cycle - 1));
+          end
+        end else begin
+          ring_read_cycle.push_back(cycle + 2);
+          ring_read_slot.push_back(armed_slot);
+          ring_read_pass.push_back(armed_frame.pass);
+          armed_frame = null;
+        end
+      end else if (taken_frame_open) begin
+        error("taken_frame_open high without an op taken");
+      end
+      if (ring_read_cycle.size() != 0 && ring_read_cycle[0] == cycle) begin
+        ring_reads++;
+        if (verdict_ring[ring_read_slot[0]] != ring_read_pass[0]) begin
+          error($sformatf("verdict ring slot %0d holds %0d when the table reads it, the checksum %s",
+                          ring_read_slot[0], verdict_ring[ring_read_slot[0]],
+                          ring_read_pass[0] ? "passed" : "failed"));
+        end
+        void'(ring_read_cycle.pop_front());
+        void'(ring_read_slot.pop_front());
+        void'(ring_read_pass.pop_front());
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
+    ring_check();
     header_ready <= !reset && ((cycle + 1) % 2 == 0) && cycle + 1 > held_through
                  && !(header_stall_percent != 0 && $urandom_range(99) < header_stall_percent);
     plan_valid <= 1'b0;
@@ -339,10 +394,11 @@ module toe_ingress_tb;
               || header_op.fin != frame.flags[0] || header_op.rst != frame.flags[2]) begin
             error($sformatf("header op fields seq %h length %0d", header_op.seq, header_op.length));
           end
-          if (header_op.rst_failed != (frame.flags[2] && !frame.pass)) begin
-            error($sformatf("RST at seq %h carries rst_failed %0d, its checksum %s", header_op.seq,
-                            header_op.rst_failed, frame.pass ? "passed" : "failed"));
+          if (int'(header_op.verdict_slot) != (headers_taken - 1) % VERDICT_RING) begin
+            error($sformatf("op %0d carries verdict slot %0d", headers_taken - 1, header_op.verdict_slot));
           end
+          armed_frame = frame;
+          armed_slot = header_op.verdict_slot;
           if (header_info.client_address != frame.client_address || header_info.client_port != frame.client_port
               || header_info.resolver != 2'(frame.resolver) || header_info.ack != frame.ack) begin
             error("segment info fields");
@@ -535,6 +591,9 @@ module toe_ingress_tb;
   task automatic start(string name);
     test_name = name;
     errors = 0;
+    needs_open_take = 1'b0;
+    ring_reads = 0;
+    open_cycles = 0;
     reset = 1'b1;
     clear_done = 1'b0;
     bubble_percent = 0;
@@ -610,6 +669,15 @@ module toe_ingress_tb;
       timeout++;
     end
     repeat (8) @(posedge clk);
+    if (ring_read_cycle.size() != 0) begin
+      error($sformatf("%0d verdict ring reads not made", ring_read_cycle.size()));
+    end
+    if (needs_open_take) begin
+      $display("- %s: %0d ring reads, taken_frame_open high in %0d cycles", test_name, ring_reads, open_cycles);
+      if (open_cycles == 0 || ring_reads != headers_taken) begin
+        error("no op was taken before its frame ended, or ring reads are missing");
+      end
+    end
     if (timeout >= 20000) begin
       error($sformatf("timeout: %0d ops, %0d cookies, %0d verdicts, %0d SYN verdicts, %0d of %0d written",
                       expect_ops.size(), expect_cookies.size(), expect_verdicts.size(), expect_syn_verdicts.size(),
@@ -660,8 +728,9 @@ module toe_ingress_tb;
   endtask
 
   // RSTs with and without payload, intact, corrupted and cut short, among
-  // data frames. Each RST's op must carry its verdict, and an RST longer
-  // than the payload store must not stall the ingress.
+  // data frames. Each op's verdict must be in the ring when the table reads
+  // it, also for ops taken before their frame ended, and an RST longer than
+  // the payload store must not stall the ingress.
   task automatic test_rst_verdict();
     Frame frame;
     byte unsigned payload[$];
@@ -679,6 +748,7 @@ module toe_ingress_tb;
       queue_frame(frame);
     end
     bubble_percent = 10;
+    needs_open_take = 1'b1;
     finish();
   endtask
 

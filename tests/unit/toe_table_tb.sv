@@ -12,6 +12,10 @@ module toe_table_tb;
   logic header_valid;
   logic header_ready;
   header_op_t header_op;
+  header_op_t slotted_op;
+  logic header_failed;                            // RST offered with a failing checksum
+  logic taken_frame_open;
+  logic [VERDICT_RING-1:0] verdict_ring;
   logic header_space;
   logic plan_valid;
   write_plan_t plan;
@@ -46,8 +50,10 @@ module toe_table_tb;
     .clear_done(clear_done),
     .header_valid(header_valid),
     .header_ready(header_ready),
-    .header_op(header_op),
+    .header_op(slotted_op),
     .header_space(header_space),
+    .taken_frame_open(taken_frame_open),
+    .verdict_ring(verdict_ring),
     .plan_valid(plan_valid),
     .plan(plan),
     .result_valid(result_valid),
@@ -91,6 +97,7 @@ module toe_table_tb;
   typedef struct {
     logic header;
     header_op_t header_op;
+    logic rst_failed;
     internal_op_t op;
     int cycle;                                    // issue cycle
   } issued_t;
@@ -396,7 +403,7 @@ module toe_table_tb;
       end
     end else if (cb.tag != op.tag) begin
       kind = SEG_COLLISION;
-    end else if (op.rst && op.rst_failed) begin
+    end else if (op.rst && entry.rst_failed) begin
       kind = op.seq == cb.rcv_nxt ? SEG_IN_ORDER : SEG_OUTSIDE;
       seen_rst_failed++;
     end else if (op.rst && op.seq == cb.rcv_nxt) begin
@@ -735,6 +742,7 @@ module toe_table_tb;
   int row_cycles;                                 // since the sweep moved to its row
   logic header_pending;                           // taken and not yet issued
   header_op_t pending_op;
+  logic pending_failed;
   logic held_last;                                // the pending op was held in the last slot
   logic slot_taken;                               // an internal op issued in that slot
   conn_index_t slot_index;
@@ -850,14 +858,18 @@ module toe_table_tb;
         bank = int'(pending_op.index[2:0]);
         limit_hold = model_waited >= WAIT_LIMIT && followed_bank() == bank;
         sweep_hold = sweep_needs(bank);
+        if (dut.header_issue && pending_op.rst && taken_frame_open) begin
+          fail($sformatf("RST on %h issued while its frame was still open", pending_op.index));
+        end else if (!dut.header_issue && !limit_hold && !sweep_hold && !(pending_op.rst && taken_frame_open)) begin
+          fail($sformatf("header op on %h held, followed op on bank %0d after %0d cycles", pending_op.index,
+                         followed_bank(), model_waited));
+        end
+        held_frame += int'(pending_op.rst && taken_frame_open);
         if (dut.header_issue && limit_hold) begin
           fail($sformatf("header op on %h issued while the followed op waited %0d cycles on its bank",
                          pending_op.index, model_waited));
         end else if (dut.header_issue && sweep_hold) begin
           fail($sformatf("header op on %h issued on a bank that the late sweep needs", pending_op.index));
-        end else if (!dut.header_issue && !limit_hold && !sweep_hold) begin
-          fail($sformatf("header op on %h held, followed op on bank %0d after %0d cycles", pending_op.index,
-                         followed_bank(), model_waited));
         end
         if (!dut.header_issue) begin
           seen_held++;
@@ -991,6 +1003,7 @@ module toe_table_tb;
         end
         entry.header = 1'b1;
         entry.header_op = pending_op;
+        entry.rst_failed = pending_failed;
         entry.cycle = cycle;
         issued.push_back(entry);
         header_pending = 1'b0;
@@ -1032,7 +1045,8 @@ module toe_table_tb;
       end
       if (header_valid && header_ready) begin
         header_pending = 1'b1;
-        pending_op = header_op;
+        pending_op = slotted_op;
+        pending_failed = header_failed;
       end
       header_takes += int'(header_valid && header_ready);
       sweep_reads += $countones(dut.sweep_bank);
@@ -1137,7 +1151,7 @@ module toe_table_tb;
     end
     op.fin = op.fin || $urandom_range(99) < 6;
     op.rst = $urandom_range(99) < rst_percent;
-    op.rst_failed = op.rst && $urandom_range(3) == 0;
+    random_failed = op.rst && $urandom_range(3) == 0;
     if (op.rst && $urandom_range(1) == 0) begin
       op.seq = cb.rcv_nxt;
     end
@@ -1214,6 +1228,7 @@ module toe_table_tb;
       if (!header_valid || header_taken) begin
         header_valid <= $urandom_range(99) < header_percent;
         header_op <= random_header(in_turn ? indices[turn % indices.size()] : pick_index());
+        header_failed <= random_failed;
         turn++;
       end
       if (!reasm_op_valid || reasm_taken) begin
@@ -1238,6 +1253,62 @@ module toe_table_tb;
     extent_available <= $urandom_range(99) < extent_percent;
     hole_available <= $urandom_range(99) < hole_percent;
     header_space <= $urandom_range(99) < space_percent;
+  end
+
+  // VERDICT RING
+  // Each op gets the next ring slot in take order, as the ingress gives it.
+  // After the take the slot holds the wrong verdict while the bench keeps
+  // taken_frame_open high, and the right one two cycles after the flag
+  // falls, which is the latest that the ingress writes it. An RST read too
+  // early therefore takes the wrong verdict.
+  int take_count;
+  int open_left;
+  int right_wait;                                 // cycles until the slot holds the verdict
+  int right_slot;
+  logic right_value;
+  logic random_failed;
+  int open_percent;
+  int held_frame;
+
+  always_comb begin
+    slotted_op = header_op;
+    slotted_op.verdict_slot = $clog2(VERDICT_RING)'(take_count);
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      take_count <= 0;
+      taken_frame_open <= 1'b0;
+      verdict_ring <= '1;
+      open_left = 0;
+      right_wait = 0;
+    end else begin
+      if (right_wait != 0) begin
+        right_wait--;
+        if (right_wait == 0) begin
+          verdict_ring[right_slot] <= right_value;
+        end
+      end
+      if (taken_frame_open) begin
+        open_left--;
+        if (open_left == 0) begin
+          taken_frame_open <= 1'b0;
+          right_wait = 2;
+        end
+      end
+      if (header_valid && header_ready) begin
+        take_count <= take_count + 1;
+        right_slot = take_count % VERDICT_RING;
+        right_value = !header_failed;
+        if (open_percent != 0 && $urandom_range(99) < open_percent) begin
+          open_left = $urandom_range(1, 6);
+          taken_frame_open <= 1'b1;
+          verdict_ring[right_slot] <= header_failed;
+        end else begin
+          verdict_ring[right_slot] <= !header_failed;
+        end
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -1292,10 +1363,11 @@ module toe_table_tb;
   // DIRECTED OPS
   // Each op is offered at a falling edge, held until it is taken, and left
   // to reach its result.
-  task automatic send_header(header_op_t op);
+  task automatic send_header(header_op_t op, logic failed = 1'b0);
     @(negedge clk);
     header_valid <= 1'b1;
     header_op <= op;
+    header_failed <= failed;
     while (!header_ready) begin
       @(negedge clk);
     end
@@ -1331,10 +1403,11 @@ module toe_table_tb;
   // Header ops offered one after another, each in the acceptance cycle after
   // the one before was taken, so that they reach consecutive header slots.
   // A delta offered meanwhile is dropped once it is taken.
-  task automatic offer_header(header_op_t op);
+  task automatic offer_header(header_op_t op, logic failed = 1'b0);
     @(negedge clk);
     header_valid <= 1'b1;
     header_op <= op;
+    header_failed <= failed;
     do begin
       @(negedge clk);
       if (delta_taken) begin
@@ -1576,13 +1649,11 @@ module toe_table_tb;
     op.seq = 32'd5040;
     op.length = 16'd0;
     op.rst = 1'b1;
-    op.rst_failed = 1'b1;
-    send_header(op);
+    send_header(op, 1'b1);
     kept = !last_result.rst && !last_result.tracked && last_result.after.state == CB_OPEN
            && last_result.after.tag == token_before && last_result.after.rcv_nxt == 32'd5040;
     op.length = 16'd41;
     op.rst = 1'b0;
-    op.rst_failed = 1'b0;
     send_header(op);
     kept = kept && last_result.kind == SEG_IN_ORDER && last_result.tracked
            && last_result.after.rcv_nxt == 32'd5081 && last_result.after.held == 9'd81;
@@ -1766,6 +1837,8 @@ module toe_table_tb;
     tag_error_percent = 6;
     rst_percent = 3;
     stale_percent = 0;
+    open_percent = 0;
+    held_frame = 0;
     reset = 1'b1;
     cfg = '0;
     cfg.epoch_cycles = 16'(epoch_cycles);
@@ -2615,6 +2688,7 @@ module toe_table_tb;
       tag_error_percent = 0;
       rst_percent = 30;
       stale_percent = 30;
+      open_percent = 30;
       for (int round = 0; round < 6; round++) begin
         header_percent = 100;
         reasm_percent = 40;
@@ -2637,10 +2711,10 @@ module toe_table_tb;
                   && seen_rst_failed > (aging == 1 ? 10 : 30)
                   && seen_open_after_rst > (aging == 1 ? 20 : 50)
                   && seen_open_forward > 5 && seen_release > 20 && seen_kind[SEG_HOLE] > 20
-                  && (aging == 1 ? seen_aged > 0 : seen_stale_close > 5) && pool_full(),
-                  $sformatf("RSTs %0d, failed RSTs %0d, reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d, held ranges %0d, aged %0d",
+                  && (aging == 1 ? seen_aged > 0 : seen_stale_close > 5) && held_frame > 20 && pool_full(),
+                  $sformatf("RSTs %0d, failed RSTs %0d, reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d, held ranges %0d, aged %0d, RST slots held for the frame %0d",
                             seen_rst, seen_rst_failed, seen_open_after_rst, seen_open_forward, seen_open_bypass, seen_stale_close,
-                            seen_release, seen_kind[SEG_HOLE], seen_aged));
+                            seen_release, seen_kind[SEG_HOLE], seen_aged, held_frame));
     end
 
     $display("%0d passed, %0d failed", passed, failed);
