@@ -215,10 +215,9 @@ unconsumed byte:
   changes nothing, even when the same flow has opened the slot again.
 - An RST at exactly ``rcv_nxt`` frees the connection without a reply when
   its header is applied, so the flow's next segment finds the slot free.
-  The header waits for the RST's checksum verdict, about three cycles after
-  its last beat, and the segments behind it wait as long. An RST that fails
-  its checksum is discarded and counted (``CHECKSUM_FAIL``), and the
-  connection stays as it was. Other RSTs are ignored.
+  An RST that fails its checksum is discarded and counted
+  (``CHECKSUM_FAIL``), and the connection stays as it was. Other RSTs are
+  ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
   complete queries before it have reached the egress register, and the
   connection is freed.
@@ -262,9 +261,7 @@ From the last beat of a segment that completes a query to the first beat of
 the first query that it completes on ``m_axis`` takes at most 28 cycles when
 no output is held off, no other walk is in work and the writer holds none of
 the buffer banks that the query's first read needs. A writer that holds them
-can add up to three cycles, and an RST whose first beat comes up to four
-cycles before the segment's first beat up to four more, because the RST's
-header waits for its checksum (Connections). A query whose bytes become whole only when a
+can add up to three cycles. A query whose bytes become whole only when a
 held range (an earlier out-of-order segment) is merged is an exception in
 this revision: its first beat takes at most 42 cycles when that range is
 the only one held, and at most 46, 63, 79 or 93 cycles when one, two, three
@@ -347,9 +344,7 @@ read it. The conditions are:
   connection arrive at least eight cycles apart;
 - the header ops spread over the connection table's banks, as the keyed
   hash spreads them;
-- no output is held off;
-- no segment is an RST, since an RST holds the header updates behind it
-  for up to four cycles.
+- no output is held off.
 
 For example, four connections in turn that send three-beat segments, each
 with two 17-byte queries, meet them when every first prefix starts in

@@ -145,20 +145,27 @@ never made up while segments keep coming at that rate.
 - The ingress keeps the checksum verdicts of header ops, and only of them,
   in a ring of eight in frame order. A verdict leaves for the verdict queue
   once its op has been accepted by the table, so the pairing of verdicts
-  and entries is unchanged. An RST's header op waits at the head of the
-  table side until no earlier op is still waiting or in flight to the
-  table and the RST's own verdict heads the ring, and then carries that
-  verdict in ``rst_failed``. The verdict itself still goes on to the
-  verdict queue. The RST frees its CB in the header op (Closes by RST), and
-  a free decided before the checksum could not be undone once the flow has
-  opened the slot again. The verdict is in three cycles after the last
-  beat, so a two-beat RST leaves three cycles later than other ops and is
-  taken up to four cycles later at the table's even slots, and the ops
-  behind it wait as long. RSTs are therefore outside the interface's
-  full-rate conditions. The cookie side does not wait, so the cookie
-  verdict of an RST can reach the verdict queue before the RST's entry. It
-  waits there in order like any other early cookie verdict, as it can
-  behind an op held by the table.
+  and entries is unchanged. Each header op carries its ring slot
+  (``verdict_slot``), and the ring itself is wired to the table. The RST
+  frees its CB in the header op (Closes by RST), and a free decided before
+  the checksum could not be undone once the flow has opened the slot again,
+  so the table reads an RST's verdict from the ring in its first stage, and
+  a failed RST changes nothing. The verdict can be read from the third
+  cycle after the frame's last beat reaches the parser, and the first stage
+  comes two cycles after issue, so an RST may issue from the first cycle
+  after that beat. The ingress flags the op taken last while its frame
+  still has beats to come (``taken_frame_open``), and the table holds an RST
+  at issue while that flag is set. A two-beat RST reaches the table after
+  its last beat, like any other op, and is never held.
+  A longer RST is held only while its own beats arrive, and the next frame's
+  op cannot come before then, so an RST costs the header path no more than
+  another segment of its length. A slot is written again only eight header
+  ops later, and at most six later ops can have their verdicts written
+  before the read (four queue entries, the op register and the table
+  entry), so the slot still holds the RST's own verdict when it is read.
+  The cookie side never waits for the table, so the cookie verdict of an op
+  held at issue can reach the verdict queue before the op's entry. It waits
+  there in order like any other early cookie verdict.
 - The delay line keeps no payload of an RST, and the writer takes an RST as
   a segment without payload, whatever its length. No RST writes bytes, and
   an RST longer than the line would otherwise hold its own last beat out
@@ -335,8 +342,8 @@ Closes by RST
 An RST at ``rcv_nxt`` frees its CB in the header op, so the flow's next
 segment finds the CB free and opens it as a handshake, also in the next
 header slot through the result register or behind an internal op through
-the bypass. The header op carries the RST's checksum verdict (Ingress
-queues). An RST with ``rst_failed`` set writes nothing, not even the epoch,
+the bypass. The table reads the RST's checksum verdict from the ingress
+ring in its first stage (Ingress queues). A failed RST writes nothing, not even the epoch,
 is not tracked, gets no rollback and reports ``rst``, ``fin`` and
 ``carried`` low, so the connection goes on as if it never came. A passing
 RST frees the CB and sends nothing. Its result sets ``rst`` alone, never
