@@ -12,9 +12,12 @@ set block [ord::get_db_block]
 # On run 17's tree at global route, the 42 nets of levels 0 to 4 took the
 # latest sink from 398.6 to 377.5 ps and the median from 347.0 to 321.7 ps
 # with no overflow. All 77 nets above the leaves had overflowed in run 16.
+# Level 4 stays on the default rule. In run 24 two of its wide nets kept
+# the alignment stage's global route in overflow for 131 extra iterations
+# (1 h 46 min), until the router dropped their rule itself.
 set wide_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^clknet_(\d+)_.*clock_trunk_} [$net getName] -> level] && $level <= 4} {
+  if {[regexp {^clknet_(\d+)_.*clock_trunk_} [$net getName] -> level] && $level <= 3} {
     assign_ndr -ndr clock_wide -net [$net getName]
     incr wide_nets
   }
