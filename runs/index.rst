@@ -318,3 +318,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.8 x 372.1
      - ``23_back_end.rst``
+   * - 24
+     - 3475846 (RST verdict wait, 23-bit connection tag), flow 4cd9fee
+     - timing-driven global placement, placement repair, scan stitching, clock tree, clock alignment on global-route parasitics
+     - -264.2 placed, -137.4 after repair, -145.5 after the tree
+     - -24.08, -3.64, -20.25
+     - +22.9 SS, +3.1 FF after the tree (11,761 hold buffers)
+     - not run
+     - not run
+     - 265.8 x 372.1
+     - ``24_back_end.rst``
