@@ -128,7 +128,8 @@ module toe
   logic header_ready;
   header_op_t header_op;
   segment_info_t header_info;
-  logic taken_frame_open;
+  logic header_frame_open;
+  logic frame_end;
   logic [VERDICT_RING-1:0] verdict_ring;
   logic header_space;
   logic plan_valid;
@@ -239,7 +240,8 @@ module toe
     .header_ready(header_ready),
     .header_op(header_op),
     .header_info(header_info),
-    .taken_frame_open(taken_frame_open),
+    .header_frame_open(header_frame_open),
+    .frame_end(frame_end),
     .verdict_ring(verdict_ring),
     .plan_valid(plan_valid),
     .plan(plan),
@@ -290,7 +292,8 @@ module toe
     .header_ready(header_ready),
     .header_op(header_op),
     .header_space(header_space),
-    .taken_frame_open(taken_frame_open),
+    .header_frame_open(header_frame_open),
+    .frame_end(frame_end),
     .verdict_ring(verdict_ring),
     .plan_valid(plan_valid),
     .plan(plan),

@@ -21,7 +21,8 @@ module toe_ingress
   input  logic header_ready,
   output header_op_t header_op,
   output segment_info_t header_info,
-  output logic taken_frame_open,                  // the op taken last still has beats to come
+  output logic header_frame_open,                 // the offered op's frame has beats to come
+  output logic frame_end,                         // a frame's last beat is in the parser
   output logic [VERDICT_RING-1:0] verdict_ring,
   input  logic plan_valid,
   input  write_plan_t plan,
@@ -581,7 +582,6 @@ module toe_ingress
 
   segment_entry_t header_entry;
   logic header_entry_open;
-  logic header_frame_open;
   logic [$clog2(VERDICT_DEPTH)-1:0] op_slot;
 
   assign header_slot = header_out[1:0];
@@ -616,25 +616,18 @@ module toe_ingress
   // The table reads an RST's checksum verdict two cycles after issue and
   // holds the op at issue while its frame still has beats to come. Only the
   // newest queue entry can be in that state, and only the frame's own last
-  // beat ends it.
-  assign header_entry_open = header_out + 3'd1 == queue_in && frame_queued && !(beat_valid && beat_last);
+  // beat ends it. The table keeps its own copy of the flag for the op it
+  // took, so that the hold at issue starts from a local register.
+  assign frame_end = beat_valid && beat_last;
+  assign header_entry_open = header_out + 3'd1 == queue_in && frame_queued && !frame_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       header_frame_open <= 1'b0;
-      taken_frame_open <= 1'b0;
-    end else begin
-      if (header_load) begin
-        header_frame_open <= header_entry_open;
-      end else if (beat_valid && beat_last) begin
-        header_frame_open <= 1'b0;
-      end
-
-      if (header_accept) begin
-        taken_frame_open <= header_frame_open && !(beat_valid && beat_last);
-      end else if (beat_valid && beat_last) begin
-        taken_frame_open <= 1'b0;
-      end
+    end else if (header_load) begin
+      header_frame_open <= header_entry_open;
+    end else if (frame_end) begin
+      header_frame_open <= 1'b0;
     end
   end
 

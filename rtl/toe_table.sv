@@ -14,7 +14,8 @@ module toe_table
   output logic header_ready,
   input  header_op_t header_op,
   input  logic header_space,
-  input  logic taken_frame_open,
+  input  logic header_frame_open,
+  input  logic frame_end,
   input  logic [VERDICT_RING-1:0] verdict_ring,
   output logic plan_valid,
   output write_plan_t plan,
@@ -245,6 +246,7 @@ module toe_table
   logic entry_gated_clk;
   header_op_t entry_op;
   logic [BANKS-1:0] entry_bank;                   // one-hot bank of entry_op
+  logic entry_frame_open;                         // entry_op's frame has beats to come
 
   assign waited_out = waited >= 5'(WAIT_LIMIT);
   assign sweep_holds = sweep_late && (sweep_mixed || age_valid);
@@ -256,8 +258,14 @@ module toe_table
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= 1'b0;
+      entry_frame_open <= 1'b0;
     end else begin
       entry_valid <= header_take || entry_valid && !header_issue;
+      if (header_take) begin
+        entry_frame_open <= header_frame_open && !frame_end;
+      end else if (frame_end) begin
+        entry_frame_open <= 1'b0;
+      end
     end
   end
 
@@ -507,7 +515,7 @@ module toe_table
 
   assign age_bank = {BANKS{age_valid}} & (BANKS'(1) << age_index[2:0]);
   assign sweep_needs = {BANKS{sweep_holds}} & (~sweep_done | age_bank);
-  assign header_hold = (entry_bank & (limit_bank | sweep_needs)) != '0 || entry_op.rst && taken_frame_open;
+  assign header_hold = (entry_bank & (limit_bank | sweep_needs)) != '0 || entry_op.rst && entry_frame_open;
 
   // ISSUE
   table_op_t internal_op;

@@ -37,7 +37,8 @@ module toe_ingress_tb;
   logic [3:0] writer_read_valid;
   logic [3:0][255:0] rb_read_data;
   logic [COUNTERS-1:0] count;
-  logic taken_frame_open;
+  logic header_frame_open;
+  logic frame_end;
   logic [VERDICT_RING-1:0] verdict_ring;
   logic test_enable = 1'b0;
 
@@ -318,12 +319,15 @@ module toe_ingress_tb;
   int plan_due[$];
   write_plan_t plan_queue[$];
 
-  // The table reads an op's checksum verdict from the ring two cycles after
-  // the first cycle that follows the op's take with taken_frame_open low.
-  // The flag may be high only while the frame of the op taken last still
-  // has beats to come. A beat reaches the parser one cycle after it is taken.
+  // The table keeps a flag for the op it took last, set from
+  // header_frame_open at the take and cleared by frame_end, and reads the
+  // op's checksum verdict from the ring two cycles after the first cycle
+  // that follows the take with the flag low. The flag may be high only
+  // while the op's frame still has beats to come. A beat reaches the parser
+  // one cycle after it is taken.
   Frame armed_frame;
   int armed_slot;
+  logic armed_open;
   int ring_read_cycle[$];
   int ring_read_slot[$];
   bit ring_read_pass[$];
@@ -339,10 +343,10 @@ module toe_ingress_tb;
       ring_read_pass.delete();
     end else begin
       if (armed_frame != null) begin
-        if (taken_frame_open) begin
+        if (armed_open) begin
           open_cycles++;
           if (armed_frame.end_cycle >= 0 && armed_frame.end_cycle + 1 < cycle) begin
-            error($sformatf("taken_frame_open high %0d cycles after the frame of the op taken last ended",
+            error($sformatf("frame flag high %0d cycles after the frame of the op taken last ended",
                             cycle - armed_frame.end_cycle - 1));
           end
         end else begin
@@ -351,8 +355,9 @@ module toe_ingress_tb;
           ring_read_pass.push_back(armed_frame.pass);
           armed_frame = null;
         end
-      end else if (taken_frame_open) begin
-        error("taken_frame_open high without an op taken");
+      end
+      if (frame_end) begin
+        armed_open = 1'b0;
       end
       if (ring_read_cycle.size() != 0 && ring_read_cycle[0] == cycle) begin
         ring_reads++;
@@ -399,6 +404,7 @@ module toe_ingress_tb;
           end
           armed_frame = frame;
           armed_slot = header_op.verdict_slot;
+          armed_open = header_frame_open && !frame_end;
           if (header_info.client_address != frame.client_address || header_info.client_port != frame.client_port
               || header_info.resolver != 2'(frame.resolver) || header_info.ack != frame.ack) begin
             error("segment info fields");
@@ -673,7 +679,7 @@ module toe_ingress_tb;
       error($sformatf("%0d verdict ring reads not made", ring_read_cycle.size()));
     end
     if (needs_open_take) begin
-      $display("- %s: %0d ring reads, taken_frame_open high in %0d cycles", test_name, ring_reads, open_cycles);
+      $display("- %s: %0d ring reads, frame flag high in %0d cycles", test_name, ring_reads, open_cycles);
       if (open_cycles == 0 || ring_reads != headers_taken) begin
         error("no op was taken before its frame ended, or ring reads are missing");
       end

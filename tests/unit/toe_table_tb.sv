@@ -14,7 +14,9 @@ module toe_table_tb;
   header_op_t header_op;
   header_op_t slotted_op;
   logic header_failed;                            // RST offered with a failing checksum
-  logic taken_frame_open;
+  logic header_frame_open;
+  logic frame_end;
+  logic model_open;                               // the table's flag for the op taken last
   logic [VERDICT_RING-1:0] verdict_ring;
   logic header_space;
   logic plan_valid;
@@ -52,7 +54,8 @@ module toe_table_tb;
     .header_ready(header_ready),
     .header_op(slotted_op),
     .header_space(header_space),
-    .taken_frame_open(taken_frame_open),
+    .header_frame_open(header_frame_open),
+    .frame_end(frame_end),
     .verdict_ring(verdict_ring),
     .plan_valid(plan_valid),
     .plan(plan),
@@ -858,13 +861,13 @@ module toe_table_tb;
         bank = int'(pending_op.index[2:0]);
         limit_hold = model_waited >= WAIT_LIMIT && followed_bank() == bank;
         sweep_hold = sweep_needs(bank);
-        if (dut.header_issue && pending_op.rst && taken_frame_open) begin
+        if (dut.header_issue && pending_op.rst && model_open) begin
           fail($sformatf("RST on %h issued while its frame was still open", pending_op.index));
-        end else if (!dut.header_issue && !limit_hold && !sweep_hold && !(pending_op.rst && taken_frame_open)) begin
+        end else if (!dut.header_issue && !limit_hold && !sweep_hold && !(pending_op.rst && model_open)) begin
           fail($sformatf("header op on %h held, followed op on bank %0d after %0d cycles", pending_op.index,
                          followed_bank(), model_waited));
         end
-        held_frame += int'(pending_op.rst && taken_frame_open);
+        held_frame += int'(pending_op.rst && model_open);
         if (dut.header_issue && limit_hold) begin
           fail($sformatf("header op on %h issued while the followed op waited %0d cycles on its bank",
                          pending_op.index, model_waited));
@@ -1257,10 +1260,9 @@ module toe_table_tb;
 
   // VERDICT RING
   // Each op gets the next ring slot in take order, as the ingress gives it.
-  // After the take the slot holds the wrong verdict while the bench keeps
-  // taken_frame_open high, and the right one two cycles after the flag
-  // falls, which is the latest that the ingress writes it. An RST read too
-  // early therefore takes the wrong verdict.
+  // An op taken with header_frame_open high has its slot hold the wrong
+  // verdict until three cycles after the frame_end pulse, the latest that
+  // the ingress writes it, so an RST read too early takes the wrong verdict.
   int take_count;
   int open_left;
   int right_wait;                                 // cycles until the slot holds the verdict
@@ -1278,35 +1280,43 @@ module toe_table_tb;
   always @(posedge clk) begin
     if (reset) begin
       take_count <= 0;
-      taken_frame_open <= 1'b0;
+      header_frame_open <= 1'b0;
+      frame_end <= 1'b0;
+      model_open <= 1'b0;
       verdict_ring <= '1;
       open_left = 0;
       right_wait = 0;
     end else begin
+      frame_end <= 1'b0;
       if (right_wait != 0) begin
         right_wait--;
         if (right_wait == 0) begin
           verdict_ring[right_slot] <= right_value;
         end
       end
-      if (taken_frame_open) begin
-        open_left--;
-        if (open_left == 0) begin
-          taken_frame_open <= 1'b0;
-          right_wait = 2;
-        end
-      end
       if (header_valid && header_ready) begin
         take_count <= take_count + 1;
         right_slot = take_count % VERDICT_RING;
         right_value = !header_failed;
-        if (open_percent != 0 && $urandom_range(99) < open_percent) begin
+        model_open <= header_frame_open && !frame_end;
+        if (header_frame_open && !frame_end) begin
           open_left = $urandom_range(1, 6);
-          taken_frame_open <= 1'b1;
           verdict_ring[right_slot] <= header_failed;
         end else begin
           verdict_ring[right_slot] <= !header_failed;
         end
+      end else if (frame_end) begin
+        model_open <= 1'b0;
+      end
+      if (open_left != 0) begin
+        open_left--;
+        if (open_left == 0) begin
+          frame_end <= 1'b1;
+          header_frame_open <= 1'b0;
+          right_wait = 3;
+        end
+      end else if (!model_open && !header_frame_open && open_percent != 0) begin
+        header_frame_open <= $urandom_range(99) < open_percent;
       end
     end
   end
