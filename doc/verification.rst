@@ -74,8 +74,29 @@ Runs
      - Uncontended single-query segments of two and three beats, and
        handshake ACKs that carry the query. Prints
        ``FIGURE uncontended_latency_cycles`` (worst case, last ingress beat
-       to first egress beat) and fails above 28.
-     - 1, 58, 64, 72
+       to first egress beat) and fails above 28. Then, with every output
+       ready, ``rst_latency``: each of 160 open, idle connections gets a
+       two-beat RST+ACK of a flow without a connection and, from the next
+       cycle, a segment at ``rcv_nxt`` that completes one query of 17, 32,
+       33, 64 or 120 bytes. The query's first byte is placed in each of the
+       32 stream lanes, and each lane meets both phases of the table's
+       slot. Prints ``FIGURE rst_latency_cycles`` and fails when a query's
+       first beat leaves more than 28 cycles after the segment's last beat.
+       After a core reset, ``rst_flood`` queues 1,500 two-beat RST+ACKs of
+       new flows with random sequence and acknowledgment numbers back to
+       back. Each must be counted as ``UNKNOWN``, and the 3,000 beats must
+       be taken in 3,000 cycles (``FIGURE rst_flood_cycles``). After another
+       core reset, ``rst_close_rate`` runs sixteen connection slots in turn
+       for about 8,000 beats. In each slot a client sends a SYN, a handshake
+       ACK without data, then two segments of one query of 17 to 32 bytes
+       or one segment of two 17-byte queries, and last an RST+ACK at
+       ``rcv_nxt``, after which a new client takes the slot. Apart from its
+       750 or so RSTs the traffic meets every full-rate condition, and the
+       case fails if ``s_axis_tready`` holds off a beat in any cycle
+       (``FIGURE rst_close_held_cycles``). These three cases apply the rate
+       and the 28-cycle bound of the requirements with no allowance for the
+       RST.
+     - 1, 58, 64, 72, 101, 102
    * - ``+test=handshake``
      - SYN-ACK fields on every resolver, with TCP options and a VLAN tag, a
        SYN repeated on an open connection, a bad cookie with a follower and
@@ -260,6 +281,29 @@ workload runs failed on their rate.
      - ``BENCH PASS``
      - pass
      - pass
+
+The three RST cases of the latency run were added later and fail on the
+RTL of ``787c4e5``, each run on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bar
+     - ``787c4e5``
+   * - ``rst_latency``
+     - at most 28 cycles
+     - 31 cycles (lane 10, 120 bytes), above 28 in 133 of 160 cases
+   * - ``rst_flood``
+     - 3,000 beats in 3,000 cycles
+     - 5,989 cycles, ``s_axis_tready`` low in 2,989
+   * - ``rst_close_rate``
+     - no beat held off
+     - a beat held off in 1,409 cycles (8,002 beats and 752 RSTs in 9,411
+       cycles)
+
+With each RST of ``rst_close_rate`` replaced by an empty ACK at
+``rcv_nxt``, no beat is held off, so the RSTs alone cost the rate there.
 
 Every unit bench passes. The table's ``reassembly_worst`` replays the
 sources model's worst trace at the revision's limits of 16 and 32, in which

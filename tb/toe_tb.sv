@@ -295,6 +295,7 @@ package toe_tb_pkg;
   class expected_query;
     byte_queue_t bytes;
     longint ingress_cycle = -1;                   // last beat of the segment that completed it
+    longint latency = -1;                         // from there to its first beat on m_axis
     string label;
   endclass
 
@@ -1380,6 +1381,7 @@ module toe_tb;
                        egress_query.bytes.size(), egress_query.label));
       if (egress_query.ingress_cycle >= 0) begin
         longint latency = cycle - egress_query.ingress_cycle;
+        egress_query.latency = latency;
         sb.latency_samples++;
         if (latency > sb.worst_latency) sb.worst_latency = latency;
       end
@@ -2075,6 +2077,9 @@ module toe_tb;
     if (sb.worst_latency > 28)
       fail($sformatf("uncontended latency %0d cycles, limit 28", sb.worst_latency));
     hole_fill();
+    rst_latency();
+    rst_flood();
+    rst_close_rate();
   endtask
 
   // Sends one segment that completes no query itself and measures from the cycle in which its
@@ -2148,6 +2153,162 @@ module toe_tb;
     if (worst_one > 42 || worst_four > 93)
       fail({$sformatf("query completed by held ranges after %0d cycles with one ", worst_one),
             $sformatf("(limit 42) and %0d with four in turn (limit 93)", worst_four)});
+  endtask
+
+  // Core reset and the default configuration, which also empties the bench's model.
+  task automatic core_restart();
+    assert_core_reset();
+    wait_clk(50);
+    release_core_reset();
+    wait_core_ready();
+    configure();
+  endtask
+
+  // An RST of a flow without a connection is taken in the two cycles right ahead of a segment
+  // that completes one query of an open, idle connection. The query's first byte is placed in
+  // each of the 32 stream lanes at five lengths, and each lane meets both phases of the
+  // table's slot. The 28-cycle bound holds here with nothing added for the RST.
+  task automatic rst_latency();
+    int lengths[5] = '{17, 32, 33, 64, 120};
+    client target[160];
+    client other[160];
+    longint worst = -1;
+    int worst_case = 0;
+    int misses = 0;
+
+    // open every target connection
+    foreach (target[k]) begin
+      target[k] = sb.add_client(k % 4, lane_alignment(k % 32, 2));
+      void'(target[k].add_query(random, lengths[k / 32]));
+      other[k] = sb.add_client((k + 1) % 4);
+      other[k].cookie = random.next();
+      send(sb.syn(target[k]));
+    end
+    settle();
+    foreach (target[k]) send(sb.segment(target[k], 0, 0));
+    settle();
+
+    // RST, then the query segment from the next cycle on
+    foreach (target[k]) begin
+      frame reset_segment;
+      frame query_segment;
+      longint latency;
+      while (cycle % 2 != (k + k / 32) % 2) @(negedge clk);
+      reset_segment = sb.segment(other[k], 0, 0, FLAG_ACK | FLAG_RST);
+      query_segment = sb.segment(target[k], 0, target[k].stream.size());
+      send(reset_segment);
+      send(query_segment);
+      settle();
+      latency = query_segment.completes[0].latency;
+      if (latency > 28) misses++;
+      if (latency > worst) begin
+        worst = latency;
+        worst_case = k;
+      end
+    end
+    check_counters();
+
+    $display("FIGURE rst_latency_cycles %0d", worst);
+    if (misses != 0)
+      fail({$sformatf("rst_latency: query beat %0d cycles after the last segment beat ", worst),
+            $sformatf("(lane %0d, %0d bytes), above the limit of 28 in %0d of %0d cases",
+                      worst_case % 32, lengths[worst_case / 32], misses, $size(target))});
+  endtask
+
+  // 1,500 two-beat RSTs of flows without a connection, queued at once, so that frame k is
+  // offered in the cycles 2k and 2k + 1 after the first. Each is counted as UNKNOWN, and the
+  // 3,000 beats must be taken in 3,000 cycles.
+  task automatic rst_flood();
+    frame flood[$];
+    int stalls;
+    longint span;
+    core_restart();
+    for (int k = 0; k < 1500; k++) begin
+      client c = sb.add_client(k % 4);
+      c.cookie = random.next();
+      flood.push_back(sb.segment(c, 0, 0, FLAG_ACK | FLAG_RST));
+    end
+
+    stalls = ingress_stalls;
+    foreach (flood[k]) send(flood[k]);
+    while (flood[$].last_taken < 0) @(posedge clk);
+    stalls = ingress_stalls - stalls;
+    span = flood[$].last_taken - flood[0].first_taken + 1;
+    $display("FIGURE rst_flood_cycles %0d", span);
+    settle();
+    check_counters();
+    if (span > 2 * flood.size())
+      fail($sformatf("rst_flood: %0d beats taken in %0d cycles, s_axis_tready low in %0d",
+                     2 * flood.size(), span, stalls));
+  endtask
+
+  // Sixteen connection slots take turns, one frame a turn, with no idle cycle. Each slot runs
+  // one client after another: a SYN, the handshake ACK without data (the bench works out the
+  // cookie, so the ACK need not wait for the SYN-ACK), then two segments of one query of 17
+  // to 32 bytes or one segment of two 17-byte queries, and last an RST at rcv_nxt. A new
+  // client then takes the slot. A one-query segment is three beats with a walk of 1.4
+  // request cycles and 9 of walk time, a two-query segment three beats with 2.4 and 10, and
+  // every other frame two beats without a walk, so any ten segments stay inside both walk
+  // budgets. Frames of one slot come 16 frames apart, past the walk time and the 8-cycle
+  // spacing. The first prefix of a two-query segment lies in lane 0 to 26, 30 or 31, where
+  // the second query is replayed.
+  task automatic rst_close_rate();
+    int lanes[$];
+    client occupant[16];
+    bit paired[16];
+    frame traffic[$];
+    int beats = 0;
+    int closes = 0;
+    int stalls;
+    longint span;
+    core_restart();
+    for (int lane = 0; lane < 32; lane++) if (lane < 27 || lane > 29) lanes.push_back(lane);
+
+    // frames in arrival order
+    for (int turn = 0; beats < 8000; turn = (turn + 1) % 16) begin
+      client c = occupant[turn];
+      frame f;
+      if (c == null) begin
+        paired[turn] = !paired[turn];
+        if (paired[turn]) begin
+          c = sb.add_client(random.below(4), lane_alignment(lanes[random.below(lanes.size())], 0));
+          repeat (2) void'(c.add_query(random, 17));
+        end else begin
+          c = sb.add_client(random.below(4), random.below(256));
+          repeat (2) void'(c.add_query(random, random.range(17, 32)));
+        end
+        c.cookie = sb.expected_cookie(c, c.isn, sb.key_select);
+        c.right_edge = WINDOW;
+        c.phase = 1;
+        occupant[turn] = c;
+        f = sb.syn(c);
+      end else if (c.phase == 1) begin
+        c.phase = 2;
+        f = sb.segment(c, 0, 0);
+      end else if (c.sent < c.stream.size()) begin
+        int finish = paired[turn] || c.sent != 0 ? c.stream.size() : c.query_starts[1];
+        f = sb.segment(c, c.sent, finish);
+        c.sent = finish;
+      end else begin
+        f = sb.segment(c, c.sent, c.sent, FLAG_ACK | FLAG_RST);
+        occupant[turn] = null;
+        closes++;
+      end
+      traffic.push_back(f);
+      beats += f.data.size();
+    end
+
+    stalls = ingress_stalls;
+    foreach (traffic[k]) send(traffic[k]);
+    while (traffic[$].last_taken < 0) @(posedge clk);
+    stalls = ingress_stalls - stalls;
+    span = traffic[$].last_taken - traffic[0].first_taken + 1;
+    $display("FIGURE rst_close_held_cycles %0d", stalls);
+    settle();
+    check_counters();
+    if (stalls != 0)
+      fail($sformatf("rst_close_rate: a beat held off in %0d cycles, %0d beats and %0d RSTs in %0d",
+                     stalls, beats, closes, span));
   endtask
 
   // HANDSHAKE
