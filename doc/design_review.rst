@@ -1714,14 +1714,16 @@ next table. Row 95 keeps the outcome that the interface gives.
        with the ISN one below its sequence number and fails its cookie, so
        the query is lost and every retransmission counts ``COOKIE_FAIL``.
      - serious
-     - An RST's header op waits for its own checksum verdict in the
-       ingress and carries it (``rst_failed``). A failed RST writes
-       nothing, is not tracked and sends no silent close, so the connection
-       stays open.
+     - The table reads an RST's checksum verdict from the ingress ring in
+       its first stage, and holds an RST at issue while its frame still has
+       beats to come. A failed RST writes nothing, is not tracked and sends
+       no silent close, so the connection stays open.
      - ``+test=checksum`` case ``rst_checksum_fail`` (bad checksum field
        and a flipped header bit, 20 to 300 cycles before the resend,
-       outputs ready and held off); table unit case
-       ``tag_alias_rst_failed``; ingress unit case ``rst_verdict``
+       outputs ready and held off); table unit cases
+       ``tag_alias_rst_failed`` and ``rst_churn`` (the ring shows the wrong
+       verdict until the latest cycle that the ingress writes it); ingress
+       unit case ``rst_verdict`` (the ring checked at the table's read)
    * - 95
      - Segment S1 (20 bytes at ``rcv_nxt`` N) fails its checksum, and an RST
        at N + 20 follows before the verdict. The RST meets the speculative
@@ -1774,14 +1776,14 @@ next table. Row 95 keeps the outcome that the interface gives.
      - The interface states both outcomes under Requests that meet.
      - None
 
-Review of the RST verdict wait
-------------------------------
+Review of the RST verdict and the connection tag
+------------------------------------------------
 
-The fixes of rows 94 and 96 (an RST's header op waits for its checksum
-verdict, and a 23-bit connection tag) were reviewed from the requirements,
-the plan and the interface alone. Rows 100 to 110 are the findings. Where
-the fix is a statement in the plan or the interface, the RTL already did
-what the statement says.
+The fixes of rows 94 and 96 were reviewed from the requirements, the plan
+and the interface alone, when the RST's header op still waited in the
+ingress for its verdict. Rows 100 to 110 are the findings. Where the fix is
+a statement in the plan or the interface, the RTL already did what the
+statement says.
 
 .. list-table::
    :header-rows: 1
@@ -1808,19 +1810,19 @@ what the statement says.
        the segments behind it wait as long, so an RST flood lowers the
        header rate.
      - moderate
-     - Kept. RSTs are outside the interface's full-rate conditions.
-       Taking a two-beat RST at once and adding its verdict at the
-       table's first stage would recover the slots.
-     - None
+     - Fixed. The RST's op leaves at its normal time and the table reads
+       its verdict in the first stage (row 94), so an RST costs the header
+       path no more than another segment of its length.
+     - ``+test=latency`` cases ``rst_flood`` (1,500 RSTs back to back,
+       3,000 beats in 3,000 cycles) and ``rst_close_rate``
    * - 102
      - An RST of one connection, then two cycles later a segment of
        another that completes a query. Its header op is taken up to four
        cycles late, so the query can take 31 cycles instead of 28.
      - moderate
-     - Kept. The interface gives the four cycles as an exception to the
-       latency bound. The figure comes from the ingress pipeline and has
-       not been measured.
-     - None
+     - Fixed with row 101. The latency bound has no RST exception.
+     - ``+test=latency`` case ``rst_latency`` (160 cases, at most 28
+       cycles)
    * - 103
      - A data segment fails its checksum, then a failed RST at its end,
        or an RST+FIN at ``rcv_nxt``. If the extractor keyed the silent
@@ -1858,8 +1860,8 @@ what the statement says.
      - An RST and a held header slot together delay the payload beats of
        the segments behind them beyond the delay line's spare places.
      - minor
-     - Kept, since RSTs are outside the full-rate conditions (row 101).
-     - None
+     - Fixed with row 101, since an RST no longer delays the ops behind it.
+     - ``+test=latency`` case ``rst_close_rate``
    * - 108
      - Flow A closes and flow B of the same index sends a handshake ACK
        with a bad cookie. If the open's snapshot showed A's tag, B's
@@ -1884,3 +1886,100 @@ what the statement says.
        and a 2-bit count would check the single release of the extent and
        that no stale op applies.
      - None yet
+
+Review of the verdict read in the table
+---------------------------------------
+
+The fix of rows 101 and 102, in which the table reads an RST's verdict from
+the ingress ring, was reviewed from the requirements, the plan and the
+interface alone. Rows 111 to 117 are the findings. Where the fix is a
+statement in the plan or the interface, the RTL already did what the
+statement says unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 111
+     - A three-beat RST at ``rcv_nxt`` with a bad checksum is accepted in
+       the cycle in which the port takes its last beat. Counted in port
+       cycles, "beats to come" is already false at issue, the first stage
+       reads the slot a cycle before the verdict is written and finds op
+       n-8's passing verdict, and the connection is freed. The same
+       happens to a two-beat RST with a one-cycle pause.
+     - serious as planned
+     - The plan states the flag in the parser's cycles: it is set at the
+       op's load while the op's own last beat has not reached the parser
+       and cleared by that beat, so the earliest issue is two cycles after
+       the port takes the last beat.
+     - ingress unit case ``rst_verdict`` (RSTs of 0 to 1,400 bytes with
+       random pauses, the ring checked at the table's read); table unit
+       case ``rst_churn``
+   * - 112
+     - A two-beat RST is accepted in the cycle in which the port takes the
+       first beat of a 20-beat data frame. If the flag followed that
+       frame, the RST would be held until its end, whose op could not be
+       accepted meanwhile, and the payload line would fill: a deadlock.
+     - serious as planned
+     - The plan states that only the newest frame can be open and that the
+       flag is taken from the op's own queue entry at its load.
+     - ingress unit case ``rst_verdict`` (RSTs among data frames of up to
+       60 bytes); a block case with a 20-beat frame behind a two-beat RST
+       was not written
+   * - 113
+     - 600 connections opened without data send RSTs at ``rcv_nxt`` back
+       to back. Each close sends the table a silent-close update, about
+       one every two cycles, while header ops fill every header slot, and
+       the table takes internal ops only in the other cycles, less those
+       that meet a header op's bank. The 1,200 beats take 1,382 cycles
+       (1,219 with 10 bytes held in each connection). The RTL of
+       ``cf56bca``, before any change of the RST, gives the same figures,
+       and with one RST to a free slot between closes no beat is held off.
+     - moderate
+     - Kept. The interface's full-rate conditions allow at most one such
+       close in two consecutive segments. Sending no silent close for a
+       connection without an extent would remove the update in the first
+       case only.
+     - measured with a bench task that was not committed; no committed case
+   * - 114
+     - A connection has ``rcv_nxt`` 100 and bytes 150 to 159 held. An RST
+       at 120 with a bad checksum comes, then bytes 100 to 149. The
+       interface's checksum rule drops every held range, its RST rule keeps
+       the connection as it was.
+     - moderate as written
+     - The interface's checksum rule now excepts RSTs, and the plan states
+       that a failed RST anywhere is not tracked and gets no rollback, so
+       the ACK is of 160.
+     - table unit case ``rst_churn`` (random RSTs at and away from
+       ``rcv_nxt``, one in four failing, against the bench's model)
+   * - 115
+     - A delta of the connection is admitted one cycle behind a failed RST
+       at ``rcv_nxt`` and takes the CB by the bypass.
+     - minor as planned
+     - The plan states that a failed RST's CB passes through the result
+       register and the bypass unchanged.
+     - table unit case ``rst_churn`` (bypass and result-register counts in
+       its report)
+   * - 116
+     - ``header_space`` is low for 20 cycles with five header ops waiting
+       in front of the table, and their cookie verdicts all arrive first.
+       The plan counted places only from acceptance.
+     - minor as planned
+     - The plan states that cookie verdicts wait in a stream of 32 of their
+       own, apart from the places.
+     - None. No unit case delivers cookie verdicts ahead of their
+       entries.
+   * - 117
+     - The hold at issue reads a flag from the ingress, across the die,
+       on the table's issue path.
+     - moderate
+     - The table keeps its own copy of the flag beside its entry register,
+       set at the take and cleared by ``frame_end``, both registered
+       signals (516db5a).
+     - table unit case ``rst_churn`` (with the hold taken out it fails)
+

@@ -206,8 +206,8 @@ unconsumed byte:
   last byte or frees its connection is applied, or, after an RST at
   ``rcv_nxt``, once the extractor has ended the connection's walks. A data
   segment that comes before then is dropped as ``NO_EXTENT``.
-- A checksum failure rolls the connection back to the state before the failed
-  segment and drops every later segment of that connection that is still
+- A checksum failure of a segment other than an RST rolls the connection
+  back to the state before the failed segment and drops every later segment of that connection that is still
   waiting for its verdict, and every held range. None of them was
   acknowledged, so the client resends them. A later segment whose update is
   applied after the rollback is applied to the rolled-back connection and
@@ -344,7 +344,10 @@ read it. The conditions are:
   connection arrive at least eight cycles apart;
 - the header ops spread over the connection table's banks, as the keyed
   hash spreads them;
-- no output is held off.
+- no output is held off;
+- of any two consecutive segments, at most one is an RST at ``rcv_nxt`` of
+  an open connection, since each such close sends the table an update of
+  its own.
 
 For example, four connections in turn that send three-beat segments, each
 with two 17-byte queries, meet them when every first prefix starts in

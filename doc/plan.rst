@@ -150,12 +150,17 @@ never made up while segments keep coming at that rate.
   frees its CB in the header op (Closes by RST), and a free decided before
   the checksum could not be undone once the flow has opened the slot again,
   so the table reads an RST's verdict from the ring in its first stage, and
-  a failed RST changes nothing. The verdict can be read from the third
-  cycle after the frame's last beat reaches the parser, and the first stage
-  comes two cycles after issue, so an RST may issue from the first cycle
-  after that beat. The ingress flags the op taken last while its frame
-  still has beats to come (``taken_frame_open``), and the table holds an RST
-  at issue while that flag is set. A two-beat RST reaches the table after
+  a failed RST changes nothing. A beat reaches the parser one cycle after
+  the port takes it. The verdict can be read from the third cycle after the
+  frame's last beat reaches the parser, and the first stage comes two cycles
+  after issue, so an RST may issue from the first cycle after that beat. The
+  ingress sets ``header_frame_open`` when it loads an op whose own frame's
+  last beat has not reached the parser, and clears it with that beat
+  (``frame_end``). The table copies the flag at the take into a register
+  beside its entry register, clears it on ``frame_end`` and holds an RST at
+  issue while it is set, so the hold starts from a local register. Only the
+  newest frame can still be open, so no other frame's beats can set or
+  clear the flag. A two-beat RST without a pause reaches the table after
   its last beat, like any other op, and is never held.
   A longer RST is held only while its own beats arrive, and the next frame's
   op cannot come before then, so an RST costs the header path no more than
@@ -164,8 +169,9 @@ never made up while segments keep coming at that rate.
   before the read (four queue entries, the op register and the table
   entry), so the slot still holds the RST's own verdict when it is read.
   The cookie side never waits for the table, so the cookie verdict of an op
-  held at issue can reach the verdict queue before the op's entry. It waits
-  there in order like any other early cookie verdict.
+  held at issue, or not yet accepted, can reach the verdict queue before the
+  op's entry. Cookie verdicts wait in a stream of 32 of their own, apart from
+  the queue's places, so early verdicts take no place.
 - The delay line keeps no payload of an RST, and the writer takes an RST as
   a segment without payload, whatever its length. No RST writes bytes, and
   an RST longer than the line would otherwise hold its own last beat out
@@ -232,7 +238,8 @@ counts only when the segment's end equals ``rcv_nxt`` after its data, which
 sets ``fin`` in the result. A segment with payload or FIN, or a pure ACK below ``rcv_nxt`` (a keepalive or window probe), sets ``carried``.
 Every op on a found CB writes the current epoch. ``tracked`` is set for every
 result of kind ``SEG_IN_ORDER``, ``SEG_HOLE``, ``SEG_DUPLICATE`` and
-``SEG_OUTSIDE`` on a found CB, and for an open.
+``SEG_OUTSIDE`` on a found CB, and for an open, except for an RST whose
+checksum failed (Closes by RST).
 
 The write plan gives the extent, the stream position of the first written
 byte modulo 256, the payload bytes to skip and the byte count. Writes never
@@ -343,9 +350,12 @@ An RST at ``rcv_nxt`` frees its CB in the header op, so the flow's next
 segment finds the CB free and opens it as a handshake, also in the next
 header slot through the result register or behind an internal op through
 the bypass. The table reads the RST's checksum verdict from the ingress
-ring in its first stage (Ingress queues). A failed RST writes nothing, not even the epoch,
-is not tracked, gets no rollback and reports ``rst``, ``fin`` and
-``carried`` low, so the connection goes on as if it never came. A passing
+ring in its first stage (Ingress queues). A failed RST, at ``rcv_nxt`` or
+elsewhere, writes nothing, not even the epoch, is not tracked, gets no
+rollback and reports ``rst``, ``fin`` and ``carried`` low, so the
+connection goes on as if it never came. Its CB passes through the result
+register and the bypass unchanged, like that of any op that writes
+nothing, so an op right behind it sees the CB as it was. A passing
 RST frees the CB and sends nothing. Its result sets ``rst`` alone, never
 ``fin`` or ``carried``, and the extractor keys the silent close on ``rst``. The written CB keeps its other fields. An open writes every field
 but the incarnation and the hole slots, whose count it sets to zero, so
