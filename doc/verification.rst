@@ -304,6 +304,10 @@ RTL of ``787c4e5``, each run on its own:
 
 With each RST of ``rst_close_rate`` replaced by an empty ACK at
 ``rcv_nxt``, no beat is held off, so the RSTs alone cost the rate there.
+From 151cae2, where the table reads an RST's verdict in its first stage,
+all three pass in the whole bench run (``signoff run --only bench``, 16 of
+16): ``rst_latency`` at 28 cycles, ``rst_flood`` in 3,000 cycles and
+``rst_close_rate`` with no beat held off.
 
 Every unit bench passes. The table's ``reassembly_worst`` replays the
 sources model's worst trace at the revision's limits of 16 and 32, in which
