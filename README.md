@@ -14,35 +14,27 @@ control port on a 400 MHz fabric clock.
 ## Status
 
 The block is not signed off. The RTL was frozen at eb8e11e with its outline
-(core 265.842 x 372.060 um, die 268.002 x 374.220 um). Both workload runs
-of the testbench missed the throughput target on that RTL, so a rate
-revision, reviewed three times against the plan, changed the extractor, the
-ingress, the cookie unit, the table and the reassembly unit's verdict
-queue. The outline is held, and the utilization at the floorplan rises from
-46.0% to 47.2%. An RST at `rcv_nxt` now frees its connection in its own
-table update, so that the flow's next segment can open the slot again, and
-the incarnation count that keeps late internal ops off a reopened slot is
-7 bits (design review rows 93 to 99). Every testbench run and every unit
-bench passes on that RTL (commit 2998c91). The back-end runs 15 to 18 below are of the frozen RTL eb8e11e,
-and the revised RTL has been placed by the CI flow (run 19) and with the
-placer's timing loop (run 20, -142.3 ps after placement repair, outside the
-5% bar). The RST free placed at -75.2 ps after placement repair (run 22,
-e02c41e, before the 7-bit count). Run 23 took the present RTL (2998c91)
-with the flow at 4cd9fee, whose placement takes the scan enable pins off
-their net for the timing loop, through placement (-53.7 ps after repair,
-still 6.7 ps outside the bar on the extractor's room bits) and the
-clock tree (-97.9 ps setup at SS on the table write buffers' gate-clone
-enables, hold met); its alignment, routing, GDS, hand-off views and
-sign-off have not run. Run 15 took the frozen RTL through `make` from a clean clone to GDS and
-a whole sign-off run (flow 1ae1f5a). Run 16 took the netlist that keeps
-every RTL register (synthesis 95ed721) from a clean clone through two
-detailed-route iterations and an ECO stage without repair to GDS (flow
-4e9250f), and then through `make signoff` in that clone, a whole sign-off
-run of its GDS with the own checks. Run 17 took the same placement through
-the placement repair stage, the tree and a clock alignment to global route
-(flow 5fc9db0), and run 18 continued it with the flow at 1152fb7 through two
-detailed-route iterations and the ECO stage with its repairs. Figures name
-their run (`runs/index.rst`) or commit.
+(core 265.842 x 372.060 um, die 268.002 x 374.220 um), and a rate revision
+(c55869f) then changed the extractor, the ingress, the cookie unit, the
+table and the verdict queue so that both workload runs reach the full rate.
+The present RTL is that of 516db5a. An RST at `rcv_nxt` frees its
+connection in its own table update, so the flow's next segment can open the
+slot again. The table reads the RST's checksum verdict from the ingress's
+verdict ring two cycles after issue, so a failed RST changes nothing while
+an RST costs the header path no more than any other segment, and internal
+ops carry a 23-bit connection tag (the 7-bit incarnation above the flow
+tag), so a late update never meets another connection (design review rows
+93 to 117). Every testbench run and every unit bench passes on this RTL.
+
+Run 25 takes this RTL through the flow from `make` in the build folder: it
+placed at -46.6 ps after placement repair, inside the 5% bar, and reached
+-102.0 ps setup at SS after the tree with hold met. With level 4 of the
+clock tree off the wide rule (906a09b), the alignment stage's global route
+took 7 min 30 s instead of 1 h 46 min (run 24). Its routing, GDS, hand-off
+views of both modes and a whole sign-off run are in the run record as far
+as they went. Earlier layouts (runs 15 to 18) are of the frozen RTL, and
+their figures stay below for comparison. Figures name their run
+(`runs/index.rst`) or commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,14 +47,17 @@ their run (`runs/index.rst`) or commit.
 | | | -172.2 ps at global placement and -75.2 ps after placement repair (TNS -0.90 ns), the same endpoints | run 22, e02c41e |
 | | | -121.4 ps at global placement and -53.7 ps after placement repair (TNS -0.71 ns, 56 endpoints), the same endpoints | run 23, 2998c91 RTL, flow 4cd9fee |
 | | | -97.9 ps after the tree (TNS -15.1 ns, gate-clone enables of one table write buffer), not aligned or routed | run 23 |
+| | | -264.2 ps at global placement, -137.4 ps after placement repair (TNS -3.64 ns), -145.5 ps after the tree | run 24, 3475846 RTL |
+| | | -128.9 ps at global placement, -46.6 ps after placement repair (TNS -0.66 ns), inside the 5% bar; -102.0 ps after the tree (TNS -20.5 ns) | run 25, 516db5a RTL |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
 | | | +19.3 ps at SS and +3.0 ps at FF at global route; -0.9 ps and -23.8 ps extracted after two detailed-route iterations; +5.0 ps after the ECO stage's hold repair (508 buffers), not rerouted | run 18 |
 | | | +16.5 ps at SS and +6.1 ps at FF after the tree, 13,433 hold buffers | run 23 |
-| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f and 2998c91 |
+| Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f, 2998c91 and 151cae2 |
+| | | 1,500 two-beat RSTs back to back in 3,000 cycles (`rst_flood`), and no beat held off with about 750 closes by RST among full-rate traffic (`rst_close_rate`); back-to-back RSTs that each close a connection hold beats off (1,200 beats in 1,382 cycles), which the interface's conditions exclude (design review row 113) | `+test=latency` at 151cae2 |
 | | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
-| Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open) | `+test=latency`, c55869f and 2998c91 |
+| Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open); 28 cycles behind an RST of another flow (`rst_latency`, 160 cases) | `+test=latency`, c55869f, 2998c91 and 151cae2 |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
 | | | insertion 423.9 ps and skew 129.2 ps at SS on the final layout (355.3 and 111.6 ps at TT, 321.7 and 104.1 ps at FF), functional mode; 261.1 to 389.4 ps at global route, where the upper tree nets lost their wide rule to clear overflow | run 16 |
 | | | 273.0 to 402.9 ps at global route (1st to 99th percentile 350.4 to 395.8 ps), after the first tree levels went on the wide rule and the tree was aligned on global-route parasitics; with every gate a group of its own, 27 ps counted a buffer and the SRAMs 20 ps early (281dbc5, on run 17's tree): 321.7 to 379.8 ps at global route, a spread of 58.1 ps | run 17 |
@@ -89,7 +84,7 @@ their run (`runs/index.rst`) or commit.
 ### Closed
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
-  (`doc/verification.rst`), design review table with 99 findings
+  (`doc/verification.rst`), design review table with 117 findings
   (`doc/design_review.rst`), integration notes.
 - Python reference model with its tests, and three Murphi models in ten
   runs (`make model`, about 15 minutes), which found three faults in the
@@ -149,15 +144,12 @@ their run (`runs/index.rst`) or commit.
 
 ### Open
 
-- The revised RTL misses the 5% bar: run 20 placed c55869f at -243.3 ps
-  and -142.3 ps after placement repair, run 22 the RST free at -172.2
-  ps and -75.2 ps, and run 23 the present RTL at -121.4 ps and -53.7 ps,
-  the worst endpoints on the extractor's room bits behind the replay
-  decision in all three. The extractor changes that shorten this path
-  are not yet in the RTL. Run 23 reached the clock tree with the present
-  RTL; the alignment, routing, GDS and a whole sign-off run of the
-  revision are still to run, and power and IR wait for that layout. Its synthesis has 154,431 cells, 148,234 of them logic cells (buffers
-  and ties aside) against sign-off's size bar of 150,000 (run 19).
+- Placement: run 25 placed the present RTL at -46.6 ps after placement
+  repair, 0.4 ps inside the 5% bar, on the extractor's room bits behind the
+  replay decision, the same endpoints as in runs 20 to 24 (run 24 placed
+  the RTL before at -137.4 ps). The extractor changes that shorten this
+  path are not in the RTL, so the margin rests on the placement. The
+  synthesis has 155,075 cells (run 25).
 - The revision's margins are thin: in the traced workload the verdict
   queue still reaches 11 entries and all five walk slots are busy in about
   190 cycles of the 4,000, and longer bursts of prefix-only walks than the
@@ -207,15 +199,16 @@ their run (`runs/index.rst`) or commit.
   the session, so the ECO reroute, the via caps stage and GDS of an ECO'd
   layout are not measured. The via caps stage ran only on a copy of run
   16's layout.
-- The RST free at `rcv_nxt` (design review row 93) opens three faults that
-  are not fixed (rows 94 to 96). An RST at `rcv_nxt` frees its connection
-  before its checksum is checked, so a corrupted segment that shows the RST
-  flag, or an RST behind a failing segment, ends the connection, and the
-  client's resends then fail their cookie. Internal ops find their
-  connection by the flow tag with the incarnation folded into its low bits,
-  so two flows of one index whose tags differ only in those bits can take
-  each other's late ops. No layout of the change is routed or signed off
-  (run 23 is its furthest).
+- Back-to-back RSTs that each close an open connection hold beats off,
+  because each close sends the table an update of its own (design review
+  row 113, also on cf56bca). The interface allows at most one such close in
+  two consecutive segments. The Murphi stream model has no closes or
+  reopens, so the RST free and the connection tag are not model-checked
+  (row 110). A segment that fails its checksum ahead of an RST at its end
+  can still end the connection, an outcome the interface lists (row 95).
+- No layout of the present RTL is routed or signed off, and `make handoff`
+  with the views of both modes has not run on it. Run 25's record says how
+  far its routing got.
 - The 7-bit incarnation count rests on a bound of 117 frees while an
   internal op is in flight, derived from the sources model's 83-cycle
   merge wait (plan, Internal ops). It leaves 4 spare bits in the CB; ECO A
@@ -228,8 +221,7 @@ their run (`runs/index.rst`) or commit.
   40% of their clock's period and the functional ports their budgets in ps.
   The early run passes the sdc group on the stitched CI placement (run 21).
   The whole run's sdc items, and `make handoff` with its views of both modes,
-  need a routed layout of the present RTL, which has not been made (run 23
-  stopped after the tree).
+  need a routed layout of the present RTL.
 
 ## Layout of the repository
 
