@@ -504,7 +504,8 @@ of 236 instead of 256), and every other run passes, the limits run's
 known-length case included. That run then failed on its rate anyway.
 
 The draw on ``c55869f`` leaves six survivors (27 of 30 and 17 of 20), and
-the draw on ``2998c91`` (the RST free) leaves the same six. The
+the draws on ``2998c91`` (the RST free) and ``180a99a`` (RTL ``516db5a``,
+the verdict read in the table) leave the same six. The
 acknowledge synchronizer's lost reset and the epoch counter's reset value
 shifted by two cycles are answered above. We put each of the other four by
 hand into a copy of ``c55869f`` and ran the benches on it. The draw judges

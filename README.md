@@ -75,9 +75,9 @@ their figures stay below for comparison. Figures name their run
 | Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which passes only on the revised RTL, and that RTL has no routed layout yet | runs 15 and 16 |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
 | | | 154,431 cells after synthesis, 148,234 logic cells, buffers and ties aside (sign-off's size check passes, bar 150,000) | run 19, c55869f |
-| Bench | every run passes | 12 of 12 runs pass, with the cases of design review rows 63 to 82 and the handshake case `rst_then_reopen` (row 93); every unit bench passes (table 30 of 30), the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches at 2998c91 |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20, the same six survivors as on c55869f (`doc/verification.rst`) | `signoff run --only lock,design,bench,coverage,mutants` at 2998c91 |
-| Coverage | 90% of lines and branches | 99.8% of lines and 99.4% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 2998c91 |
+| Bench | every run passes | 16 of 16 runs pass, with the cases of design review rows 63 to 82, the RST cases `rst_then_reopen`, `late_update_alias`, `rst_checksum_fail`, `rst_latency`, `rst_flood` and `rst_close_rate`; every unit bench passes (ingress 19 of 19, table 31 of 31), the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches at 180a99a (RTL 516db5a) |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20; survivors listed in `doc/verification.rst` | `signoff run --only lock,design,bench,coverage,mutants` at 180a99a |
+| Coverage | 90% of lines and branches | 99.8% of lines and 99.4% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 180a99a |
 | Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
 | | | `make signoff` on run 16's layout, 4 h 51 min: 14 groups pass (lock, size, structure, design, equiv, crossings, rtl, placement, parasitics, corners, grid, exceptions, constrained, macros); bench, coverage, mutants, gatesim, power, IR and the throughput goals stop at the workload's rate; slack (setup -95.8 ps, hold -25.0 ps at FF), electrical (97 pins over the slew limit at SS), drc, lvs, routing (3 of 43 items; M3 corner spacing 11,193 and more) and sdc fail; clocks passes every item and failed only on a stale pending row, now removed; record has no recorded run | run 16 |
 
@@ -119,7 +119,7 @@ their figures stay below for comparison. Figures name their run
   passes: 27 of the 30 mutants of the main draw and 17 of the 20 in
   control logic are caught, and coverage reaches 99.8% of lines and 99.4%
   of branches, by `signoff run --only lock,design,bench,coverage,mutants`
-  at 2998c91.
+  at 180a99a.
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
   and Liberty view for each corner from that layout, in the functional mode
@@ -156,8 +156,8 @@ their figures stay below for comparison. Figures name their run
   bench's opening would lose beats. Traffic outside the interface's
   conditions (first prefixes in lanes 27 to 29, long queries of unknown
   length) runs below the full rate, as the plan states.
-- Six mutants of the draw survive the top-level bench, the same on c55869f
-  and on 2998c91. Two in
+- Six mutants of the draw survive the top-level bench, the same on c55869f,
+  2998c91 and 180a99a. Two in
   control logic (the verdict queue's cookie placement, the table's bypass
   copy of the open check) fail the unit benches but no top-level run, and
   the clock gate of one extent's known-length store made transparent is
