@@ -10,19 +10,19 @@ routing_layers
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
 
 # REPAIR
-# Setup and hold are repaired on the global-route parasitics, with the
-# changed nets routed again incrementally. Run 15 reached -78 ps of setup and
-# -73.7 ps of hold at the fast corner here and left both to the ECO stage,
-# which then had to route the whole block a second time.
+# The slack is read on the global-route parasitics, and the repair runs on
+# placement parasitics before the block is routed again from scratch. In run
+# 25 the incremental router stopped the repair with GRT-0228 on an edge
+# usage of 65535, an underflow of the router's own count.
 estimate_parasitics -global_routing
 set before [list [worst_slack -max] [worst_slack -min]]
-global_route -start_incremental
+estimate_parasitics -placement
 repair_design
 repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "worst setup and hold before repair %.1f %.1f ps" {*}$before]
 
