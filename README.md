@@ -28,7 +28,8 @@ tag), so a late update never meets another connection (design review rows
 
 Run 25 takes this RTL through the flow from `make` in the build folder: it
 placed at -46.6 ps after placement repair, inside the 5% bar, and reached
--102.0 ps setup at SS after the tree with hold met. With level 4 of the
+-102.0 ps setup at SS after the tree with hold met, and -150.8 ps setup and
+-9.7 ps hold at FF at global route. With level 4 of the
 clock tree off the wide rule (906a09b), the alignment stage's global route
 took 7 min 30 s instead of 1 h 46 min (run 24). Its routing, GDS, hand-off
 views of both modes and a whole sign-off run are in the run record as far
@@ -48,12 +49,13 @@ their figures stay below for comparison. Figures name their run
 | | | -121.4 ps at global placement and -53.7 ps after placement repair (TNS -0.71 ns, 56 endpoints), the same endpoints | run 23, 2998c91 RTL, flow 4cd9fee |
 | | | -97.9 ps after the tree (TNS -15.1 ns, gate-clone enables of one table write buffer), not aligned or routed | run 23 |
 | | | -264.2 ps at global placement, -137.4 ps after placement repair (TNS -3.64 ns), -145.5 ps after the tree | run 24, 3475846 RTL |
-| | | -128.9 ps at global placement, -46.6 ps after placement repair (TNS -0.66 ns), inside the 5% bar; -102.0 ps after the tree (TNS -20.5 ns) | run 25, 516db5a RTL |
+| | | -128.9 ps at global placement, -46.6 ps after placement repair (TNS -0.66 ns), inside the 5% bar; -102.0 ps after the tree (TNS -20.5 ns); -150.8 ps at global route after repair (TNS -35.5 ns, gate-clone enables) | run 25, 516db5a RTL |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
 | | | +19.3 ps at SS and +3.0 ps at FF at global route; -0.9 ps and -23.8 ps extracted after two detailed-route iterations; +5.0 ps after the ECO stage's hold repair (508 buffers), not rerouted | run 18 |
 | | | +16.5 ps at SS and +6.1 ps at FF after the tree, 13,433 hold buffers | run 23 |
+| | | +19.3 ps at SS and +4.6 ps at FF after the tree (12,890 hold buffers); -9.7 ps at FF at global route after repair | run 25 |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f, 2998c91 and 151cae2 |
 | | | 1,500 two-beat RSTs back to back in 3,000 cycles (`rst_flood`), and no beat held off with about 750 closes by RST among full-rate traffic (`rst_close_rate`); back-to-back RSTs that each close a connection hold beats off (1,200 beats in 1,382 cycles), which the interface's conditions exclude (design review row 113) | `+test=latency` at 151cae2 |
 | | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
@@ -64,6 +66,7 @@ their figures stay below for comparison. Figures name their run
 | | | 321.7 to 379.8 ps at global route (1st to 99th percentile 337.7 to 374.1 ps), from `make` with the aligned tree | run 18 |
 | | | insertion 451.9 ps and skew 102.3 ps at SS after two detailed-route iterations, before the ECO stage (372.9 and 85.9 ps at TT, 332.3 and 82.5 ps at FF), functional mode; the latest sink sits behind two alignment buffers whose leaf took 80 ps once routed | run 18 |
 | | | 199.2 to 396.4 ps at SS on placement parasitics after the tree stage, before alignment | run 23 |
+| | | 396.8 to 447.6 ps at SS at global route after alignment (spread 50.8 ps, alignment floor 449.1 ps) | run 25 |
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | | | 13.7% of 173,263 cells on the final layout | run 16 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
