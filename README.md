@@ -31,9 +31,12 @@ placed at -46.6 ps after placement repair, inside the 5% bar, and reached
 -102.0 ps setup at SS after the tree with hold met, and -150.8 ps setup and
 -9.7 ps hold at FF at global route. With level 4 of the
 clock tree off the wide rule (906a09b), the alignment stage's global route
-took 7 min 30 s instead of 1 h 46 min (run 24). Its routing, GDS, hand-off
-views of both modes and a whole sign-off run are in the run record as far
-as they went. Earlier layouts (runs 15 to 18) are of the frozen RTL, and
+took 7 min 30 s instead of 1 h 46 min (run 24). The global route stage's
+incremental repair stopped on a router underflow (GRT-0228), so from
+47e4d79 that stage repairs on placement parasitics and routes again.
+Detailed routing, GDS, the hand-off views of both modes and a whole
+sign-off run of this RTL had not finished when these figures were taken,
+and the run record says how far they went. Earlier layouts (runs 15 to 18) are of the frozen RTL, and
 their figures stay below for comparison. Figures name their run
 (`runs/index.rst`) or commit.
 
