@@ -101,11 +101,15 @@ after three rounds, and global routing had not cleared them after 69.
 Without the rule on those 77 nets it routed with no overflow, with the core
 sinks between 261 and 389 ps at global route. The tree stage therefore
 takes every rule off the tree nets above the leaves. The clock alignment
-stage then puts the first levels of the core tree, 42 nets of levels 0 to
-4, on ``clock_wide``. On run 17's tree at global route this took the
-latest sink from 398.6 to 377.5 ps and the median from 347.0 to 321.7 ps
-with no overflow. With level 5 as well (74 nets) global routing was still
-clearing overflow after 13 rounds.
+stage then puts the first levels of the core tree, levels 0 to 3 (10 nets
+in run 25), on ``clock_wide``. With levels 0 to 4 (42 nets) on run 17's
+tree at global route the latest sink went from 398.6 to 377.5 ps and the
+median from 347.0 to 321.7 ps with no overflow, but in run 24 two level-4
+nets held the alignment stage's global route in overflow for 131 rounds
+(1 h 46 min) until the router dropped their rule itself. Without level 4,
+run 25's alignment route ended after 10 rounds in 8 minutes. With level 5
+as well (74 nets) global routing was still clearing overflow after 13
+rounds.
 
 Every buffer and clock gate of the tree is SLVT. That is a few thousand
 cells, well inside the SLVT limit, and it took about 30 ps off the
@@ -329,12 +333,16 @@ Every load of a constant gets a tie cell of its own in the tree stage,
 before ``repair_design``, which does not buffer tie nets. ASAP7 states no antenna rules and the platform has no diode cell,
 so the antenna step only checks.
 
-The global-route stage repairs setup and hold on global-route parasitics,
-with incremental global routing of the nets it changes, so that detailed
-routing starts from a design that meets timing on its estimate. Run 15
-reached -78 ps of setup and -73.7 ps of hold (fast corner) at global route
-and left both to the ECO stage, which then had to route the whole block a
-second time.
+The global-route stage reads the slack on global-route parasitics, repairs
+setup and hold on placement parasitics, and then routes the block again
+from scratch, so that detailed routing starts from a design repaired before
+its wires are drawn. The router's incremental mode stopped run 25's repair
+with GRT-0228 on an edge usage of 65535, an underflow of its own count, so
+it is not used. A repair on placement parasitics gains less where the route
+adds delay: in run 25 setup went from -166.2 to -150.8 ps and hold at the
+fast corner from -36.9 to -9.7 ps. Run 15 reached -78 ps of setup and
+-73.7 ps of hold (fast corner) at global route and left both to the ECO
+stage, which then had to route the whole block a second time.
 
 The ECO stage extracts the routed database and repairs only while a slack is
 negative. Cells that repair does not touch are locked during legalization,
