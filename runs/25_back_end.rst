@@ -122,3 +122,13 @@ so setup is 15.6 ps better than before the repair and hold at FF is 27 ps
 better but still short of the margin. The sinks lie within 50.8 ps of each
 other at global route, but all of them above the 350 ps insertion limit.
 Detailed routing started at 01:25 with one iteration at 10 threads.
+
+Detailed routing
+----------------
+
+The router's first iteration (10 threads, alone on the machine) reached 90%
+with 34,982 violations after 40 min 23 s and 47.0 GB, and the kernel then
+stopped it for lack of memory (the machine has 47 GB). No routed database,
+GDS, hand-off views or sign-off run of this RTL exist. Before the next try
+the router needs fewer threads or a smaller memory footprint; runs 16 and 18
+peaked at 45 to 48 GB at 12 threads and finished by luck.

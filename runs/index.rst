@@ -330,7 +330,7 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - ``24_back_end.rst``
    * - 25
      - 516db5a (verdict read in the table), flow 906a09b and 47e4d79
-     - timing-driven global placement, placement repair, scan stitching, clock tree, clock alignment, global route with repair, detailed routing started
+     - timing-driven global placement, placement repair, scan stitching, clock tree, clock alignment, global route with repair, detailed routing stopped for lack of memory at 90% of its first iteration
      - -128.9 placed, -46.6 after repair, -102.0 after the tree, -150.8 at global route
      - -26.63, -0.66, -20.46, -35.53
      - +19.3 SS, +4.6 FF after the tree; -9.7 FF at global route

@@ -34,9 +34,9 @@ clock tree off the wide rule (906a09b), the alignment stage's global route
 took 7 min 30 s instead of 1 h 46 min (run 24). The global route stage's
 incremental repair stopped on a router underflow (GRT-0228), so from
 47e4d79 that stage repairs on placement parasitics and routes again.
-Detailed routing, GDS, the hand-off views of both modes and a whole
-sign-off run of this RTL had not finished when these figures were taken,
-and the run record says how far they went. Earlier layouts (runs 15 to 18) are of the frozen RTL, and
+Its detailed routing ran out of the machine's 47 GB at 90% of the first
+iteration (34,982 violations), so GDS, the hand-off views of both modes and
+a whole sign-off run of this RTL have not run. Earlier layouts (runs 15 to 18) are of the frozen RTL, and
 their figures stay below for comparison. Figures name their run
 (`runs/index.rst`) or commit.
 
