@@ -2029,6 +2029,8 @@ module toe_tb;
 
   // LATENCY
   task automatic test_latency();
+    longint burst_span[2];
+    int burst_stalls[2];
     configure();
     for (int i = 0; i < 18; i++) begin
       client c = sb.add_client(i % 4, random.below(256));
@@ -2080,6 +2082,13 @@ module toe_tb;
     rst_latency();
     rst_flood();
     rst_close_rate();
+    rst_close_burst(0, burst_span[0], burst_stalls[0]);
+    rst_close_burst(10, burst_span[1], burst_stalls[1]);
+    if (burst_span[0] != 1200 || burst_stalls[0] != 0 || burst_span[1] != 1200 || burst_stalls[1] != 0)
+      fail({$sformatf("rst_close_burst: 1,200 beats taken in %0d cycles, s_axis_tready low in %0d; ",
+                      burst_span[0], burst_stalls[0]),
+            $sformatf("with 10 bytes held in 128 connections, in %0d cycles, low in %0d",
+                      burst_span[1], burst_stalls[1])});
   endtask
 
   // Sends one segment that completes no query itself and measures from the cycle in which its
@@ -2309,6 +2318,62 @@ module toe_tb;
     if (stalls != 0)
       fail($sformatf("rst_close_rate: a beat held off in %0d cycles, %0d beats and %0d RSTs in %0d",
                      stalls, beats, closes, span));
+  endtask
+
+  // 600 connections, opened by handshake ACKs without data, are closed by two-beat RST+ACKs at
+  // rcv_nxt, queued at once after 300 idle cycles, so that frame k is offered in the cycles
+  // 2k and 2k + 1 after the first. With held bytes, the connections of the first 128 RSTs
+  // take every extent beforehand, each with the prefix and 8 bytes of a 40-byte query. The
+  // caller checks that the 1,200 beats are taken in 1,200 cycles. Each flow then sends a
+  // handshake ACK for a new ISN, which must find its slot free and open, and the first 128 of
+  // them carry 10 bytes, which need every extent free again.
+  task automatic rst_close_burst(int held, output longint span, output int stalls);
+    client opened[$];
+    frame burst[$];
+    string variant = held != 0 ? "rst_close_burst_held" : "rst_close_burst";
+    core_restart();
+    for (int k = 0; k < 600; k++) begin
+      client c = sb.add_client(k % 4);
+      void'(c.add_query(random, 40));
+      c.cookie = sb.expected_cookie(c, c.isn, sb.key_select);
+      c.right_edge = WINDOW;
+      opened.push_back(c);
+      send(sb.segment(c, 0, 0));
+    end
+    settle();
+    expect_counter(OPENED, 600, 600);
+    if (held != 0) begin
+      for (int k = 0; k < EXTENTS; k++) begin
+        send(sb.segment(opened[k], 0, held));
+        opened[k].sent = held;
+      end
+      settle();
+    end
+
+    // the burst
+    wait_clk(300);
+    foreach (opened[k])
+      burst.push_back(sb.segment(opened[k], opened[k].sent, opened[k].sent, FLAG_ACK | FLAG_RST));
+    stalls = ingress_stalls;
+    foreach (burst[k]) send(burst[k]);
+    while (burst[$].last_taken < 0) @(posedge clk);
+    stalls = ingress_stalls - stalls;
+    span = burst[$].last_taken - burst[0].first_taken + 1;
+    $display("FIGURE %s_cycles %0d", variant, span);
+    $display("FIGURE %s_tready_low_cycles %0d", variant, stalls);
+    settle();
+
+    // every slot and extent free again
+    foreach (opened[k]) begin
+      client renewed = sb.add_same_flow(opened[k]);
+      void'(renewed.add_query(random, 40));
+      renewed.cookie = sb.expected_cookie(renewed, renewed.isn, sb.key_select);
+      renewed.right_edge = WINDOW;
+      send(sb.segment(renewed, 0, k < EXTENTS ? 10 : 0));
+    end
+    settle();
+    check_counters();
+    expect_counter(OPENED, 1200, 1200);
   endtask
 
   // HANDSHAKE
