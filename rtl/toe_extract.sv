@@ -22,6 +22,8 @@ module toe_extract
   output logic delta_valid,
   input  logic delta_ready,
   output internal_op_t delta_op,
+  output logic rst_extent_valid,                 // release of the extent that an RST at rcv_nxt left taken
+  output extent_t rst_extent,
 
   // REASSEMBLY BUFFER READER
   output logic [3:0] reader_request,
@@ -228,6 +230,8 @@ module toe_extract
     .write_closing(track_write_closing),
     .close_valid(close_valid),
     .close_entry(head.entry),
+    .forget_rst_valid(rst_extent_valid),
+    .forget_rst_extent(rst_extent),
     .release_valid(release_valid),
     .release_entry(release_entry)
   );
@@ -505,6 +509,7 @@ module toe_extract
   logic dispatch_allowed;
   logic ack_direct;
   logic dispatch_delta;
+  logic dispatch_silent;
   logic dispatch_queue;
   logic dispatch_response;
   logic dispatch_walk;
@@ -517,11 +522,13 @@ module toe_extract
   // A delta pushed at dispatch waits behind every place taken at a
   // write-back, so deltas leave and return in the order of their places.
   // Its entry write also waits for any walk ready to write back, which goes
-  // first because it carries the connection's spacing.
+  // first because it carries the connection's spacing. A silent close sends
+  // no delta, but writes its entry and takes a place in the same way.
   always_comb begin
     case (class_category)
       CLASS_ACK: dispatch_allowed = ack_direct | (wait_room & !writeback_claim);
-      CLASS_SILENT, CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & delta_room & !writeback_waiting & !delta_owed;
+      CLASS_SILENT: dispatch_allowed = wait_room & !writeback_waiting;
+      CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & delta_room & !writeback_waiting & !delta_owed;
       CLASS_WALK: dispatch_allowed = walk_free;
       CLASS_RETIRE: dispatch_allowed = !head_waits | (wait_room & !writeback_claim);
       default: dispatch_allowed = 1'b1;
@@ -529,14 +536,14 @@ module toe_extract
   end
 
   assign dispatch_fire = class_valid & !head_conflict & dispatch_allowed;
-  assign dispatch_delta = dispatch_fire
-                        & (class_category == CLASS_SILENT | class_category == CLASS_SPLIT | class_category == CLASS_FIN);
+  assign dispatch_delta = dispatch_fire & (class_category == CLASS_SPLIT | class_category == CLASS_FIN);
+  assign dispatch_silent = dispatch_fire & class_category == CLASS_SILENT;
   assign ack_direct = !head_waits & response_free & !wait_to_response;
   assign dispatch_queue = dispatch_fire & ((head_waits & class_category == CLASS_RETIRE)
                                          | (!ack_direct & class_category == CLASS_ACK));
   assign dispatch_response = dispatch_fire & class_category == CLASS_ACK & ack_direct;
   assign dispatch_walk = class_valid & !head_conflict & walk_free & class_category == CLASS_WALK;
-  assign close_valid = dispatch_delta;
+  assign close_valid = dispatch_delta | dispatch_silent;
 
   assign release_valid[0] = dispatch_fire & ((!head_waits & class_category == CLASS_RETIRE) | dispatch_response);
   assign release_entry[0] = head.entry;
@@ -2088,14 +2095,7 @@ module toe_extract
       delta_next.consumed = '0;
       delta_next.served = '0;
       delta_next.admit = 1'b0;
-      case (class_category)
-        CLASS_SILENT: begin
-          delta_next.close = CLOSE_SILENT;
-          delta_next.value = seq_t'({head.extent_valid, head.extent});
-        end
-        CLASS_SPLIT: delta_next.close = CLOSE_RESET;
-        default: delta_next.close = CLOSE_FIN;
-      endcase
+      delta_next.close = class_category == CLASS_SPLIT ? CLOSE_RESET : CLOSE_FIN;
     end
   end
 
@@ -2144,6 +2144,25 @@ module toe_extract
   assign delta_valid = delta_slot_valid[delta_read];
   assign delta_op = delta_slot[delta_read];
 
+  // EXTENT RELEASE
+  // The extent that an RST at rcv_nxt left taken goes straight back to the
+  // allocator when the RST's event is dispatched. No walk of the old
+  // connection is in work then, and the released cells are written again
+  // only after the allocator has offered them to a new owner.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rst_extent_valid <= 1'b0;
+    end else begin
+      rst_extent_valid <= dispatch_silent & head.extent_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch_silent) begin
+      rst_extent <= head.extent;
+    end
+  end
+
   // DESCRIPTORS WAITING FOR THEIR DELTA
   // A descriptor that follows a delta leaves only after the delta's result,
   // so the window it advertises is never ahead of the control block. A walk
@@ -2156,10 +2175,10 @@ module toe_extract
   logic push_send;
   logic [4:0] push_entry;
 
-  assign dispatch_push = dispatch_delta | dispatch_queue;
+  assign dispatch_push = dispatch_delta | dispatch_queue | dispatch_silent;
   assign wait_push = (writeback_fire & writeback_push) | dispatch_push;
   assign wait_pop = wait_valid[0] & wait_returned[0] & wait_filled[0] & (!wait_send[0] | response_free);
-  assign push_returned = writeback_fire & writeback_push ? !writeback_delta : dispatch_queue;
+  assign push_returned = writeback_fire & writeback_push ? !writeback_delta : dispatch_queue | dispatch_silent;
   assign push_filled = !(writeback_fire & writeback_push);
   assign push_send = writeback_fire & writeback_push
                    | class_category == CLASS_ACK | class_category == CLASS_SPLIT | class_category == CLASS_FIN;

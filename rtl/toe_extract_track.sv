@@ -42,6 +42,8 @@ module toe_extract_track
   input  logic write_closing,
   input  logic close_valid,
   input  logic [4:0] close_entry,
+  input  logic forget_rst_valid,                  // extent released by a close by RST, already registered
+  input  extent_t forget_rst_extent,
 
   // PENDING RELEASE
   input  logic [2:0] release_valid,
@@ -158,7 +160,8 @@ module toe_extract_track
   // A connection with part of a query held always owns an extent, so the
   // length that a walk found is also kept by extent. It then outlives the
   // tracking entry, and a new entry starts with it while the first
-  // unconsumed byte is unchanged. A released extent forgets it.
+  // unconsumed byte is unchanged. A released extent forgets it, whether the
+  // table or a close by RST released it, and both can come in one cycle.
   logic keep_valid;
   extent_t keep_extent;
   logic keep_known;
@@ -211,7 +214,7 @@ module toe_extract_track
     logic known_clk;
 
     assign keep_here = keep_valid & keep_extent == 7'(e);
-    assign forget_here = forget_valid & forget_extent == 7'(e);
+    assign forget_here = (forget_valid & forget_extent == 7'(e)) | (forget_rst_valid & forget_rst_extent == 7'(e));
 
     toe_clock_gate known_gate (
       .clk(clk),
@@ -239,7 +242,8 @@ module toe_extract_track
   logic [8:0] known_start;
 
   always_comb begin
-    if (limit_changed | (forget_valid & forget_extent == take_extent)) begin
+    if (limit_changed | (forget_valid & forget_extent == take_extent)
+        | (forget_rst_valid & forget_rst_extent == take_extent)) begin
       known_hit = 1'b0;
       known_start = keep_first;
       take_end = keep_end;

@@ -143,15 +143,14 @@ package toe_pkg;
   typedef enum logic [1:0] {
     CLOSE_NONE = 2'd0,
     CLOSE_FIN = 2'd1,                             // free the block, FIN-ACK was sent
-    CLOSE_RESET = 2'd2,                           // free the block, RST was sent
-    CLOSE_SILENT = 2'd3                           // release the extent of a block that an RST freed
+    CLOSE_RESET = 2'd2                            // free the block, RST was sent
   } close_action_t;
 
   typedef struct packed {
     internal_kind_t kind;
     conn_index_t index;
     conn_tag_t tag;
-    seq_t value;                                  // rollback: rcv_before, merge: range end, silent close: {extent_valid, extent}
+    seq_t value;                                  // rollback: rcv_before, merge: range end
     hole_index_t hole;                            // merge: pool index
     logic drop_open;                              // rollback of the op that opened the block
     logic [8:0] consumed;                         // delta: bytes consumed

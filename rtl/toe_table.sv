@@ -183,8 +183,6 @@ module toe_table
   logic done_merged;
   logic [HOLES_PER_CONN-1:0] done_freed_mask;
   logic done_extent_freed;
-  logic done_extent_from_word;
-  extent_t done_word_extent;
 
   // BANK OCCUPANCY
   // An op outside a header slot may use a bank only while none of its ops is
@@ -927,7 +925,6 @@ module toe_table
     logic [8:0] window;
     logic write;
     logic rcv_from_word;
-    logic extent_from_word;
     logic extent_take;
     logic hole_take;
     segment_kind_t segment_kind;
@@ -1119,7 +1116,6 @@ module toe_table
       .window_next(outcome[source].window),
       .write(outcome[source].write),
       .rcv_from_word(outcome[source].rcv_from_word),
-      .extent_from_word(outcome[source].extent_from_word),
       .extent_take(outcome[source].extent_take),
       .hole_take(outcome[source].hole_take),
       .segment_kind(outcome[source].segment_kind),
@@ -1255,8 +1251,6 @@ module toe_table
     done_merged <= chosen.merged;
     done_freed_mask <= chosen.freed_mask;
     done_extent_freed <= chosen.extent_freed;
-    done_extent_from_word <= chosen.extent_from_word;
-    done_word_extent <= second_op.word[6:0];
   end
 
   // The bypass takes its own copy of the block, so that the loop through
@@ -1276,8 +1270,8 @@ module toe_table
 
   // OUTPUTS
   // The snapshot of an RST that freed its block shows the incarnation that
-  // the RST ended, so that the RST's entry and its silent close carry the
-  // old connection's tag and miss a connection that the flow has opened since.
+  // the RST ended, so that the RST's entry carries the old connection's tag
+  // and misses a connection that the flow has opened since.
   snapshot_t done_snapshot;
   logic [INCARNATION_BITS-1:0] snapshot_incarnation;
 
@@ -1325,7 +1319,7 @@ module toe_table
   assign internal_result.holes_freed_valid = done_freed_mask;
   assign internal_result.holes_freed = done_cb.hole_slot;
   assign internal_result.extent_freed = done_extent_freed;
-  assign internal_result.extent = done_extent_from_word ? done_word_extent : done_cb.extent;
+  assign internal_result.extent = done_cb.extent;
   assign internal_result.rcv_before = done_rcv_before;
   assign internal_result.after = done_snapshot;
 

@@ -42,7 +42,6 @@ module toe_table_update
   output logic [8:0] window_next,
   output logic write,
   output logic rcv_from_word,                     // internal op wrote rcv_nxt from its value
-  output logic extent_from_word,                  // the released extent is the op's value
   output logic extent_take,
   output logic hole_take,
   output segment_kind_t segment_kind,
@@ -221,7 +220,6 @@ module toe_table_update
   logic [8:0] merge_held;
   logic frees;
   logic empties;
-  logic release_only;
 
   assign epoch_behind = epoch - cb.epoch;
   assign aged = epoch_behind >= age_limit;
@@ -280,12 +278,7 @@ module toe_table_update
     endcase
   end
 
-  // A silent close only releases the extent that its RST left taken. The
-  // RST freed the block, which may already hold the flow's next connection,
-  // so the close never applies to it.
-  assign release_only = !header && kind == OP_DELTA && close == CLOSE_SILENT;
-  assign extent_from_word = release_only;
-  assign applied = !header && found && !release_only && (kind != OP_AGE || aged);
+  assign applied = !header && found && (kind != OP_AGE || aged);
 
   // NEXT CONTROL BLOCK
   // A freed block keeps its hole slots and extent number, because the
@@ -316,8 +309,9 @@ module toe_table_update
       end else if (rst_accepted) begin
         // The RST frees the block at once, so that the flow's next segment
         // finds it free, and its holes go with it. The extent stays taken
-        // until the silent close, because walks of the connection can still
-        // read it. The written block keeps its fields for the snapshot.
+        // until the extractor releases it, because walks of the connection
+        // can still read it. The written block keeps its fields for the
+        // snapshot.
         write = 1'b1;
         cb_next.state = CB_FREE;
         cb_next.incarnation = cb.incarnation + 1'b1;
@@ -394,8 +388,6 @@ module toe_table_update
         cb_next.extent_valid = 1'b0;
         extent_freed = 1'b1;
       end
-    end else if (release_only) begin
-      extent_freed = word[7];
     end
     cb_next.hole_slot = new_slots;
   end

@@ -20,6 +20,8 @@ module toe_extract_tb;
   logic delta_valid;
   logic delta_ready;
   internal_op_t delta_op;
+  logic rst_extent_valid;
+  extent_t rst_extent;
   logic [3:0] reader_request;
   logic [3:0] reader_grant;
   logic [3:0][7:0] reader_row;
@@ -54,6 +56,8 @@ module toe_extract_tb;
     .delta_valid(delta_valid),
     .delta_ready(delta_ready),
     .delta_op(delta_op),
+    .rst_extent_valid(rst_extent_valid),
+    .rst_extent(rst_extent),
     .reader_request(reader_request),
     .reader_grant(reader_grant),
     .reader_row(reader_row),
@@ -164,7 +168,8 @@ module toe_extract_tb;
   bit conn_rst [CONNECTIONS];
   bit conn_rst_alone [CONNECTIONS];               // the RST comes in a segment of its own
   int conn_rst_verdict [CONNECTIONS];             // the RST's event passes (0), failed (1) or is voided (2)
-  int silent_releases [CONNECTIONS];              // silent closes that carried the connection's extent
+  int silent_releases [CONNECTIONS];              // direct releases of the connection's extent after its RST
+  bit conn_no_extent [CONNECTIONS];               // the block holds no extent, so the RST releases none
   int conn_probes [CONNECTIONS];
   int conn_after [CONNECTIONS];                   // sends nothing before this connection's extent is released
   bit conn_released [CONNECTIONS];
@@ -263,6 +268,7 @@ module toe_extract_tb;
     conn_rst_alone[c] = 1'b0;
     conn_rst_verdict[c] = 0;
     conn_probes[c] = 0;
+    conn_no_extent[c] = 1'b0;
     conn_after[c] = -1;
     conn_released[c] = 1'b0;
     stream_head[c] = 0;
@@ -311,12 +317,11 @@ module toe_extract_tb;
     bit header_good;
     int held;
 
-    // The table freed the block of an accepted RST and left its extent to the
-    // silent close, so the close is sent whatever the event's verdict and
-    // whether or not a close of the connection is in work.
+    // The table freed the block of an accepted RST and left its extent taken,
+    // so the extractor releases it whatever the event's verdict and whether
+    // or not a close of the connection is in work, and sends no delta.
     if (c >= 0 && e.rst && e.tracked) begin
       ref_closing[c] = 1'b1;
-      ref_deltas[c]++;
       return;
     end
     if (c < 0 || !e.pass || e.void_entry || ref_closing[c]) begin
@@ -413,7 +418,7 @@ module toe_extract_tb;
     s.tag = conn_tag[c];
     s.rcv_nxt = cb_rcv_nxt[c];
     s.held = 9'(cb_held[c]);
-    s.extent_valid = 1'b1;
+    s.extent_valid = !conn_no_extent[c];
     s.extent = 7'(conn_extent[c]);
     s.queries = cb_queries[c];
     s.admitted = cb_admitted[c];
@@ -573,14 +578,6 @@ module toe_extract_tb;
         if (op.close != CLOSE_NONE) begin
           cb_closed[c] = 1'b1;
         end
-        if (op.close == CLOSE_SILENT) begin
-          if (op.value != {24'd0, 1'b1, 7'(conn_extent[c])} || op.consumed != 0 || op.served != 0 || op.admit) begin
-            $display("ERROR cycle %0d: silent close of connection %0d carries %h, expected extent %0d", cycle, c,
-                     op.value, conn_extent[c]);
-            errors++;
-          end
-          silent_releases[c]++;
-        end
         internal_valid = 1'b1;
         internal_result = '0;
         internal_result.kind = OP_DELTA;
@@ -649,6 +646,7 @@ module toe_extract_tb;
   int visits_total = 0;
   int zero_dispatches [$];
   int silent_behind_walk = 0;
+  int events_held = 0;                            // cycles with an event offered and not taken
   int silent_meets_writeback = 0;
   int limit_walk_meets_writeback = 0;
   int visits_seen = 0;                            // cell visits issued, with or without a read
@@ -770,6 +768,33 @@ module toe_extract_tb;
     end
   end
 
+  // An RST's extent comes back straight from the extractor, once, and only
+  // while no walk of its connection is in work.
+  always @(posedge clk) begin
+    if (!reset && rst_extent_valid) begin
+      int owner;
+      owner = -1;
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        if (conn_rst[c] && !conn_live[c] && !conn_no_extent[c] && conn_extent[c] == int'(rst_extent)) begin
+          owner = c;
+        end
+      end
+      if (owner < 0) begin
+        $display("ERROR cycle %0d: extent %0d released, which no RST left taken", cycle, rst_extent);
+        errors++;
+      end else begin
+        silent_releases[owner]++;
+        conn_released[owner] = 1'b1;
+      end
+      for (int s = 0; s < dut.WALKS; s++) begin
+        if (dut.slot_state[s] == 1 && dut.slot_extent[s] == rst_extent) begin
+          $display("ERROR cycle %0d: extent %0d released while slot %0d walks it", cycle, rst_extent, s);
+          errors++;
+        end
+      end
+    end
+  end
+
   // Two walks of one connection would break its order.
   always @(posedge clk) begin
     if (!reset) begin
@@ -886,13 +911,14 @@ module toe_extract_tb;
       end
       silent_meets_writeback += int'(dut.class_valid && dut.class_category == 3 && dut.writeback_waiting);
       limit_walk_meets_writeback += int'(dut.dispatch_walk && dut.dispatch_over_limit && dut.writeback_fire);
-      if (dut.class_valid && dut.class_category == 3 && !dut.dispatch_fire) begin
+      if (dut.dispatch_silent) begin
         for (int s = 0; s < dut.WALKS; s++) begin
           if (dut.slot_state[s] == 2 && dut.slot_entry[s] == dut.head.entry) begin
             silent_behind_walk++;
           end
         end
       end
+      events_held += int'(event_valid && !event_ready);
       deltas_seen += int'(delta_valid & delta_ready);
       walks_seen += int'(dut.dispatch_walk);
     end
@@ -1219,9 +1245,9 @@ module toe_extract_tb;
     segment_size = 24;
     run_traffic("limit_fin_rst", 4000);
 
-    // An RST at rcv_nxt freed its block in the table, so its event must send
-    // the silent close with the extent when it passed, failed its checksum,
-    // was voided, or met the close of an invalid query in work.
+    // An RST at rcv_nxt freed its block in the table, so its event must
+    // release the extent when it passed, failed its checksum, was voided, or
+    // met the close of an invalid query in work.
     clear_connections();
     for (int c = 0; c < 5; c++) begin
       open_connection(c);
@@ -1241,8 +1267,51 @@ module toe_extract_tb;
     fixed_size = 0;
     for (int c = 0; c < 5; c++) begin
       if (silent_releases[c] != 1) begin
-        late_failure("rst_releases_extent", $sformatf("connection %0d sent %0d silent closes, expected 1", c,
+        late_failure("rst_releases_extent", $sformatf("connection %0d released its extent %0d times, expected 1", c,
                                                       silent_releases[c]));
+      end
+    end
+
+    // Twenty-four connections close by RST at rcv_nxt, the RSTs two cycles
+    // apart. The even ones first hold 10 bytes of a 40-byte query in their
+    // extent, the odd ones hold no extent. Events follow their results by
+    // eight cycles, as they would behind the verdict queue. No RST may send
+    // a delta, every event must be taken when offered, and each extent must
+    // come back exactly once, straight from the extractor.
+    clear_connections();
+    for (int c = 0; c < 24; c++) begin
+      open_connection(c);
+      conn_opened[c] = 1'b1;
+      conn_rst[c] = 1'b1;
+      conn_rst_alone[c] = 1'b1;
+      if (c % 2 == 0) begin
+        push_stream(c, 8'h00);
+        push_stream(c, 8'd40);
+        for (int i = 0; i < 8; i++) begin
+          push_stream(c, 8'($urandom));
+        end
+      end else begin
+        conn_no_extent[c] = 1'b1;
+      end
+    end
+    segment_size = 10;
+    fixed_size = 1;
+    event_delay = 8;
+    event_jitter = 0;
+    deltas_seen = 0;
+    events_held = 0;
+    run_traffic("rst_close_run", 2000);
+    event_delay = 2;
+    event_jitter = 3;
+    fixed_size = 0;
+    $display("FIGURE extract_rst_close_run %0d deltas %0d held", deltas_seen, events_held);
+    if (deltas_seen != 0 || events_held != 0) begin
+      late_failure("rst_close_run", $sformatf("%0d deltas sent, events held off in %0d cycles", deltas_seen,
+                                              events_held));
+    end
+    for (int c = 0; c < 24; c++) begin
+      if (silent_releases[c] != int'(c % 2 == 0)) begin
+        late_failure("rst_close_run", $sformatf("connection %0d released its extent %0d times", c, silent_releases[c]));
       end
     end
 
@@ -1914,9 +1983,9 @@ module toe_extract_tb;
     // Walks of two connections write back in one order while the first would
     // finish last, because the admission output and its spare are full; a
     // third connection's RST reaches the head between its walk's write-back
-    // and finish, and its silent close must wait for the walk's delta. Every
-    // walk finishes in write-back order, and every descriptor leaves after
-    // its own delta's result.
+    // and finish, and its close is dispatched there, since the walk reads
+    // nothing more. Every walk finishes in write-back order, and every
+    // descriptor leaves after its own delta's result.
     clear_connections();
     for (int c = 0; c < 6; c++) begin
       open_connection(c);
@@ -1945,7 +2014,7 @@ module toe_extract_tb;
     delta_latency = 4;
     $display("FIGURE extract_silent_behind_walk %0d", silent_behind_walk);
     if (silent_behind_walk == 0) begin
-      late_failure("finish_in_writeback_order", "no RST waited between its walk's write-back and finish");
+      late_failure("finish_in_writeback_order", "no RST was dispatched between its walk's write-back and finish");
     end
     fixed_size = 0;
 

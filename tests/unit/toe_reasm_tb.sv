@@ -42,6 +42,8 @@ module toe_reasm_tb;
   logic extent_available;
   extent_t extent_next;
   logic extent_take = 1'b0;
+  logic rst_extent_valid = 1'b0;
+  extent_t rst_extent = '0;
   logic hole_available;
   hole_index_t hole_next;
   logic hole_take = 1'b0;
@@ -83,6 +85,8 @@ module toe_reasm_tb;
     .extent_available(extent_available),
     .extent_next(extent_next),
     .extent_take(extent_take),
+    .rst_extent_valid(rst_extent_valid),
+    .rst_extent(rst_extent),
     .hole_available(hole_available),
     .hole_next(hole_next),
     .hole_take(hole_take),
@@ -1098,6 +1102,50 @@ module toe_reasm_tb;
       check(taken == 2 && seen_extent[first_extent] && seen_extent[second_extent] && !extent_available, $sformatf("extents: returned extents taken again after %0d cycles", delay));
     end
 
+    // An extent that an RST left taken comes back from the extractor, alone
+    // and in the cycle of a release by an internal result, and is taken again.
+    for (int together = 0; together < 2; together++) begin
+      int closed_extent;
+      int table_extent;
+      closed_extent = 40 + together;
+      table_extent = 100 + together;
+      foreach (seen_extent[extent]) begin
+        seen_extent[extent] = 1'b0;
+      end
+      if (together == 1) begin
+        value = '0;
+        value.kind = OP_DELTA;
+        value.extent_freed = 1'b1;
+        value.extent = extent_t'(table_extent);
+        send_internal(value);
+        do begin
+          @(posedge clk);
+          #2;
+        end while (!internal_valid);
+      end
+      rst_extent_valid = 1'b1;
+      rst_extent = extent_t'(closed_extent);
+      @(posedge clk);
+      #2;
+      rst_extent_valid = 1'b0;
+      for (int waited = 0; waited < 20 && !extent_available; waited++) begin
+        step();
+      end
+      taken = 0;
+      for (int take = 0; take < 3 && extent_available; take++) begin
+        seen_extent[extent_next] = 1'b1;
+        extent_take = 1'b1;
+        step();
+        extent_take = 1'b0;
+        taken++;
+        step();
+      end
+      step(10);
+      check(taken == 1 + together && seen_extent[closed_extent] && (together == 0 || seen_extent[table_extent])
+            && !extent_available, together == 1 ? "extents: an RST's extent taken again, released with a table release"
+                                                : "extents: an RST's extent taken again, released alone");
+    end
+
     taken = 0;
     ready_misses = 0;
     unique_ok = 1'b1;
@@ -1345,6 +1393,9 @@ module toe_reasm_tb;
       end
       if (internal_valid && internal_result.extent_freed) begin
         extent_held[internal_result.extent] = 1'b0;
+      end
+      if (rst_extent_valid) begin
+        extent_held[rst_extent] = 1'b0;
       end
       for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
         if (internal_valid && internal_result.holes_freed_valid[slot]) begin

@@ -156,7 +156,7 @@ module toe_table_tb;
   int seen_probe;
   int longest_wait;
   int not_applied;                                 // internal results that changed nothing
-  int seen_release;                                // silent closes that released an extent
+  int seen_release;                                // RSTs that left an extent for the extractor to release
   int seen_open_forward;                          // opens that took the block of the op ahead from the result register
   int seen_open_bypass;                           // opens that took the bypass behind an internal op
   int seen_open_after_rst;                        // opens of a block that an RST freed, within 64 cycles
@@ -199,11 +199,10 @@ module toe_table_tb;
   // Every take counts its index out and every reported release counts it
   // back, so a count below zero is a double release and a count left at
   // the end of a case that closes every connection is a leak. An RST that
-  // frees its block leaves the extent to the silent close, which the
-  // stimulus then owes.
+  // frees its block leaves the extent to the extractor, which releases it
+  // outside the table, so the bench counts it back at the RST's result.
   int extents_out [EXTENTS];
   int holes_out [POOL_HOLES];
-  seq_t release_owed [CONNS][$];
   int rst_freed_at [CONNS];                       // result cycle of the last RST that freed the block
 
   function automatic logic pool_full();
@@ -534,7 +533,13 @@ module toe_table_tb;
                      result.after.extent_valid, result.after.extent, token(cb), cb.extent_valid, cb.extent));
     end
     if (rst) begin
-      release_owed[op.index].push_back(seq_t'({cb.extent_valid, cb.extent}));
+      if (cb.extent_valid) begin
+        seen_release++;
+        extents_out[cb.extent]--;
+        if (extents_out[cb.extent] < 0) begin
+          fail($sformatf("%s: extent %0d released twice", where, cb.extent));
+        end
+      end
       rst_freed_at[op.index] = at;
     end
     if (opened && at - rst_freed_at[op.index] <= 64) begin
@@ -571,7 +576,6 @@ module toe_table_tb;
     logic frees;
     logic extent_freed;
     extent_t freed_extent;
-    logic release_only;
     hole_index_t freed [$];
     hole_index_t got_freed [$];
     string where;
@@ -587,15 +591,6 @@ module toe_table_tb;
     frees = 1'b0;
     extent_freed = 1'b0;
     freed_extent = cb.extent;
-    // A silent close releases the extent that its RST left and never
-    // touches the block, whatever it holds now.
-    release_only = !sweep && op.kind == OP_DELTA && op.close == CLOSE_SILENT;
-    if (release_only) begin
-      found = 1'b0;
-      extent_freed = op.value[7];
-      freed_extent = op.value[6:0];
-      seen_release += int'(extent_freed);
-    end
     where = $sformatf("internal op %0d on %h", internal_result.kind, internal_result.index);
 
     if (!sweep && (internal_result.kind != op.kind || internal_result.index != op.index)) begin
@@ -1039,9 +1034,6 @@ module toe_table_tb;
       end
       if (delta_valid && delta_ready) begin
         delta_accepted.push_back(delta_op);
-        if (!directed && delta_op.close == CLOSE_SILENT) begin
-          void'(release_owed[delta_op.index].pop_front());
-        end
       end
       if (delta_accepted.size() > 1) begin
         fail("delta op taken while the entry register was full");
@@ -1208,14 +1200,6 @@ module toe_table_tb;
     op.served = 4'($urandom_range(0, 2));
     op.admit = $urandom_range(3) == 0;
     op.close = $urandom_range(99) < 8 ? close_action_t'($urandom_range(1, 2)) : CLOSE_NONE;
-    if (release_owed[index].size() != 0 && $urandom_range(1) == 0) begin
-      op = '0;
-      op.kind = OP_DELTA;
-      op.index = index;
-      op.tag = 16'($urandom());
-      op.close = CLOSE_SILENT;
-      op.value = release_owed[index][0];
-    end
     return op;
   endfunction
 
@@ -1433,14 +1417,13 @@ module toe_table_tb;
   // behind set, a late delta of the old connection is offered so that it
   // issues right behind the RST and the ACK takes the bypass behind it. The
   // old connection's late rollback, merge and FIN close must then miss the
-  // new block, its silent close must release only the old extent, and the
-  // new connection's own close must apply.
-  task automatic rst_reopen(conn_index_t index, int gap, logic behind, logic release_first, output logic reopened);
+  // new block and release no extent, since the old one is the extractor's
+  // to release, and the new connection's own close must apply.
+  task automatic rst_reopen(conn_index_t index, int gap, logic behind, output logic reopened);
     header_op_t op;
     internal_op_t command;
     conn_tag_t old_token;
     conn_tag_t new_token;
-    extent_t old_extent;
     hole_index_t old_hole;
     string where;
 
@@ -1451,7 +1434,6 @@ module toe_table_tb;
     op.seq = 32'd7000;
     op.length = 16'd40;
     send_header(op);
-    old_extent = last_result.after.extent;
     op.seq = 32'd7060;
     op.length = 16'd20;
     send_header(op);
@@ -1481,17 +1463,6 @@ module toe_table_tb;
       if (delta_taken) begin
         delta_valid <= 1'b0;
       end
-    end
-    if (release_first) begin
-      repeat (8) @(negedge clk);
-      command = '0;
-      command.kind = OP_DELTA;
-      command.index = index;
-      command.tag = old_token;
-      command.close = CLOSE_SILENT;
-      command.value = {24'd0, 1'b1, old_extent};
-      send_delta(command);
-      void'(release_owed[index].pop_front());
     end
     op.seq = 32'h8000_0001 + 32'(gap);
     op.length = 16'd30;
@@ -1525,19 +1496,9 @@ module toe_table_tb;
     command.consumed = 9'd40;
     command.close = CLOSE_FIN;
     send_delta(command);
-    if (!release_first) begin
-      command = '0;
-      command.kind = OP_DELTA;
-      command.index = index;
-      command.tag = old_token;
-      command.close = CLOSE_SILENT;
-      command.value = {24'd0, 1'b1, old_extent};
-      send_delta(command);
-      void'(release_owed[index].pop_front());
-      if (!last_internal.extent_freed || last_internal.extent != old_extent || last_internal.applied) begin
-        fail($sformatf("%s: silent close released %0d extent %0d applied %0d, expected extent %0d only", where,
-                       last_internal.extent_freed, last_internal.extent, last_internal.applied, old_extent));
-      end
+    if (last_internal.extent_freed || last_internal.applied) begin
+      fail($sformatf("%s: the old connection's close released %0d extent %0d applied %0d", where,
+                     last_internal.extent_freed, last_internal.extent, last_internal.applied));
     end
     if (last_internal.after.state != CB_OPEN || last_internal.after.tag != new_token
         || last_internal.after.held != 9'd30 || last_internal.after.rcv_nxt != op.seq + 32'd30) begin
@@ -1566,7 +1527,6 @@ module toe_table_tb;
     internal_op_t command;
     conn_tag_t old_token;
     conn_tag_t new_token;
-    extent_t old_extent;
     string where;
 
     where = $sformatf("tag_alias %h", index);
@@ -1576,7 +1536,6 @@ module toe_table_tb;
     op.seq = 32'd9000;
     op.length = 16'd45;
     send_header(op);
-    old_extent = last_result.after.extent;
     old_token = last_result.after.tag;
     op.seq = 32'd9045;
     op.length = 16'd0;
@@ -1610,14 +1569,6 @@ module toe_table_tb;
     command.tag = old_token;
     command.value = 32'd9000;
     send_reasm(command);
-    command = '0;
-    command.kind = OP_DELTA;
-    command.index = index;
-    command.tag = old_token;
-    command.close = CLOSE_SILENT;
-    command.value = {24'd0, 1'b1, old_extent};
-    send_delta(command);
-    void'(release_owed[index].pop_front());
     kept = !last_internal.applied && last_internal.after.state == CB_OPEN && last_internal.after.tag == new_token
            && last_internal.after.held == 9'd95 && last_internal.after.rcv_nxt == 32'h4000_0001 + 32'd95
            && last_internal.after.queries == 4'd0 && !last_internal.after.admitted;
@@ -1786,11 +1737,10 @@ module toe_table_tb;
     end
   endtask
 
-  // Every block that is still open is reset at rcv_nxt, and the releases
-  // that the RSTs owe are sent, so that every extent and descriptor is back.
+  // Every block that is still open is reset at rcv_nxt, so that every
+  // extent and descriptor is back.
   task automatic close_all();
     header_op_t op;
-    internal_op_t command;
     directed = 1'b1;
     repeat (40) @(negedge clk);
     header_valid <= 1'b0;
@@ -1805,16 +1755,6 @@ module toe_table_tb;
         op.seq = model[index].rcv_nxt;
         op.rst = 1'b1;
         send_header(op);
-      end
-    end
-    for (int index = 0; index < CONNS; index++) begin
-      while (release_owed[index].size() != 0) begin
-        command = '0;
-        command.kind = OP_DELTA;
-        command.index = conn_index_t'(index);
-        command.close = CLOSE_SILENT;
-        command.value = release_owed[index].pop_front();
-        send_delta(command);
       end
     end
     directed = 1'b0;
@@ -1897,9 +1837,6 @@ module toe_table_tb;
     rst_freed_at = '{default: -1000};
     extents_out = '{default: 0};
     holes_out = '{default: 0};
-    foreach (release_owed[i]) begin
-      release_owed[i].delete();
-    end
     longest_entry_wait = '{default: 0};
     header_takes = 0;
     model_clear();
@@ -2634,12 +2571,11 @@ module toe_table_tb;
     foreach (gaps[g]) begin
       for (int variant = 0; variant < 2; variant++) begin
         logic opened_now;
-        rst_reopen(conn_index_t'(11'h3a0 + 11'(g * 16 + variant * 8 + g % 8)), gaps[g], variant == 1, 1'b0,
-                   opened_now);
+        rst_reopen(conn_index_t'(11'h3a0 + 11'(g * 16 + variant * 8 + g % 8)), gaps[g], variant == 1, opened_now);
         reopened_all &= opened_now;
       end
     end
-    rst_reopen(11'h47b, 0, 1'b0, 1'b1, opened_now_first);
+    rst_reopen(11'h47b, 0, 1'b0, opened_now_first);
     reopened_all &= opened_now_first;
     directed = 1'b0;
     settle();
@@ -2688,9 +2624,9 @@ module toe_table_tb;
                 $sformatf("alias kept %0d, failed RST kept %0d", alias_kept, failed_kept));
 
     // RSTs at rcv_nxt and reopens of two blocks at the full header rate, with
-    // late deltas and reassembly ops of the flows' ended connections, the
-    // releases that the RSTs owe and some aging. Every block is reset at
-    // the end, and every extent and descriptor must be back exactly once.
+    // late deltas and reassembly ops of the flows' ended connections and
+    // some aging. Every block is reset at the end, and every extent and
+    // descriptor must be back exactly once.
     for (int aging = 0; aging < 2; aging++) begin
       start_case(aging == 1 ? 200 : 65535);
       cfg.age_limit = 4'd2;
