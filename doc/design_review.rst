@@ -1941,11 +1941,16 @@ statement says unless the row says otherwise.
        ``cf56bca``, before any change of the RST, gives the same figures,
        and with one RST to a free slot between closes no beat is held off.
      - moderate
-     - Kept. The interface's full-rate conditions allow at most one such
-       close in two consecutive segments. Sending no silent close for a
-       connection without an extent would remove the update in the first
-       case only.
-     - measured with a bench task that was not committed; no committed case
+     - The silent close sends the table no op. The extractor returns the
+       RST's extent to the allocator at the event's dispatch, when no walk
+       of the connection is in work, and a block without an extent releases
+       nothing. The table lost ``CLOSE_SILENT`` and its release-only
+       update. The committed case takes 1,364 and 1,361 cycles on
+       ``1ca578f`` (``s_axis_tready`` low in 164 and 161) and 1,200 in
+       both from ``d17c863``, and the interface has no rate condition on
+       RSTs.
+     - ``+test=latency`` case ``rst_close_burst`` (600 closes, then 600
+       with 128 extents held); extractor unit case ``rst_close_run``
    * - 114
      - A connection has ``rcv_nxt`` 100 and bytes 150 to 159 held. An RST
        at 120 with a bad checksum comes, then bytes 100 to 149. The

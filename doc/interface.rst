@@ -215,7 +215,10 @@ unconsumed byte:
   changes nothing, even when the same flow has opened the slot again.
 - An RST at exactly ``rcv_nxt`` frees the connection without a reply when
   its header is applied, so the flow's next segment finds the slot free.
-  An RST that fails its checksum is discarded and counted
+  The close needs no update of the connection beyond the RST's own, so
+  RSTs at ``rcv_nxt``, back to back or among other segments, count toward
+  the full rate (Queries) like any segment that is not walked. An RST
+  that fails its checksum is discarded and counted
   (``CHECKSUM_FAIL``), and the connection stays as it was. Other RSTs are
   ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
@@ -344,10 +347,7 @@ read it. The conditions are:
   connection arrive at least eight cycles apart;
 - the header ops spread over the connection table's banks, as the keyed
   hash spreads them;
-- no output is held off;
-- of any two consecutive segments, at most one is an RST at ``rcv_nxt`` of
-  an open connection, since each such close sends the table an update of
-  its own.
+- no output is held off.
 
 For example, four connections in turn that send three-beat segments, each
 with two 17-byte queries, meet them when every first prefix starts in

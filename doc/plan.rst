@@ -206,8 +206,8 @@ segment that matches a resolver, has ACK set and has SYN clear.
    * - open, same tag
      - RST at exactly ``rcv_nxt``
      - ``SEG_IN_ORDER`` with ``rst`` set; the CB is freed in this op with
-       its holes, and its extent stays taken for the extractor's silent
-       close (Closes by RST)
+       its holes, and its extent stays taken until the extractor releases
+       it (Closes by RST)
    * - open, same tag
      - RST elsewhere
      - ``SEG_OUTSIDE``, no ACK is ever sent for an RST
@@ -286,8 +286,9 @@ move, so aging can only be the first free. We bound each source in turn:
 - Delta. Every header result of the slot after the walked event is still
   held when the delta lands: in the verdict queue (16), the event queue (5),
   the one walk of the connection that can be in work before its write-back,
-  or the descriptor queue behind the delta's place (5), since an ACK, retire
-  or silent close of the connection waits for its earlier deltas. That is 27
+  or the descriptor queue behind the delta's place (5), since the place of
+  an ACK, retire or silent close of the connection leaves only after the
+  places ahead of it. That is 27
   header ops whatever the outputs do, and at most 28 frees even if every open
   is freed by its own ``drop_open`` rollback.
 - Merge. The triggering entry has at most 15 later header results behind it
@@ -326,8 +327,7 @@ are not shown for a third row of a bank or for ops of other banks.
    * - ``OP_DELTA``
      - extractor
      - held drops by the consumed bytes, queries served and admitted are
-       updated, and ``CLOSE_FIN`` or ``CLOSE_RESET`` frees the CB;
-       ``CLOSE_SILENT`` only releases the extent in its value (Closes by RST)
+       updated, and ``CLOSE_FIN`` or ``CLOSE_RESET`` frees the CB
    * - ``OP_AGE``
      - aging sweep, inside the table
      - frees the CB if its epoch is still older than the age limit
@@ -363,18 +363,26 @@ nothing of the old connection carries over to the next one. The header result ma
 listed pool indices in ``holes_freed_valid`` over the snapshot's hole slots,
 and the reassembly unit frees them at once. The extent stays taken, with
 ``extent_valid`` and ``extent`` kept in the RST's snapshot, until the
-extractor's silent close for the RST's event. That ``OP_DELTA`` with
-``CLOSE_SILENT`` carries them in bits 7 and 6:0 of its value, never applies
-to the CB, whatever connection holds it by then, and reports the extent
-released in its internal result.
+extractor dispatches the RST's event (the silent close). The silent close
+sends the table no op. The extractor registers the snapshot's extent at the
+dispatch and drives it to the reassembly unit in the next cycle
+(``rst_extent_valid``, ``rst_extent``), which adds it to the extent
+allocator's release mask beside the release of an internal result. The
+two never name the same extent, because only the silent close releases an
+extent that an RST left taken. In the same cycle the tracking table forgets
+the extent's known query length. A block without an extent releases
+nothing. A close by RST therefore costs the table no slot beyond the RST's
+own header op, and back-to-back RSTs at ``rcv_nxt`` keep the full header
+rate.
 
 The extent waits because walks of the old connection can still read it. The
 RST's event is dispatched only when no walk of its tracking entry is in
 work, and cells of a walk that has ended are dropped (Extractor), so from
-the dispatch on no read of the old connection is used. The silent close then
-takes at least five cycles to reach the table, and the allocator offers the
-extent again two cycles after its release, so a new owner writes it later
-still. Every close by a delta rests on the same order. The pool indices need
+the dispatch on no read of the old connection is used. The allocator's
+bitmap, group summary and search are registered, so it offers the released
+extent to a header op four cycles after the release at the earliest, and a
+new owner writes it later still. Every close by a delta rests on the same
+order. The pool indices need
 no wait. Only the hole engine reads the old connection's descriptors, and
 each merge that it issues carries the old tag, misses the freed or reopened
 CB and frees nothing, so a descriptor that another connection has taken
@@ -386,7 +394,7 @@ RST's snapshot shows. Every op that lands after it misses the CB, as far as
 the incarnation count reaches (Internal ops): a rollback of a failed entry,
 a merge, a consumption or a close in work. So the header result is the only release
 of the indices that it marks, and the silent close the only release of the
-extent. The RST's event therefore sends the silent close whether it passed
+extent. The RST's event therefore releases the extent whether it passed
 or was voided by an earlier failure, and also when a close of the
 connection is in work. A failure of an earlier segment decided after the
 RST's op changes nothing, so such an RST still ends the connection. Aging reads no free CB, and a reopened CB ages with the new
@@ -765,8 +773,10 @@ looked up by connection index.
 
 Sizing follows from that: at most 16 entries in the verdict queue, 5 in the
 event queue, 5 walks and the 6 places of the descriptor queue, 32 in all.
-Every delta in flight, a silent close's included, holds one of those places
-until its result returns, so no connection is held by a delta alone.
+Every delta in flight holds one of those places until its result returns,
+so no connection is held by a delta alone. A silent close sends no delta,
+but takes a place as well, which leaves once the places ahead of it have
+left.
 An allocation and a walk's write-back take different entries, so both are
 written in the same cycle. A write-back writes only the walk's fields (first
 unconsumed byte, known length, queries served, admitted, closing), and it is
@@ -983,8 +993,8 @@ The rules that keep walks apart and in order are these:
 - A returning delta belongs to the oldest place that waits for one, so
   deltas are pushed in the order of their places. Walks therefore finish one
   a cycle in the order of their write-backs, and an event that pushes a
-  delta at dispatch (a silent close, a split prefix or a FIN without a walk)
-  waits while a place taken at a write-back has no delta yet. Deltas wait in
+  delta at dispatch (a split prefix or a FIN without a walk) waits while a
+  place taken at a write-back has no delta yet. Deltas wait in
   two slots for the table, and a finish or event that needs a delta waits
   while both are full. Descriptors wait for their deltas in a queue of six
   places, and a write-back or event that needs a place waits while it is
@@ -1006,7 +1016,8 @@ A connection closes when:
   the walk: FIN-ACK, ``CLOSE_FIN``;
 - the event carried an in-order FIN: FIN-ACK after the walk, ``CLOSE_FIN``;
 - the event carried an accepted RST, which freed the CB in its header op:
-  nothing is sent, and ``CLOSE_SILENT`` releases the extent (Closes by RST).
+  nothing is sent, no delta is issued, and the extractor returns the extent
+  to the allocator itself (Closes by RST).
 
 A closing connection sends no ACK of its own for that event, and later
 events of it send nothing.

@@ -93,10 +93,19 @@ Runs
        ``rcv_nxt``, after which a new client takes the slot. Apart from its
        750 or so RSTs the traffic meets every full-rate condition, and the
        case fails if ``s_axis_tready`` holds off a beat in any cycle
-       (``FIGURE rst_close_held_cycles``). These three cases apply the rate
-       and the 28-cycle bound of the requirements with no allowance for the
-       RST.
-     - 1, 58, 64, 72, 101, 102
+       (``FIGURE rst_close_held_cycles``). Last, ``rst_close_burst`` opens
+       600 connections by handshake ACKs without data after a core reset
+       and, after 300 idle cycles, closes them with two-beat RST+ACKs at
+       ``rcv_nxt`` back to back. The 1,200 beats must be taken in 1,200
+       cycles (``FIGURE rst_close_burst_cycles`` and
+       ``rst_close_burst_tready_low_cycles``). Each flow then sends a
+       handshake ACK for a new ISN, which must open (``OPENED`` reads
+       1,200), and the first 128 carry 10 bytes, which need every extent
+       free. The case runs again with 10 bytes held in the connections of
+       the first 128 RSTs (``rst_close_burst_held_cycles``). These four
+       cases apply the rate and the 28-cycle bound of the requirements with
+       no allowance for the RST.
+     - 1, 58, 64, 72, 101, 102, 113
    * - ``+test=handshake``
      - SYN-ACK fields on every resolver, with TCP options and a VLAN tag, a
        SYN repeated on an open connection, a bad cookie with a follower and
@@ -308,6 +317,27 @@ From 151cae2, where the table reads an RST's verdict in its first stage,
 all three pass in the whole bench run (``signoff run --only bench``, 16 of
 16): ``rst_latency`` at 28 cycles, ``rst_flood`` in 3,000 cycles and
 ``rst_close_rate`` with no beat held off.
+
+``rst_close_burst`` was added later. It fails on ``1ca578f`` and passes
+from ``d17c863``, where a close by RST sends the table no op (design review
+row 113). The whole bench run passes there (``signoff run --only
+lock,design,bench``, 16 of 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bar
+     - ``1ca578f``
+     - ``d17c863``
+   * - ``rst_close_burst``
+     - 1,200 beats in 1,200 cycles
+     - 1,364 cycles, ``s_axis_tready`` low in 164
+     - 1,200 cycles, never low
+   * - ``rst_close_burst``, 10 bytes held in 128 connections
+     - 1,200 beats in 1,200 cycles
+     - 1,361 cycles, ``s_axis_tready`` low in 161
+     - 1,200 cycles, never low
 
 Every unit bench passes. The table's ``reassembly_worst`` replays the
 sources model's worst trace at the revision's limits of 16 and 32, in which

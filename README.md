@@ -17,7 +17,10 @@ The block is not signed off. The RTL was frozen at eb8e11e with its outline
 (core 265.842 x 372.060 um, die 268.002 x 374.220 um), and a rate revision
 (c55869f) then changed the extractor, the ingress, the cookie unit, the
 table and the verdict queue so that both workload runs reach the full rate.
-The present RTL is that of 516db5a. An RST at `rcv_nxt` frees its
+The present RTL is that of d17c863, which differs from 516db5a, whose
+layout run 25 holds, only in the close by RST: the extractor returns an
+RST's extent to the allocator itself and sends the table no update (design
+review row 113). An RST at `rcv_nxt` frees its
 connection in its own table update, so the flow's next segment can open the
 slot again. The table reads the RST's checksum verdict from the ingress's
 verdict ring two cycles after issue, so a failed RST changes nothing while
@@ -60,7 +63,8 @@ their figures stay below for comparison. Figures name their run
 | | | +16.5 ps at SS and +6.1 ps at FF after the tree, 13,433 hold buffers | run 23 |
 | | | +19.3 ps at SS and +4.6 ps at FF after the tree (12,890 hold buffers); -9.7 ps at FF at global route after repair | run 25 |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f, 2998c91 and 151cae2 |
-| | | 1,500 two-beat RSTs back to back in 3,000 cycles (`rst_flood`), and no beat held off with about 750 closes by RST among full-rate traffic (`rst_close_rate`); back-to-back RSTs that each close a connection hold beats off (1,200 beats in 1,382 cycles), which the interface's conditions exclude (design review row 113) | `+test=latency` at 151cae2 |
+| | | 1,500 two-beat RSTs back to back in 3,000 cycles (`rst_flood`), and no beat held off with about 750 closes by RST among full-rate traffic (`rst_close_rate`) | `+test=latency` at 151cae2 |
+| | | 600 two-beat RSTs back to back that each close a connection, with and without 128 extents held, in 1,200 cycles (`rst_close_burst`; 1,364 and 1,361 cycles on 1ca578f) | `+test=latency` at d17c863 |
 | | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
 | Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open); 28 cycles behind an RST of another flow (`rst_latency`, 160 cases) | `+test=latency`, c55869f, 2998c91 and 151cae2 |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
@@ -205,12 +209,11 @@ their figures stay below for comparison. Figures name their run
   the session, so the ECO reroute, the via caps stage and GDS of an ECO'd
   layout are not measured. The via caps stage ran only on a copy of run
   16's layout.
-- Back-to-back RSTs that each close an open connection hold beats off,
-  because each close sends the table an update of its own (design review
-  row 113, also on cf56bca). The interface allows at most one such close in
-  two consecutive segments. The Murphi stream model has no closes or
-  reopens, so the RST free and the connection tag are not model-checked
-  (row 110). A segment that fails its checksum ahead of an RST at its end
+- The Murphi stream model has no closes or reopens, so the RST free, the
+  connection tag and the extractor's release of an RST's extent are not
+  model-checked (row 110). The RTL of d17c863 has not been synthesized or
+  placed; its second known-length clear by extent adds about 300 generic
+  gates to the extractor's tracking table (Yosys on the module alone). A segment that fails its checksum ahead of an RST at its end
   can still end the connection, an outcome the interface lists (row 95).
 - No layout of the present RTL is routed or signed off, and `make handoff`
   with the views of both modes has not run on it. Run 25's record says how
