@@ -1988,3 +1988,69 @@ statement says unless the row says otherwise.
        signals (516db5a).
      - table unit case ``rst_churn`` (with the hold taken out it fails)
 
+
+Review of the extent release by the extractor
+---------------------------------------------
+
+The fix of row 113, in which the extractor returns an RST's extent to the
+allocator and the close sends the table no op, was reviewed from the
+requirements, the plan and the interface alone. Rows 118 to 121 are the
+findings. The review worked the old connection's walks, deltas, rollbacks,
+merges and aging through the change and found no double release and no
+read of a released extent, and the incarnation bounds unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 118
+     - Connection C holds extent X and its walk stores a known length of
+       40 for X. An RST at ``rcv_nxt`` closes C, and X goes to connection M
+       whose initial sequence number puts its first unconsumed byte on the
+       stored one. The plan said only that a release reported in an
+       internal result clears the store, and did not say when the store is
+       written, so M could start with C's length and never send its query.
+     - moderate as written
+     - The plan states that the store is written in the cycle after the
+       write-back, that both kinds of release clear it, that a clear wins
+       over a write in the same cycle, and that the RST's event is
+       dispatched no earlier than the last walk's write-back. The RTL of
+       ``d17c863`` does this (extractor tracking table).
+     - None. No unit case holds C's walk behind full delta slots and
+       reuses X with a matching first byte.
+   * - 119
+     - 128 extents are held and an RST closes a connection whose walks
+       ended long before. A data segment of another connection arrives
+       four cycles after the RST. The interface freed the extent "once the
+       extractor has ended the connection's walks", which a reference model
+       takes as met, while the block releases it only after the RST's event
+       is dispatched and offers it four cycles later.
+     - minor
+     - The interface says that the extent comes free once the extractor
+       has taken up the RST, and that in between the outcome for such a
+       segment is free. No bound from the RST's last beat is given.
+     - None
+   * - 120
+     - The release of an RST's extent and an internal result's release of
+       another extent land in the same cycle, for example in one group of
+       the allocator's summary. ``rst_close_burst`` has no internal
+       releases.
+     - minor
+     - None in the design. The reassembly bench takes an RST's extent back
+       in the cycle of a table release, but not in the same group nor with
+       every extent taken.
+     - reassembly unit case for the same cycle, partial
+   * - 121
+     - RST closes mixed with walks that carry deltas while all six
+       descriptor places are busy. The silent close still takes a place,
+       which an ACK or retire without a walk does not always do, and no
+       case shows the rate there.
+     - minor
+     - None. ``rst_close_rate`` (closes among full-rate traffic) is the
+       nearest case and passes.
+     - ``+test=latency`` case ``rst_close_rate``, partial

@@ -204,8 +204,12 @@ unconsumed byte:
   data and finds no free extent does not open the connection either. An
   extent is free for another connection once the update that consumes its
   last byte or frees its connection is applied, or, after an RST at
-  ``rcv_nxt``, once the extractor has ended the connection's walks. A data
-  segment that comes before then is dropped as ``NO_EXTENT``.
+  ``rcv_nxt``, once the extractor has ended the connection's walks and
+  taken up the RST. A data segment that comes before then is dropped as
+  ``NO_EXTENT``. The ports show neither point, so a data segment that
+  arrives while the extent of a closed connection is the only one about to
+  come free may be accepted or dropped as ``NO_EXTENT``; the order is
+  free.
 - A checksum failure of a segment other than an RST rolls the connection
   back to the state before the failed segment and drops every later segment of that connection that is still
   waiting for its verdict, and every held range. None of them was

@@ -793,9 +793,13 @@ per extent. A connection that holds part of a query always owns an extent,
 so the store covers every such connection, while the tracking entry is freed
 as soon as no event of the connection is pending. A new tracking entry whose
 first unconsumed byte matches the store starts with the known length, and
-its event's walk issues all the query's visits at once. An extent release
-reported in an internal result clears the store entry, so a new owner of the
-extent never sees it. A change of ``MAX_QUERY_LENGTH`` empties the store,
+its event's walk issues all the query's visits at once. The store is
+written in the cycle after a walk's write-back. An extent release, reported
+in an internal result or made by the extractor for a close by RST, clears
+the store entry, and a clear wins over a write in the same cycle. The
+RST's event is dispatched no earlier than the write-back of the
+connection's last walk, so its clear always follows that walk's write, and
+a new owner of the extent never sees an old length. A change of ``MAX_QUERY_LENGTH`` empties the store,
 because a length found under the old limit can be invalid under the new one.
 
 Events find their tracking entry through a 16-place order queue filled by

@@ -339,6 +339,13 @@ lock,design,bench``, 16 of 16).
      - 1,361 cycles, ``s_axis_tready`` low in 161
      - 1,200 cycles, never low
 
+The extractor unit bench's ``rst_close_run`` sends 24 RSTs at ``rcv_nxt``
+two cycles apart, half of them with an extent, and fails when a close sends
+the table a delta. The same bench checks that each RST's extent is released
+once and never while a walk of its connection is in work, and the
+reassembly bench takes an RST's extent back alone and in the cycle of a
+table release.
+
 Every unit bench passes. The table's ``reassembly_worst`` replays the
 sources model's worst trace at the revision's limits of 16 and 32, in which
 the merge is granted after 83 cycles, as in the model.

@@ -94,7 +94,7 @@ their figures stay below for comparison. Figures name their run
 ### Closed
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
-  (`doc/verification.rst`), design review table with 117 findings
+  (`doc/verification.rst`), design review table with 121 findings
   (`doc/design_review.rst`), integration notes.
 - Python reference model with its tests, and three Murphi models in ten
   runs (`make model`, about 15 minutes), which found three faults in the
