@@ -338,3 +338,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - not run
      - 265.8 x 372.1
      - ``25_back_end.rst``
+   * - 26
+     - 516db5a (verdict read in the table), flow 1ca578f
+     - run 25 repeated to global route, detailed routing of two iterations (with swap), ECO stage without repair (its repair reroute stopped), via caps, final, GDS and hand-off views, none of them checked
+     - -128.9 placed, -46.6 after repair, -102.0 after the tree, -150.8 at global route, -159.7 extracted after routing
+     - -26.63, -0.66, -20.46, -35.53, -38.77
+     - -9.7 FF at global route; -1.4 SS, -19.3 FF extracted after routing
+     - 0
+     - 8,973 router violations
+     - 265.8 x 372.1
+     - ``26_back_end.rst``
