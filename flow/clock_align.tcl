@@ -14,10 +14,15 @@ set block [ord::get_db_block]
 # with no overflow. All 77 nets above the leaves had overflowed in run 16.
 # Level 4 stays on the default rule. In run 24 two of its wide nets kept
 # the alignment stage's global route in overflow for 131 extra iterations
-# (1 h 46 min), until the router dropped their rule itself.
+# (1 h 46 min), until the router dropped their rule itself. The root net
+# (level 0) stays on the default rule too. In run 27 the root of the core
+# tree kept the alignment stage's route in overflow for 50 extra iterations
+# (27 minutes) until the router dropped its rule, and the global route
+# stage that followed was still in overflow after 57 extra iterations when
+# it was stopped. Without the root's rule the alignment route needed 5.
 set wide_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^clknet_(\d+)_.*clock_trunk_} [$net getName] -> level] && $level <= 3} {
+  if {[regexp {^clknet_(\d+)_.*clock_trunk_} [$net getName] -> level] && $level >= 1 && $level <= 3} {
     assign_ndr -ndr clock_wide -net [$net getName]
     incr wide_nets
   }
