@@ -2096,6 +2096,7 @@ module toe_tb;
                       burst_span[0], burst_stalls[0]),
             $sformatf("with 10 bytes held in 128 connections, in %0d cycles, low in %0d",
                       burst_span[1], burst_stalls[1])});
+    fin_close_edges();
   endtask
 
   // Sends one segment that completes no query itself and measures from the cycle in which its
@@ -2384,6 +2385,89 @@ module toe_tb;
     settle();
     check_counters();
     expect_counter(OPENED, 1200, 1200);
+  endtask
+
+  // Closes by FIN without data that the bursts leave out. First a FIN at rcv_nxt with a bad
+  // checksum, which must leave the connection open for its query and a later good FIN. Then
+  // 128 connections each hold 10 bytes of a 40-byte query, so every extent is taken, and a
+  // write of MAX_QUERY_LENGTH makes the block forget the length. Each FIN at rcv_nxt is then
+  // walked and answered with FIN-ACK, and a handshake ACK of each flow with 10 bytes must
+  // open again, which needs every extent back.
+  task automatic fin_close_edges();
+    client kept;
+    client held[EXTENTS];
+    core_restart();
+    kept = sb.add_client(1);
+    void'(kept.add_query(random, 30));
+    handshake(kept);
+    settle();
+    send(sb.segment(kept, 0, 0, FLAG_ACK | FLAG_FIN, .corruption(BAD_CHECKSUM_FIELD)));
+    settle();
+    send(sb.segment(kept, 0, kept.stream.size()));
+    settle();
+    send(sb.segment(kept, kept.stream.size(), kept.stream.size(), FLAG_ACK | FLAG_FIN));
+    settle();
+
+    foreach (held[k]) begin
+      held[k] = sb.add_client(k % 4);
+      void'(held[k].add_query(random, 40));
+      held[k].cookie = sb.expected_cookie(held[k], held[k].isn, sb.key_select);
+      held[k].right_edge = WINDOW;
+      send(sb.segment(held[k], 0, 0));
+    end
+    settle();
+    foreach (held[k]) send(sb.segment(held[k], 0, 10));
+    settle();
+    write_register(REG_MAX_QUERY_LENGTH, 200);
+    sb.max_query_length = 200;
+    foreach (held[k]) send(sb.segment(held[k], 10, 10, FLAG_ACK | FLAG_FIN));
+    settle();
+    foreach (held[k]) begin
+      client renewed = sb.add_same_flow(held[k]);
+      void'(renewed.add_query(random, 40));
+      renewed.cookie = sb.expected_cookie(renewed, renewed.isn, sb.key_select);
+      renewed.right_edge = WINDOW;
+      send(sb.segment(renewed, 0, 10));
+    end
+    settle();
+    check_counters();
+    expect_counter(OPENED, 2 * EXTENTS + 1, 2 * EXTENTS + 1);
+    expect_counter(CLOSED, EXTENTS + 1, EXTENTS + 1);
+    expect_counter(NO_EXTENT, 0, 0);
+    fin_data_close();
+  endtask
+
+  // A FIN with data at rcv_nxt that is not walked closes its connection by an update of its
+  // own, which alone returns the connection's extent. After a core reset the connection takes
+  // the lowest extent with the prefix and 8 bytes of a 40-byte query, and then sends 5 more
+  // bytes with the FIN. Right behind it 24 new flows on the same table bank open back to back
+  // with 10 bytes each, all at stream offset 0, which holds the close's update back. Two of
+  // them would share an extent if the close returned it before its update, and their queries,
+  // completed later, would come out wrong.
+  task automatic fin_data_close();
+    client closing;
+    client opener[24];
+    frame burst[$];
+    core_restart();
+    closing = sb.add_client(0);
+    void'(closing.add_query(random, 40));
+    handshake(closing);
+    settle();
+    send(sb.segment(closing, 0, 10));
+    settle();
+    foreach (opener[j]) begin
+      opener[j] = sb.add_client(j % 4, 0, (int'(closing.index) + 8 * (j + 1)) % 2048);
+      void'(opener[j].add_query(random, 40));
+      opener[j].cookie = sb.expected_cookie(opener[j], opener[j].isn, sb.key_select);
+      opener[j].right_edge = WINDOW;
+    end
+    burst.push_back(sb.segment(closing, 10, 15, FLAG_ACK | FLAG_FIN));
+    foreach (opener[j]) burst.push_back(sb.segment(opener[j], 0, 10));
+    foreach (burst[k]) send(burst[k]);
+    settle();
+    foreach (opener[j]) send(sb.segment(opener[j], 10, opener[j].stream.size()));
+    settle();
+    check_counters();
   endtask
 
   // HANDSHAKE
