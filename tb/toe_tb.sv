@@ -2468,6 +2468,42 @@ module toe_tb;
     foreach (opener[j]) send(sb.segment(opener[j], 10, opener[j].stream.size()));
     settle();
     check_counters();
+    walked_fin_order();
+  endtask
+
+  // Four FINs without data that are walked again after a write of MAX_QUERY_LENGTH, and right
+  // behind them a segment of connection C that completes a 17-byte query, then C's next query.
+  // The walked FINs send no delta. A delta of theirs would return ahead of C's and let C's ACK
+  // leave before C's own delta lands, and C's next segment, applied in between, would then
+  // send the first query again. The next segment comes 4 to 35 idle cycles behind the first,
+  // one try each.
+  task automatic walked_fin_order();
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      client walked[4];
+      client c;
+      foreach (walked[k]) begin
+        walked[k] = sb.add_client(k % 4);
+        void'(walked[k].add_query(random, 40));
+        walked[k].cookie = sb.expected_cookie(walked[k], walked[k].isn, sb.key_select);
+        walked[k].right_edge = WINDOW;
+        send(sb.segment(walked[k], 0, 0));
+      end
+      c = sb.add_client(attempt % 4);
+      repeat (2) void'(c.add_query(random, 17));
+      c.cookie = sb.expected_cookie(c, c.isn, sb.key_select);
+      c.right_edge = WINDOW;
+      send(sb.segment(c, 0, 0));
+      settle();
+      foreach (walked[k]) send(sb.segment(walked[k], 0, 10));
+      settle();
+      sb.max_query_length = attempt % 2 == 0 ? 200 : 254;
+      write_register(REG_MAX_QUERY_LENGTH, sb.max_query_length);
+      foreach (walked[k]) send(sb.segment(walked[k], 10, 10, FLAG_ACK | FLAG_FIN));
+      send(sb.segment(c, 0, c.query_starts[1]));
+      send(sb.segment(c, c.query_starts[1], c.stream.size()), attempt + 4);
+      settle();
+    end
+    check_counters();
   endtask
 
   // HANDSHAKE
