@@ -124,7 +124,15 @@ Runs
        on the same table bank open right behind it with 10 bytes each at
        stream offset 0, which holds that delta back. Their queries,
        completed later, must come out whole. They would not if the close
-       returned its extent before its delta as well.
+       returned its extent before its delta as well. Last,
+       ``walked_fin_order``, 32 tries: four FINs without data that are
+       walked again after a write of ``MAX_QUERY_LENGTH``, right behind
+       them a segment of another connection that completes a 17-byte
+       query, and that connection's next query 4 to 35 idle cycles later.
+       Each query must leave once. A delta sent by a walked FIN would
+       return ahead of the other connection's, let its ACK leave and its
+       tracking entry go before its own delta, and the next segment would
+       send the first query again.
      - 1, 58, 64, 72, 101, 102, 113
    * - ``+test=handshake``
      - SYN-ACK fields on every resolver, with TCP options and a VLAN tag, a
@@ -645,21 +653,24 @@ or above the cells of every pass. The fault then only requests cells that
 hold nothing yet, which should cost bank cycles and change no output, so we
 add no case for it.
 
-A first draw on the close by FIN, before ``fin_data_close`` was written,
-left two survivors in the new lines. One made every close by delta also
-return its extent at its dispatch, and ``fin_data_close`` was added for it: with the fault two of
-its new flows share an extent and a query comes out wrong. The other stays
-open. It holds slot 3's term of the finishing walk's freed flag at 0, so a
-walked FIN that freed its block also sends a delta. That delta misses the
-block, but its return marks the oldest place still waiting for a delta, so
-another connection's descriptor can leave before its own delta returns.
-The connection's tracking entry can then be freed with that delta in
-flight, and a segment of the connection applied before the delta lands
-would have its query sent twice. No run reaches that order yet. The
-assertion in ``toe_extract`` fails on the fault in ``+test=latency``, as a
-copy with it showed, but the draw reads the RTL without assertions. On
-``521444f``, with this survivor and the six above (numbered 11, 20, 32, 91,
-94 and 107 in this draw), the check gives 26 of 30 and 17 of 20.
+The first draws on the close by FIN left two survivors in the new lines,
+and a case was added for each:
+
+- Every close by delta also returning its extent at its dispatch. With it
+  two of the new flows of ``fin_data_close`` share an extent and a query
+  comes out wrong.
+- Slot 3's term of the finishing walk's freed flag held at 0, so a walked
+  FIN that freed its block also sends a delta. That delta misses the block,
+  but its return marks the oldest place still waiting for a delta, so
+  another connection's ACK can leave and free its tracking entry before its
+  own delta lands. With it ``walked_fin_order`` sends a query twice. The
+  assertion in ``toe_extract`` also fails on it, but the draw reads the RTL
+  without assertions, so the case is needed.
+
+On ``521444f`` the check gave 26 of 30 and 17 of 20 with the second one
+left. On ``3da2956``, with both cases, it gives 27 of 30 and 17 of 20, and
+the survivors are the six above, numbered 11, 20, 32, 91, 94 and 107 in
+this draw. Coverage there is 99.87% of lines and 99.52% of branches.
 
 Table pipeline model
 --------------------
