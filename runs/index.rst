@@ -348,3 +348,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - 8,973 router violations
      - 265.8 x 372.1
      - ``26_back_end.rst``
+   * - 27
+     - d17c863 (close by RST), flow 1ca578f to the tree, 267dc51 from the alignment
+     - whole flow from an empty build folder: two detailed-route iterations (with swap), ECO stage without repair, via caps, final, GDS, hand-off views of both modes; sign-off groups in separate runs
+     - -176.2 placed, -85.0 after repair, -67.1 after the tree, -73.1 at global route, -115.2 extracted after routing
+     - -34.82, -1.02, -3.14, -13.21, -15.04
+     - +14.1 SS, +3.8 FF after the tree; -17.1 FF at global route; +2.1 SS, -20.7 FF extracted after routing
+     - 0
+     - 8,522 router violations
+     - 265.8 x 372.1
+     - ``27_back_end.rst``
