@@ -146,32 +146,25 @@ never made up while segments keep coming at that rate.
   in a ring of eight in frame order. A verdict leaves for the verdict queue
   once its op has been accepted by the table, so the pairing of verdicts
   and entries is unchanged. Each header op carries its ring slot
-  (``verdict_slot``), and the ring itself is wired to the table. An RST and
-  a FIN without data free their CB in the header op (Closes by RST, Closes
-  by FIN), and a free decided before the checksum could not be undone once
-  the flow has opened the slot again, so the table reads their verdict from
-  the ring in its first stage. A failed RST changes nothing, and a failed
-  FIN is applied without the free and rolled back like any other segment.
-  A beat reaches the parser one cycle after
+  (``verdict_slot``), and the ring itself is wired to the table. The RST
+  frees its CB in the header op (Closes by RST), and a free decided before
+  the checksum could not be undone once the flow has opened the slot again,
+  so the table reads an RST's verdict from the ring in its first stage, and
+  a failed RST changes nothing. A beat reaches the parser one cycle after
   the port takes it. The verdict can be read from the third cycle after the
   frame's last beat reaches the parser, and the first stage comes two cycles
   after issue, so an RST may issue from the first cycle after that beat. The
   ingress sets ``header_frame_open`` when it loads an op whose own frame's
   last beat has not reached the parser, and clears it with that beat
   (``frame_end``). The table copies the flag at the take into a register
-  beside its entry register, clears it on ``frame_end`` and holds an RST or
-  a FIN without data at issue while it is set, so the hold starts from a
-  local register. The take also registers whether the op is of these two
-  kinds. Only the
+  beside its entry register, clears it on ``frame_end`` and holds an RST at
+  issue while it is set, so the hold starts from a local register. Only the
   newest frame can still be open, so no other frame's beats can set or
   clear the flag. A two-beat RST without a pause reaches the table after
   its last beat, like any other op, and is never held.
   A longer RST is held only while its own beats arrive, and the next frame's
   op cannot come before then, so an RST costs the header path no more than
-  another segment of its length. The same holds for a FIN without data. A
-  FIN with data is never held, because the delay line keeps its payload
-  only for the plan's usual latency (below), and the verdict that its first
-  stage reads is not its own and is ignored. A slot is written again only eight header
+  another segment of its length. A slot is written again only eight header
   ops later, and at most six later ops can have their verdicts written
   before the read (four queue entries, the op register and the table
   entry), so the slot still holds the RST's own verdict when it is read.
@@ -219,10 +212,6 @@ segment that matches a resolver, has ACK set and has SYN clear.
      - RST elsewhere
      - ``SEG_OUTSIDE``, no ACK is ever sent for an RST
    * - open, same tag
-     - FIN at exactly ``rcv_nxt`` without payload, checksum passed
-     - ``SEG_IN_ORDER`` with ``fin`` and ``fin_close`` set; the CB is freed
-       in this op like an RST's (Closes by FIN)
-   * - open, same tag
      - end at or below ``rcv_nxt``, with payload
      - ``SEG_DUPLICATE``, acknowledged again
    * - open, same tag
@@ -246,8 +235,7 @@ segment that matches a resolver, has ACK set and has SYN clear.
 
 A pure ACK (no payload, no FIN) in order changes nothing but the epoch. A FIN
 counts only when the segment's end equals ``rcv_nxt`` after its data, which
-sets ``fin`` in the result. A FIN without payload whose checksum failed is
-applied like a pure ACK with ``fin`` set, and its rollback follows. A segment with payload or FIN, or a pure ACK below ``rcv_nxt`` (a keepalive or window probe), sets ``carried``.
+sets ``fin`` in the result. A segment with payload or FIN, or a pure ACK below ``rcv_nxt`` (a keepalive or window probe), sets ``carried``.
 Every op on a found CB writes the current epoch. ``tracked`` is set for every
 result of kind ``SEG_IN_ORDER``, ``SEG_HOLE``, ``SEG_DUPLICATE`` and
 ``SEG_OUTSIDE`` on a found CB, and for an open, except for an RST whose
@@ -294,7 +282,7 @@ move, so aging can only be the first free. We bound each source in turn:
   behind it. The queue has 16 places, counted from acceptance, and
   ``header_space`` stops the ingress before it fills, so at most 15 header ops
   of the slot pass the table after the failing one. That allows 8 frees (the
-  connection's own RST or FIN, then seven open and close pairs).
+  connection's own RST, then seven open and RST pairs).
 - Delta. Every header result of the slot after the walked event is still
   held when the delta lands: in the verdict queue (16), the event queue (5),
   the one walk of the connection that can be in work before its write-back,
@@ -312,7 +300,7 @@ move, so aging can only be the first free. We bound each source in turn:
   and reaches the second stage 3 cycles after its grant. That is at most
   12 + 5 x 84 + 3 = 435 cycles, or 218 header slots, so 233 header ops of
   the slot. With the first connection closed by a delta meanwhile, they make 116
-  open and close pairs and 117 frees in all.
+  open and RST pairs and 117 frees in all.
 
 The merge sets the bound at 117 frees, and 7 bits (128) is the narrowest
 count above it. The margin of 11 frees is small, but the bound itself is
@@ -378,7 +366,7 @@ and the reassembly unit frees them at once. The extent stays taken, with
 extractor dispatches the RST's event (the silent close). The silent close
 sends the table no op. The extractor registers the snapshot's extent at the
 dispatch and drives it to the reassembly unit in the next cycle
-(``close_extent_valid``, ``close_extent``), which adds it to the extent
+(``rst_extent_valid``, ``rst_extent``), which adds it to the extent
 allocator's release mask beside the release of an internal result. The
 two never name the same extent, because only the silent close releases an
 extent that an RST left taken. In the same cycle the tracking table forgets
@@ -411,56 +399,6 @@ or was voided by an earlier failure, and also when a close of the
 connection is in work. A failure of an earlier segment decided after the
 RST's op changes nothing, so such an RST still ends the connection. Aging reads no free CB, and a reopened CB ages with the new
 connection's own extent and descriptors.
-
-Closes by FIN
--------------
-
-A FIN at ``rcv_nxt`` without payload frees its CB in the header op, as an
-RST does, so that its close sends the table no op and a run of such FINs
-keeps the full header rate. The table reads the FIN's checksum verdict from
-the ring like an RST's (Ingress queues). A failed FIN is applied as before,
-with ``fin`` set and only the epoch written, and is rolled back, so the
-connection stays open. A passing FIN sets ``fin_close`` beside ``fin`` and
-``carried``. It frees the CB with its holes and keeps the extent taken, and
-its snapshot shows the incarnation that it ended, as an RST's does.
-
-The extractor takes the event like that of any FIN, except that it sends no
-delta:
-
-- A FIN that is not walked writes its entry's closing flag at dispatch and
-  takes a place in the descriptor queue already marked returned, so its
-  FIN-ACK (``rcv_nxt + 1``, window 256 minus the bytes held) still leaves
-  after the connection's earlier descriptors. It returns the snapshot's
-  extent to the allocator at the dispatch, through the path of Closes by
-  RST. One byte of a prefix left held gives an RST instead, in the same
-  way.
-- A FIN that finds an unread length prefix (as after a write of
-  ``MAX_QUERY_LENGTH``) is still walked. Its walk sends its queries and
-  returns the extent at its write-back, after which it reads nothing more,
-  and its finish fills the FIN-ACK without a delta. A dispatch that returns
-  an extent is never made in a cycle in which a walk is ready to write
-  back, so the two returns never meet.
-- A FIN event voided by an earlier failure, or one that meets a close of
-  the connection in work, is a silent close. It sends nothing and returns
-  the extent.
-
-From the FIN's header op on the CB is free, also while the FIN-ACK is still
-on its way. A retransmitted FIN or a handshake ACK of the flow opens the
-slot again when its cookie checks, a data segment opens it and then fails
-its cookie, and an RST is counted as ``UNKNOWN``. Every update of the old
-connection decided later (a rollback of an earlier segment, a merge, a
-consumption or a walk's close) carries the old tag and misses the CB, so the
-FIN's event is the only release of the extent and its header result the
-only release of the holes, as for an RST. A failure of an earlier segment
-decided after the FIN's op leaves the connection closed, and the FIN gets
-no FIN-ACK, because the failure voids it.
-
-A FIN with data keeps its close by delta. Its header op issues while its
-payload passes, before its verdict is in the ring, because the delay line
-cannot keep a long payload until the frame's end (Ingress queues). A split
-prefix left by a data segment keeps its ``CLOSE_RESET`` delta for the same
-reason, and one left by a merge keeps it because no header op carries the
-merge. The other closes come from walks.
 
 Table pipeline
 --------------
@@ -836,9 +774,9 @@ looked up by connection index.
 Sizing follows from that: at most 16 entries in the verdict queue, 5 in the
 event queue, 5 walks and the 6 places of the descriptor queue, 32 in all.
 Every delta in flight holds one of those places until its result returns,
-so no connection is held by a delta alone. A silent close and the close of
-a FIN without data send no delta, but take a place as well, which leaves
-once the places ahead of it have left.
+so no connection is held by a delta alone. A silent close sends no delta,
+but takes a place as well, which leaves once the places ahead of it have
+left.
 An allocation and a walk's write-back take different entries, so both are
 written in the same cycle. A write-back writes only the walk's fields (first
 unconsumed byte, known length, queries served, admitted, closing), and it is
@@ -1059,8 +997,8 @@ The rules that keep walks apart and in order are these:
 - A returning delta belongs to the oldest place that waits for one, so
   deltas are pushed in the order of their places. Walks therefore finish one
   a cycle in the order of their write-backs, and an event that pushes a
-  delta at dispatch (a split prefix or a FIN with data, without a walk)
-  waits while a place taken at a write-back has no delta yet. Deltas wait in
+  delta at dispatch (a split prefix or a FIN without a walk) waits while a
+  place taken at a write-back has no delta yet. Deltas wait in
   two slots for the table, and a finish or event that needs a delta waits
   while both are full. Descriptors wait for their deltas in a queue of six
   places, and a write-back or event that needs a place waits while it is
@@ -1080,12 +1018,7 @@ A connection closes when:
   (ECO A changes this);
 - the configured number of queries has been sent, or had been sent before
   the walk: FIN-ACK, ``CLOSE_FIN``;
-- the event carried an in-order FIN with data: FIN-ACK after the walk,
-  ``CLOSE_FIN``;
-- the event carried an in-order FIN without data, which freed the CB in its
-  header op: FIN-ACK after the walk (or RST for a split prefix), no delta
-  is issued, and the extractor returns the extent to the allocator itself
-  (Closes by FIN);
+- the event carried an in-order FIN: FIN-ACK after the walk, ``CLOSE_FIN``;
 - the event carried an accepted RST, which freed the CB in its header op:
   nothing is sent, no delta is issued, and the extractor returns the extent
   to the allocator itself (Closes by RST).

@@ -48,10 +48,6 @@ Bench structure
   test tries.
 - A run ends by waiting until every expected output has been seen and the
   outputs stay quiet, then reads all 16 counters over AHB.
-- ``toe_extract`` asserts that a block that its FIN freed never takes a
-  delta, and every run checks it. Such a delta misses the block, but its
-  return can let a descriptor of another connection leave before that
-  connection's own delta has returned.
 
 Every run has a watchdog. A run prints ``BENCH PASS`` as its last line, or
 ``BENCH FAIL`` with the first mismatch.
@@ -106,33 +102,9 @@ Runs
        handshake ACK for a new ISN, which must open (``OPENED`` reads
        1,200), and the first 128 carry 10 bytes, which need every extent
        free. The case runs again with 10 bytes held in the connections of
-       the first 128 RSTs (``rst_close_burst_held_cycles``).
-       ``fin_close_burst`` is the same with two-beat FIN+ACKs at
-       ``rcv_nxt`` without data (``FIGURE fin_close_burst_cycles`` and the
-       others of the same form). Each FIN-ACK is checked and ``CLOSED``
-       must read 600. These cases apply the rate and the 28-cycle bound of
-       the requirements with no allowance for the RST or FIN. Last,
-       ``fin_close_edges``: a FIN at ``rcv_nxt`` with a bad checksum field
-       must leave its connection open for its query and a later FIN, and
-       128 connections that hold 10 bytes of a 40-byte query each, after a
-       write of ``MAX_QUERY_LENGTH``, get FIN-ACKs for FINs without data
-       that are walked again. A handshake ACK with 10 bytes of each flow
-       must then open, which needs every extent back. Then
-       ``fin_data_close``: after a core reset a connection that holds the
-       prefix and 8 bytes of a 40-byte query in the lowest extent sends 5
-       more bytes with a FIN, which closes it by a delta, and 24 new flows
-       on the same table bank open right behind it with 10 bytes each at
-       stream offset 0, which holds that delta back. Their queries,
-       completed later, must come out whole. They would not if the close
-       returned its extent before its delta as well. Last,
-       ``walked_fin_order``, 32 tries: four FINs without data that are
-       walked again after a write of ``MAX_QUERY_LENGTH``, right behind
-       them a segment of another connection that completes a 17-byte
-       query, and that connection's next query 4 to 35 idle cycles later.
-       Each query must leave once. A delta sent by a walked FIN would
-       return ahead of the other connection's, let its ACK leave and its
-       tracking entry go before its own delta, and the next segment would
-       send the first query again.
+       the first 128 RSTs (``rst_close_burst_held_cycles``). These four
+       cases apply the rate and the 28-cycle bound of the requirements with
+       no allowance for the RST.
      - 1, 58, 64, 72, 101, 102, 113
    * - ``+test=handshake``
      - SYN-ACK fields on every resolver, with TCP options and a VLAN tag, a
@@ -374,49 +346,9 @@ once and never while a walk of its connection is in work, and the
 reassembly bench takes an RST's extent back alone and in the cycle of a
 table release.
 
-``fin_close_burst`` fails in the same way on ``9dfad05`` (RTL ``0814703``),
-where a FIN without data at ``rcv_nxt`` still closes its connection with a
-delta, and passes from ``521444f``, where the FIN frees the CB in its own
-header op. Every FIN-ACK was right on both. The figures are from
-``+test=latency`` (seed 1) on each commit, and the other figures of that
-run are unchanged. At ``521444f`` the whole run passes (``signoff run
---only lock,design,bench,coverage,mutants``, 16 of 16).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Bar
-     - ``9dfad05``
-     - ``521444f``
-   * - ``fin_close_burst``
-     - 1,200 beats in 1,200 cycles
-     - 1,362 cycles, ``s_axis_tready`` low in 162
-     - 1,200 cycles, never low
-   * - ``fin_close_burst``, 10 bytes held in 128 connections
-     - 1,200 beats in 1,200 cycles
-     - 1,370 cycles, ``s_axis_tready`` low in 170
-     - 1,200 cycles, never low
-
 Every unit bench passes. The table's ``reassembly_worst`` replays the
 sources model's worst trace at the revision's limits of 16 and 32, in which
-the merge is granted after 83 cycles, as in the model. The table's
-``rst_churn`` runs also make one in ten other header ops a FIN without data
-at ``rcv_nxt``, a quarter of them with a failed checksum, and check the
-free, the snapshot and the returned extents and descriptors. Four cases of
-the extractor bench cover the close by FIN:
-
-- ``fin_close_run``: 24 connections closed by FINs alone two cycles apart,
-  half of them holding 10 bytes of a known 40-byte query. No delta may be
-  sent, no event held off, and each extent must come back once. A copy
-  whose dispatch sends the delta again fails with 24 deltas.
-- ``fin_close_walked_data`` and ``fin_close_walked``: eight connections hold
-  10 bytes, a new length limit makes the extractor forget the length, and
-  each FIN alone is walked. The walk must return the extent at its
-  write-back and send no delta. A copy whose walk sends it fails with 8.
-- ``fin_after_limit``: a FIN alone right behind the segment that sends the
-  last allowed query meets that close in work, and its event must return
-  the extent and send nothing.
+the merge is granted after 83 cycles, as in the model.
 
 Coverage
 --------
@@ -659,25 +591,6 @@ run fails on seeds 1 to 5. We take it that sign-off's copy holds a value at
 or above the cells of every pass. The fault then only requests cells that
 hold nothing yet, which should cost bank cycles and change no output, so we
 add no case for it.
-
-The first draws on the close by FIN left two survivors in the new lines,
-and a case was added for each:
-
-- Every close by delta also returning its extent at its dispatch. With it
-  two of the new flows of ``fin_data_close`` share an extent and a query
-  comes out wrong.
-- Slot 3's term of the finishing walk's freed flag held at 0, so a walked
-  FIN that freed its block also sends a delta. That delta misses the block,
-  but its return marks the oldest place still waiting for a delta, so
-  another connection's ACK can leave and free its tracking entry before its
-  own delta lands. With it ``walked_fin_order`` sends a query twice. The
-  assertion in ``toe_extract`` also fails on it, but the draw reads the RTL
-  without assertions, so the case is needed.
-
-On ``521444f`` the check gave 26 of 30 and 17 of 20 with the second one
-left. On ``3da2956``, with both cases, it gives 27 of 30 and 17 of 20, and
-the survivors are the six above, numbered 11, 20, 32, 91, 94 and 107 in
-this draw. Coverage there is 99.87% of lines and 99.52% of branches.
 
 Table pipeline model
 --------------------

@@ -155,8 +155,8 @@ module toe
   logic extent_available;
   extent_t extent_next;
   logic extent_take;
-  logic close_extent_valid;
-  extent_t close_extent;
+  logic rst_extent_valid;
+  extent_t rst_extent;
   logic hole_available;
   hole_index_t hole_next;
   logic hole_take;
@@ -332,8 +332,8 @@ module toe
     .extent_available(extent_available),
     .extent_next(extent_next),
     .extent_take(extent_take),
-    .close_extent_valid(close_extent_valid),
-    .close_extent(close_extent),
+    .rst_extent_valid(rst_extent_valid),
+    .rst_extent(rst_extent),
     .hole_available(hole_available),
     .hole_next(hole_next),
     .hole_take(hole_take),
@@ -377,8 +377,8 @@ module toe
     .delta_valid(delta_valid),
     .delta_ready(delta_ready),
     .delta_op(delta_op),
-    .close_extent_valid(close_extent_valid),
-    .close_extent(close_extent),
+    .rst_extent_valid(rst_extent_valid),
+    .rst_extent(rst_extent),
     .reader_request(reader_request),
     .reader_grant(reader_grant),
     .reader_row(reader_row),

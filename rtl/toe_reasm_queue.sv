@@ -64,7 +64,6 @@ module toe_reasm_queue
     logic opened;
     logic fin;
     logic rst;
-    logic fin_close;
     logic carried;
     logic merge;
     logic trigger;                               // a pass starts the hole engine
@@ -178,7 +177,6 @@ module toe_reasm_queue
     header_entry.opened = result.opened;
     header_entry.fin = result.fin;
     header_entry.rst = result.rst;
-    header_entry.fin_close = result.fin_close;
     header_entry.carried = result.carried;
     header_entry.merge = 1'b0;
     header_entry.trigger = (result.kind == SEG_IN_ORDER) && (result.after.rcv_nxt != result.rcv_before) && (result.after.hole_count != '0);
@@ -195,7 +193,6 @@ module toe_reasm_queue
     merged_entry.opened = 1'b0;
     merged_entry.fin = 1'b0;
     merged_entry.rst = 1'b0;
-    merged_entry.fin_close = 1'b0;
     merged_entry.carried = 1'b1;
     merged_entry.merge = 1'b1;
     merged_entry.trigger = internal_result.after.hole_count != '0;
@@ -466,7 +463,6 @@ module toe_reasm_queue
     event_out.opened = head_entry.opened;
     event_out.fin = head_entry.fin;
     event_out.rst = head_entry.rst;
-    event_out.fin_close = head_entry.fin_close;
     event_out.carried = head_entry.carried;
     event_out.tracked = head_entry.tracked;
     event_out.after = head_entry.after;

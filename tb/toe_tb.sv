@@ -2082,21 +2082,13 @@ module toe_tb;
     rst_latency();
     rst_flood();
     rst_close_rate();
-    close_burst(FLAG_RST, 0, burst_span[0], burst_stalls[0]);
-    close_burst(FLAG_RST, 10, burst_span[1], burst_stalls[1]);
+    rst_close_burst(0, burst_span[0], burst_stalls[0]);
+    rst_close_burst(10, burst_span[1], burst_stalls[1]);
     if (burst_span[0] != 1200 || burst_stalls[0] != 0 || burst_span[1] != 1200 || burst_stalls[1] != 0)
       fail({$sformatf("rst_close_burst: 1,200 beats taken in %0d cycles, s_axis_tready low in %0d; ",
                       burst_span[0], burst_stalls[0]),
             $sformatf("with 10 bytes held in 128 connections, in %0d cycles, low in %0d",
                       burst_span[1], burst_stalls[1])});
-    close_burst(FLAG_FIN, 0, burst_span[0], burst_stalls[0]);
-    close_burst(FLAG_FIN, 10, burst_span[1], burst_stalls[1]);
-    if (burst_span[0] != 1200 || burst_stalls[0] != 0 || burst_span[1] != 1200 || burst_stalls[1] != 0)
-      fail({$sformatf("fin_close_burst: 1,200 beats taken in %0d cycles, s_axis_tready low in %0d; ",
-                      burst_span[0], burst_stalls[0]),
-            $sformatf("with 10 bytes held in 128 connections, in %0d cycles, low in %0d",
-                      burst_span[1], burst_stalls[1])});
-    fin_close_edges();
   endtask
 
   // Sends one segment that completes no query itself and measures from the cycle in which its
@@ -2328,19 +2320,17 @@ module toe_tb;
                      stalls, beats, closes, span));
   endtask
 
-  // 600 connections, opened by handshake ACKs without data, are closed by two-beat RST+ACKs
-  // or FIN+ACKs at rcv_nxt, queued at once after 300 idle cycles, so that frame k is offered
-  // in the cycles 2k and 2k + 1 after the first. With held bytes, the connections of the
-  // first 128 closes take every extent beforehand, each with the prefix and 8 bytes of a
-  // 40-byte query. The caller checks that the 1,200 beats are taken in 1,200 cycles. The
-  // scoreboard checks each FIN-ACK and the CLOSED count. Each flow then sends a handshake ACK
-  // for a new ISN, which must find its slot free and open, and the first 128 of them carry
-  // 10 bytes, which need every extent free again.
-  task automatic close_burst(logic [7:0] flag, int held, output longint span, output int stalls);
+  // 600 connections, opened by handshake ACKs without data, are closed by two-beat RST+ACKs at
+  // rcv_nxt, queued at once after 300 idle cycles, so that frame k is offered in the cycles
+  // 2k and 2k + 1 after the first. With held bytes, the connections of the first 128 RSTs
+  // take every extent beforehand, each with the prefix and 8 bytes of a 40-byte query. The
+  // caller checks that the 1,200 beats are taken in 1,200 cycles. Each flow then sends a
+  // handshake ACK for a new ISN, which must find its slot free and open, and the first 128 of
+  // them carry 10 bytes, which need every extent free again.
+  task automatic rst_close_burst(int held, output longint span, output int stalls);
     client opened[$];
     frame burst[$];
-    string variant = flag == FLAG_FIN ? "fin_close_burst" : "rst_close_burst";
-    if (held != 0) variant = {variant, "_held"};
+    string variant = held != 0 ? "rst_close_burst_held" : "rst_close_burst";
     core_restart();
     for (int k = 0; k < 600; k++) begin
       client c = sb.add_client(k % 4);
@@ -2363,7 +2353,7 @@ module toe_tb;
     // the burst
     wait_clk(300);
     foreach (opened[k])
-      burst.push_back(sb.segment(opened[k], opened[k].sent, opened[k].sent, FLAG_ACK | flag));
+      burst.push_back(sb.segment(opened[k], opened[k].sent, opened[k].sent, FLAG_ACK | FLAG_RST));
     stalls = ingress_stalls;
     foreach (burst[k]) send(burst[k]);
     while (burst[$].last_taken < 0) @(posedge clk);
@@ -2372,7 +2362,6 @@ module toe_tb;
     $display("FIGURE %s_cycles %0d", variant, span);
     $display("FIGURE %s_tready_low_cycles %0d", variant, stalls);
     settle();
-    if (flag == FLAG_FIN) expect_counter(CLOSED, 600, 600);
 
     // every slot and extent free again
     foreach (opened[k]) begin
@@ -2385,125 +2374,6 @@ module toe_tb;
     settle();
     check_counters();
     expect_counter(OPENED, 1200, 1200);
-  endtask
-
-  // Closes by FIN without data that the bursts leave out. First a FIN at rcv_nxt with a bad
-  // checksum, which must leave the connection open for its query and a later good FIN. Then
-  // 128 connections each hold 10 bytes of a 40-byte query, so every extent is taken, and a
-  // write of MAX_QUERY_LENGTH makes the block forget the length. Each FIN at rcv_nxt is then
-  // walked and answered with FIN-ACK, and a handshake ACK of each flow with 10 bytes must
-  // open again, which needs every extent back.
-  task automatic fin_close_edges();
-    client kept;
-    client held[EXTENTS];
-    core_restart();
-    kept = sb.add_client(1);
-    void'(kept.add_query(random, 30));
-    handshake(kept);
-    settle();
-    send(sb.segment(kept, 0, 0, FLAG_ACK | FLAG_FIN, .corruption(BAD_CHECKSUM_FIELD)));
-    settle();
-    send(sb.segment(kept, 0, kept.stream.size()));
-    settle();
-    send(sb.segment(kept, kept.stream.size(), kept.stream.size(), FLAG_ACK | FLAG_FIN));
-    settle();
-
-    foreach (held[k]) begin
-      held[k] = sb.add_client(k % 4);
-      void'(held[k].add_query(random, 40));
-      held[k].cookie = sb.expected_cookie(held[k], held[k].isn, sb.key_select);
-      held[k].right_edge = WINDOW;
-      send(sb.segment(held[k], 0, 0));
-    end
-    settle();
-    foreach (held[k]) send(sb.segment(held[k], 0, 10));
-    settle();
-    write_register(REG_MAX_QUERY_LENGTH, 200);
-    sb.max_query_length = 200;
-    foreach (held[k]) send(sb.segment(held[k], 10, 10, FLAG_ACK | FLAG_FIN));
-    settle();
-    foreach (held[k]) begin
-      client renewed = sb.add_same_flow(held[k]);
-      void'(renewed.add_query(random, 40));
-      renewed.cookie = sb.expected_cookie(renewed, renewed.isn, sb.key_select);
-      renewed.right_edge = WINDOW;
-      send(sb.segment(renewed, 0, 10));
-    end
-    settle();
-    check_counters();
-    expect_counter(OPENED, 2 * EXTENTS + 1, 2 * EXTENTS + 1);
-    expect_counter(CLOSED, EXTENTS + 1, EXTENTS + 1);
-    expect_counter(NO_EXTENT, 0, 0);
-    fin_data_close();
-  endtask
-
-  // A FIN with data at rcv_nxt that is not walked closes its connection by an update of its
-  // own, which alone returns the connection's extent. After a core reset the connection takes
-  // the lowest extent with the prefix and 8 bytes of a 40-byte query, and then sends 5 more
-  // bytes with the FIN. Right behind it 24 new flows on the same table bank open back to back
-  // with 10 bytes each, all at stream offset 0, which holds the close's update back. Two of
-  // them would share an extent if the close returned it before its update, and their queries,
-  // completed later, would come out wrong.
-  task automatic fin_data_close();
-    client closing;
-    client opener[24];
-    frame burst[$];
-    core_restart();
-    closing = sb.add_client(0);
-    void'(closing.add_query(random, 40));
-    handshake(closing);
-    settle();
-    send(sb.segment(closing, 0, 10));
-    settle();
-    foreach (opener[j]) begin
-      opener[j] = sb.add_client(j % 4, 0, (int'(closing.index) + 8 * (j + 1)) % 2048);
-      void'(opener[j].add_query(random, 40));
-      opener[j].cookie = sb.expected_cookie(opener[j], opener[j].isn, sb.key_select);
-      opener[j].right_edge = WINDOW;
-    end
-    burst.push_back(sb.segment(closing, 10, 15, FLAG_ACK | FLAG_FIN));
-    foreach (opener[j]) burst.push_back(sb.segment(opener[j], 0, 10));
-    foreach (burst[k]) send(burst[k]);
-    settle();
-    foreach (opener[j]) send(sb.segment(opener[j], 10, opener[j].stream.size()));
-    settle();
-    check_counters();
-    walked_fin_order();
-  endtask
-
-  // Four FINs without data that are walked again after a write of MAX_QUERY_LENGTH, and right
-  // behind them a segment of connection C that completes a 17-byte query, then C's next query.
-  // The walked FINs send no delta. A delta of theirs would return ahead of C's and let C's ACK
-  // leave before C's own delta lands, and C's next segment, applied in between, would then
-  // send the first query again. The next segment comes 4 to 35 idle cycles behind the first,
-  // one try each.
-  task automatic walked_fin_order();
-    for (int attempt = 0; attempt < 32; attempt++) begin
-      client walked[4];
-      client c;
-      foreach (walked[k]) begin
-        walked[k] = sb.add_client(k % 4);
-        void'(walked[k].add_query(random, 40));
-        walked[k].cookie = sb.expected_cookie(walked[k], walked[k].isn, sb.key_select);
-        walked[k].right_edge = WINDOW;
-        send(sb.segment(walked[k], 0, 0));
-      end
-      c = sb.add_client(attempt % 4);
-      repeat (2) void'(c.add_query(random, 17));
-      c.cookie = sb.expected_cookie(c, c.isn, sb.key_select);
-      c.right_edge = WINDOW;
-      send(sb.segment(c, 0, 0));
-      settle();
-      foreach (walked[k]) send(sb.segment(walked[k], 0, 10));
-      settle();
-      sb.max_query_length = attempt % 2 == 0 ? 200 : 254;
-      write_register(REG_MAX_QUERY_LENGTH, sb.max_query_length);
-      foreach (walked[k]) send(sb.segment(walked[k], 10, 10, FLAG_ACK | FLAG_FIN));
-      send(sb.segment(c, 0, c.query_starts[1]));
-      send(sb.segment(c, c.query_starts[1], c.stream.size()), attempt + 4);
-      settle();
-    end
-    check_counters();
   endtask
 
   // HANDSHAKE
