@@ -2082,10 +2082,17 @@ module toe_tb;
     rst_latency();
     rst_flood();
     rst_close_rate();
-    rst_close_burst(0, burst_span[0], burst_stalls[0]);
-    rst_close_burst(10, burst_span[1], burst_stalls[1]);
+    close_burst(FLAG_RST, 0, burst_span[0], burst_stalls[0]);
+    close_burst(FLAG_RST, 10, burst_span[1], burst_stalls[1]);
     if (burst_span[0] != 1200 || burst_stalls[0] != 0 || burst_span[1] != 1200 || burst_stalls[1] != 0)
       fail({$sformatf("rst_close_burst: 1,200 beats taken in %0d cycles, s_axis_tready low in %0d; ",
+                      burst_span[0], burst_stalls[0]),
+            $sformatf("with 10 bytes held in 128 connections, in %0d cycles, low in %0d",
+                      burst_span[1], burst_stalls[1])});
+    close_burst(FLAG_FIN, 0, burst_span[0], burst_stalls[0]);
+    close_burst(FLAG_FIN, 10, burst_span[1], burst_stalls[1]);
+    if (burst_span[0] != 1200 || burst_stalls[0] != 0 || burst_span[1] != 1200 || burst_stalls[1] != 0)
+      fail({$sformatf("fin_close_burst: 1,200 beats taken in %0d cycles, s_axis_tready low in %0d; ",
                       burst_span[0], burst_stalls[0]),
             $sformatf("with 10 bytes held in 128 connections, in %0d cycles, low in %0d",
                       burst_span[1], burst_stalls[1])});
@@ -2320,17 +2327,19 @@ module toe_tb;
                      stalls, beats, closes, span));
   endtask
 
-  // 600 connections, opened by handshake ACKs without data, are closed by two-beat RST+ACKs at
-  // rcv_nxt, queued at once after 300 idle cycles, so that frame k is offered in the cycles
-  // 2k and 2k + 1 after the first. With held bytes, the connections of the first 128 RSTs
-  // take every extent beforehand, each with the prefix and 8 bytes of a 40-byte query. The
-  // caller checks that the 1,200 beats are taken in 1,200 cycles. Each flow then sends a
-  // handshake ACK for a new ISN, which must find its slot free and open, and the first 128 of
-  // them carry 10 bytes, which need every extent free again.
-  task automatic rst_close_burst(int held, output longint span, output int stalls);
+  // 600 connections, opened by handshake ACKs without data, are closed by two-beat RST+ACKs
+  // or FIN+ACKs at rcv_nxt, queued at once after 300 idle cycles, so that frame k is offered
+  // in the cycles 2k and 2k + 1 after the first. With held bytes, the connections of the
+  // first 128 closes take every extent beforehand, each with the prefix and 8 bytes of a
+  // 40-byte query. The caller checks that the 1,200 beats are taken in 1,200 cycles. The
+  // scoreboard checks each FIN-ACK and the CLOSED count. Each flow then sends a handshake ACK
+  // for a new ISN, which must find its slot free and open, and the first 128 of them carry
+  // 10 bytes, which need every extent free again.
+  task automatic close_burst(logic [7:0] flag, int held, output longint span, output int stalls);
     client opened[$];
     frame burst[$];
-    string variant = held != 0 ? "rst_close_burst_held" : "rst_close_burst";
+    string variant = flag == FLAG_FIN ? "fin_close_burst" : "rst_close_burst";
+    if (held != 0) variant = {variant, "_held"};
     core_restart();
     for (int k = 0; k < 600; k++) begin
       client c = sb.add_client(k % 4);
@@ -2353,7 +2362,7 @@ module toe_tb;
     // the burst
     wait_clk(300);
     foreach (opened[k])
-      burst.push_back(sb.segment(opened[k], opened[k].sent, opened[k].sent, FLAG_ACK | FLAG_RST));
+      burst.push_back(sb.segment(opened[k], opened[k].sent, opened[k].sent, FLAG_ACK | flag));
     stalls = ingress_stalls;
     foreach (burst[k]) send(burst[k]);
     while (burst[$].last_taken < 0) @(posedge clk);
@@ -2362,6 +2371,7 @@ module toe_tb;
     $display("FIGURE %s_cycles %0d", variant, span);
     $display("FIGURE %s_tready_low_cycles %0d", variant, stalls);
     settle();
+    if (flag == FLAG_FIN) expect_counter(CLOSED, 600, 600);
 
     // every slot and extent free again
     foreach (opened[k]) begin
