@@ -4447,6 +4447,136 @@ module toe_tb;
     check_counters();
   endtask
 
+  // REVIEW CASES OF THE CLOSE BY FIN
+  // Connections opened without data, each closed by a two-beat FIN that carries bytes 0 to 5
+  // of its first query (the prefix and four bytes), back to back. Each FIN brings a prefix that
+  // no walk has read, so it costs 1.4 request cycles and a walk time of 9, which the rate
+  // conditions allow. Its close still goes to the table as a delta.
+  task automatic review_fin_data_burst(int count, bit fin);
+    client opened[$];
+    frame burst[$];
+    int stalls;
+    longint span;
+    configure();
+    for (int k = 0; k < count; k++) begin
+      client c = sb.add_client(k % 4);
+      void'(c.add_query(random, 40));
+      c.cookie = sb.expected_cookie(c, c.isn, sb.key_select);
+      c.right_edge = WINDOW;
+      opened.push_back(c);
+      send(sb.segment(c, 0, 0));
+    end
+    settle();
+    wait_clk(300);
+    foreach (opened[k])
+      burst.push_back(sb.segment(opened[k], 0, 6, fin ? FLAG_ACK | FLAG_FIN : FLAG_ACK));
+    stalls = ingress_stalls;
+    foreach (burst[k]) send(burst[k]);
+    while (burst[$].last_taken < 0) @(posedge clk);
+    stalls = ingress_stalls - stalls;
+    span = burst[$].last_taken - burst[0].first_taken + 1;
+    $display("FIGURE review_fin_data_burst_%0d_%0d_cycles %0d", fin, count, span);
+    $display("FIGURE review_fin_data_burst_%0d_%0d_tready_low_cycles %0d", fin, count, stalls);
+    settle();
+    check_counters();
+    if (span != 2 * count)
+      fail($sformatf("fin_data_burst: %0d beats taken in %0d cycles, s_axis_tready low in %0d",
+                     2 * count, span, stalls));
+  endtask
+
+  // A segment that completes a query fails its checksum and the FIN without data at its end
+  // follows at once. Neither is acknowledged, so the client sends both again, and the query
+  // must then be served and the FIN answered.
+  task automatic review_fin_rollback();
+    configure();
+    for (int k = 0; k < 4; k++) begin
+      client c = sb.add_client(k);
+      void'(c.add_query(random, 30));
+      handshake(c);
+      settle();
+      send(sb.segment(c, 0, 10));
+      settle();
+      send(sb.segment(c, 10, c.stream.size(), .corruption(BAD_CHECKSUM_FIELD)));
+      send(sb.segment(c, c.stream.size(), c.stream.size(), FLAG_ACK | FLAG_FIN, .voided(1)));
+      settle();
+      send(sb.segment(c, 10, c.stream.size()));
+      send(sb.segment(c, c.stream.size(), c.stream.size(), FLAG_ACK | FLAG_FIN));
+      settle();
+    end
+    check_counters();
+  endtask
+
+  // FINs without data longer than two beats (TCP options, with and without a VLAN tag) or
+  // with a pause between their two beats, each right ahead of a segment of another idle
+  // connection that completes one query; then 600 three-beat FINs back to back.
+  task automatic review_fin_long();
+    client target[64];
+    client other[64];
+    client opened[$];
+    frame burst[$];
+    longint worst = -1;
+    int stalls;
+    longint span;
+    configure();
+    foreach (target[k]) begin
+      target[k] = sb.add_client(k % 4, lane_alignment(k % 32, 2));
+      void'(target[k].add_query(random, k % 2 == 0 ? 17 : 33));
+      other[k] = sb.add_client((k + 1) % 4);
+      void'(other[k].add_query(random, 20));
+      other[k].cookie = sb.expected_cookie(other[k], other[k].isn, sb.key_select);
+      other[k].right_edge = WINDOW;
+      send(sb.syn(target[k]));
+    end
+    settle();
+    foreach (target[k]) begin
+      send(sb.segment(target[k], 0, 0));
+      send(sb.segment(other[k], 0, 0));
+    end
+    settle();
+    foreach (target[k]) begin
+      frame close_segment;
+      frame query_segment;
+      while (cycle % 2 != (k + k / 32) % 2) @(negedge clk);
+      case (k % 4)
+        0: close_segment = sb.segment(other[k], 0, 0, FLAG_ACK | FLAG_FIN, .options(12));
+        1: close_segment = sb.segment(other[k], 0, 0, FLAG_ACK | FLAG_FIN, .options(8), .vlan(1));
+        2: close_segment = sb.segment(other[k], 0, 0, FLAG_ACK | FLAG_FIN, .options(40), .vlan(1));
+        default: close_segment = sb.segment(other[k], 0, 0, FLAG_ACK | FLAG_FIN);
+      endcase
+      query_segment = sb.segment(target[k], 0, target[k].stream.size());
+      send(close_segment, 0, k % 4 == 3 ? 1 : 0);
+      send(query_segment);
+      settle();
+      if (query_segment.completes[0].latency > worst) worst = query_segment.completes[0].latency;
+    end
+    check_counters();
+    $display("FIGURE review_fin_long_latency_cycles %0d", worst);
+
+    for (int k = 0; k < 600; k++) begin
+      client c = sb.add_client(k % 4);
+      void'(c.add_query(random, 40));
+      c.cookie = sb.expected_cookie(c, c.isn, sb.key_select);
+      c.right_edge = WINDOW;
+      opened.push_back(c);
+      send(sb.segment(c, 0, 0));
+    end
+    settle();
+    wait_clk(300);
+    foreach (opened[k])
+      burst.push_back(sb.segment(opened[k], 0, 0, FLAG_ACK | FLAG_FIN, .options(12)));
+    stalls = ingress_stalls;
+    foreach (burst[k]) send(burst[k]);
+    while (burst[$].last_taken < 0) @(posedge clk);
+    stalls = ingress_stalls - stalls;
+    span = burst[$].last_taken - burst[0].first_taken + 1;
+    $display("FIGURE review_fin_long_burst_cycles %0d", span);
+    $display("FIGURE review_fin_long_burst_tready_low_cycles %0d", stalls);
+    settle();
+    check_counters();
+    if (worst > 28 || span != 1800)
+      fail($sformatf("fin_long: latency %0d cycles; 1,800 beats taken in %0d cycles", worst, span));
+  endtask
+
   // MAIN
   initial begin
     int clk_ps;
@@ -4489,6 +4619,11 @@ module toe_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "limits": test_limits();
+      "review_fin_data_burst": review_fin_data_burst(600, 1);
+      "review_fin_data_burst_128": review_fin_data_burst(128, 1);
+      "review_data_burst_128": review_fin_data_burst(128, 0);
+      "review_fin_rollback": review_fin_rollback();
+      "review_fin_long": review_fin_long();
       default: fail({"unknown test ", test_name});
     endcase
     settle();
