@@ -4577,6 +4577,43 @@ module toe_tb;
       fail($sformatf("fin_long: latency %0d cycles; 1,800 beats taken in %0d cycles", worst, span));
   endtask
 
+  // 128 connections each hold the prefix and 7 bytes of a 17-byte query, and then send the
+  // other 10 bytes in two-beat segments back to back, with or without FIN. Each walk knows its
+  // length, sends one query and costs 1.4 request cycles and a walk time of 9. Each sends one
+  // delta, for its consumption or its close.
+  task automatic review_query_burst(bit fin);
+    client held[EXTENTS];
+    frame burst[$];
+    int stalls;
+    longint span;
+    configure();
+    foreach (held[k]) begin
+      held[k] = sb.add_client(k % 4);
+      void'(held[k].add_query(random, 17));
+      held[k].cookie = sb.expected_cookie(held[k], held[k].isn, sb.key_select);
+      held[k].right_edge = WINDOW;
+      send(sb.segment(held[k], 0, 0));
+    end
+    settle();
+    foreach (held[k]) send(sb.segment(held[k], 0, 9));
+    settle();
+    wait_clk(300);
+    foreach (held[k])
+      burst.push_back(sb.segment(held[k], 9, 19, fin ? FLAG_ACK | FLAG_FIN : FLAG_ACK));
+    stalls = ingress_stalls;
+    foreach (burst[k]) send(burst[k]);
+    while (burst[$].last_taken < 0) @(posedge clk);
+    stalls = ingress_stalls - stalls;
+    span = burst[$].last_taken - burst[0].first_taken + 1;
+    $display("FIGURE review_query_burst_%0d_cycles %0d", fin, span);
+    $display("FIGURE review_query_burst_%0d_tready_low_cycles %0d", fin, stalls);
+    settle();
+    check_counters();
+    if (span != 2 * EXTENTS)
+      fail($sformatf("query_burst: %0d beats taken in %0d cycles, s_axis_tready low in %0d",
+                     2 * EXTENTS, span, stalls));
+  endtask
+
   // MAIN
   initial begin
     int clk_ps;
@@ -4624,6 +4661,8 @@ module toe_tb;
       "review_data_burst_128": review_fin_data_burst(128, 0);
       "review_fin_rollback": review_fin_rollback();
       "review_fin_long": review_fin_long();
+      "review_query_burst": review_query_burst(0);
+      "review_fin_query_burst": review_query_burst(1);
       default: fail({"unknown test ", test_name});
     endcase
     settle();
