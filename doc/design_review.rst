@@ -2054,3 +2054,105 @@ read of a released extent, and the incarnation bounds unchanged.
      - None. ``rst_close_rate`` (closes among full-rate traffic) is the
        nearest case and passes.
      - ``+test=latency`` case ``rst_close_rate``, partial
+
+Review of the close by FIN
+--------------------------
+
+A change of the plan let a FIN without data at ``rcv_nxt`` free its
+connection in its own header op, like an RST there, with the extractor
+returning the extent, so that such a close sent the table no delta
+(521444f to 065a3b8). It was reviewed from the requirements and the changed
+plan and interface alone. Rows 122 to 127 are the findings. Row 122 is a
+fault that the change itself brought, so the change was withdrawn (revert
+of 447d102), and a FIN without data at ``rcv_nxt`` again closes by a delta.
+The cases below are in the testbench as runs of their own
+(``+test=NAME``), outside design.json's run list, because the mutant check
+needs every listed run to pass.
+
+The review found the rest of the change sound. FINs held at issue until
+their last beat (three and four beats, a VLAN tag, 40 option bytes) kept a
+query behind them within 27 cycles, and 600 three-beat FINs took 1,800
+cycles with ``s_axis_tready`` never low (``review_fin_long``). The old
+incarnation in the snapshot made every later rollback, merge, consumption
+and walk close miss, so each extent and each set of holes came back once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 122
+     - A connection holds bytes 0 to 9 of a 30-byte query. The client
+       sends bytes 10 to 31 with a bad checksum and at once a FIN without
+       data at 32. The FIN's op finds ``rcv_nxt`` at 32, which the failed
+       segment advanced before its verdict, passes its own checksum and
+       frees the connection. The rollback misses, the FIN gets no FIN-ACK,
+       and the client's resent bytes and FIN meet a free slot and fail
+       their cookie, so the query is lost (interface, Ingress step 2 and
+       Connections; RFC 9293, section 3.10.7.4). Shown on 065a3b8, passes
+       on 0814703.
+     - moderate
+     - The change is withdrawn. A later attempt frees in the FIN's header
+       op only when no failed verdict of a header op is still pending
+       (a count kept by the ingress from the ring write until the entry
+       leaves the verdict queue), and closes by delta otherwise.
+     - ``+test=review_fin_rollback``, which passes on the present RTL
+   * - 123
+     - Back-to-back two-beat FIN+ACKs that each carry a prefix and 4 bytes
+       (1.4 request cycles, walk time 9, within the interface's
+       conditions) each close by a ``CLOSE_FIN`` delta; 1,200 beats take
+       1,379 cycles with ``s_axis_tready`` low in 179. 128 segments that
+       each complete a query and consume by delta, with or without FIN,
+       take 275 to 283 cycles for 256 beats. Any delta at one every two
+       segments holds the ingress off, while the interface's conditions
+       count request cycles and walk times but not deltas (interface,
+       Queries; requirements, one segment header every two cycles). Not
+       brought by the change: the same on 0814703.
+     - moderate
+     - None yet. Either the interface bounds the segments that send a
+       delta, measured with these cases, or a FIN with data and a
+       completing segment free or consume in their header op when their
+       verdict is already in the ring.
+     - ``+test=review_fin_data_burst``, ``review_query_burst`` and
+       ``review_fin_query_burst``, which fail on the present RTL
+   * - 124
+     - After a close, the client's final ACK of the FIN-ACK (RFC 9293,
+       section 3.6), and a duplicated FIN, data or RST of the flow, meet a
+       free slot. A FIN or data segment opens it and fails its cookie
+       (``COOKIE_FAIL``, defined as handshake ACKs with a bad cookie) and
+       holds it until the rollback, and an RST counts as ``UNKNOWN``.
+       Found by reasoning; the bench's model agrees with the RTL.
+     - minor
+     - None yet. The interface's counter table states these counts, or the
+       table does not open a slot for a segment with FIN alone.
+     - None
+   * - 125
+     - A walk learns a 40-byte length from 10 bytes, a write of
+       ``MAX_QUERY_LENGTH`` to 30 completes while that event's tracking
+       entry is live, and a FIN without data follows. The limit change
+       empties only the per-extent store, so the live entry keeps its
+       length, the FIN is not walked and gets a FIN-ACK, where the
+       interface (Queries) says the next segment is walked and the walk
+       reads the prefix again. Found by reasoning.
+     - minor
+     - None yet. The limit change also clears the live entries' known
+       length, or the interface states both outcomes.
+     - None
+   * - 126
+     - The Murphi stream model has no close, no reopen and no second free
+       path, so a fault like row 122 is not model-checked (as row 110).
+     - moderate
+     - None yet. The stream model gains one close in the header op, one
+       failing earlier segment, one reopen and a 2-bit incarnation.
+     - None
+   * - 127
+     - The verification plan had no case for a FIN behind a failed
+       segment, for FIN-with-data bursts or for FINs longer than two beats.
+     - minor
+     - The review's cases are in the testbench as runs of their own.
+     - ``+test=review_fin_rollback``, ``review_fin_long`` and the cases
+       of row 123
