@@ -350,6 +350,45 @@ Every unit bench passes. The table's ``reassembly_worst`` replays the
 sources model's worst trace at the revision's limits of 16 and 32, in which
 the merge is granted after 83 cycles, as in the model.
 
+Runs outside the list
+---------------------
+
+Some runs fail on the present RTL and are kept as listed misses. They stay
+out of design.json's run list, because the mutant check needs every listed
+run to pass, and are run by hand as ``+test=NAME +seed=1``. The figures
+below are from the testbench of f4748bf on the RTL of d17c863.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case and bar
+     - Result
+   * - ``fin_close``
+     - 600 connections opened without data, each closed by a two-beat FIN
+       without data at ``rcv_nxt``, back to back, with and without 10 bytes
+       held in 128 connections; 1,200 beats in 1,200 cycles, every FIN-ACK
+       right
+     - fails: 1,355 and 1,354 cycles, ``s_axis_tready`` low in 155 and
+       154; every FIN-ACK right
+   * - ``review_fin_data_burst``
+     - 600 two-beat FIN+ACKs, each with a prefix and 4 bytes (design review
+       row 123); 1,200 beats in 1,200 cycles
+     - fails: 1,379 cycles, low in 179
+   * - ``review_query_burst``, ``review_fin_query_burst``
+     - 128 two-beat segments that each complete a held query, without and
+       with FIN (row 123); 256 beats in 256 cycles
+     - fail: 277 cycles, low in 21; 283 cycles, low in 27
+   * - ``review_fin_rollback``
+     - a FIN without data right behind a segment that fails its checksum
+       (row 122); the resent segment and FIN give the query and a FIN-ACK
+     - passes
+   * - ``review_fin_long``
+     - FINs of three and four beats ahead of a query, and 600 three-beat
+       FINs back to back; 28 cycles and 1,800 beats in 1,800 cycles
+     - passes: 27 cycles, 1,800 cycles, never low
+
+
 Coverage
 --------
 
