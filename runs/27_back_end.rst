@@ -155,6 +155,77 @@ the machine's memory. The routed database of the tree (7.8 GB before the
 first iteration) rose by 12 to 17 GB for each tenth, more than twice the
 probe's rate, and the cause of that difference is not found.
 
+ECO stage, final stages and hand-off
+-----------------------------------
+
+The ECO stage extracted the routed block and, with ``ECO_REPAIR=0``,
+changed nothing:
+
+::
+
+    slack            before      after
+    slow setup       -115.2     -115.2
+    slow hold           2.1        2.1
+    fast setup        131.3      131.3
+    fast hold         -20.7      -20.7
+
+The via caps stage patched 160,722 of 160,769 first-level via stacks whose
+upper via had only its pads on M2 (47 lie under M2 of another net), with
+no gap under 25 nm. The final stage, the stream and ``make handoff`` then
+wrote the GDS, the netlist, the LEF, the SDC of both modes, a SPEF for each
+corner and six Liberty views (functional and shift mode at the slow,
+typical and fast corners), each view in a session of its own, between
+02:13 and 02:30. No hand-off log holds an error or a warning. The three
+SPEFs differ only in their date line, since the platform's extraction
+rules give one RC corner.
+
+.. image:: 27_routed.png
+
+Sign-off groups
+---------------
+
+A whole sign-off run of run 16's layout took 4 h 51 min, mostly in the
+routing group, so this layout's groups ran as six ``signoff run
+signoff/toe.toml --only GROUPS --out FOLDER`` runs side by side from a
+clone at 267dc51, with 2 or 3 cores each. None of them is a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result on run 27's layout
+   * - lock, design, bench, coverage, mutants, gatesim, goals, power,
+       structure, equiv, rtl, crossings, placement, macros, grid,
+       parasitics, corners
+     - pass; bench 16 of 16, coverage 99.8% of lines and 99.4% of
+       branches, mutants 27 of 30 and 17 of 20, power 174.9 mW on the
+       workload (87.98 mW of it the SRAMs' Liberty figures); gatesim and
+       power fail only on their stale pending rows, now removed
+   * - size
+     - fails: 150,620 logic cells, bar 150,000
+   * - slack
+     - setup -115.2 ps at SS in the functional mode (906 endpoints), met
+       in the shift mode; hold -6.4 ps at TT and -20.7 ps at FF (483
+       endpoints) in both modes
+   * - electrical
+     - 176 pins over the slew limit at SS, 97 at TT, 164 at FF
+   * - ir
+     - 8.34% on VDD and 6.07% on VSS, against 3%
+   * - drc
+     - 3 of 18 items pass on 206 of 1,026 windows (M3 corner spacing
+       3,740, M2 corner spacing 613 and more)
+   * - lvs
+     - 302 shorts, VDD to VSS among them
+   * - record
+     - no row in ``runs/signoff.csv``, since no whole run recorded
+   * - antenna, frozen, rebuilt, levels, faults
+     - not applicable
+
+The own checks on the final layout: the SLVT share (13.9% of 188,160
+cells) and the floorplan check pass. The clock check fails at SS
+(insertion 458.5 ps, skew 88.7 ps) and at TT (374.2 ps, 78.6 ps) in both
+modes and passes at FF.
+
 Not done
 --------
 
@@ -162,3 +233,7 @@ Not done
   26's repair reroute, which counted millions of violations, is not found,
   and its hold misses stand.
 - A router that fits in the machine's memory without swap.
+- A whole sign-off run. The groups above ran apart, and the routing group
+  and the timing group's clocks, sdc, constrained and exceptions items had
+  not reported when the record was written.
+- Timing closure: setup -115.2 ps at SS and hold -20.7 ps at FF.
