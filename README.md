@@ -17,31 +17,32 @@ The block is not signed off. The RTL was frozen at eb8e11e with its outline
 (core 265.842 x 372.060 um, die 268.002 x 374.220 um), and a rate revision
 (c55869f) then changed the extractor, the ingress, the cookie unit, the
 table and the verdict queue so that both workload runs reach the full rate.
-The present RTL is that of d17c863, which differs from 516db5a, whose
-layout run 25 holds, only in the close by RST: the extractor returns an
-RST's extent to the allocator itself and sends the table no update (design
-review row 113). An RST at `rcv_nxt` frees its
-connection in its own table update, so the flow's next segment can open the
-slot again. The table reads the RST's checksum verdict from the ingress's
-verdict ring two cycles after issue, so a failed RST changes nothing while
-an RST costs the header path no more than any other segment, and internal
-ops carry a 23-bit connection tag (the 7-bit incarnation above the flow
-tag), so a late update never meets another connection (design review rows
-93 to 117). Every testbench run and every unit bench passes on this RTL.
+An RST at `rcv_nxt` frees its connection in its own table update, the
+table reads the RST's checksum verdict from the ingress's verdict ring, so
+a failed RST changes nothing, and internal ops carry a 23-bit connection
+tag, so a late update never meets another connection (design review rows
+93 to 117). A close by RST sends the table no update of its own: the
+extractor returns the connection's extent to the allocator itself, so
+back-to-back RST closes no longer hold the ingress off (rows 113 and 118
+to 121). The present RTL is that of d17c863, and every testbench run and
+unit bench in the run list passes on it. A close by FIN still sends the
+table a delta, so 600 FINs without data back to back hold the ingress off
+(`+test=fin_close`, a run of its own that fails). The same change for FINs
+(521444f) passed every run but lost a query when a FIN followed a segment
+that failed its checksum (row 122), so it was withdrawn; rows 122 to 127
+hold that review.
 
-Run 25 takes this RTL through the flow from `make` in the build folder: it
-placed at -46.6 ps after placement repair, inside the 5% bar, and reached
--102.0 ps setup at SS after the tree with hold met, and -150.8 ps setup and
--9.7 ps hold at FF at global route. With level 4 of the
-clock tree off the wide rule (906a09b), the alignment stage's global route
-took 7 min 30 s instead of 1 h 46 min (run 24). The global route stage's
-incremental repair stopped on a router underflow (GRT-0228), so from
-47e4d79 that stage repairs on placement parasitics and routes again.
-Its detailed routing ran out of the machine's 47 GB at 90% of the first
-iteration (34,982 violations), so GDS, the hand-off views of both modes and
-a whole sign-off run of this RTL have not run. Earlier layouts (runs 15 to 18) are of the frozen RTL, and
-their figures stay below for comparison. Figures name their run
-(`runs/index.rst`) or commit.
+The last layout is run 27, of the present RTL with the flow of 267dc51. It
+went from an empty build folder through two detailed-route iterations
+(8,522 router violations), the ECO stage without repair, the via caps, GDS
+and `make handoff`, which wrote the Liberty views of both modes at each
+corner and the SDC of both modes. Extracted, setup misses by 115.2 ps at
+SS and hold by 20.7 ps at FF. The sign-off groups ran on that layout as
+separate `signoff run --only` runs side by side, since a whole run takes
+about five hours; no whole run of it exists, and their results are below
+and in `runs/27_back_end.rst`. Earlier layouts (runs 15 to 18) are of the
+frozen RTL, and their figures stay below for
+comparison. Figures name their run (`runs/index.rst`) or commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,15 +57,20 @@ their figures stay below for comparison. Figures name their run
 | | | -97.9 ps after the tree (TNS -15.1 ns, gate-clone enables of one table write buffer), not aligned or routed | run 23 |
 | | | -264.2 ps at global placement, -137.4 ps after placement repair (TNS -3.64 ns), -145.5 ps after the tree | run 24, 3475846 RTL |
 | | | -128.9 ps at global placement, -46.6 ps after placement repair (TNS -0.66 ns), inside the 5% bar; -102.0 ps after the tree (TNS -20.5 ns); -150.8 ps at global route after repair (TNS -35.5 ns, gate-clone enables) | run 25, 516db5a RTL |
+| | | -176.2 ps at global placement, -85.0 ps after placement repair (TNS -1.02 ns, the extractor's room bits), 38 ps outside the 5% bar; -67.1 ps after the tree; -73.1 ps at global route after repair (TNS -13.2 ns); -115.2 ps extracted after two detailed-route iterations (TNS -15.0 ns), no ECO repair | run 27, d17c863 RTL |
+| | | -115.2 ps at SS in the functional mode at sign-off (906 of 79,447 endpoints, -15.24 ns in all; table write-buffer lookup into `second_rcv`), met in the shift mode and at TT and FF | run 27, `signoff run --only` slack |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
 | | | +19.3 ps at SS and +3.0 ps at FF at global route; -0.9 ps and -23.8 ps extracted after two detailed-route iterations; +5.0 ps after the ECO stage's hold repair (508 buffers), not rerouted | run 18 |
 | | | +16.5 ps at SS and +6.1 ps at FF after the tree, 13,433 hold buffers | run 23 |
 | | | +19.3 ps at SS and +4.6 ps at FF after the tree (12,890 hold buffers); -9.7 ps at FF at global route after repair | run 25 |
+| | | +14.1 ps at SS and +3.8 ps at FF after the tree (13,523 hold buffers); -17.1 ps at FF at global route after repair (709 hold buffers); +2.1 ps at SS and -20.7 ps at FF extracted after routing, no ECO repair | run 27 |
+| | | -20.7 ps at FF (483 endpoints, -2.25 ns in all) and -6.4 ps at TT (9 endpoints) in both modes at sign-off, table write-buffer data into the SRAM's write register; met at SS | run 27, `signoff run --only` slack |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f, 2998c91 and 151cae2 |
 | | | 1,500 two-beat RSTs back to back in 3,000 cycles (`rst_flood`), and no beat held off with about 750 closes by RST among full-rate traffic (`rst_close_rate`) | `+test=latency` at 151cae2 |
 | | | 600 two-beat RSTs back to back that each close a connection, with and without 128 extents held, in 1,200 cycles (`rst_close_burst`; 1,364 and 1,361 cycles on 1ca578f) | `+test=latency` at d17c863 |
+| | | 600 two-beat FINs without data back to back that each close a connection, with and without 10 bytes held in 128 connections: 1,355 and 1,354 cycles, `s_axis_tready` low in 155 and 154 (`+test=fin_close`, fails; 1,200 cycles on 521444f, whose change was withdrawn); FINs with data and query-completing segments back to back also hold the ingress off (design review row 123) | testbench of f4748bf on d17c863 |
 | | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
 | Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open); 28 cycles behind an RST of another flow (`rst_latency`, 160 cases) | `+test=latency`, c55869f, 2998c91 and 151cae2 |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
@@ -74,7 +80,10 @@ their figures stay below for comparison. Figures name their run
 | | | insertion 451.9 ps and skew 102.3 ps at SS after two detailed-route iterations, before the ECO stage (372.9 and 85.9 ps at TT, 332.3 and 82.5 ps at FF), functional mode; the latest sink sits behind two alignment buffers whose leaf took 80 ps once routed | run 18 |
 | | | 199.2 to 396.4 ps at SS on placement parasitics after the tree stage, before alignment | run 23 |
 | | | 396.8 to 447.6 ps at SS at global route after alignment (spread 50.8 ps, alignment floor 449.1 ps) | run 25 |
+| | | 347.6 to 414.6 ps at SS at global route after alignment with the core tree's root net on the default rule (spread 67.0 ps, alignment floor 397.8 ps, 4,949 delay buffers) | run 27 |
+| | | insertion 458.5 ps and skew 88.7 ps at SS on the final layout (374.2 and 78.6 ps at TT; FF passes), functional mode | run 27, `make check-clocks` |
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
+| | | 13.9% of 188,160 cells on the final layout | run 27 |
 | | | 13.7% of 173,263 cells on the final layout | run 16 |
 | Utilization at the floorplan | 46%, 1.4:1 | 46.0%, core 265.842 x 372.060 um, fixed at RTL freeze | runs 14 and 15, eb8e11e |
 | | | 47.2% in the held outline with the rate revision | run 19, c55869f |
@@ -82,19 +91,24 @@ their figures stay below for comparison. Figures name their run
 | | | 49,618 router violations after the first iteration and 7,435 after the second; sign-off DRC passes 3 of 15 items (V1 enclosure by M2 51,463, M3 corner spacing 3,438, M2 583 and more) and LVS finds 232 shorts | run 16 |
 | | | 52,124 router violations after the first iteration and 7,471 after the second, with the first tree levels on the wide rule | run 18 |
 | | | with the via caps stage on run 16's layout: sign-off DRC finds no V1 enclosure marker and 3 of 14 items pass | run 16, 63d53fe |
-| Static IR drop | 3% per rail | no figure: power and IR take their activity from the workload run, which passes only on the revised RTL, and that RTL has no routed layout yet | runs 15 and 16 |
+| | | 57,123 router violations after the first iteration and 8,522 after the second; sign-off DRC passes 3 of 18 items on 206 of the die's 1,026 windows (M3 corner spacing 3,740, M2 corner spacing 613, M4 spacing 54 and 32, M4 bends 46, V1 corner spacing 33 and more) and LVS finds 302 shorts, VDD to VSS among them | run 27 |
+| Static IR drop | 3% per rail | 8.34% on VDD (58.4 mV) and 6.07% on VSS at 174.9 mW (87.98 mW of it the SRAMs' Liberty figures, an estimate) from the workload run on the final netlist | run 27, `signoff run --only` power and ir |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
+| | | 156,993 cells after synthesis, 150,620 logic cells, buffers and ties aside: sign-off's size check fails by 0.4% (bar 150,000) | run 27, d17c863 |
 | | | 154,431 cells after synthesis, 148,234 logic cells, buffers and ties aside (sign-off's size check passes, bar 150,000) | run 19, c55869f |
 | Bench | every run passes | 16 of 16 runs pass, with the cases of design review rows 63 to 82, the RST cases `rst_then_reopen`, `late_update_alias`, `rst_checksum_fail`, `rst_latency`, `rst_flood` and `rst_close_rate`; every unit bench passes (ingress 19 of 19, table 31 of 31), the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches at 180a99a (RTL 516db5a) |
+| | | 16 of 16 runs pass on d17c863, with `rst_close_burst` in the latency run; the runs outside the list fail as listed in `doc/verification.rst` (`fin_close` and the review's burst cases) | `signoff run --only` function groups on run 27's layout, 267dc51 |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20; survivors listed in `doc/verification.rst` | `signoff run --only lock,design,bench,coverage,mutants` at 180a99a |
+| | | 27 of 30 and 17 of 20 on d17c863 | `signoff run --only` function groups, 267dc51 |
 | Coverage | 90% of lines and branches | 99.8% of lines and 99.4% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 180a99a |
+| | | 99.8% of lines and 99.4% of branches on d17c863 | `signoff run --only` function groups, 267dc51 |
 | Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
 | | | `make signoff` on run 16's layout, 4 h 51 min: 14 groups pass (lock, size, structure, design, equiv, crossings, rtl, placement, parasitics, corners, grid, exceptions, constrained, macros); bench, coverage, mutants, gatesim, power, IR and the throughput goals stop at the workload's rate; slack (setup -95.8 ps, hold -25.0 ps at FF), electrical (97 pins over the slew limit at SS), drc, lvs, routing (3 of 43 items; M3 corner spacing 11,193 and more) and sdc fail; clocks passes every item and failed only on a stale pending row, now removed; record has no recorded run | run 16 |
 
 ### Closed
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
-  (`doc/verification.rst`), design review table with 121 findings
+  (`doc/verification.rst`), design review table with 127 findings
   (`doc/design_review.rst`), integration notes.
 - Python reference model with its tests, and three Murphi models in ten
   runs (`make model`, about 15 minutes), which found three faults in the
@@ -154,12 +168,12 @@ their figures stay below for comparison. Figures name their run
 
 ### Open
 
-- Placement: run 25 placed the present RTL at -46.6 ps after placement
-  repair, 0.4 ps inside the 5% bar, on the extractor's room bits behind the
-  replay decision, the same endpoints as in runs 20 to 24 (run 24 placed
-  the RTL before at -137.4 ps). The extractor changes that shorten this
-  path are not in the RTL, so the margin rests on the placement. The
-  synthesis has 155,075 cells (run 25).
+- Placement: run 27 placed the present RTL at -85.0 ps after placement
+  repair, 38 ps outside the 5% bar, on the extractor's room bits behind the
+  replay decision, the same endpoints as in runs 20 to 25 (run 25 placed
+  516db5a at -46.6 ps). The extractor changes that shorten this path are
+  not in the RTL. The synthesis has 156,993 cells, and the 150,620 logic
+  cells fail sign-off's size bar of 150,000 by 0.4% (run 27).
 - The revision's margins are thin: in the traced workload the verdict
   queue still reaches 11 entries and all five walk slots are busy in about
   190 cycles of the 4,000, and longer bursts of prefix-only walks than the
@@ -200,7 +214,12 @@ their figures stay below for comparison. Figures name their run
   layout. The alignment by gate, run on run 17's tree with the committed
   scripts, brought the sinks at global route within 58.1 ps (321.7 to
   379.8 ps), and run 18 reproduced it from `make`. Routed (two iterations, before the ECO stage) the same tree gives 451.9 ps and 102.3 ps at SS, because leaves that the alignment had delayed grew slower once routed, so the alignment must be repeated on extracted parasitics. Six changes of the tree stage's settings (cluster sizes, buffer sizes, buffer spacing, trunk spacing, obstruction-aware buffering) gave no faster tree on the estimate.
-- Detailed routing has not been run to the end. In runs 16 and 18 two
+- Detailed routing has not been run to the end. Run 27 ran two
+  iterations (8,522 violations) in 49 minutes at 13 threads and peaked at
+  47.8 GB with 4 GB in swap, so the router does not fit in the machine's
+  memory. Its memory follows its checkerboard batch of workers, which it
+  keeps until the batch ends, and not its thread count (6 and 11 threads
+  gave the same figures on a probe), so fewer threads do not help. In runs 16 and 18 two
   iterations took the violations to about 7,450, mostly M2 end-of-line
   keep-outs and M3 spacing. One iteration at 12 threads takes 42 to 68
   minutes and peaks at 45 to 48 GB, so a route must run alone. In run 18
@@ -211,26 +230,33 @@ their figures stay below for comparison. Figures name their run
   16's layout.
 - The Murphi stream model has no closes or reopens, so the RST free, the
   connection tag and the extractor's release of an RST's extent are not
-  model-checked (row 110). The RTL of d17c863 has not been synthesized or
-  placed; its second known-length clear by extent adds about 300 generic
-  gates to the extractor's tracking table (Yosys on the module alone). A segment that fails its checksum ahead of an RST at its end
-  can still end the connection, an outcome the interface lists (row 95).
-- No layout of the present RTL is routed or signed off, and `make handoff`
-  with the views of both modes has not run on it. Run 25's record says how
-  far its routing got.
+  model-checked (rows 110 and 126). A segment that fails its checksum
+  ahead of an RST at its end can still end the connection, an outcome the
+  interface lists (row 95).
+- Closes by FIN still send the table a delta, so FINs without data at
+  `rcv_nxt` back to back hold the ingress off (`+test=fin_close`, 1,355
+  cycles for 1,200 beats), and so do FINs with data and segments that
+  complete a query at one every two cycles (row 123). The change that
+  freed a FIN in its header op was withdrawn (row 122), and rows 123 to
+  127 are open.
+- Run 27 is the routed layout of the present RTL, with GDS and the hand-off
+  views of both modes, but it is not signed off: its sign-off groups ran in
+  separate `--only` runs, and no whole run exists. The ECO stage ran
+  without repair, since the cause of run 26's repair reroute, which counted
+  millions of violations, is not found.
 - The 7-bit incarnation count rests on a bound of 117 frees while an
   internal op is in flight, derived from the sources model's 83-cycle
   merge wait (plan, Internal ops). It leaves 4 spare bits in the CB; ECO A
   keeps its prefix byte in the extent and needs none.
-- IR drop and power, and ECO A and ECO B are not done.
+- Static IR drop is 8.34% on VDD and 6.07% on VSS at 174.9 mW on run 27
+  (limit 3%), with the drop's worst point at a hold buffer. ECO A and ECO
+  B are not done.
 - The design is 3 times the size estimate of the requirements, and its
-  148,234 logic cells are within 1.2% of sign-off's size bar (1.5 times the
-  planned 100,000 cells).
+  150,620 logic cells (run 27) are 0.4% over sign-off's size bar (1.5 times
+  the planned 100,000 cells), so the size check fails.
 - The locked limits give every port a budget in both modes, the scan ports
   40% of their clock's period and the functional ports their budgets in ps.
   The early run passes the sdc group on the stitched CI placement (run 21).
-  The whole run's sdc items, and `make handoff` with its views of both modes,
-  need a routed layout of the present RTL.
 
 ## Layout of the repository
 
