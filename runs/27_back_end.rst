@@ -216,13 +216,17 @@ clone at 267dc51, with 2 or 3 cores each. None of them is a sign-off run.
        3,740, M2 corner spacing 613 and more)
    * - lvs
      - 302 shorts, VDD to VSS among them
+   * - routing
+     - 3 of 47 items pass (67 minutes): corner spacing on M3 12,320, M4
+       3,751, M2 1,800 and more, 10 cut shorts
    * - record
      - no row in ``runs/signoff.csv``, since no whole run recorded
    * - antenna, frozen, rebuilt, levels, faults
      - not applicable
 
-The own checks on the final layout: the SLVT share (13.9% of 188,160
-cells) and the floorplan check pass. The clock check fails at SS
+The own checks on the final layout: the scan shift through all 17 chains,
+the four-state reset run, the SLVT share (13.9% of 188,160 cells) and the
+floorplan check pass. The clock check fails at SS
 (insertion 458.5 ps, skew 88.7 ps) and at TT (374.2 ps, 78.6 ps) in both
 modes and passes at FF.
 
@@ -233,7 +237,7 @@ Not done
   26's repair reroute, which counted millions of violations, is not found,
   and its hold misses stand.
 - A router that fits in the machine's memory without swap.
-- A whole sign-off run. The groups above ran apart, and the routing group
-  and the timing group's clocks, sdc, constrained and exceptions items had
-  not reported when the record was written.
+- A whole sign-off run. The groups above ran apart, and the timing
+  group's clocks, sdc, constrained and exceptions items had not reported
+  when the record was written.
 - Timing closure: setup -115.2 ps at SS and hold -20.7 ps at FF.

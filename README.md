@@ -91,7 +91,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 | | | 49,618 router violations after the first iteration and 7,435 after the second; sign-off DRC passes 3 of 15 items (V1 enclosure by M2 51,463, M3 corner spacing 3,438, M2 583 and more) and LVS finds 232 shorts | run 16 |
 | | | 52,124 router violations after the first iteration and 7,471 after the second, with the first tree levels on the wide rule | run 18 |
 | | | with the via caps stage on run 16's layout: sign-off DRC finds no V1 enclosure marker and 3 of 14 items pass | run 16, 63d53fe |
-| | | 57,123 router violations after the first iteration and 8,522 after the second; sign-off DRC passes 3 of 18 items on 206 of the die's 1,026 windows (M3 corner spacing 3,740, M2 corner spacing 613, M4 spacing 54 and 32, M4 bends 46, V1 corner spacing 33 and more) and LVS finds 302 shorts, VDD to VSS among them | run 27 |
+| | | 57,123 router violations after the first iteration and 8,522 after the second; sign-off DRC passes 3 of 18 items on 206 of the die's 1,026 windows (M3 corner spacing 3,740, M2 corner spacing 613, M4 spacing 54 and 32, M4 bends 46, V1 corner spacing 33 and more) and LVS finds 302 shorts, VDD to VSS among them; sign-off's routing group passes 3 of 47 items (corner spacing on M3 12,320, M4 3,751, M2 1,800 and more, 10 cut shorts) | run 27 |
 | Static IR drop | 3% per rail | 8.34% on VDD (58.4 mV) and 6.07% on VSS at 174.9 mW (87.98 mW of it the SRAMs' Liberty figures, an estimate) from the workload run on the final netlist | run 27, `signoff run --only` power and ir |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
 | | | 156,993 cells after synthesis, 150,620 logic cells, buffers and ties aside: sign-off's size check fails by 0.4% (bar 150,000) | run 27, d17c863 |
@@ -104,6 +104,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 | | | 99.8% of lines and 99.4% of branches on d17c863 | `signoff run --only` function groups, 267dc51 |
 | Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
 | | | `make signoff` on run 16's layout, 4 h 51 min: 14 groups pass (lock, size, structure, design, equiv, crossings, rtl, placement, parasitics, corners, grid, exceptions, constrained, macros); bench, coverage, mutants, gatesim, power, IR and the throughput goals stop at the workload's rate; slack (setup -95.8 ps, hold -25.0 ps at FF), electrical (97 pins over the slew limit at SS), drc, lvs, routing (3 of 43 items; M3 corner spacing 11,193 and more) and sdc fail; clocks passes every item and failed only on a stale pending row, now removed; record has no recorded run | run 16 |
+| | | no whole run; the groups ran as six `--only` runs side by side on run 27's layout: lock, design, bench, coverage, mutants, gatesim, goals, power, structure, equiv, rtl, crossings, placement, macros, grid, parasitics and corners pass; size, slack, electrical, IR, drc, lvs and routing miss (figures above and in `signoff/pending`); record has no recorded run; clocks, sdc, constrained and exceptions had not reported when this was written | run 27, 267dc51 |
 
 ### Closed
 
