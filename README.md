@@ -148,8 +148,9 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
   and Liberty view for each corner from that layout, in the functional mode
-  only (the target now writes both modes). These views are of a layout that
-  is not signed off. On run 16's layout, from a clean clone
+  only. On run 27's layout of the present RTL it wrote the SDC and a
+  Liberty view at each corner for both modes. These views are of layouts
+  that are not signed off. On run 16's layout, from a clean clone
   with two detailed-route iterations and no ECO repair, the whole sign-off
   run reported every group (4 h 51 min), and its misses stand in
   `signoff/pending`.
