@@ -201,8 +201,9 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 - Under one flow at the full header rate with almost the whole table aged
   in one pass, a sweep pass can outlast the age field's margin at the
   shortest epoch (design review row 92, open).
-- Setup at SS misses by 151 ps in run 15, by 95.8 ps in run 16 and by
-  79.6 ps in run 18 (extracted after two detailed-route iterations). The
+- Setup at SS misses by 151 ps in run 15, by 95.8 ps in run 16, by
+  79.6 ps in run 18 (extracted after two detailed-route iterations) and by
+  115.2 ps in run 27, where hold misses by 20.7 ps at FF. The
   worst paths are clock-gate enables: the write buffers' gate clones are
   reached before the registers that launch their enables. The ECO stage's
   repair took run 18 to -12.3 ps on the routed parasitics, before its
