@@ -4098,6 +4098,53 @@ module toe_tb;
     cycles = int'(hcycle - start);
   endtask
 
+  // A core reset lands while segments that failed their checksum wait in order behind queries
+  // that m_axis holds off. Each try sends 1 to 12 query segments and then 12 failing segments
+  // of 12 other open connections, so that in some try the oldest segment still waiting at the
+  // reset has failed and its connection's rcv_nxt has been restored. After the reset, the
+  // first segment is a handshake ACK with a whole query that fails its checksum. It must open
+  // nothing, so its good retransmission opens the connection and sends the query.
+  task automatic failed_segment_reset();
+    for (int count = 1; count <= 12; count++) begin
+      client held[$];
+      client failing[$];
+      client probe;
+      configure();
+      for (int k = 0; k < count; k++) begin
+        held.push_back(query_client(k % 4, 1));
+        handshake(held[k]);
+      end
+      for (int k = 0; k < 12; k++) begin
+        failing.push_back(query_client(k % 4, 1));
+        handshake(failing[k]);
+      end
+      settle();
+
+      stall_until[0] = cycle + 1000000;
+      foreach (held[k]) send(sb.segment(held[k], 0, held[k].stream.size()));
+      foreach (failing[k])
+        send(sb.segment(failing[k], 0, failing[k].stream.size(), .corruption(BAD_PAYLOAD)));
+      wait_clk(400);
+      assert_core_reset();
+      stall_until[0] = 0;
+      wait_clk(43);
+      release_core_reset();
+      wait_core_ready();
+      check_reset_values();
+
+      configure();
+      probe = query_client(random.below(4), 1);
+      send(sb.syn(probe));
+      wait_cookie(probe);
+      send(sb.segment(probe, 0, probe.stream.size(), .corruption(BAD_CHECKSUM_FIELD)));
+      sb.count_maybe(OPENED);
+      settle();
+      send(sb.segment(probe, 0, probe.stream.size()));
+      settle();
+      check_counters();
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit error;
@@ -4146,6 +4193,8 @@ module toe_tb;
     check_counters();
     configure();
     prove_alive();
+
+    failed_segment_reset();
 
     // each reset at its minimum length, alone and together, from a random point
     for (int which = 0; which < 3; which++) begin
