@@ -197,7 +197,11 @@ Runs
        transfers, a core reset swept over every clock cycle of a register
        write from eight cycles before its address phase, a fabric reset swept
        over every cycle of one, and a counter
-       clear that must not return after a fabric reset. The power-up reset
+       clear that must not return after a fabric reset. A core reset lands
+       while failed segments wait behind queries that ``m_axis`` holds off,
+       with 1 to 12 queries ahead of 12 failed segments, and a handshake ACK
+       that fails its checksum must then open nothing, so that its good
+       resend opens the connection and sends the query. The power-up reset
        of this run is the minimum length, both together.
      - 7
    * - ``+test=limits``
@@ -541,6 +545,20 @@ These cases were added for survivors:
   later in each of 40 tries. One try of each meets the merge or the rollback
   one cycle ahead, which takes the second stage's bypass copy of the update
   logic, and no other case reaches that copy with a cut range or an open.
+
+A lost reset of the verdict queue's flag that records a returned rollback
+(``toe_reasm_queue``) passed every listed run on ``e58e00c``. The flag is
+only set while a failed segment waits at the head of the queue after its
+rollback, so the resets run now resets the core while the block holds
+failed segments behind queries that ``m_axis`` holds off. In an instrumented
+copy of the bench the oldest waiting segment had been rolled back at the
+reset in the tries with 6 to 11 queries ahead. The first segment after the
+reset is a handshake ACK that fails its checksum, since any segment that
+leaves the queue clears the flag. With the fault that ACK is not rolled
+back, its good resend is not counted as an open, and the run fails on the
+``OPENED`` counter (0, expected 1 to 2). We put the fault by hand into a
+copy of the RTL and ran the bench of ``f4578f6`` on it. The draw itself
+was not repeated with that mutant.
 
 Five survivors were left in the frozen draw, and we found no input at the
 ports that shows them:

@@ -145,6 +145,11 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
   control logic are caught, and coverage reaches 99.8% of lines and 99.4%
   of branches, by `signoff run --only lock,design,bench,coverage,mutants`
   at 180a99a.
+- A lost reset of the verdict queue's returned-rollback flag, which passed
+  every listed run on e58e00c, fails `+test=resets` from f4578f6 on: a core
+  reset lands while failed segments wait behind held-off queries, and the
+  failed handshake ACK sent after it must open nothing (run by hand on a
+  copy of the RTL with the fault; the mutant draw was not repeated with it).
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
   and Liberty view for each corner from that layout, in the functional mode
