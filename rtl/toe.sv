@@ -131,6 +131,8 @@ module toe
   logic header_frame_open;
   logic frame_end;
   logic [VERDICT_RING-1:0] verdict_ring;
+  logic ring_failure;
+  logic queued_failure;
   logic header_space;
   logic plan_valid;
   write_plan_t plan;
@@ -155,8 +157,8 @@ module toe
   logic extent_available;
   extent_t extent_next;
   logic extent_take;
-  logic rst_extent_valid;
-  extent_t rst_extent;
+  logic close_extent_valid;
+  extent_t close_extent;
   logic hole_available;
   hole_index_t hole_next;
   logic hole_take;
@@ -245,6 +247,7 @@ module toe
     .header_frame_open(header_frame_open),
     .frame_end(frame_end),
     .verdict_ring(verdict_ring),
+    .ring_failure(ring_failure),
     .plan_valid(plan_valid),
     .plan(plan),
     .checksum_valid(checksum_valid),
@@ -297,6 +300,7 @@ module toe
     .header_frame_open(header_frame_open),
     .frame_end(frame_end),
     .verdict_ring(verdict_ring),
+    .failure_pending(ring_failure || queued_failure),
     .plan_valid(plan_valid),
     .plan(plan),
     .result_valid(result_valid),
@@ -332,13 +336,14 @@ module toe
     .extent_available(extent_available),
     .extent_next(extent_next),
     .extent_take(extent_take),
-    .rst_extent_valid(rst_extent_valid),
-    .rst_extent(rst_extent),
+    .close_extent_valid(close_extent_valid),
+    .close_extent(close_extent),
     .hole_available(hole_available),
     .hole_next(hole_next),
     .hole_take(hole_take),
     .checksum_valid(checksum_valid),
     .checksum_pass(checksum_pass),
+    .queued_failure(queued_failure),
     .written_valid(written_valid),
     .cookie_verdict_valid(cookie_verdict_valid),
     .cookie_verdict_pass(cookie_verdict_pass),
@@ -377,8 +382,8 @@ module toe
     .delta_valid(delta_valid),
     .delta_ready(delta_ready),
     .delta_op(delta_op),
-    .rst_extent_valid(rst_extent_valid),
-    .rst_extent(rst_extent),
+    .close_extent_valid(close_extent_valid),
+    .close_extent(close_extent),
     .reader_request(reader_request),
     .reader_grant(reader_grant),
     .reader_row(reader_row),

@@ -22,8 +22,8 @@ module toe_extract
   output logic delta_valid,
   input  logic delta_ready,
   output internal_op_t delta_op,
-  output logic rst_extent_valid,                 // release of the extent that an RST at rcv_nxt left taken
-  output extent_t rst_extent,
+  output logic close_extent_valid,               // release of the extent that an RST or FIN at rcv_nxt left taken
+  output extent_t close_extent,
 
   // REASSEMBLY BUFFER READER
   output logic [3:0] reader_request,
@@ -59,6 +59,7 @@ module toe_extract
     logic opened;
     logic fin;
     logic rst;
+    logic fin_close;                              // a FIN without data freed the block
     logic acknowledge;                            // carried data or FIN of an acknowledged kind
     conn_index_t index;
     conn_tag_t tag;
@@ -230,8 +231,8 @@ module toe_extract
     .write_closing(track_write_closing),
     .close_valid(close_valid),
     .close_entry(head.entry),
-    .forget_rst_valid(rst_extent_valid),
-    .forget_rst_extent(rst_extent),
+    .forget_close_valid(close_extent_valid),
+    .forget_close_extent(close_extent),
     .release_valid(release_valid),
     .release_entry(release_entry)
   );
@@ -248,6 +249,7 @@ module toe_extract
     incoming.opened = event_in.opened;
     incoming.fin = event_in.fin;
     incoming.rst = event_in.rst;
+    incoming.fin_close = event_in.fin_close;
     incoming.acknowledge = event_in.carried & !event_in.merge
                          & (event_in.kind == SEG_IN_ORDER | event_in.kind == SEG_HOLE
                           | event_in.kind == SEG_DUPLICATE | event_in.kind == SEG_OUTSIDE);
@@ -387,13 +389,13 @@ module toe_extract
     assign walk = candidate.opened
                 | (candidate_remaining[c][8:1] != '0 & (!candidate_length_known[c] | !behind[8]));
 
-    // An RST at rcv_nxt freed its block in the table and left the extent
-    // taken, so its event releases the extent even when it failed, was
-    // voided or meets a close in work.
+    // An RST or a FIN without data at rcv_nxt freed its block in the table
+    // and left the extent taken, so its event releases the extent even when
+    // it failed, was voided or meets a close in work.
     always_comb begin
       if (!candidate.counted) begin
         candidate_category[c] = CLASS_DROP;
-      end else if (candidate.rst) begin
+      end else if (candidate.rst | (candidate.fin_close & (!candidate.good | closing))) begin
         candidate_category[c] = CLASS_SILENT;
       end else if (!candidate.good | closing) begin
         candidate_category[c] = CLASS_RETIRE;
@@ -508,8 +510,10 @@ module toe_extract
   logic head_descriptor_waits;                    // the head's connection holds a place in the wait queue
   logic dispatch_allowed;
   logic ack_direct;
+  logic dispatch_close;
   logic dispatch_delta;
   logic dispatch_silent;
+  logic dispatch_release;                         // the extent goes back to the allocator from here
   logic dispatch_queue;
   logic dispatch_response;
   logic dispatch_walk;
@@ -522,13 +526,15 @@ module toe_extract
   // A delta pushed at dispatch waits behind every place taken at a
   // write-back, so deltas leave and return in the order of their places.
   // Its entry write also waits for any walk ready to write back, which goes
-  // first because it carries the connection's spacing. A silent close sends
-  // no delta, but writes its entry and takes a place in the same way.
+  // first because it carries the connection's spacing. A silent close, and
+  // the close of a block that its FIN freed, send no delta, but write their
+  // entry and take a place in the same way.
   always_comb begin
     case (class_category)
       CLASS_ACK: dispatch_allowed = ack_direct | (wait_room & !writeback_claim);
       CLASS_SILENT: dispatch_allowed = wait_room & !writeback_waiting;
-      CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & delta_room & !writeback_waiting & !delta_owed;
+      CLASS_SPLIT, CLASS_FIN: dispatch_allowed = wait_room & !writeback_waiting
+                                               & (head.fin_close | (delta_room & !delta_owed));
       CLASS_WALK: dispatch_allowed = walk_free;
       CLASS_RETIRE: dispatch_allowed = !head_waits | (wait_room & !writeback_claim);
       default: dispatch_allowed = 1'b1;
@@ -536,14 +542,16 @@ module toe_extract
   end
 
   assign dispatch_fire = class_valid & !head_conflict & dispatch_allowed;
-  assign dispatch_delta = dispatch_fire & (class_category == CLASS_SPLIT | class_category == CLASS_FIN);
+  assign dispatch_close = dispatch_fire & (class_category == CLASS_SPLIT | class_category == CLASS_FIN);
+  assign dispatch_delta = dispatch_close & !head.fin_close;
   assign dispatch_silent = dispatch_fire & class_category == CLASS_SILENT;
+  assign dispatch_release = dispatch_silent | (dispatch_close & head.fin_close);
   assign ack_direct = !head_waits & response_free & !wait_to_response;
   assign dispatch_queue = dispatch_fire & ((head_waits & class_category == CLASS_RETIRE)
                                          | (!ack_direct & class_category == CLASS_ACK));
   assign dispatch_response = dispatch_fire & class_category == CLASS_ACK & ack_direct;
   assign dispatch_walk = class_valid & !head_conflict & walk_free & class_category == CLASS_WALK;
-  assign close_valid = dispatch_delta | dispatch_silent;
+  assign close_valid = dispatch_close | dispatch_silent;
 
   assign release_valid[0] = dispatch_fire & ((!head_waits & class_category == CLASS_RETIRE) | dispatch_response);
   assign release_entry[0] = head.entry;
@@ -580,6 +588,7 @@ module toe_extract
   extent_t [WALKS-1:0] slot_extent;
   logic [WALKS-1:0][3:0] slot_last_cell;
   logic [WALKS-1:0] slot_fin;
+  logic [WALKS-1:0] slot_freed;                   // the walk's FIN freed the block, so it sends no delta
   logic [WALKS-1:0] slot_acknowledge;
   logic [WALKS-1:0][31:0] slot_client_address;
   logic [WALKS-1:0][15:0] slot_client_port;
@@ -1655,6 +1664,7 @@ module toe_extract
       slot_extent[s] <= head.extent;
       slot_last_cell[s] <= head.last_cell;
       slot_fin[s] <= head.fin;
+      slot_freed[s] <= head.fin_close;
       slot_acknowledge[s] <= head.acknowledge;
       slot_client_address[s] <= head.client_address;
       slot_client_port[s] <= head.client_port;
@@ -1801,6 +1811,7 @@ module toe_extract
   logic writeback_push;
   logic [4:0] writeback_entry;
   logic writeback_delta;
+  logic writeback_release;                        // the walk's FIN freed the block
 
   for (genvar s = 0; s < WALKS; s++) begin : g_close
     logic back_busy;                              // a beat of the walk is still in the coarse register or the end record
@@ -1815,7 +1826,7 @@ module toe_extract
       end
     end
 
-    assign walk_delta[s] = consumed[s] != '0 | walk_close[s] != CLOSE_NONE;
+    assign walk_delta[s] = !slot_freed[s] & (consumed[s] != '0 | walk_close[s] != CLOSE_NONE);
     assign walk_place[s] = walk_delta[s] | slot_acknowledge[s];
     assign back_busy = (coarse_valid & coarse_select[s]) | fine_was[s];
     assign writeback_ready[s] = slot_state[s] == SLOT_WALK & stopped[s] & !in_ring[s] & !back_busy;
@@ -1881,6 +1892,7 @@ module toe_extract
     track_write_closing = 1'b0;
     writeback_push = 1'b0;
     writeback_delta = 1'b0;
+    writeback_release = 1'b0;
     for (int s = 0; s < WALKS; s++) begin
       if (writeback_select[s]) begin
         track_write_entry = track_write_entry | slot_entry[s];
@@ -1893,6 +1905,7 @@ module toe_extract
         track_write_closing = track_write_closing | walk_close[s] != CLOSE_NONE;
         writeback_push = writeback_push | walk_place[s];
         writeback_delta = writeback_delta | walk_delta[s];
+        writeback_release = writeback_release | slot_freed[s];
       end
     end
   end
@@ -1951,6 +1964,7 @@ module toe_extract
   logic [8:0] pick_room;
   close_action_t pick_close;
   logic pick_fin;
+  logic pick_freed;
   logic pick_acknowledge;
   seq_t pick_rcv_nxt;
   seq_t pick_rcv_plus;
@@ -1968,6 +1982,7 @@ module toe_extract
     pick_room = '0;
     pick_close = CLOSE_NONE;
     pick_fin = 1'b0;
+    pick_freed = 1'b0;
     pick_acknowledge = 1'b0;
     pick_rcv_nxt = '0;
     pick_rcv_plus = '0;
@@ -1982,6 +1997,7 @@ module toe_extract
         pick_room = pick_room | slot_room[s];
         pick_close = close_action_t'(pick_close | walk_close[s]);
         pick_fin = pick_fin | slot_fin[s];
+        pick_freed = pick_freed | slot_freed[s];
         pick_acknowledge = pick_acknowledge | slot_acknowledge[s];
         pick_rcv_nxt = pick_rcv_nxt | slot_rcv_nxt[s];
         pick_rcv_plus = pick_rcv_plus | slot_rcv_plus[s];
@@ -2026,7 +2042,7 @@ module toe_extract
       finish_entry <= pick_entry;
       finish_room <= pick_room;
       finish_close <= pick_close;
-      finish_needs_delta <= pick_consumed != '0 | pick_close != CLOSE_NONE;
+      finish_needs_delta <= !pick_freed & (pick_consumed != '0 | pick_close != CLOSE_NONE);
       finish_send <= pick_consumed != '0 | pick_close != CLOSE_NONE | pick_acknowledge;
       finish_ack <= pick_close == CLOSE_FIN & pick_fin ? pick_rcv_plus : pick_rcv_nxt;
       finish_consumed <= pick_consumed;
@@ -2145,21 +2161,25 @@ module toe_extract
   assign delta_op = delta_slot[delta_read];
 
   // EXTENT RELEASE
-  // The extent that an RST at rcv_nxt left taken goes straight back to the
-  // allocator when the RST's event is dispatched. No walk of the old
-  // connection is in work then, and the released cells are written again
-  // only after the allocator has offered them to a new owner.
+  // The extent that an RST or FIN at rcv_nxt left taken goes straight back
+  // to the allocator when its event is dispatched, or at the write-back of
+  // its walk. No walk of the old connection reads it then, and the released
+  // cells are written again only after the allocator has offered them to a
+  // new owner. A close is dispatched only while no walk is ready to write
+  // back, so the two never meet.
   always_ff @(posedge clk) begin
     if (reset) begin
-      rst_extent_valid <= 1'b0;
+      close_extent_valid <= 1'b0;
     end else begin
-      rst_extent_valid <= dispatch_silent & head.extent_valid;
+      close_extent_valid <= (dispatch_release & head.extent_valid) | (writeback_fire & writeback_release);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dispatch_silent) begin
-      rst_extent <= head.extent;
+    if (dispatch_release) begin
+      close_extent <= head.extent;
+    end else if (writeback_release) begin
+      close_extent <= track_write_extent;
     end
   end
 
@@ -2175,10 +2195,10 @@ module toe_extract
   logic push_send;
   logic [4:0] push_entry;
 
-  assign dispatch_push = dispatch_delta | dispatch_queue | dispatch_silent;
+  assign dispatch_push = dispatch_close | dispatch_queue | dispatch_silent;
   assign wait_push = (writeback_fire & writeback_push) | dispatch_push;
   assign wait_pop = wait_valid[0] & wait_returned[0] & wait_filled[0] & (!wait_send[0] | response_free);
-  assign push_returned = writeback_fire & writeback_push ? !writeback_delta : dispatch_queue | dispatch_silent;
+  assign push_returned = writeback_fire & writeback_push ? !writeback_delta : dispatch_queue | dispatch_release;
   assign push_filled = !(writeback_fire & writeback_push);
   assign push_send = writeback_fire & writeback_push
                    | class_category == CLASS_ACK | class_category == CLASS_SPLIT | class_category == CLASS_FIN;
@@ -2388,6 +2408,16 @@ module toe_extract
     end
     if (admission_spare_load) begin
       admission_spare <= admission_next;
+    end
+  end
+
+  // CHECKS
+  // A block that its FIN freed never takes a delta. Such a delta would miss
+  // the block, and its return would let a descriptor of another connection
+  // leave before that connection's own delta.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(dispatch_delta & head.fin_close) & !(finish_delta & slot_freed[finish_slot]));
     end
   end
 

@@ -42,8 +42,8 @@ module toe_extract_track
   input  logic write_closing,
   input  logic close_valid,
   input  logic [4:0] close_entry,
-  input  logic forget_rst_valid,                  // extent released by a close by RST, already registered
-  input  extent_t forget_rst_extent,
+  input  logic forget_close_valid,                // extent released by a close by RST or FIN, already registered
+  input  extent_t forget_close_extent,
 
   // PENDING RELEASE
   input  logic [2:0] release_valid,
@@ -161,7 +161,7 @@ module toe_extract_track
   // length that a walk found is also kept by extent. It then outlives the
   // tracking entry, and a new entry starts with it while the first
   // unconsumed byte is unchanged. A released extent forgets it, whether the
-  // table or a close by RST released it, and both can come in one cycle.
+  // table or the extractor released it, and both can come in one cycle.
   logic keep_valid;
   extent_t keep_extent;
   logic keep_known;
@@ -214,7 +214,8 @@ module toe_extract_track
     logic known_clk;
 
     assign keep_here = keep_valid & keep_extent == 7'(e);
-    assign forget_here = (forget_valid & forget_extent == 7'(e)) | (forget_rst_valid & forget_rst_extent == 7'(e));
+    assign forget_here = (forget_valid & forget_extent == 7'(e))
+                       | (forget_close_valid & forget_close_extent == 7'(e));
 
     toe_clock_gate known_gate (
       .clk(clk),
@@ -243,7 +244,7 @@ module toe_extract_track
 
   always_comb begin
     if (limit_changed | (forget_valid & forget_extent == take_extent)
-        | (forget_rst_valid & forget_rst_extent == take_extent)) begin
+        | (forget_close_valid & forget_close_extent == take_extent)) begin
       known_hit = 1'b0;
       known_start = keep_first;
       take_end = keep_end;

@@ -24,6 +24,7 @@ module toe_ingress
   output logic header_frame_open,                 // the offered op's frame has beats to come
   output logic frame_end,                         // a frame's last beat is in the parser
   output logic [VERDICT_RING-1:0] verdict_ring,
+  output logic ring_failure,                      // a failed verdict is in the ring
   input  logic plan_valid,
   input  write_plan_t plan,
 
@@ -782,6 +783,19 @@ module toe_ingress
       end
       verdict_count <= verdict_count + 4'(verdict_push) - 4'(checksum_valid);
       accepted_count <= accepted_count + 4'(header_taken) - 4'(checksum_valid);
+    end
+  end
+
+  // Failed verdicts in the ring
+  logic [3:0] failed_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      failed_count <= '0;
+      ring_failure <= 1'b0;
+    end else begin
+      failed_count <= failed_count + 4'(verdict_push && !fold_pass) - 4'(checksum_valid && !checksum_pass);
+      ring_failure <= failed_count != '0;
     end
   end
 

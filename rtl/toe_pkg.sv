@@ -121,6 +121,7 @@ package toe_pkg;
     logic opened;                                 // this op opened the block
     logic fin;                                    // FIN accepted in order
     logic rst;                                    // RST accepted at rcv_nxt, which freed the block
+    logic fin_close;                              // FIN without data at rcv_nxt, which freed the block
     logic carried;                                // payload or FIN: the event is acknowledged
     seq_t rcv_before;                             // rcv_nxt that the op read
     logic hole_taken;
@@ -182,6 +183,7 @@ package toe_pkg;
     logic opened;
     logic fin;
     logic rst;
+    logic fin_close;
     logic carried;
     logic tracked;
     snapshot_t after;

@@ -21,8 +21,8 @@ module toe_reasm
   output logic extent_available,
   output extent_t extent_next,
   input  logic extent_take,
-  input  logic rst_extent_valid,                  // the extractor releases an extent that an RST left taken
-  input  extent_t rst_extent,
+  input  logic close_extent_valid,                // the extractor releases an extent that an RST or FIN left taken
+  input  extent_t close_extent,
   output logic hole_available,
   output hole_index_t hole_next,
   input  logic hole_take,
@@ -30,6 +30,7 @@ module toe_reasm
   // VERDICT STREAMS
   input  logic checksum_valid,
   input  logic checksum_pass,
+  output logic queued_failure,
   input  logic written_valid,
   input  logic cookie_verdict_valid,
   input  logic cookie_verdict_pass,
@@ -88,6 +89,7 @@ module toe_reasm
     .internal_result(internal_result),
     .checksum_valid(checksum_valid),
     .checksum_pass(checksum_pass),
+    .queued_failure(queued_failure),
     .written_valid(written_valid),
     .cookie_verdict_valid(cookie_verdict_valid),
     .cookie_verdict_pass(cookie_verdict_pass),
@@ -159,10 +161,10 @@ module toe_reasm
   // ALLOCATORS
   // The eight cells of an extent are always taken and released together, so
   // the free-cell bitmap keeps one flop for each extent. Extents come back
-  // from internal results and from the extractor's close by RST, which can
-  // meet in one cycle but never release the same extent. Holes come back
-  // from internal results and from the header result of an RST that freed
-  // its block, which never arrive in the same cycle.
+  // from internal results and from the extractor's close by RST or FIN,
+  // which can meet in one cycle but never release the same extent. Holes
+  // come back from internal results and from the header result of an RST or
+  // FIN that freed its block, which never arrive in the same cycle.
   logic [EXTENTS-1:0] extent_release;
   logic [POOL_HOLES-1:0] hole_release;
   extent_t freed_extent;
@@ -184,7 +186,7 @@ module toe_reasm
   always_comb begin
     extent_release = '0;
     extent_release[freed_extent] = internal_valid & internal_result.extent_freed;
-    extent_release[rst_extent] = extent_release[rst_extent] | rst_extent_valid;
+    extent_release[close_extent] = extent_release[close_extent] | close_extent_valid;
   end
 
   always_comb begin

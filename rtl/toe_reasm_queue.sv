@@ -20,6 +20,7 @@ module toe_reasm_queue
   // VERDICT STREAMS
   input  logic checksum_valid,
   input  logic checksum_pass,
+  output logic queued_failure,                    // a failed checksum verdict waits at or behind the head
   input  logic written_valid,
   input  logic cookie_verdict_valid,
   input  logic cookie_verdict_pass,
@@ -64,6 +65,7 @@ module toe_reasm_queue
     logic opened;
     logic fin;
     logic rst;
+    logic fin_close;
     logic carried;
     logic merge;
     logic trigger;                               // a pass starts the hole engine
@@ -177,6 +179,7 @@ module toe_reasm_queue
     header_entry.opened = result.opened;
     header_entry.fin = result.fin;
     header_entry.rst = result.rst;
+    header_entry.fin_close = result.fin_close;
     header_entry.carried = result.carried;
     header_entry.merge = 1'b0;
     header_entry.trigger = (result.kind == SEG_IN_ORDER) && (result.after.rcv_nxt != result.rcv_before) && (result.after.hole_count != '0);
@@ -193,6 +196,7 @@ module toe_reasm_queue
     merged_entry.opened = 1'b0;
     merged_entry.fin = 1'b0;
     merged_entry.rst = 1'b0;
+    merged_entry.fin_close = 1'b0;
     merged_entry.carried = 1'b1;
     merged_entry.merge = 1'b1;
     merged_entry.trigger = internal_result.after.hole_count != '0;
@@ -307,6 +311,21 @@ module toe_reasm_queue
       end else if (cookie_pop && position < VERDICT_DEPTH - 1) begin
         cookie_bits[position] <= cookie_bits[position+1];
       end
+    end
+  end
+
+  // Failed checksum verdicts held, each until its entry leaves after the
+  // rollback has returned
+  logic [VERDICT_BITS:0] failed_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      failed_count <= '0;
+      queued_failure <= 1'b0;
+    end else begin
+      failed_count <= failed_count + (VERDICT_BITS+1)'(checksum_valid && !checksum_pass)
+                      - (VERDICT_BITS+1)'(verdict_pop && !checksum_bits[0]);
+      queued_failure <= failed_count != '0;
     end
   end
 
@@ -463,6 +482,7 @@ module toe_reasm_queue
     event_out.opened = head_entry.opened;
     event_out.fin = head_entry.fin;
     event_out.rst = head_entry.rst;
+    event_out.fin_close = head_entry.fin_close;
     event_out.carried = head_entry.carried;
     event_out.tracked = head_entry.tracked;
     event_out.after = head_entry.after;

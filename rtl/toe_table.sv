@@ -17,6 +17,7 @@ module toe_table
   input  logic header_frame_open,
   input  logic frame_end,
   input  logic [VERDICT_RING-1:0] verdict_ring,
+  input  logic failure_pending,                   // a failed checksum verdict waits for its rollback
   output logic plan_valid,
   output write_plan_t plan,
   output logic result_valid,
@@ -60,6 +61,7 @@ module toe_table
     logic fin;
     logic rst;
     logic [$clog2(VERDICT_RING)-1:0] verdict_slot;
+    logic frame_ended;                            // header: its frame had ended at issue
     hole_index_t hole;
     logic drop_open;
     logic [8:0] consumed;
@@ -168,6 +170,7 @@ module toe_table
   logic done_opened;
   logic done_fin;
   logic done_rst;
+  logic done_fin_close;
   logic done_carried;
   seq_t done_rcv_before;
   logic done_hole_taken;
@@ -245,6 +248,7 @@ module toe_table
   header_op_t entry_op;
   logic [BANKS-1:0] entry_bank;                   // one-hot bank of entry_op
   logic entry_frame_open;                         // entry_op's frame has beats to come
+  logic entry_verdict_wait;                       // entry_op is an RST or a FIN without data
 
   assign waited_out = waited >= 5'(WAIT_LIMIT);
   assign sweep_holds = sweep_late && (sweep_mixed || age_valid);
@@ -277,6 +281,7 @@ module toe_table
   always_ff @(posedge entry_gated_clk) begin
     entry_op <= header_op;
     entry_bank <= BANKS'(1) << header_op.index[2:0];
+    entry_verdict_wait <= header_op.rst || header_op.fin && header_op.length == 16'd0;
   end
 
   // DELTA ENTRY
@@ -501,8 +506,8 @@ module toe_table
   end
 
   // HEADER HOLD
-  // An RST also stays until its frame has ended, so that its checksum
-  // verdict is in the ring when the first stage reads it.
+  // An RST or a FIN without data also stays until its frame has ended, so
+  // that its checksum verdict is in the ring when the first stage reads it.
   // A header op stays in the entry register at issue when its bank is the
   // one that the followed op has waited the limit for, or one that a late
   // sweep still needs: a bank of the row not yet read, or that of its aging
@@ -513,7 +518,7 @@ module toe_table
 
   assign age_bank = {BANKS{age_valid}} & (BANKS'(1) << age_index[2:0]);
   assign sweep_needs = {BANKS{sweep_holds}} & (~sweep_done | age_bank);
-  assign header_hold = (entry_bank & (limit_bank | sweep_needs)) != '0 || entry_op.rst && entry_frame_open;
+  assign header_hold = (entry_bank & (limit_bank | sweep_needs)) != '0 || entry_verdict_wait && entry_frame_open;
 
   // ISSUE
   table_op_t internal_op;
@@ -562,6 +567,7 @@ module toe_table
       issue_op.fin = entry_op.fin;
       issue_op.rst = entry_op.rst;
       issue_op.verdict_slot = entry_op.verdict_slot;
+      issue_op.frame_ended = !entry_frame_open;
     end
   end
 
@@ -862,14 +868,21 @@ module toe_table
     end
   end
 
-  // A failed RST changes nothing. Its verdict is read here rather than
-  // waited for in front of the table, so an RST costs the header path no
-  // more than any other segment.
+  // A failed RST changes nothing, and a failed FIN does not free its block.
+  // Their verdicts are read here rather than waited for in front of the
+  // table, so neither costs the header path more than any other segment. A
+  // FIN whose frame had not ended at issue may read a verdict that is not
+  // its own, so it is kept open. A FIN is also kept open while any failed
+  // verdict waits for its rollback, because the failed segment may be the
+  // one that advanced rcv_nxt to the FIN. A kept FIN closes by a delta.
   logic second_rst_failed;
+  logic second_fin_kept;
 
   always_ff @(posedge clk) begin
     second_taken <= first_op;
     second_rst_failed <= first_op.rst && !verdict_ring[first_op.verdict_slot];
+    second_fin_kept <= first_op.fin && (!verdict_ring[first_op.verdict_slot] || !first_op.frame_ended
+                                        || failure_pending);
     second_read <= first_cb;
     second_window <= first_window;
     second_tag_match <= first_tag_match;
@@ -932,6 +945,7 @@ module toe_table
     logic opened;
     logic fin;
     logic rst;
+    logic fin_close;
     logic carried;
     seq_t rcv_before;
     seq_t hole_end;
@@ -1092,6 +1106,7 @@ module toe_table
       .fin(second_op.fin),
       .rst(second_op.rst),
       .rst_failed(second_rst_failed),
+      .fin_kept(second_fin_kept),
       .hole(second_op.hole),
       .drop_open(second_op.drop_open),
       .consumed(second_op.consumed),
@@ -1123,6 +1138,7 @@ module toe_table
       .opened(outcome[source].opened),
       .fin_accepted(outcome[source].fin),
       .rst_accepted(outcome[source].rst),
+      .fin_close(outcome[source].fin_close),
       .carried(outcome[source].carried),
       .rcv_before(outcome[source].rcv_before),
       .hole_end(outcome[source].hole_end),
@@ -1236,6 +1252,7 @@ module toe_table
     done_opened <= chosen.opened;
     done_fin <= chosen.fin;
     done_rst <= chosen.rst;
+    done_fin_close <= chosen.fin_close;
     done_carried <= chosen.carried;
     done_rcv_before <= chosen.rcv_before;
     done_hole_taken <= chosen.hole_take;
@@ -1269,13 +1286,13 @@ module toe_table
   end
 
   // OUTPUTS
-  // The snapshot of an RST that freed its block shows the incarnation that
-  // the RST ended, so that the RST's entry carries the old connection's tag
-  // and misses a connection that the flow has opened since.
+  // The snapshot of an RST or FIN that freed its block shows the
+  // incarnation that it ended, so that its entry carries the old
+  // connection's tag and misses a connection that the flow has opened since.
   snapshot_t done_snapshot;
   logic [INCARNATION_BITS-1:0] snapshot_incarnation;
 
-  assign snapshot_incarnation = done_cb.incarnation - INCARNATION_BITS'(done_rst);
+  assign snapshot_incarnation = done_cb.incarnation - INCARNATION_BITS'(done_rst | done_fin_close);
   assign done_snapshot.state = done_cb.state;
   assign done_snapshot.tag = seen_tag(done_cb.tag, snapshot_incarnation, 1'b0);
   assign done_snapshot.rcv_nxt = done_cb.rcv_nxt;
@@ -1301,6 +1318,7 @@ module toe_table
   assign result.opened = done_opened;
   assign result.fin = done_fin;
   assign result.rst = done_rst;
+  assign result.fin_close = done_fin_close;
   assign result.carried = done_carried;
   assign result.rcv_before = done_rcv_before;
   assign result.hole_taken = done_hole_taken;

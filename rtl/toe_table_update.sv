@@ -12,6 +12,7 @@ module toe_table_update
   input  logic fin,
   input  logic rst,
   input  logic rst_failed,
+  input  logic fin_kept,                          // a FIN that must not free its block
   input  hole_index_t hole,
   input  logic drop_open,
   input  logic [8:0] consumed,
@@ -49,6 +50,7 @@ module toe_table_update
   output logic opened,
   output logic fin_accepted,
   output logic rst_accepted,
+  output logic fin_close,
   output logic carried,
   output seq_t rcv_before,
   output seq_t hole_end,
@@ -149,6 +151,13 @@ module toe_table_update
   assign header_changes = header_found && !extent_missing && !rst_failed;
   assign opened = opens;
   assign rst_accepted = header_found && rst && !rst_failed && at_rcv_nxt;
+  // A FIN at rcv_nxt frees the block like an RST, so that its close sends
+  // no update of its own. Its data, if any, is written first and the
+  // snapshot shows it, so the walk of the old connection reads it. A kept
+  // FIN, and one with data that is truncated or meets holes, is applied as
+  // before and closes by a delta.
+  assign fin_close = header_found && fin && !rst && at_rcv_nxt && !fin_kept
+                     && (!payload || !extent_missing && !truncated && cb.hole_count == 3'd0);
   // A keepalive or window probe below rcv_nxt is acknowledged like a duplicate.
   assign probe = header_found && !payload && start_at_or_below && !at_rcv_nxt;
   assign carried = !rst && (payload || fin || probe);
@@ -306,16 +315,25 @@ module toe_table_update
         cb_next.rcv_nxt = open_end;
         cb_next.tag = tag;
         cb_next.state = CB_OPEN;
-      end else if (rst_accepted) begin
-        // The RST frees the block at once, so that the flow's next segment
-        // finds it free, and its holes go with it. The extent stays taken
-        // until the extractor releases it, because walks of the connection
-        // can still read it. The written block keeps its fields for the
-        // snapshot.
+      end else if (rst_accepted || fin_close) begin
+        // The RST or FIN frees the block at once, so that the flow's next
+        // segment finds it free, and its holes go with it. The extent stays
+        // taken until the extractor releases it, because walks of the
+        // connection can still read it. The written block keeps its fields
+        // for the snapshot.
         write = 1'b1;
         cb_next.state = CB_FREE;
         cb_next.incarnation = cb.incarnation + 1'b1;
         freed_mask = listed;
+        if (fin_close && payload) begin
+          cb_next.epoch = epoch;
+          cb_next.rcv_nxt = in_order_end;
+          cb_next.held = in_order_held;
+          if (needs_extent) begin
+            cb_next.extent_valid = 1'b1;
+            cb_next.extent = extent_next;
+          end
+        end
       end else if (header_changes) begin
         write = 1'b1;
         cb_next.epoch = epoch;

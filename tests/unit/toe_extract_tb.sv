@@ -20,8 +20,8 @@ module toe_extract_tb;
   logic delta_valid;
   logic delta_ready;
   internal_op_t delta_op;
-  logic rst_extent_valid;
-  extent_t rst_extent;
+  logic close_extent_valid;
+  extent_t close_extent;
   logic [3:0] reader_request;
   logic [3:0] reader_grant;
   logic [3:0][7:0] reader_row;
@@ -56,8 +56,8 @@ module toe_extract_tb;
     .delta_valid(delta_valid),
     .delta_ready(delta_ready),
     .delta_op(delta_op),
-    .rst_extent_valid(rst_extent_valid),
-    .rst_extent(rst_extent),
+    .close_extent_valid(close_extent_valid),
+    .close_extent(close_extent),
     .reader_request(reader_request),
     .reader_grant(reader_grant),
     .reader_row(reader_row),
@@ -165,10 +165,12 @@ module toe_extract_tb;
   bit conn_live [CONNECTIONS];
   bit conn_opened [CONNECTIONS];
   bit conn_fin [CONNECTIONS];
+  bit conn_fin_alone [CONNECTIONS];               // the FIN comes in a segment of its own
+  bit conn_fin_freed [CONNECTIONS];               // the FIN freed the block, so later deltas miss it
   bit conn_rst [CONNECTIONS];
   bit conn_rst_alone [CONNECTIONS];               // the RST comes in a segment of its own
   int conn_rst_verdict [CONNECTIONS];             // the RST's event passes (0), failed (1) or is voided (2)
-  int silent_releases [CONNECTIONS];              // direct releases of the connection's extent after its RST
+  int silent_releases [CONNECTIONS];              // direct releases of the connection's extent after its RST or FIN
   bit conn_no_extent [CONNECTIONS];               // the block holds no extent, so the RST releases none
   int conn_probes [CONNECTIONS];
   int conn_after [CONNECTIONS];                   // sends nothing before this connection's extent is released
@@ -264,6 +266,8 @@ module toe_extract_tb;
     conn_live[c] = 1'b1;
     conn_opened[c] = 1'b0;
     conn_fin[c] = 1'b0;
+    conn_fin_alone[c] = 1'b0;
+    conn_fin_freed[c] = 1'b0;
     conn_rst[c] = 1'b0;
     conn_rst_alone[c] = 1'b0;
     conn_rst_verdict[c] = 0;
@@ -319,8 +323,14 @@ module toe_extract_tb;
 
     // The table freed the block of an accepted RST and left its extent taken,
     // so the extractor releases it whatever the event's verdict and whether
-    // or not a close of the connection is in work, and sends no delta.
+    // or not a close of the connection is in work, and sends no delta. A FIN
+    // without data that freed the block does the same when it is voided or
+    // meets a close, and otherwise sends its FIN-ACK without a delta.
     if (c >= 0 && e.rst && e.tracked) begin
+      ref_closing[c] = 1'b1;
+      return;
+    end
+    if (c >= 0 && e.fin_close && e.tracked && (!e.pass || e.void_entry || ref_closing[c])) begin
       ref_closing[c] = 1'b1;
       return;
     end
@@ -396,7 +406,7 @@ module toe_extract_tb;
       end
     end
     held = int'(e.after.rcv_nxt - ref_first[c]);
-    if (reset_sent || closed || e.fin || consumed > 0) begin
+    if (!e.fin_close && (reset_sent || closed || e.fin || consumed > 0)) begin
       ref_deltas[c]++;
     end
     if (reset_sent) begin
@@ -435,6 +445,7 @@ module toe_extract_tb;
     e.opened = r.opened;
     e.fin = r.fin;
     e.rst = r.rst;
+    e.fin_close = r.fin_close;
     e.carried = r.carried;
     e.tracked = r.tracked;
     e.after = r.after;
@@ -494,10 +505,15 @@ module toe_extract_tb;
     r.opened = !conn_opened[c];
     r.carried = n > 0;
     conn_opened[c] = 1'b1;
-    if (stream_tail[c] == stream_head[c] && conn_fin[c]) begin
+    if (stream_tail[c] == stream_head[c] && conn_fin[c] && !(conn_fin_alone[c] && n > 0)) begin
       r.fin = 1'b1;
       r.carried = 1'b1;
       conn_live[c] = 1'b0;
+      // a FIN without data frees the block in the table
+      if (n == 0 && !r.opened) begin
+        r.fin_close = 1'b1;
+        conn_fin_freed[c] = 1'b1;
+      end
     end else if (stream_tail[c] == stream_head[c] && conn_rst[c] && !(conn_rst_alone[c] && n > 0)) begin
       r.rst = 1'b1;
       conn_live[c] = 1'b0;
@@ -568,6 +584,12 @@ module toe_extract_tb;
           $display("ERROR cycle %0d: delta op kind %0d tag %h for connection %0d", cycle, op.kind, op.tag, c);
           errors++;
         end
+        // A delta that reaches a block that its FIN freed misses it.
+        if (conn_fin_freed[c]) begin
+          op.consumed = '0;
+          op.served = '0;
+          op.admit = 1'b0;
+        end
         cb_held[c] -= int'(op.consumed);
         if (cb_held[c] < 0) begin
           $display("ERROR cycle %0d: held of connection %0d below zero", cycle, c);
@@ -582,9 +604,9 @@ module toe_extract_tb;
         internal_result = '0;
         internal_result.kind = OP_DELTA;
         internal_result.index = op.index;
-        internal_result.applied = 1'b1;
+        internal_result.applied = !conn_fin_freed[c];
         internal_result.after = snapshot_of(c);
-        if (release_extents && cb_held[c] == 0) begin
+        if (release_extents && cb_held[c] == 0 && !conn_fin_freed[c]) begin
           internal_result.extent_freed = 1'b1;
           internal_result.extent = 7'(conn_extent[c]);
           conn_released[c] = 1'b1;
@@ -647,6 +669,8 @@ module toe_extract_tb;
   int zero_dispatches [$];
   int silent_behind_walk = 0;
   int events_held = 0;                            // cycles with an event offered and not taken
+  int freed_writebacks = 0;                       // walks of a FIN that freed the block, released at write-back
+  int fin_silent = 0;                             // FINs that freed the block and closed silently
   int silent_meets_writeback = 0;
   int limit_walk_meets_writeback = 0;
   int visits_seen = 0;                            // cell visits issued, with or without a read
@@ -768,30 +792,44 @@ module toe_extract_tb;
     end
   end
 
-  // An RST's extent comes back straight from the extractor, once, and only
-  // while no walk of its connection is in work.
+  // The extent of an RST or of a FIN that freed the block comes back
+  // straight from the extractor, once, and only while no walk of its
+  // connection is in work. A block that its FIN freed is closed without a
+  // delta, at the event's dispatch or at its walk's write-back.
   always @(posedge clk) begin
-    if (!reset && rst_extent_valid) begin
+    if (!reset && close_extent_valid) begin
       int owner;
       owner = -1;
       for (int c = 0; c < CONNECTIONS; c++) begin
-        if (conn_rst[c] && !conn_live[c] && !conn_no_extent[c] && conn_extent[c] == int'(rst_extent)) begin
+        if ((conn_rst[c] || conn_fin_freed[c]) && !conn_live[c] && !conn_no_extent[c]
+            && conn_extent[c] == int'(close_extent)) begin
           owner = c;
         end
       end
       if (owner < 0) begin
-        $display("ERROR cycle %0d: extent %0d released, which no RST left taken", cycle, rst_extent);
+        $display("ERROR cycle %0d: extent %0d released, which no RST left taken", cycle, close_extent);
         errors++;
       end else begin
         silent_releases[owner]++;
         conn_released[owner] = 1'b1;
       end
       for (int s = 0; s < dut.WALKS; s++) begin
-        if (dut.slot_state[s] == 1 && dut.slot_extent[s] == rst_extent) begin
-          $display("ERROR cycle %0d: extent %0d released while slot %0d walks it", cycle, rst_extent, s);
+        if (dut.slot_state[s] == 1 && dut.slot_extent[s] == close_extent) begin
+          $display("ERROR cycle %0d: extent %0d released while slot %0d walks it", cycle, close_extent, s);
           errors++;
         end
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if ((dut.dispatch_delta && dut.head.fin_close) || (dut.finish_delta && dut.slot_freed[dut.finish_slot])) begin
+        $display("ERROR cycle %0d: delta sent for a block that its FIN freed", cycle);
+        errors++;
+      end
+      freed_writebacks += int'(dut.writeback_fire && dut.writeback_release);
+      fin_silent += int'(dut.dispatch_silent && dut.head.fin_close);
     end
   end
 
@@ -1312,6 +1350,121 @@ module toe_extract_tb;
     for (int c = 0; c < 24; c++) begin
       if (silent_releases[c] != int'(c % 2 == 0)) begin
         late_failure("rst_close_run", $sformatf("connection %0d released its extent %0d times", c, silent_releases[c]));
+      end
+    end
+
+    // The same with a FIN alone at rcv_nxt, which frees the block in the
+    // table. The 10 held bytes are not walked again, since their length is
+    // known. Each FIN-ACK must leave without a delta.
+    clear_connections();
+    for (int c = 0; c < 24; c++) begin
+      open_connection(c);
+      conn_opened[c] = 1'b1;
+      conn_fin[c] = 1'b1;
+      conn_fin_alone[c] = 1'b1;
+      if (c % 2 == 0) begin
+        push_stream(c, 8'h00);
+        push_stream(c, 8'd40);
+        for (int i = 0; i < 8; i++) begin
+          push_stream(c, 8'($urandom));
+        end
+      end else begin
+        conn_no_extent[c] = 1'b1;
+      end
+    end
+    segment_size = 10;
+    fixed_size = 1;
+    event_delay = 8;
+    event_jitter = 0;
+    deltas_seen = 0;
+    events_held = 0;
+    run_traffic("fin_close_run", 2000);
+    event_delay = 2;
+    event_jitter = 3;
+    fixed_size = 0;
+    $display("FIGURE extract_fin_close_run %0d deltas %0d held", deltas_seen, events_held);
+    if (deltas_seen != 0 || events_held != 0) begin
+      late_failure("fin_close_run", $sformatf("%0d deltas sent, events held off in %0d cycles", deltas_seen,
+                                              events_held));
+    end
+    for (int c = 0; c < 24; c++) begin
+      if (silent_releases[c] != int'(c % 2 == 0)) begin
+        late_failure("fin_close_run", $sformatf("connection %0d released its extent %0d times", c, silent_releases[c]));
+      end
+    end
+
+    // Eight connections hold 10 bytes of a 40-byte query, and a new length
+    // limit makes the extractor forget the length. Each FIN alone at rcv_nxt
+    // is then walked, and its walk must release the extent at its write-back
+    // and send its FIN-ACK without a delta.
+    clear_connections();
+    for (int c = 0; c < 8; c++) begin
+      open_connection(c);
+      conn_opened[c] = 1'b1;
+      push_stream(c, 8'h00);
+      push_stream(c, 8'd40);
+      for (int i = 0; i < 8; i++) begin
+        push_stream(c, 8'($urandom));
+      end
+    end
+    segment_size = 10;
+    fixed_size = 1;
+    run_traffic("fin_close_walked_data", 2000);
+    cfg.max_query_length = 8'd200;
+    repeat (4) drive_cycle();
+    for (int c = 0; c < 8; c++) begin
+      conn_fin[c] = 1'b1;
+      conn_fin_alone[c] = 1'b1;
+    end
+    deltas_seen = 0;
+    freed_writebacks = 0;
+    run_traffic("fin_close_walked", 2000);
+    cfg.max_query_length = 8'd254;
+    repeat (4) drive_cycle();
+    fixed_size = 0;
+    $display("FIGURE extract_fin_close_walked %0d deltas %0d write-back releases", deltas_seen, freed_writebacks);
+    if (deltas_seen != 0 || freed_writebacks != 8) begin
+      late_failure("fin_close_walked", $sformatf("%0d deltas sent, %0d walks released at write-back", deltas_seen,
+                                                 freed_writebacks));
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (silent_releases[c] != 1) begin
+        late_failure("fin_close_walked", $sformatf("connection %0d released its extent %0d times", c,
+                                                   silent_releases[c]));
+      end
+    end
+
+    // A FIN alone right behind the segment that sends the last allowed query
+    // meets the close of that walk in work. The FIN freed the block, so the
+    // walk's delta misses it, and the FIN's event must return the extent and
+    // send nothing.
+    clear_connections();
+    cfg.queries_per_connection = 4'd1;
+    for (int c = 0; c < 3; c++) begin
+      open_connection(c);
+      conn_opened[c] = 1'b1;
+      add_query(c, 20, 0);
+      conn_fin[c] = 1'b1;
+      conn_fin_alone[c] = 1'b1;
+    end
+    segment_size = 22;
+    fixed_size = 1;
+    event_delay = 8;
+    event_jitter = 0;
+    fin_silent = 0;
+    run_traffic("fin_after_limit", 2000);
+    cfg.queries_per_connection = 4'd4;
+    event_delay = 2;
+    event_jitter = 3;
+    fixed_size = 0;
+    $display("FIGURE extract_fin_after_limit %0d silent", fin_silent);
+    if (fin_silent != 3) begin
+      late_failure("fin_after_limit", $sformatf("%0d FINs closed silently, expected 3", fin_silent));
+    end
+    for (int c = 0; c < 3; c++) begin
+      if (silent_releases[c] != 1) begin
+        late_failure("fin_after_limit", $sformatf("connection %0d released its extent %0d times", c,
+                                                  silent_releases[c]));
       end
     end
 

@@ -42,8 +42,8 @@ module toe_reasm_tb;
   logic extent_available;
   extent_t extent_next;
   logic extent_take = 1'b0;
-  logic rst_extent_valid = 1'b0;
-  extent_t rst_extent = '0;
+  logic close_extent_valid = 1'b0;
+  extent_t close_extent = '0;
   logic hole_available;
   hole_index_t hole_next;
   logic hole_take = 1'b0;
@@ -85,8 +85,8 @@ module toe_reasm_tb;
     .extent_available(extent_available),
     .extent_next(extent_next),
     .extent_take(extent_take),
-    .rst_extent_valid(rst_extent_valid),
-    .rst_extent(rst_extent),
+    .close_extent_valid(close_extent_valid),
+    .close_extent(close_extent),
     .hole_available(hole_available),
     .hole_next(hole_next),
     .hole_take(hole_take),
@@ -1102,8 +1102,9 @@ module toe_reasm_tb;
       check(taken == 2 && seen_extent[first_extent] && seen_extent[second_extent] && !extent_available, $sformatf("extents: returned extents taken again after %0d cycles", delay));
     end
 
-    // An extent that an RST left taken comes back from the extractor, alone
-    // and in the cycle of a release by an internal result, and is taken again.
+    // An extent that an RST or FIN left taken comes back from the extractor,
+    // alone and in the cycle of a release by an internal result, and is taken
+    // again.
     for (int together = 0; together < 2; together++) begin
       int closed_extent;
       int table_extent;
@@ -1123,11 +1124,11 @@ module toe_reasm_tb;
           #2;
         end while (!internal_valid);
       end
-      rst_extent_valid = 1'b1;
-      rst_extent = extent_t'(closed_extent);
+      close_extent_valid = 1'b1;
+      close_extent = extent_t'(closed_extent);
       @(posedge clk);
       #2;
-      rst_extent_valid = 1'b0;
+      close_extent_valid = 1'b0;
       for (int waited = 0; waited < 20 && !extent_available; waited++) begin
         step();
       end
@@ -1142,8 +1143,8 @@ module toe_reasm_tb;
       end
       step(10);
       check(taken == 1 + together && seen_extent[closed_extent] && (together == 0 || seen_extent[table_extent])
-            && !extent_available, together == 1 ? "extents: an RST's extent taken again, released with a table release"
-                                                : "extents: an RST's extent taken again, released alone");
+            && !extent_available, together == 1 ? "extents: a closed extent taken again, released with a table release"
+                                                : "extents: a closed extent taken again, released alone");
     end
 
     taken = 0;
@@ -1394,8 +1395,8 @@ module toe_reasm_tb;
       if (internal_valid && internal_result.extent_freed) begin
         extent_held[internal_result.extent] = 1'b0;
       end
-      if (rst_extent_valid) begin
-        extent_held[rst_extent] = 1'b0;
+      if (close_extent_valid) begin
+        extent_held[close_extent] = 1'b0;
       end
       for (int slot = 0; slot < HOLES_PER_CONN; slot++) begin
         if (internal_valid && internal_result.holes_freed_valid[slot]) begin

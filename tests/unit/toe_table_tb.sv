@@ -13,7 +13,8 @@ module toe_table_tb;
   logic header_ready;
   header_op_t header_op;
   header_op_t slotted_op;
-  logic header_failed;                            // RST offered with a failing checksum
+  logic header_failed;                            // RST or FIN offered with a failing checksum
+  logic failure_pending;
   logic header_frame_open;
   logic frame_end;
   logic model_open;                               // the table's flag for the op taken last
@@ -57,6 +58,7 @@ module toe_table_tb;
     .header_frame_open(header_frame_open),
     .frame_end(frame_end),
     .verdict_ring(verdict_ring),
+    .failure_pending(failure_pending),
     .plan_valid(plan_valid),
     .plan(plan),
     .result_valid(result_valid),
@@ -100,7 +102,8 @@ module toe_table_tb;
   typedef struct {
     logic header;
     header_op_t header_op;
-    logic rst_failed;
+    logic verdict_failed;
+    logic frame_open;                             // its frame had beats to come at issue
     internal_op_t op;
     int cycle;                                    // issue cycle
   } issued_t;
@@ -152,6 +155,8 @@ module toe_table_tb;
   int seen_drop_open;
   int seen_fin;
   int seen_rst;
+  int seen_fin_close;                             // FINs without data that freed the block
+  int seen_fin_failed;                            // FINs without data at rcv_nxt whose checksum had failed
   int seen_rst_failed;                            // RSTs whose checksum had failed
   int seen_probe;
   int longest_wait;
@@ -173,6 +178,11 @@ module toe_table_tb;
   int space_percent;
   int tag_error_percent;                          // header ops with another flow's tag
   int rst_percent;                                // header ops with RST set, half of them at rcv_nxt
+  int fin_close_percent;                          // other header ops made a FIN at rcv_nxt
+  int failure_percent;                            // cycles with failure_pending high
+  int seen_fin_data_close;                        // FINs with data that freed the block
+  int seen_fin_pending;                           // FINs at rcv_nxt kept by failure_pending
+  logic history_failure [4096];
   int stale_percent;                              // internal ops with the tag of the flow's last connection
   conn_index_t indices [$];
   conn_index_t reasm_indices [$];                 // when not empty, the reassembly ops' own blocks
@@ -331,6 +341,7 @@ module toe_table_tb;
     logic opened;
     logic fin;
     logic rst;
+    logic fin_close;
     logic carried;
     seq_t rcv_before;
     logic hole_taken;
@@ -362,6 +373,7 @@ module toe_table_tb;
     opened = 1'b0;
     fin = 1'b0;
     rst = 1'b0;
+    fin_close = 1'b0;
     carried = !op.rst && (op.length != 0 || op.fin);
     rcv_before = cb.rcv_nxt;
     hole_taken = 1'b0;
@@ -405,7 +417,7 @@ module toe_table_tb;
       end
     end else if (cb.tag != op.tag) begin
       kind = SEG_COLLISION;
-    end else if (op.rst && entry.rst_failed) begin
+    end else if (op.rst && entry.verdict_failed) begin
       kind = op.seq == cb.rcv_nxt ? SEG_IN_ORDER : SEG_OUTSIDE;
       seen_rst_failed++;
     end else if (op.rst && op.seq == cb.rcv_nxt) begin
@@ -421,7 +433,39 @@ module toe_table_tb;
       kind = SEG_OUTSIDE;
       tracked = 1'b1;
       next.epoch = now;
+    end else if (op.fin && op.seq == cb.rcv_nxt && !entry.verdict_failed && !entry.frame_open
+                 && !history_failure[(at - 2) % HISTORY]
+                 && (op.length == 0 || (cb.extent_valid || avail_extent) && cb.hole_count == 0
+                     && serial(seg_end, right_edge) <= 0)) begin
+      // A FIN at rcv_nxt whose verdict was in the ring and that no failed
+      // verdict of another op held back frees the block, after its data.
+      kind = SEG_IN_ORDER;
+      fin = 1'b1;
+      fin_close = 1'b1;
+      tracked = 1'b1;
+      next.state = CB_FREE;
+      next.incarnation = cb.incarnation + 1'b1;
+      for (int slot = 0; slot < cb.hole_count; slot++) begin
+        freed.push_back(cb.holes[slot]);
+      end
+      if (op.length != 0) begin
+        bytes = 9'(op.length);
+        next.rcv_nxt = seg_end;
+        next.held = cb.held + bytes;
+        next.epoch = now;
+        if (!cb.extent_valid) begin
+          next.extent_valid = 1'b1;
+          next.extent = new_extent;
+          extent_taken = 1'b1;
+        end
+        write = 1'b1;
+        position = cb.rcv_nxt[7:0];
+        skip = '0;
+        seen_fin_data_close++;
+      end
     end else if (op.length == 0) begin
+      seen_fin_pending += int'(op.fin && op.seq == cb.rcv_nxt && !entry.verdict_failed && !entry.frame_open);
+      seen_fin_failed += int'(op.fin && op.seq == cb.rcv_nxt);
       kind = serial(op.seq, cb.rcv_nxt) <= 0 ? SEG_IN_ORDER : SEG_OUTSIDE;
       if (serial(op.seq, cb.rcv_nxt) < 0 && !op.fin) begin
         carried = 1'b1;
@@ -488,9 +532,10 @@ module toe_table_tb;
       fail($sformatf("%s: kind %0d, expected %0d", where, result.kind, kind));
     end
     if (result.index != op.index || result.tracked != tracked || result.opened != opened
-        || result.fin != fin || result.rst != rst || result.carried != carried) begin
-      fail($sformatf("%s: flags %0d%0d%0d%0d%0d, expected %0d%0d%0d%0d%0d", where, result.tracked,
-                     result.opened, result.fin, result.rst, result.carried, tracked, opened, fin, rst, carried));
+        || result.fin != fin || result.rst != rst || result.fin_close != fin_close || result.carried != carried) begin
+      fail($sformatf("%s: flags %0d%0d%0d%0d%0d%0d, expected %0d%0d%0d%0d%0d%0d", where, result.tracked,
+                     result.opened, result.fin, result.rst, result.fin_close, result.carried, tracked, opened, fin, rst,
+                     fin_close, carried));
     end
     if (kind != SEG_COLLISION && kind != SEG_UNKNOWN && kind != SEG_NO_EXTENT
         && result.rcv_before != rcv_before) begin
@@ -526,18 +571,19 @@ module toe_table_tb;
     if (got_freed != freed) begin
       fail($sformatf("%s: %0d holes freed, expected %0d", where, got_freed.size(), freed.size()));
     end
-    // The RST's snapshot carries the tag of the connection that it ended.
-    if (rst && (result.after.tag != token(cb) || result.after.extent_valid != cb.extent_valid
-                || cb.extent_valid && result.after.extent != cb.extent)) begin
-      fail($sformatf("%s: RST snapshot tag %h extent %0d %0d, expected %h %0d %0d", where, result.after.tag,
-                     result.after.extent_valid, result.after.extent, token(cb), cb.extent_valid, cb.extent));
+    // The snapshot of an RST or FIN that freed the block carries the tag of
+    // the connection that it ended, and the extractor releases its extent.
+    if ((rst || fin_close) && (result.after.tag != token(cb) || result.after.extent_valid != next.extent_valid
+                               || next.extent_valid && result.after.extent != next.extent)) begin
+      fail($sformatf("%s: close snapshot tag %h extent %0d %0d, expected %h %0d %0d", where, result.after.tag,
+                     result.after.extent_valid, result.after.extent, token(cb), next.extent_valid, next.extent));
     end
-    if (rst) begin
-      if (cb.extent_valid) begin
+    if (rst || fin_close) begin
+      if (next.extent_valid) begin
         seen_release++;
-        extents_out[cb.extent]--;
-        if (extents_out[cb.extent] < 0) begin
-          fail($sformatf("%s: extent %0d released twice", where, cb.extent));
+        extents_out[next.extent]--;
+        if (extents_out[next.extent] < 0) begin
+          fail($sformatf("%s: extent %0d released twice", where, next.extent));
         end
       end
       rst_freed_at[op.index] = at;
@@ -555,6 +601,9 @@ module toe_table_tb;
     end
     if (rst) begin
       seen_rst++;
+    end
+    if (fin_close) begin
+      seen_fin_close++;
     end
     if (kind == SEG_IN_ORDER || kind == SEG_HOLE) begin
       recent_rcv_before[op.index] = rcv_before;
@@ -784,6 +833,7 @@ module toe_table_tb;
     issued_t entry;
     slot = cycle % HISTORY;
     history_extent_available[slot] = extent_available;
+    history_failure[slot] = failure_pending;
     history_extent_next[slot] = extent_next;
     history_hole_available[slot] = hole_available;
     history_hole_next[slot] = hole_next;
@@ -853,16 +903,18 @@ module toe_table_tb;
         int bank;
         logic limit_hold;
         logic sweep_hold;
+        logic verdict_wait;                       // an RST or a FIN without data
         bank = int'(pending_op.index[2:0]);
         limit_hold = model_waited >= WAIT_LIMIT && followed_bank() == bank;
         sweep_hold = sweep_needs(bank);
-        if (dut.header_issue && pending_op.rst && model_open) begin
-          fail($sformatf("RST on %h issued while its frame was still open", pending_op.index));
-        end else if (!dut.header_issue && !limit_hold && !sweep_hold && !(pending_op.rst && model_open)) begin
+        verdict_wait = pending_op.rst || pending_op.fin && pending_op.length == 0;
+        if (dut.header_issue && verdict_wait && model_open) begin
+          fail($sformatf("RST or FIN on %h issued while its frame was still open", pending_op.index));
+        end else if (!dut.header_issue && !limit_hold && !sweep_hold && !(verdict_wait && model_open)) begin
           fail($sformatf("header op on %h held, followed op on bank %0d after %0d cycles", pending_op.index,
                          followed_bank(), model_waited));
         end
-        held_frame += int'(pending_op.rst && model_open);
+        held_frame += int'(verdict_wait && model_open);
         if (dut.header_issue && limit_hold) begin
           fail($sformatf("header op on %h issued while the followed op waited %0d cycles on its bank",
                          pending_op.index, model_waited));
@@ -1001,7 +1053,8 @@ module toe_table_tb;
         end
         entry.header = 1'b1;
         entry.header_op = pending_op;
-        entry.rst_failed = pending_failed;
+        entry.verdict_failed = pending_failed;
+        entry.frame_open = model_open;
         entry.cycle = cycle;
         issued.push_back(entry);
         header_pending = 1'b0;
@@ -1146,10 +1199,15 @@ module toe_table_tb;
     end
     op.fin = op.fin || $urandom_range(99) < 6;
     op.rst = $urandom_range(99) < rst_percent;
-    random_failed = op.rst && $urandom_range(3) == 0;
     if (op.rst && $urandom_range(1) == 0) begin
       op.seq = cb.rcv_nxt;
     end
+    if (!op.rst && cb.state != CB_FREE && $urandom_range(99) < fin_close_percent) begin
+      op.fin = 1'b1;
+      op.length = $urandom_range(1) == 0 ? 16'd0 : 16'($urandom_range(1, 10));
+      op.seq = cb.rcv_nxt;
+    end
+    random_failed = (op.rst || op.fin) && $urandom_range(3) == 0;
     return op;
   endfunction
 
@@ -1302,6 +1360,15 @@ module toe_table_tb;
       end else if (!model_open && !header_frame_open && open_percent != 0) begin
         header_frame_open <= $urandom_range(99) < open_percent;
       end
+    end
+  end
+
+  // FAILURES PENDING ELSEWHERE
+  always @(posedge clk) begin
+    if (reset) begin
+      failure_pending <= 1'b0;
+    end else begin
+      failure_pending <= $urandom_range(99) < failure_percent;
     end
   end
 
@@ -1786,6 +1853,8 @@ module toe_table_tb;
     space_percent = 100;
     tag_error_percent = 6;
     rst_percent = 3;
+    fin_close_percent = 0;
+    failure_percent = 0;
     stale_percent = 0;
     open_percent = 0;
     held_frame = 0;
@@ -1825,6 +1894,10 @@ module toe_table_tb;
     seen_drop_open = 0;
     seen_fin = 0;
     seen_rst = 0;
+    seen_fin_close = 0;
+    seen_fin_data_close = 0;
+    seen_fin_pending = 0;
+    seen_fin_failed = 0;
     seen_rst_failed = 0;
     seen_probe = 0;
     longest_wait = 0;
@@ -2633,6 +2706,8 @@ module toe_table_tb;
       indices = '{11'h2d5, 11'h2dd};
       tag_error_percent = 0;
       rst_percent = 30;
+      fin_close_percent = 16;
+      failure_percent = 20;
       stale_percent = 30;
       open_percent = 30;
       for (int round = 0; round < 6; round++) begin
@@ -2657,10 +2732,12 @@ module toe_table_tb;
                   && seen_rst_failed > (aging == 1 ? 10 : 30)
                   && seen_open_after_rst > (aging == 1 ? 20 : 50)
                   && seen_open_forward > 5 && seen_release > 20 && seen_kind[SEG_HOLE] > 20
-                  && (aging == 1 ? seen_aged > 0 : seen_stale_close > 5) && held_frame > 20 && pool_full(),
-                  $sformatf("RSTs %0d, failed RSTs %0d, reopened after an RST %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d, held ranges %0d, aged %0d, RST slots held for the frame %0d",
-                            seen_rst, seen_rst_failed, seen_open_after_rst, seen_open_forward, seen_open_bypass, seen_stale_close,
-                            seen_release, seen_kind[SEG_HOLE], seen_aged, held_frame));
+                  && (aging == 1 ? seen_aged > 0 : seen_stale_close > 5) && held_frame > 20 && pool_full()
+                  && seen_fin_close > (aging == 1 ? 8 : 25) && seen_fin_failed > (aging == 1 ? 4 : 8)
+                  && seen_fin_data_close > (aging == 1 ? 0 : 3) && seen_fin_pending > (aging == 1 ? 0 : 3),
+                  $sformatf("RSTs %0d, failed RSTs %0d, FIN closes %0d (%0d with data, %0d kept by a pending failure), failed FINs %0d, reopened after an RST or FIN %0d (result register %0d, bypass %0d), late closes missed %0d, releases %0d, held ranges %0d, aged %0d, RST and FIN slots held for the frame %0d",
+                            seen_rst, seen_rst_failed, seen_fin_close, seen_fin_data_close, seen_fin_pending, seen_fin_failed, seen_open_after_rst, seen_open_forward,
+                            seen_open_bypass, seen_stale_close, seen_release, seen_kind[SEG_HOLE], seen_aged, held_frame));
     end
 
     $display("%0d passed, %0d failed", passed, failed);
