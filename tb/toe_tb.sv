@@ -2089,10 +2089,11 @@ module toe_tb;
                       burst_span[0], burst_stalls[0]),
             $sformatf("with 10 bytes held in 128 connections, in %0d cycles, low in %0d",
                       burst_span[1], burst_stalls[1])});
+    test_fin_close();
+    fin_data_long();
   endtask
 
-  // FIN closes back to back. The run stays out of design.json's list while it fails, because
-  // the mutant check needs every listed run to pass on the RTL.
+  // FIN closes back to back, then the closes by FIN that the bursts leave out.
   task automatic test_fin_close();
     longint burst_span[2];
     int burst_stalls[2];
@@ -2103,6 +2104,7 @@ module toe_tb;
                       burst_span[0], burst_stalls[0]),
             $sformatf("with 10 bytes held in 128 connections, in %0d cycles, low in %0d",
                       burst_span[1], burst_stalls[1])});
+    fin_close_edges();
   endtask
 
   // Sends one segment that completes no query itself and measures from the cycle in which its
@@ -2379,6 +2381,7 @@ module toe_tb;
     $display("FIGURE %s_tready_low_cycles %0d", variant, stalls);
     settle();
     if (flag == FLAG_FIN) expect_counter(CLOSED, 600, 600);
+    if (flag == FLAG_FIN) expect_counter(CLOSED, 600, 600);
 
     // every slot and extent free again
     foreach (opened[k]) begin
@@ -2391,6 +2394,170 @@ module toe_tb;
     settle();
     check_counters();
     expect_counter(OPENED, 1200, 1200);
+  endtask
+
+  // Closes by FIN without data that the bursts leave out. First a FIN at rcv_nxt with a bad
+  // checksum, which must leave the connection open for its query and a later good FIN. Then
+  // 128 connections each hold 10 bytes of a 40-byte query, so every extent is taken, and a
+  // write of MAX_QUERY_LENGTH makes the block forget the length. Each FIN at rcv_nxt is then
+  // walked and answered with FIN-ACK, and a handshake ACK of each flow with 10 bytes must
+  // open again, which needs every extent back.
+  task automatic fin_close_edges();
+    client kept;
+    client held[EXTENTS];
+    core_restart();
+    kept = sb.add_client(1);
+    void'(kept.add_query(random, 30));
+    handshake(kept);
+    settle();
+    send(sb.segment(kept, 0, 0, FLAG_ACK | FLAG_FIN, .corruption(BAD_CHECKSUM_FIELD)));
+    settle();
+    send(sb.segment(kept, 0, kept.stream.size()));
+    settle();
+    send(sb.segment(kept, kept.stream.size(), kept.stream.size(), FLAG_ACK | FLAG_FIN));
+    settle();
+
+    foreach (held[k]) begin
+      held[k] = sb.add_client(k % 4);
+      void'(held[k].add_query(random, 40));
+      held[k].cookie = sb.expected_cookie(held[k], held[k].isn, sb.key_select);
+      held[k].right_edge = WINDOW;
+      send(sb.segment(held[k], 0, 0));
+    end
+    settle();
+    foreach (held[k]) send(sb.segment(held[k], 0, 10));
+    settle();
+    write_register(REG_MAX_QUERY_LENGTH, 200);
+    sb.max_query_length = 200;
+    foreach (held[k]) send(sb.segment(held[k], 10, 10, FLAG_ACK | FLAG_FIN));
+    settle();
+    foreach (held[k]) begin
+      client renewed = sb.add_same_flow(held[k]);
+      void'(renewed.add_query(random, 40));
+      renewed.cookie = sb.expected_cookie(renewed, renewed.isn, sb.key_select);
+      renewed.right_edge = WINDOW;
+      send(sb.segment(renewed, 0, 10));
+    end
+    settle();
+    check_counters();
+    expect_counter(OPENED, 2 * EXTENTS + 1, 2 * EXTENTS + 1);
+    expect_counter(CLOSED, EXTENTS + 1, EXTENTS + 1);
+    expect_counter(NO_EXTENT, 0, 0);
+    fin_data_close();
+  endtask
+
+  // A FIN with data at rcv_nxt that is not walked frees its connection in its header op, and
+  // the extractor returns the extent at the FIN's dispatch. After a core reset the connection takes
+  // the lowest extent with the prefix and 8 bytes of a 40-byte query, and then sends 5 more
+  // bytes with the FIN. Right behind it 24 new flows on the same table bank open back to back
+  // with 10 bytes each, all at stream offset 0, which holds the close's update back. Two of
+  // them would share an extent if the extent came back twice or before the block let it go, and
+  // their queries, completed later, would come out wrong.
+  task automatic fin_data_close();
+    client closing;
+    client opener[24];
+    frame burst[$];
+    core_restart();
+    closing = sb.add_client(0);
+    void'(closing.add_query(random, 40));
+    handshake(closing);
+    settle();
+    send(sb.segment(closing, 0, 10));
+    settle();
+    foreach (opener[j]) begin
+      opener[j] = sb.add_client(j % 4, 0, (int'(closing.index) + 8 * (j + 1)) % 2048);
+      void'(opener[j].add_query(random, 40));
+      opener[j].cookie = sb.expected_cookie(opener[j], opener[j].isn, sb.key_select);
+      opener[j].right_edge = WINDOW;
+    end
+    burst.push_back(sb.segment(closing, 10, 15, FLAG_ACK | FLAG_FIN));
+    foreach (opener[j]) burst.push_back(sb.segment(opener[j], 0, 10));
+    foreach (burst[k]) send(burst[k]);
+    settle();
+    foreach (opener[j]) send(sb.segment(opener[j], 10, opener[j].stream.size()));
+    settle();
+    check_counters();
+    walked_fin_order();
+  endtask
+
+  // Four FINs without data that are walked again after a write of MAX_QUERY_LENGTH, and right
+  // behind them a segment of connection C that completes a 17-byte query, then C's next query.
+  // The walked FINs send no delta. A delta of theirs would return ahead of C's and let C's ACK
+  // leave before C's own delta lands, and C's next segment, applied in between, would then
+  // send the first query again. The next segment comes 4 to 35 idle cycles behind the first,
+  // one try each.
+  task automatic walked_fin_order();
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      client walked[4];
+      client c;
+      foreach (walked[k]) begin
+        walked[k] = sb.add_client(k % 4);
+        void'(walked[k].add_query(random, 40));
+        walked[k].cookie = sb.expected_cookie(walked[k], walked[k].isn, sb.key_select);
+        walked[k].right_edge = WINDOW;
+        send(sb.segment(walked[k], 0, 0));
+      end
+      c = sb.add_client(attempt % 4);
+      repeat (2) void'(c.add_query(random, 17));
+      c.cookie = sb.expected_cookie(c, c.isn, sb.key_select);
+      c.right_edge = WINDOW;
+      send(sb.segment(c, 0, 0));
+      settle();
+      foreach (walked[k]) send(sb.segment(walked[k], 0, 10));
+      settle();
+      sb.max_query_length = attempt % 2 == 0 ? 200 : 254;
+      write_register(REG_MAX_QUERY_LENGTH, sb.max_query_length);
+      foreach (walked[k]) send(sb.segment(walked[k], 10, 10, FLAG_ACK | FLAG_FIN));
+      send(sb.segment(c, 0, c.query_starts[1]));
+      send(sb.segment(c, c.query_starts[1], c.stream.size()), attempt + 4);
+      settle();
+    end
+    check_counters();
+  endtask
+
+
+  // A FIN with data longer than two beats is taken before its checksum is in, so it closes by a
+  // delta. 32 connections each hold the prefix and 8 bytes of a 40-byte query and then send the
+  // other 32 bytes with FIN in a three-beat frame, back to back, and each query must come out
+  // before its FIN-ACK.
+  task automatic fin_data_long();
+    client held[32];
+    core_restart();
+    foreach (held[k]) begin
+      held[k] = sb.add_client(k % 4);
+      void'(held[k].add_query(random, 40));
+      held[k].cookie = sb.expected_cookie(held[k], held[k].isn, sb.key_select);
+      held[k].right_edge = WINDOW;
+      send(sb.segment(held[k], 0, 10));
+    end
+    settle();
+    foreach (held[k]) send(sb.segment(held[k], 10, held[k].stream.size(), FLAG_ACK | FLAG_FIN));
+    settle();
+    check_counters();
+    expect_counter(CLOSED, 32, 32);
+  endtask
+
+  // A segment fails its checksum and a two-beat FIN right behind it carries the rest of the
+  // query. Neither is acknowledged, so the client sends both again, and the query must then be
+  // served and the FIN answered.
+  task automatic fin_data_rollback();
+    core_restart();
+    for (int k = 0; k < 4; k++) begin
+      client c = sb.add_client(k);
+      void'(c.add_query(random, 30));
+      handshake(c);
+      settle();
+      send(sb.segment(c, 0, 10));
+      settle();
+      send(sb.segment(c, 10, 22, .corruption(BAD_CHECKSUM_FIELD)));
+      send(sb.segment(c, 22, c.stream.size(), FLAG_ACK | FLAG_FIN, .voided(1)));
+      settle();
+      send(sb.segment(c, 10, 22));
+      send(sb.segment(c, 22, c.stream.size(), FLAG_ACK | FLAG_FIN));
+      settle();
+    end
+    check_counters();
+    expect_counter(CLOSED, 4, 4);
   endtask
 
   // HANDSHAKE
@@ -3075,6 +3242,9 @@ module toe_tb;
     end
     settle();
     rst_checksum_fail();
+    core_restart();
+    review_fin_rollback();
+    fin_data_rollback();
   endtask
 
   function automatic void flip_frame_bit(frame f, int at, int bit_index);
@@ -4507,7 +4677,7 @@ module toe_tb;
   // Connections opened without data, each closed by a two-beat FIN that carries bytes 0 to 5
   // of its first query (the prefix and four bytes), back to back. Each FIN brings a prefix that
   // no walk has read, so it costs 1.4 request cycles and a walk time of 9, which the rate
-  // conditions allow. Its close still goes to the table as a delta.
+  // conditions allow. The FIN frees its block in its header op and sends the table no delta.
   task automatic review_fin_data_burst(int count, bit fin);
     client opened[$];
     frame burst[$];
@@ -4635,8 +4805,8 @@ module toe_tb;
 
   // 128 connections each hold the prefix and 7 bytes of a 17-byte query, and then send the
   // other 10 bytes in two-beat segments back to back, with or without FIN. Each walk knows its
-  // length, sends one query and costs 1.4 request cycles and a walk time of 9. Each sends one
-  // delta, for its consumption or its close.
+  // length, sends one query and costs 1.4 request cycles and a walk time of 9. Without FIN each
+  // walk sends the table a delta for its consumption, and with FIN none.
   task automatic review_query_burst(bit fin);
     client held[EXTENTS];
     frame burst[$];

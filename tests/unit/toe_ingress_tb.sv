@@ -40,6 +40,7 @@ module toe_ingress_tb;
   logic header_frame_open;
   logic frame_end;
   logic [VERDICT_RING-1:0] verdict_ring;
+  logic ring_failure;
   logic test_enable = 1'b0;
 
   toe_ingress dut (.*);
@@ -332,6 +333,8 @@ module toe_ingress_tb;
   int ring_read_slot[$];
   bit ring_read_pass[$];
   int ring_reads;
+  int failure_reads;                              // failed verdicts seen flagged as they left
+  int failure_last;                               // cycle of the last failed verdict to leave
   int open_cycles;
   bit needs_open_take;
 
@@ -475,7 +478,20 @@ module toe_ingress_tb;
   // VERDICT AND COUNT MONITORS
   always @(posedge clk) begin
     if (!reset) begin
+      // The flag is registered from the count of failed verdicts in the
+      // ring, so it is high in the cycle after a failed verdict leaves, and
+      // never high without one.
+      if (cycle == failure_last + 1) begin
+        failure_reads++;
+        if (!ring_failure) error("ring_failure low in the cycle after a failed verdict left the ring");
+      end
+      if (ring_failure && cycle > failure_last + 2) begin
+        bit any_failed = 1'b0;
+        foreach (expect_verdicts[k]) any_failed |= !expect_verdicts[k];
+        if (!any_failed) error("ring_failure high with no failed verdict in the ring");
+      end
       if (checksum_valid) begin
+        if (!checksum_pass) failure_last = cycle;
         if (expect_verdicts.size() == 0) begin
           error("unexpected checksum verdict");
         end else if (expect_verdicts.pop_front() != checksum_pass) begin
@@ -599,6 +615,8 @@ module toe_ingress_tb;
     errors = 0;
     needs_open_take = 1'b0;
     ring_reads = 0;
+    failure_reads = 0;
+    failure_last = -10;
     open_cycles = 0;
     reset = 1'b1;
     clear_done = 1'b0;
@@ -679,9 +697,10 @@ module toe_ingress_tb;
       error($sformatf("%0d verdict ring reads not made", ring_read_cycle.size()));
     end
     if (needs_open_take) begin
-      $display("- %s: %0d ring reads, frame flag high in %0d cycles", test_name, ring_reads, open_cycles);
-      if (open_cycles == 0 || ring_reads != headers_taken) begin
-        error("no op was taken before its frame ended, or ring reads are missing");
+      $display("- %s: %0d ring reads, frame flag high in %0d cycles, %0d failed verdicts flagged",
+               test_name, ring_reads, open_cycles, failure_reads);
+      if (open_cycles == 0 || ring_reads != headers_taken || failure_reads == 0) begin
+        error("no op was taken before its frame ended, no failed verdict was flagged, or ring reads are missing");
       end
     end
     if (timeout >= 20000) begin

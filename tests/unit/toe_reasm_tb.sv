@@ -92,6 +92,7 @@ module toe_reasm_tb;
     .hole_take(hole_take),
     .checksum_valid(checksum_valid),
     .checksum_pass(checksum_pass),
+    .queued_failure(queued_failure),
     .written_valid(written_valid),
     .cookie_verdict_valid(cookie_verdict_valid),
     .cookie_verdict_pass(cookie_verdict_pass),
@@ -281,6 +282,35 @@ module toe_reasm_tb;
     if (!written_hold && written_queue > 0 && $urandom_range(1) == 0) begin
       written_valid = 1'b1;
       written_queue--;
+    end
+  end
+
+  // FAILED VERDICTS HELD
+  // Each non-merge event takes the oldest checksum verdict. The flag is two
+  // registers behind the count of failed verdicts held, so it must be high
+  // after three cycles with one held and low after three with none.
+  logic queued_failure;
+  bit verdicts_held[$];
+  int failed_held;
+  int failed_history;                             // last three cycles, one bit each
+  int flag_errors = 0;
+  int flag_high_cycles = 0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      verdicts_held.delete();
+      failed_history = 0;
+    end else begin
+      if (failed_history == 3'b111 && !queued_failure) flag_errors++;
+      if (failed_history == 3'b000 && queued_failure) flag_errors++;
+      flag_high_cycles += int'(queued_failure);
+      if (checksum_valid) verdicts_held.push_back(checksum_pass);
+      if (event_valid && event_ready && !event_out.merge && verdicts_held.size() != 0) begin
+        void'(verdicts_held.pop_front());
+      end
+      failed_held = 0;
+      foreach (verdicts_held[k]) failed_held += int'(!verdicts_held[k]);
+      failed_history = ((failed_history << 1) | int'(failed_held != 0)) & 3'b111;
     end
   end
 
@@ -1572,6 +1602,8 @@ module toe_reasm_tb;
     test_group_drain(0, 80, 16);
     test_group_drain(1, 224, 32);
     check(offer_errors == 0, "allocators: an index held by the table is never offered or taken again");
+    check(flag_errors == 0 && flag_high_cycles > 100,
+          $sformatf("failed verdicts held: queued_failure wrong in %0d cycles, high in %0d", flag_errors, flag_high_cycles));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
