@@ -2560,6 +2560,33 @@ module toe_tb;
     expect_counter(CLOSED, 4, 4);
   endtask
 
+  // Two-beat ACK+FIN frames with 8 bytes reach 130 free slots with wrong cookies, 20 cycles
+  // apart. Each opens its slot with an extent and fails its cookie, and the rollback must give
+  // the extent back, so that 128 new connections with data then all open.
+  task automatic fin_open_bad_cookie();
+    client forged[130];
+    client fresh[EXTENTS];
+    core_restart();
+    foreach (forged[k]) begin
+      forged[k] = sb.add_client(k % 4);
+      void'(forged[k].add_query(random, 30));
+      forged[k].cookie = random.next();
+      send(sb.segment(forged[k], 0, 8, FLAG_ACK | FLAG_FIN), 20);
+    end
+    settle();
+    foreach (fresh[k]) begin
+      fresh[k] = sb.add_client(k % 4);
+      void'(fresh[k].add_query(random, 30));
+      fresh[k].cookie = sb.expected_cookie(fresh[k], fresh[k].isn, sb.key_select);
+      fresh[k].right_edge = WINDOW;
+      send(sb.segment(fresh[k], 0, 10));
+    end
+    settle();
+    check_counters();
+    expect_counter(NO_EXTENT, 0, 0);
+    expect_counter(COOKIE_FAIL, 130, 130);
+  endtask
+
   // HANDSHAKE
   task automatic test_handshake();
     client c[4];
@@ -3245,6 +3272,7 @@ module toe_tb;
     core_restart();
     review_fin_rollback();
     fin_data_rollback();
+    fin_open_bad_cookie();
   endtask
 
   function automatic void flip_frame_bit(frame f, int at, int bit_index);
