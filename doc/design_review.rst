@@ -2156,3 +2156,91 @@ and walk close miss, so each extent and each set of holes came back once.
      - The review's cases are in the testbench as runs of their own.
      - ``+test=review_fin_rollback``, ``review_fin_long`` and the cases
        of row 123
+
+Review of the close by FIN in the header op
+-------------------------------------------
+
+The close by FIN came back with two changes against rows 122 and 123: a
+two-beat FIN with data also frees its CB in its header op, and no FIN frees
+its CB while a failed checksum verdict waits for its rollback. The changed
+plan and interface were reviewed from the requirements and those documents
+alone. Rows 128 to 134 are the findings. Rows 128, 129 and 132 to 134 were
+faults of the documents, which are corrected; the RTL of 2a2c700 already
+behaves as corrected. Row 130 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 128
+     - As written, a two-beat ACK+FIN with data to a free slot opens the
+       CB, takes an extent and frees the CB in the same op. Its cookie
+       then fails, the rollback misses the free CB and no rule returns the
+       extent, so 128 forged frames leave every later data segment at
+       ``NO_EXTENT`` until a core reset.
+     - serious as written
+     - The plan states that a FIN that opens a free CB never frees it in
+       the same op, so the failed cookie's rollback frees the CB and the
+       extent. The table frees only a found CB, so the RTL does so.
+     - ``+test=checksum`` case ``fin_open_bad_cookie``: 130 forged frames
+       20 cycles apart, then 128 connections with data all open
+   * - 129
+     - With row 128's open and free in one op, one flow could free its
+       slot in every header slot, 234 frees in the merge's worst wait
+       against the 7-bit incarnation count, so a stale merge could meet a
+       reopened connection.
+     - moderate as written
+     - Row 128's rule keeps two ops a free and the bound of 117 frees.
+     - As row 128
+   * - 130
+     - ``failure_pending`` is one flag for the block. Each checksum failure
+       holds it for about 20 cycles, from the ring write until its entry
+       leaves after the rollback, so one failed frame of any flow every 20
+       cycles sends every FIN back to the close by delta and a FIN burst
+       holds the ingress off again. The rate conditions say nothing of
+       checksum failures.
+     - moderate
+     - None yet. The flag can be kept per connection index or per bank,
+       since a rollback changes only its own CB.
+     - None
+   * - 131
+     - The interface freed a FIN with data later only in frames of more
+       than 64 bytes. The plan's rule is the frame's end at issue, so a
+       paused two-beat FIN closes by a delta and a three-beat FIN whose op
+       waits a cycle for its slot frees its CB. The plan's "holds a range"
+       and the interface's "meets a held range" also differed.
+     - moderate
+     - The interface leaves the order free for a FIN with data of more
+       than two beats or with a pause, and for any FIN near a checksum
+       failure. Both documents say "holds a range".
+     - None
+   * - 132
+     - A FIN whose data runs past the right edge never reaches its end, so
+       it is never counted, yet both documents said it closes later by a
+       delta.
+     - minor
+     - Both documents say that such a FIN is not taken and is sent again.
+     - None
+   * - 133
+     - The descriptor place of a walked FIN that freed its CB was not
+       specified. If it waited for a delta, the next walk's delta would be
+       counted as its own and that connection's ACK would stall.
+     - minor
+     - The plan states that the write-back of such a walk takes its place
+       already marked returned, as the RTL does.
+     - ``+test=latency`` case ``walked_fin_order``
+   * - 134
+     - A resent FIN with data that ends exactly at ``rcv_nxt`` (all of its
+       data a duplicate) is taken as a duplicate and its FIN is not
+       counted, while the plan counts a FIN when the segment's end equals
+       ``rcv_nxt``. Not brought by the change. The review read it as an
+       extent taken for a duplicate, which the table does not do.
+     - minor
+     - None yet. Either the plan says that a duplicate's FIN is not
+       counted, or the table counts it.
+     - None

@@ -204,12 +204,13 @@ unconsumed byte:
   data and finds no free extent does not open the connection either. An
   extent is free for another connection once the update that consumes its
   last byte or frees its connection is applied, or, after an RST at
-  ``rcv_nxt``, once the extractor has ended the connection's walks and
-  taken up the RST. A data segment that comes before then is dropped as
-  ``NO_EXTENT``. The ports show neither point, so a data segment that
-  arrives while the extent of a closed connection is the only one about to
-  come free may be accepted or dropped as ``NO_EXTENT``; the order is
-  free.
+  ``rcv_nxt`` or a FIN that freed its connection when its header was
+  applied, once the extractor has ended the connection's walks and taken
+  up the close. A data segment that comes
+  before then is dropped as ``NO_EXTENT``. The ports show neither point, so
+  a data segment that arrives while the extent of a closed connection is
+  the only one about to come free may be accepted or dropped as
+  ``NO_EXTENT``; the order is free.
 - A checksum failure of a segment other than an RST rolls the connection
   back to the state before the failed segment and drops every later segment of that connection that is still
   waiting for its verdict, and every held range. None of them was
@@ -227,7 +228,19 @@ unconsumed byte:
   ignored.
 - A FIN at ``rcv_nxt`` (after its data) is answered with FIN-ACK once the
   complete queries before it have reached the egress register, and the
-  connection is freed.
+  connection is freed. The FIN frees the connection when its header is
+  applied, as an RST does, so the flow's next segment finds the slot free,
+  and its data is still walked and its queries sent. Such FINs count toward
+  the full rate (Queries) like any segment with the same walk. The
+  connection is freed later, when the update that closes it is applied,
+  for a FIN that opens a free slot and for a FIN with data while the
+  connection holds a range. For a FIN with data in a frame of more than two
+  beats or with a pause between its beats, and for any FIN near a checksum
+  failure of another segment, the connection is freed at the header or by
+  the later update, and the order is free. A FIN whose data runs past the
+  window is not taken, and the client resends it. A FIN that fails its
+  checksum is rolled back like other segments, and the connection stays
+  open.
 - A connection with no segment for ``AGE_LIMIT`` epochs is freed silently and
   counted (``AGED``). Epochs count only cycles in which no output is held off.
   The epoch count starts from 0 in the first cycle after the core reset, and
@@ -717,14 +730,20 @@ Requests that meet
     sent back to back give the second an ACK of 45 (window 211) or of 50
     (window 206).
   - A segment that arrives while a close of its connection is in work (a FIN
-    at ``rcv_nxt``, or the walk that sends the last allowed query or finds an
-    invalid query or a split prefix) is discarded without output if it is
-    applied before the close, and meets a free slot otherwise.
+    at ``rcv_nxt`` that is closed by a later update, or the walk that sends
+    the last allowed query or finds an invalid query or a split prefix) is
+    discarded without output if it is applied before the close, and meets a
+    free slot otherwise. A segment behind a passing FIN at ``rcv_nxt`` that
+    frees its connection when its header is applied always meets a free
+    slot, also before the FIN-ACK has left.
   - An RST at the ``rcv_nxt`` that an earlier segment of the connection
     advanced can meet the rollback of that segment's checksum failure. If
     the RST is applied first, it frees the connection and the rollback
     changes nothing. Otherwise the RST is no longer at ``rcv_nxt`` and is
-    ignored (``OUTSIDE``).
+    ignored (``OUTSIDE``). A FIN at that ``rcv_nxt`` gets no FIN-ACK, since
+    the failure drops it, and the connection stays open as the rollback left
+    it, because no FIN frees its connection while a checksum failure waits
+    for its rollback.
   - An RST whose sequence number becomes ``rcv_nxt`` only when a held range
     is merged can meet that merge. It frees the connection if the merge is
     applied first, and is ignored (``OUTSIDE``) otherwise. An RST at

@@ -146,25 +146,34 @@ never made up while segments keep coming at that rate.
   in a ring of eight in frame order. A verdict leaves for the verdict queue
   once its op has been accepted by the table, so the pairing of verdicts
   and entries is unchanged. Each header op carries its ring slot
-  (``verdict_slot``), and the ring itself is wired to the table. The RST
-  frees its CB in the header op (Closes by RST), and a free decided before
-  the checksum could not be undone once the flow has opened the slot again,
-  so the table reads an RST's verdict from the ring in its first stage, and
-  a failed RST changes nothing. A beat reaches the parser one cycle after
+  (``verdict_slot``), and the ring itself is wired to the table. An RST and
+  a FIN at ``rcv_nxt`` free their CB in the header op (Closes by RST, Closes
+  by FIN), and a free decided before the checksum could not be undone once
+  the flow has opened the slot again, so the table reads their verdict from
+  the ring in its first stage. A failed RST changes nothing, and a failed
+  FIN is applied without the free and rolled back like any other segment.
+  A beat reaches the parser one cycle after
   the port takes it. The verdict can be read from the third cycle after the
   frame's last beat reaches the parser, and the first stage comes two cycles
   after issue, so an RST may issue from the first cycle after that beat. The
   ingress sets ``header_frame_open`` when it loads an op whose own frame's
   last beat has not reached the parser, and clears it with that beat
   (``frame_end``). The table copies the flag at the take into a register
-  beside its entry register, clears it on ``frame_end`` and holds an RST at
-  issue while it is set, so the hold starts from a local register. Only the
+  beside its entry register, clears it on ``frame_end`` and holds an RST or
+  a FIN without data at issue while it is set, so the hold starts from a
+  local register. The take also registers whether the op is of these two
+  kinds. The issue copies into every header op whether the flag was clear
+  (``frame_ended``). Only the
   newest frame can still be open, so no other frame's beats can set or
   clear the flag. A two-beat RST without a pause reaches the table after
   its last beat, like any other op, and is never held.
   A longer RST is held only while its own beats arrive, and the next frame's
   op cannot come before then, so an RST costs the header path no more than
-  another segment of its length. A slot is written again only eight header
+  another segment of its length. The same holds for a FIN without data. A
+  FIN with data is never held, because the delay line keeps its payload
+  only for the plan's usual latency (below). It frees its CB only when its
+  frame had ended at issue, as that of a two-beat frame without a pause
+  always has, so that the verdict its first stage reads is its own. A slot is written again only eight header
   ops later, and at most six later ops can have their verdicts written
   before the read (four queue entries, the op register and the table
   entry), so the slot still holds the RST's own verdict when it is read.
@@ -212,6 +221,13 @@ segment that matches a resolver, has ACK set and has SYN clear.
      - RST elsewhere
      - ``SEG_OUTSIDE``, no ACK is ever sent for an RST
    * - open, same tag
+     - FIN that starts at exactly ``rcv_nxt``, checksum passed, no failed
+       verdict pending; with payload also its frame ended at issue, its end
+       within the right edge and no range held
+     - ``SEG_IN_ORDER`` with ``fin`` and ``fin_close`` set; the payload is
+       written as in order, and the CB is freed in this op like an RST's
+       (Closes by FIN)
+   * - open, same tag
      - end at or below ``rcv_nxt``, with payload
      - ``SEG_DUPLICATE``, acknowledged again
    * - open, same tag
@@ -235,7 +251,11 @@ segment that matches a resolver, has ACK set and has SYN clear.
 
 A pure ACK (no payload, no FIN) in order changes nothing but the epoch. A FIN
 counts only when the segment's end equals ``rcv_nxt`` after its data, which
-sets ``fin`` in the result. A segment with payload or FIN, or a pure ACK below ``rcv_nxt`` (a keepalive or window probe), sets ``carried``.
+sets ``fin`` in the result. A FIN at ``rcv_nxt`` that does not free its CB
+is applied like any other segment with ``fin`` set. It closes later by a
+delta, or its rollback follows. A FIN that opens a free CB never frees it in
+the same op, so a failed cookie frees the CB and its extent by the
+rollback, and a passing one closes by a delta. A segment with payload or FIN, or a pure ACK below ``rcv_nxt`` (a keepalive or window probe), sets ``carried``.
 Every op on a found CB writes the current epoch. ``tracked`` is set for every
 result of kind ``SEG_IN_ORDER``, ``SEG_HOLE``, ``SEG_DUPLICATE`` and
 ``SEG_OUTSIDE`` on a found CB, and for an open, except for an RST whose
@@ -282,7 +302,7 @@ move, so aging can only be the first free. We bound each source in turn:
   behind it. The queue has 16 places, counted from acceptance, and
   ``header_space`` stops the ingress before it fills, so at most 15 header ops
   of the slot pass the table after the failing one. That allows 8 frees (the
-  connection's own RST, then seven open and RST pairs).
+  connection's own RST or FIN, then seven open and close pairs).
 - Delta. Every header result of the slot after the walked event is still
   held when the delta lands: in the verdict queue (16), the event queue (5),
   the one walk of the connection that can be in work before its write-back,
@@ -300,7 +320,7 @@ move, so aging can only be the first free. We bound each source in turn:
   and reaches the second stage 3 cycles after its grant. That is at most
   12 + 5 x 84 + 3 = 435 cycles, or 218 header slots, so 233 header ops of
   the slot. With the first connection closed by a delta meanwhile, they make 116
-  open and RST pairs and 117 frees in all.
+  open and close pairs and 117 frees in all.
 
 The merge sets the bound at 117 frees, and 7 bits (128) is the narrowest
 count above it. The margin of 11 frees is small, but the bound itself is
@@ -366,7 +386,7 @@ and the reassembly unit frees them at once. The extent stays taken, with
 extractor dispatches the RST's event (the silent close). The silent close
 sends the table no op. The extractor registers the snapshot's extent at the
 dispatch and drives it to the reassembly unit in the next cycle
-(``rst_extent_valid``, ``rst_extent``), which adds it to the extent
+(``close_extent_valid``, ``close_extent``), which adds it to the extent
 allocator's release mask beside the release of an internal result. The
 two never name the same extent, because only the silent close releases an
 extent that an RST left taken. In the same cycle the tracking table forgets
@@ -399,6 +419,95 @@ or was voided by an earlier failure, and also when a close of the
 connection is in work. A failure of an earlier segment decided after the
 RST's op changes nothing, so such an RST still ends the connection. Aging reads no free CB, and a reopened CB ages with the new
 connection's own extent and descriptors.
+
+Closes by FIN
+-------------
+
+A FIN at ``rcv_nxt`` frees its CB in the header op, as an RST does, so that
+its close sends the table no op and a run of such FINs keeps the full
+header rate. A FIN with payload writes it first. The op takes an extent if
+the CB has none, advances ``rcv_nxt`` and the held count as an in-order
+segment does and then frees the CB, so the snapshot shows the bytes and the
+extractor walks them. The table reads the FIN's checksum verdict from the
+ring like an RST's (Ingress queues). A passing FIN sets ``fin_close``
+beside ``fin`` and ``carried``. It frees the CB with its holes and keeps
+the extent taken, and its snapshot shows the incarnation that it ended, as
+an RST's does.
+
+A FIN at ``rcv_nxt`` keeps its CB open, and is applied like any other
+segment with ``fin`` set, in these cases:
+
+- Its own checksum failed. It is rolled back, and the connection stays
+  open.
+- A failed checksum verdict of any header op waits for its rollback. The
+  failed segment may be the one that advanced ``rcv_nxt`` to the FIN, and
+  a free before the rollback would leave the client's resent bytes and FIN
+  a free slot (design review row 122). The FIN closes by a delta, which
+  misses the CB if the rollback voids the FIN.
+- It carries payload and its frame had not ended at issue, or the CB holds
+  a range. It closes by a delta. A FIN whose payload runs past the right
+  edge is not counted at all, since its end is not reached, and the client
+  sends it again.
+
+The pending failures are counted twice. The ingress counts failed verdicts
+from their ring write until they leave for the verdict queue, and the
+verdict queue counts them until the failed entry leaves, which it does only
+after its rollback has returned from the second stage. Each count is
+registered as a flag, the table ORs the two (``failure_pending``), and the
+first stage registers the OR beside its ring read. A failed verdict is
+written to the ring at least one cycle before the verdict of any later
+op, so the ingress flag covers it from the cycle in which the later op's
+own verdict can first be read. At the hand-over the ingress flag falls one
+cycle after the verdict queue's count rises, so the two flags overlap. The
+rate cost is small. A FIN is kept open only while a failure is in flight,
+and it then closes by a delta as before.
+
+The extractor takes the event like that of any FIN, except that it sends no
+delta:
+
+- A FIN that is not walked writes its entry's closing flag at dispatch and
+  takes a place in the descriptor queue already marked returned, so its
+  FIN-ACK (``rcv_nxt + 1``, window 256 minus the bytes held) still leaves
+  after the connection's earlier descriptors. It returns the snapshot's
+  extent to the allocator at the dispatch, through the path of Closes by
+  RST. One byte of a prefix left held gives an RST instead, in the same
+  way.
+- A FIN that is walked (its bytes complete a query or bring a prefix that
+  no walk has read, or it finds an unread prefix, as after a write of
+  ``MAX_QUERY_LENGTH``) sends its queries, sends no delta for their
+  consumption and returns the extent at its write-back, after which it
+  reads nothing more. Its write-back takes its descriptor place already
+  marked returned, so no delta of another walk is counted as its own. Its
+  finish fills the FIN-ACK, or the RST of an invalid query, without a
+  delta. A dispatch that returns an extent is
+  never made in a cycle in which a walk is ready to write back, so the two
+  returns never meet.
+- A FIN event voided by an earlier failure, or one that meets a close of
+  the connection in work, is a silent close. It sends nothing and returns
+  the extent.
+
+From the FIN's header op on the CB is free, also while the FIN-ACK is still
+on its way. A retransmitted FIN or a handshake ACK of the flow opens the
+slot again when its cookie checks, a data segment opens it and then fails
+its cookie, and an RST is counted as ``UNKNOWN``. Every update of the old
+connection decided later (a rollback of an earlier segment, a merge, a
+consumption or a walk's close) carries the old tag and misses the CB, so the
+FIN's event is the only release of the extent and its header result the
+only release of the holes, as for an RST. The only failure of an earlier
+segment that can be decided after the FIN's op is the cookie of the
+handshake ACK that opened the connection. It voids the FIN, which gets no
+FIN-ACK and returns the extent as a silent close, and the slot stays free,
+as the failed open's rollback would leave it.
+
+A FIN with payload whose frame has not ended when its op issues (longer
+than two beats, or paused) keeps its close by delta, since its verdict is
+not yet in the ring (Ingress queues). A three-beat FIN whose op waits a
+cycle for its slot has ended by then and frees its CB. FINs longer than two
+beats take at least three cycles each, which leaves a header slot in three
+for their deltas. A split prefix left by a
+data segment keeps its ``CLOSE_RESET`` delta for the same reason, and one
+left by a merge keeps it because no header op carries the merge. The other
+closes come from walks.
 
 Table pipeline
 --------------
@@ -774,9 +883,9 @@ looked up by connection index.
 Sizing follows from that: at most 16 entries in the verdict queue, 5 in the
 event queue, 5 walks and the 6 places of the descriptor queue, 32 in all.
 Every delta in flight holds one of those places until its result returns,
-so no connection is held by a delta alone. A silent close sends no delta,
-but takes a place as well, which leaves once the places ahead of it have
-left.
+so no connection is held by a delta alone. A silent close and the close of
+a FIN that freed its CB send no delta, but take a place as well, which leaves
+once the places ahead of it have left.
 An allocation and a walk's write-back take different entries, so both are
 written in the same cycle. A write-back writes only the walk's fields (first
 unconsumed byte, known length, queries served, admitted, closing), and it is
@@ -997,8 +1106,8 @@ The rules that keep walks apart and in order are these:
 - A returning delta belongs to the oldest place that waits for one, so
   deltas are pushed in the order of their places. Walks therefore finish one
   a cycle in the order of their write-backs, and an event that pushes a
-  delta at dispatch (a split prefix or a FIN without a walk) waits while a
-  place taken at a write-back has no delta yet. Deltas wait in
+  delta at dispatch (a split prefix or a FIN with data, without a walk)
+  waits while a place taken at a write-back has no delta yet. Deltas wait in
   two slots for the table, and a finish or event that needs a delta waits
   while both are full. Descriptors wait for their deltas in a queue of six
   places, and a write-back or event that needs a place waits while it is
@@ -1018,7 +1127,12 @@ A connection closes when:
   (ECO A changes this);
 - the configured number of queries has been sent, or had been sent before
   the walk: FIN-ACK, ``CLOSE_FIN``;
-- the event carried an in-order FIN: FIN-ACK after the walk, ``CLOSE_FIN``;
+- the event carried an in-order FIN that kept its CB open: FIN-ACK after
+  the walk, ``CLOSE_FIN``;
+- the event carried an in-order FIN that freed the CB in its header op:
+  FIN-ACK after the walk (or RST for a split prefix or an invalid query),
+  no delta is issued, and the extractor returns the extent to the allocator
+  itself (Closes by FIN);
 - the event carried an accepted RST, which freed the CB in its header op:
   nothing is sent, no delta is issued, and the extractor returns the extent
   to the allocator itself (Closes by RST).

@@ -104,8 +104,21 @@ Runs
        free. The case runs again with 10 bytes held in the connections of
        the first 128 RSTs (``rst_close_burst_held_cycles``). These four
        cases apply the rate and the 28-cycle bound of the requirements with
-       no allowance for the RST.
-     - 1, 58, 64, 72, 101, 102, 113
+       no allowance for the RST. ``fin_close_burst`` does the same with
+       two-beat FIN+ACKs without data at ``rcv_nxt``, with and without the
+       held bytes (``fin_close_burst_cycles``,
+       ``fin_close_burst_held_cycles``), and every FIN-ACK and ``CLOSED``
+       count is checked. Then ``fin_close_edges``: a FIN with a bad
+       checksum that must leave its connection open, and 128 FINs walked
+       after a write of ``MAX_QUERY_LENGTH``, whose flows must open again
+       with every extent back; ``fin_data_close``, a FIN with 5 bytes that
+       is not walked, right ahead of 24 new flows of its table bank that
+       would share its extent if it came back twice; ``walked_fin_order``,
+       four walked FINs right ahead of a segment that completes a query and
+       that connection's next query 4 to 35 cycles later; and
+       ``fin_data_long``, 32 three-beat FINs with data that complete a held
+       query and close by a delta.
+     - 1, 58, 64, 72, 101, 102, 113, 122, 123, 133
    * - ``+test=handshake``
      - SYN-ACK fields on every resolver, with TCP options and a VLAN tag, a
        SYN repeated on an open connection, a bad cookie with a follower and
@@ -147,8 +160,15 @@ Runs
        60, 150 or 300 cycles later and again after every verdict is in. The
        connection must stay open, and the resend must give the query and an
        ACK with a window of 256. The first copy may be dropped behind the
-       failure. Four tries hold the outputs off.
-     - 6, 94
+       failure. Four tries hold the outputs off. Then
+       ``review_fin_rollback`` and ``fin_data_rollback``: a segment that
+       fails its checksum with a FIN right behind it, without data and with
+       the rest of the query in a two-beat frame; the resent segment and
+       FIN must give the query and a FIN-ACK. Last,
+       ``fin_open_bad_cookie``: two-beat ACK+FINs with 8 bytes open 130 free
+       slots with wrong cookies, and 128 new connections with data must
+       then all open (``NO_EXTENT`` 0, ``COOKIE_FAIL`` 130).
+     - 6, 94, 122, 128
    * - ``+test=prefix``
      - Four queries in one segment, one query over six segments, boundary
        lengths 17 and the limit, ARCOUNT 1, a split prefix (RST), each failed
@@ -350,48 +370,104 @@ once and never while a walk of its connection is in work, and the
 reassembly bench takes an RST's extent back alone and in the cycle of a
 table release.
 
-Every unit bench passes. The table's ``reassembly_worst`` replays the
-sources model's worst trace at the revision's limits of 16 and 32, in which
-the merge is granted after 83 cycles, as in the model.
+The close by FIN in the header op (2a2c700) has its own unit cases. The
+extractor bench's ``fin_close_run`` sends 24 FINs without data two cycles
+apart and fails when a dispatch sends a delta, ``fin_close_walked`` fails
+when a walked FIN sends one, and ``fin_after_limit`` walks FINs after a
+write of ``MAX_QUERY_LENGTH``. The table bench's ``rst_churn`` runs send
+FINs at ``rcv_nxt`` with and without up to 10 bytes, a quarter of them
+failing, and drive ``failure_pending`` high in a fifth of the cycles. Its
+model frees the block only where the plan does, and the run needs 12 frees
+with data and 6 FINs kept by the flag (seed 1); with the flag ignored by
+the table it fails on the first such FIN. The ingress bench checks
+``ring_failure`` in the cycle after each failed verdict leaves the ring
+and that it is never high without one, and fails in 6 of 19 cases with
+the flag held low. The reassembly bench checks ``queued_failure`` against
+the failed verdicts that it delivered and has not seen leave, and fails
+with the flag held low.
+
+Every unit bench passes: cookie, control, extractor (159), ingress (19),
+reassembly (263), response and table (31). The table's
+``reassembly_worst`` replays the sources model's worst trace at the
+revision's limits of 16 and 32, in which the merge is granted after 83
+cycles, as in the model.
 
 Runs outside the list
 ---------------------
 
 Some runs fail on the present RTL and are kept as listed misses. They stay
 out of design.json's run list, because the mutant check needs every listed
-run to pass, and are run by hand as ``+test=NAME +seed=1``. The figures
-below are from the testbench of f4748bf on the RTL of d17c863.
+run to pass, and are run by hand as ``+test=NAME +seed=N``. The figures
+below are from the testbench of c64aa0e on the RTL of 2a2c700, with the
+earlier RTL of d17c863 for comparison (testbench of f4748bf).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Case and bar
-     - Result
+     - d17c863
+     - 2a2c700
    * - ``fin_close``
      - 600 connections opened without data, each closed by a two-beat FIN
        without data at ``rcv_nxt``, back to back, with and without 10 bytes
-       held in 128 connections; 1,200 beats in 1,200 cycles, every FIN-ACK
-       right
+       held in 128 connections; 1,200 beats in 1,200 cycles
      - fails: 1,355 and 1,354 cycles, ``s_axis_tready`` low in 155 and
-       154; every FIN-ACK right
+       154
+     - passes on seeds 1 to 8: 1,200 cycles, never low; now in the latency
+       run
    * - ``review_fin_data_burst``
      - 600 two-beat FIN+ACKs, each with a prefix and 4 bytes (design review
        row 123); 1,200 beats in 1,200 cycles
      - fails: 1,379 cycles, low in 179
-   * - ``review_query_burst``, ``review_fin_query_burst``
-     - 128 two-beat segments that each complete a held query, without and
-       with FIN (row 123); 256 beats in 256 cycles
-     - fail: 277 cycles, low in 21; 283 cycles, low in 27
+     - passes on seeds 1 to 4, 7 and 8; fails on seed 5 (low in 8) and
+       seed 6 (low in 4)
+   * - ``review_query_burst``
+     - 128 two-beat segments that each complete a held query (row 123);
+       256 beats in 256 cycles
+     - fails: 277 cycles, low in 21
+     - fails: 277 cycles, low in 21
+   * - ``review_fin_query_burst``
+     - the same segments with FIN (row 123)
+     - fails: 283 cycles, low in 27
+     - fails: 261 cycles, low in 5
    * - ``review_fin_rollback``
      - a FIN without data right behind a segment that fails its checksum
        (row 122); the resent segment and FIN give the query and a FIN-ACK
      - passes
+     - passes; now in the checksum run
    * - ``review_fin_long``
      - FINs of three and four beats ahead of a query, and 600 three-beat
        FINs back to back; 28 cycles and 1,800 beats in 1,800 cycles
      - passes: 27 cycles, 1,800 cycles, never low
+     - passes: 27 cycles, 1,800 cycles, never low
 
+On 2a2c700 no FIN of these runs sends the table a delta, and what still
+holds the ingress off is in the extractor. We read it in a simulation with
+a monitor of the internal state in every cycle with ``s_axis_tready`` low
+(a private copy of the bench, not committed):
+
+- In ``review_query_burst`` every walk ends in a consumption delta, and its
+  ACK waits in the descriptor queue until the delta's result returns, about
+  ten cycles after the walk's write-back. At one such walk every two cycles
+  that fills all six places, so the walks cannot write back, all five walk
+  slots stay busy, the event queue fills and ``header_space`` falls. In
+  those 21 cycles the table's delta entry was mostly taken and both delta
+  slots were full once.
+- In ``review_fin_query_burst`` and the failing seeds of
+  ``review_fin_data_burst`` the descriptor queue is nearly empty, and all
+  five walk slots are busy. Walks of 9 cycles at one every two cycles leave
+  no slot to spare, as the interface's own example of new connections
+  says, and a walk that waits longer for a buffer bank holds the next
+  segment's walk off.
+
+Both limits are sized with the tracking table (16 verdict places, 5 event
+places, 5 walks and 6 descriptor places, 32 entries), so more walks or
+places mean a larger tracking table as well. That change is not made.
+
+With the flag of pending failures taken out of the table (a private copy
+of 2a2c700), the checksum run fails at ``review_fin_rollback``: the query
+of the first connection is lost, as in row 122.
 
 Coverage
 --------
