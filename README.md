@@ -24,15 +24,20 @@ tag, so a late update never meets another connection (design review rows
 93 to 117). A close by RST sends the table no update of its own: the
 extractor returns the connection's extent to the allocator itself, so
 back-to-back RST closes no longer hold the ingress off (rows 113 and 118
-to 121). The present RTL is that of d17c863, and every testbench run and
-unit bench in the run list passes on it. A close by FIN still sends the
-table a delta, so 600 FINs without data back to back hold the ingress off
-(`+test=fin_close`, a run of its own that fails). The same change for FINs
-(521444f) passed every run but lost a query when a FIN followed a segment
-that failed its checksum (row 122), so it was withdrawn; rows 122 to 127
-hold that review.
+to 121). A FIN at `rcv_nxt` also frees its connection in its own header
+op, a two-beat FIN with data after writing its data, so FIN closes back to
+back keep the full rate. No FIN frees its connection while a failed
+checksum verdict waits for its rollback, so a FIN right behind a failed
+segment keeps the query that the client resends (rows 122 and 128 to 134).
+The present RTL is that of 2a2c700, and every testbench run in the run
+list and every unit bench passes on it. Segments that complete a held
+query at one every two cycles, and some bursts of walked FINs, still hold
+the ingress off for a few cycles, because the extractor's descriptor
+places and walk slots run full (Open, below).
 
-The last layout is run 27, of the present RTL with the flow of 267dc51. It
+The last finished layout is run 27, of the RTL of d17c863, before the close
+by FIN, with the flow of 267dc51. A layout of 2a2c700 (run 28) has been
+started from an empty build folder with the same flow. Run 27
 went from an empty build folder through two detailed-route iterations
 (8,522 router violations), the ECO stage without repair, the via caps, GDS
 and `make handoff`, which wrote the Liberty views of both modes at each
@@ -70,7 +75,8 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f, 2998c91 and 151cae2 |
 | | | 1,500 two-beat RSTs back to back in 3,000 cycles (`rst_flood`), and no beat held off with about 750 closes by RST among full-rate traffic (`rst_close_rate`) | `+test=latency` at 151cae2 |
 | | | 600 two-beat RSTs back to back that each close a connection, with and without 128 extents held, in 1,200 cycles (`rst_close_burst`; 1,364 and 1,361 cycles on 1ca578f) | `+test=latency` at d17c863 |
-| | | 600 two-beat FINs without data back to back that each close a connection, with and without 10 bytes held in 128 connections: 1,355 and 1,354 cycles, `s_axis_tready` low in 155 and 154 (`+test=fin_close`, fails; 1,200 cycles on 521444f, whose change was withdrawn); FINs with data and query-completing segments back to back also hold the ingress off (design review row 123) | testbench of f4748bf on d17c863 |
+| | | 600 two-beat FINs without data back to back that each close a connection, with and without 10 bytes held in 128 connections: 1,355 and 1,354 cycles, `s_axis_tready` low in 155 and 154 | testbench of f4748bf on d17c863 |
+| | | the same FIN bursts in 1,200 cycles, never low, on seeds 1 to 8 (now in `+test=latency`); 600 two-beat FINs with a prefix and 4 bytes in 1,200 cycles on six of eight seeds, low in 8 and 4 cycles on seeds 5 and 6 (`+test=review_fin_data_burst`); 128 segments that complete a held query, 277 cycles (low in 21) without FIN and 261 (low in 5) with FIN (`+test=review_query_burst`, `review_fin_query_burst`) | testbench of c64aa0e on 2a2c700 |
 | | | 983 beats, 491 segments (982 and 491 on seed 2) on the frozen RTL | `+test=workload`, 001c92d (RTL eb8e11e) |
 | Uncontended latency | 28 cycles | 27 cycles, over every start lane on both slot phases; a query completed by a segment that fills a hole takes 41 to 42 cycles with one held range and 92 with four merged in turn (`hole_fill`, design review rows 80 and 91, open); 28 cycles behind an RST of another flow (`rst_latency`, 160 cases) | `+test=latency`, c55869f, 2998c91 and 151cae2 |
 | Insertion delay and skew | 350 ps, 80 ps | insertion 436.4 ps and skew 146.5 ps at SS on the final layout (376.0 and 143.8 ps at TT, 347.2 and 144.5 ps at FF), functional mode | run 15 |
@@ -112,7 +118,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 ### Closed
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), verification plan
-  (`doc/verification.rst`), design review table with 127 findings
+  (`doc/verification.rst`), design review table with 134 findings
   (`doc/design_review.rst`), integration notes.
 - Python reference model with its tests, and three Murphi models in ten
   runs (`make model`, about 15 minutes), which found three faults in the
@@ -156,7 +162,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 - `make signoff` has run from a clean clone to GDS and a whole sign-off run
   (run 15), and `make handoff` wrote the GDS, netlist, LEF, SDC and a SPEF
   and Liberty view for each corner from that layout, in the functional mode
-  only. On run 27's layout of the present RTL it wrote the SDC and a
+  only. On run 27's layout of d17c863 it wrote the SDC and a
   Liberty view at each corner for both modes. These views are of layouts
   that are not signed off. On run 16's layout, from a clean clone
   with two detailed-route iterations and no ECO repair, the whole sign-off
@@ -178,7 +184,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 
 ### Open
 
-- Placement: run 27 placed the present RTL at -85.0 ps after placement
+- Placement: run 27 placed the RTL of d17c863 at -85.0 ps after placement
   repair, 38 ps outside the 5% bar, on the extractor's room bits behind the
   replay decision, the same endpoints as in runs 20 to 25 (run 25 placed
   516db5a at -46.6 ps). The extractor changes that shorten this path are
@@ -239,18 +245,26 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
   the session, so the ECO reroute, the via caps stage and GDS of an ECO'd
   layout are not measured. The via caps stage ran only on a copy of run
   16's layout.
-- The Murphi stream model has no closes or reopens, so the RST free, the
-  connection tag and the extractor's release of an RST's extent are not
-  model-checked (rows 110 and 126). A segment that fails its checksum
+- The Murphi stream model has no closes or reopens, so the RST and FIN
+  frees, the flag of pending failures, the connection tag and the
+  extractor's release of an RST's or FIN's extent are not model-checked
+  (rows 110 and 126). A segment that fails its checksum
   ahead of an RST at its end can still end the connection, an outcome the
   interface lists (row 95).
-- Closes by FIN still send the table a delta, so FINs without data at
-  `rcv_nxt` back to back hold the ingress off (`+test=fin_close`, 1,355
-  cycles for 1,200 beats), and so do FINs with data and segments that
-  complete a query at one every two cycles (row 123). The change that
-  freed a FIN in its header op was withdrawn (row 122), and rows 123 to
-  127 are open.
-- Run 27 is the routed layout of the present RTL, with GDS and the hand-off
+- Segments that each complete a held query, one every two cycles, hold the
+  ingress off: 128 of them take 277 cycles for 256 beats
+  (`+test=review_query_burst`), because each ACK waits in one of the
+  extractor's six descriptor places until its consumption delta returns,
+  about ten cycles. With FIN they send no delta and take 261 cycles, and
+  600 walked FINs with a prefix and 4 bytes lose 4 to 8 cycles on two of
+  eight seeds (`+test=review_fin_data_burst`), with all five walk slots
+  busy (design review row 123, `doc/verification.rst`). More places or
+  walks need a larger tracking table, which is not made.
+- One flag of pending checksum failures serves the whole block, so a
+  failed frame of any flow every 20 cycles or so sends every FIN back to
+  the close by delta (design review row 130, open). Rows 124 to 127 and
+  134 are open too.
+- Run 27 is the routed layout of d17c863, with GDS and the hand-off
   views of both modes, but it is not signed off: its sign-off groups ran in
   separate `--only` runs, and no whole run exists. The ECO stage ran
   without repair, since the cause of run 26's repair reroute, which counted
