@@ -2446,37 +2446,50 @@ module toe_tb;
     fin_data_close();
   endtask
 
-  // A FIN with data at rcv_nxt that is not walked frees its connection in its header op, and
-  // the extractor returns the extent at the FIN's dispatch. After a core reset the connection takes
-  // the lowest extent with the prefix and 8 bytes of a 40-byte query, and then sends 5 more
-  // bytes with the FIN. Right behind it 24 new flows on the same table bank open back to back
-  // with 10 bytes each, all at stream offset 0, which holds the close's update back. Two of
-  // them would share an extent if the extent came back twice or before the block let it go, and
-  // their queries, completed later, would come out wrong.
+  // A FIN with data at rcv_nxt that is not walked. After a core reset the connection takes the
+  // lowest extent with the prefix and 8 bytes of a 40-byte query, and then sends 5 more bytes
+  // with the FIN. Right behind it 24 new flows on the same table bank open back to back with 10
+  // bytes each, all at stream offset 0. Two of them would share an extent if the extent came
+  // back twice or before the block let it go, and their queries, completed later, would come
+  // out wrong. The first pass frees the block in the FIN's header op and returns the extent at
+  // the FIN's dispatch. In the second a segment of another connection fails its checksum right
+  // ahead of the FIN, so the FIN keeps its block and closes by a delta, which the 24 flows hold
+  // back, and the extent must come back only with the delta.
   task automatic fin_data_close();
-    client closing;
-    client opener[24];
-    frame burst[$];
-    core_restart();
-    closing = sb.add_client(0);
-    void'(closing.add_query(random, 40));
-    handshake(closing);
-    settle();
-    send(sb.segment(closing, 0, 10));
-    settle();
-    foreach (opener[j]) begin
-      opener[j] = sb.add_client(j % 4, 0, (int'(closing.index) + 8 * (j + 1)) % 2048);
-      void'(opener[j].add_query(random, 40));
-      opener[j].cookie = sb.expected_cookie(opener[j], opener[j].isn, sb.key_select);
-      opener[j].right_edge = WINDOW;
+    for (int kept = 0; kept < 2; kept++) begin
+      client closing;
+      client failing;
+      client opener[24];
+      frame burst[$];
+      core_restart();
+      closing = sb.add_client(0);
+      void'(closing.add_query(random, 40));
+      handshake(closing);
+      settle();
+      send(sb.segment(closing, 0, 10));
+      settle();
+      if (kept != 0) begin
+        failing = sb.add_client(1, 0, (int'(closing.index) + 1029) % 2048);
+        void'(failing.add_query(random, 30));
+        handshake(failing);
+        settle();
+        burst.push_back(sb.segment(failing, 0, 10, .corruption(BAD_CHECKSUM_FIELD)));
+      end
+      foreach (opener[j]) begin
+        opener[j] = sb.add_client(j % 4, 0, (int'(closing.index) + 8 * (j + 1)) % 2048);
+        void'(opener[j].add_query(random, 40));
+        opener[j].cookie = sb.expected_cookie(opener[j], opener[j].isn, sb.key_select);
+        opener[j].right_edge = WINDOW;
+      end
+      burst.push_back(sb.segment(closing, 10, 15, FLAG_ACK | FLAG_FIN));
+      foreach (opener[j]) burst.push_back(sb.segment(opener[j], 0, 10));
+      foreach (burst[k]) send(burst[k]);
+      settle();
+      foreach (opener[j]) send(sb.segment(opener[j], 10, opener[j].stream.size()));
+      if (kept != 0) send(sb.segment(failing, 0, failing.stream.size()));
+      settle();
+      check_counters();
     end
-    burst.push_back(sb.segment(closing, 10, 15, FLAG_ACK | FLAG_FIN));
-    foreach (opener[j]) burst.push_back(sb.segment(opener[j], 0, 10));
-    foreach (burst[k]) send(burst[k]);
-    settle();
-    foreach (opener[j]) send(sb.segment(opener[j], 10, opener[j].stream.size()));
-    settle();
-    check_counters();
     walked_fin_order();
   endtask
 
