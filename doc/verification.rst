@@ -113,7 +113,9 @@ Runs
        after a write of ``MAX_QUERY_LENGTH``, whose flows must open again
        with every extent back; ``fin_data_close``, a FIN with 5 bytes that
        is not walked, right ahead of 24 new flows of its table bank that
-       would share its extent if it came back twice; ``walked_fin_order``,
+       would share its extent if it came back twice or early, once freed in
+       its header op and once kept open by a failed segment of another
+       connection just ahead of it; ``walked_fin_order``,
        four walked FINs right ahead of a segment that completes a query and
        that connection's next query 4 to 35 cycles later; and
        ``fin_data_long``, 32 three-beat FINs with data that complete a held
@@ -724,6 +726,18 @@ run fails on seeds 1 to 5. We take it that sign-off's copy holds a value at
 or above the cells of every pass. The fault then only requests cells that
 hold nothing yet, which should cost bank cycles and change no output, so we
 add no case for it.
+
+The draw on the close by FIN in the header op (RTL ``2a2c700``, bench
+``c64aa0e``) left the same six and one more in control logic: the head's
+``fin_close`` bit stuck at 1 in the extractor's dispatch release, so that a
+FIN that closes by a delta also returns its extent at its dispatch. The
+two-beat FIN of ``fin_data_close`` then freed its block in its header op,
+and no case closed a FIN by a delta while its extent could be taken again.
+From ``13783d2`` the case runs a second time with a segment of another
+connection failing its checksum right ahead of the FIN, which keeps its
+block and closes by a delta behind 24 new flows of its bank. With the
+release put into every dispatched close by hand (a private copy of the
+RTL), ``+test=fin_close`` fails on a wrong query byte.
 
 Table pipeline model
 --------------------

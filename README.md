@@ -105,12 +105,15 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 | Bench | every run passes | 16 of 16 runs pass, with the cases of design review rows 63 to 82, the RST cases `rst_then_reopen`, `late_update_alias`, `rst_checksum_fail`, `rst_latency`, `rst_flood` and `rst_close_rate`; every unit bench passes (ingress 19 of 19, table 31 of 31), the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches at 180a99a (RTL 516db5a) |
 | | | 16 of 16 runs pass on d17c863, with `rst_close_burst` in the latency run; the runs outside the list fail as listed in `doc/verification.rst` (`fin_close` and the review's burst cases) | `signoff run --only` function groups on run 27's layout, 267dc51 |
 | | | 16 of 16 runs pass on d17c863 with the resets run's core reset behind failed segments | `signoff run --only lock,design,bench,coverage,mutants` at fc3ee98 |
+| | | 16 of 16 runs pass on 2a2c700 with the FIN bursts and edges in the latency run and the FINs behind failed segments in the checksum run; every unit bench passes (ingress 19, reassembly 263, table 31, extractor 159) | `signoff run --only lock,design,bench,coverage,mutants` at 13783d2; unit benches at c64aa0e |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30 and 17 of 20; survivors listed in `doc/verification.rst` | `signoff run --only lock,design,bench,coverage,mutants` at 180a99a |
 | | | 27 of 30 and 17 of 20 on d17c863 | `signoff run --only` function groups, 267dc51 |
 | | | 27 of 30 and 17 of 20 on d17c863 with the resets run's reset behind failed segments; the same three and three survive | `signoff run --only lock,design,bench,coverage,mutants` at fc3ee98 |
+| | | 27 of 30 and 17 of 20 on 2a2c700, the same six survivors; the draw at c64aa0e left a seventh (a FIN closed by a delta also returning its extent at dispatch), which `fin_data_close` now catches | `signoff run --only lock,design,bench,coverage,mutants` at 13783d2 |
 | Coverage | 90% of lines and branches | 99.8% of lines and 99.4% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 180a99a |
 | | | 99.8% of lines and 99.4% of branches on d17c863 | `signoff run --only` function groups, 267dc51 |
 | | | 99.8% of lines (3,003 of 3,009) and 99.4% of branches (1,040 of 1,046) | `signoff run --only lock,design,bench,coverage,mutants` at fc3ee98 |
+| | | 99.8% of lines (3,044 of 3,050) and 99.4% of branches (1,051 of 1,057) on 2a2c700 | `signoff run --only lock,design,bench,coverage,mutants` at 13783d2 |
 | Whole sign-off run | SIGNOFF PASS | size, structure, design, equiv, grid, placement, crossings, parasitics, corners and macros pass; bench, coverage, mutants, gatesim, power and IR stop at the workload's rate; rtl (6,928 of 34,778 registers unproved), slack, electrical (89 pins over the slew limit at SS, 22 ports without a buffer), drc and lvs fail; exceptions and constrained pass; clocks fails on clock slew at TT (150 ps against 60 ps on 682 pins) and on 5 of 1,375 port registers away from the mean arrival (up to 54.7 ps against 47.2 ps), sdc on the scan ports' budgets; routing had not reported when the run was stopped after 3 h 54 min | run 15 |
 | | | `make signoff` on run 16's layout, 4 h 51 min: 14 groups pass (lock, size, structure, design, equiv, crossings, rtl, placement, parasitics, corners, grid, exceptions, constrained, macros); bench, coverage, mutants, gatesim, power, IR and the throughput goals stop at the workload's rate; slack (setup -95.8 ps, hold -25.0 ps at FF), electrical (97 pins over the slew limit at SS), drc, lvs, routing (3 of 43 items; M3 corner spacing 11,193 and more) and sdc fail; clocks passes every item and failed only on a stale pending row, now removed; record has no recorded run | run 16 |
 | | | no whole run; the groups ran as six `--only` runs side by side on run 27's layout: lock, design, bench, coverage, mutants, gatesim, goals, power, structure, equiv, rtl, crossings, placement, macros, grid, parasitics and corners pass; size, slack, electrical, IR, drc, lvs and routing miss (figures above and in `signoff/pending`); record has no recorded run; clocks, sdc, constrained and exceptions had not reported when this was written | run 27, 267dc51 |
