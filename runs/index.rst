@@ -358,3 +358,13 @@ uncertainty. Placement figures use estimated wire parasitics and ideal clocks.
      - 8,522 router violations
      - 265.8 x 372.1
      - ``27_back_end.rst``
+   * - 28
+     - 2a2c700 (close by FIN in the header op), flow 267dc51
+     - whole flow from an empty build folder to the first route of the global route stage, stopped in overflow there; the alignment route converged only after the router dropped one tree net's wide rule
+     - -134.7 placed, -19.3 after repair, -89.6 after the tree
+     - -11.82, -0.11, -6.67
+     - +22.9 SS, +5.4 FF after the tree
+     - 0 at the alignment after 64 extra iterations; in overflow after 28 at global route
+     - not run
+     - 265.8 x 372.1
+     - ``28_back_end.rst``

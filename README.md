@@ -36,9 +36,14 @@ the ingress off for a few cycles, because the extractor's descriptor
 places and walk slots run full (Open, below).
 
 The last finished layout is run 27, of the RTL of d17c863, before the close
-by FIN, with the flow of 267dc51. A layout of 2a2c700 (run 28) has been
-started from an empty build folder with the same flow. Run 27
-went from an empty build folder through two detailed-route iterations
+by FIN, with the flow of 267dc51. A layout of 2a2c700 with the same flow
+from an empty build folder (run 28) placed at -19.3 ps after repair and
+-89.6 ps after the tree. Its clock alignment route stayed in overflow for
+61 extra iterations until the router dropped the wide rule of one tree net
+(5 in run 27). The global route stage that followed was still in
+overflow after 28 extra iterations when this work was landed (3 in run
+27). It has no detailed route, GDS or sign-off figures
+(`runs/28_back_end.rst`). Run 27 went from an empty build folder through two detailed-route iterations
 (8,522 router violations), the ECO stage without repair, the via caps, GDS
 and `make handoff`, which wrote the Liberty views of both modes at each
 corner and the SDC of both modes. Extracted, setup misses by 115.2 ps at
@@ -64,6 +69,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 | | | -128.9 ps at global placement, -46.6 ps after placement repair (TNS -0.66 ns), inside the 5% bar; -102.0 ps after the tree (TNS -20.5 ns); -150.8 ps at global route after repair (TNS -35.5 ns, gate-clone enables) | run 25, 516db5a RTL |
 | | | -176.2 ps at global placement, -85.0 ps after placement repair (TNS -1.02 ns, the extractor's room bits), 38 ps outside the 5% bar; -67.1 ps after the tree; -73.1 ps at global route after repair (TNS -13.2 ns); -115.2 ps extracted after two detailed-route iterations (TNS -15.0 ns), no ECO repair | run 27, d17c863 RTL |
 | | | -115.2 ps at SS in the functional mode at sign-off (906 of 79,447 endpoints, -15.24 ns in all; table write-buffer lookup into `second_rcv`), met in the shift mode and at TT and FF | run 27, `signoff run --only` slack |
+| | | -134.7 ps at global placement, -19.3 ps after placement repair (TNS -0.11 ns), inside the 5% bar; -89.6 ps after the tree (TNS -6.67 ns, the extractor's room bits); not routed | run 28, 2a2c700 RTL |
 | Fabric clock | 2.5 ns | met | run 15 |
 | Hold | 10 ps uncertainty, slack >= 0 | -4.2 ps at FF in the functional mode (28 endpoints); -66 ps in the shift mode (scan_en to the core reset synchronizer) | run 15 |
 | | | -4.3 ps at SS and -25.0 ps at FF extracted, functional mode, no ECO repair | run 16 |
@@ -72,6 +78,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 | | | +19.3 ps at SS and +4.6 ps at FF after the tree (12,890 hold buffers); -9.7 ps at FF at global route after repair | run 25 |
 | | | +14.1 ps at SS and +3.8 ps at FF after the tree (13,523 hold buffers); -17.1 ps at FF at global route after repair (709 hold buffers); +2.1 ps at SS and -20.7 ps at FF extracted after routing, no ECO repair | run 27 |
 | | | -20.7 ps at FF (483 endpoints, -2.25 ns in all) and -6.4 ps at TT (9 endpoints) in both modes at sign-off, table write-buffer data into the SRAM's write register; met at SS | run 27, `signoff run --only` slack |
+| | | +22.9 ps at SS and +5.4 ps at FF after the tree (12,889 hold buffers); not routed | run 28 |
 | Throughput | 1,000 beats and 500 segments per 1,000 cycles | 1,000 beats and 500 segments on both workload seeds; 1,000 beats for design review row 56's traffic (three-beat segments with two queries from four connections in turn) | `+test=workload`, seeds 1 and 2, c55869f, 2998c91 and 151cae2 |
 | | | 1,500 two-beat RSTs back to back in 3,000 cycles (`rst_flood`), and no beat held off with about 750 closes by RST among full-rate traffic (`rst_close_rate`) | `+test=latency` at 151cae2 |
 | | | 600 two-beat RSTs back to back that each close a connection, with and without 128 extents held, in 1,200 cycles (`rst_close_burst`; 1,364 and 1,361 cycles on 1ca578f) | `+test=latency` at d17c863 |
@@ -88,6 +95,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 | | | 396.8 to 447.6 ps at SS at global route after alignment (spread 50.8 ps, alignment floor 449.1 ps) | run 25 |
 | | | 347.6 to 414.6 ps at SS at global route after alignment with the core tree's root net on the default rule (spread 67.0 ps, alignment floor 397.8 ps, 4,949 delay buffers) | run 27 |
 | | | insertion 458.5 ps and skew 88.7 ps at SS on the final layout (374.2 and 78.6 ps at TT; FF passes), functional mode | run 27, `make check-clocks` |
+| | | alignment floor 428.9 ps on the alignment stage's global-route parasitics (4,451 delay buffers, 3,241 groups); sinks not measured after it | run 28 |
 | SLVT share | 35% | 13.8% of 175,270 cells on the final layout | run 15 |
 | | | 13.9% of 188,160 cells on the final layout | run 27 |
 | | | 13.7% of 173,263 cells on the final layout | run 16 |
@@ -101,6 +109,7 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 | Static IR drop | 3% per rail | 8.34% on VDD (58.4 mV) and 6.07% on VSS at 174.9 mW (87.98 mW of it the SRAMs' Liberty figures, an estimate) from the workload run on the final netlist | run 27, `signoff run --only` power and ir |
 | Size | about 50,000 cells | 148,679 cells after synthesis (sign-off bar 150,000); 149,772 with every RTL register kept for the rtl check | runs 14, 15, 16 |
 | | | 156,993 cells after synthesis, 150,620 logic cells, buffers and ties aside: sign-off's size check fails by 0.4% (bar 150,000) | run 27, d17c863 |
+| | | 157,051 cells after synthesis, 150,647 logic cells, buffers and ties aside: the size check fails by 0.4% | run 28, 2a2c700 |
 | | | 154,431 cells after synthesis, 148,234 logic cells, buffers and ties aside (sign-off's size check passes, bar 150,000) | run 19, c55869f |
 | Bench | every run passes | 16 of 16 runs pass, with the cases of design review rows 63 to 82, the RST cases `rst_then_reopen`, `late_update_alias`, `rst_checksum_fail`, `rst_latency`, `rst_flood` and `rst_close_rate`; every unit bench passes (ingress 19 of 19, table 31 of 31), the table's `reassembly_worst` replaying the sources model's worst trace at limits 16 and 32 (merge granted after 83 cycles) | `signoff run --only lock,design,bench,coverage,mutants` and the unit benches at 180a99a (RTL 516db5a) |
 | | | 16 of 16 runs pass on d17c863, with `rst_close_burst` in the latency run; the runs outside the list fail as listed in `doc/verification.rst` (`fin_close` and the review's burst cases) | `signoff run --only` function groups on run 27's layout, 267dc51 |
@@ -187,8 +196,9 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
 
 ### Open
 
-- Placement: run 27 placed the RTL of d17c863 at -85.0 ps after placement
-  repair, 38 ps outside the 5% bar, on the extractor's room bits behind the
+- Placement: run 28 placed 2a2c700 at -19.3 ps after placement repair,
+  inside the 5% bar, and -89.6 ps after the tree. Run 27 placed the RTL of
+  d17c863 at -85.0 ps after placement repair, 38 ps outside the 5% bar, on the extractor's room bits behind the
   replay decision, the same endpoints as in runs 20 to 25 (run 25 placed
   516db5a at -46.6 ps). The extractor changes that shorten this path are
   not in the RTL. The synthesis has 156,993 cells, and the 150,620 logic
@@ -267,6 +277,11 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
   failed frame of any flow every 20 cycles or so sends every FIN back to
   the close by delta (design review row 130, open). Rows 124 to 127 and
   134 are open too.
+- Run 28's clock alignment lost an hour in global-route overflow on one
+  level-2 tree net of the wide rule, which the router then dropped itself,
+  as runs 24 and 27 did on other tree nets. Which upper-tree nets can keep
+  the wide rule depends on the tree stage's buffers, and the stage does not
+  yet choose them by congestion.
 - Run 27 is the routed layout of d17c863, with GDS and the hand-off
   views of both modes, but it is not signed off: its sign-off groups ran in
   separate `--only` runs, and no whole run exists. The ECO stage ran
