@@ -166,6 +166,11 @@ comparison. Figures name their run (`runs/index.rst`) or commit.
   control logic are caught, and coverage reaches 99.8% of lines and 99.4%
   of branches, by `signoff run --only lock,design,bench,coverage,mutants`
   at 180a99a.
+- Closes by FIN keep the full rate: 600 two-beat FINs at `rcv_nxt` back to
+  back, with and without held bytes, take 1,200 cycles on seeds 1 to 8,
+  and a FIN right behind a failed segment, with or without data, still
+  gets the resent query and its FIN-ACK (latency and checksum runs, RTL
+  2a2c700). The change had its own design review (rows 128 to 134).
 - A lost reset of the verdict queue's returned-rollback flag, which passed
   every listed run on e58e00c, fails `+test=resets` from f4578f6 on: a core
   reset lands while failed segments wait behind held-off queries, and the
